@@ -97,11 +97,14 @@ Response credits
 
 The cluster holds a credit counter for each response port, which core reset
 clears to 0. Each cycle in which ``fab_rspP_credit`` is high adds one credit.
-The counter holds up to 255 credits. The cluster sends a response flit only
-while it holds a credit, and uses one credit per flit. After a core reset the
-fabric returns the full depth of its response buffer. The response path is
-pipelined, so the cluster needs at least 24 credits per port to send one flit
-per cycle on that port. Fewer credits slow the port but lose nothing.
+The counter holds up to 255 credits, and the fabric must not give more. The
+cluster sends a response flit only while it holds a credit, and uses one
+credit per flit. After a core reset the fabric returns the full depth of its
+response buffer. A credit pulse at the pin in cycle t lets a flit be valid at
+the output pins in cycle t + 2 at the earliest. To send one flit per cycle on
+a port, the fabric must therefore give as many credits as the cycles from a
+flit at the output pins to its credit at the input pin, plus 2. Fewer credits
+slow the port but lose nothing.
 
 Request flit
 ~~~~~~~~~~~~
@@ -224,13 +227,17 @@ not.
 Errors
 ~~~~~~
 
-The cluster answers ERROR, with ``old`` equal to 0, and changes no data when:
+The cluster answers ERROR, with ``old`` equal to 0, and changes no data when
+any of the following holds. These checks come before the retry rules, so a
+request that fails them is never answered RETRY.
 
 - the opcode is 10 to 15,
 - the address is not aligned to the size,
 - a resent request (``retry`` = 1) has no matching retry record, or its
   group has not been granted yet. A record matches when it was written for
-  the same port and tag and holds the same line address.
+  the same port and tag, since the last core reset, and holds the same line
+  address. A request that was answered RETRY before a core reset and is
+  resent after it therefore gets ERROR.
 
 Address mapping
 ---------------
@@ -268,17 +275,21 @@ The RETRY flit carries the slice and the group. The slice keeps a record of
 each rejected request, found by port and tag, and links it into its group's
 chain.
 
-Free queue entries are reserved, one at a time as they free, for the oldest
-waiting group, until it holds the smaller of its chain length and 8. A
-reserved entry serves only that group. Before a group is granted, the slice
-reads its chain and fills every line of it that is not in the line buffer,
-and locks those lines against eviction, as long as at most ``LINES`` - 16
-lines of the slice are locked at one time. Lines beyond that budget are not
-filled in advance. When the reservation and the fills of the oldest waiting
-group are complete, the slice puts one GRANT flit for the group into its
-response stream on each port that has a request in the chain, and the group's
-waiting chain ends. Each port's response stream is in order, so a GRANT always
-reaches the port after every RETRY of the chain that it releases.
+The oldest waiting group is released in three steps. First the slice reads
+its chain, fills every line of it that is not in the line buffer, and locks
+those lines against eviction, as long as at most ``LINES`` - 16 lines of the
+slice are locked at one time. Lines beyond that budget are not filled in
+advance. Once those fills are complete, free queue entries are reserved for
+the group, one at a time as they free, until it holds the smaller of its
+chain length and 8. A reserved entry serves only that grant. Then the grant
+takes one slot of the slice's pipeline, in the same stage in which requests
+are answered RETRY. That slot ends the waiting chain and puts one GRANT flit
+into the response stream of each port that has a request in the chain, all
+in the same cycle. A request decided in a later slot starts a new chain. Each
+port's response stream is in order, so a GRANT always reaches the port after
+every RETRY of the chain that it releases. A group whose resends from an
+earlier grant are still arriving is not released again until the last of
+them has arrived.
 
 When the fabric receives a GRANT for slice s and group g on port p, it must
 resend, once each and with ``retry`` = 1, every request that it received RETRY
@@ -287,12 +298,12 @@ resent yet. The resent flit is otherwise unchanged. Requests should be resent
 in the order of their RETRY flits, back to back, because the slice then issues
 resent operations to one line in consecutive cycles.
 
-A resent request is never answered RETRY. It takes one of its group's
-reserved entries. The members of a chain longer than 8 that find no reserved
-entry wait at the head of the slice's ingress until an entry frees, and free
-entries are given to them before they are reserved for another group. The
-slice's locks on the group's lines are released when the last resend of the
-grant has arrived.
+A resent request is never answered RETRY. It takes one of its grant's
+reserved entries. A resend that finds no reserved entry, because its chain
+was longer than 8, waits at the head of the slice's ingress until an entry
+frees, and a freed entry goes to such a waiting resend before anything else.
+A resend that gets ERROR takes no entry. The slice's locks on the group's
+lines are released when the last resend of the grant has arrived.
 
 New requests to a group that has been granted but whose resends are still
 arriving are treated as if the group had no chain.
@@ -307,11 +318,10 @@ Where requests meet
      - Outcome
    * - Two requests to one address from the same port
      - They are performed in the order in which they were sent.
-   * - Requests to one address from both ports in one cycle
-     - Port 0's request is performed first.
-   * - Requests to one address from both ports in different cycles
-     - They are performed in the order of the cycles in which they reached the
-       request pins, when both are accepted.
+   * - Requests to one address from both ports
+     - The order is free. A request can wait behind another port's flits in
+       its own request buffer. Two requests that reach the slice in one cycle
+       and are both accepted are performed port 0 first.
    * - A request answered RETRY and a later request to the same address
      - The later request can be performed first. The order of a resent request
        and any request that is not part of its chain is free.
@@ -322,10 +332,16 @@ Where requests meet
        with the other waiting requests to the line.
    * - A miss whose victim is dirty
      - The write-back of the victim is sent before the read of the new line.
+   * - A request to a line that is being evicted
+     - It waits until the last beat of the write-back has been sent, then
+       misses and is performed on the line read again.
+   * - A request that fails an error check and whose group has a waiting
+       chain
+     - It is answered ERROR.
    * - A write to a counter register in the cycle of a counted event
      - The written value is kept and the event is not counted.
-   * - Two GRANT flits of different groups of one slice
-     - They leave in the order in which the groups were first answered RETRY.
+   * - Two GRANT flits of different groups of one slice on one port
+     - They leave in the order in which the groups' chains began.
 
 Memory-side port
 ----------------
@@ -383,8 +399,10 @@ Memory-side port
      - The cluster takes the return in this cycle
 
 A request or a return is transferred in each cycle in which its valid and
-ready are both high. The sender holds valid and the data until then. The
-cluster raises ``mem_rsp_ready`` at most every other cycle.
+ready are both high. The sender holds valid and the data until then, except
+in a core reset, which ends every transfer in progress on this port: the
+cluster lowers ``mem_req_valid``, and the neighbor drops a return that it
+holds. The cluster raises ``mem_rsp_ready`` at most every other cycle.
 
 The identifier holds a reset epoch in bit 9, the slice in bits 8:6 and the
 line slot in bits 5:0. The neighbor returns each read once, with its
@@ -517,12 +535,15 @@ register-port reset ``csr_ack`` is low.
        credits and the registers are cleared, the epoch bit toggles, and the
        request credits are returned again after the reset. A register access
        in progress is performed again after the reset, and ``csr_ack`` rises
-       when it completes.
+       when it completes. If ``csr_ack`` was already high, it stays high until
+       ``csr_req`` falls, and the repeated access has no further effect on
+       the handshake.
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk``, with the clock running
-     - ``csr_ack`` falls and the access in progress ends. A write that had
-       reached the core domain takes effect and one that had not is lost. A
-       read's data is lost. Core traffic is not affected. The register port
+     - ``csr_ack`` falls and the access in progress ends. A write whose
+       ``csr_req`` was high at two rising edges of ``reg_clk`` before
+       ``reg_rst_n`` fell takes effect. One that was high at fewer edges may
+       or may not take effect. A read's data is lost. Core traffic is not affected. The register port
        accepts a new access once ``csr_ack`` has been low for one cycle after
        the reset.
 

@@ -1,6 +1,454 @@
 Design specification of the atomic home cluster
 ===============================================
 
+The atomic home cluster (``ahc_cluster``) executes far atomic operations for
+one quarter of the accelerator's address space. It contains eight slices
+(``ahc_slice``) and the top logic that connects them to two fabric ports on
+the west edge, the memory-side bus to the L2 neighbor on the east edge and the
+register port on the south edge. The design is built in the ASAP7 PDK for
+800 MHz (1.25 ns) at the slow corner (SS, 0.63 V, 100 C) and signed off at two
+levels: the slice, hardened once and placed eight times, and the cluster top,
+which holds the slices as hard blocks.
+
+Each slice is the home of the lines that the address hash maps to it. It holds
+``LINES`` = 40 line-buffer entries of 64-byte lines, whose 256-bit halves sit
+in two ``fakeram7_64x256`` macros, an 8-entry ALU queue, the ALU with
+same-address forwarding, a write buffer of 2 x 40 - 64 = 16 entries for
+operations and 4 for fills, and the retry-chain manager with its
+``fakeregfile_128x64`` macro. The cluster therefore contains 24 macros. What is
+seen at the ports and registers is given in the interface document
+("Interface of the atomic home cluster"), which you should read first.
+
+Normal operation
+----------------
+
+A request flit enters on the west edge and is registered at the fabric input
+register. The top hashes its address to a slice and loads the steering
+register, whose two request buses run east along the spine to the ingress
+register of every slice. The slice looks up the line, reads the half from its
+SRAM, selects the word and returns the old value in a response flit. The flit
+crosses back to the west edge through a half-spine merge and the final merge,
+which keep the flits of every slice in order on each port.
+
+Hit latency is counted from the cycle in which the request flit is valid at
+the input pins to the cycle in which its response is valid at the output
+pins, so each register on the path adds one cycle. A hit passes these eight
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+     - Work in the cycle before it
+   * - E0
+     - fabric input register
+     - top, west end
+     - capture from the pins
+   * - E1
+     - steering register
+     - top, west end
+     - address hash, slice credit check
+   * - E2
+     - slice ingress register
+     - slice
+     - crossing of up to about 520 um of spine
+   * - E3
+     - SRAM address and pipeline register
+     - slice
+     - tag lookup, group and queue checks, half location
+   * - E4
+     - operand register
+     - slice
+     - word select from the SRAM, the write buffer or the forward path
+   * - E5
+     - slice response register
+     - slice
+     - ALU beside it, response loaded from the operand register
+   * - E6
+     - half-spine merge register
+     - top, half-spine centre
+     - crossing to the merge, 4-to-1 selection
+   * - E7
+     - fabric output register
+     - top, west end
+     - crossing to the west end, 2-to-1 selection
+
+A hit therefore takes 8 cycles against the requirement of at most 10, and the
+2 cycles in reserve can absorb a register added on a spine crossing or a
+lookup split over two cycles after placement. The response carries the old
+value, so it does not wait for the ALU. The same-address loop (operand select,
+64-bit add or compare, result multiplexer back to the operand register) must
+still close in one cycle.
+
+A request that misses waits in its queue entry while the slice reads the line
+from the L2 neighbor. Requests that find the queue full are answered RETRY
+and released later by a GRANT, as the interface document describes in
+"Retry and grant".
+
+Top
+---
+
+All top logic sits in the spine, the horizontal band between the two rows of
+slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Where
+     - Contents
+   * - fabric ingress
+     - west end
+     - input registers, an 8-flit credited buffer per port, the address hash,
+       8 ingress credits per slice shared by both ports, and the steering
+       register, whose two 192-bit request buses run east to every slice
+   * - response merges
+     - a node at each half-spine centre, final merge at the west end
+     - per port, a registered 4-to-1 merge of the four slices of each half,
+       then a 2-to-1 merge into the fabric output register, each keeping the
+       flits of every slice in order
+   * - credit-grant arbiter
+     - west end
+     - holds the fabric's response credits of each port and grants them to
+       the slices round-robin, so that no merge stage blocks
+   * - write merge chain
+     - one node in each column's spine segment, chained eastward
+     - a registered 3-to-1 merge of the column's two slices and the upstream
+       node, carrying one 256-bit beat per cycle, starvation-free, and never
+       separating the two beats of a write-back
+   * - read distribution bus
+     - east end to west end
+     - one bus of 256-bit beats, registered once at mid-spine, from which each
+       slice captures the beats whose identifier names it
+   * - memory-side I/O registers
+     - spread in pin order along the spine's east 230 um
+     - output registers that join the two beats of a write-back into one
+       512-bit request, and input registers whose 512-bit return is sent west
+       as two beats, half 0 first
+   * - register port
+     - south-west of the spine
+     - four-phase handshake in ``reg_clk``, its synchronizers, and a registered
+       register bus to the slices in ``core_clk``
+   * - reset and scan control
+     - south-west of the spine
+     - two-flop reset synchronizers, a registered synchronous reset to each
+       slice, and the test clock multiplexer
+
+Memory data as beats
+~~~~~~~~~~~~~~~~~~~~
+
+The spine carries the memory data as 256-bit beats rather than whole lines,
+to relieve the spine's busiest sections and the slices' pin edges.
+
+With whole lines, the write merge chain carries 632 wires and the read bus
+523 wires across every spine section. With beats they carry 345 and 268, so
+each section loses 542 horizontal wires. The spine is 110 um tall, and M4
+(pitch 0.144 um at the 4x grid used by the router) and M6 give it about
+4,000 horizontal tracks, or about 3,000 after the global router's stock
+reduction of 25%. Both request buses, the response merges and the control
+buses come on top, so the saving is about a fifth of the usable tracks.
+
+The pin table in "Slice pins" adds up to 1,193 pins. With whole lines the
+write data, write mask and read data grow by 256, 32 and 256 bits and the
+beat markers ``mreq_last`` and ``mrsp_half`` go away, which gives
+1,193 + 544 - 2 = 1,735 pins on the 138.75 um edge (see "Floorplan and
+sizes"). The ASAP7 technology LEF gives M3 a pitch of 0.036 um and M5 one of
+0.048 um, which is 3,854 and 2,890 tracks on that edge, or 3,372 pin sites at
+the pin placer's spacing of two tracks. Both variants fit. The beat interface
+uses 35% of the sites and whole lines would use 51%, and each pin is routed
+into the spine beside the same pin of the mirrored slice across it, so the
+lower density leaves the spine's vertical layers room for the wires that turn
+onto M4 and M6.
+
+A consequence is that the read distribution bus takes two cycles for one
+return, so the cluster takes at most one return from the memory bus every
+two cycles (``mem_rsp_ready`` is raised at most every other cycle). A
+write-back likewise takes two cycles on the write merge chain, while a read
+request takes one. At 800 MHz one line every two cycles is
+64 B x 400 MHz = 25.6 GB/s of read bandwidth for the whole cluster.
+
+Floorplan and sizes
+-------------------
+
+The sizes below are estimates, derived from the cell-count estimates in
+"Budgets". They are replaced by measured figures after the first placement
+of each level, and the die areas then become goals in the limits.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The macro sizes come from their LEF views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Per slice
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556.1
+     - 2
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+     - 1
+
+The three macros take 2 x 1,556.1 + 280.9 = 3,393 um2. About 4,900 um2 of
+standard cells (taps included, fill and decap excluded) at 53% utilization
+need 4,900 / 0.53 = 9,245 um2 of core outside the macros, so the slice core
+is 9,245 + 3,393 = 12,638 um2. The height follows from the top outline below
+and the width from the four columns, which gives 138.75 x 91 um
+(12,626 um2, about 139 x 91 um). Its utilization is then
+4,900 / (12,626 - 3,393) = 53.1%. Utilization is counted as standard-cell
+area over the core less the macros.
+
+Both ``fakeram7_64x256`` macros sit flush with the far corners, away from the
+pin edge, with their pin edges turned toward the centre of the slice. The
+``fakeregfile_128x64`` sits at the far edge between them. Together they take
+2 x 33.25 + 8.36 = 74.9 um of the width and 46.8 um of the height, which
+leaves a band of 91 - 46.8 = 44.2 um along the pin edge for the ingress and
+the port registers.
+
+Top outline
+~~~~~~~~~~~
+
+The outline is 585 x 292 um, a 2:1 rectangle. Two rows of four slices lie on
+either side of the spine. The south row is placed R0 with its pins facing
+north, and the north row is mirrored (MX) with its pins facing south.
+
+- Spine height: 292 - 2 x 91 = 110 um.
+- Columns: four slices and three channels of 10 um fill the width, so each
+  slice is (585 - 3 x 10) / 4 = 138.75 um wide and the column pitch is
+  148.75 um (about 149 um). The columns start at x = 0, 148.75, 297.5 and
+  446.25 um.
+- Spine routing: M4 and M6 give 110 / 0.048 = 2,291 and 110 / 0.064 = 1,718
+  horizontal tracks, 4,009 in all, or about 3,000 after the global router's
+  stock 25% reduction. Power straps are kept off M4 and M6 in the spine, and
+  the layer adjustments of the spine are set from its congestion map.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers and position
+   * - west
+     - fabric request and response ports
+     - 2 x (193 + 1) + 2 x (97 + 1) = 584
+     - M4 and M6, within the spine's height
+   * - east
+     - memory-side bus (``mem_req_*``, ``mem_rsp_*``)
+     - 632 + 1 + 523 + 1 = 1,157
+     - M4 and M6, within the spine's height
+   * - south
+     - register port, ``core_rst_n``, ``reg_rst_n``, ``reg_clk``, scan
+     - 83 + 2 + 1 + 146 = 232
+     - M7, over the west 60 um of the south row
+   * - south-west corner
+     - ``core_clk``
+     - 1
+     - at the corner
+
+The east edge holds the most pins. Within the spine's 110 um, M4 and M6 give
+1,145 + 859 = 2,004 sites at two tracks, so the 1,157 memory-side pins use
+58% of them. These pins are on horizontal layers and their wires run straight
+west along the spine to their registers, so the half-use rule of the slice
+edge does not apply. On the west edge the 584 fabric pins use 29% of the same
+2,004 sites. The south pins sit over a slice, where only M7 is free of the
+slice, and 60 um of M7 gives 60 / 0.064 = 937 tracks, or 468 sites for the
+232 pins.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+only power. The slice has rails on M1 and M2, straps on M5 and M6 and its
+power pins on M6. The top has rails on M1 and M2 in the spine, M7 straps over
+the slices and the spine, which connect to the slice power pins and the spine
+rails, and an M8 and M9 mesh over
+the whole block, which is fed at an assumed bump array on M9.
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+their drops add: 1% inside a slice, measured from the slice power pins, and
+2% in the top grid, measured from the M9 mesh to the slice power pins and the
+spine's cells. For the analysis the 64x256 macros draw 1.2 mW each and the
+128x64 macro 0.6 mW, which is 2 x 1.2 + 0.6 = 3.0 mW per slice and 24 mW for
+the 24 macros. The power of the standard cells is taken from the activity of
+the testbench's sustained workload.
+
+Clocking, reset and test
+------------------------
+
+Core clock
+~~~~~~~~~~
+
+``core_clk`` enters at the south-west corner. The top builds its own trunk
+from the pin to the centre of the spine at (292.5, 146) um, where it branches
+east and west, with one tap per column in the spine that serves both slices of
+the column and the column's spine logic. The farthest slice clock pin is
+292.5 + 146 = 438.5 um from the pin to the spine centre, then
+515.6 - 292.5 = 223.1 um east to the centre of the east column, then 55 um to
+the slice's pin edge, about 717 um in all. Inside a slice the clock pin sits
+at the middle of the pin edge, and the farthest register is
+138.75 / 2 + 91 = 160 um away. All slice clock pins and the top's leaf
+clusters are balanced to one latency. Clock buffers are swapped to SLVT by
+script while the registers stay LVT, and every gated clock net is handed to
+the tree builder so that gated branches are balanced with the rest.
+
+Insertion delay and skew are measured flat across both levels, with extracted
+parasitics and without OCV derates, at every register and SRAM clock pin, at
+every corner. Insertion delay is the largest arrival and skew the spread of
+the arrivals. OCV and uncertainty act on slack, not on these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - top trunk, from the pin to the slice clock pins
+     - 330
+     - 30 between slice clock pins
+   * - inside a slice
+     - 230
+     - 40
+   * - top registers against the slices
+     -
+     - 30
+   * - margin
+     - 35
+     -
+   * - limit
+     - 595
+     - 100
+
+Register-port clock and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``. Its domain holds
+only the four-phase handshake and its synchronizers. Every crossing between
+the two domains goes through a two-flop synchronizer behind a wrapper and is
+bounded by a ``set_max_delay`` of at most 1.25 ns.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The design has two modes, ``func`` and ``shift``. In ``func`` ``core_clk`` has
+a period of 1.25 ns and ``reg_clk`` of 10 ns. In ``shift`` every chain shifts
+on ``core_clk`` at 100 MHz (10 ns), and ``test_mode`` selects ``core_clk`` for
+the register-port domain through the test clock multiplexer. Every register
+is scanned. Each slice has 8 chains and the top has 8, with the register-port
+domain alone on the last of them, so 8 x 8 + 8 = 72 chains in all. No chain
+ends on the first stage of a synchronizer. Every port has a delay in every
+mode. In ``shift`` the functional ports are constrained against ``core_clk``,
+and in ``func`` each ``scan_out`` is gated by ``scan_en`` so that case
+analysis holds it at 0.
+
+Clock gates are ICG cells behind a wrapper (``ahc_clock_gate``) with their
+test enable on ``scan_en``, so every gate is open while the chains shift.
+
+Resets
+~~~~~~
+
+Each reset is synchronized by two flops in its own clock domain and then
+distributed as a registered synchronous reset, because no ASAP7 scan flop has
+an asynchronous reset. The top registers the core reset once more for each
+slice. The reset inputs are bounded like the crossings. What each reset does
+and its minimum length are given in the interface document ("Resets").
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Left inside the block per cycle
+   * - setup uncertainty, hold uncertainty
+     - 38 ps, 8 ps, every clock and mode
+     -
+   * - OCV
+     - 5% early and late on cells and nets, 10% on the SRAMs, whose views are
+       typical only
+     -
+   * - fabric port delays (``func``)
+     - input 475 ps, output 500 ps
+     - 1,250 - 475 - 38 = 737 ps in, 1,250 - 500 - 38 = 712 ps out
+   * - memory-side port delays (``func``)
+     - 550 ps in and out
+     - 1,250 - 550 - 38 = 662 ps
+   * - register port delays (``func``)
+     - 4 ns in and out, against ``reg_clk``
+     - 10,000 - 4,000 - 38 = 5,962 ps
+   * - scan port delays (``shift``)
+     - 4 ns in and out, against ``core_clk``
+     - 10,000 - 4,000 - 38 = 5,962 ps
+   * - crossings and reset inputs
+     - ``set_max_delay`` of at most 1.25 ns
+     -
+   * - insertion delay, skew
+     - at most 595 ps, at most 100 ps
+     -
+   * - static IR drop
+     - 1% in a slice, 2% in the top, 3% per rail
+     -
+   * - SLVT
+     - at most 28% of the cells at each level and overall
+     -
+   * - cells (estimate)
+     - about 27,000 placed cells per slice and 16,000 of the top's own,
+       8 x 27,000 + 16,000 = 232,000 in all
+     -
+
+Port budgets are counted from the mean clock arrival at the port registers of
+each port group, so the block's insertion delay does not enter them. The
+figures in the last column are what remains for the path between the pin and
+its port register, before the 5% OCV. Timing figures that rest on the SRAM
+views are estimates, because those views are typical only.
+
+ECO revision
+------------
+
+After base sign-off, one ECO revision is made on the frozen top's routed
+database. It raises the fabric input and output delays to 625 ps, which
+leaves 1,250 - 625 - 38 = 587 ps inside the block in both directions. It also
+moves the memory-side bus from the east edge to the eastern 40% of the north
+edge, from x = 585 - 0.4 x 585 = 351 um to 585 um, in the same pin order.
+Function is unchanged: the ECO is proved equivalent to the frozen RTL and
+signed off again with the same insertion-delay and skew limits.
+
+The following are frozen: the slice databases, the top clock tree (no clock
+cell is added, removed, resized or moved), the clock latency and the flop
+count. At most 12% of the top's cells may be added or moved, which is about
+0.12 x 16,000 = 1,920 cells with the top's estimated size.
+
+Two choices in the base make the move possible:
+
+- The memory-side I/O registers are spread in pin order along the spine's
+  east 230 um, which lies under the 234 um of north-edge pin sites. Each
+  moved pin therefore lands a few micrometres from its register, and its
+  wire runs on M7 over the north slice (91 um) into the spine, with little
+  horizontal wire added to the spine.
+- M7 over the north-east slices is kept free of top signal routes. From
+  x = 351 to 585 um, M7 gives 234 / 0.064 = 3,656 tracks, or 1,828 sites at
+  two tracks, so the 1,157 pins use 63% of them. The top's M7 power straps
+  in that span must therefore leave at least 2 x 1,157 = 2,314 tracks, and
+  take at most 1,342 tracks (37%).
+
+Moving the buffers of the 1,157 moved ports and rerouting their nets is
+estimated at about 1,200 cells, or 7.5% of the top's estimated 16,000 cells,
+within the 12% limit. A trial global route of the east section with the moved
+pins is run before the base is frozen.
+
 Slice
 -----
 
