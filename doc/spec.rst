@@ -145,9 +145,9 @@ to relieve the spine's busiest sections and the slices' pin edges.
 With whole lines, the write merge chain carries 632 wires and the read bus
 523 wires across every spine section. With beats they carry 345 and 268, so
 each section loses 542 horizontal wires. The spine is 110 um tall, and M4
-(pitch 0.144 um at the 4x grid used by the router) and M6 give it about
-4,000 horizontal tracks, or about 3,000 after the global router's stock
-reduction of 25%. Both request buses, the response merges and the control
+(pitch 0.048 um) and M6 (pitch 0.064 um) give it 2,291 + 1,718 = 4,009
+horizontal tracks, or about 3,000 after the global router's stock reduction
+of 25%. Both request buses, the response merges and the control
 buses come on top, so the saving is about a fifth of the usable tracks.
 
 The pin table in "Slice pins" adds up to 1,193 pins. With whole lines the
