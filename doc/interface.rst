@@ -280,8 +280,7 @@ its chain, fills every line of it that is not in the line buffer, and locks
 those lines against eviction, as long as at most ``LINES`` - 16 lines of the
 slice are locked at one time. Lines beyond that budget are not filled in
 advance. Once those fills are complete, free queue entries are reserved for
-the group, one at a time as they free, until it holds the smaller of its
-chain length and 8. A reserved entry serves only that grant. Then the grant
+the group by the rules below. A reserved entry serves only that grant. Then the grant
 takes one slot of the slice's pipeline, in the same stage in which requests
 are answered RETRY. That slot ends the waiting chain and puts one GRANT flit
 into the response stream of each port that has a request in the chain, all
@@ -299,10 +298,20 @@ in the order of their RETRY flits, back to back, because the slice then issues
 resent operations to one line in consecutive cycles.
 
 A resent request is never answered RETRY. It takes one of its grant's
-reserved entries. A resend that finds no reserved entry, because its chain
-was longer than 8, waits at the head of the slice's ingress until an entry
-frees, and a freed entry goes to such a waiting resend before anything else.
-A resend that gets ERROR takes no entry. The slice's locks on the group's
+reserved entries, or else any free entry that is not reserved. A resend that
+finds neither waits at the head of the slice's ingress until an entry frees.
+Reservations are checked in every cycle, before the request at the ingress
+head is decided, in this order:
+
+1. a resend waiting at the ingress head takes a free entry,
+2. a free entry is reserved for a granted group that still expects more
+   resends than it holds reserved entries, whether or not those resends have
+   arrived yet,
+3. a free entry is reserved for the oldest waiting group whose fills are
+   complete, until it holds the smaller of its chain length and 8.
+
+Entries that free after that stay unreserved and serve new requests. A
+resend that gets ERROR takes no entry. The slice's locks on the group's
 lines are released when the last resend of the grant has arrived.
 
 New requests to a group that has been granted but whose resends are still

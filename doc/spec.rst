@@ -675,4 +675,10 @@ Retry-chain manager
 The 16 groups hold, in flops, the chain's head, tail, length and port mask,
 the count of resends still expected, and the state. One record per rejected
 request sits in the ``fakeregfile_128x64`` macro at address {port, tag}. It
-holds a valid bit, the group, the line address and the next record's address.
+holds a valid bit, the reset epoch, the group, the chain generation, the line
+address and the address of the record written before it in the chain, so
+that linking a record takes one write. The walk before a grant starts at the
+newest record. Each group's generation bit toggles at its grant slot, and a
+resend matches its record only while the record's generation is the granted
+one and the group still expects resends. This separates a resend of a
+granted chain from a member of a newer chain of the same group.
