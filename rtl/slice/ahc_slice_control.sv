@@ -1,0 +1,1308 @@
+// Slice issue, line buffer, retry groups and miss control
+
+module ahc_slice_control #(
+  parameter int LINES = 40,
+  parameter int OP_ENTRIES = 2 * LINES - 64,
+  parameter int ENTRIES = OP_ENTRIES + 4,
+  parameter int INDEX_BITS = $clog2(ENTRIES)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [2:0]            slice_id,
+  input  logic                  epoch,
+
+  input  logic                  head_valid,
+  input  logic [191:0]          head_flit,
+  input  logic                  head_port,
+  input  logic                  head_checked,
+  input  logic                  head_record_match,
+  input  logic                  head_record_gen,
+  output logic                  pop,
+  output logic                  invalidate,
+  output logic [6:0]            invalidate_address,
+
+  input  logic                  check_read,
+  input  logic [6:0]            check_address,
+  output logic                  record_read_enable,
+  output logic [6:0]            record_read_address,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0]           record_read_data,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                  record_write_enable,
+  output logic [6:0]            record_write_address,
+  output logic [63:0]           record_write_data,
+  output logic [63:0]           record_write_mask,
+
+  output logic                  queue_write,
+  output logic [2:0]            queue_write_index,
+  output logic [155:0]          queue_write_data,
+  output logic [2:0]            queue_read_index,
+  input  logic [155:0]          queue_read_data,
+
+  output logic                  s3_valid,
+  output logic [1:0]            s3_kind,
+  output logic [1:0]            s3_ports,
+  output logic [5:0]            s3_tag,
+  output logic [7:0]            s3_source,
+  output logic [3:0]            s3_group,
+  output logic [9:0]            s3_op_onehot,
+  output logic                  s3_size,
+  output logic                  s3_sub,
+  output logic [1:0]            s3_word,
+  output logic                  s3_half,
+  output logic [5:0]            s3_slot,
+  output logic [63:0]           s3_operand,
+  output logic [63:0]           s3_compare,
+  output logic                  s3_from_wbuf,
+  output logic                  s3_macro,
+  output logic                  s3_allocate,
+  output logic [INDEX_BITS-1:0] s3_entry,
+
+  input  logic                  s4_operation,
+  input  logic [5:0]            s4_slot,
+  input  logic [INDEX_BITS-1:0] s4_entry,
+
+  input  logic                  sent_valid,
+  input  logic                  sent_port,
+  input  logic                  sent_holds,
+
+  output logic [1:0]            macro_enable,
+  output logic [1:0]            macro_write,
+  output logic [5:0]            macro_address [2],
+  output logic [INDEX_BITS-1:0] wbuf_read_entry,
+
+  input  logic                  fill_valid,
+  input  logic                  fill_half,
+  input  logic [5:0]            fill_slot,
+  output logic                  fill_write,
+  output logic [1:0]            fill_entry,
+
+  input  logic                  mreq_credit,
+  output logic                  mreq_load,
+  output logic                  mreq_load_write,
+  output logic                  mreq_load_last,
+  output logic [43:0]           mreq_load_addr,
+  output logic [31:0]           mreq_load_mask,
+  output logic [9:0]            mreq_load_id,
+  output logic [1:0]            mreq_data_select,
+
+  output logic                  count_misses,
+  output logic                  count_grants
+);
+
+  localparam logic [1:0] KIND_DONE = 2'd0;
+  localparam logic [1:0] KIND_RETRY = 2'd1;
+  localparam logic [1:0] KIND_GRANT = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+
+  localparam logic [1:0] ENTRY_FREE = 2'd0;
+  localparam logic [1:0] ENTRY_OWNED = 2'd1;
+  localparam logic [1:0] ENTRY_HELD = 2'd2;
+  localparam logic [1:0] ENTRY_FILLING = 2'd3;
+
+  localparam logic [1:0] MISS_IDLE = 2'd0;
+  localparam logic [1:0] MISS_WRITE0 = 2'd1;
+  localparam logic [1:0] MISS_WRITE1 = 2'd2;
+  localparam logic [1:0] MISS_READ = 2'd3;
+
+  localparam logic [1:0] WALK_IDLE = 2'd0;
+  localparam logic [1:0] WALK_READ = 2'd1;
+  localparam logic [1:0] WALK_DATA = 2'd2;
+  localparam logic [1:0] WALK_LOOKUP = 2'd3;
+
+  localparam int GROUPS = 16;
+  localparam int QUEUE = 8;
+  localparam int LOCK_LIMIT = LINES - 16;
+
+  typedef struct packed {
+    logic        port;
+    logic [5:0]  tag;
+    logic [7:0]  source;
+    logic [3:0]  group;
+    logic [3:0]  opcode;
+    logic        size;
+    logic [3:0]  low;
+    logic [63:0] operand;
+    logic [63:0] compare;
+  } payload_t;
+
+  // Location of a half: bit 7 set for a write buffer entry, else macro in bit 6
+  // and row in bits 5:0.
+  typedef logic [7:0] location_t;
+
+  // State
+
+  logic [LINES-1:0] line_valid;
+  logic [LINES-1:0] line_fill;
+  logic [LINES-1:0] line_pair;
+  logic [LINES-1:0] line_lock;
+  logic [34:0]      line_tag [LINES];
+  logic [15:0]      line_dirty [LINES];
+  location_t        line_location [LINES][2];
+
+  logic [1:0]       entry_state [ENTRIES];
+  logic [5:0]       entry_slot [ENTRIES];
+  logic             entry_half [ENTRIES];
+
+  logic [63:0]      row_used [2];
+
+  logic [QUEUE-1:0] queue_valid;
+  logic [QUEUE-1:0] queue_allocated;
+  logic [34:0]      queue_tag [QUEUE];
+  logic [QUEUE-1:0] queue_pair;
+  logic [5:0]       queue_slot [QUEUE];
+  logic [QUEUE-1:0] queue_older [QUEUE];
+
+  logic [1:0]       pair_active;
+  logic [1:0]       pair_landed;
+  logic [1:0]       pair_got [2];
+  logic [5:0]       pair_slot [2];
+  logic [3:0]       pair_group [2];
+
+  logic [1:0]       miss_state;
+  logic [34:0]      miss_old_tag;
+  logic [37:0]      miss_new_line;
+  logic [15:0]      miss_dirty;
+  location_t        miss_location [2];
+  logic [5:0]       miss_slot;
+  logic [1:0]       mreq_credits;
+  logic             mreq_credit_q;
+  logic             macro_pending;
+  logic             macro_pending_sel;
+  logic             macro_pending_last;
+
+  logic [5:0]       victim_q;
+  logic             victim_valid_q;
+  logic [5:0]       victim_pointer;
+
+  logic [3:0]       used;
+  logic [3:0]       reserved [GROUPS];
+  logic [3:0]       reserved_total;
+  logic [2:0]       avail [2];
+
+  logic [7:0]       chain_length [GROUPS];
+  logic [6:0]       chain_tail [GROUPS];
+  logic [1:0]       chain_ports [GROUPS];
+  logic [GROUPS-1:0] chain_gen;
+  logic [7:0]       expected [GROUPS];
+  logic [GROUPS-1:0] granted_gen;
+
+  logic [3:0]       waiting_group [GROUPS];
+  logic [3:0]       wait_read;
+  logic [3:0]       wait_write;
+  logic [4:0]       wait_count;
+
+  logic [1:0]       walk_state;
+  logic [7:0]       walk_done;
+  logic [7:0]       walk_left;
+  logic [6:0]       walk_cursor;
+  logic [34:0]      walk_tag;
+
+  logic             invalidate_pending;
+  logic             relookup_mode;
+  logic             lookup_relookup_q;
+  logic             drain_done_q;
+  logic [INDEX_BITS-1:0] drain_entry_q;
+  logic             lookup_walk_q;
+  logic [2:0]       relookup_index_q;
+  logic [34:0]      relookup_tag_q;
+  logic             walk_mode;
+  logic             queue_mode;
+  logic [6:0]       invalidate_pending_address;
+
+  // Request at the ingress head
+
+  logic [3:0]  head_opcode;
+  logic        head_size;
+  logic [43:0] head_address;
+  logic [5:0]  head_tag;
+  logic        head_retry;
+  logic [3:0]  head_group;
+  logic        head_bad;
+  payload_t    head_payload;
+  logic        head_join;
+  payload_t    queue_payload;
+
+  assign head_opcode = head_flit[3:0];
+  assign head_size = head_flit[4];
+  assign head_address = head_flit[48:5];
+  assign head_tag = head_flit[182:177];
+  assign head_retry = head_flit[191];
+  assign head_group = head_address[18:15];
+  assign head_bad = head_opcode > 4'd9 ||
+                    (head_size ? head_address[2:0] != 3'd0 : head_address[1:0] != 2'd0);
+
+  always_comb begin
+    head_payload.port = head_port;
+    head_payload.tag = head_tag;
+    head_payload.source = head_flit[190:183];
+    head_payload.group = head_group;
+    head_payload.opcode = head_opcode;
+    head_payload.size = head_size;
+    head_payload.low = head_address[5:2];
+    head_payload.operand = head_flit[112:49];
+    head_payload.compare = head_flit[176:113];
+  end
+
+  assign queue_payload = payload_t'(queue_read_data);
+
+  // Find an older queued miss to the same line
+  always_comb begin
+    head_join = 1'b0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_valid[i] && !queue_allocated[i] && queue_tag[i] == head_address[43:9])
+        head_join = 1'b1;
+    end
+  end
+
+  // Oldest ready operation in the ALU queue
+
+  logic [QUEUE-1:0] queue_ready;
+  logic             queue_any_ready;
+  logic [2:0]       queue_pick;
+  logic [QUEUE-1:0] queue_waiting;
+  logic             relookup_valid;
+  logic [2:0]       relookup_pick;
+  logic [2:0]       queue_free_index;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++)
+      queue_ready[i] = queue_valid[i] && queue_allocated[i] && pair_landed[queue_pair[i]];
+    queue_any_ready = |queue_ready;
+    queue_pick = '0;
+    for (int i = QUEUE - 1; i >= 0; i--) begin
+      if (queue_ready[i] && (queue_ready & queue_older[i]) == '0)
+        queue_pick = 3'(i);
+    end
+    queue_waiting = queue_valid & ~queue_allocated;
+    relookup_valid = |queue_waiting;
+    relookup_pick = '0;
+    for (int i = QUEUE - 1; i >= 0; i--) begin
+      if (queue_waiting[i] && (queue_waiting & queue_older[i]) == '0)
+        relookup_pick = 3'(i);
+    end
+    queue_free_index = '0;
+    for (int i = QUEUE - 1; i >= 0; i--) begin
+      if (!queue_valid[i])
+        queue_free_index = 3'(i);
+    end
+  end
+
+  assign queue_read_index = queue_any_ready ? queue_pick : relookup_index_q;
+
+  // Line lookup
+
+  logic             walk_lookup;
+  logic [34:0]      lookup_tag;
+  logic [LINES-1:0] hit_vector;
+  logic             hit;
+  logic [LINES-1:0] select_vector;
+  logic             select_half;
+  location_t        select_location;
+  logic             select_fill;
+  logic             select_pair;
+  logic             select_lock;
+  logic [5:0]       select_slot;
+
+  assign walk_lookup = walk_state == WALK_LOOKUP;
+
+  // Choose the lookup source a cycle ahead, so that the tag compare starts from flops
+  always_comb begin
+    if (lookup_relookup_q)
+      lookup_tag = relookup_tag_q;
+    else if (lookup_walk_q)
+      lookup_tag = walk_tag;
+    else
+      lookup_tag = head_address[43:9];
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++)
+      hit_vector[l] = line_valid[l] && line_tag[l] == lookup_tag;
+    hit = |hit_vector;
+  end
+
+  // Select the line of a queued operation by slot, else the lookup hit
+  always_comb begin
+    for (int l = 0; l < LINES; l++)
+      select_vector[l] = queue_any_ready ? queue_slot[queue_pick] == 6'(l) : hit_vector[l];
+    select_half = queue_mode ? queue_payload.low[3] : head_address[5];
+    select_location = '0;
+    select_fill = 1'b0;
+    select_pair = 1'b0;
+    select_lock = 1'b0;
+    select_slot = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (select_vector[l]) begin
+        select_location = select_location | line_location[l][select_half];
+        select_fill = select_fill | line_fill[l];
+        select_pair = select_pair | line_pair[l];
+        select_lock = select_lock | line_lock[l];
+        select_slot = select_slot | 6'(l);
+      end
+    end
+  end
+
+  // Resources
+
+  logic [3:0]            free_unreserved;
+  logic                  allocate_any;
+  logic [INDEX_BITS-1:0] allocate_entry;
+  logic [1:0]            pair_free;
+  logic                  new_pair;
+  logic [LINES-1:0]      eligible;
+  logic                  victim_ok;
+  logic                  miss_ok;
+  logic [6:0]            locked_count;
+  logic                  lock_room;
+  logic [5:0]            free_row [2];
+  logic [1:0]            free_row_any;
+
+  assign free_unreserved = 4'(QUEUE) - used - reserved_total;
+
+  always_comb begin
+    allocate_any = 1'b0;
+    allocate_entry = '0;
+    for (int e = OP_ENTRIES - 1; e >= 0; e--) begin
+      if (entry_state[e] == ENTRY_FREE) begin
+        allocate_any = 1'b1;
+        allocate_entry = INDEX_BITS'(e);
+      end
+    end
+    for (int p = 0; p < 2; p++)
+      pair_free[p] = !pair_active[p] && entry_state[OP_ENTRIES + 2 * p] == ENTRY_FREE &&
+                     entry_state[OP_ENTRIES + 2 * p + 1] == ENTRY_FREE;
+    new_pair = !pair_free[0];
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++)
+      eligible[l] = !line_valid[l] ||
+                    (!line_lock[l] && !line_fill[l] &&
+                     !(s3_valid && s3_kind == KIND_DONE && s3_slot == 6'(l)) &&
+                     !(s4_operation && s4_slot == 6'(l)) &&
+                     !(drain_done_q && entry_slot[drain_entry_q] == 6'(l)));
+    victim_ok = victim_valid_q && eligible[victim_q];
+    miss_ok = victim_ok && |pair_free && miss_state == MISS_IDLE;
+  end
+
+  always_comb begin
+    locked_count = '0;
+    for (int l = 0; l < LINES; l++)
+      locked_count = locked_count + {6'b0, line_lock[l]};
+    lock_room = locked_count < 7'(LOCK_LIMIT);
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      free_row[m] = '0;
+      free_row_any[m] = !(&row_used[m]);
+      for (int r = 63; r >= 0; r--) begin
+        if (!row_used[m][r])
+          free_row[m] = 6'(r);
+      end
+    end
+  end
+
+  // Retry groups
+
+  logic       oldest_valid;
+  logic [3:0] oldest;
+  logic [3:0] oldest_target;
+  logic       reserve_now;
+  logic       head_resend_ok;
+  logic       head_needs_free;
+  logic       grant_ready;
+  logic       group_filling;
+  logic       walk_complete;
+
+  assign oldest_valid = wait_count != 5'd0;
+  assign oldest = waiting_group[wait_read];
+  assign oldest_target = chain_length[oldest] > 8'd8 ? 4'd8 : chain_length[oldest][3:0];
+
+  assign head_resend_ok = head_valid && head_retry && head_checked && !head_bad &&
+                          head_record_match && expected[head_group] != 8'd0 &&
+                          head_record_gen == granted_gen[head_group];
+  assign head_needs_free = head_resend_ok && reserved[head_group] == 4'd0;
+
+  // Reserve one freed entry at a time for the oldest waiting group
+  assign reserve_now = oldest_valid && expected[oldest] == 8'd0 &&
+                       reserved[oldest] < oldest_target &&
+                       free_unreserved != 4'd0 && !head_needs_free;
+
+  always_comb begin
+    group_filling = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      if (pair_active[p] && !pair_landed[p] && pair_group[p] == oldest)
+        group_filling = 1'b1;
+    end
+  end
+
+  assign walk_complete = walk_state == WALK_IDLE && walk_done == chain_length[oldest];
+  assign grant_ready = oldest_valid && expected[oldest] == 8'd0 &&
+                       reserved[oldest] == oldest_target && walk_complete && !group_filling &&
+                       (!chain_ports[oldest][0] || avail[0] != 3'd0) &&
+                       (!chain_ports[oldest][1] || avail[1] != 3'd0);
+
+  // Give a queued miss the lookup once a fill can start for it
+  assign relookup_mode = !queue_any_ready && !grant_ready && lookup_relookup_q &&
+                         queue_waiting[relookup_index_q];
+  assign walk_mode = !queue_any_ready && !grant_ready && lookup_walk_q && walk_lookup;
+  assign queue_mode = queue_any_ready || relookup_mode;
+
+  // Write-back engine requests
+
+  logic      writeback_half;
+  location_t writeback_location;
+  logic      writeback_turn;
+  logic      writeback_macro;
+  logic      writeback_wbuf;
+  logic      s3_reads_wbuf;
+
+  assign s3_reads_wbuf = s3_valid && s3_kind == KIND_DONE && s3_from_wbuf;
+  assign writeback_half = miss_state == MISS_WRITE1;
+  assign writeback_location = miss_location[writeback_half];
+  assign writeback_turn = (miss_state == MISS_WRITE0 || miss_state == MISS_WRITE1) &&
+                          mreq_credits != 2'd0 && !macro_pending;
+  assign writeback_macro = writeback_turn && !writeback_location[7];
+  assign writeback_wbuf = writeback_turn && writeback_location[7] && !s3_reads_wbuf;
+
+  // Issue
+
+  logic        issue_valid;
+  logic [1:0]  issue_kind;
+  logic [1:0]  issue_ports;
+  payload_t    issue_payload;
+  logic [3:0]  issue_group;
+  logic        issue_from_queue;
+  logic        issue_read_macro;
+  logic        issue_in_place;
+  logic        accept;
+  logic        take_reserved;
+  logic        do_retry;
+  logic        do_grant;
+  logic        do_enqueue;
+  logic        enqueue_allocated;
+  logic        do_attach;
+  logic        issue_from_relookup;
+  logic        do_allocate;
+  logic        allocate_lock;
+  logic        walk_step;
+  logic        walk_lock;
+  logic        resend_accept;
+  logic        can_respond;
+  logic [5:0]  miss_victim;
+
+  assign miss_victim = victim_q;
+  assign can_respond = avail[queue_mode ? queue_payload.port : head_port] != 3'd0;
+
+  always_comb begin
+    pop = 1'b0;
+    issue_valid = 1'b0;
+    issue_kind = KIND_DONE;
+    issue_ports = '0;
+    issue_payload = queue_mode ? queue_payload : head_payload;
+    issue_group = issue_payload.group;
+    issue_from_queue = 1'b0;
+    issue_read_macro = 1'b0;
+    issue_in_place = 1'b0;
+    accept = 1'b0;
+    take_reserved = 1'b0;
+    do_retry = 1'b0;
+    do_grant = 1'b0;
+    do_enqueue = 1'b0;
+    enqueue_allocated = 1'b0;
+    do_attach = 1'b0;
+    issue_from_relookup = 1'b0;
+    do_allocate = 1'b0;
+    allocate_lock = 1'b0;
+    walk_step = 1'b0;
+    walk_lock = 1'b0;
+    resend_accept = 1'b0;
+
+    if (writeback_macro) begin
+      // The write-back reads a macro in this cycle
+    end else if (queue_any_ready) begin
+      // Issue a queued operation whose line has arrived
+      if (can_respond && (select_location[7] || allocate_any)) begin
+        issue_valid = 1'b1;
+        issue_ports = issue_payload.port ? 2'b10 : 2'b01;
+        issue_from_queue = 1'b1;
+        issue_read_macro = !select_location[7];
+        issue_in_place = select_location[7];
+      end
+    end else if (grant_ready) begin
+      issue_valid = 1'b1;
+      issue_kind = KIND_GRANT;
+      issue_ports = chain_ports[oldest];
+      issue_group = oldest;
+      do_grant = 1'b1;
+    end else if (relookup_mode) begin
+      // Perform a queued miss, wait for its line, or start its fill
+      if (hit && !select_fill) begin
+        if (can_respond && (select_location[7] || allocate_any)) begin
+          issue_valid = 1'b1;
+          issue_ports = issue_payload.port ? 2'b10 : 2'b01;
+          issue_from_relookup = 1'b1;
+          issue_read_macro = !select_location[7];
+          issue_in_place = select_location[7];
+        end
+      end else if (hit) begin
+        do_attach = 1'b1;
+      end else if (miss_ok) begin
+        do_attach = 1'b1;
+        do_allocate = 1'b1;
+      end
+    end else if (walk_mode) begin
+      // Make a line of the oldest chain resident and lock it
+      if (hit) begin
+        walk_step = 1'b1;
+        walk_lock = !select_lock && lock_room;
+      end else if (!lock_room) begin
+        walk_step = 1'b1;
+      end else if (miss_ok) begin
+        walk_step = 1'b1;
+        do_allocate = 1'b1;
+        allocate_lock = 1'b1;
+      end
+    end else if (head_valid && !(head_retry && !head_checked) &&
+                 !lookup_relookup_q && !lookup_walk_q) begin
+      if (head_bad || (head_retry && !head_resend_ok)) begin
+        if (can_respond) begin
+          pop = 1'b1;
+          issue_valid = 1'b1;
+          issue_kind = KIND_ERROR;
+          issue_ports = head_port ? 2'b10 : 2'b01;
+        end
+      end else if (!head_retry && (chain_length[head_group] != 8'd0 ||
+                                   free_unreserved <= {3'b0, reserve_now})) begin
+        if (can_respond && !invalidate_pending) begin
+          pop = 1'b1;
+          issue_valid = 1'b1;
+          issue_kind = KIND_RETRY;
+          issue_ports = head_port ? 2'b10 : 2'b01;
+          do_retry = 1'b1;
+        end
+      end else if (!head_retry || reserved[head_group] != 4'd0 || free_unreserved != 4'd0) begin
+        // Perform, wait for the line, start its fill or queue behind older misses
+        if (hit && !select_fill && !head_join) begin
+          if (can_respond && (select_location[7] || allocate_any)) begin
+            pop = 1'b1;
+            accept = 1'b1;
+            issue_valid = 1'b1;
+            issue_ports = head_port ? 2'b10 : 2'b01;
+            issue_read_macro = !select_location[7];
+            issue_in_place = select_location[7];
+          end
+        end else if (hit && select_fill && !head_join) begin
+          pop = 1'b1;
+          accept = 1'b1;
+          do_enqueue = 1'b1;
+          enqueue_allocated = 1'b1;
+        end else if (!hit && !head_join && !relookup_valid && miss_ok) begin
+          pop = 1'b1;
+          accept = 1'b1;
+          do_enqueue = 1'b1;
+          enqueue_allocated = 1'b1;
+          do_allocate = 1'b1;
+        end else begin
+          pop = 1'b1;
+          accept = 1'b1;
+          do_enqueue = 1'b1;
+        end
+        resend_accept = accept && head_retry;
+        take_reserved = resend_accept && reserved[head_group] != 4'd0;
+      end
+    end
+  end
+
+  // Drain of write buffer entries into free macro rows
+
+  logic                  drain_any;
+  logic [INDEX_BITS-1:0] drain_entry;
+  logic [1:0]            macro_read;
+  logic                  drain_go;
+  logic                  drain_macro;
+  logic [5:0]            read_row [2];
+  logic                  drain_macro_q;
+  logic [5:0]            drain_row_q;
+  logic                  drain_cancel;
+
+  always_comb begin
+    drain_any = 1'b0;
+    drain_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (entry_state[e] == ENTRY_OWNED &&
+          !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e)) &&
+          !(s4_operation && s4_entry == INDEX_BITS'(e)) &&
+          !(drain_done_q && drain_entry_q == INDEX_BITS'(e)) &&
+          entry_slot[e] != victim_q) begin
+        drain_any = 1'b1;
+        drain_entry = INDEX_BITS'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    macro_read = '0;
+    read_row[0] = '0;
+    read_row[1] = '0;
+    if (issue_read_macro) begin
+      macro_read[select_location[6]] = 1'b1;
+      read_row[select_location[6]] = select_location[5:0];
+    end
+    if (writeback_macro) begin
+      macro_read[writeback_location[6]] = 1'b1;
+      read_row[writeback_location[6]] = writeback_location[5:0];
+    end
+    drain_macro = macro_read[0] || !free_row_any[0];
+    drain_go = drain_any && !s3_reads_wbuf && !writeback_wbuf &&
+               !(macro_read[drain_macro] || !free_row_any[drain_macro]);
+    for (int m = 0; m < 2; m++) begin
+      macro_write[m] = drain_go && drain_macro == 1'(m);
+      macro_enable[m] = macro_read[m] || macro_write[m];
+      macro_address[m] = macro_write[m] ? free_row[m] : read_row[m];
+    end
+  end
+
+  // Move the drained half's location a cycle after the macro write. An operation
+  // that took the entry in the cycle of the write, or takes it now, keeps the half
+  // in the entry, and the macro row is freed again.
+  assign drain_cancel = (s3_reads_wbuf && s3_entry == drain_entry_q) ||
+                        (issue_in_place && select_location[INDEX_BITS-1:0] == drain_entry_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_done_q <= 1'b0;
+      drain_entry_q <= '0;
+      drain_macro_q <= 1'b0;
+      drain_row_q <= '0;
+    end else begin
+      drain_done_q <= drain_go;
+      drain_entry_q <= drain_entry;
+      drain_macro_q <= drain_macro;
+      drain_row_q <= free_row[drain_macro];
+    end
+  end
+
+  always_comb begin
+    if (s3_reads_wbuf)
+      wbuf_read_entry = s3_entry;
+    else if (writeback_wbuf)
+      wbuf_read_entry = writeback_location[INDEX_BITS-1:0];
+    else
+      wbuf_read_entry = drain_entry;
+  end
+
+  // Fill returns
+
+  logic       fill_match;
+  logic       fill_pair;
+  logic [1:0] pair_release;
+
+  always_comb begin
+    fill_pair = pair_active[1] && !pair_landed[1] && pair_slot[1] == fill_slot;
+    fill_match = fill_valid &&
+                 ((pair_active[0] && !pair_landed[0] && pair_slot[0] == fill_slot) || fill_pair);
+    fill_write = fill_match;
+    fill_entry = {fill_pair, fill_half};
+    for (int p = 0; p < 2; p++) begin
+      pair_release[p] = pair_active[p] && pair_landed[p] &&
+                        (queue_valid & queue_allocated & (p == 1 ? queue_pair : ~queue_pair)) == '0 &&
+                        !((do_enqueue || do_attach) && select_pair == 1'(p) && hit);
+    end
+  end
+
+  // Record port
+
+  logic [6:0] head_record_address;
+  logic       walk_read;
+
+  assign head_record_address = {head_port, head_tag};
+  assign walk_read = walk_state == WALK_READ && !check_read;
+  assign record_read_enable = check_read || walk_read;
+  assign record_read_address = check_read ? check_address : walk_cursor;
+
+  assign invalidate = resend_accept;
+  assign invalidate_address = head_record_address;
+
+  always_comb begin
+    if (invalidate_pending) begin
+      record_write_enable = 1'b1;
+      record_write_address = invalidate_pending_address;
+      record_write_data = '0;
+      record_write_mask = 64'd1;
+    end else begin
+      record_write_enable = do_retry;
+      record_write_address = head_record_address;
+      record_write_data = {13'b0, chain_tail[head_group], head_address[43:6], head_group,
+                           chain_gen[head_group], 1'b1};
+      record_write_mask = '1;
+    end
+  end
+
+  // Memory requests
+
+  logic [43:0] old_line_address;
+
+  assign old_line_address = {miss_old_tag,
+                             slice_id ^ miss_old_tag[2:0] ^ miss_old_tag[5:3], 6'b0};
+
+  always_comb begin
+    mreq_load = 1'b0;
+    mreq_load_write = 1'b1;
+    mreq_load_last = 1'b0;
+    mreq_load_addr = old_line_address;
+    mreq_load_mask = '0;
+    mreq_load_id = {epoch, slice_id, miss_slot};
+    mreq_data_select = 2'd0;
+    count_misses = 1'b0;
+    if (macro_pending) begin
+      mreq_load = 1'b1;
+      mreq_load_last = macro_pending_last;
+      mreq_data_select = macro_pending_sel ? 2'd2 : 2'd1;
+    end else if (writeback_wbuf) begin
+      mreq_load = 1'b1;
+      mreq_load_last = writeback_half;
+    end else if (miss_state == MISS_READ && mreq_credits != 2'd0) begin
+      mreq_load = 1'b1;
+      mreq_load_write = 1'b0;
+      mreq_load_last = 1'b1;
+      mreq_load_addr = {miss_new_line, 6'b0};
+      count_misses = 1'b1;
+    end
+    for (int w = 0; w < 8; w++)
+      mreq_load_mask[4*w +: 4] = {4{mreq_load_write && miss_dirty[8 * (mreq_load_last ? 1 : 0) + w]}};
+  end
+
+  assign count_grants = do_grant;
+
+  // Pipeline register E3
+
+  logic [9:0] issue_onehot;
+
+  always_comb begin
+    issue_onehot = '0;
+    if (issue_payload.opcode <= 4'd9)
+      issue_onehot[issue_payload.opcode] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_kind <= KIND_DONE;
+      s3_ports <= '0;
+      s3_slot <= '0;
+      s3_entry <= '0;
+      s3_from_wbuf <= 1'b0;
+      s3_macro <= 1'b0;
+      s3_allocate <= 1'b0;
+      s3_half <= 1'b0;
+      s3_word <= '0;
+    end else begin
+      s3_valid <= issue_valid;
+      s3_kind <= issue_kind;
+      s3_ports <= issue_ports;
+      s3_slot <= select_slot;
+      s3_entry <= issue_in_place ? select_location[INDEX_BITS-1:0] : allocate_entry;
+      s3_from_wbuf <= issue_in_place;
+      s3_macro <= select_location[6];
+      s3_allocate <= issue_read_macro;
+      s3_half <= issue_payload.low[3];
+      s3_word <= issue_payload.low[2:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      s3_tag <= issue_kind == KIND_GRANT ? 6'd0 : issue_payload.tag;
+      s3_source <= issue_kind == KIND_GRANT ? 8'd0 : issue_payload.source;
+      s3_group <= issue_group;
+      s3_op_onehot <= issue_onehot;
+      s3_size <= issue_payload.size;
+      s3_sub <= issue_payload.low[0];
+      if (issue_payload.size) begin
+        s3_operand <= issue_payload.operand;
+        s3_compare <= issue_payload.compare;
+      end else if (issue_payload.low[0]) begin
+        s3_operand <= {issue_payload.operand[31:0], 32'b0};
+        s3_compare <= {issue_payload.compare[31:0], 32'b0};
+      end else begin
+        s3_operand <= {32'b0, issue_payload.operand[31:0]};
+        s3_compare <= {32'b0, issue_payload.compare[31:0]};
+      end
+    end
+  end
+
+  // Line buffer state
+
+  logic        issue_operation;
+  logic [15:0] issue_dirty;
+  logic [63:0] row_set [2];
+  logic [1:0]  read_done_q;
+  logic [5:0]  read_row_q [2];
+  logic [63:0] row_clear [2];
+  logic        victim_dirty;
+  logic        release_locks;
+
+  assign issue_operation = issue_valid && issue_kind == KIND_DONE;
+  assign victim_dirty = line_valid[miss_victim] && line_dirty[miss_victim] != 16'd0;
+  assign release_locks = resend_accept && expected[head_group] == 8'd1;
+
+  always_comb begin
+    issue_dirty = '0;
+    issue_dirty[{issue_payload.low[3:1], 1'b0}] = issue_payload.size || !issue_payload.low[0];
+    issue_dirty[{issue_payload.low[3:1], 1'b1}] = issue_payload.size || issue_payload.low[0];
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      row_set[m] = '0;
+      row_clear[m] = '0;
+      if (macro_write[m])
+        row_set[m][free_row[m]] = 1'b1;
+      if (read_done_q[m])
+        row_clear[m][read_row_q[m]] = 1'b1;
+      if (drain_done_q && drain_cancel && drain_macro_q == 1'(m))
+        row_clear[m][drain_row_q] = 1'b1;
+    end
+    if (do_allocate && !victim_dirty && line_valid[miss_victim]) begin
+      for (int h = 0; h < 2; h++) begin
+        if (!line_location[miss_victim][h][7])
+          row_clear[line_location[miss_victim][h][6]][line_location[miss_victim][h][5:0]] = 1'b1;
+      end
+    end
+  end
+
+  // Free a row read in the cycle before, which keeps the read decision off the
+  // row bitmap. A row stays taken one cycle longer than it needs to.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done_q <= '0;
+      read_row_q[0] <= '0;
+      read_row_q[1] <= '0;
+    end else begin
+      read_done_q <= macro_read;
+      read_row_q[0] <= read_row[0];
+      read_row_q[1] <= read_row[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_used[0] <= '0;
+      row_used[1] <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++)
+        row_used[m] <= (row_used[m] & ~row_clear[m]) | row_set[m];
+    end
+  end
+
+  // Write line tags under gated clocks, since they change only on a miss
+  for (genvar l = 0; l < LINES; l++) begin : g_tag
+    logic        tag_clk;
+    logic [34:0] tag_q;
+
+    ahc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (do_allocate && miss_victim == 6'(l)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= lookup_tag;
+    end
+
+    assign line_tag[l] = tag_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+      line_fill <= '0;
+      line_pair <= '0;
+      line_lock <= '0;
+      for (int l = 0; l < LINES; l++) begin
+        line_dirty[l] <= '0;
+        line_location[l][0] <= '0;
+        line_location[l][1] <= '0;
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_state[e] <= ENTRY_FREE;
+        entry_slot[e] <= '0;
+        entry_half[e] <= 1'b0;
+      end
+    end else begin
+      // Move the half of an operation into a new write buffer entry
+      for (int l = 0; l < LINES; l++) begin
+        if (issue_operation && select_vector[l]) begin
+          line_dirty[l] <= line_dirty[l] | issue_dirty;
+          if (issue_read_macro)
+            line_location[l][issue_payload.low[3]] <= {1'b1, 7'(allocate_entry)};
+        end
+      end
+      if (issue_operation) begin
+        if (issue_read_macro) begin
+          entry_state[allocate_entry] <= ENTRY_OWNED;
+          entry_slot[allocate_entry] <= select_slot;
+          entry_half[allocate_entry] <= issue_payload.low[3];
+        end
+      end
+
+      // Point a drained half at its macro row
+      if (drain_done_q && !drain_cancel) begin
+        line_location[entry_slot[drain_entry_q]][entry_half[drain_entry_q]] <=
+          {1'b0, drain_macro_q, drain_row_q};
+        entry_state[drain_entry_q] <= ENTRY_FREE;
+      end
+
+      // Hand a victim's halves to the write-back and install the new line
+      if (do_allocate) begin
+        if (line_valid[miss_victim]) begin
+          for (int h = 0; h < 2; h++) begin
+            if (line_location[miss_victim][h][7])
+              entry_state[line_location[miss_victim][h][INDEX_BITS-1:0]] <=
+                victim_dirty ? ENTRY_HELD : ENTRY_FREE;
+          end
+        end
+        line_valid[miss_victim] <= 1'b1;
+        line_fill[miss_victim] <= 1'b1;
+        line_pair[miss_victim] <= new_pair;
+        line_lock[miss_victim] <= allocate_lock;
+        line_dirty[miss_victim] <= '0;
+        entry_state[OP_ENTRIES + 2 * int'(new_pair)] <= ENTRY_FILLING;
+        entry_state[OP_ENTRIES + 2 * int'(new_pair) + 1] <= ENTRY_FILLING;
+      end
+
+      if (writeback_wbuf)
+        entry_state[writeback_location[INDEX_BITS-1:0]] <= ENTRY_FREE;
+
+      // Install a completed fill
+      for (int p = 0; p < 2; p++) begin
+        if (pair_active[p] && !pair_landed[p] && pair_got[p] == 2'b11) begin
+          line_location[pair_slot[p]][0] <= {1'b1, 7'(OP_ENTRIES + 2 * p)};
+          line_location[pair_slot[p]][1] <= {1'b1, 7'(OP_ENTRIES + 2 * p + 1)};
+          for (int h = 0; h < 2; h++) begin
+            entry_state[OP_ENTRIES + 2 * p + h] <= ENTRY_OWNED;
+            entry_slot[OP_ENTRIES + 2 * p + h] <= pair_slot[p];
+            entry_half[OP_ENTRIES + 2 * p + h] <= 1'(h);
+          end
+        end
+        if (pair_release[p])
+          line_fill[pair_slot[p]] <= 1'b0;
+      end
+
+      // Lock lines for the oldest chain and release them after its resends
+      for (int l = 0; l < LINES; l++) begin
+        if (walk_lock && select_vector[l])
+          line_lock[l] <= 1'b1;
+      end
+      if (release_locks) begin
+        for (int l = 0; l < LINES; l++) begin
+          if (line_tag[l][9:6] == head_group)
+            line_lock[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Pick the next victim, an empty line first, else round robin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_q <= '0;
+      victim_valid_q <= 1'b0;
+      victim_pointer <= '0;
+    end else begin
+      logic       found;
+      logic [5:0] pick;
+      found = 1'b0;
+      pick = '0;
+      for (int k = 2 * LINES - 1; k >= 0; k--) begin
+        if (eligible[k % LINES] && (k >= LINES || 6'(k) >= victim_pointer)) begin
+          found = 1'b1;
+          pick = 6'(k % LINES);
+        end
+      end
+      for (int l = LINES - 1; l >= 0; l--) begin
+        if (!line_valid[l]) begin
+          found = 1'b1;
+          pick = 6'(l);
+        end
+      end
+      victim_q <= pick;
+      victim_valid_q <= found && !(do_allocate);
+      if (do_allocate)
+        victim_pointer <= miss_victim == 6'(LINES - 1) ? 6'd0 : miss_victim + 6'd1;
+    end
+  end
+
+  // ALU queue state
+
+  assign queue_write = do_enqueue;
+  assign queue_write_index = queue_free_index;
+  assign queue_write_data = head_payload;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_allocated <= '0;
+      queue_pair <= '0;
+      for (int i = 0; i < QUEUE; i++) begin
+        queue_slot[i] <= '0;
+        queue_older[i] <= '0;
+      end
+    end else begin
+      if (issue_from_queue)
+        queue_valid[queue_pick] <= 1'b0;
+      if (issue_from_relookup)
+        queue_valid[relookup_index_q] <= 1'b0;
+      if (do_attach) begin
+        queue_allocated[relookup_index_q] <= 1'b1;
+        queue_pair[relookup_index_q] <= do_allocate ? new_pair : select_pair;
+        queue_slot[relookup_index_q] <= do_allocate ? miss_victim : select_slot;
+      end
+      if (do_enqueue) begin
+        queue_valid[queue_free_index] <= 1'b1;
+        queue_allocated[queue_free_index] <= enqueue_allocated;
+        queue_pair[queue_free_index] <= do_allocate ? new_pair : select_pair;
+        queue_slot[queue_free_index] <= do_allocate ? miss_victim : select_slot;
+        for (int i = 0; i < QUEUE; i++) begin
+          queue_older[queue_free_index][i] <= queue_valid[i];
+          queue_older[i][queue_free_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_enqueue)
+      queue_tag[queue_free_index] <= head_address[43:9];
+  end
+
+  // Fill pairs
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_active <= '0;
+      pair_landed <= '0;
+      for (int p = 0; p < 2; p++) begin
+        pair_got[p] <= '0;
+        pair_slot[p] <= '0;
+        pair_group[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (pair_active[p] && !pair_landed[p] && pair_got[p] == 2'b11)
+          pair_landed[p] <= 1'b1;
+        if (pair_release[p]) begin
+          pair_active[p] <= 1'b0;
+          pair_landed[p] <= 1'b0;
+        end
+      end
+      if (fill_match)
+        pair_got[fill_pair][fill_half] <= 1'b1;
+      if (do_allocate) begin
+        pair_active[new_pair] <= 1'b1;
+        pair_landed[new_pair] <= 1'b0;
+        pair_got[new_pair] <= '0;
+        pair_slot[new_pair] <= miss_victim;
+        pair_group[new_pair] <= lookup_tag[9:6];
+      end
+    end
+  end
+
+  // Miss engine
+
+  logic mreq_spend;
+
+  assign mreq_spend = writeback_macro || writeback_wbuf ||
+                      (miss_state == MISS_READ && mreq_credits != 2'd0 && !macro_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_state <= MISS_IDLE;
+      mreq_credits <= 2'd2;
+      mreq_credit_q <= 1'b0;
+      macro_pending <= 1'b0;
+      macro_pending_sel <= 1'b0;
+      macro_pending_last <= 1'b0;
+      miss_slot <= '0;
+    end else begin
+      mreq_credit_q <= mreq_credit;
+      mreq_credits <= mreq_credits + {1'b0, mreq_credit_q} - {1'b0, mreq_spend};
+      macro_pending <= writeback_macro;
+      macro_pending_sel <= writeback_location[6];
+      macro_pending_last <= writeback_half;
+      case (miss_state)
+        MISS_IDLE: begin
+          if (do_allocate) begin
+            miss_slot <= miss_victim;
+            miss_state <= victim_dirty ? MISS_WRITE0 : MISS_READ;
+          end
+        end
+        MISS_WRITE0: begin
+          if (writeback_macro || writeback_wbuf)
+            miss_state <= MISS_WRITE1;
+        end
+        MISS_WRITE1: begin
+          if (writeback_macro || writeback_wbuf)
+            miss_state <= MISS_READ;
+        end
+        default: begin
+          if (mreq_spend)
+            miss_state <= MISS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_allocate) begin
+      miss_old_tag <= line_tag[miss_victim];
+      miss_new_line <= {lookup_tag, lookup_tag[2:0] ^ lookup_tag[5:3] ^ slice_id};
+      miss_dirty <= line_dirty[miss_victim];
+      miss_location[0] <= line_location[miss_victim][0];
+      miss_location[1] <= line_location[miss_victim][1];
+    end
+  end
+
+  // Queue entries, reservations and response slots
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      reserved_total <= '0;
+      for (int g = 0; g < GROUPS; g++)
+        reserved[g] <= '0;
+      avail[0] <= 3'd4;
+      avail[1] <= 3'd4;
+    end else begin
+      used <= used + {3'b0, accept} - {3'b0, sent_valid && sent_holds};
+      reserved_total <= reserved_total + {3'b0, reserve_now} - {3'b0, take_reserved};
+      for (int g = 0; g < GROUPS; g++) begin
+        reserved[g] <= reserved[g] + {3'b0, reserve_now && oldest == 4'(g)} -
+                       {3'b0, take_reserved && head_group == 4'(g)};
+      end
+      for (int p = 0; p < 2; p++) begin
+        avail[p] <= avail[p] - {2'b0, issue_valid && issue_ports[p]} +
+                    {2'b0, sent_valid && sent_port == 1'(p)};
+      end
+    end
+  end
+
+  // Chains and grants
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        chain_length[g] <= '0;
+        chain_tail[g] <= '0;
+        chain_ports[g] <= '0;
+        expected[g] <= '0;
+        waiting_group[g] <= '0;
+      end
+      chain_gen <= '0;
+      granted_gen <= '0;
+      wait_read <= '0;
+      wait_write <= '0;
+      wait_count <= '0;
+      invalidate_pending <= 1'b0;
+      invalidate_pending_address <= '0;
+    end else begin
+      invalidate_pending <= resend_accept;
+      invalidate_pending_address <= head_record_address;
+
+      if (do_retry) begin
+        if (chain_length[head_group] == 8'd0) begin
+          waiting_group[wait_write] <= head_group;
+          wait_write <= wait_write + 4'd1;
+        end
+        chain_tail[head_group] <= head_record_address;
+        chain_length[head_group] <= chain_length[head_group] + 8'd1;
+        chain_ports[head_group][head_port] <= 1'b1;
+      end
+
+      if (do_grant) begin
+        expected[oldest] <= chain_length[oldest];
+        granted_gen[oldest] <= chain_gen[oldest];
+        chain_gen[oldest] <= !chain_gen[oldest];
+        chain_length[oldest] <= '0;
+        chain_ports[oldest] <= '0;
+        wait_read <= wait_read + 4'd1;
+      end
+
+      wait_count <= wait_count + {4'b0, do_retry && chain_length[head_group] == 8'd0} -
+                    {4'b0, do_grant};
+
+      if (resend_accept)
+        expected[head_group] <= expected[head_group] - 8'd1;
+    end
+  end
+
+  // Reserve the lookup for a queued miss or the chain walk in the next cycle
+  logic lookup_relookup_next;
+  logic walk_next_lookup;
+
+  assign lookup_relookup_next = relookup_valid && miss_ok && !lookup_relookup_q;
+  assign walk_next_lookup = !do_grant &&
+                            (walk_state == WALK_DATA || (walk_state == WALK_LOOKUP && !walk_step));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_relookup_q <= 1'b0;
+      lookup_walk_q <= 1'b0;
+      relookup_index_q <= '0;
+    end else begin
+      lookup_relookup_q <= lookup_relookup_next;
+      lookup_walk_q <= walk_next_lookup && !lookup_relookup_next;
+      relookup_index_q <= relookup_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    relookup_tag_q <= queue_tag[relookup_pick];
+  end
+
+  // Walk the oldest chain backwards from its tail, one pass per growth
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+      walk_done <= '0;
+      walk_left <= '0;
+      walk_cursor <= '0;
+      walk_tag <= '0;
+    end else if (do_grant) begin
+      walk_state <= WALK_IDLE;
+      walk_done <= '0;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (oldest_valid && expected[oldest] == 8'd0 && walk_done != chain_length[oldest]) begin
+            walk_state <= WALK_READ;
+            walk_left <= chain_length[oldest] - walk_done;
+            walk_cursor <= chain_tail[oldest];
+          end
+        end
+        WALK_READ: begin
+          if (walk_read)
+            walk_state <= WALK_DATA;
+        end
+        WALK_DATA: begin
+          walk_tag <= record_read_data[43:9];
+          walk_cursor <= record_read_data[50:44];
+          walk_state <= WALK_LOOKUP;
+        end
+        default: begin
+          if (walk_step) begin
+            walk_done <= walk_done + 8'd1;
+            walk_left <= walk_left - 8'd1;
+            walk_state <= walk_left == 8'd1 ? WALK_IDLE : WALK_READ;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

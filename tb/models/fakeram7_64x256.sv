@@ -1,0 +1,27 @@
+// Behavioural model of fakeram7_64x256
+
+// Single port. An access is sampled on the rising edge of clk while ce_in is
+// high. A read loads rd_out with the addressed row. A write stores wd_in and
+// leaves rd_out unchanged, so there is no write-through.
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
