@@ -269,7 +269,8 @@ when either
 
 - its group has a waiting chain, that is, requests of the group were answered
   RETRY and their group has not been granted yet, or
-- no queue entry is free that is not reserved for a waiting group.
+- no queue entry is free that is not reserved, for a waiting group or for a
+  granted group that still expects resends.
 
 The RETRY flit carries the slice and the group. The slice keeps a record of
 each rejected request, found by port and tag, and links it into its group's

@@ -9,10 +9,12 @@ const
   STREAM: 4;
   CHAINS: 4;
 
-  -- Reserve freed entries for a granted group's resends that have not
-  -- arrived, ahead of any waiting group, and count them in its next grant.
-  -- false gives the rule of the interface as written.
-  HOLD_FOR_RESENDS: false;
+  -- Step 2 of the reservation order. false gives the earlier interface
+  -- text, which reserves only for the oldest waiting group.
+  RESERVE_FOR_RESENDS: true;
+
+  -- false makes the record check ignore the chain generation
+  CHECK_GENERATION: true;
 
 type
   port_t: 0..PORTS-1;
@@ -38,22 +40,27 @@ type
     chain: chain_t;
   end;
 
+  -- The group stands for the line address.
   requester_t: record
     state: requester_state_t;
     group: group_t;
   end;
 
+  -- chain and granted are known to the model only.
   retry_record_t: record
     valid: boolean;
     group: group_t;
+    generation: boolean;
     chain: chain_t;
     granted: boolean;
   end;
 
+  -- generation is the one written into new records.
   group_state_t: record
     waiting: boolean;
     length: members_t;
     filled: boolean;
+    generation: boolean;
     chain: chain_t;
     expected: members_t;
     reserved: entries_t;
@@ -112,11 +119,41 @@ end;
 -- Entries a waiting group must hold before its grant
 function target(g: group_t): entries_t;
 begin
-  if HOLD_FOR_RESENDS then
-    return smaller(group[g].expected + group[g].length, QUEUE);
-  else
-    return smaller(group[g].length, QUEUE);
+  return smaller(group[g].length, QUEUE);
+end;
+
+-- Oldest waiting group with its fills complete
+function released(): boolean;
+begin
+  return age_count > 0 & group[age[0]].filled;
+end;
+
+-- Record check of a resend from port p with tag t
+function record_matches(p: port_t; t: tag_t): boolean;
+var g: group_t;
+begin
+  if !retry_record[p][t].valid then
+    return false;
   end;
+  g := requester[p][t].group;
+  return retry_record[p][t].group = g
+    & group[g].expected > 0
+    & (!CHECK_GENERATION | retry_record[p][t].generation != group[g].generation);
+end;
+
+-- Records of a group whose resend has not arrived
+function granted_records(g: group_t): members_t;
+var n: members_t;
+begin
+  n := 0;
+  for p: port_t do
+    for t: tag_t do
+      if retry_record[p][t].valid & retry_record[p][t].group = g & retry_record[p][t].granted then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
 end;
 
 -- Ingress head
@@ -134,19 +171,9 @@ end;
 -- Resend at the head that holds no reserved entry
 function head_waits_for_entry(): boolean;
 begin
-  return head_is_resend() & group[head_group()].reserved = 0;
-end;
-
--- Resend at the head matches a granted record
-function resend_matches(): boolean;
-var p: port_t;
-var t: tag_t;
-begin
-  p := ingress[0].port;
-  t := ingress[0].tag;
-  return retry_record[p][t].valid
-    & retry_record[p][t].group = requester[p][t].group
-    & retry_record[p][t].granted;
+  return head_is_resend()
+    & record_matches(ingress[0].port, ingress[0].tag)
+    & group[head_group()].reserved = 0;
 end;
 
 -- Chain number of a new chain, one that no record of the group holds
@@ -214,11 +241,12 @@ begin
   stream_count[p] := stream_count[p] - 1;
 end;
 
--- Reservation for the oldest waiting group, one entry at a time
+-- Reservation order, one entry at a time. A resend waiting at the head
+-- takes the next free entry, so nothing is reserved while it waits.
 procedure reserve();
 var g: group_t;
 begin
-  if HOLD_FOR_RESENDS then
+  if RESERVE_FOR_RESENDS then
     for h: group_t do
       while free_entries() > 0
           & !head_waits_for_entry()
@@ -228,24 +256,13 @@ begin
     end;
   end;
 
-  while age_count > 0
+  while released()
       & free_entries() > 0
       & !head_waits_for_entry()
       & group[age[0]].reserved < target(age[0]) do
     g := age[0];
     group[g].reserved := group[g].reserved + 1;
   end;
-end;
-
--- Clear the fill state of groups without a chain
-procedure settle();
-begin
-  for g: group_t do
-    if !group[g].waiting then
-      group[g].filled := false;
-    end;
-  end;
-  reserve();
 end;
 
 startstate
@@ -256,6 +273,7 @@ begin
       undefine requester[p][t].group;
       retry_record[p][t].valid := false;
       undefine retry_record[p][t].group;
+      undefine retry_record[p][t].generation;
       undefine retry_record[p][t].chain;
       undefine retry_record[p][t].granted;
       queued[p][t] := false;
@@ -269,6 +287,7 @@ begin
     group[g].waiting := false;
     group[g].length := 0;
     group[g].filled := false;
+    group[g].generation := false;
     undefine group[g].chain;
     group[g].expected := 0;
     group[g].reserved := 0;
@@ -286,7 +305,7 @@ ruleset p: port_t; t: tag_t; g: group_t do
     requester[p][t].state := SENT;
     requester[p][t].group := g;
     push_ingress(p, t, false);
-    settle();
+    reserve();
   end;
 end;
 
@@ -298,7 +317,7 @@ ruleset p: port_t; t: tag_t do
   begin
     requester[p][t].state := RESENT;
     push_ingress(p, t, true);
-    settle();
+    reserve();
   end;
 end;
 
@@ -354,7 +373,7 @@ ruleset p: port_t do
         error "GRANT for a group with no RETRY outstanding at the port";
       end;
     end;
-    settle();
+    reserve();
   end;
 end;
 
@@ -383,24 +402,32 @@ begin
     end;
     retry_record[p][t].valid := true;
     retry_record[p][t].group := g;
+    retry_record[p][t].generation := group[g].generation;
     retry_record[p][t].chain := group[g].chain;
     retry_record[p][t].granted := false;
     group[g].length := group[g].length + 1;
     group[g].filled := false;
     push_stream(p, RETRY, t, g, 0);
   else
-    if age_count > 0 then
+    if RESERVE_FOR_RESENDS then
+      for h: group_t do
+        assert group[h].reserved >= group[h].expected "new request took an entry that a resend needs";
+      end;
+    end;
+    if released() then
       assert group[age[0]].reserved >= target(age[0]) "new request took an entry that the oldest group needs";
     end;
     queued[p][t] := true;
   end;
-  settle();
+  reserve();
 end;
 
 -- Slice takes a resend at the ingress head
 rule "resend arrives"
   ingress_count > 0 & ingress[0].retry
-  & (!resend_matches() | group[head_group()].reserved > 0 | free_entries() > 0)
+  & (!record_matches(ingress[0].port, ingress[0].tag)
+     | group[head_group()].reserved > 0
+     | free_entries() > 0)
 ==>
 var p: port_t;
 var t: tag_t;
@@ -419,6 +446,9 @@ begin
   if !retry_record[p][t].granted then
     error "resend before its group was granted";
   end;
+  if !record_matches(p, t) then
+    error "record check answers a granted resend ERROR";
+  end;
   pop_ingress();
 
   if group[g].reserved > 0 then
@@ -427,11 +457,11 @@ begin
   queued[p][t] := true;
   retry_record[p][t].valid := false;
   undefine retry_record[p][t].group;
+  undefine retry_record[p][t].generation;
   undefine retry_record[p][t].chain;
   undefine retry_record[p][t].granted;
-  assert group[g].expected > 0 "resend that no grant expects";
   group[g].expected := group[g].expected - 1;
-  settle();
+  reserve();
 end;
 
 -- Operation completes and its response frees the entry
@@ -442,36 +472,38 @@ ruleset p: port_t; t: tag_t do
   begin
     queued[p][t] := false;
     push_stream(p, DONE, t, 0, 0);
-    settle();
+    reserve();
   end;
 end;
 
--- Chain's lines filled and locked
-ruleset g: group_t do
-  rule "fill"
-    group[g].waiting & !group[g].filled
-  ==>
-  begin
-    group[g].filled := true;
-  end;
-end;
-
--- Grant the oldest waiting group
-rule "grant"
+-- Walk, fill and lock the oldest waiting group, once the resends of its
+-- earlier grant have all arrived
+rule "fill"
   age_count > 0
-  & group[age[0]].filled
+  & !group[age[0]].filled
+  & group[age[0]].expected = 0
+==>
+begin
+  group[age[0]].filled := true;
+  reserve();
+end;
+
+-- Grant slot of the oldest waiting group
+rule "grant"
+  released()
   & group[age[0]].reserved >= target(age[0])
 ==>
 var g: group_t;
 var mask: array [port_t] of boolean;
 begin
   g := age[0];
+  assert group[g].expected = 0 "group granted while resends of its earlier grant arrive";
   for p: port_t do
     mask[p] := false;
     for t: tag_t do
       if retry_record[p][t].valid
           & retry_record[p][t].group = g
-          & !retry_record[p][t].granted then
+          & retry_record[p][t].generation = group[g].generation then
         assert retry_record[p][t].chain = group[g].chain "waiting record of an old chain";
         retry_record[p][t].granted := true;
         mask[p] := true;
@@ -482,10 +514,11 @@ begin
     end;
   end;
 
-  group[g].expected := group[g].expected + group[g].length;
+  group[g].expected := group[g].length;
   group[g].length := 0;
   group[g].waiting := false;
   group[g].filled := false;
+  group[g].generation := !group[g].generation;
   undefine group[g].chain;
   for i: 0..GROUPS-2 do
     if i + 1 < age_count then
@@ -496,7 +529,7 @@ begin
   end;
   undefine age[GROUPS-1];
   age_count := age_count - 1;
-  settle();
+  reserve();
 end;
 
 -- Each request has exactly one place
@@ -519,6 +552,18 @@ invariant "retried requests keep their record"
       -> retry_record[p][t].valid
   end end;
 
+-- A resend sent now would be taken exactly when its request was granted
+invariant "record check matches exactly the granted records"
+  forall p: port_t do forall t: tag_t do
+    retry_record[p][t].valid
+      -> record_matches(p, t) = retry_record[p][t].granted
+  end end;
+
+invariant "expected resends are the granted records"
+  forall g: group_t do
+    group[g].expected = granted_records(g)
+  end;
+
 invariant "queue never overbooked"
   busy_entries() + reserved_entries() <= QUEUE;
 
@@ -532,7 +577,7 @@ invariant "reserved entries belong to waiting or granted groups"
 
 invariant "reservations never exceed the members that will use them"
   forall g: group_t do
-    group[g].reserved <= group[g].expected + group[g].length
+    group[g].reserved <= (group[g].expected > 0 ? group[g].expected : group[g].length)
   end;
 
 liveness "every request can finish and every lock and reservation can clear"
