@@ -1,0 +1,40 @@
+include = "signoff/ahc_cluster.limits.toml"
+design = "designs/ahc_cluster.json"
+
+[files]
+synth = "build/top/synth.v"
+odb = "build/top/results/asap7/ahc_cluster/base/6_final.odb"
+gds = "build/top/results/asap7/ahc_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ahc_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahc_cluster.sdc"]
+
+[[macro]]
+name = "ahc_slice"
+lef = "build/slice/ahc_slice.lef"
+gds = "build/slice/ahc_slice.gds"
+lib = { slow = "build/slice/ahc_slice_slow.lib", typical = "build/slice/ahc_slice_typ.lib", fast = "build/slice/ahc_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = [
+  "scan_in[64]", "scan_in[65]", "scan_in[66]", "scan_in[67]",
+  "scan_in[68]", "scan_in[69]", "scan_in[70]", "scan_in[71]",
+  "scan_out[64]", "scan_out[65]", "scan_out[66]", "scan_out[67]",
+  "scan_out[68]", "scan_out[69]", "scan_out[70]", "scan_out[71]",
+]
+stage = "layout"
+reason = "the top's eight chains are stitched after global placement, and each chain end is gated by scan_en"
