@@ -526,10 +526,13 @@ cluster need the two ports' requests to spread over the slices.
 Resets
 ------
 
-Each reset is synchronized in its own clock domain. No port accepts a
-transfer while the logic behind it is in reset: in core reset the request
-credits and ``mem_rsp_ready`` are low and request flits are ignored, and in
-register-port reset ``csr_ack`` is low.
+Each reset is synchronized in its own clock domain, so it takes effect at
+the fifth rising edge of its clock after the reset pin falls, and ends at the
+third rising edge after the pin rises. No port accepts a transfer while the
+logic behind it is in reset: in core reset the request credits and
+``mem_rsp_ready`` are low and request flits are ignored, and in
+register-port reset ``csr_ack`` is low. Outputs reach these values at the
+fifth rising edge of their clock after the reset pin falls.
 
 .. list-table::
    :header-rows: 1
@@ -544,12 +547,13 @@ register-port reset ``csr_ack`` is low.
        lines are lost without a write-back. The retry chains, the response
        credits and the registers are cleared, the epoch bit toggles, and the
        request credits are returned again after the reset. A register access
-       in progress is performed again after the reset, and ``csr_ack`` rises
-       when it completes. If ``csr_ack`` was already high, it stays high until
-       ``csr_req`` falls, and the repeated access has no further effect on
-       the handshake.
+       in progress when ``core_rst_n`` falls is either completed before the
+       reset takes effect, and then cleared with the register, or performed
+       after the reset. Either way ``csr_ack`` rises once for it, and read
+       data is the value before or after the reset. If ``csr_ack`` was
+       already high, it stays high until ``csr_req`` falls.
    * - ``reg_rst_n``
-     - 4 cycles of ``reg_clk``, with the clock running
+     - 8 cycles of ``reg_clk``, with the clock running
      - ``csr_ack`` falls and the access in progress ends. A write whose
        ``csr_req`` was high at two rising edges of ``reg_clk`` before
        ``reg_rst_n`` fell takes effect. One that was high at fewer edges may

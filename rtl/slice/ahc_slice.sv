@@ -46,7 +46,7 @@ module ahc_slice #(
   output logic [7:0]   scan_out
 );
 
-  localparam int OP_ENTRIES = 2 * LINES - 64;
+  localparam int OP_ENTRIES = 2 * LINES - 64 + 1;
   localparam int ENTRIES = OP_ENTRIES + 4;
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
@@ -69,8 +69,10 @@ module ahc_slice #(
   logic [191:0] head_flit;
   logic         head_port;
   logic         head_checked;
+  logic         head_record_live;
   logic         head_record_match;
   logic         head_record_gen;
+  logic [3:0]   head_record_group;
   logic         pop;
   logic         check_read;
   logic [6:0]   check_address;
@@ -82,6 +84,7 @@ module ahc_slice #(
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .epoch              (epoch),
     .req0_valid         (req0_valid),
     .req0_flit          (req0_flit),
     .req1_valid         (req1_valid),
@@ -91,8 +94,10 @@ module ahc_slice #(
     .head_flit          (head_flit),
     .head_port          (head_port),
     .head_checked       (head_checked),
+    .head_record_live   (head_record_live),
     .head_record_match  (head_record_match),
     .head_record_gen    (head_record_gen),
+    .head_record_group  (head_record_group),
     .pop                (pop),
     .check_read         (check_read),
     .check_address      (check_address),
@@ -195,8 +200,10 @@ module ahc_slice #(
     .head_flit            (head_flit),
     .head_port            (head_port),
     .head_checked         (head_checked),
+    .head_record_live     (head_record_live),
     .head_record_match    (head_record_match),
     .head_record_gen      (head_record_gen),
+    .head_record_group    (head_record_group),
     .pop                  (pop),
     .invalidate           (invalidate),
     .invalidate_address   (invalidate_address),

@@ -2,7 +2,7 @@
 
 module ahc_slice_control #(
   parameter int LINES = 40,
-  parameter int OP_ENTRIES = 2 * LINES - 64,
+  parameter int OP_ENTRIES = 2 * LINES - 64 + 1,
   parameter int ENTRIES = OP_ENTRIES + 4,
   parameter int INDEX_BITS = $clog2(ENTRIES)
 ) (
@@ -16,8 +16,10 @@ module ahc_slice_control #(
   input  logic [191:0]          head_flit,
   input  logic                  head_port,
   input  logic                  head_checked,
+  input  logic                  head_record_live,
   input  logic                  head_record_match,
   input  logic                  head_record_gen,
+  input  logic [3:0]            head_record_group,
   output logic                  pop,
   output logic                  invalidate,
   output logic [6:0]            invalidate_address,
@@ -137,6 +139,7 @@ module ahc_slice_control #(
   logic [LINES-1:0] line_fill;
   logic [LINES-1:0] line_pair;
   logic [LINES-1:0] line_lock;
+  logic [LINES-1:0] line_evict;
   logic [34:0]      line_tag [LINES];
   logic [15:0]      line_dirty [LINES];
   location_t        line_location [LINES][2];
@@ -166,6 +169,7 @@ module ahc_slice_control #(
   logic [15:0]      miss_dirty;
   location_t        miss_location [2];
   logic [5:0]       miss_slot;
+  logic             miss_lock;
   logic [1:0]       mreq_credits;
   logic             mreq_credit_q;
   logic             macro_pending;
@@ -202,8 +206,6 @@ module ahc_slice_control #(
   logic             invalidate_pending;
   logic             relookup_mode;
   logic             lookup_relookup_q;
-  logic             drain_done_q;
-  logic [INDEX_BITS-1:0] drain_entry_q;
   logic             lookup_walk_q;
   logic [2:0]       relookup_index_q;
   logic [34:0]      relookup_tag_q;
@@ -303,6 +305,7 @@ module ahc_slice_control #(
   logic             select_fill;
   logic             select_pair;
   logic             select_lock;
+  logic             select_evict;
   logic [5:0]       select_slot;
 
   assign walk_lookup = walk_state == WALK_LOOKUP;
@@ -332,6 +335,7 @@ module ahc_slice_control #(
     select_fill = 1'b0;
     select_pair = 1'b0;
     select_lock = 1'b0;
+    select_evict = 1'b0;
     select_slot = '0;
     for (int l = 0; l < LINES; l++) begin
       if (select_vector[l]) begin
@@ -339,6 +343,7 @@ module ahc_slice_control #(
         select_fill = select_fill | line_fill[l];
         select_pair = select_pair | line_pair[l];
         select_lock = select_lock | line_lock[l];
+        select_evict = select_evict | line_evict[l];
         select_slot = select_slot | 6'(l);
       end
     end
@@ -379,10 +384,9 @@ module ahc_slice_control #(
   always_comb begin
     for (int l = 0; l < LINES; l++)
       eligible[l] = !line_valid[l] ||
-                    (!line_lock[l] && !line_fill[l] &&
+                    (!line_lock[l] && !line_fill[l] && !line_evict[l] &&
                      !(s3_valid && s3_kind == KIND_DONE && s3_slot == 6'(l)) &&
-                     !(s4_operation && s4_slot == 6'(l)) &&
-                     !(drain_done_q && entry_slot[drain_entry_q] == 6'(l)));
+                     !(s4_operation && s4_slot == 6'(l)));
     victim_ok = victim_valid_q && eligible[victim_q];
     miss_ok = victim_ok && |pair_free && miss_state == MISS_IDLE;
   end
@@ -407,29 +411,51 @@ module ahc_slice_control #(
 
   // Retry groups
 
-  logic       oldest_valid;
-  logic [3:0] oldest;
-  logic [3:0] oldest_target;
-  logic       reserve_now;
-  logic       head_resend_ok;
-  logic       head_needs_free;
-  logic       grant_ready;
-  logic       group_filling;
-  logic       walk_complete;
+  logic              oldest_valid;
+  logic [3:0]        oldest;
+  logic [3:0]        oldest_target;
+  logic              head_record_owned;
+  logic              head_resend_ok;
+  logic              head_consume;
+  logic              head_needs_free;
+  logic              free_left;
+  logic [GROUPS-1:0] granted_short;
+  logic              reserve_granted;
+  logic [3:0]        granted_pick;
+  logic              reserve_oldest;
+  logic              reserve_now;
+  logic [3:0]        reserve_group;
+  logic              grant_ready;
+  logic              group_filling;
+  logic              walk_complete;
+  logic              oldest_prepared;
 
   assign oldest_valid = wait_count != 5'd0;
   assign oldest = waiting_group[wait_read];
   assign oldest_target = chain_length[oldest] > 8'd8 ? 4'd8 : chain_length[oldest][3:0];
 
-  assign head_resend_ok = head_valid && head_retry && head_checked && !head_bad &&
-                          head_record_match && expected[head_group] != 8'd0 &&
-                          head_record_gen == granted_gen[head_group];
+  // A live record of a granted chain decides the resend. A resend that holds such a
+  // record but fails the address or request checks still counts as the record's
+  // resend, so that the group's expected count reaches 0.
+  assign head_record_owned = head_valid && head_retry && head_checked && head_record_live &&
+                             expected[head_record_group] != 8'd0 &&
+                             head_record_gen == granted_gen[head_record_group];
+  assign head_resend_ok = head_record_owned && head_record_match && !head_bad;
+  assign head_consume = head_record_owned && !head_resend_ok;
   assign head_needs_free = head_resend_ok && reserved[head_group] == 4'd0;
 
-  // Reserve one freed entry at a time for the oldest waiting group
-  assign reserve_now = oldest_valid && expected[oldest] == 8'd0 &&
-                       reserved[oldest] < oldest_target &&
-                       free_unreserved != 4'd0 && !head_needs_free;
+  // Reserve in order: the resend at the head, granted groups, the oldest group
+  assign free_left = head_needs_free ? free_unreserved > 4'd1 : free_unreserved != 4'd0;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      granted_short[g] = expected[g] > {4'b0, reserved[g]};
+    granted_pick = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (granted_short[g])
+        granted_pick = 4'(g);
+    end
+  end
 
   always_comb begin
     group_filling = 1'b0;
@@ -440,8 +466,16 @@ module ahc_slice_control #(
   end
 
   assign walk_complete = walk_state == WALK_IDLE && walk_done == chain_length[oldest];
-  assign grant_ready = oldest_valid && expected[oldest] == 8'd0 &&
-                       reserved[oldest] == oldest_target && walk_complete && !group_filling &&
+  assign oldest_prepared = oldest_valid && expected[oldest] == 8'd0 && walk_complete &&
+                           !group_filling;
+
+  assign reserve_granted = |granted_short && free_left;
+  assign reserve_oldest = !reserve_granted && oldest_prepared &&
+                          reserved[oldest] < oldest_target && free_left;
+  assign reserve_now = reserve_granted || reserve_oldest;
+  assign reserve_group = reserve_granted ? granted_pick : oldest;
+
+  assign grant_ready = oldest_prepared && reserved[oldest] == oldest_target &&
                        (!chain_ports[oldest][0] || avail[0] != 3'd0) &&
                        (!chain_ports[oldest][1] || avail[1] != 3'd0);
 
@@ -450,23 +484,6 @@ module ahc_slice_control #(
                          queue_waiting[relookup_index_q];
   assign walk_mode = !queue_any_ready && !grant_ready && lookup_walk_q && walk_lookup;
   assign queue_mode = queue_any_ready || relookup_mode;
-
-  // Write-back engine requests
-
-  logic      writeback_half;
-  location_t writeback_location;
-  logic      writeback_turn;
-  logic      writeback_macro;
-  logic      writeback_wbuf;
-  logic      s3_reads_wbuf;
-
-  assign s3_reads_wbuf = s3_valid && s3_kind == KIND_DONE && s3_from_wbuf;
-  assign writeback_half = miss_state == MISS_WRITE1;
-  assign writeback_location = miss_location[writeback_half];
-  assign writeback_turn = (miss_state == MISS_WRITE0 || miss_state == MISS_WRITE1) &&
-                          mreq_credits != 2'd0 && !macro_pending;
-  assign writeback_macro = writeback_turn && !writeback_location[7];
-  assign writeback_wbuf = writeback_turn && writeback_location[7] && !s3_reads_wbuf;
 
   // Issue
 
@@ -491,6 +508,7 @@ module ahc_slice_control #(
   logic        walk_step;
   logic        walk_lock;
   logic        resend_accept;
+  logic        resend_consume;
   logic        can_respond;
   logic [5:0]  miss_victim;
 
@@ -520,10 +538,9 @@ module ahc_slice_control #(
     walk_step = 1'b0;
     walk_lock = 1'b0;
     resend_accept = 1'b0;
+    resend_consume = 1'b0;
 
-    if (writeback_macro) begin
-      // The write-back reads a macro in this cycle
-    end else if (queue_any_ready) begin
+    if (queue_any_ready) begin
       // Issue a queued operation whose line has arrived
       if (can_respond && (select_location[7] || allocate_any)) begin
         issue_valid = 1'b1;
@@ -540,7 +557,9 @@ module ahc_slice_control #(
       do_grant = 1'b1;
     end else if (relookup_mode) begin
       // Perform a queued miss, wait for its line, or start its fill
-      if (hit && !select_fill) begin
+      if (hit && select_evict) begin
+        // The line is written back first
+      end else if (hit && !select_fill) begin
         if (can_respond && (select_location[7] || allocate_any)) begin
           issue_valid = 1'b1;
           issue_ports = issue_payload.port ? 2'b10 : 2'b01;
@@ -556,7 +575,9 @@ module ahc_slice_control #(
       end
     end else if (walk_mode) begin
       // Make a line of the oldest chain resident and lock it
-      if (hit) begin
+      if (hit && select_evict) begin
+        // The line is written back first
+      end else if (hit) begin
         walk_step = 1'b1;
         walk_lock = !select_lock && lock_room;
       end else if (!lock_room) begin
@@ -574,6 +595,8 @@ module ahc_slice_control #(
           issue_valid = 1'b1;
           issue_kind = KIND_ERROR;
           issue_ports = head_port ? 2'b10 : 2'b01;
+          resend_consume = head_consume;
+          take_reserved = head_consume && reserved[head_record_group] != 4'd0;
         end
       end else if (!head_retry && (chain_length[head_group] != 8'd0 ||
                                    free_unreserved <= {3'b0, reserve_now})) begin
@@ -586,7 +609,7 @@ module ahc_slice_control #(
         end
       end else if (!head_retry || reserved[head_group] != 4'd0 || free_unreserved != 4'd0) begin
         // Perform, wait for the line, start its fill or queue behind older misses
-        if (hit && !select_fill && !head_join) begin
+        if (hit && !select_fill && !select_evict && !head_join) begin
           if (can_respond && (select_location[7] || allocate_any)) begin
             pop = 1'b1;
             accept = 1'b1;
@@ -595,7 +618,7 @@ module ahc_slice_control #(
             issue_read_macro = !select_location[7];
             issue_in_place = select_location[7];
           end
-        end else if (hit && select_fill && !head_join) begin
+        end else if (hit && select_fill && !select_evict && !head_join) begin
           pop = 1'b1;
           accept = 1'b1;
           do_enqueue = 1'b1;
@@ -617,6 +640,24 @@ module ahc_slice_control #(
     end
   end
 
+  // Write-back engine requests
+
+  logic      writeback_half;
+  location_t writeback_location;
+  logic      writeback_turn;
+  logic      writeback_macro;
+  logic      writeback_wbuf;
+  logic      s3_reads_wbuf;
+
+  assign s3_reads_wbuf = s3_valid && s3_kind == KIND_DONE && s3_from_wbuf;
+  assign writeback_half = miss_state == MISS_WRITE1;
+  assign writeback_location = miss_location[writeback_half];
+  assign writeback_turn = (miss_state == MISS_WRITE0 || miss_state == MISS_WRITE1) &&
+                          mreq_credits != 2'd0 && !macro_pending;
+  assign writeback_macro = writeback_turn && !writeback_location[7] &&
+                           !(issue_read_macro && select_location[6] == writeback_location[6]);
+  assign writeback_wbuf = writeback_turn && writeback_location[7] && !s3_reads_wbuf;
+
   // Drain of write buffer entries into free macro rows
 
   logic                  drain_any;
@@ -625,18 +666,16 @@ module ahc_slice_control #(
   logic                  drain_go;
   logic                  drain_macro;
   logic [5:0]            read_row [2];
-  logic                  drain_macro_q;
-  logic [5:0]            drain_row_q;
-  logic                  drain_cancel;
 
+  // Skip entries that the operation in lookup or a later stage uses
   always_comb begin
     drain_any = 1'b0;
     drain_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (entry_state[e] == ENTRY_OWNED &&
+          !(select_location[7] && select_location[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
           !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e)) &&
           !(s4_operation && s4_entry == INDEX_BITS'(e)) &&
-          !(drain_done_q && drain_entry_q == INDEX_BITS'(e)) &&
           entry_slot[e] != victim_q) begin
         drain_any = 1'b1;
         drain_entry = INDEX_BITS'(e);
@@ -663,26 +702,6 @@ module ahc_slice_control #(
       macro_write[m] = drain_go && drain_macro == 1'(m);
       macro_enable[m] = macro_read[m] || macro_write[m];
       macro_address[m] = macro_write[m] ? free_row[m] : read_row[m];
-    end
-  end
-
-  // Move the drained half's location a cycle after the macro write. An operation
-  // that took the entry in the cycle of the write, or takes it now, keeps the half
-  // in the entry, and the macro row is freed again.
-  assign drain_cancel = (s3_reads_wbuf && s3_entry == drain_entry_q) ||
-                        (issue_in_place && select_location[INDEX_BITS-1:0] == drain_entry_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_done_q <= 1'b0;
-      drain_entry_q <= '0;
-      drain_macro_q <= 1'b0;
-      drain_row_q <= '0;
-    end else begin
-      drain_done_q <= drain_go;
-      drain_entry_q <= drain_entry;
-      drain_macro_q <= drain_macro;
-      drain_row_q <= free_row[drain_macro];
     end
   end
 
@@ -724,7 +743,7 @@ module ahc_slice_control #(
   assign record_read_enable = check_read || walk_read;
   assign record_read_address = check_read ? check_address : walk_cursor;
 
-  assign invalidate = resend_accept;
+  assign invalidate = resend_accept || resend_consume;
   assign invalidate_address = head_record_address;
 
   always_comb begin
@@ -736,7 +755,7 @@ module ahc_slice_control #(
     end else begin
       record_write_enable = do_retry;
       record_write_address = head_record_address;
-      record_write_data = {13'b0, chain_tail[head_group], head_address[43:6], head_group,
+      record_write_data = {12'b0, epoch, chain_tail[head_group], head_address[43:6], head_group,
                            chain_gen[head_group], 1'b1};
       record_write_mask = '1;
     end
@@ -844,11 +863,17 @@ module ahc_slice_control #(
   logic [5:0]  read_row_q [2];
   logic [63:0] row_clear [2];
   logic        victim_dirty;
+  logic        install_now;
+  logic        evict_done;
+  logic [3:0]  resend_group;
   logic        release_locks;
 
   assign issue_operation = issue_valid && issue_kind == KIND_DONE;
   assign victim_dirty = line_valid[miss_victim] && line_dirty[miss_victim] != 16'd0;
-  assign release_locks = resend_accept && expected[head_group] == 8'd1;
+  assign install_now = do_allocate && !victim_dirty;
+  assign evict_done = miss_state == MISS_WRITE1 && (writeback_macro || writeback_wbuf);
+  assign resend_group = resend_consume ? head_record_group : head_group;
+  assign release_locks = (resend_accept || resend_consume) && expected[resend_group] == 8'd1;
 
   always_comb begin
     issue_dirty = '0;
@@ -864,8 +889,6 @@ module ahc_slice_control #(
         row_set[m][free_row[m]] = 1'b1;
       if (read_done_q[m])
         row_clear[m][read_row_q[m]] = 1'b1;
-      if (drain_done_q && drain_cancel && drain_macro_q == 1'(m))
-        row_clear[m][drain_row_q] = 1'b1;
     end
     if (do_allocate && !victim_dirty && line_valid[miss_victim]) begin
       for (int h = 0; h < 2; h++) begin
@@ -906,13 +929,13 @@ module ahc_slice_control #(
 
     ahc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (do_allocate && miss_victim == 6'(l)),
+      .enable      ((install_now && miss_victim == 6'(l)) || (evict_done && miss_slot == 6'(l))),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );
 
     always_ff @(posedge tag_clk) begin
-      tag_q <= lookup_tag;
+      tag_q <= evict_done ? miss_new_line[37:3] : lookup_tag;
     end
 
     assign line_tag[l] = tag_q;
@@ -924,6 +947,7 @@ module ahc_slice_control #(
       line_fill <= '0;
       line_pair <= '0;
       line_lock <= '0;
+      line_evict <= '0;
       for (int l = 0; l < LINES; l++) begin
         line_dirty[l] <= '0;
         line_location[l][0] <= '0;
@@ -952,10 +976,10 @@ module ahc_slice_control #(
       end
 
       // Point a drained half at its macro row
-      if (drain_done_q && !drain_cancel) begin
-        line_location[entry_slot[drain_entry_q]][entry_half[drain_entry_q]] <=
-          {1'b0, drain_macro_q, drain_row_q};
-        entry_state[drain_entry_q] <= ENTRY_FREE;
+      if (drain_go) begin
+        line_location[entry_slot[drain_entry]][entry_half[drain_entry]] <=
+          {1'b0, drain_macro, free_row[drain_macro]};
+        entry_state[drain_entry] <= ENTRY_FREE;
       end
 
       // Hand a victim's halves to the write-back and install the new line
@@ -968,9 +992,10 @@ module ahc_slice_control #(
           end
         end
         line_valid[miss_victim] <= 1'b1;
-        line_fill[miss_victim] <= 1'b1;
+        line_fill[miss_victim] <= !victim_dirty;
+        line_evict[miss_victim] <= victim_dirty;
         line_pair[miss_victim] <= new_pair;
-        line_lock[miss_victim] <= allocate_lock;
+        line_lock[miss_victim] <= allocate_lock && !victim_dirty;
         line_dirty[miss_victim] <= '0;
         entry_state[OP_ENTRIES + 2 * int'(new_pair)] <= ENTRY_FILLING;
         entry_state[OP_ENTRIES + 2 * int'(new_pair) + 1] <= ENTRY_FILLING;
@@ -978,6 +1003,13 @@ module ahc_slice_control #(
 
       if (writeback_wbuf)
         entry_state[writeback_location[INDEX_BITS-1:0]] <= ENTRY_FREE;
+
+      // Keep a dirty victim in the lookup until its last beat is sent
+      if (evict_done) begin
+        line_evict[miss_slot] <= 1'b0;
+        line_fill[miss_slot] <= 1'b1;
+        line_lock[miss_slot] <= miss_lock;
+      end
 
       // Install a completed fill
       for (int p = 0; p < 2; p++) begin
@@ -1001,7 +1033,7 @@ module ahc_slice_control #(
       end
       if (release_locks) begin
         for (int l = 0; l < LINES; l++) begin
-          if (line_tag[l][9:6] == head_group)
+          if (line_tag[l][9:6] == resend_group)
             line_lock[l] <= 1'b0;
         end
       end
@@ -1129,6 +1161,7 @@ module ahc_slice_control #(
       macro_pending_sel <= 1'b0;
       macro_pending_last <= 1'b0;
       miss_slot <= '0;
+      miss_lock <= 1'b0;
     end else begin
       mreq_credit_q <= mreq_credit;
       mreq_credits <= mreq_credits + {1'b0, mreq_credit_q} - {1'b0, mreq_spend};
@@ -1139,6 +1172,7 @@ module ahc_slice_control #(
         MISS_IDLE: begin
           if (do_allocate) begin
             miss_slot <= miss_victim;
+            miss_lock <= allocate_lock;
             miss_state <= victim_dirty ? MISS_WRITE0 : MISS_READ;
           end
         end
@@ -1182,8 +1216,8 @@ module ahc_slice_control #(
       used <= used + {3'b0, accept} - {3'b0, sent_valid && sent_holds};
       reserved_total <= reserved_total + {3'b0, reserve_now} - {3'b0, take_reserved};
       for (int g = 0; g < GROUPS; g++) begin
-        reserved[g] <= reserved[g] + {3'b0, reserve_now && oldest == 4'(g)} -
-                       {3'b0, take_reserved && head_group == 4'(g)};
+        reserved[g] <= reserved[g] + {3'b0, reserve_now && reserve_group == 4'(g)} -
+                       {3'b0, take_reserved && resend_group == 4'(g)};
       end
       for (int p = 0; p < 2; p++) begin
         avail[p] <= avail[p] - {2'b0, issue_valid && issue_ports[p]} +
@@ -1211,7 +1245,7 @@ module ahc_slice_control #(
       invalidate_pending <= 1'b0;
       invalidate_pending_address <= '0;
     end else begin
-      invalidate_pending <= resend_accept;
+      invalidate_pending <= resend_accept || resend_consume;
       invalidate_pending_address <= head_record_address;
 
       if (do_retry) begin
@@ -1236,8 +1270,8 @@ module ahc_slice_control #(
       wait_count <= wait_count + {4'b0, do_retry && chain_length[head_group] == 8'd0} -
                     {4'b0, do_grant};
 
-      if (resend_accept)
-        expected[head_group] <= expected[head_group] - 8'd1;
+      if (resend_accept || resend_consume)
+        expected[resend_group] <= expected[resend_group] - 8'd1;
     end
   end
 

@@ -4,6 +4,7 @@ module ahc_slice_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         epoch,
 
   input  logic         req0_valid,
   input  logic [191:0] req0_flit,
@@ -15,8 +16,10 @@ module ahc_slice_ingress (
   output logic [191:0] head_flit,
   output logic         head_port,
   output logic         head_checked,
+  output logic         head_record_live,
   output logic         head_record_match,
   output logic         head_record_gen,
+  output logic [3:0]   head_record_group,
   input  logic         pop,
 
   output logic         check_read,
@@ -34,8 +37,10 @@ module ahc_slice_ingress (
   logic [191:0] entry_flit [DEPTH];
   logic [DEPTH-1:0] entry_port;
   logic [DEPTH-1:0] checked;
+  logic [DEPTH-1:0] record_live;
   logic [DEPTH-1:0] record_match;
   logic [DEPTH-1:0] record_gen;
+  logic [3:0]       record_group [DEPTH];
   logic [DEPTH-1:0] in_flight;
   logic [DEPTH-1:0] poisoned;
   logic [2:0] read_pointer;
@@ -134,8 +139,11 @@ module ahc_slice_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checked <= '0;
+      record_live <= '0;
       record_match <= '0;
       record_gen <= '0;
+      for (int i = 0; i < DEPTH; i++)
+        record_group[i] <= '0;
       in_flight <= '0;
       poisoned <= '0;
       entry_port <= '0;
@@ -155,9 +163,11 @@ module ahc_slice_ingress (
       if (check_pending) begin
         checked[check_index] <= 1'b1;
         in_flight[check_index] <= 1'b0;
-        record_match[check_index] <= record_data[0] && !poisoned[check_index] &&
-                                     record_data[43:6] == entry_flit[check_index][48:11];
+        record_live[check_index] <= record_data[0] && record_data[51] == epoch &&
+                                    !poisoned[check_index];
+        record_match[check_index] <= record_data[43:6] == entry_flit[check_index][48:11];
         record_gen[check_index] <= record_data[1];
+        record_group[check_index] <= record_data[5:2];
       end
 
       // Drop a match whose record is being consumed
@@ -165,7 +175,7 @@ module ahc_slice_ingress (
         if ((invalidate && invalidate_address == {entry_port[i], entry_flit[i][182:177]}) ||
             (invalidate_q && invalidate_address_q == {entry_port[i], entry_flit[i][182:177]})) begin
           poisoned[i] <= 1'b1;
-          record_match[i] <= 1'b0;
+          record_live[i] <= 1'b0;
         end
       end
 
@@ -173,7 +183,7 @@ module ahc_slice_ingress (
         if (write_entry[i]) begin
           entry_port[i] <= write_from_1[i];
           checked[i] <= write_from_1[i] ? !req1_flit[191] : !req0_flit[191];
-          record_match[i] <= 1'b0;
+          record_live[i] <= 1'b0;
           in_flight[i] <= 1'b0;
           poisoned[i] <= 1'b0;
         end
@@ -214,7 +224,9 @@ module ahc_slice_ingress (
   assign head_flit = head_flit_q;
   assign head_port = head_port_q;
   assign head_checked = checked[read_pointer];
+  assign head_record_live = record_live[read_pointer];
   assign head_record_match = record_match[read_pointer];
   assign head_record_gen = record_gen[read_pointer];
+  assign head_record_group = record_group[read_pointer];
 
 endmodule

@@ -1,7 +1,7 @@
 // Write buffer storage
 
 module ahc_slice_wbuf #(
-  parameter int OP_ENTRIES = 16,
+  parameter int OP_ENTRIES = 17,
   parameter int ENTRIES = OP_ENTRIES + 4,
   parameter int INDEX_BITS = $clog2(ENTRIES)
 ) (

@@ -128,6 +128,14 @@ module slice_smoke_tb;
   int           grant_count;
   int           error_count;
   int           last_done_cycle;
+  bit           expect_error [2][64];
+  logic [43:0]  resend_address [2][64];
+  bit           resend_altered [2][64];
+  logic [191:0] stale_flit;
+  int           stale_group;
+  bit           stale_armed;
+  int           expected_errors;
+  int           last_tag;
   int           first_done_cycle;
   int           latency;
   bit           trace = $test$plusargs("trace");
@@ -163,8 +171,21 @@ module slice_smoke_tb;
         @(posedge clk);
     end
     tag_busy[port][tag] = 1'b1;
+    last_tag = tag;
     outstanding[port][tag] = make_flit(opcode, size, address, operand, compare, tag, 1'b0);
     send_queue[port].push_back(outstanding[port][tag]);
+  endtask
+
+  // Send a flit as given and expect ERROR for it
+  task automatic request_error(int port, logic [191:0] flit);
+    int tag;
+    tag = int'(flit[182:177]);
+    while (tag_busy[port][tag])
+      @(posedge clk);
+    tag_busy[port][tag] = 1'b1;
+    expect_error[port][tag] = 1'b1;
+    outstanding[port][tag] = flit;
+    send_queue[port].push_back(flit);
   endtask
 
   always @(posedge clk) begin
@@ -261,6 +282,11 @@ module slice_smoke_tb;
           if (!tag_busy[port][tag]) begin
             $display("BENCH FAIL DONE for idle tag %0d port %0d", tag, port);
             errors++;
+          end else if (expect_error[port][tag]) begin
+            $display("BENCH FAIL DONE for port %0d tag %0d, ERROR expected", port, tag);
+            errors++;
+            expect_error[port][tag] = 1'b0;
+            tag_busy[port][tag] = 1'b0;
           end else begin
             expected = execute(outstanding[port][tag]);
             if (rsp_flit[79:16] !== expected) begin
@@ -281,6 +307,10 @@ module slice_smoke_tb;
           end
         end
         2'd1: begin
+          if (expect_error[port][tag]) begin
+            $display("BENCH FAIL RETRY for port %0d tag %0d, ERROR expected", port, tag);
+            errors++;
+          end
           retried[port].push_back(outstanding[port][tag]);
           retry_count++;
         end
@@ -293,16 +323,33 @@ module slice_smoke_tb;
             flit = retried[port].pop_front();
             if (flit[5+18 -: 4] == rsp_flit[86:83]) begin
               flit[191] = 1'b1;
+              if (resend_altered[port][flit[182:177]]) begin
+                flit[48:5] = resend_address[port][flit[182:177]];
+                resend_altered[port][flit[182:177]] = 1'b0;
+                expect_error[port][flit[182:177]] = 1'b1;
+              end
               send_queue[port].push_back(flit);
             end else begin
               retried[port].push_back(flit);
             end
           end
+          if (stale_armed && int'(rsp_flit[86:83]) == stale_group) begin
+            stale_armed = 1'b0;
+            tag_busy[0][stale_flit[182:177]] = 1'b1;
+            expect_error[0][stale_flit[182:177]] = 1'b1;
+            outstanding[0][stale_flit[182:177]] = stale_flit;
+            send_queue[0].push_back(stale_flit);
+          end
         end
         default: begin
-          $display("BENCH FAIL ERROR response port %0d tag %0d", port, tag);
+          if (expect_error[port][tag] && rsp_flit[79:16] == 64'd0) begin
+            expected_errors++;
+          end else begin
+            $display("BENCH FAIL ERROR response port %0d tag %0d", port, tag);
+            errors++;
+          end
           error_count++;
-          errors++;
+          expect_error[port][tag] = 1'b0;
           tag_busy[port][tag] = 1'b0;
         end
       endcase
@@ -315,6 +362,7 @@ module slice_smoke_tb;
     int          due;
     logic [43:0] address;
     logic [9:0]  id;
+    logic [63:0] words [8];
   } read_t;
 
   read_t       reads [$];
@@ -349,6 +397,8 @@ module slice_smoke_tb;
         entry.due = cycle + MEMORY_LATENCY;
         entry.address = mreq_addr;
         entry.id = mreq_id;
+        for (int w = 0; w < 8; w++)
+          entry.words[w] = l2_read({mreq_addr[43:6], 3'(w)});
         reads.push_back(entry);
         if (trace) $display("%0d read %h id %h", cycle, mreq_addr, mreq_id);
         line_reads++;
@@ -377,7 +427,7 @@ module slice_smoke_tb;
         mrsp_half <= 1'(beat - 1);
         mrsp_id <= returning.id;
         for (int w = 0; w < 4; w++)
-          mrsp_rdata[64 * w +: 64] <= l2_read({returning.address[43:6], 1'(beat - 1), 2'(w)});
+          mrsp_rdata[64 * w +: 64] <= returning.words[4 * (beat - 1) + w];
         beat = beat == 2 ? 0 : beat + 1;
       end
     end
@@ -416,8 +466,11 @@ module slice_smoke_tb;
     for (int p = 0; p < 2; p++) begin
       send_queue[p].delete();
       retried[p].delete();
-      for (int t = 0; t < 64; t++)
+      for (int t = 0; t < 64; t++) begin
         tag_busy[p][t] = 1'b0;
+        expect_error[p][t] = 1'b0;
+        resend_altered[p][t] = 1'b0;
+      end
     end
     ref_words = l2_words;
     retries_at_reset = retry_count;
@@ -426,8 +479,40 @@ module slice_smoke_tb;
     @(posedge clk);
   endtask
 
+  // Occupy every queue entry with operations to one missing line
+  task automatic block_queue(int port, int line, int group);
+    for (int i = 0; i < 8; i++)
+      request(port, 0, 1'b1, address_of(line, i % 4, group), 64'd1);
+  endtask
+
+  task automatic wait_retries(int count);
+    while (retry_count < count)
+      @(posedge clk);
+  endtask
+
+  task automatic check_answered(string name);
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < 64; t++) begin
+        if (tag_busy[p][t]) begin
+          $display("BENCH FAIL %s: port %0d tag %0d never answered", name, p, t);
+          errors++;
+          tag_busy[p][t] = 1'b0;
+        end
+      end
+      if (retried[p].size() != 0) begin
+        $display("BENCH FAIL %s: %0d requests on port %0d wait for a GRANT", name,
+                 retried[p].size(), p);
+        errors++;
+        retried[p].delete();
+      end
+    end
+  endtask
+
   int start_cycle;
+  int errors_before;
+  int retries_before;
   logic [31:0] counter_value;
+  logic [43:0] address;
 
   initial begin
     reg_sel = 1'b0;
@@ -539,14 +624,108 @@ module slice_smoke_tb;
       errors++;
     end
 
-    for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < 64; t++) begin
-        if (tag_busy[p][t]) begin
-          $display("BENCH FAIL port %0d tag %0d never answered", p, t);
-          errors++;
-        end
+
+    // Error checks come before the retry rules
+    $display("test: error checks");
+    expected_errors = 0;
+    request_error(0, make_flit(12, 1'b1, address_of(5, 0, 0), 64'd1, 64'd0, 40, 1'b0));
+    address = address_of(5, 0, 0);
+    address[2] = 1'b1;
+    request_error(0, make_flit(0, 1'b1, address, 64'd1, 64'd0, 41, 1'b0));
+    address[2] = 1'b0;
+    address[1] = 1'b1;
+    request_error(1, make_flit(0, 1'b0, address, 64'd1, 64'd0, 42, 1'b0));
+    request_error(1, make_flit(0, 1'b1, address_of(5, 0, 0), 64'd1, 64'd0, 43, 1'b1));
+    wait_idle();
+    retries_before = retry_count;
+    block_queue(0, 500, 13);
+    for (int i = 0; i < 2; i++)
+      request(0, 0, 1'b1, address_of(510 + i, 0, 13), 64'd1);
+    wait_retries(retries_before + 2);
+    request_error(0, make_flit(13, 1'b1, address_of(510, 0, 13), 64'd1, 64'd0, 50, 1'b0));
+    wait_idle();
+    check_answered("error checks");
+    if (expected_errors != 5) begin
+      $display("BENCH FAIL %0d ERROR flits against 5", expected_errors);
+      errors++;
+    end
+
+    // Long chains in three groups on both ports
+    $display("test: chains longer than the queue");
+    block_queue(0, 600, 1);
+    for (int i = 0; i < 12; i++)
+      request(0, 0, 1'b1, address_of(610 + i % 6, 0, 2), 64'd1);
+    for (int i = 0; i < 12; i++)
+      request(1, 0, 1'b1, address_of(620 + i % 6, 1, 3), 64'd1);
+    for (int i = 0; i < 10; i++)
+      request(0, 0, 1'b1, address_of(630 + i % 5, 2, 4), 64'd1);
+    wait_idle();
+    check_answered("long chains");
+
+    // A resend with another line address counts as its record's resend
+    $display("test: resend with a changed address");
+    expected_errors = 0;
+    retries_before = retry_count;
+    block_queue(1, 520, 11);
+    for (int i = 0; i < 3; i++) begin
+      request(1, 0, 1'b1, address_of(530 + i, 0, 12), 64'd1);
+      if (i == 0) begin
+        resend_altered[1][last_tag] = 1'b1;
+        resend_address[1][last_tag] = address_of(540, 0, 12);
       end
     end
+    wait_idle();
+    check_answered("changed resend");
+    if (expected_errors != 1) begin
+      $display("BENCH FAIL %0d ERROR flits against 1", expected_errors);
+      errors++;
+    end
+    block_queue(1, 550, 11);
+    for (int i = 0; i < 2; i++)
+      request(1, 0, 1'b1, address_of(560 + i, 0, 12), 64'd1);
+    wait_idle();
+    check_answered("group after a changed resend");
+    if (retry_count < retries_before + 5) begin
+      $display("BENCH FAIL changed resend test saw %0d RETRY flits", retry_count - retries_before);
+      errors++;
+    end
+
+    // Touch lines while they are written back
+    $display("test: requests to lines being evicted");
+    for (int line = 0; line < 40; line++)
+      request(0, 0, 1'b1, address_of(700 + line, 0, 5), 64'd1);
+    wait_idle();
+    for (int i = 0; i < 40; i++) begin
+      request(0, 0, 1'b1, address_of(760 + i, 0, 5), 64'd1);
+      request(1, 0, 1'b1, address_of(700 + i, 1, 5), 64'd1);
+    end
+    wait_idle();
+    check_answered("eviction");
+
+    // A record written before a core reset does not match after it
+    $display("test: resend across a core reset");
+    retries_before = retry_count;
+    block_queue(0, 800, 15);
+    request(0, 0, 1'b1, address_of(810, 0, 14), 64'd1);
+    wait_retries(retries_before + 1);
+    stale_flit = outstanding[0][last_tag];
+    stale_flit[191] = 1'b1;
+    repeat (4) @(posedge clk);
+    core_reset();
+    expected_errors = 0;
+    block_queue(1, 820, 15);
+    stale_group = 14;
+    stale_armed = 1'b1;
+    for (int i = 0; i < 2; i++)
+      request(1, 0, 1'b1, address_of(830 + i, 0, 14), 64'd1);
+    wait_idle();
+    check_answered("reset resend");
+    if (stale_armed || expected_errors != 1) begin
+      $display("BENCH FAIL stale resend not answered ERROR");
+      errors++;
+    end
+
+    check_answered("end");
 
     if (errors == 0)
       $display("BENCH PASS");
@@ -557,7 +736,7 @@ module slice_smoke_tb;
 
   // Stop a hung run
   initial begin
-    #200000;
+    #400000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
