@@ -1,0 +1,147 @@
+# Scan chain stitching
+
+# Stitch the scan flops into SCAN_CHAINS chains by location, after global
+# placement. The flops are cut by x into strips of equal count. Each chain
+# runs south down the west half of its strip and back north up the east
+# half, so that both of its ends lie near the north edge. Each SDFH has only
+# QN, so every flop inverts: a chain of odd length delivers its input
+# inverted, which the chain file records. scan_out is gated by scan_en
+# through an AND cell, so that it stays at 0 in functional mode.
+set stitch_block [ord::get_db_block]
+set stitch_db [ord::get_db]
+set dbu [$stitch_block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set first_bit 0
+if {[info exists ::env(SCAN_FIRST_BIT)]} {
+  set first_bit $::env(SCAN_FIRST_BIT)
+}
+set gate_master_name AND2x2_ASAP7_75t_L
+if {[info exists ::env(SCAN_GATE_CELL)]} {
+  set gate_master_name $::env(SCAN_GATE_CELL)
+}
+set gate_master [$stitch_db findMaster $gate_master_name]
+set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+
+# Remove a constant or buffered driver that no longer drives anything
+proc remove_dead_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  if {![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
+}
+
+# Return the net on a pin, with a new one if it has none
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Collect scan flops with their places
+set flops {}
+foreach inst [$stitch_block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < 2 * $chain_count} {
+  utl::error FLW 931 "Scan stitch: only $flop_count scan flops for $chain_count chains."
+}
+set flops [lsort -integer -index 1 $flops]
+puts "Scan stitch: $flop_count flops into $chain_count chains"
+
+# Find the scan enable net on the flops, after port buffering
+set enable_net [[[lindex $flops 0 0] findITerm SE] getNet]
+
+set report [open $chain_file w]
+puts $report "# chain first_bit length inverting"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bit [expr {$first_bit + $chain}]
+  set start [expr {$chain * $flop_count / $chain_count}]
+  set end [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set strip [lrange $flops $start $end]
+  set half [expr {[llength $strip] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+  set order [concat $down $up]
+
+  # Link scan_in through the flops
+  set in_bterm [$stitch_block findBTerm "scan_in\[$bit\]"]
+  if {$in_bterm eq "NULL"} {
+    utl::error FLW 932 "Scan stitch: no port scan_in\[$bit\]."
+  }
+  set previous [$in_bterm getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $stitch_block "scan_in_$bit"]
+    $in_bterm connect $previous
+  }
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      utl::error FLW 933 "Scan stitch: [$inst getName]/SI is already connected."
+    }
+    $si connect $previous
+    set previous [pin_net [$inst findITerm QN] "scan_chain_${bit}_[$inst getName]"]
+  }
+
+  # Gate scan_out with scan_en
+  set out_bterm [$stitch_block findBTerm "scan_out\[$bit\]"]
+  if {$out_bterm eq "NULL"} {
+    utl::error FLW 934 "Scan stitch: no port scan_out\[$bit\]."
+  }
+  set old_net [$out_bterm getNet]
+  if {$old_net ne "NULL"} {
+    $out_bterm disconnect
+    remove_dead_driver $old_net
+  }
+  set out_net [odb::dbNet_create $stitch_block "scan_out_$bit"]
+  $out_bterm connect $out_net
+  set gate [odb::dbInst_create $stitch_block $gate_master "scan_out_gate_$bit"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $out_net
+
+  # Put the gate under its port for the legalizer
+  set pin_box [$out_bterm getBBox]
+  set gate_x [expr {[$pin_box xMin] - [[$gate getMaster] getWidth] / 2}]
+  set gate_y [expr {[$pin_box yMin] - 2 * [[$gate getMaster] getHeight]}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+
+  set length [llength $order]
+  set inverting [expr {$length % 2 == 1 ? "yes" : "no"}]
+  puts $report "$chain $bit $length $inverting"
+  puts "Scan stitch: chain $chain from scan_in\[$bit\] to scan_out\[$bit\], $length flops, inverting $inverting"
+}
+close $report

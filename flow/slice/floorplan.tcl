@@ -1,0 +1,50 @@
+# Slice macros and keep-outs
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+
+# Find the macros by master
+set line_srams {}
+set record_files {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_64x256 { lappend line_srams [$inst getName] }
+    fakeregfile_128x64 { lappend record_files [$inst getName] }
+  }
+}
+if {[llength $line_srams] != 2 || [llength $record_files] != 1} {
+  utl::error FLW 911 "Expected two fakeram7_64x256 and one fakeregfile_128x64, found $line_srams and $record_files."
+}
+set line_srams [lsort $line_srams]
+
+# Place the line SRAMs flush with the south corners. Their pins lie on the
+# west edge of the master, so the west copy is mirrored to face the centre.
+set sram_width [expr {double([[[$block findInst [lindex $line_srams 0]] getMaster] getWidth]) / $dbu}]
+set west_sram [lindex $line_srams 0]
+set east_sram [lindex $line_srams 1]
+place_macro -macro_name $west_sram -location [list $core_left $core_bottom] -orientation MY -exact
+place_macro -macro_name $east_sram -location [list [expr {$core_right - $sram_width}] $core_bottom] -orientation R0 -exact
+
+# Place the record file at the middle of the south edge, pins facing west
+set record_file [lindex $record_files 0]
+set record_width [expr {double([[[$block findInst $record_file] getMaster] getWidth]) / $dbu}]
+set record_left [expr {($core_left + $core_right - $record_width) / 2}]
+set record_left [expr {round($record_left / 0.054) * 0.054}]
+place_macro -macro_name $record_file -location [list $record_left $core_bottom] -orientation R0 -exact
+
+# Report the macros. The tap step cuts the rows MACRO_ROWS_HALO_X and _Y
+# around each macro, which keeps the pin edges clear for their M4 escapes.
+foreach name [list $west_sram $east_sram $record_file] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  puts [format "Macro %s (%s) at %.3f %.3f to %.3f %.3f" $name [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Swap every flop for its scan twin ahead of placement
+source flow/common/scan_swap.tcl

@@ -1,0 +1,63 @@
+# Slice flow targets
+
+SLICE_THREADS := 4
+SLICE_WORK = build/slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/ahc_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports
+
+# Keep DFFHQx4 out of synthesis, because it has no scan twin. The platform
+# sets DONT_USE_CELLS itself, so the list is given on the command line.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+  $(if $(SLICE_VERILOG),SLICE_VERILOG="$(SLICE_VERILOG)")
+
+SLICE_OPENROAD = openroad -no_init -threads $(SLICE_THREADS) -exit
+
+SLICE_PYTHON = $(or $(PYTHON_EXE),python3)
+SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  SLICE_RESULTS=$(SLICE_RESULTS) SLICE_REPORTS=$(SLICE_REPORTS) \
+  SLICE_SDC=constraints/ahc_slice.sdc
+
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-check
+
+# Each stage restarts from the saved database of the stage before, so run
+# them in order: synth, floorplan, place, cts.
+
+# Synthesize with the SRAM macros as black boxes
+slice-synth:
+	$(SLICE_FLOW) synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v
+
+# Outline, pins, macros, scan flops, taps and power grid
+slice-floorplan:
+	$(SLICE_FLOW) do-floorplan
+
+# Global placement, scan stitching, port buffering, detailed placement and
+# setup repair
+slice-place:
+	$(SLICE_FLOW) do-place
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_WORK)/placed.odb
+
+# Placed timing at the slow corner, cell counts, utilization and picture
+slice-report:
+	mkdir -p $(SLICE_REPORTS)
+	env $(SLICE_REPORT_ENV) $(SLICE_OPENROAD) flow/slice/report.tcl 2>&1 | tee $(SLICE_REPORTS)/placed.log
+	$(SLICE_PYTHON) flow/slice/picture.py $(SLICE_REPORTS)/placed_boxes.txt $(SLICE_REPORTS)/placed.png
+
+# Trial clock tree with insertion and skew at every corner
+slice-cts:
+	$(SLICE_FLOW) do-cts
+	cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_WORK)/cts.odb
+	mkdir -p $(SLICE_REPORTS)
+	for corner in slow typical fast; do \
+	  env $(SLICE_REPORT_ENV) SLICE_CORNER=$$corner $(SLICE_OPENROAD) flow/slice/clock_report.tcl; \
+	done 2>&1 | tee $(SLICE_REPORTS)/clock.log
+
+# Floorplan and scan targets on the placed slice
+slice-check:
+	env CHECK_DATABASE=$(SLICE_WORK)/placed.odb CHECK_CONFIG=flow/slice/config.mk CHECK_MAKE=flow/slice/slice.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_REPORTS)/check_floorplan.log; \
+	  exit $${PIPESTATUS[0]}

@@ -1,0 +1,637 @@
+// Cluster reference model and scoreboard
+
+package ahc_reference_pkg;
+
+  // Opcodes
+  localparam int OP_ADD  = 0;
+  localparam int OP_SMIN = 1;
+  localparam int OP_SMAX = 2;
+  localparam int OP_UMIN = 3;
+  localparam int OP_UMAX = 4;
+  localparam int OP_AND  = 5;
+  localparam int OP_OR   = 6;
+  localparam int OP_XOR  = 7;
+  localparam int OP_SWAP = 8;
+  localparam int OP_CAS  = 9;
+
+  // Response kinds
+  localparam int KIND_DONE  = 0;
+  localparam int KIND_RETRY = 1;
+  localparam int KIND_GRANT = 2;
+  localparam int KIND_ERROR = 3;
+
+  // Operation states
+  localparam int STATE_QUEUED  = 0;
+  localparam int STATE_SENT    = 1;
+  localparam int STATE_RETRIED = 2;
+  localparam int STATE_GRANTED = 3;
+  localparam int STATE_RESENT  = 4;
+  localparam int STATE_DONE    = 5;
+  localparam int STATE_ERROR   = 6;
+  localparam int STATE_LOST    = 7;
+  localparam int STATE_DROPPED = 8;
+
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  typedef struct packed {
+    logic        retry;
+    logic [7:0]  source;
+    logic [5:0]  tag;
+    logic [63:0] compare;
+    logic [63:0] operand;
+    logic [43:0] address;
+    logic        size;
+    logic [3:0]  opcode;
+  } request_flit_t;
+
+  typedef struct packed {
+    logic [8:0]  reserved;
+    logic [3:0]  group;
+    logic [2:0]  slice;
+    logic [63:0] old;
+    logic [7:0]  source;
+    logic [5:0]  tag;
+    logic [1:0]  kind;
+  } response_flit_t;
+
+  typedef struct {
+    request_flit_t flit;
+    int            port;
+    int            epoch;
+    int            state;
+    int            chain;
+    int            retries;
+    longint        release_cycle;
+    longint        sent_cycle;
+    longint        perform_cycle;
+    longint        response_cycle;
+    longint        retry_cycle;
+    logic [63:0]   old;
+    bit            expect_error;
+    bit            background;
+  } operation_t;
+
+  // Shared bench state
+  operation_t  operations[$];
+  int          pending[2][$];
+  longint      cycle;
+  int          epoch;
+  int          error_count;
+  longint      first_error_cycle = -1;
+  bit          verbose;
+  int          next_chain = 1;
+
+  // Requester settings, one entry per port
+  int          response_depth[2] = '{64, 64};
+  int          drain_interval[2] = '{0, 0};
+  int          resend_delay[2] = '{1, 1};
+  bit          early_response_credits[2];
+  int          tag_limit[2] = '{64, 64};
+  bit          requester_active[2];
+  int          outstanding[2];
+  int          request_credits[2];
+  int          special_pending[2];
+  int          submitted[2];
+
+  // Memory neighbor settings and state
+  int          memory_latency_min = 4;
+  int          memory_latency_max = 40;
+  int          memory_ready_percent = 80;
+  bit          memory_hold_returns;
+  bit          memory_stale_return;
+  bit          memory_active;
+  logic [511:0] l2_lines[logic [37:0]];
+  logic [511:0] start_lines[logic [37:0]];
+  bit          touched_words[logic [41:0]];
+
+  // Group and credit timing seen by the requesters
+  longint      grant_cycle[2][8][16];
+  int          grant_reads_outstanding[2][8][16];
+  longint      first_credit_cycle[2];
+  int          retries_seen[2][8][16];
+  int          reads_pending;
+
+  // Event counts since the last core reset, by slice
+  int          done_count[8];
+  int          retry_count[8];
+  int          grant_count[2][8];
+  int          read_count[8];
+  int          writeback_count;
+  int          out_of_order_count;
+  int          stale_delivered;
+  int          ready_stall_count;
+
+  // Scenario coverage
+  int          coverage_count[string];
+
+  // Random streams, one per process, so that a run repeats whatever order the processes wake in
+  localparam int STREAM_TEST      = 0;
+  localparam int STREAM_TRAFFIC   = 1;
+  localparam int STREAM_REQUESTER = 3;
+  localparam int STREAM_MEMORY    = 5;
+  localparam int STREAM_REGISTERS = 6;
+
+  int unsigned random_state[8];
+
+  function automatic void seed_streams(int seed);
+    for (int stream = 0; stream < 8; stream++)
+      random_state[stream] = 32'h9e37_79b9 * 32'(seed * 8 + stream + 1) ^ 32'h5bd1_e995;
+  endfunction
+
+  function automatic int unsigned random_word(int stream);
+    int unsigned state;
+    state = random_state[stream];
+    if (state == 0)
+      state = 32'h2545_f491;
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    random_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic int unsigned random_range(int stream, int unsigned high, int unsigned low = 0);
+    if (high <= low)
+      return low;
+    return low + random_word(stream) % (high - low + 1);
+  endfunction
+
+  // Report one failure
+  function automatic void fail(string message);
+    error_count++;
+    if (first_error_cycle < 0)
+      first_error_cycle = cycle;
+    if (error_count <= 40)
+      $display("MISMATCH cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void cover_point(string name);
+    if (coverage_count.exists(name))
+      coverage_count[name] = coverage_count[name] + 1;
+    else
+      coverage_count[name] = 1;
+  endfunction
+
+  function automatic int coverage_of(string name);
+    if (coverage_count.exists(name))
+      return coverage_count[name];
+    return 0;
+  endfunction
+
+  // Address hash
+  function automatic logic [2:0] slice_of(logic [43:0] address);
+    return address[8:6] ^ address[11:9] ^ address[14:12];
+  endfunction
+
+  function automatic logic [3:0] group_of(logic [43:0] address);
+    return address[18:15];
+  endfunction
+
+  // Build an address of a given slice and group
+  function automatic logic [43:0] make_address(int region, int slice, int group, int line, int offset);
+    logic [43:0] address;
+    address = '0;
+    address[43:19] = 25'(region * 64 + (line >> 6));
+    address[18:15] = 4'(group);
+    address[14:9] = 6'(line);
+    address[8:6] = 3'(slice) ^ address[11:9] ^ address[14:12];
+    address[5:0] = 6'(offset);
+    return address;
+  endfunction
+
+  // Initial L2 contents, a function of the address
+  function automatic logic [63:0] initial_word(logic [43:0] address);
+    logic [63:0] value;
+    value = {20'h5a3c9, address[43:3], 3'b0} * 64'h9e37_79b9_7f4a_7c15;
+    value = value ^ (value >> 29);
+    value = value * 64'hbf58_476d_1ce4_e5b9;
+    return value ^ (value >> 32);
+  endfunction
+
+  function automatic logic [511:0] initial_line(logic [37:0] line);
+    logic [511:0] data;
+    for (int word = 0; word < 8; word++)
+      data[word*64 +: 64] = initial_word({line, 6'(word * 8)});
+    return data;
+  endfunction
+
+  function automatic logic [511:0] l2_line(logic [37:0] line);
+    if (l2_lines.exists(line))
+      return l2_lines[line];
+    return initial_line(line);
+  endfunction
+
+  function automatic logic [63:0] start_word(logic [43:0] address);
+    logic [511:0] data;
+    if (start_lines.exists(address[43:6]))
+      data = start_lines[address[43:6]];
+    else
+      data = initial_line(address[43:6]);
+    return data[address[5:3]*64 +: 64];
+  endfunction
+
+  // New value of an operation at its own size
+  function automatic logic [63:0] atomic_result(int opcode, bit size, logic [63:0] old,
+                                                logic [63:0] operand, logic [63:0] compare);
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] c;
+    logic [63:0] result;
+    logic        less_signed;
+    logic        less_unsigned;
+    a = size ? old : {32'b0, old[31:0]};
+    b = size ? operand : {32'b0, operand[31:0]};
+    c = size ? compare : {32'b0, compare[31:0]};
+    less_unsigned = a < b;
+    if (size)
+      less_signed = $signed(a) < $signed(b);
+    else
+      less_signed = $signed(a[31:0]) < $signed(b[31:0]);
+    case (opcode)
+      OP_ADD:  result = a + b;
+      OP_SMIN: result = less_signed ? a : b;
+      OP_SMAX: result = less_signed ? b : a;
+      OP_UMIN: result = less_unsigned ? a : b;
+      OP_UMAX: result = less_unsigned ? b : a;
+      OP_AND:  result = a & b;
+      OP_OR:   result = a | b;
+      OP_XOR:  result = a ^ b;
+      OP_SWAP: result = b;
+      OP_CAS:  result = (a == c) ? b : a;
+      default: result = a;
+    endcase
+    if (!size)
+      result[63:32] = '0;
+    return result;
+  endfunction
+
+  function automatic bit error_expected(request_flit_t flit);
+    if (flit.opcode > 4'd9)
+      return 1;
+    if (flit.size && flit.address[2:0] != 3'b0)
+      return 1;
+    if (!flit.size && flit.address[1:0] != 2'b0)
+      return 1;
+    return 0;
+  endfunction
+
+  // Add an operation to a port's queue
+  function automatic int submit(int port, int opcode, bit size, logic [43:0] address,
+                                logic [63:0] operand, logic [63:0] compare = '0,
+                                longint release_cycle = 0, bit background = 0);
+    operation_t operation;
+    operation.flit = '0;
+    operation.flit.opcode = 4'(opcode);
+    operation.flit.size = size;
+    operation.flit.address = address;
+    operation.flit.operand = operand;
+    operation.flit.compare = compare;
+    submitted[port]++;
+    operation.flit.source = 8'(port * 128 + submitted[port] % 127);
+    operation.port = port;
+    operation.epoch = -1;
+    operation.state = STATE_QUEUED;
+    operation.chain = 0;
+    operation.retries = 0;
+    operation.release_cycle = release_cycle;
+    operation.sent_cycle = NEVER;
+    operation.perform_cycle = NEVER;
+    operation.response_cycle = NEVER;
+    operation.retry_cycle = NEVER;
+    operation.old = '0;
+    operation.expect_error = error_expected(operation.flit);
+    operation.background = background;
+    operations.push_back(operation);
+    pending[port].push_back(operations.size() - 1);
+    return operations.size() - 1;
+  endfunction
+
+  function automatic string describe(int index);
+    operation_t o;
+    o = operations[index];
+    return $sformatf("op %0d port %0d tag %0d opcode %0d size %0d address %h operand %h compare %h state %0d chain %0d sent %0d performed %0d response %0d old %h",
+                     index, o.port, o.flit.tag, o.flit.opcode, o.flit.size, o.flit.address,
+                     o.flit.operand, o.flit.compare, o.state, o.chain, o.sent_cycle,
+                     o.perform_cycle, o.response_cycle, o.old);
+  endfunction
+
+  // Close an epoch at a core reset: nothing in flight survives
+  function automatic void core_reset_begin(int port);
+    for (int index = 0; index < operations.size(); index++) begin
+      if (operations[index].port != port)
+        continue;
+      case (operations[index].state)
+        STATE_SENT, STATE_RESENT:     operations[index].state = STATE_LOST;
+        STATE_RETRIED, STATE_GRANTED: operations[index].state = STATE_DROPPED;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // Apply one operation to the 64-bit word that holds it
+  function automatic logic [63:0] apply_to_word(int index, logic [63:0] word);
+    operation_t o;
+    logic [63:0] result;
+    o = operations[index];
+    if (o.flit.size)
+      return atomic_result(o.flit.opcode, 1, word, o.flit.operand, o.flit.compare);
+    if (o.flit.address[2]) begin
+      result = atomic_result(o.flit.opcode, 0, {32'b0, word[63:32]}, o.flit.operand, o.flit.compare);
+      return {result[31:0], word[31:0]};
+    end
+    result = atomic_result(o.flit.opcode, 0, {32'b0, word[31:0]}, o.flit.operand, o.flit.compare);
+    return {word[63:32], result[31:0]};
+  endfunction
+
+  function automatic logic [63:0] old_of_word(int index, logic [63:0] word);
+    operation_t o;
+    o = operations[index];
+    if (o.flit.size)
+      return word;
+    return o.flit.address[2] ? {32'b0, word[63:32]} : {32'b0, word[31:0]};
+  endfunction
+
+  // Search for an order of one word's operations that the interface permits
+  //
+  // Lanes are sequences whose order is fixed: lane 0 holds the requests
+  // accepted at their first send, ordered by the cycle they reached the pins
+  // and port 0 first; each resend chain of one port is a lane in resend
+  // order; an operation lost at a core reset is a lane of its own and may be
+  // left out. Across lanes the order is free, except that an operation sent
+  // after another one's response reached the pins follows it.
+  function automatic bit check_word(int members[$], logic [63:0] start_value, int budget,
+                                    output string message);
+    int          count;
+    int          order[];
+    longint      key[];
+    int          lane_of[];
+    int          lane_start[$];
+    int          lane_end[$];
+    int          lane_position[];
+    int          lane_count;
+    int          chain_lane[int];
+    int          by_response[];
+    int          response_position[];
+    bit          taken[];
+    int          remaining;
+    int          pointer;
+    logic [63:0] value;
+    int          stack_lane[$];
+    bit          stack_forced[$];
+    logic [63:0] stack_value[$];
+    int          stack_pointer[$];
+    int          try_from;
+    int          steps;
+    int          best_depth;
+    int          chosen;
+    bit          forced;
+    int          position;
+    int          index;
+    longint      pending_response;
+    int          temporary;
+    longint      temporary_key;
+    int          response_count;
+
+    count = members.size();
+    message = "";
+    order = new[count];
+    key = new[count];
+    lane_of = new[count];
+    taken = new[count];
+
+    // Assign lanes
+    lane_count = 1;
+    for (int i = 0; i < count; i++) begin
+      operation_t o;
+      o = operations[members[i]];
+      if (o.state == STATE_LOST) begin
+        lane_of[i] = -1;
+      end else if (o.chain == 0) begin
+        lane_of[i] = 0;
+      end else begin
+        if (!chain_lane.exists(o.chain)) begin
+          chain_lane[o.chain] = lane_count;
+          lane_count++;
+        end
+        lane_of[i] = chain_lane[o.chain];
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      if (lane_of[i] < 0) begin
+        lane_of[i] = lane_count;
+        lane_count++;
+      end
+    end
+
+    // Sort by lane, then by the cycle performed, then by port
+    for (int i = 0; i < count; i++) begin
+      order[i] = members[i];
+      key[i] = (longint'(lane_of[i]) << 44) + (operations[members[i]].perform_cycle << 1)
+               + operations[members[i]].port;
+    end
+    for (int i = 1; i < count; i++) begin
+      temporary = order[i];
+      temporary_key = key[i];
+      position = i - 1;
+      while (position >= 0 && key[position] > temporary_key) begin
+        order[position + 1] = order[position];
+        key[position + 1] = key[position];
+        position--;
+      end
+      order[position + 1] = temporary;
+      key[position + 1] = temporary_key;
+    end
+    lane_position = new[lane_count];
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_start.push_back(count);
+      lane_end.push_back(count);
+    end
+    for (int i = 0; i < count; i++) begin
+      int lane;
+      lane = int'(key[i] >> 44);
+      if (lane_start[lane] == count)
+        lane_start[lane] = i;
+      lane_end[lane] = i + 1;
+    end
+    for (int lane = 0; lane < lane_count; lane++)
+      lane_position[lane] = lane_start[lane];
+
+    // Order the responded operations by response cycle
+    response_count = 0;
+    for (int i = 0; i < count; i++)
+      if (operations[order[i]].state == STATE_DONE)
+        response_count++;
+    by_response = new[response_count];
+    response_position = new[count];
+    response_count = 0;
+    for (int i = 0; i < count; i++) begin
+      response_position[i] = -1;
+      if (operations[order[i]].state == STATE_DONE) begin
+        by_response[response_count] = i;
+        response_count++;
+      end
+    end
+    for (int i = 1; i < response_count; i++) begin
+      temporary = by_response[i];
+      position = i - 1;
+      while (position >= 0 && operations[order[by_response[position]]].response_cycle
+                              > operations[order[temporary]].response_cycle) begin
+        by_response[position + 1] = by_response[position];
+        position--;
+      end
+      by_response[position + 1] = temporary;
+    end
+    for (int i = 0; i < response_count; i++)
+      response_position[by_response[i]] = i;
+
+    // Depth-first search over lane heads
+    remaining = response_count;
+    pointer = 0;
+    value = start_value;
+    try_from = 0;
+    steps = 0;
+    best_depth = -1;
+    while (1) begin
+      steps++;
+      if (steps > budget) begin
+        message = $sformatf("undecided after %0d steps; %s", budget, message);
+        return 0;
+      end
+      if (remaining == 0)
+        return 1;
+
+      pending_response = (pointer < response_count)
+                         ? operations[order[by_response[pointer]]].response_cycle : NEVER;
+      chosen = -1;
+      forced = 0;
+
+      // Take an operation that leaves the value unchanged at once
+      if (try_from == 0) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
+          if (lane_position[lane] >= lane_end[lane])
+            continue;
+          index = order[lane_position[lane]];
+          if (operations[index].state != STATE_DONE)
+            continue;
+          if (operations[index].perform_cycle > pending_response)
+            continue;
+          if (operations[index].old != old_of_word(index, value))
+            continue;
+          if (apply_to_word(index, value) != value)
+            continue;
+          chosen = lane;
+          forced = 1;
+          break;
+        end
+      end
+      if (chosen < 0) begin
+        for (int lane = try_from; lane < lane_count; lane++) begin
+          if (lane_position[lane] >= lane_end[lane])
+            continue;
+          index = order[lane_position[lane]];
+          if (operations[index].perform_cycle > pending_response)
+            continue;
+          if (operations[index].state == STATE_DONE
+              && operations[index].old != old_of_word(index, value))
+            continue;
+          chosen = lane;
+          break;
+        end
+      end
+
+      if (chosen >= 0) begin
+        position = lane_position[chosen];
+        index = order[position];
+        stack_lane.push_back(chosen);
+        stack_forced.push_back(forced);
+        stack_value.push_back(value);
+        stack_pointer.push_back(pointer);
+        value = apply_to_word(index, value);
+        taken[position] = 1;
+        lane_position[chosen]++;
+        if (operations[index].state == STATE_DONE)
+          remaining--;
+        while (pointer < response_count && taken[by_response[pointer]])
+          pointer++;
+        try_from = 0;
+      end else begin
+        if (stack_lane.size() > best_depth) begin
+          best_depth = stack_lane.size();
+          message = $sformatf("after %0d operations the word holds %h; waiting heads:", best_depth, value);
+          for (int lane = 0; lane < lane_count && lane < 6; lane++) begin
+            if (lane_position[lane] < lane_end[lane])
+              message = {message, " [", describe(order[lane_position[lane]]), "]"};
+          end
+        end
+        if (stack_lane.size() == 0)
+          return 0;
+        chosen = stack_lane.pop_back();
+        forced = stack_forced.pop_back();
+        value = stack_value.pop_back();
+        pointer = stack_pointer.pop_back();
+        lane_position[chosen]--;
+        position = lane_position[chosen];
+        taken[position] = 0;
+        if (operations[order[position]].state == STATE_DONE)
+          remaining++;
+        try_from = forced ? lane_count : chosen + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Check every word touched in one epoch
+  function automatic void check_epoch(int which, string label);
+    int          words[logic [40:0]][$];
+    bit          wide[logic [40:0]];
+    int          list[$];
+    int          low[$];
+    int          high[$];
+    string       message;
+    int          word_count;
+    int          operation_count;
+    logic [63:0] start;
+
+    foreach (operations[index]) begin
+      operation_t o;
+      o = operations[index];
+      if (o.epoch != which)
+        continue;
+      if (o.state != STATE_DONE && o.state != STATE_LOST)
+        continue;
+      if (o.expect_error)
+        continue;
+      words[o.flit.address[43:3]].push_back(index);
+      if (o.flit.size)
+        wide[o.flit.address[43:3]] = 1;
+      operation_count++;
+    end
+
+    foreach (words[word]) begin
+      list = words[word];
+      start = start_word({word, 3'b0});
+      word_count++;
+      if (wide.exists(word)) begin
+        if (!check_word(list, start, 400000, message))
+          fail($sformatf("%s: no permitted order explains the results at word %h (start %h): %s",
+                         label, {word, 3'b0}, start, message));
+      end else begin
+        low.delete();
+        high.delete();
+        foreach (list[i])
+          if (operations[list[i]].flit.address[2])
+            high.push_back(list[i]);
+          else
+            low.push_back(list[i]);
+        if (low.size() > 0 && !check_word(low, start, 400000, message))
+          fail($sformatf("%s: no permitted order explains the results at word %h (start %h): %s",
+                         label, {word, 3'b0}, start, message));
+        if (high.size() > 0 && !check_word(high, start, 400000, message))
+          fail($sformatf("%s: no permitted order explains the results at word %h (start %h): %s",
+                         label, {word, 3'b100}, start[63:32], message));
+      end
+    end
+    $display("[%0d] %s: %0d operations on %0d words checked", cycle, label, operation_count, word_count);
+  endfunction
+
+endpackage

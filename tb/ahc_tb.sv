@@ -1,0 +1,1624 @@
+// Atomic home cluster testbench
+
+module ahc_tb;
+  import ahc_reference_pkg::*;
+
+  // Identification and register map
+  localparam logic [31:0] ID_VALUE        = 32'h4148_4301;
+  localparam logic [15:0] ADDRESS_ID      = 16'h0000;
+  localparam logic [15:0] ADDRESS_SCRATCH = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS  = 16'h0008;
+
+  localparam int HIT_LATENCY        = 8;
+  localparam int CORE_RESET_CYCLES  = 16;
+  localparam int REG_RESET_CYCLES   = 4;
+  localparam int GROUP_RATE_BOUND   = 1400;
+  localparam int STARVATION_BOUND   = 256;
+  localparam int LARGE_GROUP_BOUND  = 8000;
+
+  real          period_ns = 1.25;
+  real          reg_period_ns = 10.03;
+  string        test_name = "operations";
+  int           seed = 1;
+  longint       watchdog_cycles = 40000;
+  string        required[$];
+  bit           hung;
+  logic [43:0]  extra_words[$];
+
+  // Clocks and resets
+  logic         core_clk = 0;
+  logic         reg_clk = 0;
+  logic         core_rst_n = 0;
+  logic         reg_rst_n;
+
+  // Fabric ports
+  logic         fab_req0_valid;
+  logic [191:0] fab_req0_flit;
+  logic         fab_req0_credit;
+  logic         fab_req1_valid;
+  logic [191:0] fab_req1_flit;
+  logic         fab_req1_credit;
+  logic         fab_rsp0_valid;
+  logic [95:0]  fab_rsp0_flit;
+  logic         fab_rsp0_credit;
+  logic         fab_rsp1_valid;
+  logic [95:0]  fab_rsp1_flit;
+  logic         fab_rsp1_credit;
+
+  // Memory-side ports
+  logic         mem_req_valid;
+  logic         mem_req_write;
+  logic [43:0]  mem_req_addr;
+  logic [511:0] mem_req_wdata;
+  logic [63:0]  mem_req_wmask;
+  logic [9:0]   mem_req_id;
+  logic         mem_req_ready;
+  logic         mem_rsp_valid;
+  logic [511:0] mem_rsp_rdata;
+  logic [9:0]   mem_rsp_id;
+  logic         mem_rsp_ready;
+
+  // Register port
+  logic         csr_req;
+  logic         csr_write;
+  logic [15:0]  csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+
+  // Scan, held off
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [71:0]  scan_in = '0;
+  logic [71:0]  scan_out;
+
+  ahc_cluster dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .fab_req0_valid  (fab_req0_valid),
+    .fab_req0_flit   (fab_req0_flit),
+    .fab_req0_credit (fab_req0_credit),
+    .fab_req1_valid  (fab_req1_valid),
+    .fab_req1_flit   (fab_req1_flit),
+    .fab_req1_credit (fab_req1_credit),
+    .fab_rsp0_valid  (fab_rsp0_valid),
+    .fab_rsp0_flit   (fab_rsp0_flit),
+    .fab_rsp0_credit (fab_rsp0_credit),
+    .fab_rsp1_valid  (fab_rsp1_valid),
+    .fab_rsp1_flit   (fab_rsp1_flit),
+    .fab_rsp1_credit (fab_rsp1_credit),
+    .mem_req_valid   (mem_req_valid),
+    .mem_req_write   (mem_req_write),
+    .mem_req_addr    (mem_req_addr),
+    .mem_req_wdata   (mem_req_wdata),
+    .mem_req_wmask   (mem_req_wmask),
+    .mem_req_id      (mem_req_id),
+    .mem_req_ready   (mem_req_ready),
+    .mem_rsp_valid   (mem_rsp_valid),
+    .mem_rsp_rdata   (mem_rsp_rdata),
+    .mem_rsp_id      (mem_rsp_id),
+    .mem_rsp_ready   (mem_rsp_ready),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  ahc_fabric_requester u_requester0 (
+    .PORT       (0),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_valid  (fab_req0_valid),
+    .req_flit   (fab_req0_flit),
+    .req_credit (fab_req0_credit),
+    .rsp_valid  (fab_rsp0_valid),
+    .rsp_flit   (fab_rsp0_flit),
+    .rsp_credit (fab_rsp0_credit)
+  );
+
+  ahc_fabric_requester u_requester1 (
+    .PORT       (1),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_valid  (fab_req1_valid),
+    .req_flit   (fab_req1_flit),
+    .req_credit (fab_req1_credit),
+    .rsp_valid  (fab_rsp1_valid),
+    .rsp_flit   (fab_rsp1_flit),
+    .rsp_credit (fab_rsp1_credit)
+  );
+
+  ahc_memory_neighbor u_memory (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_write (mem_req_write),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_wdata (mem_req_wdata),
+    .mem_req_wmask (mem_req_wmask),
+    .mem_req_id    (mem_req_id),
+    .mem_req_ready (mem_req_ready),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_rdata (mem_rsp_rdata),
+    .mem_rsp_id    (mem_rsp_id),
+    .mem_rsp_ready (mem_rsp_ready)
+  );
+
+  ahc_register_master u_registers (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .csr_req   (csr_req),
+    .csr_write (csr_write),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_ack   (csr_ack),
+    .csr_rdata (csr_rdata)
+  );
+
+  // Core clock from the plusarg, register clock drifting against it
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge core_clk)
+    cycle++;
+
+  // Watchdog and scan output
+  always @(negedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      hung = 1;
+      finish_run();
+    end
+    if (cycle > 20 && scan_out !== '0)
+      fail($sformatf("scan_out %h while scan_en is low", scan_out));
+  end
+
+  // ------------------------------------------------------------------
+  // Helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit busy();
+    return pending[0].size() > 0 || pending[1].size() > 0 || outstanding[0] > 0 || outstanding[1] > 0
+           || special_pending[0] > 0 || special_pending[1] > 0;
+  endfunction
+
+  task automatic dump_outstanding();
+    int shown;
+    shown = 0;
+    // Keep loops that call tasks rolled: Verilator inlines every task call, and
+    // unrolled copies make the bench too large to compile
+    foreach (operations[index]) begin
+      /*verilator unroll_disable*/
+      if (operations[index].state >= STATE_SENT && operations[index].state <= STATE_RESENT && shown < 40) begin
+        $display("  waiting: %s", describe(index));
+        shown++;
+      end
+    end
+    for (int state = STATE_SENT; state <= STATE_RESENT; state++) begin
+      int count;
+      count = 0;
+      foreach (operations[index])
+        if (operations[index].state == state)
+          count++;
+      $display("  requests in state %0d: %0d", state, count);
+    end
+    $display("  queued: port 0 %0d, port 1 %0d; tags in use: port 0 %0d, port 1 %0d; request credits %0d, %0d; reads at the L2 %0d",
+             pending[0].size(), pending[1].size(), outstanding[0], outstanding[1],
+             request_credits[0], request_credits[1], reads_pending);
+  endtask
+
+  task automatic wait_quiet(string label, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (busy()) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: requests still open %0d cycles later", label, limit));
+        dump_outstanding();
+        hung = 1;
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_done(int index, string label, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (operations[index].state < STATE_DONE) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no answer after %0d cycles: %s", label, limit, describe(index)));
+        dump_outstanding();
+        hung = 1;
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_state(int index, int state, string label, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (operations[index].state != state) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: request not in state %0d after %0d cycles: %s", label, state, limit, describe(index)));
+        dump_outstanding();
+        hung = 1;
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_full_credits();
+    longint start;
+    start = cycle;
+    while (request_credits[0] < 8 || request_credits[1] < 8) begin
+      @(negedge core_clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("request credits %0d and %0d after 200 idle cycles, expected 8 each",
+                       request_credits[0], request_credits[1]));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [63:0] random_value(int stream = STREAM_TEST);
+    case (random_range(stream, 7))
+      0: return 64'h0;
+      1: return 64'hffff_ffff_ffff_ffff;
+      2: return 64'h8000_0000_0000_0000;
+      3: return 64'h0000_0000_8000_0000;
+      4: return 64'h7fff_ffff_ffff_ffff;
+      default: return {random_word(stream), random_word(stream)};
+    endcase
+  endfunction
+
+  function automatic logic [63:0] random_nonzero(int stream = STREAM_TEST);
+    logic [63:0] value;
+    value = {random_word(stream), random_word(stream)};
+    if (value == '0)
+      value = 64'h1;
+    return value;
+  endfunction
+
+  // A random valid operation on a word of a line
+  function automatic int submit_random(int port, logic [43:0] line, bit background = 0, int stream = STREAM_TEST);
+    int          opcode;
+    bit          size;
+    logic [43:0] address;
+    opcode = random_range(stream, 9);
+    size = 1'(random_word(stream));
+    address = line;
+    address[5:0] = size ? 6'(random_range(stream, 7) * 8) : 6'(random_range(stream, 15) * 4);
+    return submit(port, opcode, size, address, random_value(stream), random_value(stream), 0, background);
+  endfunction
+
+  // Counters since the last core reset
+  function automatic void clear_counts();
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      done_count[s] = 0;
+      retry_count[s] = 0;
+      grant_count[0][s] = 0;
+      grant_count[1][s] = 0;
+      read_count[s] = 0;
+    end
+  endfunction
+
+  // Core reset at a given length
+  task automatic core_reset(int cycles);
+    int closing;
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 0;
+    closing = epoch;
+    epoch++;
+    $display("[%0d] core reset for %0d cycles", cycle, cycles);
+    fork
+      begin
+        repeat (2) @(negedge core_clk);
+        check_epoch(closing, $sformatf("epoch %0d", closing));
+      end
+    join_none
+    repeat (cycles) @(posedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+    clear_counts();
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      u_registers.reset_port(REG_RESET_CYCLES);
+    join
+  endtask
+
+  // Read back every word used in this epoch, at the size it was used
+  task automatic read_back(string label);
+    bit          wide[logic [40:0]];
+    bit          narrow[logic [41:0]];
+    int          port;
+    logic [43:0] address;
+    foreach (operations[index]) begin
+      /*verilator unroll_disable*/
+      if (operations[index].epoch != epoch)
+        continue;
+      if (operations[index].state != STATE_DONE && operations[index].state != STATE_ERROR
+          && operations[index].state != STATE_LOST)
+        continue;
+      address = operations[index].flit.address;
+      if (operations[index].expect_error) begin
+        narrow[address[43:2]] = 1;
+        if (operations[index].flit.size)
+          narrow[address[43:2] + 1] = 1;
+      end else if (operations[index].flit.size) begin
+        wide[address[43:3]] = 1;
+      end else begin
+        narrow[address[43:2]] = 1;
+      end
+    end
+    foreach (extra_words[i]) begin
+      /*verilator unroll_disable*/
+      narrow[extra_words[i][43:2]] = 1;
+      narrow[{extra_words[i][43:3], 1'b1}] = 1;
+    end
+    port = 0;
+    foreach (wide[word]) begin
+      /*verilator unroll_disable*/
+      void'(submit(port, OP_ADD, 1, {word, 3'b0}, 64'h0));
+      port = 1 - port;
+    end
+    foreach (narrow[word]) begin
+      /*verilator unroll_disable*/
+      if (wide.exists(word[41:1]))
+        continue;
+      void'(submit(port, OP_ADD, 0, {word, 2'b0}, 64'h0));
+      port = 1 - port;
+    end
+    $display("[%0d] %s: reading back %0d words", cycle, label, wide.size() + narrow.size());
+    wait_quiet(label);
+  endtask
+
+  function automatic int count_responses(longint from_cycle, longint to_cycle, int slice = -1, int port = -1);
+    int count;
+    count = 0;
+    foreach (operations[index])
+      if (operations[index].state == STATE_DONE
+          && operations[index].response_cycle >= from_cycle
+          && operations[index].response_cycle < to_cycle
+          && (slice < 0 || slice_of(operations[index].flit.address) == slice)
+          && (port < 0 || operations[index].port == port))
+        count++;
+    return count;
+  endfunction
+
+  task automatic finish_run();
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    if (!hung) begin
+      hung = 1;
+      read_back("final read-back");
+      check_epoch(epoch, $sformatf("epoch %0d", epoch));
+      foreach (required[i])
+        if (coverage_of(required[i]) == 0)
+          fail($sformatf("scenario not reached: %s", required[i]));
+    end
+    if (u_registers.active && reg_rst_n)
+      u_registers.expect_register(ADDRESS_STATUS, 32'h0, "STATUS at the end of the run");
+    $display("[%0d] write-backs %0d, out-of-order returns %0d, stale returns %0d, memory stalls %0d",
+             cycle, writeback_count, out_of_order_count, stale_delivered, ready_stall_count);
+    foreach (coverage_count[name])
+      $display("  scenario %-48s %0d", name, coverage_count[name]);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches, the first in cycle %0d", error_count, first_error_cycle);
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Background traffic
+
+  localparam int TRAFFIC_OFF      = 0;
+  localparam int TRAFFIC_HITS     = 1;
+  localparam int TRAFFIC_ADDRESS  = 2;
+  localparam int TRAFFIC_LINES    = 3;
+  localparam int TRAFFIC_MIXED    = 4;
+
+  int           traffic_mode[2];
+  int           traffic_excluded_slice = -1;
+  int           traffic_cold_percent[2];
+  int           traffic_depth = 6;
+  logic [43:0]  warm_lines[8][$];
+  logic [43:0]  stream_lines[$];
+  int           stream_position[2];
+  int           cold_line_count[2];
+
+  function automatic logic [43:0] random_warm_line(int stream);
+    int slice;
+    do
+      slice = random_range(stream, 7);
+    while (slice == traffic_excluded_slice);
+    return warm_lines[slice][random_range(stream, warm_lines[slice].size() - 1)];
+  endfunction
+
+  function automatic logic [43:0] next_cold_line(int stream);
+    int slice;
+    do
+      slice = random_range(stream, 7);
+    while (slice == traffic_excluded_slice);
+    cold_line_count[stream - STREAM_TRAFFIC]++;
+    return make_address(40 + stream, slice, random_range(stream, 15), cold_line_count[stream - STREAM_TRAFFIC], 0);
+  endfunction
+
+  task automatic traffic_generator(int port);
+    logic [43:0] address;
+    forever begin
+      @(negedge core_clk);
+      while (traffic_mode[port] != TRAFFIC_OFF && pending[port].size() < traffic_depth) begin
+        case (traffic_mode[port])
+          TRAFFIC_HITS: begin
+            void'(submit_random(port, random_warm_line(STREAM_TRAFFIC + port), 1, STREAM_TRAFFIC + port));
+          end
+          TRAFFIC_MIXED: begin
+            if (random_range(STREAM_TRAFFIC + port, 99) < traffic_cold_percent[port])
+              void'(submit_random(port, next_cold_line(STREAM_TRAFFIC + port), 1, STREAM_TRAFFIC + port));
+            else
+              void'(submit_random(port, random_warm_line(STREAM_TRAFFIC + port), 1, STREAM_TRAFFIC + port));
+          end
+          TRAFFIC_ADDRESS: begin
+            void'(submit(port, OP_ADD, 1, stream_lines[0], random_nonzero(STREAM_TRAFFIC + port), 0, 0, 1));
+          end
+          TRAFFIC_LINES: begin
+            address = stream_lines[stream_position[port] % stream_lines.size()];
+            stream_position[port] += 1;
+            void'(submit(port, (random_range(STREAM_TRAFFIC + port, 1) == 0) ? OP_ADD : OP_XOR, 1, address,
+                         random_nonzero(STREAM_TRAFFIC + port), 0, 0, 1));
+          end
+          default: ;
+        endcase
+      end
+    end
+  endtask
+
+  initial begin
+    fork
+      traffic_generator(0);
+      traffic_generator(1);
+    join_none
+  end
+
+  task automatic traffic_off();
+    traffic_mode[0] = TRAFFIC_OFF;
+    traffic_mode[1] = TRAFFIC_OFF;
+  endtask
+
+  // Make a set of lines per slice resident
+  task automatic warm_up(int region, int lines_per_slice);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      warm_lines[s].delete();
+      for (int line = 0; line < lines_per_slice; line++) begin
+        /*verilator unroll_disable*/
+        warm_lines[s].push_back(make_address(region, s, line % 16, line / 16, 0));
+        void'(submit((s + line) % 2, OP_ADD, 1, warm_lines[s][line], 64'h0));
+      end
+    end
+    wait_quiet("warm-up");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Hit latency on every slice from both ports
+
+  task automatic measure_hit_latency(int region, bit check, output int largest);
+    int          index;
+    int          latency;
+    logic [43:0] address;
+    largest = 0;
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < 2; port++) begin
+        /*verilator unroll_disable*/
+        address = make_address(region, s, 3, 60 + port, 8 * s);
+        void'(submit(port, OP_ADD, 1, address, 64'h1));
+        wait_quiet("hit latency fill");
+        wait_cycles(24);
+        wait_full_credits();
+        index = submit(port, OP_ADD, 1, address, 64'h1);
+        wait_quiet("hit latency");
+        latency = int'(operations[index].response_cycle - operations[index].sent_cycle);
+        $display("[%0d] hit latency slice %0d port %0d: %0d cycles", cycle, s, port, latency);
+        if (check && latency != HIT_LATENCY)
+          fail($sformatf("hit latency of slice %0d from port %0d is %0d cycles, the interface gives %0d",
+                         s, port, latency, HIT_LATENCY));
+        if (latency > largest)
+          largest = latency;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Every opcode at both sizes, same-address runs, adjacent words, both ports in one cycle
+
+  task automatic test_operations();
+    logic [63:0] values[$];
+    logic [43:0] address;
+    logic [63:0] first;
+    logic [63:0] second;
+    int          port;
+    int          largest;
+    longint      release_cycle;
+    int          pairs;
+    int          index;
+
+    values = '{64'h0, 64'h1, 64'h2, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_7fff_ffff,
+               64'h0000_0000_8000_0000, 64'h0000_0000_ffff_ffff, 64'h7fff_ffff_ffff_ffff,
+               64'h8000_0000_0000_0000, 64'h0000_0001_0000_0000, 64'hffff_ffff_0000_0001,
+               64'h1234_5678_9abc_def0, 64'h8000_0000_7fff_ffff};
+
+    $display("[%0d] hit latency", cycle);
+    measure_hit_latency(1, 1, largest);
+
+    $display("[%0d] every opcode at both sizes on every slice", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      for (int opcode = 0; opcode < 10; opcode++) begin
+        /*verilator unroll_disable*/
+        for (int size = 0; size < 2; size++) begin
+          /*verilator unroll_disable*/
+          port = (s + opcode + size) % 2;
+          address = make_address(1, s, opcode, 4 + size, size ? 8 * ((s + opcode) % 8) : 4 * ((s + opcode) % 16));
+          for (int k = 0; k < 8; k++) begin
+            /*verilator unroll_disable*/
+            first = values[(k * 3 + opcode + s) % values.size()];
+            second = values[(k * 5 + s + 1) % values.size()];
+            void'(submit(port, OP_SWAP, 1'(size), address, first));
+            void'(submit(port, opcode, 1'(size), address, second, (k % 2 == 0) ? first : first ^ 64'h1));
+          end
+        end
+      end
+    end
+    wait_quiet("opcodes");
+    foreach (operations[i]) begin
+      /*verilator unroll_disable*/
+      if (operations[i].state != STATE_DONE || operations[i].flit.opcode > 4'd9)
+        continue;
+      cover_point($sformatf("opcode %0d size %0d", operations[i].flit.opcode, operations[i].flit.size));
+      if (operations[i].flit.opcode == 4'(OP_CAS)) begin
+        if (operations[i].flit.size ? (operations[i].old == operations[i].flit.compare)
+                                    : (operations[i].old[31:0] == operations[i].flit.compare[31:0]))
+          cover_point("CAS that swaps");
+        else
+          cover_point("CAS that fails");
+      end
+    end
+
+    $display("[%0d] same-address runs", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      address = make_address(1, s, 12, 6, 8 * (s % 8));
+      for (int k = 0; k < 48; k++)
+        void'(submit(s % 2, OP_ADD, 1, address, random_nonzero()));
+    end
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      address = make_address(1, s, 13, 6, 0);
+      for (int k = 0; k < 24; k++) begin
+        /*verilator unroll_disable*/
+        void'(submit(0, (k % 3 == 2) ? OP_SWAP : ((k % 3 == 1) ? OP_XOR : OP_ADD), 1, address, random_nonzero()));
+        void'(submit(1, (k % 3 == 0) ? OP_SWAP : ((k % 3 == 2) ? OP_XOR : OP_ADD), 1, address, random_nonzero()));
+      end
+    end
+    wait_quiet("same-address runs");
+
+    $display("[%0d] different words of one half back to back", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      address = make_address(1, s, 14, 7, 0);
+      for (int round = 0; round < 6; round++) begin
+        /*verilator unroll_disable*/
+        for (int word = 0; word < 8; word++)
+          void'(submit(s % 2, OP_ADD, 0, address + 44'(4 * word), random_nonzero()));
+        for (int word = 0; word < 4; word++)
+          void'(submit(s % 2, OP_ADD, 1, address + 44'(32 + 8 * word), random_nonzero()));
+      end
+      address = make_address(1, s, 14, 8, 0);
+      for (int round = 0; round < 8; round++) begin
+        /*verilator unroll_disable*/
+        for (int word = 0; word < 4; word++) begin
+          /*verilator unroll_disable*/
+          void'(submit(0, OP_ADD, 0, address + 44'(4 * word), random_nonzero()));
+          void'(submit(1, OP_XOR, 0, address + 44'(16 + 4 * word), random_nonzero()));
+        end
+      end
+    end
+    wait_quiet("adjacent words");
+
+    $display("[%0d] both ports to one address in one cycle", cycle);
+    wait_full_credits();
+    release_cycle = cycle + 4;
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 3; k++) begin
+        /*verilator unroll_disable*/
+        address = make_address(1, s, 15, 9, 8 * k);
+        void'(submit(0, (k == 1) ? OP_SWAP : OP_ADD, 1, address, random_nonzero(), 0, release_cycle + 3 * s + k));
+        void'(submit(1, (k == 2) ? OP_XOR : OP_ADD, 1, address, random_nonzero(), 0, release_cycle + 3 * s + k));
+      end
+    end
+    wait_quiet("same cycle");
+    pairs = 0;
+    foreach (operations[i]) begin
+      /*verilator unroll_disable*/
+      if (operations[i].port != 0 || operations[i].state != STATE_DONE || operations[i].chain != 0)
+        continue;
+      foreach (operations[j])
+        if (operations[j].port == 1 && operations[j].state == STATE_DONE && operations[j].chain == 0
+            && operations[j].sent_cycle == operations[i].sent_cycle
+            && operations[j].flit.address == operations[i].flit.address)
+          pairs++;
+    end
+    $display("[%0d] %0d same-cycle pairs accepted at their first send", cycle, pairs);
+    if (pairs > 0)
+      cover_point("both ports to one address in one cycle");
+
+    required = '{"CAS that swaps", "CAS that fails", "both ports to one address in one cycle"};
+    for (int opcode = 0; opcode < 10; opcode++)
+      for (int size = 0; size < 2; size++)
+        required.push_back($sformatf("opcode %0d size %0d", opcode, size));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Misses with dirty victims and out-of-order returns
+
+  task automatic test_misses();
+    logic [43:0] lines[$];
+    logic [43:0] address;
+    int          pick;
+    logic [43:0] swap;
+
+    memory_latency_min = 8;
+    memory_latency_max = 60;
+    memory_ready_percent = 60;
+    for (int s = 0; s < 8; s++)
+      for (int line = 0; line < 72; line++)
+        lines.push_back(make_address(2, s, line % 16, line / 16, 8 * (line % 8)));
+
+    for (int pass = 0; pass < 2; pass++) begin
+      /*verilator unroll_disable*/
+      $display("[%0d] miss pass %0d over %0d lines", cycle, pass, lines.size());
+      for (int i = lines.size() - 1; i > 0; i--) begin
+        /*verilator unroll_disable*/
+        pick = random_range(STREAM_TEST, i);
+        swap = lines[i];
+        lines[i] = lines[pick];
+        lines[pick] = swap;
+      end
+      foreach (lines[i]) begin
+        /*verilator unroll_disable*/
+        address = lines[i];
+        if (pass == 0)
+          void'(submit(i % 2, OP_ADD, 1, address, random_nonzero()));
+        else
+          void'(submit(i % 2, OP_XOR, 0, address + 44'h4, random_nonzero()));
+      end
+      wait_quiet("misses");
+    end
+    cover_point_if(writeback_count > 0, "dirty victim written back");
+    cover_point_if(out_of_order_count > 0, "fill returned out of order");
+    cover_point_if(ready_stall_count > 0, "memory request stalled by mem_req_ready");
+    required = '{"dirty victim written back", "fill returned out of order",
+                 "memory request stalled by mem_req_ready", "read of a line shortly after its write-back"};
+  endtask
+
+  function automatic void cover_point_if(bit condition, string name);
+    if (condition)
+      cover_point(name);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Congested response ports during RETRY and GRANT
+
+  task automatic test_congestion();
+    logic [43:0] address;
+    memory_latency_min = 30;
+    memory_latency_max = 90;
+    drain_interval[0] = 7;
+    drain_interval[1] = 4;
+    warm_up(3, 4);
+    $display("[%0d] misses and groups with congested response ports", cycle);
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 20; k++) begin
+          /*verilator unroll_disable*/
+          address = make_address(3, s, 1 + (k % 3), 8 + round * 20 + k, 8 * (k % 8));
+          void'(submit((s + k) % 2, OP_ADD, 1, address, random_nonzero()));
+          if (k % 4 == 0)
+            void'(submit_random((s + k + 1) % 2, warm_lines[s][k % 4]));
+        end
+      end
+      wait_quiet("congestion");
+    end
+    $display("[%0d] congestion lifted", cycle);
+    drain_interval[0] = 0;
+    drain_interval[1] = 0;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 16; k++)
+        void'(submit_random(k % 2, make_address(3, s, 4, 100 + k, 0)));
+    wait_quiet("after congestion");
+    required = '{"RETRY on a congested response port", "GRANT on a congested response port",
+                 "GRANT ahead of a younger waiting group"};
+  endtask
+
+  // ------------------------------------------------------------------
+  // Group release, a group larger than the line buffer, starvation
+
+  task automatic group_release(int s, int round);
+    int          members[$];
+    int          chain;
+    longint      grant;
+    int          count;
+    int          rate;
+    int          misses[$];
+    logic [43:0] address;
+
+    traffic_excluded_slice = s;
+    traffic_cold_percent[1] = 2;
+    traffic_mode[0] = TRAFFIC_HITS;
+    traffic_mode[1] = TRAFFIC_MIXED;
+    wait_cycles(60);
+
+    // Fill the queue with misses, then send the group
+    for (int k = 0; k < 8; k++)
+      misses.push_back(submit(0, OP_ADD, 1, make_address(4, s, 1, 8 + 8 * round + k, 0), random_nonzero()));
+    foreach (misses[k]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[k], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(8);
+    for (int k = 0; k < 12; k++) begin
+      /*verilator unroll_disable*/
+      address = make_address(4, s, 2, 40 + 3 * round + k / 4, 8 * (k % 4));
+      members.push_back(submit(0, (k % 2 == 0) ? OP_ADD : OP_XOR, 1, address, random_nonzero()));
+    end
+    foreach (members[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(members[k], "12-member group", 4000);
+    end
+
+    // Block rate from the GRANT on
+    chain = operations[members[0]].chain;
+    count = 0;
+    foreach (members[k])
+      if (operations[members[k]].chain == chain && chain != 0)
+        count++;
+    grant = grant_cycle[0][s][2];
+    if (count == 12) begin
+      if (grant_reads_outstanding[0][s][2] > 0)
+        cover_point("12-member group released while misses are outstanding");
+      wait_cycles(int'(grant + 110 - cycle) > 0 ? int'(grant + 110 - cycle) : 0);
+      rate = count_responses(grant, grant + 100) * 10;
+      $display("[%0d] group release on slice %0d: block rate %0d per kcycle in the 100 cycles after GRANT (port 0 %0d, port 1 %0d, slice %0d %0d), %0d reads outstanding at GRANT",
+               cycle, s, rate, count_responses(grant, grant + 100, -1, 0), count_responses(grant, grant + 100, -1, 1),
+               s, count_responses(grant, grant + 100, s), grant_reads_outstanding[0][s][2]);
+      if (rate < GROUP_RATE_BOUND) begin
+        int retried_in_window[8];
+        int waiting_slice[8];
+        foreach (operations[i]) begin
+          if (operations[i].sent_cycle >= grant - 100 && operations[i].sent_cycle < grant + 100 && operations[i].retries > 0)
+            retried_in_window[slice_of(operations[i].flit.address)]++;
+          if (operations[i].sent_cycle < grant + 100 && operations[i].response_cycle >= grant + 100 && operations[i].sent_cycle != NEVER)
+            waiting_slice[slice_of(operations[i].flit.address)]++;
+        end
+        $display("  RETRY answers per slice around the GRANT: %p; requests open across the window per slice: %p",
+                 retried_in_window, waiting_slice);
+        fail($sformatf("block rate %0d per kcycle while slice %0d released a 12-member group, bound %0d",
+                       rate, s, GROUP_RATE_BOUND));
+      end
+    end else begin
+      $display("[%0d] group release on slice %0d: only %0d of 12 requests in one chain", cycle, s, count);
+    end
+    traffic_off();
+    wait_quiet("group release");
+    traffic_excluded_slice = -1;
+  endtask
+
+  task automatic large_group(int s);
+    longint start;
+    int     lines[logic [43:0]];
+    memory_latency_min = 10;
+    memory_latency_max = 40;
+    start = cycle;
+    for (int k = 0; k < 128; k++)
+      void'(submit(k % 2, OP_ADD, 1, make_address(4, s, 5, 100 + k, 8 * (k % 8)), random_nonzero()));
+    wait_quiet("128-line group", LARGE_GROUP_BOUND);
+    foreach (operations[i])
+      if (operations[i].retries > 0 && operations[i].epoch == epoch
+          && slice_of(operations[i].flit.address) == s && group_of(operations[i].flit.address) == 5)
+        lines[{operations[i].flit.address[43:6], 6'b0}] = 1;
+    $display("[%0d] 128 distinct lines of slice %0d group 5 done in %0d cycles, %0d lines answered RETRY",
+             cycle, s, cycle - start, lines.size());
+    if (lines.size() > 56)
+      cover_point("group with more distinct lines than the line buffer");
+  endtask
+
+  task automatic starvation(int s);
+    int     members[$];
+    longint grant;
+    longint last;
+    int     misses[$];
+
+    stream_lines.delete();
+    for (int line = 0; line < 4; line++) begin
+      /*verilator unroll_disable*/
+      void'(submit(0, OP_ADD, 1, make_address(4, s, 6, 70 + line, 0), 64'h0));
+      stream_lines.push_back(make_address(4, s, 7, 70 + line, 8));
+      void'(submit(1, OP_ADD, 1, stream_lines[line], 64'h0));
+    end
+    wait_quiet("starvation warm-up");
+    memory_latency_min = 60;
+    memory_latency_max = 100;
+
+    for (int k = 0; k < 8; k++)
+      misses.push_back(submit(0, OP_ADD, 1, make_address(4, s, 8, 80 + 8 * s + k, 0), random_nonzero()));
+    foreach (misses[k]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[k], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(8);
+    for (int k = 0; k < 24; k++)
+      members.push_back(submit(0, OP_ADD, 1, make_address(4, s, 6, 70 + k % 4, 8 * (k / 4)), random_nonzero()));
+    wait_cycles(4);
+    traffic_mode[1] = TRAFFIC_LINES;
+    foreach (members[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(members[k], "large group beside another group's hits", 4000);
+    end
+    grant = grant_cycle[0][s][6];
+    last = 0;
+    foreach (members[k])
+      if (operations[members[k]].response_cycle > last)
+        last = operations[members[k]].response_cycle;
+    traffic_off();
+    $display("[%0d] starvation on slice %0d: last of 24 requests done %0d cycles after GRANT",
+             cycle, s, last - grant);
+    if (last - grant > STARVATION_BOUND)
+      fail($sformatf("slice %0d: a 24-member group took %0d cycles after GRANT beside another group's hits, bound %0d",
+                     s, last - grant, STARVATION_BOUND));
+    if (operations[members[23]].chain != 0)
+      cover_point("large group beside another group's hits");
+    wait_quiet("starvation");
+  endtask
+
+  task automatic test_groups();
+    memory_latency_min = 60;
+    memory_latency_max = 100;
+    warm_up(4, 6);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      $display("[%0d] 12-member group on slice %0d", cycle, s);
+      memory_latency_min = 60;
+      memory_latency_max = 100;
+      group_release(s, s);
+    end
+    $display("[%0d] 128 distinct lines of one slice and group", cycle);
+    large_group(3);
+    $display("[%0d] large group beside another group's hits", cycle);
+    starvation(5);
+    starvation(2);
+    required = '{"12-member group released while misses are outstanding",
+                 "group with more distinct lines than the line buffer",
+                 "large group beside another group's hits",
+                 "GRANT of more than 8 requests on one port"};
+  endtask
+
+  // ------------------------------------------------------------------
+  // Registers
+
+  function automatic logic [15:0] counter_address(int slice, int counter);
+    return 16'h0100 + 16'(slice * 16) + 16'(counter * 4);
+  endfunction
+
+  task automatic check_counters(string label);
+    logic [31:0] value;
+    int          low;
+    int          high;
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      u_registers.expect_register(counter_address(s, 0), 32'(done_count[s]), $sformatf("%s OPS%0d", label, s));
+      u_registers.expect_register(counter_address(s, 1), 32'(retry_count[s]), $sformatf("%s RETRIES%0d", label, s));
+      u_registers.expect_register(counter_address(s, 2), 32'(read_count[s]), $sformatf("%s MISSES%0d", label, s));
+      u_registers.read_register(counter_address(s, 3), value);
+      low = grant_count[0][s] > grant_count[1][s] ? grant_count[0][s] : grant_count[1][s];
+      high = grant_count[0][s] + grant_count[1][s];
+      if (value < 32'(low) || value > 32'(high))
+        fail($sformatf("%s GRANTS%0d: %0d, expected %0d to %0d from the GRANT flits seen", label, s, value, low, high));
+    end
+  endtask
+
+  task automatic group_traffic(int region);
+    int misses[$];
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 8; k++)
+        void'(submit(k % 2, OP_ADD, 1, make_address(region, s, 1, k, 0), random_nonzero()));
+    wait_cycles(30);
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 6; k++)
+        void'(submit(k % 2, OP_ADD, 0, make_address(region, s, 2, k % 2, 4 * k), random_nonzero()));
+    wait_quiet("register traffic");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int          base[8];
+    int          status;
+    logic [15:0] unmapped[$];
+
+    $display("[%0d] identification, scratch and status", cycle);
+    u_registers.expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    u_registers.expect_register(16'h0003, ID_VALUE, "ID with address bits 1:0 set");
+    u_registers.write_register(ADDRESS_ID, 32'h0);
+    u_registers.expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
+    u_registers.expect_register(ADDRESS_STATUS, 32'h0, "STATUS after reset");
+    u_registers.expect_register(ADDRESS_SCRATCH, 32'h0, "SCRATCH after reset");
+    u_registers.write_register(ADDRESS_SCRATCH, 32'ha5a5_5a5a);
+    u_registers.expect_register(ADDRESS_SCRATCH, 32'ha5a5_5a5a, "SCRATCH");
+    u_registers.write_register(ADDRESS_SCRATCH | 16'h2, 32'h5a5a_a5a5);
+    u_registers.expect_register(ADDRESS_SCRATCH, 32'h5a5a_a5a5, "SCRATCH written with address bits 1:0 set");
+    value = random_word(STREAM_TEST);
+    u_registers.write_register(ADDRESS_SCRATCH, value);
+    u_registers.expect_register(ADDRESS_SCRATCH, value, "SCRATCH");
+    u_registers.write_register(ADDRESS_STATUS, 32'hffff_ffff);
+    u_registers.expect_register(ADDRESS_STATUS, 32'h0, "STATUS after writing ones");
+
+    $display("[%0d] unmapped addresses", cycle);
+    unmapped = '{16'h000c, 16'h0010, 16'h00fc, 16'h0180, 16'h01fc, 16'h0200, 16'h1000, 16'h8104, 16'hfffc};
+    foreach (unmapped[i]) begin
+      /*verilator unroll_disable*/
+      u_registers.write_register(unmapped[i], 32'hffff_ffff);
+      u_registers.expect_register(unmapped[i], 32'h0, "unmapped address");
+    end
+    u_registers.expect_register(ADDRESS_SCRATCH, value, "SCRATCH after unmapped writes");
+
+    $display("[%0d] counters after reset and after traffic", cycle);
+    check_counters("after reset");
+    group_traffic(5);
+    check_counters("after traffic");
+
+    $display("[%0d] counter writes and wrap", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      u_registers.write_register(counter_address(s, 0), 32'hffff_fff0 + 32'(s));
+      u_registers.write_register(counter_address(s, 1), 32'h0100_0000 * 32'(s + 1));
+      u_registers.write_register(counter_address(s, 2), 32'h00ff_ff00 + 32'(s));
+      u_registers.write_register(counter_address(s, 3), 32'h1234_0000 + 32'(s));
+    end
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      u_registers.expect_register(counter_address(s, 1), 32'h0100_0000 * 32'(s + 1), "RETRIES written");
+      u_registers.expect_register(counter_address(s, 2), 32'h00ff_ff00 + 32'(s), "MISSES written");
+      u_registers.expect_register(counter_address(s, 3), 32'h1234_0000 + 32'(s), "GRANTS written");
+      base[s] = done_count[s];
+    end
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 20 + s; k++)
+        void'(submit(k % 2, OP_ADD, 1, make_address(5, s, 3, k % 4, 8 * (k % 8)), random_nonzero()));
+    wait_quiet("counter wrap traffic");
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      u_registers.expect_register(counter_address(s, 0), 32'hffff_fff0 + 32'(s) + 32'(done_count[s] - base[s]),
+                                  $sformatf("OPS%0d after wrap", s));
+    end
+
+    $display("[%0d] counter reads and writes during traffic", cycle);
+    warm_up(5, 4);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      u_registers.write_register(counter_address(s, 0), 32'h0);
+      base[s] = done_count[s];
+    end
+    traffic_mode[0] = TRAFFIC_HITS;
+    traffic_mode[1] = TRAFFIC_HITS;
+    for (int s = 0; s < 8; s++) begin
+      int at_start;
+      /*verilator unroll_disable*/
+      at_start = done_count[s] - base[s];
+      u_registers.read_register(counter_address(s, 0), value);
+      if (value < 32'(at_start) || value > 32'(done_count[s] - base[s]))
+        fail($sformatf("OPS%0d read during traffic: %0d, expected %0d to %0d",
+                       s, value, at_start, done_count[s] - base[s]));
+      cover_point("counter read during traffic");
+    end
+    for (int s = 0; s < 8; s++) begin
+      int at_request;
+      int at_ack;
+      /*verilator unroll_disable*/
+      at_request = done_count[s];
+      u_registers.write_register(counter_address(s, 0), 32'h0010_0000);
+      at_ack = done_count[s];
+      traffic_off();
+      wait_quiet("counter write during traffic");
+      u_registers.read_register(counter_address(s, 0), value);
+      if (value < 32'h0010_0000 + 32'(done_count[s] - at_ack) || value > 32'h0010_0000 + 32'(done_count[s] - at_request))
+        fail($sformatf("OPS%0d written during traffic: %h, expected %h to %h", s, value,
+                       32'h0010_0000 + 32'(done_count[s] - at_ack), 32'h0010_0000 + 32'(done_count[s] - at_request)));
+      cover_point("counter written during traffic");
+      traffic_mode[0] = TRAFFIC_HITS;
+      traffic_mode[1] = TRAFFIC_HITS;
+    end
+    traffic_off();
+    wait_quiet("register traffic");
+    required = '{"counter read during traffic", "counter written during traffic"};
+  endtask
+
+  // ------------------------------------------------------------------
+  // Protocol errors
+
+  task automatic test_errors();
+    request_flit_t flit;
+    logic [43:0]   address;
+    int            index;
+    int            misses[$];
+    int            victim;
+    int            later;
+    int            tag;
+    logic [31:0]   value;
+
+    $display("[%0d] resend of a tag that never had a record", cycle);
+    flit = '0;
+    flit.opcode = 4'(OP_ADD);
+    flit.size = 1;
+    flit.retry = 1;
+    flit.operand = 64'h55;
+    flit.tag = 6'd63;
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      flit.address = make_address(6, s, 0, 0, 0);
+      flit.source = 8'(s);
+      extra_words.push_back(flit.address);
+      if (s % 2 == 0)
+        u_requester0.send_special(flit, 0);
+      else
+        u_requester1.send_special(flit, 0);
+      wait_quiet("resend without record");
+    end
+
+    $display("[%0d] bad opcodes and misaligned addresses on every slice", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      for (int opcode = 10; opcode < 16; opcode++)
+        for (int size = 0; size < 2; size++)
+          void'(submit((opcode + size + s) % 2, opcode, 1'(size), make_address(6, s, 1, 0, 8 * size), 64'h77));
+      for (int offset = 1; offset < 8; offset++) begin
+        /*verilator unroll_disable*/
+        if (offset % 4 != 0)
+          void'(submit(offset % 2, OP_ADD, 0, make_address(6, s, 1, 1, 8 + offset), 64'h99));
+        void'(submit((offset + 1) % 2, OP_SWAP, 1, make_address(6, s, 1, 1, 16 + offset), 64'h99));
+      end
+    end
+    wait_quiet("errors");
+
+    $display("[%0d] resends before GRANT and with another line", cycle);
+    victim = 4;
+    memory_hold_returns = 1;
+    for (int k = 0; k < 8; k++)
+      misses.push_back(submit(0, OP_ADD, 1, make_address(6, victim, 2, k, 0), random_nonzero()));
+    foreach (misses[k]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[k], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+    // An early resend is answered ERROR and leaves the record in place, so the
+    // request is still resent once after its GRANT
+    index = submit(1, OP_ADD, 1, make_address(6, victim, 9, 0, 0), 64'h5);
+    wait_state(index, STATE_RETRIED, "request to a full slice");
+    flit = operations[index].flit;
+    flit.retry = 1;
+    u_requester1.send_special(flit, 0);
+    flit.address = make_address(6, victim, 9, 1, 0);
+    u_requester1.send_special(flit, 0);
+    later = submit(1, OP_ADD, 1, make_address(6, victim, 10, 0, 0), 64'h6);
+    wait_cycles(60);
+    if (u_requester1.bad_resends[flit.tag] != 0)
+      fail($sformatf("slice %0d: %0d resends before GRANT still unanswered 60 cycles later, expected ERROR",
+                     victim, u_requester1.bad_resends[flit.tag]));
+    if (operations[later].state != STATE_RETRIED)
+      fail($sformatf("slice %0d: a new request behind resends before GRANT is not answered 60 cycles later: %s",
+                     victim, describe(later)));
+    memory_hold_returns = 0;
+    wait_quiet("resend after GRANT");
+    if (operations[index].state == STATE_DONE && operations[index].chain != 0)
+      cover_point("request resent after an early resend was refused");
+
+    // A record is used up by its resend, so a second resend of the tag has none
+    $display("[%0d] second resend after the request completed", cycle);
+    flit = operations[index].flit;
+    flit.retry = 1;
+    if (u_requester1.owner_of(flit.tag) == -1) begin
+      u_requester1.send_special(flit, 0);
+      wait_quiet("second resend");
+    end
+
+    $display("[%0d] flits without a credit", cycle);
+    warm_up(6, 4);
+    tag_limit[0] = 60;
+    tag_limit[1] = 60;
+    drain_interval[0] = 1000000;
+    drain_interval[1] = 1000000;
+    for (int k = 0; k < 56; k++) begin
+      /*verilator unroll_disable*/
+      void'(submit(0, OP_ADD, 1, warm_lines[1][k % 4] + 44'(8 * (k % 8)), random_nonzero()));
+      void'(submit(1, OP_ADD, 1, warm_lines[6][k % 4] + 44'(8 * (k % 8)), random_nonzero()));
+    end
+    flit = '0;
+    flit.opcode = 4'(OP_ADD);
+    flit.size = 1;
+    flit.operand = 64'h1;
+    flit.address = make_address(6, 3, 3, 0, 0);
+    extra_words.push_back(flit.address);
+    u_requester0.send_special(flit, 1);
+    flit.address = make_address(6, 5, 3, 0, 0);
+    extra_words.push_back(flit.address);
+    u_requester1.send_special(flit, 1);
+    for (int wait_count = 0; wait_count < 3000 && coverage_of("flit sent without a credit") < 2; wait_count++) begin
+      /*verilator unroll_disable*/
+      wait_cycles(1);
+    end
+    if (coverage_of("flit sent without a credit") < 2)
+      fail("the request credits never ran out with the response ports stalled");
+    wait_cycles(40);
+    drain_interval[0] = 0;
+    drain_interval[1] = 0;
+    wait_quiet("after flits without a credit");
+    tag_limit[0] = 64;
+    tag_limit[1] = 64;
+    u_registers.expect_register(ADDRESS_STATUS, 32'h3, "STATUS after a flit without a credit on each port");
+    u_registers.write_register(ADDRESS_STATUS, 32'h1);
+    u_registers.expect_register(ADDRESS_STATUS, 32'h2, "STATUS after clearing bit 0");
+    u_registers.write_register(ADDRESS_STATUS, 32'h2);
+    u_registers.expect_register(ADDRESS_STATUS, 32'h0, "STATUS after clearing bit 1");
+    required = '{"resend without record answered ERROR", "bad resend answered ERROR",
+                 "request resent after an early resend was refused", "flit sent without a credit"};
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core resets
+
+  realtime core_reset_time;
+
+  always @(negedge core_rst_n)
+    core_reset_time = $realtime;
+
+  task automatic register_during_core_reset(int offset, bit write);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] read_data;
+    int          status;
+    string       kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    value = 32'h5a00_0000 + 32'(offset + 16);
+    u_registers.write_register(ADDRESS_SCRATCH, 32'h1111_0000 + 32'(offset + 16));
+    fork
+      begin
+        u_registers.access(write, ADDRESS_SCRATCH, value, read_data, status);
+      end
+      begin
+        if (offset < 0) begin
+          core_reset(CORE_RESET_CYCLES);
+        end else begin
+          @(posedge csr_req);
+          repeat (offset) @(posedge reg_clk);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      end
+    join
+    if (status != 0)
+      fail($sformatf("register %s with a core reset in reg_clk cycle %0d did not complete",
+                     kind, offset));
+    // An access whose csr_ack rose before the reset is complete; any other is performed after it
+    if (write) begin
+      expected = (u_registers.ack_rise_time < core_reset_time) ? 32'h0 : value;
+      u_registers.expect_register(ADDRESS_SCRATCH, expected,
+                                  $sformatf("SCRATCH after a write with a core reset in reg_clk cycle %0d", offset));
+    end else begin
+      expected = (u_registers.ack_rise_time < core_reset_time) ? 32'h1111_0000 + 32'(offset + 16) : 32'h0;
+      if (read_data != expected)
+        fail($sformatf("SCRATCH read with a core reset in reg_clk cycle %0d: %h, expected %h",
+                       offset, read_data, expected));
+    end
+    cover_point($sformatf("core reset in cycle %0d of a register %s", offset, kind));
+  endtask
+
+  task automatic test_core_resets();
+    int          misses;
+    logic [31:0] value;
+    int          status;
+    logic [31:0] read_data;
+    request_flit_t flit;
+
+    early_response_credits[0] = 1;
+    early_response_credits[1] = 1;
+    memory_latency_min = 20;
+    memory_latency_max = 80;
+    warm_up(7, 6);
+
+    $display("[%0d] core reset alone in mid-traffic", cycle);
+    u_registers.write_register(ADDRESS_SCRATCH, 32'h1234_5678);
+    traffic_cold_percent[0] = 10;
+    traffic_cold_percent[1] = 10;
+    traffic_mode[0] = TRAFFIC_MIXED;
+    traffic_mode[1] = TRAFFIC_MIXED;
+    wait_cycles(300);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(200);
+    traffic_off();
+    wait_quiet("after a core reset in mid-traffic");
+    u_registers.expect_register(ADDRESS_SCRATCH, 32'h0, "SCRATCH after a core reset");
+    check_counters("after a core reset in mid-traffic");
+
+    $display("[%0d] core reset with fills outstanding and a stale return after it", cycle);
+    memory_latency_min = 150;
+    memory_latency_max = 250;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 4; k++)
+        void'(submit(k % 2, OP_ADD, 1, make_address(7, s, 5, k, 0), random_nonzero()));
+    wait_cycles(60);
+    memory_stale_return = 1;
+    core_reset(CORE_RESET_CYCLES);
+    memory_latency_min = 10;
+    memory_latency_max = 60;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 12; k++)
+        void'(submit(k % 2, OP_ADD, 1, make_address(7, s, 6, k, 8 * (k % 8)), random_nonzero()));
+    wait_quiet("after the stale return");
+    for (int i = 0; i < 500 && stale_delivered == 0; i++) begin
+      /*verilator unroll_disable*/
+      wait_cycles(1);
+    end
+
+    $display("[%0d] two core resets in a row with reads outstanding", cycle);
+    memory_latency_min = 150;
+    memory_latency_max = 250;
+    for (int s = 0; s < 8; s++)
+      void'(submit(s % 2, OP_ADD, 1, make_address(7, s, 7, 0, 0), random_nonzero()));
+    wait_cycles(40);
+    if (u_memory.read_id.size() > 0)
+      cover_point("two core resets with reads outstanding");
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(3);
+    core_reset(CORE_RESET_CYCLES);
+    memory_latency_min = 10;
+    memory_latency_max = 60;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 6; k++)
+        void'(submit(k % 2, OP_ADD, 1, make_address(7, s, 7, k, 8), random_nonzero()));
+    wait_quiet("after two core resets");
+
+    // Flits in reset carry no credit, yet must leave STATUS clear
+    $display("[%0d] flits during core reset are ignored", cycle);
+    flit = '0;
+    flit.opcode = 4'(OP_ADD);
+    flit.size = 1;
+    flit.operand = 64'h1;
+    flit.address = make_address(7, 2, 8, 0, 0);
+    extra_words.push_back(flit.address);
+    u_requester0.send_special(flit, 1);
+    flit.address = make_address(7, 6, 8, 0, 0);
+    extra_words.push_back(flit.address);
+    u_requester1.send_special(flit, 1);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(20);
+    u_registers.expect_register(ADDRESS_STATUS, 32'h0, "STATUS after flits during core reset");
+
+    $display("[%0d] both resets together in mid-traffic with a register write in progress", cycle);
+    warm_up(7, 6);
+    traffic_mode[0] = TRAFFIC_MIXED;
+    traffic_mode[1] = TRAFFIC_MIXED;
+    wait_cycles(200);
+    fork
+      u_registers.access(1, ADDRESS_SCRATCH, 32'hcafe_0001, read_data, status);
+      begin
+        @(posedge csr_req);
+        repeat (3) @(posedge reg_clk);
+        both_resets();
+      end
+    join
+    u_registers.wait_ready();
+    u_registers.read_register(ADDRESS_SCRATCH, value);
+    // The register-port reset ends the write and the core reset clears SCRATCH, in either order
+    if (value != 32'h0 && value != 32'hcafe_0001)
+      fail($sformatf("SCRATCH after both resets during its write: %h", value));
+    wait_cycles(200);
+    traffic_off();
+    wait_quiet("after both resets");
+
+    $display("[%0d] core reset in each reg_clk cycle of a register transfer", cycle);
+    for (int offset = -1; offset < 12; offset++) begin
+      /*verilator unroll_disable*/
+      register_during_core_reset(offset, 1);
+      register_during_core_reset(offset, 0);
+    end
+
+    $display("[%0d] accesses in the first cycle after a core reset", cycle);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        @(posedge core_rst_n);
+        u_registers.read_register(ADDRESS_ID, value);
+        if (value != ID_VALUE)
+          fail($sformatf("ID read right after a core reset: %h", value));
+      end
+    join
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        @(negedge core_rst_n);
+        for (int s = 0; s < 8; s++)
+          void'(submit(s % 2, OP_ADD, 1, make_address(7, s, 9, 0, 0), random_nonzero()));
+      end
+    join
+    wait_quiet("after the first-cycle accesses");
+    foreach (operations[i])
+      if (operations[i].epoch == epoch && operations[i].sent_cycle != NEVER
+          && operations[i].state == STATE_DONE && operations[i].sent_cycle <= first_credit_cycle[operations[i].port] + 1)
+        cover_point("request in the first cycle after the first credit");
+
+    required = '{"stale return taken", "two core resets with reads outstanding", "flit sent during core reset",
+                 "request in the first cycle after the first credit"};
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register-port resets
+
+  task automatic test_register_resets();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] read_data;
+    int          status;
+    int          done_before;
+
+    warm_up(8, 6);
+    $display("[%0d] register-port reset alone in mid-traffic", cycle);
+    traffic_mode[0] = TRAFFIC_HITS;
+    traffic_mode[1] = TRAFFIC_HITS;
+    wait_cycles(100);
+    done_before = done_count[0] + done_count[1] + done_count[2] + done_count[3]
+             + done_count[4] + done_count[5] + done_count[6] + done_count[7];
+    fork
+      u_registers.access(1, ADDRESS_SCRATCH, 32'h0bad_0001, read_data, status);
+      begin
+        @(posedge csr_req);
+        repeat (2) @(posedge reg_clk);
+        u_registers.reset_port(REG_RESET_CYCLES);
+      end
+    join
+    if (done_count[0] + done_count[1] + done_count[2] + done_count[3] + done_count[4]
+        + done_count[5] + done_count[6] + done_count[7] - done_before < 20)
+      fail("core traffic stalled during a register-port reset");
+    traffic_off();
+    wait_quiet("after a register-port reset");
+    u_registers.wait_ready();
+    u_registers.read_register(ADDRESS_SCRATCH, previous);
+
+    $display("[%0d] register-port reset in each cycle of a transfer", cycle);
+    for (int offset = 0; offset < 14; offset++) begin
+      /*verilator unroll_disable*/
+      written = 32'h7e00_0000 + 32'(offset);
+      fork
+        u_registers.access(1, ADDRESS_SCRATCH, written, read_data, status);
+        begin
+          @(posedge csr_req);
+          repeat (offset) @(posedge reg_clk);
+          u_registers.reset_port(REG_RESET_CYCLES);
+        end
+      join
+      u_registers.wait_ready();
+      u_registers.read_register(ADDRESS_SCRATCH, value);
+      if (status == 0 && value != written)
+        fail($sformatf("SCRATCH write completed before a register-port reset in cycle %0d but reads %h",
+                       offset, value));
+      if (value != written && value != previous)
+        fail($sformatf("SCRATCH after a register-port reset in cycle %0d of its write: %h, expected %h or %h",
+                       offset, value, previous, written));
+      previous = value;
+      cover_point(value == written ? "write kept across a register-port reset" : "write lost in a register-port reset");
+
+      fork
+        u_registers.access(0, ADDRESS_ID, 32'h0, read_data, status);
+        begin
+          @(posedge csr_req);
+          repeat (offset) @(posedge reg_clk);
+          u_registers.reset_port(REG_RESET_CYCLES);
+        end
+      join
+      if (status == 0 && read_data != ID_VALUE)
+        fail($sformatf("ID read completed before a register-port reset in cycle %0d: %h", offset, read_data));
+      u_registers.wait_ready();
+      u_registers.expect_register(ADDRESS_ID, ID_VALUE, "ID after a register-port reset");
+    end
+
+    $display("[%0d] both resets together at minimum length", cycle);
+    traffic_mode[0] = TRAFFIC_HITS;
+    traffic_mode[1] = TRAFFIC_HITS;
+    wait_cycles(100);
+    both_resets();
+    traffic_off();
+    u_registers.wait_ready();
+    u_registers.expect_register(ADDRESS_SCRATCH, 32'h0, "SCRATCH after both resets");
+    warm_up(8, 6);
+    required = '{"write kept across a register-port reset", "write lost in a register-port reset"};
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload and throughput figures
+
+  task automatic test_workload();
+    int     block_rate;
+    int     address_rate;
+    int     lines_rate;
+    int     latency;
+    longint start;
+
+    warm_up(9, 16);
+
+    $display("[%0d] random hits on both ports to every slice", cycle);
+    traffic_depth = 8;
+    traffic_mode[0] = TRAFFIC_HITS;
+    traffic_mode[1] = TRAFFIC_HITS;
+    wait_cycles(500);
+    start = cycle;
+    wait_cycles(3000);
+    block_rate = count_responses(start, start + 3000) * 1000 / 3000;
+    traffic_off();
+    wait_quiet("block workload");
+
+    $display("[%0d] one slice from both ports, one address", cycle);
+    stream_lines.delete();
+    stream_lines.push_back(warm_lines[2][0]);
+    traffic_mode[0] = TRAFFIC_ADDRESS;
+    traffic_mode[1] = TRAFFIC_ADDRESS;
+    wait_cycles(200);
+    start = cycle;
+    wait_cycles(1500);
+    address_rate = count_responses(start, start + 1500, 2) * 1000 / 1500;
+    traffic_off();
+    wait_quiet("one-address workload");
+
+    $display("[%0d] one slice from both ports, distinct lines in one half", cycle);
+    stream_lines.delete();
+    for (int line = 0; line < 16; line++)
+      stream_lines.push_back(warm_lines[5][line] + 44'(8 * (line % 4)));
+    stream_position[0] = 0;
+    stream_position[1] = 8;
+    traffic_mode[0] = TRAFFIC_LINES;
+    traffic_mode[1] = TRAFFIC_LINES;
+    wait_cycles(200);
+    start = cycle;
+    wait_cycles(1500);
+    lines_rate = count_responses(start, start + 1500, 5) * 1000 / 1500;
+    traffic_off();
+    wait_quiet("distinct-line workload");
+    traffic_depth = 6;
+
+    $display("[%0d] hit latency", cycle);
+    measure_hit_latency(9, 0, latency);
+
+    $display("[%0d] block %0d, one address %0d, distinct lines %0d per kcycle", cycle,
+             block_rate, address_rate, lines_rate);
+    $display("FIGURE block_atomics_per_kcycle %0d", block_rate);
+    $display("FIGURE slice_atomics_per_kcycle %0d", address_rate < lines_rate ? address_rate : lines_rate);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random mix
+
+  task automatic test_random();
+    int phase_cycles;
+    memory_latency_min = random_range(STREAM_TEST, 20, 4);
+    memory_latency_max = memory_latency_min + random_range(STREAM_TEST, 120, 10);
+    memory_ready_percent = random_range(STREAM_TEST, 100, 40);
+    warm_up(10, 8);
+    for (int phase = 0; phase < 6; phase++) begin
+      /*verilator unroll_disable*/
+      drain_interval[0] = (random_range(STREAM_TEST, 3) == 0) ? random_range(STREAM_TEST, 6, 1) : 0;
+      drain_interval[1] = (random_range(STREAM_TEST, 3) == 0) ? random_range(STREAM_TEST, 6, 1) : 0;
+      traffic_cold_percent[0] = random_range(STREAM_TEST, 30);
+      traffic_cold_percent[1] = random_range(STREAM_TEST, 30);
+      traffic_mode[0] = TRAFFIC_MIXED;
+      traffic_mode[1] = TRAFFIC_MIXED;
+      phase_cycles = random_range(STREAM_TEST, 900, 300);
+      $display("[%0d] random phase %0d: %0d cycles, drain %0d/%0d, cold %0d%%/%0d%%", cycle, phase,
+               phase_cycles, drain_interval[0], drain_interval[1], traffic_cold_percent[0], traffic_cold_percent[1]);
+      wait_cycles(phase_cycles);
+      if (phase == 2)
+        core_reset(CORE_RESET_CYCLES + random_range(STREAM_TEST, 8));
+      if (phase == 4)
+        u_registers.reset_port(REG_RESET_CYCLES + random_range(STREAM_TEST, 3));
+    end
+    traffic_off();
+    drain_interval[0] = 0;
+    drain_interval[1] = 0;
+    wait_quiet("random mix", 5000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_streams(seed);
+    verbose = $test$plusargs("verbose");
+    case (test_name)
+      "congestion": response_depth = '{4, 6};
+      "errors":     response_depth = '{8, 8};
+      "workload":   watchdog_cycles = 30000;
+      default: ;
+    endcase
+    $display("[0] test %s, seed %0d, core clock %0.3f ns, register clock %0.3f ns",
+             test_name, seed, period_ns, reg_period_ns);
+
+    // Both resets at their minimum length from the random power-up state
+    requester_active[0] = 1;
+    requester_active[1] = 1;
+    memory_active = 1;
+    epoch = 1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(period_ns / 4.0);
+        core_rst_n = 1;
+      end
+      begin
+        repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+        #(reg_period_ns / 4.0);
+        u_registers.reg_rst_n = 1;
+      end
+    join
+    clear_counts();
+    u_registers.active = 1;
+    wait_cycles(12);
+    wait_full_credits();
+
+    case (test_name)
+      "operations":      test_operations();
+      "misses":          test_misses();
+      "congestion":      test_congestion();
+      "groups":          test_groups();
+      "registers":       test_registers();
+      "errors":          test_errors();
+      "core_resets":     test_core_resets();
+      "register_resets": test_register_resets();
+      "workload":        test_workload();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
