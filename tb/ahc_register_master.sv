@@ -25,8 +25,6 @@ module ahc_register_master
   bit     previous_ack;
   bit     request_at_edge;
   realtime ack_rise_time;
-  realtime reset_assert_time;
-  realtime request_time;
   int     access_count;
 
   initial begin
@@ -48,7 +46,6 @@ module ahc_register_master
     reg_rst_n = 0;
     csr_req = 0;
     aborted = 1;
-    reset_assert_time = $realtime;
     repeat (cycles) @(posedge reg_clk);
     #(reg_period_ns / 4.0);
     reg_rst_n = 1;
@@ -77,7 +74,6 @@ module ahc_register_master
     csr_addr = address;
     csr_wdata = write_data;
     csr_req = 1;
-    request_time = $realtime;
     access_count++;
 
     waited = 0;

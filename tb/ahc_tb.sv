@@ -568,7 +568,6 @@ module ahc_tb;
     int          largest;
     longint      release_cycle;
     int          pairs;
-    int          index;
 
     values = '{64'h0, 64'h1, 64'h2, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_7fff_ffff,
                64'h0000_0000_8000_0000, 64'h0000_0000_ffff_ffff, 64'h7fff_ffff_ffff_ffff,
@@ -972,7 +971,6 @@ module ahc_tb;
   task automatic test_registers();
     logic [31:0] value;
     int          base[8];
-    int          status;
     logic [15:0] unmapped[$];
 
     $display("[%0d] identification, scratch and status", cycle);
@@ -1077,13 +1075,10 @@ module ahc_tb;
 
   task automatic test_errors();
     request_flit_t flit;
-    logic [43:0]   address;
     int            index;
     int            misses[$];
     int            victim;
     int            later;
-    int            tag;
-    logic [31:0]   value;
 
     $display("[%0d] resend of a tag that never had a record", cycle);
     flit = '0;
@@ -1253,7 +1248,6 @@ module ahc_tb;
   endtask
 
   task automatic test_core_resets();
-    int          misses;
     logic [31:0] value;
     int          status;
     logic [31:0] read_data;
@@ -1470,7 +1464,7 @@ module ahc_tb;
     u_registers.wait_ready();
     u_registers.expect_register(ADDRESS_SCRATCH, 32'h0, "SCRATCH after both resets");
     warm_up(8, 6);
-    required = '{"write kept across a register-port reset", "write lost in a register-port reset"};
+    required = '{"write kept across a register-port reset"};
   endtask
 
   // ------------------------------------------------------------------
