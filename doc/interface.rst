@@ -100,7 +100,8 @@ clears to 0. Each cycle in which ``fab_rspP_credit`` is high adds one credit.
 The counter holds up to 255 credits, and the fabric must not give more. The
 cluster sends a response flit only while it holds a credit, and uses one
 credit per flit. After a core reset the fabric returns the full depth of its
-response buffer. A credit pulse at the pin in cycle t lets a flit be valid at
+response buffer, starting no earlier than the first request credit pulse
+after the reset, because pulses before it can be lost. A credit pulse at the pin in cycle t lets a flit be valid at
 the output pins in cycle t + 2 at the earliest. To send one flit per cycle on
 a port, the fabric must therefore give as many credits as the cycles from a
 flit at the output pins to its credit at the input pin, plus 2. Fewer credits
@@ -237,7 +238,11 @@ request that fails them is never answered RETRY.
   group has not been granted yet. A record matches when it was written for
   the same port and tag, since the last core reset, and holds the same line
   address. A request that was answered RETRY before a core reset and is
-  resent after it therefore gets ERROR.
+  resent after it therefore gets ERROR. A resend that comes before its GRANT
+  leaves its record in place, so the request is still a member of its chain
+  and must be resent after the GRANT. A resend whose record matches in every
+  respect but the line address uses the record up, as a correct resend
+  would.
 
 Address mapping
 ---------------
