@@ -74,6 +74,8 @@ module ahc_slice #(
   logic         head_record_gen;
   logic [3:0]   head_record_group;
   logic         pop;
+  logic         next_valid;
+  logic [35:0]  next_key;
   logic         check_read;
   logic [6:0]   check_address;
   logic         invalidate;
@@ -99,6 +101,8 @@ module ahc_slice #(
     .head_record_gen    (head_record_gen),
     .head_record_group  (head_record_group),
     .pop                (pop),
+    .next_valid         (next_valid),
+    .next_key           (next_key),
     .check_read         (check_read),
     .check_address      (check_address),
     .record_data        (record_read_data),
@@ -165,6 +169,8 @@ module ahc_slice #(
   logic [INDEX_BITS-1:0] s3_entry;
   logic                  s4_operation;
   logic [5:0]            s4_slot;
+  logic                  s4_half;
+  logic                  s4_allocate;
   logic [INDEX_BITS-1:0] s4_entry;
   logic [1:0]            macro_enable;
   logic [1:0]            macro_write;
@@ -205,6 +211,8 @@ module ahc_slice #(
     .head_record_gen      (head_record_gen),
     .head_record_group    (head_record_group),
     .pop                  (pop),
+    .next_valid           (next_valid),
+    .next_key             (next_key),
     .invalidate           (invalidate),
     .invalidate_address   (invalidate_address),
     .check_read           (check_read),
@@ -241,6 +249,8 @@ module ahc_slice #(
     .s3_entry             (s3_entry),
     .s4_operation         (s4_operation),
     .s4_slot              (s4_slot),
+    .s4_half              (s4_half),
+    .s4_allocate          (s4_allocate),
     .s4_entry             (s4_entry),
     .sent_valid           (rsp_valid),
     .sent_port            (rsp_port),
@@ -340,6 +350,8 @@ module ahc_slice #(
     .wbuf_data     (wbuf_data),
     .s4_operation  (s4_operation),
     .s4_slot       (s4_slot),
+    .s4_half       (s4_half),
+    .s4_allocate   (s4_allocate),
     .s4_entry      (s4_entry),
     .write_valid   (wbuf_write_valid),
     .write_entry   (wbuf_write_entry),

@@ -21,6 +21,8 @@ module ahc_slice_control #(
   input  logic                  head_record_gen,
   input  logic [3:0]            head_record_group,
   output logic                  pop,
+  input  logic                  next_valid,
+  input  logic [35:0]           next_key,
   output logic                  invalidate,
   output logic [6:0]            invalidate_address,
 
@@ -63,6 +65,8 @@ module ahc_slice_control #(
 
   input  logic                  s4_operation,
   input  logic [5:0]            s4_slot,
+  input  logic                  s4_half,
+  input  logic                  s4_allocate,
   input  logic [INDEX_BITS-1:0] s4_entry,
 
   input  logic                  sent_valid,
@@ -112,6 +116,11 @@ module ahc_slice_control #(
   localparam logic [1:0] WALK_READ = 2'd1;
   localparam logic [1:0] WALK_DATA = 2'd2;
   localparam logic [1:0] WALK_LOOKUP = 2'd3;
+
+  localparam logic [1:0] SOURCE_HEAD = 2'd0;
+  localparam logic [1:0] SOURCE_QUEUE = 2'd1;
+  localparam logic [1:0] SOURCE_RELOOKUP = 2'd2;
+  localparam logic [1:0] SOURCE_WALK = 2'd3;
 
   localparam int GROUPS = 16;
   localparam int QUEUE = 8;
@@ -178,7 +187,6 @@ module ahc_slice_control #(
 
   logic [5:0]       victim_q;
   logic             victim_valid_q;
-  logic [5:0]       victim_pointer;
 
   logic [3:0]       used;
   logic [3:0]       reserved [GROUPS];
@@ -204,14 +212,23 @@ module ahc_slice_control #(
   logic [34:0]      walk_tag;
 
   logic             invalidate_pending;
-  logic             relookup_mode;
-  logic             lookup_relookup_q;
-  logic             lookup_walk_q;
+  logic [6:0]       invalidate_pending_address;
+  logic             relookup_armed_q;
   logic [2:0]       relookup_index_q;
   logic [34:0]      relookup_tag_q;
-  logic             walk_mode;
-  logic             queue_mode;
-  logic [6:0]       invalidate_pending_address;
+  logic [QUEUE-1:0] queue_half;
+
+  logic             drain_done_q;
+  logic [INDEX_BITS-1:0] drain_entry_q;
+  logic [5:0]       drain_slot_q;
+  logic             drain_half_q;
+  logic             drain_macro_q;
+  logic [5:0]       drain_row_q;
+  logic             drain_older_q;
+  logic [5:0]       drain_older_slot_q;
+  logic             drain_older_half_q;
+  logic             drain_older_macro_q;
+  logic [5:0]       drain_older_row_q;
 
   // Request at the ingress head
 
@@ -224,7 +241,6 @@ module ahc_slice_control #(
   logic        head_bad;
   payload_t    head_payload;
   logic        head_join;
-  payload_t    queue_payload;
 
   assign head_opcode = head_flit[3:0];
   assign head_size = head_flit[4];
@@ -247,8 +263,6 @@ module ahc_slice_control #(
     head_payload.compare = head_flit[176:113];
   end
 
-  assign queue_payload = payload_t'(queue_read_data);
-
   // Find an older queued miss to the same line
   always_comb begin
     head_join = 1'b0;
@@ -258,23 +272,40 @@ module ahc_slice_control #(
     end
   end
 
-  // Oldest ready operation in the ALU queue
+  // ALU queue candidates
+
+  logic             b_valid;
+  logic [1:0]       b_source;
+  logic [2:0]       b_index;
+  logic             b_queue;
+  logic             b_relookup;
+  logic             b_walk;
+  logic             b_head;
 
   logic [QUEUE-1:0] queue_ready;
-  logic             queue_any_ready;
+  logic [QUEUE-1:0] queue_candidates;
+  logic             queue_any;
   logic [2:0]       queue_pick;
   logic [QUEUE-1:0] queue_waiting;
   logic             relookup_valid;
   logic [2:0]       relookup_pick;
   logic [2:0]       queue_free_index;
 
+  assign b_queue = b_valid && b_source == SOURCE_QUEUE;
+  assign b_relookup = b_valid && b_source == SOURCE_RELOOKUP;
+  assign b_walk = b_valid && b_source == SOURCE_WALK;
+  assign b_head = b_valid && b_source == SOURCE_HEAD;
+
+  // Skip the operation that the decision stage holds
   always_comb begin
-    for (int i = 0; i < QUEUE; i++)
+    for (int i = 0; i < QUEUE; i++) begin
       queue_ready[i] = queue_valid[i] && queue_allocated[i] && pair_landed[queue_pair[i]];
-    queue_any_ready = |queue_ready;
+      queue_candidates[i] = queue_ready[i] && !(b_queue && b_index == 3'(i));
+    end
+    queue_any = |queue_candidates;
     queue_pick = '0;
     for (int i = QUEUE - 1; i >= 0; i--) begin
-      if (queue_ready[i] && (queue_ready & queue_older[i]) == '0)
+      if (queue_candidates[i] && (queue_candidates & queue_older[i]) == '0)
         queue_pick = 3'(i);
     end
     queue_waiting = queue_valid & ~queue_allocated;
@@ -291,16 +322,19 @@ module ahc_slice_control #(
     end
   end
 
-  assign queue_read_index = queue_any_ready ? queue_pick : relookup_index_q;
+  // Lookup stage
 
-  // Line lookup
-
-  logic             walk_lookup;
+  logic             a_valid;
+  logic [1:0]       a_source;
+  logic [2:0]       a_index;
+  logic             a_ahead;
+  logic             a_relookup;
+  logic             a_walk;
   logic [34:0]      lookup_tag;
+  logic             lookup_half;
   logic [LINES-1:0] hit_vector;
   logic             hit;
   logic [LINES-1:0] select_vector;
-  logic             select_half;
   location_t        select_location;
   logic             select_fill;
   logic             select_pair;
@@ -308,16 +342,46 @@ module ahc_slice_control #(
   logic             select_evict;
   logic [5:0]       select_slot;
 
-  assign walk_lookup = walk_state == WALK_LOOKUP;
+  // The compare input is chosen by flops only. A queued operation whose line has
+  // landed needs no compare and goes first.
+  assign a_relookup = relookup_armed_q && !b_relookup;
+  assign a_walk = walk_state == WALK_LOOKUP && !b_walk;
 
-  // Choose the lookup source a cycle ahead, so that the tag compare starts from flops
   always_comb begin
-    if (lookup_relookup_q)
+    a_valid = 1'b1;
+    a_ahead = 1'b0;
+    a_index = queue_pick;
+    if (queue_any) begin
+      a_source = SOURCE_QUEUE;
+    end else if (a_relookup) begin
+      a_source = SOURCE_RELOOKUP;
+      a_index = relookup_index_q;
+    end else if (a_walk) begin
+      a_source = SOURCE_WALK;
+    end else begin
+      a_source = SOURCE_HEAD;
+      a_ahead = b_head;
+      a_valid = b_head ? next_valid : head_valid;
+    end
+  end
+
+  always_comb begin
+    if (a_relookup)
       lookup_tag = relookup_tag_q;
-    else if (lookup_walk_q)
+    else if (a_walk)
       lookup_tag = walk_tag;
+    else if (b_head)
+      lookup_tag = next_key[35:1];
     else
       lookup_tag = head_address[43:9];
+    if (queue_any)
+      lookup_half = queue_half[queue_pick];
+    else if (a_relookup)
+      lookup_half = queue_half[relookup_index_q];
+    else if (b_head)
+      lookup_half = next_key[0];
+    else
+      lookup_half = head_address[5];
   end
 
   always_comb begin
@@ -329,8 +393,7 @@ module ahc_slice_control #(
   // Select the line of a queued operation by slot, else the lookup hit
   always_comb begin
     for (int l = 0; l < LINES; l++)
-      select_vector[l] = queue_any_ready ? queue_slot[queue_pick] == 6'(l) : hit_vector[l];
-    select_half = queue_mode ? queue_payload.low[3] : head_address[5];
+      select_vector[l] = queue_any ? queue_slot[queue_pick] == 6'(l) : hit_vector[l];
     select_location = '0;
     select_fill = 1'b0;
     select_pair = 1'b0;
@@ -339,7 +402,7 @@ module ahc_slice_control #(
     select_slot = '0;
     for (int l = 0; l < LINES; l++) begin
       if (select_vector[l]) begin
-        select_location = select_location | line_location[l][select_half];
+        select_location = select_location | line_location[l][lookup_half];
         select_fill = select_fill | line_fill[l];
         select_pair = select_pair | line_pair[l];
         select_lock = select_lock | line_lock[l];
@@ -348,6 +411,45 @@ module ahc_slice_control #(
       end
     end
   end
+
+  // Decision stage registers
+
+  logic             b_hit;
+  logic [5:0]       b_slot;
+  logic             b_half;
+  location_t        b_location;
+  logic             b_fill;
+  logic             b_pair;
+  logic             b_lock;
+  logic             b_evict;
+  location_t        b_location_now;
+  logic [34:0]      b_tag;
+
+  // Location moves land in the line state a cycle after their decision. Bring
+  // the held location up to date with the moves of the last two cycles, oldest
+  // first.
+  always_comb begin
+    b_location_now = b_location;
+    if (s4_operation && s4_allocate && s4_slot == b_slot && s4_half == b_half)
+      b_location_now = {1'b1, 7'(s4_entry)};
+    if (drain_older_q && drain_older_slot_q == b_slot && drain_older_half_q == b_half)
+      b_location_now = {1'b0, drain_older_macro_q, drain_older_row_q};
+    if (s3_valid && s3_kind == KIND_DONE && s3_allocate && s3_slot == b_slot && s3_half == b_half)
+      b_location_now = {1'b1, 7'(s3_entry)};
+    if (drain_done_q && drain_slot_q == b_slot && drain_half_q == b_half)
+      b_location_now = {1'b0, drain_macro_q, drain_row_q};
+  end
+
+  always_comb begin
+    if (b_relookup)
+      b_tag = queue_tag[b_index];
+    else if (b_walk)
+      b_tag = walk_tag;
+    else
+      b_tag = head_address[43:9];
+  end
+
+  assign queue_read_index = b_index;
 
   // Resources
 
@@ -386,7 +488,8 @@ module ahc_slice_control #(
       eligible[l] = !line_valid[l] ||
                     (!line_lock[l] && !line_fill[l] && !line_evict[l] &&
                      !(s3_valid && s3_kind == KIND_DONE && s3_slot == 6'(l)) &&
-                     !(s4_operation && s4_slot == 6'(l)));
+                     !(s4_operation && s4_slot == 6'(l)) &&
+                     !(drain_done_q && drain_slot_q == 6'(l)));
     victim_ok = victim_valid_q && eligible[victim_q];
     miss_ok = victim_ok && |pair_free && miss_state == MISS_IDLE;
   end
@@ -479,12 +582,6 @@ module ahc_slice_control #(
                        (!chain_ports[oldest][0] || avail[0] != 3'd0) &&
                        (!chain_ports[oldest][1] || avail[1] != 3'd0);
 
-  // Give a queued miss the lookup once a fill can start for it
-  assign relookup_mode = !queue_any_ready && !grant_ready && lookup_relookup_q &&
-                         queue_waiting[relookup_index_q];
-  assign walk_mode = !queue_any_ready && !grant_ready && lookup_walk_q && walk_lookup;
-  assign queue_mode = queue_any_ready || relookup_mode;
-
   // Issue
 
   logic        issue_valid;
@@ -510,17 +607,20 @@ module ahc_slice_control #(
   logic        resend_accept;
   logic        resend_consume;
   logic        can_respond;
+  logic        b_done;
   logic [5:0]  miss_victim;
+  payload_t    queue_payload;
 
+  assign queue_payload = payload_t'(queue_read_data);
   assign miss_victim = victim_q;
-  assign can_respond = avail[queue_mode ? queue_payload.port : head_port] != 3'd0;
+  assign issue_payload = b_queue || b_relookup ? queue_payload : head_payload;
+  assign can_respond = avail[issue_payload.port] != 3'd0;
 
   always_comb begin
     pop = 1'b0;
     issue_valid = 1'b0;
     issue_kind = KIND_DONE;
     issue_ports = '0;
-    issue_payload = queue_mode ? queue_payload : head_payload;
     issue_group = issue_payload.group;
     issue_from_queue = 1'b0;
     issue_read_macro = 1'b0;
@@ -540,14 +640,14 @@ module ahc_slice_control #(
     resend_accept = 1'b0;
     resend_consume = 1'b0;
 
-    if (queue_any_ready) begin
+    if (b_queue) begin
       // Issue a queued operation whose line has arrived
-      if (can_respond && (select_location[7] || allocate_any)) begin
+      if (can_respond && (b_location_now[7] || allocate_any)) begin
         issue_valid = 1'b1;
         issue_ports = issue_payload.port ? 2'b10 : 2'b01;
         issue_from_queue = 1'b1;
-        issue_read_macro = !select_location[7];
-        issue_in_place = select_location[7];
+        issue_read_macro = !b_location_now[7];
+        issue_in_place = b_location_now[7];
       end
     end else if (grant_ready) begin
       issue_valid = 1'b1;
@@ -555,31 +655,31 @@ module ahc_slice_control #(
       issue_ports = chain_ports[oldest];
       issue_group = oldest;
       do_grant = 1'b1;
-    end else if (relookup_mode) begin
+    end else if (b_relookup) begin
       // Perform a queued miss, wait for its line, or start its fill
-      if (hit && select_evict) begin
-        // The line is written back first
-      end else if (hit && !select_fill) begin
-        if (can_respond && (select_location[7] || allocate_any)) begin
+      if (!queue_waiting[b_index] || (b_hit && b_evict)) begin
+        // The entry moved on, or its line is written back first
+      end else if (b_hit && !b_fill) begin
+        if (can_respond && (b_location_now[7] || allocate_any)) begin
           issue_valid = 1'b1;
           issue_ports = issue_payload.port ? 2'b10 : 2'b01;
           issue_from_relookup = 1'b1;
-          issue_read_macro = !select_location[7];
-          issue_in_place = select_location[7];
+          issue_read_macro = !b_location_now[7];
+          issue_in_place = b_location_now[7];
         end
-      end else if (hit) begin
+      end else if (b_hit) begin
         do_attach = 1'b1;
       end else if (miss_ok) begin
         do_attach = 1'b1;
         do_allocate = 1'b1;
       end
-    end else if (walk_mode) begin
+    end else if (b_walk) begin
       // Make a line of the oldest chain resident and lock it
-      if (hit && select_evict) begin
-        // The line is written back first
-      end else if (hit) begin
+      if (walk_state != WALK_LOOKUP || (b_hit && b_evict)) begin
+        // The walk restarted, or the line is written back first
+      end else if (b_hit) begin
         walk_step = 1'b1;
-        walk_lock = !select_lock && lock_room;
+        walk_lock = !b_lock && lock_room;
       end else if (!lock_room) begin
         walk_step = 1'b1;
       end else if (miss_ok) begin
@@ -587,8 +687,7 @@ module ahc_slice_control #(
         do_allocate = 1'b1;
         allocate_lock = 1'b1;
       end
-    end else if (head_valid && !(head_retry && !head_checked) &&
-                 !lookup_relookup_q && !lookup_walk_q) begin
+    end else if (b_head && !(head_retry && !head_checked)) begin
       if (head_bad || (head_retry && !head_resend_ok)) begin
         if (can_respond) begin
           pop = 1'b1;
@@ -609,21 +708,21 @@ module ahc_slice_control #(
         end
       end else if (!head_retry || reserved[head_group] != 4'd0 || free_unreserved != 4'd0) begin
         // Perform, wait for the line, start its fill or queue behind older misses
-        if (hit && !select_fill && !select_evict && !head_join) begin
-          if (can_respond && (select_location[7] || allocate_any)) begin
+        if (b_hit && !b_fill && !b_evict && !head_join) begin
+          if (can_respond && (b_location_now[7] || allocate_any)) begin
             pop = 1'b1;
             accept = 1'b1;
             issue_valid = 1'b1;
             issue_ports = head_port ? 2'b10 : 2'b01;
-            issue_read_macro = !select_location[7];
-            issue_in_place = select_location[7];
+            issue_read_macro = !b_location_now[7];
+            issue_in_place = b_location_now[7];
           end
-        end else if (hit && select_fill && !select_evict && !head_join) begin
+        end else if (b_hit && b_fill && !b_evict && !head_join) begin
           pop = 1'b1;
           accept = 1'b1;
           do_enqueue = 1'b1;
           enqueue_allocated = 1'b1;
-        end else if (!hit && !head_join && !relookup_valid && miss_ok) begin
+        end else if (!b_hit && !head_join && !relookup_valid && miss_ok) begin
           pop = 1'b1;
           accept = 1'b1;
           do_enqueue = 1'b1;
@@ -637,6 +736,46 @@ module ahc_slice_control #(
         resend_accept = accept && head_retry;
         take_reserved = resend_accept && reserved[head_group] != 4'd0;
       end
+    end
+  end
+
+  // Advance the decision stage
+  logic line_event;
+  logic b_load;
+
+  assign b_done = b_queue ? issue_valid : (b_relookup || b_walk || pop);
+  assign b_load = !b_valid || b_done ||
+                  (b_head && a_valid && a_source != SOURCE_HEAD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      b_source <= SOURCE_HEAD;
+      b_index <= '0;
+    end else begin
+      if (line_event)
+        b_valid <= 1'b0;
+      else if (b_load)
+        b_valid <= a_valid && !(a_ahead && !pop);
+      if (b_load) begin
+        b_source <= a_source;
+        b_index <= a_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_load) begin
+      b_hit <= queue_any || hit;
+      b_slot <= select_slot;
+      b_half <= lookup_half;
+      b_location <= select_location;
+      b_fill <= select_fill;
+      b_pair <= select_pair;
+      b_lock <= select_lock;
+      b_evict <= select_evict;
+    end else begin
+      b_location <= b_location_now;
     end
   end
 
@@ -655,53 +794,104 @@ module ahc_slice_control #(
   assign writeback_turn = (miss_state == MISS_WRITE0 || miss_state == MISS_WRITE1) &&
                           mreq_credits != 2'd0 && !macro_pending;
   assign writeback_macro = writeback_turn && !writeback_location[7] &&
-                           !(issue_read_macro && select_location[6] == writeback_location[6]);
+                           !(issue_read_macro && b_location_now[6] == writeback_location[6]);
   assign writeback_wbuf = writeback_turn && writeback_location[7] && !s3_reads_wbuf;
 
   // Drain of write buffer entries into free macro rows
 
   logic                  drain_any;
+  logic [INDEX_BITS-1:0] drain_pick;
+  logic                  drain_valid_q;
   logic [INDEX_BITS-1:0] drain_entry;
+  logic                  drain_ready;
   logic [1:0]            macro_read;
   logic                  drain_go;
   logic                  drain_macro;
   logic [5:0]            read_row [2];
 
-  // Skip entries that the operation in lookup or a later stage uses
+  // Choose the next entry to drain a cycle ahead, skipping the one being tried
+  // now and those that the decision stage and the operand stage use
   always_comb begin
     drain_any = 1'b0;
-    drain_entry = '0;
+    drain_pick = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (entry_state[e] == ENTRY_OWNED &&
-          !(select_location[7] && select_location[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
-          !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e)) &&
-          !(s4_operation && s4_entry == INDEX_BITS'(e)) &&
-          entry_slot[e] != victim_q) begin
+          !(drain_valid_q && drain_entry == INDEX_BITS'(e)) &&
+          !(drain_done_q && drain_entry_q == INDEX_BITS'(e)) &&
+          !(b_valid && b_location_now[7] && b_location_now[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
+          !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e))) begin
         drain_any = 1'b1;
-        drain_entry = INDEX_BITS'(e);
+        drain_pick = INDEX_BITS'(e);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid_q <= 1'b0;
+      drain_entry <= '0;
+    end else begin
+      drain_valid_q <= drain_any;
+      drain_entry <= drain_pick;
+    end
+  end
+
+  // Check the chosen entry against the operations in the decision stage and later
+  assign drain_ready = drain_valid_q && entry_state[drain_entry] == ENTRY_OWNED &&
+                       entry_slot[drain_entry] != victim_q &&
+                       !(b_valid && b_location_now[7] &&
+                         b_location_now[INDEX_BITS-1:0] == drain_entry) &&
+                       !(s3_valid && s3_kind == KIND_DONE && s3_entry == drain_entry) &&
+                       !(s4_operation && s4_entry == drain_entry);
 
   always_comb begin
     macro_read = '0;
     read_row[0] = '0;
     read_row[1] = '0;
     if (issue_read_macro) begin
-      macro_read[select_location[6]] = 1'b1;
-      read_row[select_location[6]] = select_location[5:0];
+      macro_read[b_location_now[6]] = 1'b1;
+      read_row[b_location_now[6]] = b_location_now[5:0];
     end
     if (writeback_macro) begin
       macro_read[writeback_location[6]] = 1'b1;
       read_row[writeback_location[6]] = writeback_location[5:0];
     end
     drain_macro = macro_read[0] || !free_row_any[0];
-    drain_go = drain_any && !s3_reads_wbuf && !writeback_wbuf &&
+    drain_go = drain_ready && !s3_reads_wbuf && !writeback_wbuf &&
                !(macro_read[drain_macro] || !free_row_any[drain_macro]);
     for (int m = 0; m < 2; m++) begin
       macro_write[m] = drain_go && drain_macro == 1'(m);
       macro_enable[m] = macro_read[m] || macro_write[m];
       macro_address[m] = macro_write[m] ? free_row[m] : read_row[m];
+    end
+  end
+
+  // Keep the drained half for the decision stage's location
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_done_q <= 1'b0;
+      drain_entry_q <= '0;
+      drain_slot_q <= '0;
+      drain_half_q <= 1'b0;
+      drain_macro_q <= 1'b0;
+      drain_row_q <= '0;
+      drain_older_q <= 1'b0;
+      drain_older_slot_q <= '0;
+      drain_older_half_q <= 1'b0;
+      drain_older_macro_q <= 1'b0;
+      drain_older_row_q <= '0;
+    end else begin
+      drain_older_q <= drain_done_q;
+      drain_older_slot_q <= drain_slot_q;
+      drain_older_half_q <= drain_half_q;
+      drain_older_macro_q <= drain_macro_q;
+      drain_older_row_q <= drain_row_q;
+      drain_done_q <= drain_go;
+      drain_entry_q <= drain_entry;
+      drain_slot_q <= entry_slot[drain_entry];
+      drain_half_q <= entry_half[drain_entry];
+      drain_macro_q <= drain_macro;
+      drain_row_q <= free_row[drain_macro];
     end
   end
 
@@ -729,7 +919,7 @@ module ahc_slice_control #(
     for (int p = 0; p < 2; p++) begin
       pair_release[p] = pair_active[p] && pair_landed[p] &&
                         (queue_valid & queue_allocated & (p == 1 ? queue_pair : ~queue_pair)) == '0 &&
-                        !((do_enqueue || do_attach) && select_pair == 1'(p) && hit);
+                        !((do_enqueue || do_attach) && b_pair == 1'(p) && b_hit);
     end
   end
 
@@ -746,20 +936,14 @@ module ahc_slice_control #(
   assign invalidate = resend_accept || resend_consume;
   assign invalidate_address = head_record_address;
 
-  always_comb begin
-    if (invalidate_pending) begin
-      record_write_enable = 1'b1;
-      record_write_address = invalidate_pending_address;
-      record_write_data = '0;
-      record_write_mask = 64'd1;
-    end else begin
-      record_write_enable = do_retry;
-      record_write_address = head_record_address;
-      record_write_data = {12'b0, epoch, chain_tail[head_group], head_address[43:6], head_group,
-                           chain_gen[head_group], 1'b1};
-      record_write_mask = '1;
-    end
-  end
+  // Clear a consumed record by writing it whole with its valid bit low. Its other
+  // fields are never read again, because a walk reads only its own chain's records.
+  assign record_write_enable = invalidate_pending || do_retry;
+  assign record_write_address = invalidate_pending ? invalidate_pending_address : head_record_address;
+  assign record_write_data = {12'b0, epoch, chain_tail[head_group], head_address[43:6], head_group,
+                              chain_gen[head_group], !invalidate_pending};
+  assign record_write_mask = '1;
+
 
   // Memory requests
 
@@ -795,7 +979,13 @@ module ahc_slice_control #(
       mreq_load_mask[4*w +: 4] = {4{mreq_load_write && miss_dirty[8 * (mreq_load_last ? 1 : 0) + w]}};
   end
 
-  assign count_grants = do_grant;
+  // Count a grant a cycle late, off the decision path
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      count_grants <= 1'b0;
+    else
+      count_grants <= do_grant;
+  end
 
   // Pipeline register E3
 
@@ -823,10 +1013,10 @@ module ahc_slice_control #(
       s3_valid <= issue_valid;
       s3_kind <= issue_kind;
       s3_ports <= issue_ports;
-      s3_slot <= select_slot;
-      s3_entry <= issue_in_place ? select_location[INDEX_BITS-1:0] : allocate_entry;
+      s3_slot <= b_slot;
+      s3_entry <= issue_in_place ? b_location_now[INDEX_BITS-1:0] : allocate_entry;
       s3_from_wbuf <= issue_in_place;
-      s3_macro <= select_location[6];
+      s3_macro <= b_location_now[6];
       s3_allocate <= issue_read_macro;
       s3_half <= issue_payload.low[3];
       s3_word <= issue_payload.low[2:1];
@@ -862,6 +1052,8 @@ module ahc_slice_control #(
   logic [1:0]  read_done_q;
   logic [5:0]  read_row_q [2];
   logic [63:0] row_clear [2];
+  logic [1:0]  victim_rows_q;
+  location_t   victim_location_q [2];
   logic        victim_dirty;
   logic        install_now;
   logic        evict_done;
@@ -872,13 +1064,32 @@ module ahc_slice_control #(
   assign victim_dirty = line_valid[miss_victim] && line_dirty[miss_victim] != 16'd0;
   assign install_now = do_allocate && !victim_dirty;
   assign evict_done = miss_state == MISS_WRITE1 && (writeback_macro || writeback_wbuf);
-  assign resend_group = resend_consume ? head_record_group : head_group;
+  // A resend that is accepted matches its record's line, so the record's group
+  // is its own group in both cases
+  assign resend_group = head_record_group;
   assign release_locks = (resend_accept || resend_consume) && expected[resend_group] == 8'd1;
+
+  // Release the group's locks a cycle after its last resend, off the decision path
+  logic       release_locks_q;
+  logic [3:0] release_group_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_locks_q <= 1'b0;
+      release_group_q <= '0;
+    end else begin
+      release_locks_q <= release_locks;
+      release_group_q <= resend_group;
+    end
+  end
+
+  // Drop lookup results that a change of line state makes stale
+  assign line_event = do_allocate || evict_done || (|pair_release) || release_locks_q;
 
   always_comb begin
     issue_dirty = '0;
-    issue_dirty[{issue_payload.low[3:1], 1'b0}] = issue_payload.size || !issue_payload.low[0];
-    issue_dirty[{issue_payload.low[3:1], 1'b1}] = issue_payload.size || issue_payload.low[0];
+    issue_dirty[{s3_half, s3_word, 1'b0}] = s3_size || !s3_sub;
+    issue_dirty[{s3_half, s3_word, 1'b1}] = s3_size || s3_sub;
   end
 
   always_comb begin
@@ -890,10 +1101,22 @@ module ahc_slice_control #(
       if (read_done_q[m])
         row_clear[m][read_row_q[m]] = 1'b1;
     end
-    if (do_allocate && !victim_dirty && line_valid[miss_victim]) begin
+    for (int h = 0; h < 2; h++) begin
+      if (victim_rows_q[h])
+        row_clear[victim_location_q[h][6]][victim_location_q[h][5:0]] = 1'b1;
+    end
+  end
+
+  // Free a clean victim's macro rows a cycle after its replacement
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_rows_q <= '0;
+      victim_location_q[0] <= '0;
+      victim_location_q[1] <= '0;
+    end else begin
       for (int h = 0; h < 2; h++) begin
-        if (!line_location[miss_victim][h][7])
-          row_clear[line_location[miss_victim][h][6]][line_location[miss_victim][h][5:0]] = 1'b1;
+        victim_rows_q[h] <= install_now && line_valid[miss_victim] && !line_location[miss_victim][h][7];
+        victim_location_q[h] <= line_location[miss_victim][h];
       end
     end
   end
@@ -922,7 +1145,9 @@ module ahc_slice_control #(
     end
   end
 
-  // Write line tags under gated clocks, since they change only on a miss
+  // Write line tags under gated clocks, since they change only on a miss. The
+  // data is chosen by the miss state, which keeps the write-back's last-beat
+  // decision off the 1,400 tag inputs.
   for (genvar l = 0; l < LINES; l++) begin : g_tag
     logic        tag_clk;
     logic [34:0] tag_q;
@@ -935,7 +1160,7 @@ module ahc_slice_control #(
     );
 
     always_ff @(posedge tag_clk) begin
-      tag_q <= evict_done ? miss_new_line[37:3] : lookup_tag;
+      tag_q <= miss_state == MISS_WRITE1 ? miss_new_line[37:3] : b_tag;
     end
 
     assign line_tag[l] = tag_q;
@@ -959,27 +1184,27 @@ module ahc_slice_control #(
         entry_half[e] <= 1'b0;
       end
     end else begin
-      // Move the half of an operation into a new write buffer entry
+      // Move the half of the operation issued in the cycle before into its new
+      // write buffer entry
       for (int l = 0; l < LINES; l++) begin
-        if (issue_operation && select_vector[l]) begin
+        if (s3_valid && s3_kind == KIND_DONE && s3_slot == 6'(l)) begin
           line_dirty[l] <= line_dirty[l] | issue_dirty;
-          if (issue_read_macro)
-            line_location[l][issue_payload.low[3]] <= {1'b1, 7'(allocate_entry)};
+          if (s3_allocate)
+            line_location[l][s3_half] <= {1'b1, 7'(s3_entry)};
         end
       end
       if (issue_operation) begin
         if (issue_read_macro) begin
           entry_state[allocate_entry] <= ENTRY_OWNED;
-          entry_slot[allocate_entry] <= select_slot;
+          entry_slot[allocate_entry] <= b_slot;
           entry_half[allocate_entry] <= issue_payload.low[3];
         end
       end
 
       // Point a drained half at its macro row
-      if (drain_go) begin
-        line_location[entry_slot[drain_entry]][entry_half[drain_entry]] <=
-          {1'b0, drain_macro, free_row[drain_macro]};
-        entry_state[drain_entry] <= ENTRY_FREE;
+      if (drain_done_q) begin
+        line_location[drain_slot_q][drain_half_q] <= {1'b0, drain_macro_q, drain_row_q};
+        entry_state[drain_entry_q] <= ENTRY_FREE;
       end
 
       // Hand a victim's halves to the write-back and install the new line
@@ -1028,45 +1253,53 @@ module ahc_slice_control #(
 
       // Lock lines for the oldest chain and release them after its resends
       for (int l = 0; l < LINES; l++) begin
-        if (walk_lock && select_vector[l])
+        if (walk_lock && b_slot == 6'(l))
           line_lock[l] <= 1'b1;
       end
-      if (release_locks) begin
+      if (release_locks_q) begin
         for (int l = 0; l < LINES; l++) begin
-          if (line_tag[l][9:6] == resend_group)
+          if (line_tag[l][9:6] == release_group_q)
             line_lock[l] <= 1'b0;
         end
       end
     end
   end
 
-  // Pick the next victim, an empty line first, else round robin
+  // Pick the next victim, an empty line first, else round robin from the line
+  // after the last victim
+  logic [LINES-1:0] victim_above;
+  logic [LINES-1:0] victim_wrapped;
+
+  assign victim_wrapped = eligible & victim_above;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_q <= '0;
       victim_valid_q <= 1'b0;
-      victim_pointer <= '0;
+      victim_above <= '1;
     end else begin
       logic       found;
       logic [5:0] pick;
-      found = 1'b0;
+      found = |eligible;
       pick = '0;
-      for (int k = 2 * LINES - 1; k >= 0; k--) begin
-        if (eligible[k % LINES] && (k >= LINES || 6'(k) >= victim_pointer)) begin
-          found = 1'b1;
-          pick = 6'(k % LINES);
-        end
+      for (int l = LINES - 1; l >= 0; l--) begin
+        if (eligible[l])
+          pick = 6'(l);
       end
       for (int l = LINES - 1; l >= 0; l--) begin
-        if (!line_valid[l]) begin
-          found = 1'b1;
+        if (victim_wrapped[l])
           pick = 6'(l);
-        end
+      end
+      for (int l = LINES - 1; l >= 0; l--) begin
+        if (!line_valid[l])
+          pick = 6'(l);
       end
       victim_q <= pick;
-      victim_valid_q <= found && !(do_allocate);
-      if (do_allocate)
-        victim_pointer <= miss_victim == 6'(LINES - 1) ? 6'd0 : miss_victim + 6'd1;
+      victim_valid_q <= found && !do_allocate;
+      if (do_allocate) begin
+        for (int l = 0; l < LINES; l++)
+          victim_above[l] <= 6'(l) > miss_victim || miss_victim == 6'(LINES - 1);
+      end
     end
   end
 
@@ -1087,19 +1320,19 @@ module ahc_slice_control #(
       end
     end else begin
       if (issue_from_queue)
-        queue_valid[queue_pick] <= 1'b0;
+        queue_valid[b_index] <= 1'b0;
       if (issue_from_relookup)
-        queue_valid[relookup_index_q] <= 1'b0;
+        queue_valid[b_index] <= 1'b0;
       if (do_attach) begin
-        queue_allocated[relookup_index_q] <= 1'b1;
-        queue_pair[relookup_index_q] <= do_allocate ? new_pair : select_pair;
-        queue_slot[relookup_index_q] <= do_allocate ? miss_victim : select_slot;
+        queue_allocated[b_index] <= 1'b1;
+        queue_pair[b_index] <= do_allocate ? new_pair : b_pair;
+        queue_slot[b_index] <= do_allocate ? miss_victim : b_slot;
       end
       if (do_enqueue) begin
         queue_valid[queue_free_index] <= 1'b1;
         queue_allocated[queue_free_index] <= enqueue_allocated;
-        queue_pair[queue_free_index] <= do_allocate ? new_pair : select_pair;
-        queue_slot[queue_free_index] <= do_allocate ? miss_victim : select_slot;
+        queue_pair[queue_free_index] <= do_allocate ? new_pair : b_pair;
+        queue_slot[queue_free_index] <= do_allocate ? miss_victim : b_slot;
         for (int i = 0; i < QUEUE; i++) begin
           queue_older[queue_free_index][i] <= queue_valid[i];
           queue_older[i][queue_free_index] <= 1'b0;
@@ -1109,8 +1342,10 @@ module ahc_slice_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (do_enqueue)
+    if (do_enqueue) begin
       queue_tag[queue_free_index] <= head_address[43:9];
+      queue_half[queue_free_index] <= head_address[5];
+    end
   end
 
   // Fill pairs
@@ -1140,7 +1375,7 @@ module ahc_slice_control #(
         pair_landed[new_pair] <= 1'b0;
         pair_got[new_pair] <= '0;
         pair_slot[new_pair] <= miss_victim;
-        pair_group[new_pair] <= lookup_tag[9:6];
+        pair_group[new_pair] <= b_tag[9:6];
       end
     end
   end
@@ -1195,7 +1430,7 @@ module ahc_slice_control #(
   always_ff @(posedge clk) begin
     if (do_allocate) begin
       miss_old_tag <= line_tag[miss_victim];
-      miss_new_line <= {lookup_tag, lookup_tag[2:0] ^ lookup_tag[5:3] ^ slice_id};
+      miss_new_line <= {b_tag, b_tag[2:0] ^ b_tag[5:3] ^ slice_id};
       miss_dirty <= line_dirty[miss_victim];
       miss_location[0] <= line_location[miss_victim][0];
       miss_location[1] <= line_location[miss_victim][1];
@@ -1259,7 +1494,6 @@ module ahc_slice_control #(
       end
 
       if (do_grant) begin
-        expected[oldest] <= chain_length[oldest];
         granted_gen[oldest] <= chain_gen[oldest];
         chain_gen[oldest] <= !chain_gen[oldest];
         chain_length[oldest] <= '0;
@@ -1270,27 +1504,23 @@ module ahc_slice_control #(
       wait_count <= wait_count + {4'b0, do_retry && chain_length[head_group] == 8'd0} -
                     {4'b0, do_grant};
 
-      if (resend_accept || resend_consume)
-        expected[resend_group] <= expected[resend_group] - 8'd1;
+      // Update each group's count on its own, so that the decision drives only enables
+      for (int g = 0; g < GROUPS; g++) begin
+        if (do_grant && oldest == 4'(g))
+          expected[g] <= chain_length[g];
+        else if ((resend_accept || resend_consume) && resend_group == 4'(g))
+          expected[g] <= expected[g] - 8'd1;
+      end
     end
   end
 
-  // Reserve the lookup for a queued miss or the chain walk in the next cycle
-  logic lookup_relookup_next;
-  logic walk_next_lookup;
-
-  assign lookup_relookup_next = relookup_valid && miss_ok && !lookup_relookup_q;
-  assign walk_next_lookup = !do_grant &&
-                            (walk_state == WALK_DATA || (walk_state == WALK_LOOKUP && !walk_step));
-
+  // Offer the oldest queued miss to the lookup every other cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_relookup_q <= 1'b0;
-      lookup_walk_q <= 1'b0;
+      relookup_armed_q <= 1'b0;
       relookup_index_q <= '0;
     end else begin
-      lookup_relookup_q <= lookup_relookup_next;
-      lookup_walk_q <= walk_next_lookup && !lookup_relookup_next;
+      relookup_armed_q <= relookup_valid && miss_ok && !relookup_armed_q;
       relookup_index_q <= relookup_pick;
     end
   end

@@ -32,6 +32,8 @@ module ahc_slice_datapath #(
 
   output logic                  s4_operation,
   output logic [5:0]            s4_slot,
+  output logic                  s4_half,
+  output logic                  s4_allocate,
   output logic [INDEX_BITS-1:0] s4_entry,
 
   output logic                  write_valid,
@@ -61,10 +63,8 @@ module ahc_slice_datapath #(
   logic                  s4_size;
   logic                  s4_sub;
   logic [1:0]            s4_word;
-  logic                  s4_half;
   logic [63:0]           s4_operand;
   logic [63:0]           s4_compare;
-  logic                  s4_allocate;
   logic [63:0]           old_q;
   logic [255:0]          half_q;
 

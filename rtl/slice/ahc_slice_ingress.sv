@@ -21,6 +21,8 @@ module ahc_slice_ingress (
   output logic         head_record_gen,
   output logic [3:0]   head_record_group,
   input  logic         pop,
+  output logic         next_valid,
+  output logic [35:0]  next_key,
 
   output logic         check_read,
   output logic [6:0]   check_address,
@@ -191,13 +193,22 @@ module ahc_slice_ingress (
     end
   end
 
-  // Keep a copy of the head entry in its own register, so that the lookup starts
-  // from flops rather than from the entry multiplexer. It loads the next stored
-  // entry on a pop, or the arriving flit when no other entry is stored.
+  // Keep a copy of the head's control fields in its own register, so that the
+  // lookup and the decision start from flops rather than from the entry
+  // multiplexer. It loads the next stored entry on a pop, or the arriving flit
+  // when no other entry is stored. Operand, compare and source are read from the
+  // entry, because they only pass into the pipeline.
   logic         head_enable;
   logic         head_clk;
   logic [2:0]   next_pointer;
-  logic [191:0] head_flit_q;
+  logic [55:0]  head_fields_q;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [191:0] arriving_flit;
+  logic [191:0] next_flit;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign arriving_flit = req0_valid ? req0_flit : req1_flit;
+  assign next_flit = entry_flit[next_pointer];
   logic         head_port_q;
 
   assign next_pointer = read_pointer + 3'd1;
@@ -212,16 +223,47 @@ module ahc_slice_ingress (
 
   always_ff @(posedge head_clk) begin
     if (count >= 4'd2) begin
-      head_flit_q <= entry_flit[next_pointer];
+      head_fields_q <= {next_flit[191], next_flit[182:177], next_flit[48:0]};
       head_port_q <= entry_port[next_pointer];
     end else begin
-      head_flit_q <= req0_valid ? req0_flit : req1_flit;
+      head_fields_q <= {arriving_flit[191], arriving_flit[182:177], arriving_flit[48:0]};
       head_port_q <= !req0_valid;
     end
   end
 
+  // Keep the line tag and half of the entry behind the head, so that the lookup
+  // can work one request ahead while the head is being decided.
+  logic        next_enable;
+  logic        next_clk;
+  logic [2:0]  after_pointer;
+  logic [35:0] first_key;
+  logic [35:0] next_key_q;
+
+  assign after_pointer = read_pointer + 3'd2;
+  assign first_key = req0_valid ? {req0_flit[48:14], req0_flit[10]} : {req1_flit[48:14], req1_flit[10]};
+  assign next_enable = pop || count < 4'd2;
+
+  ahc_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_enable),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (pop && count >= 4'd3)
+      next_key_q <= {entry_flit[after_pointer][48:14], entry_flit[after_pointer][10]};
+    else if (count == {3'b0, pop} + 4'd1)
+      next_key_q <= first_key;
+    else
+      next_key_q <= {req1_flit[48:14], req1_flit[10]};
+  end
+
+  assign next_valid = count >= 4'd2;
+  assign next_key = next_key_q;
   assign head_valid = count != 4'd0;
-  assign head_flit = head_flit_q;
+  assign head_flit = {head_fields_q[55], entry_flit[read_pointer][190:183], head_fields_q[54:49],
+                      entry_flit[read_pointer][176:49], head_fields_q[48:0]};
   assign head_port = head_port_q;
   assign head_checked = checked[read_pointer];
   assign head_record_live = record_live[read_pointer];

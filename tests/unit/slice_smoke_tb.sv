@@ -435,16 +435,34 @@ module slice_smoke_tb;
 
   // Tests
 
+  // Wait until every request is answered, or until nothing has moved at the
+  // pins for long enough to call the slice stuck
   task automatic wait_idle();
     int quiet;
+    int still;
+    bit pending;
     quiet = 0;
-    while (quiet < 20) begin
+    still = 0;
+    while (quiet < 20 && still < 3000) begin
       @(posedge clk);
+      pending = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (retried[p].size() != 0)
+          pending = 1'b1;
+        for (int t = 0; t < 64; t++) begin
+          if (tag_busy[p][t])
+            pending = 1'b1;
+        end
+      end
       if (send_queue[0].size() == 0 && send_queue[1].size() == 0 && !rsp_valid && !mreq_valid &&
-          reads.size() == 0 && beat == 0)
-        quiet++;
-      else
+          reads.size() == 0 && beat == 0) begin
+        still++;
+        if (!pending)
+          quiet++;
+      end else begin
         quiet = 0;
+        still = 0;
+      end
     end
   endtask
 
@@ -536,6 +554,10 @@ module slice_smoke_tb;
     request(0, 0, 1'b1, address_of(1, 0, 0), 64'd5);
     wait_idle();
     $display("FIGURE slice_hit_latency_cycles %0d", latency);
+    if (latency > 5) begin
+      $display("BENCH FAIL hit latency %0d cycles, at most 5 allowed", latency);
+      errors++;
+    end
 
     // Every opcode in both sizes and lanes
     $display("test: opcodes");
@@ -559,6 +581,11 @@ module slice_smoke_tb;
     wait_idle();
     $display("FIGURE slice_same_address_ops_per_kcycle %0d",
              64 * 1000 / (last_done_cycle - first_done_cycle + 1));
+    if (last_done_cycle - first_done_cycle + 1 != 64) begin
+      $display("BENCH FAIL same-address run took %0d cycles for 64 operations",
+               last_done_cycle - first_done_cycle + 1);
+      errors++;
+    end
 
     // Distinct lines in one half
     $display("test: distinct lines in half 0");
@@ -571,6 +598,11 @@ module slice_smoke_tb;
     wait_idle();
     $display("FIGURE slice_distinct_line_ops_per_kcycle %0d",
              256 * 1000 / (last_done_cycle - first_done_cycle + 1));
+    if (last_done_cycle - first_done_cycle + 1 != 256) begin
+      $display("BENCH FAIL distinct-line stream took %0d cycles for 256 operations",
+               last_done_cycle - first_done_cycle + 1);
+      errors++;
+    end
 
     // Misses with dirty victims, then the evicted lines again
     $display("test: misses with dirty victims");
@@ -724,6 +756,27 @@ module slice_smoke_tb;
       $display("BENCH FAIL stale resend not answered ERROR");
       errors++;
     end
+
+    // Random operations on a pool larger than the line buffer
+    $display("test: random operations");
+    for (int i = 0; i < 1500; i++) begin
+      int port;
+      int line;
+      int opcode;
+      bit size;
+      port = $urandom_range(1);
+      line = $urandom_range(69);
+      opcode = $urandom_range(9);
+      size = $urandom_range(1);
+      address = address_of(900 + line, 2 * port + $urandom_range(1), line % 16);
+      if (!size)
+        address[2] = $urandom_range(1);
+      request(port, opcode, size, address, {$urandom, $urandom}, ref_read(address[43:3]));
+      if ($urandom_range(3) == 0)
+        @(posedge clk);
+    end
+    wait_idle();
+    check_answered("random");
 
     check_answered("end");
 
