@@ -522,7 +522,7 @@ Latency and throughput
 ----------------------
 
 A request that hits in the line buffer, with no other traffic, gives its
-response on the output pins 8 cycles after its flit is valid at the input
+response on the output pins 9 cycles after its flit is valid at the input
 pins. The cluster takes one flit per cycle on each request port, and each
 slice performs one operation per cycle, including back-to-back operations on
 one address and on different lines. Two operations per cycle across the

@@ -55,29 +55,35 @@ registers:
      - slice
      - crossing of up to about 520 um of spine
    * - E3
+     - lookup register
+     - slice
+     - tag compare of the next request, hit line and half location
+   * - E4
      - SRAM address and pipeline register
      - slice
-     - tag lookup, group and queue checks, half location
-   * - E4
+     - group and queue checks, issue decision, write buffer allocation
+   * - E5
      - operand register
      - slice
      - word select from the SRAM, the write buffer or the forward path
-   * - E5
+   * - E6
      - slice response register
      - slice
      - ALU beside it, response loaded from the operand register
-   * - E6
+   * - E7
      - half-spine merge register
      - top, half-spine centre
      - crossing to the merge, 4-to-1 selection
-   * - E7
+   * - E8
      - fabric output register
      - top, west end
      - crossing to the west end, 2-to-1 selection
 
-A hit therefore takes 8 cycles against the requirement of at most 10, and the
-2 cycles in reserve can absorb a register added on a spine crossing or a
-lookup split over two cycles after placement. The response carries the old
+A hit therefore takes 9 cycles against the requirement of at most 10. The
+first synthesis of the slice missed 1.25 ns by 372 ps in a single cycle of
+tag compare, issue decision and state update, so the lookup was split over
+two cycles, and 1 cycle remains in reserve for a register on a spine
+crossing. The response carries the old
 value, so it does not wait for the ALU. The same-address loop (operand select,
 64-bit add or compare, result multiplexer back to the operand register) must
 still close in one cycle.
@@ -616,15 +622,24 @@ A hit passes these registers, numbered by the cluster's hit-latency count:
      - ingress FIFO entry
      - capture from the steering register
    * - E3
-     - SRAM address and pipeline register
-     - tag lookup, group and queue checks, half location, write buffer
-       allocation, SRAM read
+     - lookup register
+     - tag compare of the request behind the ingress head, hit line and half
+       location
    * - E4
+     - SRAM address and pipeline register
+     - group and queue checks, issue decision, write buffer allocation, SRAM
+       read
+   * - E5
      - operand and half registers
      - word select from the SRAM, the write buffer or the forward path
-   * - E5
+   * - E6
      - result into the write buffer, response register
      - ALU, merge of the result word into the half
+
+Updates of half locations, dirty masks and locks land one cycle after their
+decision, and bypasses give the lookup stage the updated values. A line event
+(allocation, end of an eviction, fill, lock release) discards the lookup
+result of that cycle, and the request is looked up again.
 
 The same-address loop runs from the operand register through the ALU and the
 forward multiplexer back into the operand register in one cycle. The response
@@ -645,12 +660,16 @@ half is in the write buffer reads and writes that entry and reads no macro.
 A write buffer entry drains into a free row of a macro in any cycle in which
 that macro is not read, as long as no operation in flight uses the entry.
 
-The write buffer has ``2 * LINES - 64`` entries for operations and 4 more for
-fill data. With fewer entries a stream of hits to the halves of one macro
+The write buffer has ``2 * LINES - 64 + 1`` entries for operations and 4 more
+for fill data. With fewer entries a stream of hits to the halves of one macro
 stalls. When the macro that is not read is full, it holds 64 halves, so the
 other macro holds at most ``2 * LINES - 64 - w`` halves when ``w`` halves are
-in the write buffer. With ``w`` at its limit that macro holds none and is not
-read, so an entry can always drain.
+in the write buffer. With ``w`` at ``2 * LINES - 64`` that macro holds none
+and is not read, so an entry can always drain, and the one extra entry lets
+the next hit allocate in the cycle of that drain. Macro accesses are given in
+this order: the read of a hit, the read of a write-back, a drain. A steady
+stream of hits to one macro can therefore hold off a write-back, and the miss
+behind it, for as long as the stream lasts.
 
 A fill writes its two halves into two write buffer entries that were reserved
 when the read was requested, so a fill never waits for a free macro row.

@@ -24,6 +24,8 @@ module ahc_fabric_requester
   logic [43:0]   bad_address[64];
   int            retried[$];
   int            resend_queue[$];
+  int            held_resends[$];
+  int            hold_count;
   longint        resend_release;
   int            next_tag;
   int            occupancy;
@@ -32,7 +34,7 @@ module ahc_fabric_requester
   int            drain_timer;
   bit            in_reset;
   int            reset_cycles;
-  longint        reset_end_cycle;
+  longint        reset_rise_cycle;
   bit            waiting_first_credit;
   bit            response_credits_started;
   int            zero_credit_cycles;
@@ -82,6 +84,21 @@ module ahc_fabric_requester
     return tag_owner[tag];
   endfunction
 
+  // Hold back the last resends of the next GRANT
+  function automatic void hold_resends(int count);
+    hold_count = count;
+  endfunction
+
+  // Send the held resends ahead of any other resend
+  function automatic void release_resends();
+    while (held_resends.size() > 0)
+      resend_queue.push_front(held_resends.pop_back());
+  endfunction
+
+  function automatic int held_resend_count();
+    return held_resends.size();
+  endfunction
+
   // Mark the 32-bit words that an operation may dirty
   function automatic void touch(request_flit_t flit);
     if (error_expected(flit))
@@ -100,6 +117,8 @@ module ahc_fabric_requester
     end
     retried.delete();
     resend_queue.delete();
+    held_resends.delete();
+    hold_count = 0;
     occupancy = 0;
     credit_backlog = 0;
     credits_held = 0;
@@ -157,6 +176,7 @@ module ahc_fabric_requester
     int index;
     int tag;
     int matched;
+    int held[$];
     tag = response.tag;
     case (int'(response.kind))
       KIND_DONE, KIND_ERROR: begin
@@ -293,6 +313,17 @@ module ahc_fabric_requester
                          PORT, response.slice, response.group));
         if (matched > 8)
           cover_point("GRANT of more than 8 requests on one port");
+        // Hold the last resends of this GRANT if asked; resends held from an
+        // earlier GRANT go ahead of this one's
+        held = '{};
+        for (int position = 0; position < hold_count && position < matched; position++)
+          held.push_front(resend_queue.pop_back());
+        hold_count = 0;
+        if (held_resends.size() > 0) begin
+          release_resends();
+          cover_point("held resends released by a later GRANT");
+        end
+        held_resends = held;
         if (occupancy > 1)
           cover_point("GRANT on a congested response port");
         resend_release = cycle + resend_delay[PORT];
@@ -314,8 +345,8 @@ module ahc_fabric_requester
         clear_state();
       end
       reset_cycles++;
-      // Judge the outputs once the reset has had 8 cycles to act
-      if (reset_cycles > 8 && requester_active[PORT]) begin
+      // Outputs hold their reset values from the fifth rising edge after the pin fell
+      if (reset_cycles > RESET_EFFECT_EDGES && requester_active[PORT]) begin
         if (req_credit)
           fail($sformatf("port %0d: request credit while the core is in reset", PORT));
         if (rsp_valid)
@@ -323,11 +354,12 @@ module ahc_fabric_requester
       end
       rsp_credit = 0;
       req_valid = 0;
-      if (special_flit.size() > 0 && special_uncredited[0] && reset_cycles > 2) begin
+      // A flit in reset is sent once the reset has taken effect
+      if (special_flit.size() > 0 && special_uncredited[0] && reset_cycles > RESET_EFFECT_EDGES) begin
         req_valid = 1;
         req_flit = special_flit.pop_front();
         void'(special_uncredited.pop_front());
-            special_pending[PORT]--;
+        special_pending[PORT]--;
         tag = allocate_tag();
         req_flit[182:177] = 6'(tag);
         tag_owner[tag] = TAG_UNCREDITED;
@@ -336,13 +368,9 @@ module ahc_fabric_requester
     end else begin
       if (in_reset) begin
         in_reset = 0;
-        reset_end_cycle = cycle;
+        reset_rise_cycle = cycle;
         waiting_first_credit = 1;
         response_credits_started = 0;
-        if (early_response_credits[PORT]) begin
-          response_credits_started = 1;
-          credit_backlog = response_depth[PORT];
-        end
       end
 
       if (requester_active[PORT]) begin
@@ -388,7 +416,7 @@ module ahc_fabric_requester
             if (tag >= 0) begin
               flit = special_flit.pop_front();
               void'(special_uncredited.pop_front());
-            special_pending[PORT]--;
+              special_pending[PORT]--;
               flit.tag = 6'(tag);
               tag_owner[tag] = TAG_UNCREDITED;
               sent = 1;
@@ -448,20 +476,19 @@ module ahc_fabric_requester
           if (waiting_first_credit) begin
             waiting_first_credit = 0;
             first_credit_cycle[PORT] = cycle;
-            if (cycle - reset_end_cycle > 8)
-              fail($sformatf("port %0d: first request credit %0d cycles after the reset ended",
-                             PORT, cycle - reset_end_cycle));
-            // The first request credit shows the cluster out of reset, so the
-            // response credits start there unless the run starts them at once
-            if (!response_credits_started) begin
-              response_credits_started = 1;
-              credit_backlog = response_depth[PORT];
-            end
+            if (cycle - reset_rise_cycle > RESET_END_EDGES + FIRST_CREDIT_CYCLES)
+              fail($sformatf("port %0d: first request credit %0d cycles after core_rst_n rose, the reset ends %0d cycles after it and the credit may follow %0d cycles later",
+                             PORT, cycle - reset_rise_cycle, RESET_END_EDGES, FIRST_CREDIT_CYCLES));
+            // Response credits start after the first request credit, since
+            // the cluster can lose pulses before it
+            response_credits_started = 1;
+            credit_backlog = response_depth[PORT];
           end
         end
-        if (waiting_first_credit && cycle - reset_end_cycle > 8) begin
+        if (waiting_first_credit && cycle - reset_rise_cycle > RESET_END_EDGES + FIRST_CREDIT_CYCLES) begin
           waiting_first_credit = 0;
-          fail($sformatf("port %0d: no request credit within 8 cycles after the reset ended", PORT));
+          fail($sformatf("port %0d: no request credit within %0d cycles after core_rst_n rose",
+                         PORT, RESET_END_EDGES + FIRST_CREDIT_CYCLES));
         end
 
         if (sent) begin

@@ -188,14 +188,17 @@ module ahc_memory_neighbor
         touched_words.delete();
       end
       reset_cycles++;
-      if (reset_cycles > 8 && memory_active) begin
+      // Outputs hold their reset values from the fifth rising edge after the pin fell
+      if (reset_cycles > RESET_EFFECT_EDGES && memory_active) begin
         if (mem_req_valid)
           fail("memory request while the core is in reset");
         if (mem_rsp_ready)
           fail("mem_rsp_ready high while the core is in reset");
       end
       mem_rsp_valid = 0;
-      mem_req_ready = memory_active ? (random_range(STREAM_MEMORY, 99) < memory_ready_percent) : 1'b0;
+      // Ready stays low until the reset has taken effect, so that no request is taken and dropped
+      mem_req_ready = (memory_active && reset_cycles > RESET_EFFECT_EDGES)
+                      ? (random_range(STREAM_MEMORY, 99) < memory_ready_percent) : 1'b0;
       previous_ready = 0;
     end else begin
       if (in_reset) begin

@@ -33,6 +33,11 @@ package ahc_reference_pkg;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  // Reset timing in rising edges of the reset's own clock
+  localparam int RESET_EFFECT_EDGES  = 5;
+  localparam int RESET_END_EDGES     = 3;
+  localparam int FIRST_CREDIT_CYCLES = 8;
+
   typedef struct packed {
     logic        retry;
     logic [7:0]  source;
@@ -85,7 +90,6 @@ package ahc_reference_pkg;
   int          response_depth[2] = '{64, 64};
   int          drain_interval[2] = '{0, 0};
   int          resend_delay[2] = '{1, 1};
-  bit          early_response_credits[2];
   int          tag_limit[2] = '{64, 64};
   bit          requester_active[2];
   int          outstanding[2];
@@ -353,12 +357,14 @@ package ahc_reference_pkg;
 
   // Search for an order of one word's operations that the interface permits
   //
-  // Lanes are sequences whose order is fixed: lane 0 holds the requests
-  // accepted at their first send, ordered by the cycle they reached the pins
-  // and port 0 first; each resend chain of one port is a lane in resend
-  // order; an operation lost at a core reset is a lane of its own and may be
-  // left out. Across lanes the order is free, except that an operation sent
-  // after another one's response reached the pins follows it.
+  // Lanes are sequences whose order is fixed: lanes 0 and 1 hold the requests
+  // of port 0 and port 1 accepted at their first send, in the order they were
+  // sent; each resend chain of one port is a lane in resend order; an
+  // operation lost at a core reset is a lane of its own and may be left out.
+  // Across lanes the order is free, except that an operation sent after
+  // another one's response reached the pins follows it. Two requests that
+  // reach a slice in one cycle are performed port 0 first, but the cycle in
+  // which a request reaches its slice cannot be seen at the pins.
   function automatic bit check_word(int members[$], logic [63:0] start_value, int budget,
                                     output string message);
     int          count;
@@ -400,14 +406,14 @@ package ahc_reference_pkg;
     taken = new[count];
 
     // Assign lanes
-    lane_count = 1;
+    lane_count = 2;
     for (int i = 0; i < count; i++) begin
       operation_t o;
       o = operations[members[i]];
       if (o.state == STATE_LOST) begin
         lane_of[i] = -1;
       end else if (o.chain == 0) begin
-        lane_of[i] = 0;
+        lane_of[i] = o.port;
       end else begin
         if (!chain_lane.exists(o.chain)) begin
           chain_lane[o.chain] = lane_count;
@@ -423,7 +429,7 @@ package ahc_reference_pkg;
       end
     end
 
-    // Sort by lane, then by the cycle performed, then by port
+    // Sort by lane, then by the cycle sent, then by port
     for (int i = 0; i < count; i++) begin
       order[i] = members[i];
       key[i] = (longint'(lane_of[i]) << 44) + (operations[members[i]].perform_cycle << 1)

@@ -25,6 +25,7 @@ module ahc_register_master
   bit     previous_ack;
   bit     request_at_edge;
   realtime ack_rise_time;
+  int     ack_rises;
   int     access_count;
 
   initial begin
@@ -36,8 +37,10 @@ module ahc_register_master
     cycles_since_reset = 1000;
   end
 
-  always @(posedge csr_ack)
+  always @(posedge csr_ack) begin
     ack_rise_time = $realtime;
+    ack_rises++;
+  end
 
   // Assert the register-port reset for a number of reg_clk cycles
   task automatic reset_port(int cycles);
@@ -51,10 +54,11 @@ module ahc_register_master
     reg_rst_n = 1;
   endtask
 
-  // Wait until the port may take a new access after a reset, which is the
-  // cycle after csr_ack has been low for one cycle with the reset released
+  // Wait until the port may take a new access after a reset. The reset ends
+  // at the third rising edge after reg_rst_n rose and csr_ack is then low for
+  // one cycle, so csr_req may first be seen at the fourth edge.
   task automatic wait_ready();
-    while (!reg_rst_n || cycles_since_reset < 2)
+    while (!reg_rst_n || cycles_since_reset < RESET_END_EDGES)
       @(negedge reg_clk);
   endtask
 
@@ -152,19 +156,23 @@ module ahc_register_master
       cycles_since_reset = 0;
       if (verbose)
         $display("[%0.3f ns] register-port reset cycle %0d: csr_ack %0d csr_req %0d", $realtime, reset_cycles, csr_ack, csr_req);
-      if (reset_cycles >= 4 && csr_ack && active)
-        fail("csr_ack high in the fourth cycle of a register-port reset");
+      // Low from the fifth rising edge after the pin fell
+      if (reset_cycles > RESET_EFFECT_EDGES && csr_ack && active)
+        fail($sformatf("csr_ack high after rising edge %0d of a register-port reset, low from edge %0d",
+                       reset_cycles - 1, RESET_EFFECT_EDGES));
     end else begin
       reset_cycles = 0;
       if (cycles_since_reset < 1000)
         cycles_since_reset++;
       if (verbose && cycles_since_reset < 4)
         $display("[%0.3f ns] register-port cycle %0d after reset: csr_ack %0d csr_req %0d", $realtime, cycles_since_reset, csr_ack, csr_req);
-      if (active && cycles_since_reset == 1 && csr_ack)
-        fail("csr_ack high in the first cycle after a register-port reset");
-      if (active && cycles_since_reset > 1 && csr_ack && !previous_ack && !request_at_edge)
+      // Still in reset until the third rising edge after the pin rose
+      if (active && cycles_since_reset <= RESET_END_EDGES && csr_ack)
+        fail($sformatf("csr_ack high in cycle %0d after reg_rst_n rose, the reset ends at rising edge %0d",
+                       cycles_since_reset, RESET_END_EDGES));
+      if (active && cycles_since_reset > RESET_END_EDGES && csr_ack && !previous_ack && !request_at_edge)
         fail("csr_ack rose while csr_req was low");
-      if (active && cycles_since_reset > 1 && !csr_ack && previous_ack && request_at_edge)
+      if (active && cycles_since_reset > RESET_END_EDGES && !csr_ack && previous_ack && request_at_edge)
         fail("csr_ack fell while csr_req was high");
     end
     previous_ack = csr_ack;

@@ -11,10 +11,14 @@ module ahc_tb;
 
   localparam int HIT_LATENCY        = 8;
   localparam int CORE_RESET_CYCLES  = 16;
-  localparam int REG_RESET_CYCLES   = 4;
+  localparam int REG_RESET_CYCLES   = 8;
   localparam int GROUP_RATE_BOUND   = 1400;
   localparam int STARVATION_BOUND   = 256;
   localparam int LARGE_GROUP_BOUND  = 8000;
+  // The interface gives no bound for the ERROR to a resend before its GRANT,
+  // which can wait at the slice's ingress behind other requests; this is a
+  // generous one, of the order of the watchdog
+  localparam int EARLY_RESEND_BOUND = 20000;
 
   real          period_ns = 1.25;
   real          reg_period_ns = 10.03;
@@ -910,6 +914,67 @@ module ahc_tb;
     wait_quiet("starvation");
   endtask
 
+  // Two resends of a granted group held back while another group's RETRYs
+  // arrive. The first entries that free are reserved for the granted group,
+  // which still expects those resends; were they given to the other group,
+  // the held resends would wait at the ingress head with nothing to wait for
+  // and the other group's resends would queue behind them.
+  task automatic held_resends(int s);
+    int     misses[$];
+    int     first[$];
+    int     second[$];
+    longint start;
+
+    memory_latency_min = 10;
+    memory_latency_max = 40;
+    memory_hold_returns = 1;
+    for (int k = 0; k < 8; k++)
+      misses.push_back(submit(0, OP_ADD, 1, make_address(4, s, 9, 120 + k, 0), random_nonzero()));
+    foreach (misses[k]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[k], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(8);
+    for (int k = 0; k < 10; k++)
+      first.push_back(submit(0, OP_ADD, 1, make_address(4, s, 10, 120 + k / 2, 8 * (k % 2)), random_nonzero()));
+    for (int k = 0; k < 8; k++)
+      second.push_back(submit(0, OP_XOR, 1, make_address(4, s, 11, 120 + k / 2, 8 * (k % 2)), random_nonzero()));
+    foreach (second[k]) begin
+      /*verilator unroll_disable*/
+      wait_state(second[k], STATE_RETRIED, "second group to a full slice");
+    end
+    foreach (first[k])
+      if (operations[first[k]].state != STATE_RETRIED)
+        fail($sformatf("slice %0d: request to a full slice not answered RETRY: %s", s, describe(first[k])));
+
+    // Group 10 has 10 resends for 8 entries; the last 2 are held
+    u_requester0.hold_resends(2);
+    memory_hold_returns = 0;
+    for (int k = 0; k < 8; k++) begin
+      /*verilator unroll_disable*/
+      wait_done(first[k], "first group's resends", 4000);
+    end
+    $display("[%0d] 8 of 10 resends done on slice %0d, %0d held", cycle, s, u_requester0.held_resend_count());
+    if (u_requester0.held_resend_count() == 2)
+      cover_point("resends held past another group's RETRYs");
+    // Held until the second group's GRANT, or 300 cycles
+    start = cycle;
+    while (u_requester0.held_resend_count() > 0 && cycle - start < 300)
+      wait_cycles(1);
+    u_requester0.release_resends();
+    foreach (first[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(first[k], "held resends of the first group", 4000);
+    end
+    foreach (second[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(second[k], "second group behind held resends", 4000);
+    end
+    $display("[%0d] held resends on slice %0d: both groups done, chains %0d and %0d",
+             cycle, s, operations[first[0]].chain, operations[second[0]].chain);
+    wait_quiet("held resends");
+  endtask
+
   task automatic test_groups();
     memory_latency_min = 60;
     memory_latency_max = 100;
@@ -926,10 +991,13 @@ module ahc_tb;
     $display("[%0d] large group beside another group's hits", cycle);
     starvation(5);
     starvation(2);
+    $display("[%0d] resends of a granted group held while another group waits", cycle);
+    held_resends(6);
     required = '{"12-member group released while misses are outstanding",
                  "group with more distinct lines than the line buffer",
                  "large group beside another group's hits",
-                 "GRANT of more than 8 requests on one port"};
+                 "GRANT of more than 8 requests on one port",
+                 "resends held past another group's RETRYs"};
   endtask
 
   // ------------------------------------------------------------------
@@ -1079,6 +1147,8 @@ module ahc_tb;
     int            misses[$];
     int            victim;
     int            later;
+    int            other;
+    longint        start;
 
     $display("[%0d] resend of a tag that never had a record", cycle);
     flit = '0;
@@ -1114,7 +1184,7 @@ module ahc_tb;
     end
     wait_quiet("errors");
 
-    $display("[%0d] resends before GRANT and with another line", cycle);
+    $display("[%0d] resend before GRANT", cycle);
     victim = 4;
     memory_hold_returns = 1;
     for (int k = 0; k < 8; k++)
@@ -1124,27 +1194,46 @@ module ahc_tb;
       wait_state(misses[k], STATE_SENT, "queue-filling misses");
     end
     wait_cycles(20);
-    // An early resend is answered ERROR and leaves the record in place, so the
-    // request is still resent once after its GRANT
     index = submit(1, OP_ADD, 1, make_address(6, victim, 9, 0, 0), 64'h5);
     wait_state(index, STATE_RETRIED, "request to a full slice");
+    other = submit(0, OP_ADD, 1, make_address(6, victim, 11, 0, 0), 64'h7);
+    wait_state(other, STATE_RETRIED, "request to a full slice");
+    // An early resend is answered ERROR and leaves the record in place, so the
+    // request is still resent once after its GRANT
     flit = operations[index].flit;
     flit.retry = 1;
     u_requester1.send_special(flit, 0);
-    flit.address = make_address(6, victim, 9, 1, 0);
-    u_requester1.send_special(flit, 0);
     later = submit(1, OP_ADD, 1, make_address(6, victim, 10, 0, 0), 64'h6);
-    wait_cycles(60);
+    start = cycle;
+    while ((u_requester1.bad_resends[flit.tag] != 0 || operations[later].state != STATE_RETRIED)
+           && cycle - start < EARLY_RESEND_BOUND)
+      wait_cycles(1);
     if (u_requester1.bad_resends[flit.tag] != 0)
-      fail($sformatf("slice %0d: %0d resends before GRANT still unanswered 60 cycles later, expected ERROR",
-                     victim, u_requester1.bad_resends[flit.tag]));
+      fail($sformatf("slice %0d: resend before GRANT still unanswered %0d cycles later, expected ERROR",
+                     victim, cycle - start));
     if (operations[later].state != STATE_RETRIED)
-      fail($sformatf("slice %0d: a new request behind resends before GRANT is not answered 60 cycles later: %s",
-                     victim, describe(later)));
+      fail($sformatf("slice %0d: a new request behind a resend before GRANT is not answered RETRY %0d cycles later: %s",
+                     victim, cycle - start, describe(later)));
+
+    // A resend with another line after the GRANT is answered ERROR and uses
+    // up the record, so the request's own resend has none
+    $display("[%0d] resend with another line after GRANT", cycle);
+    // The request's own resend follows 200 cycles after the GRANT
+    resend_delay[0] = 200;
     memory_hold_returns = 0;
+    wait_state(other, STATE_GRANTED, "request to a full slice after the fills returned");
+    flit = operations[other].flit;
+    flit.retry = 1;
+    flit.address = make_address(6, victim, 11, 1, 0);
+    extra_words.push_back(flit.address);
+    operations[other].expect_error = 1;
+    u_requester0.send_special(flit, 0);
     wait_quiet("resend after GRANT");
+    resend_delay[0] = 1;
     if (operations[index].state == STATE_DONE && operations[index].chain != 0)
       cover_point("request resent after an early resend was refused");
+    if (operations[other].state == STATE_ERROR && operations[other].chain != 0)
+      cover_point("resend answered ERROR after a resend with another line");
 
     // A record is used up by its resend, so a second resend of the tag has none
     $display("[%0d] second resend after the request completed", cycle);
@@ -1194,7 +1283,8 @@ module ahc_tb;
     u_registers.write_register(ADDRESS_STATUS, 32'h2);
     u_registers.expect_register(ADDRESS_STATUS, 32'h0, "STATUS after clearing bit 1");
     required = '{"resend without record answered ERROR", "bad resend answered ERROR",
-                 "request resent after an early resend was refused", "flit sent without a credit"};
+                 "request resent after an early resend was refused",
+                 "resend answered ERROR after a resend with another line", "flit sent without a credit"};
   endtask
 
   // ------------------------------------------------------------------
@@ -1205,17 +1295,28 @@ module ahc_tb;
   always @(negedge core_rst_n)
     core_reset_time = $realtime;
 
+  // A register access that meets a core reset is completed before the reset
+  // takes effect and then cleared with the register, or performed after the
+  // reset. csr_ack rises once for it either way; the register master checks
+  // that csr_ack, once high, stays high until csr_req falls.
   task automatic register_during_core_reset(int offset, bit write);
     logic [31:0] value;
-    logic [31:0] expected;
+    logic [31:0] value_before;
+    logic [31:0] value_after;
     logic [31:0] read_data;
     int          status;
+    int          rises;
+    bit          acknowledged_first;
     string       kind;
+    string       label;
     kind = "read";
     if (write)
       kind = "write";
+    label = $sformatf("register %s with a core reset in reg_clk cycle %0d", kind, offset);
     value = 32'h5a00_0000 + 32'(offset + 16);
-    u_registers.write_register(ADDRESS_SCRATCH, 32'h1111_0000 + 32'(offset + 16));
+    value_before = 32'h1111_0000 + 32'(offset + 16);
+    u_registers.write_register(ADDRESS_SCRATCH, value_before);
+    rises = u_registers.ack_rises;
     fork
       begin
         u_registers.access(write, ADDRESS_SCRATCH, value, read_data, status);
@@ -1231,18 +1332,31 @@ module ahc_tb;
       end
     join
     if (status != 0)
-      fail($sformatf("register %s with a core reset in reg_clk cycle %0d did not complete",
-                     kind, offset));
-    // An access whose csr_ack rose before the reset is complete; any other is performed after it
+      fail($sformatf("%s did not complete", label));
+    acknowledged_first = u_registers.ack_rise_time < core_reset_time;
+
+    // No second acknowledge within about two access times
+    repeat (24) @(negedge reg_clk);
+    if (u_registers.ack_rises - rises != 1)
+      fail($sformatf("%s: csr_ack rose %0d times, expected once", label, u_registers.ack_rises - rises));
+
     if (write) begin
-      expected = (u_registers.ack_rise_time < core_reset_time) ? 32'h0 : value;
-      u_registers.expect_register(ADDRESS_SCRATCH, expected,
-                                  $sformatf("SCRATCH after a write with a core reset in reg_clk cycle %0d", offset));
+      u_registers.read_register(ADDRESS_SCRATCH, value_after);
+      if (acknowledged_first ? (value_after != 32'h0) : (value_after != 32'h0 && value_after != value))
+        fail($sformatf("SCRATCH after a %s: %h, expected %s", label, value_after,
+                       acknowledged_first ? "00000000 (acknowledged before the reset, then cleared)"
+                                          : $sformatf("00000000 (cleared) or %h (performed after the reset)", value)));
+      if (!acknowledged_first)
+        cover_point(value_after == value ? "register write performed after a core reset"
+                                           : "register write completed before a core reset took effect");
     end else begin
-      expected = (u_registers.ack_rise_time < core_reset_time) ? 32'h1111_0000 + 32'(offset + 16) : 32'h0;
-      if (read_data != expected)
-        fail($sformatf("SCRATCH read with a core reset in reg_clk cycle %0d: %h, expected %h",
-                       offset, read_data, expected));
+      if (acknowledged_first ? (read_data != value_before) : (read_data != value_before && read_data != 32'h0))
+        fail($sformatf("SCRATCH from a %s: %h, expected %s", label, read_data,
+                       acknowledged_first ? $sformatf("%h (acknowledged before the reset)", value_before)
+                                          : $sformatf("%h (before the reset) or 00000000 (after it)", value_before)));
+      if (!acknowledged_first)
+        cover_point(read_data == 32'h0 ? "register read performed after a core reset"
+                                       : "register read completed before a core reset took effect");
     end
     cover_point($sformatf("core reset in cycle %0d of a register %s", offset, kind));
   endtask
@@ -1253,8 +1367,6 @@ module ahc_tb;
     logic [31:0] read_data;
     request_flit_t flit;
 
-    early_response_credits[0] = 1;
-    early_response_credits[1] = 1;
     memory_latency_min = 20;
     memory_latency_max = 80;
     warm_up(7, 6);

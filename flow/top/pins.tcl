@@ -31,8 +31,7 @@ proc on_track {layer_name coordinate} {
 }
 
 # Place pins in order from one point along an edge, alternating layers
-# Stretches (from, to) of the edge in the skipped list stay free of pins.
-proc place_in_order {names edge layers from step {skipped {}}} {
+proc place_in_order {names edge layers from step} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -40,12 +39,6 @@ proc place_in_order {names edge layers from step {skipped {}}} {
   set position [expr {$from + $step / 2.0}]
   set index 0
   foreach name $names {
-    foreach stretch $skipped {
-      lassign $stretch skip_from skip_to
-      if {$position >= $skip_from && $position < $skip_to} {
-        set position [expr {$position + $skip_to - $skip_from}]
-      }
-    }
     set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
     set width [expr {[[$tech findLayer $layer_name] getWidth] / double($dbu)}]
     set along [on_track $layer_name $position]
@@ -91,17 +84,24 @@ place_in_order $memory east {M4 M6} [expr {$spine_bottom + 2.0}] $spine_step
 place_pin -pin_name core_clk -layer M7 -location [list [on_track M7 [expr {$core_left / 2.0}]] 0] \
   -pin_size [list 0.064 0.4] -force_to_die_boundary
 
-# Register port, resets and scan on the south edge
-# They run north on M7 over slice 0, between the slice grid's M7 straps.
-set south [concat \
+# Register port, resets and scan on the south edge, in the channels
+# The global router treats the slices as blocked on M7 too, so these pins sit
+# at the mouths of the channels between the south slices, on M3 and M7, which
+# carry no power straps there, and run north in the channels to the spine.
+proc channel_start {channel} {
+  upvar core_left core_left column_pitch column_pitch slice_width slice_width
+  return [expr {$core_left + $channel * $column_pitch + $slice_width + 1.0}]
+}
+set register_port [concat \
   [port_bits core_rst_n] [port_bits reg_rst_n] [port_bits reg_clk] \
   [port_bits csr_req] [port_bits csr_write] [port_bits csr_addr 16] [port_bits csr_wdata 32] \
-  [port_bits csr_ack] [port_bits csr_rdata 32] \
-  [port_bits scan_en] [port_bits test_mode] [port_bits scan_in 72] [port_bits scan_out 72]]
-set strap_pitch $::env(SLICE_STRAP_PITCH)
-set strap_keepout [expr {$::env(SLICE_STRAP_WIDTH) * 2 + $::env(SLICE_STRAP_SPACING) + 1.0}]
-set straps {}
-for {set strap [expr {$core_left + $::env(SLICE_STRAP_OFFSET) - 0.5}]} {$strap < $core_left + $slice_width} {set strap [expr {$strap + $strap_pitch}]} {
-  lappend straps [list $strap [expr {$strap + $strap_keepout}]]
+  [port_bits csr_ack] [port_bits csr_rdata 32]]
+set scan_inputs [concat [port_bits scan_en] [port_bits test_mode] [port_bits scan_in 72]]
+set scan_outputs [port_bits scan_out 72]
+set channel_step 0.08
+foreach {channel names} [list 0 $register_port 1 $scan_inputs 2 $scan_outputs] {
+  if {[llength $names] * $channel_step > $channel_width - 2.0} {
+    error "pins.tcl: [llength $names] pins do not fit in channel $channel"
+  }
+  place_in_order $names south {M3 M7} [channel_start $channel] $channel_step
 }
-place_in_order $south south {M7} [expr {$core_left + 1.0}] 0.256 $straps

@@ -36,7 +36,7 @@ foreach cell [all_registers -clock reg_clk -cells] {
 proc second_stage {first} {
   set found {}
   set nets [list [[$first findITerm QN] getNet]]
-  for {set depth 0} {$depth < 2} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -45,7 +45,7 @@ proc second_stage {first} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
           lappend found $inst
-        } elseif {[regexp {^(INV|BUF)} $master]} {
+        } elseif {[regexp {^(INV|BUF|HB)} $master]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
