@@ -67,7 +67,9 @@
       "+test=core_resets",
       "+test=register_resets",
       "+test=workload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -24,7 +24,8 @@ First review of the plan
        the hit-latency limit, leaving no reserve.
      - serious
      - The slice response register is loaded from the operand register,
-       which holds the old value, so a hit takes 8 cycles.
+       which holds the old value. A hit took 8 cycles, and 9 once the
+       slice's lookup was split for timing.
      - ``test=workload`` (``hit_latency_cycles``, every column, both rows,
        both ports), and placed timing of both levels.
    * - A GRANT inserted at the west end overtook a RETRY that was still in a

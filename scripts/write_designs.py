@@ -16,6 +16,8 @@ BENCH_RUNS = [
     "+test=register_resets",
     "+test=workload",
     "+test=random +seed=1",
+    "+test=random +seed=2",
+    "+test=random +seed=4",
 ]
 
 MACRO_MODELS = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv"]

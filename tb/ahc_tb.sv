@@ -9,7 +9,7 @@ module ahc_tb;
   localparam logic [15:0] ADDRESS_SCRATCH = 16'h0004;
   localparam logic [15:0] ADDRESS_STATUS  = 16'h0008;
 
-  localparam int HIT_LATENCY        = 8;
+  localparam int HIT_LATENCY        = 9;
   localparam int CORE_RESET_CYCLES  = 16;
   localparam int REG_RESET_CYCLES   = 8;
   localparam int GROUP_RATE_BOUND   = 1400;
