@@ -12,8 +12,9 @@ if {$SIGNOFF_MODE ni {func shift}} {
   error "ahc_cluster.sdc: unknown mode $SIGNOFF_MODE"
 }
 
-# The implementation flow sets SCAN_ENABLE_FREE so that scan_en is left free in
-# func, which lets shift paths get hold repair, see flow/top/config.mk
+# Leave scan_en free in the implementation flow
+# The flow sets SCAN_ENABLE_FREE, so that shift paths get hold repair while it
+# times func.
 set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
 
 # Core clock
@@ -39,8 +40,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Hold the test controls
 if {$SIGNOFF_MODE eq "func"} {
-  # Functional operation: the test clock mux selects reg_clk, and every
-  # scan_out is gated to 0 by scan_en.
+  # Functional operation: the test clock mux selects reg_clk, and the scan
+  # chains are idle, with each scan_out gated to 0 by scan_en.
   set_case_analysis 0 [get_ports test_mode]
   if {!$scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]

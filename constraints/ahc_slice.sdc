@@ -56,22 +56,28 @@ foreach port [get_ports -filter "direction == output"] {
   }
 }
 
-# Keep the clock port free of a driving cell, because the block's timing
-# views would otherwise count that cell into every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $data_inputs $scan_inputs]
+
+# Leave the clock port undriven when the block's timing views are written
+# (SLICE_TIMING_VIEWS set), because the view would count the driving cell
+# into every arc.
+if {![info exists ::env(SLICE_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_port
+}
 
 # Load each output with one spine buffer and its stub of wire.
 set_load 5 [all_outputs]
 
 # Port budgets
-# Every port is a register inside the slice, so the top takes the larger
-# share of each cycle for the spine wires. Inputs arrive at 40% of the period
-# from the top's registers, which leaves the slice 60% for its capture
-# enables (the read bus's id match fans out to 256 flops). Outputs are
-# required at 50% of the period, which leaves the top half a cycle for the
-# run to its merge nodes. The shortest input path is a top register's
-# clock-to-output at the fast corner (50 ps). Outputs need no hold margin
-# from the slice, because the top's wire adds to it.
+# Inputs arrive at 40% of the period, which gives the top's registers that
+# share for their runs along the spine and leaves the slice 60% for its
+# capture enables (the read bus's id match opens the clock gate of the
+# 256-bit fill register). Outputs are required at 50% of the period, half a
+# cycle for the top's run to its merge nodes. The earliest input is a top
+# register's clock-to-output at the fast corner (50 ps). Outputs need no
+# hold margin from the slice, because the top's wire adds to it. Budgets
+# count from the mean clock arrival of the slice's registers once the tree
+# is built.
 set outside [at_mean_arrival core_clk]
 set input_max [expr {0.40 * $period}]
 set output_max [expr {0.50 * $period}]

@@ -15,6 +15,26 @@ sdc = ["constraints/ahc_slice.sdc"]
 name = "shift"
 sdc = ["constraints/ahc_slice.sdc"]
 
+# Port budgets inside the cluster: inputs arrive at 40% of the period, and
+# outputs are required at 50%, from the mean clock arrival
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.05, 0.5]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
 # SRAM macros: the kit's views, the project's own models
 [[macro]]
 name = "fakeram7_64x256"

@@ -17,7 +17,6 @@ set pin_groups {
 }
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # Collect the ports of each bus in bit order
 set buses [dict create]

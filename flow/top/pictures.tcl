@@ -15,17 +15,12 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Layers/M7" visible true
 gui::set_display_controls "Shape Types/*" visible true
-save_image -width 2400 $picture_stem.png
 
-# Draw the congestion map once routed
+# Overlay the congestion map once routed
 if {[string match congestion* $::env(TOP_PICTURE)]} {
   gui::set_display_controls "Layers/M7" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
-  save_image -width 2400 ${picture_stem}.png
-  foreach direction {horizontal vertical} {
-    gui::set_heatmap Routing Direction $direction
-    save_image -width 2400 ${picture_stem}_$direction.png
-  }
 }
+save_image -width 2400 $picture_stem.png
 gui::restore_display_controls

@@ -1,5 +1,6 @@
 # Top scan chains
 
+source flow/top/spine.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(TOP_SCAN_CHAINS)
@@ -128,6 +129,7 @@ lappend chains [band_order $register_units]
 # Every SDFH inverts, so a chain of odd length delivers its input inverted,
 # which the chain file records for the shift simulation.
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set scan_enable [[[lindex $core_units 0 2] findITerm SE] getNet]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# chain first_bit length inverting"
@@ -166,9 +168,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$bit"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $output_net
   $gate setLocation {*}[[lindex $flops end] getLocation]
   $gate setPlacementStatus PLACED
+
+  # Drive the port from a buffer at its pin
+  # The port flow found a constant here, so the port has no buffer yet.
+  if {$output_net eq [$output_bterm getNet]} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+    set gate_net [odb::dbNet_create $block "scan_out_gated_$bit"]
+    [$gate findITerm Y] connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $output_net
+    set pin_box [$output_bterm getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {round($spine_bottom * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    [$gate findITerm Y] connect $output_net
+  }
   set inverting [expr {[llength $flops] % 2 ? "yes" : "no"}]
   puts $chain_file "$chain $bit [llength $flops] $inverting"
   puts "Scan chain $bit: [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"

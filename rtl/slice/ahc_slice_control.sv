@@ -289,6 +289,9 @@ module ahc_slice_control #(
   logic [QUEUE-1:0] queue_waiting;
   logic             relookup_valid;
   logic [2:0]       relookup_pick;
+  logic [QUEUE-1:0] relookup_others;
+  logic             relookup_others_valid;
+  logic [2:0]       relookup_others_pick;
   logic [2:0]       queue_free_index;
 
   assign b_queue = b_valid && b_source == SOURCE_QUEUE;
@@ -314,6 +317,15 @@ module ahc_slice_control #(
     for (int i = QUEUE - 1; i >= 0; i--) begin
       if (queue_waiting[i] && (queue_waiting & queue_older[i]) == '0)
         relookup_pick = 3'(i);
+    end
+    relookup_others = queue_waiting;
+    if (b_relookup)
+      relookup_others[b_index] = 1'b0;
+    relookup_others_valid = |relookup_others;
+    relookup_others_pick = '0;
+    for (int i = QUEUE - 1; i >= 0; i--) begin
+      if (relookup_others[i] && (relookup_others & queue_older[i]) == '0)
+        relookup_others_pick = 3'(i);
     end
     queue_free_index = '0;
     for (int i = QUEUE - 1; i >= 0; i--) begin
@@ -1514,11 +1526,21 @@ module ahc_slice_control #(
     end
   end
 
-  // Offer the oldest queued miss to the lookup every other cycle
+  // Offer the oldest queued miss to the lookup every other cycle. A relookup
+  // that the decision stage performs or attaches leaves the waiting entries only
+  // at the clock edge, and its entry may take a younger miss in the next cycle,
+  // so the offer passes to the oldest of the others.
+  logic relookup_leaves;
+
+  assign relookup_leaves = issue_from_relookup || do_attach;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       relookup_armed_q <= 1'b0;
       relookup_index_q <= '0;
+    end else if (relookup_leaves) begin
+      relookup_armed_q <= relookup_others_valid && miss_ok && !relookup_armed_q;
+      relookup_index_q <= relookup_others_pick;
     end else begin
       relookup_armed_q <= relookup_valid && miss_ok && !relookup_armed_q;
       relookup_index_q <= relookup_pick;
@@ -1526,7 +1548,10 @@ module ahc_slice_control #(
   end
 
   always_ff @(posedge clk) begin
-    relookup_tag_q <= queue_tag[relookup_pick];
+    if (relookup_leaves)
+      relookup_tag_q <= queue_tag[relookup_others_pick];
+    else
+      relookup_tag_q <= queue_tag[relookup_pick];
   end
 
   // Walk the oldest chain backwards from its tail, one pass per growth
