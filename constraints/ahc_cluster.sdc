@@ -113,10 +113,10 @@ if {$SIGNOFF_MODE eq "shift"} {
   set scan_input_delay 4000
   set scan_output_delay 4000
 } else {
-  # The chains are idle in func, so their ports are timed from the pin at
-  # zero delay only to keep every port constrained.
-  set scan_input_delay 0
-  set scan_output_delay 0
+  # The chains are idle in func, so their ports only carry a small delay to
+  # keep every port constrained.
+  set scan_input_delay 100
+  set scan_output_delay 100
 }
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
@@ -137,7 +137,8 @@ if {$scan_enable_free} {
 # Register-port clock input in shift
 if {$SIGNOFF_MODE eq "shift"} {
   # reg_clk is no clock in shift, where test_mode deselects it.
-  set_input_delay {*}$core_outside 0 [get_ports reg_clk]
+  set_input_delay {*}$core_outside -max 100 [get_ports reg_clk]
+  set_input_delay {*}$core_outside -min 0 [get_ports reg_clk]
 }
 
 # Core reset input

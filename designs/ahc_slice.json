@@ -72,7 +72,7 @@
       "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0"
+    "instance": "dut.g_slice[0].u_slice"
   },
   "spec": "doc/spec.rst",
   "model": "tb/ahc_reference_pkg.sv",

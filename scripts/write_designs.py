@@ -77,7 +77,7 @@ slice = {
         "seconds": 40,
         "plusargs": BENCH_RUNS,
         "timescale": "1ns/1ps",
-        "instance": "dut.u_slice0",
+        "instance": "dut.g_slice[0].u_slice",
     },
     "spec": "doc/spec.rst",
     "model": "tb/ahc_reference_pkg.sv",

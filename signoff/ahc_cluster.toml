@@ -1,6 +1,9 @@
 include = "signoff/ahc_cluster.limits.toml"
 design = "designs/ahc_cluster.json"
 
+[vars]
+slice_views = "build/slice"
+
 [files]
 synth = "build/top/synth.v"
 odb = "build/top/results/asap7/ahc_cluster/base/6_final.odb"
@@ -16,9 +19,9 @@ sdc = ["constraints/ahc_cluster.sdc"]
 
 [[macro]]
 name = "ahc_slice"
-lef = "build/slice/ahc_slice.lef"
-gds = "build/slice/ahc_slice.gds"
-lib = { slow = "build/slice/ahc_slice_slow.lib", typical = "build/slice/ahc_slice_typ.lib", fast = "build/slice/ahc_slice_fast.lib" }
+lef = "$slice_views/ahc_slice.lef"
+gds = "$slice_views/ahc_slice.gds"
+lib = { slow = "$slice_views/ahc_slice_slow.lib", typical = "$slice_views/ahc_slice_typ.lib", fast = "$slice_views/ahc_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -38,3 +41,32 @@ ports = [
 ]
 stage = "layout"
 reason = "the top's eight chains are stitched after global placement, and each chain end is gated by scan_en"
+
+[[timing.port]]                # scan ports in func, where the chains are idle
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]                # fabric ports in shift, against core_clk
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]                # memory-side ports in shift, against core_clk
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]                # register port in shift, where core_clk clocks its domain
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]                # register-port clock pin in shift, where it is deselected
+name = "reg_clk"
+modes = ["shift"]
+input_ns = [0.0, 0.1]

@@ -125,9 +125,6 @@ module ahc_fabric_requester
     drain_timer = 0;
     request_credits[PORT] = 0;
     outstanding[PORT] = 0;
-    for (int slice = 0; slice < 8; slice++)
-      for (int group = 0; group < 16; group++)
-        retries_seen[PORT][slice][group] = 0;
   endfunction
 
   function automatic void check_common(response_flit_t response, logic [43:0] address, string kind);
@@ -141,42 +138,13 @@ module ahc_fabric_requester
       fail($sformatf("port %0d %s tag %0d: reserved bits %h", PORT, kind, response.tag, response.reserved));
   endfunction
 
-  // Check that a GRANT does not pass an older group of its slice
-  //
-  // A group whose request on this port was answered RETRY before every waiting
-  // request of the granted group was first answered RETRY at the slice, as long
-  // as the other port has never been answered RETRY for the granted group.
-  function automatic void check_grant_order(logic [2:0] slice, logic [3:0] group);
-    longint earliest;
-    int     index;
-    if (retries_seen[1 - PORT][slice][group] != 0)
-      return;
-    earliest = NEVER;
-    foreach (retried[position]) begin
-      index = retried[position];
-      if (slice_of(operations[index].flit.address) == slice && group_of(operations[index].flit.address) == group
-          && operations[index].retry_cycle < earliest)
-        earliest = operations[index].retry_cycle;
-    end
-    foreach (retried[position]) begin
-      index = retried[position];
-      if (slice_of(operations[index].flit.address) == slice && group_of(operations[index].flit.address) != group
-          && operations[index].retry_cycle < earliest) begin
-        fail($sformatf("port %0d: GRANT for slice %0d group %0d passed group %0d, answered RETRY first in cycle %0d",
-                       PORT, slice, group, group_of(operations[index].flit.address), operations[index].retry_cycle));
-        return;
-      end
-      if (slice_of(operations[index].flit.address) == slice && group_of(operations[index].flit.address) != group)
-        cover_point("GRANT ahead of a younger waiting group");
-    end
-  endfunction
-
   // Handle one response flit
   function automatic void receive(response_flit_t response);
     int index;
     int tag;
     int matched;
     int held[$];
+    longint first_retry;
     tag = response.tag;
     case (int'(response.kind))
       KIND_DONE, KIND_ERROR: begin
@@ -273,7 +241,6 @@ module ahc_fabric_requester
         operations[index].state = STATE_RETRIED;
         operations[index].retries++;
         operations[index].retry_cycle = cycle;
-        retries_seen[PORT][response.slice][response.group]++;
         retried.push_back(index);
         retry_count[response.slice]++;
         if (verbose)
@@ -287,15 +254,17 @@ module ahc_fabric_requester
           fail($sformatf("port %0d GRANT slice %0d group %0d: tag %0d source %h old %h reserved %h, expected zeros",
                          PORT, response.slice, response.group, response.tag, response.source,
                          response.old, response.reserved));
-        check_grant_order(response.slice, response.group);
         grant_count[PORT][response.slice]++;
         grant_cycle[PORT][response.slice][response.group] = cycle;
         grant_reads_outstanding[PORT][response.slice][response.group] = reads_pending;
         matched = 0;
+        first_retry = NEVER;
         for (int position = 0; position < retried.size(); position++) begin
           index = retried[position];
           if (slice_of(operations[index].flit.address) == response.slice
               && group_of(operations[index].flit.address) == response.group) begin
+            if (operations[index].retry_cycle < first_retry)
+              first_retry = operations[index].retry_cycle;
             operations[index].state = STATE_GRANTED;
             operations[index].chain = next_chain;
             resend_queue.push_back(index);
@@ -307,6 +276,8 @@ module ahc_fabric_requester
         if (verbose)
           $display("[%0d] port %0d GRANT slice %0d group %0d releases %0d requests as chain %0d",
                    cycle, PORT, response.slice, response.group, matched, next_chain);
+        grant_records.push_back('{port: PORT, slice: int'(response.slice), group: int'(response.group),
+                                   epoch: epoch, chain: next_chain, cycle: cycle, first_retry: first_retry});
         next_chain++;
         if (matched == 0)
           fail($sformatf("port %0d: GRANT for slice %0d group %0d, but no request of that group waits for one",

@@ -112,8 +112,20 @@ package ahc_reference_pkg;
   longint      grant_cycle[2][8][16];
   int          grant_reads_outstanding[2][8][16];
   longint      first_credit_cycle[2];
-  int          retries_seen[2][8][16];
   int          reads_pending;
+
+  // GRANT flits as they arrived, with the first RETRY of the requests each released
+  typedef struct {
+    int     port;
+    int     slice;
+    int     group;
+    int     epoch;
+    int     chain;
+    longint cycle;
+    longint first_retry;
+  } grant_record_t;
+
+  grant_record_t grant_records[$];
 
   // Event counts since the last core reset, by slice
   int          done_count[8];
@@ -638,6 +650,129 @@ package ahc_reference_pkg;
       end
     end
     $display("[%0d] %s: %0d operations on %0d words checked", cycle, label, operation_count, word_count);
+  endfunction
+
+  // Check that no GRANT passed an older waiting group of its slice on its port
+  //
+  // A chain begins when the slice decides its first RETRY, which can go to
+  // either port, and the two response streams are independent. So a GRANT X on
+  // port p is judged against a waiting request Y of another group only where
+  // the pins prove that Y's RETRY was decided before every request of X's
+  // chain: Y's RETRY reached port p before X's first RETRY on port p, and
+  // before any request of X's chain on the other port was sent.
+  //
+  // The requests of X's chain on the other port are released there by one
+  // GRANT, which arrives after the slice received the last resend of the
+  // previous GRANT of the group on port p and before the next GRANT of the
+  // group on port p. Every request released by a GRANT of the other port in
+  // that window counts, since the pins do not tell which of them is X's.
+  function automatic void check_grant_orders();
+    int     record_of[int];
+    longint earliest_sent[int];
+    longint latest_resend[int];
+    bit     unresent[int];
+    int     retried_by[2][8][$];
+    int     index;
+    int     other;
+    longint grant;
+    longint lower;
+    longint upper;
+    longint start_floor;
+    bit     open_requests;
+    grant_record_t x;
+    grant_record_t r;
+
+    // Records by chain
+    foreach (grant_records[position])
+      record_of[grant_records[position].chain] = position;
+
+    // Requests answered RETRY, and each chain's send and resend cycles
+    foreach (operations[position]) begin
+      if (operations[position].retry_cycle == NEVER)
+        continue;
+      retried_by[operations[position].port][slice_of(operations[position].flit.address)].push_back(position);
+      if (operations[position].chain == 0 || !record_of.exists(operations[position].chain))
+        continue;
+      index = operations[position].chain;
+      grant = grant_records[record_of[index]].cycle;
+      if (!earliest_sent.exists(index) || operations[position].sent_cycle < earliest_sent[index])
+        earliest_sent[index] = operations[position].sent_cycle;
+      if (operations[position].perform_cycle == NEVER || operations[position].perform_cycle <= grant)
+        unresent[index] = 1;
+      else if (!latest_resend.exists(index) || operations[position].perform_cycle > latest_resend[index])
+        latest_resend[index] = operations[position].perform_cycle;
+    end
+
+    foreach (grant_records[position]) begin
+      x = grant_records[position];
+      other = 1 - x.port;
+
+      // Window on this port
+      lower = -1;
+      upper = NEVER;
+      foreach (grant_records[neighbor]) begin
+        r = grant_records[neighbor];
+        if (r.port != x.port || r.slice != x.slice || r.group != x.group || r.epoch != x.epoch)
+          continue;
+        if (r.cycle < x.cycle) begin
+          if (unresent.exists(r.chain) || !latest_resend.exists(r.chain)) begin
+            if (r.cycle > lower)
+              lower = r.cycle;
+          end else if (latest_resend[r.chain] > lower)
+            lower = latest_resend[r.chain];
+        end
+        if (r.cycle > x.cycle && r.cycle < upper)
+          upper = r.cycle;
+      end
+
+      // An open window needs the other port to be settled, which a core reset prevents
+      if (upper == NEVER) begin
+        if (x.epoch != epoch)
+          continue;
+        open_requests = 0;
+        foreach (retried_by[other][x.slice][k]) begin
+          index = retried_by[other][x.slice][k];
+          if (operations[index].epoch == x.epoch && group_of(operations[index].flit.address) == x.group
+              && operations[index].state == STATE_RETRIED)
+            open_requests = 1;
+        end
+        foreach (operations[k])
+          if (operations[k].port == other && operations[k].epoch == x.epoch && operations[k].state == STATE_SENT
+              && slice_of(operations[k].flit.address) == x.slice && group_of(operations[k].flit.address) == x.group)
+            open_requests = 1;
+        if (open_requests)
+          continue;
+      end
+
+      // Earliest send on the other port that can belong to the chain
+      start_floor = NEVER;
+      foreach (grant_records[neighbor]) begin
+        r = grant_records[neighbor];
+        if (r.port == other && r.slice == x.slice && r.group == x.group && r.epoch == x.epoch
+            && r.cycle >= lower && r.cycle <= upper && earliest_sent.exists(r.chain)
+            && earliest_sent[r.chain] < start_floor)
+          start_floor = earliest_sent[r.chain];
+      end
+
+      // Groups waiting on this port at the GRANT
+      foreach (retried_by[x.port][x.slice][k]) begin
+        index = retried_by[x.port][x.slice][k];
+        if (operations[index].epoch != x.epoch || group_of(operations[index].flit.address) == x.group
+            || operations[index].retry_cycle >= x.cycle)
+          continue;
+        if (operations[index].chain != 0 && grant_records[record_of[operations[index].chain]].cycle < x.cycle)
+          continue;
+        if (operations[index].retry_cycle < x.first_retry && operations[index].retry_cycle <= start_floor) begin
+          fail($sformatf("port %0d: GRANT for slice %0d group %0d in cycle %0d passed group %0d, answered RETRY in cycle %0d before any request of the passing chain (first RETRY on this port in cycle %0d, earliest send on port %0d %s)",
+                         x.port, x.slice, x.group, x.cycle, group_of(operations[index].flit.address),
+                         operations[index].retry_cycle, x.first_retry, other,
+                         start_floor == NEVER ? "none" : $sformatf("in cycle %0d", start_floor)));
+          break;
+        end
+        if (operations[index].retry_cycle > x.first_retry)
+          cover_point("GRANT ahead of a younger waiting group");
+      end
+    end
   endfunction
 
 endpackage

@@ -417,6 +417,7 @@ module ahc_tb;
   task automatic finish_run();
     memory_latency_min = 4;
     memory_latency_max = 30;
+    check_grant_orders();
     if (!hung) begin
       hung = 1;
       read_back("final read-back");

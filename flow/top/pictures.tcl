@@ -21,6 +21,7 @@ if {[string match congestion* $::env(TOP_PICTURE)]} {
   gui::set_display_controls "Layers/M7" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
+  gui::dump_heatmap Routing $picture_stem.csv
 }
 save_image -width 2400 $picture_stem.png
 gui::restore_display_controls

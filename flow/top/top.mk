@@ -21,7 +21,7 @@ TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 # Synthesize with the slices as black boxes
 top-synth:
-	$(TOP_FLOW) synth
+	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
 # Floorplan, slices, pins, power grid and scan flops
@@ -37,12 +37,12 @@ top-place: top-floorplan
 # Placed timing at the slow corner, cell counts and pictures
 top-report:
 	mkdir -p $(TOP_REPORTS)
-	env $(TOP_REPORT_ENV) $(TOP_OPENROAD) flow/top/report.tcl 2>&1 | tee $(TOP_REPORTS)/placed.log
+	set -o pipefail; env $(TOP_REPORT_ENV) $(TOP_OPENROAD) flow/top/report.tcl 2>&1 | tee $(TOP_REPORTS)/placed.log
 
 # Trial global route with the congestion map of the spine
 top-route-trial:
 	mkdir -p $(TOP_REPORTS)
-	env $(TOP_REPORT_ENV) $(TOP_OPENROAD) flow/top/route_trial.tcl 2>&1 | tee $(TOP_REPORTS)/route_trial.log
+	set -o pipefail; env $(TOP_REPORT_ENV) $(TOP_OPENROAD) flow/top/route_trial.tcl 2>&1 | tee $(TOP_REPORTS)/route_trial.log
 
 # Restart from a saved stage database, such as TOP_FROM=3_4_place_resized
 TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \

@@ -1,0 +1,87 @@
+Slice placement
+===============
+
+slice-1: first placement at full size
+-------------------------------------
+
+The slice was synthesized with the SRAM macros as black boxes and placed on
+an outline sized for 53% utilization over the core less the macros. The RTL
+gave far more cells than the 27,000 planned, mostly in flops: 15,233 after
+the scan swap, of which 5,120 hold the write buffer's 20 halves of 256 bits.
+
+::
+
+   standard cells                  78228
+   SLVT cells                       7186 (9.2%)
+   utilization (core less macros)       51.8 %
+   utilization (signoff, macros in)       58.2 %
+   worst slack max -63.2
+   tns max -67439.3
+
+The outline grew to 195.8 x 130.4 um from the planned 139 x 91 um. Setup
+repair after detailed placement took WNS from -185.5 ps to -63.2 ps, with
+2,182 endpoints still failing. The worst path ran about 36 cells deep from
+the lookup through the issue decision into a half-location flop
+(``u_control.line_location``), and about 430 ps of it were buffers on
+high-fanout nets. The tag compare, the issue decision and the state update
+all sat in one cycle, so repair could not close it.
+
+The trial clock tree (every gated net given to the tree builder, clock
+buffers swapped to SLVT, macros hung on the register tree after it was
+built) gave these figures from placement parasitics without derates:
+
+=======  ==================================  ========================
+Corner   Insertion (plan 230 ps)              Skew (plan 40 ps)
+=======  ==================================  ========================
+SS       274.6 ps                             86.8 ps
+TT       210.5 ps                             68.1 ps
+FF       176.1 ps                             58.4 ps
+=======  ==================================  ========================
+
+The latest sink is the register file's read clock and the earliest a gated
+fill-data branch whose clock gate drives 64 flops with no leaf buffer. Hold
+repair after the tree inserted 13,621 buffers at a 20 ps margin. The tree is
+not accepted, and its balance is the next clock work.
+
+Fix: the lookup got a pipeline stage of its own, and the state updates land
+one cycle after their decision. A hit now takes 9 cycles pin to pin instead
+of 8.
+
+slice-2: lookup in its own stage
+--------------------------------
+
+The same flow on the RTL with the split lookup, with no setting changed.
+
+::
+
+   standard cells                  75879
+   SLVT cells                       8471 (11.2%)
+   standard-cell area              11400.8 um2
+   core area                       25534.8 um2 (195.804 x 130.410 um)
+   utilization (core less macros)       51.5 %
+   worst slack max 9.4
+   tns max 0.0
+   setup endpoints failing: 0
+   hold endpoints failing: 0
+
+The worst path now runs from the decision stage's valid flop
+(``u_control.s3_valid``) through the issue enables into the operand register
+(``u_datapath.old_q``), 23 cells and 1,166 ps. The second runs from the
+synchronous reset input to a queue-entry state flop.
+
+==================  ==========  ==========
+Figure              slice-1     slice-2
+==================  ==========  ==========
+cells               78,228      75,879
+WNS                 -63.2 ps    +9.4 ps
+TNS                 -67.4 ns    0.0 ns
+hold (ideal clock)  +36.9 ps    +39.7 ps
+SLVT share          9.2%        11.2%
+==================  ==========  ==========
+
+Not run on slice-2: the clock tree, routing and every sign-off check beyond
+``--early``. The slice is still about 2.8 times the planned cell count, and
+the outline of 195.8 x 130.4 um does not fit the top's planned outline.
+
+Pictures: ``pictures/slice_placed_first.png`` (slice-1) and
+``pictures/slice_placed.png`` (slice-2).
