@@ -181,12 +181,13 @@ after the changes above.
      - serious
      - The victim stays in the lookup as evicting until its write-back has
        been sent, and requests to it wait.
-     - ``test=misses``.
+     - The slice smoke bench (requests to lines being evicted),
+       ``test=misses``.
    * - Retry records survive a core reset, so a request rejected before the
        reset matched its record after it.
      - serious
      - Each record holds the epoch, and such a resend gets ERROR.
-     - ``test=core_resets``.
+     - The slice smoke bench (a resend across a core reset).
    * - The hold rule of the memory-side port contradicted the neighbor's
        discard in reset.
      - serious
@@ -241,7 +242,8 @@ after the changes above.
      - minor
      - Each record links to the one written before it, so an append takes one
        write.
-     - ``test=groups``.
+     - ``test=groups`` (chains of up to 128 requests), which exercises the
+       chains but does not count record writes.
    * - The effect of ``reg_rst_n`` on a write could not be seen at the pins.
      - minor
      - The window is stated in ``reg_clk`` edges.

@@ -652,20 +652,18 @@ package ahc_reference_pkg;
     $display("[%0d] %s: %0d operations on %0d words checked", cycle, label, operation_count, word_count);
   endfunction
 
-  // Check that no GRANT passed an older waiting group of its slice on its port
+  // GRANT order against older waiting groups
   //
-  // A chain begins when the slice decides its first RETRY, which can go to
-  // either port, and the two response streams are independent. So a GRANT X on
-  // port p is judged against a waiting request Y of another group only where
-  // the pins prove that Y's RETRY was decided before every request of X's
-  // chain: Y's RETRY reached port p before X's first RETRY on port p, and
-  // before any request of X's chain on the other port was sent.
-  //
-  // The requests of X's chain on the other port are released there by one
-  // GRANT, which arrives after the slice received the last resend of the
-  // previous GRANT of the group on port p and before the next GRANT of the
-  // group on port p. Every request released by a GRANT of the other port in
-  // that window counts, since the pins do not tell which of them is X's.
+  // A chain begins with its first RETRY, on either port, and the two response
+  // streams are independent, so a GRANT on port p is judged only against a
+  // waiting request of another group whose RETRY provably came first: it
+  // reached port p before the chain's first RETRY there, and before any
+  // request that can belong to the chain was sent on the other port. The
+  // chain's requests on the other port are released there by a GRANT that
+  // arrives after the slice took the last resend of the group's previous GRANT
+  // on port p and before the group's next GRANT on port p; every request
+  // released in that window counts, since the pins do not tell which of those
+  // GRANTs is the chain's.
   function automatic void check_grant_orders();
     int     record_of[int];
     longint earliest_sent[int];
@@ -679,8 +677,8 @@ package ahc_reference_pkg;
     longint upper;
     longint start_floor;
     bit     open_requests;
-    grant_record_t x;
-    grant_record_t r;
+    grant_record_t passing;
+    grant_record_t entry;
 
     // Records by chain
     foreach (grant_records[position])
@@ -704,41 +702,44 @@ package ahc_reference_pkg;
     end
 
     foreach (grant_records[position]) begin
-      x = grant_records[position];
-      other = 1 - x.port;
+      passing = grant_records[position];
+      other = 1 - passing.port;
 
       // Window on this port
       lower = -1;
       upper = NEVER;
       foreach (grant_records[neighbor]) begin
-        r = grant_records[neighbor];
-        if (r.port != x.port || r.slice != x.slice || r.group != x.group || r.epoch != x.epoch)
+        entry = grant_records[neighbor];
+        if (entry.port != passing.port || entry.slice != passing.slice || entry.group != passing.group
+            || entry.epoch != passing.epoch)
           continue;
-        if (r.cycle < x.cycle) begin
-          if (unresent.exists(r.chain) || !latest_resend.exists(r.chain)) begin
-            if (r.cycle > lower)
-              lower = r.cycle;
-          end else if (latest_resend[r.chain] > lower)
-            lower = latest_resend[r.chain];
+        if (entry.cycle < passing.cycle) begin
+          if (unresent.exists(entry.chain) || !latest_resend.exists(entry.chain)) begin
+            if (entry.cycle > lower)
+              lower = entry.cycle;
+          end else if (latest_resend[entry.chain] > lower)
+            lower = latest_resend[entry.chain];
         end
-        if (r.cycle > x.cycle && r.cycle < upper)
-          upper = r.cycle;
+        if (entry.cycle > passing.cycle && entry.cycle < upper)
+          upper = entry.cycle;
       end
 
       // An open window needs the other port to be settled, which a core reset prevents
       if (upper == NEVER) begin
-        if (x.epoch != epoch)
+        if (passing.epoch != epoch)
           continue;
         open_requests = 0;
-        foreach (retried_by[other][x.slice][k]) begin
-          index = retried_by[other][x.slice][k];
-          if (operations[index].epoch == x.epoch && group_of(operations[index].flit.address) == x.group
-              && operations[index].state == STATE_RETRIED)
+        foreach (retried_by[other][passing.slice][member]) begin
+          index = retried_by[other][passing.slice][member];
+          if (operations[index].epoch == passing.epoch && operations[index].state == STATE_RETRIED
+              && group_of(operations[index].flit.address) == passing.group)
             open_requests = 1;
         end
-        foreach (operations[k])
-          if (operations[k].port == other && operations[k].epoch == x.epoch && operations[k].state == STATE_SENT
-              && slice_of(operations[k].flit.address) == x.slice && group_of(operations[k].flit.address) == x.group)
+        foreach (operations[member])
+          if (operations[member].port == other && operations[member].epoch == passing.epoch
+              && operations[member].state == STATE_SENT
+              && slice_of(operations[member].flit.address) == passing.slice
+              && group_of(operations[member].flit.address) == passing.group)
             open_requests = 1;
         if (open_requests)
           continue;
@@ -747,29 +748,34 @@ package ahc_reference_pkg;
       // Earliest send on the other port that can belong to the chain
       start_floor = NEVER;
       foreach (grant_records[neighbor]) begin
-        r = grant_records[neighbor];
-        if (r.port == other && r.slice == x.slice && r.group == x.group && r.epoch == x.epoch
-            && r.cycle >= lower && r.cycle <= upper && earliest_sent.exists(r.chain)
-            && earliest_sent[r.chain] < start_floor)
-          start_floor = earliest_sent[r.chain];
+        entry = grant_records[neighbor];
+        if (entry.port == other && entry.slice == passing.slice && entry.group == passing.group
+            && entry.epoch == passing.epoch
+            && entry.cycle >= lower && entry.cycle <= upper && earliest_sent.exists(entry.chain)
+            && earliest_sent[entry.chain] < start_floor)
+          start_floor = earliest_sent[entry.chain];
       end
 
       // Groups waiting on this port at the GRANT
-      foreach (retried_by[x.port][x.slice][k]) begin
-        index = retried_by[x.port][x.slice][k];
-        if (operations[index].epoch != x.epoch || group_of(operations[index].flit.address) == x.group
-            || operations[index].retry_cycle >= x.cycle)
+      foreach (retried_by[passing.port][passing.slice][member]) begin
+        index = retried_by[passing.port][passing.slice][member];
+        if (operations[index].epoch != passing.epoch
+            || group_of(operations[index].flit.address) == passing.group
+            || operations[index].retry_cycle >= passing.cycle)
           continue;
-        if (operations[index].chain != 0 && grant_records[record_of[operations[index].chain]].cycle < x.cycle)
+        if (operations[index].chain != 0 && grant_records[record_of[operations[index].chain]].cycle < passing.cycle)
           continue;
-        if (operations[index].retry_cycle < x.first_retry && operations[index].retry_cycle <= start_floor) begin
-          fail($sformatf("port %0d: GRANT for slice %0d group %0d in cycle %0d passed group %0d, answered RETRY in cycle %0d before any request of the passing chain (first RETRY on this port in cycle %0d, earliest send on port %0d %s)",
-                         x.port, x.slice, x.group, x.cycle, group_of(operations[index].flit.address),
-                         operations[index].retry_cycle, x.first_retry, other,
+        if (operations[index].retry_cycle < passing.first_retry && operations[index].retry_cycle <= start_floor) begin
+          fail($sformatf({"port %0d: GRANT for slice %0d group %0d in cycle %0d passed group %0d, answered RETRY",
+                          " in cycle %0d before any request of the passing chain (first RETRY on this port in",
+                          " cycle %0d, earliest send on port %0d %s)"},
+                         passing.port, passing.slice, passing.group, passing.cycle,
+                         group_of(operations[index].flit.address),
+                         operations[index].retry_cycle, passing.first_retry, other,
                          start_floor == NEVER ? "none" : $sformatf("in cycle %0d", start_floor)));
           break;
         end
-        if (operations[index].retry_cycle > x.first_retry)
+        if (operations[index].retry_cycle > passing.first_retry)
           cover_point("GRANT ahead of a younger waiting group");
       end
     end

@@ -16,11 +16,52 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 
 ## Targets and measured results
 
-FIGURES_TABLE
+All figures come from the runs in `runs/README.md`. The testbench figures
+are from the sign-off bench run of commit COMMIT_BENCH, the placement
+figures from runs slice-2 (RTL of commit cff873e) and top-1 (RTL of commit
+ffca982, with a stand-in slice abstract at the planned outline).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice placed WNS +9.4 ps, top placed WNS +118.1 ps | slice-2, top-1 |
+| hit latency, pin to pin | at most 10 cycles | 9 cycles | bench |
+| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | bench |
+| atomics per slice | at least 980 per 1,000 cycles | 1,000 | bench |
+| slice utilization (core less macros) | 53% | 51.5% | slice-2 |
+| SLVT share | at most 28% | 11.2% slice, 1.7% top | slice-2, top-1 |
+| cells per slice | about 27,000 | 75,879 placed | slice-2 |
+| cells of the top's own | about 16,000 | 63,034 placed | top-1 |
+| clock insertion, slice share | 230 ps | 274.6 ps at SS, trial tree | slice-1 |
+| clock skew, slice share | 40 ps | 86.8 ps at SS, trial tree | slice-1 |
+| channels between slices | at most 12 um | 10 um | top-1 |
+| spine global-route overflow | none | 0 | top-1 |
+| static IR drop | 3% per rail | not run | |
+| setup and hold sign-off, both modes | no violation | not run | |
+| DRC and LVS | stock block's classes only | not run | |
+
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off, and RTL freeze has not been declared.
+
+Closed: the specification and interface, three reviews with their fixes,
+both Murphi models (`make model` passes), the RTL of both levels at full size
+with `LINES` = 40, the self-checking testbench (15 of 16 sign-off bench runs
+pass), placement of both levels on designed floorplans, placed setup timing
+of the slice at SS, and the slice's floorplan and scan check.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- The bench's GRANT-order check flags a legal case in one random run.
+- The slice is 2.8 times and the top 3.9 times their planned cell counts, so
+  the slice outline is 195.8 x 130.4 um and the top's planned outline does
+  not hold the real slices yet.
+- The slice's trial clock tree misses its insertion and skew shares.
+
+Not run yet: mutants and coverage, gate-level simulation, the top with the
+slice's own abstract, clock trees of the top, routing, GDS, IR drop, every
+full sign-off check, flat timing, the ECO revision.
+
 
 ## Documents
 
