@@ -17,7 +17,7 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 ## Targets and measured results
 
 All figures come from the runs in `runs/README.md`. The testbench figures
-are from the sign-off bench run of commit COMMIT_BENCH, the placement
+are from the sign-off bench run of commit 06a786e (run bench-3), the placement
 figures from runs slice-2 (RTL of commit cff873e) and top-1 (RTL of commit
 ffca982, with a stand-in slice abstract at the planned outline).
 
@@ -46,13 +46,11 @@ The design is not signed off, and RTL freeze has not been declared.
 
 Closed: the specification and interface, three reviews with their fixes,
 both Murphi models (`make model` passes), the RTL of both levels at full size
-with `LINES` = 40, the self-checking testbench (15 of 16 sign-off bench runs
-pass), placement of both levels on designed floorplans, placed setup timing
+with `LINES` = 40, the self-checking testbench (all 12 runs pass under sign-off), placement of both levels on designed floorplans, placed setup timing
 of the slice at SS, and the slice's floorplan and scan check.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The bench's GRANT-order check flags a legal case in one random run.
 - The slice is 2.8 times and the top 3.9 times their planned cell counts, so
   the slice outline is 195.8 x 130.4 um and the top's planned outline does
   not hold the real slices yet.
