@@ -83,5 +83,25 @@ Not run on slice-2: the clock tree, routing and every sign-off check beyond
 ``--early``. The slice is still about 2.8 times the planned cell count, and
 the outline of 195.8 x 130.4 um does not fit the top's planned outline.
 
+slice-3: continuous integration on the fixed re-lookup
+--------------------------------------------------------
+
+The same flow ran inside a continuous-integration trial on a clean clone of
+commit 06a786e, which carries the slice's re-lookup fix.
+
+::
+
+   standard cells                  76313
+   SLVT cells                       5688 (7.5%)
+   utilization (core less macros)       51.6 %
+   worst slack max -0.5
+   tns max -0.5
+   setup endpoints failing: 1
+   hold endpoints failing: 0
+
+One endpoint misses by 0.5 ps, well inside the 63 ps that this stage allows.
+The floorplan check passed all 25 of its items, with 15,716 scan flops on 8
+chains.
+
 Pictures: ``pictures/slice_placed_first.png`` (slice-1) and
 ``pictures/slice_placed.png`` (slice-2).
