@@ -9,8 +9,8 @@ the test or run that covers it. Bench runs are named by their plusargs
 (``test=groups`` is the run with ``+test=groups``). A run that is marked
 "next milestone" does not exist yet.
 
-First review of the plan
-------------------------
+First review of the architecture
+--------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,8 @@ First review of the plan
        macros, and the project's floorplan check prints both figures.
      - The floorplan check in continuous integration.
 
-Second review of the plan
--------------------------
+Second review of the architecture
+---------------------------------
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ buffers swapped to SLVT, macros hung on the register tree after it was
 built) gave these figures from placement parasitics without derates:
 
 =======  ==================================  ========================
-Corner   Insertion (plan 230 ps)              Skew (plan 40 ps)
+Corner   Insertion (budget 230 ps)            Skew (budget 40 ps)
 =======  ==================================  ========================
 SS       274.6 ps                             86.8 ps
 TT       210.5 ps                             68.1 ps
