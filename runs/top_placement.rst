@@ -48,6 +48,29 @@ shows the spine at 60 to 90% along the request buses in the west half and
 along the diagonal of memory-side registers in the east half, which are
 spread in pin order toward the east edge.
 
+top-2: layer adjustments from the congestion map
+------------------------------------------------
+
+With the stock adjustment of 0.25 on every layer, M4 carried three times the
+demand of M6 in the spine. The adjustments were set from the map to 0.30 on
+M2, 0.25 on M3, 0.35 on M4, 0.20 on M5, 0.10 on M6 and 0.15 on M7, which
+moved about 160,000 units of demand from M4 to M6 with no overflow.
+
+==========================  ===========  ===========
+Figure                      top-1        top-2
+==========================  ===========  ===========
+placed cells                63,034       63,127
+WNS at SS (func)            +118.1 ps    +147.4 ps
+hold at SS (ideal clock)    +35.9 ps     +36.0 ps
+WNS at SS (shift)           +421.1 ps    +511 ps
+global-route overflow       0            0
+==========================  ===========  ===========
+
+By quarter of the spine from west to east, the mean use of the routing
+resources was 57, 62, 66 and 64%, and 4, 9, 17 and 15% of the grid cells
+were above 80%. The worst functional path moved to the steering register's
+flit bus (``u_steering.steer_flit``), which fans out to all eight slices.
+
 Not run: the top with the slice's own abstract, which is 195.8 x 130.4 um
 and needs a larger outline; the clock trunk; routing; the trial route with
 the memory bus moved to the north edge.

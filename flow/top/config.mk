@@ -5,21 +5,22 @@ export DESIGN_NICKNAME = ahc_cluster
 export PLATFORM = asap7
 
 # Slice abstract
-# Synthesis reads the slice RTL as a black box and needs neither view, so that
-# it can run before the slice is built. The SRAM views only resolve the black
-# box's contents.
+# Until the slice's views exist, synthesis reads the slice RTL as a black box,
+# with the SRAM views to resolve its contents, so that it can run before the
+# slice is built.
 TOP_SLICE_LEF ?= build/slice/ahc_slice.lef
 TOP_SLICE_LIB ?= build/slice/ahc_slice_slow.lib
+TOP_SLICE_SOURCES = $(if $(wildcard $(TOP_SLICE_LIB)),,$(sort $(wildcard rtl/slice/*.sv)))
 export ADDITIONAL_LEFS = $(wildcard $(TOP_SLICE_LEF))
 export ADDITIONAL_LIBS = $(wildcard $(TOP_SLICE_LIB)) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+  $(if $(TOP_SLICE_SOURCES),$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
 
 # Constraints
 export SDC_FILE = constraints/ahc_cluster.sdc
 export SCAN_ENABLE_FREE = 1
 
 # Synthesis
-TOP_VERILOG ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_VERILOG ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(TOP_SLICE_SOURCES)
 export VERILOG_FILES = $(TOP_VERILOG)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = ahc_slice

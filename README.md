@@ -18,23 +18,23 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 
 All figures come from the runs in `runs/README.md`. The testbench figures
 are from the sign-off bench run of commit 06a786e (run bench-3), the placement
-figures from runs slice-3 (commit 06a786e) and top-1 (RTL of commit
-ffca982, with a stand-in slice abstract at the planned outline).
+figures from runs slice-3 (commit 06a786e) and top-2 (the top with a
+stand-in slice abstract at the planned outline).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice placed WNS -0.5 ps, top placed WNS +118.1 ps | slice-3, top-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice placed WNS -0.5 ps, top placed WNS +147.4 ps | slice-3, top-2 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | bench |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | bench |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | bench |
 | slice utilization (core less macros) | 53% | 51.6% | slice-3 |
-| SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-1 |
+| SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-2 |
 | cells per slice | about 27,000 | 76,313 placed | slice-3 |
-| cells of the top's own | about 16,000 | 63,034 placed | top-1 |
+| cells of the top's own | about 16,000 | 63,127 placed | top-2 |
 | clock insertion, slice share | 230 ps | 274.6 ps at SS, trial tree | slice-1 |
 | clock skew, slice share | 40 ps | 86.8 ps at SS, trial tree | slice-1 |
-| channels between slices | at most 12 um | 10 um | top-1 |
-| spine global-route overflow | none | 0 | top-1 |
+| channels between slices | at most 12 um | 9.94 to 10.08 um | top-2 |
+| spine global-route overflow | none | 0 | top-2 |
 | static IR drop | 3% per rail | not run | |
 | setup and hold sign-off, both modes | no violation | not run | |
 | DRC and LVS | stock block's classes only | not run | |

@@ -14,6 +14,7 @@ column.
 | slice-2 | slice | cff873e | placement and repair | +9.4 | 0.0 | +39.7 | not routed | not routed | 75,879 | 11,401 | slice_placement.rst |
 | slice-3 | slice | 06a786e | placement and repair | -0.5 | -0.0005 | +39.6 | not routed | not routed | 76,313 | 11,419 | slice_placement.rst |
 | top-1 | top | ffca982 | placement, trial global route | +118.1 | 0.0 | +35.9 | 0 | not routed | 63,034 | 10,680 | top_placement.rst |
+| top-2 | top | ffca982 | placement, trial global route | +147.4 | 0.0 | +36.0 | 0 | not routed | 63,127 | 10,690 | top_placement.rst |
 | bench-1 | cluster RTL | ffca982 | bench, 7 of 10 runs | | | | | | | | bench.rst |
 | bench-2 | cluster RTL | 4d55cfc | bench, 11 of 12 runs | | | | | | | | bench.rst |
 | bench-3 | cluster RTL | 06a786e | bench, 12 of 12 runs | | | | | | | | bench.rst |
