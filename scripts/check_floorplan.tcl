@@ -139,15 +139,16 @@ foreach inst $srams {
 verdict [expr {$west_flush == 1 && $east_flush == 1}] macro_corners "$west_flush SRAM at the south-west corner, $east_flush at the south-east corner"
 foreach inst $records {
   set box [$inst getBBox]
-  set between 1
+  set above 0
   foreach sram $srams {
     set other [$sram getBBox]
-    if {[$box xMin] < [$other xMax] && [$box xMax] > [$other xMin]} {
-      set between 0
+    if {[$other xMax] == [$core xMax] && [$box yMin] >= [$other yMax]} {
+      set above 1
     }
   }
-  verdict [expr {[$box yMin] == [$core yMin] && $between}] record_file \
-    "[$inst getName] at [um [$box xMin]] [um [$box yMin]], on the south edge between the SRAMs"
+  set facing [expr {[$inst getOrient] in {R0 MX}}]
+  verdict [expr {[$box xMax] == [$core xMax] && $above && $facing}] record_file \
+    "[$inst getName] at [um [$box xMin]] [um [$box yMin]], [$inst getOrient], on the east edge above the east SRAM with its pins toward the centre"
 }
 
 # Keep-outs around the macros

@@ -1,9 +1,8 @@
 # Scan chain stitching
 
 # Stitch the scan flops into SCAN_CHAINS chains by location, after global
-# placement. The flops are cut by x into strips of equal count. Each chain
-# runs south down the west half of its strip and back north up the east
-# half, so that both of its ends lie near the north edge. Each SDFH has only
+# placement. The flops are cut by x into strips of equal count, and each
+# chain takes one strip by clock group. Each SDFH has only
 # QN, so every flop inverts: a chain of odd length delivers its input
 # inverted, which the chain file records. scan_out is gated by scan_en
 # through an AND cell, so that it stays at 0 in functional mode.
@@ -65,6 +64,47 @@ proc pin_net {iterm name} {
   return $net
 }
 
+# Order a strip of flops by clock group, then by place
+# Flops on one clock net (core_clk or one clock gate's output) stay together,
+# because the tree builder balances a gated net only roughly against the
+# others, and a link between two groups then needs hold buffers. The groups
+# run south down the west half of the strip and back north up the east half.
+proc clock_group_order {strip} {
+  set groups [dict create]
+  foreach entry $strip {
+    set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
+    set key [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    dict lappend groups $key $entry
+  }
+  set strip_x [lsort -integer [lmap entry $strip {lindex $entry 1}]]
+  set middle_x [lindex $strip_x [expr {[llength $strip_x] / 2}]]
+  set west {}
+  set east {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set count [llength $members]
+    set group [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+    if {[lindex $group 0] < $middle_x} {
+      lappend west $group
+    } else {
+      lappend east $group
+    }
+  }
+  set order {}
+  foreach group [lsort -integer -decreasing -index 1 $west] {
+    lappend order {*}[lsort -integer -decreasing -index 2 [lindex $group 2]]
+  }
+  foreach group [lsort -integer -increasing -index 1 $east] {
+    lappend order {*}[lsort -integer -increasing -index 2 [lindex $group 2]]
+  }
+  return $order
+}
+
 # Collect scan flops with their places
 set flops {}
 foreach inst [$stitch_block getInsts] {
@@ -90,10 +130,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start [expr {$chain * $flop_count / $chain_count}]
   set end [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set strip [lrange $flops $start $end]
-  set half [expr {[llength $strip] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
-  set order [concat $down $up]
+  set order [clock_group_order $strip]
 
   # Link scan_in through the flops
   set in_bterm [$stitch_block findBTerm "scan_in\[$bit\]"]

@@ -71,9 +71,16 @@ export PRE_CTS_TCL = flow/slice/cts_pre.tcl
 export POST_CTS_TCL = flow/slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 20
+# The hold margin covers what routing and flat timing add (about 6 ps
+# against the block alone). A larger margin sent every scan link into repair.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Final views
+# The SRAM and register-file views have no layout, so the GDS merge must
+# accept their empty cells.
+export GDS_ALLOW_EMPTY = fake.*

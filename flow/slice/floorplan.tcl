@@ -29,12 +29,19 @@ set east_sram [lindex $line_srams 1]
 place_macro -macro_name $west_sram -location [list $core_left $core_bottom] -orientation MY -exact
 place_macro -macro_name $east_sram -location [list [expr {$core_right - $sram_width}] $core_bottom] -orientation R0 -exact
 
-# Place the record file at the middle of the south edge, pins facing west
+# Place the record file on the east edge above the east SRAM, pins facing
+# west. On the south edge it stood either across the band that the west
+# SRAM's data buses cross or in front of the east SRAM's pins, and global
+# routing overflowed there in both places.
 set record_file [lindex $record_files 0]
-set record_width [expr {double([[[$block findInst $record_file] getMaster] getWidth]) / $dbu}]
-set record_left [expr {($core_left + $core_right - $record_width) / 2}]
-set record_left [expr {round($record_left / 0.054) * 0.054}]
-place_macro -macro_name $record_file -location [list $record_left $core_bottom] -orientation R0 -exact
+set record_master [[$block findInst $record_file] getMaster]
+set record_width [expr {double([$record_master getWidth]) / $dbu}]
+set sram_height [expr {double([[[$block findInst $east_sram] getMaster] getHeight]) / $dbu}]
+set record_gap 4.0
+set record_left [expr {$core_right - $record_width}]
+set record_bottom [expr {$core_bottom + $sram_height + $record_gap}]
+set record_bottom [expr {ceil($record_bottom / 0.270) * 0.270}]
+place_macro -macro_name $record_file -location [list $record_left $record_bottom] -orientation R0 -exact
 
 # Report the macros. The tap step cuts the rows MACRO_ROWS_HALO_X and _Y
 # around each macro, which keeps the pin edges clear for their M4 escapes.

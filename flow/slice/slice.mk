@@ -1,6 +1,6 @@
 # Slice flow targets
 
-SLICE_THREADS := 4
+SLICE_THREADS := 8
 SLICE_WORK = build/slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/ahc_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports
@@ -21,7 +21,7 @@ SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_RESULTS=$(SLICE_RESULTS) SLICE_REPORTS=$(SLICE_REPORTS) \
   SLICE_SDC=constraints/ahc_slice.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-final slice-views
 
 # Each stage restarts from the saved database of the stage before, so run
 # them in order: synth, floorplan, place, cts.
@@ -47,7 +47,7 @@ slice-report:
 	env $(SLICE_REPORT_ENV) $(SLICE_OPENROAD) flow/slice/report.tcl 2>&1 | tee $(SLICE_REPORTS)/placed.log
 	$(SLICE_PYTHON) flow/slice/picture.py $(SLICE_REPORTS)/placed_boxes.txt $(SLICE_REPORTS)/placed.png
 
-# Trial clock tree with insertion and skew at every corner
+# Clock tree with insertion and skew at every corner
 slice-cts:
 	$(SLICE_FLOW) do-cts
 	cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_WORK)/cts.odb
@@ -55,6 +55,30 @@ slice-cts:
 	for corner in slow typical fast; do \
 	  env $(SLICE_REPORT_ENV) SLICE_CORNER=$$corner $(SLICE_OPENROAD) flow/slice/clock_report.tcl; \
 	done 2>&1 | tee $(SLICE_REPORTS)/clock.log
+
+# Global route
+slice-grt:
+	$(SLICE_FLOW) do-5_1_grt
+
+# Detailed route and fill cells
+slice-route:
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report with parasitics, and GDS
+slice-final:
+	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) do-gds
+
+# Hand-off views for the top: LEF, GDS, and Liberty written one corner per
+# session from the routed database and its parasitics
+slice-views:
+	env $(SLICE_REPORT_ENV) SLICE_VIEWS=$(SLICE_WORK) SLICE_TIMING_VIEWS=1 \
+	  $(SLICE_OPENROAD) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_WORK)/views_lef.log
+	for corner in slow typical fast; do \
+	  env $(SLICE_REPORT_ENV) SLICE_VIEWS=$(SLICE_WORK) SLICE_TIMING_VIEWS=1 SLICE_CORNER=$$corner \
+	    $(SLICE_OPENROAD) flow/slice/timing_view.tcl 2>&1 | tee $(SLICE_WORK)/views_$$corner.log || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/ahc_slice.gds
 
 # Floorplan and scan targets on the placed slice
 slice-check:
