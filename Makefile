@@ -14,6 +14,8 @@ all: test
 -include flow/slice/slice.mk
 -include flow/top/top.mk
 -include model/model.mk
+-include scripts/targets/targets.mk
+-include tests/tests.mk
 
 # Run what CI runs
 test:

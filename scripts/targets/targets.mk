@@ -1,0 +1,145 @@
+# Targets that signoff does not measure
+
+TARGETS_WORK ?= build/targets
+TARGETS_THREADS ?= 2
+
+# Final views of both levels
+TARGETS_SLICE_FINAL = build/slice/results/asap7/ahc_slice/base/6_final
+TARGETS_TOP_FINAL = build/top/results/asap7/ahc_cluster/base/6_final
+TARGET_SLICE_ODB ?= $(TARGETS_SLICE_FINAL).odb
+TARGET_SLICE_NETLIST ?= $(TARGETS_SLICE_FINAL).v
+TARGET_SLICE_SPEF ?= $(TARGETS_SLICE_FINAL).spef
+TARGET_TOP_ODB ?= $(TARGETS_TOP_FINAL).odb
+TARGET_TOP_NETLIST ?= $(TARGETS_TOP_FINAL).v
+TARGET_TOP_SPEF ?= $(TARGETS_TOP_FINAL).spef
+
+# Signoff's reports, for the utilization beside ours and the workload power
+TARGET_SLICE_SIGNOFF ?= build/signoff/ahc_slice
+TARGET_SLICE_POWER ?= $(TARGET_SLICE_SIGNOFF)/power/instances.tsv
+TARGET_TOP_POWER ?= build/signoff/ahc_cluster/power/instances.tsv
+
+# Memory ceiling of each run in kB, because the machine is shared
+TARGETS_MEMORY ?= 16000000
+
+TARGETS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TARGET_WORK=$(TARGETS_WORK)
+TARGETS_OPENROAD = openroad -no_init -threads $(TARGETS_THREADS) -exit
+TARGETS_STA = sta -no_init -threads $(TARGETS_THREADS) -exit
+
+.PHONY: targets targets-selftest target-utilization target-slvt target-channels target-pins \
+  target-routing-layers target-ir-drop target-flat-clock target-flat-timing
+
+targets: target-utilization target-slvt target-channels target-pins target-routing-layers \
+  target-ir-drop target-flat-clock target-flat-timing
+
+# Run one script, keep its log, and pass only on its PASS line
+# $(1) is the log name, $(2) the command.
+define target_run
+	@mkdir -p $(TARGETS_WORK)
+	@echo "== $(1)"
+	@set -o pipefail; ulimit -v $(TARGETS_MEMORY); \
+	  env $(TARGETS_ENV) $(2) 2>&1 | tee $(TARGETS_WORK)/$(1).log | grep -E -v '^(\[WARNING|Warning)'; \
+	  status=$$?; \
+	  verdicts=$$(grep -c -E '^(PASS|FAIL) ' $(TARGETS_WORK)/$(1).log); \
+	  if [ $$status -ne 0 ] || [ "$$verdicts" != 1 ] || ! grep -q '^PASS ' $(TARGETS_WORK)/$(1).log; then \
+	    echo "$(1): no pass (exit $$status, $$verdicts verdict lines)"; exit 1; fi
+endef
+
+# Run one script on a bad input and require its failure for the stated reason
+# $(1) is the log name, $(2) the command, $(3) a pattern of the FAIL line.
+define target_expect_fail
+	@mkdir -p $(TARGETS_WORK)/selftest
+	@echo "== self-test $(1): expecting a FAIL line with '$(3)'"
+	@if ulimit -v $(TARGETS_MEMORY) && env $(TARGETS_ENV) $(2) > $(TARGETS_WORK)/selftest/$(1).log 2>&1; then \
+	  echo "SELFTEST FAIL $(1): the script passed on a bad input"; exit 1; fi
+	@if ! grep -E '^FAIL ' $(TARGETS_WORK)/selftest/$(1).log | grep -q -E '$(3)'; then \
+	  echo "SELFTEST FAIL $(1): no FAIL line with '$(3)'"; tail -n 5 $(TARGETS_WORK)/selftest/$(1).log; exit 1; fi
+	@echo "SELFTEST PASS $(1): $$(grep -E '^FAIL ' $(TARGETS_WORK)/selftest/$(1).log)"
+endef
+
+# Slice utilization
+target-utilization:
+	$(call target_run,utilization,TARGET_ODB=$(TARGET_SLICE_ODB) TARGET_SIGNOFF=$(TARGET_SLICE_SIGNOFF) \
+	  $(TARGETS_OPENROAD) scripts/targets/utilization.tcl)
+
+# SLVT share at each level and overall
+target-slvt:
+	$(call target_run,slvt,TARGET_SLICE_ODB=$(TARGET_SLICE_ODB) TARGET_TOP_ODB=$(TARGET_TOP_ODB) \
+	  $(TARGETS_OPENROAD) scripts/targets/slvt.tcl)
+
+# Channels between slices
+target-channels:
+	$(call target_run,channels,TARGET_TOP_ODB=$(TARGET_TOP_ODB) $(TARGETS_OPENROAD) scripts/targets/channels.tcl)
+
+# Pin sides and order
+target-pins:
+	$(call target_run,pins,TARGET_SLICE_ODB=$(TARGET_SLICE_ODB) TARGET_TOP_ODB=$(TARGET_TOP_ODB) \
+	  $(TARGETS_OPENROAD) scripts/targets/pins.tcl)
+
+# Routing layers of each level
+target-routing-layers:
+	$(call target_run,routing_layers_slice,TARGET_LEVEL=slice TARGET_ODB=$(TARGET_SLICE_ODB) \
+	  TARGET_SIGNAL_LAYERS="M2 M6" TARGET_POWER_LAYERS="M1 M2 M5 M6" \
+	  $(TARGETS_OPENROAD) scripts/targets/routing_layers.tcl)
+	$(call target_run,routing_layers_top,TARGET_LEVEL=top TARGET_ODB=$(TARGET_TOP_ODB) \
+	  TARGET_SIGNAL_LAYERS="M2 M7" TARGET_POWER_LAYERS="M1 M2 M7 M8 M9" \
+	  $(TARGETS_OPENROAD) scripts/targets/routing_layers.tcl)
+
+# Static IR drop of each level
+target-ir-drop:
+	$(call target_run,ir_drop_slice,TARGET_LEVEL=slice TARGET_LIMIT_PCT=1.0 TARGET_ODB=$(TARGET_SLICE_ODB) \
+	  TARGET_SDC=constraints/ahc_slice.sdc TARGET_POWER="$(TARGET_SLICE_POWER)" \
+	  $(TARGETS_OPENROAD) scripts/targets/ir_drop.tcl)
+	$(call target_run,ir_drop_top,TARGET_LEVEL=top TARGET_LIMIT_PCT=2.0 TARGET_ODB=$(TARGET_TOP_ODB) \
+	  TARGET_SDC=constraints/ahc_cluster.sdc TARGET_POWER="$(TARGET_TOP_POWER)" \
+	  TARGET_SLICE_POWER="$(TARGET_SLICE_POWER)" $(TARGETS_OPENROAD) scripts/targets/ir_drop.tcl)
+
+# Flat views of both levels
+TARGETS_FLAT = TARGET_TOP_NETLIST=$(TARGET_TOP_NETLIST) TARGET_TOP_SPEF=$(TARGET_TOP_SPEF) \
+  TARGET_SLICE_NETLIST=$(TARGET_SLICE_NETLIST) TARGET_SLICE_SPEF=$(TARGET_SLICE_SPEF)
+
+# Flat insertion delay and skew, one corner a session
+TARGETS_FLAT_CLOCK = $(TARGETS_FLAT) $(TARGETS_STA) scripts/targets/flat_clock.tcl
+
+target-flat-clock:
+	$(call target_run,flat_clock_slow,TARGET_CORNER=slow $(TARGETS_FLAT_CLOCK))
+	$(call target_run,flat_clock_typical,TARGET_CORNER=typical $(TARGETS_FLAT_CLOCK))
+	$(call target_run,flat_clock_fast,TARGET_CORNER=fast $(TARGETS_FLAT_CLOCK))
+
+# Flat setup at the slow corner and hold at the slow and fast corners, in both modes
+TARGETS_FLAT_TIMING = $(TARGETS_FLAT) $(TARGETS_STA) scripts/targets/flat_timing.tcl
+
+target-flat-timing:
+	$(call target_run,flat_timing_func_slow,TARGET_MODE=func TARGET_CORNER=slow $(TARGETS_FLAT_TIMING))
+	$(call target_run,flat_timing_shift_slow,TARGET_MODE=shift TARGET_CORNER=slow $(TARGETS_FLAT_TIMING))
+	$(call target_run,flat_timing_func_fast,TARGET_MODE=func TARGET_CORNER=fast $(TARGETS_FLAT_TIMING))
+	$(call target_run,flat_timing_shift_fast,TARGET_MODE=shift TARGET_CORNER=fast $(TARGETS_FLAT_TIMING))
+
+# Each script on a bad input
+targets-selftest:
+	$(call target_expect_fail,utilization,TARGET_ODB=$(TARGET_SLICE_ODB) \
+	  TARGET_SIGNOFF=tests/cases/targets/signoff_without_utilization \
+	  $(TARGETS_OPENROAD) scripts/targets/utilization.tcl,utilisation_pct 0 times)
+	$(call target_expect_fail,slvt,TARGET_SLICE_ODB=$(TARGET_SLICE_ODB) TARGET_TOP_ODB=$(TARGET_SLICE_ODB) \
+	  $(TARGETS_OPENROAD) scripts/targets/slvt.tcl,the top holds 0 slices)
+	@mkdir -p $(TARGETS_WORK)/selftest
+	env MOVE_INPUT=$(TARGET_TOP_ODB) MOVE_UM=5 MOVE_OUTPUT=$(TARGETS_WORK)/selftest/wide_channel.odb \
+	  $(TARGETS_OPENROAD) scripts/targets/move_slice.tcl
+	$(call target_expect_fail,channels,TARGET_TOP_ODB=$(TARGETS_WORK)/selftest/wide_channel.odb \
+	  $(TARGETS_OPENROAD) scripts/targets/channels.tcl,widest channel 1[5-9]\.)
+	$(call target_expect_fail,pins,TARGET_SLICE_ODB=$(TARGET_TOP_ODB) TARGET_TOP_ODB=$(TARGET_TOP_ODB) \
+	  $(TARGETS_OPENROAD) scripts/targets/pins.tcl,pins)
+	@grep -q -E '^MISSED slice: [0-9]+ signal pins, 1193' $(TARGETS_WORK)/selftest/pins.log
+	env WIRE_INPUT=$(TARGET_SLICE_ODB) WIRE_LAYER=M8 WIRE_OUTPUT=$(TARGETS_WORK)/selftest/wire_on_m8.odb \
+	  $(TARGETS_OPENROAD) scripts/targets/add_wire.tcl
+	$(call target_expect_fail,routing_layers,TARGET_LEVEL=slice TARGET_ODB=$(TARGETS_WORK)/selftest/wire_on_m8.odb \
+	  TARGET_SIGNAL_LAYERS="M2 M6" TARGET_POWER_LAYERS="M1 M2 M5 M6" \
+	  $(TARGETS_OPENROAD) scripts/targets/routing_layers.tcl,routing_layers slice: signal)
+	@grep -q '^MISSED signal routing on M2 to M6, outside it: 1 M8 wire' $(TARGETS_WORK)/selftest/routing_layers.log
+	$(call target_expect_fail,ir_drop,TARGET_LEVEL=slice TARGET_LIMIT_PCT=1.0 TARGET_ODB=$(TARGET_SLICE_ODB) \
+	  TARGET_SDC=constraints/ahc_slice.sdc TARGET_POWER=tests/cases/targets/power_table_short_row.tsv \
+	  $(TARGETS_OPENROAD) scripts/targets/ir_drop.tcl,unparsed line)
+	$(call target_expect_fail,flat_clock,TARGET_CORNER=typical $(TARGETS_FLAT) \
+	  TARGET_SLICE_SPEF=$(TARGETS_WORK)/selftest/no_such.spef $(TARGETS_STA) scripts/targets/flat_clock.tcl,no_such.spef)
+	$(call target_expect_fail,flat_timing,TARGET_CORNER=slow TARGET_MODE=func $(TARGETS_FLAT) \
+	  TARGET_TOP_SPEF=$(TARGETS_WORK)/selftest/no_such.spef $(TARGETS_STA) scripts/targets/flat_timing.tcl,no_such.spef)
+	@echo "SELFTEST PASS: every target script failed on its bad input"
