@@ -75,6 +75,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
+# Limit the transition at every pin to the cells' own limit
+# The slice's timing view gives its input pins no limit, so without this the
+# repair leaves the long nets from the south edge to the north slices
+# unbuffered (a 2.9 ns transition on a scan input after placement).
+set_max_transition 320 [current_design]
+
 # Measure the clock arrival for the port budgets
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -132,6 +138,13 @@ if {$scan_enable_free} {
   set_multicycle_path 7 -hold -from [get_ports {scan_in[*]}]
   set_multicycle_path 8 -setup -to $scan_outputs
   set_multicycle_path 7 -hold -to $scan_outputs
+
+  # scan_en reaches the register-port domain only as a constant in func and
+  # when that domain runs on core_clk in shift, so its crossing bound, which
+  # the flow would otherwise meet with 18,500 scan enables on one net, is cut.
+  if {$SIGNOFF_MODE eq "func"} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+  }
 }
 
 # Register-port clock input in shift

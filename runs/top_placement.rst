@@ -76,3 +76,107 @@ and needs a larger outline; the clock trunk; routing; the trial route with
 the memory bus moved to the north edge.
 
 Pictures: ``pictures/top_placed.png``, ``pictures/top_congestion.png``.
+
+top-3: the outline of the real slice
+------------------------------------
+
+The slice is 195.804 x 130.41 um (3,626 sites by 483 rows), 41% more area
+than the planned 139 x 91 um, so the top was sized again from the slice
+abstract. Four columns stand at a pitch of 205.632 um, the nearest multiple
+of 0.432 um to a 10 um channel, so that the slices' M3 and M5 pins land on
+the top's tracks. The spine takes what a 2:1 outline leaves, in whole rows.
+
+==========================  ==================  ==================
+Figure                      top-2               top-3
+==========================  ==================  ==================
+die                         590.7 x 296.3 um    817.02 x 408.51 um
+slice                       139 x 91 um         195.804 x 130.41 um
+column pitch, channel       149, 10 um          205.632, 9.828 um
+spine height                110 um              143.37 um (531 rows)
+spine rows                  63,171 um2          114,761 um2
+M4 and M6 tracks in spine   4,009               5,227
+==========================  ==================  ==================
+
+The slices stand at x = 2.160, 207.792, 413.424 and 619.056 um, the south
+row R0 at y = 2.16 um and the north row MX at y = 275.94 um. The pins keep
+their edges: 584 fabric pins on the west edge and 1,157 memory-side pins on
+the east edge, both from y = 134.57 to 274.0 um on M4 and M6, and the south
+pins in the mouths of the three channels.
+
+The slice views were interim ones. The abstract was written from the
+earlier slice floorplan by ``write_abstract_lef``, with the final outline
+and pins. The timing model was written by ``write_timing_model`` from that
+slice's trial clock tree, because a model of the placed slice with its
+ideal clock gave the clock pin the whole unbuffered clock net: 2,387 fF and
+a latency of 0 to 767 ps. With the tree the clock pin is 10.8 fF and the
+latency 194.7 to 287.8 ps at SS. Every figure below is an estimate from
+these views.
+
+::
+
+   Cells: 67570 standard cells, 18527 flops (18527 scan), 110 clock gates,
+          15687 buffers, 9446 taps and end caps, 8 slices
+   Area: 11201 um2 of standard cells in 114761 um2 of spine rows, 9.8% utilization
+   Threshold voltage: LVT 49.9%, RVT 48.4%, SLVT 1.7% of cells
+   worst slack max -170.5
+   tns max -191.3
+   worst slack min 35.9
+
+==========================  ===========  ===========
+Figure (SS, ideal clock)    top-2        top-3
+==========================  ===========  ===========
+placed cells                63,127       67,570
+WNS (func)                  +147.4 ps    -170.5 ps
+TNS (func)                  0.0 ns       -0.19 ns
+hold                        +36.0 ps     +35.9 ps
+WNS (shift)                 +511 ps      -78.2 ps
+global-route overflow       0            0
+global placement time       3:50         32:54
+==========================  ===========  ===========
+
+Both failing paths are unbuffered nets, not logic. In func, ``scan_in[56]``
+runs from the south edge at the mouth of channel 1 to the scan input of
+slice 7 in the north-east corner on one 123 fF net, which takes 980 ps and
+arrives with a 2.96 ns transition. The repair left it alone because the
+slice's timing view gives its input pins no transition limit. In shift,
+``scan_out[70]`` misses by 78.2 ps on the same kind of net. The constraints
+now set a 320 ps limit on every pin, and the flow reads them again before
+global routing, so the repair after global routing buffers these nets. That
+has not been run on a placed database yet. The next paths are the steering
+bus to slice 7 (``req1_valid``, +35.3 ps), which crosses about 700 um of
+spine, and the column 0 write node (+40.8 ps).
+
+Global placement took 33 minutes, against 4 for top-2, in routability
+iterations that reverted to their snapshot each time (GPL-0087).
+
+The trial global route on the placed database had no overflow. The spine
+has 30% more horizontal tracks than at 110 um, and its use fell:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3267164       1039963           31.83%             0 /  0 /  0
+   M3             4489966       1155916           25.74%             0 /  0 /  0
+   M4             2734506        858820           31.41%             0 /  0 /  0
+   M5             3314918        311606            9.40%             0 /  0 /  0
+   M6             3021944        364340           12.06%             0 /  0 /  0
+   M7             2653677          7661            0.29%             0 /  0 /  0
+   Total         19482175       3738306           19.19%             0 /  0 /  0
+
+=========================  ===============  ===============
+Spine section              top-2            top-3
+=========================  ===============  ===============
+west quarter               57%, 4% > 80%    50%, 0.7% > 80%
+second quarter             62%, 9% > 80%    55%, 2.9% > 80%
+third quarter              66%, 17% > 80%   57%, 8.2% > 80%
+east quarter               64%, 15% > 80%   57%, 5.4% > 80%
+eastern 40% of the outline 66%, 19% > 80%   57%, 7.3% > 80%
+=========================  ===============  ===============
+
+The figures are the mean use of the spine's grid cells and the share above
+80%, from the congestion map. The map (``pictures/top_congestion_full_slice.png``)
+shows the diagonal of memory-side registers in the east half and the two
+half-spine response merges as the hot areas. M4 still carries about 2.4
+times the demand of M6, so the adjustments of top-2 stand.
+
+Not run: placement again with the transition limit, and flat timing.

@@ -7,13 +7,21 @@ export PLATFORM = asap7
 # Slice abstract
 # Until the slice's views exist, synthesis reads the slice RTL as a black box,
 # with the SRAM views to resolve its contents, so that it can run before the
-# slice is built.
+# slice is built. TOP_SLICE_LIB names the slow view, and the fast view sits
+# beside it.
 TOP_SLICE_LEF ?= build/slice/ahc_slice.lef
 TOP_SLICE_LIB ?= build/slice/ahc_slice_slow.lib
+TOP_SLICE_GDS ?= build/slice/ahc_slice.gds
+TOP_SLICE_FAST_LIB = $(subst _slow.lib,_fast.lib,$(TOP_SLICE_LIB))
 TOP_SLICE_SOURCES = $(if $(wildcard $(TOP_SLICE_LIB)),,$(sort $(wildcard rtl/slice/*.sv)))
+TOP_SRAM_LIBS = $(if $(TOP_SLICE_SOURCES),$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
 export ADDITIONAL_LEFS = $(wildcard $(TOP_SLICE_LEF))
-export ADDITIONAL_LIBS = $(wildcard $(TOP_SLICE_LIB)) \
-  $(if $(TOP_SLICE_SOURCES),$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
+export ADDITIONAL_LIBS = $(wildcard $(TOP_SLICE_LIB)) $(TOP_SRAM_LIBS)
+
+# Corners for repair: slow and fast, each with its own slice view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(TOP_SLICE_FAST_LIB)) $(TOP_SRAM_LIBS)
 
 # Constraints
 export SDC_FILE = constraints/ahc_cluster.sdc
@@ -31,15 +39,23 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-# The outline follows from the slice abstract: four columns of slices at
-# SLICE_CHANNEL apart, two rows with the spine between them, and
+# The outline follows from the slice abstract. Four columns of slices stand
+# about SLICE_CHANNEL apart, with the column pitch on a 0.432 um grid so that
+# every slice's M3 and M5 pins and its cell sites land on the top's tracks.
+# The spine takes the height left by a 2:1 outline, in whole rows, with
 # CORE_MARGIN_UM to the die edge.
-export SPINE_HEIGHT = 110.0
 export SLICE_CHANNEL = 10.0
 export CORE_MARGIN_UM = 2.16
+TOP_COLUMN_GRID = 0.432
+TOP_ROW_HEIGHT = 0.27
 TOP_SLICE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(TOP_SLICE_LEF) 2>/dev/null)
-TOP_OUTLINE := $(shell echo $(TOP_SLICE_SIZE) | awk -v spine=$(SPINE_HEIGHT) -v channel=$(SLICE_CHANNEL) -v margin=$(CORE_MARGIN_UM) \
-  '{ width = 4 * $$1 + 3 * channel; height = 2 * $$2 + spine; printf "%.3f %.3f %.3f %.3f", width + 2 * margin, height + 2 * margin, width + margin, height + margin }')
+TOP_OUTLINE := $(shell echo $(TOP_SLICE_SIZE) | awk -v channel=$(SLICE_CHANNEL) -v margin=$(CORE_MARGIN_UM) \
+  -v grid=$(TOP_COLUMN_GRID) -v row=$(TOP_ROW_HEIGHT) \
+  '{ pitch = int(($$1 + channel) / grid + 0.5) * grid; width = 3 * pitch + $$1 + 2 * margin; \
+     spine = int((width / 2 - 2 * margin - 2 * $$2) / row + 0.5) * row; height = 2 * $$2 + spine + 2 * margin; \
+     printf "%.3f %.3f %.3f %.3f %.3f %.3f", width, height, width - margin, height - margin, spine, pitch }')
+export SPINE_HEIGHT = $(word 5,$(TOP_OUTLINE))
+export COLUMN_PITCH = $(word 6,$(TOP_OUTLINE))
 export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
 export FOOTPRINT_TCL = flow/top/pins.tcl
@@ -64,7 +80,35 @@ export PRE_RESIZE_TCL = flow/top/resize.tcl
 export TOP_SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
 
+# Clock tree
+# The trunk from the pin to the four column taps is built by script, and the
+# tree builder builds only the trees below the taps, the clock gates and the
+# test clock mux. Timing repair after the tree runs in POST_CTS_TCL, once the
+# constraints have been read again with the built tree.
+export TOP_SDC = constraints/ahc_cluster.sdc
+export PRE_CTS_TCL = flow/top/clock_trunk.tcl
+export POST_CTS_TCL = flow/top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TOP_TRUNK_STEP = 120
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_CTS_ARGS = -apply_ndr none -balance_levels
+export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export TOP_REGISTER_DELAY_STEP = 20
+export TOP_REGISTER_DELAY_LIMIT = 20
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = flow/top/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/top/route_pre.tcl
+
+# Final report and GDS
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# power-grid analysis, so the hook sets them.
+export PRE_FINAL_REPORT_TCL = flow/top/final_rc.tcl
+export ADDITIONAL_GDS = $(wildcard $(TOP_SLICE_GDS))
+export GDS_ALLOW_EMPTY = fake.*

@@ -13,11 +13,13 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(TOP_SLICE_LEF),TOP_SLICE_LEF=$(TOP_SLICE_LEF)) $(if $(TOP_SLICE_LIB),TOP_SLICE_LIB=$(TOP_SLICE_LIB)) \
+  $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS)) \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
 
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan
+.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
+  top-slice-views top-cts top-clock-report top-route top-final top-route-north
 
 # Synthesize with the slices as black boxes
 top-synth:
@@ -44,6 +46,45 @@ top-route-trial:
 	mkdir -p $(TOP_REPORTS)
 	set -o pipefail; env $(TOP_REPORT_ENV) $(TOP_OPENROAD) flow/top/route_trial.tcl 2>&1 | tee $(TOP_REPORTS)/route_trial.log
 
+# Clock trunk, trees below the taps and repair, from the placed database
+top-cts:
+	$(TOP_FLOW) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
+	$(MAKE) --no-print-directory top-clock-report
+
+# Insertion and skew at every corner
+top-clock-report:
+	mkdir -p $(TOP_REPORTS)
+	set -o pipefail; for corner in slow typical fast; do \
+	  env $(TOP_REPORT_ENV) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/clock_report.tcl || exit 1; \
+	done 2>&1 | tee $(TOP_REPORTS)/clock.log
+
+# Global and detailed routing and fill, from the clock tree database
+top-route:
+	$(TOP_FLOW) do-route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/routed.odb
+
+# Final report and the GDS merged with the slice's, from the routed database
+top-final:
+	$(TOP_FLOW) do-finish
+	test -f $(or $(TOP_SLICE_GDS),build/slice/ahc_slice.gds)
+	$(TOP_FLOW) do-gds
+
+# Trial global route with the memory-side bus on the north edge, as the ECO
+# revision moves it, in a folder of its own
+top-route-north:
+	mkdir -p $(TOP_NORTH_WORK)
+	set -o pipefail; env $(TOP_REPORT_ENV) TOP_REPORTS=$(TOP_NORTH_WORK) $(TOP_OPENROAD) flow/top/route_north.tcl 2>&1 | tee $(TOP_NORTH_WORK)/route_north.log
+
+# Interim slice views from an earlier slice build, until the slice's own exist
+top-slice-views:
+	env TOP_VIEWS_LEF=$(TOP_VIEWS)/ahc_slice.lef TOP_VIEWS_FLOORPLAN=$(TOP_VIEWS_FLOORPLAN) \
+	  $(TOP_OPENROAD) flow/top/slice_abstract.tcl
+	for corner in SS TT FF; do \
+	  env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_VIEWS=$(TOP_VIEWS) TOP_VIEWS_CORNER=$$corner \
+	    TOP_VIEWS_DATABASE=$(TOP_VIEWS_DATABASE) $(TOP_OPENROAD) flow/top/slice_timing.tcl || exit 1; \
+	done
+
 # Restart from a saved stage database, such as TOP_FROM=3_4_place_resized
 TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_6_place_repair_timing
@@ -62,6 +103,11 @@ top-clean-place:
 
 top-clean-floorplan: top-clean-place
 	rm -f $(TOP_RESULTS)/2_*.odb $(TOP_RESULTS)/2_*.sdc
+
+TOP_NORTH_WORK = build/top_north
+TOP_VIEWS = build/top_views
+TOP_VIEWS_FLOORPLAN ?= build/slice_old/results/asap7/ahc_slice/base/2_floorplan.odb
+TOP_VIEWS_DATABASE ?= build/slice_old/cts.odb
 
 TOP_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) \

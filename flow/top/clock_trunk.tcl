@@ -1,0 +1,138 @@
+# Core clock trunk
+
+source flow/top/spine.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# Estimate clock wires on M5, where the trees below the taps are routed
+set_wire_rc -clock -layer M5
+
+# Trunk settings
+# The trunk runs from the pin at the south-west corner to the spine's
+# centre, branches east and west to the half-spine centres, and from each of
+# those to the taps of two columns. Every tap stands under its column's
+# slice clock pins, so every tap is the same length of trunk from the centre.
+# The flow sources this file inside a procedure, so the settings that the
+# procedures below share are global.
+set ::trunk_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]
+set ::trunk_step $::env(TOP_TRUNK_STEP)
+set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
+set centre_x [expr {($core_left + $core_right) / 2.0}]
+set slice_clock [[$spine_slice findMTerm core_clk] getBBox]
+set clock_offset [expr {([$slice_clock xMin] + [$slice_clock xMax]) / 2.0 / $dbu}]
+set tap_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend tap_x [expr {$core_left + $column * $column_pitch + $clock_offset}]
+}
+set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]]
+
+# Keep the trunk on wide, widely spaced wires
+set ::trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
+foreach layer_name {M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set rule [odb::dbTechLayerRule_create $::trunk_rule $layer]
+  $rule setWidth [expr {2 * [$layer getWidth]}]
+  $rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+
+# Collect the clock sinks before the trunk is built
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+
+# Drop buffers along a Manhattan path, every trunk_step and at its end
+# The path runs first in x, then in y. Returns the net that the last buffer
+# drives.
+proc add_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {round($y / 0.27) * 0.27}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $output setNonDefaultRule $::trunk_rule
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setDoNotTouch 1
+  return $output
+}
+proc run_trunk {name input from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    set run_x [expr {min($along, abs($x1 - $x0))}]
+    set x [expr {$x0 + ($x1 >= $x0 ? $run_x : -$run_x)}]
+    set run_y [expr {$along - $run_x}]
+    set y [expr {$y0 + ($y1 >= $y0 ? $run_y : -$run_y)}]
+    set net [add_buffer ${name}_$index $net $x $y]
+  }
+  puts [format "Clock trunk: %s, %d buffers over %.1f um" $name $count $length]
+  return $net
+}
+
+# Build the trunk from the pin to the taps
+# Each tap has a second buffer beside it that drives the column's two slice
+# clock pins directly, outside the tree builder. The slices' own trees then
+# bring their registers to about the latency of the top's registers, which
+# sit one tree below the tap, most of them behind a clock gate.
+set entry [list [expr {$core_left + 1.0}] [expr {$spine_bottom + 2.0}]]
+set root [add_buffer clock_trunk_root $clock_net {*}$entry]
+set centre [run_trunk clock_trunk_centre $root $entry [list $centre_x $spine_middle]]
+set tap_nets {}
+set slice_nets {}
+foreach half {0 1} {
+  set half_point [list [lindex $half_x $half] $spine_middle]
+  set half_net [run_trunk clock_trunk_half$half $centre [list $centre_x $spine_middle] $half_point]
+  foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set tap_point [list [lindex $tap_x $column] $spine_middle]
+    lappend tap_nets [run_trunk clock_trunk_tap$column $half_net $half_point $tap_point]
+    lappend slice_nets [run_trunk clock_trunk_slices$column $half_net $half_point $tap_point]
+  }
+}
+
+# Move each sink to the tap of its column, the slices to their own buffer
+set moved {0 0 0 0}
+foreach iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set column [expr {int(floor(($x / double($dbu) - $core_left + $channel_width / 2.0) / $column_pitch))}]
+  set column [expr {max(0, min(3, $column))}]
+  $iterm disconnect
+  if {[[[$iterm getInst] getMaster] getName] eq "ahc_slice"} {
+    $iterm connect [lindex $slice_nets $column]
+  } else {
+    $iterm connect [lindex $tap_nets $column]
+  }
+  lset moved $column [expr {[lindex $moved $column] + 1}]
+}
+puts "Clock trunk: sinks by column $moved"
+
+# Hand the taps and every gated or muxed clock net to the tree builder
+# The tree builder leaves a net behind a clock gate without a tree unless it
+# is listed.
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {[$inst getName] eq "u_reg_clock_mux.u_mux"} {
+    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+puts "Clock trunk: [llength $tree_nets] nets for the tree builder"
+
+# Pass the net names joined by spaces, because the tree builder splits the
+# string itself and a Tcl list would brace the names that hold brackets
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "] {*}$::env(TOP_CTS_ARGS)]
