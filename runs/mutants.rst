@@ -53,3 +53,116 @@ Every survivor still needs a directed test. Most sit in the slice's drain,
 row bookkeeping, queue allocation and chain walk, where the random runs
 reach the code but no check sees a single wrong decision in time. The
 test-mode bypass of the register-port reset is reached by no functional run.
+
+mutants-2: directed tests for the survivors
+-------------------------------------------
+
+The bench gained the checks and stimulus below, each written from the
+interface's rules rather than from the RTL, and ``signoff run --only
+mutants`` was repeated on both configurations with the same draw. Each slice
+run took about 12.5 minutes and the cluster run 16.1 minutes on 4 cores.
+
+==========================================================  ===============  ==============================
+Addition                                                    Run              Seen to fail on
+==========================================================  ===============  ==============================
+SMIN, SMAX, UMIN, UMAX and CAS decided at each bit          operations       slice mutant 1
+position, on the 64-bit word and both 32-bit words of
+every slice
+no read of a chain's line from memory between its GRANT     every run        slice mutants 18 and 90
+and the response of a resend that a later resend of the
+same port follows, where the open chains' lines fit the
+lock budget of ``LINES`` - 16
+a second request to the other half of each missing line     misses           slice mutant 106 (no answer
+while its fill is outstanding                                                within 20,000 cycles)
+CAS on lines that miss, with the compare value equal to     misses           cluster mutant 22
+the line in memory, 8 per slice at each size
+each line of a miss pass read from memory at most once,     misses           slice mutants 90 and 95
+since every request of the pass to it waits for one fill
+one operation per cycle on one slice, at least 990 per      workload         slice mutants 91 and 26, and
+kcycle, for the one-address and distinct-line streams and                    a build-only copy whose
+a new stream over both halves of 40 resident lines on                        response queues return 1
+every slice                                                                  credit instead of 4
+==========================================================  ===============  ==============================
+
+The rate check fails on slice mutant 91 at 656 per kcycle on slices 0, 2, 5
+and 7, and on slice mutant 26 at 941 per kcycle for distinct lines in one
+half. No mutant lowered the one-address stream, so that check was shown to
+fail only on the copy with 1 response credit per port, at 400 per kcycle.
+The check on reads per miss pass kills no survivor. It was added last, so
+the cluster figures below come from the bench without it, and the slice
+figures from a second run with it. All 12 runs passed on the unchanged RTL
+through both configurations, and random seeds 3 and 5 to 15 passed outside
+the listed runs in the mutant build with no mutant switched on. The bench
+check of the cluster configuration gives 16.6 s of simulation for the 12
+runs together.
+
+::
+
+   slice    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   slice    control pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+   cluster  all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   cluster  control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+=============  ============  ===========  ==========
+Level          all modules   control      bar
+=============  ============  ===========  ==========
+slice          25 of 30      16 of 20     26 and 14
+cluster        26 of 30      17 of 20     26 and 14
+=============  ============  ===========  ==========
+
+The slice still misses the bar for all modules by one mutant. Both runs
+also failed on the pending rows ``ahc_slice:mutants:control`` and
+``ahc_cluster:mutants:all``, under which nothing fails any more.
+
+Survivors, as the tool describes them:
+
+slice:
+
+- all: rtl/slice/ahc_slice_control.sv:487: the value after 'if (entry_state[e] == ENTRY_FREE) begin' inverted in 'if (entry_state[e] == ENTRY_FREE) begin', in the logic of u_control.allocate_any
+- all: rtl/slice/ahc_slice_response.sv:95: u_response.round_robin inverted
+- all: rtl/slice/ahc_slice_control.sv:408: bit 4 of 'queue_slot[queue_pick]' stuck at 0, in the logic of u_control.select_vector (Yosys's $memrd_v2, pin DATA, bit 4 of 6)
+- all: bit 1 of 'queue_allocated[b_index] <= 1'b1' stuck at 0 in 'or', in the logic of u_control.queue_allocated (Yosys's $or, pin B, bit 1 of 8)
+- all: rtl/slice/ahc_slice_control.sv:834: 's3_valid && s3_kind == KIND_DONE' inverted, in the logic of u_control.drain_any
+- control: rtl/slice/ahc_slice_control.sv:270: '!queue_allocated[i]' inverted, in the logic of u_control.head_join
+- control: rtl/slice/ahc_slice_control.sv:1182: 'pair_active[p] && !pair_landed[p] && pair_got[p] == 2'b11' inverted in 'if (!rst_n) begin', in the logic of u_control.entry_half
+- control: rtl/slice/ahc_slice_wbuf.sv:30: 'write_entry == INDEX_BITS'(e)' stuck at 0 in 'write_valid && write_entry == INDEX_BITS'(e)', in the logic of u_wbuf.g_entry[7].op_write
+- control: rtl/slice/ahc_slice_control.sv:519: u_control.free_row_any[1] stuck at 1
+
+cluster:
+
+- all: rtl/top/ahc_reset_control.sv:47: g_slice[0].u_slice.test_mode stuck at 0 in 'reg_sync_n || test_mode', in the logic of u_reset_control.reg_reset_n_q
+- all: rtl/slice/ahc_slice_wbuf.sv:30: 'write_entry == INDEX_BITS'(e)' inverted, in the logic of g_slice[2].u_slice.u_wbuf.g_entry[6].op_write
+- all: rtl/common/ahc_clock_gate.sv:10: g_response[0].g_half[0].u_half.g_input[0].u_fifo.g_entry[0].u_gate.clk inverted at pin CLK of g_slice[6].u_slice.u_wbuf.g_entry[13].g_word[1].u_gate.u_icg
+- all: bit 2 of a constant inverted in 'memwr_v2', in the logic of g_slice[5].u_slice.u_control.waiting_group (Yosys's $memwr_v2, pin DATA, bit 2 of 4)
+- control: rtl/slice/ahc_slice_control.sv:831: 'drain_valid_q && drain_entry == INDEX_BITS'(e)' inverted, in the logic of g_slice[4].u_slice.u_control.drain_any
+- control: rtl/slice/ahc_slice_control.sv:1535: g_slice[7].u_slice.u_control.do_attach stuck at 1 in 'issue_from_relookup || do_attach', in the logic of g_slice[7].u_slice.u_control.relookup_leaves
+- control: rtl/slice/ahc_slice_control.sv:831: 'drain_entry == INDEX_BITS'(e)' inverted, in the logic of g_slice[0].u_slice.u_control.drain_any
+
+From the RTL, two slice survivors change no reachable state. The slot compare of
+``select_vector`` is mutated only in its comparison with line 32, and it
+matters only for slot 48, which does not exist with ``LINES`` = 40. The
+mutated enable of ``entry_half`` writes the constant that the fill install
+writes anyway. The cluster's ``waiting_group`` mutant changes a reset value
+that is always written before it is read. The proofs did not settle these
+within their time limit.
+
+The allocation and write-buffer survivors (slice 0, 107 and 109, cluster 7)
+act only when many operation entries of the write buffer are in use, or when
+one macro is full while the other is read. The drain survivors (slice 21,
+cluster 90 and 96) change only which entry drains and when. A
+build-only copy of the bench with an internal probe saw at most 5 of the 17
+operation entries owned in the misses, groups, congestion and random seed 2
+runs, and at most 4 on slice 3 during the new stream over 40 lines, in each
+of the orders of halves that were tried. The interface gives the bench no
+way to place halves in one macro, so no test from the ports reaches these
+states on purpose.
+
+The round-robin mutant only changes which port's flit leaves first when both
+ports hold one, which the interface leaves free. With entry 1's allocation
+lost, a waiting miss is looked up again and performed a few cycles later.
+The ``head_join`` mutant lets a new request look up a line on its own instead
+of queueing behind an older miss to it, which changes the order only if the
+line turns resident before the older miss is looked up again. The test-mode
+reset bypass is reached by no functional run, and the inverted clock of one
+write-buffer word gate moves that word's write half a cycle earlier. No run
+showed a difference for any of these.

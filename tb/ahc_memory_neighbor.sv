@@ -98,6 +98,7 @@ module ahc_memory_neighbor
       read_sequence.push_back(next_sequence);
       next_sequence++;
       read_count[slice]++;
+      read_cycles[line].push_back(cycle);
       if (last_write_cycle.exists(line) && cycle - last_write_cycle[line] < 64)
         cover_point("read of a line shortly after its write-back");
       if (verbose)

@@ -113,6 +113,7 @@ package ahc_reference_pkg;
   int          grant_reads_outstanding[2][8][16];
   longint      first_credit_cycle[2];
   int          reads_pending;
+  longint      read_cycles[logic [37:0]][$];
 
   // GRANT flits as they arrived, with the first RETRY of the requests each released
   typedef struct {
@@ -779,6 +780,83 @@ package ahc_reference_pkg;
           cover_point("GRANT ahead of a younger waiting group");
       end
     end
+  endfunction
+
+  // Lines of a granted chain stay resident until its last resend
+  //
+  // Before a GRANT the slice fills and locks every line of the chain, and the
+  // locks hold until the last resend of the grant has arrived, so no line of
+  // the chain is read from memory between the GRANT at the pins and the
+  // response of any resend that a later resend of the same port follows. The
+  // locks cover at most LINES - 16 lines at a time, so a chain is judged only
+  // when the lines of every request of its slice that was answered RETRY and
+  // still open meanwhile fit that budget. Chains with a resend that fails its
+  // record check are left out, since such a resend can end the grant early.
+  localparam int LOCK_BUDGET = 40 - 16;
+
+  function automatic void check_grant_prefetch();
+    int     members[$];
+    int     retried_by_slice[8][$];
+    bit     open_lines[logic [37:0]];
+    bit     skip;
+    int     index;
+    int     last;
+    int     judged;
+    logic [37:0] line;
+    grant_record_t record;
+
+    foreach (operations[position])
+      if (operations[position].retry_cycle != NEVER)
+        retried_by_slice[slice_of(operations[position].flit.address)].push_back(position);
+
+    judged = 0;
+    foreach (grant_records[position]) begin
+      record = grant_records[position];
+      members.delete();
+      skip = 0;
+      foreach (retried_by_slice[record.slice][member]) begin
+        index = retried_by_slice[record.slice][member];
+        if (operations[index].chain != record.chain)
+          continue;
+        if (operations[index].expect_error || operations[index].state != STATE_DONE)
+          skip = 1;
+        members.push_back(index);
+      end
+      if (skip || members.size() < 2)
+        continue;
+
+      open_lines.delete();
+      foreach (retried_by_slice[record.slice][member]) begin
+        index = retried_by_slice[record.slice][member];
+        if (operations[index].epoch == record.epoch && operations[index].retry_cycle <= record.cycle
+            && operations[index].response_cycle >= record.first_retry)
+          open_lines[operations[index].flit.address[43:6]] = 1;
+      end
+      if (open_lines.size() > LOCK_BUDGET)
+        continue;
+
+      last = members[0];
+      foreach (members[member])
+        if (operations[members[member]].perform_cycle > operations[last].perform_cycle)
+          last = members[member];
+      foreach (members[member]) begin
+        index = members[member];
+        if (index == last)
+          continue;
+        line = operations[index].flit.address[43:6];
+        if (!read_cycles.exists(line))
+          continue;
+        foreach (read_cycles[line][read])
+          if (read_cycles[line][read] > record.cycle && read_cycles[line][read] < operations[index].response_cycle)
+            fail($sformatf("port %0d: line %h of slice %0d group %0d read from memory in cycle %0d, after the GRANT in cycle %0d and before the resend that found it: %s",
+                           record.port, {line, 6'b0}, record.slice, record.group, read_cycles[line][read],
+                           record.cycle, describe(index)));
+      end
+      judged++;
+    end
+    $display("[%0d] %0d chains judged for lines read after their GRANT", cycle, judged);
+    if (judged > 0)
+      cover_point("chain lines resident after GRANT");
   endfunction
 
 endpackage

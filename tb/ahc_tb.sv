@@ -13,6 +13,7 @@ module ahc_tb;
   localparam int CORE_RESET_CYCLES  = 16;
   localparam int REG_RESET_CYCLES   = 8;
   localparam int GROUP_RATE_BOUND   = 1400;
+  localparam int SLICE_RATE_BOUND   = 990;
   localparam int STARVATION_BOUND   = 256;
   localparam int LARGE_GROUP_BOUND  = 8000;
   // The interface gives no bound for the ERROR to a resend before its GRANT,
@@ -418,6 +419,7 @@ module ahc_tb;
     memory_latency_min = 4;
     memory_latency_max = 30;
     check_grant_orders();
+    check_grant_prefetch();
     if (!hung) begin
       hung = 1;
       read_back("final read-back");
@@ -562,6 +564,65 @@ module ahc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Compares decided at each bit: the operands agree above the bit, differ in
+  // it and carry unrelated bits below it
+
+  // Submit one operation and return the word's value after it
+  function automatic logic [63:0] compare_sequence(int port, bit size, logic [43:0] address, logic [63:0] operand,
+                                                   int opcode, logic [63:0] compare, logic [63:0] value);
+    void'(submit(port, opcode, size, address, operand, compare));
+    return atomic_result(opcode, size, value, operand, compare);
+  endfunction
+
+  task automatic compare_every_bit();
+    logic [43:0] address;
+    logic [63:0] value;
+    logic [63:0] upper;
+    logic [63:0] low;
+    logic [63:0] high;
+    logic [63:0] mask;
+    int          width;
+    int          port;
+
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      // Lanes: the 64-bit word, then the low and the high 32-bit word
+      for (int lane = 0; lane < 3; lane++) begin
+        /*verilator unroll_disable*/
+        width = (lane == 0) ? 64 : 32;
+        port = (s + lane) % 2;
+        address = make_address(1, s, 11, 10 + lane, 8 * s) + ((lane == 2) ? 44'h4 : 44'h0);
+        value = '0;
+        for (int position = 0; position < width; position++) begin
+          /*verilator unroll_disable*/
+          mask = 64'(1) << position;
+          upper = random_value() & ~((mask << 1) - 64'(1));
+          low = upper | ({random_word(STREAM_TEST), random_word(STREAM_TEST)} & (mask - 64'(1)));
+          high = upper | mask | ({random_word(STREAM_TEST), random_word(STREAM_TEST)} & (mask - 64'(1)));
+          // Bits above the operation's size must be ignored
+          if (width == 32) begin
+            low[63:32] = random_word(STREAM_TEST);
+            high[63:32] = random_word(STREAM_TEST);
+          end
+          value = compare_sequence(port, lane == 0, address, low, OP_SWAP, low, value);
+          value = compare_sequence(port, lane == 0, address, high, OP_UMIN, high, value);
+          value = compare_sequence(port, lane == 0, address, high, OP_UMAX, high, value);
+          value = compare_sequence(port, lane == 0, address, low, OP_UMIN, low, value);
+          value = compare_sequence(port, lane == 0, address, high, OP_SMAX, high, value);
+          value = compare_sequence(port, lane == 0, address, low, OP_SMIN, low, value);
+          value = compare_sequence(port, lane == 0, address, high, OP_SWAP, high, value);
+          value = compare_sequence(port, lane == 0, address, low, OP_SMAX, low, value);
+          value = compare_sequence(port, lane == 0, address, high, OP_SMIN, high, value);
+          // Compare values equal to the word, then differing from it in this bit alone
+          value = compare_sequence(port, lane == 0, address, low, OP_CAS, value, value);
+          value = compare_sequence(port, lane == 0, address, high, OP_CAS, value ^ mask, value);
+        end
+      end
+    end
+    wait_quiet("compares at each bit");
+  endtask
+
+  // ------------------------------------------------------------------
   // Every opcode at both sizes, same-address runs, adjacent words, both ports in one cycle
 
   task automatic test_operations();
@@ -685,6 +746,9 @@ module ahc_tb;
     if (pairs > 0)
       cover_point("both ports to one address in one cycle");
 
+    $display("[%0d] compares decided at each bit position", cycle);
+    compare_every_bit();
+
     required = '{"CAS that swaps", "CAS that fails", "both ports to one address in one cycle"};
     for (int opcode = 0; opcode < 10; opcode++)
       for (int size = 0; size < 2; size++)
@@ -699,6 +763,10 @@ module ahc_tb;
     logic [43:0] address;
     int          pick;
     logic [43:0] swap;
+    logic [63:0] word;
+    int          cas[$];
+    longint      pass_start;
+    int          reads;
 
     memory_latency_min = 8;
     memory_latency_max = 60;
@@ -710,6 +778,7 @@ module ahc_tb;
     for (int pass = 0; pass < 2; pass++) begin
       /*verilator unroll_disable*/
       $display("[%0d] miss pass %0d over %0d lines", cycle, pass, lines.size());
+      pass_start = cycle;
       for (int i = lines.size() - 1; i > 0; i--) begin
         /*verilator unroll_disable*/
         pick = random_range(STREAM_TEST, i);
@@ -720,18 +789,55 @@ module ahc_tb;
       foreach (lines[i]) begin
         /*verilator unroll_disable*/
         address = lines[i];
-        if (pass == 0)
+        // A second request to the other half waits for the same fill
+        if (pass == 0) begin
           void'(submit(i % 2, OP_ADD, 1, address, random_nonzero()));
-        else
+          void'(submit(i % 2, OP_SWAP, 1, address ^ 44'h20, random_nonzero()));
+        end else
           void'(submit(i % 2, OP_XOR, 0, address + 44'h4, random_nonzero()));
       end
       wait_quiet("misses");
+
+      // Every request of a pass to one line is performed on one fill of it
+      foreach (lines[i]) begin
+        /*verilator unroll_disable*/
+        reads = 0;
+        if (read_cycles.exists(lines[i][43:6]))
+          foreach (read_cycles[lines[i][43:6]][read])
+            if (read_cycles[lines[i][43:6]][read] >= pass_start)
+              reads++;
+        if (reads > 1)
+          fail($sformatf("line %h read from memory %0d times in miss pass %0d", {lines[i][43:6], 6'b0}, reads, pass));
+      end
     end
+
+    // Queued compare-and-swaps whose compare value matches the line from memory
+    $display("[%0d] compare-and-swap on lines that miss", cycle);
+    for (int size = 1; size >= 0; size--) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++) begin
+          /*verilator unroll_disable*/
+          address = make_address(2, s, 8 * size + k, 20, 8 * k + 4 * (1 - size) * (k % 2));
+          word = start_word(address);
+          if (!size)
+            word = {32'b0, address[2] ? word[63:32] : word[31:0]};
+          cas.push_back(submit((s + k) % 2, OP_CAS, 1'(size), address, random_nonzero(), word));
+        end
+      end
+      wait_quiet("compare-and-swap misses");
+    end
+    foreach (cas[i])
+      if (operations[cas[i]].state == STATE_DONE && operations[cas[i]].old == operations[cas[i]].flit.compare)
+        cover_point("CAS that swaps on a line that misses");
+
     cover_point_if(writeback_count > 0, "dirty victim written back");
     cover_point_if(out_of_order_count > 0, "fill returned out of order");
     cover_point_if(ready_stall_count > 0, "memory request stalled by mem_req_ready");
     required = '{"dirty victim written back", "fill returned out of order",
-                 "memory request stalled by mem_req_ready", "read of a line shortly after its write-back"};
+                 "memory request stalled by mem_req_ready", "read of a line shortly after its write-back",
+                 "CAS that swaps on a line that misses"};
   endtask
 
   function automatic void cover_point_if(bit condition, string name);
@@ -1583,10 +1689,17 @@ module ahc_tb;
   // ------------------------------------------------------------------
   // Sustained workload and throughput figures
 
+  // Hold a slice to one operation per cycle
+  function automatic void check_slice_rate(int rate, string label);
+    if (rate < SLICE_RATE_BOUND)
+      fail($sformatf("%s: %0d operations per kcycle, bound %0d", label, rate, SLICE_RATE_BOUND));
+  endfunction
+
   task automatic test_workload();
     int     block_rate;
     int     address_rate;
     int     lines_rate;
+    int     full_rate;
     int     latency;
     longint start;
 
@@ -1612,6 +1725,7 @@ module ahc_tb;
     start = cycle;
     wait_cycles(1500);
     address_rate = count_responses(start, start + 1500, 2) * 1000 / 1500;
+    check_slice_rate(address_rate, "slice 2 over one address");
     traffic_off();
     wait_quiet("one-address workload");
 
@@ -1627,8 +1741,31 @@ module ahc_tb;
     start = cycle;
     wait_cycles(1500);
     lines_rate = count_responses(start, start + 1500, 5) * 1000 / 1500;
+    check_slice_rate(lines_rate, "slice 5 over distinct lines in one half");
     traffic_off();
     wait_quiet("distinct-line workload");
+
+    // Hits over both halves of 40 resident lines, which move halves between both macros
+    $display("[%0d] each slice from both ports, every half of 40 resident lines", cycle);
+    warm_up(11, 40);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      stream_lines.delete();
+      for (int half = 0; half < 80; half++)
+        stream_lines.push_back(warm_lines[s][half % 40] + 44'(32 * (half / 40) + 8 * (half % 4)));
+      stream_position[0] = 0;
+      stream_position[1] = 40;
+      traffic_mode[0] = TRAFFIC_LINES;
+      traffic_mode[1] = TRAFFIC_LINES;
+      wait_cycles(100);
+      start = cycle;
+      wait_cycles(300);
+      full_rate = count_responses(start, start + 300, s) * 1000 / 300;
+      $display("[%0d] slice %0d: %0d per kcycle over every half of 40 lines", cycle, s, full_rate);
+      check_slice_rate(full_rate, $sformatf("slice %0d over every half of 40 lines", s));
+      traffic_off();
+      wait_quiet("full line buffer workload");
+    end
     traffic_depth = 6;
 
     $display("[%0d] hit latency", cycle);
