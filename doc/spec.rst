@@ -217,7 +217,7 @@ pin edge, with their pin edges turned toward the centre of the slice. The
 ``fakeregfile_128x64`` stands on the east edge 4 um above the east SRAM,
 with its pins toward the centre. On the far edge between the SRAMs it blocked
 M2 and M4 across the band that the SRAM data buses cross, and global routing
-overflowed there (run slice-5 in the slice routing record). Together they take
+overflowed there (runs slice-4 and slice-5 in the slice routing record). Together they take
 2 x 33.25 + 8.36 = 74.9 um of the width and 46.8 um of the height, which
 leaves a band of 91 - 46.8 = 44.2 um along the pin edge for the ingress and
 the port registers.

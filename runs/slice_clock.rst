@@ -68,3 +68,28 @@ clock budget. The latest sinks are the register file's read clock and the
 write-buffer words that the macro tree clocks late, and the earliest are
 ingress flops on the register tree. Both misses stay listed in
 ``signoff/pending``.
+
+slice-5 and slice-6: the tree after the record file moved
+---------------------------------------------------------
+
+In slice-5 the record file stood beside the east SRAM, and its clock pins
+hung on a leaf 30 um away. Its read clock became the latest sink, at 348.5 ps
+at SS, and skew rose to 62.8 ps. From slice-6 on, a macro whose nearest leaf
+buffer lies more than 10 um from its clock pin gets a buffer of its own beside
+the pin, fed from the same net as that leaf buffer. In slice-6 the east SRAM
+got one (14.0 um), and the record file, now on the east edge, hangs on a leaf
+5.3 um away.
+
+=========  ===================  ===================  ===================
+Run        Insertion SS/TT/FF   Skew SS/TT/FF        Hold buffers
+=========  ===================  ===================  ===================
+slice-4    294.2/222.0/183.1    53.6/40.7/36.1       654
+slice-5    348.5/270.4/228.8    62.8/56.8/54.5       96
+slice-6    303.0/228.1/187.4    49.7/39.0/33.4       534
+=========  ===================  ===================  ===================
+
+slice-6 meets both shares at TT and FF. At SS the flops arrive from 253.3 to
+295.7 ps, and the record file's read clock at 303.0 ps sets both the
+insertion (73 ps over its 230 ps share) and the skew (9.7 ps over 40 ps).
+After the tree and its repair, setup WNS was +0.93 ps and hold WNS +10.0 ps
+at the flow's margins.

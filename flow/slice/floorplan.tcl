@@ -40,7 +40,10 @@ set sram_height [expr {double([[[$block findInst $east_sram] getMaster] getHeigh
 set record_gap 4.0
 set record_left [expr {$core_right - $record_width}]
 set record_bottom [expr {$core_bottom + $sram_height + $record_gap}]
-set record_bottom [expr {ceil($record_bottom / 0.270) * 0.270}]
+# Keep its M4 pins on the M4 tracks (0.048 um pitch) as well as on the rows
+# (0.27 um), so on a 2.16 um grid. Off that grid the router found no access
+# to them.
+set record_bottom [expr {ceil($record_bottom / 2.16) * 2.16}]
 place_macro -macro_name $record_file -location [list $record_left $record_bottom] -orientation R0 -exact
 
 # Report the macros. The tap step cuts the rows MACRO_ROWS_HALO_X and _Y

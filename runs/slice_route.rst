@@ -1,0 +1,50 @@
+Slice routing
+=============
+
+slice-4: global route with the record file in the middle of the south edge
+---------------------------------------------------------------------------
+
+The first global route of the slice (placement and tree of slice-4) did not
+converge. The router ran three rounds of 30 extra iterations and dropped a
+clock net's non-default rule on the way, and the run was stopped:
+
+::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_wbuf.g_entry\[2\].g_word\[1\].gated_clk
+
+A separate global route of the same database with ``-allow_congestion`` and
+10 iterations gave the congestion report below. Average use was 46%, so the
+slice was not short of tracks overall.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              513035        312813           60.97%             1 /  0 /  3
+   M3              761563        402090           52.80%             0 /  1 /  1
+   M4              587803        329154           56.00%             2 /  0 / 173
+   M5              597811        145657           24.37%             0 /  3 /  5
+   M6              412794        127027           30.77%             1 /  0 / 75
+   Total          2873006       1316741           45.83%             4 /  4 / 257
+
+Of the 253 congested cells of the report, 216 lay in the square from x = 80
+to 120 um and y = 0 to 20 um, all horizontal, on the nets of the west SRAM's
+read and write data. The record file stood there, in the middle of the south
+edge, and blocked M2 and M4 across the band that those buses cross on their
+way east, which left them M6 alone over the macro.
+
+slice-5: the record file beside the east SRAM
+---------------------------------------------
+
+The record file moved to the south edge 4 um west of the east SRAM. The same
+diagnostic route then put the overflow (368, of which 247 on M4) at x = 140
+to 160 um and y = 0 to 40 um: the record file now stood in front of the east
+SRAM's pins, which face west, and blocked their escapes. The run went no
+further than the clock tree.
+
+slice-6: the record file on the east edge above the east SRAM
+--------------------------------------------------------------
+
+The record file now stands flush with the east edge, 4 um above the east
+SRAM, with its pins toward the centre, and the band between the SRAMs is
+open on every layer. ``scripts/check_floorplan.tcl`` checks that place.
