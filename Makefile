@@ -4,9 +4,9 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF ?= signoff
-THREADS ?= 4
+THREADS ?= 8
 
-.PHONY: all test bench check-early signoff model clean
+.PHONY: all test bench check-early signoff signoff-slice signoff-cluster model clean
 
 all: test
 
@@ -25,6 +25,40 @@ test:
 bench:
 	$(SIGNOFF) run signoff/ahc_slice.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/ahc_cluster.toml --only lock,design,bench
+
+# Rebuild both levels to GDS from a clean checkout, then run sign-off and
+# the project's own checks. Every step runs, so the summary lists all misses.
+SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route slice-final slice-views \
+  top-synth top-floorplan top-place top-cts top-grt top-route top-final
+SIGNOFF_CHECKS = signoff-slice signoff-cluster targets scan-shift xprop targets-selftest scan-shift-selftest xprop-selftest
+
+signoff:
+	@mkdir -p build/release
+	@rm -f build/release/summary.txt
+	@for stage in $(SIGNOFF_STAGES); do \
+	  echo "== $$stage"; \
+	  if ! $(MAKE) --no-print-directory $$stage; then echo "FAIL $$stage" >> build/release/summary.txt; echo "stopped at $$stage"; cat build/release/summary.txt; exit 1; fi; \
+	  echo "pass $$stage" >> build/release/summary.txt; \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_SLICE_DB=build/slice/results/asap7/ahc_slice/base/6_final.odb \
+	    SCAN_TOP_DB=build/top/results/asap7/ahc_cluster/base/6_final.odb; then \
+	    echo "pass $$check" >> build/release/summary.txt; \
+	  else \
+	    echo "FAIL $$check" >> build/release/summary.txt; \
+	  fi; \
+	done
+	@cat build/release/summary.txt
+	@! grep -q '^FAIL' build/release/summary.txt
+
+# Run the sign-off command on one level, in its default folder, which the
+# cluster's level check reads
+signoff-slice:
+	ulimit -s unlimited; $(SIGNOFF) run signoff/ahc_slice.toml -j $(THREADS)
+
+signoff-cluster:
+	ulimit -s unlimited; $(SIGNOFF) run signoff/ahc_cluster.toml -j $(THREADS)
 
 clean:
 	rm -rf build/*

@@ -16,29 +16,32 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 
 ## Targets and measured results
 
-All figures come from the runs in `runs/README.md`. The testbench figures
-are from the sign-off bench run of commit 06a786e (run bench-3), the placement
-figures from runs slice-3 (commit 06a786e) and top-2 (the top with a
-stand-in slice abstract at the planned outline).
+All figures come from the runs in `runs/README.md`, each named in the last
+column. The testbench figures are from the sign-off bench run of commit
+d4ca7ad (mutants-2), the slice figures from run slice-7 (commit db5497b), and the top figures from run top-3, which used
+interim slice views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice placed WNS -0.5 ps, top placed WNS +147.4 ps | slice-3, top-2 |
-| hit latency, pin to pin | at most 10 cycles | 9 cycles | bench |
-| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | bench |
-| atomics per slice | at least 980 per 1,000 cycles | 1,000 | bench |
-| slice utilization (core less macros) | 53% | 51.6% | slice-3 |
-| SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-2 |
-| cells per slice | about 27,000 | 76,313 placed | slice-3 |
-| cells of the top's own | about 16,000 | 63,127 placed | top-2 |
-| clock insertion, slice share | 230 ps | 274.6 ps at SS, trial tree | slice-1 |
-| clock skew, slice share | 40 ps | 86.8 ps at SS, trial tree | slice-1 |
-| channels between slices | at most 12 um | 9.94 to 10.08 um | top-2 |
-| spine global-route overflow | none | 0 | top-2 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice placed WNS -0.1 ps, after the tree -0.5 ps; top placed WNS -170.5 ps (estimate) | slice-7, top-3 |
+| hit latency, pin to pin | at most 10 cycles | 9 cycles | mutants-2 |
+| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | mutants-2 |
+| atomics per slice | at least 980 per 1,000 cycles | 1,000 | mutants-2 |
+| slice utilization (core less macros) | 53% | 51.6% | slice-7 |
+| SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-3 |
+| cells per slice | about 27,000 | 76,233 placed | slice-7 |
+| cells of the top's own | about 16,000 | 67,570 placed | top-3 |
+| clock insertion, slice share | 230 ps | 302.1 / 227.5 / 188.0 ps at SS / TT / FF | slice-7 |
+| clock skew, slice share | 40 ps | 46.9 / 36.9 / 32.2 ps at SS / TT / FF | slice-7 |
+| channels between slices | at most 12 um | 9.828 um | top-3 |
+| spine global-route overflow | none | 0 (placed, interim views) | top-3 |
+| line and branch coverage | at least 90% | slice 99.7% and 99.0%, cluster 99.5% and 98.9% | coverage-1 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 25 and 16, cluster 26 and 17 | mutants-2 |
+| scan shift through every chain | no lost or inverted bit | 72 chains pass | scan-5 |
+| no unknown control output after reset | none | none | xprop-1 |
 | static IR drop | 3% per rail | not run | |
 | setup and hold sign-off, both modes | no violation | not run | |
 | DRC and LVS | stock block's classes only | not run | |
-
 
 ## Status
 
@@ -46,22 +49,24 @@ The design is not signed off, and RTL freeze has not been declared.
 
 Closed: the specification and interface, three reviews with their fixes,
 both Murphi models (`make model` passes), the RTL of both levels at full size
-with `LINES` = 40, the self-checking testbench (all 12 runs pass under sign-off), placement of both levels on designed floorplans, placed setup timing
-of the slice at SS (within 0.5 ps), and the slice's floorplan and scan check.
+with `LINES` = 40, the self-checking testbench (all 12 runs pass under
+sign-off, coverage above 99% of lines at both levels), placement of both
+levels on designed floorplans, the slice's clock tree at TT and FF, global
+routing of the slice without overflow, the scan shift simulation of every
+chain and the four-state reset simulation.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The slice is 2.8 times and the top 3.9 times their planned cell counts, so
-  the slice outline is 195.8 x 130.4 um and the top's planned outline does
-  not hold the real slices yet.
-- The slice's trial clock tree misses its insertion and skew shares.
-- The mutant runs catch 23 of 30 and 13 of 20 at the slice and 25 of 30 at
-  the cluster, below the bars of 26 and 14 (run mutants-1).
+- The slice is 2.8 times and the top 4.2 times their planned cell counts, so
+  the slice outline is 195.8 x 130.4 um and the top's 817.0 x 408.5 um.
+- The slice's clock tree misses its insertion and skew shares at SS.
+- The slice's mutant run catches 25 of 30 over all modules, one short of
+  the bar (mutants-2).
+- The top's clock tree does not close yet. Its gated branches spread the
+  top's registers over 547 ps (top-3).
 
-Not run yet: coverage, gate-level simulation, the top with the
-slice's own abstract, clock trees of the top, routing, GDS, IR drop, every
-full sign-off check, flat timing, the ECO revision.
-
+Not run yet: gate-level simulation, routing of the top, IR drop, full
+sign-off of the top, flat timing with extracted parasitics, the ECO revision.
 
 ## Documents
 
@@ -89,8 +94,11 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make bench` | sign-off's design and bench checks on both levels |
 | `make model` | the two Murphi models, outside continuous integration |
 | `make slice-synth slice-floorplan slice-place` | the slice through placement and setup repair, each stage from the saved database of the one before |
-| `make slice-cts` | the slice's trial clock tree |
-| `make top-place` | the top through placement, with the slice views under `build/slice` or a stand-in |
+| `make slice-cts slice-grt slice-route slice-final slice-views` | the slice's clock tree, routing, GDS and hand-off views |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | the top, with the slice views under `build/slice` |
+| `make signoff` | both levels from a clean checkout to GDS, then sign-off and the project's own checks, outside continuous integration |
+| `make targets` | the project's own checks of the targets that sign-off doesn't measure |
+| `make scan-shift xprop` | the scan shift simulation and the four-state reset simulation |
 
 `designs/*.json` are generated by `scripts/write_designs.py` from the source
 tree. Build results go to `build/`, which is best made a link to a cache

@@ -15,12 +15,24 @@ column.
 | slice-3 | slice | 06a786e | placement and repair | -0.5 | -0.0005 | +39.6 | not routed | not routed | 76,313 | 11,419 | slice_placement.rst |
 | top-1 | top | ffca982 | placement, trial global route | +118.1 | 0.0 | +35.9 | 0 | not routed | 63,034 | 10,680 | top_placement.rst |
 | top-2 | top | ffca982 | placement, trial global route | +147.4 | 0.0 | +36.0 | 0 | not routed | 63,127 | 10,690 | top_placement.rst |
+| slice-4 | slice | 4d55cfc (flow before da1e903) | clock tree, global route stopped | +0.3 placed, -0.15 tree | | +10.0 tree | 257 (diagnostic) | not routed | 76,314 | 11,419 | slice_clock.rst, slice_route.rst |
+| slice-5 | slice | 4d55cfc (flow before da1e903) | clock tree, diagnostic global route | +1.0 placed, -0.24 tree | | +9.9 tree | 368 (diagnostic) | not routed | 75,959 | 11,406 | slice_clock.rst, slice_route.rst |
+| slice-6 | slice | da1e903 | detailed route failed (DRT-0255) | +2.3 placed, +0.93 tree | 0.0 | +10.0 tree | 0 | not routed | 76,317 | 11,436 | slice_clock.rst, slice_route.rst |
+| slice-7 | slice | db5497b | global route | -0.1 placed, -0.51 tree | | +10.0 tree | | | 76,233 | 11,428 | slice_clock.rst, slice_route.rst |
+| top-3 | top | cc7d401 | placement, trial global route, interim slice views | -170.5 | -0.19 | +35.9 | 0 | not routed | 67,570 | 11,201 | top_placement.rst |
 | bench-1 | cluster RTL | ffca982 | bench, 7 of 10 runs | | | | | | | | bench.rst |
 | bench-2 | cluster RTL | 4d55cfc | bench, 11 of 12 runs | | | | | | | | bench.rst |
 | bench-3 | cluster RTL | 06a786e | bench, 12 of 12 runs | | | | | | | | bench.rst |
 | mutants-1 | both levels | cc775c8 | mutants | | | | | | | | mutants.rst |
+| mutants-2 | both levels | d4ca7ad | mutants | | | | | | | | mutants.rst |
+| coverage-1 | both levels | d4ca7ad | coverage | | | | | | | | coverage.rst |
+| scan-5 | both levels | 854268d | scan shift on placed netlists | | | | | | | | scan_xprop.rst |
+| xprop-1 | cluster RTL | cc7d401 | four-state reset simulation | | | | | | | | scan_xprop.rst |
+| targets-dev | both levels | 5959b42 | own target scripts on placed data | | | | | | | | targets.rst |
 | model-1 | models | 4881b02 | make model | | | | | | | | model/README.rst |
 
-The top runs used a stand-in abstract of the slice at the planned outline of
-139 x 91 um, not the slice's own abstract, so the top's figures leave out
-the real slice size and every path into and out of the slices.
+The runs top-1 and top-2 used a stand-in abstract of the slice at the
+planned outline of 139 x 91 um, and top-3 interim views of an older slice
+(its floorplan's abstract and a timing model from its trial clock tree), so
+the top's figures are estimates. The slice's diagnostic global routes ran
+with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
