@@ -150,11 +150,12 @@ to relieve the spine's busiest sections and the slices' pin edges.
 
 With whole lines, the write merge chain carries 632 wires and the read bus
 523 wires across every spine section. With beats they carry 345 and 268, so
-each section loses 542 horizontal wires. The spine is 110 um tall, and M4
-(pitch 0.048 um) and M6 (pitch 0.064 um) give it 2,291 + 1,718 = 4,009
+each section loses 542 horizontal wires. The spine was planned 110 um tall,
+where M4 (pitch 0.048 um) and M6 (pitch 0.064 um) give 2,291 + 1,718 = 4,009
 horizontal tracks, or about 3,000 after the global router's stock reduction
 of 25%. Both request buses, the response merges and the control
-buses come on top, so the saving is about a fifth of the usable tracks.
+buses come on top, so the saving was about a fifth of the usable tracks. The
+spine of the real outline is 143.37 um tall, with 5,227 tracks.
 
 The pin table in "Slice pins" adds up to 1,193 pins. With whole lines the
 write data, write mask and read data grow by 256, 32 and 256 bits and the
@@ -212,6 +213,14 @@ and the width from the four columns, which gives 138.75 x 91 um
 4,900 / (12,626 - 3,393) = 53.1%. Utilization is counted as standard-cell
 area over the core less the macros.
 
+The RTL at ``LINES`` = 40 gives far more than the planned 4,900 um2. The
+placed slice (run slice-7) holds 11,428 um2 of standard cells in 76,233
+cells, so the outline was sized again for that area, at an aspect of about
+1.5:1, to 195.804 x 130.41 um (3,626 sites by 483 rows, 25,535 um2), where
+its utilization is 11,428 / (25,535 - 3,393) = 51.6%. At exactly 53% the same
+area needs 11,428 / 0.53 + 3,393 = 24,955 um2, or 193.48 x 129.06 um (3,583
+sites by 478 rows), 2.3% less.
+
 Both ``fakeram7_64x256`` macros sit flush with the far corners, away from the
 pin edge, with their pin edges turned toward the centre of the slice. The
 ``fakeregfile_128x64`` stands on the east edge 4 um above the east SRAM,
@@ -225,19 +234,28 @@ the port registers.
 Top outline
 ~~~~~~~~~~~
 
-The outline is 585 x 292 um, a 2:1 rectangle. Two rows of four slices lie on
-either side of the spine. The south row is placed R0 with its pins facing
-north, and the north row is mirrored (MX) with its pins facing south.
+The outline follows from the slice abstract and is a 2:1 rectangle. Two rows
+of four slices lie on either side of the spine. The south row is placed R0
+with its pins facing north, and the north row is mirrored (MX) with its pins
+facing south. With the slice at 195.804 x 130.41 um (run slice-7) and a core
+margin of 2.16 um, the figures are these:
 
-- Spine height: 292 - 2 x 91 = 110 um.
-- Columns: four slices and three channels of 10 um fill the width, so each
-  slice is (585 - 3 x 10) / 4 = 138.75 um wide and the column pitch is
-  148.75 um (about 149 um). The columns start at x = 0, 148.75, 297.5 and
-  446.25 um.
-- Spine routing: M4 and M6 give 110 / 0.048 = 2,291 and 110 / 0.064 = 1,718
-  horizontal tracks, 4,009 in all, or about 3,000 after the global router's
-  stock 25% reduction. Power straps are kept off M4 and M6 in the spine, and
-  the layer adjustments of the spine are set from its congestion map.
+- Columns: the column pitch is the multiple of 0.432 um nearest to a slice
+  and a 10 um channel, 205.632 um, so that every slice's M3 and M5 pins and
+  its sites land on the top's tracks. The channels are 9.828 um wide, and
+  the columns start at x = 2.160, 207.792, 413.424 and 619.056 um.
+- Width: 3 x 205.632 + 195.804 + 2 x 2.16 = 817.02 um.
+- Spine height: what a 2:1 outline leaves, in whole rows, 408.51 - 2 x
+  130.41 - 2 x 2.16 = 143.37 um (531 rows). The die is 817.02 x 408.51 um.
+- Spine routing: M4 and M6 give 143.37 / 0.048 = 2,987 and 143.37 / 0.064 =
+  2,240 horizontal tracks, 5,227 in all, or about 3,900 after the global
+  router's stock 25% reduction. Power straps are kept off M4 and M6 in the
+  spine, and the layer adjustments of the spine are set from its congestion
+  map.
+
+The planned slice of 139 x 91 um gave a 585 x 292 um outline with a 110 um
+spine. The real slice is 2.8 times the planned cell count (see Size), and the
+top grew with it.
 
 Pins
 ~~~~
@@ -260,20 +278,22 @@ Pins
    * - south
      - register port, ``core_rst_n``, ``reg_rst_n``, ``reg_clk``, scan
      - 83 + 2 + 1 + 146 = 232
-     - M7, over the west 60 um of the south row
+     - M3 and M7, at the mouths of the three channels of the south row
    * - south-west corner
      - ``core_clk``
      - 1
      - at the corner
 
-The east edge holds the most pins. Within the spine's 110 um, M4 and M6 give
-1,145 + 859 = 2,004 sites at two tracks, so the 1,157 memory-side pins use
-58% of them. These pins are on horizontal layers and their wires run straight
+The east edge holds the most pins. Within the spine's 143.37 um, M4 and M6
+give 1,493 + 1,120 = 2,613 sites at two tracks, so the 1,157 memory-side pins
+use 44% of them. These pins are on horizontal layers and their wires run straight
 west along the spine to their registers, so the half-use rule of the slice
-edge does not apply. On the west edge the 584 fabric pins use 29% of the same
-2,004 sites. The south pins sit over a slice, where only M7 is free of the
-slice, and 60 um of M7 gives 60 / 0.064 = 937 tracks, or 468 sites for the
-232 pins.
+edge does not apply. On the west edge the 584 fabric pins use 22% of the same
+2,613 sites. The south pins sit at the mouths of the channels between the
+south slices, on M3 and M7, which carry no power straps there, and their
+wires run north in the channels to the spine. Each channel takes one group
+(the register port and resets, the scan inputs, the scan outputs) at a
+0.08 um step.
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,14 +320,14 @@ Core clock
 ~~~~~~~~~~
 
 ``core_clk`` enters at the south-west corner. The top builds its own trunk
-from the pin to the centre of the spine at (292.5, 146) um, where it branches
+from the pin to the centre of the spine at (408.51, 204.26) um, where it branches
 east and west, with one tap per column in the spine that serves both slices of
 the column and the column's spine logic. The farthest slice clock pin is
-292.5 + 146 = 438.5 um from the pin to the spine centre, then
-515.6 - 292.5 = 223.1 um east to the centre of the east column, then 55 um to
-the slice's pin edge, about 717 um in all. Inside a slice the clock pin sits
-at the middle of the pin edge, and the farthest register is
-138.75 / 2 + 91 = 160 um away. All slice clock pins and the top's leaf
+408.51 + 204.26 = 612.8 um from the pin to the spine centre, then
+716.96 - 408.51 = 308.4 um east to the centre of the east column, then 71.7 um
+to the slice's pin edge, about 993 um in all (717 um with the planned
+outline). Inside a slice the clock pin sits at the middle of the pin edge,
+and the farthest register is 195.8 / 2 + 130.4 = 228 um away. All slice clock pins and the top's leaf
 clusters are balanced to one latency. Clock buffers are swapped to SLVT by
 script while the registers stay LVT, and every gated clock net is handed to
 the tree builder so that gated branches are balanced with the rest.
@@ -431,30 +451,31 @@ After base sign-off, one ECO revision is made on the frozen top's routed
 database. It raises the fabric input and output delays to 625 ps, which
 leaves 1,250 - 625 - 38 = 587 ps inside the block in both directions. It also
 moves the memory-side bus from the east edge to the eastern 40% of the north
-edge, from x = 585 - 0.4 x 585 = 351 um to 585 um, in the same pin order.
+edge, from x = 817.02 - 0.4 x 817.02 = 490.21 um to 817.02 um, in the same
+pin order.
 Function is unchanged: the ECO is proved equivalent to the frozen RTL and
 signed off again with the same insertion-delay and skew limits.
 
 The following are frozen: the slice databases, the top clock tree (no clock
 cell is added, removed, resized or moved), the clock latency and the flop
 count. At most 12% of the top's cells may be added or moved, which is about
-0.12 x 16,000 = 1,920 cells with the top's estimated size.
+0.12 x 67,570 = 8,100 cells with the top's placed size (run top-3).
 
 Two choices in the base make the move possible:
 
 - The memory-side I/O registers are spread in pin order along the spine's
-  east 230 um, which lies under the 234 um of north-edge pin sites. Each
+  east 327 um, which lies under the 326.8 um of north-edge pin sites. Each
   moved pin therefore lands a few micrometres from its register, and its
-  wire runs on M7 over the north slice (91 um) into the spine, with little
+  wire runs on M7 over the north slice (130.4 um) into the spine, with little
   horizontal wire added to the spine.
 - M7 over the north-east slices is kept free of top signal routes. From
-  x = 351 to 585 um, M7 gives 234 / 0.064 = 3,656 tracks, or 1,828 sites at
-  two tracks, so the 1,157 pins use 63% of them. The top's M7 power straps
-  in that span must therefore leave at least 2 x 1,157 = 2,314 tracks, and
-  take at most 1,342 tracks (37%).
+  x = 490.21 to 817.02 um, M7 gives 326.81 / 0.064 = 5,106 tracks, or 2,553
+  sites at two tracks, so the 1,157 pins use 45% of them. The top's M7 power
+  straps in that span must therefore leave at least 2 x 1,157 = 2,314
+  tracks, and take at most 2,792 tracks (55%).
 
 Moving the buffers of the 1,157 moved ports and rerouting their nets is
-estimated at about 1,200 cells, or 7.5% of the top's estimated 16,000 cells,
+estimated at about 1,200 cells, or 1.8% of the top's 67,570 placed cells,
 within the 12% limit. A trial global route of the east section with the moved
 pins is run before the base is frozen.
 

@@ -48,3 +48,39 @@ slice-6: the record file on the east edge above the east SRAM
 The record file now stands flush with the east edge, 4 um above the east
 SRAM, with its pins toward the centre, and the band between the SRAMs is
 open on every layer. ``scripts/check_floorplan.tcl`` checks that place.
+
+Global routing of slice-6 ended with no overflow after nine extra
+iterations. Detailed routing then stopped in its first pass, because it found
+no path to five of the record file's pins:
+
+::
+
+   Failed to find a path between pin u_records.u_macro/wdata_in[30] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net record_read_data\[48\] in worker of routeBox ( 183540 55860 ) ( 187530 59850 ).
+   Error: detail_route.tcl, 54 DRT-0255
+
+The record file's pins are 24 nm squares on M4, on the M4 tracks (0.048 um
+pitch from 0.012 um) when the macro stands at y = 0. At y = 51.03 um, a whole
+number of rows, they fell 6 nm off the tracks. The SRAMs stand at y = 0 and
+routed.
+
+slice-7: the record file on the M4 tracks
+-----------------------------------------
+
+The record file's place is now rounded up to a 2.16 um grid, which holds both
+the rows (0.27 um) and the M4 tracks, so it stands at y = 51.84 um. Global
+routing converged without overflow and with margin on every layer:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              513221        322365           62.81%             0 /  0 /  0
+   M3              761045        364353           47.88%             0 /  0 /  0
+   M4              588042        314108           53.42%             0 /  0 /  0
+   M5              598157        126466           21.14%             0 /  0 /  0
+   M6              412794        138400           33.53%             0 /  0 /  0
+
+After the repair at global route, setup at SS read WNS -6.5 ps and TNS
+-36.6 ps (global-route parasitics), with the worst endpoint a clock gate's
+enable, and hold was clean at the flow's 10 ps margin after 81 more hold
+buffers.
