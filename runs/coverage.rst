@@ -51,3 +51,31 @@ register-port state register has no input that leads to its unused code,
 and the saturation of the response credit counter needs a 256th credit,
 which the interface forbids the fabric to give. Both are candidates for an
 exclusion with these reasons, and neither is needed to meet the bar.
+
+coverage-2: with the checks of mutants-3
+----------------------------------------
+
+``signoff run --only coverage`` was repeated on both configurations with the
+bench of mutants-3, whose misses run adds two requests to one word behind
+older misses on every slice and a sweep over 41 lines of slice 1. Each run
+took about 5 minutes on 3 cores. No exclusion is configured at either level.
+
+::
+
+   slice    lines pass 99.715 % (at least 90), 1051 of 1054 covered
+   slice    branches pass 99.031 % (at least 90), 409 of 413 covered
+   cluster  lines pass 99.483 % (at least 90), 1347 of 1354 covered
+   cluster  branches pass 98.891 % (at least 90), 535 of 541 covered
+
+=============  ===============  ===============  ======
+Level          lines            branches         bar
+=============  ===============  ===============  ======
+slice          99.7 %           99.0 %           90 %
+cluster        99.5 %           98.9 %           90 %
+=============  ===============  ===============  ======
+
+The figures and the unreached lines and branches are the same as in
+coverage-1. The new stimulus reaches no branch that the bench missed
+before: the re-lookup of a waiting miss is still never offered for an entry
+that has already left the waiting state, and the victim is still never a
+clean line.

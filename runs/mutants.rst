@@ -166,3 +166,118 @@ line turns resident before the older miss is looked up again. The test-mode
 reset bypass is reached by no functional run, and the inverted clock of one
 write-buffer word gate moves that word's write half a cycle earlier. No run
 showed a difference for any of these.
+
+mutants-3: same-word requests behind older misses
+-------------------------------------------------
+
+The misses run gained one check for the slice survivors of mutants-2. It
+sends two requests of one port to one word right behind one to three older
+misses of the same slice, on every slice. The first older miss is returned 8
+cycles after its read and each later read of the step 100 cycles after it,
+so both requests wait for one fill while the slice looks them up again. The
+scoreboard's order check then applies the rules "Two requests to one
+address from the same port" and "A request to a line whose fill is
+outstanding" of the interface's "Where requests meet". The draw is the same
+as before.
+
+This addition moved the final read-back of the misses run, which until then
+was the only place where a line was read within 64 cycles of its own
+write-back, and that required scenario was lost. A sweep over 41 lines of
+slice 1, followed by its first 8 lines one at a time, now reaches it on
+purpose, because each of those requests evicts the line that is read next.
+
+===============================================  ========  ==================
+Addition                                         Run       Seen to fail on
+===============================================  ========  ==================
+two requests to one word behind older misses     misses    slice mutant 19
+sweep over 41 lines, its first 8 read again      misses    stimulus only
+===============================================  ========  ==================
+
+Slice mutant 19 loses the allocation of queue entry 1 when a waiting miss
+is attached to a fill. The younger request to the word is then performed
+first on all eight slices, with one older miss ahead of it:
+
+::
+
+   MISMATCH cycle 19018: epoch 1: no permitted order explains the results at word 00004063288 (start 9739a0e4eb233edf): after 0 operations the word holds 9739a0e4eb233edf; ...
+   BENCH FAIL: 8 mismatches, the first in cycle 19018
+
+``signoff run --only lock,design,bench,mutants`` was run on both
+configurations with this bench, on 3 cores. The slice run took 17.6 minutes
+and the cluster run 19.4 minutes. All 12 runs passed on the unchanged RTL,
+with 14.0 s of simulation for the slice configuration and 20.1 s for the
+cluster configuration.
+
+::
+
+   slice    all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   slice    control pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+   slice    fail pending/all: nothing fails under the pending row ahc_slice:mutants:all: remove the row
+   cluster  all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   cluster  control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+=============  ============  ===========  ==========
+Level          all modules   control      bar
+=============  ============  ===========  ==========
+slice          26 of 30      16 of 20     26 and 14
+cluster        26 of 30      17 of 20     26 and 14
+=============  ============  ===========  ==========
+
+The slice meets both bars, so the pending row ``ahc_slice:mutants:all``
+must be removed. It meets the bar for all modules with no mutant to spare.
+The cluster draw is unchanged from mutants-2, and so are its survivors.
+
+A second addition was tried and taken out again. It ran each slice from
+both ports over both halves of the 8 lines that the slice read last in a
+warm-up of 40 lines, against the 990 per kcycle bound. In development
+builds, run right after a warm-up from an empty line buffer, that stream
+kept 16 of the 17 operation entries of the write buffer owned on slice 0
+(seen with an internal probe) and ran at 1,000 per kcycle on the unchanged
+RTL and 570 per kcycle on slice mutant 0. In the workload run, where the
+warm-up follows other streams, every slice ran at 1,000 per kcycle on
+mutant 0 as well, and the 40-line stream that followed it no longer caught
+control mutant 91, so the slice's control figure fell to 15 of 20 in that
+trial. The slice's half placement is not seen at the pins, so the bench has
+no way to choose a stream that fills the write buffer in every context.
+
+Survivors, as the tool describes them:
+
+slice:
+
+- all: rtl/slice/ahc_slice_control.sv:487: the value after 'if (entry_state[e] == ENTRY_FREE) begin' inverted in 'if (entry_state[e] == ENTRY_FREE) begin', in the logic of u_control.allocate_any
+- all: rtl/slice/ahc_slice_response.sv:95: u_response.round_robin inverted
+- all: rtl/slice/ahc_slice_control.sv:408: bit 4 of 'queue_slot[queue_pick]' stuck at 0, in the logic of u_control.select_vector (Yosys's $memrd_v2, pin DATA, bit 4 of 6)
+- all: rtl/slice/ahc_slice_control.sv:834: 's3_valid && s3_kind == KIND_DONE' inverted, in the logic of u_control.drain_any
+- control: rtl/slice/ahc_slice_control.sv:270: '!queue_allocated[i]' inverted, in the logic of u_control.head_join
+- control: rtl/slice/ahc_slice_control.sv:1182: 'pair_active[p] && !pair_landed[p] && pair_got[p] == 2'b11' inverted in 'if (!rst_n) begin', in the logic of u_control.entry_half
+- control: rtl/slice/ahc_slice_wbuf.sv:30: 'write_entry == INDEX_BITS'(e)' stuck at 0 in 'write_valid && write_entry == INDEX_BITS'(e)', in the logic of u_wbuf.g_entry[7].op_write
+- control: rtl/slice/ahc_slice_control.sv:519: u_control.free_row_any[1] stuck at 1
+
+cluster: the seven survivors of mutants-2.
+
+What the specification states against the remaining slice survivors of the
+draw over all modules:
+
+- The ``allocate_any`` mutant stalls a hit while write buffer entries 0 to 4
+  are all owned and a higher one is free. That breaks the rate of one operation per cycle on
+  different lines ("Latency and throughput" in the interface), which the
+  write buffer's size is chosen to keep ("Line buffer and half placement"
+  in the design specification), as the trial above showed. What is missing
+  is stimulus that fills the write buffer from the ports in every context,
+  not a rule.
+- The round-robin mutant sends the port that sent last whenever both ports
+  of a slice hold a flit. The interface leaves the order between the two
+  ports free ("Where requests meet") and gives only rates ("Latency and
+  throughput"), which the workload run measures unchanged on this mutant
+  (1,999 per kcycle for the block, 1,000 per kcycle for the slice). "Slice
+  pins" in the design specification asks for one flit per cycle for either
+  port, which the mutant keeps, and the round robin in "Top" is that of the
+  credit-grant arbiter. No stated property is broken.
+- The ``select_vector`` mutant changes no reachable state with ``LINES`` =
+  40, as mutants-2 explains.
+- The ``drain_any`` mutant offers for draining the entry that an operation
+  in flight uses, which the check a cycle later rejects, so a
+  drain can start a cycle late. The only rule that drain timing can break
+  at the pins is the rate of one operation per cycle ("Latency and
+  throughput"), and the mutant ran at 1,000 per kcycle in every stream
+  tried, including the trial stream with 16 operation entries owned.

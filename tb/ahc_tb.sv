@@ -767,6 +767,10 @@ module ahc_tb;
     int          cas[$];
     longint      pass_start;
     int          reads;
+    logic [43:0] first_lines[$];
+    int          port;
+    int          first;
+    int          second;
 
     memory_latency_min = 8;
     memory_latency_max = 60;
@@ -832,12 +836,69 @@ module ahc_tb;
       if (operations[cas[i]].state == STATE_DONE && operations[cas[i]].old == operations[cas[i]].flit.compare)
         cover_point("CAS that swaps on a line that misses");
 
+    // Two requests of one port to one word, sent right behind older misses of
+    // the same slice, both wait for one fill and must be performed in the
+    // order sent. The first older miss is returned 8 cycles after its read
+    // and the word's own line 100 cycles after its read, so the slice looks up
+    // the waiting requests again while that fill is outstanding.
+    $display("[%0d] two requests to one word behind older misses", cycle);
+    for (int older = 1; older <= 3; older++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++) begin
+        /*verilator unroll_disable*/
+        memory_latency_min = 8;
+        memory_latency_max = 8;
+        port = (s + older) % 2;
+        first_lines.delete();
+        for (int k = 0; k < older; k++) begin
+          /*verilator unroll_disable*/
+          first_lines.push_back(make_address(2, s, k, 24 + older, 0));
+          void'(submit(port, OP_ADD, 1, first_lines[k], random_nonzero()));
+        end
+        address = make_address(2, s, 12, 24 + older, 8 * ((s + older) % 8));
+        first = submit(port, OP_SWAP, 1, address, random_nonzero());
+        second = submit(port, OP_ADD, 1, address, random_nonzero());
+        for (int wait_count = 0; wait_count < 2000 && !read_cycles.exists(first_lines[0][43:6]); wait_count++) begin
+          /*verilator unroll_disable*/
+          wait_cycles(1);
+        end
+        memory_latency_min = 100;
+        memory_latency_max = 100;
+        wait_quiet("two requests to one word behind older misses");
+        if (read_cycles.exists(address[43:6]) && read_cycles.exists(first_lines[0][43:6]))
+          if (read_cycles[address[43:6]][$] > operations[first].sent_cycle
+              && read_cycles[first_lines[0][43:6]][$] < read_cycles[address[43:6]][$]
+              && operations[first].response_cycle > read_cycles[address[43:6]][$])
+            cover_point("two requests to one word wait for its fill behind an older miss");
+      end
+    end
+
+    // Sweep one line more than the line buffer holds, then revisit its first
+    // lines one at a time: each evicts the line after it, which is the next
+    // to be read, right after its write-back
+    $display("[%0d] a sweep over 41 lines of slice 1, then its first 8 again", cycle);
+    memory_latency_min = 8;
+    memory_latency_max = 20;
+    for (int line = 0; line < 41; line++) begin
+      /*verilator unroll_disable*/
+      void'(submit(0, OP_ADD, 1, make_address(2, 1, line % 16, 32 + line / 16, 0), random_nonzero()));
+      if (line % 6 == 5)
+        wait_quiet("sweep over 41 lines");
+    end
+    wait_quiet("sweep over 41 lines");
+    for (int line = 0; line < 8; line++) begin
+      /*verilator unroll_disable*/
+      void'(submit(0, OP_ADD, 1, make_address(2, 1, line % 16, 32, 8), random_nonzero()));
+      wait_quiet("lines read again after their write-back");
+    end
+
     cover_point_if(writeback_count > 0, "dirty victim written back");
     cover_point_if(out_of_order_count > 0, "fill returned out of order");
     cover_point_if(ready_stall_count > 0, "memory request stalled by mem_req_ready");
     required = '{"dirty victim written back", "fill returned out of order",
                  "memory request stalled by mem_req_ready", "read of a line shortly after its write-back",
-                 "CAS that swaps on a line that misses"};
+                 "CAS that swaps on a line that misses",
+                 "two requests to one word wait for its fill behind an older miss"};
   endtask
 
   function automatic void cover_point_if(bit condition, string name);

@@ -29,6 +29,8 @@ column.
 | scan-5 | both levels | 854268d | scan shift on placed netlists | | | | | | | | scan_xprop.rst |
 | xprop-1 | cluster RTL | cc7d401 | four-state reset simulation | | | | | | | | scan_xprop.rst |
 | targets-dev | both levels | 5959b42 | own target scripts on placed data | | | | | | | | targets.rst |
+| mutants-3 | both levels | (this commit's bench) | mutants | | | | | | | | mutants.rst |
+| coverage-2 | both levels | (this commit's bench) | coverage | | | | | | | | coverage.rst |
 | model-1 | models | 4881b02 | make model | | | | | | | | model/README.rst |
 
 The runs top-1 and top-2 used a stand-in abstract of the slice at the
