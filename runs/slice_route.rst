@@ -84,3 +84,28 @@ After the repair at global route, setup at SS read WNS -6.5 ps and TNS
 -36.6 ps (global-route parasitics), with the worst endpoint a clock gate's
 enable, and hold was clean at the flow's 10 ps margin after 81 more hold
 buffers.
+
+Detailed routing of slice-7 converged as expected over its first passes, on
+8 threads:
+
+=============  ===========  ==========  ==============
+Pass           Violations   Time        Memory (peak)
+=============  ===========  ==========  ==============
+0              43,542       29.6 min    26.9 GB
+1              7,504        43.0 min    29.5 GB
+=============  ===========  ==========  ==============
+
+Most of the violations after pass 0 were end-of-line keep-outs, shorts and
+spacing on M2 (24,487 of 43,542), where the pins are accessed. The run was
+then killed by the kernel at the start of pass 2, when other jobs on the
+machine took the rest of its 47 GB:
+
+::
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   Command terminated by signal 9
+   Elapsed time: 1:16:53[h:]min:sec. CPU time: user 34626.14 sys 517.50 (761%). Peak memory: 30251096KB.
+
+The global-route database of slice-7 is kept, and detailed routing starts
+again from it. It needs about 30 GB at 8 threads, so it must run with no
+other large job beside it.

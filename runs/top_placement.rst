@@ -163,15 +163,15 @@ has 30% more horizontal tracks than at 110 um, and its use fell:
    M7             2653677          7661            0.29%             0 /  0 /  0
    Total         19482175       3738306           19.19%             0 /  0 /  0
 
-=========================  ===============  ===============
-Spine section              top-2            top-3
-=========================  ===============  ===============
-west quarter               57%, 4% > 80%    50%, 0.7% > 80%
-second quarter             62%, 9% > 80%    55%, 2.9% > 80%
-third quarter              66%, 17% > 80%   57%, 8.2% > 80%
-east quarter               64%, 15% > 80%   57%, 5.4% > 80%
-eastern 40% of the outline 66%, 19% > 80%   57%, 7.3% > 80%
-=========================  ===============  ===============
+===========================  ===============  ===============
+Spine section                top-2            top-3
+===========================  ===============  ===============
+west quarter                 57%, 4% > 80%    50%, 0.7% > 80%
+second quarter               62%, 9% > 80%    55%, 2.9% > 80%
+third quarter                66%, 17% > 80%   57%, 8.2% > 80%
+east quarter                 64%, 15% > 80%   57%, 5.4% > 80%
+eastern 40% of the outline   66%, 19% > 80%   57%, 7.3% > 80%
+===========================  ===============  ===============
 
 The figures are the mean use of the spine's grid cells and the share above
 80%, from the congestion map. The map (``pictures/top_congestion_full_slice.png``)
@@ -180,3 +180,53 @@ half-spine response merges as the hot areas. M4 still carries about 2.4
 times the demand of M6, so the adjustments of top-2 stand.
 
 Not run: placement again with the transition limit, and flat timing.
+
+top-4: scan chains stitched by clock net
+----------------------------------------
+
+The clock-tree runs on top-3 (``top_route.rst``) showed that the scan links
+between registers of different gated branches made most of the hold
+endpoints. Each chain still takes one seventh of the spine by x, but the
+stitch (``flow/top/scan_stitch.tcl``) now orders the flops of its region by
+clock net first, the nets in two columns down the west half and up the east
+half, and by place within each net. A chain then changes branch only where
+it moves from one clock net to the next. The seven core regions held 9 to
+43 clock nets:
+
+::
+
+   Scan chain region: 20 clock nets, 2634 units
+   Scan chain region: 43 clock nets, 2634 units
+   Scan chain region: 9 clock nets, 2635 units
+   Scan chain 70: 2635 flops from g_column\[3\].u_node.u_north_fifo.g_entry\[0\].entry_q\[315\]$_DFF_P_ to u_memory_return.return_id_q\[8\]$_DFF_P_
+
+Placement was run again from the placed I/O (``3_3_place_gp`` on) in
+``build/top_interim`` with the same interim views. The chain order does not
+change the placement targets:
+
+==========================  ===========  ===========
+Figure (SS, ideal clock)    top-3        top-4
+==========================  ===========  ===========
+placed cells                67,570       67,581
+WNS (func)                  -170.5 ps    -170.5 ps
+TNS (func)                  -0.19 ns     -0.19 ns
+hold                        +35.9 ps     +35.9 ps
+global placement time       32:54        28:06
+==========================  ===========  ===========
+
+The worst path is still ``scan_in[56]`` to slice 7, which the repair after
+global routing buffers.
+
+The clock-tree stage now starts from the repaired placement
+(``3_6_place_repair_timing``). The stock stage reads ``3_place.odb``, the copy
+made before the repair, so ``top-place`` copies the repaired database over
+it.
+
+The placement picture of ``top-report`` showed no standard cells. At 2,400
+pixels across 817 um a row is 0.8 pixel tall, against 1.1 pixels at the
+591 um outline of top-1, whose picture showed them, so the GUI appears to
+leave out cells below a pixel. The report now writes the boxes of the
+placement and draws them with the slice's picture script
+(``pictures/top_placement_interim.png``, flops dark blue, other logic light
+blue, buffers green, clock gates orange).
+

@@ -1,8 +1,9 @@
 Top clock tree and routing
 ==========================
 
-All figures here come from the interim slice views described under top-3 in
-the placement record, so they are estimates. The top is not routed yet.
+Unless a section says otherwise, the figures here come from the interim
+slice views described under top-3 in the placement record, so they are
+estimates.
 
 Trunk
 -----
@@ -128,8 +129,238 @@ the router avoids M7 there was not found. The slice abstract blocks M1 to M6
 only, and the M7 power straps over the slices take about a tenth of M7. Until that is
 found, the ECO cannot route the moved bus on this base.
 
+cts-5: branches balanced to the slices' latency
+-----------------------------------------------
+
+The tree of cts-4 was read by branch as the tree builder left it, before
+the SLVT swap and the delay stages (placement parasitics, SS, no derates).
+The tree builder's own trees below each clock gate took 100 ps
+(84 registers) to 190 ps (344 registers) from the gate's clock pin, and the
+gates themselves were clocked over 85 ps by the macro tree of each tap. The
+mean arrival of a gated branch therefore ranged from 625 to 764 ps, and the
+register tree of each tap sat at 516 to 605 ps, against 672 ps for the
+slices' registers (slice clock pins at 430.6 ps on average, plus the mean of
+the view's 194.7 to 287.8 ps of latency).
+
+``flow/top/cts_post.tcl`` now works like the slice's, against that target:
+
+- Every gated branch and the register tree of each tap is measured, and an
+  early one gets ``BUFx2_ASAP7_75t_SL`` buffers in front of its clock gate
+  or its first tree buffer, its gap rounded to whole buffers. One buffer
+  takes 14.7 to 25.7 ps (16.8 ps on average) at SS, so the step is 16 ps.
+- A late clock gate is hung one level higher in the tree, which removes a
+  buffer delay, or takes back a delay buffer of an earlier round.
+- The register-port domain is delayed to the target on the core_clk input of
+  the test clock mux, so that it meets the core registers in shift.
+- The rounds stop when every branch is within 8 ps of the target.
+
+::
+
+   Clock tree: slice clock pins at 430.6 ps on average, slice latency 194.7 to 287.8 ps, target 671.9 ps
+   Clock tree: 114 branches to balance
+   Clock tree: balance round 0, 106 branches delayed by 378 buffers, 2 clock gates raised
+   Clock tree: balance round 1, 24 branches delayed by 24 buffers, 5 clock gates raised
+   Clock tree: balance round 2, 3 branches delayed by 3 buffers, 25 clock gates raised
+   Clock tree: balance round 3, 7 branches delayed by 11 buffers, 0 clock gates raised
+   Clock tree: 418 delay buffers, branch means from 659.7 to 680.7 ps, 7 early and 1 late by over 8 ps
+
+The report of ``top-clock-report`` also counted the 86 registers of the
+register-port domain among the core registers, because ``all_registers
+-clock core_clk`` returns the registers behind the test clock mux. It now
+keeps a register only if core_clk alone reaches it, and reports the
+register-port domain on its own, on reg_clk in func and on core_clk in
+shift. The flow's hold margin fell from 20 to 10 ps, as in the slice.
+
+cts-5 ran on the top-3 placement, whose chains were still stitched in bands
+across the spine. Before repair, 13,845 endpoints had less than the 10 ps
+margin at SS or FF: 12,844 scan inputs fed from another register, 908 data
+inputs fed from a port (the fabric and memory-side input registers, whose
+input delay counts from the mean clock arrival) and 91 data inputs fed from
+a register. The worst scan links joined registers 100 ps apart at FF, for
+example ``u_register_control.read_data[19]`` (418.1 ps) to
+``read_data[30]`` (517.2 ps). The scan stitch was changed next (top-4 in the
+placement record).
+
+cts-6: the same on the top-4 placement
+--------------------------------------
+
+With the chains stitched by clock net, 1,308 endpoints were below the
+margin before repair, and the repair met them:
+
+::
+
+   [INFO RSZ-0046] Found 1308 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4079 hold buffers.
+   worst slack max 0.4
+   worst slack min 9.8
+
+The worst setup paths before repair were enables of clock gates, which are
+checked at the gate's clock pin, 150 to 190 ps ahead of its registers. The
+worst on cts-5 ran from ``u_memory_request.mem_req_valid`` at the east end
+to the enable of ``g_column[0].u_node.u_out_gate`` at the west end
+(-88.9 ps). The next were the steering register's valid bits into slices 3
+and 7 (-50.5 ps). On cts-6 the repair met setup with 6 buffers and 20
+resized cells.
+
+============================  ============  ============  ===========
+Figure                        cts-4         cts-5         cts-6
+============================  ============  ============  ===========
+placement, scan stitch        top-3, bands  top-3, bands  top-4, nets
+setup WNS before repair       -42.4 ps      -88.9 ps      -144.8 ps
+hold WNS before repair        -122.1 ps     -65.4 ps      -65.0 ps
+hold endpoints under margin   not read      13,845        1,308
+hold buffers                  16,243        14,608        4,079
+setup WNS after repair        no database   +3.0 ps       +0.4 ps
+hold WNS after repair         no database   -35.5 ps      +9.8 ps
+time of the clock-tree step   6:35, failed  11:19         8:46
+============================  ============  ============  ===========
+
+cts-4 stopped with RSZ-0060 at a hold margin of 20 ps, cts-5 with RSZ-0064
+at 10 ps, on the input registers of the fabric ports
+(``g_ingress[1].u_buffer.input_flit_q[189]``). Arrivals from
+``top-clock-report`` on cts-6, with placement parasitics and no derates:
+
+==========================  ==================  ==================  ==================
+Figure                      SS                  TT                  FF
+==========================  ==================  ==================  ==================
+top registers (18,441)      626.3 to 716.8 ps   490.9 to 565.4 ps   419.5 to 485.0 ps
+slice clock pins            427.5 to 435.6 ps   not recorded        294.9 to 302.0 ps
+insertion (limit 595)       723.5 ps, missed    573.3 ps, met       495.0 ps, met
+skew (limit 100)            101.2 ps, missed    82.4 ps, met        75.5 ps, met
+top against slice target    -2.2 ps             -12.4 ps            -19.1 ps
+==========================  ==================  ==================  ==================
+
+In cts-3 the top registers spread from 241.4 to 788.7 ps at SS. Every top
+register now lies within the span of the slices' registers at SS, so the
+skew is that of the slice view (93.1 ps) and of the slice pins (8.1 ps).
+The balance is made at SS only, and at TT and FF the top registers sit 12
+to 19 ps ahead of the slices' mean. The insertion delay misses by the length
+of the trunk, as cts-3 found.
+
+Slice pin access
+----------------
+
+The first global route of cts-6 stopped in pin access:
+
+::
+
+   [ERROR DRT-0073] No access point for g_slice\[4\].u_slice/core_clk (ahc_slice).
+   [ERROR DRT-0073] No access point for g_slice\[0\].u_slice/core_clk (ahc_slice).
+
+Only the clock pins of column 0 were named. A test with one slice and no
+other cells gave the same error for ``core_rst_n`` when it was the only pin
+connected, so the fault was not the clock pin's. The abstract from ``write_abstract_lef
+-bloat_occupied_layers`` blocks M1 to M6 from y = -0.022 to 130.433 um, past
+the 130.41 um outline, which covers the outer end of every pin. With the
+obstruction cut back to the outline the test passed. The top now reads a
+copy of the abstract (``flow/top/slice_lef.tcl``, run by ``top-synth``) with
+the obstructions clipped to the outline on the layers that carry pins (M1,
+M2, M3, M5, M6). M4 keeps the bloat. For cts-6 the clipped master was
+swapped into the database in a scratch session, without a new placement.
+
+Parasitics after global routing
+-------------------------------
+
+The next global route had no overflow, but the parasitics estimate that
+follows it crashed:
+
+::
+
+   estimate_parasitics -global_routing
+   Signal 11 received
+    2# est::MakeWireParasitics::layerRC(int, int, sta::Scene*, odb::dbNet*, float&, float&) const
+    3# est::MakeWireParasitics::makeParasiticsToPin(...)
+
+The trunk's non-default rule named M4 to M7 only, while the trunk buffers'
+pins are on M1. With the rule extended to M1, M2 and M3 at their own width
+and spacing (``flow/top/clock_trunk.tcl``), the same global route and
+estimate ran through, in a scratch session and then in the flow. For cts-6
+the rule was extended in the database.
+
+grt-1: global route of cts-6
+----------------------------
+
+The global route of cts-6 (``make top-grt``) had no overflow before or
+after its repairs:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3268515       1093679           33.46%             0 /  0 /  0
+   M3             4489966       1167502           26.00%             0 /  0 /  0
+   M4             2734506        865013           31.63%             0 /  0 /  0
+   M5             3314918        342433           10.33%             0 /  0 /  0
+   M6             3023318        391508           12.95%             0 /  0 /  0
+   M7             2653677          6449            0.24%             0 /  0 /  0
+   Total         19484900       3866584           19.84%             0 /  0 /  0
+   [INFO RSZ-0034] Found 795 slew violations.
+   [INFO RSZ-0038] Inserted 1199 buffers in 795 nets.
+   [INFO RSZ-0094] Found 175 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 313 hold buffers.
+   worst slack max 0.72
+
+Setup started the repair at -83.9 ps (``g_slice[0].u_slice/mrsp_id[9]``, the
+read bus at the west end) and ended at +0.7 ps, hold at +9.2 ps, both over
+SS and FF with route parasitics. The stage took 34 minutes, 18 of them in
+the repair of the 795 slew violations. The placement of top-4 reused the
+synthesis of top-3, whose constraints predate the 320 ps transition limit
+(``3_place.sdc`` has no ``set_max_transition``), so its repair worked to
+the cells' own limits only. The run with the slice's views synthesizes
+again and places with the current constraints.
+
+The congestion map of the routed spine (``pictures/top_congestion_grt_interim.png``)
+matches top-3, with the two half-spine merges and the diagonal of
+memory-side registers as the hot areas:
+
+::
+
+   Spine west quarter    mean use  50.7%,   0.8% of 89858 grid cells above 80%
+   Spine second quarter  mean use  55.4%,   3.7% of 90109 grid cells above 80%
+   Spine third quarter   mean use  57.6%,   8.8% of 89858 grid cells above 80%
+   Spine east quarter    mean use  56.7%,   5.4% of 89858 grid cells above 80%
+   Spine eastern 40%     mean use  57.5%,   7.2% of 143823 grid cells above 80%
+
+272 pins still broke the 320 ps transition limit after the stage. Most were
+scan enables: the setup repair had removed 13 buffers, one of them in the
+scan_en tree, whose 93 scan enables then sat on one net at up to 590 ps. The
+flow now keeps the repair from removing buffers (``SKIP_BUFFER_REMOVAL``).
+The rest are on long nets that no repair reaches:
+
+- ``test_mode`` to the slices (up to 2.46 ns), which case analysis holds
+  constant in both modes, so that no repair buffers it.
+- The south-edge scan and register ports in the channel mouths, up to 330 um
+  from the last buffer in the spine (``scan_out[10]``, 1.26 ns), because the
+  channels hold no rows for a buffer.
+- A few slice inputs on the read bus (``g_slice[0].u_slice/mrsp_id[8]``,
+  800 ps).
+
+drt-1: detailed route of grt-1
+------------------------------
+
+Detailed routing of grt-1 (``make top-route``, 4 threads) left 23,030
+violations after its first pass, which took 27 minutes and 11 GB:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23030.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       34    596      0   1125      0    198      0     25      0    159      0      6
+   Short                0   2722    128    724      5    261      3     37      2     48      5      5
+   eolKeepOut           0   5826      0    822      0    254      0     12      0     12      0      5
+
+The run was stopped 36 minutes in, at the start of the second pass, to keep
+memory for the slice's detailed route, which needed 30 GB beside it on the
+47 GB machine. It was started again, and that run too was ended with the
+session, so the top has no detailed route yet.
+
 Not run
 -------
 
-A clock tree stage that completes, global and detailed routing, fill and
-the GDS merge, which waits for the slice's own views and GDS.
+- A detailed route that completes, with its violation count and the
+  timing on its parasitics.
+- The run with the slice's own views (``build/slice``), from synthesis
+  through the tree and routing to fill, the final report and the GDS merged
+  with the slice's GDS. The views did not exist when this record was
+  written.
+- The picture of the final layout (``make top-layout-picture``), which needs
+  the merged GDS.

@@ -3,5 +3,5 @@
 read_db $::env(SLICE_RESULTS)/6_final.odb
 
 # Write the LEF with every routing layer blocked over the whole outline
-write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/ahc_slice.lef
-puts "Abstract: $::env(SLICE_VIEWS)/ahc_slice.lef"
+write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/ahc_slice_abstract.lef
+puts "Abstract: $::env(SLICE_VIEWS)/ahc_slice_abstract.lef"

@@ -70,10 +70,13 @@ slice-final:
 	$(SLICE_FLOW) do-gds
 
 # Hand-off views for the top: LEF, GDS, and Liberty written one corner per
-# session from the routed database and its parasitics
+# session from the routed database and its parasitics. The abstract's
+# obstructions reach past the outline over the pin ends, so the LEF is a
+# copy clipped to the outline.
 slice-views:
 	env $(SLICE_REPORT_ENV) SLICE_VIEWS=$(SLICE_WORK) SLICE_TIMING_VIEWS=1 \
 	  $(SLICE_OPENROAD) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_WORK)/views_lef.log
+	tclsh flow/top/slice_lef.tcl $(SLICE_WORK)/ahc_slice_abstract.lef $(SLICE_WORK)/ahc_slice.lef
 	for corner in slow typical fast; do \
 	  env $(SLICE_REPORT_ENV) SLICE_VIEWS=$(SLICE_WORK) SLICE_TIMING_VIEWS=1 SLICE_CORNER=$$corner \
 	    $(SLICE_OPENROAD) flow/slice/timing_view.tcl 2>&1 | tee $(SLICE_WORK)/views_$$corner.log || exit 1; \

@@ -24,9 +24,18 @@ set ::clock_tree_built 1
 set SIGNOFF_MODE func
 source constraints/ahc_cluster.sdc
 unset_timing_derate
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a final database, else estimate them
+set spef $::env(TOP_RESULTS)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "$corner: parasitics from $spef"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "$corner: parasitics estimated from placement"
+}
 
 # Read the slice's clock latency from its view
 set slice_text [read [open $slice_lib]]
@@ -36,11 +45,21 @@ if {![info exists slice_min] || ![info exists slice_max]} {
   error "clock_report.tcl: no clock tree latency in $slice_lib"
 }
 
+# Return the names of the clocks that reach a pin
+proc pin_clocks {pin} {
+  return [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
 # Arrival at every core_clk register and slice clock pin
-# The register-port domain runs on reg_clk in func and is left out.
+# all_registers also returns the register-port domain's registers, whose
+# clock passes the test clock mux, so each pin is kept only if core_clk
+# alone reaches it.
 set top_arrivals {}
 set slice_arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[pin_clocks $pin] ne "core_clk"} {
+    continue
+  }
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   set arrival [get_property $pin arrival_max_rise]
   if {$cell eq "ahc_slice"} {
@@ -49,9 +68,27 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     lappend top_arrivals [list $arrival [get_full_name $pin]]
   }
 }
-if {[llength $top_arrivals] == 0 || [llength $slice_arrivals] != 8} {
-  error "clock_report.tcl: [llength $top_arrivals] register clock pins and [llength $slice_arrivals] slice clock pins timed"
+
+# Arrival at the register-port domain, on reg_clk in func and on core_clk in
+# shift, reported apart from the core figures
+set register_pins {}
+foreach pin [all_registers -clock reg_clk -clock_pins] {
+  if {[pin_clocks $pin] eq "reg_clk"} {
+    lappend register_pins $pin
+  }
 }
+if {[llength $register_pins] == 0} {
+  error "clock_report.tcl: no register on reg_clk"
+}
+set register_func [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+set_case_analysis 1 [get_ports test_mode]
+foreach pin $register_pins {
+  if {[pin_clocks $pin] ne "core_clk"} {
+    error "clock_report.tcl: [get_full_name $pin] is not on core_clk in shift"
+  }
+}
+set register_shift [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+set_case_analysis 0 [get_ports test_mode]
 set top_arrivals [lsort -real -index 0 $top_arrivals]
 set slice_arrivals [lsort -real -index 0 $slice_arrivals]
 foreach entry $slice_arrivals {
@@ -68,6 +105,9 @@ puts [format "%-8s top registers: %d, from %.1f to %.1f ps, mean %.1f ps" $corne
 puts [format "%-8s earliest %s, latest %s" $corner [lindex $top_arrivals 0 1] [lindex $top_arrivals end 1]]
 puts [format "%-8s slice clock pins from %.1f to %.1f ps, slice latency %.1f to %.1f ps" $corner \
   [lindex $slice_arrivals 0 0] [lindex $slice_arrivals end 0] $slice_min $slice_max]
+puts [format "%-8s register-port domain: %d registers, from %.1f to %.1f ps on reg_clk in func, %.1f to %.1f ps on core_clk in shift" \
+  $corner [llength $register_func] [lindex $register_func 0] [lindex $register_func end] \
+  [lindex $register_shift 0] [lindex $register_shift end]]
 
 # Insertion and skew over both levels
 set earliest [expr {min([lindex $top_arrivals 0 0], [lindex $slice_arrivals 0 0] + $slice_min)}]

@@ -28,12 +28,16 @@ for {set column 0} {$column < 4} {incr column} {
 set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]]
 
 # Keep the trunk on wide, widely spaced wires
+# The rule also names M1 to M3 at their own width, because the parasitics
+# estimate after global routing crashes on a pin segment of a net whose rule
+# leaves out the pin's layer.
 set ::trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
-foreach layer_name {M4 M5 M6 M7} {
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
+  set scale [expr {$layer_name in {M1 M2 M3} ? 1 : 2}]
   set rule [odb::dbTechLayerRule_create $::trunk_rule $layer]
-  $rule setWidth [expr {2 * [$layer getWidth]}]
-  $rule setSpacing [expr {2 * [$layer getSpacing]}]
+  $rule setWidth [expr {$scale * [$layer getWidth]}]
+  $rule setSpacing [expr {$scale * [$layer getSpacing]}]
 }
 
 # Collect the clock sinks before the trunk is built

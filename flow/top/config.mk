@@ -15,7 +15,9 @@ TOP_SLICE_GDS ?= build/slice/ahc_slice.gds
 TOP_SLICE_FAST_LIB = $(subst _slow.lib,_fast.lib,$(TOP_SLICE_LIB))
 TOP_SLICE_SOURCES = $(if $(wildcard $(TOP_SLICE_LIB)),,$(sort $(wildcard rtl/slice/*.sv)))
 TOP_SRAM_LIBS = $(if $(TOP_SLICE_SOURCES),$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
-export ADDITIONAL_LEFS = $(wildcard $(TOP_SLICE_LEF))
+# The flow reads a copy of the abstract with its obstructions clipped to the
+# outline, which top-synth writes with flow/top/slice_lef.tcl.
+export ADDITIONAL_LEFS = $(wildcard $(WORK_HOME)/ahc_slice.lef)
 export ADDITIONAL_LIBS = $(wildcard $(TOP_SLICE_LIB)) $(TOP_SRAM_LIBS)
 
 # Corners for repair: slow and fast, each with its own slice view
@@ -93,11 +95,18 @@ export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_STEP = 120
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TOP_CTS_ARGS = -apply_ndr none -balance_levels
-export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
-export TOP_REGISTER_DELAY_STEP = 20
-export TOP_REGISTER_DELAY_LIMIT = 20
-export HOLD_SLACK_MARGIN = 20
+# After the tree, every gated branch and each tap's register tree is delayed
+# to the latency of its slices' registers in steps of one balance buffer,
+# whose delay at SS is about 16 ps.
+export TOP_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
+export TOP_BALANCE_STEP = 16
+# The hold margin covers what routing adds, as in the slice.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Keep the timing repair from removing buffers. At global routing it took a
+# buffer out of the scan_en tree, and the 93 scan enables then on one net saw
+# up to 590 ps of transition.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -67,6 +67,28 @@ puts [format "Threshold voltage: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% of cells" \
   [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
   [expr {100.0 * [dict get $counts SL] / $cells}]]
 
-# Draw the placement
-set ::env(TOP_PICTURE) placement_$stage
-gui::show "source flow/top/pictures.tcl" false
+# Write the placement boxes for the picture, in um
+# The GUI draws no standard cell at this outline, so the picture is drawn
+# from these boxes instead.
+set boxes [open $reports/placement_$stage.txt w]
+set die [$block getDieArea]
+puts $boxes "die [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]"
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  } else {
+    switch -regexp -- $name {
+      {^(FILLER|DECAP)} { continue }
+      {^TAPCELL} { set kind tap }
+      {^(SDF|DFF)} { set kind flop }
+      {^ICG} { set kind gate }
+      {^(BUF|INV|HB|CKINV)} { set kind buffer }
+      default { set kind logic }
+    }
+  }
+  set box [$inst getBBox]
+  puts $boxes "$kind [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]"
+}
+close $boxes
+puts "Placement boxes: $reports/placement_$stage.txt"

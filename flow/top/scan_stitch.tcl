@@ -114,6 +114,46 @@ proc band_order {units} {
   return $ordered
 }
 
+# Order a chain's region by clock net, then by place
+# Flops behind one clock gate stay together, because the tree builder
+# balances gated branches only roughly against each other, and every link
+# between two branches then needs hold buffers. The groups run south down
+# the west half of the region and back north up the east half.
+proc clock_group_order {units} {
+  set groups [dict create]
+  foreach unit $units {
+    set clock_net [[[lindex $unit 2] findITerm CLK] getNet]
+    dict lappend groups [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $unit
+  }
+  set unit_x [lsort -integer [lmap unit $units {lindex $unit 0}]]
+  set middle_x [lindex $unit_x [expr {[llength $unit_x] / 2}]]
+  set west {}
+  set east {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $members {
+      incr sum_x [lindex $unit 0]
+      incr sum_y [lindex $unit 1]
+    }
+    set group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+    if {[lindex $group 0] < $middle_x} {
+      lappend west $group
+    } else {
+      lappend east $group
+    }
+  }
+  set ordered {}
+  foreach group [lsort -integer -decreasing -index 1 $west] {
+    lappend ordered {*}[band_order [lindex $group 2]]
+  }
+  foreach group [lsort -integer -increasing -index 1 $east] {
+    lappend ordered {*}[band_order [lindex $group 2]]
+  }
+  puts "Scan chain region: [dict size $groups] clock nets, [llength $units] units"
+  return $ordered
+}
+
 # Split the core domain into chains by position along the spine
 set core_units [lsort -integer -index 0 $core_units]
 set core_chains [expr {$chain_count - 1}]
@@ -121,7 +161,7 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set from [expr {$chain * [llength $core_units] / $core_chains}]
   set to [expr {($chain + 1) * [llength $core_units] / $core_chains - 1}]
-  lappend chains [band_order [lrange $core_units $from $to]]
+  lappend chains [clock_group_order [lrange $core_units $from $to]]
 }
 lappend chains [band_order $register_units]
 

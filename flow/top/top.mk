@@ -19,10 +19,17 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-route top-final top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-final top-layout-picture top-route-north
+
+# Copy the slice abstract with its obstructions clipped to the outline
+# Synthesis runs without it until the slice's views exist.
+TOP_ABSTRACT = $(or $(TOP_SLICE_LEF),build/slice/ahc_slice.lef)
+$(TOP_WORK)/ahc_slice.lef: $(TOP_ABSTRACT) flow/top/slice_lef.tcl
+	mkdir -p $(TOP_WORK)
+	tclsh flow/top/slice_lef.tcl $(TOP_ABSTRACT) $@
 
 # Synthesize with the slices as black boxes
-top-synth:
+top-synth: $(if $(wildcard $(TOP_ABSTRACT)),$(TOP_WORK)/ahc_slice.lef)
 	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
@@ -31,15 +38,20 @@ top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
 
 # Global and detailed placement with scan stitching and timing repair
+# The stock clock-tree step reads 3_place.odb, the copy made before the
+# repair, so the repaired database takes its place.
 top-place: top-floorplan
 	$(TOP_FLOW) place
 	$(TOP_FLOW) place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_WORK)/placed.odb
 
-# Placed timing at the slow corner, cell counts and pictures
+# Placed timing at the slow corner, cell counts and the placement picture
+TOP_STAGE ?= 3_6_place_repair_timing
 top-report:
 	mkdir -p $(TOP_REPORTS)
-	set -o pipefail; env $(TOP_REPORT_ENV) $(TOP_OPENROAD) flow/top/report.tcl 2>&1 | tee $(TOP_REPORTS)/placed.log
+	set -o pipefail; env $(TOP_REPORT_ENV) TOP_STAGE=$(TOP_STAGE) $(TOP_OPENROAD) flow/top/report.tcl 2>&1 | tee $(TOP_REPORTS)/placed.log
+	$(or $(PYTHON_EXE),python3) flow/slice/picture.py $(TOP_REPORTS)/placement_$(TOP_STAGE).txt $(TOP_REPORTS)/placement_$(TOP_STAGE).png
 
 # Trial global route with the congestion map of the spine
 top-route-trial:
@@ -59,9 +71,13 @@ top-clock-report:
 	  env $(TOP_REPORT_ENV) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/clock_report.tcl || exit 1; \
 	done 2>&1 | tee $(TOP_REPORTS)/clock.log
 
-# Global and detailed routing and fill, from the clock tree database
+# Global route and repair, from the clock tree database
+top-grt:
+	$(TOP_FLOW) do-5_1_grt
+
+# Detailed route and fill cells, from the global route
 top-route:
-	$(TOP_FLOW) do-route
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/routed.odb
 
 # Final report and the GDS merged with the slice's, from the routed database
@@ -69,6 +85,12 @@ top-final:
 	$(TOP_FLOW) do-finish
 	test -f $(or $(TOP_SLICE_GDS),build/slice/ahc_slice.gds)
 	$(TOP_FLOW) do-gds
+
+# Picture of the merged final layout
+top-layout-picture:
+	mkdir -p $(TOP_REPORTS)
+	$(or $(PYTHON_EXE),python3) flow/top/layout_picture.py $(TOP_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(TOP_REPORTS)/layout_6_final.png
 
 # Trial global route with the memory-side bus on the north edge, as the ECO
 # revision moves it, in a folder of its own

@@ -18,15 +18,15 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 
 All figures come from the runs in `runs/README.md`, each named in the last
 column. The testbench figures are from the sign-off bench run of commit
-d4ca7ad (mutants-2), the slice figures from run slice-7 (commit db5497b), and the top figures from run top-3, which used
+4c001d1 (mutants-3), the slice figures from run slice-7 (commit db5497b), and the top figures from run top-3, which used
 interim slice views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice placed WNS -0.1 ps, after the tree -0.5 ps; top placed WNS -170.5 ps (estimate) | slice-7, top-3 |
-| hit latency, pin to pin | at most 10 cycles | 9 cycles | mutants-2 |
-| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | mutants-2 |
-| atomics per slice | at least 980 per 1,000 cycles | 1,000 | mutants-2 |
+| hit latency, pin to pin | at most 10 cycles | 9 cycles | mutants-3 |
+| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | mutants-3 |
+| atomics per slice | at least 980 per 1,000 cycles | 1,000 | mutants-3 |
 | slice utilization (core less macros) | 53% | 51.6% | slice-7 |
 | SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-3 |
 | cells per slice | about 27,000 | 76,233 placed | slice-7 |
@@ -35,8 +35,8 @@ interim slice views and is an estimate.
 | clock skew, slice share | 40 ps | 46.9 / 36.9 / 32.2 ps at SS / TT / FF | slice-7 |
 | channels between slices | at most 12 um | 9.828 um | top-3 |
 | spine global-route overflow | none | 0 (placed, interim views) | top-3 |
-| line and branch coverage | at least 90% | slice 99.7% and 99.0%, cluster 99.5% and 98.9% | coverage-1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 25 and 16, cluster 26 and 17 | mutants-2 |
+| line and branch coverage | at least 90% | slice 99.7% and 99.0%, cluster 99.5% and 98.9% | coverage-2 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 26 and 16, cluster 26 and 17 | mutants-3 |
 | scan shift through every chain | no lost or inverted bit | 72 chains pass | scan-5 |
 | no unknown control output after reset | none | none | xprop-1 |
 | static IR drop | 3% per rail | not run | |
@@ -50,7 +50,8 @@ The design is not signed off, and RTL freeze has not been declared.
 Closed: the specification and interface, three reviews with their fixes,
 both Murphi models (`make model` passes), the RTL of both levels at full size
 with `LINES` = 40, the self-checking testbench (all 12 runs pass under
-sign-off, coverage above 99% of lines at both levels), placement of both
+sign-off, coverage above 98% of lines and branches and every mutant bar met
+at both levels), placement of both
 levels on designed floorplans, the slice's clock tree at TT and FF, global
 routing of the slice without overflow, the scan shift simulation of every
 chain and the four-state reset simulation.
@@ -60,8 +61,6 @@ Open, each listed in `signoff/pending` with its figure:
 - The slice is 2.8 times and the top 4.2 times their planned cell counts, so
   the slice outline is 195.8 x 130.4 um and the top's 817.0 x 408.5 um.
 - The slice's clock tree misses its insertion and skew shares at SS.
-- The slice's mutant run catches 25 of 30 over all modules, one short of
-  the bar (mutants-2).
 - The top's clock tree does not close yet. Its gated branches spread the
   top's registers over 547 ps (top-3).
 

@@ -20,6 +20,11 @@ column.
 | slice-6 | slice | da1e903 | detailed route failed (DRT-0255) | +2.3 placed, +0.93 tree | 0.0 | +10.0 tree | 0 | not routed | 76,317 | 11,436 | slice_clock.rst, slice_route.rst |
 | slice-7 | slice | db5497b | global route | -0.1 placed, -0.51 tree | | +10.0 tree | | | 76,233 | 11,428 | slice_clock.rst, slice_route.rst |
 | top-3 | top | cc7d401 | placement, trial global route, interim slice views | -170.5 | -0.19 | +35.9 | 0 | not routed | 67,570 | 11,201 | top_placement.rst |
+| top-4 | top | cc7d401 | placement and repair, interim slice views, scan by clock net | -170.5 | -0.19 | +35.9 | not routed | not routed | 67,581 | 11,203 | top_placement.rst |
+| cts-5 | top | cc7d401 | clock tree and repair on top-3, propagated clock, SS and FF | +3.0 | | -35.5 | not routed | not routed | 86,717 | 12,967 | top_route.rst |
+| cts-6 | top | cc7d401 | clock tree and repair on top-4, propagated clock, SS and FF | +0.4 | | +9.8 | not routed | not routed | 76,181 | 12,204 | top_route.rst |
+| grt-1 | top | cc7d401 | global route and repair on cts-6, route parasitics, SS and FF | +0.7 | 0.0 | +9.2 | 0 | not routed | 77,689 | 12,585 | top_route.rst |
+| drt-1 | top | cc7d401 | detailed route of grt-1, stopped in its second pass to free memory | | | | 0 | 23,030 after the first pass | 77,689 | 12,585 | top_route.rst |
 | bench-1 | cluster RTL | ffca982 | bench, 7 of 10 runs | | | | | | | | bench.rst |
 | bench-2 | cluster RTL | 4d55cfc | bench, 11 of 12 runs | | | | | | | | bench.rst |
 | bench-3 | cluster RTL | 06a786e | bench, 12 of 12 runs | | | | | | | | bench.rst |
@@ -29,8 +34,8 @@ column.
 | scan-5 | both levels | 854268d | scan shift on placed netlists | | | | | | | | scan_xprop.rst |
 | xprop-1 | cluster RTL | cc7d401 | four-state reset simulation | | | | | | | | scan_xprop.rst |
 | targets-dev | both levels | 5959b42 | own target scripts on placed data | | | | | | | | targets.rst |
-| mutants-3 | both levels | (this commit's bench) | mutants | | | | | | | | mutants.rst |
-| coverage-2 | both levels | (this commit's bench) | coverage | | | | | | | | coverage.rst |
+| mutants-3 | both levels | 4c001d1 | mutants | | | | | | | | mutants.rst |
+| coverage-2 | both levels | 4c001d1 | coverage | | | | | | | | coverage.rst |
 | model-1 | models | 4881b02 | make model | | | | | | | | model/README.rst |
 
 The runs top-1 and top-2 used a stand-in abstract of the slice at the
