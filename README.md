@@ -12,29 +12,35 @@ edge. The design is built in ASAP7 at 800 MHz and implemented at two levels,
 the slice `ahc_slice`, hardened once and placed eight times, and the top
 `ahc_cluster` in the spine between the two rows of slices.
 
-![Placed top](runs/pictures/top_placed.png)
+![Placed top with interim slice views (top-4)](runs/pictures/top_placement_interim.png)
+
+![Placed slice (slice-7)](runs/pictures/slice_placed_slice7.png)
 
 ## Targets and measured results
 
 All figures come from the runs in `runs/README.md`, each named in the last
 column. The testbench figures are from the sign-off bench run of commit
-4c001d1 (mutants-3), the slice figures from run slice-7 (commit db5497b), and the top figures from run top-3, which used
-interim slice views and is an estimate.
+4c001d1 (mutants-3), the slice figures from run slice-7 (commit db5497b), and the top
+figures from runs top-3 to grt-1 (commit 45e2333), which used interim slice
+views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice placed WNS -0.1 ps, after the tree -0.5 ps; top placed WNS -170.5 ps (estimate) | slice-7, top-3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice WNS -0.1 ps placed, -0.5 ps after the tree, -6.5 ps at global route; top -170.5 ps placed, +0.4 ps after the tree, +0.7 ps at global route (estimates) | slice-7, top-4, cts-6, grt-1 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | mutants-3 |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | mutants-3 |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | mutants-3 |
 | slice utilization (core less macros) | 53% | 51.6% | slice-7 |
 | SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-3 |
 | cells per slice | about 27,000 | 76,233 placed | slice-7 |
-| cells of the top's own | about 16,000 | 67,570 placed | top-3 |
+| cells of the top's own | about 16,000 | 67,581 placed | top-4 |
 | clock insertion, slice share | 230 ps | 302.1 / 227.5 / 188.0 ps at SS / TT / FF | slice-7 |
 | clock skew, slice share | 40 ps | 46.9 / 36.9 / 32.2 ps at SS / TT / FF | slice-7 |
+| clock insertion and skew of the top's registers, through the slice views | 595 ps and 100 ps | 723.5 / 573.3 / 495 ps and 101.2 / 82.4 / 75.5 ps at SS / TT / FF (estimates) | cts-6 |
 | channels between slices | at most 12 um | 9.828 um | top-3 |
-| spine global-route overflow | none | 0 (placed, interim views) | top-3 |
+| spine global-route overflow | none | 0 (interim views) | grt-1 |
+| slice global-route overflow | none | 0 | slice-7 |
+| detailed route | no violation | slice 7,504 after two passes, top 23,030 after one; neither finished | slice-7, drt-1 |
 | line and branch coverage | at least 90% | slice 99.7% and 99.0%, cluster 99.5% and 98.9% | coverage-2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 26 and 16, cluster 26 and 17 | mutants-3 |
 | scan shift through every chain | no lost or inverted bit | 72 chains pass | scan-5 |
@@ -52,8 +58,8 @@ both Murphi models (`make model` passes), the RTL of both levels at full size
 with `LINES` = 40, the self-checking testbench (all 12 runs pass under
 sign-off, coverage above 98% of lines and branches and every mutant bar met
 at both levels), placement of both
-levels on designed floorplans, the slice's clock tree at TT and FF, global
-routing of the slice without overflow, the scan shift simulation of every
+levels on designed floorplans, the clock trees of both levels at TT and FF,
+global routing of both levels without overflow, the scan shift simulation of every
 chain and the four-state reset simulation.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -61,11 +67,22 @@ Open, each listed in `signoff/pending` with its figure:
 - The slice is 2.8 times and the top 4.2 times their planned cell counts, so
   the slice outline is 195.8 x 130.4 um and the top's 817.0 x 408.5 um.
 - The slice's clock tree misses its insertion and skew shares at SS.
-- The top's clock tree does not close yet. Its gated branches spread the
-  top's registers over 547 ps (top-3).
+- The top's clock tree misses the flat insertion and skew limits at SS
+  (cts-6, interim views), and its trunk alone takes about 430 ps to the
+  slice pins.
+- Neither level has a finished detailed route. The slice's was killed for
+  memory after two passes (slice-7), and the top's was stopped (drt-1).
+- The trial global route with the memory-side bus on the north edge
+  overflows along that edge, for a cause not yet found (top_route.rst).
 
-Not run yet: gate-level simulation, routing of the top, IR drop, full
-sign-off of the top, flat timing with extracted parasitics, the ECO revision.
+Not run yet: the slice's and the top's final views and GDS, every full
+sign-off run, gate-level simulation, IR drop, flat timing and flat clock with
+extracted parasitics, and the ECO revision. The project's own target
+scripts ran only on placed data (runs/targets.rst).
+
+RTL freeze waits for the first full sign-off runs. At freeze the slice
+outline will be sized from slice-7's placed area at 53% utilization, which
+gives 193.48 x 129.06 um, and the top from it at 808.22 x 404.19 um.
 
 ## Documents
 

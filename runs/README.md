@@ -18,7 +18,7 @@ column.
 | slice-4 | slice | 4d55cfc (flow before da1e903) | clock tree, global route stopped | +0.3 placed, -0.15 tree | | +10.0 tree | 257 (diagnostic) | not routed | 76,314 | 11,419 | slice_clock.rst, slice_route.rst |
 | slice-5 | slice | 4d55cfc (flow before da1e903) | clock tree, diagnostic global route | +1.0 placed, -0.24 tree | | +9.9 tree | 368 (diagnostic) | not routed | 75,959 | 11,406 | slice_clock.rst, slice_route.rst |
 | slice-6 | slice | da1e903 | detailed route failed (DRT-0255) | +2.3 placed, +0.93 tree | 0.0 | +10.0 tree | 0 | not routed | 76,317 | 11,436 | slice_clock.rst, slice_route.rst |
-| slice-7 | slice | db5497b | global route | -0.1 placed, -0.51 tree | | +10.0 tree | | | 76,233 | 11,428 | slice_clock.rst, slice_route.rst |
+| slice-7 | slice | db5497b | detailed route, killed for memory in pass 2 | -0.1 placed, -0.51 tree, -6.5 global route | -0.04 global route | +10.0 tree | 0 | 7,504 after pass 1 | 76,233 | 11,428 | slice_clock.rst, slice_route.rst |
 | top-3 | top | cc7d401 | placement, trial global route, interim slice views | -170.5 | -0.19 | +35.9 | 0 | not routed | 67,570 | 11,201 | top_placement.rst |
 | top-4 | top | cc7d401 | placement and repair, interim slice views, scan by clock net | -170.5 | -0.19 | +35.9 | not routed | not routed | 67,581 | 11,203 | top_placement.rst |
 | cts-5 | top | cc7d401 | clock tree and repair on top-3, propagated clock, SS and FF | +3.0 | | -35.5 | not routed | not routed | 86,717 | 12,967 | top_route.rst |
