@@ -230,3 +230,33 @@ placement and draws them with the slice's picture script
 (``pictures/top_placement_interim.png``, flops dark blue, other logic light
 blue, buffers green, clock gates orange).
 
+
+top-5: placement with the routed slice's floorplan and tree
+-----------------------------------------------------------
+
+top-5 synthesizes the top again with the current constraints, whose 320 ps
+transition limit top-4 did not have, and places it against views of the
+slice-7 build. The LEF is the abstract of slice-7's floorplan and equals
+the interim one in every pin (only some 18 nm rectangles on the east edge
+differ). The timing views come from slice-7's global-route database with
+placement parasitics, one corner per session and without a driving cell on
+the clock port (``make top-slice-views TOP_VIEWS=build/top_views7``). The
+slice views of the routed slice were not ready when the top had to start,
+so the figures of top-5 and the runs built on it are estimates until
+sign-off reads the routed slice's own views.
+
+==========================  ===========  ===========
+Figure (SS, ideal clock)    top-4        top-5
+==========================  ===========  ===========
+placed cells                67,581       68,393
+buffers                     not read     16,510
+WNS (func)                  -170.5 ps    +6.9 ps
+TNS (func)                  -0.19 ns     0.0 ns
+hold                        +35.9 ps     +35.8 ps
+standard-cell area          11,203 um2   11,275 um2
+SLVT share                  not read     1.5%
+==========================  ===========  ===========
+
+The unbuffered scan nets of top-4 are gone, because the repair now works to
+the 320 ps limit. Placement took 24 minutes on 4 threads
+(``pictures/top_placement_top5.png``).

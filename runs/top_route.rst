@@ -129,6 +129,44 @@ the router avoids M7 there was not found. The slice abstract blocks M1 to M6
 only, and the M7 power straps over the slices take about a tenth of M7. Until that is
 found, the ECO cannot route the moved bus on this base.
 
+A second trial (north-2) ran on the top-5 placement with each pin on an M7
+track at least one track clear of the slices' M7 power straps, in case the
+pins in front of a strap caused the overflow (``flow/top/route_north.tcl``):
+
+::
+
+   Pins: 264 M7 strap shapes over the north slices, 4341 free M7 tracks on the eastern 40%
+   Pins: 1157 memory-side pins on the north edge from 490.26 to 816.02 um on M7
+   M7             2697598         75076            2.78%             0 /  2 / 38163
+   Total         19529510       4545536           23.28%            17 /  7 / 153396
+
+The overflow did not change, so the straps are not the cause. The
+congestion report of the first trial shows why. Over the north slices of
+columns 2 and 3 it lists overflowed grid cells in 479 of the 572 columns of
+grid cells, each with no vertical capacity (``capacity:0`` on every
+vertical entry between y = 280 and 400 um), whatever their place against
+the straps.
+
+The router's capacity table was then read in a scratch session on the
+top-5 placement with all but 50 signal nets removed
+(``global_route -verbose``), which takes seconds:
+
+=========================================  =====================  =====================
+Variant of the top-5 placement             M7 original capacity   M3 original capacity
+=========================================  =====================  =====================
+as placed                                  3,428,471              6,036,774
+M7 straps over the slices removed          3,428,641              6,036,774
+every obstruction of the slice removed     3,428,471              6,036,774
+implant obstructions of the slice removed  3,428,471              6,036,774
+the eight slice instances removed          7,185,587              15,993,824
+=========================================  =====================  =====================
+
+The global router therefore takes every routing layer over a slice
+instance as blocked, M7 included, whatever the abstract holds, and the
+moved bus can only come down the channels. The cause inside the router was
+not found. The ECO revision needs M7 over the north slices, so this is the
+first thing to settle before it is built.
+
 cts-5: branches balanced to the slices' latency
 -----------------------------------------------
 
@@ -352,6 +390,82 @@ The run was stopped 36 minutes in, at the start of the second pass, to keep
 memory for the slice's detailed route, which needed 30 GB beside it on the
 47 GB machine. It was started again, and that run too was ended with the
 session, so the top has no detailed route yet.
+
+cts-7, grt-2 and drt-2: the top-5 placement
+-------------------------------------------
+
+The tree stage of top-5 (``make top-cts``) built the same trunk and ran
+the balancing of cts-6 against the new slice views:
+
+::
+
+   Clock tree: 3761 clock buffers and inverters swapped to SLVT
+   Clock tree: slice clock pins at 526.8 ps on average, slice latency 230.1 to 311.0 ps, target 797.4 ps
+   Clock tree: 758 delay buffers inserted, branch means from 789.4 to 804.0 ps, 0 early and 0 late by over 8 ps
+   worst slack max -215.1
+   worst slack min -80.7
+   [INFO RSZ-0046] Found 1487 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5324 hold buffers.
+   worst slack max 0.5
+   worst slack min 9.9
+
+Its estimate puts the slice clock pins about 95 ps later than cts-6 did
+(521.2 to 535.8 ps against 427.5 to 435.6 ps at SS). The trunk buffers
+stand where they stood in cts-6, and each net has the same load, but the
+estimate gives every trunk stage twice the wire resistance (a driver pi
+model of 6.03 ohm against 3.00 ohm on ``clock_trunk_root_net``), so each
+120 um stage takes 48 ps in place of 25 ps. The trunk's non-default rule
+is the only difference found: cts-6 ran on a database whose rule had been
+widened by hand, and the flow's rule keeps M1 to M3 at single width. The
+routed trunk runs on M4 to M7 at double width, so the extracted figures of
+sign-off decide, and the arrivals below are upper estimates.
+
+==========================  ==================  ==================  ==================
+Figure (cts-7)              SS                  TT                  FF
+==========================  ==================  ==================  ==================
+top registers (18,441)      773.8 to 842.5 ps   614.5 to 677.1 ps   530.4 to 588.8 ps
+slice clock pins            521.2 to 535.8 ps   433.3 to 447.1 ps   388.4 to 401.6 ps
+insertion (limit 595)       846.8 ps, missed    703.5 ps, missed    630.3 ps, missed
+skew (limit 100)            95.5 ps, met        89.0 ps, met        99.9 ps, met
+top against slice target    +1.1 ps             -22.5 ps            -37.2 ps
+==========================  ==================  ==================  ==================
+
+The global route of cts-7 (grt-2, 21 minutes) had no overflow, and its
+repair found 203 slew violations where grt-1 found 795:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3269210       1087103           33.25%             0 /  0 /  0
+   M3             4489966       1193569           26.58%             0 /  0 /  0
+   M4             2734506        857900           31.37%             0 /  0 /  0
+   M5             3314926        327857            9.89%             0 /  0 /  0
+   M6             3023318        402902           13.33%             0 /  0 /  0
+   M7             2653677          6100            0.23%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 215 buffers in 203 nets.
+   [INFO RSZ-0094] Found 56 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 535 hold buffers.
+
+After the repair, setup was +0.2 ps and hold +7.7 ps over SS and FF with
+route parasitics, and 52 pins were still over a transition limit (272 after
+grt-1).
+
+Detailed routing (drt-2, 4 threads, 1 h 25 min, 13.5 GB at most) fell
+from 23,649 violations after the first pass to 2,322, 1,114 and 69, and then
+stayed at 6 from the eighth pass to the last:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 6.
+   Viol/Layer          M5
+   Rect Only            6
+   violation type: Rect Only
+           srcs: net:clock_trunk_half1_2_net
+           bbox = (608.4960, 204.4690) - (608.5200, 204.4960) on Layer M5
+
+All six lie at two bends of one trunk net on the east half of the spine,
+where the double-width wire on M5 meets a via and the shape is no longer a
+rectangle. The antenna check found no violation.
 
 Not run
 -------

@@ -1,5 +1,8 @@
 include = "signoff/ahc_cluster.limits.toml"
 design = "designs/ahc_cluster.json"
+# The cluster reads eight slices flat, about 680,000 cells, so every tool
+# gets six times its time.
+patience = 6
 
 [vars]
 slice_views = "build/slice"

@@ -1,5 +1,7 @@
 include = "signoff/ahc_slice.limits.toml"
 design = "designs/ahc_slice.json"
+# The slice has about 76,000 cells, so every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/slice/results/asap7/ahc_slice/base/1_2_yosys.v"

@@ -7,16 +7,13 @@ TARGETS_THREADS ?= 2
 TARGETS_SLICE_FINAL = build/slice/results/asap7/ahc_slice/base/6_final
 TARGETS_TOP_FINAL = build/top/results/asap7/ahc_cluster/base/6_final
 TARGET_SLICE_ODB ?= $(TARGETS_SLICE_FINAL).odb
-TARGET_SLICE_NETLIST ?= $(TARGETS_SLICE_FINAL).v
-TARGET_SLICE_SPEF ?= $(TARGETS_SLICE_FINAL).spef
 TARGET_TOP_ODB ?= $(TARGETS_TOP_FINAL).odb
-TARGET_TOP_NETLIST ?= $(TARGETS_TOP_FINAL).v
-TARGET_TOP_SPEF ?= $(TARGETS_TOP_FINAL).spef
 
 # Signoff's reports, for the utilization beside ours and the workload power
 TARGET_SLICE_SIGNOFF ?= build/signoff/ahc_slice
 TARGET_SLICE_POWER ?= $(TARGET_SLICE_SIGNOFF)/power/instances.tsv
-TARGET_TOP_POWER ?= build/signoff/ahc_cluster/power/instances.tsv
+TARGET_TOP_SIGNOFF ?= build/signoff/ahc_cluster
+TARGET_TOP_POWER ?= $(TARGET_TOP_SIGNOFF)/power/instances.tsv
 
 # Memory ceiling of each run in kB, because the machine is shared
 TARGETS_MEMORY ?= 16000000
@@ -94,25 +91,32 @@ target-ir-drop:
 	  TARGET_SLICE_POWER="$(TARGET_SLICE_POWER)" $(TARGETS_OPENROAD) scripts/targets/ir_drop.tcl)
 
 # Flat views of both levels
-TARGETS_FLAT = TARGET_TOP_NETLIST=$(TARGET_TOP_NETLIST) TARGET_TOP_SPEF=$(TARGET_TOP_SPEF) \
-  TARGET_SLICE_NETLIST=$(TARGET_SLICE_NETLIST) TARGET_SLICE_SPEF=$(TARGET_SLICE_SPEF)
+# The flat runs read sign-off's final netlists and its parasitics of each
+# corner (SS, TT, FF), so a full sign-off run of each level comes first.
+TARGET_FLAT_TOP_NETLIST ?= $(TARGET_TOP_SIGNOFF)/layout/final.v
+TARGET_FLAT_SLICE_NETLIST ?= $(TARGET_SLICE_SIGNOFF)/layout/final.v
+targets_flat = TARGET_TOP_NETLIST=$(TARGET_FLAT_TOP_NETLIST) TARGET_TOP_SPEF=$(TARGET_TOP_SIGNOFF)/parasitics/$(1).spef \
+  TARGET_SLICE_NETLIST=$(TARGET_FLAT_SLICE_NETLIST) TARGET_SLICE_SPEF=$(TARGET_SLICE_SIGNOFF)/parasitics/$(1).spef
+
+# Flat runs hold all nine netlists and their parasitics
+target-flat-clock target-flat-timing: TARGETS_MEMORY = 32000000
 
 # Flat insertion delay and skew, one corner a session
-TARGETS_FLAT_CLOCK = $(TARGETS_FLAT) $(TARGETS_STA) scripts/targets/flat_clock.tcl
+TARGETS_FLAT_CLOCK = $(TARGETS_STA) scripts/targets/flat_clock.tcl
 
 target-flat-clock:
-	$(call target_run,flat_clock_slow,TARGET_CORNER=slow $(TARGETS_FLAT_CLOCK))
-	$(call target_run,flat_clock_typical,TARGET_CORNER=typical $(TARGETS_FLAT_CLOCK))
-	$(call target_run,flat_clock_fast,TARGET_CORNER=fast $(TARGETS_FLAT_CLOCK))
+	$(call target_run,flat_clock_slow,TARGET_CORNER=slow $(call targets_flat,SS) $(TARGETS_FLAT_CLOCK))
+	$(call target_run,flat_clock_typical,TARGET_CORNER=typical $(call targets_flat,TT) $(TARGETS_FLAT_CLOCK))
+	$(call target_run,flat_clock_fast,TARGET_CORNER=fast $(call targets_flat,FF) $(TARGETS_FLAT_CLOCK))
 
 # Flat setup at the slow corner and hold at the slow and fast corners, in both modes
-TARGETS_FLAT_TIMING = $(TARGETS_FLAT) $(TARGETS_STA) scripts/targets/flat_timing.tcl
+TARGETS_FLAT_TIMING = $(TARGETS_STA) scripts/targets/flat_timing.tcl
 
 target-flat-timing:
-	$(call target_run,flat_timing_func_slow,TARGET_MODE=func TARGET_CORNER=slow $(TARGETS_FLAT_TIMING))
-	$(call target_run,flat_timing_shift_slow,TARGET_MODE=shift TARGET_CORNER=slow $(TARGETS_FLAT_TIMING))
-	$(call target_run,flat_timing_func_fast,TARGET_MODE=func TARGET_CORNER=fast $(TARGETS_FLAT_TIMING))
-	$(call target_run,flat_timing_shift_fast,TARGET_MODE=shift TARGET_CORNER=fast $(TARGETS_FLAT_TIMING))
+	$(call target_run,flat_timing_func_slow,TARGET_MODE=func TARGET_CORNER=slow $(call targets_flat,SS) $(TARGETS_FLAT_TIMING))
+	$(call target_run,flat_timing_shift_slow,TARGET_MODE=shift TARGET_CORNER=slow $(call targets_flat,SS) $(TARGETS_FLAT_TIMING))
+	$(call target_run,flat_timing_func_fast,TARGET_MODE=func TARGET_CORNER=fast $(call targets_flat,FF) $(TARGETS_FLAT_TIMING))
+	$(call target_run,flat_timing_shift_fast,TARGET_MODE=shift TARGET_CORNER=fast $(call targets_flat,FF) $(TARGETS_FLAT_TIMING))
 
 # Each script on a bad input
 targets-selftest:
@@ -138,8 +142,8 @@ targets-selftest:
 	$(call target_expect_fail,ir_drop,TARGET_LEVEL=slice TARGET_LIMIT_PCT=1.0 TARGET_ODB=$(TARGET_SLICE_ODB) \
 	  TARGET_SDC=constraints/ahc_slice.sdc TARGET_POWER=tests/cases/targets/power_table_short_row.tsv \
 	  $(TARGETS_OPENROAD) scripts/targets/ir_drop.tcl,unparsed line)
-	$(call target_expect_fail,flat_clock,TARGET_CORNER=typical $(TARGETS_FLAT) \
+	$(call target_expect_fail,flat_clock,TARGET_CORNER=typical $(call targets_flat,TT) \
 	  TARGET_SLICE_SPEF=$(TARGETS_WORK)/selftest/no_such.spef $(TARGETS_STA) scripts/targets/flat_clock.tcl,no_such.spef)
-	$(call target_expect_fail,flat_timing,TARGET_CORNER=slow TARGET_MODE=func $(TARGETS_FLAT) \
+	$(call target_expect_fail,flat_timing,TARGET_CORNER=slow TARGET_MODE=func $(call targets_flat,SS) \
 	  TARGET_TOP_SPEF=$(TARGETS_WORK)/selftest/no_such.spef $(TARGETS_STA) scripts/targets/flat_timing.tcl,no_such.spef)
 	@echo "SELFTEST PASS: every target script failed on its bad input"
