@@ -29,7 +29,7 @@ bench:
 # Rebuild both levels to GDS from a clean checkout, then run sign-off and
 # the project's own checks. Every step runs, so the summary lists all misses.
 SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route slice-final slice-views \
-  top-synth top-floorplan top-place top-cts top-grt top-route top-final
+  top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-final
 SIGNOFF_CHECKS = signoff-slice signoff-cluster targets scan-shift xprop targets-selftest scan-shift-selftest xprop-selftest
 
 signoff:

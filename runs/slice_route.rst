@@ -109,3 +109,39 @@ machine took the rest of its 47 GB:
 The global-route database of slice-7 is kept, and detailed routing starts
 again from it. It needs about 30 GB at 8 threads, so it must run with no
 other large job beside it.
+
+slice-7 detailed route, run alone
+---------------------------------
+
+Detailed routing was started again from the global-route database with no
+other large job on the machine. It repeated the first two passes exactly
+(43,542 and 7,504 violations) and then converged:
+
+::
+
+   pass 2: 5491, pass 3: 437, pass 4: 102, pass 5: 75, then 62, 54, 52 ... 5, 3
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 3:31:35[h:]min:sec. CPU time: user 72151.59 sys 1081.66 (576%). Peak memory: 31286632KB.
+
+The final report (``make slice-final``) first stopped in the stock drop
+analysis of VSS (``[ERROR PSM-0069] Check connectivity failed on VSS``),
+which the flow now leaves out (``GND_NETS_VOLTAGES`` is empty). Sign-off's
+grid check found the cause: the bottom row's edge and fill cells are cut
+off from VSS (see the sign-off record). Figures of the final report, with
+extracted parasitics:
+
+=========================  ==================
+Figure (slice-7 final)     value
+=========================  ==================
+setup WNS at SS            -50.4 ps
+setup TNS                  -1.18 ns, 97 endpoints
+hold WNS                   +6.1 ps
+standard cells             80,452
+standard-cell area         12,056 um2
+utilization                54.4% (core less macros)
+VDD drop, stock analysis   56.5 mV (8.97%)
+=========================  ==================
+
+Setup lost 44 ps from global route (-6.5 ps) to the extracted layout. The
+stock drop figure feeds the grid from its pins and is not the
+specification's figure.

@@ -467,14 +467,29 @@ All six lie at two bends of one trunk net on the east half of the spine,
 where the double-width wire on M5 meets a via and the shape is no longer a
 rectangle. The antenna check found no violation.
 
+Route repair and final report
+-----------------------------
+
+``make top-route-eco`` (``flow/top/route_eco.tcl``) reads the routed
+database, collects the nets of the router's remaining violations, gives
+the trunk net a copy of its rule with single width on M5, and routes it
+again with ``global_route -start_incremental`` and ``detailed_route``:
+
+::
+
+   Route repair: 6 violations on 1 nets: clock_trunk_half1_2_net
+   [INFO DRT-0199]   Number of violations = 0.
+
+The final report (``make top-final-report``, slice views of top-5) read
+setup -6.8 ps (5 endpoints) and hold -14.3 ps (82 endpoints) over SS and FF
+with extracted parasitics, 88,778 standard cells in 12,754 um2, and 127 pins
+over a transition limit. The GDS merged with the routed slice's GDS
+(``pictures/top_layout_final.png``) went to sign-off, whose record lists the
+misses.
+
 Not run
 -------
 
-- A detailed route that completes, with its violation count and the
-  timing on its parasitics.
-- The run with the slice's own views (``build/slice``), from synthesis
-  through the tree and routing to fill, the final report and the GDS merged
-  with the slice's GDS. The views did not exist when this record was
-  written.
-- The picture of the final layout (``make top-layout-picture``), which needs
-  the merged GDS.
+- Flat timing and the flat clock measurement on the final netlists and
+  sign-off's parasitics.
+- A top run built from the routed slice's own views from synthesis on.

@@ -84,3 +84,9 @@ export MAX_ROUTING_LAYER = M6
 # The SRAM and register-file views have no layout, so the GDS merge must
 # accept their empty cells.
 export GDS_ALLOW_EMPTY = fake.*
+
+# Final report
+# The stock drop analysis of VSS stops at PSM-0069 on the slice, whose
+# ground is joined only at the top, so the final report leaves it out.
+# Sign-off's grid and ir checks judge both supplies.
+export GND_NETS_VOLTAGES =

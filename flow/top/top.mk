@@ -19,7 +19,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-final top-layout-picture top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-final top-final-report top-gds top-layout-picture top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline
 # Synthesis runs without it until the slice's views exist.
@@ -80,9 +80,21 @@ top-route:
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/routed.odb
 
+# Repair of the detailed router's last violations, from the routed database
+top-route-eco:
+	set -o pipefail; env MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  TOP_ROUTED=$(TOP_WORK)/routed.odb TOP_ROUTE_DRC=$(TOP_WORK)/reports/asap7/ahc_cluster/base/5_route_drc.rpt \
+	  TOP_ROUTE_ECO=$(TOP_RESULTS)/5_route.odb TOP_ROUTE_ECO_DRC=$(TOP_WORK)/reports/asap7/ahc_cluster/base/5_route_eco_drc.rpt \
+	  $(TOP_OPENROAD) flow/top/route_eco.tcl 2>&1 | tee $(TOP_WORK)/route_eco.log
+
 # Final report and the GDS merged with the slice's, from the routed database
-top-final:
+# The final report does not need the slice's GDS, so it can run first.
+top-final: top-final-report top-gds
+
+top-final-report:
 	$(TOP_FLOW) do-finish
+
+top-gds:
 	test -f $(or $(TOP_SLICE_GDS),build/slice/ahc_slice.gds)
 	$(TOP_FLOW) do-gds
 

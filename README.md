@@ -12,77 +12,91 @@ edge. The design is built in ASAP7 at 800 MHz and implemented at two levels,
 the slice `ahc_slice`, hardened once and placed eight times, and the top
 `ahc_cluster` in the spine between the two rows of slices.
 
-![Placed top with interim slice views (top-4)](runs/pictures/top_placement_interim.png)
-
-![Placed slice (slice-7)](runs/pictures/slice_placed_slice7.png)
+![Routed top with the eight slices merged (drt-2)](runs/pictures/top_layout_final.png)
 
 ## Targets and measured results
 
 All figures come from the runs in `runs/README.md`, each named in the last
 column. The testbench figures are from the sign-off bench run of commit
-4c001d1 (mutants-3), the slice figures from run slice-7 (commit db5497b), and the top
-figures from runs top-3 to grt-1 (commit 45e2333), which used interim slice
-views and are estimates.
+4c001d1 (mutants-3), the slice figures from run slice-7 and its detailed route (flow of commit
+db5497b), and the top figures from runs top-5 to drt-2, which were built
+against views of the slice's global-route database. The sign-off figures
+are from the first sign-off runs (signoff-1), which were stopped before
+their verdicts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice WNS -0.1 ps placed, -0.5 ps after the tree, -6.5 ps at global route; top -170.5 ps placed, +0.4 ps after the tree, +0.7 ps at global route (estimates) | slice-7, top-4, cts-6, grt-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | sign-off setup: slice -50.4 ps, cluster -29.7 ps; hold: cluster -10.4 ps func FF, -23.7 ps shift FF | signoff-1 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | mutants-3 |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | mutants-3 |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | mutants-3 |
 | slice utilization (core less macros) | 53% | 51.6% | slice-7 |
 | SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-3 |
-| cells per slice | about 27,000 | 76,233 placed | slice-7 |
-| cells of the top's own | about 16,000 | 67,581 placed | top-4 |
+| cells per slice | about 27,000 | 80,452 final | slice-7-route |
+| cells of the top's own | about 16,000 | 88,778 final; 51,833 after synthesis against the size check's 48,000 | drt-2, signoff-1 |
 | clock insertion, slice share | 230 ps | 302.1 / 227.5 / 188.0 ps at SS / TT / FF | slice-7 |
 | clock skew, slice share | 40 ps | 46.9 / 36.9 / 32.2 ps at SS / TT / FF | slice-7 |
 | clock insertion and skew of the top's registers, through the slice views | 595 ps and 100 ps | 723.5 / 573.3 / 495 ps and 101.2 / 82.4 / 75.5 ps at SS / TT / FF (estimates) | cts-6 |
 | channels between slices | at most 12 um | 9.828 um | top-3 |
 | spine global-route overflow | none | 0 (interim views) | grt-1 |
 | slice global-route overflow | none | 0 | slice-7 |
-| detailed route | no violation | slice 7,504 after two passes, top 23,030 after one; neither finished | slice-7, drt-1 |
+| detailed route | no violation | slice 0 (28 passes), top 0 after route repair | slice-7-route, drt-2 |
 | line and branch coverage | at least 90% | slice 99.7% and 99.0%, cluster 99.5% and 98.9% | coverage-2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 26 and 16, cluster 26 and 17 | mutants-3 |
 | scan shift through every chain | no lost or inverted bit | 72 chains pass | scan-5 |
 | no unknown control output after reset | none | none | xprop-1 |
 | static IR drop | 3% per rail | not run | |
-| setup and hold sign-off, both modes | no violation | not run | |
-| DRC and LVS | stock block's classes only | not run | |
+| setup and hold sign-off, both modes | no violation | missed at both levels (see above) | signoff-1 |
+| DRC and LVS | stock block's classes only | DRC not reached; LVS cluster passes, slice has VSS open at the bottom row | signoff-1 |
 
 ## Status
 
-The design is not signed off, and RTL freeze has not been declared.
+The design is not signed off. Figures and status are as of the commit that
+adds runs/signoff.rst.
+
+RTL freeze is declared: the RTL under `rtl/` as of commit cc7d401, which
+every run in this status used, is frozen. From here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 Closed: the specification and interface, three reviews with their fixes,
-both Murphi models (`make model` passes), the RTL of both levels at full size
-with `LINES` = 40, the self-checking testbench (all 12 runs pass under
-sign-off, coverage above 98% of lines and branches and every mutant bar met
-at both levels), placement of both
-levels on designed floorplans, the clock trees of both levels at TT and FF,
-global routing of both levels without overflow, the scan shift simulation of every
-chain and the four-state reset simulation.
+both Murphi models, the RTL of both levels at full size with `LINES` = 40,
+the self-checking testbench (all runs pass under sign-off, coverage above
+98% of lines and branches, every mutant bar met), floorplans, clock trees,
+global and detailed routing of both levels to zero violations, GDS of both
+levels with the slice merged into the top, the slice's hand-off views, the
+scan shift simulation on placed netlists and the four-state reset
+simulation. Sign-off's lock, design, bench, coverage, equiv, placement,
+parasitics, corners and power pass at both levels, and rtl, gatesim and lvs
+pass at the cluster (signoff-1).
 
-Open, each listed in `signoff/pending` with its figure:
+Open (runs/signoff.rst, signoff/pending):
 
-- The slice is 2.8 times and the top 4.2 times their planned cell counts, so
-  the slice outline is 195.8 x 130.4 um and the top's 817.0 x 408.5 um.
-- The slice's clock tree misses its insertion and skew shares at SS.
-- The top's clock tree misses the flat insertion and skew limits at SS
-  (cts-6, interim views), and its trunk alone takes about 430 ps to the
-  slice pins.
-- Neither level has a finished detailed route. The slice's was killed for
-  memory after two passes (slice-7), and the top's was stopped (drt-1).
-- The trial global route with the memory-side bus on the north edge
-  overflows along that edge, for a cause not yet found (top_route.rst).
+- Timing: slice setup -50.4 ps at SS; cluster setup -29.7 ps and hold
+  misses of up to 23.7 ps, partly from the change from the global-route
+  views, which the top was balanced to, to the routed slice's views.
+- Transition: 70 slice pins and 131 cluster pins over the 320 ps limit
+  (scan_out at the south channel mouths up to 877 ps), and a 65.7 ps clock
+  slew at TT in the slice.
+- The slice's bottom row of edge and fill cells is cut off from VSS (grid,
+  lvs), and 34 supply pins of late top cells are on no net.
+- Unlisted constant outputs, unread inputs and 179 crossings without a
+  `[[crossing]]` entry at the cluster; 12 slice scan ports without port
+  buffers.
+- Size: the slice is about three times and the top more than five times
+  their planned cell counts, and the cluster's synthesized netlist fails
+  the size check (51,833 against 48,000).
+- Clock trees miss their insertion limits at SS at both levels.
+- The global router blocks every layer over a slice instance, so the moved
+  memory bus of the ECO cannot use M7 over the north slices (top_route.rst).
+- Not run or not reached: drc, ir, mutants, levels and record in sign-off,
+  flat timing and flat clock, the target scripts and scan shift on the final
+  databases, and the ECO revision. The sign-off misses are not yet rows of
+  signoff/pending.
 
-Not run yet: the slice's and the top's final views and GDS, every full
-sign-off run, gate-level simulation, IR drop, flat timing and flat clock with
-extracted parasitics, and the ECO revision. The project's own target
-scripts ran only on placed data (runs/targets.rst).
-
-RTL freeze waits for the first full sign-off runs. At freeze the slice
-outline will be sized from slice-7's placed area at 53% utilization, which
-gives 193.48 x 129.06 um, and the top from it at 808.22 x 404.19 um.
+Sizing at 53% for the next pass: from slice-7's 11,428 um2 of placed
+standard cells the slice outline is 193.48 x 129.06 um (24,971 um2), and the
+top from it 808.22 x 404.19 um (0.3267 mm2). The built outlines are
+195.80 x 130.41 um and 817.02 x 408.51 um.
 
 ## Documents
 
@@ -111,7 +125,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make model` | the two Murphi models, outside continuous integration |
 | `make slice-synth slice-floorplan slice-place` | the slice through placement and setup repair, each stage from the saved database of the one before |
 | `make slice-cts slice-grt slice-route slice-final slice-views` | the slice's clock tree, routing, GDS and hand-off views |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | the top, with the slice views under `build/slice` |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-final` | the top, with the slice views under `build/slice` |
 | `make signoff` | both levels from a clean checkout to GDS, then sign-off and the project's own checks, outside continuous integration |
 | `make targets` | the project's own checks of the targets that sign-off doesn't measure |
 | `make scan-shift xprop` | the scan shift simulation and the four-state reset simulation |

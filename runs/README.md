@@ -36,6 +36,13 @@ column.
 | targets-dev | both levels | 5959b42 | own target scripts on placed data | | | | | | | | targets.rst |
 | mutants-3 | both levels | 4c001d1 | mutants | | | | | | | | mutants.rst |
 | coverage-2 | both levels | 4c001d1 | coverage | | | | | | | | coverage.rst |
+| slice-7-route | slice | db5497b | detailed route alone, final report and GDS, views | -50.4 final | -1.18 final | +6.1 final | 0 | 0 after 28 passes | 80,452 | 12,056 | slice_route.rst |
+| top-5 | top | cc7d401 | placement with the slice-7 floorplan and global-route views | +6.9 | 0.0 | +35.8 | not routed | not routed | 68,393 | 11,275 | top_placement.rst |
+| cts-7 | top | cc7d401 | clock tree and repair on top-5 | +0.5 | | +9.9 | not routed | not routed | | | top_route.rst |
+| grt-2 | top | cc7d401 | global route and repair on cts-7 | +0.2 | 0.0 | +7.7 | 0 | not routed | 88,778 | 12,754 | top_route.rst |
+| drt-2 | top | cc7d401 | detailed route of grt-2, route repair, final report, GDS | -6.8 final | -0.015 final | -14.3 final | 0 | 6, then 0 after repair | 88,778 | 12,754 | top_route.rst |
+| north-2 | top | cc7d401 | north-edge trial on top-5, pins clear of the straps | | | | 153,396 | | | | top_route.rst |
+| signoff-1 | both levels | cc7d401 | first sign-off runs, stopped before their verdicts | | | | | | | | signoff.rst |
 | model-1 | models | 4881b02 | make model | | | | | | | | model/README.rst |
 
 The runs top-1 and top-2 used a stand-in abstract of the slice at the
