@@ -73,3 +73,59 @@ output_ns = [0.0, 4.0]
 name = "reg_clk"
 modes = ["shift"]
 input_ns = [0.0, 0.1]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = [
+  "fab_rsp0_flit[87]", "fab_rsp0_flit[88]", "fab_rsp0_flit[89]", "fab_rsp0_flit[90]", "fab_rsp0_flit[91]",
+  "fab_rsp0_flit[92]", "fab_rsp0_flit[93]", "fab_rsp0_flit[94]", "fab_rsp0_flit[95]",
+  "fab_rsp1_flit[87]", "fab_rsp1_flit[88]", "fab_rsp1_flit[89]", "fab_rsp1_flit[90]", "fab_rsp1_flit[91]",
+  "fab_rsp1_flit[92]", "fab_rsp1_flit[93]", "fab_rsp1_flit[94]", "fab_rsp1_flit[95]",
+]
+reason = "Bits 95:87 of a response flit are reserved and 0 (Interface of the atomic home cluster, Response flit). Each response output register drives them from a constant, so synthesis ties them low."
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "Registers are 32-bit words, and bits 1:0 of the byte address on the register port are ignored (Interface of the atomic home cluster, Register port). The register port captures only csr_addr[15:2]."
+
+# Register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_control.acknowledge"]
+reason = "The four-phase request and acknowledge are levels launched from flops. Each enters its own two-flop synchronizer, u_request_sync in the core domain and u_acknowledge_sync in the register-port domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.command_write", "u_register_port.command_address", "u_register_port.command_wdata"]
+to = ["u_register_control.write_q", "u_register_control.address_q", "u_register_control.wdata_q"]
+reason = "The register port loads the command in the cycle that it raises the request and holds it until the acknowledge returns. The core domain captures it only in its idle state, once the synchronized request is high."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_control.read_data"]
+to = ["u_register_port.csr_rdata"]
+reason = "The core domain loads the read data in the cycle that it raises the acknowledge and keeps it until the next access. The register port captures it only when the synchronized acknowledge is high while its request is high."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_sync.first_stage"]
+reason = "The core reset is asynchronous and enters only its two-flop synchronizer in the core domain, whose output is distributed as a registered synchronous reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_control.u_reg_sync.first_stage"]
+reason = "The register-port reset is asynchronous and enters only its two-flop synchronizer in the register-port domain, which core_clk clocks in shift through the test clock multiplexer."
+
+# Slice abstract
+[[crossing]]
+scheme = "static"
+from = [
+  "g_slice[*].u_slice.mreq_addr[0]", "g_slice[*].u_slice.mreq_addr[1]", "g_slice[*].u_slice.mreq_addr[2]",
+  "g_slice[*].u_slice.mreq_addr[3]", "g_slice[*].u_slice.mreq_addr[4]", "g_slice[*].u_slice.mreq_addr[5]",
+]
+reason = "Bits 5:0 of a slice's line address are tied low inside the slice, so its timing model gives these pins no arc and they appear asynchronous here. They never change, and the write merge FIFOs store them as 0."

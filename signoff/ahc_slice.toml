@@ -52,3 +52,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops before placement and stitched into 8 chains after global placement"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["mreq_addr[0]", "mreq_addr[1]", "mreq_addr[2]", "mreq_addr[3]", "mreq_addr[4]", "mreq_addr[5]"]
+reason = "Memory requests carry the address of a 64-byte line. Both values that the request register loads, the victim's line and the missed line, end in six zero bits, so synthesis ties bits 5:0 low."
+
+[[allow]]
+what = "constant_output"
+names = [
+  "rsp_flit[87]", "rsp_flit[88]", "rsp_flit[89]", "rsp_flit[90]", "rsp_flit[91]",
+  "rsp_flit[92]", "rsp_flit[93]", "rsp_flit[94]", "rsp_flit[95]",
+]
+reason = "Bits 95:87 of a response flit are reserved and 0 (Interface of the atomic home cluster, Response flit). The response register loads them from a constant, so synthesis ties them low."
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The slice runs on core_clk alone and has no test clock multiplexer, and its clock gates open on scan_en. No slice logic depends on test_mode, which the top uses only to select the register-port clock."

@@ -15,7 +15,8 @@ unset_timing_derate
 set_units -time ps
 
 # Collect the arrival at every register and SRAM clock pin
-# Clock gates are cells of the tree, not sinks.
+# Clock gates are cells of the tree, not sinks. Pin properties come in the
+# user's time unit, ps here.
 set sinks {}
 set gates 0
 foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -28,7 +29,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   if {![string is double -strict $arrival]} {
     cannot_measure $target "no clock arrival at [get_full_name $pin]"
   }
-  lappend sinks [list [expr {$arrival * 1e12}] [get_full_name $pin] $cell]
+  lappend sinks [list $arrival [get_full_name $pin] $cell]
 }
 if {[llength $sinks] == 0} {
   cannot_measure $target "no register clock pin on core_clk"
