@@ -208,3 +208,31 @@ What was not exercised: a routed signal via (the routing self-test adds a
 wire without vias), the IR script's reading of a real signoff power table,
 the utilization script's reading of a real signoff report, and every flat
 figure.
+
+Runs on the final data (targets-2)
+----------------------------------
+
+``make targets`` ran on slice-7's and drt-2's final databases with the
+final netlists, parasitics and power tables of sign-off (signoff-1 copies
+for the flat runs, signoff-2 for utilization). The flat results are in
+``signoff.rst`` (flat-1).
+
+=====================  =========  ==========================================================================
+Script                 Result     Figures
+=====================  =========  ==========================================================================
+utilization            PASS       54.4% against 53%; signoff's utilisation_pct 60.5% (cells, taps and macros over the core)
+slvt                   PASS       slice 12.2%, top 7.4%, block 11.6% of cells against 28%
+channels               PASS       widest channel 9.828 um against 12 um
+pins                   FAIL       slice power pins also on M1, M2 and M5 beside the M6 pins; 232 top south pins at x = 199 um, outside 60 um of the west column
+routing layers, slice  PASS       signal on M2 to M6, power on M1, M2, M5 and M6
+routing layers, top    FAIL       power also on M5 (302 shapes, the spine's straps)
+IR drop, slice         FAIL       cannot measure: the solver stopped on VSS (PSM-0069), the bottom row's open
+IR drop, top           not run    stopped with the make run that failed before it
+flat clock, flat timing see signoff.rst
+=====================  =========  ==========================================================================
+
+These runs read the utilization report of a real sign-off run and a real
+power table for the first time. The flat clock script's first run showed
+two faults of its own (ps read as seconds, and register-port sinks that
+reg_clk clocks in func counted as core_clk's), both mended before the
+figures in ``signoff.rst``. Its self-test on a missing SPEF still holds.

@@ -6,6 +6,9 @@
 set corner $::env(SLICE_CORNER)
 set suffix [dict get {slow SS typical TT fast FF} $corner]
 set database $::env(SLICE_RESULTS)/4_cts.odb
+if {[info exists ::env(SLICE_CLOCK_ODB)]} {
+  set database $::env(SLICE_CLOCK_ODB)
+}
 set insertion_limit 230.0
 set skew_limit 40.0
 
@@ -26,8 +29,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(SLICE_CLOCK_SPEF)]} {
+  read_spef $::env(SLICE_CLOCK_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Arrival at every sink
 set arrivals {}

@@ -86,7 +86,8 @@ export MAX_ROUTING_LAYER = M6
 export GDS_ALLOW_EMPTY = fake.*
 
 # Final report
-# The stock drop analysis of VSS stops at PSM-0069 on the slice, whose
-# ground is joined only at the top, so the final report leaves it out.
-# Sign-off's grid and ir checks judge both supplies.
+# The stock drop analysis of VSS stops at PSM-0069 on the slice, because
+# the bottom row's rail reaches no VSS port until the ECO removes that row,
+# so the final report leaves it out. Sign-off's grid and ir checks judge
+# both supplies.
 export GND_NETS_VOLTAGES =

@@ -21,7 +21,7 @@ SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_RESULTS=$(SLICE_RESULTS) SLICE_REPORTS=$(SLICE_REPORTS) \
   SLICE_SDC=constraints/ahc_slice.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-final slice-views
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-eco slice-eco-route slice-final slice-clock-final slice-views
 
 # Each stage restarts from the saved database of the stage before, so run
 # them in order: synth, floorplan, place, cts.
@@ -63,11 +63,46 @@ slice-grt:
 # Detailed route and fill cells
 slice-route:
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_WORK)/routed.odb
+
+# Sign-off ECO on the routed database: the bottom row, scan port buffers,
+# clock slew, electrical and timing repair, and the changed nets routed again
+SLICE_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+slice-eco:
+	mkdir -p $(SLICE_REPORTS)/eco
+	rm -f $(SLICE_REPORTS)/eco/route_pins.txt
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(SLICE_WORK)/routed.odb \
+	  EXTRACT_OUTPUT=$(SLICE_REPORTS)/eco/routed.spef $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/extract.log
+	set -o pipefail; env $(SLICE_REPORT_ENV) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	  SLICE_ROUTED=$(SLICE_WORK)/routed.odb SLICE_ECO_SPEF=$(SLICE_REPORTS)/eco/routed.spef \
+	  SLICE_ECO_OUTPUT=$(SLICE_REPORTS)/eco/global_route.odb \
+	  SLICE_ECO_REPORTS=$(SLICE_REPORTS)/eco FILL_CELLS="$(SLICE_FILL_CELLS)" \
+	  $(SLICE_OPENROAD) flow/slice/eco.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/eco.log
+	$(MAKE) --no-print-directory slice-eco-route
+
+# Detailed route of the ECO, from its global route
+slice-eco-route:
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	  ECO_ROUTE_INPUT=$(SLICE_REPORTS)/eco/global_route.odb ECO_ROUTE_OUTPUT=$(SLICE_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(SLICE_REPORTS)/eco/route_drc.rpt ECO_ROUTE_LOG=$(SLICE_REPORTS)/eco/route.log \
+	  ECO_ROUTE_PINS=$(SLICE_REPORTS)/eco/route_pins.txt \
+	  flow/common/eco_route.sh $(SLICE_OPENROAD)
 
 # Metal fill, final report with parasitics, and GDS
 slice-final:
 	$(SLICE_FLOW) do-finish
 	$(SLICE_FLOW) do-gds
+
+# Insertion and skew of the routed slice at every corner, with the final
+# parasitics of one extraction
+slice-clock-final:
+	mkdir -p $(SLICE_REPORTS)
+	set -o pipefail; for corner in slow typical fast; do \
+	  env $(SLICE_REPORT_ENV) SLICE_CORNER=$$corner SLICE_CLOCK_ODB=$(SLICE_RESULTS)/6_final.odb \
+	    SLICE_CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef $(SLICE_OPENROAD) flow/slice/clock_report.tcl || exit 1; \
+	done 2>&1 | tee $(SLICE_REPORTS)/clock_final.log
 
 # Hand-off views for the top: LEF, GDS, and Liberty written one corner per
 # session from the routed database and its parasitics. The abstract's

@@ -19,7 +19,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-final top-final-report top-gds top-layout-picture top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-final top-final-report top-connect top-gds top-layout-picture top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline
 # Synthesis runs without it until the slice's views exist.
@@ -86,10 +86,42 @@ top-route-eco:
 	  TOP_ROUTED=$(TOP_WORK)/routed.odb TOP_ROUTE_DRC=$(TOP_WORK)/reports/asap7/ahc_cluster/base/5_route_drc.rpt \
 	  TOP_ROUTE_ECO=$(TOP_RESULTS)/5_route.odb TOP_ROUTE_ECO_DRC=$(TOP_WORK)/reports/asap7/ahc_cluster/base/5_route_eco_drc.rpt \
 	  $(TOP_OPENROAD) flow/top/route_eco.tcl 2>&1 | tee $(TOP_WORK)/route_eco.log
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/repaired.odb
+
+# Sign-off ECO on the repaired database with the slice's routed views:
+# supply connections, electrical, setup and hold repair in func and hold in
+# shift, and the changed nets routed again
+TOP_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+top-eco:
+	mkdir -p $(TOP_REPORTS)/eco
+	rm -f $(TOP_REPORTS)/eco/route_pins.txt
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_WORK)/repaired.odb \
+	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/routed.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/extract.log
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  MIN_CLK_ROUTING_LAYER=M4 TOP_ROUTED=$(TOP_WORK)/repaired.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco/routed.spef \
+	  TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
+	  TOP_ECO_SLICE_VIEWS=$(or $(TOP_ECO_SLICE_VIEWS),build/slice) TOP_SDC=constraints/ahc_cluster.sdc \
+	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
+	$(MAKE) --no-print-directory top-eco-route
+
+# Detailed route of the ECO, from its global route
+top-eco-route:
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/global_route.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/route.log \
+	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/route_pins.txt \
+	  flow/common/eco_route.sh $(TOP_OPENROAD)
 
 # Final report and the GDS merged with the slice's, from the routed database
 # The final report does not need the slice's GDS, so it can run first.
-top-final: top-final-report top-gds
+top-final: top-final-report top-connect top-gds
+
+# Supply connections of cells added after the grid, in the final database
+top-connect:
+	env TOP_CONNECT_ODB=$(TOP_RESULTS)/6_final.odb $(TOP_OPENROAD) flow/top/connect.tcl
 
 top-final-report:
 	$(TOP_FLOW) do-finish

@@ -66,8 +66,10 @@ proc read_corner_libraries {name corner} {
   set suffix [dict get {slow SS typical TT fast FF} $corner]
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
   foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_2*]
+    # Read the files that the platform names, since the FF folder also holds
+    # a later SIMPLE library
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_${date}.lib*]
       if {[llength $found] != 1} {
         cannot_measure $name "[llength $found] Liberty files for ${group} ${vt}VT at $suffix"
       }

@@ -19,10 +19,21 @@ set_units -time ps
 # user's time unit, ps here.
 set sinks {}
 set gates 0
+set other_clock 0
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $cell]} {
     incr gates
+    continue
+  }
+
+  # Skip the register-port domain, which reg_clk clocks in func
+  set clock_names {}
+  foreach clock [get_property $pin clocks] {
+    lappend clock_names [get_name $clock]
+  }
+  if {"core_clk" ni $clock_names} {
+    incr other_clock
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
@@ -35,7 +46,7 @@ if {[llength $sinks] == 0} {
   cannot_measure $target "no register clock pin on core_clk"
 }
 set sinks [lsort -real -index 0 $sinks]
-puts "Sinks on core_clk: [llength $sinks], clock gates left out: $gates"
+puts "Sinks on core_clk: [llength $sinks], clock gates left out: $gates, sinks of another clock left out: $other_clock"
 
 # Split the arrivals by level for the budget
 foreach level {top slice} {

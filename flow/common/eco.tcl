@@ -1,0 +1,152 @@
+# Sign-off ECO procedures
+
+# Load the cells of each corner, with the macros' typical views at all three
+# The corners are named as the flow names them: slow, typical, fast.
+proc eco_load_libraries {macro_libs} {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  define_corners slow typical fast
+  foreach {corner suffix} {slow SS typical TT fast FF} {
+    foreach vt {L R SL} {
+      foreach pattern [list AO_${vt}VT_${suffix}_nldm_211120 INVBUF_${vt}VT_${suffix}_nldm_220122 \
+        OA_${vt}VT_${suffix}_nldm_211120 SIMPLE_${vt}VT_${suffix}_nldm_211120 SEQ_${vt}VT_${suffix}_nldm_220123] {
+        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${pattern}.lib*]
+        if {[llength $files] != 1} {
+          error "eco.tcl: found [llength $files] files for asap7sc7p5t_${pattern}"
+        }
+        read_liberty -corner $corner [lindex $files 0]
+      }
+    }
+    foreach lib $macro_libs {
+      set file [dict get $lib $corner]
+      if {![file exists $file]} {
+        error "eco.tcl: no view $file"
+      }
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Read one parasitics file a corner
+proc eco_read_parasitics {folder} {
+  foreach {corner name} {slow SS typical TT fast FF} {
+    set file $folder/$name.spef
+    if {![file exists $file]} {
+      error "eco.tcl: no parasitics $file"
+    }
+    puts "ECO: reading $file for the $corner corner"
+    read_spef -corner $corner $file
+  }
+}
+
+# Print the figures that the ECO works on
+proc eco_report {label} {
+  puts "ECO $label: setup, hold and total negative setup slack over every corner"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_check_types -max_slew -max_capacitance -violators > $::eco_folder/${label}_electrical.rpt
+  set file [open $::eco_folder/${label}_electrical.rpt]
+  set violations [llength [regexp -all -inline {VIOLATED} [read $file]]]
+  close $file
+  puts "ECO $label: $violations slew and load violations"
+}
+
+# Record each signal net's pins and each cell's master and place
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [list $nets $cells]
+}
+
+# Take the wires off every net whose pins changed or whose cells changed or moved
+proc eco_unroute_changed {snapshot} {
+  lassign $snapshot nets cells
+  set block [ord::get_db_block]
+  set changed_cells 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
+        set moved 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr unrouted
+    }
+  }
+  foreach inst [$block getInsts] {
+    set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
+      incr changed_cells
+    }
+  }
+  puts "ECO: $changed_cells new, resized or moved cells, $unrouted nets to route again"
+  return $unrouted
+}
+
+# Remove the fill and decap cells, which the flow put in every gap
+proc eco_remove_fill {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "ECO: removed $removed fill and decap cells"
+}
+
+# Legalize only the new and resized cells
+# The others are locked, so that their wires stay valid.
+proc eco_legalize {snapshot} {
+  lassign $snapshot nets cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {LOCKED FIRM COVER}} {
+      continue
+    }
+    set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    if {[dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}

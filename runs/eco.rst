@@ -1,0 +1,75 @@
+Sign-off ECO of the routed slice
+================================
+
+The first sign-off run of the slice (signoff-1) left five kinds of miss
+that need no new placement: the bottom row cut off from VSS, 12 scan ports
+without a port buffer, 70 pins over the 320 ps transition limit, a clock
+net at 65.7 ps of slew at TT, and setup at -50.4 ps. ``make slice-eco``
+mends them on the routed database (``build/slice/routed.odb``, the copy of
+slice-7's detailed route) in three sessions: extraction
+(``flow/common/extract.tcl``), the edits with the incremental global route
+(``flow/slice/eco.tcl``), and the detailed route of the changed nets
+(``flow/common/eco_route.sh``). The top has the same stages in
+``make top-eco``.
+
+Edits (slice-eco-1)
+-------------------
+
+The figures are those that ``eco.tcl`` printed, with the extracted
+parasitics of the routed slice at SS, TT and FF in one session. New nets
+carry no wire parasitics until they are routed (EST-0027), so the figures
+after repair are estimates.
+
+==================================  =====================================================
+Step                                Result
+==================================  =====================================================
+before                              setup -50.4 ps, TNS -1,222.2 ps, hold +7.4 ps, 70 slew and load violations
+bottom row                          118 taps, decaps and the edge cell, and its two VSS rail shapes removed
+scan ports                          12 buffers (BUFx4) between the ports and the first flop or the output gate
+clock slew (55 ps at TT)            clkbuf_leaf_290 BUFx8 to BUFx12f; three second-level buffers BUFx12f to BUFx24, still over 55 ps at the largest size
+repair_design                       43 buffers in 56 nets, 3 cells resized
+repair_timing, setup                139 cells resized (121 to a faster Vt, 18 up)
+repair_timing, hold                 1 buffer
+after                               setup +10.0 ps, TNS 0, hold +8.3 ps, no slew or load violation
+legalization                        193 new, resized or moved cells, 3.6 um at most; 541 nets to route again
+==================================  =====================================================
+
+The bottom row lies on the outline. Its VSS rail runs along the die's
+lower edge, where the grid placed no via to the M5 straps, so its cells
+reached no VSS port. It held only taps, decaps and the edge cell, and the
+row above has taps of its own in the n-well that both rows share, so the
+row was removed rather than given vias that would reach past the outline.
+
+Detailed route
+--------------
+
+=========  ======================================================================  ==============================
+Try        What ran                                                                Outcome
+=========  ======================================================================  ==============================
+1          extraction, edits, fill removed, detailed route in one session          stopped: "Completing 30% with 1500864 violations", 39 GB
+2          as 1, with the fill put back before the detailed route                  stopped: "Completing 30% with 1500753 violations", 38 GB
+3          extraction in a session of its own                                      "Completing 40% with 2310 violations"; then "[ERROR DRT-1231] Pin u_wbuf.g_entry\[14\].g_word\[2\].data_q\[22\]$_DFF_P_/SE does not have access point"
+route 1    the global-route database of try 3, with net16381 (that SE pin) routed again   pass 0: 6,755 violations; pass 1 at 3,818 after 60%, then killed by the kernel for memory (32.6 GB) while sign-off of the cluster ran beside it
+=========  ======================================================================  ==============================
+
+Tries 1 and 2 differ from try 3 only in where extraction ran, so the
+extraction stays in a session of its own. A pin that stops the router
+(DRT-1231) is on an untouched flop whose neighbours are the same as in the
+routed database, so ``eco_route.sh`` routes the net of each such pin again
+and starts over, up to six times. The slice's detailed route needs about
+32 GB, so it must run alone.
+
+The ECO's detailed route was not finished in this session, so the slice's
+final database, GDS and views, and the sign-off run signoff-2, are still
+those of slice-7.
+
+Top supply connections
+----------------------
+
+Sign-off's grid check found 34 supply pins of the trunk and route-repair
+cells on no net. ``global_connect`` skips cells marked do-not-touch
+("[WARNING ODB-0383] clock_trunk_root is marked do not touch and will be
+skipped in global connections"), as the trunk's are. ``make top-connect``
+lifts the mark around ``global_connect`` in the final database and fails if
+any supply pin is left on no net: 17 do-not-touch cells were connected, and
+no wire changed. signoff-2 of the cluster ran on that database.

@@ -21,22 +21,23 @@ column. The testbench figures are from the sign-off bench run of commit
 4c001d1 (mutants-3), the slice figures from run slice-7 and its detailed route (flow of commit
 db5497b), and the top figures from runs top-5 to drt-2, which were built
 against views of the slice's global-route database. The sign-off figures
-are from the first sign-off runs (signoff-1), which were stopped before
-their verdicts.
+are from signoff-2, the first run of every check on both levels, and the
+flat figures from flat-1 on the same netlists and parasitics. Both are
+recorded in runs/signoff.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | sign-off setup: slice -50.4 ps, cluster -29.7 ps; hold: cluster -10.4 ps func FF, -23.7 ps shift FF | signoff-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | sign-off setup: slice -50.4 ps, cluster -29.7 ps; hold: cluster -10.4 ps func FF, -23.7 ps shift FF; flat setup -54.4 ps | signoff-2, flat-1 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | mutants-3 |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | mutants-3 |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | mutants-3 |
-| slice utilization (core less macros) | 53% | 51.6% | slice-7 |
-| SLVT share | at most 28% | 7.5% slice, 1.7% top | slice-3, top-3 |
+| slice utilization (core less macros) | 53% | 54.4% routed (sign-off's utilisation_pct 60.5%) | targets-2 |
+| SLVT share | at most 28% | 12.2% slice, 7.4% top, 11.6% block | targets-2 |
 | cells per slice | about 27,000 | 80,452 final | slice-7-route |
 | cells of the top's own | about 16,000 | 88,778 final; 51,833 after synthesis against the size check's 48,000 | drt-2, signoff-1 |
-| clock insertion, slice share | 230 ps | 302.1 / 227.5 / 188.0 ps at SS / TT / FF | slice-7 |
-| clock skew, slice share | 40 ps | 46.9 / 36.9 / 32.2 ps at SS / TT / FF | slice-7 |
-| clock insertion and skew of the top's registers, through the slice views | 595 ps and 100 ps | 723.5 / 573.3 / 495 ps and 101.2 / 82.4 / 75.5 ps at SS / TT / FF (estimates) | cts-6 |
+| clock insertion, slice share | 230 ps | 293.0 / 221.4 / 183.4 ps at SS / TT / FF, routed | slice-7-route |
+| clock skew, slice share | 40 ps | 48.8 / 37.5 / 32.9 ps at SS / TT / FF, routed | slice-7-route |
+| flat clock insertion and skew from core_clk | 595 ps and 100 ps | 763.3 / 620.3 ps and 87.5 / 64.9 ps at SS / TT | flat-1 |
 | channels between slices | at most 12 um | 9.828 um | top-3 |
 | spine global-route overflow | none | 0 (interim views) | grt-1 |
 | slice global-route overflow | none | 0 | slice-7 |
@@ -45,14 +46,14 @@ their verdicts.
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 26 and 16, cluster 26 and 17 | mutants-3 |
 | scan shift through every chain | no lost or inverted bit | 72 chains pass | scan-5 |
 | no unknown control output after reset | none | none | xprop-1 |
-| static IR drop | 3% per rail | not run | |
-| setup and hold sign-off, both modes | no violation | missed at both levels (see above) | signoff-1 |
-| DRC and LVS | stock block's classes only | DRC not reached; LVS cluster passes, slice has VSS open at the bottom row | signoff-1 |
+| static IR drop | 3% per rail | cluster 0.24% with ideal supplies at the M9 pins; slice VSS not computed (bottom-row open) | signoff-2 |
+| setup and hold sign-off, both modes | no violation | missed at both levels (see above) | signoff-2 |
+| DRC and LVS | stock block's classes only | slice DRC passes, cluster DRC fails in four classes (V6 spacing in the grid, M6 and M4 widths); cluster LVS passes, slice has a VSS open at the bottom row | signoff-2 |
 
 ## Status
 
 The design is not signed off. Figures and status are as of the commit that
-adds runs/signoff.rst.
+adds runs/eco.rst.
 
 RTL freeze is declared: the RTL under `rtl/` as of commit cc7d401, which
 every run in this status used, is frozen. From here on an RTL change needs a
@@ -65,33 +66,46 @@ the self-checking testbench (all runs pass under sign-off, coverage above
 global and detailed routing of both levels to zero violations, GDS of both
 levels with the slice merged into the top, the slice's hand-off views, the
 scan shift simulation on placed netlists and the four-state reset
-simulation. Sign-off's lock, design, bench, coverage, equiv, placement,
-parasitics, corners and power pass at both levels, and rtl, gatesim and lvs
-pass at the cluster (signoff-1).
+simulation. Sign-off has run every check on both levels in both modes
+(signoff-2). At the slice, 20 checks pass, drc among them; at the cluster,
+22 pass, among them lvs, grid, ir, crossings and structure. The flat timing
+and flat clock scripts and the other target scripts have run on the final
+data (flat-1, targets-2).
 
 Open (runs/signoff.rst, signoff/pending):
 
 - Timing: slice setup -50.4 ps at SS; cluster setup -29.7 ps and hold
-  misses of up to 23.7 ps, partly from the change from the global-route
-  views, which the top was balanced to, to the routed slice's views.
-- Transition: 70 slice pins and 131 cluster pins over the 320 ps limit
-  (scan_out at the south channel mouths up to 877 ps), and a 65.7 ps clock
-  slew at TT in the slice.
-- The slice's bottom row of edge and fill cells is cut off from VSS (grid,
-  lvs), and 34 supply pins of late top cells are on no net.
-- Unlisted constant outputs, unread inputs and 179 crossings without a
-  `[[crossing]]` entry at the cluster; 12 slice scan ports without port
-  buffers.
+  misses of up to 23.7 ps; flat setup -54.4 ps in func and -2.48 ns in
+  shift, where the slice's scan-enable chain of 25 buffers (about 3 ns)
+  meets the constraints' 4 ns scan input budget.
+- Transition: 70 slice pins and 131 cluster pins over 320 ps (scan_out at
+  the south channel mouths up to 877 ps), and clock slew over 60 ps at TT in
+  both levels (65.7 ps slice, 137.4 ps cluster).
+- The slice's bottom row is cut off from VSS (grid, lvs, ir).
+- The slice's rtl check fails with 559 netlist registers that it cannot
+  pair with the RTL; equiv and gatesim pass. Cause not found.
+- Cluster drc: 125,527 V6 spacing markers in the grid's via arrays (the
+  cut pitch between M6 and M7), 1,861 M6 widths over 640 nm, and 11 width
+  markers at the trunk's double-width wires.
+- 96 cluster endpoints are timed in no mode (north FIFO bits that store the
+  slices' tied address bits); levels waits for a passing slice.
 - Size: the slice is about three times and the top more than five times
-  their planned cell counts, and the cluster's synthesized netlist fails
-  the size check (51,833 against 48,000).
-- Clock trees miss their insertion limits at SS at both levels.
+  their planned cell counts, and the cluster's netlist fails the size check
+  (51,833 against 48,000).
+- Clock insertion misses 595 ps flat at SS (763.3 ps) and TT (620.3 ps).
+- The sign-off ECO stages (`make slice-eco`, `make top-eco`) are written.
+  The slice's edits and global route ran (setup +10.0 ps estimated, no
+  slew violation), and its detailed route was stopped by the kernel for
+  memory while sign-off ran beside it (runs/eco.rst). The top's has not run.
+  Neither is yet in `make signoff`.
 - The global router blocks every layer over a slice instance, so the moved
-  memory bus of the ECO cannot use M7 over the north slices (top_route.rst).
-- Not run or not reached: drc, ir, mutants, levels and record in sign-off,
-  flat timing and flat clock, the target scripts and scan shift on the final
-  databases, and the ECO revision. The sign-off misses are not yet rows of
-  signoff/pending.
+  memory bus of the ECO revision cannot use M7 over the north slices
+  (top_route.rst).
+- Target scripts: pin sides (slice power pins beside M6, south pins at
+  x = 199 um) and the top's power on M5 miss; the slice's IR script stops
+  on the VSS open.
+- Eight mutants survive within the bar at the slice and have no better test
+  yet.
 
 Sizing at 53% for the next pass: from slice-7's 11,428 um2 of placed
 standard cells the slice outline is 193.48 x 129.06 um (24,971 um2), and the
@@ -125,7 +139,8 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make model` | the two Murphi models, outside continuous integration |
 | `make slice-synth slice-floorplan slice-place` | the slice through placement and setup repair, each stage from the saved database of the one before |
 | `make slice-cts slice-grt slice-route slice-final slice-views` | the slice's clock tree, routing, GDS and hand-off views |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-final` | the top, with the slice views under `build/slice` |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-final` | the top, with the slice views under `build/slice`; top-final connects late cells' supplies |
+| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases, with their detailed route in `slice-eco-route` and `top-eco-route` |
 | `make signoff` | both levels from a clean checkout to GDS, then sign-off and the project's own checks, outside continuous integration |
 | `make targets` | the project's own checks of the targets that sign-off doesn't measure |
 | `make scan-shift xprop` | the scan shift simulation and the four-state reset simulation |
