@@ -88,6 +88,7 @@ flat timing, shift, SS           setup -2,475.9 ps, 64 endpoints; hold +3.2 ps
 flat timing, shift, FF           hold -23.7 ps, 73 endpoints
 flat clock, SS                   insertion 763.3 ps against 595, skew 87.5 ps against 100
 flat clock, TT                   insertion 620.3 ps against 595, skew 64.9 ps against 100
+flat clock, FF                   insertion 543.8 ps, skew 60.3 ps: met
 ===============================  =====================================================
 
 The shift setup miss is the path from the scan_en port, with the
@@ -98,5 +99,4 @@ report it. The flat clock's first run counted the register-port domain,
 which reg_clk clocks in func, and read the arrivals in ps as seconds. The
 script now keeps only core_clk's sinks (144,193, with 86 left out) and reads
 ps. Its fast corner first stopped on two Liberty files of one group in the
-FF folder; the scripts now read the files that the platform names, and
-that run is in ``targets.rst`` if it ended.
+FF folder; the scripts now read the files that the platform names.

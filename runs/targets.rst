@@ -227,7 +227,7 @@ pins                   FAIL       slice power pins also on M1, M2 and M5 beside 
 routing layers, slice  PASS       signal on M2 to M6, power on M1, M2, M5 and M6
 routing layers, top    FAIL       power also on M5 (302 shapes, the spine's straps)
 IR drop, slice         FAIL       cannot measure: the solver stopped on VSS (PSM-0069), the bottom row's open
-IR drop, top           not run    stopped with the make run that failed before it
+IR drop, top           PASS       VDD 0.857%, VSS 0.838% of 0.70 V against 2% (run alone, after the slice's failed)
 flat clock, flat timing see signoff.rst
 =====================  =========  ==========================================================================
 

@@ -37,7 +37,7 @@ recorded in runs/signoff.rst.
 | cells of the top's own | about 16,000 | 88,778 final; 51,833 after synthesis against the size check's 48,000 | drt-2, signoff-1 |
 | clock insertion, slice share | 230 ps | 293.0 / 221.4 / 183.4 ps at SS / TT / FF, routed | slice-7-route |
 | clock skew, slice share | 40 ps | 48.8 / 37.5 / 32.9 ps at SS / TT / FF, routed | slice-7-route |
-| flat clock insertion and skew from core_clk | 595 ps and 100 ps | 763.3 / 620.3 ps and 87.5 / 64.9 ps at SS / TT | flat-1 |
+| flat clock insertion and skew from core_clk | 595 ps and 100 ps | 763.3 / 620.3 / 543.8 ps and 87.5 / 64.9 / 60.3 ps at SS / TT / FF | flat-1 |
 | channels between slices | at most 12 um | 9.828 um | top-3 |
 | spine global-route overflow | none | 0 (interim views) | grt-1 |
 | slice global-route overflow | none | 0 | slice-7 |
@@ -46,7 +46,7 @@ recorded in runs/signoff.rst.
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 26 and 16, cluster 26 and 17 | mutants-3 |
 | scan shift through every chain | no lost or inverted bit | 72 chains pass | scan-5 |
 | no unknown control output after reset | none | none | xprop-1 |
-| static IR drop | 3% per rail | cluster 0.24% with ideal supplies at the M9 pins; slice VSS not computed (bottom-row open) | signoff-2 |
+| static IR drop | 3% per rail | cluster 0.24% in sign-off with ideal supplies at the M9 pins; top 0.86% VDD and 0.84% VSS against the 2% split (own script); slice VSS not computed (bottom-row open) | signoff-2, targets-2 |
 | setup and hold sign-off, both modes | no violation | missed at both levels (see above) | signoff-2 |
 | DRC and LVS | stock block's classes only | slice DRC passes, cluster DRC fails in four classes (V6 spacing in the grid, M6 and M4 widths); cluster LVS passes, slice has a VSS open at the bottom row | signoff-2 |
 
@@ -92,7 +92,8 @@ Open (runs/signoff.rst, signoff/pending):
 - Size: the slice is about three times and the top more than five times
   their planned cell counts, and the cluster's netlist fails the size check
   (51,833 against 48,000).
-- Clock insertion misses 595 ps flat at SS (763.3 ps) and TT (620.3 ps).
+- Clock insertion misses 595 ps flat at SS (763.3 ps) and TT (620.3 ps);
+  it is met at FF (543.8 ps), and skew is met at every corner.
 - The sign-off ECO stages (`make slice-eco`, `make top-eco`) are written.
   The slice's edits and global route ran (setup +10.0 ps estimated, no
   slew violation), and its detailed route was stopped by the kernel for
