@@ -73,3 +73,23 @@ skipped in global connections"), as the trunk's are. ``make top-connect``
 lifts the mark around ``global_connect`` in the final database and fails if
 any supply pin is left on no net: 17 do-not-touch cells were connected, and
 no wire changed. signoff-2 of the cluster ran on that database.
+
+Top ECO (top-eco-1)
+-------------------
+
+``make top-eco`` ran once on the repaired top (drt-2) with slice-7's views.
+With the extracted parasitics of all three corners in one session and the
+func constraints (scan_en left free), it began at setup -29.7 ps, hold
+-10.4 ps, TNS -101.2 ps and 131 slew and load violations, the figures that
+sign-off reported. repair_design inserted 353 buffers in 346 nets and
+resized 35 cells, and hold repair inserted 560 buffers, for setup +10.0 ps
+and hold +10.0 ps (estimates, since the new nets were not yet routed), with
+37 slew and load violations left. The run then stopped where it read the
+shift constraints into the same session::
+
+  Error: ahc_cluster.sdc, 112 csr_req already has an input delay with a
+  reference pin, which OpenSTA can't replace or unset: leave the port out of
+  the earlier set_input_delay
+
+The shift repair needs a session of its own, after the func repair's
+database is written. The top's final database is still drt-2's.

@@ -97,8 +97,10 @@ Open (runs/signoff.rst, signoff/pending):
 - The sign-off ECO stages (`make slice-eco`, `make top-eco`) are written.
   The slice's edits and global route ran (setup +10.0 ps estimated, no
   slew violation), and its detailed route was stopped by the kernel for
-  memory while sign-off ran beside it (runs/eco.rst). The top's has not run.
-  Neither is yet in `make signoff`.
+  memory while sign-off ran beside it (runs/eco.rst). The top's repaired
+  func timing (setup and hold +10.0 ps estimated, 37 slew violations left)
+  and then stopped at reading the shift constraints into the same session,
+  which OpenSTA refuses. Neither is yet in `make signoff`.
 - The global router blocks every layer over a slice instance, so the moved
   memory bus of the ECO revision cannot use M7 over the north slices
   (top_route.rst).

@@ -44,6 +44,7 @@ column.
 | north-2 | top | cc7d401 | north-edge trial on top-5, pins clear of the straps | | | | 153,396 | | | | top_route.rst |
 | signoff-1 | both levels | cc7d401 | first sign-off runs, stopped before their verdicts | | | | | | | | signoff.rst |
 | slice-eco-1 | slice | cc7d401 | sign-off ECO on slice-7's route: edits and global route done, detailed route killed for memory | +10.0 after repair (estimate) | 0.0 | +8.3 | | 6,755 after pass 0 | | | eco.rst |
+| top-eco-1 | top | cc7d401 | sign-off ECO on drt-2: func repair done, stopped at reading the shift constraints | +10.0 after repair (estimate) | 0.0 | +10.0 | | not routed | | | eco.rst |
 | signoff-2 | both levels | cc7d401 | every check on both levels and modes (cluster in four parts), slice-7 and drt-2 with supply connections | -50.4 slice, -29.7 cluster (SS) | -1.26 slice | -23.7 cluster shift FF | | slice 0 judged, cluster 4 rule classes | | | signoff.rst |
 | flat-1 | both levels | cc7d401 | flat timing and clock, nine netlists with extracted parasitics, one corner a session | -54.4 func SS | -11.24 | -10.4 func FF, -23.7 shift FF | | | | | signoff.rst |
 | targets-2 | both levels | cc7d401 | own target scripts on the final data | | | | | | | | targets.rst |
