@@ -52,8 +52,8 @@ recorded in runs/signoff.rst.
 
 ## Status
 
-The design is not signed off. Figures and status are as of the commit that
-adds runs/eco.rst.
+The design is not signed off. Figures and status are as of commit 8322818,
+and each figure names its run.
 
 RTL freeze is declared: the RTL under `rtl/` as of commit cc7d401, which
 every run in this status used, is frozen. From here on an RTL change needs a
