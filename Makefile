@@ -16,6 +16,7 @@ all: test
 -include model/model.mk
 -include scripts/targets/targets.mk
 -include tests/tests.mk
+-include tests/pdn/pdn.mk
 
 # Run what CI runs
 test:

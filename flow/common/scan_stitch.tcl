@@ -182,3 +182,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan stitch: chain $chain from scan_in\[$bit\] to scan_out\[$bit\], $length flops, inverting $inverting"
 }
 close $report
+
+# Buffer the scan ports
+# The ports were buffered before the chains existed, so each scan input now
+# meets its first flop and each scan output its AND gate directly. Sign-off
+# wants a buffer at every port; the legalizer moves each one off its pin.
+# The stitch changed nets behind the resizer's back, so its parasitics are
+# estimated again first (insert_buffer stops with EST-0104 otherwise).
+estimate_parasitics -placement
+set port_buffers 0
+foreach bterm [$stitch_block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+    -buffer_name scan_port_buffer_$port_buffers -net_name scan_port_net_$port_buffers
+  incr port_buffers
+}
+puts "Scan stitch: $port_buffers scan port buffers"

@@ -40,35 +40,39 @@ foreach row [$block getRows] {
     lappend bottom_row $row
   }
 }
-if {[llength $bottom_row] != 1} {
+if {[llength $bottom_row] > 1} {
   error "eco.tcl: found [llength $bottom_row] rows on the outline"
 }
-set bottom_box [[lindex $bottom_row 0] getBBox]
-set removed 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] || [$box yMin] != 0 || [$box xMin] < [$bottom_box xMin] || [$box xMax] > [$bottom_box xMax]} {
-    continue
+if {[llength $bottom_row] == 0} {
+  puts "ECO: no row on the outline (the floorplan removed it)"
+} else {
+  set bottom_box [[lindex $bottom_row 0] getBBox]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box yMin] != 0 || [$box xMin] < [$bottom_box xMin] || [$box xMax] > [$bottom_box xMax]} {
+      continue
+    }
+    if {![regexp {^(TAPCELL|DECAP|FILLER)} [[$inst getMaster] getName]] && ![string match PHY_EDGE* [$inst getName]]} {
+      error "eco.tcl: [$inst getName] ([[$inst getMaster] getName]) holds logic in the bottom row"
+    }
+    odb::dbInst_destroy $inst
+    incr removed
   }
-  if {![regexp {^(TAPCELL|DECAP|FILLER)} [[$inst getMaster] getName]] && ![string match PHY_EDGE* [$inst getName]]} {
-    error "eco.tcl: [$inst getName] ([[$inst getMaster] getName]) holds logic in the bottom row"
-  }
-  odb::dbInst_destroy $inst
-  incr removed
-}
-set rail_shapes 0
-foreach net [list [$block findNet VSS]] {
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if {[$shape yMin] < 0 && [$shape yMax] <= 20 && [$shape xMin] >= [$bottom_box xMin] - 100} {
-        odb::dbSBox_destroy $shape
-        incr rail_shapes
+  set rail_shapes 0
+  foreach net [list [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape yMin] < 0 && [$shape yMax] <= 20 && [$shape xMin] >= [$bottom_box xMin] - 100} {
+          odb::dbSBox_destroy $shape
+          incr rail_shapes
+        }
       }
     }
   }
+  odb::dbRow_destroy [lindex $bottom_row 0]
+  puts "ECO: bottom row removed with $removed cells and $rail_shapes rail shapes"
 }
-odb::dbRow_destroy [lindex $bottom_row 0]
-puts "ECO: bottom row removed with $removed cells and $rail_shapes rail shapes"
 
 # Take out the fill
 eco_remove_fill

@@ -56,5 +56,23 @@ foreach name [list $west_sram $east_sram $record_file] {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
+# Remove the bottom row
+# Its ground rail would lie on the outline, half outside the die, where the
+# grid puts no via to the M5 straps, so its taps and decaps were cut off
+# from VSS (sign-off's grid and lvs checks, run signoff-2). The row above
+# keeps its own taps in the n-well that both rows share, and its lower rail
+# is VDD inside the die.
+set bottom_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$core yMin]} {
+    lappend bottom_rows $row
+  }
+}
+if {[llength $bottom_rows] != 1} {
+  utl::error FLW 912 "Expected one row on the core's bottom edge, found [llength $bottom_rows]."
+}
+odb::dbRow_destroy [lindex $bottom_rows 0]
+puts "Removed the bottom row; [llength [$block getRows]] rows remain"
+
 # Swap every flop for its scan twin ahead of placement
 source flow/common/scan_swap.tcl

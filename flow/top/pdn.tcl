@@ -18,7 +18,13 @@ add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -of
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
-add_pdn_connect -grid core_grid -layers {M5 M8}
+# Each M5-M8 stack is cut to 8 rows of vias at a 78 nm pitch. With the
+# default pitch (66 nm) its V6 cuts stand 34 nm apart against the deck's
+# 45 nm (V6.S.1-2-3), and a stack across the whole 1.6 um M8 strap leaves an
+# M6 pad 1.55 um tall against the deck's 640 nm (M6.W.2). Both rules failed
+# in sign-off's drc on the first routed top (signoff-2); the test case
+# tests/cases/pdn_stack reproduces both and passes with these settings.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices' M6 power pins with M7 straps
