@@ -26,6 +26,66 @@ proc eco_load_libraries {macro_libs} {
   }
 }
 
+# Load every mode at every corner in one session
+# OpenSTA refuses to read a second SDC over the first (an input delay with a
+# reference pin can't be replaced), so each mode gets its own SDC read and
+# one scene a corner: the first mode's scenes are named slow, typical and
+# fast, the others MODE_slow and so on. The cells are read once, and each
+# scene names the files of its corner. Call before read_db; the SDC is read
+# with SIGNOFF_MODE set to each mode, after the database.
+proc eco_corner_libraries {corner macro_libs} {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set suffix [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt {L R SL} {
+    foreach pattern [list AO_${vt}VT_${suffix}_nldm_211120 INVBUF_${vt}VT_${suffix}_nldm_220122 \
+      OA_${vt}VT_${suffix}_nldm_211120 SIMPLE_${vt}VT_${suffix}_nldm_211120 SEQ_${vt}VT_${suffix}_nldm_220123] {
+      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${pattern}.lib*]
+      if {[llength $found] != 1} {
+        error "eco.tcl: found [llength $found] files for asap7sc7p5t_${pattern}"
+      }
+      lappend files [lindex $found 0]
+    }
+  }
+  foreach lib $macro_libs {
+    set file [dict get $lib $corner]
+    if {![file exists $file]} {
+      error "eco.tcl: no view $file"
+    }
+    lappend files $file
+  }
+  return $files
+}
+
+proc eco_read_libraries_once {macro_libs} {
+  foreach corner {slow typical fast} {
+    foreach file [eco_corner_libraries $corner $macro_libs] {
+      read_liberty $file
+    }
+  }
+}
+
+proc eco_define_scenes {macro_libs sdc modes spef} {
+  set first [lindex $modes 0]
+  foreach mode $modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $sdc
+  }
+  set scenes {}
+  foreach mode $modes {
+    foreach corner {slow typical fast} {
+      set scene [expr {$mode eq $first ? $corner : "${mode}_$corner"}]
+      define_scene $scene -mode $mode -liberty [eco_corner_libraries $corner $macro_libs]
+      lappend scenes $scene
+    }
+  }
+  foreach scene $scenes {
+    read_spef -corner $scene $spef
+  }
+  puts "ECO: scenes $scenes"
+  return $scenes
+}
+
 # Read one parasitics file a corner
 proc eco_read_parasitics {folder} {
   foreach {corner name} {slow SS typical TT fast FF} {

@@ -183,6 +183,118 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
+# Build the scan-enable tree
+# Left to repair_design, the enable net of some 15,900 loads became a chain
+# of 24 buffers, each driving 40 to 50 loads and the next buffer: about 3 ns
+# from the port in shift, which broke the flat port-to-port path through the
+# scan_out gates (flat-1). Here the loads are cut by place into a grid of
+# leaf groups, each driven by a buffer at its centre of gravity, and the
+# leaf buffers into regions with a buffer each, which the port's buffer
+# drives. repair_design then repairs the remaining slew on short nets.
+proc scan_enable_group {block net loads columns rows master_name prefix} {
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] - [$die xMin]}]
+  set height [expr {[$die yMax] - [$die yMin]}]
+  set groups [dict create]
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {min($columns - 1, int(double($x - [$die xMin]) * $columns / $width))}]
+    set row [expr {min($rows - 1, int(double($y - [$die yMin]) * $rows / $height))}]
+    dict lappend groups "$column,$row" [list $iterm $x $y]
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set index 0
+  set drivers {}
+  foreach key [lsort [dict keys $groups]] {
+    set members [dict get $groups $key]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set x [expr {$sum_x / [llength $members] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $members]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [$buffer findITerm A]
+    incr index
+  }
+  return [list $index $drivers]
+}
+
+# Timing-driven global placement has already buffered the enable net from
+# its port buffer. Its buffers are taken out and every load is joined to
+# the port buffer's output again, so that the tree starts from all of them.
+set enable_port [$stitch_block findBTerm scan_en]
+if {$enable_port eq "NULL"} {
+  utl::error FLW 935 "Scan stitch: no port scan_en."
+}
+set enable_root [$enable_port getNet]
+foreach iterm [$enable_root getITerms] {
+  if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set enable_root [[[$iterm getInst] findITerm Y] getNet]
+    break
+  }
+}
+set enable_loads {}
+set enable_buffers {}
+set pending [list $enable_root]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      lappend enable_buffers $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+      continue
+    }
+    if {[regexp {^(INV|CKINV)} $master_name]} {
+      utl::error FLW 936 "Scan stitch: inverter [$inst getName] on the scan-enable net."
+    }
+    lappend enable_loads $iterm
+  }
+}
+foreach iterm $enable_loads {
+  if {[$iterm getNet] ne $enable_root} {
+    $iterm disconnect
+    $iterm connect $enable_root
+  }
+}
+foreach inst $enable_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+}
+set enable_net $enable_root
+puts "Scan stitch: [llength $enable_buffers] placement buffers taken off the scan-enable net, [llength $enable_loads] loads"
+lassign [scan_enable_group $stitch_block $enable_net $enable_loads 16 12 BUFx8_ASAP7_75t_R scan_en_leaf] \
+  leaf_count leaf_inputs
+lassign [scan_enable_group $stitch_block $enable_net $leaf_inputs 4 3 BUFx12f_ASAP7_75t_R scan_en_region] \
+  region_count region_inputs
+puts "Scan stitch: scan-enable tree of $region_count region and $leaf_count leaf buffers over [llength $enable_loads] loads"
+
 # Buffer the scan ports
 # The ports were buffered before the chains existed, so each scan input now
 # meets its first flop and each scan output its AND gate directly. Sign-off

@@ -30,14 +30,19 @@ set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] [expr {(
 # Keep the trunk on wide, widely spaced wires
 # The rule also names M1 to M3 at their own width, because the parasitics
 # estimate after global routing crashes on a pin segment of a net whose rule
-# leaves out the pin's layer.
+# leaves out the pin's layer. The horizontal layers M4 and M6 take five times
+# their width, the next entry of the technology's width table: at twice the
+# width their wire ends broke the deck's rule against vertical widths of an
+# even multiple of the minimum (M4.W.3, M6.W.3 in signoff-2's drc). The
+# vertical layers M5 and M7 keep twice the width, which that rule allows.
 set ::trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set scale [expr {$layer_name in {M1 M2 M3} ? 1 : 2}]
+  set width_scale [dict get {M1 1 M2 1 M3 1 M4 5 M5 2 M6 5 M7 2} $layer_name]
+  set spacing_scale [expr {$layer_name in {M1 M2 M3} ? 1 : 2}]
   set rule [odb::dbTechLayerRule_create $::trunk_rule $layer]
-  $rule setWidth [expr {$scale * [$layer getWidth]}]
-  $rule setSpacing [expr {$scale * [$layer getSpacing]}]
+  $rule setWidth [expr {$width_scale * [$layer getWidth]}]
+  $rule setSpacing [expr {$spacing_scale * [$layer getSpacing]}]
 }
 
 # Collect the clock sinks before the trunk is built

@@ -4,11 +4,11 @@ source flow/common/eco.tcl
 set ::eco_folder $::env(TOP_ECO_REPORTS)
 file mkdir $::eco_folder
 
-# Load the routed top at every corner with the slice's routed views
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+# Load the routed top with the slice's routed views, cells first
 set views $::env(TOP_ECO_SLICE_VIEWS)
-eco_load_libraries [list [dict create slow $views/ahc_slice_slow.lib typical $views/ahc_slice_typ.lib \
+set macro_libs [list [dict create slow $views/ahc_slice_slow.lib typical $views/ahc_slice_typ.lib \
   fast $views/ahc_slice_fast.lib]]
+eco_read_libraries_once $macro_libs
 read_db $::env(TOP_ROUTED)
 set block [ord::get_db_block]
 
@@ -30,17 +30,13 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 
-# Read the functional constraints with scan_en free
-# Shift paths then get hold repair while func is timed.
-set ::env(SCAN_ENABLE_FREE) 1
+# Time both modes at every corner in one session
+# func holds scan_en at 0 as sign-off does, and shift leaves it free, so
+# that its hold repair sees the shift and capture paths.
 set ::clock_tree_built 1
-set SIGNOFF_MODE func
-read_sdc $::env(TOP_SDC)
+eco_define_scenes $macro_libs $::env(TOP_SDC) {func shift} $::env(TOP_ECO_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $::env(TOP_ECO_SPEF)
-}
-eco_report func_before
+eco_report before
 set snapshot [eco_snapshot]
 
 # Start the incremental global route
@@ -50,22 +46,18 @@ global_route -start_incremental
 # Take out the fill
 eco_remove_fill
 
-# Repair slew, setup and hold in func
+# Repair slew, setup and hold in both modes
 # Pin swaps, cloning and buffer removal are left out, because they change a
 # net's pins without touching a cell on it.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-eco_report func_repaired
-
-# Repair hold in shift
-# test_mode selects core_clk for the register-port domain, so the command
-# registers meet the core domain within one clock.
-set SIGNOFF_MODE shift
-read_sdc $::env(TOP_SDC)
-eco_report shift_before
-repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-eco_report shift_repaired
+eco_report repaired
+foreach scene {slow fast shift_slow shift_fast} {
+  puts "ECO repaired, scene $scene:"
+  report_checks -path_delay max -scenes $scene -format end -digits 1
+  report_checks -path_delay min -scenes $scene -format end -digits 1
+}
 
 # Place the new cells and fill the gaps again
 # The fill goes back before detailed routing, so that the unchanged cells
