@@ -91,5 +91,29 @@ shift constraints into the same session::
   reference pin, which OpenSTA can't replace or unset: leave the port out of
   the earlier set_input_delay
 
-The shift repair needs a session of its own, after the func repair's
-database is written. The top's final database is still drt-2's.
+The top's final database is still drt-2's.
+
+Both modes in one session (top-eco-2, written, not yet run on the top)
+--------------------------------------------------------------------------
+
+OpenSTA of this OpenROAD keeps one SDC per mode: ``read_sdc -mode NAME``
+reads a second SDC beside the first, and ``define_scene`` gives each mode
+its corners. A scratch case of three cells, with a hold miss only in its
+second mode (an input's minimum delay of -60 ps there), showed that
+``repair_timing -hold`` repairs across every scene:
+
+::
+
+  r1/D (DFFHQNx1_ASAP7_75t_R)   16.02  -60.00  -76.02 (VIOLATED)   shift, slow
+  [INFO RSZ-0032] Inserted 2 hold buffers.
+  r1/D (DFFHQNx1_ASAP7_75t_R)   -1.30   11.28   12.58 (MET)        shift, fast
+
+and that ``read_spef -corner`` takes a scene's name. The first try, which
+kept ``define_corners`` and added the shift scenes, lost the func scenes
+(``No paths found`` in them), so every scene is now defined by
+``define_scene``. The top's ECO (``flow/top/eco.tcl``) now reads the cells
+once, the cluster's constraints once per mode (func with scan_en held at 0,
+as sign-off holds it, and shift with it free), defines six scenes, and
+repairs slew, setup and hold in one pass. The scratch case is not part of
+the project's tests, and the ECO has not yet run on the top: the machine's
+build folder was lost, and the top waits for the slice's new views.

@@ -100,3 +100,34 @@ which reg_clk clocks in func, and read the arrivals in ps as seconds. The
 script now keeps only core_clk's sinks (144,193, with 86 left out) and reads
 ps. Its fast corner first stopped on two Liberty files of one group in the
 FF folder; the scripts now read the files that the platform names.
+
+Cause of the cluster's grid markers (pdn-stack)
+-----------------------------------------------
+
+The top's grid joins its M5 straps to the M8 mesh by via stacks
+(``add_pdn_connect -layers {M5 M8}``), which had no cut pitch. The slice
+grid's M6-M7 connection already had one. A new test, ``make pdn-stack``,
+builds the top's grid script over a 30 x 30 um core, streams it to GDS and
+runs the platform's KLayout deck on it. With the old stack it reproduces
+two of the four classes that sign-off reported:
+
+::
+
+  V6.S.1-2-3 70
+  M6.W.2 36
+  FAIL pdn stack: V6.S.1-2-3 70, M6.W.2 36, M6.W.3 0, M4.W.3 0
+
+Each stack was 24 by 2 V6 cuts at a 66 nm pitch (34 nm apart, against
+45 nm), across the whole 1.6 um M8 strap, so its M6 pad stood 1.55 um tall
+against the deck's 640 nm. With ``-cut_pitch 0.078 -max_rows 8`` the stack
+is 8 cuts at 78 nm and its M6 pad 0.578 um tall:
+
+::
+
+  PASS pdn stack: V6.S.1-2-3 0, M6.W.2 0, M6.W.3 0, M4.W.3 0
+
+``make pdn-stack-selftest`` runs the old stack and requires the V6 failure.
+The M4.W.3 and M6.W.3 markers came from the clock trunk's wires at twice the
+minimum width on the horizontal layers; the trunk's rule now uses five times
+the width there (the technology's next width-table entry). Neither change
+has yet run on a routed top or in sign-off's drc.

@@ -105,3 +105,69 @@ chains.
 
 Pictures: ``pictures/slice_placed_first.png`` (slice-1) and
 ``pictures/slice_placed.png`` (slice-2).
+
+slice-8: bottom row, scan port buffers and the scan-enable tree
+-----------------------------------------------------------------
+
+A new machine started this run from a clean build folder, with the RTL of
+commit cc7d401 and the flow of commit 1cc4560. Three changes come from
+sign-off's findings on slice-7 (signoff-2) and from flat-1:
+
+- The floorplan removes the bottom row before taps and grid, because its
+  VSS rail lay half outside the die, where pdngen puts no via to the M5
+  straps (grid, lvs and ir failed on it). The floorplan log reads
+  ``Removed the bottom row; 482 rows remain``.
+- The scan ports get a buffer each after stitching (sign-off's electrical
+  check found 12 scan ports without one). The first try stopped in the
+  global-placement hook, ``[ERROR EST-0104] inconsistent parasitics state``,
+  because the stitch edits the netlist in odb; the parasitics are now
+  estimated again before ``insert_buffer``. Log: ``Scan stitch: 16 scan port
+  buffers``.
+- The scan enable gets its own buffer tree. Flat timing in shift (flat-1)
+  found about 3 ns from the scan_en port through the slice to its scan_out
+  gates. The levels of the enable net behind its port buffer, counted by a
+  scratch script on the resized database of the second try (without the
+  tree), show a chain that timing-driven placement and repair_design had
+  built, each buffer driving 40 to 50 loads and the next buffer:
+
+  ::
+
+     level 1: 1 nets, 4 buffers, 69 other loads
+     level 8: 15 nets, 18 buffers, 676 other loads
+     level 16: 22 nets, 18 buffers, 1021 other loads
+     level 24: 3 nets, 0 buffers, 118 other loads
+
+  The stitch script now takes those buffers out (341 of them), cuts the
+  15,877 loads by place into 170 leaf groups under 12 region buffers, and
+  leaves the rest to repair_design. On the placed database:
+
+  ::
+
+     level 2: 1 nets, 5 buffers, 0 other loads
+     level 3: 5 nets, 57 buffers, 0 other loads
+     level 4: 57 nets, 133 buffers, 3947 other loads
+     level 5: 133 nets, 49 buffers, 8861 other loads
+     level 6: 49 nets, 6 buffers, 2742 other loads
+     level 7: 6 nets, 0 buffers, 327 other loads
+
+  The delay of the tree in shift has not yet been measured with parasitics.
+
+Figures of the placed slice (``make slice-report``), against slice-7:
+
+================================  ===========  ===========
+Figure                            slice-7      slice-8
+================================  ===========  ===========
+standard cells                    76,233       76,236
+standard-cell area                11,428 um2   11,455 um2
+utilization (core less macros)    51.6%        51.7%
+SLVT cells                        7.5%         7.5%
+setup WNS at SS (placed)          -0.1 ps      -1.8 ps
+setup TNS                                      -2.3 ps
+hold (ideal clock)                             +40.0 ps
+floorplan and scan check          25 of 25     25 of 25
+================================  ===========  ===========
+
+The worst setup path is the same as slice-7's, from ``u_control.s3_valid``
+to ``u_datapath.old_q[51]``. ``signoff run --early`` on the placed database
+passed its five checks (lock, placement, exceptions, constrained, sdc;
+65,292 timed endpoints). Picture: ``pictures/slice_placed_slice8.png``.

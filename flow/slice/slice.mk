@@ -1,6 +1,9 @@
 # Slice flow targets
 
 SLICE_THREADS := 8
+# Detailed routing runs alone on the machine (about 31 GB at 8 threads, 3.5 h
+# in slice-7), so it takes 14 of the 15 cores.
+SLICE_ROUTE_THREADS := 14
 SLICE_WORK = build/slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/ahc_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports
@@ -56,13 +59,17 @@ slice-cts:
 	  env $(SLICE_REPORT_ENV) SLICE_CORNER=$$corner $(SLICE_OPENROAD) flow/slice/clock_report.tcl; \
 	done 2>&1 | tee $(SLICE_REPORTS)/clock.log
 
-# Global route
+# Global route, with repair margins for what detailed routing costs
+# slice-7 went from setup -6.5 ps at global route to -50.4 ps with extracted
+# parasitics after detailed routing, and sign-off found 70 pins over the
+# 320 ps transition limit, which repair_design with a 15% slew margin
+# cleared in the ECO (slice-eco-1). Both margins apply to this stage only.
 slice-grt:
-	$(SLICE_FLOW) do-5_1_grt
+	$(SLICE_FLOW) SETUP_SLACK_MARGIN=40 SLEW_MARGIN=15 do-5_1_grt
 
 # Detailed route and fill cells
 slice-route:
-	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_FLOW) NUM_CORES=$(SLICE_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_WORK)/routed.odb
 
 # Sign-off ECO on the routed database: the bottom row, scan port buffers,
