@@ -131,3 +131,21 @@ Not checked
   netlist would show. The traffic made no write-back or eviction, no
   register-port reset met an access in progress, and each run used one fixed
   sequence.
+
+scan-6: the slice with port buffers and the scan-enable tree
+-------------------------------------------------------------
+
+The slice's shift simulation ran again on slice-8's placed database, whose
+scan ports now have buffers and whose scan enable is a buffer tree
+(``tests/scan/scan_shift.sh build/scan/shift_slice8 build/slice/placed.odb``,
+the slice alone, since the top was not rebuilt):
+
+::
+
+  SCAN TRACE PASS: 8 chains
+  Scan shift: 8 chains, longest 1965 flops, 2221 shift cycles
+  Scan shift: chain 0 passes, 1964 flops, inverting 0, 258 bits compared
+  ...
+  SCAN PASS: slice build/slice/placed.odb
+
+All eight chains pass, with 15,716 flops on them.

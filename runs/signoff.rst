@@ -131,3 +131,37 @@ The M4.W.3 and M6.W.3 markers came from the clock trunk's wires at twice the
 minimum width on the horizontal layers; the trunk's rule now uses five times
 the width there (the technology's next width-table entry). Neither change
 has yet run on a routed top or in sign-off's drc.
+
+The slice's rtl check on slice-8's placed netlist
+-------------------------------------------------
+
+To look for the cause of the slice's rtl miss, the check ran alone on the
+placed slice-8 database (``--only rtl`` with a scratch configuration that
+names ``build/slice/placed.odb`` as the final layout; 32 minutes). It
+reported the same kind of miss as signoff-2 on slice-7:
+
+::
+
+  fail outputs: 24 of 476 outputs differ from the RTL: mreq_wmask[0], ...
+  fail registers: 6880 of 15122 registers' next states differ from the RTL
+  fail macros: 530 of 676 macro inputs differ from the RTL
+  note: 188 registers of the RTL have no partner: u_response.write_pointer[1][0], ...
+  note: 564 registers of the final netlist have no partner: _131858_, _131862_, ...
+
+Its list of unproved points (``rtl/points.txt``) names the 188 RTL
+registers. 142 of them are elements of unpacked arrays in the control and
+response units: ``row_used`` (64, declared ``logic [63:0] row_used [2]``),
+``reserved`` (40), ``chain_length`` (16), ``read_row_q`` (12), ``credits``
+(6) and ``write_pointer`` (4). Sign-off reads the RTL through read_slang and
+memory_map, which gives each element a register of its own
+(``row_used[1][5]``); the flow's synthesis gives the whole array one
+flattened name, so that its netlist holds ``u_control.row_used[0][0]`` to
+``row_used[0][127]`` and no ``row_used[1]``. The other 46 are plain vectors
+(``mreq_wmask``, ``wait_read``, ``drain_row_q``, ``read_done_q``,
+``b_source``, ``invalidate_address_q``, ``invalidate_q``) whose bits
+synthesis may have merged or renamed; that part is not yet explained. With
+the registers unpaired, the random runs start the two designs in different
+states, which would account for the spread of next-state differences. Two
+remedies follow: packed arrays in the RTL, or a synthesis script that keeps
+one name per element. Neither has been made, since either needs the slice
+built again from synthesis.

@@ -145,3 +145,48 @@ VDD drop, stock analysis   56.5 mV (8.97%)
 Setup lost 44 ps from global route (-6.5 ps) to the extracted layout. The
 stock drop figure feeds the grid from its pins and is not the
 specification's figure.
+
+slice-8: clock tree and global route with repair margins
+---------------------------------------------------------
+
+slice-8 (placement in ``slice_placement.rst``) went on through the same
+clock-tree scripts as slice-7. The tree builder saw a slightly different
+netlist from this machine's synthesis: 153 gated nets (148 in slice-7) and
+4,615 sinks on the register tree (4,288). Its arrivals, from the tree's
+placement parasitics (``make slice-cts``, ``reports/clock.log``):
+
+=========  ==========================  ==========================
+Corner     slice-7 tree (ins./skew)    slice-8 tree (ins./skew)
+=========  ==========================  ==========================
+SS         302.1 / 46.9 ps             335.2 / 63.9 ps
+TT         227.5 / 36.9 ps             252.3 / 48.7 ps
+FF         188.0 / 32.2 ps             207.6 / 41.4 ps
+=========  ==========================  ==========================
+
+All 3,616 tree buffers are SLVT. At SS the flops arrive from 271.3 ps
+(``u_wbuf.g_entry[1].g_word[3].data_q[39]``) to 335.2 ps
+(``u_control.g_tag[24].tag_q[25]``), so the latest sink is now a register
+on the register tree, not a macro. The cause of the 33 ps rise against
+slice-7 has not been found; the tree is worse at every corner, and now
+misses the 230 ps and 40 ps shares at SS and TT, and the skew share at FF.
+After the tree's repair, setup read -0.19 ps and hold +10.02 ps.
+
+Global routing now repairs with a setup margin of 40 ps and a slew margin of
+15%, the loss from global route to sign-off in slice-7 (-6.5 to -50.4 ps)
+and the margin that cleared the transition misses in the ECO. Global routing
+converged without overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              513509        322615           62.83%             0 /  0 /  0
+   M3              761045        370190           48.64%             0 /  0 /  0
+   M4              588042        315249           53.61%             0 /  0 /  0
+   M5              598157        118879           19.87%             0 /  0 /  0
+   M6              412794        137845           33.39%             0 /  0 /  0
+
+repair_design fixed 87 slew violations (154 buffers in 84 nets, 26 cells
+resized); setup repair found 2,123 endpoints inside the margin and ended at
++40.2 ps with 602 cells resized (538 of them to a faster Vt), 66 buffers and
+4 clones; hold repair added 100 buffers for +10.0 ps. The stage took 16.5
+minutes. Detailed routing then started alone on the machine, on 14 threads.

@@ -52,8 +52,12 @@ recorded in runs/signoff.rst.
 
 ## Status
 
-The design is not signed off. Figures and status are as of commit 8322818,
-and each figure names its run.
+The design is not signed off. The sign-off figures in the table are from
+signoff-2 on slice-7 and drt-2 (RTL of commit cc7d401, flow of commit
+8322818). A second pass of the slice, slice-8, runs on the flow of commit
+0850722 with the fixes below; its figures so far are in this section, and
+the table names its run where it has one. This section is as of the commit
+that carries it.
 
 RTL freeze is declared: the RTL under `rtl/` as of commit cc7d401, which
 every run in this status used, is frozen. From here on an RTL change needs a
@@ -72,35 +76,55 @@ simulation. Sign-off has run every check on both levels in both modes
 and flat clock scripts and the other target scripts have run on the final
 data (flat-1, targets-2).
 
+Fixes made since signoff-2, each from one of its findings:
+
+- The slice floorplan removes the bottom row, whose VSS rail lay on the
+  outline without vias (grid, lvs, ir). slice-8 has 482 rows; sign-off has
+  not yet judged the new layout.
+- The slice's scan ports get buffers after stitching, and its scan enable a
+  two-level tree (170 leaf and 12 region buffers, 7 levels after repair,
+  against a chain of 24 buffers that cost about 3 ns in flat shift timing).
+  The delay of the new tree has not yet been measured with parasitics.
+- The slice's global route repairs with 40 ps of setup margin and 15% slew
+  margin (slice-8: +40.2 ps setup and +10.0 ps hold at global route, 0
+  overflow).
+- The top's M5-M8 via stacks now have a 78 nm cut pitch and 8 rows, which
+  clears the V6 spacing and M6 height markers in the kit's deck on a test
+  grid (`make pdn-stack`); the trunk's horizontal wires use five times the
+  minimum width. Neither has run on the top yet.
+- The top's ECO times func and shift as two modes in one session, which a
+  scratch case showed to work; it has not run on the top yet.
+
 Open (runs/signoff.rst, signoff/pending):
 
 - Timing: slice setup -50.4 ps at SS; cluster setup -29.7 ps and hold
   misses of up to 23.7 ps; flat setup -54.4 ps in func and -2.48 ns in
-  shift, where the slice's scan-enable chain of 25 buffers (about 3 ns)
-  meets the constraints' 4 ns scan input budget.
+  shift (signoff-2, flat-1, before the fixes above).
 - Transition: 70 slice pins and 131 cluster pins over 320 ps (scan_out at
   the south channel mouths up to 877 ps), and clock slew over 60 ps at TT in
-  both levels (65.7 ps slice, 137.4 ps cluster).
-- The slice's bottom row is cut off from VSS (grid, lvs, ir).
-- The slice's rtl check fails with 559 netlist registers that it cannot
-  pair with the RTL; equiv and gatesim pass. Cause not found.
-- Cluster drc: 125,527 V6 spacing markers in the grid's via arrays (the
-  cut pitch between M6 and M7), 1,861 M6 widths over 640 nm, and 11 width
-  markers at the trunk's double-width wires.
+  both levels (65.7 ps slice, 137.4 ps cluster) (signoff-2).
+- The slice's clock tree: slice-8's tree is later and wider than slice-7's
+  (335.2 ps insertion and 63.9 ps skew at SS, against the 230 ps and 40 ps
+  shares, and 252.3 / 48.7 ps at TT), with a slightly different netlist from
+  this machine's synthesis; the cause is not found.
+- The slice's rtl check fails with registers that it cannot pair: 142 of the
+  188 unpaired RTL registers are elements of unpacked arrays that synthesis
+  names as one flattened vector (runs/signoff.rst); the remedy needs the
+  slice built again from synthesis.
+- Cluster drc: 125,527 V6 spacing markers and 1,861 M6 widths in the grid's
+  via stacks, and 11 width markers at the trunk's wires (signoff-2); the
+  fixes are written and not yet built into a top.
 - 96 cluster endpoints are timed in no mode (north FIFO bits that store the
   slices' tied address bits); levels waits for a passing slice.
 - Size: the slice is about three times and the top more than five times
   their planned cell counts, and the cluster's netlist fails the size check
   (51,833 against 48,000).
 - Clock insertion misses 595 ps flat at SS (763.3 ps) and TT (620.3 ps);
-  it is met at FF (543.8 ps), and skew is met at every corner.
-- The sign-off ECO stages (`make slice-eco`, `make top-eco`) are written.
-  The slice's edits and global route ran (setup +10.0 ps estimated, no
-  slew violation), and its detailed route was stopped by the kernel for
-  memory while sign-off ran beside it (runs/eco.rst). The top's repaired
-  func timing (setup and hold +10.0 ps estimated, 37 slew violations left)
-  and then stopped at reading the shift constraints into the same session,
-  which OpenSTA refuses. Neither is yet in `make signoff`.
+  it is met at FF (543.8 ps), and skew is met at every corner (flat-1).
+- The sign-off ECO stages (`make slice-eco`, `make top-eco`) have not yet
+  run to a routed database, and are not in `make signoff`.
+- The top has not been rebuilt since drt-2, so it holds none of the fixes
+  above, and `make signoff` has not run from a clean checkout to its end.
 - The global router blocks every layer over a slice instance, so the moved
   memory bus of the ECO revision cannot use M7 over the north slices
   (top_route.rst).
@@ -110,10 +134,10 @@ Open (runs/signoff.rst, signoff/pending):
 - Eight mutants survive within the bar at the slice and have no better test
   yet.
 
-Sizing at 53% for the next pass: from slice-7's 11,428 um2 of placed
-standard cells the slice outline is 193.48 x 129.06 um (24,971 um2), and the
-top from it 808.22 x 404.19 um (0.3267 mm2). The built outlines are
-195.80 x 130.41 um and 817.02 x 408.51 um.
+Sizing at 53%: from slice-7's 11,428 um2 of placed standard cells the slice
+outline is 193.48 x 129.06 um (24,971 um2), and the top from it 808.22 x
+404.19 um (0.3267 mm2). The built outlines are 195.80 x 130.41 um (25,535
+um2) and 817.02 x 408.51 um (0.3338 mm2); slice-8 keeps the built outline.
 
 ## Documents
 
