@@ -156,12 +156,29 @@ response units: ``row_used`` (64, declared ``logic [63:0] row_used [2]``),
 memory_map, which gives each element a register of its own
 (``row_used[1][5]``); the flow's synthesis gives the whole array one
 flattened name, so that its netlist holds ``u_control.row_used[0][0]`` to
-``row_used[0][127]`` and no ``row_used[1]``. The other 46 are plain vectors
-(``mreq_wmask``, ``wait_read``, ``drain_row_q``, ``read_done_q``,
-``b_source``, ``invalidate_address_q``, ``invalidate_q``) whose bits
-synthesis may have merged or renamed; that part is not yet explained. With
-the registers unpaired, the random runs start the two designs in different
-states, which would account for the spread of next-state differences. Two
-remedies follow: packed arrays in the RTL, or a synthesis script that keeps
-one name per element. Neither has been made, since either needs the slice
-built again from synthesis.
+``row_used[0][127]`` and no ``row_used[1]``. A scratch module with the same
+declaration shows one way this happens: Yosys's ``synth`` runs
+``opt_mem_widen`` before mapping the memory, and its log reads ``Widening
+base width of memory row_used in module a by factor 2``, so the two 64-bit
+words become one 128-bit word named ``row_used[0]``. The flow's own log is
+too quiet to show whether that pass acted on the slice. The other 46 are
+plain vectors (``mreq_wmask``, ``wait_read``, ``drain_row_q``,
+``read_done_q``, ``b_source``, ``invalidate_address_q``, ``invalidate_q``)
+whose bits synthesis may have merged or renamed.
+
+A trial synthesis in a scratch folder, with a wrapper around the stock
+script that runs ``proc``, ``memory_dff``, ``memory_collect`` and
+``memory_map`` before the first ``synth``, gave every word its own name
+(``row_used[0][0..63]`` and ``row_used[1][0..63]``, no ``_NNN_`` flops,
+15,223 flops against 15,716). The rtl check on that netlist (9.5 minutes)
+still failed: 24 outputs, 5,792 of 14,989 next states and 537 macro inputs
+differ, with 216 RTL and 190 netlist registers unpaired. Now the same names
+stand on both sides (``u_control.chain_length[10][0]`` is listed as only in
+the RTL and as only in the netlist, 88 of chain_length's 128 bits, and
+``reserved``, ``chain_tail``, ``chain_ports``, ``expected``), so the check
+refuses those pairs rather than missing them. The cause is therefore not
+only the names, and it is not found. The wrapper is not part of the flow.
+
+With the registers unpaired, the random runs start the two designs in different
+states, which would account for the spread of next-state differences. The
+next step is to compare one refused pair's next-state functions by hand.

@@ -109,8 +109,9 @@ Open (runs/signoff.rst, signoff/pending):
   this machine's synthesis; the cause is not found.
 - The slice's rtl check fails with registers that it cannot pair: 142 of the
   188 unpaired RTL registers are elements of unpacked arrays that synthesis
-  names as one flattened vector (runs/signoff.rst); the remedy needs the
-  slice built again from synthesis.
+  names as one flattened vector, but a trial synthesis that kept one name
+  per word still left 216 unpaired, with equal names on both sides refused,
+  so the cause is not found (runs/signoff.rst).
 - Cluster drc: 125,527 V6 spacing markers and 1,861 M6 widths in the grid's
   via stacks, and 11 width markers at the trunk's wires (signoff-2); the
   fixes are written and not yet built into a top.
