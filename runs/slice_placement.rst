@@ -150,7 +150,23 @@ sign-off's findings on slice-7 (signoff-2) and from flat-1:
      level 6: 49 nets, 6 buffers, 2742 other loads
      level 7: 6 nets, 0 buffers, 327 other loads
 
-  The delay of the tree in shift has not yet been measured with parasitics.
+  A scratch STA session on the placed database (SS, placement parasitics,
+  the shift constraints with scan_en's case analysis taken off, as the top
+  leaves it free) reads 365 ps from the port to scan_out[3], against the
+  2,475.9 ps miss of the flat shift run (flat-1):
+
+  ::
+
+     4000.0 4000.0 v input external delay
+       39.9 4042.4 v input795/Y (BUFx12_ASAP7_75t_R)
+       38.7 4081.2 v wire16858/Y (BUFx16f_ASAP7_75t_R)
+       86.7 4167.9 v scan_en_region_11/Y (BUFx12f_ASAP7_75t_R)
+      100.7 4268.6 v scan_en_leaf_71/Y (BUFx8_ASAP7_75t_R)
+       45.8 4314.4 v scan_out_gate_3/Y (AND2x2_ASAP7_75t_L)
+       50.9 4365.4 v scan_port_buffer_1116777/Y (BUFx4_ASAP7_75t_R)
+             1596.4   slack (MET)
+
+  The flat path has not been timed again, since the top was not rebuilt.
 
 Figures of the placed slice (``make slice-report``), against slice-7:
 

@@ -84,7 +84,8 @@ Fixes made since signoff-2, each from one of its findings:
 - The slice's scan ports get buffers after stitching, and its scan enable a
   two-level tree (170 leaf and 12 region buffers, 7 levels after repair,
   against a chain of 24 buffers that cost about 3 ns in flat shift timing).
-  The delay of the new tree has not yet been measured with parasitics.
+  From the port to scan_out the slice now takes 365 ps at SS with placement
+  parasitics (slice-8); the flat path has not been timed again.
 - The slice's global route repairs with 40 ps of setup margin and 15% slew
   margin (slice-8: +40.2 ps setup and +10.0 ps hold at global route, 0
   overflow).
