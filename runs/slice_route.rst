@@ -190,3 +190,14 @@ resized); setup repair found 2,123 endpoints inside the margin and ended at
 +40.2 ps with 602 cells resized (538 of them to a faster Vt), 66 buffers and
 4 clones; hold repair added 100 buffers for +10.0 ps. The stage took 16.5
 minutes. Detailed routing then started alone on the machine, on 14 threads.
+
+Detailed routing of slice-8 ran alone on 14 threads and converged in 27
+passes:
+
+::
+
+   41519. 6660. 5292. 327. 56. 38. 38. 33. 27. 27. 27. 8. 8. 8. 8. 7. 7. 7. 7. 7. 3. 3. 3. 3. 3. 3. 0.
+   Elapsed time: 1:49:24[h:]min:sec. CPU time: user 76143.81 sys 1396.59 (1181%). Peak memory: 33221780KB.
+
+against 3 h 32 min and 31.3 GB at 8 threads for slice-7. Fill placed
+96,846 filler instances.
