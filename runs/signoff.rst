@@ -182,3 +182,88 @@ only the names, and it is not found. The wrapper is not part of the flow.
 With the registers unpaired, the random runs start the two designs in different
 states, which would account for the spread of next-state differences. The
 next step is to compare one refused pair's next-state functions by hand.
+
+signoff-3: the slice's layout checks on slice-8
+-----------------------------------------------
+
+slice-8 (the floorplan without the bottom row, buffered scan ports, the
+scan-enable tree, global-route repair with margins; ``slice_route.rst``)
+went through ``make slice-final slice-clock-final slice-views``, and
+sign-off then ran the layout and timing checks on it:
+``signoff run signoff/ahc_slice.toml --only placement,grid,lvs,ir,parasitics,corners,slack,clocks,electrical,routing,antenna,structure,power,macros -j 6``
+(21 minutes). drc, the function checks, equiv, rtl and the rest were not
+run. The verdicts, as the tool printed them:
+
+::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 25 s
+  FAIL  grid         7 of 8 items passed, 41 s
+          fail pending/*: nothing fails under the pending row ahc_slice:grid: remove the row
+  PASS  structure    7 of 7 items passed, 44 s
+  PASS  macros       11 of 11 items passed, 134 s
+  FAIL  lvs          7 of 8 items passed, 144 s
+          fail pending/*: nothing fails under the pending row ahc_slice:lvs: remove the row
+  OPEN  electrical   7 of 13 items passed, 295 s
+          fail slew/func/SS: 46 pins over; worst _077305_/A2 0.3794 ns (at most 0.32), ...
+  PASS  parasitics   3 of 3 items passed, 295 s
+  FAIL  slack        36 of 37 items passed, 296 s
+          fail pending/*: nothing fails under the pending row ahc_slice:slack: remove the row
+  PASS  corners      11 of 11 items passed, 296 s
+  PASS  routing      6 of 6 items passed, 1094 s
+  OPEN  clocks       8 of 10 items passed, 1210 s
+          fail slew/func/TT: 65.187 ps (at most 60), u_control.line_location[27][7]$_SDFF_PP1_/CLK; 8 of 15716 pins over
+  PASS  power        3 of 3 items passed, 1257 s
+  FAIL  ir           2 of 3 items passed, 1461 s
+          fail pending/*: nothing fails under the pending row ahc_slice:ir: remove the row
+
+So grid, lvs, ir and slack now pass on their own items, and fail only
+because their pending rows from signoff-2 still stood; the rows are removed
+with this record. Items, against signoff-2 on slice-7:
+
+============================  =====================  ============================
+Item                          signoff-2 (slice-7)    signoff-3 (slice-8)
+============================  =====================  ============================
+grid, connected/VSS           120 pins cut off       0 pins and shapes cut off
+lvs, opens                    VSS open               0 of 78,286 nets open
+ir, drop/VDD and drop/VSS     VSS not computed       0.475% VDD, 0.415% VSS (at most 1)
+setup, func SS                -50.4 ps               +2.3 ps (``u_control.miss_victim[0]`` to a clock gate's enable)
+hold, func SS / TT            +7.4 ps                +19.3 ps / +16.1 ps
+port skew, func SS                                   43.6 ps (at most 62.5)
+electrical, slew at SS        70 pins, 359.8 ps      46 pins, 379.4 ps
+clocks, slew at TT            65.7 ps, 9 pins        65.2 ps, 8 pins
+cells / cell area             80,452 / 11,983 um2    78,384 placed / 12,073 um2
+utilisation_pct               60.5                   60.9
+power                         25.29 mW               25.20 mW
+============================  =====================  ============================
+
+All 46 slow pins are loads of two BUFx10 placement buffers
+(``place13981``, ``place13844``) with 54 loads each. A trial of the ECO
+(``make slice-eco``) with an added step that grows the drivers of such pins
+one size a round reached BUFx24 and still read 365 ps at SS, so the slew
+comes from the wire and the loads need splitting; that step is not kept,
+and the trial was stopped before its detailed route, so the slice's final
+database is slice-8's own. The ECO's repair_design found only 17 of these
+violations, because it estimates its wires (``EST-0027``, wire load
+models).
+
+The project's IR script (``scripts/targets/ir_drop.tcl``) ran on slice-8
+with sign-off's instance powers and reads 10.99% on VDD (76.9 mV) and
+0.78% on VSS, against the 1% slice share. Its worst nodes lie on the top
+row's VDD rail at y = 130.41 um, the outline, as does sign-off's worst VDD
+node (0.475% at ``output1235``, 73.6 um). Both point to the top row's rail,
+which like the former bottom row lies on the outline; the two figures
+differ by a factor of 23 and the cause of that is not found.
+
+The routed slice's clock (``make slice-clock-final``, final parasitics):
+
+=========  ===========================  ===========================
+Corner     slice-7 (insertion / skew)   slice-8 (insertion / skew)
+=========  ===========================  ===========================
+SS         293.0 / 48.8 ps              328.2 / 72.2 ps
+TT         221.4 / 37.5 ps              249.7 / 57.1 ps
+FF         183.4 / 32.9 ps              207.1 / 49.6 ps
+=========  ===========================  ===========================
+
+Sign-off's own port-skew item (registers at the ports against their mean)
+passes at every corner.

@@ -18,6 +18,8 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(SLICE_VERILOG),SLICE_VERILOG="$(SLICE_VERILOG)")
 
 SLICE_OPENROAD = openroad -no_init -threads $(SLICE_THREADS) -exit
+# The ECO's sessions run alone like detailed routing, on its thread count
+SLICE_ECO_OPENROAD = openroad -no_init -threads $(SLICE_ROUTE_THREADS) -exit
 
 SLICE_PYTHON = $(or $(PYTHON_EXE),python3)
 SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -81,12 +83,12 @@ slice-eco:
 	mkdir -p $(SLICE_REPORTS)/eco
 	rm -f $(SLICE_REPORTS)/eco/route_pins.txt
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(SLICE_WORK)/routed.odb \
-	  EXTRACT_OUTPUT=$(SLICE_REPORTS)/eco/routed.spef $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/extract.log
+	  EXTRACT_OUTPUT=$(SLICE_REPORTS)/eco/routed.spef $(SLICE_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/extract.log
 	set -o pipefail; env $(SLICE_REPORT_ENV) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
 	  SLICE_ROUTED=$(SLICE_WORK)/routed.odb SLICE_ECO_SPEF=$(SLICE_REPORTS)/eco/routed.spef \
 	  SLICE_ECO_OUTPUT=$(SLICE_REPORTS)/eco/global_route.odb \
 	  SLICE_ECO_REPORTS=$(SLICE_REPORTS)/eco FILL_CELLS="$(SLICE_FILL_CELLS)" \
-	  $(SLICE_OPENROAD) flow/slice/eco.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/eco.log
+	  $(SLICE_ECO_OPENROAD) flow/slice/eco.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/eco.log
 	$(MAKE) --no-print-directory slice-eco-route
 
 # Detailed route of the ECO, from its global route
@@ -95,7 +97,7 @@ slice-eco-route:
 	  ECO_ROUTE_INPUT=$(SLICE_REPORTS)/eco/global_route.odb ECO_ROUTE_OUTPUT=$(SLICE_RESULTS)/5_route.odb \
 	  ECO_ROUTE_DRC=$(SLICE_REPORTS)/eco/route_drc.rpt ECO_ROUTE_LOG=$(SLICE_REPORTS)/eco/route.log \
 	  ECO_ROUTE_PINS=$(SLICE_REPORTS)/eco/route_pins.txt \
-	  flow/common/eco_route.sh $(SLICE_OPENROAD)
+	  flow/common/eco_route.sh $(SLICE_ECO_OPENROAD)
 
 # Metal fill, final report with parasitics, and GDS
 slice-final:
