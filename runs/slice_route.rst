@@ -201,3 +201,14 @@ passes:
 
 against 3 h 32 min and 31.3 GB at 8 threads for slice-7. Fill placed
 96,846 filler instances.
+
+The final report (``make slice-final``, extracted parasitics) read::
+
+   worst slack max 2.25
+   tns max 0.00
+   hold violation count 0
+   max slew violation count 46
+
+and the GDS and the hand-off views (LEF, and Liberty one corner a session)
+were written from it. Sign-off's figures for slice-8 are in the sign-off
+record (signoff-3).

@@ -236,3 +236,22 @@ power table for the first time. The flat clock script's first run showed
 two faults of its own (ps read as seconds, and register-port sinks that
 reg_clk clocks in func counted as core_clk's), both mended before the
 figures in ``signoff.rst``. Its self-test on a missing SPEF still holds.
+
+targets-3: utilization and the slice's IR on slice-8
+----------------------------------------------------
+
+Two of the target scripts ran on slice-8's final database, with signoff-3's
+report and instance powers (``TARGET_SLICE_SIGNOFF=build/signoff/ahc_slice_s3``):
+
+::
+
+  PASS utilization: 54.9% against 53%, signoff 60.9%
+  VDD: worst drop 76.92 mV over 177721 nodes, 10.988% of 0.70 V (limit 1.0%) MISSED
+  VSS: worst drop 5.47 mV over 177721 nodes, 0.781% of 0.70 V (limit 1.0%) met
+  FAIL ir_drop slice: VDD 10.988%, VSS 0.781% against 1.0%
+
+The slice's IR script, which stopped on the VSS open before, now runs. Its
+worst VDD nodes, all on the top row's rail at y = 130.41 um (375 nodes
+below 0.693 V), lie on the outline, like the former bottom row's VSS rail;
+the average drop is 0.89 mV. Sign-off's ir reads 0.475% on VDD at the same
+edge. The other scripts need a top and did not run.

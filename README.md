@@ -18,46 +18,48 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 
 All figures come from the runs in `runs/README.md`, each named in the last
 column. The testbench figures are from the sign-off bench run of commit
-4c001d1 (mutants-3), the slice figures from run slice-7 and its detailed route (flow of commit
-db5497b), and the top figures from runs top-5 to drt-2, which were built
-against views of the slice's global-route database. The sign-off figures
-are from signoff-2, the first run of every check on both levels, and the
-flat figures from flat-1 on the same netlists and parasitics. Both are
-recorded in runs/signoff.rst.
+4c001d1 (mutants-3). The slice figures are from slice-8 (flow of commit
+0850722, RTL of cc7d401) and its sign-off run signoff-3, which ran the
+layout and timing checks only; where a slice figure is from slice-7 (flow
+of commit db5497b) or signoff-2, the row says so. The top figures are from
+runs top-5 to drt-2, built against views of slice-7's global-route
+database, and its sign-off figures from signoff-2, the first run of every
+check on both levels; the flat figures are from flat-1 on slice-7 and
+drt-2. All are recorded in runs/signoff.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | sign-off setup: slice -50.4 ps, cluster -29.7 ps; hold: cluster -10.4 ps func FF, -23.7 ps shift FF; flat setup -54.4 ps | signoff-2, flat-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | sign-off setup: slice +2.3 ps (slice-8), cluster -29.7 ps; hold: slice met, cluster -10.4 ps func FF, -23.7 ps shift FF; flat setup -54.4 ps (slice-7 and drt-2) | signoff-3, signoff-2, flat-1 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | mutants-3 |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | mutants-3 |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | mutants-3 |
-| slice utilization (core less macros) | 53% | 54.4% routed (sign-off's utilisation_pct 60.5%) | targets-2 |
-| SLVT share | at most 28% | 12.2% slice, 7.4% top, 11.6% block | targets-2 |
-| cells per slice | about 27,000 | 80,452 final | slice-7-route |
+| slice utilization (core less macros) | 53% | 54.9% routed (sign-off's utilisation_pct 60.9%) | targets-3 |
+| SLVT share | at most 28% | 12.2% slice, 7.4% top, 11.6% block (slice-7 and drt-2) | targets-2 |
+| cells per slice | about 27,000 | 78,384 placed cells in sign-off's count, final | signoff-3 |
 | cells of the top's own | about 16,000 | 88,778 final; 51,833 after synthesis against the size check's 48,000 | drt-2, signoff-1 |
-| clock insertion, slice share | 230 ps | 293.0 / 221.4 / 183.4 ps at SS / TT / FF, routed | slice-7-route |
-| clock skew, slice share | 40 ps | 48.8 / 37.5 / 32.9 ps at SS / TT / FF, routed | slice-7-route |
+| clock insertion, slice share | 230 ps | 328.2 / 249.7 / 207.1 ps at SS / TT / FF, routed (slice-7: 293.0 / 221.4 / 183.4) | slice-8 |
+| clock skew, slice share | 40 ps | 72.2 / 57.1 / 49.6 ps at SS / TT / FF, routed (slice-7: 48.8 / 37.5 / 32.9) | slice-8 |
 | flat clock insertion and skew from core_clk | 595 ps and 100 ps | 763.3 / 620.3 / 543.8 ps and 87.5 / 64.9 / 60.3 ps at SS / TT / FF | flat-1 |
 | channels between slices | at most 12 um | 9.828 um | top-3 |
 | spine global-route overflow | none | 0 (interim views) | grt-1 |
-| slice global-route overflow | none | 0 | slice-7 |
-| detailed route | no violation | slice 0 (28 passes), top 0 after route repair | slice-7-route, drt-2 |
+| slice global-route overflow | none | 0 | slice-8 |
+| detailed route | no violation | slice 0 (27 passes), top 0 after route repair | slice-8, drt-2 |
 | line and branch coverage | at least 90% | slice 99.7% and 99.0%, cluster 99.5% and 98.9% | coverage-2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 26 and 16, cluster 26 and 17 | mutants-3 |
-| scan shift through every chain | no lost or inverted bit | 72 chains pass | scan-5 |
+| scan shift through every chain | no lost or inverted bit | 72 chains pass (placed slice-7 and top-4); the slice's 8 pass on slice-8 | scan-5, scan-6 |
 | no unknown control output after reset | none | none | xprop-1 |
-| static IR drop | 3% per rail | cluster 0.24% in sign-off with ideal supplies at the M9 pins; top 0.86% VDD and 0.84% VSS against the 2% split (own script); slice VSS not computed (bottom-row open) | signoff-2, targets-2 |
-| setup and hold sign-off, both modes | no violation | missed at both levels (see above) | signoff-2 |
-| DRC and LVS | stock block's classes only | slice DRC passes, cluster DRC fails in four classes (V6 spacing in the grid, M6 and M4 widths); cluster LVS passes, slice has a VSS open at the bottom row | signoff-2 |
+| static IR drop | 3% per rail | sign-off with ideal supplies: slice 0.475% VDD and 0.415% VSS, cluster 0.24%; own script against the 1% and 2% split: slice 10.99% VDD at the top row's rail and 0.78% VSS, top 0.86% VDD and 0.84% VSS | signoff-3, signoff-2, targets-3, targets-2 |
+| setup and hold sign-off, both modes | no violation | slice met at every corner in both modes; cluster missed (see above) | signoff-3, signoff-2 |
+| DRC and LVS | stock block's classes only | slice LVS passes (slice-8); slice DRC passed on slice-7; cluster DRC fails in four classes (V6 spacing and M6 height in the grid's via stacks, M4 and M6 widths at the trunk); cluster LVS passes | signoff-3, signoff-2 |
 
 ## Status
 
-The design is not signed off. The sign-off figures in the table are from
-signoff-2 on slice-7 and drt-2 (RTL of commit cc7d401, flow of commit
-8322818). A second pass of the slice, slice-8, runs on the flow of commit
-0850722 with the fixes below; its figures so far are in this section, and
-the table names its run where it has one. This section is as of the commit
-that carries it.
+The design is not signed off. This section is as of the commit that
+carries it; each figure names its run. The slice was rebuilt as slice-8
+on the flow of commit 0850722 with the fixes below, routed to zero
+violations, and judged by sign-off's layout and timing checks (signoff-3;
+drc, the function checks, equiv and rtl were not part of that run). The
+top has not been rebuilt since drt-2 and still holds slice-7's views.
 
 RTL freeze is declared: the RTL under `rtl/` as of commit cc7d401, which
 every run in this status used, is frozen. From here on an RTL change needs a
@@ -71,43 +73,48 @@ global and detailed routing of both levels to zero violations, GDS of both
 levels with the slice merged into the top, the slice's hand-off views, the
 scan shift simulation on placed netlists and the four-state reset
 simulation. Sign-off has run every check on both levels in both modes
-(signoff-2). At the slice, 20 checks pass, drc among them; at the cluster,
-22 pass, among them lvs, grid, ir, crossings and structure. The flat timing
-and flat clock scripts and the other target scripts have run on the final
-data (flat-1, targets-2).
+(signoff-2). On slice-8, grid, lvs, ir, slack (setup +2.3 ps at SS, hold
+met at every corner in both modes), placement, routing, structure, macros,
+parasitics, corners and power pass (signoff-3).
 
 Fixes made since signoff-2, each from one of its findings:
 
 - The slice floorplan removes the bottom row, whose VSS rail lay on the
-  outline without vias (grid, lvs, ir). slice-8 has 482 rows; sign-off has
-  not yet judged the new layout.
+  outline without vias. On slice-8 grid, lvs and ir pass (signoff-3).
 - The slice's scan ports get buffers after stitching, and its scan enable a
   two-level tree (170 leaf and 12 region buffers, 7 levels after repair,
   against a chain of 24 buffers that cost about 3 ns in flat shift timing).
   From the port to scan_out the slice now takes 365 ps at SS with placement
   parasitics (slice-8); the flat path has not been timed again.
 - The slice's global route repairs with 40 ps of setup margin and 15% slew
-  margin (slice-8: +40.2 ps setup and +10.0 ps hold at global route, 0
-  overflow).
+  margin (slice-8: +40.2 ps at global route, +2.3 ps in sign-off, against
+  -50.4 ps on slice-7).
 - The top's M5-M8 via stacks now have a 78 nm cut pitch and 8 rows, which
   clears the V6 spacing and M6 height markers in the kit's deck on a test
-  grid (`make pdn-stack`); the trunk's horizontal wires use five times the
-  minimum width. Neither has run on the top yet.
+  grid (`make pdn-stack`, also in CI); the trunk's horizontal wires use five
+  times the minimum width. Neither has run on a top yet.
 - The top's ECO times func and shift as two modes in one session, which a
   scratch case showed to work; it has not run on the top yet.
 
 Open (runs/signoff.rst, signoff/pending):
 
-- Timing: slice setup -50.4 ps at SS; cluster setup -29.7 ps and hold
-  misses of up to 23.7 ps; flat setup -54.4 ps in func and -2.48 ns in
-  shift (signoff-2, flat-1, before the fixes above).
-- Transition: 70 slice pins and 131 cluster pins over 320 ps (scan_out at
-  the south channel mouths up to 877 ps), and clock slew over 60 ps at TT in
-  both levels (65.7 ps slice, 137.4 ps cluster) (signoff-2).
-- The slice's clock tree: slice-8's tree is later and wider than slice-7's
-  (335.2 ps insertion and 63.9 ps skew at SS, against the 230 ps and 40 ps
-  shares, and 252.3 / 48.7 ps at TT), with a slightly different netlist from
-  this machine's synthesis; the cause is not found.
+- Timing: cluster setup -29.7 ps and hold misses of up to 23.7 ps; flat
+  setup -54.4 ps in func and -2.48 ns in shift (signoff-2 and flat-1, on
+  slice-7 and drt-2, before the fixes above).
+- Transition: 46 slice pins over 320 ps at SS (379.4 ps; the loads of two
+  placement buffers, whose wires set the slew, so upsizing them in a trial
+  ECO did not help) (signoff-3), 131 cluster pins (scan_out at the south
+  channel mouths up to 877 ps) (signoff-2); clock slew over 60 ps at TT
+  (65.2 ps slice on 8 pins, signoff-3; 137.4 ps cluster, signoff-2).
+- The slice's IR: sign-off reads 0.475% on VDD, but the project's own
+  script, against the 1% slice share, reads 10.99% on the top row's VDD
+  rail, which lies on the outline like the former bottom row's VSS rail;
+  the two models disagree and the cause is not found (targets-3).
+- The slice's clock tree: slice-8's routed tree is later and wider than
+  slice-7's (328.2 ps insertion and 72.2 ps skew at SS, against the 230 ps
+  and 40 ps shares; 249.7 / 57.1 ps at TT), with a slightly different
+  netlist from this machine's synthesis; the cause is not found. Sign-off's
+  own port-skew items pass.
 - The slice's rtl check fails with registers that it cannot pair: 142 of the
   188 unpaired RTL registers are elements of unpacked arrays that synthesis
   names as one flattened vector, but a trial synthesis that kept one name
@@ -124,15 +131,15 @@ Open (runs/signoff.rst, signoff/pending):
 - Clock insertion misses 595 ps flat at SS (763.3 ps) and TT (620.3 ps);
   it is met at FF (543.8 ps), and skew is met at every corner (flat-1).
 - The sign-off ECO stages (`make slice-eco`, `make top-eco`) have not yet
-  run to a routed database, and are not in `make signoff`.
+  run to a routed database, and are not in `make signoff`; the slice's
+  repair_design there estimates its wires and misses the extracted slew.
 - The top has not been rebuilt since drt-2, so it holds none of the fixes
   above, and `make signoff` has not run from a clean checkout to its end.
 - The global router blocks every layer over a slice instance, so the moved
   memory bus of the ECO revision cannot use M7 over the north slices
   (top_route.rst).
 - Target scripts: pin sides (slice power pins beside M6, south pins at
-  x = 199 um) and the top's power on M5 miss; the slice's IR script stops
-  on the VSS open.
+  x = 199 um) and the top's power on M5 miss (targets-2).
 - Eight mutants survive within the bar at the slice and have no better test
   yet.
 

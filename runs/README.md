@@ -48,10 +48,12 @@ column.
 | signoff-2 | both levels | cc7d401 | every check on both levels and modes (cluster in four parts), slice-7 and drt-2 with supply connections | -50.4 slice, -29.7 cluster (SS) | -1.26 slice | -23.7 cluster shift FF | | slice 0 judged, cluster 4 rule classes | | | signoff.rst |
 | flat-1 | both levels | cc7d401 | flat timing and clock, nine netlists with extracted parasitics, one corner a session | -54.4 func SS | -11.24 | -10.4 func FF, -23.7 shift FF | | | | | signoff.rst |
 | targets-2 | both levels | cc7d401 | own target scripts on the final data | | | | | | | | targets.rst |
-| slice-8 | slice | cc7d401 (flow 0850722) | floorplan without the bottom row, scan-enable tree, clock tree, global route with 40 ps margin, detailed route | -1.8 placed, -0.19 tree, +40.2 global route | -0.0023 placed | +40.0 placed, +10.0 global route | 0 | see slice_route.rst | 76,236 placed | 11,455 | slice_placement.rst, slice_route.rst |
+| slice-8 | slice | cc7d401 (flow 0850722) | floorplan without the bottom row, scan-enable tree, clock tree, global route with 40 ps margin, detailed route, final report, GDS and views | -1.8 placed, -0.19 tree, +40.2 global route, +2.25 final | -0.0023 placed, 0.0 final | +40.0 placed, +10.0 global route, 0 violations final | 0 | 0 after 27 passes | 76,236 placed | 11,455 | slice_placement.rst, slice_route.rst |
 | scan-6 | slice | cc7d401 (flow 1cc4560) | scan shift on slice-8's placed netlist, 8 chains pass | | | | | | | | scan_xprop.rst |
 | rtl-1 | slice | cc7d401 | sign-off's rtl check alone on slice-8's placed netlist, and on a trial synthesis that names every array word | | | | | | | | signoff.rst |
 | pdn-1 | top grid | cc7d401 (flow a8d61a3) | the top's M5-M8 via stacks on a test grid against the kit's deck: old stack fails, new passes | | | | | | | | signoff.rst |
+| signoff-3 | slice | cc7d401 (flow 0850722) | sign-off's layout and timing checks on slice-8 (no drc, function, equiv or rtl) | +2.3 (SS) | 0.0 | +16.1 (TT) | | | 78,384 | 12,073 | signoff.rst |
+| targets-3 | slice | cc7d401 | utilization and the slice's IR script on slice-8 | | | | | | | | targets.rst |
 | model-1 | models | 4881b02 | make model | | | | | | | | model/README.rst |
 
 The runs top-1 and top-2 used a stand-in abstract of the slice at the
