@@ -155,6 +155,69 @@ for {set round 1} {$round <= 3} {incr round} {
 # Pin swaps, cloning and buffer removal are left out, because they change a
 # net's pins without touching a cell on it.
 repair_design -slew_margin 15 -cap_margin 10
+
+# Split the loads of nets that still have slow edges
+# repair_design estimates its own wires (EST-0027, wire load models), so it
+# misses nets whose extracted wire breaks the limit: in slice-8 two BUFx10
+# placement buffers drove 54 loads each at 379 ps, and a BUFx24 in their
+# place still gave 365 ps, so the wire, not the driver, sets the edge. A
+# design-wide limit of 300 ps at the slow corner, read with the extracted
+# parasitics, finds the pins over it; each such net's loads are cut by x
+# into four groups, each behind a buffer of its own at the group's centre.
+set_max_transition 300 [current_design]
+report_check_types -max_slew -violators -scenes slow > $::eco_folder/data_slew.rpt
+set_max_transition 320 [current_design]
+set file [open $::eco_folder/data_slew.rpt]
+set slow_nets {}
+while {[gets $file line] >= 0} {
+  if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $slow_nets [get_full_name $net]] < 0} {
+    lappend slow_nets [get_full_name $net]
+  }
+}
+close $file
+set split_buffers 0
+foreach net_name $slow_nets {
+  set net [get_nets $net_name]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] < 8} {
+    puts "ECO: net $net_name has slow edges on [llength $loads] loads, left to repair_design"
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups 4
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $loads] / $groups}]
+    set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+    set members [lrange $loads $first $last]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lappend pins [lindex $member 0]
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($sum_x) / [llength $members] / $dbu}] [expr {double($sum_y) / [llength $members] / $dbu}]]
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_R -location $location \
+      -buffer_name eco_split_buffer_$split_buffers -net_name eco_split_net_$split_buffers
+    incr split_buffers
+  }
+  puts "ECO: net $net_name split into $groups groups of [llength $loads] loads"
+}
+puts "ECO: $split_buffers buffers split the loads of [llength $slow_nets] nets with slow edges"
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 eco_report repaired
