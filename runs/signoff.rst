@@ -247,6 +247,29 @@ database is slice-8's own. The ECO's repair_design found only 17 of these
 violations, because it estimates its wires (``EST-0027``, wire load
 models).
 
+A second run on the same database took the checks left out above that
+need no bench (``--only drc,crossings,sdc,constrained,exceptions,size,equiv
+-j 12``, 17 minutes); all seven passed:
+
+::
+
+  PASS  size         2 of 2 items passed, 30 s
+  PASS  crossings    2 of 2 items passed, 65 s
+  PASS  equiv        6 of 6 items passed, 65 s
+  PASS  drc          3 of 3 items passed, 337 s
+          note: the deck ran on 56 of the die's 280 windows; --seed draws others
+          note: 26031 markers lie in 15 rules that stock blocks break too, and are not judged
+  PASS  exceptions   3 of 3 items passed, 1028 s
+  PASS  constrained  19 of 19 items passed, 1028 s
+  PASS  sdc          20 of 20 items passed, 1029 s
+
+size counts 67,965 cells buffers and ties aside, against at most 81,000
+(54,000 planned for the slice in the specification's limits). Not run on
+slice-8: lock, design, bench, coverage, mutants, gatesim, rtl, frozen,
+levels, goals, faults and record; the function checks did run in this
+session's trial of the continuous-integration script on a clean clone
+(both levels' lock, design, bench, mutants and coverage passed).
+
 The project's IR script (``scripts/targets/ir_drop.tcl``) ran on slice-8
 with sign-off's instance powers and reads 10.99% on VDD (76.9 mV) and
 0.78% on VSS, against the 1% slice share. Its worst nodes lie on the top
@@ -267,3 +290,30 @@ FF         183.4 / 32.9 ps              207.1 / 49.6 ps
 
 Sign-off's own port-skew item (registers at the ports against their mean)
 passes at every corner.
+
+Continuous-integration trial (ci-5)
+-----------------------------------
+
+``.ci/run`` ran on a clean clone of commit dfdbb92 with an empty HOME and an
+otherwise empty environment, beside slice-8's final steps, and passed all
+12 steps:
+
+::
+
+  pass tools 0
+  pass ahc_slice-function 571
+  pass ahc_cluster-function 633
+  pass slice-synth 233
+  pass slice-floorplan 195
+  pass slice-place 1009
+  pass slice-floorplan-check 5
+  pass slice-early 98
+  pass top-synth 58
+  pass cluster-early 75
+  pass pdn-stack 187
+  pass pdn-stack-selftest 282
+  12 passed, 0 failed
+
+(the seconds are each step's own; the self-test's log also holds the
+expected ``FAIL pdn stack: V6.S.1-2-3 70, M6.W.2 36`` of the old stack). Later commits change records, the README and
+the slice's ECO script, which CI does not run.

@@ -54,6 +54,7 @@ column.
 | pdn-1 | top grid | cc7d401 (flow a8d61a3) | the top's M5-M8 via stacks on a test grid against the kit's deck: old stack fails, new passes | | | | | | | | signoff.rst |
 | signoff-3 | slice | cc7d401 (flow 0850722) | sign-off's layout and timing checks on slice-8 (no drc, function, equiv or rtl) | +2.3 (SS) | 0.0 | +16.1 (TT) | | | 78,384 | 12,073 | signoff.rst |
 | targets-3 | slice | cc7d401 | utilization and the slice's IR script on slice-8 | | | | | | | | targets.rst |
+| ci-5 | both levels | dfdbb92 | the continuous-integration script on a clean clone with an empty HOME, 12 of 12 steps | | | | | | | | signoff.rst |
 | model-1 | models | 4881b02 | make model | | | | | | | | model/README.rst |
 
 The runs top-1 and top-2 used a stand-in abstract of the slice at the
