@@ -50,15 +50,15 @@ drt-2. All are recorded in runs/signoff.rst.
 | no unknown control output after reset | none | none | xprop-1 |
 | static IR drop | 3% per rail | sign-off with ideal supplies: slice 0.475% VDD and 0.415% VSS, cluster 0.24%; own script against the 1% and 2% split: slice 10.99% VDD at the top row's rail and 0.78% VSS, top 0.86% VDD and 0.84% VSS | signoff-3, signoff-2, targets-3, targets-2 |
 | setup and hold sign-off, both modes | no violation | slice met at every corner in both modes; cluster missed (see above) | signoff-3, signoff-2 |
-| DRC and LVS | stock block's classes only | slice LVS passes (slice-8); slice DRC passed on slice-7; cluster DRC fails in four classes (V6 spacing and M6 height in the grid's via stacks, M4 and M6 widths at the trunk); cluster LVS passes | signoff-3, signoff-2 |
+| DRC and LVS | stock block's classes only | slice DRC and LVS pass (slice-8); cluster DRC fails in four classes (V6 spacing and M6 height in the grid's via stacks, M4 and M6 widths at the trunk); cluster LVS passes | signoff-3, signoff-2 |
 
 ## Status
 
 The design is not signed off. This section is as of the commit that
 carries it; each figure names its run. The slice was rebuilt as slice-8
 on the flow of commit 0850722 with the fixes below, routed to zero
-violations, and judged by sign-off's layout and timing checks (signoff-3;
-drc, the function checks, equiv and rtl were not part of that run). The
+violations, and judged by sign-off in two runs of every check that needs no
+bench (signoff-3; the function checks, rtl and frozen were not part of it). The
 top has not been rebuilt since drt-2 and still holds slice-7's views.
 
 RTL freeze is declared: the RTL under `rtl/` as of commit cc7d401, which
@@ -74,8 +74,9 @@ levels with the slice merged into the top, the slice's hand-off views, the
 scan shift simulation on placed netlists and the four-state reset
 simulation. Sign-off has run every check on both levels in both modes
 (signoff-2). On slice-8, grid, lvs, ir, slack (setup +2.3 ps at SS, hold
-met at every corner in both modes), placement, routing, structure, macros,
-parasitics, corners and power pass (signoff-3).
+met at every corner in both modes), drc, equiv, crossings, size, sdc,
+constrained, exceptions, placement, routing, structure, macros, parasitics,
+corners and power pass; electrical and clocks stay open (signoff-3).
 
 Fixes made since signoff-2, each from one of its findings:
 
