@@ -117,3 +117,38 @@ as sign-off holds it, and shift with it free), defines six scenes, and
 repairs slew, setup and hold in one pass. The scratch case is not part of
 the project's tests, and the ECO has not yet run on the top: the machine's
 build folder was lost, and the top waits for the slice's new views.
+
+Slice ECO on slice-8 (slice-eco-2, unfinished)
+----------------------------------------------
+
+slice-8 passed sign-off's slack, grid, lvs and ir but left 46 pins over the
+320 ps transition limit at SS and 8 clock pins over 60 ps at TT
+(signoff-3). ``make slice-eco`` ran on its routed database. A first try
+added a step that grew the drivers of slow pins one size a round; both
+drivers (BUFx10 placement buffers with 54 and 44 loads) reached BUFx24 and
+the worst pin still read 365 ps at SS with the extracted parasitics, so the
+step was dropped. The ECO's repair_design estimates its wires (``[WARNING
+EST-0027] no estimated parasitics. Using wire load models``) and found only
+17 of the slow edges. The script now splits the loads of each net whose
+extracted edges break 300 ps at SS into four groups by x, each behind a
+BUFx8 at its centre. Figures of ``eco.tcl`` (extracted parasitics on the
+unchanged nets, estimates on the new ones):
+
+=============================  ============  ============
+Figure                         before        after edits
+=============================  ============  ============
+setup WNS (all corners)        +2.3 ps       +11.5 ps
+hold WNS                       +7.4 ps       +8.3 ps
+slew and load violations       46            0
+=============================  ============  ============
+
+The edits: three clock drivers upsized (``clkbuf_2_3_0_core_clk`` to
+BUFx24, ``clkbuf_leaf_311_core_clk_regs`` to BUFx12f,
+``clkbuf_2_0_0_fill_clk`` to BUFx16f), 17 repair_design buffers in 18 nets,
+8 buffers splitting two nets (``net13956``, 53 loads; ``net13819``, 44),
+2 setup buffers and 20 Vt swaps, 8 hold buffers: 170 new, resized or moved
+cells and 147 nets to route again. Its detailed route met ``DRT-1231`` on
+an untouched flop's scan-enable pin in its first attempt and was running
+its second attempt (879 violations at 40% of the first pass) when this
+record was written, so neither the routed result nor sign-off on it is
+known; the slice's recorded figures remain slice-8's own.
