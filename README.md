@@ -103,8 +103,9 @@ Open (runs/signoff.rst, signoff/pending):
   setup -54.4 ps in func and -2.48 ns in shift (signoff-2 and flat-1, on
   slice-7 and drt-2, before the fixes above).
 - Transition: 46 slice pins over 320 ps at SS (379.4 ps; the loads of two
-  placement buffers, whose wires set the slew, so upsizing them in a trial
-  ECO did not help) (signoff-3), 131 cluster pins (scan_out at the south
+  placement buffers, whose wires set the slew: upsizing them did not help,
+  and splitting their loads in the ECO takes them to 0 by estimate, with
+  its detailed route unfinished; runs/eco.rst) (signoff-3), 131 cluster pins (scan_out at the south
   channel mouths up to 877 ps) (signoff-2); clock slew over 60 ps at TT
   (65.2 ps slice on 8 pins, signoff-3; 137.4 ps cluster, signoff-2).
 - The slice's IR: sign-off reads 0.475% on VDD, but the project's own
@@ -132,8 +133,7 @@ Open (runs/signoff.rst, signoff/pending):
 - Clock insertion misses 595 ps flat at SS (763.3 ps) and TT (620.3 ps);
   it is met at FF (543.8 ps), and skew is met at every corner (flat-1).
 - The sign-off ECO stages (`make slice-eco`, `make top-eco`) have not yet
-  run to a routed database, and are not in `make signoff`; the slice's
-  repair_design there estimates its wires and misses the extracted slew.
+  run to a routed database, and are not in `make signoff`.
 - The top has not been rebuilt since drt-2, so it holds none of the fixes
   above, and `make signoff` has not run from a clean checkout to its end.
 - The global router blocks every layer over a slice instance, so the moved
