@@ -266,9 +266,9 @@ need no bench (``--only drc,crossings,sdc,constrained,exceptions,size,equiv
 size counts 67,965 cells buffers and ties aside, against at most 81,000
 (54,000 planned for the slice in the specification's limits). Not run on
 slice-8: lock, design, bench, coverage, mutants, gatesim, rtl, frozen,
-levels, goals, faults and record; the function checks did run in this
-session's trial of the continuous-integration script on a clean clone
-(both levels' lock, design, bench, mutants and coverage passed).
+levels, goals, faults and record; the function checks (lock, design,
+bench, mutants and coverage) passed on both levels' RTL in the
+continuous-integration trial ci-5.
 
 The project's IR script (``scripts/targets/ir_drop.tcl``) ran on slice-8
 with sign-off's instance powers and reads 10.99% on VDD (76.9 mV) and
