@@ -17,6 +17,7 @@ all: test
 -include scripts/targets/targets.mk
 -include tests/tests.mk
 -include tests/pdn/pdn.mk
+-include tests/cases/router_block/router_block.mk
 
 # Run what CI runs
 test:

@@ -21,12 +21,13 @@ TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
   top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-final top-final-report top-connect top-gds top-layout-picture top-route-north
 
-# Copy the slice abstract with its obstructions clipped to the outline
+# Copy the slice abstract with its obstructions clipped to the outline and
+# without its M6 obstructions, which flow/top/keepouts.tcl replaces
 # Synthesis runs without it until the slice's views exist.
 TOP_ABSTRACT = $(or $(TOP_SLICE_LEF),build/slice/ahc_slice.lef)
 $(TOP_WORK)/ahc_slice.lef: $(TOP_ABSTRACT) flow/top/slice_lef.tcl
 	mkdir -p $(TOP_WORK)
-	tclsh flow/top/slice_lef.tcl $(TOP_ABSTRACT) $@
+	tclsh flow/top/slice_lef.tcl $(TOP_ABSTRACT) $@ M6
 
 # Synthesize with the slices as black boxes
 top-synth: $(if $(wildcard $(TOP_ABSTRACT)),$(TOP_WORK)/ahc_slice.lef)
