@@ -27,21 +27,24 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]]
 
-# Keep the trunk on wide, widely spaced wires
-# The rule also names M1 to M3 at their own width, because the parasitics
-# estimate after global routing crashes on a pin segment of a net whose rule
-# leaves out the pin's layer. The horizontal layers M4 and M6 take five times
-# their width, the next entry of the technology's width table: at twice the
-# width their wire ends broke the deck's rule against vertical widths of an
-# even multiple of the minimum (M4.W.3, M6.W.3 in signoff-2's drc). The
-# vertical layers M5 and M7 keep twice the width, which that rule allows.
+# Keep the trunk on minimum-width wires with wide spacing
+# The kit's extraction rules hold one width per layer, so a wider trunk wire
+# extracts to the same resistance and capacitance and gains nothing at
+# sign-off, while twice the width broke the deck's M4.W.3 and M6.W.3 and left
+# non-rectangular bends on M5. At TOP_TRUNK_SPACING times the minimum spacing
+# the rules give M4 to M7 no coupling to a neighbour, which halves the
+# capacitance. The rule also names M1 to M3 at their own width and spacing,
+# because the parasitics estimate after global routing crashes on a pin
+# segment of a net whose rule leaves out the pin's layer.
+# The sizing in flow/top/trunk_sizing.py assumes that the router keeps the
+# horizontal runs on M6 and the vertical runs on M7. On M4 and M5 the same
+# chain reaches the slice clock pins about 65 ps later, with 60 ps slews.
 set ::trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set width_scale [dict get {M1 1 M2 1 M3 1 M4 5 M5 2 M6 5 M7 2} $layer_name]
-  set spacing_scale [expr {$layer_name in {M1 M2 M3} ? 1 : 2}]
+  set spacing_scale [expr {$layer_name in {M1 M2 M3} ? 1 : $::env(TOP_TRUNK_SPACING)}]
   set rule [odb::dbTechLayerRule_create $::trunk_rule $layer]
-  $rule setWidth [expr {$width_scale * [$layer getWidth]}]
+  $rule setWidth [$layer getWidth]
   $rule setSpacing [expr {$spacing_scale * [$layer getSpacing]}]
 }
 

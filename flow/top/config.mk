@@ -91,8 +91,11 @@ export TOP_SDC = constraints/ahc_cluster.sdc
 export PRE_CTS_TCL = flow/top/clock_trunk.tcl
 export POST_CTS_TCL = flow/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export TOP_TRUNK_STEP = 120
+# The trunk's repeater, its greatest spacing in um and the spacing of its
+# wires in multiples of the minimum, from flow/top/trunk_sizing.py.
+export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export TOP_TRUNK_STEP = 160
+export TOP_TRUNK_SPACING = 4
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TOP_CTS_ARGS = -apply_ndr none -balance_levels
 # After the tree, every gated branch and each tap's register tree is delayed
