@@ -28,18 +28,17 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = flow/common/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Floorplan
 # The outline is sized for 53% standard-cell utilization over the core less
-# the macros, at an aspect of about 1.5:1. Synthesis gives about 10,000 um2
-# of standard cells with 15,200 flops. The scan swap adds 0.073 um2 a flop,
-# and taps and placement repair about 3%, so about 11,750 um2 are placed.
-# That needs 22,170 um2 of free core, plus 3,393 um2 of macros: 195.8 x
-# 130.4 um, in whole sites and rows. The core fills the outline, so the
-# macros stand flush with the die's corners.
-SLICE_WIDTH_SITES ?= 3626
-SLICE_HEIGHT_ROWS ?= 483
+# the macros, at an aspect of about 1.5:1, from slice-7's 11,428 um2 of
+# placed standard cells: 21,562 um2 of free core plus 3,393 um2 of macros,
+# 193.5 x 129.1 um in whole sites and rows. The core fills the outline, so
+# the macros stand flush with the die's corners.
+SLICE_WIDTH_SITES ?= 3583
+SLICE_HEIGHT_ROWS ?= 478
 SLICE_WIDTH = $(shell echo "$(SLICE_WIDTH_SITES) * 0.054" | bc -l)
 SLICE_HEIGHT = $(shell echo "$(SLICE_HEIGHT_ROWS) * 0.270" | bc -l)
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
@@ -61,6 +60,7 @@ export SCAN_CHAINS = 8
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/slice/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/slice/place_repair.tcl
 export TNS_END_PERCENT = 100
 
