@@ -148,14 +148,18 @@ Memory data as beats
 The spine carries the memory data as 256-bit beats rather than whole lines,
 to relieve the spine's busiest sections and the slices' pin edges.
 
-With whole lines, the write merge chain carries 632 wires and the read bus
-523 wires across every spine section. With beats they carry 345 and 268, so
-each section loses 542 horizontal wires. The spine was planned 110 um tall,
-where M4 (pitch 0.048 um) and M6 (pitch 0.064 um) give 2,291 + 1,718 = 4,009
-horizontal tracks, or about 3,000 after the global router's stock reduction
-of 25%. Both request buses, the response merges and the control
-buses come on top, so the saving was about a fifth of the usable tracks. The
-spine of the real outline is 143.37 um tall, with 5,227 tracks.
+With whole lines, the write merge chain carries 626 wires and the read bus
+523 wires across every spine section. With beats they carry 339 and 268, so
+each section loses 542 horizontal wires. The chain does not carry bits 5:0
+of the line address, which are 0 in every memory request, and the
+memory-side output register drives ``mem_req_addr[5:0]`` low.
+
+The spine was planned 110 um tall, where M4 (pitch 0.048 um) and M6 (pitch
+0.064 um) give 2,291 + 1,718 = 4,009 horizontal tracks, or about 3,000 after
+the global router's stock reduction of 25%. Both request buses, the response
+merges and the control buses come on top, so the saving was about a fifth of
+the usable tracks. The spine of the real outline is 143.37 um tall, with
+5,227 tracks.
 
 The pin table in "Slice pins" adds up to 1,193 pins. With whole lines the
 write data, write mask and read data grow by 256, 32 and 256 bits and the
@@ -556,7 +560,8 @@ Slice pins
    * - ``mreq_addr``
      - 44
      - out
-     - Line address
+     - Byte address of the line, bits 5:0 are 0 and the top does not read
+       them
    * - ``mreq_wdata``
      - 256
      - out

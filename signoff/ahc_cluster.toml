@@ -86,6 +86,11 @@ names = [
 reason = "Bits 95:87 of a response flit are reserved and 0 (Interface of the atomic home cluster, Response flit). Each response output register drives them from a constant, so synthesis ties them low."
 
 [[allow]]
+what = "constant_output"
+names = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[3]", "mem_req_addr[4]", "mem_req_addr[5]"]
+reason = "Bits 5:0 of a memory request address are 0 (Interface of the atomic home cluster, Memory-side port). The memory request register stores only the line number, so these outputs are tied low."
+
+[[allow]]
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "Registers are 32-bit words, and bits 1:0 of the byte address on the register port are ignored (Interface of the atomic home cluster, Register port). The register port captures only csr_addr[15:2]."
@@ -120,12 +125,3 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reset_control.u_reg_sync.first_stage"]
 reason = "The register-port reset is asynchronous and enters only its two-flop synchronizer in the register-port domain, which core_clk clocks in shift through the test clock multiplexer."
-
-# Slice abstract
-[[crossing]]
-scheme = "static"
-from = [
-  "g_slice[*].u_slice.mreq_addr[0]", "g_slice[*].u_slice.mreq_addr[1]", "g_slice[*].u_slice.mreq_addr[2]",
-  "g_slice[*].u_slice.mreq_addr[3]", "g_slice[*].u_slice.mreq_addr[4]", "g_slice[*].u_slice.mreq_addr[5]",
-]
-reason = "Bits 5:0 of a slice's line address are tied low inside the slice, so its timing model gives these pins no arc and they appear asynchronous here. They never change, and the write merge FIFOs store them as 0."

@@ -81,7 +81,7 @@ module ahc_cluster (
   logic [7:0][95:0]     slice_rsp_flit;
   logic [1:0][7:0]      slice_rsp_credit;
   logic [7:0]           slice_mreq_valid;
-  logic [7:0][343:0]    slice_mreq_beat;
+  logic [7:0][337:0]    slice_mreq_beat;
   logic [7:0]           slice_mreq_credit;
   logic [7:0][31:0]     slice_reg_rdata;
 
@@ -94,7 +94,7 @@ module ahc_cluster (
   logic [1:0][95:0]      fabric_rsp_flit;
 
   logic [3:0]           chain_valid;
-  logic [3:0][343:0]    chain_beat;
+  logic [3:0][337:0]    chain_beat;
   logic [3:0]           chain_pop;
 
   logic                 read_valid;
@@ -238,7 +238,9 @@ module ahc_cluster (
       .scan_out    (scan_out[8*s+7:8*s])
     );
 
-    assign slice_mreq_beat[s] = {mreq_write, mreq_last, mreq_addr, mreq_wdata, mreq_wmask, mreq_id};
+    // Leave out bits 5:0 of the line address, which are always 0. The slice
+    // ties them low, so its timing views give those pins no arc.
+    assign slice_mreq_beat[s] = {mreq_write, mreq_last, mreq_addr[43:6], mreq_wdata, mreq_wmask, mreq_id};
   end
 
   // The scan flow stitches the top's own chains and drives these bits
@@ -297,12 +299,12 @@ module ahc_cluster (
   // Memory request chain, one merge node per column, eastward
   for (genvar c = 0; c < 4; c++) begin : g_column
     logic         upstream_valid;
-    logic [343:0] upstream_beat;
+    logic [337:0] upstream_beat;
     logic         upstream_pop;
 
     if (c == 0) begin : g_head
       assign upstream_valid = 1'b0;
-      assign upstream_beat = 344'd0;
+      assign upstream_beat = 338'd0;
     end else begin : g_link
       assign upstream_valid = chain_valid[c-1];
       assign upstream_beat = chain_beat[c-1];

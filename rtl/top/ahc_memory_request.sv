@@ -6,7 +6,7 @@ module ahc_memory_request (
   input  logic          scan_en,
 
   input  logic          chain_valid,
-  input  logic [343:0]  chain_beat,
+  input  logic [337:0]  chain_beat,
   output logic          chain_pop,
 
   output logic          mem_req_valid,
@@ -20,7 +20,7 @@ module ahc_memory_request (
 
   logic         beat_write;
   logic         beat_last;
-  logic [43:0]  beat_addr;
+  logic [37:0]  beat_line;
   logic [255:0] beat_wdata;
   logic [31:0]  beat_wmask;
   logic [9:0]   beat_id;
@@ -29,7 +29,7 @@ module ahc_memory_request (
   logic         second_load;
   logic         valid_q;
   logic         write_q;
-  logic [43:0]  addr_q;
+  logic [37:0]  line_q;
   logic [9:0]   id_q;
   logic [255:0] wdata_low_q;
   logic [255:0] wdata_high_q;
@@ -38,7 +38,7 @@ module ahc_memory_request (
   logic         first_clk;
   logic         second_clk;
 
-  assign {beat_write, beat_last, beat_addr, beat_wdata, beat_wmask, beat_id} = chain_beat;
+  assign {beat_write, beat_last, beat_line, beat_wdata, beat_wmask, beat_id} = chain_beat;
 
   // Take a beat only while no complete request waits at the pins
   assign take = chain_valid && !valid_q;
@@ -74,7 +74,7 @@ module ahc_memory_request (
   // Clear the mask of a read so that it never shows stale bytes
   always_ff @(posedge first_clk) begin
     write_q <= beat_write;
-    addr_q <= beat_addr;
+    line_q <= beat_line;
     id_q <= beat_id;
     wdata_low_q <= beat_wdata;
     wmask_low_q <= beat_write ? beat_wmask : 32'd0;
@@ -87,7 +87,8 @@ module ahc_memory_request (
 
   assign mem_req_valid = valid_q;
   assign mem_req_write = write_q;
-  assign mem_req_addr = addr_q;
+  // Drive the line offset as 0
+  assign mem_req_addr = {line_q, 6'd0};
   assign mem_req_wdata = {wdata_high_q, wdata_low_q};
   assign mem_req_wmask = {wmask_high_q, wmask_low_q};
   assign mem_req_id = id_q;

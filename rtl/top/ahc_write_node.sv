@@ -6,29 +6,29 @@ module ahc_write_node (
   input  logic          scan_en,
 
   input  logic          south_valid,
-  input  logic [343:0]  south_beat,
+  input  logic [337:0]  south_beat,
   output logic          south_credit,
   input  logic          north_valid,
-  input  logic [343:0]  north_beat,
+  input  logic [337:0]  north_beat,
   output logic          north_credit,
 
   input  logic          upstream_valid,
-  input  logic [343:0]  upstream_beat,
+  input  logic [337:0]  upstream_beat,
   output logic          upstream_pop,
 
   output logic          out_valid,
-  output logic [343:0]  out_beat,
+  output logic [337:0]  out_beat,
   input  logic          out_pop
 );
 
-  localparam int WRITE_BIT = 343;
-  localparam int LAST_BIT = 342;
+  localparam int WRITE_BIT = 337;
+  localparam int LAST_BIT = 336;
 
-  logic [343:0]      south_head;
-  logic [343:0]      north_head;
+  logic [337:0]      south_head;
+  logic [337:0]      north_head;
   logic [1:0]        south_count;
   logic [1:0]        north_count;
-  logic [2:0][343:0] source_beat;
+  logic [2:0][337:0] source_beat;
   logic [2:0]        source_valid;
   logic [2:0]        select;
   logic [2:0]        select_rr;
@@ -37,9 +37,9 @@ module ahc_write_node (
   logic              lock_q;
   logic              loadable;
   logic              take;
-  logic [343:0]      selected_beat;
+  logic [337:0]      selected_beat;
   logic              out_valid_q;
-  logic [343:0]      out_beat_q;
+  logic [337:0]      out_beat_q;
   logic              south_credit_q;
   logic              north_credit_q;
   logic              out_clk;
@@ -47,7 +47,7 @@ module ahc_write_node (
 
   // Buffer each slice's beats against its credits
   ahc_flop_fifo #(
-    .WIDTH (344),
+    .WIDTH (338),
     .DEPTH (2)
   ) u_south_fifo (
     .clk           (clk),
@@ -63,7 +63,7 @@ module ahc_write_node (
   );
 
   ahc_flop_fifo #(
-    .WIDTH (344),
+    .WIDTH (338),
     .DEPTH (2)
   ) u_north_fifo (
     .clk           (clk),
@@ -105,7 +105,7 @@ module ahc_write_node (
   assign upstream_pop = source_pop[0];
 
   always_comb begin
-    selected_beat = 344'd0;
+    selected_beat = 338'd0;
     for (int i = 0; i < 3; i++) begin
       if (select[i])
         selected_beat = selected_beat | source_beat[i];
