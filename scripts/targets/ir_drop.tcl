@@ -60,15 +60,25 @@ if {$level eq "top"} {
   puts [format "Each slice draws %.2f mW" $slice_mw]
 }
 
-# Load the level at the typical corner, as signoff's power check does
-read_corner_libraries $target $corner
-set block [load_database $target [input_file $target TARGET_ODB]]
-set ::env(SIGNOFF_MODE) func
-read_sdc [setting $target TARGET_SDC]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Load the level
+# The grid solver takes the timer's power for every cell that has Liberty
+# and ignores set_pdnsim_inst_power there, so a workload run reads no
+# Liberty and no SDC. With them loaded, the slice's top row drew about 20
+# times its workload current at the timer's default activity.
+if {$activity ne ""} {
+  read_corner_libraries $target $corner
+  set block [load_database $target [input_file $target TARGET_ODB]]
+  set ::env(SIGNOFF_MODE) func
+  read_sdc [setting $target TARGET_SDC]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  set block [load_database $target [input_file $target TARGET_ODB]]
+  set_cmd_units -resistance kOhm -capacitance fF -distance um
+}
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves
-# out, so that the grid solver can run
+# out, so that the grid solver can run. The database holds setRC's figures
+# for M1 to M7.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
@@ -142,19 +152,27 @@ foreach net {VDD VSS} {
 
   # Find the worst node
   set handle [open $voltages]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[lindex $lines 0] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+    cannot_measure $target "$voltages does not start with the solver's header"
+  }
   set nodes 0
-  set worst 0.0
-  foreach line [split [read $handle] "\n"] {
+  set worst -1.0
+  foreach line [lrange $lines 1 end] {
     set fields [split $line ,]
-    if {[llength $fields] < 4 || ![string is double -strict [string trim [lindex $fields end]]]} {
-      continue
+    lassign $fields instance terminal layer x y volts
+    if {[llength $fields] != 6 || ![string is double -strict $x] || ![string is double -strict $y]
+        || ![string is double -strict $volts]} {
+      cannot_measure $target "unparsed line in $voltages: $line"
     }
-    set volts [string trim [lindex $fields end]]
     set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
-    set worst [expr {max($worst, $drop)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set place [format "%s at (%.3f, %.3f) um on %s" $instance $x $y $layer]
+    }
     incr nodes
   }
-  close $handle
   if {$nodes == 0} {
     cannot_measure $target "no node voltage in $voltages"
   }
@@ -163,6 +181,7 @@ foreach net {VDD VSS} {
   set ok [expr {$ok && $met}]
   puts [format "%s: worst drop %.2f mV over %d nodes, %.3f%% of %.2f V (limit %.1f%%) %s" \
     $net [expr {$worst * 1000.0}] $nodes $pct $supply_volts $limit_pct [expr {$met ? "met" : "MISSED"}]]
+  puts "$net: worst node $place"
   lappend summary [format "%s %.3f%%" $net $pct]
 }
 finish $target $ok "[join $summary {, }] against $limit_pct%"

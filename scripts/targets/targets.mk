@@ -142,6 +142,14 @@ targets-selftest:
 	$(call target_expect_fail,ir_drop,TARGET_LEVEL=slice TARGET_LIMIT_PCT=1.0 TARGET_ODB=$(TARGET_SLICE_ODB) \
 	  TARGET_SDC=constraints/ahc_slice.sdc TARGET_POWER=tests/cases/targets/power_table_short_row.tsv \
 	  $(TARGETS_OPENROAD) scripts/targets/ir_drop.tcl,unparsed line)
+	set -o pipefail; env RAIL_INPUT=$(TARGET_SLICE_ODB) RAIL_KEEP_UM=1 RAIL_OUTPUT=$(TARGETS_WORK)/selftest/loose_rail.odb \
+	  $(TARGETS_OPENROAD) scripts/targets/cut_rail.tcl | tee $(TARGETS_WORK)/selftest/cut_rail.log
+	$(call target_expect_fail,ir_drop_loose_rail,TARGET_LEVEL=slice TARGET_LIMIT_PCT=1.0 \
+	  TARGET_ODB=$(TARGETS_WORK)/selftest/loose_rail.odb TARGET_SDC=constraints/ahc_slice.sdc \
+	  TARGET_POWER="$(TARGET_SLICE_POWER)" $(TARGETS_OPENROAD) scripts/targets/ir_drop.tcl,ir_drop slice: VDD ([2-9]|[1-9][0-9])\.)
+	@rail=$$(sed -n 's/^Cut the VDD rail at y = \([0-9.]*\) um.*/\1/p' $(TARGETS_WORK)/selftest/cut_rail.log); \
+	  if [ -z "$$rail" ] || ! grep -q -E "^VDD: worst node .* at \([0-9.]+, $$rail\) um" $(TARGETS_WORK)/selftest/ir_drop_loose_rail.log; then \
+	    echo "SELFTEST FAIL ir_drop_loose_rail: the worst VDD node is not on the cut rail at y = $$rail um"; exit 1; fi
 	$(call target_expect_fail,flat_clock,TARGET_CORNER=typical $(call targets_flat,TT) \
 	  TARGET_SLICE_SPEF=$(TARGETS_WORK)/selftest/no_such.spef $(TARGETS_STA) scripts/targets/flat_clock.tcl,no_such.spef)
 	$(call target_expect_fail,flat_timing,TARGET_CORNER=slow TARGET_MODE=func $(call targets_flat,SS) \
