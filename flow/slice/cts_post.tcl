@@ -48,8 +48,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Hang each macro clock pin on the nearest leaf
-set leaf_reach [expr {10 * $dbu}]
+# Hang each macro clock pin on a leaf buffer of its own
+# The macros' clock pins load a shared leaf enough to make it the latest in
+# the slice (slice-9 tree, the record file's read clock 4 ps after the last
+# flop), so each macro gets its own buffer beside its pin, fed from the same
+# net as the nearest leaf buffer.
 set macro_buffers [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name old_net
@@ -71,30 +74,25 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 952 "Clock tree: no leaf of $old_net for $inst_name/$pin_name."
   }
-  # Give a macro far from every leaf a buffer of its own beside its pin, fed
-  # from the same net as the nearest leaf buffer, so that its clock arrives
-  # with the leaves rather than after a long wire
-  if {$best_distance > $leaf_reach} {
-    if {![dict exists $macro_buffers $inst_name]} {
-      set driver ""
-      foreach leaf_iterm [$best getITerms] {
-        if {[$leaf_iterm isOutputSignal]} {
-          set driver [$leaf_iterm getInst]
-        }
+  if {![dict exists $macro_buffers $inst_name]} {
+    set driver ""
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set driver [$leaf_iterm getInst]
       }
-      set parent [[$driver findITerm A] getNet]
-      set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_macro_[llength [dict keys $macro_buffers]]"]
-      set macro_net [odb::dbNet_create $block "clknet_macro_[llength [dict keys $macro_buffers]]"]
-      $macro_net setSigType CLOCK
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $macro_net
-      $buffer setLocation [expr {round($pin_x) - [[$buffer getMaster] getWidth] - 2 * $dbu}] [expr {round($pin_y)}]
-      $buffer setPlacementStatus PLACED
-      global_connect
-      dict set macro_buffers $inst_name $macro_net
     }
-    set best [dict get $macro_buffers $inst_name]
+    set parent [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_macro_[llength [dict keys $macro_buffers]]"]
+    set macro_net [odb::dbNet_create $block "clknet_macro_[llength [dict keys $macro_buffers]]"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $macro_net
+    $buffer setLocation [expr {round($pin_x) - [[$buffer getMaster] getWidth] - 2 * $dbu}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    dict set macro_buffers $inst_name $macro_net
   }
+  set best [dict get $macro_buffers $inst_name]
   $iterm connect $best
   puts [format "Clock tree: %s/%s on %s, %.1f um from the nearest leaf buffer" $inst_name $pin_name \
     [$best getName] [expr {double($best_distance) / $dbu}]]
@@ -171,48 +169,66 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Balance the gated branches against the register tree
-# The tree builder clocks the 148 clock gates as one macro tree, and their
-# arrivals spread over about 100 ps, so branches that come out early get
-# buffers in front of their clock gate until their mean arrival is within
-# one buffer delay of the register tree's.
+# Balance the branches below the clock gates and their stand-in buffers
+# Gated branches come out about 30 ps later than free ones, because a clock
+# gate is slower than the buffer in its place, so every branch whose mean
+# arrival lies more than one buffer delay ahead of the late branches gets a
+# buffer in front of it, in rounds, until none is early. The late branches'
+# mean is the tenth latest branch mean before any buffer is added.
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 estimate_parasitics -placement
-set root_sinks [tree_sinks [[$block findBTerm core_clk] getNet]]
-set gates {}
+set branches {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-    if {[llength $sinks] > 0} {
-      lappend gates [list $inst $sinks]
-    }
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set input CLK
+    set output GCLK
+  } elseif {[string match clkbuf_stand_in_* [$inst getName]]} {
+    set input A
+    set output Y
+  } else {
+    continue
+  }
+  set sinks [tree_sinks [[$inst findITerm $output] getNet]]
+  if {[llength $sinks] > 0} {
+    lappend branches [list $inst $input $sinks]
   }
 }
-set delay_cell BUFx2_ASAP7_75t_SL
-set step 12.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set step 20.0
 set inserted 0
+set means [lsort -real [lmap entry $branches {mean_arrival [lindex $entry 2]}]]
+set target [lindex $means [expr {int(0.9 * [llength $means])}]]
 for {set round 0} {$round < 8} {incr round} {
-  set target [expr {[mean_arrival $root_sinks]}]
   set early 0
-  foreach entry $gates {
-    lassign $entry inst sinks
-    set mean [expr {[mean_arrival $sinks]}]
-    if {$mean < $target - $step} {
-      set clock_pin [get_pins [$inst getName]/CLK]
-      insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -net [get_nets -of_objects $clock_pin] \
-        -buffer_name clock_balance_${inserted} -net_name clock_balance_net
+  foreach entry $branches {
+    lassign $entry inst input sinks
+    if {[mean_arrival $sinks] < $target - $step} {
+      set iterm [$inst findITerm $input]
+      set parent [$iterm getNet]
+      set buffer [odb::dbInst_create $block $delay_master clock_balance_$inserted]
+      set net [odb::dbNet_create $block clock_balance_net_$inserted]
+      $net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $net
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
       incr inserted
       incr early
     }
   }
-  puts [format "Clock tree: balance round %d, register tree at %.1f ps, %d gated branches delayed" $round $target $early]
+  puts [format "Clock tree: balance round %d, late branches at %.1f ps, %d branches delayed" $round $target $early]
   if {$early == 0} {
     break
   }
+  global_connect
   estimate_parasitics -placement
 }
-puts "Clock tree: $inserted balance buffers in front of clock gates"
+puts "Clock tree: $inserted balance buffers"
 detailed_placement
 
 # Read the constraints again with the built tree, so port budgets count

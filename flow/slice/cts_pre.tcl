@@ -34,3 +34,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: $gated gated clock nets"
+
+# Build the tree here, and leave the flow's call of the tree builder empty
+# The tree builder would take every buffer of this tree for a clock gate
+# and build a tree of its own behind it.
+source flow/slice/clock_tree.tcl
+rename clock_tree_synthesis {}
+proc clock_tree_synthesis {args} {
+  puts "Clock tree: built by flow/slice/clock_tree.tcl"
+}
