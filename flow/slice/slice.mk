@@ -26,7 +26,7 @@ SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_RESULTS=$(SLICE_RESULTS) SLICE_REPORTS=$(SLICE_REPORTS) \
   SLICE_SDC=constraints/ahc_slice.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-eco slice-eco-route slice-final slice-clock-final slice-views
+.PHONY: slice-early-views slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-eco slice-eco-route slice-final slice-clock-final slice-views
 
 # Each stage restarts from the saved database of the stage before, so run
 # them in order: synth, floorplan, place, cts.
@@ -132,3 +132,18 @@ slice-check:
 	env CHECK_DATABASE=$(SLICE_WORK)/placed.odb CHECK_CONFIG=flow/slice/config.mk CHECK_MAKE=flow/slice/slice.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_REPORTS)/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Early views from the slice's clock tree, with placement parasitics, for a
+# top that starts before the slice is routed. Their clock latency and
+# obstructions are estimates.
+SLICE_EARLY_VIEWS = build/slice_early
+slice-early-views:
+	mkdir -p $(SLICE_EARLY_VIEWS)
+	env $(SLICE_REPORT_ENV) SLICE_VIEWS=$(SLICE_EARLY_VIEWS) SLICE_VIEW_ODB=$(SLICE_WORK)/cts.odb \
+	  $(SLICE_OPENROAD) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_EARLY_VIEWS)/views_lef.log
+	tclsh flow/top/slice_lef.tcl $(SLICE_EARLY_VIEWS)/ahc_slice_abstract.lef $(SLICE_EARLY_VIEWS)/ahc_slice.lef
+	for corner in slow typical fast; do \
+	  env $(SLICE_REPORT_ENV) SLICE_VIEWS=$(SLICE_EARLY_VIEWS) SLICE_TIMING_VIEWS=1 SLICE_CORNER=$$corner \
+	    SLICE_VIEW_ODB=$(SLICE_WORK)/cts.odb $(SLICE_OPENROAD) flow/slice/timing_view.tcl 2>&1 \
+	    | tee $(SLICE_EARLY_VIEWS)/views_$$corner.log || exit 1; \
+	done

@@ -24,8 +24,16 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64} {
 }
 
 # Read the routed slice and its parasitics
-read_db $::env(SLICE_RESULTS)/6_final.odb
-read_spef $::env(SLICE_RESULTS)/6_final.spef
+# An early view reads the slice after its clock tree, with placement
+# parasitics, so that the top can start before the slice is routed.
+if {[info exists ::env(SLICE_VIEW_ODB)]} {
+  read_db $::env(SLICE_VIEW_ODB)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_db $::env(SLICE_RESULTS)/6_final.odb
+  read_spef $::env(SLICE_RESULTS)/6_final.spef
+}
 
 # Read the constraints with the built tree, the clock port undriven
 set ::clock_tree_built 1
