@@ -93,3 +93,92 @@ slice-6 meets both shares at TT and FF. At SS the flops arrive from 253.3 to
 insertion (73 ps over its 230 ps share) and the skew (9.7 ps over 40 ps).
 After the tree and its repair, setup WNS was +0.93 ps and hold WNS +10.0 ps
 at the flow's margins.
+
+slice-9: a tree of six stages built by script
+---------------------------------------------
+
+Why slice-8's tree was late was read level by level on its own clock-tree
+database (``make slice-clock-levels``: every sink's chain from the pin,
+placement parasitics, SS, no derates). slice-7's database was built on an earlier machine and no
+longer exists, so the two trees could not be compared level by level; only
+their reports (``slice_route.rst``) were compared. The tree builder's lines
+and slice-8's chains show three causes:
+
+::
+
+   [INFO CTS-0204] A clustering solution was found from clustering size of 4 and clustering diameter of 94.
+   [INFO CTS-0101]  Average sink wire length 169.01 um        (the 153 clock gates, one macro tree)
+   [INFO CTS-0102]  Path depth 5 - 6                          (the 4,615 free registers)
+   [INFO CTS-0207]  Dummy loads inserted 424
+
+- The clock gates are one macro tree, clustered four at a time over up to
+  94 um, so a gate's clock input arrives from 97 to 250 ps.
+- The free registers' tree is six levels deep, and the tree builder delays
+  the gates' tree to match it with chains of up to five delay buffers
+  (``delaybuf_*``). Below each gate the tree builder builds a tree of its
+  own, whose first buffer drives a single load.
+- The latest register, ``u_control.g_tag[24].tag_q[25]``, therefore sat
+  behind ten cells: the root, four delay buffers, two tree buffers, the
+  gate and two more buffers (335.2 ps).
+
+slice-8's synthesis gave 153 gated nets and 4,615 free registers against
+148 and 4,288 in slice-7, and with a deeper free tree the delay chains in
+front of the gates grow too, which is the likely reason for the 33 ps
+difference. That was not shown on slice-7's own tree.
+
+Three kinds of attempt were judged at the clock-tree stage on slice-8's
+placement (run tree-1), each in a scratch session that built the tree,
+swapped its buffers to SLVT and ran ``flow/slice/clock_levels.tcl``'s
+measurement (placement parasitics, clock wires on M5, SS, no derates). The
+scratch session itself is not committed; each tree it built is either the
+tree builder with the options shown or a state of
+``flow/slice/clock_tree.tcl``:
+
+================================================  ==================  =========
+Tree                                              SS arrivals (ps)    Skew (ps)
+================================================  ==================  =========
+Stock options (slice-8's tree, before balancing)  243.9 to 334.5      90.6
+Tree builder, SLVT, BUFx24 root, BUFx16f tree     249.5 to 314.2      64.7
+The same, clusters of 30 in 40 um, gates by 8     256.6 to 320.1      63.5
+Own tree, centre buffer, gates cloned by 8 leaves 201.6 to 257.6      56.0
+Own tree, north and south halves, by 4 leaves     195.3 to 235.6      40.3
+Own tree, west and east halves                    205.4 to 246.7      41.3
+Own tree, gates cloned by 2 leaves                185.8 to 232.6      46.8
+Own tree, by 4 leaves, branches balanced          198.1 to 230.5      32.4
+================================================  ==================  =========
+
+The tree builder's options moved the insertion by 20 ps at most, because its
+structure stays. The own tree (``flow/slice/clock_tree.tcl``) gives every
+register six cells from the pin: a BUFx24 root under the pin at the middle of
+the north edge, a half buffer for the north and the south, quadrant buffers,
+region buffers (at most 12 loads within 32 um), a clock gate or a BUFx16f
+stand-in for the free registers, and BUFx12f leaves of at most 16 registers
+within 16 um. A gate whose leaves spread wider is cloned, one copy for each
+group of at most four leaves, with its enables shared, and sized ICGx2 or
+ICGx4 in SLVT. After the tree, every branch whose mean arrival lies more than
+20 ps ahead of the tenth-latest branch mean gets a BUFx2 in front of its gate
+or stand-in (``flow/slice/cts_post.tcl``), and each macro clock pin gets a leaf
+buffer of its own. The west and east halves were tried and dropped, because
+their two long wires from the root cost more than they balanced.
+
+slice-9 (flow at commit f2adb34) is the first full run of it,
+on the new outline, from ``make slice-cts`` (``reports/clock.log``):
+
+=========  ==========================  ==========================
+Corner     slice-8 tree (ins./skew)    slice-9 tree (ins./skew)
+=========  ==========================  ==========================
+SS         335.2 / 63.9 ps             242.9 / 41.3 ps
+TT         252.3 / 48.7 ps             196.7 / 35.1 ps
+FF         207.6 / 41.4 ps             173.2 / 33.6 ps
+=========  ==========================  ==========================
+
+The tree has 1,784 leaf buffers, 128 stand-ins, 387 gate clones and 270
+balance buffers. At SS it is 12.9 ps over the slice's 230 ps share and
+1.3 ps over its 40 ps skew share, and it meets both at TT and FF. The first
+slice-9 run hung the macros on shared leaves, and the record file's read
+clock came 4 ps after the last flop (246.6 ps); with a buffer of its own it
+arrives at 242.9 ps, with the flops from 201.6 to 242.5 ps. What sets the
+rest: the root's wire to the south half is about 65 um longer than to the
+north half (9 ps), and the south half drives six quadrant buffers against
+four. The tree's hold repair took 2,033 buffers (643 in slice-8), because
+scan links now cross between gate clones whose arrivals differ.

@@ -26,7 +26,7 @@ SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_RESULTS=$(SLICE_RESULTS) SLICE_REPORTS=$(SLICE_REPORTS) \
   SLICE_SDC=constraints/ahc_slice.sdc
 
-.PHONY: slice-early-views slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-eco slice-eco-route slice-final slice-clock-final slice-views
+.PHONY: slice-clock-levels slice-early-views slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-eco slice-eco-route slice-final slice-clock-final slice-views
 
 # Each stage restarts from the saved database of the stage before, so run
 # them in order: synth, floorplan, place, cts.
@@ -147,3 +147,11 @@ slice-early-views:
 	    SLICE_VIEW_ODB=$(SLICE_WORK)/cts.odb $(SLICE_OPENROAD) flow/slice/timing_view.tcl 2>&1 \
 	    | tee $(SLICE_EARLY_VIEWS)/views_$$corner.log || exit 1; \
 	done
+
+# Clock tree by level at the slow corner, from the tree's database or
+# another given as SLICE_CLOCK_ODB
+SLICE_CLOCK_ODB ?= $(SLICE_WORK)/cts.odb
+slice-clock-levels:
+	mkdir -p $(SLICE_REPORTS)
+	set -o pipefail; env $(SLICE_REPORT_ENV) SLICE_CORNER=slow SLICE_CLOCK_ODB=$(SLICE_CLOCK_ODB) \
+	  $(SLICE_OPENROAD) flow/slice/clock_levels.tcl 2>&1 | grep -v STA-1212 | tee $(SLICE_REPORTS)/clock_levels.log
