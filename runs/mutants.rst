@@ -281,3 +281,110 @@ draw over all modules:
   at the pins is the rate of one operation per cycle ("Latency and
   throughput"), and the mutant ran at 1,000 per kcycle in every stream
   tried, including the trial stream with 16 operation entries owned.
+
+mutants-4: a full write buffer and a waiting request behind a fill
+-------------------------------------------------------------------
+
+Eight slice survivors of mutants-3 were taken one by one. Four of them act
+only when the write buffer holds many halves or one macro is full, which the
+bench never reached. The other four change no state that a run can reach, or
+nothing that the specification states.
+
+The workload run gained a stream that fills the write buffer. It applies a
+core reset, so that the line buffer starts empty, warms 40 lines on every
+slice in batches of 4, then sends hits from both ports over both halves of
+the first 32 of those lines, one slice at a time, and holds each slice to
+990 operations per kcycle over 300 cycles ("Latency and throughput" in the
+interface). In this design the first lines warmed take the rows of one
+macro, so the stream reads that macro in every cycle and the write buffer
+drains only into the other until it is full. The results are checked by the
+scoreboard at the end of the run. A build-only copy of the bench with an
+internal probe saw, over the workload run, up to 17 operation entries owned
+on slices 0, 1, 3 and 7, and the second macro full on every slice.
+
+The misses run now begins with a case of "A request to a line whose fill is
+outstanding". On every slice, with the line buffer empty, two fills are held
+at the memory model, which gained a hold for single lines. A request to line
+L, one to another line and one to a word of L queue in that order, and then
+one held fill is returned. The first request takes the free fill for L, the
+request to the other line finds none, so the request to the word waits for
+its own lookup while L is filled. A later request of the same port to that
+word, sent during the fill, must be performed after it.
+
+================================================  ========  =================================
+Addition                                          Run       Seen to fail on
+================================================  ========  =================================
+stream over both halves of 32 lines after a       workload  slice mutant 0 (rate), 107 and
+reset, 990 per kcycle on every slice                        109 (scoreboard)
+request to a filling line behind a waiting        misses    slice mutant 99 (scoreboard)
+request to its word, on every slice
+================================================  ========  =================================
+
+::
+
+   MISMATCH cycle 14409: slice 0 over the halves of its first 32 lines after a reset: 876 operations per kcycle, bound 990
+   MISMATCH cycle 18880: epoch 2: no permitted order explains the results at word 00018058238 ...     (mutant 107)
+   MISMATCH cycle 18903: epoch 2: no permitted order explains the results at word 00018000440 ...     (mutant 109)
+   MISMATCH cycle 19493: epoch 1: no permitted order explains the results at word 0000401e010 ...     (mutant 99)
+
+Mutant 0 stalls an allocation while operation entries 0 to 4 are in use and
+a higher one is free, and ran at 876 to 993 per kcycle in the new stream.
+Mutant 107 loses every result written into operation entry 7, and mutant
+109 drains into the second macro when it is full and overwrites its row 0.
+Mutant 99 lets the later request join the fill of L instead of queueing
+behind the waiting request in queue entry 6, so it is performed first. On
+the unchanged RTL the new stream ran at 996 to 1,000 per kcycle, which
+leaves 3 operations in 300 cycles of margin on slices 0, 1, 3 and 7.
+
+``signoff run signoff/ahc_slice.toml --only lock,design,bench,mutants`` was
+run on 3 cores with the same draw. The bench took 567 s, most of it the
+build, and the mutants 967 s (905 s with the bench of mutants-3). All 12
+runs passed on the unchanged RTL with 15.1 s of simulation (14.0 s before).
+
+::
+
+   PASS  mutants      2 of 2 items passed, 967 s
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+=============  ============  ===========  ==========
+Slice          all modules   control      bar
+=============  ============  ===========  ==========
+mutants-3      26 of 30      16 of 20     26 and 14
+mutants-4      27 of 30      19 of 20     26 and 14
+=============  ============  ===========  ==========
+
+What stands against the four survivors:
+
+- Mutant 16 (``select_vector``) changes only the compare of a queued slot
+  with line 32, which then also matches slot 48. Slots are victim or lookup
+  line numbers below ``LINES`` = 40, so no reachable state differs.
+- Mutant 103 (``entry_half``) writes 1 into the half bit of fill entry 20 in
+  every cycle after reset except that of the install of fill pair 1, instead
+  of in that cycle alone. The bit is 1 from that install on in both, and
+  before it the entry is never owned, so the bit is never used.
+- Mutant 21 (``drain_any``) changes the drain choice for operation entry 16
+  alone. The entry can be tried while the operation issued in the cycle
+  before uses it, which the check a cycle later rejects, or be skipped for a
+  cycle. The drain takes the lowest entry that it may, so entry 16 is tried
+  only when no lower entry can drain, which does not hold in the only state
+  where an allocation waits for a drain, with all 17 entries in use. The
+  specification states no drain order. In a local run of the mutant build
+  the mutant ran the new stream at the same rate as the RTL on every slice.
+- Mutant 8 (``round_robin``) keeps sending the port that sent last while
+  both ports of a slice hold a flit and a credit. A port can then wait for
+  as long as the other port keeps a backlog at the slice, but its own order
+  and the rates do not change. The interface leaves the order between the
+  two ports free ("Where requests meet") and gives no bound on a response's
+  wait under load, so no check at the pins can hold it.
+
+The new stream depends on this design placing the first halves it drains in
+one macro, which the specification does not state. A design that places
+halves otherwise may no longer fill its write buffer in this stream, while
+the checks stay valid. The request behind a filling line depends likewise on
+the slice looking a waiting miss up again only when it can start a fill.
+The slice runs used the top RTL in which the write merge chain carries only
+the line number. ``signoff run signoff/ahc_cluster.toml --only lock,design,bench``
+passed all 12 runs with the new bench on 2 cores, with 16.3 s of
+simulation. Not run: the cluster's mutant draw, coverage and the gate-level
+runs.

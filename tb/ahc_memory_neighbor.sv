@@ -19,6 +19,7 @@ module ahc_memory_neighbor
 );
 
   logic [9:0]   read_id[$];
+  logic [37:0]  read_line[$];
   logic [511:0] read_data[$];
   longint       read_due[$];
   longint       read_sequence[$];
@@ -93,6 +94,7 @@ module ahc_memory_neighbor
       if (presenting && !presenting_stale && mem_rsp_id[8:0] == mem_req_id[8:0])
         fail($sformatf("memory read of %h: id %h is already outstanding", mem_req_addr, mem_req_id));
       read_id.push_back(mem_req_id);
+      read_line.push_back(line);
       read_data.push_back(l2_line(line));
       read_due.push_back(cycle + random_range(STREAM_MEMORY, memory_latency_max, memory_latency_min));
       read_sequence.push_back(next_sequence);
@@ -131,7 +133,7 @@ module ahc_memory_neighbor
     if (memory_hold_returns)
       return;
     foreach (read_id[i])
-      if (read_due[i] <= cycle)
+      if (read_due[i] <= cycle && !memory_held_lines.exists(read_line[i]))
         candidates.push_back(i);
     if (candidates.size() == 0)
       return;
@@ -145,6 +147,7 @@ module ahc_memory_neighbor
     mem_rsp_id = read_id[pick];
     mem_rsp_rdata = read_data[pick];
     read_id.delete(pick);
+    read_line.delete(pick);
     read_data.delete(pick);
     read_due.delete(pick);
     read_sequence.delete(pick);
@@ -180,6 +183,7 @@ module ahc_memory_neighbor
         if (memory_stale_return)
           keep_stale();
         read_id.delete();
+        read_line.delete();
         read_data.delete();
         read_due.delete();
         read_sequence.delete();

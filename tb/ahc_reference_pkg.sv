@@ -103,6 +103,7 @@ package ahc_reference_pkg;
   int          memory_ready_percent = 80;
   bit          memory_hold_returns;
   bit          memory_stale_return;
+  bit          memory_held_lines[logic [37:0]];
   bit          memory_active;
   logic [511:0] l2_lines[logic [37:0]];
   logic [511:0] start_lines[logic [37:0]];

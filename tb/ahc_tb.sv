@@ -756,6 +756,90 @@ module ahc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A request to a line whose fill is outstanding, behind a request to the
+  // same word that still waits for its own lookup
+
+  task automatic wait_for_read(logic [43:0] address, string label);
+    for (int wait_count = 0; wait_count < 2000 && !read_cycles.exists(address[43:6]); wait_count++) begin
+      /*verilator unroll_disable*/
+      wait_cycles(1);
+    end
+    if (!read_cycles.exists(address[43:6]))
+      fail($sformatf("%s: line %h never read from memory", label, {address[43:6], 6'b0}));
+  endtask
+
+  // A slice has at most 2 fills outstanding. With both taken by held fills,
+  // a request to line L, a request to another line and a request to one word
+  // of L queue in that order. When one fill returns, the first request takes
+  // its place for L and the request to the other line finds none, so the
+  // request to the word still waits for its own lookup while L is filled. A
+  // later request to that word from the same port, sent during the fill, must
+  // be performed after it.
+  task automatic waiting_request_behind_fill();
+    logic [43:0] held[8][3];
+    logic [43:0] target[8];
+    int          order[8][2];
+    int          port;
+
+    $display("[%0d] a request to a filling line behind a waiting request to its word", cycle);
+    memory_latency_min = 8;
+    memory_latency_max = 8;
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      port = s % 2;
+      for (int k = 0; k < 3; k++) begin
+        held[s][k] = make_address(2, s, k, 48, 0);
+        memory_held_lines[held[s][k][43:6]] = 1;
+      end
+      target[s] = make_address(2, s, 3, 48, 8 * (s % 4));
+      memory_held_lines[target[s][43:6]] = 1;
+      void'(submit(port, OP_ADD, 1, held[s][0], random_nonzero()));
+      void'(submit(port, OP_ADD, 1, held[s][0] + 44'h28, random_nonzero()));
+      void'(submit(port, OP_ADD, 1, held[s][0] + 44'h30, random_nonzero()));
+      void'(submit(port, OP_ADD, 1, held[s][1], random_nonzero()));
+    end
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      wait_for_read(held[s][0], "first held fill");
+      wait_for_read(held[s][1], "second held fill");
+    end
+    wait_cycles(20);
+
+    // Queue the requests to L and the one to the other line between them
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      port = s % 2;
+      void'(submit(port, OP_SWAP, 1, target[s] ^ 44'h20, random_nonzero()));
+      void'(submit(port, OP_ADD, 1, held[s][2], random_nonzero()));
+      order[s][0] = submit(port, OP_SWAP, 1, target[s], random_nonzero());
+    end
+    wait_cycles(40);
+
+    // Return the second fill, so that L is read, then send the third request
+    for (int s = 0; s < 8; s++)
+      memory_held_lines.delete(held[s][1][43:6]);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      wait_for_read(target[s], "filling line");
+      order[s][1] = submit(s % 2, OP_ADD, 1, target[s], random_nonzero());
+    end
+    wait_cycles(40);
+    for (int s = 0; s < 8; s++)
+      memory_held_lines.delete(target[s][43:6]);
+    wait_cycles(40);
+    for (int s = 0; s < 8; s++) begin
+      memory_held_lines.delete(held[s][0][43:6]);
+      memory_held_lines.delete(held[s][2][43:6]);
+    end
+    wait_quiet("requests behind a filling line");
+    for (int s = 0; s < 8; s++)
+      if (operations[order[s][1]].state == STATE_DONE && operations[order[s][0]].chain == 0
+          && operations[order[s][1]].chain == 0 && read_cycles.exists(target[s][43:6])
+          && operations[order[s][1]].sent_cycle > read_cycles[target[s][43:6]][0])
+        cover_point("request to a filling line behind a waiting request to its word");
+  endtask
+
+  // ------------------------------------------------------------------
   // Misses with dirty victims and out-of-order returns
 
   task automatic test_misses();
@@ -771,6 +855,8 @@ module ahc_tb;
     int          port;
     int          first;
     int          second;
+
+    waiting_request_behind_fill();
 
     memory_latency_min = 8;
     memory_latency_max = 60;
@@ -898,7 +984,8 @@ module ahc_tb;
     required = '{"dirty victim written back", "fill returned out of order",
                  "memory request stalled by mem_req_ready", "read of a line shortly after its write-back",
                  "CAS that swaps on a line that misses",
-                 "two requests to one word wait for its fill behind an older miss"};
+                 "two requests to one word wait for its fill behind an older miss",
+                 "request to a filling line behind a waiting request to its word"};
   endtask
 
   function automatic void cover_point_if(bit condition, string name);
@@ -1756,6 +1843,59 @@ module ahc_tb;
       fail($sformatf("%s: %0d operations per kcycle, bound %0d", label, rate, SLICE_RATE_BOUND));
   endfunction
 
+  // Hits that keep one macro busy. After a core reset the first lines warmed
+  // take the rows of one macro, so a stream over both halves of those lines
+  // reads that macro in every cycle, and the write buffer can drain only into
+  // the other one until it is full. The write buffer then holds as many halves
+  // as "Line buffer and half placement" in the design specification sizes it
+  // for, and the slice must still perform one operation per cycle.
+  task automatic write_buffer_stream();
+    int          rate;
+    int          line;
+    longint      start;
+
+    $display("[%0d] core reset, then 40 lines warmed on every slice in batches of 4", cycle);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(12);
+    wait_full_credits();
+    memory_latency_min = 10;
+    memory_latency_max = 10;
+    for (int s = 0; s < 8; s++)
+      warm_lines[s].delete();
+    for (int batch = 0; batch < 10; batch++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          /*verilator unroll_disable*/
+          line = 4 * batch + k;
+          warm_lines[s].push_back(make_address(12, s, line % 16, line / 16, 0));
+          void'(submit(s % 2, OP_ADD, 1, warm_lines[s][line], 64'h0));
+        end
+      end
+      wait_quiet("write buffer warm-up");
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      stream_lines.delete();
+      for (int half = 0; half < 64; half++)
+        stream_lines.push_back(warm_lines[s][half % 32] + 44'(32 * (half / 32) + 8 * (half % 4)));
+      stream_position[0] = 0;
+      stream_position[1] = 32;
+      traffic_mode[0] = TRAFFIC_LINES;
+      traffic_mode[1] = TRAFFIC_LINES;
+      wait_cycles(30);
+      start = cycle;
+      wait_cycles(300);
+      rate = count_responses(start, start + 300, s) * 1000 / 300;
+      $display("[%0d] slice %0d: %0d per kcycle over the halves of the first 32 lines", cycle, s, rate);
+      check_slice_rate(rate, $sformatf("slice %0d over the halves of its first 32 lines after a reset", s));
+      traffic_off();
+      wait_quiet("write buffer stream");
+    end
+  endtask
+
   task automatic test_workload();
     int     block_rate;
     int     address_rate;
@@ -1827,6 +1967,7 @@ module ahc_tb;
       traffic_off();
       wait_quiet("full line buffer workload");
     end
+    write_buffer_stream();
     traffic_depth = 6;
 
     $display("[%0d] hit latency", cycle);
