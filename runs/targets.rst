@@ -255,3 +255,115 @@ worst VDD nodes, all on the top row's rail at y = 130.41 um (375 nodes
 below 0.693 V), lie on the outline, like the former bottom row's VSS rail;
 the average drop is 0.89 mV. Sign-off's ir reads 0.475% on VDD at the same
 edge. The other scripts need a top and did not run.
+
+targets-4-ir: the slice's IR script against sign-off
+----------------------------------------------------
+
+The IR script read 10.99% on the slice's VDD in targets-3, and sign-off's ir
+check read 0.475% on the same slice-8 database. Both place the worst VDD
+node on the top row's rail, which runs along the outline at y = 130.41 um.
+The script's figure was wrong. The grid was not the cause.
+
+Both solvers see the same rail. Its M1 and M2 followpins (y = 130.401 to
+130.419 um) reach the M5 straps through exactly two via stacks (VIA23, VIA34
+and VIA45). These stacks sit on the two end straps at x = 0.492 um and
+x = 194.892 um, which run the full height to y = 130.433 um. The other 35
+VDD straps end at y = 129.893 um, just above the next VDD rail, because the
+grid puts no via on a rail that lies half outside the die. The rail is
+therefore fed from its two ends only. Both solver networks hold the same
+two stacks there. The resistor sections of the SPICE decks that the solver
+wrote with and without Liberty are identical. The writer stopped before the
+current sinks in both cases.
+
+The two runs differ in the current. The 393 cells of the top row draw
+4.46 uW at the workload (6.4 uA). A hand estimate for a uniform load
+(I R / 8, with 5.4 kohm of rail between the feeds) gives a sag of about
+4 mV. In the script's run the two end stacks
+carried 10.8 uA and 61.9 uA, and in sign-off's run they carried 2.6 uA and
+3.8 uA. The script read the Liberty and the SDC. With Liberty loaded, the
+grid solver takes the timer's own power for every cell and ignores
+``set_pdnsim_inst_power``. Its report still printed the 25.2 mW of the power
+table as its total. The following trials on the same database show this:
+
+==========================================  =============  ===============
+Trial (VDD only)                            Set power      Worst VDD drop
+==========================================  =============  ===============
+Liberty and SDC, power table                25.2 mW        76.9 mV
+Liberty and SDC, power table x 0.001        0.022 mW       73.9 mV
+Liberty and SDC, no power set               none           73.9 mV
+No Liberty, power table                     25.2 mW        3.33 mV
+==========================================  =============  ===============
+
+In the fixed script, a workload run (a power table in ``TARGET_POWER``)
+reads neither Liberty nor SDC. It sets the command units itself, so the
+M8 and M9 resistances can still be given. The database already holds
+setRC's resistance for M1 to M7. The development mode (``activity A``)
+still reads both, because there the timer's power is what is wanted. It
+ran once on slice-8 at an activity of 0.1 (44.00 mW) and gave 2.198% on
+VDD, at ``output948`` on the top rail, and 0.417% on VSS. The
+script also rejects an unparsed line in the solver's voltage file, and it
+prints the worst node of each net.
+
+The fixed script on slice-8 (``/var/cache/ahc/build/slice_pre_eco8/6_final.odb``)
+with signoff-3's instance powers, 2 threads, 95 s:
+
+::
+
+  Power of slice: 25.20 mW, 3 macros included
+  VDD: worst drop 3.40 mV over 177721 nodes, 0.486% of 0.70 V (limit 1.0%) met
+  VDD: worst node FILLER_481_1366 at (74.034, 130.410) um on M1
+  VSS: worst drop 2.90 mV over 177721 nodes, 0.415% of 0.70 V (limit 1.0%) met
+  VSS: worst node u_records.u_macro at (191.624, 68.400) um on M1
+  PASS ir_drop slice: VDD 0.486%, VSS 0.415% against 1.0%
+
+==================  =========================  =========================  ======================
+Rail                targets-3 (before)         targets-4-ir (after)       signoff-3 ir
+==================  =========================  =========================  ======================
+VDD                 76.92 mV, 10.988%          3.40 mV, 0.486%            3.33 mV, 0.475%
+VSS                 5.47 mV, 0.781%            2.90 mV, 0.415%            2.90 mV, 0.415%
+Worst VDD node      ``output1033``, x = 105.1  ``FILLER_481_1366``,       top rail, x = 73.6
+                                               x = 74.0
+==================  =========================  =========================  ======================
+
+The remaining 0.07 mV on VDD comes from the feed. The script feeds the net
+over all of its pins, which include the M1 and M2 rail ends on the west and
+east edges. Sign-off feeds only the M6 pins.
+
+The slice's share of the 3% per rail is 1% and the top grid's share is 2%.
+The script's limits (``TARGET_LIMIT_PCT`` 1.0 for the slice and 2.0 for the
+top) and sign-off's ``ir_drop_pct`` of each level agree with this, and
+together they make up the 3%. The slice now uses 0.486% of its 1% share.
+The top's 0.857% (targets-2) was measured with Liberty loaded. Its own cells
+therefore drew the timer's default power and not the workload's, so that
+figure does not stand and must be measured again on a routed top. Until
+then the block's worst rail has no measured total.
+
+The top row's rail is still the weakest part of the slice grid. It sags
+about 0.5 mV for each microampere that the top row draws, so the slice
+share would be used up at about 9 uW in that row, twice the workload's
+figure. Off that rail, the worst VDD node in the same solve is the record
+file's pin at 2.90 mV (0.414%). If the top row were removed in the slice
+floorplan, as the bottom row was, that figure would become the slice's
+worst node. This estimate comes from the same solve and not from a rebuilt
+grid.
+
+A new self-test in ``make targets-selftest`` (``scripts/targets/cut_rail.tcl``)
+takes the full-width VDD rail nearest the middle of a copy of the slice. It
+removes the rail's via stacks to every M5 strap except the two end straps,
+so the rail is cut loose like the outline rail but carries two rows. It then
+requires the IR script to fail with at least 2% on VDD, with the worst node
+on that rail:
+
+::
+
+  Cut the VDD rail at y = 49.410 um loose: removed 140 vias and patches, kept 8 at the ends, ...
+  VDD: worst node u_control.row_used\[0\]\[125\]$_SDFF_PN0_ at (68.877, 49.410) um on M1
+  SELFTEST PASS ir_drop_loose_rail: FAIL ir_drop slice: VDD 4.402%, VSS 0.415% against 1.0%
+
+The commands of the two IR self-tests, taken from ``make -n targets-selftest``,
+passed on slice-8 with signoff-3's power table. The rest of
+``targets-selftest`` needs a routed top and was not run. No self-test
+catches a return of the Liberty read. The loose rail fails with or without
+it, and only the run on the intact slice shows the difference (10.99%
+against 0.486%). The top's IR run, the other targets, and sign-off were not
+run.

@@ -493,3 +493,227 @@ Not run
 - Flat timing and the flat clock measurement on the final netlists and
   sign-off's parasitics.
 - A top run built from the routed slice's own views from synthesis on.
+
+router-1: M7 over the slices in the global router
+-------------------------------------------------
+
+The north-edge trials showed no M7 capacity over the slices, so the
+memory-side bus of the ECO could reach its registers only through the
+channels. The case ``tests/cases/router_block`` reproduces this in seconds.
+It places a 40 x 40 um block of CLASS BLOCK, written like the slice abstract
+(pins on M3 and M5 at its south edge, VDD and VSS stripes on M6, obstructions
+on M1 to M6 over the whole outline), in a die 2 um wider on each side, and
+routes 16 buffered nets from the south edge to M7 pins on the north edge
+with ``global_route -verbose`` on M2 to M7. It then sums the router's gcell
+capacity and usage over the gcells inside the block for each layer. The
+router writes its blockages into the usage, so the free share is what is
+neither blocked nor taken by the bus.
+
+With the abstract as written, M7 over the block is closed and the bus
+detours through the 2 um margins:
+
+::
+
+   M7          42366            42366     0.0%
+   Router block: 0 of 16 bus nets cross the block on M7
+   FAIL router block: M7 0.0% free over the block, 0 of 16 bus nets over it, M6 0.0% free
+
+Cause
+~~~~~
+
+The router treats a BLOCK instance's obstructions by layer. When the
+highest layer with obstructions lies directly below the top routing layer,
+it copies that layer's obstructions onto the top routing layer (and likewise
+at the bottom). The top routes M2 to M7, and the slice abstract blocks M6 to
+its outline, so M7 is closed over every slice. This was read from the
+disassembly of ``grt::GlobalRouter::extendObstructions`` in the installed
+binary (the range is widened to the top layer only when the highest
+obstruction layer plus one equals the top routing layer) and confirmed one
+setting at a time in the case:
+
+- An M6 obstruction over the south half of the block closed M7 over that
+  half only (50.6% free). A 1 um square on M6 closed nothing on M7.
+- With obstructions up to M5 and M6 as the top routing layer, M6 was closed.
+  With obstructions up to M4 and M5 as the top layer, M5 was closed.
+- Raising the top routing layer to M8 left M7 partly open. Independently of
+  the copy, the layer above the highest obstruction layer of a BLOCK
+  instance loses about half its capacity over it (50 to 58% in the case,
+  M4 to M7). This part was not traced in the binary.
+- Pins do not count. M6 power stripes with obstructions up to M5 left M7
+  open.
+- CLASS RING, COVER and PAD left M7 open. BLOCK BLACKBOX and BLOCK SOFT,
+  placement status PLACED, FIRM, LOCKED or COVER, and ``set_macro_extension``
+  0 or 2 made no difference.
+- Routing obstructions of the top (``dbObstruction``) on M1 to M6 over the
+  block leave M7 open, because the copy applies to instance obstructions
+  only.
+
+The capacity table of the north-2 trial also lists "every obstruction of
+the slice removed" without effect. The master of a loaded database cannot be
+edited: ``odb::dbBox_destroy`` on a master's obstruction returns without
+error and leaves the obstruction in place (checked in the case: M1 to M6
+before and after). If that row was made this way, it did not remove
+anything. The case shows that an abstract without obstructions leaves every
+layer open.
+
+Fix
+~~~
+
+The top reads a copy of the slice abstract without its M6 obstruction and
+blocks M6 over each slice with a routing keep-out of its own, which the
+router does not copy. ``flow/top/slice_lef.tcl`` takes the layers to leave
+out after its two paths. Without them its output is unchanged (checked: the
+copy of ``ahc_slice_abstract.lef`` is byte-identical to the current
+``build/slice/ahc_slice.lef``), so the slice's hand-off LEF keeps M6.
+
+The top flow makes the copy with ``M6`` left out (the recipe of
+``$(TOP_WORK)/ahc_slice.lef`` in ``flow/top/top.mk``), and
+``flow/top/keepouts.tcl`` puts an M6 keep-out over the bounding box of every
+``ahc_slice`` instance, with ``setExceptPGNetsObstruction`` like the M7 one.
+It runs after the grid is built, so the M6 to M7 vias onto the slice's
+power stripes are in place.
+
+Every top database from ``top-floorplan`` on must then be rebuilt, because
+each one carries the slice master that it was built with. An ECO on a base
+routed with the old copy keeps M7 closed. For that case the only remedy
+found is a top routing layer of M8 with ``set_global_routing_layer_adjustment
+M8 1.0``, which leaves about 45% of M7 over the slices (row below).
+
+Results
+~~~~~~~
+
+Free share of each layer over the block after global routing (capacity that
+is neither blocked nor used by the bus). The case rows come from
+``make router-block-case`` and ``make router-block-selftest``. The slice rows
+place the routed slice's abstract (``build/slice/ahc_slice.lef``,
+195.804 x 130.41 um) in a 200 x 200 um die with 64 crossing nets, in a
+scratch copy of the case.
+
+==============================================================  ========  ========  ================
+Input                                                           M6 free   M7 free   Bus nets on M7
+==============================================================  ========  ========  ================
+case, abstract as written, M2 to M7                             0.0%      0.0%      0 of 16
+case, top copy without M6 obstruction, M6 keep-out              0.0%      97.4%     16 of 16
+case, top copy without M6 obstruction, no keep-out              34.5%     97.4%     16 of 16
+slice abstract as handed off, M2 to M7                          0.0%      0.0%      0 of 64
+slice abstract as handed off, M2 to M8, M8 adjustment 1.0       0.0%      42.8%     64 of 64
+slice, top copy (``slice_lef.tcl ... M6``), M6 keep-out         0.0%      97.9%     64 of 64
+==============================================================  ========  ========  ================
+
+With the fix, the M7 usage over the case block is 1,104, which is exactly
+16 nets across its 69 rows of gcells, so none of it is blockage. The
+router's own resource table for the whole die shows the same:
+
+::
+
+   as written:  M7         Vertical        75129         75129          0.00%
+   fixed:       M7         Vertical       119712        119712          0.00%
+
+In a scratch detailed route of the fixed case (64 nets, the same abstract
+layers), ``detailed_route`` finished with 0 violations and every net had an
+M7 wire across the block.
+
+``make router-block-case`` fails when M7 over the block is below 80% free,
+when a bus net does not cross the block on M7, or when M6 over the block is
+1% free or more. With the layers to leave out set empty
+(``ROUTER_BLOCK_OPEN_LAYERS=``) it failed as shown above (exit 2).
+``router-block-selftest`` requires that failure on the abstract as written.
+
+Not run
+~~~~~~~
+
+The top itself was not rebuilt or routed with the fix, and no top database
+was at hand. The north-edge overflow with M7 open over the slices is
+therefore still unknown. The M7 power straps over the slices (about a tenth
+of M7) and the top's 15% M7 adjustment will reduce what the case shows.
+Detailed routing of the top, DRC and LVS with the M6 keep-out in place of
+the abstract's M6 obstruction, the CI floorplan check and the CUGR router
+(``-use_cugr``) were not run. The cause of the partial loss on the layer
+above a block's highest obstruction layer was not found.
+
+trunk-1: sizing of the clock trunk
+----------------------------------
+
+The trunk of cts-3 to cts-7 brought the slice clock pins to 427.5 to
+435.6 ps at SS (cts-6, placement parasitics), against the 330 ps share of the
+clocking budget, because the farthest slice clock pin is now about 990 um of
+trunk from the pin. Its ``BUFx16f_ASAP7_75t_SL`` buffers stood 120 um apart
+on a rule of five or two times the minimum width and twice the minimum
+spacing on M4 to M7.
+
+The cause found in trunk-1 is that the kit's extraction rules hold one width
+per layer. A scratch test in ``openroad`` read 100 um wires at 1, 2, 5 and 9
+times the minimum width on M4 to M7 and ran ``extract_parasitics`` with the
+platform's ``rcx_patterns.rules``:
+
+::
+
+   n1_M4_1_iso            R 1804.0829 C 6.8044
+   n7_M4_9_iso            R 1807.5459 C 6.8172
+   n17_M6_1_iso           R 1188.3302 C 9.5931
+   n23_M6_9_iso           R 1191.3713 C 9.5385
+
+The wide rule thus bought no resistance at sign-off, and twice the minimum
+spacing still left each wire coupled to its neighbours. The fix keeps the
+trunk at minimum width and sets four times the minimum spacing on M4 to M7,
+where the rules give no coupling. ``BUFx12f_ASAP7_75t_SL`` buffers are placed
+at most 160 um apart. ``flow/top/trunk_sizing.py`` derives the design from the
+rules, the technology LEF, the deck's width rules and the SLVT SS Liberty:
+
+::
+
+   Chosen: BUFx12f_ASAP7_75t_SL at most 160 um apart, minimum width, spacing 4x the minimum on M4 to M7
+     M6: R 1860 ohm, C 12.59 fF + pin 2.34 fF; gate 26.4 ps + 0.38 x 1860 x 12.59 + 0.69 x 1860 x 2.34 = 11.9 ps; 24.5 ps per 100 um, input slew 40.7 ps
+   Outline 808.24 x 404.00 um, spine 141.48 um, column pitch 203.472 um, 16 trunk buffers
+     arrival at every slice clock pin 321.4 ps, 32.8 ps per 100 um      (M6 and M7)
+     arrival at every slice clock pin 386.9 ps, 39.4 ps per 100 um      (M4 and M5)
+
+``tests/cases/trunk/trunk_chain.tcl`` times a chain of ten repeaters in
+``sta`` with a distributed RC for each wire. It passed on the chosen design
+and failed on the old one (``BUFx16f`` 120 um apart, M4 at twice the minimum
+spacing), which was given as a bad input:
+
+::
+
+   Trunk chain: fall edge, u4/A to u8/A 148.1 ps over 626.4 um, 23.65 ps per 100 um, input slew up to 44.3 ps
+   PASS trunk chain: 23.65 ps per 100 um (at most 33.0), slew 45.3 ps (at most 50.0)
+   Trunk chain: fall edge, u4/A to u8/A 190.8 ps over 480.0 um, 39.75 ps per 100 um, input slew up to 58.9 ps
+   FAIL trunk chain: 39.75 ps per 100 um (at most 33.0), slew 59.4 ps (at most 50.0)
+
+The chosen buffers on M4 at four times the minimum spacing also failed
+(30.67 ps per 100 um with 68.4 ps slews).
+
+==============================  ==========================  ==========================
+Figure at SS                    before                      after (trunk-1)
+==============================  ==========================  ==========================
+repeater, spacing               ``BUFx16f``, 120 um         ``BUFx12f``, at most 160 um
+wire rule on M4 to M7           5x or 2x width, 2x space    1x width, 4x space
+chain, ps per 100 um (sta)      39.75 (on M4)               23.65 (on M6)
+slew at a repeater input        59.4 ps                     45.3 ps
+pin to slice clock pins         427.5 to 435.6 ps (cts-6)   321.4 ps (estimate)
+==============================  ==========================  ==========================
+
+The before column mixes a chain timed in trunk-1 with cts-6's placement
+estimate on the older outline. The after figure is the script's estimate, not
+a measurement.
+
+Not run or not checked:
+
+- No top database was built with the new trunk, so no tree, route,
+  extraction or sign-off figure exists for it.
+- The router is not yet held to M6 and M7 for the trunk. This OpenROAD sets
+  layer ranges for the whole block only (``set_routing_layers -signal`` and
+  ``-clock``), and ``dbNet`` has no layer range. The choices are a clock
+  range of M6 to M7 for every clock net, which moves the trees below the taps
+  too, or a trunk routed by script before global routing. On M4 and M5 the
+  trunk misses the share (386.9 ps).
+- The flow's estimates before extraction use ``set_wire_rc -clock -layer
+  M5`` and the platform's correlated layer values (0.15 to 0.19 fF/um), about
+  twice the extracted capacitance of the spaced trunk, so they will read the
+  trunk slower than sign-off does.
+- The width test was a scratch session and is not committed. The script's
+  capacitance at four times the spacing assumes metal on both neighbouring
+  layers and takes the largest ground value of the rules past the coupling
+  range.
+- The slice clock pin load (11.61 fF) comes from the current slice view,
+  which has the 195.804 x 130.41 um outline.

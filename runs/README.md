@@ -62,3 +62,10 @@ planned outline of 139 x 91 um, and top-3 interim views of an older slice
 (its floorplan's abstract and a timing model from its trial clock tree), so
 the top's figures are estimates. The slice's diagnostic global routes ran
 with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
+| tree-1 | slice | cc7d401 | clock tree attempts on slice-8's placement at the tree stage: tree builder options and the own tree, 230.5 to 334.5 ps at SS | | | | | | | | slice_clock.rst |
+| router-1 | top abstract | cc7d401 | small router case: a block's top obstruction layer closes the top routing layer above it; the top's copy without M6 and an M6 keep-out open M7 (0% to 97.4% free) | | | | | | | | top_route.rst |
+| trunk-1 | top trunk | cc7d401 | trunk sizing from the extraction rules and slow Liberty, chain check 23.65 ps per 100 um at SS | | | | | | | | top_route.rst |
+| rtl-top-1 | top | 9a13c41 | write merge chain without the line offset: bench, mutants, coverage, synthesis (51,364 cells) and early check | | | | | | | | bench.rst |
+| targets-4-ir | slice | cc7d401 | the IR script without Liberty on slice-8: 0.486% VDD, 0.415% VSS, and its self-test with a rail cut loose | | | | | | | | targets.rst |
+| mutants-4 | slice | 9a13c41 | bench with a write-buffer stream and a request behind a filling line: 27 of 30 and 19 of 20 caught | | | | | | | | mutants.rst |
+| slice-9 | slice | 9a13c41 (flow f2adb34) | outline 193.48 x 129.06 um, fanout limit 24, own clock tree, global route | -3.6 placed, -0.51 tree, +20.6 global route | -0.041 placed | +35.5 placed, +9.84 tree, +7.95 global route | 0 | | 77,775 placed | 11,574 | slice_placement.rst, slice_clock.rst |
