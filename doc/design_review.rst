@@ -6,8 +6,8 @@ and got only the requirements and the architecture of the time. They worked
 concrete cases through it and reported the faults that they could show. Each
 row gives the failing case, its severity, the fix or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
-(``test=groups`` is the run with ``+test=groups``). A run that is marked
-"next milestone" does not exist yet.
+(``test=groups`` is the run with ``+test=groups``). Where no run covers a
+row in full yet, the row says what is still missing.
 
 First review of the architecture
 --------------------------------
@@ -71,8 +71,14 @@ First review of the architecture
      - Insertion and skew are measured without derates, the trunk branches
        at the spine's centre, clock buffers are SLVT, and every gated net is
        given to the tree builder.
-     - The slice's trial clock tree, and the flat clock measurement (next
-       milestone).
+     - The slice's own tree at the clock-tree stage of slice-9 (242.9 ps
+       insertion and 41.3 ps skew at SS against the slice's 230 and 40 ps,
+       met at TT and FF), and the trunk sizing of trunk-1 (321.4 ps to
+       every slice clock pin against 330 ps, an estimate). The flat clock
+       measurement of flat-1 ran on the older trees (slice-7 and drt-2) and
+       missed, with 763.3 ps insertion and 87.5 ps skew at SS. A flat
+       measurement of a top built with the sized trunk and slice-9's tree
+       is still missing.
    * - The spine's routing margin was thinner than stated (78 to 92% of its
        tracks at the busiest section).
      - minor
@@ -83,7 +89,12 @@ First review of the architecture
      - minor
      - The memory-side registers are spread in pin order under the
        north-edge pin sites.
-     - A trial global route with the moved pins (next milestone).
+     - north-2, a trial global route of top-5 with the moved pins, which
+       overflowed (153,396) because the global router closed M7 over every
+       slice. router-1 found the cause, and the top flow now has the fix,
+       checked on a small router case (M7 over the slice abstract 97.9%
+       free after the fix, 0% before). A trial route of a top rebuilt with
+       the fix and the moved pins is still missing.
    * - Utilization was counted without the macros.
      - minor
      - None. Utilization is the standard-cell area over the core less the
@@ -140,7 +151,12 @@ Second review of the architecture
      - Port budgets count from the mean clock arrival at the port registers,
        and the integration notes make equal neighbor latency a chip-level
        requirement.
-     - The sign-off timing check of port budgets (next milestone).
+     - signoff-2, whose sdc check held the port budgets to the
+       specification's on both levels and passed, and whose clocks check,
+       which also holds the port registers near their mean arrival, failed
+       on clock slew only. signoff-3 on slice-8 measured 43.6 ps of port
+       skew at SS against 62.5 ps. The cluster's slack check still misses
+       (signoff-2).
 
 Review of the changed architecture
 ----------------------------------
@@ -252,4 +268,6 @@ after the changes above.
        LEF and Liberty.
      - minor
      - The project has its own models of both macros.
-     - The sign-off macro check (next milestone).
+     - Sign-off's macros check, which requires each macro's LEF, Liberty
+       and model to agree on pins, passed on both levels in signoff-2 and
+       on slice-8 in signoff-3.

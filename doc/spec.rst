@@ -53,7 +53,7 @@ registers:
    * - E2
      - slice ingress register
      - slice
-     - crossing of up to about 520 um of spine
+     - crossing of up to about 710 um of spine, to the east column
    * - E3
      - lookup register
      - slice
@@ -129,7 +129,7 @@ slices.
      - one bus of 256-bit beats, registered once at mid-spine, from which each
        slice captures the beats whose identifier names it
    * - memory-side I/O registers
-     - spread in pin order along the spine's east 230 um
+     - spread in pin order along the eastern 40% of the spine (323.3 um)
      - output registers that join the two beats of a write-back into one
        512-bit request, and input registers whose 512-bit return is sent west
        as two beats, half 0 first
@@ -154,24 +154,24 @@ each section loses 542 horizontal wires. The chain does not carry bits 5:0
 of the line address, which are 0 in every memory request, and the
 memory-side output register drives ``mem_req_addr[5:0]`` low.
 
-The spine was planned 110 um tall, where M4 (pitch 0.048 um) and M6 (pitch
-0.064 um) give 2,291 + 1,718 = 4,009 horizontal tracks, or about 3,000 after
-the global router's stock reduction of 25%. Both request buses, the response
-merges and the control buses come on top, so the saving was about a fifth of
-the usable tracks. The spine of the real outline is 143.37 um tall, with
-5,227 tracks.
+The spine is 141.75 um tall (see "Top outline"), where M4 (pitch 0.048 um)
+and M6 (pitch 0.064 um) give 2,953 + 2,214 = 5,167 horizontal tracks, or
+about 3,880 after the global router's stock reduction of 25%. Both request
+buses, the response merges and the control buses come on top, so the saving
+is about a seventh of the usable tracks. It was a fifth on the 110 um spine
+of the first plan, for which the choice was made.
 
 The pin table in "Slice pins" adds up to 1,193 pins. With whole lines the
 write data, write mask and read data grow by 256, 32 and 256 bits and the
 beat markers ``mreq_last`` and ``mrsp_half`` go away, which gives
-1,193 + 544 - 2 = 1,735 pins on the 138.75 um edge (see "Floorplan and
-sizes"). The ASAP7 technology LEF gives M3 a pitch of 0.036 um and M5 one of
-0.048 um, which is 3,854 and 2,890 tracks on that edge, or 3,372 pin sites at
-the pin placer's spacing of two tracks. Both variants fit. The beat interface
-uses 35% of the sites and whole lines would use 51%, and each pin is routed
-into the spine beside the same pin of the mirrored slice across it, so the
-lower density leaves the spine's vertical layers room for the wires that turn
-onto M4 and M6.
+1,193 + 544 - 2 = 1,735 pins on the slice's 193.482 um pin edge. The ASAP7
+technology LEF gives M3 a pitch of 0.036 um and M5 one of 0.048 um, which is
+5,374 and 4,030 tracks on that edge, or 4,702 pin sites at the pin placer's
+spacing of two tracks. Both variants fit. The beat interface uses 25% of the
+sites and whole lines would use 37%, and each pin is routed into the spine
+beside the same pin of the mirrored slice across it, so the lower density
+leaves the spine's vertical layers room for the wires that turn onto M4 and
+M6.
 
 A consequence is that the read distribution bus takes two cycles for one
 return, so the cluster takes at most one return from the memory bus every
@@ -183,9 +183,12 @@ request takes one. At 800 MHz one line every two cycles is
 Floorplan and sizes
 -------------------
 
-The sizes below are estimates, derived from the cell-count estimates in
-"Budgets". They are replaced by measured figures after the first placement
-of each level, and the die areas then become goals in the limits.
+The outlines are sized from the measured standard-cell area of the placed
+slice. The first plan, from the requirements' cell estimates, gave a
+139 x 91 um slice and a 585 x 292 um top. It was replaced after the first
+full pass, because the placed slice held 2.3 times the planned
+standard-cell area (11,428 against 4,900 um2), as the estimate did not count
+the write buffer. Runs before slice-9 used a slightly larger interim outline.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -208,58 +211,56 @@ The macro sizes come from their LEF views:
      - 280.9
      - 1
 
-The three macros take 2 x 1,556.1 + 280.9 = 3,393 um2. About 4,900 um2 of
-standard cells (taps included, fill and decap excluded) at 53% utilization
-need 4,900 / 0.53 = 9,245 um2 of core outside the macros, so the slice core
-is 9,245 + 3,393 = 12,638 um2. The height follows from the top outline below
-and the width from the four columns, which gives 138.75 x 91 um
-(12,626 um2, about 139 x 91 um). Its utilization is then
-4,900 / (12,626 - 3,393) = 53.1%. Utilization is counted as standard-cell
-area over the core less the macros.
+The three macros take 2 x 1,556.1 + 280.9 = 3,393 um2. Utilization is
+counted as standard-cell area (taps included, fill and decap excluded) over
+the core less the macros, and its target is 53%. The placed slice of run
+slice-7 holds 11,428 um2 of standard cells, which at 53% needs
+11,428 / 0.53 + 3,393 = 24,955 um2. At an aspect of about 1.5:1, in whole
+sites of 0.054 um and rows of 0.27 um, this is 3,583 sites by 478 rows, or
+193.482 x 129.06 um (24,971 um2). The core fills the outline. The bottom row
+is removed, because its VSS rail would lie on the outline, half outside the
+die, where the grid puts no via to the straps.
 
-The RTL at ``LINES`` = 40 gives far more than the planned 4,900 um2. The
-placed slice (run slice-7) holds 11,428 um2 of standard cells in 76,233
-cells, so the outline was sized again for that area, at an aspect of about
-1.5:1, to 195.804 x 130.41 um (3,626 sites by 483 rows, 25,535 um2), where
-its utilization is 11,428 / (25,535 - 3,393) = 51.6%. At exactly 53% the same
-area needs 11,428 / 0.53 + 3,393 = 24,955 um2, or 193.48 x 129.06 um (3,583
-sites by 478 rows), 2.3% less.
+Run slice-9 placed 77,775 cells with 11,573.6 um2 of standard cells in this
+outline, which is 11,573.6 / (24,971 - 3,393) = 53.6% of the core less the
+macros, or 59.9% with the macros counted as sign-off counts them.
 
 Both ``fakeram7_64x256`` macros sit flush with the far corners, away from the
 pin edge, with their pin edges turned toward the centre of the slice. The
-``fakeregfile_128x64`` stands on the east edge 4 um above the east SRAM,
-with its pins toward the centre. On the far edge between the SRAMs it blocked
-M2 and M4 across the band that the SRAM data buses cross, and global routing
-overflowed there (runs slice-4 and slice-5 in the slice routing record). Together they take
-2 x 33.25 + 8.36 = 74.9 um of the width and 46.8 um of the height, which
-leaves a band of 91 - 46.8 = 44.2 um along the pin edge for the ingress and
-the port registers.
+``fakeregfile_128x64`` stands on the east edge about 5 um above the east
+SRAM, on a 2.16 um grid, with its pins toward the centre. On the far edge
+between the SRAMs it blocked M2 and M4 across the band that the SRAM data
+buses cross, and global routing overflowed there (runs slice-4 and slice-5
+in the slice routing record). The SRAMs take 66.5 um of the width along the
+far edge, and the record file reaches 85.44 um up the east edge, which
+leaves a band of 129.06 - 85.44 = 43.6 um along the pin edge, over the whole
+width, for the ingress and the port registers.
 
 Top outline
 ~~~~~~~~~~~
 
-The outline follows from the slice abstract and is a 2:1 rectangle. Two rows
+The outline follows from the slice outline and is a 2:1 rectangle. Two rows
 of four slices lie on either side of the spine. The south row is placed R0
 with its pins facing north, and the north row is mirrored (MX) with its pins
-facing south. With the slice at 195.804 x 130.41 um (run slice-7) and a core
-margin of 2.16 um, the figures are these:
+facing south. With the 193.482 x 129.06 um slice and a core margin of
+2.16 um, the figures are these:
 
 - Columns: the column pitch is the multiple of 0.432 um nearest to a slice
-  and a 10 um channel, 205.632 um, so that every slice's M3 and M5 pins and
-  its sites land on the top's tracks. The channels are 9.828 um wide, and
-  the columns start at x = 2.160, 207.792, 413.424 and 619.056 um.
-- Width: 3 x 205.632 + 195.804 + 2 x 2.16 = 817.02 um.
-- Spine height: what a 2:1 outline leaves, in whole rows, 408.51 - 2 x
-  130.41 - 2 x 2.16 = 143.37 um (531 rows). The die is 817.02 x 408.51 um.
-- Spine routing: M4 and M6 give 143.37 / 0.048 = 2,987 and 143.37 / 0.064 =
-  2,240 horizontal tracks, 5,227 in all, or about 3,900 after the global
+  and a 10 um channel, round((193.482 + 10) / 0.432) x 0.432 = 203.472 um,
+  so that every slice's M3 and M5 pins and its sites land on the top's
+  tracks. The channels are 9.99 um wide, within the 12 um limit, and the
+  columns start at x = 2.160, 205.632, 409.104 and 612.576 um.
+- Width: 3 x 203.472 + 193.482 + 2 x 2.16 = 808.218 um.
+- Spine height: what a 2:1 outline leaves, in whole rows,
+  808.218 / 2 - 2 x 129.06 - 2 x 2.16 = 141.67 um, which is 525 rows or
+  141.75 um.
+- Height: 2 x 129.06 + 141.75 + 2 x 2.16 = 404.19 um. The die is
+  808.218 x 404.19 um, or 326,674 um2.
+- Spine routing: M4 and M6 give 141.75 / 0.048 = 2,953 and 141.75 / 0.064 =
+  2,214 horizontal tracks, 5,167 in all, or about 3,880 after the global
   router's stock 25% reduction. Power straps are kept off M4 and M6 in the
   spine, and the layer adjustments of the spine are set from its congestion
   map.
-
-The planned slice of 139 x 91 um gave a 585 x 292 um outline with a 110 um
-spine. The real slice is 2.8 times the planned cell count (see Size), and the
-top grew with it.
 
 Pins
 ~~~~
@@ -288,12 +289,12 @@ Pins
      - 1
      - at the corner
 
-The east edge holds the most pins. Within the spine's 143.37 um, M4 and M6
-give 1,493 + 1,120 = 2,613 sites at two tracks, so the 1,157 memory-side pins
-use 44% of them. These pins are on horizontal layers and their wires run straight
+The east edge holds the most pins. Within the spine's 141.75 um, M4 and M6
+give 1,476 + 1,107 = 2,583 sites at two tracks, so the 1,157 memory-side pins
+use 45% of them. These pins are on horizontal layers and their wires run straight
 west along the spine to their registers, so the half-use rule of the slice
-edge does not apply. On the west edge the 584 fabric pins use 22% of the same
-2,613 sites. The south pins sit at the mouths of the channels between the
+edge does not apply. On the west edge the 584 fabric pins use 23% of the same
+2,583 sites. The south pins sit at the mouths of the channels between the
 south slices, on M3 and M7, which carry no power straps there, and their
 wires run north in the channels to the spine. Each channel takes one group
 (the register port and resets, the scan inputs, the scan outputs) at a
@@ -309,6 +310,12 @@ the slices and the spine, which connect to the slice power pins and the spine
 rails, and an M8 and M9 mesh over
 the whole block, which is fed at an assumed bump array on M9.
 
+The top blocks M6 over every slice with a routing keep-out of its own, and
+its copy of the slice abstract leaves out the abstract's M6 obstructions.
+The global router copies a block's highest obstruction layer onto the top
+routing layer when the two are adjacent, so the abstract's M6 obstructions
+would close M7 over every slice (run router-1).
+
 The static IR-drop limit of 3% per rail is split between the levels, because
 their drops add: 1% inside a slice, measured from the slice power pins, and
 2% in the top grid, measured from the M9 mesh to the slice power pins and the
@@ -323,23 +330,27 @@ Clocking, reset and test
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters at the south-west corner. The top builds its own trunk
-from the pin to the centre of the spine at (408.51, 204.26) um, where it branches
-east and west, with one tap per column in the spine that serves both slices of
-the column and the column's spine logic. The farthest slice clock pin is
-408.51 + 204.26 = 612.8 um from the pin to the spine centre, then
-716.96 - 408.51 = 308.4 um east to the centre of the east column, then 71.7 um
-to the slice's pin edge, about 993 um in all (717 um with the planned
-outline). Inside a slice the clock pin sits at the middle of the pin edge,
-and the farthest register is 195.8 / 2 + 130.4 = 228 um away. All slice clock pins and the top's leaf
-clusters are balanced to one latency. Clock buffers are swapped to SLVT by
-script while the registers stay LVT, and every gated clock net is handed to
-the tree builder so that gated branches are balanced with the rest.
+``core_clk`` enters at the south-west corner. The top builds its own trunk,
+which runs north to the west end of the spine and along the spine's middle
+to its centre at (404.11, 202.10) um. There it branches east and west to the
+half-spine centres, and each half feeds the taps of its two columns. A tap
+stands in the spine under its column's two slice clock pins, so every slice
+clock pin is the same length of trunk from the pin. A second buffer beside
+each tap drives the two slice clock pins, and the tree builder builds the
+trees of the top's own registers below the taps, below the clock gates and
+below the test clock multiplexer, with every gated clock net handed to it.
+Inside a slice the clock pin sits at the middle of the north edge, the edge
+that faces the spine, and the farthest register is
+193.482 / 2 + 129.06 = about 226 um away. The slice builds its own tree (see
+"Slice clock tree"). All slice clock pins and the top's leaf clusters are
+balanced to one latency. Clock buffers are swapped to SLVT by script while
+the registers stay LVT.
 
 Insertion delay and skew are measured flat across both levels, with extracted
 parasitics and without OCV derates, at every register and SRAM clock pin, at
 every corner. Insertion delay is the largest arrival and skew the spread of
-the arrivals. OCV and uncertainty act on slack, not on these figures.
+the arrivals. OCV and uncertainty act on slack, not on these figures. The
+insertion delay limit of 595 ps is shared out at SS as follows:
 
 .. list-table::
    :header-rows: 1
@@ -347,21 +358,249 @@ the arrivals. OCV and uncertainty act on slack, not on these figures.
    * - Part
      - Insertion delay (ps)
      - Skew (ps)
-   * - top trunk, from the pin to the slice clock pins
-     - 330
-     - 30 between slice clock pins
-   * - inside a slice
-     - 230
-     - 40
-   * - top registers against the slices
+   * - trunk, from ``core_clk`` to each slice clock pin
+     - at most 330
      -
-     - 30
-   * - margin
+   * - inside a slice, from its clock pin
+     - at most 230
+     - at most 40
+   * - reserve
      - 35
      -
-   * - limit
+   * - limit, flat
      - 595
      - 100
+
+Skew is limited flat only. The slice's 40 ps is its own share, and the rest
+of the 100 ps covers the spread of the slice clock pins and the offset of the
+top's own registers against the slices.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk must bring ``core_clk`` from the pin to every slice clock pin in at
+most 330 ps at SS. Every slice clock pin is 981 um of trunk from the pin:
+135 um north to the root buffer at the west end of the spine, 470 um to the
+spine centre, 204 um to a half-spine centre, 102 um to the tap and 71 um to
+the slice clock pin. The trunk must therefore average 33.6 ps per 100 um, the
+port's driver and the unbuffered run to the root included. The sizing script
+(``flow/top/trunk_sizing.py``) derives the trunk from the kit's data and
+prints every figure below. You run it from the repository root with
+``python3``.
+
+Wire resistance and capacitance are taken from the kit's extraction rules,
+which sign-off's extraction also reads, with metal assumed on both
+neighbouring layers. The rules hold a single width per layer. A 100 um wire
+extracted at 1, 2, 5 and 9 times the minimum width on M4 to M7 gave the same
+resistance and capacitance at every width, within the 0.2% that the longer
+line ends add (1,804 ohm and 6.80 fF on M4 at 1x, 1,808 ohm and 6.82 fF at
+9x, run trunk-1). A wider trunk wire therefore gains nothing at sign-off, and
+the trunk uses the minimum width. Spacing does count. At four times the
+minimum spacing the rules give no coupling to a neighbour on the same layer,
+and the capacitance falls to 0.08 to 0.09 fF/um, under half of the value at
+the minimum spacing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - R (ohm/um)
+     - C at 1x spacing (fF/um)
+     - C at 2x spacing (fF/um)
+     - C at 4x spacing (fF/um)
+   * - M4
+     - horizontal
+     - 18.04
+     - 0.224
+     - 0.134
+     - 0.090
+   * - M5
+     - vertical
+     - 18.99
+     - 0.227
+     - 0.135
+     - 0.080
+   * - M6
+     - horizontal
+     - 11.88
+     - 0.217
+     - 0.123
+     - 0.080
+   * - M7
+     - vertical
+     - 12.51
+     - 0.238
+     - 0.136
+     - 0.080
+
+Each repeater stage is timed as the buffer's SS table delay at its input slew
+and total load, plus 0.38 RC of the wire and 0.69 R times the next input's
+capacitance. The slew at the next input is the table slew combined in
+quadrature with ln 9 times the wire's Elmore delay. The input slew is
+iterated until it settles, and the slower of the two edges is kept. The table
+delay is taken at the total load, which leaves out resistive shielding, so
+the estimate is slightly high. The repeater spacing is limited by the slew,
+which must stay at or under 50 ps at every repeater input at SS. This keeps
+the trunk well clear of the 60 ps clock slew limit at TT.
+
+The script times the whole trunk as the flow builds it, with each branch
+point driving the first piece of every branch. Of the SLVT buffers from
+``BUFx4`` to ``BUFx24``, only ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` keep
+every slew at or under 50 ps. ``BUFx12f_ASAP7_75t_SL`` at most 160 um apart,
+with four times the minimum spacing, reaches the slice clock pins earliest.
+The trunk then has 16 buffers, and on M6 and M7 its stages are these
+(run trunk-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Length (um)
+     - Load (fF)
+     - Buffer (ps)
+     - Wire (ps)
+     - Slew (ps)
+     - Arrival (ps)
+   * - port driver (``BUFx4_ASAP7_75t_R``) to root
+     - 135.3
+     - 13.2
+     - 56.5
+     - 9.7
+     - 54.1
+     - 66.3
+   * - root to centre, 3 stages
+     - 3 x 156.6
+     - 14.9
+     - 28.7, 26.5, 26.4
+     - 11.9 to 12.2
+     - 40.4
+     - 183.9
+   * - centre to half-spine centre, 2 stages
+     - 2 x 101.7
+     - 21.0, 10.5
+     - 28.8, 22.4
+     - 5.7
+     - 27.7
+     - 246.5
+   * - half-spine centre to tap
+     - 101.7
+     - 25.7
+     - 26.6
+     - 7.7
+     - 33.2
+     - 280.7
+   * - tap to the two slice clock pins
+     - 70.7
+     - 34.6
+     - 31.7
+     - 9.0
+     - 41.2
+     - 321.4
+
+The trunk reaches every slice clock pin at 321.4 ps, 8.6 ps within the
+330 ps share. Every slice clock pin is reached over the same length, so the
+estimate holds for all eight, and their spread comes from placement and
+routing alone. The script's default slice size is rounded to
+193.5 x 129.1 um, which makes its spine one row shorter than the flow's.
+With the exact size every arrival moves by at most 0.1 ps.
+
+On M4 and M5 the same trunk would take 386.9 ps, with slews up to 63 ps, so
+the horizontal runs must stay on M6 and the vertical runs on M7. The flow
+does not hold the trunk to these layers yet, because this OpenROAD sets
+routing layer ranges for the whole block only. Note also that the flow's
+estimates before extraction take the platform's clock wire values, about
+twice the extracted capacitance of the spaced trunk, so they read the trunk
+slower than sign-off does.
+
+A uniform chain of these buffers 156.6 um apart on M6, with a distributed RC
+for each wire, was timed by OpenSTA (``tests/cases/trunk/trunk_chain.tcl``).
+It took 23.65 ps per 100 um on the falling edge and 21.79 ps on the rising
+edge, with input slews up to 45.3 ps, against the script's 24.5 ps per
+100 um and 40.7 ps (run trunk-1).
+
+The trunk's non-default rule keeps the minimum width on every layer and four
+times the minimum spacing on M4 to M7. The choice stands in the flow's
+settings ``TOP_TRUNK_BUFFER``, ``TOP_TRUNK_STEP`` and
+``TOP_TRUNK_SPACING``. These figures are estimates, because no top has yet
+been built with this trunk.
+
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+The slice's clock tree is built by script, not by the tree builder. The tree
+builder clocked the clock gates as one macro tree and delayed it with chains
+of buffers to match the free registers, which put up to ten cells between
+the pin and a register (slice-8), and its options moved the insertion delay
+by 20 ps at most (run tree-1). In the tree built by script every register
+reaches the clock pin through six cells, gated or not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Loads
+   * - root
+     - ``BUFx24``
+     - under the clock pin, drives the two half buffers
+   * - half
+     - ``BUFx24``
+     - one for the north half and one for the south half
+   * - quadrant
+     - ``BUFx24``
+     - at most 8 region buffers of one quadrant
+   * - region
+     - ``BUFx24``
+     - at most 12 gates or stand-ins within 32 um
+   * - gate or stand-in
+     - ``ICGx2`` or ``ICGx4``, or ``BUFx16f``
+     - a gate drives at most 4 leaves within 20 um, a stand-in at most 6
+       leaves within 30 um
+   * - leaf
+     - ``BUFx12f``
+     - at most 16 registers within 16 um
+
+A stand-in buffer takes the place of a clock gate above the free registers.
+A clock gate with more leaves, or with leaves spread wider, is cloned, one
+copy for each group of at most four leaves, and the copies share the gate's
+enables. A gate with one leaf is an ``ICGx2`` and the others are ``ICGx4``,
+all SLVT, because the stock ``ICGx1`` would have to drive several leaf
+buffers and their wire.
+
+A clock gate is slower than the buffer in its place, so gated branches come
+out later than free ones. After the tree is built, every branch below a gate
+or stand-in whose mean arrival lies more than 20 ps ahead of the 90th
+percentile of the branch means gets a ``BUFx2`` in front of it. This is
+repeated, in at most eight rounds, until no branch is early. Each SRAM and
+the record file are held off the tree while it is built, and each then gets
+a leaf buffer of its own beside its clock pin, fed from the same net as the
+nearest leaf buffer of its clock net. On a shared leaf the macro clock pins
+made that leaf the latest in the slice. Every buffer and inverter of the tree
+is SLVT.
+
+At the clock-tree stage of run slice-9 (placement parasitics, clock wires
+estimated on M5, no derates) the tree gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - SS
+     - 242.9
+     - 41.3
+   * - TT
+     - 196.7
+     - 35.1
+   * - FF
+     - 173.2
+     - 33.6
+
+At that stage the tree misses the slice's SS share by 12.9 ps of insertion
+and 1.3 ps of skew, and meets both at TT and FF. Routing and extraction will
+move these figures.
 
 Register-port clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,9 +676,12 @@ Budgets
    * - SLVT
      - at most 28% of the cells at each level and overall
      -
-   * - cells (estimate)
-     - about 27,000 placed cells per slice and 16,000 of the top's own,
-       8 x 27,000 + 16,000 = 232,000 in all
+   * - cells, buffers and ties aside
+     - at most 68,000 per slice and 52,000 of the top's own,
+       8 x 68,000 + 52,000 = 596,000 in all
+     -
+   * - die area (goal)
+     - at most 25,000 um2 for the slice and 327,000 um2 for the top
      -
 
 Port budgets are counted from the mean clock arrival at the port registers of
@@ -448,6 +690,12 @@ figures in the last column are what remains for the path between the pin and
 its port register, before the 5% OCV. Timing figures that rest on the SRAM
 views are estimates, because those views are typical only.
 
+The cell limits are planned from synthesis of the frozen RTL. The slice gave
+67,965 cells (run signoff-3), where the requirements' estimate of 27,000 did
+not count the write buffer. The top gave 51,833 of its own (run signoff-2),
+and 51,364 once it stopped storing the slices' tied ``mreq_addr[5:0]`` (run
+rtl-top-1). The die area goals follow from "Floorplan and sizes".
+
 ECO revision
 ------------
 
@@ -455,9 +703,8 @@ After base sign-off, one ECO revision is made on the frozen top's routed
 database. It raises the fabric input and output delays to 625 ps, which
 leaves 1,250 - 625 - 38 = 587 ps inside the block in both directions. It also
 moves the memory-side bus from the east edge to the eastern 40% of the north
-edge, from x = 817.02 - 0.4 x 817.02 = 490.21 um to 817.02 um, in the same
-pin order.
-Function is unchanged: the ECO is proved equivalent to the frozen RTL and
+edge, from x = 0.6 x 808.218 = 484.93 um to 808.218 um, in the same pin
+order. Function is unchanged: the ECO is proved equivalent to the frozen RTL and
 signed off again with the same insertion-delay and skew limits.
 
 The following are frozen: the slice databases, the top clock tree (no clock
@@ -467,16 +714,16 @@ count. At most 12% of the top's cells may be added or moved, which is about
 
 Two choices in the base make the move possible:
 
-- The memory-side I/O registers are spread in pin order along the spine's
-  east 327 um, which lies under the 326.8 um of north-edge pin sites. Each
-  moved pin therefore lands a few micrometres from its register, and its
-  wire runs on M7 over the north slice (130.4 um) into the spine, with little
+- The memory-side I/O registers are spread in pin order along the eastern
+  40% of the spine, under the 323.29 um of north-edge pin sites. Each moved
+  pin therefore lands a few micrometres from its register, and its wire runs
+  on M7 over the north slice (129.06 um) into the spine, with little
   horizontal wire added to the spine.
 - M7 over the north-east slices is kept free of top signal routes. From
-  x = 490.21 to 817.02 um, M7 gives 326.81 / 0.064 = 5,106 tracks, or 2,553
-  sites at two tracks, so the 1,157 pins use 45% of them. The top's M7 power
+  x = 484.93 to 808.218 um, M7 gives 323.29 / 0.064 = 5,051 tracks, or 2,525
+  sites at two tracks, so the 1,157 pins use 46% of them. The top's M7 power
   straps in that span must therefore leave at least 2 x 1,157 = 2,314
-  tracks, and take at most 2,792 tracks (55%).
+  tracks, and take at most 5,051 - 2,314 = 2,737 tracks (54%).
 
 Moving the buffers of the 1,157 moved ports and rerouting their nets is
 estimated at about 1,200 cells, or 1.8% of the top's 67,570 placed cells,
