@@ -317,3 +317,97 @@ otherwise empty environment, beside slice-8's final steps, and passed all
 (the seconds are each step's own; the self-test's log also holds the
 expected ``FAIL pdn stack: V6.S.1-2-3 70, M6.W.2 36`` of the old stack). Later commits change records, the README and
 the slice's ECO script, which CI does not run.
+
+The slice's rtl check on a synthesis that keeps registers apart (rtl-2)
+-----------------------------------------------------------------------
+
+The slice was synthesized twice from commit 10f29e9 (RTL cc7d401) with its
+own flow settings in scratch folders, and sign-off's rtl check ran alone on
+each netlist (``--only rtl -j 2``, with a scratch copy of the slice's
+configuration whose ``synth`` and ``odb`` name the synthesized netlist and
+its ``1_synth.odb``). The first synthesis used the first version of
+``flow/common/synth.tcl``, which only splits the register buses and names
+each flip-flop after its output bit ahead of ``dfflibmap``. Scan is not in
+these netlists, so the check compares them as they leave synthesis. With
+the first version the check failed much as it did on slice-7 and slice-8:
+
+::
+
+  fail outputs: 24 of 476 outputs differ from the RTL: mreq_wmask[0], mreq_wmask[1], ...
+  fail registers: 6325 of 15113 registers' next states differ from the RTL
+  fail macros: 530 of 676 macro inputs differ from the RTL
+  note: 139 registers of the RTL have no partner: u_response.write_pointer[1][0], ...
+  note: 513 registers of the final netlist have no partner: _131430_, _131431_, ...
+
+Every unpaired register in ``rtl/points.txt`` traces back to a step inside
+Yosys's ``synth`` command that moves RTL bits to other flip-flops, often
+under a name that the RTL gives to another bit. None of them is a
+functional difference.
+
+=================================  ==========================================================================================  ==============================
+Yosys step                         Effect on the slice                                                                         Registers
+=================================  ==========================================================================================  ==============================
+opt_merge (after techmap)          one flip-flop per group of four equal ``mreq_wmask`` bits, and ``u_ingress.invalidate_q``   24 mask bits (the 24 outputs),
+                                   and ``invalidate_address_q`` joined with ``u_control.invalidate_pending`` and its address   8 invalidate bits
+wreduce                            ``mreq_wmask[31:29]`` joined with ``[28]`` (equal inputs) before opt_merge                  3 of the 24 mask bits
+opt_mem_widen                      the two words of ``row_used``, ``read_row_q``, ``credits``, ``write_pointer`` and           86 RTL bits without a
+                                   ``victim_location_q`` joined into one, so the netlist's ``row_used[0][64]`` is the          partner
+                                   RTL's ``row_used[1][0]``
+memory_share (wide ports)          ``line_location`` and ``line_dirty`` padded from 40 to 64 words, ``entry_state``,           483 netlist flip-flops that
+                                   ``entry_slot`` and ``entry_half`` from 21 to 32, reached only by indices out of range       the RTL does not have (395
+                                                                                                                               without a partner, 88 undecided)
+fsm                                ``miss_state`` and ``walk_state`` recoded one-hot and ``b_source`` to four bits, so the     7 netlist and 2 RTL bits
+                                   names ``[0]`` and ``[1]`` stood on bits with another meaning
+memory_dff                         address registers of three array reads copied into the read ports, which memory_map         10 netlist flip-flops named
+                                   built as copies of ``wait_read``, the ingress read pointer and the queue read index         ``_NNN_``, 6 without a partner
+=================================  ==========================================================================================  ==============================
+
+Some registers had the same name on both sides and were still left without a
+partner (``reserved[11]``, ``reserved[14]``, ``reserved_total``,
+``wait_count``, ``read_done_q``). They pair and prove in the second run with
+no change to the RTL, so they followed from the registers above.
+
+The script now runs the steps of Yosys's ``synth`` itself, without ``fsm``,
+``memory_dff`` and ``opt_mem_widen``, with ``memory_share -nowiden``, and with
+``-keepdc`` on ``opt`` and ``wreduce``. The flip-flops have no initial value
+after read_slang, so ``-keepdc`` keeps every one of them apart. The stock
+script's own ``opt`` calls get ``-keepdc`` too. A plain ``opt_dff`` at the
+end of the fine step still removes the constant flip-flops, so
+``mreq_addr[5:0]`` and ``rsp_flit[95:87]`` stay tied low as the structure
+check's allow entries expect. The names are set as before, and the log
+reads ``Register names kept ahead of dfflibmap, 0 flip-flops without a
+name``. Every register of the RTL, elaborated without optimization, has a
+flip-flop of the same name in the netlist except those 15 tied bits. Note
+that the netlist now carries the copies that the RTL describes (the
+repeated mask bits and the second invalidate register, 32 flip-flops), which
+stock synthesis had joined. With the present script the check passes every
+item in 115 s:
+
+::
+
+  outputs: 476 of 476 outputs proved equal to the RTL
+  registers: 15264 of 15264 registers' next states proved equal to the RTL
+  macros: 676 of 676 macro inputs proved equal to the RTL
+  fail pending/*: nothing fails under the pending row ahc_slice:rtl: remove the row
+
+=======================================  ==================  ==================
+Figure                                   First script        Present script
+=======================================  ==================  ==================
+Outputs that differ                      24 of 476           0 of 476
+Next states that differ                  6,325 of 15,113     0 of 15,264
+Macro inputs that differ                 530 of 676          0 of 676
+RTL registers without a partner          139                 0
+Netlist registers without a partner      513                 0
+Check run time                           36.6 min            1.9 min
+Flip-flops                               15,716              15,249
+Cells after synthesis                    74,613              71,878
+Area after synthesis (um2)               13,505              13,151
+Setup slack, ideal wires, SS (ps)        +133.9              +267.0
+=======================================  ==================  ==================
+
+The setup slack is an estimate from OpenSTA on the synthesized netlist with
+the slice's func constraints, the SS libraries and no wires. The second
+netlist was not placed, routed or swapped to scan flops, and gatesim, equiv
+and the bench did not run on it. Layouts synthesized with the first script
+(slice-9 among them) keep the rtl miss until the slice is rebuilt from
+synthesis, so the pending row stays until a rebuilt slice passes.

@@ -69,3 +69,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | targets-4-ir | slice | cc7d401 | the IR script without Liberty on slice-8: 0.486% VDD, 0.415% VSS, and its self-test with a rail cut loose | | | | | | | | targets.rst |
 | mutants-4 | slice | 9a13c41 | bench with a write-buffer stream and a request behind a filling line: 27 of 30 and 19 of 20 caught | | | | | | | | mutants.rst |
 | slice-9 | slice | 9a13c41 (flow f2adb34) | outline 193.48 x 129.06 um, fanout limit 24, own clock tree, global route | -3.6 placed, -0.51 tree, +20.6 global route | -0.041 placed | +35.5 placed, +9.84 tree, +7.95 global route | 0 | | 77,775 placed | 11,574 | slice_placement.rst, slice_clock.rst |
+| rtl-2 | slice | 9a13c41 (flow 10f29e9 and the synthesis script of this row's commit) | sign-off's rtl check alone on two scratch syntheses: first names-only script, then registers kept apart: 0 differences | +267.0 ideal wires | | | | | 71,878 synth | 13,151 synth | signoff.rst |
