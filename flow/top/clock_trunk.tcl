@@ -130,6 +130,17 @@ foreach iterm $sinks {
 }
 puts "Clock trunk: sinks by column $moved"
 
+# Keep the tree builder's clock-net repair off the trunk, whose wires it
+# judges by the estimate on M5 rather than the trunk's spaced M6 and M7
+set held 0
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] && $net ni $tap_nets} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "Clock trunk: $held trunk nets held from repair"
+
 # Hand the taps and every gated or muxed clock net to the tree builder
 # The tree builder leaves a net behind a clock gate without a tree unless it
 # is listed.
@@ -146,5 +157,7 @@ puts "Clock trunk: [llength $tree_nets] nets for the tree builder"
 
 # Pass the net names joined by spaces, because the tree builder splits the
 # string itself and a Tcl list would brace the names that hold brackets
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# The tree builder's clock-net repair is left off, because it also takes the
+# trunk's nets and stops on their hold from repair.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "] {*}$::env(TOP_CTS_ARGS)]

@@ -114,7 +114,10 @@ export SKIP_BUFFER_REMOVAL = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 to M7, so that the trunk's horizontal runs take M6,
+# whose wire the trunk's sizing assumes. On M4 the trunk reaches the slice
+# clock pins about 65 ps later.
+export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = flow/top/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/top/route_pre.tcl
 

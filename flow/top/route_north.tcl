@@ -116,7 +116,7 @@ check_placement
 # Route globally with the base revision's layer adjustments
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
-set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MIN_CLK_ROUTING_LAYER) M5
 source flow/top/route_layers.tcl
 global_route -congestion_iterations 10 -congestion_report_file $reports/congestion_north.rpt -allow_congestion -verbose
 

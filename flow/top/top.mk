@@ -1,5 +1,7 @@
 # Cluster top flow targets
 
+MIN_CLK_ROUTING_LAYER ?= M5
+
 TOP_THREADS := 4
 TOP_WORK = build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ahc_cluster/base
@@ -83,7 +85,7 @@ top-route:
 
 # Repair of the detailed router's last violations, from the routed database
 top-route-eco:
-	set -o pipefail; env MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	set -o pipefail; env MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
 	  TOP_ROUTED=$(TOP_WORK)/routed.odb TOP_ROUTE_DRC=$(TOP_WORK)/reports/asap7/ahc_cluster/base/5_route_drc.rpt \
 	  TOP_ROUTE_ECO=$(TOP_RESULTS)/5_route.odb TOP_ROUTE_ECO_DRC=$(TOP_WORK)/reports/asap7/ahc_cluster/base/5_route_eco_drc.rpt \
 	  $(TOP_OPENROAD) flow/top/route_eco.tcl 2>&1 | tee $(TOP_WORK)/route_eco.log
@@ -101,7 +103,7 @@ top-eco:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_WORK)/repaired.odb \
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/routed.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/extract.log
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	  MIN_CLK_ROUTING_LAYER=M4 TOP_ROUTED=$(TOP_WORK)/repaired.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco/routed.spef \
+	  MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) TOP_ROUTED=$(TOP_WORK)/repaired.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco/routed.spef \
 	  TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  TOP_ECO_SLICE_VIEWS=$(or $(TOP_ECO_SLICE_VIEWS),build/slice) TOP_SDC=constraints/ahc_cluster.sdc \
 	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco FILL_CELLS="$(TOP_FILL_CELLS)" \
@@ -110,7 +112,7 @@ top-eco:
 
 # Detailed route of the ECO, from its global route
 top-eco-route:
-	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
 	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/global_route.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/route.log \
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/route_pins.txt \
