@@ -717,3 +717,38 @@ Not run or not checked:
   range.
 - The slice clock pin load (11.61 fF) comes from the current slice view,
   which has the 195.804 x 130.41 um outline.
+
+north-3: the moved bus over the opened slices
+---------------------------------------------
+
+The trial of north-2 ran again (``make top-route-north``) on the early top
+(top-early-1), placed at commit a186bf3 with the new top RTL on slice-9's
+tree-stage views (``make slice-early-views``), whose copy of the slice
+abstract leaves out M6 and whose floorplan blocks M6 over each slice
+(router-1). The 1,157 memory-side pins moved to M7 tracks on the eastern
+40% of the north edge, the port buffers under them, and the M7 keep-out
+over the north-east slices was opened, as in north-2.
+
+::
+
+   Pins: 1157 memory-side pins on the north edge from 484.94 to 807.18 um on M7
+   Port buffers moved under the north pins: 1151
+   M5             3247721        348901           10.74%             0 /  0 /  0
+   M6             3010526        487324           16.19%             0 /  0 /  0
+   M7             6450807        246135            3.82%             0 /  0 /  0
+   Total         22943521       4377936           19.08%             0 /  0 /  0
+
+==================  ===========================  ===========================
+Figure              north-2 (top-5, old copy)    north-3 (top-early-1)
+==================  ===========================  ===========================
+M7 resource         2,697,598                    6,450,807
+M7 demand           75,076                       246,135
+Total overflow      153,396                      0
+Wire length         2,699,997 um (north-1)       2,645,502 um
+==================  ===========================  ===========================
+
+The bus now comes down on M7 over the north-east slices, and the global
+route has no overflow (``pictures/top_congestion_north3.png``). The
+memory-side registers stayed where the base placed them. This is a global
+route only, on a top built from early slice views; a detailed route of the
+moved bus, its timing and the ECO revision itself were not run.

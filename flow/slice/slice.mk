@@ -32,7 +32,10 @@ SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 # them in order: synth, floorplan, place, cts.
 
 # Synthesize with the SRAM macros as black boxes
+# The stock target goes by file dates only, so an earlier netlist is cleared
+# first and a changed synthesis script always takes effect.
 slice-synth:
+	$(SLICE_FLOW) clean_synth
 	$(SLICE_FLOW) synth
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v
 
