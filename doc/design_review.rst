@@ -271,3 +271,153 @@ after the changes above.
      - Sign-off's macros check, which requires each macro's LEF, Liberty
        and model to agree on pins, passed on both levels in signoff-2 and
        on slice-8 in signoff-3.
+
+Review of the clock tree and trunk redesign
+-------------------------------------------
+
+This review read the requirements and the specification's sections "Core
+clock", "Clock trunk", "Slice clock tree", "Routing layers and power", "Top
+outline", "Slice outline", "Budgets" and "ECO revision" after the slice got
+its own tree and the top its sized trunk. Stage delays were recomputed by hand
+from the kit's SS, TT and FF Liberty tables with the stage model of "Clock
+trunk". That model gives the trunk 320.4 ps at SS against the section's
+321.4 ps, so figures below that are relative to it carry about 1 ps of error.
+They are estimates, not runs. Scan shift, the equivalence of cloned gates, the
+ECO's cell count and the use of M7 over the north-east slices were also worked
+through and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The top's leaf clusters are balanced to the slice clock pins (321.4 ps
+       at SS), but slice-9's registers lie 201.6 to 242.9 ps below the pin.
+       Slice registers then arrive at 523.0 to 564.3 ps and the top's registers
+       near 321.4 ps, a flat skew of about 243 ps against 100 ps. To hold 100
+       ps the top's registers must arrive between 464.3 and 623.0 ps, which
+       takes at least 183.6 ps of tree below the tap input at 280.7 ps. The
+       tree builder is given no such target. At FF (trunk 226.0 ps, slice 173.2
+       ps) every top-to-slice path would see about 173 ps of late capture for
+       hold repair to fill, and at SS every slice-to-top path would lose about
+       243 ps of setup.
+     - serious
+     - Put a fixed delay between each tap and the tree builder's root, built by
+       script from trunk buffers and wire, so that the top's registers arrive
+       at the mean of the slice registers (about 544 ps at SS with slice-9's
+       tree). Avoid small pad cells for it. A BUFx2 scales by 0.62 from SS to
+       FF against 0.71 for the slice tree, so 184 ps of BUFx2 would arrive 18
+       ps early at FF. Check the flat spread at SS, TT and FF.
+     - The top's tree is delayed after it is built so that its registers
+       arrive at the slice clock pins plus the mean slice latency, which the
+       top's clock report checks (top-early-1 at the tree stage: +1.0 ps at
+       SS, -24.2 ps at TT and -40.1 ps at FF). The spread at FF stays open,
+       and no flat measurement of the new trees exists yet.
+   * - The 330 ps trunk share holds only with horizontal runs on M6 and
+       vertical runs on M7, and the flow cannot keep the trunk there. On M4 and
+       M5 the section's own figure is 386.9 ps, so the flat insertion is 386.9
+       + 230 = 616.9 ps against 595 ps even with the slice on its share. Any
+       layer range that includes M5 lets the vertical runs fall there. With M6
+       and M5 the same model gives about 333 ps, with 63 ps at the root's input
+       and 52 ps at the slice clock pins.
+     - serious
+     - Route the 16 trunk nets by script before the other nets, on M6 and M7
+       only and with the spacing rule, mark the wires fixed, and fail the flow
+       when a trunk segment lies on M4 or M5. A clock layer range for the whole
+       block would also push the top's own leaf nets onto M6 and M7.
+     - Partly. Clock nets route on M5 to M7, which keeps the trunk's
+       horizontal runs on M6 but lets its vertical runs take M5. No routed
+       or extracted trunk exists yet, so the figure is open.
+   * - Paths between the top and the slices are timed only through the slice's
+       timing views. The slice's internal clock latency sits inside the views'
+       check arcs, which take no OCV derate. The 5% that flat timing would add
+       is 0.05 x 173.2 = 8.7 ps of hold at FF, more than the 8 ps hold
+       uncertainty, and 0.05 x 242.9 = 12.1 ps of setup at SS. A view written
+       from constraints that give ``core_clk`` a driving cell, as sign-off asks
+       of every clock port, also counts that cell into every arc (the top's
+       port driver ``BUFx4_ASAP7_75t_R`` into the slice's root buffer takes
+       18.5 ps at FF and 38.7 ps at SS), where the top's trunk already supplies
+       the real delay. Hold at the top's registers that capture slice outputs
+       is then 18.5 ps optimistic at FF, and setup into the slices 38.7 ps
+       optimistic at SS.
+     - serious
+     - Time the top-to-slice and slice-to-top paths flat, with each slice's
+       routed netlist and parasitics under the top, at SS and FF with 5% OCV
+       and common path removal, as the project's flat timing check. Write the
+       slice views from constraints without a driving cell on ``core_clk``.
+       State the boundary hold margin at FF.
+     - The project's flat timing times these paths with both levels'
+       netlists and parasitics (flat-1 on the older layouts, to be run
+       again), and the slice's timing views are written with the clock port
+       undriven.
+   * - The trunk's 321.4 ps assumes an input transition of about 5 ps at
+       ``core_clk``. At 30 ps the trunk grows by 8.9 ps and reaches 330.3 ps,
+       over its 330 ps share. At 50 ps it reaches 337.5 ps. The root's input
+       slew of 54.1 ps also breaks the section's own rule of at most 50 ps at
+       every repeater input at SS, so the claim that ``BUFx12f``, ``BUFx16f``
+       and ``BUFx24`` keep every slew under 50 ps does not hold for the first
+       stage.
+     - minor
+     - Give the input transition of ``core_clk`` as a figure in the
+       specification and the constraints, and time the trunk at it. With 8.6 ps
+       of margin the share holds up to about 29 ps at the pin, and beyond that
+       the difference comes out of the 35 ps reserve. Apply the 50 ps rule to
+       the repeaters that the trunk drives, since the port driver sets the
+       first stage.
+     - Open. The input transition of core_clk is not stated.
+
+   * - A clock gate's clock pin is one gate and one leaf ahead of the registers
+       whose state makes its enable. At SS an ``ICGx4`` with four leaves and
+       about 50 um of wire takes 38.2 ps, a leaf with 16 registers 23.6 ps, and
+       the wires about 3 ps, so the gate is clocked about 65 ps early. Its
+       enable setup is 42.9 ps against 25.6 ps at a scan flop's D. An enable
+       therefore has about 82 ps (6.6% of the cycle) less than a data input,
+       and synthesis and placement with ideal clocks do not see it.
+     - minor
+     - Before the tree is built, give the clock pins of the gate cells a
+       latency of about -65 ps (SS) so that synthesis and placement close the
+       enables with the margin they will have, and remove it once clocks are
+       propagated. Report the worst enable slack of each gate group after the
+       slice's tree is built.
+     - Open. No gate latency is given before the tree. At slice-9's global
+       route the worst setup endpoints were clock-gate enables.
+   * - The root sits at the middle of the spine-side edge and drives a north
+       half buffer about 32.3 um away and a south one about 96.8 um away (each
+       buffer at the centre of its half). With the M5 clock wire values the
+       Elmore delays are 11.5 and 21.4 ps, an offset of 9.8 ps at every corner,
+       since it is all wire. It lies under the 20 ps threshold of the
+       early-branch rule, so it is never corrected, and it takes a quarter of
+       the slice's 40 ps share, which slice-9 missed by 1.3 ps.
+     - minor
+     - Route the north half's net to the length of the south one (64.5 um more
+       wire and about 11 fF more on the root buffer). The far side's insertion
+       does not change.
+     - Open. slice-9's tree missed the 40 ps skew share by 1.3 ps at SS at
+       the tree stage.
+   * - The early-branch rule puts a ``BUFx2`` in front of a gate or stand-in in
+       up to eight rounds, so a register can sit behind 14 cells, against the
+       six that the section states. The pad is 25.2 ps at SS and 15.5 ps at FF,
+       a ratio of 0.62 against 0.71 for the slice tree (242.9 and 173.2 ps).
+       Each pad leaves its branch 2.5 ps early at FF, and eight leave it 20 ps
+       early, half the slice's share. The section does not say at which corner
+       the branch means are taken.
+     - minor
+     - Take the branch means at SS and check the result at FF. Allow at most
+       two pads, and correct larger offsets by moving the branch or by the size
+       of the gate-stage cell. State the cell count as six plus the pads.
+     - Partly. slice-9 needed two rounds, so no branch has more than two
+       pads. The cell count in the specification is still six.
+   * - The trunk's rule asks for four times the minimum spacing on M4 to M7,
+       which on M5 is 0.096 um between edges, or 0.120 um between the centres
+       of two minimum-width wires. The slice's pin sites lie two tracks apart,
+       which is 0.096 um on M5. A slice clock pin on M5 with a used site beside
+       it cannot be reached under the rule.
+     - minor
+     - Leave the M5 site on each side of the slice clock pin empty, or place
+       the pin on M3 and keep the M4 and M5 via landings above it clear. State
+       the clock pin's layer and its free sites in "Slice pins".
+     - Open. The slice clock pin's layer and its neighbours were not checked
+       against the trunk's spacing.
