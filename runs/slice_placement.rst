@@ -187,3 +187,40 @@ The worst setup path is the same as slice-7's, from ``u_control.s3_valid``
 to ``u_datapath.old_q[51]``. ``signoff run --early`` on the placed database
 passed its five checks (lock, placement, exceptions, constrained, sdc;
 65,292 timed endpoints). Picture: ``pictures/slice_placed_slice8.png``.
+
+slice-9: the outline of the new limits and a fanout limit
+---------------------------------------------------------
+
+The specification now plans the slice at 193.48 x 129.06 um (3,583 sites
+by 478 rows, 24,971 um2, against at most 25,000), sized at 53% from
+slice-7's placed cell area. Placement repair runs with a fanout limit of 24
+(``flow/slice/place_resize.tcl``), because in slice-8 two BUFx10 buffers
+that repair had left with 54 loads each broke the 320 ps transition limit
+once routed (signoff-3), although their placement estimate had passed.
+
+::
+
+   [INFO RSZ-0035] Found 949 fanout violations.
+   [INFO RSZ-0038] Inserted 2099 buffers in 954 nets.
+   utilization (core less macros)       53.6 %
+   utilization (signoff, macros in)       59.9 %
+   worst slack max -3.6
+
+==========================  ==================  ==================
+Figure                      slice-8             slice-9
+==========================  ==================  ==================
+outline                     195.80 x 130.41 um  193.48 x 129.06 um
+standard cells placed       76,236              77,775
+standard-cell area          11,455 um2          11,574 um2
+utilization, core less      51.7%               53.6%
+macros
+setup WNS placed            -1.8 ps             -3.6 ps
+==========================  ==================  ==================
+
+The floorplan check passed 25 of 25 items, and sign-off's early run on the
+placed database passed. slice-9 went on through the new clock tree
+(``slice_clock.rst``) and global route (0 overflow, setup +20.6 ps and hold
++7.95 ps after repair with the 40 ps margin). Its detailed route was stopped
+after 20 minutes, because the synthesis that keeps registers apart (rtl-2)
+changes the netlist, and the slice was started again from synthesis as
+slice-10.
