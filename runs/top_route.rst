@@ -752,3 +752,58 @@ route has no overflow (``pictures/top_congestion_north3.png``). The
 memory-side registers stayed where the base placed them. This is a global
 route only, on a top built from early slice views; a detailed route of the
 moved bus, its timing and the ECO revision itself were not run.
+
+top-early-1: the sized trunk on early slice views
+-------------------------------------------------
+
+The top was placed and given its clock tree in ``build/top_early`` from the
+top RTL of commit 9a13c41 and slice-9's tree-stage views (``make
+slice-early-views``: LEF and Liberty from the slice's clock-tree database
+with placement parasitics), with the sized trunk (trunk-1) and clock nets on
+M5 to M7 (commit a186bf3). The slice outline is that of the new limits, so
+the top is 808.22 x 404.19 um.
+
+The first two tree runs stopped. The tree builder's clock-net repair took
+the trunk's nets too and inserted buffers on them, and with the trunk held
+from repair it stopped on the held nets:
+
+::
+
+   [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'clock_trunk_centre_2_net' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net clock_trunk_centre_2_net
+
+The repair is now left off, and the trunk's nets are held from repair. The
+tree stage then gave, by the flow's estimate (clock wires on M5 with the
+platform's per-unit values, placement parasitics, no derates):
+
+=========  ====================  ==============  ===============  ===========
+Corner     Slice clock pins      Insertion       Skew             Top against
+                                                                  slices
+=========  ====================  ==============  ===============  ===========
+SS         485.4 to 492.6 ps     805.9 ps        112.2 ps         +1.0 ps
+TT         401.4 to 408.2 ps     657.8 ps        89.2 ps          -24.2 ps
+FF         359.3 to 365.9 ps     592.6 ps        99.0 ps          -40.1 ps
+=========  ====================  ==============  ===============  ===========
+
+The last column is the top's registers against the slice clock pins plus the
+slices' mean latency. The trunk reads 485 to 493 ps here against the 321.4 ps
+of its sizing, because the estimate gives every clock wire M5's resistance
+and a capacitance about twice what the extraction rules give a wire at four
+times the minimum spacing (trunk-1). Which figure holds is decided only by
+a routed and extracted trunk, which this run did not reach. The slice
+latency in these views (up to 290.8 ps at SS) also comes from the early
+views and counts the estimate.
+
+The global route of this tree did not converge: after 50 extra iterations
+over about 40 minutes it was stopped, and it had taken the spacing rule off
+a trunk net to a slice clock pin:
+
+::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_slices3_1_net
+
+This agrees with the finding of the clock redesign review that four times
+the minimum spacing cannot be kept at a slice clock pin whose neighbouring
+pin sites are used. Where else the route overflowed was not read. The
+trunk's spacing at the slice pins and the clock layer range are the next
+work on the top; no detailed route, extraction or flat measurement was made.

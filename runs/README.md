@@ -70,3 +70,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | mutants-4 | slice | 9a13c41 | bench with a write-buffer stream and a request behind a filling line: 27 of 30 and 19 of 20 caught | | | | | | | | mutants.rst |
 | slice-9 | slice | 9a13c41 (flow f2adb34) | outline 193.48 x 129.06 um, fanout limit 24, own clock tree, global route | -3.6 placed, -0.51 tree, +20.6 global route | -0.041 placed | +35.5 placed, +9.84 tree, +7.95 global route | 0 | | 77,775 placed | 11,574 | slice_placement.rst, slice_clock.rst |
 | rtl-2 | slice | 9a13c41 (flow 10f29e9 and the synthesis script of this row's commit) | sign-off's rtl check alone on two scratch syntheses: first names-only script, then registers kept apart: 0 differences | +267.0 ideal wires | | | | | 71,878 synth | 13,151 synth | signoff.rst |
+| top-early-1 | top | 9a13c41 (flow a186bf3) | placement and clock tree on slice-9's tree-stage views, the sized trunk; global route stopped unconverged | +0.4 tree | | +9.7 tree | stopped | | | | top_route.rst |
+| north-3 | top | 9a13c41 (flow a186bf3) | trial global route of the moved memory bus on top-early-1's placement | | | | 0 | | | | top_route.rst |
