@@ -39,10 +39,13 @@ set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] [expr {(
 # The sizing in flow/top/trunk_sizing.py assumes that the router keeps the
 # horizontal runs on M6 and the vertical runs on M7. On M4 and M5 the same
 # chain reaches the slice clock pins about 65 ps later, with 60 ps slews.
+# M4 and M5 keep the minimum spacing, because the trunk meets the slice
+# clock pins there between used pin sites 0.096 um apart, and the global
+# router of top-early-1 dropped the wide rule on a net to those pins.
 set ::trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set spacing_scale [expr {$layer_name in {M1 M2 M3} ? 1 : $::env(TOP_TRUNK_SPACING)}]
+  set spacing_scale [expr {$layer_name in {M6 M7} ? $::env(TOP_TRUNK_SPACING) : 1}]
   set rule [odb::dbTechLayerRule_create $::trunk_rule $layer]
   $rule setWidth [$layer getWidth]
   $rule setSpacing [expr {$spacing_scale * [$layer getSpacing]}]
