@@ -520,10 +520,17 @@ edge, with input slews up to 45.3 ps, against the script's 24.5 ps per
 100 um and 40.7 ps (run trunk-1).
 
 The trunk's non-default rule keeps the minimum width on every layer and four
-times the minimum spacing on M4 to M7. The choice stands in the flow's
-settings ``TOP_TRUNK_BUFFER``, ``TOP_TRUNK_STEP`` and
-``TOP_TRUNK_SPACING``. These figures are estimates, because no top has yet
-been built with this trunk.
+times the minimum spacing on M6 and M7, where the sizing puts its runs. M4
+and M5 keep the minimum spacing, because the trunk reaches the slice clock
+pins on them between used pin sites 0.096 um apart, and a global route with
+the wide rule there dropped it at a slice pin (top-early-1). Clock nets
+route on M5 to M7, so the horizontal runs take M6, while vertical runs can
+still fall on M5. The choice stands in the flow's settings
+``TOP_TRUNK_BUFFER``, ``TOP_TRUNK_STEP`` and ``TOP_TRUNK_SPACING``. These
+figures are estimates, because no top has yet been routed with this trunk.
+At the tree stage of top-early-1 the flow's own estimate, which gives every
+clock wire M5's resistance and the platform's capacitance, put the slice
+clock pins at 485.4 to 492.6 ps at SS.
 
 Slice clock tree
 ~~~~~~~~~~~~~~~~
