@@ -26,7 +26,7 @@ SLICE_REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_RESULTS=$(SLICE_RESULTS) SLICE_REPORTS=$(SLICE_REPORTS) \
   SLICE_SDC=constraints/ahc_slice.sdc
 
-.PHONY: slice-clock-levels slice-early-views slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-eco slice-eco-route slice-final slice-clock-final slice-views
+.PHONY: slice-layout-view slice-clock-levels slice-early-views slice-synth slice-floorplan slice-place slice-report slice-cts slice-check slice-grt slice-route slice-eco slice-eco-route slice-final slice-clock-final slice-views
 
 # Each stage restarts from the saved database of the stage before, so run
 # them in order: synth, floorplan, place, cts.
@@ -158,3 +158,10 @@ slice-clock-levels:
 	mkdir -p $(SLICE_REPORTS)
 	set -o pipefail; env $(SLICE_REPORT_ENV) SLICE_CORNER=slow SLICE_CLOCK_ODB=$(SLICE_CLOCK_ODB) \
 	  $(SLICE_OPENROAD) flow/slice/clock_levels.tcl 2>&1 | grep -v STA-1212 | tee $(SLICE_REPORTS)/clock_levels.log
+
+# Picture of the final layout with the clock tree highlighted
+slice-layout-view:
+	mkdir -p $(SLICE_REPORTS)
+	echo 'read_db $(SLICE_RESULTS)/6_final.odb; gui::show "source flow/slice/layout_view.tcl" false' > $(SLICE_REPORTS)/layout_view_main.tcl
+	env QT_QPA_PLATFORM=offscreen SLICE_PICTURE=$(SLICE_REPORTS)/layout_view.png \
+	  openroad -no_init -threads 1 -exit $(SLICE_REPORTS)/layout_view_main.tcl
