@@ -182,3 +182,27 @@ rest: the root's wire to the south half is about 65 um longer than to the
 north half (9 ps), and the south half drives six quadrant buffers against
 four. The tree's hold repair took 2,033 buffers (643 in slice-8), because
 scan links now cross between gate clones whose arrivals differ.
+
+slice-10: the same tree on the netlist that keeps registers apart
+------------------------------------------------------------------
+
+slice-10 is slice-9's flow on the synthesis of rtl-2 (commit e11a5d0), in
+which registers are no longer merged or padded (15,249 flops against
+15,716). The tree has fewer sinks and came out more even
+(``reports/clock.log``, placement parasitics, no derates):
+
+=========  ==========================  ==========================
+Corner     slice-9 tree (ins./skew)    slice-10 tree (ins./skew)
+=========  ==========================  ==========================
+SS         242.9 / 41.3 ps             236.7 / 39.4 ps
+TT         196.7 / 35.1 ps             187.9 / 31.5 ps
+FF         173.2 / 33.6 ps             162.0 / 27.1 ps
+=========  ==========================  ==========================
+
+It has 1,469 leaf buffers, 65 stand-ins and 282 gate clones, and its hold
+repair took 1,840 buffers. The flops arrive from 197.3 to 230.4 ps at SS;
+the latest sink is the record file's read clock at 236.7 ps, on the macro's
+own BUFx12f, which drives both of its clock pins. At this stage the slice
+meets its 40 ps skew share at every corner and its 230 ps insertion share at
+TT and FF, and misses it at SS by 6.7 ps, all of it the record file's clock
+pins.
