@@ -411,3 +411,63 @@ netlist was not placed, routed or swapped to scan flops, and gatesim, equiv
 and the bench did not run on it. Layouts synthesized with the first script
 (slice-9 among them) keep the rtl miss until the slice is rebuilt from
 synthesis, so the pending row stays until a rebuilt slice passes.
+
+signoff-4: slice-10 before and after its ECO
+--------------------------------------------
+
+Sign-off ran on slice-10 in three parts, each with an ``--only`` list and a
+folder of its own. The bench checks ran on the repository
+(``signoff/ahc_slice.toml --only lock,design,bench,coverage``); the layout,
+timing and equivalence checks ran on a copy of slice-10's final database
+taken before its ECO, through a scratch copy of the configuration that
+points at that copy; and slack, electrical and clocks ran again on the
+database after the ECO in the same way. The slice's mutants ran in
+mutants-4 on the same bench and RTL.
+
+::
+
+   PASS  bench        15 of 15 items passed, 668 s
+   PASS  coverage     3 of 3 items passed, 670 s
+   lines 99.715 % (at least 90), 1051 of 1054 covered
+   branches 99.031 % (at least 90), 409 of 413 covered
+
+Before the ECO (``ahc_slice_s4pre``):
+
+::
+
+   PASS  placement, size, grid, structure, crossings, lvs, parasitics, corners, macros,
+         equiv, exceptions, constrained, sdc, routing, power, gatesim, drc, goals
+   FAIL  slack        fail setup/func/SS: -0.007518 ns (at least 0), u_control.b_valid$_SDFFE_PP0P_/QN
+                      to u_control.b_location[0]$_DFF_P_/D; 4 of 31529 endpoints miss, by 0.01643 ns in all
+   FAIL  ir           fail drop/VSS: 3.175 % (at most 1), 22.2 mV at scan_port_buffer_115362 (189.729, 129.06)
+   figures: synth_cells=71875 die_area_um2=24971 cell_area_um2=11776 power_mw=24.874
+            setup_slack_ns=-0.007518 hold_slack_ns=0.007005
+
+The rtl, electrical and clocks checks passed every item of their own and
+failed only because the pending rows ``ahc_slice:rtl``,
+``ahc_slice:electrical`` and ``ahc_slice:clocks`` no longer had anything
+under them; the rows were removed. Their figures:
+
+=====================  ===============================================  ===================
+Item                   slice-10 (signoff-4)                             slice-8 (signoff-3)
+=====================  ===============================================  ===================
+rtl                    every output, next state and macro input         24 outputs, 6,398
+                       proved, no register unpaired                     next states differ
+transition at SS       0 pins over, worst 284.5 ps                      46 pins, 379.4 ps
+clock slew at TT       24.8 ps                                          65.2 ps
+port skew at SS        23.9 ps (at most 62.5)                           43.6 ps
+IR drop VDD / VSS      0.597% / 3.175%                                  0.475% / 0.415%
+=====================  ===============================================  ===================
+
+After the ECO (``ahc_slice_s4eco``), slack passed all 36 items, with the
+worst setup +11.0 ps (func, SS) and the worst hold +8.1 ps (func and shift,
+FF), and electrical passed all 13.
+
+The VSS drop sits on the top row's ground rail, which lies on the outline
+at y = 129.06 um. With 478 rows less the bottom one, the top row's outer
+rail is VSS; in slice-8, with 483 rows, it was VDD, and there it dropped
+0.475%. Either rail on the outline reaches the M5 straps only through the
+two end straps (targets-4-ir), and slice-10's top row holds the scan port
+buffers. The floorplan now removes the top row too (slice-11). Not run on
+slice-10: mutants (run in mutants-4), frozen, rebuilt, levels, faults and
+record, and no whole run of every check.

@@ -212,3 +212,51 @@ The final report (``make slice-final``, extracted parasitics) read::
 and the GDS and the hand-off views (LEF, and Liberty one corner a session)
 were written from it. Sign-off's figures for slice-8 are in the sign-off
 record (signoff-3).
+
+slice-10: routing the netlist that keeps registers apart
+--------------------------------------------------------
+
+slice-10 ran the flow of commit e11a5d0 from synthesis to GDS: the
+synthesis of rtl-2, the outline of the new limits, the fanout limit in
+placement repair and the slice's own clock tree. Placement gave 74,510
+cells (11,125 um2, 51.6% of the core less the macros, WNS -2.3 ps), the tree
+236.7 ps of insertion at SS (``slice_clock.rst``), and global route no
+overflow with setup +20.3 ps and hold +10.0 ps after repair.
+
+Detailed routing on 14 threads ended without violations after 7 passes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 29:29.39[h:]min:sec. CPU time: user 19380.66 sys 567.65 (1127%). Peak memory: 15783276KB.
+
+against 1 h 49 min and 33.2 GB for slice-8 on the same thread count. The
+final report read setup -7.52 ps (TNS -16.4 ps) and hold +5.3 ps, with no
+slew or fanout violation. The routed tree, from the final parasitics
+(``make slice-clock-final``):
+
+=========  ==========================  ==========================
+Corner     slice-8 (ins./skew)         slice-10 (ins./skew)
+=========  ==========================  ==========================
+SS         328.2 / 72.2 ps             236.3 / 44.2 ps
+TT         249.7 / 57.1 ps             189.5 / 37.9 ps
+FF         207.1 / 49.6 ps             165.1 / 35.0 ps
+=========  ==========================  ==========================
+
+The sign-off ECO (``make slice-eco``) then ran on the routed database with
+its extracted parasitics. It found no scan port to buffer and no net to
+split, upsized nothing in the tree (the root buffer, whose edge is the one
+over its 55 ps aim at TT, has no larger size), and repaired 16 setup and 4
+hold endpoints:
+
+::
+
+   [INFO RSZ-0051] Resized 12 instances: 2 up, 0 up match, 0 down, 10 VT
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   worst slack max 11.1
+   worst slack min 8.1
+   ECO: 72 new, resized or moved cells, 62 nets to route again
+
+Its detailed route met DRT-1231 on two scan-enable pins of nets it had not
+touched, and the script's retries (the wires of those nets destroyed and
+routed again) ended without violations on the third attempt.

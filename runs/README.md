@@ -72,3 +72,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | rtl-2 | slice | 9a13c41 (flow 10f29e9 and the synthesis script of this row's commit) | sign-off's rtl check alone on two scratch syntheses: first names-only script, then registers kept apart: 0 differences | +267.0 ideal wires | | | | | 71,878 synth | 13,151 synth | signoff.rst |
 | top-early-1 | top | 9a13c41 (flow a186bf3) | placement and clock tree on slice-9's tree-stage views, the sized trunk; global route stopped unconverged | +0.4 tree | | +9.7 tree | stopped | | | | top_route.rst |
 | north-3 | top | 9a13c41 (flow a186bf3) | trial global route of the moved memory bus on top-early-1's placement | | | | 0 | | | | top_route.rst |
+| slice-10 | slice | cc7d401 (flow e11a5d0) | synthesis that keeps registers apart, own clock tree, detailed route (29.5 min, 0 violations), final, ECO (72 cells), views | -2.3 placed, +1.09 tree, +20.3 global route, -7.52 final, +11.0 sign-off after the ECO | -0.0164 final | +39.9 placed, +9.85 tree, +10.0 global route, +5.3 final, +8.1 sign-off after the ECO | 0 | 0 | 74,510 placed | 11,125 | slice_placement.rst, slice_clock.rst, slice_route.rst |
+| signoff-4 | slice | cc7d401 (flow e11a5d0) | bench checks on the repository; layout and timing checks on slice-10 before its ECO, slack, electrical and clocks after it | -7.5 before, +11.0 after (SS) | | +7.0 before, +8.1 after | | pass | 71,875 synth | 11,776 | signoff.rst |
