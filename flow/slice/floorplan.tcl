@@ -56,23 +56,27 @@ foreach name [list $west_sram $east_sram $record_file] {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# Remove the bottom row
-# Its ground rail would lie on the outline, half outside the die, where the
-# grid puts no via to the M5 straps, so its taps and decaps were cut off
-# from VSS (sign-off's grid and lvs checks, run signoff-2). The row above
-# keeps its own taps in the n-well that both rows share, and its lower rail
-# is VDD inside the die.
-set bottom_rows {}
+# Remove the bottom and top rows
+# Their outer rails would lie on the outline, half outside the die, where the
+# grid reaches them only from the two end straps. The bottom row's taps and
+# decaps were cut off from VSS (sign-off's grid and lvs checks, signoff-2),
+# and on slice-10 the top row's VSS rail, fed from its ends only, dropped
+# 3.2% under the port buffers (sign-off's ir check). The rows next to them
+# keep their own taps in the n-wells that they share.
+set edge_rows {}
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] == [$core yMin]} {
-    lappend bottom_rows $row
+  set box [$row getBBox]
+  if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
+    lappend edge_rows $row
   }
 }
-if {[llength $bottom_rows] != 1} {
-  utl::error FLW 912 "Expected one row on the core's bottom edge, found [llength $bottom_rows]."
+if {[llength $edge_rows] != 2} {
+  utl::error FLW 912 "Expected one row on each of the core's bottom and top edges, found [llength $edge_rows]."
 }
-odb::dbRow_destroy [lindex $bottom_rows 0]
-puts "Removed the bottom row; [llength [$block getRows]] rows remain"
+foreach row $edge_rows {
+  odb::dbRow_destroy $row
+}
+puts "Removed the bottom and top rows; [llength [$block getRows]] rows remain"
 
 # Swap every flop for its scan twin ahead of placement
 source flow/common/scan_swap.tcl
