@@ -367,3 +367,34 @@ catches a return of the Liberty read. The loose rail fails with or without
 it, and only the run on the intact slice shows the difference (10.99%
 against 0.486%). The top's IR run, the other targets, and sign-off were not
 run.
+
+targets-5-ir: the top row removed
+---------------------------------
+
+slice-10's sign-off found 3.175% of VSS drop on the top row's ground rail,
+which lies on the outline (signoff-4). The floorplan now removes the top row
+as well as the bottom row, and slice-11 was built with it. Before slice-11
+was routed, the project's IR script compared the two slices on their
+clock-tree databases in its development mode (``TARGET_POWER="activity
+0.1"``: every net switches at 0.1, Liberty power, about 1.65 times the
+workload's 24.9 mW), which is harsher than the workload but the same for
+both:
+
+::
+
+   slice-10: VSS: worst drop 14.15 mV over 76506 nodes, 2.022% of 0.70 V (limit 1.0%) MISSED
+   slice-10: VSS: worst node output1022 at (102.573, 129.060) um on M1
+   slice-11: VSS: worst drop 4.23 mV over 76373 nodes, 0.605% of 0.70 V (limit 1.0%) met
+   slice-11: VSS: worst node clkbuf_macro_2 at (182.520, 83.160) um on M1
+
+=========  ==================  ==================
+Rail       slice-10            slice-11
+=========  ==================  ==================
+VDD        0.578%              0.569%
+VSS        2.022%              0.605%
+=========  ==================  ==================
+
+Without the top row the worst node of both rails is the record file's clock
+buffer inside the core, not the outline. This is the script's development
+mode on the tree-stage databases; sign-off's ir check with the workload's
+power has not run on slice-11.
