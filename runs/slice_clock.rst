@@ -206,3 +206,7 @@ own BUFx12f, which drives both of its clock pins. At this stage the slice
 meets its 40 ps skew share at every corner and its 230 ps insertion share at
 TT and FF, and misses it at SS by 6.7 ps, all of it the record file's clock
 pins.
+
+slice-11, with the top row removed, gave 235.4 / 186.5 / 160.7 ps of
+insertion and 39.5 / 29.6 / 24.8 ps of skew at SS / TT / FF at the tree
+stage, within 1.3 ps of slice-10's.

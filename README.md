@@ -54,7 +54,7 @@ sign-off bench of signoff-4 and mutants-4.
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 26 and 17 | mutants-4, rtl-top-1 |
 | scan shift through every chain | no lost or inverted bit | 72 chains pass on placed slice-7 and top-4; the slice's 8 pass on slice-8 | scan-5, scan-6 |
 | no unknown control output after reset | none | none | xprop-1 |
-| static IR drop, slice share | 1% of 3% per rail | slice VDD 0.597%, VSS 3.175% at the top row's rail on the outline (fix built in slice-11, not yet measured) | signoff-4 |
+| static IR drop, slice share | 1% of 3% per rail | slice-10: VDD 0.597%, VSS 3.175% at the top row's rail on the outline; slice-11 without the top row: VSS 0.605% in the IR script's harsher development mode (2.022% on slice-10), not yet judged by sign-off | signoff-4, targets-5-ir |
 | equivalence and RTL check | pass | slice equiv and rtl pass (every register paired, 0 differences) | signoff-4 |
 | DRC and LVS | stock block's classes only | slice DRC and LVS pass; cluster DRC failed in four classes on drt-2 (fixes written, not yet built) | signoff-4, signoff-2 |
 
@@ -75,9 +75,13 @@ repository; setup missed by 7.5 ps before the ECO and passed after it. What
 keeps the slice from SIGNOFF PASS is the IR drop on VSS, 3.175% against the
 1% share, at the top row's rail, which lies on the outline and is fed from
 the two end straps only. The floorplan now removes the top row as it does
-the bottom row; slice-11, the build with that fix, had not finished when
-this commit was made, so no sign-off run exists for it and a whole sign-off
-run of the slice (which the cluster's levels check needs) has not been made.
+the bottom row. slice-11, the build with that fix, was placed (WNS -1.7 ps,
+floorplan check 25 of 25) and given its tree (235.4 / 186.5 / 160.7 ps of
+insertion and 39.5 / 29.6 / 24.8 ps of skew at SS / TT / FF at the tree
+stage), and the project's IR script in its development mode reads 0.605%
+on VSS there against 2.022% on slice-10 (targets-5-ir). Its detailed route,
+ECO and sign-off had not finished when this commit was made, so no whole
+sign-off run of the slice (which the cluster's levels check needs) exists.
 
 RTL freeze: the slice RTL is as of commit cc7d401. The top RTL changed once
 since, at commit 9a13c41, so that no register stores the slices' tied
