@@ -260,3 +260,8 @@ hold endpoints:
 Its detailed route met DRT-1231 on two scan-enable pins of nets it had not
 touched, and the script's retries (the wires of those nets destroyed and
 routed again) ended without violations on the third attempt.
+
+slice-11 (the floorplan without the top row, commit b3f2bc0) routed to zero
+violations in 30.2 minutes (15.6 GB), and its final report read setup
+-7.21 ps and hold +2.7 ps, with no slew or fanout violation. Its ECO, like
+slice-10's, and its sign-off were not run.

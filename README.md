@@ -79,9 +79,11 @@ the bottom row. slice-11, the build with that fix, was placed (WNS -1.7 ps,
 floorplan check 25 of 25) and given its tree (235.4 / 186.5 / 160.7 ps of
 insertion and 39.5 / 29.6 / 24.8 ps of skew at SS / TT / FF at the tree
 stage), and the project's IR script in its development mode reads 0.605%
-on VSS there against 2.022% on slice-10 (targets-5-ir). Its detailed route,
-ECO and sign-off had not finished when this commit was made, so no whole
-sign-off run of the slice (which the cluster's levels check needs) exists.
+on VSS there against 2.022% on slice-10 (targets-5-ir). It was routed to
+zero violations in 30.2 minutes, and its final report reads setup -7.2 ps
+and hold +2.7 ps before an ECO, as slice-10's did. Its ECO and sign-off have
+not run, so no whole sign-off run of the slice (which the cluster's levels
+check needs) exists.
 
 RTL freeze: the slice RTL is as of commit cc7d401. The top RTL changed once
 since, at commit 9a13c41, so that no register stores the slices' tied
