@@ -76,3 +76,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | signoff-4 | slice | cc7d401 (flow e11a5d0) | bench checks on the repository; layout and timing checks on slice-10 before its ECO, slack, electrical and clocks after it | -7.5 before, +11.0 after (SS) | | +7.0 before, +8.1 after | | pass | 71,875 synth | 11,776 | signoff.rst |
 | targets-5-ir | slice | cc7d401 (flow b3f2bc0) | the IR script's development mode on slice-10's and slice-11's tree-stage databases: VSS 2.022% with the top row, 0.605% without | | | | | | | | targets.rst |
 | slice-11 | slice | cc7d401 (flow b3f2bc0) | slice-10's flow with the top row removed: placement, clock tree, global route, detailed route (30.2 min, 0 violations), final report; no ECO or sign-off yet | -1.7 placed, +37.7 global route, -7.21 final | | +36.1 placed, +10.0 global route, +2.7 final | 0 | 0 | 74,499 placed | 11,129 | slice_clock.rst, targets.rst |
+| ci-6 | both | 9a13c41 (flow b3f2bc0) | .ci/run on a clean clone with an empty HOME: 14 of 14 steps pass (slice lane 27 min beside other runs) | | | | | | | | runs/README.md |
