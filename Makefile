@@ -18,6 +18,8 @@ all: test
 -include tests/tests.mk
 -include tests/pdn/pdn.mk
 -include tests/cases/router_block/router_block.mk
+-include flow/top_eco/top_eco.mk
+-include flow/handoff/handoff.mk
 
 # Run what CI runs
 test:
@@ -30,8 +32,8 @@ bench:
 
 # Rebuild both levels to GDS from a clean checkout, then run sign-off and
 # the project's own checks. Every step runs, so the summary lists all misses.
-SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route slice-final slice-views \
-  top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-final
+SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route slice-eco slice-final \
+  slice-clock-final slice-views top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-eco top-final
 SIGNOFF_CHECKS = signoff-slice signoff-cluster targets scan-shift xprop targets-selftest scan-shift-selftest xprop-selftest
 
 signoff:

@@ -26,6 +26,21 @@ proc eco_load_libraries {macro_libs} {
   }
 }
 
+# Keep the flow's excluded cells out of the repair
+# Without the list, repair_design in slice-11's first ECO buffered a long
+# wire with HB1xp67 delay cells, whose 271 ps edge cost 96 ps of setup once
+# the new nets were routed and extracted.
+proc eco_dont_use {} {
+  foreach pattern $::env(ECO_DONT_USE) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] == 0} {
+      error "eco.tcl: no cell matches $pattern"
+    }
+    set_dont_use $cells
+  }
+  puts "ECO: cells kept out of repair: $::env(ECO_DONT_USE)"
+}
+
 # Load every mode at every corner in one session
 # OpenSTA refuses to read a second SDC over the first (an input delay with a
 # reference pin can't be replaced), so each mode gets its own SDC read and

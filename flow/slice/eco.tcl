@@ -22,6 +22,7 @@ set block [ord::get_db_block]
 foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(SLICE_ECO_SPEF)
 }
+eco_dont_use
 eco_report before
 set snapshot [eco_snapshot]
 

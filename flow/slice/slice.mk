@@ -90,7 +90,7 @@ slice-eco:
 	set -o pipefail; env $(SLICE_REPORT_ENV) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
 	  SLICE_ROUTED=$(SLICE_WORK)/routed.odb SLICE_ECO_SPEF=$(SLICE_REPORTS)/eco/routed.spef \
 	  SLICE_ECO_OUTPUT=$(SLICE_REPORTS)/eco/global_route.odb \
-	  SLICE_ECO_REPORTS=$(SLICE_REPORTS)/eco FILL_CELLS="$(SLICE_FILL_CELLS)" \
+	  SLICE_ECO_REPORTS=$(SLICE_REPORTS)/eco FILL_CELLS="$(SLICE_FILL_CELLS)" ECO_DONT_USE="$(SLICE_DONT_USE)" \
 	  $(SLICE_ECO_OPENROAD) flow/slice/eco.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/eco.log
 	$(MAKE) --no-print-directory slice-eco-route
 

@@ -10,7 +10,7 @@ export PLATFORM = asap7
 # slice is built. TOP_SLICE_LIB names the slow view, and the fast view sits
 # beside it.
 TOP_SLICE_LEF ?= build/slice/ahc_slice.lef
-TOP_SLICE_LIB ?= build/slice/ahc_slice_slow.lib
+export TOP_SLICE_LIB ?= build/slice/ahc_slice_slow.lib
 TOP_SLICE_GDS ?= build/slice/ahc_slice.gds
 TOP_SLICE_FAST_LIB = $(subst _slow.lib,_fast.lib,$(TOP_SLICE_LIB))
 TOP_SLICE_SOURCES = $(if $(wildcard $(TOP_SLICE_LIB)),,$(sort $(wildcard rtl/slice/*.sv)))

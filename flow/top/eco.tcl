@@ -36,6 +36,7 @@ foreach inst $held {
 set ::clock_tree_built 1
 eco_define_scenes $macro_libs $::env(TOP_SDC) {func shift} $::env(TOP_ECO_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
+eco_dont_use
 eco_report before
 set snapshot [eco_snapshot]
 

@@ -106,7 +106,7 @@ top-eco:
 	  MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) TOP_ROUTED=$(TOP_WORK)/repaired.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco/routed.spef \
 	  TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  TOP_ECO_SLICE_VIEWS=$(or $(TOP_ECO_SLICE_VIEWS),build/slice) TOP_SDC=constraints/ahc_cluster.sdc \
-	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)" \
 	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
 	$(MAKE) --no-print-directory top-eco-route
 
