@@ -192,6 +192,62 @@ proc eco_unroute_changed {snapshot} {
   return $unrouted
 }
 
+# Mark the nets that an earlier session changed for the incremental route
+# The incremental global route follows only the edits made after its start.
+# Each net that an earlier session changed has one pin taken off and put
+# back, so that the router takes it up again.
+proc eco_mark_changed {snapshot} {
+  lassign $snapshot nets cells
+  set block [ord::get_db_block]
+  set marked 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
+        set moved 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {!$moved && [dict exists $nets [$net getName]] && [dict get $nets [$net getName]] eq [lsort $pins]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[dict exists $nets [$net getName]]} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      # A net that the earlier session made is unknown to the router, so it
+      # is made again.
+      set name [$net getName]
+      set type [$net getSigType]
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create [ord::get_db_block] $name]
+      $net setSigType $type
+      foreach iterm $iterms {
+        $iterm connect $net
+      }
+    }
+    incr marked
+  }
+  puts "ECO: $marked nets changed by the earlier session marked for routing"
+}
+
 # Remove the fill and decap cells, which the flow put in every gap
 proc eco_remove_fill {} {
   set removed 0

@@ -278,6 +278,19 @@ puts [format "Clock tree: register-port domain in shift at %.1f ps, %d registers
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
+# Keep the trunk's wire rule on the trunk's own nets
+# A balance buffer in front of a tap's load copies the tap net's rule onto its
+# new net. On the first routed top one such net in the spine kept the global
+# route from converging until the router dropped its rule.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![string match clock_trunk_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Clock tree: trunk wire rule taken off $cleared nets outside the trunk"
+
 # Repair setup and hold at both corners
 source $::env(TOP_SDC)
 estimate_parasitics -placement

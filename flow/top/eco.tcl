@@ -4,60 +4,52 @@ source flow/common/eco.tcl
 set ::eco_folder $::env(TOP_ECO_REPORTS)
 file mkdir $::eco_folder
 
-# Load the routed top with the slice's routed views, cells first
+# Load the top after the shift session, with the slice's routed views
 set views $::env(TOP_ECO_SLICE_VIEWS)
 set macro_libs [list [dict create slow $views/ahc_slice_slow.lib typical $views/ahc_slice_typ.lib \
   fast $views/ahc_slice_fast.lib]]
-eco_read_libraries_once $macro_libs
-read_db $::env(TOP_ROUTED)
+eco_load_libraries $macro_libs
+read_db $::env(TOP_ECO_SHIFT_OUTPUT)
 set block [ord::get_db_block]
 
-# Connect the supplies of the trunk and repair cells
-# The trunk and the route repair added cells after the grid's last
-# global_connect, so their supply pins were on no net.
-# global_connect skips cells marked do-not-touch, as the trunk's are.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-
-# Time both modes at every corner in one session
-# func holds scan_en at 0 as sign-off does, and shift leaves it free, so
-# that its hold repair sees the shift and capture paths.
+# Time func at every corner
+# Each mode gets a session of its own, because two modes whose port budgets
+# refer to a clock pin crashed OpenSTA in one session. The shift session ran
+# first and left its hold buffers placed.
 set ::clock_tree_built 1
-eco_define_scenes $macro_libs $::env(TOP_SDC) {func shift} $::env(TOP_ECO_SPEF)
+set ::SIGNOFF_MODE func
+read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $::env(TOP_ECO_SPEF)
+}
 eco_dont_use
 eco_report before
-set snapshot [eco_snapshot]
+
+# Read the routed database's cells and nets, as the shift session found them
+set file [open $::env(TOP_ECO_SNAPSHOT)]
+set snapshot [read $file]
+close $file
 
 # Start the incremental global route
 source flow/top/route_layers.tcl
 global_route -start_incremental
+eco_mark_changed $snapshot
 
 # Take out the fill
 eco_remove_fill
 
-# Repair slew, setup and hold in both modes
+# Repair slew, setup and hold
 # Pin swaps, cloning and buffer removal are left out, because they change a
 # net's pins without touching a cell on it.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 eco_report repaired
-foreach scene {slow fast shift_slow shift_fast} {
-  puts "ECO repaired, scene $scene:"
-  report_checks -path_delay max -scenes $scene -format end -digits 1
-  report_checks -path_delay min -scenes $scene -format end -digits 1
+foreach corner {slow fast} {
+  puts "ECO repaired, corner $corner:"
+  report_checks -path_delay max -corner $corner -format end -digits 1
+  report_checks -path_delay min -corner $corner -format end -digits 1
 }
 
 # Place the new cells and fill the gaps again
@@ -65,6 +57,8 @@ foreach scene {slow fast shift_slow shift_fast} {
 # keep the neighbours that their wires were routed against.
 eco_legalize $snapshot
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Route the changed nets globally
