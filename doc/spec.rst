@@ -375,6 +375,17 @@ Skew is limited flat only. The slice's 40 ps is its own share, and the rest
 of the 100 ps covers the spread of the slice clock pins and the offset of the
 top's own registers against the slices.
 
+The ECO revision keeps the base's clock tree, so its clock arrival at every
+register is compared flat with the base's at SS, TT and FF, and the
+comparison fails when a register's arrival moves by more than 5 ps, or a
+register is missing or added. The ECO's edits reroute no clock net, but new
+signal wires beside a clock wire add coupling, and the detailed router can
+move neighbouring wires, the clock's included. About 1 fF of new coupling on a
+leaf net moves its arrival by about 1 ps (an estimate from the leaf buffers'
+drive), while an added, removed or resized clock buffer moves the registers
+below it by about one balance step, 16 ps at SS. The 5 ps tolerance is also
+5% of the skew limit.
+
 Clock trunk
 ~~~~~~~~~~~
 

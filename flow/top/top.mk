@@ -102,14 +102,14 @@ top-eco:
 	rm -f $(TOP_REPORTS)/eco/route_pins.txt
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_WORK)/repaired.odb \
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/routed.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/extract.log
-	set -o pipefail; env $(TOP_ECO_ENV) TOP_ROUTED=$(TOP_WORK)/repaired.odb \
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ROUTED=$(TOP_WORK)/repaired.odb \
 	  $(TOP_OPENROAD) flow/top/eco_shift.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco_shift.log
-	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
 	$(MAKE) --no-print-directory top-eco-route
 
 # Both ECO sessions: shift hold first, then func, each with one mode loaded
-TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+TOP_BASE_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) TOP_ECO_SPEF=$(TOP_REPORTS)/eco/routed.spef \
   TOP_ECO_SLICE_VIEWS=$(or $(TOP_ECO_SLICE_VIEWS),build/slice) TOP_SDC=constraints/ahc_cluster.sdc \
   TOP_ECO_REPORTS=$(TOP_REPORTS)/eco FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)" \

@@ -10,7 +10,9 @@ set skew_limit_ps 100.0
 load_flat_design $target $corner
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-read_sdc constraints/ahc_cluster.sdc
+set sdc [expr {[info exists ::env(TARGET_SDC)] && $::env(TARGET_SDC) ne "" ? $::env(TARGET_SDC) : "constraints/ahc_cluster.sdc"}]
+puts "Reading $sdc"
+read_sdc $sdc
 unset_timing_derate
 set_units -time ps
 
@@ -47,6 +49,33 @@ if {[llength $sinks] == 0} {
 }
 set sinks [lsort -real -index 0 $sinks]
 puts "Sinks on core_clk: [llength $sinks], clock gates left out: $gates, sinks of another clock left out: $other_clock"
+
+# Write every register's arrival for a later comparison
+# This covers the register-port domain too, on the clock that reaches it.
+if {[info exists ::env(TARGET_ARRIVALS)] && $::env(TARGET_ARRIVALS) ne ""} {
+  set rows {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clock_names {}
+    foreach clock [get_property $pin clocks] {
+      lappend clock_names [get_name $clock]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[llength $clock_names] == 0 || ![string is double -strict $arrival]} {
+      cannot_measure $target "no clock arrival at [get_full_name $pin]"
+    }
+    lappend rows [format "%s\t%s\t%.2f" [get_full_name $pin] [join [lsort $clock_names] +] $arrival]
+  }
+  file mkdir [file dirname $::env(TARGET_ARRIVALS)]
+  set file [open $::env(TARGET_ARRIVALS) w]
+  puts $file "# Clock arrival at every register clock pin, $corner corner, written by flat_clock.tcl"
+  puts $file "# pin\tclock\tarrival_ps"
+  puts $file [join [lsort $rows] "\n"]
+  close $file
+  puts "Arrivals of [llength $rows] register clock pins written to $::env(TARGET_ARRIVALS)"
+}
 
 # Split the arrivals by level for the budget
 foreach level {top slice} {

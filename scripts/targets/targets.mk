@@ -155,3 +155,83 @@ targets-selftest:
 	$(call target_expect_fail,flat_timing,TARGET_CORNER=slow TARGET_MODE=func $(call targets_flat,SS) \
 	  TARGET_TOP_SPEF=$(TARGETS_WORK)/selftest/no_such.spef $(TARGETS_STA) scripts/targets/flat_timing.tcl,no_such.spef)
 	@echo "SELFTEST PASS: every target script failed on its bad input"
+
+# ECO revision
+# The ECO's own runs read its sign-off folder, and the latency comparison
+# reads the base's beside it, so a full sign-off run of both comes first.
+TARGET_ECO_SIGNOFF ?= build/signoff/ahc_cluster_eco
+TARGET_ECO_NETLIST ?= build/top_eco/results/asap7/ahc_cluster/base/6_final.v
+TARGET_ECO_SDC = constraints/ahc_cluster_eco.sdc
+TARGET_ECO_TOLERANCE_PS ?= 5
+TARGETS_ECO_ARRIVALS = $(TARGETS_WORK)/eco
+targets_flat_eco = TARGET_TOP_NETLIST=$(TARGET_ECO_SIGNOFF)/layout/final.v TARGET_TOP_SPEF=$(TARGET_ECO_SIGNOFF)/parasitics/$(1).spef \
+  TARGET_SLICE_NETLIST=$(TARGET_FLAT_SLICE_NETLIST) TARGET_SLICE_SPEF=$(TARGET_SLICE_SIGNOFF)/parasitics/$(1).spef
+
+.PHONY: targets-eco targets-eco-selftest target-eco-fabric-budget target-eco-flat-clock target-eco-latency
+
+targets-eco: target-eco-fabric-budget target-eco-flat-clock target-eco-latency
+
+target-eco-flat-clock target-eco-latency: TARGETS_MEMORY = 32000000
+
+# Fabric budgets of the ECO constraints in func, at least 625 ps
+target-eco-fabric-budget:
+	$(call target_run,eco_fabric_budget,TARGET_ECO_NETLIST=$(TARGET_ECO_NETLIST) TARGET_ECO_SDC=$(TARGET_ECO_SDC) \
+	  $(TARGETS_STA) scripts/targets/eco_fabric_budget.tcl)
+
+# Flat insertion delay and skew of the ECO, one corner a session
+target-eco-flat-clock:
+	$(call target_run,eco_flat_clock_slow,TARGET_CORNER=slow TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,SS) $(TARGETS_FLAT_CLOCK))
+	$(call target_run,eco_flat_clock_typical,TARGET_CORNER=typical TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,TT) $(TARGETS_FLAT_CLOCK))
+	$(call target_run,eco_flat_clock_fast,TARGET_CORNER=fast TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,FF) $(TARGETS_FLAT_CLOCK))
+
+# Write the register arrivals of one flat run, whatever its verdict
+# target-flat-clock and target-eco-flat-clock judge the limits; here only the
+# arrival file must come out. $(1) is the log name, $(2) the file, $(3) the
+# command.
+define target_arrivals
+	@mkdir -p $(TARGETS_ECO_ARRIVALS)
+	@rm -f $(2)
+	@echo "== $(1): register arrivals to $(2)"
+	@ulimit -v $(TARGETS_MEMORY); env $(TARGETS_ENV) TARGET_ARRIVALS=$(2) $(3) > $(TARGETS_WORK)/$(1).log 2>&1; \
+	  grep -E '^(PASS|FAIL) ' $(TARGETS_WORK)/$(1).log; \
+	  if [ ! -s $(2) ]; then echo "$(1): no arrivals written"; tail -n 5 $(TARGETS_WORK)/$(1).log; exit 1; fi
+endef
+
+# Every register's clock arrival in the ECO against the base, at SS, TT and FF
+targets_eco_latency = TARGET_CORNER=$(1) TARGET_BASE_ARRIVALS=$(TARGETS_ECO_ARRIVALS)/base_$(1).tsv \
+  TARGET_ECO_ARRIVALS=$(TARGETS_ECO_ARRIVALS)/eco_$(1).tsv TARGET_TOLERANCE_PS=$(TARGET_ECO_TOLERANCE_PS) \
+  tclsh scripts/targets/eco_latency.tcl
+
+target-eco-latency:
+	$(call target_arrivals,arrivals_base_slow,$(TARGETS_ECO_ARRIVALS)/base_slow.tsv,TARGET_CORNER=slow \
+	  $(call targets_flat,SS) $(TARGETS_FLAT_CLOCK))
+	$(call target_arrivals,arrivals_eco_slow,$(TARGETS_ECO_ARRIVALS)/eco_slow.tsv,TARGET_CORNER=slow \
+	  TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,SS) $(TARGETS_FLAT_CLOCK))
+	$(call target_run,eco_latency_slow,$(call targets_eco_latency,slow))
+	$(call target_arrivals,arrivals_base_typical,$(TARGETS_ECO_ARRIVALS)/base_typical.tsv,TARGET_CORNER=typical \
+	  $(call targets_flat,TT) $(TARGETS_FLAT_CLOCK))
+	$(call target_arrivals,arrivals_eco_typical,$(TARGETS_ECO_ARRIVALS)/eco_typical.tsv,TARGET_CORNER=typical \
+	  TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,TT) $(TARGETS_FLAT_CLOCK))
+	$(call target_run,eco_latency_typical,$(call targets_eco_latency,typical))
+	$(call target_arrivals,arrivals_base_fast,$(TARGETS_ECO_ARRIVALS)/base_fast.tsv,TARGET_CORNER=fast \
+	  $(call targets_flat,FF) $(TARGETS_FLAT_CLOCK))
+	$(call target_arrivals,arrivals_eco_fast,$(TARGETS_ECO_ARRIVALS)/eco_fast.tsv,TARGET_CORNER=fast \
+	  TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,FF) $(TARGETS_FLAT_CLOCK))
+	$(call target_run,eco_latency_fast,$(call targets_eco_latency,fast))
+
+# The ECO scripts on bad inputs, and the comparison on a good one
+TARGET_ECO_SELFTEST_NETLIST ?= build/top/synth.v
+targets_eco_latency_case = TARGET_CORNER=slow TARGET_BASE_ARRIVALS=tests/cases/eco/arrivals_base.tsv \
+  TARGET_ECO_ARRIVALS=tests/cases/eco/arrivals_$(1).tsv TARGET_TOLERANCE_PS=$(TARGET_ECO_TOLERANCE_PS) tclsh scripts/targets/eco_latency.tcl
+
+targets-eco-selftest:
+	$(call target_expect_fail,eco_fabric_budget,TARGET_ECO_NETLIST=$(TARGET_ECO_SELFTEST_NETLIST) \
+	  TARGET_ECO_SDC=tests/cases/eco/fabric_budget_credit_left_out.sdc \
+	  $(TARGETS_STA) scripts/targets/eco_fabric_budget.tcl,inputs 475\.0 ps)
+	@grep -q -E '^  under the budget: \{fab_rsp0_credit \(475\.0 ps\)\} \{fab_rsp1_credit \(475\.0 ps\)\}$$' \
+	  $(TARGETS_WORK)/selftest/eco_fabric_budget.log
+	$(call target_expect_fail,eco_latency_shifted,$(call targets_eco_latency_case,shifted),1 shifted beyond it)
+	$(call target_expect_fail,eco_latency_early,$(call targets_eco_latency_case,early),1 shifted beyond it)
+	$(call target_expect_fail,eco_latency_missing,$(call targets_eco_latency_case,missing),1 missing)
+	$(call target_run,eco_latency_noise,$(call targets_eco_latency_case,noise))
+	@echo "SELFTEST PASS: every ECO script failed on its bad input"

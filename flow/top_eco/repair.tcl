@@ -1,0 +1,184 @@
+# Timing repair of the ECO revision
+
+source flow/common/eco.tcl
+set ::eco_folder $::env(TOP_ECO_REPORTS)
+file mkdir $::eco_folder
+set routed $::env(TOP_ECO_ROUTED)
+
+# Load the top with the slice views at every corner
+set views $::env(TOP_ECO_SLICE_VIEWS)
+set macro_libs [list [dict create slow $views/ahc_slice_slow.lib typical $views/ahc_slice_typ.lib \
+  fast $views/ahc_slice_fast.lib]]
+eco_load_libraries $macro_libs
+read_db $::env(TOP_ECO_INPUT)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the parasitics of the routed database
+# The kit has one set of extraction rules, so every corner reads the same
+# file. A database that was never detail routed takes the placement
+# estimate instead, which serves only to try the flow.
+switch $::env(TOP_ECO_PARASITICS) {
+  spef {
+    foreach corner {slow typical fast} {
+      read_spef -corner $corner $::env(TOP_ECO_SPEF)
+    }
+  }
+  placement {
+    estimate_parasitics -placement
+  }
+  default {
+    error "repair.tcl: TOP_ECO_PARASITICS must be spef or placement"
+  }
+}
+
+# Read the constraints with the built tree
+# They are read once, in func with scan_en left free as in the base flow, so
+# that hold repair also sees the shift paths. Two modes with port budgets
+# against a reference pin crashed this OpenSTA in one session.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $::env(TOP_ECO_SDC)
+eco_report before
+report_checks -path_delay max -corner slow -digits 1 -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -digits 1
+set snapshot [eco_snapshot]
+
+# Start the incremental global route
+source flow/top/route_layers.tcl
+if {$routed} {
+  global_route -start_incremental
+}
+
+# Take out the fill
+eco_remove_fill
+
+# Hold the clock network
+# Every clock net, and every cell whose signal pins are all on clock nets, is
+# marked do-not-touch, so that no repair buffers, resizes or moves them. Clock
+# gates and the test clock mux also take data nets, where a do-not-touch pin
+# stops the repair, so they are kept out of sizing by their masters and
+# checked after it. The sequential cells are kept out of sizing too, because
+# a register of another size would load its leaf net differently.
+set clock_nets [sta::find_all_clk_nets]
+set on_clock [dict create]
+foreach net $clock_nets {
+  dict set on_clock $net 1
+}
+set clock_cells {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [$iterm getInst]
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+set held_nets {}
+foreach net $clock_nets {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_cells {}
+foreach inst $clock_cells {
+  set data_pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $on_clock $net]} {
+      incr data_pins
+    }
+  }
+  if {$data_pins == 0 && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set_dont_use [get_lib_cells {*/DFF* */SDF* */DHL* */DLL* */ICG*}]
+eco_dont_use
+set clock_before [dict create]
+foreach inst $clock_cells {
+  dict set clock_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+}
+puts "Clock network: [llength $clock_nets] nets and [llength $clock_cells] driving cells, [llength $held_cells] of them held"
+
+# Repair slew, setup and hold
+# Pin swaps, cloning and buffer removal are left out, because they change a
+# net's pins without touching a cell on it.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+eco_report repaired
+foreach corner {slow typical fast} {
+  puts "ECO repaired, $corner corner:"
+  report_checks -path_delay max -corner $corner -format end -digits 1
+  report_checks -path_delay min -corner $corner -format end -digits 1
+}
+
+# Release the clock network
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+
+# Place the new cells
+# Every unchanged cell is locked, so only new and resized cells move.
+eco_legalize $snapshot
+if {$routed} {
+  filler_placement $::env(FILL_CELLS)
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Count the changes
+lassign $snapshot nets_before cells_before
+set added 0
+set resized 0
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+puts "ECO repair: $added cells added, $resized resized, [llength $moved] moved"
+set file [open $::eco_folder/repair_moved_cells.txt w]
+puts $file [join [lsort $moved] "\n"]
+close $file
+
+# Check the clock network
+set changed {}
+foreach inst $clock_cells {
+  if {[dict get $clock_before [$inst getName]] ne "[[$inst getMaster] getName] [$inst getLocation]"} {
+    lappend changed [$inst getName]
+  }
+}
+if {[llength $changed]} {
+  error "repair.tcl: [llength $changed] clock cells changed, such as [lrange $changed 0 4]"
+}
+puts "Clock network: every driving cell keeps its master and place"
+
+# Route the changed nets globally
+eco_unroute_changed $snapshot
+if {$routed} {
+  global_route -end_incremental
+} else {
+  global_route -congestion_iterations 10 -congestion_report_file $::eco_folder/repair_congestion.rpt -allow_congestion -verbose
+}
+write_db $::env(TOP_ECO_OUTPUT)
+puts "ECO repair: $::env(TOP_ECO_OUTPUT) written"

@@ -1,0 +1,100 @@
+# Cluster top ECO revision targets
+
+TOP_ECO_THREADS ?= 4
+TOP_ECO_START ?= build/top/results/asap7/ahc_cluster/base/6_final.odb
+TOP_ECO_WORK ?= build/top_eco
+TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/ahc_cluster/base
+TOP_ECO_REPORTS = $(TOP_ECO_WORK)/reports/eco
+TOP_ECO_SDC = constraints/ahc_cluster_eco.sdc
+TOP_ECO_SLICE_VIEWS ?= build/slice
+TOP_ECO_SLICE_ABSTRACT ?= build/top/ahc_slice.lef
+
+# A start that was never detail routed (a tree-stage database, to try the
+# stages) sets TOP_ECO_ROUTED=0: the stages then route globally from scratch,
+# leave the fill out and repair on the placement estimate.
+TOP_ECO_ROUTED ?= 1
+TOP_ECO_PARASITICS ?= $(if $(filter 1,$(TOP_ECO_ROUTED)),spef,placement)
+
+# Stage databases
+TOP_ECO_PINS_GRT = $(TOP_ECO_WORK)/1_pins_grt.odb
+TOP_ECO_PINS_ROUTE = $(TOP_ECO_WORK)/2_pins_route.odb
+TOP_ECO_PINS_SPEF = $(TOP_ECO_REPORTS)/2_pins_route.spef
+TOP_ECO_REPAIR_INPUT ?= $(TOP_ECO_PINS_ROUTE)
+TOP_ECO_REPAIR_GRT = $(TOP_ECO_WORK)/3_repair_grt.odb
+
+TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
+TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  MIN_CLK_ROUTING_LAYER=$(or $(MIN_CLK_ROUTING_LAYER),M5) TOP_ECO_REPORTS=$(TOP_ECO_REPORTS) \
+  TOP_ECO_ROUTED=$(TOP_ECO_ROUTED) FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)"
+
+# The stock flow finishes the revision in its own folder, with the base's
+# settings and copy of the slice abstract
+TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_ECO_WORK) \
+  NUM_CORES=$(TOP_ECO_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  $(if $(TOP_SLICE_LEF),TOP_SLICE_LEF=$(TOP_SLICE_LEF)) $(if $(TOP_SLICE_LIB),TOP_SLICE_LIB=$(TOP_SLICE_LIB)) \
+  $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
+
+.PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
+  top-eco-rev-route top-eco-rev-final top-eco-rev-clean
+
+# Every stage in order, from the base's routed database
+top-eco-rev:
+	for stage in pins pins-route extract repair route final; do \
+	  $(MAKE) --no-print-directory top-eco-rev-$$stage || exit 1; \
+	done
+
+# Move the memory-side pins to the north edge and their port buffers under
+# them, and route the changed nets globally
+top-eco-rev-pins:
+	test -f $(TOP_ECO_START)
+	mkdir -p $(TOP_ECO_REPORTS)
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_INPUT=$(TOP_ECO_START) TOP_ECO_OUTPUT=$(TOP_ECO_PINS_GRT) \
+	  $(TOP_ECO_OPENROAD) flow/top_eco/pins.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/pins.log
+
+# Detailed route of the moved bus
+top-eco-rev-pins-route:
+	rm -f $(TOP_ECO_REPORTS)/pins_route_pins.txt
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_PINS_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_PINS_ROUTE) \
+	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/pins_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/pins_route.log \
+	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/pins_route_pins.txt \
+	  flow/common/eco_route.sh $(TOP_ECO_OPENROAD)
+
+# Parasitics of the routed bus, in a session of its own
+top-eco-rev-extract:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_ECO_PINS_ROUTE) \
+	  EXTRACT_OUTPUT=$(TOP_ECO_PINS_SPEF) $(TOP_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/extract.log
+
+# Repair slew, setup and hold in both modes with the ECO constraints, on data
+# nets only, and route the changed nets globally
+top-eco-rev-repair:
+	mkdir -p $(TOP_ECO_REPORTS)
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_INPUT=$(TOP_ECO_REPAIR_INPUT) TOP_ECO_OUTPUT=$(TOP_ECO_REPAIR_GRT) \
+	  TOP_ECO_SDC=$(TOP_ECO_SDC) TOP_ECO_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) SCAN_ENABLE_FREE=1 \
+	  TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) TOP_ECO_SPEF=$(TOP_ECO_PINS_SPEF) \
+	  $(TOP_ECO_OPENROAD) flow/top_eco/repair.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/repair.log
+
+# Detailed route of the repair, into the stock flow's routed database
+# The stock flow's later stages read the constraints through 5_route.sdc,
+# which reads the ECO constraints with the built tree.
+top-eco-rev-route:
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_REPORTS)/route_pins.txt
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_REPAIR_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/route.log \
+	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/route_pins.txt \
+	  flow/common/eco_route.sh $(TOP_ECO_OPENROAD)
+	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-route' \
+	  'set ::clock_tree_built 1' 'source $(TOP_ECO_SDC)' > $(TOP_ECO_RESULTS)/5_route.sdc
+
+# Final report, supply connections and the GDS merged with the slice's
+top-eco-rev-final:
+	test -f $(TOP_ECO_SLICE_ABSTRACT)
+	test -f $(or $(TOP_SLICE_GDS),build/slice/ahc_slice.gds)
+	cp $(TOP_ECO_SLICE_ABSTRACT) $(TOP_ECO_WORK)/ahc_slice.lef
+	$(TOP_ECO_FLOW) do-finish
+	env TOP_CONNECT_ODB=$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_OPENROAD) flow/top/connect.tcl
+	$(TOP_ECO_FLOW) do-gds
+
+top-eco-rev-clean:
+	rm -rf $(TOP_ECO_WORK)
