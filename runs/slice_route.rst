@@ -265,3 +265,36 @@ slice-11 (the floorplan without the top row, commit b3f2bc0) routed to zero
 violations in 30.2 minutes (15.6 GB), and its final report read setup
 -7.21 ps and hold +2.7 ps, with no slew or fanout violation. Its ECO, like
 slice-10's, and its sign-off were not run.
+
+The first ECO on slice-11 (commit b61123e's parent) closed the estimate to
++10.3 ps setup and +8.1 ps hold, but the final report after its detailed
+route read -88.71 ps at SS, and sign-off's slack check agreed (-87.8 ps, 3
+endpoints). ``repair_design`` had buffered a long clock-gate enable with two
+HB1xp67 cells, because the ECO session had no list of excluded cells and its
+own estimate gave the new wires no parasitics:
+
+::
+
+   load_slew19949/Y (HB1xp67_ASAP7_75t_L)   169.45 ps slew   93.38 ps
+   wire19948/Y (HB1xp67_ASAP7_75t_R)        271.33 ps slew  173.86 ps
+   u_ingress.g_entry[1].u_gate.u_icg_clone_4/ENA          -88.71 ps slack
+
+The ECO sessions now take the flow's excluded cells (``*xp*``, ``*x1p*``,
+scan flops, clock gates and DFFHQx4) out of repair. The second ECO, from the
+same routed database, changed 109 cells and 75 nets, routed them clean in
+three attempts (DRT-1231 on two flop pins of untouched nets), and the final
+report read +10.21 ps setup with no negative slack.
+
+==================  =====================  =====================
+Figure              first ECO              second ECO
+==================  =====================  =====================
+Estimate (setup)    +10.3 ps               +10.3 ps
+Final (setup, SS)   -88.71 ps              +10.21 ps
+Cells changed       103                    109
+==================  =====================  =====================
+
+The routed tree of slice-11 (``make slice-clock-final``) reads insertion
+244.5 / 198.1 / 173.8 ps and skew 52.9 / 45.1 / 40.8 ps at SS / TT / FF, 8
+to 9 ps later and wider than slice-10's. The latest register is in the
+write buffer (``u_wbuf.g_entry[18].g_word[0].data_q[8]``), and the earliest
+in the control's queue tags.
