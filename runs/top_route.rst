@@ -807,3 +807,55 @@ the minimum spacing cannot be kept at a slice clock pin whose neighbouring
 pin sites are used. Where else the route overflowed was not read. The
 trunk's spacing at the slice pins and the clock layer range are the next
 work on the top; no detailed route, extraction or flat measurement was made.
+
+top-6: the top on slice-11's routed views
+-----------------------------------------
+
+The top was built in ``build/top`` from the top RTL of commit 9a13c41 on
+slice-11's views: synthesis, floorplan and placement on the views written
+from the routed slice before its ECO (the abstract is the same as after
+it), the tree stage and global route on their timing views, and the ECO
+stages on the final views. Placement gave 67,710 cells (18,401 scan flops,
+110 clock gates) at 10.0% of the spine rows, with setup -97.7 ps by the
+ideal clock (a steering path of six placement buffers to slice 7, which the
+tree's balancing and the repair after it take up) and hold +35.8 ps.
+
+The first tree run stopped in its hook, because the slice view's path
+reached the hook only when given on make's command line; the flow now
+exports it. The tree stage then gave, by the flow's estimate (clock wires on
+M5 with the platform's values, placement parasitics):
+
+=========  ====================  ==============  ===============  ===========
+Corner     Slice clock pins      Insertion       Skew             Top against
+                                                                  slices
+=========  ====================  ==============  ===============  ===========
+SS         485.3 to 491.6 ps     761.5 ps        130.7 ps         -1.6 ps
+TT         401.4 to 407.3 ps     617.4 ps        109.6 ps         -13.1 ps
+FF         359.3 to 365.0 ps     541.9 ps        99.0 ps          -20.2 ps
+=========  ====================  ==============  ===============  ===========
+
+The balancing took 8 rounds and 293 delay buffers, and 61 branches stay
+more than 8 ps off the 694.6 ps target. As in top-early-1 the trunk reads
+about 490 ps here against the 321.4 ps of its sizing, because the estimate
+gives every clock wire M5's resistance; only the extracted trunk decides.
+
+The global route did not converge twice, for two causes found in its
+congestion reports:
+
+::
+
+   srcs: net:clock_balance_net53514      (GRT-0273: NDR disabled, trial route)
+   srcs: net:g_column\[2\].u_node.north_valid net:clock_trunk_slices2_1_net
+   comment: capacity:4 usage:301 overflow:297
+   bbox = (500.4600, 272.4600) - (501.0300, 273.0300) on Layer -
+
+A balance buffer in front of a tap's load copied the tap net's wire rule
+onto 51 new nets, and the router could not keep the rule on one of them.
+The tree hook now takes the rule off every net outside the trunk. Then the
+route still overflowed at the clock pins of the north slices in columns 2
+and 3, whose pin cells have no capacity: the slices block M1 to M6 there,
+and the M7 keep-out kept for the ECO revision's bus started at the slices'
+edge. The routing hook now starts that keep-out six rows (1.62 um) above
+the edge. The global route then converged in 49 seconds with no overflow,
+and its repair left setup +0.46 ps and no negative hold slack (19.5 min
+for the stage).

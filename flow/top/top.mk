@@ -3,6 +3,8 @@
 MIN_CLK_ROUTING_LAYER ?= M5
 
 TOP_THREADS := 4
+# Detailed routing runs alone on the machine, at a fixed thread count
+TOP_ROUTE_THREADS := 12
 TOP_WORK = build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ahc_cluster/base
 TOP_REPORTS = $(TOP_WORK)/reports
@@ -80,7 +82,7 @@ top-grt:
 
 # Detailed route and fill cells, from the global route
 top-route:
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/routed.odb
 
 # Repair of the detailed router's last violations, from the routed database
