@@ -10,15 +10,15 @@ ahc_cluster,wire_length_um,2.22387e+06
 ahc_slice,bench_block_atomics_per_kcycle,1999
 ahc_slice,bench_hit_latency_cycles,9
 ahc_slice,bench_slice_atomics_per_kcycle,1000
-ahc_slice,cell_area_um2,11983.2
-ahc_slice,core_area_um2,25534.8
-ahc_slice,die_area_um2,25534.8
+ahc_slice,cell_area_um2,11781.8
+ahc_slice,core_area_um2,24970.8
+ahc_slice,die_area_um2,24970.8
 ahc_slice,excepted_endpoints,0
 ahc_slice,exceptions,4
-ahc_slice,hold_slack_ns,0.007426
+ahc_slice,hold_slack_ns,0.008142
 ahc_slice,period_ns,1.25
-ahc_slice,power_mw,25.2902
-ahc_slice,setup_slack_ns,-0.050394
-ahc_slice,synth_cells,74826
-ahc_slice,timed_endpoints,65292
-ahc_slice,wire_length_um,736745
+ahc_slice,power_mw,24.844
+ahc_slice,setup_slack_ns,0.010212
+ahc_slice,synth_cells,71875
+ahc_slice,timed_endpoints,63922
+ahc_slice,wire_length_um,713530

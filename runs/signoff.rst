@@ -471,3 +471,39 @@ two end straps (targets-4-ir), and slice-10's top row holds the scan port
 buffers. The floorplan now removes the top row too (slice-11). Not run on
 slice-10: mutants (run in mutants-4), frozen, rebuilt, levels, faults and
 record, and no whole run of every check.
+
+signoff-5: the slice signed off
+-------------------------------
+
+slice-11 (the flow of commit b3f2bc0 with the ECO of commit b61123e, the
+frozen slice RTL of cc7d401) was judged by a whole sign-off run twice. The
+first run, on the first ECO, failed slack (-87.8 ps on the clock-gate enable
+that the delay cells slowed, see slice-11 in ``slice_route.rst``), the
+record of figures, and ir only because the pending row for the slice's IR
+drop had nothing left to hold: VDD and VSS now drop 0.569% and 0.620%
+against 1%, against 3.175% on slice-10's top-row rail. The row is removed.
+
+The second run, on the second ECO, passed every check and was run with
+``--record``, which renewed ``runs/signoff.csv`` for the new outline and
+synthesis:
+
+::
+
+   SIGNOFF PASS ahc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  =========================================
+Figure                      slice-11, signoff-5
+==========================  =========================================
+Setup, func SS / TT / FF    +10.2 / +207.9 / +281.2 ps
+Hold, func SS / TT / FF     +30.3 / +15.7 / +8.1 ps
+Transition at SS            0 pins over 320 ps, worst 298 ps
+Clock slew at TT            26.6 ps against 60
+Port skew at SS             19.7 ps against 62.5
+IR drop VDD / VSS           0.569% / 0.620% against 1%
+Power at TT                 24.84 mW
+DRC and LVS                 pass (0 violations beyond the stock classes)
+==========================  =========================================
+
+The log's verdict lines are in ``signoff_5_excerpt.txt``. The slice's clock
+tree share (230 ps and 40 ps at SS) is a project target that sign-off does
+not judge, and stays open (244.5 ps and 52.9 ps).
