@@ -60,8 +60,29 @@ sign-off bench of signoff-4 and mutants-4.
 
 ## Status
 
-The design is not signed off. This section is as of the commit that
-carries it, and each figure names its run.
+The slice is signed off. slice-11 (the flow of commit bc148b0 with the
+frozen slice RTL of cc7d401) ends in SIGNOFF PASS in a whole run of
+`signoff run signoff/ahc_slice.toml` (signoff-5): setup +10.2 ps and hold
++8.1 ps at the worst corners, 0 pins over the transition limit, IR drop
+0.569% on VDD and 0.620% on VSS against 1%, DRC and LVS clean. Its clock
+tree share (244.5 ps and 52.9 ps at SS against 230 and 40) is still open.
+The run was made with the databases of `build/slice` built by `make
+slice-synth` through `make slice-views`; `make signoff` end to end has not
+been run on this commit.
+
+The cluster is not signed off. top-6, the first top on the signed-off
+slice's views, is placed, has its trunk and balanced tree, routes globally
+without overflow and routes in detail without violations (30.2 min). Its
+sign-off ECO was run in two sessions (shift hold, then func) and found setup
++33.7 ps and hold +10.0 ps with the extracted route, but 58 pins over the
+transition limit, most of them scan chain ends and register-port outputs
+that run from the spine down a channel to the south edge (up to 884 ps).
+The ECO now puts repeaters on such wires; the run with that step was not
+finished, so no routed and finished top, no cluster sign-off, no flat clock
+measurement of the routed trunk and no ECO revision exist on this commit.
+The figures below that name older runs are from those runs.
+
+### Earlier status
 
 The slice was rebuilt twice from synthesis on the new limits. slice-10 is
 the current slice: its synthesis keeps every register apart and named, its

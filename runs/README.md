@@ -77,3 +77,6 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | targets-5-ir | slice | cc7d401 (flow b3f2bc0) | the IR script's development mode on slice-10's and slice-11's tree-stage databases: VSS 2.022% with the top row, 0.605% without | | | | | | | | targets.rst |
 | slice-11 | slice | cc7d401 (flow b3f2bc0) | slice-10's flow with the top row removed: placement, clock tree, global route, detailed route (30.2 min, 0 violations), final report; no ECO or sign-off yet | -1.7 placed, +37.7 global route, -7.21 final | | +36.1 placed, +10.0 global route, +2.7 final | 0 | 0 | 74,499 placed | 11,129 | slice_clock.rst, targets.rst |
 | ci-6 | both | 9a13c41 (flow b3f2bc0) | .ci/run on a clean clone with an empty HOME: 14 of 14 steps pass (slice lane 27 min beside other runs) | | | | | | | | runs/README.md |
+| slice-11-eco | slice | cc7d401 (flow bc148b0) | two sign-off ECOs on slice-11's route: the first with HB1xp67 delay cells on a long enable (-88.7 ps final), the second without (+10.2 ps final), views | +10.2 final | 0.0 | +8.1 final (FF) | | 0 | | | slice_route.rst |
+| signoff-5 | slice | cc7d401 (flow bc148b0) | whole sign-off run of slice-11 after its second ECO, with --record: SIGNOFF PASS | +10.2 (SS) | | +8.1 (FF) | | pass | 71,875 synth | 11,782 | signoff.rst |
+| top-6 | top | 9a13c41 (flow 1b613ff) | top on slice-11's views: placement, own trunk and balanced tree, global route (0 overflow once the balance nets lost the trunk rule and the M7 keep-out cleared the north pins), detailed route (30.2 min, 0 violations), ECO | -97.7 placed (ideal clock), +0.46 global route | 0.0 global route | +35.8 placed | 0 | 0 | 67,710 placed | 11,199 | top_route.rst |
