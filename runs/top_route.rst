@@ -859,3 +859,27 @@ edge. The routing hook now starts that keep-out six rows (1.62 um) above
 the edge. The global route then converged in 49 seconds with no overflow,
 and its repair left setup +0.46 ps and no negative hold slack (19.5 min
 for the stage).
+
+The detailed route of top-6 ended with no violations after 5 passes
+(22,457 after the first) in 30.2 minutes at 12 threads and 14.3 GB. The
+route repair found nothing to repair. The sign-off ECO then ran in two
+sessions on the extracted route: the shift session found hold -22.3 ps on
+151 endpoints and inserted 17 hold buffers (+10.0 ps after), and the func
+session found setup +33.7 ps and hold +10.0 ps, with 158 pins over the
+transition limit. ``repair_design`` took 100 of them, and 58 were left:
+
+::
+
+   scan_out[47]     320.00  884.38 -564.38 (VIOLATED)
+   csr_rdata[26]    320.00  497.72 -177.72 (VIOLATED)
+   wire60318/A      320.00  359.06  -39.06 (VIOLATED)
+
+Each is a long routed wire behind a single driver, from the spine down a
+south channel to a port, or a register behind a heavy load, which the
+repair's own wire estimate does not see. The ECO now finds them with the
+extracted parasitics (300 ps at SS) and puts a BUFx4 repeater every 90 um
+along the wire, one beside each port and one beside each register. On
+top-6 that step placed 77 repeaters on 88 slow loads and left 18 pins on 6
+register nets, for which the step beside the register was then added. That
+last run, its detailed route and the final stages were not finished in this
+session.
