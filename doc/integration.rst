@@ -1,205 +1,284 @@
 Integration notes for the atomic home cluster
 =============================================
 
-The atomic home cluster (``ahc_cluster``) is a hard block of 585 x 292 um in
-the ASAP7 PDK, timed for 800 MHz. It contains eight copies of the hardened
-slice (``ahc_slice``) and is delivered in two revisions: the base, with the
-memory-side bus on the east edge, and the ECO revision, with that bus on the
-north edge and the larger fabric budgets. The chip carries four clusters. The
-behaviour at the ports is specified in the interface document ("Interface of
-the atomic home cluster"), and the floorplan, clocking and budgets in the
-design specification ("Design specification of the atomic home cluster").
-These notes list what you must provide around the block.
+The atomic home cluster (``ahc_cluster``) is a hard block of
+808.22 x 404.19 um in the ASAP7 PDK, timed for 800 MHz at SS, 0.63 V,
+100 C. Two rows of four slices (``ahc_slice``, 193.48 x 129.06 um, hardened
+once) lie on either side of a horizontal spine that holds the top logic. The
+chip carries four clusters. Two revisions with the same function and ports
+are delivered: the base, with the memory-side bus on the east edge, and the
+ECO revision, with that bus on the north edge and larger fabric budgets. You
+choose one once the chip floorplan is settled. The ports are specified in
+"Interface of the atomic home cluster", and the floorplan, clocking and
+budgets in "Design specification of the atomic home cluster".
 
-Edges and pin groups
---------------------
+Edges and pins
+--------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pin group
-     - Pins
-     - Layers and position
-   * - west
-     - fabric request and response ports (``fab_*``)
-     - 584
-     - M4 and M6, within the spine (y from 91 to 201 um)
-   * - east (base)
-     - memory-side bus (``mem_*``)
-     - 1,157
-     - M4 and M6, within the spine (y from 91 to 201 um)
-   * - north (ECO revision)
-     - memory-side bus (``mem_*``), same pin order as the base
-     - 1,157
-     - M7, x from 351 to 585 um
-   * - south
-     - register port (``csr_*``), ``reg_clk``, ``core_rst_n``, ``reg_rst_n``,
-       scan
-     - 232
-     - M7, west end of the edge
-   * - south-west corner
-     - ``core_clk``
-     - 1
-     - at the corner
-
-The exact pin positions and order of each revision are in its LEF view. You
-choose the revision once the chip floorplan is settled. Both revisions have
-the same function, so the chip netlist does not change between them.
+======================  ==============================================  =====  =====================================================
+Edge                    Ports                                           Pins   Layers and position
+======================  ==============================================  =====  =====================================================
+west                    fabric ports (``fab_*``)                        584    M4 and M6, within the spine (y from 133.2 to 271.0 um)
+east, base              memory-side bus (``mem_*``)                     1,157  M4 and M6, within the spine
+north, ECO revision     memory-side bus, in the base's order            1,157  M7, eastern 40% of the edge (x from 484.93 um)
+south                   register port, both resets, ``reg_clk``, scan   232    M3 and M7, at the mouths of the south row's channels
+south-west corner       ``core_clk``                                    1      M7, in the core margin
+======================  ==============================================  =====  =====================================================
 
 Clocks
 ------
 
-``core_clk`` must be fed at the south-west corner from the fabric's clock
-spine. The block builds its own clock tree from that pin, with an insertion
-delay of at most 595 ps and a skew of at most 100 ps at every register and
-SRAM clock pin. ``reg_clk`` runs at 100 MHz and can come from any source,
-because it is asynchronous to ``core_clk``. Both clocks must run while their
-resets are asserted.
+You feed ``core_clk`` at the south-west corner from the fabric's clock
+spine. The block's own trunk reaches the eight slice clock pins over equal
+lengths, and the top's registers, the port registers included, are balanced
+to the mean arrival of the slices' registers. The limits are flat from the
+pin to every register and SRAM clock pin, 595 ps of insertion delay and
+100 ps of skew, shared at SS as given in the design specification, section
+"Core clock" (330 ps for the trunk, 230 ps and 40 ps inside a slice).
 
-The port budgets of the block (the input and output delays in the design
-specification, "Budgets") count from the mean clock arrival at the block's
-port registers of each group, not from the ``core_clk`` pin. The registers on
-the other side of each port, in the fabric router and in the L2 neighbor,
-must therefore be clocked at the same insertion delay as the block's port
-registers, within the block's skew limit of 100 ps. This is a chip-level
-requirement and must be checked:
+==========================================  ==================  ==================  ==================  ==================
+Figure                                      SS                  TT                  FF                  Run
+==========================================  ==================  ==================  ==================  ==================
+pin to each slice clock pin                 485.3 to 491.6 ps   401.4 to 407.3 ps   359.3 to 365.0 ps   top-6, tree stage
+inside a slice, insertion and skew          244.5 and 52.9 ps   198.1 and 45.1 ps   173.8 and 40.8 ps   slice-11, routed
+top registers against the slices' mean      -1.6 ps             -13.1 ps            -20.2 ps            top-6, tree stage
+insertion delay, flat                       761.5 ps            617.4 ps            541.9 ps            top-6, tree stage
+skew, flat                                  130.7 ps            109.6 ps            99.0 ps             top-6, tree stage
+==========================================  ==================  ==================  ==================  ==================
 
-1. Run chip-level timing with propagated clocks, using the block's netlist
-   and SPEF rather than its Liberty view, so that the block's port registers
-   are visible. The Liberty view refers its arcs to the ``core_clk`` pin, so
-   it hides the arrival at the port registers.
-2. Report the paths through each port group (``fab_req*``, ``fab_rsp*``,
-   ``mem_req*``, ``mem_rsp*``) with the full clock expansion, for example
-   ``report_checks -through [get_pins u_cluster/fab_req0_flit*]
+The top-6 figures are the flow's estimate at the clock-tree stage
+(placement parasitics, no derates, every clock wire with M5's resistance and
+the platform's capacitance). The trunk's sizing from the kit's extraction
+rules predicts 321.4 ps to the slice pins instead (trunk-1), and only an
+extracted trunk decides. top-6 balanced the top's registers, the port
+registers among them, to 694.6 ps at SS, with 61 branches more than 8 ps off.
+
+The estimate misses both flat limits at SS and TT, and the routed slice
+misses its own share. Both stand open in ``signoff/pending`` as
+``top_clock_tree`` and ``slice_clock_tree``. The flat clock of the routed
+top has not been measured on this commit. The last flat measurement (flat-1,
+763.3 ps and 87.5 ps at SS) was made on an earlier top with the old trunk.
+
+``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``, and can come from
+any source. Its domain holds only the four-phase handshake and its
+synchronizers, and in ``shift`` the test clock multiplexer clocks it from
+``core_clk``. No record gives the insertion delay of ``reg_clk``. Both
+clocks must run while their resets are asserted.
+
+Neighbor register latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the block's mean clock arrival at its
+registers, not from the clock pin. The constraints refer it to the register
+nearest that mean (``-reference_pin``), which the resolved constraints of
+each view name. The registers on the other side of each port, in the fabric
+router, the L2 neighbor and the register-port master, must therefore be
+clocked at the same arrival as the block's port registers. An offset comes
+out of the setup budget on one side and the hold margin on the other, so you
+must check it at chip level:
+
+1. Run chip timing with propagated clocks on the block's netlist and SPEF,
+   because the Liberty view refers its arcs to the clock pin.
+2. Report the paths of each port group (``fab_req*``, ``fab_rsp*``,
+   ``mem_req*``, ``mem_rsp*``, ``csr_*``) with the full clock expansion, for
+   example ``report_checks -through [get_pins u_cluster/fab_req0_flit*]
    -format full_clock_expanded`` in OpenSTA.
-3. Compare the clock arrival at the neighbor's register with the arrival at
-   the block's port register on each path. Every difference must be at most
-   100 ps, and the setup and hold checks of these paths must pass at the slow
-   and fast corners.
+3. On each path, the neighbor register's clock arrival must be within
+   100 ps of the block's port register, and setup and hold must pass at the
+   slow and fast corners.
+
+Port budgets
+------------
+
+Every clock has 38 ps of setup and 8 ps of hold uncertainty. Every port is
+driven by a ``BUFx4_ASAP7_75t_R``, loaded with 10 fF and has a minimum delay
+of 0 ps. The last column is what remains between pin and port register.
+
+============================  ===============  =======  =======  ==============
+Ports                         Mode and clock   Base     ECO      Left inside
+============================  ===============  =======  =======  ==============
+fabric inputs                 func, core_clk   475 ps   625 ps   737 and 587 ps
+fabric outputs                func, core_clk   500 ps   625 ps   712 and 587 ps
+memory-side, both directions  func, core_clk   550 ps   550 ps   662 ps
+register port (``csr_*``)     func, reg_clk    4 ns     4 ns     5,962 ps
+scan ports (``scan_*``)       shift, core_clk  4 ns     4 ns     5,962 ps
+both resets, maximum delay    every mode       1.25 ns  1.25 ns
+============================  ===============  =======  =======  ==============
+
+The fabric inputs are ``fab_req*_valid``, ``fab_req*_flit`` and
+``fab_rsp*_credit``, and every other ``fab_*`` port is an output. The resets
+have no hold check. In ``shift`` the fabric and memory-side ports keep the
+base's ``func`` delays in both revisions, and in ``func`` the idle scan
+ports carry 100 ps. Figures through an SRAM are estimates with 10% OCV,
+because the kit's SRAM views are typical only.
 
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous to their
-clocks. The block synchronizes each in its own domain. Their minimum lengths,
-and what each does when asserted alone, are given in the interface document
-("Resets"). At power-up, start both clocks, hold ``test_mode`` and
-``scan_en`` at 0, and assert both resets for at least their minimum lengths.
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is
+synchronized in its own domain, takes effect at the fifth rising edge of its
+clock after the pin falls and ends at the third after it rises. What each
+does alone is given in the interface specification, section "Resets".
 
-A core reset alone is visible to the fabric and to the L2 neighbor, so both
-must follow ``core_rst_n`` as described in the next two sections. Hold
-``csr_req`` low while ``reg_rst_n`` is low.
+==============  ===================================================
+Reset           Minimum length
+==============  ===================================================
+``core_rst_n``  16 cycles of ``core_clk``, with the clock running
+``reg_rst_n``   8 cycles of ``reg_clk``, with the clock running
+==============  ===================================================
 
-Fabric obligations
-------------------
+At power-up, start both clocks, hold ``test_mode`` and ``scan_en`` at 0, and
+assert both resets for at least these lengths. Hold ``csr_req`` low while
+``reg_rst_n`` is low. The fabric and the L2 neighbor must follow
+``core_rst_n`` as described below.
+
+Fabric and L2 neighbor duties
+-----------------------------
 
 The fabric must:
 
-- clear its request credit counters for both ports while ``core_rst_n`` is
-  low, and send no request flit until the block has returned credits after
-  the reset ("Request credits"),
-- return the full depth of its response buffer on each port after every core
-  reset, never more than the block's counter holds ("Response credits"). A
-  buffer smaller than the full-rate depth given there slows the port but
-  loses nothing,
-- keep request tags unique among the outstanding requests of each port
-  ("Request flit"),
+- clear its request credit counters while ``core_rst_n`` is low, and send
+  no flit until the block returns credits (interface specification,
+  "Request credits"),
+- return its response buffer depth on each port after every core reset, no
+  earlier than the first request credit pulse and never above 255 credits
+  ("Response credits"),
+- keep request tags unique among each port's outstanding requests,
 - resend every request answered RETRY once, with ``retry`` set, after the
   GRANT of its slice and group on the same port, in the order of the RETRY
   flits and back to back ("Retry and grant"),
-- treat every request that was outstanding when ``core_rst_n`` fell as lost,
-  because the block sends no response for it, and resend none of them (a
-  resend after the reset is answered ERROR, see "Errors").
-
-L2 neighbor obligations
------------------------
+- treat every request outstanding when ``core_rst_n`` fell as lost and
+  resend none, since a resend after the reset is answered ERROR ("Errors").
 
 The L2 neighbor must:
 
-- discard every read of this cluster that it has not yet returned while it
-  sees ``core_rst_n`` low. The epoch bit in the identifier only covers a
-  return that was already on its way when the reset was seen,
-- perform the requests to one line in the order in which it takes them, so a
-  read that follows a write-back of the same line returns the written data,
+- discard every read of this cluster not yet returned while ``core_rst_n``
+  is low, because the epoch bit covers only a return already on its way,
+- perform the requests to one line in the order in which it takes them, so
+  that a read after a write-back of the line returns the written data,
 - return each read once, with its identifier, in any order,
-- hold ``mem_rsp_valid`` and the return data until the block raises
-  ``mem_rsp_ready``, and expect ``mem_rsp_ready`` at most every other cycle.
-  The exception is a core reset, in which the neighbor drops a return that
-  it holds,
-- take ``mem_req_*`` only in a cycle in which it raises ``mem_req_ready``.
-  The block holds its request until then, or lowers ``mem_req_valid`` in a
-  core reset.
-
-The transfer rules are in the interface document ("Memory-side port").
+- hold ``mem_rsp_valid`` and the data until the block raises
+  ``mem_rsp_ready`` (at most every other cycle), and drop a held return in a
+  core reset,
+- take a request only in a cycle in which it raises ``mem_req_ready``
+  ("Memory-side port").
 
 Scan
 ----
 
-The block has 72 scan chains, shifted on ``core_clk`` at up to 100 MHz with
-``test_mode`` and ``scan_en`` high. Each slice has 8 chains and the top has
-8, with the register-port domain on a chain of its own. The mapping of the
-chains to ``scan_in`` and ``scan_out`` is in the interface document ("Scan and
-test"). Every clock gate is open while ``scan_en`` is high.
+Every register is a scan flop on one of 72 chains, which shift on
+``core_clk`` at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and
+every clock gate is open while ``scan_en`` is high (interface specification,
+"Scan and test").
 
-Each ``scan_out`` is held at 0 while ``scan_en`` is low, so the chip's scan
-outputs can be combined without a multiplexer. The ASAP7 scan flop
-(``SDFHx*``) has only an inverted output, so the data inverts at every flop
-of a chain. A pattern shifted through a chain leaves ``scan_out`` inverted
-when the chain has an odd number of flops. Take the chain order and the
-inversions from the scan-inserted netlist of each level, not from the chain
-lengths alone. The scan ports are timed at 4 ns in and out against
-``core_clk`` in shift mode.
+=====================  ============  ==============================  ========================
+Chains                 Bits          Clock in ``shift``              Flops per chain (scan-5)
+=====================  ============  ==============================  ========================
+8 in slice s           8s to 8s + 7  ``core_clk``                    1,964 or 1,965
+7 in the top           64 to 70      ``core_clk``                    2,634 to 2,636
+register-port domain   71            ``core_clk``, through the test  86
+                                     clock multiplexer
+=====================  ============  ==============================  ========================
+
+The lengths come from scan-5, which traced and shifted every chain on the
+placements of that time (15,716 flops per slice, 18,527 in the top). The
+stitcher cuts each level's core flops into chains of equal count, so the
+current slice-11 and top-6 (18,401 scan flops) differ, and neither was
+traced. The ASAP7 scan flop (``SDFHx*``) has only an inverted output, so a
+chain of odd length inverts its data. Take the chain order and inversions
+from the scan-inserted netlist. Each ``scan_out`` is gated by ``scan_en``
+and held at 0 while ``scan_en`` is low, so you can combine scan outputs
+without a multiplexer.
 
 Power
 -----
 
-The block's grid ends in an M8 and M9 mesh over its whole area, and its
-``VDD`` and ``VSS`` pins are the M9 straps. The block assumes a bump array
-that connects directly to the M9 mesh. Its static IR-drop budget of 3% per
-rail is counted from the M9 pins (1% in a slice and 2% in the top grid), so
-the drop in the chip grid and the package above M9 is not part of it. M8 and
-M9 over the block hold its power mesh, so chip signals must not cross the
-block on those layers.
+The block's grid ends in an M8 and M9 mesh over the whole outline (1.6 um
+straps at a 10.8 um pitch), and its ``VDD`` and ``VSS`` pins are the M9
+straps. M7 straps carry the slices' M6 power pins up to the mesh. The block
+assumes a bump array that connects directly to the M9 mesh, so the drop in
+the package and in any chip grid above M9 is outside its budget. Because the
+drops of the levels add, the static IR-drop limit of 3% per rail is shared
+as 1% in a slice, from its power pins, and 2% in the top grid, from the M9
+pins. The analysis takes 1.2 mW per ``fakeram7_64x256``, 0.6 mW per
+``fakeregfile_128x64`` and the standard cells' power from the testbench's
+sustained workload.
+
+slice-11 drops 0.569% on VDD and 0.620% on VSS (signoff-5). The top grid has
+not been measured on this commit. It was last measured on drt-2, an earlier
+top of 817.02 x 408.51 um, at 0.857% on VDD and 0.838% on VSS (targets-2). The LEF view
+blocks every layer that the block uses, M1 to M9, over its outline, so no
+chip wire may cross it.
+
+Pin orders
+----------
+
+Each pin-order file lists every signal pin with its edge, layer and
+position (the pin centre in um from the west end of a north or south edge,
+or the south end of an east or west edge). Its header names the make target
+and the database that wrote it.
+
+=========================================  ==============================  =====================================
+File                                       Written by                      From
+=========================================  ==============================  =====================================
+``handoff/pins/ahc_slice.pins``            ``make handoff-pins-slice``     the final slice database (slice-11)
+``handoff/pins/ahc_cluster_base.pins``     ``make handoff-pins-base``      the final base top database
+``handoff/pins/ahc_cluster_eco.pins``      ``make handoff-pins-eco``       the final ECO database
+=========================================  ==============================  =====================================
+
+``make pin-order-check`` compares the memory-side bus (``mem_*``) of the two
+top files. It fails unless the base has every bus pin on the east edge, the
+ECO revision every bus pin on the north edge east of 0.6 of the die width,
+and the names follow in the same sequence from the start of each edge, so
+the base's southernmost bus pin is the ECO revision's westernmost. Only the
+slice file exists on this commit, because neither top revision has a final
+database, so the check fails until both top files are written.
 
 Hand-off views
 --------------
 
-Every view below is delivered for both levels. The slice is frozen for the
-ECO, so its views are the same in both revisions.
+``make handoff`` writes the views of each level from the final database and
+GDS that its sign-off configuration names, into ``build/handoff/ahc_slice``,
+``build/handoff/ahc_cluster_base`` and ``build/handoff/ahc_cluster_eco``.
+Each level first rewrites its pin-order file and copies it there, and the
+target ends with ``make pin-order-check``. ``make handoff-slice``,
+``make handoff-base`` and ``make handoff-eco`` build one level, and
+``HANDOFF_SLICE_ODB``, ``HANDOFF_BASE_ODB`` or ``HANDOFF_ECO_ODB`` (with the
+matching ``_GDS``) point it at another database.
 
-.. list-table::
-   :header-rows: 1
+=======================================  ==============================================================
+File (``NAME`` is the level's design)    Contents
+=======================================  ==============================================================
+``NAME.gds``                             the final layout, the top's with the slices merged
+``NAME.lef``                             abstract with every used layer blocked over the outline
+``NAME_slow.lib``, ``_typ``, ``_fast``   timing models at SS, TT and FF, one corner a session, from the
+                                         routed database and its extraction, clock ports undriven
+``NAME.v``                               netlist, scan inserted, without fill, decap, tap and supply pins
+``NAME_slow.spef``, ``_typ``, ``_fast``  parasitics, three copies of the one extraction that the kit's
+                                         single set of rules gives
+``NAME_func.sdc``, ``NAME_shift.sdc``    constraints of each mode, resolved as sign-off reads them
+=======================================  ==============================================================
 
-   * - View
-     - Slice
-     - Cluster, base
-     - Cluster, ECO revision
-   * - GDS
-     - yes
-     - yes, slices included
-     - yes, slices included
-   * - LEF (abstract with pins and blockages)
-     - yes
-     - yes
-     - yes
-   * - Liberty, slow corner (SS, 0.63 V, 100 C) and fast corner (FF)
-     - yes
-     - yes
-     - yes
-   * - Verilog netlist, scan inserted
-     - yes
-     - yes
-     - yes
-   * - SPEF
-     - yes
-     - yes
-     - yes
-   * - SDC, modes ``func`` and ``shift``
-     - yes
-     - yes
-     - yes
+The top's netlist holds the slices as ``ahc_slice`` instances and its SPEF
+covers the top's own nets, so you read the slice's views under each
+instance. The top's timing models come from ``func``. The frozen slice's
+views serve both revisions. No run of ``make handoff`` is recorded on this
+commit.
 
-The SRAM views of the PDK are typical only, so every timing figure of the
-views that passes through an SRAM is an estimate, analyzed with 10% OCV on
-the SRAMs. The ECO revision's SDC carries the fabric port delays of 625 ps.
+Sign-off status
+---------------
+
+==============  ======================================================================
+Level           Status on this commit
+==============  ======================================================================
+slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps and
+                hold +8.1 ps at the worst corners, 0 pins over the 320 ps transition
+                limit, IR drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and
+                LVS pass
+base top        not yet signed off on this commit; see README.md Status
+ECO revision    not yet signed off on this commit; see README.md Status
+==============  ======================================================================
+
+The slice's clock share, which sign-off does not judge, stays open (see
+"Clocks"). Until both revisions are signed off, treat every top figure
+in these notes as an estimate from the run that names it.

@@ -123,7 +123,7 @@ top-eco-route:
 	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/global_route.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/route.log \
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/route_pins.txt \
-	  flow/common/eco_route.sh $(TOP_OPENROAD)
+	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
 # Final report and the GDS merged with the slice's, from the routed database
 # The final report does not need the slice's GDS, so it can run first.

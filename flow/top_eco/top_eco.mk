@@ -23,6 +23,8 @@ TOP_ECO_REPAIR_INPUT ?= $(TOP_ECO_PINS_ROUTE)
 TOP_ECO_REPAIR_GRT = $(TOP_ECO_WORK)/3_repair_grt.odb
 
 TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
+# Detailed routes run at the base top's fixed route thread count
+TOP_ECO_ROUTE_OPENROAD = openroad -no_init -threads 12 -exit
 TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   MIN_CLK_ROUTING_LAYER=$(or $(MIN_CLK_ROUTING_LAYER),M5) TOP_ECO_REPORTS=$(TOP_ECO_REPORTS) \
   TOP_ECO_ROUTED=$(TOP_ECO_ROUTED) FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)"
@@ -58,7 +60,7 @@ top-eco-rev-pins-route:
 	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_PINS_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_PINS_ROUTE) \
 	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/pins_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/pins_route.log \
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/pins_route_pins.txt \
-	  flow/common/eco_route.sh $(TOP_ECO_OPENROAD)
+	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
 
 # Parasitics of the routed bus, in a session of its own
 top-eco-rev-extract:
@@ -83,7 +85,7 @@ top-eco-rev-route:
 	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_REPAIR_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/route.log \
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/route_pins.txt \
-	  flow/common/eco_route.sh $(TOP_ECO_OPENROAD)
+	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
 	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-route' \
 	  'set ::clock_tree_built 1' 'source $(TOP_ECO_SDC)' > $(TOP_ECO_RESULTS)/5_route.sdc
 
