@@ -22,9 +22,13 @@ sdc = ["constraints/ahc_cluster_eco.sdc"]
 name = "shift"
 sdc = ["constraints/ahc_cluster_eco.sdc"]
 
+# The top is built on its own copy of the slice abstract, which leaves out
+# the slice's M6 obstructions (the top blocks M6 over each slice itself) and
+# clips the obstructions on the pin layers to the outline. The merged GDS
+# carries the slice's own layout.
 [[macro]]
 name = "ahc_slice"
-lef = "$slice_views/ahc_slice.lef"
+lef = "build/top/ahc_slice.lef"
 gds = "$slice_views/ahc_slice.gds"
 lib = { slow = "$slice_views/ahc_slice_slow.lib", typical = "$slice_views/ahc_slice_typ.lib", fast = "$slice_views/ahc_slice_fast.lib" }
 

@@ -23,7 +23,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-final top-final-report top-connect top-gds top-layout-picture top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline and
 # without its M6 obstructions, which flow/top/keepouts.tcl replaces
@@ -108,7 +108,7 @@ top-eco:
 	  $(TOP_OPENROAD) flow/top/eco_shift.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco_shift.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
-	$(MAKE) --no-print-directory top-eco-route
+	$(MAKE) --no-print-directory top-eco-route top-eco-channels
 
 # Both ECO sessions: shift hold first, then func, each with one mode loaded
 TOP_BASE_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
@@ -120,9 +120,21 @@ TOP_BASE_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M
 # Detailed route of the ECO, from its global route
 top-eco-route:
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/global_route.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/global_route.odb ECO_ROUTE_OUTPUT=$(TOP_REPORTS)/eco/route_round1.odb \
 	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/route.log \
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/route_pins.txt \
+	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
+
+# Port nets at the channel mouths routed again above M4, and their detailed route
+top-eco-channels:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	  TOP_CHANNELS_INPUT=$(TOP_REPORTS)/eco/route_round1.odb TOP_CHANNELS_OUTPUT=$(TOP_REPORTS)/eco/channels_grt.odb \
+	  TOP_CHANNELS_REPORTS=$(TOP_REPORTS)/eco $(TOP_OPENROAD) flow/top/eco_channels.tcl 2>&1 | tee $(TOP_REPORTS)/eco/channels.log
+	rm -f $(TOP_REPORTS)/eco/channels_route_pins.txt
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/channels_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/channels_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/channels_route.log \
+	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/channels_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
 # Final report and the GDS merged with the slice's, from the routed database
@@ -139,6 +151,13 @@ top-final-report:
 top-gds:
 	test -f $(or $(TOP_SLICE_GDS),build/slice/ahc_slice.gds)
 	$(TOP_FLOW) do-gds
+
+# Picture of the final database: cells, slices, M9 straps and the clock trunk
+top-layout-view:
+	mkdir -p $(TOP_REPORTS)
+	env TOP_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb TOP_PICTURE_BOXES=$(TOP_REPORTS)/layout_view_boxes.txt \
+	  openroad -python -no_init -exit flow/top/picture_boxes.py
+	$(or $(PYTHON_EXE),python3) flow/top/picture.py $(TOP_REPORTS)/layout_view_boxes.txt $(TOP_REPORTS)/layout_view.png
 
 # Picture of the merged final layout
 top-layout-picture:

@@ -38,7 +38,7 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
 
 .PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
-  top-eco-rev-route top-eco-rev-final top-eco-rev-clean
+  top-eco-rev-route top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
 
 # Every stage in order, from the base's routed database
 top-eco-rev:
@@ -100,3 +100,12 @@ top-eco-rev-final:
 
 top-eco-rev-clean:
 	rm -rf $(TOP_ECO_WORK)
+
+# Pictures of the revision, whole and at the north-east corner with the moved bus
+top-eco-rev-layout-view:
+	mkdir -p $(TOP_ECO_REPORTS)
+	env TOP_PICTURE_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_PICTURE_BOXES=$(TOP_ECO_REPORTS)/layout_view_boxes.txt TOP_PICTURE_BUS=1 \
+	  openroad -python -no_init -exit flow/top/picture_boxes.py
+	$(or $(PYTHON_EXE),python3) flow/top/picture.py $(TOP_ECO_REPORTS)/layout_view_boxes.txt $(TOP_ECO_REPORTS)/layout_view.png
+	$(or $(PYTHON_EXE),python3) flow/top/picture.py $(TOP_ECO_REPORTS)/layout_view_boxes.txt $(TOP_ECO_REPORTS)/layout_view_north_east.png \
+	  470 250 810 405
