@@ -281,3 +281,44 @@ proc eco_legalize {snapshot} {
   }
   check_placement
 }
+
+# Keep the guides of every net that still has its wires
+proc eco_keep_guides {} {
+  set kept [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    dict set kept [$net getName] $guides
+  }
+  return $kept
+}
+
+# Put the kept guides back after a full global route
+# The full route writes new guides for every net. The routed nets keep their
+# wires, and their old guides go back so that the detailed router treats
+# them as before.
+proc eco_restore_guides {kept} {
+  set restored 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $kept $name]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry [dict get $kept $name] {
+      lassign $entry layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+      incr restored
+    }
+  }
+  puts "ECO: $restored guides restored on [dict size $kept] routed nets"
+}

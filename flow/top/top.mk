@@ -23,7 +23,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline and
 # without its M6 obstructions, which flow/top/keepouts.tcl replaces
@@ -108,7 +108,7 @@ top-eco:
 	  $(TOP_OPENROAD) flow/top/eco_shift.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco_shift.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
-	$(MAKE) --no-print-directory top-eco-route top-eco-channels
+	$(MAKE) --no-print-directory top-eco-route top-eco-channels top-eco-clock-split top-eco-hold
 
 # Both ECO sessions: shift hold first, then func, each with one mode loaded
 TOP_BASE_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
@@ -132,9 +132,35 @@ top-eco-channels:
 	  TOP_CHANNELS_REPORTS=$(TOP_REPORTS)/eco $(TOP_OPENROAD) flow/top/eco_channels.tcl 2>&1 | tee $(TOP_REPORTS)/eco/channels.log
 	rm -f $(TOP_REPORTS)/eco/channels_route_pins.txt
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/channels_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/channels_grt.odb ECO_ROUTE_OUTPUT=$(TOP_REPORTS)/eco/channels_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/channels_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/channels_route.log \
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/channels_route_pins.txt \
+	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
+
+# Clock nets over 200 um split in two, and their detailed route
+top-eco-clock-split:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	  TOP_SPLIT_INPUT=$(TOP_REPORTS)/eco/channels_route.odb TOP_SPLIT_OUTPUT=$(TOP_REPORTS)/eco/clock_split_grt.odb \
+	  FILL_CELLS="$(TOP_FILL_CELLS)" $(TOP_OPENROAD) flow/top/eco_clock_split.tcl 2>&1 | tee $(TOP_REPORTS)/eco/clock_split.log
+	rm -f $(TOP_REPORTS)/eco/clock_split_route_pins.txt
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/clock_split_grt.odb ECO_ROUTE_OUTPUT=$(TOP_REPORTS)/eco/clock_split_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/clock_split_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/clock_split_route.log \
+	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/clock_split_route_pins.txt \
+	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
+
+# Shift hold repaired again on the extracted final route, and its detailed route
+top-eco-hold:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_REPORTS)/eco/clock_split_route.odb \
+	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/clock_split_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/hold_extract.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/clock_split_route.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/clock_split_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/hold_grt.odb \
+	  $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/hold.log
+	rm -f $(TOP_REPORTS)/eco/hold_route_pins.txt
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/hold_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/hold_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/hold_route.log \
+	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/hold_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
 # Final report and the GDS merged with the slice's, from the routed database

@@ -12,11 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set snapshot [eco_snapshot]
 
-# Start the incremental global route
 source flow/top/route_layers.tcl
-if {$routed} {
-  global_route -start_incremental
-}
 
 # Take out the fill
 eco_remove_fill
@@ -243,11 +239,16 @@ foreach entry $ports {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The whole top is routed globally with the old guides kept for the routed
+# nets. An incremental route of the moved bus took over 40 minutes and saw
+# none of the other nets' demand.
 eco_unroute_changed $snapshot
 if {$routed} {
-  global_route -end_incremental
-} else {
-  global_route -congestion_iterations 10 -congestion_report_file $reports/pins_congestion.rpt -allow_congestion -verbose
+  set kept [eco_keep_guides]
+}
+global_route -congestion_iterations 10 -congestion_report_file $reports/pins_congestion.rpt -allow_congestion -verbose
+if {$routed} {
+  eco_restore_guides $kept
 }
 write_db $::env(TOP_ECO_OUTPUT)
 puts "Pins: $::env(TOP_ECO_OUTPUT) written"

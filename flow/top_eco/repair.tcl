@@ -44,11 +44,7 @@ report_checks -path_delay max -corner slow -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -digits 1
 set snapshot [eco_snapshot]
 
-# Start the incremental global route
 source flow/top/route_layers.tcl
-if {$routed} {
-  global_route -start_incremental
-}
 
 # Take out the fill
 eco_remove_fill
@@ -174,11 +170,16 @@ if {[llength $changed]} {
 puts "Clock network: every driving cell keeps its master and place"
 
 # Route the changed nets globally
+# The whole top is routed globally with the old guides kept for the routed
+# nets. An incremental route of the moved bus took over 40 minutes and saw
+# none of the other nets' demand.
 eco_unroute_changed $snapshot
 if {$routed} {
-  global_route -end_incremental
-} else {
-  global_route -congestion_iterations 10 -congestion_report_file $::eco_folder/repair_congestion.rpt -allow_congestion -verbose
+  set kept [eco_keep_guides]
+}
+global_route -congestion_iterations 10 -congestion_report_file $::eco_folder/repair_congestion.rpt -allow_congestion -verbose
+if {$routed} {
+  eco_restore_guides $kept
 }
 write_db $::env(TOP_ECO_OUTPUT)
 puts "ECO repair: $::env(TOP_ECO_OUTPUT) written"
