@@ -149,7 +149,7 @@ top-eco-clock-split:
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/clock_split_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
-# Shift hold repaired again on the extracted final route, and its detailed route
+# Slew and shift hold repaired again on the extracted final route, and its detailed route
 top-eco-hold:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_REPORTS)/eco/clock_split_route.odb \
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/clock_split_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/hold_extract.log
