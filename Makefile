@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 THREADS ?= 8
 
-.PHONY: all test bench check-early signoff signoff-slice signoff-cluster model clean
+.PHONY: all test bench check-early signoff signoff-slice signoff-cluster signoff-cluster-eco model clean
 
 all: test
 
@@ -33,8 +33,10 @@ bench:
 # Rebuild both levels to GDS from a clean checkout, then run sign-off and
 # the project's own checks. Every step runs, so the summary lists all misses.
 SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route slice-eco slice-final \
-  slice-clock-final slice-views top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-eco top-final
-SIGNOFF_CHECKS = signoff-slice signoff-cluster targets scan-shift xprop targets-selftest scan-shift-selftest xprop-selftest
+  slice-clock-final slice-views top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-eco top-final \
+  top-eco-rev
+SIGNOFF_CHECKS = signoff-slice signoff-cluster signoff-cluster-eco targets targets-eco scan-shift xprop targets-selftest \
+  scan-shift-selftest xprop-selftest handoff
 
 signoff:
 	@mkdir -p build/release
@@ -63,6 +65,9 @@ signoff-slice:
 
 signoff-cluster:
 	ulimit -s unlimited; $(SIGNOFF) run signoff/ahc_cluster.toml -j $(THREADS)
+
+signoff-cluster-eco:
+	ulimit -s unlimited; $(SIGNOFF) run signoff/ahc_cluster_eco.toml -j $(THREADS)
 
 clean:
 	rm -rf build/*

@@ -329,8 +329,10 @@ through and showed no fault.
        when a trunk segment lies on M4 or M5. A clock layer range for the whole
        block would also push the top's own leaf nets onto M6 and M7.
      - Partly. Clock nets route on M5 to M7, which keeps the trunk's
-       horizontal runs on M6 but lets its vertical runs take M5. No routed
-       or extracted trunk exists yet, so the figure is open.
+       horizontal runs on M6 but lets its vertical runs take M5. On top-6's
+       extracted route the slice registers arrive at 528.2 to 592.0 ps at SS
+       (flat-2), so the trunk's share is met with the slice's; the flat miss
+       (598.5 ps) comes from the top's own registers.
    * - Paths between the top and the slices are timed only through the slice's
        timing views. The slice's internal clock latency sits inside the views'
        check arcs, which take no OCV derate. The 5% that flat timing would add
@@ -350,9 +352,9 @@ through and showed no fault.
        slice views from constraints without a driving cell on ``core_clk``.
        State the boundary hold margin at FF.
      - The project's flat timing times these paths with both levels'
-       netlists and parasitics (flat-1 on the older layouts, to be run
-       again), and the slice's timing views are written with the clock port
-       undriven.
+       netlists and parasitics, and the slice's timing views are written
+       with the clock port undriven. Flat timing ran only on the older
+       layouts (flat-1); on top-6 only the flat clock ran (flat-2).
    * - The trunk's 321.4 ps assumes an input transition of about 5 ps at
        ``core_clk``. At 30 ps the trunk grows by 8.9 ps and reaches 330.3 ps,
        over its 330 ps share. At 50 ps it reaches 337.5 ps. The root's input

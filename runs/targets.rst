@@ -398,3 +398,31 @@ Without the top row the worst node of both rails is the record file's clock
 buffer inside the core, not the outline. This is the script's development
 mode on the tree-stage databases; sign-off's ir check with the workload's
 power has not run on slice-11.
+
+flat-2: the flat clock on top-6's extracted trunk
+-------------------------------------------------
+
+``make target-flat-clock`` ran on signoff-6a's final netlist and
+parasitics of top-6 after its first ECO stage (copied to
+``build/targets_s6/top``, with ``TARGET_TOP_SIGNOFF`` pointing there) and on
+signoff-5's of slice-11. The trunk and every slice clock pin are the same
+in the final database. The clock split stage later changed three nets of
+the tap-1 tree, which this run does not include.
+
+=========  ==================  ==================  ==========  =========  ==============
+Corner     Top registers       Slice registers     Insertion   Skew       Verdict
+=========  ==================  ==================  ==========  =========  ==============
+SS         479.7 to 598.5 ps   528.2 to 592.0 ps   598.5 ps    118.8 ps   FAIL (595, 100)
+TT         377.1 to 477.1 ps   425.6 to 481.3 ps   481.3 ps    104.2 ps   FAIL (skew)
+FF         not measured: the session was killed (exit 137) under the memory of the sign-off run beside it
+=========  ==================  ==================  ==========  =========  ==============
+
+The extracted trunk is far faster than the tree-stage estimate (761.5 ps
+at SS on M5's resistance), and the slice registers alone meet both limits
+at SS (592.0 ps, 63.8 ps). The misses come from the top's own registers,
+which spread over 118.8 ps, from 479.7 ps in the north and south FIFOs of
+the column nodes to 598.5 ps at ``u_memory_return.mem_rsp_ready``. The
+top's tree was balanced to a target of 694.6 ps taken from the estimate,
+so it is not centred on the slices' real 528 to 592 ps. Balancing the top's
+registers into that window is the next attempt; it changes the base
+revision's tree, which the ECO revision then freezes.

@@ -80,3 +80,7 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | slice-11-eco | slice | cc7d401 (flow bc148b0) | two sign-off ECOs on slice-11's route: the first with HB1xp67 delay cells on a long enable (-88.7 ps final), the second without (+10.2 ps final), views | +10.2 final | 0.0 | +8.1 final (FF) | | 0 | | | slice_route.rst |
 | signoff-5 | slice | cc7d401 (flow bc148b0) | whole sign-off run of slice-11 after its second ECO, with --record: SIGNOFF PASS | +10.2 (SS) | | +8.1 (FF) | | pass | 71,875 synth | 11,782 | signoff.rst |
 | top-6 | top | 9a13c41 (flow 1b613ff) | top on slice-11's views: placement, own trunk and balanced tree, global route (0 overflow once the balance nets lost the trunk rule and the M7 keep-out cleared the north pins), detailed route (30.2 min, 0 violations), ECO | -97.7 placed (ideal clock), +0.46 global route | 0.0 global route | +35.8 placed | 0 | 0 | 67,710 placed | 11,199 | top_route.rst |
+| top-6-eco | top | 9a13c41 (flow of the README's commit) | top-6's ECO stages: shift and func timing sessions, channel-mouth port nets above M4, three clock nets split, slow drivers sized up and shift hold repaired again; 0 violations after each detailed route; final and GDS | +33.9 first ECO, +31.4 final report | 0.0 | +10.0 in the ECO's timing | 0 | 0 | | | top_route.rst |
+| signoff-6a | cluster | 9a13c41 | whole sign-off run of top-6 after its first ECO stage, with --record: drc, lvs, levels, goals, constrained pass; electrical (16 pins), shift hold (-12.1 ps FF), clock slew (26 pins) and macros missed | +30.3 (SS) | | -12.1 shift FF | | pass (665 windows) | 54,931 synth | 12,416 | top_route.rst, signoff_6a_excerpt.txt |
+| flat-2 | both levels | 9a13c41 | flat clock on signoff-6a's and signoff-5's parasitics: 598.5 / 481.3 ps insertion and 118.8 / 104.2 ps skew at SS / TT; FF killed for memory | | | | | | | | targets.rst |
+| signoff-6 | cluster | 9a13c41 | whole sign-off run of top-6's final database, with --record | see top_route.rst | | -7.8 shift FF | | | | | top_route.rst |
