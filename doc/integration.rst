@@ -275,8 +275,10 @@ slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps a
                 hold +8.1 ps at the worst corners, 0 pins over the 320 ps transition
                 limit, IR drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and
                 LVS pass
-base top        not yet signed off on this commit; see README.md Status
-ECO revision    not yet signed off on this commit; see README.md Status
+base top        not signed off: top-6's final database misses transition on 6 pins,
+                shift hold by 7.8 ps at FF and clock slew on 26 pins (signoff-6,
+                whose drc did not finish); see README.md Status
+ECO revision    not built on the final base; see README.md Status
 ==============  ======================================================================
 
 The slice's clock share, which sign-off does not judge, stays open (see
