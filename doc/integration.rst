@@ -42,8 +42,9 @@ Figure                                      SS                  TT              
 pin to each slice clock pin                 485.3 to 491.6 ps   401.4 to 407.3 ps   359.3 to 365.0 ps   top-6, tree stage
 inside a slice, insertion and skew          244.5 and 52.9 ps   198.1 and 45.1 ps   173.8 and 40.8 ps   slice-11, routed
 top registers against the slices' mean      -1.6 ps             -13.1 ps            -20.2 ps            top-6, tree stage
-insertion delay, flat                       761.5 ps            617.4 ps            541.9 ps            top-6, tree stage
-skew, flat                                  130.7 ps            109.6 ps            99.0 ps             top-6, tree stage
+insertion delay, flat                       598.5 ps            481.3 ps            not measured        flat-2, extracted
+skew, flat                                  118.8 ps            104.2 ps            not measured        flat-2, extracted
+slice registers, flat                       528.2 to 592.0 ps   425.6 to 481.3 ps   not measured        flat-2, extracted
 ==========================================  ==================  ==================  ==================  ==================
 
 The top-6 figures are the flow's estimate at the clock-tree stage
@@ -53,11 +54,12 @@ rules predicts 321.4 ps to the slice pins instead (trunk-1), and only an
 extracted trunk decides. top-6 balanced the top's registers, the port
 registers among them, to 694.6 ps at SS, with 61 branches more than 8 ps off.
 
-The estimate misses both flat limits at SS and TT, and the routed slice
-misses its own share. Both stand open in ``signoff/pending`` as
-``top_clock_tree`` and ``slice_clock_tree``. The flat clock of the routed
-top has not been measured on this commit. The last flat measurement (flat-1,
-763.3 ps and 87.5 ps at SS) was made on an earlier top with the old trunk.
+The flat figures were measured on top-6's extracted route after its first
+ECO stage (flat-2), whose trunk is the final one. They miss both flat
+limits at SS and the skew limit at TT, because the top's own registers
+spread from 479.7 to 598.5 ps at SS while the slice registers stay within
+528.2 to 592.0 ps. The routed slice also misses its own share. Both stand
+open in ``signoff/pending`` as ``top_clock_tree`` and ``slice_clock_tree``.
 
 ``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``, and can come from
 any source. Its domain holds only the four-phase handshake and its
