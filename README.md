@@ -49,7 +49,7 @@ revision has no measured figures yet, so the table has no column for it.
 | channels between slices | at most 12 um | 9.99 um | top-6 |
 | slice detailed route | no violation | 0 violations (30.2 min) | slice-11 |
 | top global and detailed route | no overflow or violation | 0 overflow, 0 violations (30.2 min), and 0 after each ECO stage | top-6 |
-| moved memory bus, global route | no overflow | 0 overflow for 1,157 pins on M7 over the north-east slices, on top-6's first final database | top-eco-rev trial |
+| moved memory bus, global route | no overflow | 0 overflow for 1,157 pins on M7 over the north-east slices, on an earlier final database of top-6 | top-eco-rev trial |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, rtl-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 26 and 17 | mutants-4, rtl-top-1 |
 | static IR drop | 1% in a slice, 3% in all | slice VDD 0.569%, VSS 0.620%; cluster ir check passed | signoff-5, signoff-6a |
@@ -108,8 +108,8 @@ Open (runs/, signoff/pending):
   balances the top's registers to the slices' extracted window.
 - The slice's tree share (above).
 - The ECO revision: its stages run from the base's final database
-  (`make top-eco-rev`); on top-6's first final database the moved bus
-  routed globally with 0 overflow in 30 s. It has not been finished or
+  (`make top-eco-rev`); the moved bus
+  routed globally with 0 overflow in 30 s on an earlier final database of top-6. It has not been finished or
   signed off, and the hand-off views, the top pin files, flat timing and
   `make signoff` (which now includes the ECO revision, its sign-off and the
   hand-off) have not run on this commit.
