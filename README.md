@@ -108,8 +108,8 @@ Open (runs/, signoff/pending):
   balances the top's registers to the slices' extracted window.
 - The slice's tree share (above).
 - The ECO revision: its stages run from the base's final database
-  (`make top-eco-rev`); the moved bus
-  routed globally with 0 overflow in 30 s on an earlier final database of top-6. It has not been finished or
+  (`make top-eco-rev`). On an earlier final database of top-6 the moved
+  bus routed globally with 0 overflow in 30 s. It has not been finished or
   signed off, and the hand-off views, the top pin files, flat timing and
   `make signoff` (which now includes the ECO revision, its sign-off and the
   hand-off) have not run on this commit.
