@@ -86,7 +86,7 @@ slice-eco:
 	mkdir -p $(SLICE_REPORTS)/eco
 	rm -f $(SLICE_REPORTS)/eco/route_pins.txt
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(SLICE_WORK)/routed.odb \
-	  EXTRACT_OUTPUT=$(SLICE_REPORTS)/eco/routed.spef $(SLICE_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/extract.log
+	  EXTRACT_OUTPUT=$(SLICE_REPORTS)/eco/routed.spef EXTRACT_VIA_RESISTANCE=0 $(SLICE_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_REPORTS)/eco/extract.log
 	set -o pipefail; env $(SLICE_REPORT_ENV) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
 	  SLICE_ROUTED=$(SLICE_WORK)/routed.odb SLICE_ECO_SPEF=$(SLICE_REPORTS)/eco/routed.spef \
 	  SLICE_ECO_OUTPUT=$(SLICE_REPORTS)/eco/global_route.odb \

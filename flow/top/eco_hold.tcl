@@ -1,116 +1,65 @@
-# Top slew and hold ECO in shift, on the final route
+# Top hold ECO at the fast corner in one mode, on the final route
 
-# Sign-off read hold -12.1 ps at FF in shift on the register port's inputs
-# (csr_wdata to u_register_port.command_wdata) after the first ECO had left
-# +10.0 ps there, because the channel and clock stages came after it. This
-# round repairs hold again on their route.
+# Sign-off read hold -7.8 ps at FF in shift on the register port's inputs
+# (csr_wdata to u_register_port.command_wdata) where the earlier hold round
+# had read +10.0 ps. That round loaded all three corners and read the SDC
+# before the parasitics, so the port budgets' reference register was chosen
+# from unannotated arrivals and as a compromise between corners: with the
+# same database and sign-off's parasitics, that session read +7.1 ps and a
+# session with the fast corner alone, the parasitics read first, read
+# -7.8 ps as sign-off did. This round therefore loads the fast corner alone,
+# in sign-off's order, and repairs hold there. The slew repair follows in a
+# session of its own at the slow corner (eco_electrical.tcl).
+#
+# TOP_HOLD_MODE names the mode (shift unless set), since a session can hold
+# only one mode's port budgets. TOP_HOLD_ROUTE = 1 routes the changed nets
+# globally at the end, for a database that goes to detailed routing next.
 source flow/common/eco.tcl
 set ::eco_folder $::env(TOP_ECO_REPORTS)
 
-# Load the routed top with the slice's routed views
+# Load the fast corner, the routed top and its parasitics, then the SDC
 set views $::env(TOP_ECO_SLICE_VIEWS)
 set macro_libs [list [dict create slow $views/ahc_slice_slow.lib typical $views/ahc_slice_typ.lib \
   fast $views/ahc_slice_fast.lib]]
-eco_load_libraries $macro_libs
+foreach file [eco_corner_libraries fast $macro_libs] {
+  read_liberty $file
+}
 read_db $::env(TOP_HOLD_INPUT)
-set block [ord::get_db_block]
-
-# Time shift at every corner
+read_spef $::env(TOP_HOLD_SPEF)
+set mode [expr {[info exists ::env(TOP_HOLD_MODE)] ? $::env(TOP_HOLD_MODE) : "shift"}]
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE shift
+set ::SIGNOFF_MODE $mode
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) FF
+set ::env(SIGNOFF_ROLE) fast
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $::env(TOP_HOLD_SPEF)
-}
 eco_dont_use
-eco_report hold_before
+eco_report hold_${mode}_before
+report_checks -path_delay min -format end -group_path_count 20 -digits 1
 set snapshot [eco_snapshot]
 
-# Size up the drivers of the output ports at the channel mouths
-# On the channel route these ports still read up to 436 ps, because each is
-# driven through 130 um of M5 by a BUFx2 or BUFx4 at the spine's edge, and
-# repair_design left them. A BUFx12f takes the driver's share of the
-# transition to a few tens of ps.
+# Repair hold and place the new cells
+# A margin of 15 ps put 3,863 hold buffers in on the three-corner session,
+# so the margin stays at the first round's 10 ps.
 eco_remove_fill
-source flow/top/spine.tcl
-set dbu [$block getDbUnitsPerMicron]
-set strong [lindex [get_lib_cells */BUFx12f_ASAP7_75t_R] 0]
-set resized 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set offset [expr {fmod($x - $core_left + $channel_width, $column_pitch)}]
-  if {$x < $core_left + $slice_width || $offset > $channel_width || ($y > $spine_bottom && $y < $spine_top)} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && [regexp {^BUFx[1-4]_} [$master getName]]} {
-      replace_cell [[$iterm getInst] getName] $strong
-      incr resized
-    }
-  }
-}
-puts "ECO: $resized drivers of ports at the channel mouths sized up to BUFx12f"
-
-# Size up the buffers and inverters that drive the remaining slow pins
-# repair_design estimates the wires from placement, so it missed long routed
-# nets behind a BUFx4f or an INVx1.
-set report $::eco_folder/sized_electrical.rpt
-report_check_types -max_slew -violators > $report
-set file [open $report]
-set drivers {}
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    set net [get_nets -quiet -of_objects $pin]
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-  }
-}
-close $file
-set sized 0
-foreach name [dict keys $drivers] {
-  set master [get_property [get_cells $name] ref_name]
-  if {[regexp {^BUFx([1-9]|10)f?_ASAP7_75t_[LRS]+$} $master]} {
-    replace_cell $name $strong
-    incr sized
-  } elseif {[regexp {^INVx[1-4]_ASAP7_75t_[LRS]+$} $master]} {
-    replace_cell $name [lindex [get_lib_cells */INVx8_ASAP7_75t_R] 0]
-    incr sized
-  }
-}
-puts "ECO: [dict size $drivers] drivers of slow pins, $sized of them sized up"
-eco_report design_repaired
-
-# Repair hold and place the new and resized cells
-# A margin of 15 ps put 3,863 hold buffers in, so the margin stays at the
-# first round's 10 ps.
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-eco_report hold_repaired
-report_checks -path_delay min -corner fast -format end -digits 1
+eco_report hold_${mode}_repaired
+report_checks -path_delay min -format end -group_path_count 20 -digits 1
 eco_legalize $snapshot
-filler_placement $::env(FILL_CELLS)
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
 
-# Route the changed nets globally, with the routed nets' guides kept
-source flow/top/route_layers.tcl
+# Take the wires off the changed nets
+# Unless TOP_HOLD_ROUTE is 1, a later session routes them.
 eco_unroute_changed $snapshot
-set kept [eco_keep_guides]
-global_route -allow_congestion
-eco_restore_guides $kept
+if {[info exists ::env(TOP_HOLD_ROUTE)] && $::env(TOP_HOLD_ROUTE)} {
+  filler_placement $::env(FILL_CELLS)
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  source flow/top/route_layers.tcl
+  set kept [eco_keep_guides]
+  global_route -allow_congestion
+  eco_restore_guides $kept
+}
 write_db $::env(TOP_HOLD_OUTPUT)
 puts "ECO: $::env(TOP_HOLD_OUTPUT) written"

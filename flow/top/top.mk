@@ -5,6 +5,7 @@ MIN_CLK_ROUTING_LAYER ?= M5
 TOP_THREADS := 4
 # Detailed routing runs alone on the machine, at a fixed thread count
 TOP_ROUTE_THREADS := 12
+TOP_ROWS_HALO_Y := $(shell sed -n 's/^export MACRO_ROWS_HALO_Y = //p' flow/top/config.mk)
 TOP_WORK = build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ahc_cluster/base
 TOP_REPORTS = $(TOP_WORK)/reports
@@ -102,7 +103,7 @@ TOP_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILL
 top-eco:
 	mkdir -p $(TOP_REPORTS)/eco
 	rm -f $(TOP_REPORTS)/eco/route_pins.txt
-	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_WORK)/repaired.odb \
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_WORK)/repaired.odb EXTRACT_VIA_RESISTANCE=0 \
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/routed.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/extract.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ROUTED=$(TOP_WORK)/repaired.odb \
 	  $(TOP_OPENROAD) flow/top/eco_shift.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco_shift.log
@@ -137,7 +138,8 @@ top-eco-channels:
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/channels_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
-# Clock nets over 200 um split in two, and their detailed route
+# Clock nets over 150 um split in two, register clock nets routed again on
+# M4 to M7, and their detailed route
 top-eco-clock-split:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
 	  TOP_SPLIT_INPUT=$(TOP_REPORTS)/eco/channels_route.odb TOP_SPLIT_OUTPUT=$(TOP_REPORTS)/eco/clock_split_grt.odb \
@@ -149,13 +151,21 @@ top-eco-clock-split:
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/clock_split_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
-# Slew and shift hold repaired again on the extracted final route, and its detailed route
+# Hold repaired again at the fast corner in func and then in shift, each mode
+# in a session of its own, then slew at the slow corner, on the extracted
+# final route, and their detailed route
 top-eco-hold:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_REPORTS)/eco/clock_split_route.odb \
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/clock_split_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/hold_extract.log
-	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/clock_split_route.odb \
-	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/clock_split_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/hold_grt.odb \
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/clock_split_route.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/clock_split_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/hold_func.odb \
+	  $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/hold_func.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=shift TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/hold_func.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/clock_split_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/hold.odb \
 	  $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/hold.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ELECTRICAL_INPUT=$(TOP_REPORTS)/eco/hold.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/clock_split_route.spef TOP_ELECTRICAL_OUTPUT=$(TOP_REPORTS)/eco/hold_grt.odb \
+	  MACRO_ROWS_HALO_Y=$(TOP_ROWS_HALO_Y) $(TOP_OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP_REPORTS)/eco/electrical.log
 	rm -f $(TOP_REPORTS)/eco/hold_route_pins.txt
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
 	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/hold_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \

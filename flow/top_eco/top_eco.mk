@@ -21,6 +21,8 @@ TOP_ECO_PINS_ROUTE = $(TOP_ECO_WORK)/2_pins_route.odb
 TOP_ECO_PINS_SPEF = $(TOP_ECO_REPORTS)/2_pins_route.spef
 TOP_ECO_REPAIR_INPUT ?= $(TOP_ECO_PINS_ROUTE)
 TOP_ECO_REPAIR_GRT = $(TOP_ECO_WORK)/3_repair_grt.odb
+TOP_ECO_HOLD_FUNC = $(TOP_ECO_WORK)/4_hold_func.odb
+TOP_ECO_HOLD_GRT = $(TOP_ECO_WORK)/4_hold_grt.odb
 
 TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
 # Detailed routes run at the base top's fixed route thread count
@@ -38,11 +40,11 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
 
 .PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
-  top-eco-rev-route top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
+  top-eco-rev-hold top-eco-rev-route top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
 
 # Every stage in order, from the base's routed database
 top-eco-rev:
-	for stage in pins pins-route extract repair route final; do \
+	for stage in pins pins-route extract repair hold route final; do \
 	  $(MAKE) --no-print-directory top-eco-rev-$$stage || exit 1; \
 	done
 
@@ -76,13 +78,29 @@ top-eco-rev-repair:
 	  TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) TOP_ECO_SPEF=$(TOP_ECO_PINS_SPEF) \
 	  $(TOP_ECO_OPENROAD) flow/top_eco/repair.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/repair.log
 
+# Hold repaired again at the fast corner alone, in func and then in shift
+# The repair session loads every corner, and so chooses each port budget's
+# reference register as a compromise between them; sign-off loads one corner
+# at a time. On the base top, that left -7.8 ps of hold at FF where the
+# three-corner session read +10.0 ps. Each mode gets a session of its own,
+# in sign-off's order (parasitics, then constraints), and the second routes
+# the changed nets of both globally. Parasitics are those of the routed bus,
+# before the repair.
+top-eco-rev-hold:
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) TOP_SDC=$(TOP_ECO_SDC) \
+	  TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_ECO_REPAIR_GRT) TOP_HOLD_SPEF=$(TOP_ECO_PINS_SPEF) \
+	  TOP_HOLD_OUTPUT=$(TOP_ECO_HOLD_FUNC) $(TOP_ECO_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/hold_func.log
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) TOP_SDC=$(TOP_ECO_SDC) \
+	  TOP_HOLD_MODE=shift TOP_HOLD_ROUTE=1 TOP_HOLD_INPUT=$(TOP_ECO_HOLD_FUNC) TOP_HOLD_SPEF=$(TOP_ECO_PINS_SPEF) \
+	  TOP_HOLD_OUTPUT=$(TOP_ECO_HOLD_GRT) $(TOP_ECO_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/hold_shift.log
+
 # Detailed route of the repair, into the stock flow's routed database
 # The stock flow's later stages read the constraints through 5_route.sdc,
 # which reads the ECO constraints with the built tree.
 top-eco-rev-route:
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_REPORTS)/route_pins.txt
-	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_REPAIR_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_HOLD_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/route.log \
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/route_pins.txt \
 	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
