@@ -151,7 +151,10 @@ proc eco_snapshot {} {
 }
 
 # Take the wires off every net whose pins changed or whose cells changed or moved
+# The names go to ::eco_unrouted_names, and a net loses its mark from
+# eco_mark_guides.
 proc eco_unroute_changed {snapshot} {
+  set ::eco_unrouted_names {}
   lassign $snapshot nets cells
   set block [ord::get_db_block]
   set changed_cells 0
@@ -179,6 +182,11 @@ proc eco_unroute_changed {snapshot} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+      set mark [odb::dbBoolProperty_find $net eco_keep_guides]
+      if {$mark ne "NULL"} {
+        odb::dbProperty_destroy $mark
+      }
+      lappend ::eco_unrouted_names $name
       incr unrouted
     }
   }
@@ -282,11 +290,29 @@ proc eco_legalize {snapshot} {
   check_placement
 }
 
-# Keep the guides of every net that still has its wires
+# Mark nets whose new guides later sessions keep until the detailed route
+# A stage that routes a few nets globally on layers of its own (the clock
+# balance) marks them, so that a later session's full global route does not
+# route them again on the signal layers.
+proc eco_mark_guides {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco.tcl: no net $name to mark"
+    }
+    if {[odb::dbBoolProperty_find $net eco_keep_guides] eq "NULL"} {
+      odb::dbBoolProperty_create $net eco_keep_guides 1
+    }
+  }
+  puts "ECO: guides of [llength $names] nets marked to be kept"
+}
+
+# Keep the guides of every net that still has its wires, or is marked
 proc eco_keep_guides {} {
   set kept [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || ([$net getWire] eq "NULL" && [odb::dbBoolProperty_find $net eco_keep_guides] eq "NULL")} {
       continue
     }
     set guides {}

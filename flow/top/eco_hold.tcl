@@ -16,6 +16,7 @@
 # globally at the end, for a database that goes to detailed routing next.
 source flow/common/eco.tcl
 set ::eco_folder $::env(TOP_ECO_REPORTS)
+file mkdir $::eco_folder
 
 # Load the fast corner, the routed top and its parasitics, then the SDC
 set views $::env(TOP_ECO_SLICE_VIEWS)

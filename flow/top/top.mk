@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline and
 # without its M6 obstructions, which flow/top/keepouts.tcl replaces
@@ -109,7 +109,7 @@ top-eco:
 	  $(TOP_OPENROAD) flow/top/eco_shift.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco_shift.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
-	$(MAKE) --no-print-directory top-eco-route top-eco-channels top-eco-clock-split top-eco-hold
+	$(MAKE) --no-print-directory top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance
 
 # Both ECO sessions: shift hold first, then func, each with one mode loaded
 TOP_BASE_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
@@ -168,9 +168,35 @@ top-eco-hold:
 	  MACRO_ROWS_HALO_Y=$(TOP_ROWS_HALO_Y) $(TOP_OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP_REPORTS)/eco/electrical.log
 	rm -f $(TOP_REPORTS)/eco/hold_route_pins.txt
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/hold_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/hold_grt.odb ECO_ROUTE_OUTPUT=$(TOP_REPORTS)/eco/hold_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/hold_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/hold_route.log \
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/hold_route_pins.txt \
+	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
+
+# The west column node's clock delayed toward the slices' window, then hold
+# in func and shift and slew again on its extracted route, and the detailed
+# route into the flow's routed database
+top-eco-balance:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_REPORTS)/eco/hold_route.odb \
+	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/hold_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance_extract.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_BALANCE_INPUT=$(TOP_REPORTS)/eco/hold_route.odb \
+	  TOP_BALANCE_SPEF=$(TOP_REPORTS)/eco/hold_route.spef TOP_BALANCE_OUTPUT=$(TOP_REPORTS)/eco/balance.odb \
+	  $(TOP_OPENROAD) flow/top/eco_clock_balance.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/balance.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/hold_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/balance_hold_func.odb \
+	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco/balance $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance_hold_func.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=shift TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/balance_hold_func.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/hold_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/balance_hold.odb \
+	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco/balance $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance_hold.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ELECTRICAL_INPUT=$(TOP_REPORTS)/eco/balance_hold.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/hold_route.spef TOP_ELECTRICAL_OUTPUT=$(TOP_REPORTS)/eco/balance_grt.odb \
+	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco/balance MACRO_ROWS_HALO_Y=$(TOP_ROWS_HALO_Y) \
+	  $(TOP_OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance_electrical.log
+	rm -f $(TOP_REPORTS)/eco/balance_route_pins.txt
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/balance_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/balance_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/balance_route.log \
+	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/balance_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
 # Final report and the GDS merged with the slice's, from the routed database
