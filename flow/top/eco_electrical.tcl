@@ -222,7 +222,7 @@ dict for {net_name slew} $slow_nets {
     foreach sink $sinks {
       lassign $sink iterm x y far
       if {$far >= $farthest / 2.0} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend loads "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
@@ -236,7 +236,7 @@ dict for {net_name slew} $slow_nets {
     set sinks [lsort -real -index 3 $sinks]
     foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
       lassign $sink iterm x y far
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend loads "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
@@ -247,8 +247,20 @@ dict for {net_name slew} $slow_nets {
   set vt [expr {[regexp {_ASAP7_75t_([LRS]+)$} $master -> found_vt] ? $found_vt : "R"}]
   set strong [lindex [get_lib_cells */BUFx12f_ASAP7_75t_$vt] 0]
   set name eco_slew_buffer_$inserted
-  insert_buffer -buffer_cell $strong -net $net_name -load_pins [get_pins $loads] -location [list $buffer_x $buffer_y] \
+  # Database names escape the brackets of bus indices; the timer's do not.
+  # insert_buffer may append a number to the names given, so the result is
+  # checked on a load's pin.
+  set load_pins [get_pins $loads]
+  if {[llength $load_pins] != [llength $loads]} {
+    error "eco_electrical.tcl: [llength $load_pins] of [llength $loads] load pins of $net_name found"
+  }
+  insert_buffer -buffer_cell $strong -net $net_name -load_pins $load_pins -location [list $buffer_x $buffer_y] \
     -buffer_name $name -net_name ${name}_net
+  set new_driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $load_pins 0]] \
+    -filter "direction == output"]]]
+  if {![string match ${name}* $new_driver]} {
+    error "eco_electrical.tcl: $net_name's far loads are still driven by $new_driver, not by a new $name"
+  }
   incr inserted
   puts [format "ECO: %s at %.1f ps, driver %s %s, %d of %d loads up to %.1f um away, %s at (%.1f, %.1f)" \
     $net_name $slew [$driver_inst getName] $master [llength $loads] [llength $sinks] $farthest $name $buffer_x $buffer_y]
