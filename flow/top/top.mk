@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline and
 # without its M6 obstructions, which flow/top/keepouts.tcl replaces
@@ -109,7 +109,7 @@ top-eco:
 	  $(TOP_OPENROAD) flow/top/eco_shift.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco_shift.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
-	$(MAKE) --no-print-directory top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance
+	$(MAKE) --no-print-directory top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold
 
 # Both ECO sessions: shift hold first, then func, each with one mode loaded
 TOP_BASE_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
@@ -175,7 +175,7 @@ top-eco-hold:
 
 # The west column node's clock delayed toward the slices' window, then hold
 # in func and shift and slew again on its extracted route, and the detailed
-# route into the flow's routed database
+# route
 top-eco-balance:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_REPORTS)/eco/hold_route.odb \
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/hold_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance_extract.log
@@ -194,9 +194,31 @@ top-eco-balance:
 	  $(TOP_OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance_electrical.log
 	rm -f $(TOP_REPORTS)/eco/balance_route_pins.txt
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/balance_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/balance_grt.odb ECO_ROUTE_OUTPUT=$(TOP_REPORTS)/eco/balance_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/balance_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/balance_route.log \
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/balance_route_pins.txt \
+	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
+
+# Hold in func and shift once more at the fast corner on the extracted route
+# of the balance stage, with nothing after it but the route of the hold
+# buffers, into the flow's routed database
+# Sign-off read -1.0 ps of shift hold at FF on the balance stage's route,
+# where its hold session had left +10.0 ps: the slew session and the new
+# clock nets' wires came after that session's timing.
+top-eco-final-hold:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_REPORTS)/eco/balance_route.odb \
+	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/balance_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/final_hold_extract.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/balance_route.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/balance_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/final_hold_func.odb \
+	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco/final_hold $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/final_hold_func.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=shift TOP_HOLD_ROUTE=1 TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/final_hold_func.odb \
+	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/balance_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/final_hold_grt.odb \
+	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco/final_hold $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/final_hold_shift.log
+	rm -f $(TOP_REPORTS)/eco/final_hold_route_pins.txt
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/final_hold_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/final_hold_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/final_hold_route.log \
+	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/final_hold_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
 # Final report and the GDS merged with the slice's, from the routed database
