@@ -199,7 +199,8 @@ top-eco-balance:
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/balance_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
-# Hold in func and shift once more at the fast corner on the extracted route
+# Registers over 100 um from their clock driver moved to a copy of it, then
+# hold in func and shift once more at the fast corner on the extracted route
 # of the balance stage, with nothing after it but the route of the hold
 # buffers, into the flow's routed database
 # Sign-off read -1.0 ps of shift hold at FF on the balance stage's route,
@@ -208,7 +209,10 @@ top-eco-balance:
 top-eco-final-hold:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_REPORTS)/eco/balance_route.odb \
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/balance_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/final_hold_extract.log
-	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/balance_route.odb \
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  TOP_FAR_INPUT=$(TOP_REPORTS)/eco/balance_route.odb TOP_FAR_OUTPUT=$(TOP_REPORTS)/eco/clock_far.odb \
+	  $(TOP_OPENROAD) flow/top/eco_clock_far.tcl 2>&1 | tee $(TOP_REPORTS)/eco/clock_far.log
+	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/clock_far.odb \
 	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/balance_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/final_hold_func.odb \
 	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco/final_hold $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/final_hold_func.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=shift TOP_HOLD_ROUTE=1 TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/final_hold_func.odb \
