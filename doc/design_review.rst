@@ -330,9 +330,10 @@ through and showed no fault.
        block would also push the top's own leaf nets onto M6 and M7.
      - Partly. Clock nets route on M5 to M7, which keeps the trunk's
        horizontal runs on M6 but lets its vertical runs take M5. On top-6's
-       extracted route the slice registers arrive at 528.2 to 592.0 ps at SS
-       (flat-2), so the trunk's share is met with the slice's; the flat miss
-       (598.5 ps) comes from the top's own registers.
+       extracted route the slice registers arrive at 528.3 to 592.2 ps at SS
+       (flat-3), and with the west column node delayed by the second ECO
+       round's balance stage the whole block meets 595 ps and 100 ps at SS,
+       TT and FF (593.1 ps and 93.3 ps at SS).
    * - Paths between the top and the slices are timed only through the slice's
        timing views. The slice's internal clock latency sits inside the views'
        check arcs, which take no OCV derate. The 5% that flat timing would add
@@ -353,8 +354,13 @@ through and showed no fault.
        State the boundary hold margin at FF.
      - The project's flat timing times these paths with both levels'
        netlists and parasitics, and the slice's timing views are written
-       with the clock port undriven. Flat timing ran only on the older
-       layouts (flat-1); on top-6 only the flat clock ran (flat-2).
+       with the clock port undriven. On top-6 after the balance stage
+       (flat-3), shift at SS is met (setup +133.1 ps, hold +26.7 ps), hold in
+       func at SS +26.7 ps, and setup in func at SS misses by 7.0 ps on 3
+       endpoints, a path from the memory return to slice 0's clock-gate
+       enable that the top's own timing with the views reads met; it stays
+       open in ``signoff/pending`` as ``flat_timing``. The FF sessions are
+       in runs/targets.rst.
    * - The trunk's 321.4 ps assumes an input transition of about 5 ps at
        ``core_clk``. At 30 ps the trunk grows by 8.9 ps and reaches 330.3 ps,
        over its 330 ps share. At 50 ps it reaches 337.5 ps. The root's input

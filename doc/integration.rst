@@ -42,9 +42,10 @@ Figure                                      SS                  TT              
 pin to each slice clock pin                 485.3 to 491.6 ps   401.4 to 407.3 ps   359.3 to 365.0 ps   top-6, tree stage
 inside a slice, insertion and skew          244.5 and 52.9 ps   198.1 and 45.1 ps   173.8 and 40.8 ps   slice-11, routed
 top registers against the slices' mean      -1.6 ps             -13.1 ps            -20.2 ps            top-6, tree stage
-insertion delay, flat                       598.5 ps            481.3 ps            not measured        flat-2, extracted
-skew, flat                                  118.8 ps            104.2 ps            not measured        flat-2, extracted
-slice registers, flat                       528.2 to 592.0 ps   425.6 to 481.3 ps   not measured        flat-2, extracted
+insertion delay, flat                       593.1 ps            481.4 ps            424.6 ps            flat-3, extracted
+skew, flat                                  93.3 ps             85.8 ps             84.8 ps             flat-3, extracted
+top registers, flat                         499.8 to 593.1 ps   395.6 to 476.8 ps   339.7 to 417.4 ps   flat-3, extracted
+slice registers, flat                       528.3 to 592.2 ps   425.6 to 481.4 ps   373.1 to 424.6 ps   flat-3, extracted
 ==========================================  ==================  ==================  ==================  ==================
 
 The top-6 figures are the flow's estimate at the clock-tree stage
@@ -54,12 +55,16 @@ rules predicts 321.4 ps to the slice pins instead (trunk-1), and only an
 extracted trunk decides. top-6 balanced the top's registers, the port
 registers among them, to 694.6 ps at SS, with 61 branches more than 8 ps off.
 
-The flat figures were measured on top-6's extracted route after its first
-ECO stage (flat-2), whose trunk is the final one. They miss both flat
-limits at SS and the skew limit at TT, because the top's own registers
-spread from 479.7 to 598.5 ps at SS while the slice registers stay within
-528.2 to 592.0 ps. The routed slice also misses its own share. Both stand
-open in ``signoff/pending`` as ``top_clock_tree`` and ``slice_clock_tree``.
+The flat figures were measured on top-6's extracted route after the clock
+balance stage of its second ECO round (flat-3). That stage delayed the west
+column node's clock gates by four buffers (+46.0 ps in the top's derated SS
+timing), which had been 479.7 to 490 ps at SS in flat-2, and both flat
+limits are now met at every corner, at SS with 1.9 ps of insertion and 6.7
+ps of skew to spare. The last ECO stage after flat-3 changed one
+register's clock (``u_memory_return.mem_rsp_ready``). The routed slice
+misses its own share (244.5 ps and 52.9 ps at SS), which stays open in
+``signoff/pending`` as ``slice_clock_tree``; the flat limits it serves are
+met.
 
 ``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``, and can come from
 any source. Its domain holds only the four-phase handshake and its
@@ -277,9 +282,9 @@ slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps a
                 hold +8.1 ps at the worst corners, 0 pins over the 320 ps transition
                 limit, IR drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and
                 LVS pass
-base top        not signed off: top-6's final database misses transition on 6 pins,
-                shift hold by 7.8 ps at FF and clock slew on 26 pins (signoff-6,
-                whose drc did not finish); see README.md Status
+base top        see README.md Status for signoff-8 on top-6's final database after
+                its second ECO round; signoff-7, on the database before its last
+                stage, missed shift hold by 1.0 ps at FF and clock slew on 1 pin
 ECO revision    not built on the final base; see README.md Status
 ==============  ======================================================================
 

@@ -426,3 +426,30 @@ top's tree was balanced to a target of 694.6 ps taken from the estimate,
 so it is not centred on the slices' real 528 to 592 ps. Balancing the top's
 registers into that window is the next attempt; it changes the base
 revision's tree, which the ECO revision then freezes.
+
+flat-3: the flat clock after top-6's second ECO round
+------------------------------------------------------
+
+``scripts/targets/flat_clock.tcl`` (the script of ``make
+target-flat-clock``, one corner a session, with ``TARGET_ARRIVALS`` set)
+ran on signoff-7's final netlist and parasitics of top-6 after the clock
+balance stage (copied to ``build/targets_s7/top``) and on signoff-5's of
+slice-11. The last ECO stage after it changed one register's clock (a copy
+of the driver of ``u_memory_return.mem_rsp_ready``) and added hold
+buffers, which this run does not include.
+
+=========  ==================  ==================  ==========  =========  =======
+Corner     Top registers       Slice registers     Insertion   Skew       Verdict
+=========  ==================  ==================  ==========  =========  =======
+SS         499.8 to 593.1 ps   528.3 to 592.2 ps   593.1 ps    93.3 ps    PASS
+TT         395.6 to 476.8 ps   425.6 to 481.4 ps   481.4 ps    85.8 ps    PASS
+FF         339.7 to 417.4 ps    373.1 to 424.6 ps   424.6 ps    84.8 ps    PASS
+=========  ==================  ==================  ==========  =========  =======
+
+Against flat-2 (598.5 ps and 118.8 ps at SS), the west column node's
+registers moved from 479.7 to 490 ps up into the slices' window, and the
+latest top register is no longer ``mem_rsp_ready``. The earliest register
+is now ``g_response[0].u_output.flit_q[79]`` at SS and column 1's south
+FIFO at TT and FF; the latest at SS is in the ingress buffer
+(``g_ingress[1]``), at 593.1 ps with 1.9 ps to spare, and at TT and FF a
+slice register.

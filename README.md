@@ -12,7 +12,7 @@ edge. The design is built in ASAP7 at 800 MHz and implemented at two levels,
 the slice `ahc_slice`, hardened once and placed eight times, and the top
 `ahc_cluster` in the spine between the two rows of slices.
 
-![Routed top-6 after its ECO stages: the eight slices in pink, the spine's cells in blue (registers dark), clock cells in green, the clock trunk's wires in orange and the M9 power straps hatched in grey](runs/pictures/top_layout_top6.png)
+![Routed top-6 after its second ECO round (balance stage): the eight slices in pink, the spine's cells in blue (registers dark), clock cells in green, the clock trunk's wires in orange and the M9 power straps hatched in grey](runs/pictures/top_layout_top6_eco2.png)
 
 The picture is drawn by `make top-layout-view` from the top's final
 database of the run named in each caption. The slice's own picture is
@@ -24,15 +24,17 @@ Every figure names the run that made it; the runs are listed in
 `runs/README.md` with their records. The slice figures come from slice-11
 and its whole sign-off run signoff-5 (slice RTL of commit cc7d401, flow of
 commit bc148b0). The top figures come from top-6 (top RTL of commit
-9a13c41) and its sign-off runs: signoff-6a judged top-6 after its first
-ECO stage, and signoff-6 the final database after every ECO stage (flow of
-the commit named under Status). The flat clock figures (flat-2) were
-measured on signoff-6a's parasitics, whose trunk is the final one. The ECO
-revision has no measured figures yet, so the table has no column for it.
+9a13c41) after its second ECO round (top-6-eco2) and its sign-off runs:
+signoff-7 judged the database of the round's clock balance stage, and
+signoff-8 the final database after the round's last hold stage (flow of
+commit dbc933d, except that the database was made before the slew
+session's fix of commit e1875d4; see runs/top_route.rst). The flat clock figures (flat-3) were measured on
+signoff-7's parasitics. The ECO revision has no measured figures yet, so
+the table has no column for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup met, hold -7.8 ps (shift, FF, 2 endpoints) | signoff-5, signoff-6 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup met, hold -1.0 ps (shift, FF, 3 endpoints) on the balance stage's database | signoff-5, signoff-7 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-5, signoff-6a |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 |
@@ -42,13 +44,13 @@ revision has no measured figures yet, so the table has no column for it.
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-6a |
 | clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 |
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 |
-| flat clock insertion from core_clk | 595 ps | 598.5 ps at SS, 481.3 ps at TT | flat-2 |
-| flat clock skew | 100 ps | 118.8 ps at SS, 104.2 ps at TT; slice registers alone 528.2 to 592.0 ps at SS | flat-2 |
-| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 132.8 ps on 26 pins | signoff-5, signoff-6 |
-| transition at SS | at most 320 ps | slice 0 pins over; cluster 6 pins over (worst 378.8 ps) | signoff-5, signoff-6 |
+| flat clock insertion from core_clk | 595 ps | 593.1 ps at SS, 481.4 ps at TT, 424.6 ps at FF | flat-3 |
+| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-3 |
+| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 66.4 ps on 1 pin (mem_rsp_ready, 132 um from its driver) on the balance stage's database | signoff-5, signoff-7 |
+| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-7 |
 | channels between slices | at most 12 um | 9.99 um | top-6 |
 | slice detailed route | no violation | 0 violations (30.2 min) | slice-11 |
-| top global and detailed route | no overflow or violation | 0 overflow, 0 violations (30.2 min), and 0 after each ECO stage | top-6 |
+| top global and detailed route | no overflow or violation | 0 overflow, 0 violations (30.2 min), and 0 after each of the ECO stages of both rounds | top-6, top-6-eco2 |
 | moved memory bus, global route | no overflow | 0 overflow for 1,157 pins on M7 over the north-east slices, on an earlier final database of top-6 | top-eco-rev trial |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, rtl-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 26 and 17 | mutants-4, rtl-top-1 |
@@ -151,7 +153,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make slice-early-views` | the slice's LEF and Liberty from its clock-tree database, for a top that starts before the slice is routed |
 | `make slice-clock-levels`, `make slice-layout-view` | the slice's clock tree by level, and the layout picture above |
 | `make router-block-case router-block-selftest` | a small global route over a block abstract, which must leave M7 open over the block; the self-test uses the abstract as written and must fail |
-| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split` and `top-eco-hold` after its two timing sessions |
+| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance` and `top-eco-final-hold` after its two timing sessions |
 | `make top-layout-view` | the top's picture above, from its final database |
 | `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |

@@ -84,3 +84,6 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | signoff-6a | cluster | 9a13c41 | whole sign-off run of top-6 after its first ECO stage, with --record: drc, lvs, levels, goals, constrained pass; electrical (16 pins), shift hold (-12.1 ps FF), clock slew (26 pins) and macros missed | +30.3 (SS) | | -12.1 shift FF | | pass (665 windows) | 54,931 synth | 12,416 | top_route.rst, signoff_6a_excerpt.txt |
 | flat-2 | both levels | 9a13c41 | flat clock on signoff-6a's and signoff-5's parasitics: 598.5 / 481.3 ps insertion and 118.8 / 104.2 ps skew at SS / TT; FF killed for memory | | | | | | | | targets.rst |
 | signoff-6 | cluster | 9a13c41 | whole sign-off run of top-6's final database, with --record | see top_route.rst | | -7.8 shift FF | | | | | top_route.rst |
+| top-6-eco2 | top | 9a13c41 (flow 9b69b30 to the commit of signoff-8's row) | second ECO round from the channel stage: clock split at 150 um with 102 register clock nets on M4 to M7, hold at FF alone in sign-off's order (func, shift), slew session at SS, clock balance of the west column node (+46.0 ps), last hold stage with one clock driver copy; 0 violations after each detailed route | +24.28 final report | 0.0 | +10.0 in the ECO's FF sessions | 0 | 0 | | | top_route.rst |
+| signoff-7 | cluster | 9a13c41 | whole sign-off run of the balance stage's database, stopped during drc: electrical passed, shift hold -1.0 ps FF, one clock pin at 66.4 ps TT | met (SS) | | -1.0 shift FF | | not reported | | | top_route.rst, signoff_7_excerpt.txt |
+| flat-3 | both levels | 9a13c41 | flat clock and flat timing on signoff-7's and signoff-5's parasitics: 593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS / TT / FF, all met; flat func setup at SS -7.0 ps on 3 endpoints | -7.0 func SS flat | -10.0 func SS flat | +26.7 SS | | | | | targets.rst |
