@@ -453,3 +453,24 @@ is now ``g_response[0].u_output.flit_q[79]`` at SS and column 1's south
 FIFO at TT and FF; the latest at SS is in the ingress buffer
 (``g_ingress[1]``), at 593.1 ps with 1.9 ps to spare, and at TT and FF a
 slice register.
+
+Flat timing on the same data (``scripts/targets/flat_timing.tcl``, the
+script of ``make target-flat-timing``, one mode and corner a session):
+
+=======  ======  =============================  ============================  =======
+Mode     Corner  Setup                          Hold                          Verdict
+=======  ======  =============================  ============================  =======
+func     SS      -7.0 ps, 3 endpoints, -10.0    +26.7 ps                      FAIL
+shift    SS      +133.1 ps                      +26.7 ps                      PASS
+func     FF      not judged at FF               +5.1 ps                       PASS
+shift    FF      not judged at FF               -0.2 ps, 1 endpoint           FAIL
+=======  ======  =============================  ============================  =======
+
+The func setup miss runs from ``u_memory_return.read_id[7]`` at the east end
+of the spine through about 700 um of repeaters to slice 0's clock-gate
+enable ``u_fill_gate.u_icg_clone_2/ENA``; the top's own timing with the
+slice's views reads the top's worst setup at +24.3 ps. The shift hold miss
+is a top-only path, ``u_register_control.read_data[20]`` to
+``u_register_port.csr_rdata[20]``, on the database before the last hold
+stage, which repaired shift hold at FF to +10.0 ps in the top's own timing;
+flat timing has not run on the final database.

@@ -60,60 +60,56 @@ the table has no column for it.
 
 ## Status
 
-The figures here come from the flow of commit 7c76402 (top-6 and its ECO stages) and bc148b0 (slice-11); `make
-signoff` end to end has not been run on it, and release 1.0 has not been
-made.
+The figures here come from the flow of commit dbc933d (top-6 and both of
+its ECO rounds) and bc148b0 (slice-11); `make signoff` end to end has not
+been run on it, and release 1.0 has not been made.
 
 The slice is signed off. slice-11 ends in SIGNOFF PASS in a whole run of
 `signoff run signoff/ahc_slice.toml` (signoff-5): setup +10.2 ps and hold
 +8.1 ps at the worst corners, 0 pins over the transition limit, IR drop
 0.569% on VDD and 0.620% on VSS against 1%, DRC and LVS clean. Its clock
-tree share (244.5 ps and 52.9 ps at SS against 230 and 40) is open.
+tree share (244.5 ps and 52.9 ps at SS against 230 and 40) is open, while
+the flat limits that the share serves are met.
 
-The base revision of the cluster is routed, finished and judged, but not
-signed off. top-6 went through five ECO stages after its detailed route
-(`make top-eco`): the two timing sessions, a route of the 231 port nets at
-the channel mouths above M4, a split of three clock nets spread over more
-than 200 um, and a stage that sizes up slow drivers and repairs shift hold
-again. Each stage's detailed route ended with 0 violations. signoff-6a,
-on the database after the first stage, passed drc (with the new M5-M8 via
-stacks), lvs, levels, goals, constrained, rtl, equiv, gatesim, mutants and
-ir, and the later stages were written from its misses (runs/top_route.rst).
-signoff-6, the whole run on the final database (excerpt in
-runs/signoff_6_excerpt.txt), passed macros, rtl, equiv, gatesim, lvs,
-constrained, sdc, exceptions, ir, power, mutants, bench and coverage. It
-missed electrical (6 pins), shift hold (-7.8 ps at FF on 2 endpoints) and
-clocks (clock slew 132.8 ps at TT on 26 pins, and one port register 65.4
-ps from its group's mean against 62.5). Its drc, routing, levels and goals
-had not reported when the session ended, so on the final database they
-are not judged; each ECO stage's detailed route ended with 0 violations,
-and signoff-6a's drc passed on the database before those stages.
+The base revision of the cluster: top-6 went through a second ECO round
+(top-6-eco2, runs/top_route.rst). Its hold sessions now load the fast
+corner alone and read the parasitics before the constraints, as sign-off
+does, and on signoff-6's database such a session read sign-off's -7.8 ps
+exactly, where the earlier three-corner session read +7.1 ps. The round
+split six wide clock nets, routed 102 register clock nets again on M4 to
+M7, moved port buffers to the channel mouths and buffered two long nets,
+delayed the west column node's clock by four buffers, gave the far
+register `mem_rsp_ready` its own clock driver, and repaired hold in func
+and shift at FF. Every detailed route ended with 0 violations, and the
+final report reads setup +24.28 ps with no violation. signoff-7, on the
+database before the last stage, passed electrical (0 pins over, from 6),
+port skew and every other check that reported, and missed shift hold by
+1.0 ps at FF and clock slew on one pin (66.4 ps); the last stage was
+written from those two. SIGNOFF8_STATUS
+
+The flat clock is met at every corner (flat-3 on signoff-7's parasitics):
+593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS /
+TT / FF against 595 and 100. Flat timing on the same data meets shift at
+SS and hold in func at SS and FF (+5.1 ps at FF), and misses setup in func
+at SS by 7.0 ps on 3 endpoints and hold in shift at FF by 0.2 ps on one
+top-only path that the last hold stage came after (runs/targets.rst).
 
 Open (runs/, signoff/pending):
 
-- Cluster clocks: the clock split stage's 200 um threshold left a net of
-  10 registers over 195 um (worst u_memory_return.mem_rsp_ready); a lower
-  threshold is the next run (signoff-6).
-- Cluster electrical: 6 pins over 320 ps at SS (signoff-6). Two are
-  register-port and scan inputs whose pins lie 160 to 171 um from the spine,
-  driven by the specification's external BUFx4; the others sit behind
-  long wires that the sizing made heavier. The next step is to place those
-  pins at the channel mouths and to put the repeaters of long nets by
-  routed length rather than placed distance.
-- Cluster hold in shift: -7.8 ps at FF on two register-port inputs
-  (signoff-6). The ECO's own timing read +10.0 ps on the same paths, so
-  its hold repair needs sign-off's parasitics at each corner.
-- Flat clock (flat-2): 598.5 ps and 118.8 ps at SS against 595 and 100.
-  The slices alone meet both; the top's own registers are spread by a tree
-  balanced to the tree-stage estimate. The redesigned trunk was built into
-  two tops (top-early-1 at the tree stage, top-6 routed); the next attempt
-  balances the top's registers to the slices' extracted window.
+- Flat timing has not run on the final database. On the balance stage's
+  database, shift hold at FF missed by 0.2 ps on
+  `u_register_control.read_data[20]` to `u_register_port.csr_rdata[20]`,
+  before the last hold stage.
+- Flat setup in func at SS: -7.0 ps on three paths from
+  `u_memory_return.read_id` at the east end of the spine to slice 0's
+  clock-gate enable (`u_fill_gate.u_icg_clone_2/ENA`), about 700 um, which
+  the top's own timing with the slice's views reads met. The fix is a setup
+  repair of that path in the top against flat timing; not run.
 - The slice's tree share (above).
 - The ECO revision: its stages run from the base's final database
-  (`make top-eco-rev`). On an earlier final database of top-6 the moved
-  bus routed globally with 0 overflow in 30 s. It has not been finished or
-  signed off, and the hand-off views, the top pin files, flat timing and
-  `make signoff` (which now includes the ECO revision, its sign-off and the
+  (`make top-eco-rev`), now with hold sessions at the fast corner alone
+  after its repair. ECOREV_STATUS The hand-off views, the top pin files and
+  `make signoff` (which includes the ECO revision, its sign-off and the
   hand-off) have not run on this commit.
 - The design review's open rows (doc/design_review.rst).
 
