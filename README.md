@@ -51,7 +51,7 @@ the table has no column for it.
 | channels between slices | at most 12 um | 9.99 um | top-6 |
 | slice detailed route | no violation | 0 violations (30.2 min) | slice-11 |
 | top global and detailed route | no overflow or violation | 0 overflow, 0 violations (30.2 min), and 0 after each of the ECO stages of both rounds | top-6, top-6-eco2 |
-| moved memory bus, global route | no overflow | 0 overflow for 1,157 pins on M7 over the north-east slices, on an earlier final database of top-6 | top-eco-rev trial |
+| moved memory bus, global and detailed route | no overflow, no violation | 0 overflow (M7 at 3.95%), 0 violations in 23.3 min, on top-6-eco2's final database | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, rtl-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 26 and 17 | mutants-4, rtl-top-1 |
 | static IR drop | 1% in a slice, 3% in all | slice VDD 0.569%, VSS 0.620%; cluster ir check passed | signoff-5, signoff-6a |
@@ -108,7 +108,10 @@ Open (runs/, signoff/pending):
 - The slice's tree share (above).
 - The ECO revision: its stages run from the base's final database
   (`make top-eco-rev`), now with hold sessions at the fast corner alone
-  after its repair. ECOREV_STATUS The hand-off views, the top pin files and
+  after its repair. On top-6-eco2's final database its pins stage moved the
+  bus with 0 overflow and its detailed route ended with 0 violations
+  (top-eco-rev-2); the run was stopped in the repair session to give the
+  machine to sign-off, so the revision is not finished or signed off. The hand-off views, the top pin files and
   `make signoff` (which includes the ECO revision, its sign-off and the
   hand-off) have not run on this commit.
 - The design review's open rows (doc/design_review.rst).
