@@ -282,9 +282,9 @@ slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps a
                 hold +8.1 ps at the worst corners, 0 pins over the 320 ps transition
                 limit, IR drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and
                 LVS pass
-base top        see README.md Status for signoff-8 on top-6's final database after
-                its second ECO round; signoff-7, on the database before its last
-                stage, missed shift hold by 1.0 ps at FF and clock slew on 1 pin
+base top        signoff-8 on top-6's final database after its second ECO round:
+                every check that reported passed; drc, routing,
+                levels and goals unfinished, so not yet signed off
 ECO revision    not built on the final base; see README.md Status
 ==============  ======================================================================
 

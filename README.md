@@ -34,7 +34,7 @@ the table has no column for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup met, hold -1.0 ps (shift, FF, 3 endpoints) on the balance stage's database | signoff-5, signoff-7 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-8 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-5, signoff-6a |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 |
@@ -46,8 +46,8 @@ the table has no column for it.
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 |
 | flat clock insertion from core_clk | 595 ps | 593.1 ps at SS, 481.4 ps at TT, 424.6 ps at FF | flat-3 |
 | flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-3 |
-| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 66.4 ps on 1 pin (mem_rsp_ready, 132 um from its driver) on the balance stage's database | signoff-5, signoff-7 |
-| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-7 |
+| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster clocks check passed | signoff-5, signoff-8 |
+| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-8 |
 | channels between slices | at most 12 um | 9.99 um | top-6 |
 | slice detailed route | no violation | 0 violations (30.2 min) | slice-11 |
 | top global and detailed route | no overflow or violation | 0 overflow, 0 violations (30.2 min), and 0 after each of the ECO stages of both rounds | top-6, top-6-eco2 |
@@ -55,7 +55,7 @@ the table has no column for it.
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, rtl-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 26 and 17 | mutants-4, rtl-top-1 |
 | static IR drop | 1% in a slice, 3% in all | slice VDD 0.569%, VSS 0.620%; cluster ir check passed | signoff-5, signoff-6a |
-| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-6a |
+| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-8 |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-6a |
 
 ## Status
@@ -85,7 +85,13 @@ final report reads setup +24.28 ps with no violation. signoff-7, on the
 database before the last stage, passed electrical (0 pins over, from 6),
 port skew and every other check that reported, and missed shift hold by
 1.0 ps at FF and clock slew on one pin (66.4 ps); the last stage was
-written from those two. SIGNOFF8_STATUS
+written from those two. signoff-8, the whole run on the final database
+(`signoff run signoff/ahc_cluster.toml -j 14 --record`, excerpt in
+runs/signoff_8_excerpt.txt), has passed every check that has reported:
+slack (setup +24.3 ps at SS, hold +7.8 ps in shift and +9.3 ps in func at
+FF), electrical, clocks (slew and port skew), constrained, sdc,
+exceptions, lvs, rtl, equiv, gatesim, mutants, ir, power, macros and the
+bench checks. Its drc (401 of 665 windows done), routing, levels and goals had not reported when the session ended, so the run has no verdict; the base is not yet signed off.
 
 The flat clock is met at every corner (flat-3 on signoff-7's parasitics):
 593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS /
