@@ -23,14 +23,14 @@ database of the run named in each caption. The slice's own picture is
 Every figure names the run that made it; the runs are listed in
 `runs/README.md` with their records. The slice figures come from slice-11
 and its whole sign-off run signoff-5 (slice RTL of commit cc7d401, flow of
-commit bc148b0). The top figures come from top-6 (top RTL of commit
-9a13c41) after its second ECO round (top-6-eco2) and its sign-off runs:
-signoff-7 judged the database of the round's clock balance stage, and
-signoff-8 the final database after the round's last hold stage (flow of
-commit dbc933d, except that the database was made before the slew
-session's fix of commit e1875d4; see runs/top_route.rst). The flat clock figures (flat-3) were measured on
-signoff-7's parasitics. The ECO revision has no measured figures yet, so
-the table has no column for it.
+commit bc148b0). The top figures come from top-6 (top RTL of commit 9a13c41)
+after its second ECO round (top-6-eco2) and its sign-off runs: signoff-7
+judged the database of the round's clock balance stage, and signoff-8 the
+final database after the round's last hold stage (flow of commit dbc933d,
+except that the database was made before the slew session's fix of commit
+e1875d4; see runs/top_route.rst). The flat clock figures (flat-3) were
+measured on signoff-7's parasitics. The ECO revision has no measured figures
+yet, so the table has no column for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,26 +72,28 @@ tree share (244.5 ps and 52.9 ps at SS against 230 and 40) is open, while
 the flat limits that the share serves are met.
 
 The base revision of the cluster: top-6 went through a second ECO round
-(top-6-eco2, runs/top_route.rst). Its hold sessions now load the fast
-corner alone and read the parasitics before the constraints, as sign-off
-does, and on signoff-6's database such a session read sign-off's -7.8 ps
-exactly, where the earlier three-corner session read +7.1 ps. The round
-split six wide clock nets, routed 102 register clock nets again on M4 to
-M7, moved port buffers to the channel mouths and buffered two long nets,
-delayed the west column node's clock by four buffers, gave the far
-register `mem_rsp_ready` its own clock driver, and repaired hold in func
-and shift at FF. Every detailed route ended with 0 violations, and the
-final report reads setup +24.28 ps with no violation. signoff-7, on the
-database before the last stage, passed electrical (0 pins over, from 6),
-port skew and every other check that reported, and missed shift hold by
-1.0 ps at FF and clock slew on one pin (66.4 ps); the last stage was
-written from those two. signoff-8, the whole run on the final database
-(`signoff run signoff/ahc_cluster.toml -j 14 --record`, excerpt in
-runs/signoff_8_excerpt.txt), has passed every check that has reported:
-slack (setup +24.3 ps at SS, hold +7.8 ps in shift and +9.3 ps in func at
-FF), electrical, clocks (slew and port skew), constrained, sdc,
-exceptions, lvs, rtl, equiv, gatesim, mutants, ir, power, macros and the
-bench checks. Its drc (401 of 665 windows done), routing, levels and goals had not reported when the session ended, so the run has no verdict; the base is not yet signed off.
+(top-6-eco2, runs/top_route.rst). Its hold sessions now load the fast corner
+alone and read the parasitics before the constraints, as sign-off does, and
+on signoff-6's database such a session read sign-off's -7.8 ps exactly,
+where the earlier three-corner session read +7.1 ps. The round split six
+wide clock nets, routed 102 register clock nets again on M4 to M7, moved
+port buffers to the channel mouths and buffered two long nets, delayed the
+west column node's clock by four buffers, gave the far register
+`mem_rsp_ready` its own clock driver, and repaired hold in func and shift at
+FF. Every detailed route ended with 0 violations, and the final report reads
+setup +24.28 ps with no violation. signoff-7, on the database before the
+last stage, passed electrical (0 pins over, from 6), port skew and every
+other check that reported, and missed shift hold by 1.0 ps at FF and clock
+slew on one pin (66.4 ps); the last stage was written from those two.
+signoff-8, the whole run on the final database (`signoff run
+signoff/ahc_cluster.toml -j 14 --record`, excerpt in
+runs/signoff_8_excerpt.txt), has passed every check that has reported: slack
+(setup +24.3 ps at SS, hold +7.8 ps in shift and +9.3 ps in func at FF),
+electrical, clocks (slew and port skew), constrained, sdc, exceptions, lvs,
+rtl, equiv, gatesim, mutants, ir, power, macros and the bench checks. Its
+drc (401 of 665 windows done), routing, levels and goals had not reported
+when the session ended, so the run has no verdict; the base is not yet
+signed off.
 
 The flat clock is met at every corner (flat-3 on signoff-7's parasitics):
 593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS /
@@ -107,19 +109,19 @@ Open (runs/, signoff/pending):
   `u_register_control.read_data[20]` to `u_register_port.csr_rdata[20]`,
   before the last hold stage.
 - Flat setup in func at SS: -7.0 ps on three paths from
-  `u_memory_return.read_id` at the east end of the spine to slice 0's
-  clock-gate enable (`u_fill_gate.u_icg_clone_2/ENA`), about 700 um, which
-  the top's own timing with the slice's views reads met. The fix is a setup
+  `u_memory_return.read_id` at the east end of the spine to slice 0's clock-
+  gate enable (`u_fill_gate.u_icg_clone_2/ENA`), about 700 um, which the
+  top's own timing with the slice's views reads met. The fix is a setup
   repair of that path in the top against flat timing; not run.
 - The slice's tree share (above).
-- The ECO revision: its stages run from the base's final database
-  (`make top-eco-rev`), now with hold sessions at the fast corner alone
-  after its repair. On top-6-eco2's final database its pins stage moved the
-  bus with 0 overflow and its detailed route ended with 0 violations
-  (top-eco-rev-2); the run was stopped in the repair session to give the
-  machine to sign-off, so the revision is not finished or signed off. The hand-off views, the top pin files and
-  `make signoff` (which includes the ECO revision, its sign-off and the
-  hand-off) have not run on this commit.
+- The ECO revision: its stages run from the base's final database (`make
+  top-eco-rev`), now with hold sessions at the fast corner alone after its
+  repair. On top-6-eco2's final database its pins stage moved the bus with 0
+  overflow and its detailed route ended with 0 violations (top-eco-rev-2);
+  the run was stopped in the repair session to give the machine to sign-off,
+  so the revision is not finished or signed off. The hand-off views, the top
+  pin files and `make signoff` (which includes the ECO revision, its sign-
+  off and the hand-off) have not run on this commit.
 - The design review's open rows (doc/design_review.rst).
 
 ### Earlier status
