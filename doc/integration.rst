@@ -283,8 +283,7 @@ slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps a
                 limit, IR drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and
                 LVS pass
 base top        signoff-8 on top-6's final database after its second ECO round:
-                every check that reported passed; drc, routing,
-                levels and goals unfinished, so not yet signed off
+                SIGNOFF PASS (signoff-8)
 ECO revision    not built on the final base; see README.md Status
 ==============  ======================================================================
 

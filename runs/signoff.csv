@@ -2,19 +2,19 @@ name,figure,value
 ahc_cluster,bench_block_atomics_per_kcycle,1999
 ahc_cluster,bench_hit_latency_cycles,9
 ahc_cluster,bench_slice_atomics_per_kcycle,1000
-ahc_cluster,cell_area_um2,12416
+ahc_cluster,cell_area_um2,12451.9
 ahc_cluster,core_area_um2,321455
 ahc_cluster,die_area_um2,326674
 ahc_cluster,excepted_endpoints,172
 ahc_cluster,exceptions,11
-ahc_cluster,hold_slack_ns,-0.012076
+ahc_cluster,hold_slack_ns,0.007816
 ahc_cluster,max_delays_ns,1.25
 ahc_cluster,period_ns,1.25
-ahc_cluster,power_mw,213.781
-ahc_cluster,setup_slack_ns,0.030256
+ahc_cluster,power_mw,213.813
+ahc_cluster,setup_slack_ns,0.024285
 ahc_cluster,synth_cells,54931
 ahc_cluster,timed_endpoints,105378
-ahc_cluster,wire_length_um,2.19341e+06
+ahc_cluster,wire_length_um,2.19404e+06
 ahc_slice,bench_block_atomics_per_kcycle,1999
 ahc_slice,bench_hit_latency_cycles,9
 ahc_slice,bench_slice_atomics_per_kcycle,1000

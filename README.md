@@ -56,7 +56,7 @@ yet, so the table has no column for it.
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 26 and 17 | mutants-4, rtl-top-1 |
 | static IR drop | 1% in a slice, 3% in all | slice VDD 0.569%, VSS 0.620%; cluster ir check passed | signoff-5, signoff-6a |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-8 |
-| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-6a |
+| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-8 |
 
 ## Status
 
@@ -87,13 +87,14 @@ other check that reported, and missed shift hold by 1.0 ps at FF and clock
 slew on one pin (66.4 ps); the last stage was written from those two.
 signoff-8, the whole run on the final database (`signoff run
 signoff/ahc_cluster.toml -j 14 --record`, excerpt in
-runs/signoff_8_excerpt.txt), has passed every check that has reported: slack
-(setup +24.3 ps at SS, hold +7.8 ps in shift and +9.3 ps in func at FF),
-electrical, clocks (slew and port skew), constrained, sdc, exceptions, lvs,
-rtl, equiv, gatesim, mutants, ir, power, macros and the bench checks. Its
-drc (401 of 665 windows done), routing, levels and goals had not reported
-when the session ended, so the run has no verdict; the base is not yet
-signed off.
+runs/signoff_8_excerpt.txt), passed every check: slack (setup +24.3 ps at
+SS, hold +7.8 ps in shift and +9.3 ps in func at FF), electrical, clocks
+(slew and port skew), constrained, sdc, exceptions, lvs, rtl, equiv,
+gatesim, mutants, ir, power, macros and the bench checks. drc (665 windows),
+routing, levels and goals passed as well, and the run ends in SIGNOFF PASS
+(29 checks passed; frozen, antenna, rebuilt, faults and record not
+applicable): the base revision of the cluster is signed off, on a database
+built in this working copy's build folder rather than from a clean checkout.
 
 The flat clock is met at every corner (flat-3 on signoff-7's parasitics):
 593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS /

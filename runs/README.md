@@ -88,4 +88,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | signoff-7 | cluster | 9a13c41 | whole sign-off run of the balance stage's database, stopped during drc: electrical passed, shift hold -1.0 ps FF, one clock pin at 66.4 ps TT | met (SS) | | -1.0 shift FF | | not reported | | | top_route.rst, signoff_7_excerpt.txt |
 | flat-3 | both levels | 9a13c41 | flat clock and flat timing on signoff-7's and signoff-5's parasitics: 593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS / TT / FF, all met; flat func setup at SS -7.0 ps on 3 endpoints, flat shift hold at FF -0.2 ps on 1 | -7.0 func SS flat | -10.0 func SS flat | -0.2 shift FF flat | | | | | targets.rst |
 | top-eco-rev-2 | top ECO revision | 9a13c41 (flow dbc933d) | the ECO revision's stages from top-6-eco2's final database: bus pins moved to the north edge with 0 overflow, their detailed route 0 violations (23.3 min); stopped during the repair | | | | 0 | 0 | | | top_route.rst |
-| signoff-8 | cluster | 9a13c41 | whole sign-off run of top-6-eco2's final database, with --record: every check that reported passed (slack, electrical, clocks, lvs and the rest); drc, routing, levels and goals unfinished | +24.3 (SS) | | +7.8 shift FF | | unfinished | | | top_route.rst, signoff_8_excerpt.txt |
+| signoff-8 | cluster | 9a13c41 | whole sign-off run of top-6-eco2's final database, with --record: SIGNOFF PASS | +24.3 (SS) | | +7.8 shift FF | | pass | | | top_route.rst, signoff_8_excerpt.txt |
