@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
+  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-eco-flat-setup top-eco-flat-setup-selftest top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline and
 # without its M6 obstructions, which flow/top/keepouts.tcl replaces
@@ -109,7 +109,7 @@ top-eco:
 	  $(TOP_OPENROAD) flow/top/eco_shift.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco_shift.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_ECO_OUTPUT=$(TOP_REPORTS)/eco/global_route.odb \
 	  $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco/eco.log
-	$(MAKE) --no-print-directory top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold
+	$(MAKE) --no-print-directory top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-eco-flat-setup
 
 # Both ECO sessions: shift hold first, then func, each with one mode loaded
 TOP_BASE_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
@@ -220,10 +220,28 @@ top-eco-final-hold:
 	  TOP_ECO_REPORTS=$(TOP_REPORTS)/eco/final_hold $(TOP_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_REPORTS)/eco/final_hold_shift.log
 	rm -f $(TOP_REPORTS)/eco/final_hold_route_pins.txt
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/final_hold_grt.odb ECO_ROUTE_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUTE_INPUT=$(TOP_REPORTS)/eco/final_hold_grt.odb ECO_ROUTE_OUTPUT=$(TOP_REPORTS)/eco/final_hold_route.odb \
 	  ECO_ROUTE_DRC=$(TOP_REPORTS)/eco/final_hold_route_drc.rpt ECO_ROUTE_LOG=$(TOP_REPORTS)/eco/final_hold_route.log \
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/final_hold_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
+
+# Top cells on the flat setup paths moved to SLVT, into the routed database
+# The list comes from a flat timing session of both levels (flat_setup_cells
+# in scripts/targets/targets.mk) and is committed with its header; the SLVT
+# twins keep each cell's outline and pins, so no net is routed again.
+TOP_SWAP_LISTS ?= flow/top/flat_setup_base.txt
+top-eco-flat-setup:
+	set -o pipefail; env TOP_SWAP_INPUT=$(TOP_REPORTS)/eco/final_hold_route.odb TOP_SWAP_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  TOP_SWAP_LISTS="$(TOP_SWAP_LISTS)" $(TOP_OPENROAD) flow/top/eco_vt_swap.tcl 2>&1 | tee $(TOP_REPORTS)/eco/flat_setup.log
+
+# The swap stage on a list that names a cell with another master must stop
+top-eco-flat-setup-selftest:
+	mkdir -p $(TOP_REPORTS)/eco/selftest
+	if env TOP_SWAP_INPUT=$(TOP_REPORTS)/eco/final_hold_route.odb TOP_SWAP_OUTPUT=$(TOP_REPORTS)/eco/selftest/swap.odb \
+	  TOP_SWAP_LISTS=tests/cases/eco/vt_swap_wrong_master.txt $(TOP_OPENROAD) flow/top/eco_vt_swap.tcl \
+	  > $(TOP_REPORTS)/eco/selftest/swap.log 2>&1; then echo "SELFTEST FAIL eco_vt_swap: passed on a wrong master"; exit 1; fi
+	grep -q 'place44426 is BUFx5_ASAP7_75t_L, not BUFx3_ASAP7_75t_L' $(TOP_REPORTS)/eco/selftest/swap.log
+	@echo "SELFTEST PASS eco_vt_swap: stopped on a cell with another master"
 
 # Final report and the GDS merged with the slice's, from the routed database
 # The final report does not need the slice's GDS, so it can run first.

@@ -23,6 +23,7 @@ TOP_ECO_REPAIR_INPUT ?= $(TOP_ECO_PINS_ROUTE)
 TOP_ECO_REPAIR_GRT = $(TOP_ECO_WORK)/3_repair_grt.odb
 TOP_ECO_HOLD_FUNC = $(TOP_ECO_WORK)/4_hold_func.odb
 TOP_ECO_HOLD_GRT = $(TOP_ECO_WORK)/4_hold_grt.odb
+TOP_ECO_ROUTE = $(TOP_ECO_WORK)/5_route_eco.odb
 
 TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
 # Detailed routes run at the base top's fixed route thread count
@@ -40,11 +41,11 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
 
 .PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
-  top-eco-rev-hold top-eco-rev-route top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
+  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
 
 # Every stage in order, from the base's routed database
 top-eco-rev:
-	for stage in pins pins-route extract repair hold route final; do \
+	for stage in pins pins-route extract repair hold route flat-setup final; do \
 	  $(MAKE) --no-print-directory top-eco-rev-$$stage || exit 1; \
 	done
 
@@ -94,17 +95,24 @@ top-eco-rev-hold:
 	  TOP_HOLD_MODE=shift TOP_HOLD_ROUTE=1 TOP_HOLD_INPUT=$(TOP_ECO_HOLD_FUNC) TOP_HOLD_SPEF=$(TOP_ECO_PINS_SPEF) \
 	  TOP_HOLD_OUTPUT=$(TOP_ECO_HOLD_GRT) $(TOP_ECO_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/hold_shift.log
 
-# Detailed route of the repair, into the stock flow's routed database
-# The stock flow's later stages read the constraints through 5_route.sdc,
-# which reads the ECO constraints with the built tree.
+# Detailed route of the repair
 top-eco-rev-route:
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_REPORTS)/route_pins.txt
-	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_HOLD_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_HOLD_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_ROUTE) \
 	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/route.log \
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/route_pins.txt \
 	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
-	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-route' \
+
+# The base's flat setup swaps (already in a base built with them, where they
+# are counted and left) and the revision's own, into the stock flow's routed
+# database. The stock flow's later stages read the constraints through
+# 5_route.sdc, which reads the ECO constraints with the built tree.
+TOP_ECO_SWAP_LISTS ?= flow/top/flat_setup_base.txt $(wildcard flow/top_eco/flat_setup_eco.txt)
+top-eco-rev-flat-setup:
+	set -o pipefail; env TOP_SWAP_STRICT=0 TOP_SWAP_INPUT=$(TOP_ECO_ROUTE) TOP_SWAP_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  TOP_SWAP_LISTS="$(TOP_ECO_SWAP_LISTS)" $(TOP_ECO_OPENROAD) flow/top/eco_vt_swap.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/flat_setup.log
+	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-flat-setup' \
 	  'set ::clock_tree_built 1' 'source $(TOP_ECO_SDC)' > $(TOP_ECO_RESULTS)/5_route.sdc
 
 # Final report, supply connections and the GDS merged with the slice's

@@ -19,7 +19,9 @@ if {$mode ni {func shift}} {
 load_flat_design $target $corner
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc constraints/ahc_cluster.sdc
+set sdc [expr {[info exists ::env(TARGET_SDC)] && $::env(TARGET_SDC) ne "" ? $::env(TARGET_SDC) : "constraints/ahc_cluster.sdc"}]
+puts "Constraints: $sdc in $mode"
+read_sdc $sdc
 set_units -time ps
 
 # Judge each check by its worst slack

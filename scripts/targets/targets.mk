@@ -23,7 +23,7 @@ TARGETS_OPENROAD = openroad -no_init -threads $(TARGETS_THREADS) -exit
 TARGETS_STA = sta -no_init -threads $(TARGETS_THREADS) -exit
 
 .PHONY: targets targets-selftest target-utilization target-slvt target-channels target-pins \
-  target-routing-layers target-ir-drop target-flat-clock target-flat-timing
+  target-routing-layers target-ir-drop target-flat-clock target-flat-timing target-flat-setup-cells
 
 targets: target-utilization target-slvt target-channels target-pins target-routing-layers \
   target-ir-drop target-flat-clock target-flat-timing
@@ -118,6 +118,16 @@ target-flat-timing:
 	$(call target_run,flat_timing_func_fast,TARGET_MODE=func TARGET_CORNER=fast $(call targets_flat,FF) $(TARGETS_FLAT_TIMING))
 	$(call target_run,flat_timing_shift_fast,TARGET_MODE=shift TARGET_CORNER=fast $(call targets_flat,FF) $(TARGETS_FLAT_TIMING))
 
+# Top cells on flat setup paths below a margin, listed for the SLVT swap
+# stage (flow/top/eco_vt_swap.tcl). The list is committed, so this runs only
+# when the flat timing changes.
+TARGET_SWAP_MARGIN_PS ?= 15
+TARGET_SWAP_LIST ?= flow/top/flat_setup_base.txt
+target-flat-setup-cells: TARGETS_MEMORY = 32000000
+target-flat-setup-cells:
+	$(call target_run,flat_setup_cells,TARGET_MODE=func TARGET_CORNER=slow TARGET_SWAP_MARGIN_PS=$(TARGET_SWAP_MARGIN_PS) \
+	  TARGET_SWAP_LIST=$(TARGET_SWAP_LIST) $(call targets_flat,SS) $(TARGETS_STA) scripts/targets/flat_setup_cells.tcl)
+
 # Each script on a bad input
 targets-selftest:
 	$(call target_expect_fail,utilization,TARGET_ODB=$(TARGET_SLICE_ODB) \
@@ -167,11 +177,12 @@ TARGETS_ECO_ARRIVALS = $(TARGETS_WORK)/eco
 targets_flat_eco = TARGET_TOP_NETLIST=$(TARGET_ECO_SIGNOFF)/layout/final.v TARGET_TOP_SPEF=$(TARGET_ECO_SIGNOFF)/parasitics/$(1).spef \
   TARGET_SLICE_NETLIST=$(TARGET_FLAT_SLICE_NETLIST) TARGET_SLICE_SPEF=$(TARGET_SLICE_SIGNOFF)/parasitics/$(1).spef
 
-.PHONY: targets-eco targets-eco-selftest target-eco-fabric-budget target-eco-flat-clock target-eco-latency
+.PHONY: targets-eco targets-eco-selftest target-eco-fabric-budget target-eco-flat-clock target-eco-flat-timing \
+  target-eco-latency
 
-targets-eco: target-eco-fabric-budget target-eco-flat-clock target-eco-latency
+targets-eco: target-eco-fabric-budget target-eco-flat-clock target-eco-flat-timing target-eco-latency
 
-target-eco-flat-clock target-eco-latency: TARGETS_MEMORY = 32000000
+target-eco-flat-clock target-eco-flat-timing target-eco-latency: TARGETS_MEMORY = 32000000
 
 # Fabric budgets of the ECO constraints in func, at least 625 ps
 target-eco-fabric-budget:
@@ -183,6 +194,13 @@ target-eco-flat-clock:
 	$(call target_run,eco_flat_clock_slow,TARGET_CORNER=slow TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,SS) $(TARGETS_FLAT_CLOCK))
 	$(call target_run,eco_flat_clock_typical,TARGET_CORNER=typical TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,TT) $(TARGETS_FLAT_CLOCK))
 	$(call target_run,eco_flat_clock_fast,TARGET_CORNER=fast TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,FF) $(TARGETS_FLAT_CLOCK))
+
+# Flat setup and hold of the ECO with its own constraints, in both modes
+target-eco-flat-timing:
+	$(call target_run,eco_flat_timing_func_slow,TARGET_MODE=func TARGET_CORNER=slow TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,SS) $(TARGETS_FLAT_TIMING))
+	$(call target_run,eco_flat_timing_shift_slow,TARGET_MODE=shift TARGET_CORNER=slow TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,SS) $(TARGETS_FLAT_TIMING))
+	$(call target_run,eco_flat_timing_func_fast,TARGET_MODE=func TARGET_CORNER=fast TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,FF) $(TARGETS_FLAT_TIMING))
+	$(call target_run,eco_flat_timing_shift_fast,TARGET_MODE=shift TARGET_CORNER=fast TARGET_SDC=$(TARGET_ECO_SDC) $(call targets_flat_eco,FF) $(TARGETS_FLAT_TIMING))
 
 # Write the register arrivals of one flat run, whatever its verdict
 # target-flat-clock and target-eco-flat-clock judge the limits; here only the
