@@ -76,9 +76,12 @@ First review of the architecture
        met at TT and FF), and the trunk sizing of trunk-1 (321.4 ps to
        every slice clock pin against 330 ps, an estimate). The flat clock
        measurement of flat-1 ran on the older trees (slice-7 and drt-2) and
-       missed, with 763.3 ps insertion and 87.5 ps skew at SS. A flat
-       measurement of a top built with the sized trunk and slice-9's tree
-       is still missing.
+       missed, with 763.3 ps insertion and 87.5 ps skew at SS. On top-6
+       with the sized trunk and slice-11's tree, flat-4 (on signoff-8's
+       parasitics of the final database) measured 593.0 / 481.2 / 424.4 ps
+       insertion and 93.3 / 85.8 / 84.8 ps skew at SS / TT / FF, within 595
+       and 100 ps. The slice's own share (slice-11: 244.5 ps and 52.9 ps at
+       SS) stays over its 230 and 40 ps.
    * - The spine's routing margin was thinner than stated (78 to 92% of its
        tracks at the busiest section).
      - minor
@@ -93,8 +96,10 @@ First review of the architecture
        overflowed (153,396) because the global router closed M7 over every
        slice. router-1 found the cause, and the top flow now has the fix,
        checked on a small router case (M7 over the slice abstract 97.9%
-       free after the fix, 0% before). A trial route of a top rebuilt with
-       the fix and the moved pins is still missing.
+       free after the fix, 0% before). The ECO revision's pins stage on
+       top-6's final database routed the moved bus globally with 0 overflow
+       (M7 at 3.95%) and in detail with 0 violations (top-eco-rev-2), and
+       its repaired database routed with 0 violations (top-eco-rev-3).
    * - Utilization was counted without the macros.
      - minor
      - None. Utilization is the standard-cell area over the core less the

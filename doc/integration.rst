@@ -211,9 +211,11 @@ pins. The analysis takes 1.2 mW per ``fakeram7_64x256``, 0.6 mW per
 ``fakeregfile_128x64`` and the standard cells' power from the testbench's
 sustained workload.
 
-slice-11 drops 0.569% on VDD and 0.620% on VSS (signoff-5). The top grid has
-not been measured on this commit. It was last measured on drt-2, an earlier
-top of 817.02 x 408.51 um, at 0.857% on VDD and 0.838% on VSS (targets-2). The LEF view
+slice-11 drops 0.569% on VDD and 0.620% on VSS in sign-off (signoff-5), and
+0.638% and 0.631% in the project's own IR script (targets-6). The top grid
+of the final base drops 0.433% on VDD and 0.415% on VSS from its M9 pins in
+the same script (targets-6, with signoff-9's workload power), so the two
+levels together stay near 1.1% on each rail against 3%. The LEF view
 blocks every layer that the block uses, M1 to M9, over its outline, so no
 chip wire may cross it.
 

@@ -13,11 +13,92 @@ eco_load_libraries $macro_libs
 read_db $::env(TOP_ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set snapshot [eco_snapshot]
 
-# Read the parasitics of the routed database
+# Undo the base's buffering of the memory-side outputs
+# In the base each output runs from its register through placement buffers
+# and an inverter laid out towards the east pin. With the pin on the north
+# edge, the pins stage moves only the port buffer, so the path ran east to
+# the old pin site and back (top-eco-rev-3: mem_req_addr[7] went 316 um east
+# and 316 um back, -312 ps at SS after routing). Each output's chain of
+# single-load buffers and inverters between its driver and its port buffer
+# is taken apart: the base's placement buffers (place*) are removed, and an
+# inverter moves onto its driver's site, so that the repair below buffers
+# the straight path to the new pin. Cells of other names stay where they are.
+proc chain_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc chain_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set chain_removed {}
+set chain_moved {}
+set chain_kept {}
+foreach bterm [$block getBTerms] {
+  if {![string match mem_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver [chain_driver [$bterm getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set net [chain_input [$driver getInst]]
+  set inverters {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2} {
+    set driver [chain_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    if {[string match INV* $master]} {
+      lappend inverters $inst
+    } elseif {[string match place* [$inst getName]]} {
+      lappend chain_removed [$inst getName]
+    } else {
+      lappend chain_kept [$inst getName]
+    }
+    set net [chain_input $inst]
+  }
+  # The chain's driver: a register or a gate with other loads
+  set origin [expr {$net eq "NULL" ? "NULL" : [chain_driver $net]}]
+  if {$origin ne "NULL"} {
+    lassign [[$origin getInst] getLocation] x y
+    foreach inst $inverters {
+      $inst setLocation $x $y
+      lappend chain_moved [$inst getName]
+    }
+  }
+}
+puts "Memory-side outputs: [llength $chain_removed] placement buffers removed, [llength $chain_moved] inverters moved to their drivers, [llength $chain_kept] buffers of other names kept"
+if {[llength $chain_kept]} {
+  puts "Memory-side outputs: kept [lrange $chain_kept 0 19]"
+}
+if {[llength $chain_removed]} {
+  remove_buffers {*}$chain_removed
+}
+
+# Parasitics of the repair
+# The repair reads placement estimates. Under an extracted SPEF, the nets
+# that the repair makes carry no parasitics at all (EST-0027), so the long
+# new nets to the north pins looked free: top-eco-rev-3's repair read +12.1
+# ps of setup on such a SPEF and its routed result -312 ps. The extracted
+# parasitics (TOP_ECO_PARASITICS=spef) are still readable, to compare.
 # The kit has one set of extraction rules, so every corner reads the same
-# file. A database that was never detail routed takes the placement
-# estimate instead, which serves only to try the flow.
+# file.
 switch $::env(TOP_ECO_PARASITICS) {
   spef {
     foreach corner {slow typical fast} {
@@ -42,7 +123,6 @@ read_sdc $::env(TOP_ECO_SDC)
 eco_report before
 report_checks -path_delay max -corner slow -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -digits 1
-set snapshot [eco_snapshot]
 
 source flow/top/route_layers.tcl
 
@@ -100,11 +180,22 @@ foreach inst $clock_cells {
 puts "Clock network: [llength $clock_nets] nets and [llength $clock_cells] driving cells, [llength $held_cells] of them held"
 
 # Repair slew, setup and hold
+# Placement estimates are made again here, after the fill is gone and the
+# routing layers are set, since the resizer otherwise stops with EST-0104.
+if {$::env(TOP_ECO_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+}
 # Pin swaps, cloning and buffer removal are left out, because they change a
 # net's pins without touching a cell on it.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Hold is repaired here only on extracted parasitics. On placement estimates
+# the clock nets lose their extracted delays, and top-eco-rev-4's first try
+# found 3,065 hold endpoints that the routed base does not have. The two
+# fast-corner hold sessions after this one repair hold on the extraction.
+if {$::env(TOP_ECO_PARASITICS) ne "placement"} {
+  repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
 eco_report repaired
 foreach corner {slow typical fast} {
   puts "ECO repaired, $corner corner:"

@@ -13,7 +13,7 @@ TOP_ECO_SLICE_ABSTRACT ?= build/top/ahc_slice.lef
 # stages) sets TOP_ECO_ROUTED=0: the stages then route globally from scratch,
 # leave the fill out and repair on the placement estimate.
 TOP_ECO_ROUTED ?= 1
-TOP_ECO_PARASITICS ?= $(if $(filter 1,$(TOP_ECO_ROUTED)),spef,placement)
+TOP_ECO_PARASITICS ?= placement
 
 # Stage databases
 TOP_ECO_PINS_GRT = $(TOP_ECO_WORK)/1_pins_grt.odb

@@ -75,6 +75,7 @@ foreach path_end $paths {
 set file [open $output w]
 puts $file "# Top cells moved to SLVT for flat setup, written by scripts/targets/flat_setup_cells.tcl"
 puts $file "# $mode mode, $corner corner, paths below $margin ps; worst flat setup slack [format %.1f $worst] ps"
+puts $file "# top $::env(TARGET_TOP_NETLIST) with $::env(TARGET_TOP_SPEF), constraints $sdc"
 puts $file "# instance from to worst_path_slack_ps"
 foreach inst_name [lsort [dict keys $cells]] {
   set entry [dict get $cells $inst_name]
