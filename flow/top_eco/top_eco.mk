@@ -24,6 +24,11 @@ TOP_ECO_REPAIR_GRT = $(TOP_ECO_WORK)/3_repair_grt.odb
 TOP_ECO_HOLD_FUNC = $(TOP_ECO_WORK)/4_hold_func.odb
 TOP_ECO_HOLD_GRT = $(TOP_ECO_WORK)/4_hold_grt.odb
 TOP_ECO_ROUTE = $(TOP_ECO_WORK)/5_route_eco.odb
+TOP_ECO_SWAP = $(TOP_ECO_WORK)/5_swap.odb
+TOP_ECO_SWAP_SPEF = $(TOP_ECO_REPORTS)/5_swap.spef
+TOP_ECO_ELECTRICAL_GRT = $(TOP_ECO_WORK)/5_electrical_grt.odb
+TOP_ECO_ELECTRICAL_ROUTE = $(TOP_ECO_WORK)/5_electrical_route.odb
+TOP_ECO_PORTS_GRT = $(TOP_ECO_WORK)/5_ports_grt.odb
 
 TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
 # Detailed routes run at the base top's fixed route thread count
@@ -41,11 +46,11 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
 
 .PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
-  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
+  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-electrical top-eco-rev-ports top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
 
 # Every stage in order, from the base's routed database
 top-eco-rev:
-	for stage in pins pins-route extract repair hold route flat-setup final; do \
+	for stage in pins pins-route extract repair hold route flat-setup electrical ports final; do \
 	  $(MAKE) --no-print-directory top-eco-rev-$$stage || exit 1; \
 	done
 
@@ -105,14 +110,43 @@ top-eco-rev-route:
 	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
 
 # The base's flat setup swaps (already in a base built with them, where they
-# are counted and left) and the revision's own, into the stock flow's routed
-# database. The stock flow's later stages read the constraints through
-# 5_route.sdc, which reads the ECO constraints with the built tree.
+# are counted and left) and the revision's own
 TOP_ECO_SWAP_LISTS ?= flow/top/flat_setup_base.txt $(wildcard flow/top_eco/flat_setup_eco.txt)
 top-eco-rev-flat-setup:
-	set -o pipefail; env TOP_SWAP_STRICT=0 TOP_SWAP_INPUT=$(TOP_ECO_ROUTE) TOP_SWAP_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	set -o pipefail; env TOP_SWAP_STRICT=0 TOP_SWAP_INPUT=$(TOP_ECO_ROUTE) TOP_SWAP_OUTPUT=$(TOP_ECO_SWAP) \
 	  TOP_SWAP_LISTS="$(TOP_ECO_SWAP_LISTS)" $(TOP_ECO_OPENROAD) flow/top/eco_vt_swap.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/flat_setup.log
-	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-flat-setup' \
+
+# Slew at the slow corner on the extracted route, as the base's slew session
+# does it (flow/top/eco_electrical.tcl): top-eco-rev-4's final report read
+# 16 pins over 320 ps, the north bus outputs driven by a BUFx2 through 130 um
+# of M7 over the slices (up to 427 ps) and a few long input nets. Then the
+# detailed route.
+top-eco-rev-electrical:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_ECO_SWAP) \
+	  EXTRACT_OUTPUT=$(TOP_ECO_SWAP_SPEF) $(TOP_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/swap_extract.log
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) TOP_SDC=$(TOP_ECO_SDC) \
+	  TOP_ELECTRICAL_INPUT=$(TOP_ECO_SWAP) TOP_HOLD_SPEF=$(TOP_ECO_SWAP_SPEF) TOP_ELECTRICAL_OUTPUT=$(TOP_ECO_ELECTRICAL_GRT) \
+	  TOP_ECO_REPORTS=$(TOP_ECO_REPORTS)/electrical MACRO_ROWS_HALO_Y=$(TOP_ROWS_HALO_Y) \
+	  $(TOP_ECO_OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/electrical.log
+	rm -f $(TOP_ECO_REPORTS)/electrical_route_pins.txt
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_ELECTRICAL_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_ELECTRICAL_ROUTE) \
+	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/electrical_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/electrical_route.log \
+	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/electrical_route_pins.txt \
+	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
+
+# The north port nets (flow/top_eco/ports.tcl), then the detailed route into
+# the stock flow's routed database, whose later stages read the constraints
+# through 5_route.sdc (the ECO constraints with the built tree)
+top-eco-rev-ports:
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_PORTS_INPUT=$(TOP_ECO_ELECTRICAL_ROUTE) TOP_PORTS_OUTPUT=$(TOP_ECO_PORTS_GRT) \
+	  $(TOP_ECO_OPENROAD) flow/top_eco/ports.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/ports.log
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_REPORTS)/ports_route_pins.txt
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_PORTS_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/ports_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/ports_route.log \
+	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/ports_route_pins.txt \
+	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
+	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-ports' \
 	  'set ::clock_tree_built 1' 'source $(TOP_ECO_SDC)' > $(TOP_ECO_RESULTS)/5_route.sdc
 
 # Final report, supply connections and the GDS merged with the slice's
