@@ -359,13 +359,14 @@ through and showed no fault.
        State the boundary hold margin at FF.
      - The project's flat timing times these paths with both levels'
        netlists and parasitics, and the slice's timing views are written
-       with the clock port undriven. On top-6 after the balance stage
-       (flat-3), shift at SS is met (setup +133.1 ps, hold +26.7 ps), hold in
-       func at SS +26.7 ps, and setup in func at SS misses by 7.0 ps on 3
-       endpoints, a path from the memory return to slice 0's clock-gate
-       enable that the top's own timing with the views reads met; it stays
-       open in ``signoff/pending`` as ``flat_timing``. The FF sessions are
-       in runs/targets.rst.
+       with the clock port undriven. On top-6's final database, flat-4 found
+       setup in func at SS 6.7 ps short on 3 endpoints, a path from the
+       memory return to slice 0's clock-gate enable that the top's own
+       timing with the views reads met. The swap stage moved the top's LVT
+       and RVT cells on the flat paths below +15 ps to SLVT, and on the
+       result (signoff-9's parasitics) flat-5 met every session: func at SS
+       setup +9.9 ps and hold +30.3 ps, shift at SS setup +133.1 ps and
+       hold +30.3 ps, hold at FF +8.1 ps in func and in shift.
    * - The trunk's 321.4 ps assumes an input transition of about 5 ps at
        ``core_clk``. At 30 ps the trunk grows by 8.9 ps and reaches 330.3 ps,
        over its 330 ps share. At 50 ps it reaches 337.5 ps. The root's input

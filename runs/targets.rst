@@ -474,3 +474,33 @@ is a top-only path, ``u_register_control.read_data[20]`` to
 ``u_register_port.csr_rdata[20]``, on the database before the last hold
 stage, which repaired shift hold at FF to +10.0 ps in the top's own timing;
 flat timing has not run on the final database.
+
+flat-4 and flat-5: the final base
+---------------------------------
+
+flat-4 ran ``make -k target-flat-timing target-flat-clock`` on signoff-8's
+netlist and parasitics of top-6's final database (with signoff-5's of the
+slice). Its flat clock met at every corner: 593.0 / 481.2 / 424.4 ps
+insertion and 93.3 / 85.8 / 84.8 ps skew at SS / TT / FF. Its first flat
+timing session, func at SS, read setup -6.7 ps on the path that flat-3
+found (``u_memory_return.read_id[7]`` to slice 0's clock-gate enable); the
+failure ended the recipe, so the other three sessions did not run on that
+database. The swap stage (``make top-eco-flat-setup``, see
+runs/top_route.rst, "top-6-swap") then moved 14 LVT and RVT top cells on
+the flat paths below +15 ps to SLVT, and signoff-9 signed the result off.
+
+flat-5 ran the four sessions of ``target-flat-timing`` (the same script and
+settings, two sessions at a time, each alone in its log under
+``build/targets_s9``) on signoff-9's netlist and parasitics:
+
+=======  ======  ==================  ============  =======
+Mode     Corner  Setup               Hold          Verdict
+=======  ======  ==================  ============  =======
+func     SS      +9.9 ps             +30.3 ps      PASS
+shift    SS      +133.1 ps           +30.3 ps      PASS
+func     FF      not judged at FF    +8.1 ps       PASS
+shift    FF      not judged at FF    +8.1 ps       PASS
+=======  ======  ==================  ============  =======
+
+The swap changes the masters of 14 data cells only, no clock cell and no wire;
+flat-6 below ran the flat clock again on signoff-9's data.
