@@ -42,8 +42,8 @@ Figure                                      SS                  TT              
 pin to each slice clock pin                 485.3 to 491.6 ps   401.4 to 407.3 ps   359.3 to 365.0 ps   top-6, tree stage
 inside a slice, insertion and skew          244.5 and 52.9 ps   198.1 and 45.1 ps   173.8 and 40.8 ps   slice-11, routed
 top registers against the slices' mean      -1.6 ps             -13.1 ps            -20.2 ps            top-6, tree stage
-insertion delay, flat                       593.1 ps            481.4 ps            424.6 ps            flat-3, extracted
-skew, flat                                  93.3 ps             85.8 ps             84.8 ps             flat-3, extracted
+insertion delay, flat                       593.0 ps            481.2 ps            424.4 ps            flat-6, extracted
+skew, flat                                  93.3 ps             85.8 ps             84.8 ps             flat-6, extracted
 top registers, flat                         499.8 to 593.1 ps   395.6 to 476.8 ps   339.7 to 417.4 ps   flat-3, extracted
 slice registers, flat                       528.3 to 592.2 ps   425.6 to 481.4 ps   373.1 to 424.6 ps   flat-3, extracted
 ==========================================  ==================  ==================  ==================  ==================
@@ -55,8 +55,9 @@ rules predicts 321.4 ps to the slice pins instead (trunk-1), and only an
 extracted trunk decides. top-6 balanced the top's registers, the port
 registers among them, to 694.6 ps at SS, with 61 branches more than 8 ps off.
 
-The flat figures were measured on top-6's extracted route after the clock
-balance stage of its second ECO round (flat-3). That stage delayed the west
+The flat insertion and skew were measured on the final base (flat-6, on
+signoff-9's parasitics); the register ranges below them come from flat-3,
+on the database of the clock balance stage of top-6's second ECO round. That stage delayed the west
 column node's clock gates by four buffers (+46.0 ps in the top's derated SS
 timing), which had been 479.7 to 490 ps at SS in flat-2, and both flat
 limits are now met at every corner, at SS with 1.9 ps of insertion and 6.7

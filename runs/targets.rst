@@ -504,3 +504,38 @@ shift    FF      not judged at FF    +8.1 ps       PASS
 
 The swap changes the masters of 14 data cells only, no clock cell and no wire;
 flat-6 below ran the flat clock again on signoff-9's data.
+
+targets-6: the other target scripts on the final base
+-----------------------------------------------------
+
+``make -k target-utilization target-slvt target-channels target-pins
+target-routing-layers target-ir-drop TARGETS_WORK=build/targets_final`` on
+slice-11's final database and top-6-swap's, with signoff-5's and signoff-9's
+workload power:
+
+======================  =======  ==================================================================
+Script                  Verdict  Result
+======================  =======  ==================================================================
+utilization             PASS     54.9% against 53% (sign-off reads 61.0%)
+slvt                    PASS     slice 13.5%, top 6.8%, block 12.7% of cells against 28.0%
+channels                PASS     widest channel 9.990 um against 12 um
+pins                    FAIL     slice power pins also on M1, M2 and M5 beside the M6 pins; the
+                                 top's 232 south pins at the channel mouths, where the script
+                                 still asks for M7 within 60 um of the west column
+routing layers, slice   PASS     signal on M2 to M6, power on M1, M2, M5 and M6
+routing layers, top     FAIL     power also on M5 (the spine's straps)
+IR drop, slice          PASS     VDD 0.638%, VSS 0.631% against 1.0%
+IR drop, top            PASS     VDD 0.433%, VSS 0.415% against 2.0%
+======================  =======  ==================================================================
+
+The two failures are the departures that earlier runs recorded: the pin
+script and the routing-layer script keep the earlier specification's south
+pin rule and the top's power layers, while the design specification's
+"Top pins" now places the south pins at the channel mouths on M3 and M7.
+Neither script was brought up to the specification in this run, so both
+stay listed as misses.
+
+flat-6 (``make -k target-flat-clock TARGETS_WORK=build/targets_s9`` on
+signoff-9's data) read the same flat clock as flat-4 at every corner:
+593.0 / 481.2 / 424.4 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS /
+TT / FF, all PASS.

@@ -23,112 +23,86 @@ database of the run named in each caption. The slice's own picture is
 Every figure names the run that made it; the runs are listed in
 `runs/README.md` with their records. The slice figures come from slice-11
 and its whole sign-off run signoff-5 (slice RTL of commit cc7d401, flow of
-commit bc148b0). The top figures come from top-6 (top RTL of commit 9a13c41)
-after its second ECO round (top-6-eco2) and its sign-off runs: signoff-7
-judged the database of the round's clock balance stage, and signoff-8 the
-final database after the round's last hold stage (flow of commit dbc933d,
-except that the database was made before the slew session's fix of commit
-e1875d4; see runs/top_route.rst). The flat clock figures (flat-3) were
-measured on signoff-7's parasitics. The ECO revision has no measured figures
-yet, so the table has no column for it.
+commit bc148b0). The base figures come from top-6 (top RTL of commit
+9a13c41) after its second ECO round and the swap stage (top-6-swap, flow of
+commit 2be8b40; the database was made before the slew session's fix of
+commit e1875d4, see runs/top_route.rst), signed off by signoff-9, with flat
+runs flat-4, flat-5 and flat-6 on its data. The ECO revision's figures come
+from top-eco-rev-7 (flow of commit ECO_FLOW_COMMIT) and its sign-off run
+signoff-eco-1. The revisions share the slice, so its rows hold for both.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-8 |
-| hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 |
-| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-5, signoff-6a |
-| atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 |
-| slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 |
-| top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-6a |
-| cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 |
-| cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-6a |
-| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 |
-| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 |
-| flat clock insertion from core_clk | 595 ps | 593.1 ps at SS, 481.4 ps at TT, 424.6 ps at FF | flat-3 |
-| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-3 |
-| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster clocks check passed | signoff-5, signoff-8 |
-| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-8 |
-| channels between slices | at most 12 um | 9.99 um | top-6 |
-| slice detailed route | no violation | 0 violations (30.2 min) | slice-11 |
-| top global and detailed route | no overflow or violation | 0 overflow, 0 violations (30.2 min), and 0 after each of the ECO stages of both rounds | top-6, top-6-eco2 |
-| moved memory bus, global and detailed route | no overflow, no violation | 0 overflow (M7 at 3.95%), 0 violations in 23.3 min, on top-6-eco2's final database | top-eco-rev-2 |
-| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, rtl-top-1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 26 and 17 | mutants-4, rtl-top-1 |
-| static IR drop | 1% in a slice, 3% in all | slice VDD 0.569%, VSS 0.620%; cluster ir check passed | signoff-5, signoff-6a |
-| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-8 |
-| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-8 |
+| Target | Specification | Base | Run | ECO revision | Run |
+|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | ECO_SLACK | signoff-eco-1 |
+| flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | ECO_FLAT | ECO_FLAT_RUN |
+| fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | ECO_FABRIC | signoff-eco-1, targets-eco-1 |
+| hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
+| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-9 | same RTL | |
+| atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 | same slice | |
+| slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
+| top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-1 |
+| cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
+| cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
+| cells added or moved by the ECO | at most 12% of the base top's cells | | | ECO_CHANGED | signoff-eco-1 |
+| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 | same slice | |
+| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 | same slice | |
+| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | ECO_INS | ECO_CLOCK_RUN |
+| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | ECO_SKEW | ECO_CLOCK_RUN |
+| register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | ECO_LATENCY | ECO_LATENCY_RUN |
+| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | ECO_CLOCK_SLEW | signoff-eco-1 |
+| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | ECO_ELECTRICAL | signoff-eco-1 |
+| channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
+| detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -7 |
+| moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
+| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 | mutants-4, signoff-9 | same RTL | |
+| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | ECO_IR | signoff-eco-1 |
+| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | ECO_EQUIV | signoff-eco-1 |
+| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | ECO_DRC | signoff-eco-1 |
 
 ## Status
 
-The figures here come from the flow of commit dbc933d (top-6 and both of
-its ECO rounds) and bc148b0 (slice-11); `make signoff` end to end has not
-been run on it, and release 1.0 has not been made.
+The figures come from the flow of commit 2be8b40 for the base (top-6 and
+its ECO rounds, then the swap stage) and bc148b0 for the slice (slice-11),
+and from the flow of commit ECO_FLOW_COMMIT for the ECO revision. Every
+database was built in this working copy's build folder stage by stage;
+`make signoff` end to end from a clean checkout has not been run, and
+release 1.0 has not been made.
 
-The slice is signed off. slice-11 ends in SIGNOFF PASS in a whole run of
-`signoff run signoff/ahc_slice.toml` (signoff-5): setup +10.2 ps and hold
-+8.1 ps at the worst corners, 0 pins over the transition limit, IR drop
-0.569% on VDD and 0.620% on VSS against 1%, DRC and LVS clean. Its clock
-tree share (244.5 ps and 52.9 ps at SS against 230 and 40) is open, while
-the flat limits that the share serves are met.
+The slice is signed off: slice-11 ends in SIGNOFF PASS in a whole run of
+`signoff run signoff/ahc_slice.toml` (signoff-5). Its clock tree share
+(244.5 ps and 52.9 ps at SS against 230 and 40) is open, while the flat
+limits that the share serves are met.
 
-The base revision of the cluster: top-6 went through a second ECO round
-(top-6-eco2, runs/top_route.rst). Its hold sessions now load the fast corner
-alone and read the parasitics before the constraints, as sign-off does, and
-on signoff-6's database such a session read sign-off's -7.8 ps exactly,
-where the earlier three-corner session read +7.1 ps. The round split six
-wide clock nets, routed 102 register clock nets again on M4 to M7, moved
-port buffers to the channel mouths and buffered two long nets, delayed the
-west column node's clock by four buffers, gave the far register
-`mem_rsp_ready` its own clock driver, and repaired hold in func and shift at
-FF. Every detailed route ended with 0 violations, and the final report reads
-setup +24.28 ps with no violation. signoff-7, on the database before the
-last stage, passed electrical (0 pins over, from 6), port skew and every
-other check that reported, and missed shift hold by 1.0 ps at FF and clock
-slew on one pin (66.4 ps); the last stage was written from those two.
-signoff-8, the whole run on the final database (`signoff run
-signoff/ahc_cluster.toml -j 14 --record`, excerpt in
-runs/signoff_8_excerpt.txt), passed every check: slack (setup +24.3 ps at
-SS, hold +7.8 ps in shift and +9.3 ps in func at FF), electrical, clocks
-(slew and port skew), constrained, sdc, exceptions, lvs, rtl, equiv,
-gatesim, mutants, ir, power, macros and the bench checks. drc (665 windows),
-routing, levels and goals passed as well, and the run ends in SIGNOFF PASS
-(29 checks passed; frozen, antenna, rebuilt, faults and record not
-applicable): the base revision of the cluster is signed off, on a database
-built in this working copy's build folder rather than from a clean checkout.
+The base revision of the cluster is signed off. After top-6's second ECO
+round (signoff-8, SIGNOFF PASS), flat timing found setup in func at SS
+6.7 ps short on three paths from `u_memory_return.read_id[7]` to slice 0's
+clock-gate enable (flat-4), which the top's own timing with the slice's
+views reads met. The swap stage (`make top-eco-flat-setup`) moved the 14
+LVT and RVT top cells on the flat paths below +15 ps to SLVT on the routed
+database, without touching a wire. signoff-9, the whole run on the result
+(`signoff run signoff/ahc_cluster.toml -j 8 --record`, excerpt in
+runs/signoff_9_excerpt.txt), ends in SIGNOFF PASS with 29 checks passed:
+setup +24.3 ps at SS, hold +7.8 ps in shift and +9.3 ps in func at FF, no
+pin over the transition limit, clock slew 59.5 ps, drc (665 windows) and
+lvs clean. On its data the four flat timing sessions are met (flat-5: func
+setup +9.9 ps at SS, hold +8.1 ps at FF), and the flat clock is met at
+every corner (flat-6).
 
-The flat clock is met at every corner (flat-3 on signoff-7's parasitics):
-593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS /
-TT / FF against 595 and 100. Flat timing on the same data meets shift at
-SS and hold in func at SS and FF (+5.1 ps at FF), and misses setup in func
-at SS by 7.0 ps on 3 endpoints and hold in shift at FF by 0.2 ps on one
-top-only path that the last hold stage came after (runs/targets.rst).
+ECO_STATUS
 
 Open (runs/, signoff/pending):
 
-- Flat timing has not run on the final database. On the balance stage's
-  database, shift hold at FF missed by 0.2 ps on
-  `u_register_control.read_data[20]` to `u_register_port.csr_rdata[20]`,
-  before the last hold stage.
-- Flat setup in func at SS: -7.0 ps on three paths from
-  `u_memory_return.read_id` at the east end of the spine to slice 0's clock-
-  gate enable (`u_fill_gate.u_icg_clone_2/ENA`), about 700 um, which the
-  top's own timing with the slice's views reads met. The fix is a setup
-  repair of that path in the top against flat timing; not run.
-- The slice's tree share (above).
-- The ECO revision: its stages run from the base's final database (`make
-  top-eco-rev`), now with hold sessions at the fast corner alone after its
-  repair. On top-6-eco2's final database its pins stage moved the bus with 0
-  overflow and its detailed route ended with 0 violations (top-eco-rev-2);
-  the run was stopped in the repair session to give the machine to sign-off,
-  so the revision is not finished or signed off. The hand-off views, the top
-  pin files and `make signoff` (which includes the ECO revision, its sign-
-  off and the hand-off) have not run on this commit.
+- The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
+- The project's pin and routing-layer target scripts fail on both levels'
+  final databases (targets-6): they still hold the earlier south-pin rule
+  (M7 within 60 um of the west column) and the top's power layers without
+  the spine's M5 straps, where the design specification's "Top pins" now
+  places the south pins at the channel mouths, and its "Routing layers and
+  power" does not list the spine's M5 straps. Script and specification
+  have not been brought together.
+- `make signoff` from a clean checkout and release 1.0 have not been run.
 - The design review's open rows (doc/design_review.rst).
-
-### Earlier status
-
-slice-10 and the older tops (drt-2, signoff-2, flat-1) are described in
-runs/; their figures are superseded by the table above.
 
 ## Documents
 
@@ -161,9 +135,11 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make slice-early-views` | the slice's LEF and Liberty from its clock-tree database, for a top that starts before the slice is routed |
 | `make slice-clock-levels`, `make slice-layout-view` | the slice's clock tree by level, and the layout picture above |
 | `make router-block-case router-block-selftest` | a small global route over a block abstract, which must leave M7 open over the block; the self-test uses the abstract as written and must fail |
-| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance` and `top-eco-final-hold` after its two timing sessions |
+| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance`, `top-eco-final-hold` and `top-eco-flat-setup` (the committed SLVT swap list, `flow/top/flat_setup_base.txt`) after its two timing sessions |
 | `make top-layout-view` | the top's picture above, from its final database |
-| `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco` |
+| `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco`: stages `top-eco-rev-pins`, `-pins-route`, `-extract`, `-repair`, `-hold`, `-route`, `-flat-setup`, `-electrical`, `-ports`, `-last-electrical` and `-final` |
+| `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells, written as the swap list that `top-eco-flat-setup` reads |
+| `make targets-eco` | the ECO's fabric budget check, flat clock, flat timing and register latency against the base |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |
 | `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs, the project's own checks and the hand-off, outside continuous integration |
 | `make targets` | the project's own checks of the targets that sign-off doesn't measure |

@@ -89,3 +89,13 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | flat-3 | both levels | 9a13c41 | flat clock and flat timing on signoff-7's and signoff-5's parasitics: 593.1 / 481.4 / 424.6 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS / TT / FF, all met; flat func setup at SS -7.0 ps on 3 endpoints, flat shift hold at FF -0.2 ps on 1 | -7.0 func SS flat | -10.0 func SS flat | -0.2 shift FF flat | | | | | targets.rst |
 | top-eco-rev-2 | top ECO revision | 9a13c41 (flow dbc933d) | the ECO revision's stages from top-6-eco2's final database: bus pins moved to the north edge with 0 overflow, their detailed route 0 violations (23.3 min); stopped during the repair | | | | 0 | 0 | | | top_route.rst |
 | signoff-8 | cluster | 9a13c41 | whole sign-off run of top-6-eco2's final database, with --record: SIGNOFF PASS | +24.3 (SS) | | +7.8 shift FF | | pass | | | top_route.rst, signoff_8_excerpt.txt |
+| flat-4 | both levels | 9a13c41 | flat clock and the first flat timing session on signoff-8's and signoff-5's parasitics: 593.0 / 481.2 / 424.4 ps insertion and 93.3 / 85.8 / 84.8 ps skew, met; func SS setup -6.7 ps on 3 endpoints (the other sessions not run) | -6.7 func SS flat | | +30.3 func SS flat | | | | | targets.rst, top_route.rst |
+| top-6-swap | top | 9a13c41 (flow 2be8b40) | 14 LVT and RVT top cells on flat setup paths below +15 ps moved to SLVT on the routed database; final and GDS | +24.28 final report | 0.0 | | 0 | 0 | | | top_route.rst |
+| signoff-9 | cluster | 9a13c41 (flow 2be8b40) | whole sign-off run of top-6-swap's database, with --record: SIGNOFF PASS | +24.3 (SS) | | +7.8 shift FF | | pass | 54,931 synth | 12,452 | top_route.rst, signoff_9_excerpt.txt |
+| flat-5 | both levels | 9a13c41 (flow 2be8b40) | the four flat timing sessions on signoff-9's and signoff-5's parasitics: all met | +9.9 func SS flat | 0.0 | +8.1 FF flat | | | | | targets.rst |
+| top-eco-rev-3 | top ECO revision | 9a13c41 (flow 2be8b40) | repair on the extracted SPEF, hold at FF, detailed route (20.5 min, 0 violations), swap, final: 421 setup endpoints on the moved outputs; frozen passed, 5.794% of cells changed | -312.07 final report | -42.39 | | 0 | 0 | | | top_route.rst |
+| top-eco-rev-4 | top ECO revision | 9a13c41 (flow 44a933a) | the outputs' east-bound chains taken apart, repair on placement estimates, hold at FF, detailed route (27.3 min, 0 violations), final: 16 pins over 320 ps | -0.93 final report | -0.001 | | 0 | 0 | | | top_route.rst |
+| top-eco-rev-5 | top ECO revision | 9a13c41 (flow 2fb0092) | both swap lists, slew session, detailed route (20.8 min, 0 violations), final: 6 pins over 320 ps | +44.70 final report | 0.0 | | 0 | 0 | | | top_route.rst |
+| top-eco-rev-6 | top ECO revision | 9a13c41 (flow 2fb0092) | north port stage (577 BUFx12f drivers, 8 input nets on M4 to M7), detailed route (15.3 min, 0 violations), final: 8 pins over 320 ps before the north output buffers | +44.70 final report | 0.0 | | 0 | 0 | | | top_route.rst |
+| targets-6 | both levels | 9a13c41 (flow 2be8b40) | utilization, SLVT, channels, pins, routing layers and IR drop on the final slice and base: IR drop top 0.433% / 0.415%, slice 0.638% / 0.631%; pins and the top's routing layers fail as before | | | | | | | | targets.rst |
+| flat-6 | both levels | 9a13c41 (flow 2be8b40) | flat clock on signoff-9's and signoff-5's parasitics: 593.0 / 481.2 / 424.4 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS / TT / FF, met | | | | | | | | targets.rst |
