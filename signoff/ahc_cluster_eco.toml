@@ -51,11 +51,13 @@ except = [
   "output*",                   # placement: the memory-side output buffers, under the north pins
   "place*",                    # placement: placement repair buffers in the memory-side port chains
   "_*",                        # placement: unnamed gates and tie cells, moved with the bus or after resizing
+  "load_slew*",                # placement: slew buffers of the base that the slew session sizes up and legalization moves
 ]
 reason = """The memory-side bus moves from the east edge to the eastern 40% of the north edge, so its pins \
 change shape and edge (mem_*), and the buffers between each pin and its register (hold*, input*, output*, \
 place*, and the tie cells of the constant address bits) move under the new pins. Timing repair resizes \
-unnamed gates (_*), and legalization moves a resized gate that no longer fits its place. The specification \
+unnamed gates (_*), and legalization moves a resized gate that no longer fits its place; the slew \
+session sizes up drivers of slow nets, among them the base's slew buffers (load_slew*), which move the same way. The specification \
 allows 12% of the top's cells to be added or moved, which the goal eco_changed_cells_pct holds. Registers \
 keep their names and places, and the slices, the clock tree and every other pin are not excepted. mem_* \
 also covers those ports in the ports and logic items, whose function equiv and rtl still compare."""
