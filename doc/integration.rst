@@ -240,9 +240,11 @@ File                                       Written by                      From
 top files. It fails unless the base has every bus pin on the east edge, the
 ECO revision every bus pin on the north edge east of 0.6 of the die width,
 and the names follow in the same sequence from the start of each edge, so
-the base's southernmost bus pin is the ECO revision's westernmost. Only the
-slice file exists on this commit, because neither top revision has a final
-database, so the check fails until both top files are written.
+the base's southernmost bus pin is the ECO revision's westernmost. All
+three files are written from the final databases (the base after the swap
+stage, the ECO revision of top-eco-rev-7), and the check passes on them:
+1,157 bus pins, the ECO's on the north edge from x = 484.93 um, in the
+base's order.
 
 Hand-off views
 --------------
@@ -272,8 +274,11 @@ File (``NAME`` is the level's design)    Contents
 The top's netlist holds the slices as ``ahc_slice`` instances and its SPEF
 covers the top's own nets, so you read the slice's views under each
 instance. The top's timing models come from ``func``. The frozen slice's
-views serve both revisions. No run of ``make handoff`` is recorded on this
-commit.
+views serve both revisions. The three levels' views were written by
+``make handoff-slice``, ``make handoff-base`` and ``make handoff-eco`` run
+one after another on the final databases (handoff-1); the combined ``make
+handoff`` target, which runs the same three and the pin-order check, was
+not run as one command.
 
 Sign-off status
 ---------------
@@ -285,11 +290,16 @@ slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps a
                 hold +8.1 ps at the worst corners, 0 pins over the 320 ps transition
                 limit, IR drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and
                 LVS pass
-base top        signoff-8 on top-6's final database after its second ECO round:
-                SIGNOFF PASS (signoff-8)
-ECO revision    not built on the final base; see README.md Status
+base top        top-6 after its second ECO round and the swap stage: SIGNOFF PASS
+                (signoff-9), setup +24.3 ps, hold +7.8 ps; flat timing met in func
+                and shift at SS and FF (flat-5), flat clock met (flat-6)
+ECO revision    built (top-eco-rev-7) and not signed off: signoff-eco-1 was killed
+                for memory before drc and reported two misses, shift hold -14.6 ps
+                at FF on one register-port input and clock slew 62.6 ps at TT on one
+                register; its flat clock misses 595 ps by 1.0 ps at SS; see
+                README.md Status
 ==============  ======================================================================
 
 The slice's clock share, which sign-off does not judge, stays open (see
-"Clocks"). Until both revisions are signed off, treat every top figure
-in these notes as an estimate from the run that names it.
+"Clocks"). Treat every ECO revision figure in these notes as an estimate
+from the run that names it until that revision is signed off.

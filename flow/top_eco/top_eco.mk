@@ -32,6 +32,10 @@ TOP_ECO_PORTS_GRT = $(TOP_ECO_WORK)/5_ports_grt.odb
 TOP_ECO_PORTS_ROUTE = $(TOP_ECO_WORK)/5_ports_route.odb
 TOP_ECO_PORTS_SPEF = $(TOP_ECO_REPORTS)/5_ports_route.spef
 TOP_ECO_LAST_GRT = $(TOP_ECO_WORK)/5_last_electrical_grt.odb
+TOP_ECO_LAST_ROUTE = $(TOP_ECO_WORK)/5_last_electrical_route.odb
+TOP_ECO_LAST_SPEF = $(TOP_ECO_REPORTS)/5_last_electrical_route.spef
+TOP_ECO_FINAL_HOLD_FUNC = $(TOP_ECO_WORK)/5_final_hold_func.odb
+TOP_ECO_FINAL_HOLD_GRT = $(TOP_ECO_WORK)/5_final_hold_grt.odb
 
 TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
 # Detailed routes run at the base top's fixed route thread count
@@ -49,11 +53,11 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
 
 .PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
-  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-electrical top-eco-rev-ports top-eco-rev-last-electrical top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
+  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-electrical top-eco-rev-ports top-eco-rev-last-electrical top-eco-rev-final-hold top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
 
 # Every stage in order, from the base's routed database
 top-eco-rev:
-	for stage in pins pins-route extract repair hold route flat-setup electrical ports last-electrical final; do \
+	for stage in pins pins-route extract repair hold route flat-setup electrical ports last-electrical final-hold final; do \
 	  $(MAKE) --no-print-directory top-eco-rev-$$stage || exit 1; \
 	done
 
@@ -150,9 +154,7 @@ top-eco-rev-ports:
 # The slew session again on the extracted route of the port stage, whose
 # BUFx12f drivers load the nets before them more (top-eco-rev-6's final
 # report: 8 pins over 320 ps, up to 371.6 ps at an output buffer's input),
-# then the detailed route into the stock flow's routed database, whose
-# later stages read the constraints through 5_route.sdc (the ECO
-# constraints with the built tree)
+# then its detailed route
 top-eco-rev-last-electrical:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_ECO_PORTS_ROUTE) \
 	  EXTRACT_OUTPUT=$(TOP_ECO_PORTS_SPEF) $(TOP_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/ports_extract.log
@@ -160,13 +162,37 @@ top-eco-rev-last-electrical:
 	  TOP_ELECTRICAL_INPUT=$(TOP_ECO_PORTS_ROUTE) TOP_HOLD_SPEF=$(TOP_ECO_PORTS_SPEF) TOP_ELECTRICAL_OUTPUT=$(TOP_ECO_LAST_GRT) \
 	  TOP_ECO_REPORTS=$(TOP_ECO_REPORTS)/last_electrical MACRO_ROWS_HALO_Y=$(TOP_ROWS_HALO_Y) \
 	  $(TOP_ECO_OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/last_electrical.log
-	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_REPORTS)/last_electrical_route_pins.txt
-	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_LAST_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_LAST_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_LAST_ROUTE) \
 	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/last_electrical_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/last_electrical_route.log \
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/last_electrical_route_pins.txt \
 	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
-	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-last-electrical' \
+
+# Hold again at the fast corner alone, in func and then in shift, on the
+# extracted route of the slew sessions, which moved port buffers to the
+# channel mouths and sized up drivers after the first hold sessions
+# (signoff-eco-1 on top-eco-rev-7: shift hold -14.6 ps at FF and -5.3 ps at
+# TT on csr_addr[2] to u_register_port.command_address[0]). Then the detailed
+# route into the stock flow's routed database, whose later stages read the
+# constraints through 5_route.sdc (the ECO constraints with the built tree).
+top-eco-rev-final-hold:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_ECO_LAST_ROUTE) \
+	  EXTRACT_OUTPUT=$(TOP_ECO_LAST_SPEF) $(TOP_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/final_hold_extract.log
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) TOP_SDC=$(TOP_ECO_SDC) \
+	  TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_ECO_LAST_ROUTE) TOP_HOLD_SPEF=$(TOP_ECO_LAST_SPEF) \
+	  TOP_HOLD_OUTPUT=$(TOP_ECO_FINAL_HOLD_FUNC) TOP_ECO_REPORTS=$(TOP_ECO_REPORTS)/final_hold \
+	  $(TOP_ECO_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/final_hold_func.log
+	set -o pipefail; env $(TOP_ECO_ENV) TOP_ECO_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) TOP_SDC=$(TOP_ECO_SDC) \
+	  TOP_HOLD_MODE=shift TOP_HOLD_ROUTE=1 TOP_HOLD_INPUT=$(TOP_ECO_FINAL_HOLD_FUNC) TOP_HOLD_SPEF=$(TOP_ECO_LAST_SPEF) \
+	  TOP_HOLD_OUTPUT=$(TOP_ECO_FINAL_HOLD_GRT) TOP_ECO_REPORTS=$(TOP_ECO_REPORTS)/final_hold \
+	  $(TOP_ECO_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/final_hold_shift.log
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_REPORTS)/final_hold_route_pins.txt
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_FINAL_HOLD_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/final_hold_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/final_hold_route.log \
+	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/final_hold_route_pins.txt \
+	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
+	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-final-hold' \
 	  'set ::clock_tree_built 1' 'source $(TOP_ECO_SDC)' > $(TOP_ECO_RESULTS)/5_route.sdc
 
 # Final report, supply connections and the GDS merged with the slice's

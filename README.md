@@ -28,7 +28,7 @@ commit bc148b0). The base figures come from top-6 (top RTL of commit
 commit 2be8b40; the database was made before the slew session's fix of
 commit e1875d4, see runs/top_route.rst), signed off by signoff-9, with flat
 runs flat-4, flat-5 and flat-6 on its data. The ECO revision's figures come
-from top-eco-rev-7 (flow of commit ECO_FLOW_COMMIT) and its sign-off run
+from top-eco-rev-7 (flow of commit 7ff5b54) and its sign-off run
 signoff-eco-1. The revisions share the slice, so its rows hold for both.
 
 | Target | Specification | Base | Run | ECO revision | Run |
@@ -64,7 +64,7 @@ signoff-eco-1. The revisions share the slice, so its rows hold for both.
 
 The figures come from the flow of commit 2be8b40 for the base (top-6 and
 its ECO rounds, then the swap stage) and bc148b0 for the slice (slice-11),
-and from the flow of commit ECO_FLOW_COMMIT for the ECO revision. Every
+and from the flow of commit 7ff5b54 for the ECO revision. Every
 database was built in this working copy's build folder stage by stage;
 `make signoff` end to end from a clean checkout has not been run, and
 release 1.0 has not been made.

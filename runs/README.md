@@ -99,3 +99,6 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | top-eco-rev-6 | top ECO revision | 9a13c41 (flow 2fb0092) | north port stage (577 BUFx12f drivers, 8 input nets on M4 to M7), detailed route (15.3 min, 0 violations), final: 8 pins over 320 ps before the north output buffers | +44.70 final report | 0.0 | | 0 | 0 | | | top_route.rst |
 | targets-6 | both levels | 9a13c41 (flow 2be8b40) | utilization, SLVT, channels, pins, routing layers and IR drop on the final slice and base: IR drop top 0.433% / 0.415%, slice 0.638% / 0.631%; pins and the top's routing layers fail as before | | | | | | | | targets.rst |
 | flat-6 | both levels | 9a13c41 (flow 2be8b40) | flat clock on signoff-9's and signoff-5's parasitics: 593.0 / 481.2 / 424.4 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS / TT / FF, met | | | | | | | | targets.rst |
+| top-eco-rev-7 | top ECO revision | 9a13c41 (flow 7ff5b54) | the slew session again after the port stage (21 drivers sized up), detailed route (14.8 min, 0 violations), final: no slew, capacitance or fanout violation; pin-order check and fabric budget check pass | +44.70 final report | 0.0 | | 0 | 0 | | | top_route.rst |
+| handoff-1 | slice, base, ECO | 9a13c41 (flow 7ff5b54) | `make handoff-slice`, `make handoff-base` (after the swap stage) and `make handoff-eco` (top-eco-rev-7): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, pin-order files; pin-order check passes | | | | | | | | README.md, doc/integration.rst |
+| signoff-eco-1 | cluster ECO revision | 9a13c41 (flow 7ff5b54) | whole sign-off run of top-eco-rev-7, killed for memory 26 min in, before drc: frozen, electrical, lvs, equiv and rtl pass; shift hold -14.6 ps FF on one endpoint, clock slew 62.6 ps TT on one pin | +44.7 (SS) | | -14.6 shift FF | | not reported | | | top_route.rst, signoff_eco_1_excerpt.txt |
