@@ -67,6 +67,14 @@ misses its own share (244.5 ps and 52.9 ps at SS), which stays open in
 ``signoff/pending`` as ``slice_clock_tree``; the flat limits it serves are
 met.
 
+The ECO revision must keep every register's clock arrival within 5 ps of
+the base's. Its database of top-eco-rev-7 does not: the flat arrivals
+moved by up to 20.1 ps at SS (15.4 ps at TT, 12.6 ps at FF), and its flat
+insertion at SS is 596.0 ps (eco-flat-1), because its routes changed clock
+wires at the east tap. Until that is closed, a chip built on the ECO
+revision must time the port paths with the ECO's own views, not the
+base's.
+
 ``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``, and can come from
 any source. Its domain holds only the four-phase handshake and its
 synchronizers, and in ``shift`` the test clock multiplexer clocks it from

@@ -539,3 +539,52 @@ flat-6 (``make -k target-flat-clock TARGETS_WORK=build/targets_s9`` on
 signoff-9's data) read the same flat clock as flat-4 at every corner:
 593.0 / 481.2 / 424.4 ps insertion and 93.3 / 85.8 / 84.8 ps skew at SS /
 TT / FF, all PASS.
+
+eco-flat-1: the ECO revision's flat runs
+----------------------------------------
+
+The commands of ``target-eco-latency``, ``target-eco-flat-clock`` and
+``target-eco-flat-timing`` (the same scripts, inputs and settings, run from
+a shell loop, two sessions at a time from the ECO's side on, under
+``build/targets_eco1``) on signoff-eco-1's netlist and parasitics of
+top-eco-rev-7, signoff-9's of the base and signoff-5's of the slice. The
+ECO's flat clock figures come from the arrival sessions, which run the flat
+clock script with the same inputs as ``target-eco-flat-clock`` and judge the
+same limits.
+
+==================  ==========================================================  =======
+Session             Result                                                      Verdict
+==================  ==========================================================  =======
+flat clock, SS      insertion 596.0 ps against 595, skew 95.0 ps                FAIL
+flat clock, TT      insertion 484.7 ps, skew 87.9 ps                            PASS
+flat clock, FF      insertion 427.3 ps, skew 86.4 ps                            PASS
+timing func SS      setup +9.9 ps, hold +25.4 ps                                PASS
+timing shift SS     setup +83.9 ps, hold +25.4 ps                               PASS
+timing func FF      hold +2.1 ps                                                PASS
+timing shift FF     hold +2.1 ps                                                PASS
+latency, SS         largest change -20.14 ps against 5 ps, 5,253 registers     FAIL
+                    beyond it
+latency, TT         largest change -15.38 ps, 4,398 registers beyond 5 ps       FAIL
+latency, FF         largest change -12.57 ps, 2,710 registers beyond 5 ps       FAIL
+==================  ==========================================================  =======
+
+The latest register at SS is a slice 6 register at 596.0 ps (592.1 ps in
+the base): slice 6's clock pin is reached about 4 ps later. The largest
+latency change is ``g_column[3].u_node.out_beat[135]``, 20.1 ps earlier;
+the column 2 north FIFO's registers are about 8 ps later. No clock cell was
+added, removed, resized or moved (frozen passed its clock-tree item), so the
+change lies in the clock wires. A scratch comparison of the two sign-off SS
+SPEFs (a Python script run by hand, not committed) found the east tap's
+nets lighter in the ECO: ``clknet_1_0_0_clock_trunk_tap3_1_net`` 12.1 fF
+less of 26.4 fF, ``clknet_0_clock_trunk_tap3_1_net`` 5.7 fF less of 15.8
+fF, ``clknet_0_clock_trunk_tap3_1_net_regs`` 4.8 fF less of 25.7 fF. The
+detailed router's ECO passes rip up and reroute neighbouring wires, clock
+nets among them, and the bus that left the east end of the spine took its
+coupling with it; which of the revision's routes changed these nets was not
+traced. Holding the clock wires through the revision's routes (a
+held-net route, or clock nets made special before each detailed route) is
+the fix to try; it was not tried in this session.
+
+``make target-eco-fabric-budget TARGETS_WORK=build/targets_eco1`` passed
+on top-eco-rev-7's netlist: the ECO's constraints set at least 625.0 ps on
+all 388 fabric inputs and 196 fabric outputs in func.

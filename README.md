@@ -33,9 +33,9 @@ signoff-eco-1. The revisions share the slice, so its rows hold for both.
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | ECO_SLACK | signoff-eco-1 |
-| flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | ECO_FLAT | ECO_FLAT_RUN |
-| fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | ECO_FABRIC | signoff-eco-1, targets-eco-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.7 ps (func, SS), +83.9 ps (shift, SS); hold +2.1 ps (func, FF); shift hold -14.6 ps at FF and -5.3 ps at TT on one endpoint (MISSED) | signoff-eco-1 |
+| flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.9 ps (shift, SS); hold +25.4 ps at SS, +2.1 ps at FF | eco-flat-1 |
+| fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-1, eco-flat-1 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-9 | same RTL | |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 | same slice | |
@@ -46,19 +46,19 @@ signoff-eco-1. The revisions share the slice, so its rows hold for both.
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | ECO_CHANGED | signoff-eco-1 |
 | clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 | same slice | |
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 | same slice | |
-| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | ECO_INS | ECO_CLOCK_RUN |
-| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | ECO_SKEW | ECO_CLOCK_RUN |
-| register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | ECO_LATENCY | ECO_LATENCY_RUN |
-| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | ECO_CLOCK_SLEW | signoff-eco-1 |
-| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | ECO_ELECTRICAL | signoff-eco-1 |
+| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 596.0 ps at SS (MISSED by 1.0 ps), 484.7 ps at TT, 427.3 ps at FF | eco-flat-1 |
+| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 95.0 ps at SS, 87.9 ps at TT, 86.4 ps at FF | eco-flat-1 |
+| register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | MISSED: up to -20.1 ps at SS, -15.4 ps at TT, -12.6 ps at FF; 5,253 registers beyond 5 ps at SS | eco-flat-1 |
+| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | 62.6 ps on one register (MISSED) | signoff-eco-1 |
+| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-1 |
 | channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -7 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 | mutants-4, signoff-9 | same RTL | |
-| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | ECO_IR | signoff-eco-1 |
-| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | ECO_EQUIV | signoff-eco-1 |
-| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | ECO_DRC | signoff-eco-1 |
+| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | ECO_IR | signoff-eco-1b |
+| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-1 |
+| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | lvs pass; drc not reported (run killed before it) | signoff-eco-1 |
 
 ## Status
 
@@ -89,7 +89,29 @@ lvs clean. On its data the four flat timing sessions are met (flat-5: func
 setup +9.9 ps at SS, hold +8.1 ps at FF), and the flat clock is met at
 every corner (flat-6).
 
-ECO_STATUS
+The ECO revision is built and not signed off. Its stages run from the
+base's final database (`make top-eco-rev`, runs/top_route.rst): the bus
+moves to the north edge (0 overflow, 0 detailed-route violations), the
+base's east-bound output chains are taken apart and the repair runs on
+placement estimates, hold is repaired at FF, both swap lists are applied,
+and slew sessions and a north port stage bring every pin under 320 ps.
+top-eco-rev-7's final report reads setup +44.70 ps with no violation, the
+pin-order check passes (1,157 bus pins in the base's order), and the fabric
+budget check passes (625 ps in the ECO's constraints; the locked 475/500 ps
+entry binds in sign-off's `sdc` check, as `signoff/ahc_cluster_eco.toml`
+notes). signoff-eco-1 (`signoff run signoff/ahc_cluster_eco.toml -j 13
+--record`) was killed by the kernel for memory 26 min in, before drc,
+because two flat sessions ran beside it; it had passed frozen (within the
+except list, 8 of 8 items), electrical, lvs, equiv, rtl and the function
+checks, and missed two items: shift hold -14.6 ps at FF on
+`csr_addr[2]` to `u_register_port.command_address[0]`, and clock slew
+62.6 ps at TT on `u_register_control.reg_wdata[9]`. Its flat runs
+(eco-flat-1) meet flat timing in both modes at SS and FF, and miss the flat
+clock insertion at SS by 1.0 ps (596.0 ps) and the latency freeze: register
+arrivals moved by up to 20.1 ps against the specification's 5 ps, because
+the revision's detailed routes rerouted clock wires at the east tap (12.1
+fF less on one tap net). A final hold stage (`make
+top-eco-rev-final-hold`) is written for the hold miss and has not run.
 
 Open (runs/, signoff/pending):
 
@@ -101,6 +123,11 @@ Open (runs/, signoff/pending):
   places the south pins at the channel mouths, and its "Routing layers and
   power" does not list the spine's M5 straps. Script and specification
   have not been brought together.
+- The ECO revision: sign-off to the end (drc, routing, ir, levels,
+  goals), shift hold and clock slew on one pin each, the flat clock
+  insertion at SS (596.0 ps against 595) and the clock latency freeze
+  (20.1 ps against 5 ps), which needs the clock wires held through the
+  revision's routes.
 - `make signoff` from a clean checkout and release 1.0 have not been run.
 - The design review's open rows (doc/design_review.rst).
 

@@ -102,3 +102,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | top-eco-rev-7 | top ECO revision | 9a13c41 (flow 7ff5b54) | the slew session again after the port stage (21 drivers sized up), detailed route (14.8 min, 0 violations), final: no slew, capacitance or fanout violation; pin-order check and fabric budget check pass | +44.70 final report | 0.0 | | 0 | 0 | | | top_route.rst |
 | handoff-1 | slice, base, ECO | 9a13c41 (flow 7ff5b54) | `make handoff-slice`, `make handoff-base` (after the swap stage) and `make handoff-eco` (top-eco-rev-7): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, pin-order files; pin-order check passes | | | | | | | | README.md, doc/integration.rst |
 | signoff-eco-1 | cluster ECO revision | 9a13c41 (flow 7ff5b54) | whole sign-off run of top-eco-rev-7, killed for memory 26 min in, before drc: frozen, electrical, lvs, equiv and rtl pass; shift hold -14.6 ps FF on one endpoint, clock slew 62.6 ps TT on one pin | +44.7 (SS) | | -14.6 shift FF | | not reported | | | top_route.rst, signoff_eco_1_excerpt.txt |
+| eco-flat-1 | both levels, ECO revision | 9a13c41 (flow 7ff5b54) | the ECO's flat timing (met in all four sessions), flat clock (SS insertion 596.0 ps against 595) and latency against the base (up to -20.1 ps against 5 ps) on signoff-eco-1's parasitics; fabric budget check passes | +9.9 func SS flat | | +2.1 FF flat | | | | | targets.rst |
