@@ -43,7 +43,7 @@ signoff-eco-1. The revisions share the slice, so its rows hold for both.
 | top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-1 |
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
-| cells added or moved by the ECO | at most 12% of the base top's cells | | | ECO_CHANGED | signoff-eco-1 |
+| cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.23% (724 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-1b |
 | clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 | same slice | |
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 | same slice | |
 | flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 596.0 ps at SS (MISSED by 1.0 ps), 484.7 ps at TT, 427.3 ps at FF | eco-flat-1 |
@@ -56,7 +56,7 @@ signoff-eco-1. The revisions share the slice, so its rows hold for both.
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 | mutants-4, signoff-9 | same RTL | |
-| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | ECO_IR | signoff-eco-1b |
+| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-1b |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-1 |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | lvs pass; drc not reported (run killed before it) | signoff-eco-1 |
 
@@ -103,7 +103,9 @@ notes). signoff-eco-1 (`signoff run signoff/ahc_cluster_eco.toml -j 13
 --record`) was killed by the kernel for memory 26 min in, before drc,
 because two flat sessions ran beside it; it had passed frozen (within the
 except list, 8 of 8 items), electrical, lvs, equiv, rtl and the function
-checks, and missed two items: shift hold -14.6 ps at FF on
+checks, and a partial run afterwards (signoff-eco-1b, `--only
+routing,ir,placement,frozen,goals`) passed routing, ir (0.495%) and frozen
+and read 5.23% of the base's cells added or moved against 12%; it and missed two items: shift hold -14.6 ps at FF on
 `csr_addr[2]` to `u_register_port.command_address[0]`, and clock slew
 62.6 ps at TT on `u_register_control.reg_wdata[9]`. Its flat runs
 (eco-flat-1) meet flat timing in both modes at SS and FF, and miss the flat
@@ -128,6 +130,8 @@ Open (runs/, signoff/pending):
   insertion at SS (596.0 ps against 595) and the clock latency freeze
   (20.1 ps against 5 ps), which needs the clock wires held through the
   revision's routes.
+- doc/spec.rst and doc/interface.rst have not been read through against
+  the final databases of both revisions in full.
 - `make signoff` from a clean checkout and release 1.0 have not been run.
 - The design review's open rows (doc/design_review.rst).
 
