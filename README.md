@@ -105,28 +105,29 @@ because two flat sessions ran beside it; it had passed frozen (within the
 except list, 8 of 8 items), electrical, lvs, equiv, rtl and the function
 checks, and a partial run afterwards (signoff-eco-1b, `--only
 routing,ir,placement,frozen,goals`) passed routing, ir (0.495%) and frozen
-and read 5.23% of the base's cells added or moved against 12%; it and missed two items: shift hold -14.6 ps at FF on
+and read 5.23% of the base's cells added or moved against 12%. signoff-eco-1
+missed two items: shift hold -14.6 ps at FF on
 `csr_addr[2]` to `u_register_port.command_address[0]`, and clock slew
 62.6 ps at TT on `u_register_control.reg_wdata[9]`. Its flat runs
 (eco-flat-1) meet flat timing in both modes at SS and FF, and miss the flat
 clock insertion at SS by 1.0 ps (596.0 ps) and the latency freeze: register
-arrivals moved by up to 20.1 ps against the specification's 5 ps, because
-the revision's detailed routes rerouted clock wires at the east tap (12.1
-fF less on one tap net). A final hold stage (`make
+arrivals moved by up to 20.1 ps against the specification's 5 ps, with the
+clock wires at the east tap changed by the revision's routes (12.1 fF less
+on one tap net in sign-off's extraction; which route changed them was not
+traced). A final hold stage (`make
 top-eco-rev-final-hold`) is written for the hold miss and has not run.
 
 Open (runs/, signoff/pending):
 
 - The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
-- The project's pin and routing-layer target scripts fail on both levels'
-  final databases (targets-6): they still hold the earlier south-pin rule
+- The project's pin target script fails on both levels' final databases,
+  and its routing-layer script on the top's (targets-6): they still hold the earlier south-pin rule
   (M7 within 60 um of the west column) and the top's power layers without
   the spine's M5 straps, where the design specification's "Top pins" now
   places the south pins at the channel mouths, and its "Routing layers and
   power" does not list the spine's M5 straps. Script and specification
   have not been brought together.
-- The ECO revision: sign-off to the end (drc, routing, ir, levels,
-  goals), shift hold and clock slew on one pin each, the flat clock
+- The ECO revision: a whole sign-off run (drc and levels have not run), shift hold and clock slew on one pin each, the flat clock
   insertion at SS (596.0 ps against 595) and the clock latency freeze
   (20.1 ps against 5 ps), which needs the clock wires held through the
   revision's routes.
