@@ -115,7 +115,10 @@ arrivals moved by up to 20.1 ps against the specification's 5 ps, with the
 clock wires at the east tap changed by the revision's routes (12.1 fF less
 on one tap net in sign-off's extraction; which route changed them was not
 traced). A final hold stage (`make
-top-eco-rev-final-hold`) is written for the hold miss and has not run.
+top-eco-rev-final-hold`) repairs the hold miss: on top-eco-rev-7's route
+(top-eco-rev-8, in `build/top_eco2`) its FF sessions read sign-off's
+-14.6 ps and left +10.0 ps, and the final report reads setup +44.67 ps
+with no violation; no sign-off run has judged that database.
 
 Open (runs/, signoff/pending):
 

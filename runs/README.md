@@ -104,3 +104,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | signoff-eco-1 | cluster ECO revision | 9a13c41 (flow 7ff5b54) | whole sign-off run of top-eco-rev-7, killed for memory 26 min in, before drc: frozen, electrical, lvs, equiv and rtl pass; shift hold -14.6 ps FF on one endpoint, clock slew 62.6 ps TT on one pin | +44.7 (SS) | | -14.6 shift FF | | not reported | | | top_route.rst, signoff_eco_1_excerpt.txt |
 | eco-flat-1 | both levels, ECO revision | 9a13c41 (flow 7ff5b54) | the ECO's flat timing (met in all four sessions), flat clock (SS insertion 596.0 ps against 595) and latency against the base (up to -20.1 ps against 5 ps) on signoff-eco-1's parasitics; fabric budget check passes | +9.9 func SS flat | | +2.1 FF flat | | | | | targets.rst |
 | signoff-eco-1b | cluster ECO revision | 9a13c41 (flow 7ff5b54) | partial sign-off run (routing, ir, placement, frozen, goals) of top-eco-rev-7: routing, ir (0.495%) and frozen pass; 5.23% of cells added or moved | | | | | | | | top_route.rst |
+| top-eco-rev-8 | top ECO revision | 9a13c41 (flow of this row's commit) | final hold stage on top-eco-rev-7's route (func +2.1 to +10.0 ps, shift -14.6 to +10.0 ps at FF, 23 buffers), detailed route (14.9 min, 0 violations), final; in build/top_eco2, not signed off | +44.67 final report | 0.0 | +10.0 in the FF sessions | 0 | 0 | | | top_route.rst |
