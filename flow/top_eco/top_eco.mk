@@ -36,6 +36,9 @@ TOP_ECO_LAST_ROUTE = $(TOP_ECO_WORK)/5_last_electrical_route.odb
 TOP_ECO_LAST_SPEF = $(TOP_ECO_REPORTS)/5_last_electrical_route.spef
 TOP_ECO_FINAL_HOLD_FUNC = $(TOP_ECO_WORK)/5_final_hold_func.odb
 TOP_ECO_FINAL_HOLD_GRT = $(TOP_ECO_WORK)/5_final_hold_grt.odb
+TOP_ECO_FINAL_HOLD_ROUTE = $(TOP_ECO_WORK)/5_final_hold_route.odb
+TOP_ECO_KEEPOUT = $(TOP_ECO_WORK)/5_keepout.odb
+TOP_ECO_KEEPOUT_ROUTE = $(TOP_ECO_WORK)/5_keepout_route.odb
 
 TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
 # Detailed routes run at the base top's fixed route thread count
@@ -53,11 +56,11 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
 
 .PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
-  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-electrical top-eco-rev-ports top-eco-rev-last-electrical top-eco-rev-final-hold top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
+  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-electrical top-eco-rev-ports top-eco-rev-last-electrical top-eco-rev-final-hold top-eco-rev-clock-neighbours top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
 
 # Every stage in order, from the base's routed database
 top-eco-rev:
-	for stage in pins pins-route extract repair hold route flat-setup electrical ports last-electrical final-hold final; do \
+	for stage in pins pins-route extract repair hold route flat-setup electrical ports last-electrical final-hold clock-neighbours final; do \
 	  $(MAKE) --no-print-directory top-eco-rev-$$stage || exit 1; \
 	done
 
@@ -173,8 +176,7 @@ top-eco-rev-last-electrical:
 # channel mouths and sized up drivers after the first hold sessions
 # (signoff-eco-1 on top-eco-rev-7: shift hold -14.6 ps at FF and -5.3 ps at
 # TT on csr_addr[2] to u_register_port.command_address[0]). Then the detailed
-# route into the stock flow's routed database, whose later stages read the
-# constraints through 5_route.sdc (the ECO constraints with the built tree).
+# route.
 top-eco-rev-final-hold:
 	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_ECO_LAST_ROUTE) \
 	  EXTRACT_OUTPUT=$(TOP_ECO_LAST_SPEF) $(TOP_ECO_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/final_hold_extract.log
@@ -186,13 +188,37 @@ top-eco-rev-final-hold:
 	  TOP_HOLD_MODE=shift TOP_HOLD_ROUTE=1 TOP_HOLD_INPUT=$(TOP_ECO_FINAL_HOLD_FUNC) TOP_HOLD_SPEF=$(TOP_ECO_LAST_SPEF) \
 	  TOP_HOLD_OUTPUT=$(TOP_ECO_FINAL_HOLD_GRT) TOP_ECO_REPORTS=$(TOP_ECO_REPORTS)/final_hold \
 	  $(TOP_ECO_OPENROAD) flow/top/eco_hold.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/final_hold_shift.log
-	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_REPORTS)/final_hold_route_pins.txt
-	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_FINAL_HOLD_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_FINAL_HOLD_GRT) ECO_ROUTE_OUTPUT=$(TOP_ECO_FINAL_HOLD_ROUTE) \
 	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/final_hold_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/final_hold_route.log \
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/final_hold_route_pins.txt \
 	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
-	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-final-hold' \
+
+# The clock wires' neighbours as in the base (flow/top_eco/clock_neighbours.py)
+# The revision keeps every clock wire, but it removed the signal wires that
+# ran beside some of them and routed new ones beside others, and the changed
+# coupling moved the flat clock arrivals by up to 20.1 ps at SS (eco-flat-1).
+# First the nets that the revision routed beside a clock wire are taken off
+# and routed again with the free tracks beside that wire kept out; then,
+# with the keepouts removed, a grounded VSS shield goes on each track beside
+# a clock wire that the base used and the revision left empty. The result is
+# the stock flow's routed database, whose later stages read the constraints
+# through 5_route.sdc (the ECO constraints with the built tree).
+TOP_ECO_NEIGHBOURS_ENV = CLOCK_NEIGHBOURS_BASE=$(TOP_ECO_START) CLOCK_NEIGHBOURS_KEEPOUTS=$(TOP_ECO_REPORTS)/clock_keepouts.txt
+top-eco-rev-clock-neighbours:
+	set -o pipefail; env $(TOP_ECO_NEIGHBOURS_ENV) CLOCK_NEIGHBOURS_MODE=keepout CLOCK_NEIGHBOURS_INPUT=$(TOP_ECO_FINAL_HOLD_ROUTE) \
+	  CLOCK_NEIGHBOURS_OUTPUT=$(TOP_ECO_KEEPOUT) CLOCK_NEIGHBOURS_REPORT=$(TOP_ECO_REPORTS)/clock_keepout.rpt \
+	  openroad -python -no_init -exit flow/top_eco/clock_neighbours.py 2>&1 | tee $(TOP_ECO_REPORTS)/clock_keepout.log
+	rm -f $(TOP_ECO_REPORTS)/keepout_route_pins.txt
+	env $(TOP_ECO_ENV) ECO_ROUTE_INPUT=$(TOP_ECO_KEEPOUT) ECO_ROUTE_OUTPUT=$(TOP_ECO_KEEPOUT_ROUTE) \
+	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/keepout_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/keepout_route.log \
+	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/keepout_route_pins.txt \
+	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
+	mkdir -p $(TOP_ECO_RESULTS)
+	set -o pipefail; env $(TOP_ECO_NEIGHBOURS_ENV) CLOCK_NEIGHBOURS_MODE=shield CLOCK_NEIGHBOURS_INPUT=$(TOP_ECO_KEEPOUT_ROUTE) \
+	  CLOCK_NEIGHBOURS_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb CLOCK_NEIGHBOURS_REPORT=$(TOP_ECO_REPORTS)/clock_shield.rpt \
+	  openroad -python -no_init -exit flow/top_eco/clock_neighbours.py 2>&1 | tee $(TOP_ECO_REPORTS)/clock_shield.log
+	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-clock-neighbours' \
 	  'set ::clock_tree_built 1' 'source $(TOP_ECO_SDC)' > $(TOP_ECO_RESULTS)/5_route.sdc
 
 # Final report, supply connections and the GDS merged with the slice's

@@ -172,7 +172,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make router-block-case router-block-selftest` | a small global route over a block abstract, which must leave M7 open over the block; the self-test uses the abstract as written and must fail |
 | `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance`, `top-eco-final-hold` and `top-eco-flat-setup` (the committed SLVT swap list, `flow/top/flat_setup_base.txt`) after its two timing sessions |
 | `make top-layout-view` | the top's picture above, from its final database |
-| `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco`: stages `top-eco-rev-pins`, `-pins-route`, `-extract`, `-repair`, `-hold`, `-route`, `-flat-setup`, `-electrical`, `-ports`, `-last-electrical` and `-final` |
+| `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco`: stages `top-eco-rev-pins`, `-pins-route`, `-extract`, `-repair`, `-hold`, `-route`, `-flat-setup`, `-electrical`, `-ports`, `-last-electrical`, `-final-hold`, `-clock-neighbours` and `-final` |
 | `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells, written as the swap list that `top-eco-flat-setup` reads |
 | `make targets-eco` | the ECO's fabric budget check, flat clock, flat timing and register latency against the base |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |
