@@ -101,11 +101,12 @@ The counter holds up to 255 credits, and the fabric must not give more. The
 cluster sends a response flit only while it holds a credit, and uses one
 credit per flit. After a core reset the fabric returns the full depth of its
 response buffer, starting no earlier than the first request credit pulse
-after the reset, because pulses before it can be lost. A credit pulse at the pin in cycle t lets a flit be valid at
-the output pins in cycle t + 2 at the earliest. To send one flit per cycle on
-a port, the fabric must therefore give as many credits as the cycles from a
-flit at the output pins to its credit at the input pin, plus 2. Fewer credits
-slow the port but lose nothing.
+after the reset, because pulses before it can be lost. A credit pulse at the
+pin in cycle t lets a flit be valid at the output pins in cycle t + 3 at the
+earliest. To send one flit per cycle on a port, the fabric must therefore
+give as many credits as the cycles from a flit at the output pins to its
+credit at the input pin, plus 3. Fewer credits slow the port but lose
+nothing.
 
 Request flit
 ~~~~~~~~~~~~

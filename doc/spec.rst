@@ -13,7 +13,7 @@ which holds the slices as hard blocks.
 Each slice is the home of the lines that the address hash maps to it. It holds
 ``LINES`` = 40 line-buffer entries of 64-byte lines, whose 256-bit halves sit
 in two ``fakeram7_64x256`` macros, an 8-entry ALU queue, the ALU with
-same-address forwarding, a write buffer of 2 x 40 - 64 = 16 entries for
+same-address forwarding, a write buffer of 2 x 40 - 64 + 1 = 17 entries for
 operations and 4 for fills, and the retry-chain manager with its
 ``fakeregfile_128x64`` macro. The cluster therefore contains 24 macros. What is
 seen at the ports and registers is given in the interface document
@@ -126,8 +126,9 @@ slices.
        separating the two beats of a write-back
    * - read distribution bus
      - east end to west end
-     - one bus of 256-bit beats, registered once at mid-spine, from which each
-       slice captures the beats whose identifier names it
+     - one bus of 256-bit beats, loaded at the east end from the memory-side
+       input registers and repeated along the spine, from which each slice
+       captures the beats whose identifier names it
    * - memory-side I/O registers
      - spread in pin order along the eastern 40% of the spine (323.3 um)
      - output registers that join the two beats of a write-back into one
@@ -156,9 +157,9 @@ memory-side output register drives ``mem_req_addr[5:0]`` low.
 
 The spine is 141.75 um tall (see "Top outline"), where M4 (pitch 0.048 um)
 and M6 (pitch 0.064 um) give 2,953 + 2,214 = 5,167 horizontal tracks, or
-about 3,880 after the global router's stock reduction of 25%. Both request
-buses, the response merges and the control buses come on top, so the saving
-is about a seventh of the usable tracks. It was a fifth on the 110 um spine
+about 3,910 after the flow's capacity reductions of 35% on M4 and 10% on M6.
+Both request buses, the response merges and the control buses come on top,
+so the saving is about a seventh of the usable tracks. It was a fifth on the 110 um spine
 of the first plan, for which the choice was made.
 
 The pin table in "Slice pins" adds up to 1,193 pins. With whole lines the
@@ -217,13 +218,16 @@ the core less the macros, and its target is 53%. The placed slice of run
 slice-7 holds 11,428 um2 of standard cells, which at 53% needs
 11,428 / 0.53 + 3,393 = 24,955 um2. At an aspect of about 1.5:1, in whole
 sites of 0.054 um and rows of 0.27 um, this is 3,583 sites by 478 rows, or
-193.482 x 129.06 um (24,971 um2). The core fills the outline. The bottom row
-is removed, because its VSS rail would lie on the outline, half outside the
-die, where the grid puts no via to the straps.
+193.482 x 129.06 um (24,971 um2). The core fills the outline. The bottom and
+top rows are removed, because their outer rails would lie on the outline,
+half outside the die, where the grid reaches them only from its end straps.
+With the top row in place, the IR script read a VSS drop of 2.022% on
+slice-10's tree-stage database, against 0.605% on slice-11's without it
+(run targets-5-ir). 476 rows remain.
 
-Run slice-9 placed 77,775 cells with 11,573.6 um2 of standard cells in this
-outline, which is 11,573.6 / (24,971 - 3,393) = 53.6% of the core less the
-macros, or 59.9% with the macros counted as sign-off counts them.
+On the final database of slice-11 the standard cells fill 54.9% of the core
+less the macros, or 61.0% with the macros counted as sign-off counts them
+(run targets-6).
 
 Both ``fakeram7_64x256`` macros sit flush with the far corners, away from the
 pin edge, with their pin edges turned toward the centre of the slice. The
@@ -257,10 +261,11 @@ facing south. With the 193.482 x 129.06 um slice and a core margin of
 - Height: 2 x 129.06 + 141.75 + 2 x 2.16 = 404.19 um. The die is
   808.218 x 404.19 um, or 326,674 um2.
 - Spine routing: M4 and M6 give 141.75 / 0.048 = 2,953 and 141.75 / 0.064 =
-  2,214 horizontal tracks, 5,167 in all, or about 3,880 after the global
-  router's stock 25% reduction. Power straps are kept off M4 and M6 in the
-  spine, and the layer adjustments of the spine are set from its congestion
-  map.
+  2,214 horizontal tracks, 5,167 in all. The global router's capacity is
+  reduced by 35% on M4 and 10% on M6, which leaves about
+  0.65 x 2,953 + 0.9 x 2,214 = 3,910, and the reductions were set from trial
+  routes of the placed spine. The spine's power straps are on M5 only, so M4
+  and M6 stay free for the buses.
 
 Pins
 ~~~~
@@ -297,18 +302,19 @@ edge does not apply. On the west edge the 584 fabric pins use 23% of the same
 2,583 sites. The south pins sit at the mouths of the channels between the
 south slices, on M3 and M7, which carry no power straps there, and their
 wires run north in the channels to the spine. Each channel takes one group
-(the register port and resets, the scan inputs, the scan outputs) at a
-0.08 um step.
+(the register port with its clock and the resets, the scan inputs, the scan
+outputs) at a 0.08 um step.
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
-only power. The slice has rails on M1 and M2, straps on M5 and M6 and its
-power pins on M6. The top has rails on M1 and M2 in the spine, M7 straps over
-the slices and the spine, which connect to the slice power pins and the spine
-rails, and an M8 and M9 mesh over
-the whole block, which is fed at an assumed bump array on M9.
+The slices route signals on M2 to M6 and the top on M2 to M7, with M1 left
+to the cells' pins and rails. M8 and M9 carry only power. The slice has rails
+on M1 and M2, straps on M5 and M6 and its power pins on M6. The top has rails
+on M1 and M2 and vertical M5 straps (0.12 um wide, pitch 5.4 um) in the spine,
+M7 straps over the slices, which connect to the slice power pins, and an M8
+and M9 mesh over the whole block, which is fed at an assumed bump array on M9.
+The spine's M5 straps reach the mesh through M5 to M8 via stacks.
 
 The top blocks M6 over every slice with a routing keep-out of its own, and
 its copy of the slice abstract leaves out the abstract's M6 obstructions.
@@ -339,9 +345,9 @@ clock pin is the same length of trunk from the pin. A second buffer beside
 each tap drives the two slice clock pins, and the tree builder builds the
 trees of the top's own registers below the taps, below the clock gates and
 below the test clock multiplexer, with every gated clock net handed to it.
-Inside a slice the clock pin sits at the middle of the north edge, the edge
-that faces the spine, and the farthest register is
-193.482 / 2 + 129.06 = about 226 um away. The slice builds its own tree (see
+Inside a slice the clock pin sits near the middle of the edge that faces
+the spine (91.1 um from the west end), and the farthest register is
+193.482 - 91.1 + 129.06 = about 231 um away. The slice builds its own tree (see
 "Slice clock tree"). All slice clock pins and the top's leaf clusters are
 balanced to one latency. Clock buffers are swapped to SLVT by script while
 the registers stay LVT.
@@ -378,13 +384,18 @@ top's own registers against the slices.
 The ECO revision keeps the base's clock tree, so its clock arrival at every
 register is compared flat with the base's at SS, TT and FF, and the
 comparison fails when a register's arrival moves by more than 5 ps, or a
-register is missing or added. The ECO's edits reroute no clock net, but new
-signal wires beside a clock wire add coupling, and the detailed router can
-move neighbouring wires, the clock's included. About 1 fF of new coupling on a
-leaf net moves its arrival by about 1 ps (an estimate from the leaf buffers'
-drive), while an added, removed or resized clock buffer moves the registers
-below it by about one balance step, 16 ps at SS. The 5 ps tolerance is also
-5% of the skew limit.
+register is missing or added. No ECO stage edits a clock cell, but the signal
+wires beside a clock wire are part of its load, and the ECO removes some of
+them and routes new ones. About 1 fF of coupling on a leaf net moves its
+arrival by about 1 ps (an estimate from the leaf buffers' drive), while an
+added, removed or resized clock buffer moves the registers below it by about
+one balance step, 16 ps at SS. The 5 ps tolerance is also 5% of the skew
+limit. On top-eco-rev-7, before the clock-neighbour stage, the east tap's
+clock nets were up to 12.1 fF lighter than in the base, because the east-bound
+output chains that ran beside them had been removed, and register arrivals
+moved by up to 20.1 ps at SS (run eco-flat-1). The clock-neighbour stage
+(see "ECO revision") therefore puts back the neighbours that the base's clock
+wires had.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -537,11 +548,14 @@ pins on them between used pin sites 0.096 um apart, and a global route with
 the wide rule there dropped it at a slice pin (top-early-1). Clock nets
 route on M5 to M7, so the horizontal runs take M6, while vertical runs can
 still fall on M5. The choice stands in the flow's settings
-``TOP_TRUNK_BUFFER``, ``TOP_TRUNK_STEP`` and ``TOP_TRUNK_SPACING``. These
-figures are estimates, because no top has yet been routed with this trunk.
-At the tree stage of top-early-1 the flow's own estimate, which gives every
-clock wire M5's resistance and the platform's capacitance, put the slice
-clock pins at 485.4 to 492.6 ps at SS.
+``TOP_TRUNK_BUFFER``, ``TOP_TRUNK_STEP`` and ``TOP_TRUNK_SPACING``. The
+trunk's figures above are the sizing's estimates, because the extracted
+trunk has not been timed on its own. At the tree stage of top-6 the flow's
+own estimate, which gives every clock wire M5's resistance and the
+platform's capacitance, put the slice clock pins at 485.3 to 491.6 ps at SS.
+Extracted and timed flat, the clock of the signed-off base reaches every
+register in at most 593.0, 481.2 and 424.4 ps, with 93.3, 85.8 and 84.8 ps
+of skew, at SS, TT and FF (run flat-6).
 
 Slice clock tree
 ~~~~~~~~~~~~~~~~
@@ -597,8 +611,8 @@ nearest leaf buffer of its clock net. On a shared leaf the macro clock pins
 made that leaf the latest in the slice. Every buffer and inverter of the tree
 is SLVT.
 
-At the clock-tree stage of run slice-9 (placement parasitics, clock wires
-estimated on M5, no derates) the tree gives these figures:
+Routed and timed with the final parasitics of run slice-11, without
+derates, the tree gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -607,26 +621,28 @@ estimated on M5, no derates) the tree gives these figures:
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 242.9
-     - 41.3
+     - 244.5
+     - 52.9
    * - TT
-     - 196.7
-     - 35.1
+     - 198.1
+     - 45.1
    * - FF
-     - 173.2
-     - 33.6
+     - 173.8
+     - 40.8
 
-At that stage the tree misses the slice's SS share by 12.9 ps of insertion
-and 1.3 ps of skew, and meets both at TT and FF. Routing and extraction will
-move these figures.
+The tree misses the slice's share of 230 ps insertion delay at SS by
+14.5 ps, and its 40 ps skew share at every corner. The latest register is in
+the write buffer and the earliest in the queue tags of the control.
 
 Register-port clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``. Its domain holds
-only the four-phase handshake and its synchronizers. Every crossing between
-the two domains goes through a two-flop synchronizer behind a wrapper and is
-bounded by a ``set_max_delay`` of at most 1.25 ns.
+only the four-phase handshake and its synchronizers. The request and the
+acknowledge cross through two-flop synchronizers behind a wrapper, and the
+command and read data cross without one, because the handshake holds them
+stable until the synchronized level arrives. Every crossing is bounded by a
+``set_max_delay`` of at most 1.25 ns and has no hold check.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -728,7 +744,7 @@ signed off again with the same insertion-delay and skew limits.
 The following are frozen: the slice databases, the top clock tree (no clock
 cell is added, removed, resized or moved), the clock latency and the flop
 count. At most 12% of the top's cells may be added or moved, which is about
-0.12 x 67,570 = 8,100 cells with the top's placed size (run top-3).
+0.12 x 67,710 = 8,100 cells with the top's placed size (run top-6).
 
 Two choices in the base make the move possible:
 
@@ -743,10 +759,42 @@ Two choices in the base make the move possible:
   straps in that span must therefore leave at least 2 x 1,157 = 2,314
   tracks, and take at most 5,051 - 2,314 = 2,737 tracks (54%).
 
-Moving the buffers of the 1,157 moved ports and rerouting their nets is
-estimated at about 1,200 cells, or 1.8% of the top's 67,570 placed cells,
-within the 12% limit. A trial global route of the east section with the moved
-pins is run before the base is frozen.
+A trial global route of the moved bus on the placement of top-early-1 had
+no overflow (run north-3), and so did the revision's own route of the moved
+pins (run top-eco-rev-2). On the revision's database after its slew
+stages, sign-off counted 724 cells added and 3,405 moved, 5.23% of the top's
+cells (run signoff-eco-1b).
+
+The revision is made by ``make top-eco-rev``, a chain of stages on the
+base's routed database:
+
+1. The memory-side pins move to the north edge, their port buffers move
+   under them, and the changed nets are routed and extracted.
+2. The repair takes apart the base's east-bound buffer chains of the
+   memory-side outputs and repairs slew, setup and hold with the ECO
+   constraints, on data nets only.
+3. Hold is repaired again at FF alone, in func and then in shift, and the
+   changed nets are routed.
+4. The top cells of the base's and the revision's lists of flat setup paths
+   are swapped to SLVT.
+5. A slew session at SS runs on the extracted route, a north port stage
+   gives every north output a ``BUFx12f`` driver and routes the long north
+   input nets again on M4 to M7, and a second slew session follows it.
+6. A final hold stage repeats the hold repair at FF on the extracted route
+   of the slew sessions, which moved port buffers and sized up drivers after
+   the first hold repair.
+7. The clock-neighbour stage (``flow/top_eco/clock_neighbours.py``) compares
+   the tracks beside every clock wire, up to two tracks away, with the
+   base's. It takes off the nets that the revision routed beside a clock
+   wire on M4 to M7 and routes them again with the free tracks beside that
+   wire kept out. Where the base had a signal wire beside a clock wire and
+   the revision left the track empty, it then puts a VSS shield wire on M4
+   or M6 over the same length, joined to a VSS strap by one via. A clock
+   net whose lost length could not all be shielded in place (no room, no
+   strap within reach, or a run on M2, M3 or M5) gets shields on free
+   tracks beside its own M4 and M6 wires until the length is made up.
+8. The final stage writes the final report, connects the supplies and merges
+   the GDS with the slice's.
 
 Slice
 -----
@@ -893,13 +941,15 @@ Slice pins
      - Chain outputs
 
 A beat on ``mreq`` is sent only while the slice holds a credit for the
-column's write merge node, which returns 2 credits after reset. A slice
-captures a read return beat when ``mrsp_id`` names its slice and the current
-epoch. A slice has at most 2 fills outstanding and always accepts their
-returns. The response bus carries one flit per cycle for either port, sent
-only while the slice holds a credit for that port's merge input, which
-returns 4 credits per port after reset. The top returns 8 ingress credits
-for each slice after reset, shared by both request buses.
+column's write merge node. A slice captures a read return beat when
+``mrsp_id`` names its slice and the current epoch. A slice has at most 2
+fills outstanding and always accepts their returns. The response bus carries
+one flit per cycle for either port, sent only while the slice holds a credit
+for that port's merge input. Every credit counter starts full at reset,
+without credit pulses. The slice then holds 2 write merge credits and 4
+response credits per port, and the top holds 8 ingress credits for each
+slice, shared by both request buses. After that each credit pin pulses once
+for each entry freed.
 
 Pipeline
 ~~~~~~~~

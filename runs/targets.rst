@@ -585,6 +585,14 @@ traced. Holding the clock wires through the revision's routes (a
 held-net route, or clock nets made special before each detailed route) is
 the fix to try; it was not tried in this session.
 
+Correction (eco-clock-1, in runs/top_route.rst): the revision's routes did
+not change these clock wires. A comparison of every clock net's wire in
+each stage's database with the base's found 3 of the 2,774 clock nets
+changed, none of them at the east tap. The tap's nets lost coupling: in the
+base, ``clknet_1_0_0_clock_trunk_tap3_1_net`` ran for 73 um of M6 between
+the east-bound output chains' wires on the tracks beside it (15.6 fF of
+coupling to four chain nets), which the revision removed with the chains.
+
 ``make target-eco-fabric-budget TARGETS_WORK=build/targets_eco1`` passed
 on top-eco-rev-7's netlist: the ECO's constraints set at least 625.0 ps on
 all 388 fabric inputs and 196 fabric outputs in func.
