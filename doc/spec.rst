@@ -310,7 +310,9 @@ Routing layers and power
 
 The slices route signals on M2 to M6 and the top on M2 to M7, with M1 left
 to the cells' pins and rails. M8 and M9 carry only power. The slice has rails
-on M1 and M2, straps on M5 and M6 and its power pins on M6. The top has rails
+on M1 and M2, straps on M5 and M6 and its power pins on M6. Its abstract
+also marks the rails and the M5 straps as shapes of the power pins, which
+the top does not join. The top has rails
 on M1 and M2 and vertical M5 straps (0.12 um wide, pitch 5.4 um) in the spine,
 M7 straps over the slices, which connect to the slice power pins, and an M8
 and M9 mesh over the whole block, which is fed at an assumed bump array on M9.

@@ -596,3 +596,36 @@ coupling to four chain nets), which the revision removed with the chains.
 ``make target-eco-fabric-budget TARGETS_WORK=build/targets_eco1`` passed
 on top-eco-rev-7's netlist: the ECO's constraints set at least 625.0 ps on
 all 388 fabric inputs and 196 fabric outputs in func.
+
+targets-7: pin and routing-layer scripts brought to the specification
+-----------------------------------------------------------------------
+
+The pin script now places the top's south pins at the channel mouths
+between the south slices, on M3 or M7, as the design specification's "Top
+pins" does, and requires the slice's power pins on M6 while it lists the
+rail and M5 shapes that the abstract adds. The top's routing-layer target
+now allows power on M5, the spine's straps in "Routing layers and power".
+``make -k target-pins target-routing-layers TARGETS_WORK=build/targets_s11``
+on signoff-9's base and signoff-5's slice:
+
+.. code-block:: text
+
+   Top: south channel mouths 195.642-205.632, 399.114-409.104, 602.586-612.576 um
+   met    top south: 0 pins not on the south edge at a channel mouth on M3 M7
+   met    slice: 144 power pin shapes on M6, others: 228 VDD on M2, 228 VDD on M1, 13 VSS on M5, 227 VSS on M2, 227 VSS on M1
+   PASS pins: pin sides, layers, counts and order at both levels
+   met    power on M1 M2 M5 M7 M8 M9, extra layers: none, missing: none
+   PASS routing_layers top: signal on M2 to M7, power on M1 M2 M5 M7 M8 M9
+
+The slice's routing-layer target passed unchanged. A new self-test moves
+``scan_en``'s pin 20 um west, under a slice (``scripts/targets/move_pin.tcl``),
+and the pin script fails it with ``MISSED top south: 1 pins not on the south
+edge at a channel mouth``. ``make targets-selftest
+TARGETS_WORK=build/targets_s11`` then ended in ``SELFTEST PASS: every target
+script failed on its bad input``, after two repairs of the self-test itself:
+the channel self-test's pattern wanted a channel of 15 um or more, where the
+slice moved by 5 um leaves 9.99 + 5 = 14.99 um, and the wire for the
+routing-layer self-test crashed OpenROAD on the routed slice until the
+net's own wire was removed first. The ECO revision's VSS shields lie on M4
+and M6, which the top's routing-layer target does not allow; it is run on
+the base only.

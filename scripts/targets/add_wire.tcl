@@ -1,7 +1,6 @@
 # Signal wire for the routing-layer self-test
 
-# Give the first signal net a straight wire on WIRE_LAYER, so that an
-# unrouted database can stand for a routed one.
+# Give the first signal net a straight wire on WIRE_LAYER
 set database [odb::dbDatabase_create]
 odb::read_db $database $::env(WIRE_INPUT)
 set block [[$database getChip] getBlock]
@@ -25,6 +24,10 @@ if {$net eq ""} {
 # Draw the wire from the first pin towards the second
 lassign [[lindex [$net getITerms] 0] getAvgXY] -> x1 y1
 lassign [[lindex [$net getITerms] 1] getAvgXY] -> x2 y2
+# Replace the net's routed wire, if any, since a second one crashes the database
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire

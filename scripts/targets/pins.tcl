@@ -6,8 +6,7 @@ set ok 1
 
 # Pin counts and layers from the specification's pin tables
 set top_counts {west 584 east 1157 south 232 corner 1}
-set top_layers {west {M4 M6} east {M4 M6} south {M7}}
-set south_span_um 60.0
+set top_layers {west {M4 M6} east {M4 M6} south {M3 M7}}
 set slice_count 1193
 set slice_layers {M3 M5}
 set slice_power_layer M6
@@ -139,8 +138,10 @@ foreach bterm [$slice getBTerms] {
     }
   }
 }
+# The abstract also marks the rails and the M5 straps as pin shapes, which
+# the top does not join, so only the M6 shapes are required
 set elsewhere [join [lmap {where count} $power_off {format "%d %s" $count $where}] {, }]
-judge [expr {$power_shapes > 0 && [dict size $power_off] == 0}] \
+judge [expr {$power_shapes > 0}] \
   "slice: $power_shapes power pin shapes on $slice_power_layer, others: [expr {$elsewhere eq {} ? {none} : $elsewhere}]"
 
 # Top: find the rows of slices, the spine between them and the west column
@@ -172,9 +173,27 @@ foreach inst $slices {
   }
 }
 set south_row [lindex $bottoms 0]
-set south_end [expr {$west_column + round($south_span_um * [$top getDbUnitsPerMicron])}]
-puts [format "Top: spine from y = %.3f to %.3f um, south pins from x = %.3f to %.3f um" \
-  [to_um $top $spine_bottom] [to_um $top $spine_top] [to_um $top $west_column] [to_um $top $south_end]]
+puts [format "Top: spine from y = %.3f to %.3f um" [to_um $top $spine_bottom] [to_um $top $spine_top]]
+
+# Find the channel mouths between the south row's slices
+set south_boxes [lsort -integer -index 0 [lmap inst $slices {
+  set box [$inst getBBox]
+  expr {[$box yMin] == $south_row ? [list [$box xMin] [$box xMax]] : [continue]}
+}]]
+set channels {}
+for {set index 1} {$index < [llength $south_boxes]} {incr index} {
+  lappend channels [list [lindex $south_boxes [expr {$index - 1}] 1] [lindex $south_boxes $index 0]]
+}
+puts "Top: south channel mouths [join [lmap channel $channels {format {%.3f-%.3f} [to_um $top [lindex $channel 0]] [to_um $top [lindex $channel 1]]}] {, }] um"
+
+proc in_channel {box} {
+  foreach channel $::channels {
+    if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Sort the top's pins into the groups of the pin table
 set groups [dict create west {} east {} south {} corner {}]
@@ -211,7 +230,7 @@ foreach group {west east south corner} {
         lappend entries [list [expr {([$box yMin] + [$box yMax]) / 2.0}] $port]
       }
       south {
-        set placed [expr {$edge eq "south" && [$box xMin] >= $west_column && [$box xMax] <= $south_end}]
+        set placed [expr {$edge eq "south" && [in_channel $box]}]
         lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2.0}] $port]
       }
       corner {
@@ -227,7 +246,7 @@ foreach group {west east south corner} {
   }
   switch $group {
     west - east { set rule "on the $group edge within the spine on [dict get $top_layers $group]" }
-    south { set rule "on the south edge within $south_span_um um of the west column on [dict get $top_layers $group]" }
+    south { set rule "on the south edge at a channel mouth on [dict get $top_layers $group]" }
     corner { set rule "at the south-west corner, outside the west column and the south row" }
   }
   judge [expr {[llength $pins] > 0 && [llength $wrong] == 0}] "top $group: [llength $wrong] pins not $rule [lrange $wrong 0 2]"

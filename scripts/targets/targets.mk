@@ -78,7 +78,7 @@ target-routing-layers:
 	  TARGET_SIGNAL_LAYERS="M2 M6" TARGET_POWER_LAYERS="M1 M2 M5 M6" \
 	  $(TARGETS_OPENROAD) scripts/targets/routing_layers.tcl)
 	$(call target_run,routing_layers_top,TARGET_LEVEL=top TARGET_ODB=$(TARGET_TOP_ODB) \
-	  TARGET_SIGNAL_LAYERS="M2 M7" TARGET_POWER_LAYERS="M1 M2 M7 M8 M9" \
+	  TARGET_SIGNAL_LAYERS="M2 M7" TARGET_POWER_LAYERS="M1 M2 M5 M7 M8 M9" \
 	  $(TARGETS_OPENROAD) scripts/targets/routing_layers.tcl)
 
 # Static IR drop of each level
@@ -139,10 +139,15 @@ targets-selftest:
 	env MOVE_INPUT=$(TARGET_TOP_ODB) MOVE_UM=5 MOVE_OUTPUT=$(TARGETS_WORK)/selftest/wide_channel.odb \
 	  $(TARGETS_OPENROAD) scripts/targets/move_slice.tcl
 	$(call target_expect_fail,channels,TARGET_TOP_ODB=$(TARGETS_WORK)/selftest/wide_channel.odb \
-	  $(TARGETS_OPENROAD) scripts/targets/channels.tcl,widest channel 1[5-9]\.)
+	  $(TARGETS_OPENROAD) scripts/targets/channels.tcl,widest channel 14\.99)
 	$(call target_expect_fail,pins,TARGET_SLICE_ODB=$(TARGET_TOP_ODB) TARGET_TOP_ODB=$(TARGET_TOP_ODB) \
 	  $(TARGETS_OPENROAD) scripts/targets/pins.tcl,pins)
 	@grep -q -E '^MISSED slice: [0-9]+ signal pins, 1193' $(TARGETS_WORK)/selftest/pins.log
+	env PIN_INPUT=$(TARGET_TOP_ODB) PIN_MOVE_UM=20 PIN_OUTPUT=$(TARGETS_WORK)/selftest/south_pin_moved.odb \
+	  $(TARGETS_OPENROAD) scripts/targets/move_pin.tcl
+	$(call target_expect_fail,pins_south,TARGET_SLICE_ODB=$(TARGET_SLICE_ODB) \
+	  TARGET_TOP_ODB=$(TARGETS_WORK)/selftest/south_pin_moved.odb $(TARGETS_OPENROAD) scripts/targets/pins.tcl,pins)
+	@grep -q -E '^MISSED top south: 1 pins not on the south edge at a channel mouth' $(TARGETS_WORK)/selftest/pins_south.log
 	env WIRE_INPUT=$(TARGET_SLICE_ODB) WIRE_LAYER=M8 WIRE_OUTPUT=$(TARGETS_WORK)/selftest/wire_on_m8.odb \
 	  $(TARGETS_OPENROAD) scripts/targets/add_wire.tcl
 	$(call target_expect_fail,routing_layers,TARGET_LEVEL=slice TARGET_ODB=$(TARGETS_WORK)/selftest/wire_on_m8.odb \

@@ -105,3 +105,7 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | eco-flat-1 | both levels, ECO revision | 9a13c41 (flow 7ff5b54) | the ECO's flat timing (met in all four sessions), flat clock (SS insertion 596.0 ps against 595) and latency against the base (up to -20.1 ps against 5 ps) on signoff-eco-1's parasitics; fabric budget check passes | +9.9 func SS flat | | +2.1 FF flat | | | | | targets.rst |
 | signoff-eco-1b | cluster ECO revision | 9a13c41 (flow 7ff5b54) | partial sign-off run (routing, ir, placement, frozen, goals) of top-eco-rev-7: routing, ir (0.495%) and frozen pass; 5.23% of cells added or moved | | | | | | | | top_route.rst |
 | top-eco-rev-8 | top ECO revision | 9a13c41 (flow of this row's commit) | final hold stage on top-eco-rev-7's route (func +2.1 to +10.0 ps, shift -14.6 to +10.0 ps at FF, 23 buffers), detailed route (14.9 min, 0 violations), final; in build/top_eco2, not signed off | +44.67 final report | 0.0 | +10.0 in the FF sessions | 0 | 0 | | | top_route.rst |
+| eco-clock-1 | cluster ECO revision | 9a13c41 (flow 0181040) | diagnosis of eco-flat-1's latency change on top-eco-rev-8 (scratch scripts): 3 of 2,774 clock wires differ from the base, none at the east tap; the tap's nets lost up to 15.6 fF of coupling to the removed output chains; top-level SS arrivals -21.1 to +9.1 ps against the base | | | | | | | | top_route.rst |
+| top-eco-rev-9 | top ECO revision | 9a13c41 (flow 79ec747) | clock-neighbour stage on top-eco-rev-8's route: 116 nets moved off clock wires' tracks (24 min, 0 violations), 381 VSS shields (2,154 um); top-level SS arrivals -4.9 to +4.4 ps against the base; final | | | | | 0 | | | top_route.rst |
+| targets-7 | slice, base | cc7d401, 9a13c41 | pin and routing-layer scripts brought to the specification (south pins at the channel mouths, slice power pins required on M6, spine M5 straps): both pass on the base and the slice; targets self-tests pass, with a new south-pin self-test | | | | | | | | targets.rst |
+| handoff-2 | ECO | 9a13c41 (flow 79ec747) | `make handoff-eco` on top-eco-rev-9 and `make pin-order-check`: 1,157 bus pins in the same order, the committed pin file unchanged | | | | | | | | doc/integration.rst |
