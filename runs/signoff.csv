@@ -15,6 +15,23 @@ ahc_cluster,setup_slack_ns,0.024285
 ahc_cluster,synth_cells,54931
 ahc_cluster,timed_endpoints,105378
 ahc_cluster,wire_length_um,2.19404e+06
+ahc_cluster_eco,bench_block_atomics_per_kcycle,1999
+ahc_cluster_eco,bench_hit_latency_cycles,9
+ahc_cluster_eco,bench_slice_atomics_per_kcycle,1000
+ahc_cluster_eco,cell_area_um2,12601.9
+ahc_cluster_eco,core_area_um2,321455
+ahc_cluster_eco,die_area_um2,326674
+ahc_cluster_eco,eco_changed_cells_pct,5.25596
+ahc_cluster_eco,excepted_endpoints,172
+ahc_cluster_eco,exceptions,11
+ahc_cluster_eco,hold_slack_ns,0.008862
+ahc_cluster_eco,max_delays_ns,1.25
+ahc_cluster_eco,period_ns,1.25
+ahc_cluster_eco,power_mw,213.494
+ahc_cluster_eco,setup_slack_ns,0.044467
+ahc_cluster_eco,synth_cells,54931
+ahc_cluster_eco,timed_endpoints,105378
+ahc_cluster_eco,wire_length_um,2.24362e+06
 ahc_slice,bench_block_atomics_per_kcycle,1999
 ahc_slice,bench_hit_latency_cycles,9
 ahc_slice,bench_slice_atomics_per_kcycle,1000

@@ -629,3 +629,44 @@ routing-layer self-test crashed OpenROAD on the routed slice until the
 net's own wire was removed first. The ECO revision's VSS shields lie on M4
 and M6, which the top's routing-layer target does not allow; it is run on
 the base only.
+
+eco-flat-2: the ECO revision's flat runs on top-eco-rev-9
+----------------------------------------------------------
+
+The commands of ``target-eco-latency`` and ``target-eco-flat-timing`` (the
+same scripts, inputs and settings, run from a shell, two sessions at a
+time, under ``build/targets_eco2``) on signoff-eco-2's netlist and
+parasitics of top-eco-rev-9, kept in ``build/signoff_eco2_rev9`` once
+sign-off's folder was needed again, and signoff-5's of the slice. The base's
+arrival files are eco-flat-1's, from signoff-9's data, which has not
+changed. The flat clock figures come from the ECO arrival sessions, which
+run the flat clock script and judge its limits. The pin-width stage that
+followed (top-eco-rev-10) changed only the north pins' shapes; these runs
+were not repeated on it.
+
+==================  ==========================================================  =======
+Session             Result                                                      Verdict
+==================  ==========================================================  =======
+flat clock, SS      insertion 595.0 ps against 595 (595.00 in the arrival       FAIL
+                    file), skew 95.0 ps
+flat clock, TT      insertion 483.5 ps, skew 87.8 ps                            PASS
+flat clock, FF      insertion 426.2 ps, skew 86.3 ps                            PASS
+timing func SS      setup +9.9 ps, hold +30.3 ps                                PASS
+timing shift SS     setup +83.9 ps, hold +30.3 ps                               PASS
+timing func FF      hold +8.1 ps                                                PASS
+timing shift FF     hold +8.1 ps                                                PASS
+latency, SS         largest change -4.68 ps against 5 ps, 0 beyond it           PASS
+latency, TT         largest change -4.19 ps, 0 beyond it                        PASS
+latency, FF         largest change -3.64 ps, 0 beyond it                        PASS
+==================  ==========================================================  =======
+
+The largest change is at ``g_column[3].u_node.out_beat[305]`` at every
+corner, against 20.1 ps at SS in eco-flat-1. The latest register at SS is
+still slice 6's ``u_wbuf.g_entry[18].g_word[0].data_q[8]``, at 595.00 ps
+against 592.08 ps in the base: slice 6's clock pin is reached 2.9 ps later,
+of which eco-clock-1's top-level session puts 1.2 ps on
+``clock_trunk_slices2_1_net``, which gained 1.5 fF of coupling from two new
+north-bus nets four tracks away. The clock-neighbour stage judges two
+tracks on each side of a clock wire and did not move them. The flat
+insertion at SS therefore misses the specification's 595 ps by less than
+0.01 ps.

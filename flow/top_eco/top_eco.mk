@@ -39,6 +39,7 @@ TOP_ECO_FINAL_HOLD_GRT = $(TOP_ECO_WORK)/5_final_hold_grt.odb
 TOP_ECO_FINAL_HOLD_ROUTE = $(TOP_ECO_WORK)/5_final_hold_route.odb
 TOP_ECO_KEEPOUT = $(TOP_ECO_WORK)/5_keepout.odb
 TOP_ECO_KEEPOUT_ROUTE = $(TOP_ECO_WORK)/5_keepout_route.odb
+TOP_ECO_SHIELD = $(TOP_ECO_WORK)/5_shield.odb
 
 TOP_ECO_OPENROAD = openroad -no_init -threads $(TOP_ECO_THREADS) -exit
 # Detailed routes run at the base top's fixed route thread count
@@ -56,11 +57,11 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(TOP_SLICE_GDS),TOP_SLICE_GDS=$(TOP_SLICE_GDS))
 
 .PHONY: top-eco-rev top-eco-rev-pins top-eco-rev-pins-route top-eco-rev-extract top-eco-rev-repair \
-  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-electrical top-eco-rev-ports top-eco-rev-last-electrical top-eco-rev-final-hold top-eco-rev-clock-neighbours top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
+  top-eco-rev-hold top-eco-rev-route top-eco-rev-flat-setup top-eco-rev-electrical top-eco-rev-ports top-eco-rev-last-electrical top-eco-rev-final-hold top-eco-rev-clock-neighbours top-eco-rev-pin-width top-eco-rev-final top-eco-rev-clean top-eco-rev-layout-view
 
 # Every stage in order, from the base's routed database
 top-eco-rev:
-	for stage in pins pins-route extract repair hold route flat-setup electrical ports last-electrical final-hold clock-neighbours final; do \
+	for stage in pins pins-route extract repair hold route flat-setup electrical ports last-electrical final-hold clock-neighbours pin-width final; do \
 	  $(MAKE) --no-print-directory top-eco-rev-$$stage || exit 1; \
 	done
 
@@ -201,9 +202,7 @@ top-eco-rev-final-hold:
 # First the nets that the revision routed beside a clock wire are taken off
 # and routed again with the free tracks beside that wire kept out; then,
 # with the keepouts removed, a grounded VSS shield goes on each track beside
-# a clock wire that the base used and the revision left empty. The result is
-# the stock flow's routed database, whose later stages read the constraints
-# through 5_route.sdc (the ECO constraints with the built tree).
+# a clock wire that the base used and the revision left empty.
 TOP_ECO_NEIGHBOURS_ENV = CLOCK_NEIGHBOURS_BASE=$(TOP_ECO_START) CLOCK_NEIGHBOURS_KEEPOUTS=$(TOP_ECO_REPORTS)/clock_keepouts.txt
 top-eco-rev-clock-neighbours:
 	set -o pipefail; env $(TOP_ECO_NEIGHBOURS_ENV) CLOCK_NEIGHBOURS_MODE=keepout CLOCK_NEIGHBOURS_INPUT=$(TOP_ECO_FINAL_HOLD_ROUTE) \
@@ -214,11 +213,20 @@ top-eco-rev-clock-neighbours:
 	  ECO_ROUTE_DRC=$(TOP_ECO_REPORTS)/keepout_route_drc.rpt ECO_ROUTE_LOG=$(TOP_ECO_REPORTS)/keepout_route.log \
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/keepout_route_pins.txt \
 	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
-	mkdir -p $(TOP_ECO_RESULTS)
 	set -o pipefail; env $(TOP_ECO_NEIGHBOURS_ENV) CLOCK_NEIGHBOURS_MODE=shield CLOCK_NEIGHBOURS_INPUT=$(TOP_ECO_KEEPOUT_ROUTE) \
-	  CLOCK_NEIGHBOURS_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb CLOCK_NEIGHBOURS_REPORT=$(TOP_ECO_REPORTS)/clock_shield.rpt \
+	  CLOCK_NEIGHBOURS_OUTPUT=$(TOP_ECO_SHIELD) CLOCK_NEIGHBOURS_REPORT=$(TOP_ECO_REPORTS)/clock_shield.rpt \
 	  openroad -python -no_init -exit flow/top_eco/clock_neighbours.py 2>&1 | tee $(TOP_ECO_REPORTS)/clock_shield.log
-	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-clock-neighbours' \
+
+# The north pins at M7's minimum width (flow/top_eco/pin_width.tcl)
+# The pins stage made them 64 nm wide, which sign-off's deck rejects
+# (M7.W.3 in signoff-eco-2). The result is the stock flow's routed database,
+# whose later stages read the constraints through 5_route.sdc (the ECO
+# constraints with the built tree).
+top-eco-rev-pin-width:
+	mkdir -p $(TOP_ECO_RESULTS)
+	set -o pipefail; env TOP_PIN_WIDTH_INPUT=$(TOP_ECO_SHIELD) TOP_PIN_WIDTH_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  $(TOP_ECO_OPENROAD) flow/top_eco/pin_width.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/pin_width.log
+	printf '%s\n' '# Constraints of the ECO revision, written by make top-eco-rev-pin-width' \
 	  'set ::clock_tree_built 1' 'source $(TOP_ECO_SDC)' > $(TOP_ECO_RESULTS)/5_route.sdc
 
 # Final report, supply connections and the GDS merged with the slice's

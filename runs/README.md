@@ -109,3 +109,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | top-eco-rev-9 | top ECO revision | 9a13c41 (flow 79ec747) | clock-neighbour stage on top-eco-rev-8's route: 116 nets moved off clock wires' tracks (24 min, 0 violations), 381 VSS shields (2,154 um); top-level SS arrivals -4.9 to +4.4 ps against the base; final | | | | | 0 | | | top_route.rst |
 | targets-7 | slice, base | cc7d401, 9a13c41 | pin and routing-layer scripts brought to the specification (south pins at the channel mouths, slice power pins required on M6, spine M5 straps): both pass on the base and the slice; targets self-tests pass, with a new south-pin self-test | | | | | | | | targets.rst |
 | handoff-2 | ECO | 9a13c41 (flow 79ec747) | `make handoff-eco` on top-eco-rev-9 and `make pin-order-check`: 1,157 bus pins in the same order, the committed pin file unchanged | | | | | | | | doc/integration.rst |
+| signoff-eco-2 | cluster ECO revision | 9a13c41 (flow 79ec747) | whole sign-off run of top-eco-rev-9, alone: SIGNOFF FAIL, 29 checks pass (slack, clocks 59.2 ps, frozen, lvs, ir), drc fails on 576 M7.W.3 markers at 288 north pins 0.064 um wide | +44.5 (SS) | | +8.9 (FF) | | 576 | | | top_route.rst, signoff_eco_2_excerpt.txt |
+| eco-flat-2 | cluster ECO revision | 9a13c41 (flow 79ec747) | flat runs on signoff-eco-2's data of top-eco-rev-9: flat timing met in func and shift at SS and FF; latency within -4.68 / -4.19 / -3.64 ps at SS / TT / FF; flat clock 595.0 ps at SS (over by less than 0.01 ps), 483.5 and 426.2 ps at TT and FF | +9.9 (func, SS) | | +8.1 (FF) | | | | | targets.rst |
