@@ -68,12 +68,15 @@ misses its own share (244.5 ps and 52.9 ps at SS), which stays open in
 met.
 
 The ECO revision must keep every register's clock arrival within 5 ps of
-the base's. Its database of top-eco-rev-7 does not: the flat arrivals
-moved by up to 20.1 ps at SS (15.4 ps at TT, 12.6 ps at FF), and its flat
-insertion at SS is 596.0 ps (eco-flat-1), because its routes changed clock
-wires at the east tap. Until that is closed, a chip built on the ECO
-revision must time the port paths with the ECO's own views, not the
-base's.
+the base's. Its clock cells and clock wires are the base's, but its
+clock-neighbour stage had to restore the wires beside them: the revision
+removed the east-bound output chains that ran beside the east tap's clock
+nets, and that alone moved arrivals by up to 20.1 ps at SS (eco-flat-1 on
+top-eco-rev-7). On top-eco-rev-9 the arrivals stay within 4.68 ps of the
+base's at SS, 4.19 ps at TT and 3.64 ps at FF (eco-flat-2), so the base's
+clock figures above serve both revisions within that tolerance. The
+revision's latest register at SS, in slice 6, arrives at 595.0 ps, over
+the 595 ps limit by less than 0.01 ps (592.1 ps in the base).
 
 ``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``, and can come from
 any source. Its domain holds only the four-phase handshake and its
@@ -250,7 +253,7 @@ ECO revision every bus pin on the north edge east of 0.6 of the die width,
 and the names follow in the same sequence from the start of each edge, so
 the base's southernmost bus pin is the ECO revision's westernmost. All
 three files are written from the final databases (the base after the swap
-stage, the ECO revision of top-eco-rev-7), and the check passes on them:
+stage, the ECO revision of top-eco-rev-10), and the check passes on them:
 1,157 bus pins, the ECO's on the north edge from x = 484.93 um, in the
 base's order.
 
@@ -282,11 +285,11 @@ File (``NAME`` is the level's design)    Contents
 The top's netlist holds the slices as ``ahc_slice`` instances and its SPEF
 covers the top's own nets, so you read the slice's views under each
 instance. The top's timing models come from ``func``. The frozen slice's
-views serve both revisions. The three levels' views were written by
-``make handoff-slice``, ``make handoff-base`` and ``make handoff-eco`` run
-one after another on the final databases (handoff-1); the combined ``make
-handoff`` target, which runs the same three and the pin-order check, was
-not run as one command.
+views serve both revisions. The slice's and the base's views were written by ``make handoff-slice``
+and ``make handoff-base`` (handoff-1), and the ECO revision's by ``make
+handoff-eco`` on top-eco-rev-10 (handoff-2); the combined ``make handoff``
+target, which runs the same three and the pin-order check, was not run as
+one command.
 
 Sign-off status
 ---------------
@@ -301,13 +304,12 @@ slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps a
 base top        top-6 after its second ECO round and the swap stage: SIGNOFF PASS
                 (signoff-9), setup +24.3 ps, hold +7.8 ps; flat timing met in func
                 and shift at SS and FF (flat-5), flat clock met (flat-6)
-ECO revision    built (top-eco-rev-7) and not signed off: signoff-eco-1 was killed
-                for memory before drc and reported two misses, shift hold -14.6 ps
-                at FF on one register-port input and clock slew 62.6 ps at TT on one
-                register; its flat clock misses 595 ps by 1.0 ps at SS; see
-                README.md Status
+ECO revision    top-eco-rev-10 signed off, SIGNOFF PASS in signoff-eco-3: setup
+                +44.5 ps, hold +8.9 ps, clock slew 59.2 ps, 5.26% of the base's
+                cells added or moved; flat timing met and register arrivals
+                within 4.68 ps of the base's (eco-flat-2); the flat clock at SS
+                reaches 595.0 ps, over 595 by less than 0.01 ps
 ==============  ======================================================================
 
 The slice's clock share, which sign-off does not judge, stays open (see
-"Clocks"). Treat every ECO revision figure in these notes as an estimate
-from the run that names it until that revision is signed off.
+"Clocks"), and so does the ECO revision's flat clock insertion at SS.

@@ -228,7 +228,7 @@ routing layers, slice  PASS       signal on M2 to M6, power on M1, M2, M5 and M6
 routing layers, top    FAIL       power also on M5 (302 shapes, the spine's straps)
 IR drop, slice         FAIL       cannot measure: the solver stopped on VSS (PSM-0069), the bottom row's open
 IR drop, top           PASS       VDD 0.857%, VSS 0.838% of 0.70 V against 2% (run alone, after the slice's failed)
-flat clock, flat timing see signoff.rst
+flat clock and timing  -          see signoff.rst
 =====================  =========  ==========================================================================
 
 These runs read the utilization report of a real sign-off run and a real
@@ -414,7 +414,7 @@ Corner     Top registers       Slice registers     Insertion   Skew       Verdic
 =========  ==================  ==================  ==========  =========  ==============
 SS         479.7 to 598.5 ps   528.2 to 592.0 ps   598.5 ps    118.8 ps   FAIL (595, 100)
 TT         377.1 to 477.1 ps   425.6 to 481.3 ps   481.3 ps    104.2 ps   FAIL (skew)
-FF         not measured: the session was killed (exit 137) under the memory of the sign-off run beside it
+FF         not measured        not measured        -           -          killed (exit 137) under the memory of the sign-off run beside it
 =========  ==================  ==================  ==========  =========  ==============
 
 The extracted trunk is far faster than the tree-stage estimate (761.5 ps
@@ -562,7 +562,7 @@ timing func SS      setup +9.9 ps, hold +25.4 ps                                
 timing shift SS     setup +83.9 ps, hold +25.4 ps                               PASS
 timing func FF      hold +2.1 ps                                                PASS
 timing shift FF     hold +2.1 ps                                                PASS
-latency, SS         largest change -20.14 ps against 5 ps, 5,253 registers     FAIL
+latency, SS         largest change -20.14 ps against 5 ps, 5,253 registers      FAIL
                     beyond it
 latency, TT         largest change -15.38 ps, 4,398 registers beyond 5 ps       FAIL
 latency, FF         largest change -12.57 ps, 2,710 registers beyond 5 ps       FAIL
@@ -642,7 +642,8 @@ arrival files are eco-flat-1's, from signoff-9's data, which has not
 changed. The flat clock figures come from the ECO arrival sessions, which
 run the flat clock script and judge its limits. The pin-width stage that
 followed (top-eco-rev-10) changed only the north pins' shapes; these runs
-were not repeated on it.
+were not repeated on it. Its final netlist is identical to
+top-eco-rev-9's, and so is the flow's extraction past the SPEF header.
 
 ==================  ==========================================================  =======
 Session             Result                                                      Verdict

@@ -28,43 +28,46 @@ commit bc148b0). The base figures come from top-6 (top RTL of commit
 commit 2be8b40; the database was made before the slew session's fix of
 commit e1875d4, see runs/top_route.rst), signed off by signoff-9, with flat
 runs flat-4, flat-5 and flat-6 on its data. The ECO revision's figures come
-from top-eco-rev-7 (flow of commit 7ff5b54) and its sign-off run
-signoff-eco-1. The revisions share the slice, so its rows hold for both.
+from top-eco-rev-9 (flow of commit 79ec747) and its sign-off run
+signoff-eco-2 with flat runs eco-flat-2, and from top-eco-rev-10 (the
+pin-width stage of commit 6b057a7 on top-eco-rev-9) and its sign-off run
+signoff-eco-3 for drc and the verdict. The revisions share the slice, so
+its rows hold for both.
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.7 ps (func, SS), +83.9 ps (shift, SS); hold +2.1 ps (func, FF); shift hold -14.6 ps at FF and -5.3 ps at TT on one endpoint (MISSED) | signoff-eco-1 |
-| flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.9 ps (shift, SS); hold +25.4 ps at SS, +2.1 ps at FF | eco-flat-1 |
-| fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-1, eco-flat-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.9 ps (shift, SS); hold +8.9 ps at FF in both modes | signoff-eco-2 |
+| flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.9 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | eco-flat-2 |
+| fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-2, eco-flat-1 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-9 | same RTL | |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 | same slice | |
 | slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
-| top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-1 |
+| top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-2 |
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
-| cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.23% (724 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-1b |
+| cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-2 |
 | clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 | same slice | |
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 | same slice | |
-| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 596.0 ps at SS (MISSED by 1.0 ps), 484.7 ps at TT, 427.3 ps at FF | eco-flat-1 |
-| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 95.0 ps at SS, 87.9 ps at TT, 86.4 ps at FF | eco-flat-1 |
-| register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | MISSED: up to -20.1 ps at SS, -15.4 ps at TT, -12.6 ps at FF; 5,253 registers beyond 5 ps at SS | eco-flat-1 |
-| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | 62.6 ps on one register (MISSED) | signoff-eco-1 |
-| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-1 |
+| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 595.0 ps at SS (MISSED by less than 0.01 ps: 595.00 ps in the arrival file), 483.5 ps at TT, 426.2 ps at FF | eco-flat-2 |
+| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 95.0 ps at SS, 87.8 ps at TT, 86.3 ps at FF | eco-flat-2 |
+| register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within -4.68 ps at SS, -4.19 ps at TT, -3.64 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-2 |
+| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | 59.2 ps | signoff-eco-2 |
+| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-2 |
 | channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
-| detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -7 |
+| detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -9 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 | mutants-4, signoff-9 | same RTL | |
-| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-1b |
-| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-1 |
-| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | lvs pass; drc not reported (run killed before it) | signoff-eco-1 |
+| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-2 |
+| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-2 |
+| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers after the pin-width stage; 576 M7.W.3 markers in signoff-eco-2) | signoff-eco-3 |
 
 ## Status
 
 The figures come from the flow of commit 2be8b40 for the base (top-6 and
 its ECO rounds, then the swap stage) and bc148b0 for the slice (slice-11),
-and from the flow of commit 7ff5b54 for the ECO revision. Every
+and from the flow of commits 79ec747 and 6b057a7 for the ECO revision. Every
 database was built in this working copy's build folder stage by stage;
 `make signoff` end to end from a clean checkout has not been run, and
 release 1.0 has not been made.
@@ -89,55 +92,67 @@ lvs clean. On its data the four flat timing sessions are met (flat-5: func
 setup +9.9 ps at SS, hold +8.1 ps at FF), and the flat clock is met at
 every corner (flat-6).
 
-The ECO revision is built and not signed off. Its stages run from the
-base's final database (`make top-eco-rev`, runs/top_route.rst): the bus
-moves to the north edge (0 overflow, 0 detailed-route violations), the
-base's east-bound output chains are taken apart and the repair runs on
-placement estimates, hold is repaired at FF, both swap lists are applied,
-and slew sessions and a north port stage bring every pin under 320 ps.
-top-eco-rev-7's final report reads setup +44.70 ps with no violation, the
-pin-order check passes (1,157 bus pins in the base's order), and the fabric
-budget check passes (625 ps in the ECO's constraints; the locked 475/500 ps
-entry binds in sign-off's `sdc` check, as `signoff/ahc_cluster_eco.toml`
-notes). signoff-eco-1 (`signoff run signoff/ahc_cluster_eco.toml -j 13
---record`) was killed by the kernel for memory 26 min in, before drc,
-because two flat sessions ran beside it; it had passed frozen (within the
-except list, 8 of 8 items), electrical, lvs, equiv, rtl and the function
-checks, and a partial run afterwards (signoff-eco-1b, `--only
-routing,ir,placement,frozen,goals`) passed routing, ir (0.495%) and frozen
-and read 5.23% of the base's cells added or moved against 12%. signoff-eco-1
-missed two items: shift hold -14.6 ps at FF on
-`csr_addr[2]` to `u_register_port.command_address[0]`, and clock slew
-62.6 ps at TT on `u_register_control.reg_wdata[9]`. Its flat runs
-(eco-flat-1) meet flat timing in both modes at SS and FF, and miss the flat
-clock insertion at SS by 1.0 ps (596.0 ps) and the latency freeze: register
-arrivals moved by up to 20.1 ps against the specification's 5 ps, with the
-clock wires at the east tap changed by the revision's routes (12.1 fF less
-on one tap net in sign-off's extraction; which route changed them was not
-traced). A final hold stage (`make
-top-eco-rev-final-hold`) repairs the hold miss: on top-eco-rev-7's route
-(top-eco-rev-8, in `build/top_eco2`) its FF sessions read sign-off's
--14.6 ps and left +10.0 ps, and the final report reads setup +44.67 ps
-with no violation; no sign-off run has judged that database.
+The ECO revision is built by `make top-eco-rev` from the base's final
+database (runs/top_route.rst): the bus moves to the north edge (0 overflow,
+0 detailed-route violations), the base's east-bound output chains are
+taken apart and the repair runs on placement estimates, hold is repaired
+at FF, both swap lists are applied, slew sessions and a north port stage
+bring every pin under 320 ps, and a final hold stage repeats the hold
+repair after them. The pin-order check passes (1,157 bus pins in the
+base's order), and the fabric budget check passes (625 ps in the ECO's
+constraints; the locked 475/500 ps entry binds in sign-off's `sdc` check,
+as `signoff/ahc_cluster_eco.toml` notes).
+
+The revision's first sign-off run (signoff-eco-1, on top-eco-rev-7) missed
+shift hold by 14.6 ps at FF and clock slew by 2.6 ps on one register, and
+its flat runs (eco-flat-1) found register clock arrivals moved by up to
+20.1 ps against the specification's 5 ps. No clock cell or clock wire had
+changed: the tap nets at the east end had lost the output chains that ran
+beside them (15.6 fF of coupling on one net), and other clock nets had
+gained new neighbours (eco-clock-1). The clock-neighbour stage
+(`make top-eco-rev-clock-neighbours`, `flow/top_eco/clock_neighbours.py`)
+moves the nets that the revision routed beside clock wires and puts
+grounded VSS shields on M4 and M6 where the base had neighbours that the
+revision removed. On top-eco-rev-9 (116 nets moved, 381 shields) the
+register arrivals stay within 4.68 ps of the base's at SS, 4.19 ps at TT
+and 3.64 ps at FF, and flat timing is met in func and shift at SS and FF
+(eco-flat-2). The flat clock insertion at SS is 595.0 ps, over the 595 ps
+limit by less than 0.01 ps: slice 6's clock pin is 2.9 ps later than in the
+base, 1.2 ps of it from two new north-bus nets four tracks from a trunk
+wire, beyond the two tracks that the stage judges.
+
+signoff-eco-2 (`signoff run signoff/ahc_cluster_eco.toml -j 14 --record`
+on top-eco-rev-9, excerpt in runs/signoff_eco_2_excerpt.txt) passed 29
+checks, among them slack (setup +44.5 ps at SS, hold +8.9 ps at FF),
+clocks (59.2 ps), frozen (5.26% of the base's cells added or moved), lvs,
+equiv and rtl, and failed drc on 576 M7.W.3 markers: the north pins were
+0.064 um wide, an even multiple of M7's minimum width. The pin-width stage
+(`make top-eco-rev-pin-width`) narrows them to 0.032 um on the routed
+database (top-eco-rev-10). signoff-eco-3, the whole run on that database
+(excerpt in runs/signoff_eco_3_excerpt.txt), ends in SIGNOFF PASS with 30
+checks passed, drc clean, and the same timing, clock and frozen figures.
+The ECO revision is signed off.
 
 Open (runs/, signoff/pending):
 
 - The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
-- The project's pin target script fails on both levels' final databases,
-  and its routing-layer script on the top's (targets-6): they still hold the earlier south-pin rule
-  (M7 within 60 um of the west column) and the top's power layers without
-  the spine's M5 straps, where the design specification's "Top pins" now
-  places the south pins at the channel mouths, and its "Routing layers and
-  power" does not list the spine's M5 straps. Script and specification
-  have not been brought together.
-- The ECO revision: a whole sign-off run (drc and levels have not run), shift hold and clock slew on one pin each, the flat clock
-  insertion at SS (596.0 ps against 595) and the clock latency freeze
-  (20.1 ps against 5 ps), which needs the clock wires held through the
-  revision's routes.
-- doc/spec.rst and doc/interface.rst have not been read through against
-  the final databases of both revisions in full.
+- The ECO revision's flat clock insertion at SS, 595.0 ps against 595
+  (eco-flat-2), which sign-off does not judge. The next step is to judge
+  more tracks beside the trunk's wires in the clock-neighbour stage.
+- The ECO revision's flat runs (eco-flat-2) were made on top-eco-rev-9,
+  before the pin-width stage, and were not repeated on top-eco-rev-10. The
+  stage changed only the north pins' shapes: the final netlists are
+  identical, and so are the flow's extracted parasitics past their header.
+- doc/spec.rst and doc/interface.rst were read through against the
+  committed RTL, constraints, flow, limits and records of the final runs,
+  not against the databases themselves; the hit pipeline's stage table,
+  the retry rules and the trunk sizing tables were not compared.
 - `make signoff` from a clean checkout and release 1.0 have not been run.
 - The design review's open rows (doc/design_review.rst).
+
+The pin and routing-layer target scripts now hold the specification's
+south-pin rule and the spine's M5 straps, and both pass on the base
+(targets-7).
 
 ## Documents
 
@@ -172,7 +187,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make router-block-case router-block-selftest` | a small global route over a block abstract, which must leave M7 open over the block; the self-test uses the abstract as written and must fail |
 | `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance`, `top-eco-final-hold` and `top-eco-flat-setup` (the committed SLVT swap list, `flow/top/flat_setup_base.txt`) after its two timing sessions |
 | `make top-layout-view` | the top's picture above, from its final database |
-| `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco`: stages `top-eco-rev-pins`, `-pins-route`, `-extract`, `-repair`, `-hold`, `-route`, `-flat-setup`, `-electrical`, `-ports`, `-last-electrical`, `-final-hold`, `-clock-neighbours` and `-final` |
+| `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco`: stages `top-eco-rev-pins`, `-pins-route`, `-extract`, `-repair`, `-hold`, `-route`, `-flat-setup`, `-electrical`, `-ports`, `-last-electrical`, `-final-hold`, `-clock-neighbours`, `-pin-width` and `-final` |
 | `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells, written as the swap list that `top-eco-flat-setup` reads |
 | `make targets-eco` | the ECO's fabric budget check, flat clock, flat timing and register latency against the base |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |

@@ -108,6 +108,9 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | eco-clock-1 | cluster ECO revision | 9a13c41 (flow 0181040) | diagnosis of eco-flat-1's latency change on top-eco-rev-8 (scratch scripts): 3 of 2,774 clock wires differ from the base, none at the east tap; the tap's nets lost up to 15.6 fF of coupling to the removed output chains; top-level SS arrivals -21.1 to +9.1 ps against the base | | | | | | | | top_route.rst |
 | top-eco-rev-9 | top ECO revision | 9a13c41 (flow 79ec747) | clock-neighbour stage on top-eco-rev-8's route: 116 nets moved off clock wires' tracks (24 min, 0 violations), 381 VSS shields (2,154 um); top-level SS arrivals -4.9 to +4.4 ps against the base; final | | | | | 0 | | | top_route.rst |
 | targets-7 | slice, base | cc7d401, 9a13c41 | pin and routing-layer scripts brought to the specification (south pins at the channel mouths, slice power pins required on M6, spine M5 straps): both pass on the base and the slice; targets self-tests pass, with a new south-pin self-test | | | | | | | | targets.rst |
-| handoff-2 | ECO | 9a13c41 (flow 79ec747) | `make handoff-eco` on top-eco-rev-9 and `make pin-order-check`: 1,157 bus pins in the same order, the committed pin file unchanged | | | | | | | | doc/integration.rst |
+| handoff-2 | ECO | 9a13c41 (flow 6b057a7) | `make handoff-eco` on top-eco-rev-10 (after a first run on top-eco-rev-9) and `make pin-order-check`: 1,157 bus pins in the same order, the committed pin file unchanged | | | | | | | | doc/integration.rst |
 | signoff-eco-2 | cluster ECO revision | 9a13c41 (flow 79ec747) | whole sign-off run of top-eco-rev-9, alone: SIGNOFF FAIL, 29 checks pass (slack, clocks 59.2 ps, frozen, lvs, ir), drc fails on 576 M7.W.3 markers at 288 north pins 0.064 um wide | +44.5 (SS) | | +8.9 (FF) | | 576 | | | top_route.rst, signoff_eco_2_excerpt.txt |
 | eco-flat-2 | cluster ECO revision | 9a13c41 (flow 79ec747) | flat runs on signoff-eco-2's data of top-eco-rev-9: flat timing met in func and shift at SS and FF; latency within -4.68 / -4.19 / -3.64 ps at SS / TT / FF; flat clock 595.0 ps at SS (over by less than 0.01 ps), 483.5 and 426.2 ps at TT and FF | +9.9 (func, SS) | | +8.1 (FF) | | | | | targets.rst |
+| eco-ports-1 | cluster base and ECO | 9a13c41 | worst paths of each port group in func at SS, base (signoff-9) against ECO (signoff-eco-2's data of top-eco-rev-9), scratch session: fabric request inputs +203.4 to +73.2 ps, memory-side request outputs +161.1 to +90.5 ps | | | | | | | | top_route.rst |
+| top-eco-rev-10 | top ECO revision | 9a13c41 (flow 6b057a7) | pin-width stage on top-eco-rev-9 (1,157 north pins narrowed from 0.064 to 0.032 um, each pin's wire inside the narrowed shape), final: setup +44.47 ps, netlist and the flow's extraction identical to top-eco-rev-9's | +44.47 final report | 0.0 | | | | | | top_route.rst |
+| signoff-eco-3 | cluster ECO revision | 9a13c41 (flow 6b057a7) | whole sign-off run of top-eco-rev-10, alone: SIGNOFF PASS, 30 checks, drc clean | +44.5 (SS) | | +8.9 (FF) | | 0 | | | top_route.rst, signoff_eco_3_excerpt.txt |
