@@ -795,8 +795,14 @@ base's routed database:
    net whose lost length could not all be shielded in place (no room, no
    strap within reach, or a run on M2, M3 or M5) gets shields on free
    tracks beside its own M4 and M6 wires until the length is made up.
-8. The final stage writes the final report, connects the supplies and merges
+8. The pin-width stage narrows the north pins to M7's minimum width of
+   0.032 um. The pins stage places them 0.064 um wide, an even multiple of
+   the minimum width, which the kit's deck rejects (rule M7.W.3).
+9. The final stage writes the final report, connects the supplies and merges
    the GDS with the slice's.
+
+The revision's VSS shields add power shapes on M4 and M6 in the spine,
+which the base's grid does not use.
 
 Slice
 -----
