@@ -137,8 +137,10 @@ Open (runs/, signoff/pending):
 
 - The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
 - The ECO revision's flat clock insertion at SS, 595.0 ps against 595
-  (eco-flat-2), which sign-off does not judge. The next step is to judge
-  more tracks beside the trunk's wires in the clock-neighbour stage.
+  (eco-flat-2), which sign-off does not judge. A scratch trial with
+  keepouts on five tracks beside the trunk's wires moved slice 6's clock
+  pin 0.3 ps earlier, about 594.7 ps flat by estimate (runs/top_route.rst);
+  the committed stage judges two tracks, and that trial was not signed off.
 - The ECO revision's flat runs (eco-flat-2) were made on top-eco-rev-9,
   before the pin-width stage, and were not repeated on top-eco-rev-10. The
   stage changed only the north pins' shapes: the final netlists are
