@@ -66,8 +66,18 @@ STRAP_LAYER = "M5"
 # Neighbours up to two tracks away are judged (the second track gives about
 # a third of the adjacent track's coupling)
 TRACKS = 2
+# Beside the trunk's own wires (nets named clock_trunk*), new neighbours are
+# judged and kept out up to five tracks away. The trunk's wires are wide and
+# long, so even a far neighbour's coupling moves every slice's clock pin: in
+# top-eco-rev-9 two new north-bus nets four tracks from the trunk to slice
+# pair 2 made 1.2 ps of slice 6's +2.9 ps against the base, and the flat
+# insertion at SS came to 595.00 ps against the 595 ps limit (eco-flat-2).
+# A scratch trial with five tracks there took slice 6's pin from +2.49 to
+# +2.20 ps in the top-level session (runs/top_route.rst).
+TRUNK_PREFIX = "clock_trunk"
+TRUNK_TRACKS = 5
 # A new neighbour is moved when it runs beside a clock wire for at least
-# this long (um) on the adjacent track, or four times as long on the second
+# this long (um) on the adjacent track, or four times as long on a farther one
 MIN_NEW_RUN_UM = 1.0
 # A shield is drawn where the lost neighbour ran for at least this long (um)
 MIN_SHIELD_UM = 1.0
@@ -346,17 +356,25 @@ def changed(index_a, index_b, owner, entry):
     return entry[:5] not in index_b.net_shapes.get(owner, ())
 
 
+def judged_tracks(segment):
+    """How many tracks beside a clock segment the keepout step judges."""
+    if MODE == "keepout" and segment[0].startswith(TRUNK_PREFIX):
+        return TRUNK_TRACKS
+    return TRACKS
+
+
 def neighbours(segment, index, other_index, info, clock_names):
     """Signal shapes beside a clock segment that the other database lacks."""
     found = []
-    for entry in index.query(segment[1], *window(segment, info)):
+    limit = judged_tracks(segment)
+    for entry in index.query(segment[1], *window(segment, info, limit)):
         owner = entry[6]
         if owner == segment[0] or owner in clock_names or owner.startswith("<") or entry[5] == "power":
             continue
         if entry[5] not in ("wire", "via", "patch"):
             continue
         run, tracks, offset = beside(segment, entry, info)
-        if run <= 0 or tracks < 1 or tracks > TRACKS:
+        if run <= 0 or tracks < 1 or tracks > limit:
             continue
         if not changed(index, other_index, owner, entry):
             continue
@@ -472,7 +490,7 @@ def main():
         print(report[-1])
         for (owner, clock), run in sorted(new_runs.items(), key=lambda item: -item[1]):
             if owner in moved_nets:
-                report.append(f"  move {owner} beside {clock}: {run:.2f} um (second track counted a quarter)")
+                report.append(f"  move {owner} beside {clock}: {run:.2f} um (farther tracks counted a quarter)")
         # Keepouts on the free tracks beside each clock segment that a moved net ran beside
         keep_rects = set()
         moved_set = set(moved_nets)
@@ -486,7 +504,7 @@ def main():
                 low, high = (y0, y1) if horizontal else (x0, x1)
                 start, end = (x0, x1) if horizontal else (y0, y1)
                 for side in (-1, 1):
-                    for step in range(1, TRACKS + 1):
+                    for step in range(1, judged_tracks(segment) + 1):
                         # the tracks beside the wire's edges, wide or not
                         if side > 0:
                             track = high + spacing + half + (step - 1) * pitch
