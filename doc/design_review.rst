@@ -381,7 +381,13 @@ through and showed no fault.
        the difference comes out of the 35 ps reserve. Apply the 50 ps rule to
        the repeaters that the trunk drives, since the port driver sets the
        first stage.
-     - Open. The input transition of core_clk is not stated.
+     - Open. review-3 timed the trunk on top-6-swap with signoff-9's
+       parasitics. The constraints' port driver gives ``core_clk`` 98.6 ps
+       of rising transition at SS and the root's input 105.8 ps, and "Clock
+       trunk" now states it. At it the trunk reaches the slice clock pins at 336.5
+       to 347.2 ps (rising edge), over its 330 ps share, and 11 of the 15
+       repeater inputs beyond the root exceed 50 ps (up to 84.5 ps). The
+       flat insertion stays within 595 ps (593.0 ps, flat-6).
 
    * - A clock gate's clock pin is one gate and one leaf ahead of the registers
        whose state makes its enable. At SS an ``ICGx4`` with four leaves and
@@ -396,8 +402,11 @@ through and showed no fault.
        enables with the margin they will have, and remove it once clocks are
        propagated. Report the worst enable slack of each gate group after the
        slice's tree is built.
-     - Open. No gate latency is given before the tree. At slice-9's global
-       route the worst setup endpoints were clock-gate enables.
+     - No gate latency is given before the tree, and the enables close
+       without it. review-3 on slice-11's final database and parasitics (func,
+       SS, 5% derates) read a worst enable slack of +17.1 ps over the 153
+       gate groups (402 gates with their clones), none negative, in the
+       ``u_control`` tag gates. The slice's worst setup slack is +10.2 ps.
    * - The root sits at the middle of the spine-side edge and drives a north
        half buffer about 32.3 um away and a south one about 96.8 um away (each
        buffer at the centre of its half). With the M5 clock wire values the
@@ -409,8 +418,13 @@ through and showed no fault.
      - Route the north half's net to the length of the south one (64.5 um more
        wire and about 11 fF more on the root buffer). The far side's insertion
        does not change.
-     - Open. slice-9's tree missed the 40 ps skew share by 1.3 ps at SS at
-       the tree stage.
+     - Open. The north net has not been lengthened. review-3 on slice-11's
+       final database: the south half buffer (102.0 um from the root) is
+       reached 8.5, 8.8 and 9.0 ps after the north one (31.9 um) at SS, TT
+       and FF, and its registers' mean arrival lies 8.2, 8.6 and 8.8 ps
+       later. The registers arrive at 191.6 to 237.2 ps (north) and 200.9 to
+       244.5 ps (south) at SS, and the slice's skew of 52.9, 45.1 and 40.8 ps
+       misses its 40 ps share at every corner.
    * - The early-branch rule puts a ``BUFx2`` in front of a gate or stand-in in
        up to eight rounds, so a register can sit behind 14 cells, against the
        six that the section states. The pad is 25.2 ps at SS and 15.5 ps at FF,
@@ -422,8 +436,11 @@ through and showed no fault.
      - Take the branch means at SS and check the result at FF. Allow at most
        two pads, and correct larger offsets by moving the branch or by the size
        of the gate-stage cell. State the cell count as six plus the pads.
-     - Partly. slice-9 needed two rounds, so no branch has more than two
-       pads. The cell count in the specification is still six.
+     - Partly. review-3 on slice-11's final database: 12,278 of the 15,252
+       register and macro clock pins are six cells from the slice clock pin
+       and 2,974 are seven, behind one pad, and "Slice clock tree" now gives
+       six cells plus the pads. The balance stage still allows eight rounds,
+       and the corner of its branch means is not stated.
    * - The trunk's rule asks for four times the minimum spacing on M4 to M7,
        which on M5 is 0.096 um between edges, or 0.120 um between the centres
        of two minimum-width wires. The slice's pin sites lie two tracks apart,
@@ -433,5 +450,10 @@ through and showed no fault.
      - Leave the M5 site on each side of the slice clock pin empty, or place
        the pin on M3 and keep the M4 and M5 via landings above it clear. State
        the clock pin's layer and its free sites in "Slice pins".
-     - Open. The slice clock pin's layer and its neighbours were not checked
-       against the trunk's spacing.
+     - review-3: the slice clock pin is on M5, 0.024 um wide, and because
+       pin slots alternate between M3 and M5 the nearest M5 pins are
+       0.336 um away on each side (0.312 um between edges), which leaves six
+       free M5 tracks on each side. The trunk reaches all eight pins on M5 with its rule (0.024 um
+       spacing on M5), and within 1 um of each pin the nearest other M5 shape
+       lies 0.120 to 0.312 um away, beyond four times the minimum (0.096 um)
+       as well. "Slice pins" states the layer and the free tracks.

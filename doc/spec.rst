@@ -545,16 +545,31 @@ edge, with input slews up to 45.3 ps, against the script's 24.5 ps per
 
 The trunk's non-default rule keeps the minimum width on every layer and four
 times the minimum spacing on M6 and M7, where the sizing puts its runs. M4
-and M5 keep the minimum spacing, because the trunk reaches the slice clock
-pins on them between used pin sites 0.096 um apart, and a global route with
-the wide rule there dropped it at a slice pin (top-early-1). Clock nets
+and M5 keep the minimum spacing, because a global route with the wide rule
+there dropped the trunk at a slice pin (top-early-1). The slice's M5 pin
+sites lie 0.096 um apart, although the clock pin's nearest M5 pins are
+0.336 um away (see "Slice pins"). Clock nets
 route on M5 to M7, so the horizontal runs take M6, while vertical runs can
 still fall on M5. The choice stands in the flow's settings
 ``TOP_TRUNK_BUFFER``, ``TOP_TRUNK_STEP`` and ``TOP_TRUNK_SPACING``. The
-trunk's figures above are the sizing's estimates, because the extracted
-trunk has not been timed on its own. At the tree stage of top-6 the flow's
-own estimate, which gives every clock wire M5's resistance and the
-platform's capacitance, put the slice clock pins at 485.3 to 491.6 ps at SS.
+trunk's figures above are the sizing's estimates.
+
+The constraints drive ``core_clk`` from a ``BUFx4_ASAP7_75t_R`` with 10 fF
+on the port, where the sizing assumed about 5 ps of input transition and no
+port load. With sign-off's parasitics of the signed-off base this gives an
+input transition at SS of 98.6 ps rising and 75.8 ps falling at the pin,
+and 105.8 ps at the root buffer's input (run review-3). Timed from the pin
+on its own, without derates, the trunk reaches the slice clock pins at
+336.5 to 347.2 ps at SS on the rising edge, which clocks the registers, and
+355.3 to 367.4 ps on the falling edge, over the 330 ps share. The first
+stage reaches the root's output at 80.7 ps against the sizing's 66.3 ps,
+and 11 of the 15 repeater inputs beyond the root see more than 50 ps, up to
+84.5 ps. Together with the slice's own excess, this takes 31.7 ps of the
+35 ps reserve on the rising edge.
+
+At the tree stage of top-6 the flow's own estimate, which gives every clock
+wire M5's resistance and the platform's capacitance, put the slice clock
+pins at 485.3 to 491.6 ps at SS.
 Extracted and timed flat, the clock of the signed-off base reaches every
 register in at most 593.0, 481.2 and 424.4 ps, with 93.3, 85.8 and 84.8 ps
 of skew, at SS, TT and FF (run flat-6).
@@ -567,7 +582,10 @@ builder clocked the clock gates as one macro tree and delayed it with chains
 of buffers to match the free registers, which put up to ten cells between
 the pin and a register (slice-8), and its options moved the insertion delay
 by 20 ps at most (run tree-1). In the tree built by script every register
-reaches the clock pin through six cells, gated or not:
+reaches the clock pin through the six cells below, gated or not, plus the
+balance pads described further on. On the final database of slice-11,
+12,278 of the 15,252 register and macro clock pins are six cells from the
+pin and 2,974 are seven, behind one pad (run review-3):
 
 .. list-table::
    :header-rows: 1
@@ -958,6 +976,16 @@ without credit pulses. The slice then holds 2 write merge credits and 4
 response credits per port, and the top holds 8 ingress credits for each
 slice, shared by both request buses. After that each credit pin pulses once
 for each entry freed.
+
+The ``core_clk`` pin is on M5, 0.024 um wide and 0.2 um deep. Pin slots
+alternate between M3 and M5, so the nearest M5 pins (``epoch`` to the west
+and ``mreq_write`` to the east) lie 0.336 um away, centre to centre, with
+0.312 um between edges. This leaves six free M5 tracks, or three pin sites
+at two tracks, on each side of the clock pin. Only the M3 pins
+``core_rst_n`` and ``mreq_valid`` stand between. The trunk reaches all eight
+slice clock pins on M5, and within 1 um of a pin the nearest other M5 shape
+lies 0.120 to 0.312 um from the trunk's wire, beyond the trunk's spacing on
+M5 and beyond four times the minimum spacing, 0.096 um (run review-3).
 
 Pipeline
 ~~~~~~~~

@@ -114,3 +114,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | eco-ports-1 | cluster base and ECO | 9a13c41 | worst paths of each port group in func at SS, base (signoff-9) against ECO (signoff-eco-2's data of top-eco-rev-9), scratch session: fabric request inputs +203.4 to +73.2 ps, memory-side request outputs +161.1 to +90.5 ps | | | | | | | | top_route.rst |
 | top-eco-rev-10 | top ECO revision | 9a13c41 (flow 6b057a7) | pin-width stage on top-eco-rev-9 (1,157 north pins narrowed from 0.064 to 0.032 um, each pin's wire inside the narrowed shape), final: setup +44.47 ps, netlist and the flow's extraction identical to top-eco-rev-9's | +44.47 final report | 0.0 | | | | | | top_route.rst |
 | signoff-eco-3 | cluster ECO revision | 9a13c41 (flow 6b057a7) | whole sign-off run of top-eco-rev-10, alone: SIGNOFF PASS, 30 checks, drc clean | +44.5 (SS) | | +8.9 (FF) | | 0 | | | top_route.rst, signoff_eco_3_excerpt.txt |
+| review-3 | slice and base top | cc7d401, 9a13c41 | clock figures for the design review on slice-11 and top-6-swap (signoff-9's parasitics): core_clk transition 98.6 ps at SS and trunk to the slice pins 336.5 to 347.2 ps; worst clock-gate enable slack +17.1 ps; south half 8.5 ps after the north; 2,974 of 15,252 clock pins behind one pad; slice clock pin on M5 with six free tracks each side | | | | | | | | review_3.rst |
