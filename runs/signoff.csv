@@ -24,10 +24,10 @@ ahc_cluster_eco,die_area_um2,326674
 ahc_cluster_eco,eco_changed_cells_pct,5.25596
 ahc_cluster_eco,excepted_endpoints,172
 ahc_cluster_eco,exceptions,11
-ahc_cluster_eco,hold_slack_ns,0.008862
+ahc_cluster_eco,hold_slack_ns,0.008234
 ahc_cluster_eco,max_delays_ns,1.25
 ahc_cluster_eco,period_ns,1.25
-ahc_cluster_eco,power_mw,213.494
+ahc_cluster_eco,power_mw,213.495
 ahc_cluster_eco,setup_slack_ns,0.044467
 ahc_cluster_eco,synth_cells,54931
 ahc_cluster_eco,timed_endpoints,105378

@@ -671,3 +671,35 @@ north-bus nets four tracks away. The clock-neighbour stage judges two
 tracks on each side of a clock wire and did not move them. The flat
 insertion at SS therefore misses the specification's 595 ps by less than
 0.01 ps.
+
+eco-flat-3: the ECO revision's flat runs on top-eco-rev-11
+-----------------------------------------------------------
+
+``make targets-eco TARGETS_WORK=build/targets_eco3`` on signoff-eco-4's
+netlist and parasitics of top-eco-rev-11, signoff-9's of the base and
+signoff-5's of the slice, one session at a time. Every script ends in PASS.
+
+==================  ==========================================================  =======
+Session             Result                                                      Verdict
+==================  ==========================================================  =======
+fabric budget       625.0 ps on all 388 inputs and 196 outputs                  PASS
+flat clock, SS      insertion 594.2 ps against 595, skew 93.5 ps                PASS
+flat clock, TT      insertion 482.7 ps, skew 86.4 ps                            PASS
+flat clock, FF      insertion 425.4 ps, skew 85.0 ps                            PASS
+timing func SS      setup +9.9 ps, hold +29.3 ps                                PASS
+timing shift SS     setup +83.8 ps, hold +29.3 ps                               PASS
+timing func FF      hold +8.1 ps                                                PASS
+timing shift FF     hold +8.1 ps                                                PASS
+latency, SS         largest change +4.62 ps against 5 ps, 0 beyond it           PASS
+latency, TT         largest change -3.70 ps, 0 beyond it                        PASS
+latency, FF         largest change -3.17 ps, 0 beyond it                        PASS
+==================  ==========================================================  =======
+
+The latest register at SS is still slice 6's
+``u_wbuf.g_entry[18].g_word[0].data_q[8]``, now at 594.2 ps against
+595.00 ps in eco-flat-2 and 592.08 ps in the base, after the clock-neighbour
+stage kept the new north-bus nets off the five tracks beside the trunk's
+wires. The largest change at SS has moved to a north FIFO register of
+column 2 (``u_north_fifo.g_entry[1].entry_q[101]``, +4.62 ps); at TT and FF
+it stays on column 3's ``out_beat`` registers. The base's sessions in the
+same run repeat flat-6 (593.0, 481.2 and 424.4 ps).

@@ -115,3 +115,6 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | top-eco-rev-10 | top ECO revision | 9a13c41 (flow 6b057a7) | pin-width stage on top-eco-rev-9 (1,157 north pins narrowed from 0.064 to 0.032 um, each pin's wire inside the narrowed shape), final: setup +44.47 ps, netlist and the flow's extraction identical to top-eco-rev-9's | +44.47 final report | 0.0 | | | | | | top_route.rst |
 | signoff-eco-3 | cluster ECO revision | 9a13c41 (flow 6b057a7) | whole sign-off run of top-eco-rev-10, alone: SIGNOFF PASS, 30 checks, drc clean | +44.5 (SS) | | +8.9 (FF) | | 0 | | | top_route.rst, signoff_eco_3_excerpt.txt |
 | review-3 | slice and base top | cc7d401, 9a13c41 | clock figures for the design review on slice-11 and top-6-swap (signoff-9's parasitics): core_clk transition 98.6 ps at SS and trunk to the slice pins 336.5 to 347.2 ps; worst clock-gate enable slack +17.1 ps; south half 8.5 ps after the north; 2,974 of 15,252 clock pins behind one pad; slice clock pin on M5 with six free tracks each side | | | | | | | | review_3.rst |
+| top-eco-rev-11 | top ECO revision | 9a13c41 (flow 3e2ac3d) | clock-neighbour stage with five tracks judged and kept out beside the trunk's wires, rebuilt from the final hold stage: 121 nets moved, 1,294 keepouts, detailed route 0 violations, 381 shields, pin width, final: setup +44.47 ps | +44.47 final report | 0.0 | | | 0 | | | top_route.rst |
+| signoff-eco-4 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | whole sign-off run of top-eco-rev-11 (-j 8, beside other work): SIGNOFF PASS, 30 checks, drc clean | +44.5 (SS) | | +8.2 (FF) | | 0 | | | top_route.rst, signoff_eco_4_excerpt.txt |
+| eco-flat-3 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | make targets-eco on signoff-eco-4's data: every script passes; flat clock 594.2 / 482.7 / 425.4 ps at SS / TT / FF, skew 93.5 ps at SS; flat timing setup +9.9 ps (func SS), hold +8.1 ps (FF); latency within +4.62 / -3.70 / -3.17 ps | +9.9 (func, SS) | | +8.1 (FF) | | | | | targets.rst |
