@@ -72,11 +72,11 @@ the base's. Its clock cells and clock wires are the base's, but its
 clock-neighbour stage had to restore the wires beside them: the revision
 removed the east-bound output chains that ran beside the east tap's clock
 nets, and that alone moved arrivals by up to 20.1 ps at SS (eco-flat-1 on
-top-eco-rev-7). On top-eco-rev-9 the arrivals stay within 4.68 ps of the
-base's at SS, 4.19 ps at TT and 3.64 ps at FF (eco-flat-2), so the base's
+top-eco-rev-7). On top-eco-rev-11 the arrivals stay within 4.62 ps of the
+base's at SS, 3.70 ps at TT and 3.17 ps at FF (eco-flat-3), so the base's
 clock figures above serve both revisions within that tolerance. The
-revision's latest register at SS, in slice 6, arrives at 595.0 ps, over
-the 595 ps limit by less than 0.01 ps (592.1 ps in the base).
+revision's latest register at SS, in slice 6, arrives at 594.2 ps (592.1
+ps in the base), within the 595 ps limit.
 
 ``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``, and can come from
 any source. Its domain holds only the four-phase handshake and its
@@ -253,7 +253,7 @@ ECO revision every bus pin on the north edge east of 0.6 of the die width,
 and the names follow in the same sequence from the start of each edge, so
 the base's southernmost bus pin is the ECO revision's westernmost. All
 three files are written from the final databases (the base after the swap
-stage, the ECO revision of top-eco-rev-10), and the check passes on them:
+stage, the ECO revision of top-eco-rev-11), and the check passes on them:
 1,157 bus pins, the ECO's on the north edge from x = 484.93 um, in the
 base's order.
 
@@ -287,7 +287,7 @@ covers the top's own nets, so you read the slice's views under each
 instance. The top's timing models come from ``func``. The frozen slice's
 views serve both revisions. The slice's and the base's views were written by ``make handoff-slice``
 and ``make handoff-base`` (handoff-1), and the ECO revision's by ``make
-handoff-eco`` on top-eco-rev-10 (handoff-2); the combined ``make handoff``
+handoff-eco`` on top-eco-rev-11 (handoff-3); the combined ``make handoff``
 target, which runs the same three and the pin-order check, was not run as
 one command.
 
@@ -304,12 +304,12 @@ slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps a
 base top        top-6 after its second ECO round and the swap stage: SIGNOFF PASS
                 (signoff-9), setup +24.3 ps, hold +7.8 ps; flat timing met in func
                 and shift at SS and FF (flat-5), flat clock met (flat-6)
-ECO revision    top-eco-rev-10 signed off, SIGNOFF PASS in signoff-eco-3: setup
-                +44.5 ps, hold +8.9 ps, clock slew 59.2 ps, 5.26% of the base's
-                cells added or moved; flat timing met and register arrivals
-                within 4.68 ps of the base's (eco-flat-2); the flat clock at SS
-                reaches 595.0 ps, over 595 by less than 0.01 ps
+ECO revision    top-eco-rev-11 signed off, SIGNOFF PASS in signoff-eco-4: setup
+                +44.5 ps, hold +8.2 ps, clock slew 59.2 ps, 5.26% of the base's
+                cells added or moved; flat timing met, flat clock met (594.2 ps
+                at SS) and register arrivals within 4.62 ps of the base's
+                (eco-flat-3)
 ==============  ======================================================================
 
 The slice's clock share, which sign-off does not judge, stays open (see
-"Clocks"), and so does the ECO revision's flat clock insertion at SS.
+"Clocks").

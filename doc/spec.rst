@@ -804,8 +804,8 @@ base's routed database:
    of the slew sessions, which moved port buffers and sized up drivers after
    the first hold repair.
 7. The clock-neighbour stage (``flow/top_eco/clock_neighbours.py``) compares
-   the tracks beside every clock wire, up to two tracks away, with the
-   base's. It takes off the nets that the revision routed beside a clock
+   the tracks beside every clock wire, up to two tracks away and up to five
+   beside the trunk's own wires, with the base's. It takes off the nets that the revision routed beside a clock
    wire on M4 to M7 and routes them again with the free tracks beside that
    wire kept out. Where the base had a signal wire beside a clock wire and
    the revision left the track empty, it then puts a VSS shield wire on M4

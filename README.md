@@ -28,49 +28,48 @@ commit bc148b0). The base figures come from top-6 (top RTL of commit
 commit 2be8b40; the database was made before the slew session's fix of
 commit e1875d4, see runs/top_route.rst), signed off by signoff-9, with flat
 runs flat-4, flat-5 and flat-6 on its data. The ECO revision's figures come
-from top-eco-rev-9 (flow of commit 79ec747) and its sign-off run
-signoff-eco-2 with flat runs eco-flat-2, and from top-eco-rev-10 (the
-pin-width stage of commit 6b057a7 on top-eco-rev-9) and its sign-off run
-signoff-eco-3 for drc and the verdict. The revisions share the slice, so
+from top-eco-rev-11 (flow of commit 3e2ac3d), its sign-off run
+signoff-eco-4 and the flat runs eco-flat-3 on its data. The revisions share the slice, so
 its rows hold for both.
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.9 ps (shift, SS); hold +8.9 ps at FF in both modes | signoff-eco-2 |
-| flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.9 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | eco-flat-2 |
-| fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-2, eco-flat-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.8 ps (shift, SS); hold +8.2 ps at FF in both modes | signoff-eco-4 |
+| flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.8 ps (shift, SS); hold +29.3 ps at SS, +8.1 ps at FF | eco-flat-3 |
+| fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-4, eco-flat-3 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-9 | same RTL | |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 | same slice | |
 | slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
-| top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-2 |
+| top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-4 |
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
-| cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-2 |
+| cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
 | clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 | same slice | |
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 | same slice | |
-| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 595.0 ps at SS (MISSED by less than 0.01 ps: 595.00 ps in the arrival file), 483.5 ps at TT, 426.2 ps at FF | eco-flat-2 |
-| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 95.0 ps at SS, 87.8 ps at TT, 86.3 ps at FF | eco-flat-2 |
-| register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within -4.68 ps at SS, -4.19 ps at TT, -3.64 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-2 |
-| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | 59.2 ps | signoff-eco-2 |
-| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-2 |
+| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
+| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
+| register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within +4.62 ps at SS, -3.70 ps at TT, -3.17 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-3 |
+| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | 59.2 ps | signoff-eco-4 |
+| transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-4 |
 | channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
-| detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -9 |
+| detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 | mutants-4, signoff-9 | same RTL | |
-| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-2 |
-| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-2 |
-| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers after the pin-width stage; 576 M7.W.3 markers in signoff-eco-2) | signoff-eco-3 |
+| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
+| equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
+| DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
 
 ## Status
 
 The figures come from the flow of commit 2be8b40 for the base (top-6 and
 its ECO rounds, then the swap stage) and bc148b0 for the slice (slice-11),
-and from the flow of commits 79ec747 and 6b057a7 for the ECO revision. Every
-database was built in this working copy's build folder stage by stage;
-`make signoff` end to end from a clean checkout has not been run, and
-release 1.0 has not been made.
+and from the flow of commit 3e2ac3d for the ECO revision (top-eco-rev-11,
+rebuilt from the final hold stage of top-eco-rev-8). Every database was
+built in this working copy's build folder stage by stage. `make signoff`
+from a clean checkout of commit 3e2ac3d (release-1) was started and is
+described under "Release" below. Release 1.0 has not been made.
 
 The slice is signed off: slice-11 ends in SIGNOFF PASS in a whole run of
 `signoff run signoff/ahc_slice.toml` (signoff-5). Its clock tree share
@@ -116,10 +115,10 @@ grounded VSS shields on M4 and M6 where the base had neighbours that the
 revision removed. On top-eco-rev-9 (116 nets moved, 381 shields) the
 register arrivals stay within 4.68 ps of the base's at SS, 4.19 ps at TT
 and 3.64 ps at FF, and flat timing is met in func and shift at SS and FF
-(eco-flat-2). The flat clock insertion at SS is 595.0 ps, over the 595 ps
-limit by less than 0.01 ps: slice 6's clock pin is 2.9 ps later than in the
-base, 1.2 ps of it from two new north-bus nets four tracks from a trunk
-wire, beyond the two tracks that the stage judges.
+(eco-flat-2). The flat clock insertion at SS was 595.0 ps, over the 595 ps
+limit by less than 0.01 ps: slice 6's clock pin was 2.9 ps later than in
+the base, 1.2 ps of it from two new north-bus nets four tracks from a trunk
+wire, beyond the two tracks that the stage judged.
 
 signoff-eco-2 (`signoff run signoff/ahc_cluster_eco.toml -j 14 --record`
 on top-eco-rev-9, excerpt in runs/signoff_eco_2_excerpt.txt) passed 29
@@ -131,30 +130,60 @@ equiv and rtl, and failed drc on 576 M7.W.3 markers: the north pins were
 database (top-eco-rev-10). signoff-eco-3, the whole run on that database
 (excerpt in runs/signoff_eco_3_excerpt.txt), ends in SIGNOFF PASS with 30
 checks passed, drc clean, and the same timing, clock and frozen figures.
-The ECO revision is signed off.
+
+The clock-neighbour stage now judges and keeps out five tracks beside the
+trunk's own wires. The revision rebuilt with it from the final hold stage
+(top-eco-rev-11, 121 nets moved, 0 detailed-route violations) ends in
+SIGNOFF PASS in signoff-eco-4 (`signoff run signoff/ahc_cluster_eco.toml
+-j 8 --record`, excerpt in runs/signoff_eco_4_excerpt.txt): 30 checks
+passed, setup +44.5 ps at SS, hold +8.2 ps at FF, clock slew 59.2 ps, drc
+clean. `make targets-eco` on its data passes every script (eco-flat-3):
+flat insertion 594.2 ps at SS with 93.5 ps of skew, flat timing met in func
+and shift at SS and FF, and register arrivals within 4.62 ps of the base's.
+The ECO revision is signed off, and its hand-off views were written again
+from it (`make handoff-eco pin-order-check`, handoff-3; the pin files are
+unchanged).
 
 Open (runs/, signoff/pending):
 
 - The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
-- The ECO revision's flat clock insertion at SS, 595.0 ps against 595
-  (eco-flat-2), which sign-off does not judge. A scratch trial with
-  keepouts on five tracks beside the trunk's wires moved slice 6's clock
-  pin 0.3 ps earlier, about 594.7 ps flat by estimate (runs/top_route.rst);
-  the committed stage judges two tracks, and that trial was not signed off.
-- The ECO revision's flat runs (eco-flat-2) were made on top-eco-rev-9,
-  before the pin-width stage, and were not repeated on top-eco-rev-10. The
-  stage changed only the north pins' shapes: the final netlists are
-  identical, and so are the flow's extracted parasitics past their header.
+- The trunk's share of the flat clock: with the input transition that the
+  constraints give `core_clk` (98.6 ps at SS), the trunk reaches the slice
+  clock pins at 336.5 to 347.2 ps against its 330 ps share, and 11 of its
+  15 repeater inputs see more than 50 ps (review-3). The flat limits are met
+  at both revisions (593.0 and 594.2 ps at SS), with 0.8 ps of margin left
+  in the ECO revision.
 - doc/spec.rst and doc/interface.rst were read through against the
   committed RTL, constraints, flow, limits and records of the final runs,
   not against the databases themselves; the hit pipeline's stage table,
   the retry rules and the trunk sizing tables were not compared.
-- `make signoff` from a clean checkout and release 1.0 have not been run.
-- The design review's open rows (doc/design_review.rst).
+- `make signoff` from a clean checkout has not finished, and release 1.0
+  has not been made (see "Release").
+- The design review's rows that remain open (doc/design_review.rst): the
+  trunk's input transition (above), the slice root's north and south halves
+  (8.5 ps apart at SS) and the balance stage's pad rounds (review-3).
 
 The pin and routing-layer target scripts now hold the specification's
 south-pin rule and the spine's M5 straps, and both pass on the base
 (targets-7).
+
+## Release
+
+Release 1.0 must be a commit on which `make signoff` builds the slice and
+both revisions of the top from a clean checkout and every sign-off run
+passes with the release bars. The whole build takes longer than one working
+session, so `make signoff` keeps its progress in `build/release/summary.txt`
+and `make signoff RESUME=1` continues it on the same commit.
+
+release-1 is that build on a clean clone of commit 3e2ac3d, with a build
+folder of its own. At 19:07 UTC on the day it started, it had passed
+every slice stage and the top's stages through detailed routing. The
+slice's final netlist, LEF abstract and Liberty views are byte for byte
+those of slice-11, which signoff-5 signed off. The top's placed database
+already differs from top-6's, which was built with earlier flows (see
+Status), so the release's top and ECO revision are new layouts that only
+its own sign-off runs can judge. The build goes on with `make signoff
+RESUME=1`; none of its sign-off runs has run yet.
 
 ## Documents
 
@@ -193,7 +222,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells, written as the swap list that `top-eco-flat-setup` reads |
 | `make targets-eco` | the ECO's fabric budget check, flat clock, flat timing and register latency against the base |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |
-| `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs, the project's own checks and the hand-off, outside continuous integration |
+| `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs with the release bars (`--release`), the project's own checks and the hand-off, outside continuous integration; `make signoff RESUME=1` continues a build that stopped, on the same commit with no changes in the checkout |
 | `make targets` | the project's own checks of the targets that sign-off doesn't measure |
 | `make scan-shift xprop` | the scan shift simulation and the four-state reset simulation |
 | `make pdn-stack pdn-stack-selftest` | the top grid's M5-M8 via stacks built over a small core and judged by the kit's KLayout deck; the self-test runs the old stack and must fail |
