@@ -118,3 +118,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | top-eco-rev-11 | top ECO revision | 9a13c41 (flow 3e2ac3d) | clock-neighbour stage with five tracks judged and kept out beside the trunk's wires, rebuilt from the final hold stage: 121 nets moved, 1,294 keepouts, detailed route 0 violations, 381 shields, pin width, final: setup +44.47 ps | +44.47 final report | 0.0 | | | 0 | | | top_route.rst |
 | signoff-eco-4 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | whole sign-off run of top-eco-rev-11 (-j 8, beside other work): SIGNOFF PASS, 30 checks, drc clean | +44.5 (SS) | | +8.2 (FF) | | 0 | | | top_route.rst, signoff_eco_4_excerpt.txt |
 | eco-flat-3 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | make targets-eco on signoff-eco-4's data: every script passes; flat clock 594.2 / 482.7 / 425.4 ps at SS / TT / FF, skew 93.5 ps at SS; flat timing setup +9.9 ps (func SS), hold +8.1 ps (FF); latency within +4.62 / -3.70 / -3.17 ps | +9.9 (func, SS) | | +8.1 (FF) | | | | | targets.rst |
+| handoff-3 | ECO | 9a13c41 (flow 3e2ac3d) | `make handoff-eco pin-order-check` on top-eco-rev-11: views written again, 1,157 bus pins in the same order, the committed pin files unchanged | | | | | | | | doc/integration.rst |
