@@ -40,19 +40,22 @@ bench:
 # it skips the stages and checks that build/release/summary.txt lists as
 # passed. It refuses unless the summary was begun on the commit checked out
 # now and the checkout has no change, so every stage of one summary was
-# built from one commit.
+# built from one commit. `make signoff RECORD=1` also writes the sign-off
+# runs' figures to runs/signoff.csv (--record), the one file the build may
+# change in the checkout.
 SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route slice-eco slice-final \
   slice-clock-final slice-views top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-eco top-final \
   top-eco-rev
 SIGNOFF_CHECKS = signoff-slice signoff-cluster signoff-cluster-eco targets targets-eco scan-shift xprop targets-selftest \
   scan-shift-selftest xprop-selftest handoff
 RESUME ?= 0
+RECORD ?= 0
 RELEASE_SUMMARY = build/release/summary.txt
 
 signoff:
 	@mkdir -p build/release
 	@commit=$$(git rev-parse HEAD) || exit 1; \
-	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	if [ -n "$$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then \
 	  echo "make signoff: the checkout has changes; commit them first"; exit 1; fi; \
 	if [ "$(RESUME)" = 1 ]; then \
 	  if ! head -1 $(RELEASE_SUMMARY) 2>/dev/null | grep -qx "commit $$commit"; then \
@@ -70,7 +73,7 @@ signoff:
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if grep -qx "pass $$check" $(RELEASE_SUMMARY); then echo "== $$check passed before"; continue; fi; \
 	  echo "== $$check $$(date -u +%FT%TZ)"; \
-	  if $(MAKE) --no-print-directory $$check SIGNOFF_RUN_FLAGS=--release \
+	  if $(MAKE) --no-print-directory $$check SIGNOFF_RUN_FLAGS="--release $(if $(filter 1,$(RECORD)),--record)" \
 	    SCAN_SLICE_DB=build/slice/results/asap7/ahc_slice/base/6_final.odb \
 	    SCAN_TOP_DB=build/top/results/asap7/ahc_cluster/base/6_final.odb; then \
 	    echo "pass $$check" >> $(RELEASE_SUMMARY); \

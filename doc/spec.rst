@@ -795,8 +795,9 @@ base's routed database:
    constraints, on data nets only.
 3. Hold is repaired again at FF alone, in func and then in shift, and the
    changed nets are routed.
-4. The top cells of the base's and the revision's lists of flat setup paths
-   are swapped to SLVT.
+4. A flat timing session of the routed revision with its constraints lists
+   the top cells on flat setup paths below 15 ps, and those are swapped to
+   SLVT. The base's own swaps are already in its database.
 5. A slew session at SS runs on the extracted route, a north port stage
    gives every north output a ``BUFx12f`` driver and routes the long north
    input nets again on M4 to M7, and a second slew session follows it.

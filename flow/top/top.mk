@@ -225,12 +225,34 @@ top-eco-final-hold:
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/final_hold_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
+# List the top cells on flat setup paths below 15 ps that have an SLVT twin
+# Flat timing of both levels in func at SS, with the flow's extraction and
+# netlist of the routed top and the slice's final netlist and parasitics.
+# The list must come from the database being built: one written from
+# another build names other cells, or the same names on other masters.
+# $(1) routed database, $(2) constraints, $(3) list written, $(4) folder for
+# the parasitics, netlist and logs
+define top_flat_setup_list
+	mkdir -p $(4)
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(1) EXTRACT_OUTPUT=$(4)/flat_setup.spef \
+	  $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(4)/flat_setup_extract.log
+	set -o pipefail; env NETLIST_INPUT=$(1) NETLIST_OUTPUT=$(4)/flat_setup.v $(TOP_OPENROAD) flow/common/netlist.tcl \
+	  2>&1 | tee $(4)/flat_setup_netlist.log
+	set -o pipefail; ulimit -v 32000000; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TARGET_MODE=func TARGET_CORNER=slow \
+	  TARGET_SWAP_MARGIN_PS=15 TARGET_SWAP_LIST=$(3) TARGET_SDC=$(2) \
+	  TARGET_TOP_NETLIST=$(4)/flat_setup.v TARGET_TOP_SPEF=$(4)/flat_setup.spef \
+	  TARGET_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v TARGET_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  sta -no_init -threads $(TOP_THREADS) -exit scripts/targets/flat_setup_cells.tcl 2>&1 | tee $(4)/flat_setup_cells.log
+endef
+
 # Top cells on the flat setup paths moved to SLVT, into the routed database
-# The list comes from a flat timing session of both levels (flat_setup_cells
-# in scripts/targets/targets.mk) and is committed with its header; the SLVT
-# twins keep each cell's outline and pins, so no net is routed again.
-TOP_SWAP_LISTS ?= flow/top/flat_setup_base.txt
+# The SLVT twins keep each cell's outline and pins, so no net is routed
+# again. flow/top/flat_setup_base.txt is the list that top-6 took, kept as
+# its record.
+TOP_FLAT_SETUP_LIST = $(TOP_REPORTS)/eco/flat_setup/flat_setup_cells.txt
+TOP_SWAP_LISTS ?= $(TOP_FLAT_SETUP_LIST)
 top-eco-flat-setup:
+	$(call top_flat_setup_list,$(TOP_REPORTS)/eco/final_hold_route.odb,constraints/ahc_cluster.sdc,$(TOP_FLAT_SETUP_LIST),$(TOP_REPORTS)/eco/flat_setup)
 	set -o pipefail; env TOP_SWAP_INPUT=$(TOP_REPORTS)/eco/final_hold_route.odb TOP_SWAP_OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	  TOP_SWAP_LISTS="$(TOP_SWAP_LISTS)" $(TOP_OPENROAD) flow/top/eco_vt_swap.tcl 2>&1 | tee $(TOP_REPORTS)/eco/flat_setup.log
 

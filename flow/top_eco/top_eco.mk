@@ -120,10 +120,15 @@ top-eco-rev-route:
 	  ECO_ROUTE_PINS=$(TOP_ECO_REPORTS)/route_pins.txt \
 	  flow/common/eco_route.sh $(TOP_ECO_ROUTE_OPENROAD)
 
-# The base's flat setup swaps (already in a base built with them, where they
-# are counted and left) and the revision's own
-TOP_ECO_SWAP_LISTS ?= flow/top/flat_setup_base.txt $(wildcard flow/top_eco/flat_setup_eco.txt)
+# The revision's own flat setup swaps, listed from its routed database with
+# its constraints as the base's stage does (top_flat_setup_list in
+# flow/top/top.mk). The base's swaps are already in the start.
+# flow/top_eco/flat_setup_eco.txt is the list that top-eco-rev-5 to -11
+# took, kept as their record.
+TOP_ECO_FLAT_SETUP_LIST = $(TOP_ECO_REPORTS)/flat_setup/flat_setup_cells.txt
+TOP_ECO_SWAP_LISTS ?= $(TOP_ECO_FLAT_SETUP_LIST)
 top-eco-rev-flat-setup:
+	$(call top_flat_setup_list,$(TOP_ECO_ROUTE),$(TOP_ECO_SDC),$(TOP_ECO_FLAT_SETUP_LIST),$(TOP_ECO_REPORTS)/flat_setup)
 	set -o pipefail; env TOP_SWAP_STRICT=0 TOP_SWAP_INPUT=$(TOP_ECO_ROUTE) TOP_SWAP_OUTPUT=$(TOP_ECO_SWAP) \
 	  TOP_SWAP_LISTS="$(TOP_ECO_SWAP_LISTS)" $(TOP_ECO_OPENROAD) flow/top/eco_vt_swap.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/flat_setup.log
 

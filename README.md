@@ -95,7 +95,7 @@ The ECO revision is built by `make top-eco-rev` from the base's final
 database (runs/top_route.rst): the bus moves to the north edge (0 overflow,
 0 detailed-route violations), the base's east-bound output chains are
 taken apart and the repair runs on placement estimates, hold is repaired
-at FF, both swap lists are applied, slew sessions and a north port stage
+at FF, the flat setup swaps are applied, slew sessions and a north port stage
 bring every pin under 320 ps, and a final hold stage repeats the hold
 repair after them. The pin-order check passes (1,157 bus pins in the
 base's order), and the fabric budget check passes (625 ps in the ECO's
@@ -216,10 +216,10 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make slice-early-views` | the slice's LEF and Liberty from its clock-tree database, for a top that starts before the slice is routed |
 | `make slice-clock-levels`, `make slice-layout-view` | the slice's clock tree by level, and the layout picture above |
 | `make router-block-case router-block-selftest` | a small global route over a block abstract, which must leave M7 open over the block; the self-test uses the abstract as written and must fail |
-| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance`, `top-eco-final-hold` and `top-eco-flat-setup` (the committed SLVT swap list, `flow/top/flat_setup_base.txt`) after its two timing sessions |
+| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance`, `top-eco-final-hold` and `top-eco-flat-setup` (a flat timing session on the flow's own extraction lists the top cells on flat setup paths below 15 ps, which move to SLVT; `flow/top/flat_setup_base.txt` is the list that top-6 took) after its two timing sessions |
 | `make top-layout-view` | the top's picture above, from its final database |
 | `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco`: stages `top-eco-rev-pins`, `-pins-route`, `-extract`, `-repair`, `-hold`, `-route`, `-flat-setup`, `-electrical`, `-ports`, `-last-electrical`, `-final-hold`, `-clock-neighbours`, `-pin-width` and `-final` |
-| `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells, written as the swap list that `top-eco-flat-setup` reads |
+| `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells on sign-off's data, written as a swap list |
 | `make targets-eco` | the ECO's fabric budget check, flat clock, flat timing and register latency against the base |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |
 | `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs with the release bars (`--release`), the project's own checks and the hand-off, outside continuous integration; `make signoff RESUME=1` continues a build that stopped, on the same commit with no changes in the checkout |
