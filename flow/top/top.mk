@@ -259,10 +259,12 @@ top-eco-flat-setup:
 # The swap stage on a list that names a cell with another master must stop
 top-eco-flat-setup-selftest:
 	mkdir -p $(TOP_REPORTS)/eco/selftest
+	set -o pipefail; env SWAP_CASE_INPUT=$(TOP_REPORTS)/eco/final_hold_route.odb SWAP_CASE_OUTPUT=$(TOP_REPORTS)/eco/selftest/wrong_master.txt \
+	  $(TOP_OPENROAD) tests/cases/eco/vt_swap_wrong_master.tcl | tee $(TOP_REPORTS)/eco/selftest/case.log
 	if env TOP_SWAP_INPUT=$(TOP_REPORTS)/eco/final_hold_route.odb TOP_SWAP_OUTPUT=$(TOP_REPORTS)/eco/selftest/swap.odb \
-	  TOP_SWAP_LISTS=tests/cases/eco/vt_swap_wrong_master.txt $(TOP_OPENROAD) flow/top/eco_vt_swap.tcl \
+	  TOP_SWAP_LISTS=$(TOP_REPORTS)/eco/selftest/wrong_master.txt $(TOP_OPENROAD) flow/top/eco_vt_swap.tcl \
 	  > $(TOP_REPORTS)/eco/selftest/swap.log 2>&1; then echo "SELFTEST FAIL eco_vt_swap: passed on a wrong master"; exit 1; fi
-	grep -q 'place44426 is BUFx5_ASAP7_75t_L, not BUFx3_ASAP7_75t_L' $(TOP_REPORTS)/eco/selftest/swap.log
+	grep -q ' is BUFx5_ASAP7_75t_L, not BUFx3_ASAP7_75t_L' $(TOP_REPORTS)/eco/selftest/swap.log
 	@echo "SELFTEST PASS eco_vt_swap: stopped on a cell with another master"
 
 # Final report and the GDS merged with the slice's, from the routed database

@@ -68,8 +68,9 @@ its ECO rounds, then the swap stage) and bc148b0 for the slice (slice-11),
 and from the flow of commit 3e2ac3d for the ECO revision (top-eco-rev-11,
 rebuilt from the final hold stage of top-eco-rev-8). Every database was
 built in this working copy's build folder stage by stage. `make signoff`
-from a clean checkout of commit 3e2ac3d (release-1) was started and is
-described under "Release" below. Release 1.0 has not been made.
+from a clean checkout has been started twice (release-1 and release-2,
+under "Release" below) and has not finished. Release 1.0 has not been
+made.
 
 The slice is signed off: slice-11 ends in SIGNOFF PASS in a whole run of
 `signoff run signoff/ahc_slice.toml` (signoff-5). Its clock tree share
@@ -175,15 +176,19 @@ passes with the release bars. The whole build takes longer than one working
 session, so `make signoff` keeps its progress in `build/release/summary.txt`
 and `make signoff RESUME=1` continues it on the same commit.
 
-release-1 is that build on a clean clone of commit 3e2ac3d, with a build
-folder of its own. At 19:07 UTC on the day it started, it had passed
-every slice stage and the top's stages through detailed routing. The
-slice's final netlist, LEF abstract and Liberty views are byte for byte
-those of slice-11, which signoff-5 signed off. The top's placed database
-already differs from top-6's, which was built with earlier flows (see
-Status), so the release's top and ECO revision are new layouts that only
-its own sign-off runs can judge. The build goes on with `make signoff
-RESUME=1`; none of its sign-off runs has run yet.
+release-1, on a clean clone of commit 3e2ac3d, rebuilt the slice byte for
+byte (final netlist, LEF abstract and Liberty views equal slice-11's). Its
+top placed differently from top-6, which was built with earlier flows, and
+the committed swap list of the top's flat setup stage no longer fitted it,
+so the build was stopped at `top-eco` (flat-setup-1 in
+runs/top_route.rst). Both swap stages now list their cells from the
+database being built, which on top-6 gives the committed list again.
+
+release-2 is `make signoff RECORD=1` on a clean clone of commit 0fc471d,
+with a build folder of its own, started at 19:47 UTC on 2026-12-25. RELEASE2_STATUS
+Its top and ECO revision will be new layouts, which only its own sign-off
+runs can judge; the figures above remain those of top-6 and
+top-eco-rev-11 until then.
 
 ## Documents
 
