@@ -388,3 +388,150 @@ the line number. ``signoff run signoff/ahc_cluster.toml --only lock,design,bench
 passed all 12 runs with the new bench on 2 cores, with 16.3 s of
 simulation. Not run: the cluster's mutant draw, coverage and the gate-level
 runs.
+
+mutants-5: the cluster's six survivors
+--------------------------------------
+
+The cluster's draw is still the one of mutants-2. The ECO configuration's
+sign-off run signoff-eco-4 uses the same RTL, bench and draw, and its mutant
+list is the same as the cluster configuration's. It caught 27 of 30 over all
+modules and 17 of 20 in control logic. Cluster mutant 7 is now caught by the
+workload run, and six survivors remain. Each of them was worked through
+against the RTL, the interface and the design specification. This section is
+reasoning from the RTL and the documents, not a run. No mutant was simulated
+for it, and the mutants check was not run again. The tool names some mutants
+only by their signal, so the entries in question (drain offers for entries
+10 and 5, and the reset of ``waiting_group`` entry 7) were read from the
+mutated netlist that the check writes.
+
+Each survivor gets one of three verdicts. Either it changes no state that
+the pins can reach (a), or it changes behaviour that the interface or the
+specification states, so that a check at the pins can catch it (b), or it
+changes only what the documents leave free (c).
+
+None of the six is the same mutation as a slice survivor of mutants-4. Two
+cluster mutants change the drain offer on line 831, but slice mutant 21
+changes the test against the operand stage on line 834, so its reasoning
+does not carry over.
+
+- Mutant 4 (``reg_reset_n_q``), (c). Only the register-port reset loses its
+  test-mode bypass. The core resets keep theirs. With ``test_mode`` low, as
+  every functional run holds it, both versions are the same. With
+  ``test_mode`` high the register port is held in reset while ``reg_rst_n``
+  is low, where the RTL runs it on ``core_clk``, and this can be seen on
+  ``csr_ack``. The interface ("Scan and test") gives ``test_mode`` only for
+  scan shift and capture and asks for it to be held at 0 in functional mode.
+  It also asks for ``csr_req`` to be held low while ``reg_rst_n`` is low
+  ("Resets"). It states nothing that the register port or a reset does while
+  ``test_mode`` is high, and the RTL has no scan chains, so no check at the
+  pins can hold this mutant.
+- Mutant 9 (clock of word 1 of write buffer entry 13, slice 6), (a), with
+  ``scan_en`` low as the interface requires in functional mode. With its
+  clock inverted the gate passes the falling edge. The word then takes the
+  same write data half a cycle early, in the cycle in which the ALU stage
+  writes it. The two versions differ only in the second half of that cycle,
+  so only a read of entry 13 in the same cycle could see it, and no such
+  read is ever used. The operand stage takes the word that the ALU stage
+  writes, or the whole half when the ALU stage fills a new entry, from the
+  forward path and not from the write buffer. A drain is never started on
+  the entry that the ALU stage writes. A write-back reads only a victim's
+  entries, and a victim has no operation in the operand or ALU stage when it
+  is chosen and gets none afterwards. Entry 13 is an operation entry, so no
+  fill writes it.
+- Mutant 29 (reset value of ``waiting_group`` entry 7, slice 5), (a). At
+  reset the entry is written with 4 instead of 0. The queue of waiting
+  groups is read only as ``oldest``, and every use of ``oldest`` depends on
+  ``wait_count`` being nonzero. That dependence is either direct or through
+  the chain walk, which leaves its idle state only then. Reset clears
+  ``wait_count`` and both pointers, and a group enters the queue once before
+  its grant. With 16 groups and 16 entries, every entry read while
+  ``wait_count`` is nonzero has been written by a RETRY since the reset.
+  mutants-2 gave the same verdict without the reason.
+- Mutant 90 (drain offer of entry 10, slice 4), (c). With the test "entry 10
+  is being tried" inverted, entry 10 can be offered only while it is being
+  tried. That never happens, so it is never drained. An allocation reaches
+  entry 10 only when entries 0 to 9 are all in use. Entry 10 then keeps its
+  half until the line is evicted, which frees it as usual, and other entries
+  drain in its place. The half is read and written in the write buffer like
+  any other half there, so results and write-backs do not change. This
+  breaks the statement in "Line buffer and half placement" in the design
+  specification that an entry drains whenever a macro is free, but only
+  inside the slice. The sizing in that section still holds, because the
+  parked half takes no macro row either. With ``w`` halves in the other 16
+  entries, the macro that is read holds at most ``2 * LINES - 65 - w``
+  halves, which is none at ``w`` = 15, and the 16th entry lets the next hit
+  allocate in the cycle of a drain. So the rate in the interface's "Latency
+  and throughput" is kept. What remains is the drain order, the rows that
+  halves take and, through them, the timing of later write-backs and misses.
+  The specification states no drain order and the interface gives no bound
+  on miss latency, so no check at the pins can hold this mutant.
+- Mutant 94 (``relookup_leaves``, slice 7), (b). With ``do_attach`` stuck at
+  1, the next offer always goes to the oldest of the other waiting requests,
+  as if the one in the decision stage had left. This differs from the RTL
+  only when a relookup in the decision stage neither performs nor attaches.
+  That happens when its port has no response slot, no operation entry is
+  free for a half in a macro, a GRANT takes the slot, the miss engine cannot
+  start a fill, or its line is being written back. The RTL offers the oldest
+  request again two cycles later. The mutant alternates the two oldest, so
+  on a resident line the younger one is performed first if the obstacle
+  clears while the younger one is in the decision stage. For two requests of
+  one port to one word, this breaks "Two requests to one address from the
+  same port" and "A request to a line whose fill is outstanding" ("Where
+  requests meet"). While the line is missing or filling, both requests
+  attach to the fill and are issued in queue order. That is why the
+  same-word case of mutants-3 does not catch the mutant.
+- Mutant 96 (drain offer of entry 5, slice 0), (b). With the compare
+  inverted, entry 5 is a candidate only when no drain is being tried or when
+  entry 5 itself is being tried. It is therefore offered only after a cycle
+  with no other candidate. As it is then usually still the lowest candidate,
+  it is tried in two cycles in a row. In the second cycle the entry is still
+  owned, so its half is written into a second free row, and the line's
+  location moves there a cycle later. The first row stays marked as used
+  until the next core reset, because no location points at it, and only a
+  read or a clean victim frees a row. There are two rarer cases. If an
+  operation on that half reaches the decision stage in the second cycle, the
+  bypass makes it read the first row and allocate a new entry, and the
+  second drain's location then replaces that entry, so the result is lost.
+  If entry 5 is allocated again in the cycle after the second drain, its new
+  owner is marked free. A leaked row removes one of the 48 rows that 80
+  halves leave spare. The sizing in "Line buffer and half placement" assumes
+  that a full macro holds 64 halves, so leaked rows in the macro that takes
+  the drains let a stream of hits to the other macro run out of operation
+  entries, against the rate of one operation per cycle in "Latency and
+  throughput". With 65 leaked rows and every line resident, all 17 operation
+  entries can be owned with no free row, and no hit to a half in a macro can
+  then allocate. The probes of mutants-2 and mutants-4 saw six or more
+  entries owned only in the workload run, which holds the write buffer
+  stream of mutants-4. That stream fills the buffer on slice 0 once after a
+  reset, and by this reasoning it leaks at most one row, at its end, after
+  its rate was measured.
+
+Mutants 94 and 96 still need a directed test. The bench has none for them
+yet, and neither test below has been written or run.
+
+- For mutant 94 on slice 7, start from the case of mutants-4 (two fills
+  held, a request to line L, then one to another line, then a request to a
+  word of L), with both earlier requests from port 1 and two requests of
+  port 0 to one word of L in place of the last one. Both then wait without a
+  fill while L is filled. Before L's fill lands, hold back the response
+  credits of port 0 until slice 7 has no response slot for port 0. Then
+  return every held fill, so that the two requests are looked up again every
+  other cycle on a resident line while the miss engine is free, and fail for
+  want of a slot. Then return one credit, and in a second pass return it one
+  cycle later, so that the slot frees once while each request is in the
+  decision stage. The scoreboard's order check then applies the two rules
+  above. The mutant changes the choice only while a new fill could start, so
+  the miss engine must stay free while the two requests fail.
+- For mutant 96 on slice 0, after one core reset and the warm-up, run the
+  passes of the write buffer stream of mutants-4 several times on slice 0,
+  with no reset in between. Each pass that owns at least six operation
+  entries ends with entry 5 drained last and leaks a row. Hold every pass to
+  990 per kcycle, and give the run a watchdog for a slice that stops.
+  Neither whether later passes still fill the buffer nor how many passes
+  make the rate fail was worked out. Like the stream itself, this test
+  depends on the slice allocating the lowest free entry and on its half
+  placement, which the specification does not state.
+
+Mutants 4, 9, 29 and 90 can get no test at the pins. They stay survivors in
+the draw, and the cluster's figures stay as the check reports them (27 of 30
+and 17 of 20).

@@ -158,6 +158,12 @@ Open (runs/, signoff/pending):
   committed RTL, constraints, flow, limits and records of the final runs,
   not against the databases themselves; the hit pipeline's stage table,
   the retry rules and the trunk sizing tables were not compared.
+- Two of the cluster draw's six surviving mutants change behaviour that the
+  interface states (the request order behind a failed relookup on slice 7,
+  and a write-buffer row leak on slice 0) and still need directed tests;
+  the other four change no reachable state or only what the documents
+  leave free. This is reasoning from the RTL, not a run (mutants-5 in
+  runs/mutants.rst).
 - `make signoff` from a clean checkout has not finished, and release 1.0
   has not been made (see "Release").
 - The design review's rows that remain open (doc/design_review.rst): the
