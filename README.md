@@ -67,7 +67,11 @@ The figures come from the flow of commit 2be8b40 for the base (top-6 and
 its ECO rounds, then the swap stage) and bc148b0 for the slice (slice-11),
 and from the flow of commit 3e2ac3d for the ECO revision (top-eco-rev-11,
 rebuilt from the final hold stage of top-eco-rev-8). Every database was
-built in this working copy's build folder stage by stage. `make signoff`
+built in this working copy's build folder stage by stage. Both signed-off
+tops took their flat setup swaps from the committed lists
+(`flow/top/flat_setup_base.txt`, `flow/top_eco/flat_setup_eco.txt`); since
+commit 0fc471d the swap stages write their lists from the database being
+built, which on top-6 gives the same list (flat-setup-1). `make signoff`
 from a clean checkout has been started twice (release-1 and release-2,
 under "Release" below) and has not finished. Release 1.0 has not been
 made.
@@ -191,7 +195,11 @@ runs/top_route.rst). Both swap stages now list their cells from the
 database being built, which on top-6 gives the committed list again.
 
 release-2 is `make signoff RECORD=1` on a clean clone of commit 0fc471d,
-with a build folder of its own, started at 19:47 UTC on 2026-12-25. RELEASE2_STATUS
+with a build folder of its own, started at 19:47 UTC on 2026-12-25. By 21:15 UTC it had passed every slice stage, with
+the slice's final netlist, LEF abstract and slow, typical and fast Liberty
+views byte for byte equal to slice-11's, and the top's synthesis and
+floorplan. It was stopped there, and continues with `make signoff RESUME=1`
+in that clone.
 Its top and ECO revision will be new layouts, which only its own sign-off
 runs can judge; the figures above remain those of top-6 and
 top-eco-rev-11 until then.
