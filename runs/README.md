@@ -120,5 +120,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | eco-flat-3 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | make targets-eco on signoff-eco-4's data: every script passes; flat clock 594.2 / 482.7 / 425.4 ps at SS / TT / FF, skew 93.5 ps at SS; flat timing setup +9.9 ps (func SS), hold +8.1 ps (FF); latency within +4.62 / -3.70 / -3.17 ps | +9.9 (func, SS) | | +8.1 (FF) | | | | | targets.rst |
 | handoff-3 | ECO | 9a13c41 (flow 3e2ac3d) | `make handoff-eco pin-order-check` on top-eco-rev-11: views written again, 1,157 bus pins in the same order, the committed pin files unchanged | | | | | | | | doc/integration.rst |
 | release-1 | both levels | 9a13c41 (flow 3e2ac3d) | `make signoff` on a clean clone: every slice stage and the top through detailed route passed; slice netlist, LEF and Liberty byte-identical to slice-11's; top placed differently from top-6, the committed swap list did not fit, stopped at top-eco | | | | | | | | top_route.rst (flat-setup-1), README |
-| release-2 | both levels | 9a13c41 (flow 0fc471d) | `make signoff RECORD=1` on a clean clone, first part: every slice stage passed, slice netlist, LEF and the three Liberty views byte-identical to slice-11's; top synthesis and floorplan passed; stopped in top-place at the session's end, to resume | | | | | | | | README |
+| release-2 | both levels | 9a13c41 (flow 0fc471d) | `make signoff RECORD=1` on a clean clone, first part: every slice stage passed, slice netlist, LEF and the three Liberty views byte-identical to slice-11's; top synthesis, floorplan and placement passed; stopped at top-cts at the session's end, to resume | | | | | | | | README |
 | flat-setup-1 | top | 9a13c41 | the swap stage's list written from the flow's own extraction of top-6's final hold route (release-1 showed the committed list does not fit a top built again): the same 14 cells and masters as the committed list, worst flat setup -6.7 ps | -6.7 (flat, func SS) | | | | | | | top_route.rst |
