@@ -195,10 +195,10 @@ runs/top_route.rst). Both swap stages now list their cells from the
 database being built, which on top-6 gives the committed list again.
 
 release-2 is `make signoff RECORD=1` on a clean clone of commit 0fc471d,
-with a build folder of its own, started at 19:47 UTC on 2026-12-25. By 21:15 UTC it had passed every slice stage, with
+with a build folder of its own, started at 19:47 UTC on 2026-12-25. By 21:29 UTC it had passed every slice stage, with
 the slice's final netlist, LEF abstract and slow, typical and fast Liberty
 views byte for byte equal to slice-11's, and the top's synthesis,
-floorplan. It was stopped there, and continues with `make signoff RESUME=1`
+floorplan and placement. It was stopped there, and continues with `make signoff RECORD=1 RESUME=1`
 in that clone.
 Its top and ECO revision will be new layouts, which only its own sign-off
 runs can judge; the figures above remain those of top-6 and
