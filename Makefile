@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 THREADS ?= 8
 
-.PHONY: all test bench check-early signoff signoff-slice signoff-cluster signoff-cluster-eco model clean
+.PHONY: all test bench check-early signoff signoff-record signoff-slice signoff-cluster signoff-cluster-eco model clean
 
 all: test
 
@@ -38,28 +38,42 @@ bench:
 # slice, 3.5 h for the top, 2.5 h for the ECO revision and 3 h for the three
 # sign-off runs), so `make signoff RESUME=1` continues a build that stopped:
 # it skips the stages and checks that build/release/summary.txt lists as
-# passed. It refuses unless the summary was begun on the commit checked out
-# now and the checkout has no change, so every stage of one summary was
-# built from one commit. `make signoff RECORD=1` also writes the sign-off
-# runs' figures to runs/signoff.csv (--record), the one file the build may
-# change in the checkout.
+# passed. It refuses on a checkout with changes, and on a summary begun on
+# another commit unless the commits since then change only the records
+# (runs/ and README.md). A new runs/signoff.csv, which the sign-off runs
+# compare with, makes them run again.
+#
+# The release runs compare their figures with runs/signoff.csv and cannot
+# write it. After a build whose figures moved, `make signoff-record` runs
+# the three levels without the release bars and writes the file; commit it,
+# then continue with `make signoff RESUME=1`.
 SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route slice-eco slice-final \
   slice-clock-final slice-views top-synth top-floorplan top-place top-cts top-grt top-route top-route-eco top-eco top-final \
   top-eco-rev
 SIGNOFF_CHECKS = signoff-slice signoff-cluster signoff-cluster-eco targets targets-eco scan-shift xprop targets-selftest \
   scan-shift-selftest xprop-selftest handoff
 RESUME ?= 0
-RECORD ?= 0
 RELEASE_SUMMARY = build/release/summary.txt
 
 signoff:
 	@mkdir -p build/release
 	@commit=$$(git rev-parse HEAD) || exit 1; \
-	if [ -n "$$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
 	  echo "make signoff: the checkout has changes; commit them first"; exit 1; fi; \
 	if [ "$(RESUME)" = 1 ]; then \
-	  if ! head -1 $(RELEASE_SUMMARY) 2>/dev/null | grep -qx "commit $$commit"; then \
-	    echo "make signoff: $(RELEASE_SUMMARY) was not begun on commit $$commit; run without RESUME"; exit 1; fi; \
+	  previous=$$(sed -n 's/^commit //p; s/^resumed on //p' $(RELEASE_SUMMARY) 2>/dev/null | tail -1); \
+	  if [ -z "$$previous" ]; then echo "make signoff: no summary to resume in $(RELEASE_SUMMARY)"; exit 1; fi; \
+	  if [ "$$previous" != "$$commit" ]; then \
+	    changed=$$(git diff --name-only "$$previous" "$$commit") || exit 1; \
+	    others=$$(echo "$$changed" | grep -v -E '^(runs/|README\.md$$)'); \
+	    if [ -n "$$others" ]; then \
+	      echo "make signoff: $(RELEASE_SUMMARY) was last run on commit $$previous, and these files changed since:"; \
+	      echo "$$others"; echo "run without RESUME"; exit 1; fi; \
+	    echo "make signoff: resuming the build of commit $$previous on $$commit, which changes only records:"; \
+	    echo "$$changed"; \
+	    echo "resumed on $$commit" >> $(RELEASE_SUMMARY); \
+	    if echo "$$changed" | grep -qx runs/signoff.csv; then sed -i '/^pass signoff-/d' $(RELEASE_SUMMARY); fi; \
+	  fi; \
 	  sed -i '/^FAIL /d' $(RELEASE_SUMMARY); \
 	else \
 	  echo "commit $$commit" > $(RELEASE_SUMMARY); \
@@ -73,7 +87,7 @@ signoff:
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if grep -qx "pass $$check" $(RELEASE_SUMMARY); then echo "== $$check passed before"; continue; fi; \
 	  echo "== $$check $$(date -u +%FT%TZ)"; \
-	  if $(MAKE) --no-print-directory $$check SIGNOFF_RUN_FLAGS="--release $(if $(filter 1,$(RECORD)),--record)" \
+	  if $(MAKE) --no-print-directory $$check SIGNOFF_RUN_FLAGS=--release \
 	    SCAN_SLICE_DB=build/slice/results/asap7/ahc_slice/base/6_final.odb \
 	    SCAN_TOP_DB=build/top/results/asap7/ahc_cluster/base/6_final.odb; then \
 	    echo "pass $$check" >> $(RELEASE_SUMMARY); \
@@ -83,6 +97,13 @@ signoff:
 	done
 	@cat $(RELEASE_SUMMARY)
 	@! grep -q '^FAIL' $(RELEASE_SUMMARY)
+
+# Write the three levels' figures to runs/signoff.csv, without the release
+# bars, which refuse to record
+signoff-record:
+	$(MAKE) --no-print-directory signoff-slice SIGNOFF_RUN_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-cluster SIGNOFF_RUN_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-cluster-eco SIGNOFF_RUN_FLAGS=--record
 
 # Run the sign-off command on one level, in its default folder, which the
 # cluster's level check reads (make signoff adds --release)
