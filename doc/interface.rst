@@ -243,7 +243,8 @@ request that fails them is never answered RETRY.
   leaves its record in place, so the request is still a member of its chain
   and must be resent after the GRANT. A resend whose record matches in every
   respect but the line address uses the record up, as a correct resend
-  would.
+  would, and so does a resend that fails one of the two checks above while
+  its record matches.
 
 Address mapping
 ---------------
@@ -280,16 +281,18 @@ when either
 
 The RETRY flit carries the slice and the group. The slice keeps a record of
 each rejected request, found by port and tag, and links it into its group's
-chain.
+chain. A request answered RETRY stays outstanding, and keeps its tag, until
+its resend after the GRANT has been answered or a core reset ends it.
 
 The oldest waiting group is released in three steps. First the slice reads
 its chain, fills every line of it that is not in the line buffer, and locks
-those lines against eviction, as long as at most ``LINES`` - 16 lines of the
-slice are locked at one time. Lines beyond that budget are not filled in
-advance. Once those fills are complete, free queue entries are reserved for
-the group by the rules below. A reserved entry serves only that grant. Then the grant
-takes one slot of the slice's pipeline, in the same stage in which requests
-are answered RETRY. That slot ends the waiting chain and puts one GRANT flit
+every line of the chain against eviction, as long as at most ``LINES`` - 16
+lines of the slice are locked at one time. Lines beyond that budget are
+neither filled in advance nor locked. Once no fill of a line of the group is
+outstanding, free queue entries are reserved for the group by the rules
+below. A reserved entry serves only that grant. Then the grant takes one
+slot of the slice's pipeline, in the same stage in which requests are
+answered RETRY. That slot ends the waiting chain and puts one GRANT flit
 into the response stream of each port that has a request in the chain, all
 in the same cycle. A request decided in a later slot starts a new chain. Each
 port's response stream is in order, so a GRANT always reaches the port after
@@ -314,18 +317,29 @@ head is decided, in this order:
 2. a free entry is reserved for a granted group that still expects more
    resends than it holds reserved entries, whether or not those resends have
    arrived yet,
-3. a free entry is reserved for the oldest waiting group whose fills are
-   complete, until it holds the smaller of its chain length and 8.
+3. a free entry is reserved for the oldest waiting group, once its chain
+   has been read and no fill of its lines is outstanding, until it holds the
+   smaller of its chain length and 8. A younger waiting group gets no entry
+   before the oldest has been granted.
 
-Entries that free after that stay unreserved and serve new requests. A
-resend that gets ERROR takes no entry. The slice's locks on the group's
-lines are released when the last resend of the grant has arrived.
+At most one entry is reserved in each cycle, and rule 2 serves the
+lowest-numbered granted group first. Entries that free after that stay
+unreserved and serve new requests. A resend that gets ERROR takes no entry.
+If its record belongs to a granted chain that still expects resends (see
+"Errors"), it still counts as one of the grant's resends and gives up one of
+the grant's reserved entries, if the grant holds one. The slice's locks on
+the group's lines are released when the last resend of the grant has
+arrived.
 
 New requests to a group that has been granted but whose resends are still
 arriving are treated as if the group had no chain.
 
 Where requests meet
 -------------------
+
+A request that you send after the DONE flit of another request has reached
+the output pins is always performed after that request. Beyond that,
+requests meet as follows:
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +355,9 @@ Where requests meet
    * - A request answered RETRY and a later request to the same address
      - The later request can be performed first. The order of a resent request
        and any request that is not part of its chain is free.
-   * - Resent requests of one chain to one address
-     - They are performed in the order in which they are resent.
+   * - Resent requests of one chain to one address on one port
+     - They are performed in the order in which they are resent. Between the
+       two ports the order is free.
    * - A request to a line whose fill is outstanding
      - It waits in its queue entry and is performed after the fill, in order
        with the other waiting requests to the line.

@@ -32,7 +32,7 @@ which keep the flits of every slice in order on each port.
 
 Hit latency is counted from the cycle in which the request flit is valid at
 the input pins to the cycle in which its response is valid at the output
-pins, so each register on the path adds one cycle. A hit passes these eight
+pins, so each register on the path adds one cycle. A hit passes these nine
 registers:
 
 .. list-table::
@@ -49,15 +49,16 @@ registers:
    * - E1
      - steering register
      - top, west end
-     - address hash, slice credit check
+     - address hash, slice credit check, order check against the other
+       port's flits to the same slice
    * - E2
-     - slice ingress register
+     - slice ingress entry and head register
      - slice
      - crossing of up to about 710 um of spine, to the east column
    * - E3
      - lookup register
      - slice
-     - tag compare of the next request, hit line and half location
+     - tag compare, hit line and half location
    * - E4
      - SRAM address and pipeline register
      - slice
@@ -65,19 +66,21 @@ registers:
    * - E5
      - operand register
      - slice
-     - word select from the SRAM, the write buffer or the forward path
+     - SRAM access, word select from the SRAM, the write buffer or the
+       forward path
    * - E6
      - slice response register
      - slice
      - ALU beside it, response loaded from the operand register
    * - E7
-     - half-spine merge register
+     - half-spine merge input entry and grant register
      - top, half-spine centre
-     - crossing to the merge, 4-to-1 selection
+     - crossing to the merge, round-robin choice among the four slices
    * - E8
      - fabric output register
      - top, west end
-     - crossing to the west end, 2-to-1 selection
+     - 4-to-1 multiplexer of the chosen flit, crossing to the west end,
+       2-to-1 selection, response credit check
 
 A hit therefore takes 9 cycles against the requirement of at most 10. The
 first synthesis of the slice missed 1.25 ns by 372 ps in a single cycle of
@@ -342,11 +345,12 @@ Core clock
 which runs north to the west end of the spine and along the spine's middle
 to its centre at (404.11, 202.10) um. There it branches east and west to the
 half-spine centres, and each half feeds the taps of its two columns. A tap
-stands in the spine under its column's two slice clock pins, so every slice
-clock pin is the same length of trunk from the pin. A second buffer beside
-each tap drives the two slice clock pins, and the tree builder builds the
-trees of the top's own registers below the taps, below the clock gates and
-below the test clock multiplexer, with every gated clock net handed to it.
+stands in the spine under its column's two slice clock pins, so both slice
+clock pins of a column are the same length of trunk from the pin, and the
+columns of one half are too. A second buffer beside each tap drives the two
+slice clock pins, and the tree builder builds the trees of the top's own
+registers below the taps, below the clock gates and below the test clock
+multiplexer, with every gated clock net handed to it.
 Inside a slice the clock pin sits near the middle of the edge that faces
 the spine (91.1 um from the west end), and the farthest register is
 193.482 - 91.1 + 129.06 = about 231 um away. The slice builds its own tree (see
@@ -403,23 +407,27 @@ Clock trunk
 ~~~~~~~~~~~
 
 The trunk must bring ``core_clk`` from the pin to every slice clock pin in at
-most 330 ps at SS. Every slice clock pin is 981 um of trunk from the pin:
-135 um north to the root buffer at the west end of the spine, 470 um to the
-spine centre, 204 um to a half-spine centre, 102 um to the tap and 71 um to
-the slice clock pin. The trunk must therefore average 33.6 ps per 100 um, the
-port's driver and the unbuffered run to the root included. The sizing script
-(``flow/top/trunk_sizing.py``) derives the trunk from the kit's data and
-prints every figure below. You run it from the repository root with
-``python3``.
+most 330 ps at SS. The trunk runs 135 um north from the pin to the root
+buffer at the west end of the spine, 470 um on to the spine centre, 198 um
+east or 209 um west to a half-spine centre, 102 um to a tap and 71 um to the
+slice clock pin, 976 um in all to the east slices and 987 um to the west
+ones. The halves differ because the slice clock pin sits 91.1 um from the
+slice's west end, 5.6 um west of its middle. Over the longer path the trunk
+must average 33.4 ps per 100 um, the port's driver and the unbuffered run to
+the root included. The sizing script
+(``flow/top/trunk_sizing.py``) derives the trunk from the kit's data and the
+slice's slow timing view, and prints every figure below for the slice view
+that it reads. You run it from the repository root with ``python3``.
 
 Wire resistance and capacitance are taken from the kit's extraction rules,
 which sign-off's extraction also reads, with metal assumed on both
 neighbouring layers. The rules hold a single width per layer. A 100 um wire
 extracted at 1, 2, 5 and 9 times the minimum width on M4 to M7 gave the same
-resistance and capacitance at every width, within the 0.2% that the longer
-line ends add (1,804 ohm and 6.80 fF on M4 at 1x, 1,808 ohm and 6.82 fF at
-9x, run trunk-1). A wider trunk wire therefore gains nothing at sign-off, and
-the trunk uses the minimum width. Spacing does count. At four times the
+resistance and capacitance at every width, within 0.6% (1,804 ohm and
+6.80 fF on M4 at 1x against 1,808 ohm and 6.82 fF at 9x, and 1,188 ohm and
+9.59 fF on M6 at 1x against 1,191 ohm and 9.54 fF at 9x, run trunk-1). A
+wider trunk wire therefore gains nothing at sign-off, and the trunk uses the
+minimum width. Spacing does count. At four times the
 minimum spacing the rules give no coupling to a neighbour on the same layer,
 and the capacitance falls to 0.08 to 0.09 fF/um, under half of the value at
 the minimum spacing:
@@ -465,16 +473,20 @@ quadrature with ln 9 times the wire's Elmore delay. The input slew is
 iterated until it settles, and the slower of the two edges is kept. The table
 delay is taken at the total load, which leaves out resistive shielding, so
 the estimate is slightly high. The repeater spacing is limited by the slew,
-which must stay at or under 50 ps at every repeater input at SS. This keeps
-the trunk well clear of the 60 ps clock slew limit at TT.
+which must stay at or under 50 ps at SS at every input that a trunk buffer
+drives. The root's own input is driven by the port's driver and is not held
+to this (54.1 ps in the table below). This keeps the trunk well clear of the
+60 ps clock slew limit at TT.
 
-The script times the whole trunk as the flow builds it, with each branch
-point driving the first piece of every branch. Of the SLVT buffers from
-``BUFx4`` to ``BUFx24``, only ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` keep
-every slew at or under 50 ps. ``BUFx12f_ASAP7_75t_SL`` at most 160 um apart,
-with four times the minimum spacing, reaches the slice clock pins earliest.
-The trunk then has 16 buffers, and on M6 and M7 its stages are these
-(run trunk-1):
+The script times the trunk as the flow builds it, with each branch point
+driving the first piece of every branch, but it places each tap under the
+middle of its slice, which puts every slice clock pin 981 um from the pin.
+Run trunk-1 read a slice clock pin of 11.61 fF from the slice view of that
+time. With that load, of the SLVT buffers from ``BUFx4`` to ``BUFx24`` only
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` keep every slew at or under 50 ps.
+``BUFx12f_ASAP7_75t_SL`` at most 160 um apart, with four times the minimum
+spacing, reaches the slice clock pins earliest. The trunk then has 16
+buffers, and on M6 and M7 its stages are these (run trunk-1):
 
 .. list-table::
    :header-rows: 1
@@ -522,20 +534,34 @@ The trunk then has 16 buffers, and on M6 and M7 its stages are these
      - 41.2
      - 321.4
 
-The trunk reaches every slice clock pin at 321.4 ps, 8.6 ps within the
-330 ps share. Every slice clock pin is reached over the same length, so the
-estimate holds for all eight, and their spread comes from placement and
-routing alone. The script's default slice size is rounded to
+The trunk reaches the slice clock pins at 321.4 ps, 8.6 ps within the
+330 ps share. The script's default slice size is rounded to
 193.5 x 129.1 um, which makes its spine one row shorter than the flow's.
-With the exact size every arrival moves by at most 0.1 ps.
+With the exact size every arrival moves by at most 0.1 ps. With the taps
+where the flow puts them, the same stage model and slice pin load give
+322.6 ps to the west slices and 320.4 ps to the east ones (run
+spec-check-2), so the trunk itself
+spreads the slice clock pins by about 2 ps, and the rest of their spread
+comes from placement and routing.
 
-On M4 and M5 the same trunk would take 386.9 ps, with slews up to 63 ps, so
-the horizontal runs must stay on M6 and the vertical runs on M7. The flow
-does not hold the trunk to these layers yet, because this OpenROAD sets
-routing layer ranges for the whole block only. Note also that the flow's
-estimates before extraction take the platform's clock wire values, about
-twice the extracted capacitance of the spaced trunk, so they read the trunk
-slower than sign-off does.
+The slow view of the signed-off slice (slice-11) gives its clock pin
+2.57 fF. With it the script prints a load of 16.5 fF, 25.7 ps and 3.5 ps for
+the last stage, a slew of 21.3 ps at the slice clock pins and an arrival of
+309.9 ps, and with four times the minimum wire spacing every buffer from
+``BUFx4`` to ``BUFx24`` then keeps the slews at or under 50 ps at some
+repeater step. It chooses the same buffer, step and wire rule (run
+spec-check-2).
+
+On M4 and M5 at four times the minimum spacing the same trunk would take
+386.9 ps, with slews up to 63 ps. The trunk's wire rule keeps the minimum
+spacing on M4 and M5 (see below), where the same stage model gives about
+637 ps with trunk-1's slice pin load, and slews of about 137 ps (run
+spec-check-2). The horizontal runs must therefore stay on M6 and the
+vertical runs on M7. The flow does not hold the trunk to these layers yet,
+because this OpenROAD sets routing layer ranges for the whole block only.
+Note also that the flow's estimates before extraction take the platform's
+clock wire values, about twice the extracted capacitance of the spaced
+trunk, so they read the trunk slower than sign-off does.
 
 A uniform chain of these buffers 156.6 um apart on M6, with a distributed RC
 for each wire, was timed by OpenSTA (``tests/cases/trunk/trunk_chain.tcl``).
@@ -561,9 +587,13 @@ input transition at SS of 98.6 ps rising and 75.8 ps falling at the pin,
 and 105.8 ps at the root buffer's input (run review-3). Timed from the pin
 on its own, without derates, the trunk reaches the slice clock pins at
 336.5 to 347.2 ps at SS on the rising edge, which clocks the registers, and
-355.3 to 367.4 ps on the falling edge, over the 330 ps share. The first
-stage reaches the root's output at 80.7 ps against the sizing's 66.3 ps,
-and 11 of the 15 repeater inputs beyond the root see more than 50 ps, up to
+355.3 to 367.4 ps on the falling edge, over the 330 ps share. The sizing's
+66.3 ps in the first row is the arrival at the root's input, which review-3
+reads at 53.5 ps. At the root's output review-3 reads 80.7 ps against the
+sizing's 95.0 ps (66.3 ps and the root's own 28.7 ps). The extra delay
+therefore lies beyond the root: from the root's output to the slice clock
+pins the trunk takes 255.8 to 266.5 ps against the sizing's 226.4 ps, and
+11 of the 15 repeater inputs beyond the root see more than 50 ps, up to
 84.5 ps. Together with the slice's own excess, this takes 31.7 ps of the
 35 ps reserve on the rising edge.
 
@@ -1000,27 +1030,43 @@ A hit passes these registers, numbered by the cluster's hit-latency count:
      - Register
      - Work in the cycle before it
    * - E2
-     - ingress FIFO entry
+     - ingress FIFO entry and head register
      - capture from the steering register
    * - E3
      - lookup register
-     - tag compare of the request behind the ingress head, hit line and half
-       location
+     - tag compare of the ingress head, or of the request behind it while the
+       head is being decided, hit line and half location
    * - E4
      - SRAM address and pipeline register
      - group and queue checks, issue decision, write buffer allocation, SRAM
-       read
+       address
    * - E5
      - operand and half registers
-     - word select from the SRAM, the write buffer or the forward path
+     - SRAM access, word select from the SRAM, the write buffer or the
+       forward path
    * - E6
      - result into the write buffer, response register
      - ALU, merge of the result word into the half
 
+The head register holds the control fields of the oldest ingress entry, so
+that the lookup and the decision start from flops. The SRAM samples its
+address at E4, and its data is used in the next cycle. A hit's response is
+valid at the slice's response pins 5 cycles after its flit is valid at the
+slice's request pins (run spec-check-2).
+
+The lookup register is loaded, in this order, for a queued operation whose
+line has landed (selected by its line slot, without a tag compare), a queued
+miss that is looked up again, a line of the chain that the retry-chain
+manager walks, or else the ingress head. While the head waits in the
+decision stage, the lookup works on the request behind it, so a stream of
+hits is decided one per cycle.
+
 Updates of half locations, dirty masks and locks land one cycle after their
-decision, and bypasses give the lookup stage the updated values. A line event
-(allocation, end of an eviction, fill, lock release) discards the lookup
-result of that cycle, and the request is looked up again.
+decision. The decision stage brings the half location in the lookup register
+up to date with the write buffer allocations and drains of the last two
+cycles. A line event (allocation, end of an eviction, fill, lock release)
+discards the lookup result of that cycle, and the request is looked up
+again.
 
 The same-address loop runs from the operand register through the ALU and the
 forward multiplexer back into the operand register in one cycle. The response
@@ -1055,9 +1101,11 @@ behind it, for as long as the stream lasts.
 A fill writes its two halves into two write buffer entries that were reserved
 when the read was requested, so a fill never waits for a free macro row.
 
-Forwarding matches on line and half and merges word by word. A later
-operation to a half that an operation in the E4 stage is updating takes that
-operation's half with its new word.
+Forwarding matches on line and half and merges word by word. An operation
+in its word select (the cycle before E5) whose half the operation ahead of
+it is updating in the ALU (the cycle before E6) takes the ALU's new value for
+the same word, and for the other words the half that the operation ahead
+read from its macro, if it read one.
 
 Miss engine
 ~~~~~~~~~~~
@@ -1072,13 +1120,41 @@ words. The read of the new line is then requested with the identifier
 Retry-chain manager
 ~~~~~~~~~~~~~~~~~~~
 
-The 16 groups hold, in flops, the chain's head, tail, length and port mask,
-the count of resends still expected, and the state. One record per rejected
-request sits in the ``fakeregfile_128x64`` macro at address {port, tag}. It
-holds a valid bit, the reset epoch, the group, the chain generation, the line
-address and the address of the record written before it in the chain, so
-that linking a record takes one write. The walk before a grant starts at the
-newest record. Each group's generation bit toggles at its grant slot, and a
-resend matches its record only while the record's generation is the granted
-one and the group still expects resends. This separates a resend of a
-granted chain from a member of a newer chain of the same group.
+The 16 groups hold, in flops, the tail, length and port mask of the waiting
+chain, the generation bit of that chain and the one last granted, the count
+of resends still expected and the count of reserved queue entries. A
+16-entry FIFO of group numbers keeps the waiting groups in the order in which
+their chains began, and the walk, the reservations for a waiting group and
+the grant serve only the group at its head.
+
+One record per rejected request sits in the ``fakeregfile_128x64`` macro at
+address {port, tag}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 1
+     - chain generation
+   * - 5:2
+     - group
+   * - 43:6
+     - line address (request address bits 43:6)
+   * - 50:44
+     - address of the record written before it in the chain
+   * - 51
+     - reset epoch
+   * - 63:52
+     - 0
+
+Linking a record therefore takes one write. A record that a resend uses up is
+written again whole with its valid bit low. The walk before a grant starts at
+the newest record and follows the links, and when the chain grows during the
+walk, a further pass reads only the new records. Each group's generation bit
+toggles at its grant slot, and a resend matches its record only while the
+record's generation is the granted one and the group still expects resends.
+This separates a resend of a granted chain from a member of a newer chain of
+the same group.
