@@ -535,3 +535,129 @@ yet, and neither test below has been written or run.
 Mutants 4, 9, 29 and 90 can get no test at the pins. They stay survivors in
 the draw, and the cluster's figures stay as the check reports them (27 of 30
 and 17 of 20).
+
+mutants-6: directed tests for cluster mutants 94 and 96
+--------------------------------------------------------
+
+The bench gained the two tests that mutants-5 planned, and the cluster's
+draw, still the one of mutants-2, was run again with them. Both tests are
+judged by checks that the bench already had, the scoreboard's order check and
+the rate bound. The sweeps add a bound of their own.
+
+The congestion run now ends with four passes over every slice of a case of
+"Two requests to one address from the same port" ("Where requests meet" in
+the interface). Two requests of port 0 to one word of a line L queue behind
+requests of port 1 to the other half of L and to another line, while both
+fills of the slice are held, so that neither request starts a fill of its
+own. One held fill is returned, so that L is read. The response credits of
+port 0 are then withheld, and port 0 sends 18 requests with bad opcodes to
+the slice, more than the cluster can answer without credits. L is filled
+while no response slot is free for port 0, so both requests are looked up
+again on a resident line and fail. The credits then come back one every 5
+cycles, one cycle later in each pass than in the one before, and the
+scoreboard's order check judges the two requests.
+
+The write buffer stream of the workload run now begins, on each slice, with
+16 sweeps over both halves of the last 8 lines warmed, with no reset between
+them. In this design those halves sit in the second macro while the first is
+full, so each sweep fills the write buffer with no row to drain into until
+its own reads have freed their rows. Every half must find a row again, and
+the stream over the first 32 lines that follows is still held to 990 per
+kcycle ("Latency and throughput"). A sweep that is not answered within 2,000
+cycles fails the run, as a watchdog for a slice that stops.
+
+=================================================  ==========  ==========================
+Addition                                           Run         Seen to fail on
+=================================================  ==========  ==========================
+two requests of port 0 to one word of a filled     congestion  cluster mutant 94
+line wait for response credits, 4 passes on                    (scoreboard)
+every slice
+16 sweeps over both halves of the last 8 lines     workload    cluster mutant 96 (rate)
+before the stream over the first 32 lines
+=================================================  ==========  ==========================
+
+::
+
+   MISMATCH cycle 20198: epoch 1: no permitted order explains the results at word 00006070548 (start 99fb0bbb4c0ff38a): after 0 operations the word holds 99fb0bbb4c0ff38a; ...
+   MISMATCH cycle 15129: slice 0 over the halves of its first 32 lines after a reset and 16 sweeps: 856 operations per kcycle, bound 990
+
+Mutant 94 performed the second request first on slice 7 in passes 2 and 3.
+Passes 0 and 1 did not separate the two requests, so the test depends on the
+phase at which a response slot frees. Mutant 96 loses one row of the second
+macro in every sweep. A build-only copy of the bench with an internal probe
+of slice 0 saw 32 rows of that macro in use after the sweeps, against 16 on
+the unchanged RTL, and all 17 operation entries owned in the stream that
+followed. On the unchanged RTL the stream still ran at 996 to 1,000 per
+kcycle on every slice. Like the stream itself, the sweeps depend on this
+design's half placement and its allocation of the lowest free entry, which
+the specification does not state.
+
+During development the mutants were run on a local build of the bench on the
+mutated netlist of the last full run's draw, with ``+signoff_mutant`` set to
+94, 96 and 150 (no mutant). Then ``signoff run signoff/ahc_cluster.toml
+--only lock,design,bench,mutants,coverage -j 3`` ran on 3 cores as so_final.
+The lock check had nothing to compare in that checkout. Design, bench (568
+s), coverage (576 s) and mutants (1,353 s) passed.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1353 s
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   94,control,caught,test=congestion
+   96,control,caught,test=workload
+
+=============================  ============  ===========  ==========
+Cluster                        all modules   control      bar
+=============================  ============  ===========  ==========
+mutants-5 (signoff-eco-4)      27 of 30      17 of 20     26 and 14
+mutants-6 (so_final)           27 of 30      19 of 20     26 and 14
+=============================  ============  ===========  ==========
+
+Coverage in so_final stood at 99.483 % of lines (1,347 of 1,354) and 99.076 %
+of branches (536 of 541). All 12 runs passed on the unchanged RTL in so_final
+with 14.9 s of simulation. Measured in one session on this machine, with 3
+runs at a time, the 12 runs took 13.3 s before the two tests and 15.3 s
+after. The congestion run grew from 0.8 s to 1.9 s and the workload run from
+1.9 s to 2.4 s.
+
+=============================  ==========  ==========
+Simulation, 12 runs            before      after
+=============================  ==========  ==========
+one session, 3 runs at a time  13.3 s      15.3 s
+so_final                                   14.9 s
+=============================  ==========  ==========
+
+The four survivors are those of mutants-5 that can get no test at the pins
+(4, 9, 29 and 90).
+
+The slice configuration runs the same bench, so ``signoff run
+signoff/ahc_slice.toml --only lock,design,bench,mutants,coverage -j 3`` was
+run on 3 cores as so_slice. Design, bench (12 runs with 21.7 s of
+simulation), coverage (99.715 % of lines, 410 of 413 branches) and mutants
+passed. The slice's draw gave the figures of mutants-4 again, 27 of 30 and
+19 of 20, with the same four survivors (8, 16, 21 and 103). Gate-level runs
+were not made in either configuration, and the ECO configuration was not run
+again.
+
+Outside the listed runs, the congestion run passed with seeds 2, 3 and 5 on
+the unchanged RTL, and the workload run passed with seed 5. With seeds 2 and
+3 the workload run fails on the unchanged RTL, with the bench of mutants-5 as
+well as with this one:
+
+::
+
+   MISMATCH cycle 16470: slice 5 over the halves of its first 32 lines after a reset: 916 operations per kcycle, bound 990     (seed 2)
+   MISMATCH cycle 15852: slice 4 over the halves of its first 32 lines after a reset: 916 operations per kcycle, bound 990     (seed 3)
+
+With seed 2 the probe, in the build-only copy with no mutant switched on, saw
+the usual placement on slice 5 before the stream (64 rows of the first macro
+and 16 of the second in use) and all 17 operation entries owned during it.
+With the bench of mutants-5 and seed 2, the slice answered 8 or 9 operations
+in most windows of 10 cycles from about cycle 130 of the stream on. With seed 1, which
+the listed run uses, the same slice owned no more than 8 entries in that
+stream. The slice therefore does not keep one operation per cycle in every
+order in which the two ports' streams reach it, which the sizing in "Line
+buffer and half placement" in the design specification does not explain.
+This stays open. It was not diagnosed further, and no seed other than 1 to 5
+was tried.

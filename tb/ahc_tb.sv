@@ -1025,8 +1025,93 @@ module ahc_tb;
       for (int k = 0; k < 16; k++)
         void'(submit_random(k % 2, make_address(3, s, 4, 100 + k, 0)));
     wait_quiet("after congestion");
+
+    for (int pass = 0; pass < 4; pass++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++) begin
+        /*verilator unroll_disable*/
+        same_word_behind_stalled_port(s, pass);
+      end
+    end
     required = '{"RETRY on a congested response port", "GRANT on a congested response port",
-                 "GRANT ahead of a younger waiting group"};
+                 "GRANT ahead of a younger waiting group",
+                 "two requests to one word on a filled line wait for response credits"};
+  endtask
+
+  // Two requests of port 0 to one word of line L wait behind requests of
+  // port 1 to the other half of L and to another line, while both fills of
+  // the slice are held, so that neither request starts a fill of its own.
+  // One fill is returned, so that L is read, and port 0 then gets no response
+  // credits while more of its requests come than the cluster can answer. Once
+  // L is resident both requests wait for a response slot, and the credits
+  // come back one at a time, at a different phase in each pass. The
+  // scoreboard holds them to the order in which they were sent (Interface of
+  // the atomic home cluster, Where requests meet, for two requests to one
+  // address from the same port).
+  task automatic same_word_behind_stalled_port(int s, int pass);
+    logic [43:0] held[2];
+    logic [43:0] line;
+    logic [43:0] other;
+    logic [43:0] word;
+    int          first;
+    int          second;
+    longint      resume;
+
+    if (s == 0)
+      $display("[%0d] pass %0d: two requests to one word behind a stalled response port", cycle, pass);
+    memory_latency_min = 8;
+    memory_latency_max = 8;
+    held[0] = make_address(3, s, 12, pass, 0);
+    held[1] = make_address(3, s, 13, pass, 0);
+    line = make_address(3, s, 14, pass, 0);
+    other = make_address(3, s, 11, pass, 0);
+    word = line + 44'(8 * ((s + pass) % 4));
+    memory_held_lines[held[0][43:6]] = 1;
+    memory_held_lines[held[1][43:6]] = 1;
+    memory_held_lines[line[43:6]] = 1;
+
+    // Take both fills, then queue the requests to L and the other line
+    void'(submit(1, OP_ADD, 1, held[0], random_nonzero()));
+    void'(submit(1, OP_ADD, 1, held[1], random_nonzero()));
+    wait_for_read(held[0], "first held fill");
+    wait_for_read(held[1], "second held fill");
+    wait_cycles(10);
+    void'(submit(1, OP_SWAP, 1, line ^ 44'h20, random_nonzero()));
+    void'(submit(1, OP_ADD, 1, other, random_nonzero()));
+    wait_cycles(20);
+    first = submit(0, OP_SWAP, 1, word, random_nonzero());
+    second = submit(0, OP_ADD, 1, word, random_nonzero());
+    wait_cycles(20);
+
+    // Free one fill for L, whose own fill stays held
+    memory_held_lines.delete(held[1][43:6]);
+    wait_for_read(line, "line behind two held fills");
+    wait_cycles(10);
+
+    // Stop the response credits of port 0 and use up the cluster's buffering
+    // with requests that are answered ERROR and change no data
+    drain_interval[0] = 1000000;
+    for (int k = 0; k < response_depth[0] + 14; k++)
+      void'(submit(0, 10 + k % 6, 1, make_address(3, s, 15, pass, 8 * (k % 8)), 64'h0));
+    for (int wait_count = 0; wait_count < 2000 && pending[0].size() > 0; wait_count++) begin
+      /*verilator unroll_disable*/
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+
+    // Fill L first and the first held line after it, then resume the credits
+    memory_held_lines.delete(line[43:6]);
+    wait_cycles(30);
+    memory_held_lines.delete(held[0][43:6]);
+    wait_cycles(40 + pass);
+    resume = cycle;
+    drain_interval[0] = 5;
+    wait_quiet("two requests to one word behind a stalled response port");
+    drain_interval[0] = 0;
+    if (operations[first].state == STATE_DONE && operations[second].state == STATE_DONE
+        && operations[first].response_cycle > resume && read_cycles.exists(line[43:6])
+        && read_cycles.exists(other[43:6]) && read_cycles[other[43:6]][$] < resume)
+      cover_point("two requests to one word on a filled line wait for response credits");
   endtask
 
   // ------------------------------------------------------------------
@@ -1878,6 +1963,21 @@ module ahc_tb;
 
     for (int s = 0; s < 8; s++) begin
       /*verilator unroll_disable*/
+      // Sweep both halves of the last 8 lines warmed, 16 times. They sit in
+      // the other macro while the first one is full, so each sweep fills the
+      // write buffer with no row to drain into. Every half must find a row
+      // again, or the stream below falls short of one operation per cycle
+      // (Interface of the atomic home cluster, Latency and throughput).
+      $display("[%0d] slice %0d: 16 sweeps over the halves of the last 8 lines", cycle, s);
+      for (int sweep = 0; sweep < 16; sweep++) begin
+        /*verilator unroll_disable*/
+        for (int half = 0; half < 16; half++)
+          void'(submit(half % 2, OP_ADD, 1, warm_lines[s][32 + half / 2] + 44'(32 * (half % 2) + 8 * (half % 4)),
+                       random_nonzero()));
+        wait_quiet("sweep over the halves of the last 8 lines", 2000);
+        wait_cycles(20);
+      end
+
       stream_lines.delete();
       for (int half = 0; half < 64; half++)
         stream_lines.push_back(warm_lines[s][half % 32] + 44'(32 * (half / 32) + 8 * (half % 4)));
@@ -1890,7 +1990,7 @@ module ahc_tb;
       wait_cycles(300);
       rate = count_responses(start, start + 300, s) * 1000 / 300;
       $display("[%0d] slice %0d: %0d per kcycle over the halves of the first 32 lines", cycle, s, rate);
-      check_slice_rate(rate, $sformatf("slice %0d over the halves of its first 32 lines after a reset", s));
+      check_slice_rate(rate, $sformatf("slice %0d over the halves of its first 32 lines after a reset and 16 sweeps", s));
       traffic_off();
       wait_quiet("write buffer stream");
     end
