@@ -119,8 +119,14 @@ set moved 0
 set sized 0
 set inserted 0
 dict for {net_name slew} $slow_nets {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
+  # Look the net up through the timer, whose names leave the brackets of bus
+  # indices unescaped (slice_reg_rdata[73] is slice_reg_rdata\[73\] here)
+  set sta_net [get_nets -quiet $net_name]
+  if {[llength $sta_net] != 1} {
+    error "eco_electrical.tcl: [llength $sta_net] timer nets named $net_name"
+  }
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || $net eq ""} {
     error "eco_electrical.tcl: no database net $net_name"
   }
   set bterms [$net getBTerms]

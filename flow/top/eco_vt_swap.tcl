@@ -36,7 +36,11 @@ foreach list $lists {
       error "eco_vt_swap.tcl: $list line $number has [llength $line] fields, not 4"
     }
     lassign $line name from to slack
+    # Accept the timer's names too, whose bus brackets are not escaped
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco_vt_swap.tcl: $list line $number: no instance $name"
     }
