@@ -208,7 +208,10 @@ after the changes above.
        reset matched its record after it.
      - serious
      - Each record holds the epoch, and such a resend gets ERROR.
-     - The slice smoke bench (a resend across a core reset).
+     - The slice smoke bench (a resend across a core reset). Open: the
+       epoch is one bit, so after two core resets a stale record matches
+       again (spec-check-2). The fix must clear every record's valid bit
+       at a core reset.
    * - The hold rule of the memory-side port contradicted the neighbor's
        discard in reset.
      - serious

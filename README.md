@@ -56,7 +56,7 @@ its rows hold for both.
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 | mutants-4, signoff-9 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 (27 and 19 with the directed tests of mutants-6, no layout run) | mutants-4, signoff-9, mutants-6 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
@@ -72,9 +72,11 @@ tops took their flat setup swaps from the committed lists
 (`flow/top/flat_setup_base.txt`, `flow/top_eco/flat_setup_eco.txt`); since
 commit 0fc471d the swap stages write their lists from the database being
 built, which on top-6 gives the same list (flat-setup-1). `make signoff`
-from a clean checkout has been started twice (release-1 and release-2,
-under "Release" below) and has not finished. Release 1.0 has not been
-made.
+from a clean checkout has been run twice (release-1 and release-2, under
+"Release" below) and stopped both times in the top's ECO stages, which were
+written for top-6's layout. Release 1.0 has not been made. Three slice RTL
+defects were found since by directed simulations (below); no layout has
+their fixes yet.
 
 The slice is signed off: slice-11 ends in SIGNOFF PASS in a whole run of
 `signoff run signoff/ahc_slice.toml` (signoff-5). Its clock tree share
@@ -151,28 +153,55 @@ unchanged).
 
 Open (runs/, signoff/pending):
 
+- Three slice RTL defects against the interface, each found by a probe of
+  the bench outside its listed runs, with a trial fix in a private copy of
+  the RTL that is not yet applied:
+  - The retry record keeps one epoch bit, so after two core resets a resend
+    of a request answered RETRY before both is answered DONE where "Errors"
+    requires ERROR, and the chain's own resend then gets ERROR
+    (spec-check-2). The design review's fix covered one reset only.
+  - The write buffer's drain refuses the entries of the next victim line,
+    and its choice made one cycle ahead can fall on such an entry every few
+    cycles, so the write buffer fills and the slice drops to 916 operations
+    per kcycle in the workload run's stream at seeds 2, 3, 6 and 8, against
+    one per cycle in "Latency and throughput" (rate-seeds). The listed seed
+    passes at 996.
+  - A grant's last resend that takes a free entry can reserve a second one
+    in the same cycle, which is never freed. A waiting group of 8 or more
+    then never reaches its reservation, and in the groups run at seed 5 the
+    128 requests of five chains get no GRANT (groups-seed-5). The listed
+    seed passes.
+- The top's ECO stages carry assumptions of top-6's layout. release-2's
+  rebuilt top stopped at a bus net name in the hold stage (fixed), and then
+  at the clock balance stage, which expects the west node's clock gates on
+  the west tap's net (rehearsal-1, runs/top_route.rst).
 - The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
 - The trunk's share of the flat clock: with the input transition that the
   constraints give `core_clk` (98.6 ps at SS), the trunk reaches the slice
   clock pins at 336.5 to 347.2 ps against its 330 ps share, and 11 of its
   15 repeater inputs see more than 50 ps (review-3). The flat limits are met
   at both revisions (593.0 and 594.2 ps at SS), with 0.8 ps of margin left
-  in the ECO revision.
-- doc/spec.rst and doc/interface.rst were read through against the
-  committed RTL, constraints, flow, limits and records of the final runs,
-  not against the databases themselves; the hit pipeline's stage table,
-  the retry rules and the trunk sizing tables were not compared.
-- Two of the cluster draw's six surviving mutants change behaviour that the
-  interface states (the request order behind a failed relookup on slice 7,
-  and a write-buffer row leak on slice 0) and still need directed tests;
-  the other four change no reachable state or only what the documents
-  leave free. This is reasoning from the RTL, not a run (mutants-5 in
-  runs/mutants.rst).
+  in the ECO revision. The sizing behind the trunk's tables assumed an
+  earlier slice clock pin load (11.61 fF, against 2.57 fF in slice-11), and
+  its M4 and M5 figure assumed a wider spacing than the flow's wire rule
+  gives (spec-check-2).
+- The cluster draw's mutants 94 and 96 are now caught by directed tests in
+  the congestion and workload runs (mutants-6, 19 of 20 control mutants);
+  the test for 94 catches it in two of its four passes, and the one for 96
+  depends on the slice's half placement, which the specification does not
+  state. Mutants 4, 9, 29 and 90 change no reachable state or only what the
+  documents leave free (mutants-5, reasoning).
+- The specification's hit pipeline tables, the retry rules and the trunk
+  tables were compared with the RTL and the trunk calculation, and
+  corrected where the design was right (spec-check-2). The ALU, and the
+  interface's credit, reset, register and memory-side rules, were not
+  compared in that run.
 - `make signoff` from a clean checkout has not finished, and release 1.0
   has not been made (see "Release").
 - The design review's rows that remain open (doc/design_review.rst): the
   trunk's input transition (above), the slice root's north and south halves
-  (8.5 ps apart at SS) and the balance stage's pad rounds (review-3).
+  (8.5 ps apart at SS), the balance stage's pad rounds (review-3) and the
+  retry record across two core resets (above).
 
 The pin and routing-layer target scripts now hold the specification's
 south-pin rule and the spine's M5 straps, and both pass on the base
@@ -194,15 +223,24 @@ so the build was stopped at `top-eco` (flat-setup-1 in
 runs/top_route.rst). Both swap stages now list their cells from the
 database being built, which on top-6 gives the committed list again.
 
-release-2 is `make signoff RECORD=1` on a clean clone of commit 0fc471d,
-with a build folder of its own, started at 19:47 UTC on 2026-12-25. By 21:29 UTC it had passed every slice stage, with
+release-2 ran `make signoff` on a clean clone of commit 0fc471d with a
+build folder of its own, in two sessions. It rebuilt every slice stage with
 the slice's final netlist, LEF abstract and slow, typical and fast Liberty
 views byte for byte equal to slice-11's, and the top's synthesis,
-floorplan and placement. It was stopped there, and continues with `make signoff RECORD=1 RESUME=1`
-in that clone.
-Its top and ECO revision will be new layouts, which only its own sign-off
-runs can judge; the figures above remain those of top-6 and
-top-eco-rev-11 until then.
+floorplan, placement, clock tree and routing. A plain sign-off run of the
+rebuilt slice in that checkout ended in SIGNOFF PASS with runs/signoff.csv
+unchanged. The top then stopped in `top-eco` on a bus net name, which the
+hold stage looked up with the timer's spelling, and once that was fixed, at
+the clock balance stage, which was written for top-6's clock tree
+(rehearsal-1). The same build showed that the sign-off command refuses to
+record in a release run, so `make signoff` now runs the release bars only,
+`make signoff-record` writes the record in plain runs, and `make signoff
+RESUME=1` continues a build across commits that change only runs/ and
+README.md.
+
+Release 1.0 waits for the three slice RTL fixes (under "Status"), a clock
+balance stage that judges the tree it is given, and a whole `make signoff`
+on the resulting commit.
 
 ## Documents
 
@@ -241,7 +279,8 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells on sign-off's data, written as a swap list |
 | `make targets-eco` | the ECO's fabric budget check, flat clock, flat timing and register latency against the base |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |
-| `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs with the release bars (`--release`), the project's own checks and the hand-off, outside continuous integration; `make signoff RESUME=1` continues a build that stopped, on the same commit with no changes in the checkout |
+| `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs with the release bars (`--release`), the project's own checks and the hand-off, outside continuous integration; `make signoff RESUME=1` continues a build that stopped, on a checkout with no changes, on the same commit or one that changes only runs/ and README.md (a new runs/signoff.csv runs the sign-off runs again) |
+| `make signoff-record` | the three levels' sign-off runs without the release bars, writing their figures to runs/signoff.csv, which the release runs compare with |
 | `make targets` | the project's own checks of the targets that sign-off doesn't measure |
 | `make scan-shift xprop` | the scan shift simulation and the four-state reset simulation |
 | `make pdn-stack pdn-stack-selftest` | the top grid's M5-M8 via stacks built over a small core and judged by the kit's KLayout deck; the self-test runs the old stack and must fail |

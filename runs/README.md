@@ -120,5 +120,10 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | eco-flat-3 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | make targets-eco on signoff-eco-4's data: every script passes; flat clock 594.2 / 482.7 / 425.4 ps at SS / TT / FF, skew 93.5 ps at SS; flat timing setup +9.9 ps (func SS), hold +8.1 ps (FF); latency within +4.62 / -3.70 / -3.17 ps | +9.9 (func, SS) | | +8.1 (FF) | | | | | targets.rst |
 | handoff-3 | ECO | 9a13c41 (flow 3e2ac3d) | `make handoff-eco pin-order-check` on top-eco-rev-11: views written again, 1,157 bus pins in the same order, the committed pin files unchanged | | | | | | | | doc/integration.rst |
 | release-1 | both levels | 9a13c41 (flow 3e2ac3d) | `make signoff` on a clean clone: every slice stage and the top through detailed route passed; slice netlist, LEF and Liberty byte-identical to slice-11's; top placed differently from top-6, the committed swap list did not fit, stopped at top-eco | | | | | | | | top_route.rst (flat-setup-1), README |
-| release-2 | both levels | 9a13c41 (flow 0fc471d) | `make signoff RECORD=1` on a clean clone, first part: every slice stage passed, slice netlist, LEF and the three Liberty views byte-identical to slice-11's; top synthesis, floorplan and placement passed; stopped at top-cts at the session's end, to resume | | | | | | | | README |
+| release-2 | both levels | 9a13c41 (flow 0fc471d) | `make signoff` on a clean clone in two sessions: every slice stage passed (netlist, LEF and Liberty byte-identical to slice-11's), the top through route repair passed, stopped at top-eco on a bus net name (`slice_reg_rdata[73]`); the rebuilt slice's plain sign-off run passed (27 checks, record unchanged) | | | | | | | | top_route.rst |
+| rehearsal-1 | top | 9a13c41 (flow 3256528) | `make top-eco top-final` by hand on release-2's top with the name lookup fixed: hold stage passed, clock balance stage stopped (the west node's clock gates are not on the west tap's net in the rebuilt tree) | | | | | | | | top_route.rst |
+| mutants-6 | cluster | 9a13c41 | bench with directed tests for mutants 94 and 96, `--only lock,design,bench,mutants,coverage` (so_final, so_slice): cluster 27 of 30 and 19 of 20, slice unchanged | | | | | | | | mutants.rst |
+| spec-check-2 | documents | 9a13c41 | hit pipeline, retry rules and trunk tables compared with the RTL and the trunk calculation; slice simulations of the retry record across two core resets | | | | | | | | spec_check_2.rst |
+| rate-seeds | slice RTL | 9a13c41 | workload run at seeds 1 to 8: 916 per kcycle on one slice at seeds 2, 3, 6 and 8 (drain refused for the next victim's entries); trial fix restores 996 | | | | | | | | rate_seeds.rst |
+| groups-seed-5 | slice RTL | 9a13c41 | groups run at seeds 1 to 12: seed 5 leaves 128 requests without a GRANT (an entry reserved by a grant's last resend is never freed); trial fix passes all seeds | | | | | | | | groups_seed5.rst |
 | flat-setup-1 | top | 9a13c41 | the swap stage's list written from the flow's own extraction of top-6's final hold route (release-1 showed the committed list does not fit a top built again): the same 14 cells and masters as the committed list, worst flat setup -6.7 ps | -6.7 (flat, func SS) | | | | | | | top_route.rst |
