@@ -73,12 +73,12 @@
       "+test=operations",
       "+test=misses",
       "+test=congestion",
-      "+test=groups",
+      "+test=groups +seed=5",
       "+test=registers",
       "+test=errors",
       "+test=core_resets",
       "+test=register_resets",
-      "+test=workload",
+      "+test=workload +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=4"

@@ -205,13 +205,18 @@ after the changes above.
      - The slice smoke bench (requests to lines being evicted),
        ``test=misses``.
    * - Retry records survive a core reset, so a request rejected before the
-       reset matched its record after it.
+       reset matched its record after it. The first fix stored the epoch bit
+       in each record, which matches again after two resets. A resend of a
+       request answered RETRY two resets earlier was then answered DONE once
+       a new chain of its group was granted, and that chain's own resend got
+       ERROR.
      - serious
-     - Each record holds the epoch, and such a resend gets ERROR.
-     - The slice smoke bench (a resend across a core reset). Open: the
-       epoch is one bit, so after two core resets a stale record matches
-       again (spec-check-2). The fix must clear every record's valid bit
-       at a core reset.
+     - The valid bits of the 128 records are held in flops that the core
+       reset clears, set when a record is written and cleared when it is
+       used up. The records no longer hold a valid bit or the epoch.
+     - ``test=core_resets`` (resends of requests answered RETRY two and
+       three core resets earlier, each ahead of a new chain's resend), the
+       slice smoke bench (a resend across one core reset).
    * - The hold rule of the memory-side port contradicted the neighbor's
        discard in reset.
      - serious

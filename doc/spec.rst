@@ -1136,7 +1136,7 @@ address {port, tag}:
    * - Bits
      - Field
    * - 0
-     - valid
+     - 0 (the valid bit is held in flops)
    * - 1
      - chain generation
    * - 5:2
@@ -1145,13 +1145,14 @@ address {port, tag}:
      - line address (request address bits 43:6)
    * - 50:44
      - address of the record written before it in the chain
-   * - 51
-     - reset epoch
-   * - 63:52
+   * - 63:51
      - 0
 
-Linking a record therefore takes one write. A record that a resend uses up is
-written again whole with its valid bit low. The walk before a grant starts at
+Linking a record therefore takes one write, and the macro is written only at
+a RETRY. The macro keeps its contents through a core reset, so the valid
+bits of the 128 records are held in flops of the ingress, which the core
+reset clears. A bit is set a cycle after its record is written and cleared a
+cycle after a resend uses the record up. The walk before a grant starts at
 the newest record and follows the links, and when the chain grows during the
 walk, a further pass reads only the new records. Each group's generation bit
 toggles at its grant slot, and a resend matches its record only while the

@@ -5,16 +5,19 @@ import glob
 import json
 import sys
 
+# The groups and workload runs take the seeds that showed the reserved entry
+# left by a grant's last resend (seed 5) and the drain's stall on the next
+# victim (seed 2), which their first seed passed
 BENCH_RUNS = [
     "+test=operations",
     "+test=misses",
     "+test=congestion",
-    "+test=groups",
+    "+test=groups +seed=5",
     "+test=registers",
     "+test=errors",
     "+test=core_resets",
     "+test=register_resets",
-    "+test=workload",
+    "+test=workload +seed=2",
     "+test=random +seed=1",
     "+test=random +seed=2",
     "+test=random +seed=4",

@@ -1481,6 +1481,64 @@ module ahc_tb;
   // ------------------------------------------------------------------
   // Protocol errors
 
+  // Two members of one chain on port 0 whose tags differ in bit k alone are
+  // resent back to back, for k = 0 to 5. The first resend uses up its own
+  // record only, so the second must still match and get DONE (Interface of
+  // the atomic home cluster, Errors). Requests of another group take the tags
+  // between them, and ERROR requests to another slice move the tag counter so
+  // that bit k of the first tag is 0.
+  task automatic resends_with_near_tags(int s, int k);
+    int misses[$];
+    int fillers[$];
+    int probe;
+    int next;
+    int first;
+    int second;
+    string label;
+
+    label = $sformatf("slice %0d: resends with tags %0d apart", s, 1 << k);
+    $display("[%0d] %s", cycle, label);
+
+    // Find the next tag of port 0 and move it to a value with bit k low
+    probe = submit(0, 10, 1, make_address(6, s ^ 1, 3, k, 0), 64'h0);
+    wait_done(probe, label);
+    next = (operations[probe].flit.tag + 1) % 64;
+    if (next & (1 << k)) begin
+      for (int pad = next % (1 << k); pad < (1 << k); pad++)
+        void'(submit(0, 10, 1, make_address(6, s ^ 1, 3, k, 4), 64'h0));
+      wait_quiet(label);
+    end
+
+    // Fill the queue, then send the chain's two members around the fillers
+    memory_hold_returns = 1;
+    for (int m = 0; m < 8; m++)
+      misses.push_back(submit(1, OP_ADD, 1, make_address(6, s, 12, 8 * k + m, 0), random_nonzero()));
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+    first = submit(0, OP_ADD, 1, make_address(6, s, 13, k, 0), random_nonzero());
+    for (int m = 1; m < (1 << k); m++)
+      fillers.push_back(submit(0, OP_ADD, 1, make_address(6, s, 14, k, 8 * (m % 8)), random_nonzero()));
+    second = submit(0, OP_ADD, 1, make_address(6, s, 13, k, 8), random_nonzero());
+    wait_state(second, STATE_RETRIED, "request to a full slice");
+    if (operations[first].state != STATE_RETRIED)
+      fail($sformatf("%s: the first member was not answered RETRY: %s", label, describe(first)));
+    if ((operations[first].flit.tag ^ operations[second].flit.tag) != 6'(1 << k))
+      fail($sformatf("%s: tags %0d and %0d, expected to differ in bit %0d alone", label,
+                     operations[first].flit.tag, operations[second].flit.tag, k));
+
+    // Release the fills, so that the group is granted and both resends follow
+    memory_hold_returns = 0;
+    wait_done(first, label);
+    wait_done(second, label);
+    if (operations[first].chain != 0 && operations[first].chain == operations[second].chain
+        && operations[second].perform_cycle == operations[first].perform_cycle + 1)
+      cover_point($sformatf("resends with tags %0d apart back to back", 1 << k));
+    wait_quiet(label);
+  endtask
+
   task automatic test_errors();
     request_flit_t flit;
     int            index;
@@ -1584,6 +1642,11 @@ module ahc_tb;
       wait_quiet("second resend");
     end
 
+    for (int k = 0; k < 6; k++) begin
+      /*verilator unroll_disable*/
+      resends_with_near_tags(0, k);
+    end
+
     $display("[%0d] flits without a credit", cycle);
     warm_up(6, 4);
     tag_limit[0] = 60;
@@ -1624,7 +1687,10 @@ module ahc_tb;
     u_registers.expect_register(ADDRESS_STATUS, 32'h0, "STATUS after clearing bit 1");
     required = '{"resend without record answered ERROR", "bad resend answered ERROR",
                  "request resent after an early resend was refused",
-                 "resend answered ERROR after a resend with another line", "flit sent without a credit"};
+                 "resend answered ERROR after a resend with another line", "flit sent without a credit",
+                 "resends with tags 1 apart back to back", "resends with tags 2 apart back to back",
+                 "resends with tags 4 apart back to back", "resends with tags 8 apart back to back",
+                 "resends with tags 16 apart back to back", "resends with tags 32 apart back to back"};
   endtask
 
   // ------------------------------------------------------------------
@@ -1701,11 +1767,70 @@ module ahc_tb;
     cover_point($sformatf("core reset in cycle %0d of a register %s", offset, kind));
   endtask
 
+  // Hold the fills and take every queue entry of slice 0 with misses of port 1
+  task automatic fill_queue_with_held_misses(int first_line);
+    int misses[$];
+    memory_hold_returns = 1;
+    for (int k = 0; k < 8; k++)
+      misses.push_back(submit(1, OP_ADD, 1, make_address(7, 0, 12, first_line + k, 0), random_nonzero()));
+    foreach (misses[k]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[k], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+  endtask
+
+  // A request answered RETRY in an earlier epoch is resent once its group has
+  // a granted chain again, ahead of that chain's own resend. The group is
+  // granted once in each epoch, so the old record and the new chain have the
+  // same generation. The stale resend must get ERROR and the chain's resend
+  // DONE (Interface of the atomic home cluster, Errors).
+  task automatic stale_resend_after_resets(int stale, int resets, int first_line);
+    request_flit_t flit;
+    int            member;
+    longint        start;
+    string         label;
+
+    label = $sformatf("resend of a request answered RETRY %0d core resets earlier", resets);
+    $display("[%0d] %s", cycle, label);
+    flit = operations[stale].flit;
+    flit.retry = 1;
+
+    // Start a new chain of the stale request's group on port 1
+    fill_queue_with_held_misses(first_line);
+    member = submit(1, OP_ADD, 1, make_address(7, 0, int'(group_of(flit.address)), first_line, 0), random_nonzero());
+    wait_state(member, STATE_RETRIED, "request to a full slice");
+
+    // Release the fills and hold the chain's resend back 200 cycles after its GRANT
+    resend_delay[1] = 200;
+    memory_hold_returns = 0;
+    wait_state(member, STATE_GRANTED, "new chain after the fills returned");
+
+    // Send the stale resend on its own port and tag
+    if (u_requester0.owner_of(flit.tag) != -1)
+      fail($sformatf("%s: tag %0d of port 0 is in use", label, flit.tag));
+    extra_words.push_back(flit.address);
+    u_requester0.send_special(flit, 0);
+    start = cycle;
+    while ((special_pending[0] > 0 || u_requester0.owner_of(flit.tag) != -1) && cycle - start < 2000)
+      wait_cycles(1);
+    if (u_requester0.owner_of(flit.tag) != -1)
+      fail($sformatf("%s: no answer after 2000 cycles", label));
+    if (operations[member].state == STATE_GRANTED)
+      cover_point($sformatf("resend %0d core resets late answered while its group is granted", resets));
+
+    wait_quiet(label);
+    resend_delay[1] = 1;
+    if (operations[member].state != STATE_DONE || operations[member].chain == 0)
+      fail($sformatf("%s: the new chain's resend is not answered DONE: %s", label, describe(member)));
+  endtask
+
   task automatic test_core_resets();
     logic [31:0] value;
     int          status;
     logic [31:0] read_data;
     request_flit_t flit;
+    int          stale[2];
 
     memory_latency_min = 20;
     memory_latency_max = 80;
@@ -1832,8 +1957,26 @@ module ahc_tb;
           && operations[i].state == STATE_DONE && operations[i].sent_cycle <= first_credit_cycle[operations[i].port] + 1)
         cover_point("request in the first cycle after the first credit");
 
+    // Retry records are kept in the macro, which a core reset does not clear
+    $display("[%0d] requests answered RETRY, then resent two and three core resets later", cycle);
+    fill_queue_with_held_misses(0);
+    stale[0] = submit(0, OP_ADD, 1, make_address(7, 0, 13, 0, 0), random_nonzero());
+    stale[1] = submit(0, OP_ADD, 1, make_address(7, 0, 14, 0, 0), random_nonzero());
+    wait_state(stale[0], STATE_RETRIED, "request to a full slice");
+    wait_state(stale[1], STATE_RETRIED, "request to a full slice");
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(20);
+    core_reset(CORE_RESET_CYCLES);
+    wait_full_credits();
+    stale_resend_after_resets(stale[0], 2, 8);
+    core_reset(CORE_RESET_CYCLES);
+    wait_full_credits();
+    stale_resend_after_resets(stale[1], 3, 16);
+
     required = '{"stale return taken", "two core resets with reads outstanding", "flit sent during core reset",
-                 "request in the first cycle after the first credit"};
+                 "request in the first cycle after the first credit",
+                 "resend 2 core resets late answered while its group is granted",
+                 "resend 3 core resets late answered while its group is granted"};
   endtask
 
   // ------------------------------------------------------------------

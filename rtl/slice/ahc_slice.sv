@@ -81,12 +81,12 @@ module ahc_slice #(
   logic         invalidate;
   logic [6:0]   invalidate_address;
   logic [63:0]  record_read_data;
+  logic         record_write_enable;
 
   ahc_slice_ingress u_ingress (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .epoch              (epoch),
     .req0_valid         (req0_valid),
     .req0_flit          (req0_flit),
     .req1_valid         (req1_valid),
@@ -106,6 +106,7 @@ module ahc_slice #(
     .check_read         (check_read),
     .check_address      (check_address),
     .record_data        (record_read_data),
+    .record_write       (record_write_enable),
     .invalidate         (invalidate),
     .invalidate_address (invalidate_address)
   );
@@ -113,7 +114,6 @@ module ahc_slice #(
   // Retry records
   logic         record_read_enable;
   logic [6:0]   record_read_address;
-  logic         record_write_enable;
   logic [6:0]   record_write_address;
   logic [63:0]  record_write_data;
   logic [63:0]  record_write_mask;

@@ -211,8 +211,6 @@ module ahc_slice_control #(
   logic [6:0]       walk_cursor;
   logic [34:0]      walk_tag;
 
-  logic             invalidate_pending;
-  logic [6:0]       invalidate_pending_address;
   logic             relookup_armed_q;
   logic [2:0]       relookup_index_q;
   logic [34:0]      relookup_tag_q;
@@ -533,6 +531,7 @@ module ahc_slice_control #(
   logic              head_resend_ok;
   logic              head_consume;
   logic              head_needs_free;
+  logic              head_unreserved;
   logic              free_left;
   logic [GROUPS-1:0] granted_short;
   logic              reserve_granted;
@@ -562,9 +561,16 @@ module ahc_slice_control #(
   // Reserve in order: the resend at the head, granted groups, the oldest group
   assign free_left = head_needs_free ? free_unreserved > 4'd1 : free_unreserved != 4'd0;
 
+  // A resend at the head that holds no reserved entry goes without one, so it
+  // is taken off its group's shortfall. Otherwise an entry reserved for the
+  // group in the cycle of its last resend stays reserved for good.
+  assign head_unreserved = head_record_owned && reserved[head_record_group] == 4'd0;
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
-      granted_short[g] = expected[g] > {4'b0, reserved[g]};
+      granted_short[g] = head_unreserved && head_record_group == 4'(g) ?
+                         expected[g] > {4'b0, reserved[g]} + 8'd1 :
+                         expected[g] > {4'b0, reserved[g]};
     granted_pick = '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
       if (granted_short[g])
@@ -711,7 +717,7 @@ module ahc_slice_control #(
         end
       end else if (!head_retry && (chain_length[head_group] != 8'd0 ||
                                    free_unreserved <= {3'b0, reserve_now})) begin
-        if (can_respond && !invalidate_pending) begin
+        if (can_respond) begin
           pop = 1'b1;
           issue_valid = 1'b1;
           issue_kind = KIND_RETRY;
@@ -822,12 +828,13 @@ module ahc_slice_control #(
   logic [5:0]            read_row [2];
 
   // Choose the next entry to drain a cycle ahead, skipping the one being tried
-  // now and those that the decision stage and the operand stage use
+  // now, those that the decision stage and the operand stage use, and those of
+  // the next victim, which the check below refuses
   always_comb begin
     drain_any = 1'b0;
     drain_pick = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (entry_state[e] == ENTRY_OWNED &&
+      if (entry_state[e] == ENTRY_OWNED && entry_slot[e] != victim_q &&
           !(drain_valid_q && drain_entry == INDEX_BITS'(e)) &&
           !(drain_done_q && drain_entry_q == INDEX_BITS'(e)) &&
           !(b_valid && b_location_now[7] && b_location_now[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
@@ -948,12 +955,13 @@ module ahc_slice_control #(
   assign invalidate = resend_accept || resend_consume;
   assign invalidate_address = head_record_address;
 
-  // Clear a consumed record by writing it whole with its valid bit low. Its other
-  // fields are never read again, because a walk reads only its own chain's records.
-  assign record_write_enable = invalidate_pending || do_retry;
-  assign record_write_address = invalidate_pending ? invalidate_pending_address : head_record_address;
-  assign record_write_data = {12'b0, epoch, chain_tail[head_group], head_address[43:6], head_group,
-                              chain_gen[head_group], !invalidate_pending};
+  // Write a record at a RETRY. Its valid bit is kept in the ingress, which
+  // clears it when the record is consumed. The fields in the macro are never
+  // read again then, because a walk reads only its own chain's records.
+  assign record_write_enable = do_retry;
+  assign record_write_address = head_record_address;
+  assign record_write_data = {13'b0, chain_tail[head_group], head_address[43:6], head_group,
+                              chain_gen[head_group], 1'b0};
   assign record_write_mask = '1;
 
 
@@ -999,7 +1007,7 @@ module ahc_slice_control #(
       count_grants <= do_grant;
   end
 
-  // Pipeline register E3
+  // Pipeline register E4
 
   logic [9:0] issue_onehot;
 
@@ -1489,12 +1497,7 @@ module ahc_slice_control #(
       wait_read <= '0;
       wait_write <= '0;
       wait_count <= '0;
-      invalidate_pending <= 1'b0;
-      invalidate_pending_address <= '0;
     end else begin
-      invalidate_pending <= resend_accept || resend_consume;
-      invalidate_pending_address <= head_record_address;
-
       if (do_retry) begin
         if (chain_length[head_group] == 8'd0) begin
           waiting_group[wait_write] <= head_group;

@@ -4,7 +4,6 @@ module ahc_slice_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         epoch,
 
   input  logic         req0_valid,
   input  logic [191:0] req0_flit,
@@ -29,6 +28,7 @@ module ahc_slice_ingress (
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0]  record_data,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic         record_write,
 
   input  logic         invalidate,
   input  logic [6:0]   invalidate_address
@@ -62,6 +62,10 @@ module ahc_slice_ingress (
 
   logic       invalidate_q;
   logic [6:0] invalidate_address_q;
+
+  logic [127:0] record_valid;
+  logic         record_write_q;
+  logic [6:0]   check_record_address;
 
   // Place the two buses, port 0 first
   always_comb begin
@@ -136,6 +140,7 @@ module ahc_slice_ingress (
 
   assign check_read = check_found;
   assign check_address = {entry_port[check_pick], entry_flit[check_pick][182:177]};
+  assign check_record_address = {entry_port[check_index], entry_flit[check_index][182:177]};
 
   // Keep the record check results
   always_ff @(posedge clk) begin
@@ -153,9 +158,21 @@ module ahc_slice_ingress (
       check_index <= '0;
       invalidate_q <= 1'b0;
       invalidate_address_q <= '0;
+      record_valid <= '0;
+      record_write_q <= 1'b0;
     end else begin
       invalidate_q <= invalidate;
       invalidate_address_q <= invalidate_address;
+      record_write_q <= record_write;
+
+      // The macro keeps its contents through a core reset, so the valid bits
+      // of the records are held here, in flops that the reset clears. A record
+      // is written or consumed only for the head, whose record address is
+      // invalidate_address, and its bit follows a cycle later, off the
+      // decision path.
+      if (record_write_q || invalidate_q)
+        record_valid[invalidate_address_q] <= record_write_q;
+
       check_pending <= check_found;
       check_index <= check_pick;
 
@@ -165,8 +182,7 @@ module ahc_slice_ingress (
       if (check_pending) begin
         checked[check_index] <= 1'b1;
         in_flight[check_index] <= 1'b0;
-        record_live[check_index] <= record_data[0] && record_data[51] == epoch &&
-                                    !poisoned[check_index];
+        record_live[check_index] <= record_valid[check_record_address] && !poisoned[check_index];
         record_match[check_index] <= record_data[43:6] == entry_flit[check_index][48:11];
         record_gen[check_index] <= record_data[1];
         record_group[check_index] <= record_data[5:2];
