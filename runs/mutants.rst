@@ -661,3 +661,32 @@ order in which the two ports' streams reach it, which the sizing in "Line
 buffer and half placement" in the design specification does not explain.
 This stays open. It was not diagnosed further, and no seed other than 1 to 5
 was tried.
+
+mutants-7: the draw on the fixed slice RTL
+------------------------------------------
+
+The slice RTL fixes of retry-epoch, rate-seeds and groups-seed-5 change
+expressions in the slice's ingress and control, so the draw moved at both
+levels. Continuous integration's function runs (``signoff run
+signoff/NAME.toml --only lock,design,bench,mutants,coverage`` in a clean
+clone of commit 0f9924d) passed the bars at both levels:
+
+=========  ============  ===========  ==========
+Level      all modules   control      bar
+=========  ============  ===========  ==========
+cluster    26 of 30      18 of 20     26 and 14
+slice      26 of 30      18 of 20     26 and 14
+=========  ============  ===========  ==========
+
+::
+
+   cluster survivor 8 (all): rtl/slice/ahc_slice_ingress.sv:193: invalidate_address[4] stuck at 1 in 'invalidate_address == {entry_port[i], entry_flit[i][182:177]}'
+   cluster survivor 95 (control): rtl/slice/ahc_slice_control.sv:837: 'entry_state[e] == ENTRY_OWNED' stuck at 0 in 'entry_state[e] == ENTRY_OWNED && entry_s...'
+   slice survivor 28 (all): rtl/slice/ahc_slice_control.sv:571: 'head_record_group == 4'(g)' inverted in 'head_unreserved && head_record_group == 4'(g)'
+   slice survivor 91 (control): rtl/slice/ahc_slice_control.sv:839: 'drain_done_q && drain_entry_q == INDEX_BITS'(e)' stuck at 1
+
+The cluster's other survivors are 4, 9, 29 and 90 of mutants-5, and the
+slice's are 8, 16, 27 and 103. Mutants 94 and 96 of the old draw are caught
+by the tests of mutants-6. The new survivors (cluster 8 and 95, slice 28 and
+91) have not been read against the RTL or the documents yet; each needs a
+test or a stated reason, and until then they stand as open.

@@ -56,7 +56,7 @@ its rows hold for both.
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 (27 and 19 with the directed tests of mutants-6, no layout run) | mutants-4, signoff-9, mutants-6 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the signed-off RTL; on the fixed slice RTL, slice 26 and 18, cluster 26 and 18 (new draw, no layout) | mutants-4, signoff-9, mutants-7 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
@@ -75,8 +75,8 @@ built, which on top-6 gives the same list (flat-setup-1). `make signoff`
 from a clean checkout has been run twice (release-1 and release-2, under
 "Release" below) and stopped both times in the top's ECO stages, which were
 written for top-6's layout. Release 1.0 has not been made. Three slice RTL
-defects were found since by directed simulations (below); no layout has
-their fixes yet.
+defects were found since by directed simulations and are fixed in the
+RTL (below); no layout has the fixes yet.
 
 The slice is signed off: slice-11 ends in SIGNOFF PASS in a whole run of
 `signoff run signoff/ahc_slice.toml` (signoff-5). Its clock tree share
@@ -154,23 +154,31 @@ unchanged).
 Open (runs/, signoff/pending):
 
 - Three slice RTL defects against the interface, each found by a probe of
-  the bench outside its listed runs, with a trial fix in a private copy of
-  the RTL that is not yet applied:
-  - The retry record keeps one epoch bit, so after two core resets a resend
-    of a request answered RETRY before both is answered DONE where "Errors"
-    requires ERROR, and the chain's own resend then gets ERROR
-    (spec-check-2). The design review's fix covered one reset only.
-  - The write buffer's drain refuses the entries of the next victim line,
-    and its choice made one cycle ahead can fall on such an entry every few
-    cycles, so the write buffer fills and the slice drops to 916 operations
-    per kcycle in the workload run's stream at seeds 2, 3, 6 and 8, against
-    one per cycle in "Latency and throughput" (rate-seeds). The listed seed
-    passes at 996.
-  - A grant's last resend that takes a free entry can reserve a second one
-    in the same cycle, which is never freed. A waiting group of 8 or more
-    then never reaches its reservation, and in the groups run at seed 5 the
-    128 requests of five chains get no GRANT (groups-seed-5). The listed
-    seed passes.
+  the bench outside its listed runs, are fixed in the RTL but not yet in any
+  layout. The slice, both tops and every figure above are of the RTL before
+  the fixes, and release 1.0 needs a whole new build:
+  - The retry record kept one epoch bit, so after two core resets a resend
+    of a request answered RETRY before both was answered DONE where
+    "Errors" requires ERROR, and the chain's own resend then got ERROR
+    (spec-check-2). The 128 records' valid bits are now flops that the core
+    reset clears, and the core_resets run resends requests from two and
+    three resets back (retry-epoch).
+  - The write buffer's drain refused the entries of the next victim line,
+    and its choice made one cycle ahead could fall on such an entry every
+    few cycles, so the slice dropped to 916 operations per kcycle in the
+    workload run's stream at seeds 2, 3, 6 and 8, against one per cycle in
+    "Latency and throughput" (rate-seeds). The choice now skips those
+    entries, and the listed workload run takes seed 2.
+  - A grant's last resend that took a free entry could reserve a second one
+    in the same cycle, which was never freed. A waiting group of 8 or more
+    then never reached its reservation, and in the groups run at seed 5 the
+    128 requests of five chains got no GRANT (groups-seed-5, retry-epoch).
+    The resend at the head now counts one resend fewer, and the listed
+    groups run takes seed 5.
+  The fixes add 121 flip-flops and about 630 cells to the slice in
+  synthesis (retry-epoch). The bench, coverage and mutants at both levels
+  were run on them by continuous integration only; no layout, equivalence,
+  timing or gate-level run has been made.
 - The top's ECO stages carry assumptions of top-6's layout. release-2's
   rebuilt top stopped at a bus net name in the hold stage (fixed), and then
   at the clock balance stage, which expects the west node's clock gates on
@@ -185,12 +193,14 @@ Open (runs/, signoff/pending):
   earlier slice clock pin load (11.61 fF, against 2.57 fF in slice-11), and
   its M4 and M5 figure assumed a wider spacing than the flow's wire rule
   gives (spec-check-2).
-- The cluster draw's mutants 94 and 96 are now caught by directed tests in
-  the congestion and workload runs (mutants-6, 19 of 20 control mutants);
-  the test for 94 catches it in two of its four passes, and the one for 96
-  depends on the slice's half placement, which the specification does not
-  state. Mutants 4, 9, 29 and 90 change no reachable state or only what the
-  documents leave free (mutants-5, reasoning).
+- Mutants: the cluster draw's mutants 94 and 96 are caught by directed
+  tests in the congestion and workload runs (mutants-6); the test for 94
+  catches it in two of its four passes, and the one for 96 depends on the
+  slice's half placement, which the specification does not state. The RTL
+  fixes moved the draw (mutants-7): its new survivors, cluster 8 and 95 and
+  slice 28 and 91, have not been read yet. Cluster mutants 4, 9, 29 and 90
+  change no reachable state or only what the documents leave free
+  (mutants-5, reasoning).
 - The specification's hit pipeline tables, the retry rules and the trunk
   tables were compared with the RTL and the trunk calculation, and
   corrected where the design was right (spec-check-2). The ALU, and the
@@ -200,8 +210,7 @@ Open (runs/, signoff/pending):
   has not been made (see "Release").
 - The design review's rows that remain open (doc/design_review.rst): the
   trunk's input transition (above), the slice root's north and south halves
-  (8.5 ps apart at SS), the balance stage's pad rounds (review-3) and the
-  retry record across two core resets (above).
+  (8.5 ps apart at SS) and the balance stage's pad rounds (review-3).
 
 The pin and routing-layer target scripts now hold the specification's
 south-pin rule and the spine's M5 straps, and both pass on the base
@@ -238,9 +247,9 @@ record in a release run, so `make signoff` now runs the release bars only,
 RESUME=1` continues a build across commits that change only runs/ and
 README.md.
 
-Release 1.0 waits for the three slice RTL fixes (under "Status"), a clock
-balance stage that judges the tree it is given, and a whole `make signoff`
-on the resulting commit.
+Release 1.0 waits for a clock balance stage that judges the tree it is
+given, and a whole `make signoff` on a commit with the fixed slice RTL
+(under "Status").
 
 ## Documents
 

@@ -126,4 +126,6 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | spec-check-2 | documents | 9a13c41 | hit pipeline, retry rules and trunk tables compared with the RTL and the trunk calculation; slice simulations of the retry record across two core resets | | | | | | | | spec_check_2.rst |
 | rate-seeds | slice RTL | 9a13c41 | workload run at seeds 1 to 8: 916 per kcycle on one slice at seeds 2, 3, 6 and 8 (drain refused for the next victim's entries); trial fix restores 996 | | | | | | | | rate_seeds.rst |
 | groups-seed-5 | slice RTL | 9a13c41 | groups run at seeds 1 to 12: seed 5 leaves 128 requests without a GRANT (an entry reserved by a grant's last resend is never freed); trial fix passes all seeds | | | | | | | | groups_seed5.rst |
+| retry-epoch | slice RTL | 0f9924d | retry records' valid bits in flops and the reservation fix: the core_resets run with two- and three-reset resends fails on the old RTL and passes on the new; slice +121 flip-flops, +634 cells in synthesis | | | | | | | | retry_epoch.rst |
+| mutants-7 | both levels | 0f9924d | continuous integration's function runs on the three slice fixes: bench, coverage and mutants pass at both levels, 26 of 30 and 18 of 20 caught at each; new survivors cluster 8 and 95, slice 28 and 91 | | | | | | | | mutants.rst |
 | flat-setup-1 | top | 9a13c41 | the swap stage's list written from the flow's own extraction of top-6's final hold route (release-1 showed the committed list does not fit a top built again): the same 14 cells and masters as the committed list, worst flat setup -6.7 ps | -6.7 (flat, func SS) | | | | | | | top_route.rst |
