@@ -176,9 +176,10 @@ Open (runs/, signoff/pending):
     The resend at the head now counts one resend fewer, and the listed
     groups run takes seed 5.
   The fixes add 121 flip-flops and about 630 cells to the slice in
-  synthesis (retry-epoch). The bench, coverage and mutants at both levels
-  were run on them by continuous integration only; no layout, equivalence,
-  timing or gate-level run has been made.
+  synthesis (retry-epoch, which also timed the netlist of the record fix
+  with ideal clocks and no wires). The bench, coverage and mutants at both
+  levels passed in continuous integration's runs (mutants-7). No layout,
+  equivalence or gate-level run has been made on them.
 - The top's ECO stages carry assumptions of top-6's layout. release-2's
   rebuilt top stopped at a bus net name in the hold stage (fixed), and then
   at the clock balance stage, which expects the west node's clock gates on
