@@ -108,7 +108,11 @@ proc remove_idle_buffer {net} {
 }
 
 # Hang a clock gate one level higher in the tree, if the level above is a
-# tree buffer rather than the trunk
+# tree buffer rather than the trunk, and its driver lies within 60 um
+# Without the distance limit, eight rounds raised gates up to a tap net from
+# 130 um away on a rebuilt top. That net then reached 344 ps of slew at SS,
+# and the repeater that the sign-off ECO put on each such wire made the
+# gates' registers 50 ps later than any slice register.
 # The buffers that the gate leaves idle are removed after the last round.
 proc raise_gate {inst} {
   set clock_pin [$inst findITerm CLK]
@@ -123,6 +127,22 @@ proc raise_gate {inst} {
     return 0
   }
   set parent [[$driver findITerm A] getNet]
+  set parent_driver ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent_driver [$iterm getInst]
+    }
+  }
+  if {$parent_driver eq ""} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$parent_driver getLocation] driver_x driver_y
+  if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) > 60.0 * $dbu} {
+    incr ::far_gates
+    return 0
+  }
   $clock_pin disconnect
   $clock_pin connect $parent
   lappend ::idle_nets $net
@@ -195,6 +215,7 @@ puts "Clock tree: [llength $branches] branches to balance"
 # insertion in the same pass as a raise stopped the estimator (EST-0104).
 set ::delay_count 0
 set ::idle_nets {}
+set ::far_gates 0
 set step $::env(TOP_BALANCE_STEP)
 for {set round 0} {$round < 8} {incr round} {
   set gaps {}
@@ -222,8 +243,9 @@ for {set round 0} {$round < 8} {incr round} {
       incr buffers $count
     }
   }
-  puts [format "Clock tree: balance round %d, %d branches delayed by %d buffers, %d clock gates raised" \
-    $round $delayed $buffers $raised]
+  puts [format "Clock tree: balance round %d, %d branches delayed by %d buffers, %d clock gates raised, %d left where they are as too far from the level above" \
+    $round $delayed $buffers $raised $::far_gates]
+  set ::far_gates 0
   if {$delayed == 0 && $raised == 0} {
     break
   }

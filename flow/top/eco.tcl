@@ -113,6 +113,9 @@ foreach load $slow_loads {
   set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
   set count [expr {int(ceil($length / 90.0)) - 1}]
+  # Clock wires get clock buffers, since an RVT BUFx4 at the end of a long
+  # clock wire took 128 ps at SS on a rebuilt top
+  set repeater_cell [expr {[$net getSigType] eq "CLOCK" ? "BUFx12f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
   # A register drives a short wire with a slow edge only through a heavy
   # load, which a repeater beside it takes off.
   set beside_driver [expr {$kind eq "pin" && $count == 0 && $length >= 10.0 \
@@ -138,14 +141,30 @@ foreach load $slow_loads {
       if {[llength $port_net] != 1} {
         error "eco.tcl: no single net [$net getName]"
       }
-      insert_buffer -net $port_net -buffer_cell BUFx4_ASAP7_75t_R \
+      insert_buffer -net $port_net -buffer_cell $repeater_cell \
         -location [list $x $y] -buffer_name long_wire_repeater_$repeaters -net_name long_wire_net_$repeaters
     } else {
       insert_buffer -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
-        -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+        -buffer_cell $repeater_cell -location [list $x $y] \
         -buffer_name long_wire_repeater_$repeaters -net_name long_wire_net_$repeaters
     }
-    set load_pin [get_pins long_wire_repeater_$repeaters/A]
+
+    # Take the next repeater's load from the new buffer's input
+    # insert_buffer may append a number to the name given, so the buffer is
+    # found as the driver of the load's new net.
+    if {$kind eq "port" && $index == $count} {
+      set load_net [get_nets -quiet [[$bterm getNet] getName]]
+    } else {
+      set load_net [get_nets -of_objects $load_pin]
+    }
+    set new_driver [get_pins -quiet -of_objects $load_net -filter "direction == output"]
+    if {[llength $load_net] != 1 || [llength $new_driver] != 1} {
+      error "eco.tcl: no single driver of $name after a repeater"
+    }
+    set load_pin [get_pins -of_objects [get_cells -of_objects $new_driver] -filter "direction == input"]
+    if {[llength $load_pin] != 1} {
+      error "eco.tcl: the repeater before [get_full_name $new_driver] has no single input"
+    }
     incr repeaters
   }
   puts [format "ECO: %s, %.1f um from %s, %d repeaters" $name $length [$driver getName] $count]

@@ -10,7 +10,8 @@
 # copy of that driver, fed from the same net as the driver and placed at
 # the centre of those registers, so the long wire moves ahead of a buffer
 # at the same depth. The changed nets are routed globally on M4 to M7 and
-# marked, so that later full global routes keep their guides.
+# marked, so that later full global routes keep their guides. A top with no
+# such register passes through with its guides routed again.
 source flow/common/eco.tcl
 read_db $::env(TOP_FAR_INPUT)
 set block [ord::get_db_block]
@@ -86,7 +87,7 @@ foreach net $nets {
 }
 puts "Clock far: $copies copies"
 if {$copies == 0} {
-  error "eco_clock_far.tcl: no register over 100 um from its clock driver"
+  puts "Clock far: no register over 100 um from its clock driver, the database goes on unchanged"
 }
 
 # Place the copies and route the changed nets globally on M4 to M7

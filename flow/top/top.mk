@@ -173,7 +173,7 @@ top-eco-hold:
 	  ECO_ROUTE_PINS=$(TOP_REPORTS)/eco/hold_route_pins.txt \
 	  flow/common/eco_route.sh openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
 
-# The west column node's clock delayed toward the slices' window, then hold
+# Early top registers delayed toward the slices' window, then hold
 # in func and shift and slew again on its extracted route, and the detailed
 # route
 top-eco-balance:
@@ -181,6 +181,7 @@ top-eco-balance:
 	  EXTRACT_OUTPUT=$(TOP_REPORTS)/eco/hold_route.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance_extract.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_BALANCE_INPUT=$(TOP_REPORTS)/eco/hold_route.odb \
 	  TOP_BALANCE_SPEF=$(TOP_REPORTS)/eco/hold_route.spef TOP_BALANCE_OUTPUT=$(TOP_REPORTS)/eco/balance.odb \
+	  TOP_BALANCE_SLICE_CLOCK=$(SLICE_REPORTS)/clock_final.log \
 	  $(TOP_OPENROAD) flow/top/eco_clock_balance.tcl 2>&1 | tee $(TOP_REPORTS)/eco/balance.log
 	set -o pipefail; env $(TOP_BASE_ECO_ENV) TOP_HOLD_MODE=func TOP_HOLD_INPUT=$(TOP_REPORTS)/eco/balance.odb \
 	  TOP_HOLD_SPEF=$(TOP_REPORTS)/eco/hold_route.spef TOP_HOLD_OUTPUT=$(TOP_REPORTS)/eco/balance_hold_func.odb \
