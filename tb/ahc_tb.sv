@@ -1315,6 +1315,118 @@ module ahc_tb;
     wait_quiet("held resends");
   endtask
 
+  // A last resend with no reserved entry, decided as a second entry frees
+  //
+  // Group 1 of slice s gets a chain of 34 requests on port 0: 8 on two cold
+  // lines, then 25 on warm lines, then the last on a warm line. A request of
+  // group 2 is answered RETRY first, so the walk of group 1 starts only once
+  // the whole chain is in place. It begins at the newest record and locks 24
+  // warm lines, the whole lock budget of LINES - 16, so the cold lines are
+  // neither filled nor locked before the GRANT. Their 8 resends take the 8
+  // reserved entries and wait for fills that the neighbor holds. The next 25
+  // are resent with another line and answered ERROR, which takes no entry
+  // (Interface of the atomic home cluster, Errors). The last resend then
+  // waits at the ingress head with no entry reserved for its group and none
+  // free. The first cold line's fill returns, and its operations free
+  // entries in successive cycles while the decision stage is busy with them.
+  // With three of them, the second entry frees in the cycle in which this
+  // design decides the last resend. No entry may stay reserved once the
+  // grant expects no resend, so 8 new requests to the slice must then all be
+  // accepted (Retry and grant).
+  task automatic last_resend_without_entry(int s, int region, int first_line_count);
+    logic [43:0] cold[2];
+    logic [43:0] address;
+    int          members[$];
+    int          misses[$];
+    int          older;
+    int          last;
+    string       label;
+
+    label = $sformatf("slice %0d: last resend without a reserved entry", s);
+    $display("[%0d] %s", cycle, label);
+    memory_latency_min = 4;
+    memory_latency_max = 8;
+    cold[0] = make_address(region, s, 1, 0, 0);
+    cold[1] = make_address(region, s, 1, 1, 0);
+
+    // Warm the lines of the chain's 26 newest members
+    for (int line = 8; line < 34; line++)
+      void'(submit(line % 2, OP_ADD, 1, make_address(region, s, 1, line, 0), 64'h0));
+    wait_quiet(label);
+
+    // Fill the queue with held misses of group 3
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(region, s, 3, m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(1, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+
+    // Form an older chain of group 2, then the chain of group 1
+    older = submit(1, OP_ADD, 1, make_address(region, s, 2, 40, 0), random_nonzero());
+    wait_state(older, STATE_RETRIED, label);
+    for (int m = 0; m < 8; m++)
+      members.push_back(submit(0, OP_ADD, 1, cold[m < first_line_count ? 0 : 1] + 44'(8 * m),
+                               random_nonzero()));
+    for (int line = 8; line < 34; line++)
+      members.push_back(submit(0, OP_ADD, 1, make_address(region, s, 1, line, 8), random_nonzero()));
+    last = members[33];
+    wait_state(last, STATE_RETRIED, label);
+    foreach (members[m])
+      if (operations[members[m]].state != STATE_RETRIED)
+        fail($sformatf("%s: chain member not answered RETRY: %s", label, describe(members[m])));
+
+    // Resend the middle members with another line, and hold the cold fills
+    for (int m = 8; m < 33; m++) begin
+      operations[members[m]].flit.address = make_address(region + 16, s, 1, m, 8);
+      operations[members[m]].expect_error = 1;
+    end
+    memory_held_lines[cold[0][43:6]] = 1;
+    memory_held_lines[cold[1][43:6]] = 1;
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    for (int m = 8; m < 33; m++) begin
+      /*verilator unroll_disable*/
+      wait_done(members[m], label, 3000);
+    end
+    wait_state(last, STATE_RESENT, label);
+    wait_cycles(30);
+    if (operations[last].state == STATE_RESENT && operations[members[0]].state == STATE_RESENT)
+      cover_point("last resend waits with no reserved entry");
+
+    // Return the first cold line, then the second
+    memory_held_lines.delete(cold[0][43:6]);
+    wait_done(last, label);
+    memory_held_lines.delete(cold[1][43:6]);
+    wait_quiet(label);
+
+    // Fill the queue again: no group waits and none expects a resend
+    misses.delete();
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(region, s, 4, m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(1, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(40);
+    foreach (misses[m])
+      if (operations[misses[m]].state == STATE_RETRIED)
+        fail($sformatf("%s: RETRY with no group waiting and no resend expected, %0d earlier requests open: %s",
+                       label, m, describe(misses[m])));
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    wait_quiet(label);
+  endtask
+
   task automatic test_groups();
     memory_latency_min = 60;
     memory_latency_max = 100;
@@ -1333,11 +1445,13 @@ module ahc_tb;
     starvation(2);
     $display("[%0d] resends of a granted group held while another group waits", cycle);
     held_resends(6);
+    last_resend_without_entry(0, 9, 3);
     required = '{"12-member group released while misses are outstanding",
                  "group with more distinct lines than the line buffer",
                  "large group beside another group's hits",
                  "GRANT of more than 8 requests on one port",
-                 "resends held past another group's RETRYs"};
+                 "resends held past another group's RETRYs",
+                 "last resend waits with no reserved entry"};
   endtask
 
   // ------------------------------------------------------------------
@@ -1486,8 +1600,10 @@ module ahc_tb;
   // record only, so the second must still match and get DONE (Interface of
   // the atomic home cluster, Errors). Requests of another group take the tags
   // between them, and ERROR requests to another slice move the tag counter so
-  // that bit k of the first tag is 0.
-  task automatic resends_with_near_tags(int s, int k);
+  // that bit k of the first tag is 0. A later pass uses other lines, and one
+  // more ERROR request to the slice itself moves the place at which the pair
+  // lands in the slice's request buffer.
+  task automatic resends_with_near_tags(int s, int k, int pass = 0);
     int misses[$];
     int fillers[$];
     int probe;
@@ -1498,6 +1614,10 @@ module ahc_tb;
 
     label = $sformatf("slice %0d: resends with tags %0d apart", s, 1 << k);
     $display("[%0d] %s", cycle, label);
+
+    // Move the pair along the slice's request buffer
+    if (pass > 0)
+      void'(submit(0, 11, 1, make_address(6, s, 3, k, 8), 64'h0));
 
     // Find the next tag of port 0 and move it to a value with bit k low
     probe = submit(0, 10, 1, make_address(6, s ^ 1, 3, k, 0), 64'h0);
@@ -1512,16 +1632,16 @@ module ahc_tb;
     // Fill the queue, then send the chain's two members around the fillers
     memory_hold_returns = 1;
     for (int m = 0; m < 8; m++)
-      misses.push_back(submit(1, OP_ADD, 1, make_address(6, s, 12, 8 * k + m, 0), random_nonzero()));
+      misses.push_back(submit(1, OP_ADD, 1, make_address(6, s, 12, 64 * pass + 8 * k + m, 0), random_nonzero()));
     foreach (misses[m]) begin
       /*verilator unroll_disable*/
       wait_state(misses[m], STATE_SENT, "queue-filling misses");
     end
     wait_cycles(20);
-    first = submit(0, OP_ADD, 1, make_address(6, s, 13, k, 0), random_nonzero());
+    first = submit(0, OP_ADD, 1, make_address(6, s, 13, 64 * pass + k, 0), random_nonzero());
     for (int m = 1; m < (1 << k); m++)
-      fillers.push_back(submit(0, OP_ADD, 1, make_address(6, s, 14, k, 8 * (m % 8)), random_nonzero()));
-    second = submit(0, OP_ADD, 1, make_address(6, s, 13, k, 8), random_nonzero());
+      fillers.push_back(submit(0, OP_ADD, 1, make_address(6, s, 14, 64 * pass + k, 8 * (m % 8)), random_nonzero()));
+    second = submit(0, OP_ADD, 1, make_address(6, s, 13, 64 * pass + k, 8), random_nonzero());
     wait_state(second, STATE_RETRIED, "request to a full slice");
     if (operations[first].state != STATE_RETRIED)
       fail($sformatf("%s: the first member was not answered RETRY: %s", label, describe(first)));
@@ -1642,9 +1762,14 @@ module ahc_tb;
       wait_quiet("second resend");
     end
 
+    // Tags 16 apart take eight passes, one pad flit apart, so that the pair
+    // lands at every place of the slice's 8-entry request buffer
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
-      resends_with_near_tags(0, k);
+      for (int pass = 0; pass < (k == 4 ? 8 : 1); pass++) begin
+        /*verilator unroll_disable*/
+        resends_with_near_tags(0, k, pass);
+      end
     end
 
     $display("[%0d] flits without a credit", cycle);
