@@ -12,7 +12,9 @@ set_wire_rc -clock -layer M5
 # The trunk runs from the pin at the south-west corner to the spine's
 # centre, branches east and west to the half-spine centres, and from each of
 # those to the taps of two columns. Every tap stands under its column's
-# slice clock pins, so every tap is the same length of trunk from the centre.
+# slice clock pins. The two taps of a half are the same length of trunk from
+# the centre, but the halves' runs differ: 209.1 um to the west half-spine
+# centre and 197.8 um to the east one.
 # The flow sources this file inside a procedure, so the settings that the
 # procedures below share are global.
 set ::trunk_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]

@@ -112,7 +112,8 @@ proc remove_idle_buffer {net} {
 # Without the distance limit, eight rounds raised gates up to a tap net from
 # 130 um away on a rebuilt top. That net then reached 344 ps of slew at SS,
 # and the repeater that the sign-off ECO put on each such wire made the
-# gates' registers 50 ps later than any slice register.
+# gates' registers 50 ps later than any slice register. A farther gate is
+# fed from its tap instead.
 # The buffers that the gate leaves idle are removed after the last round.
 proc raise_gate {inst} {
   set clock_pin [$inst findITerm CLK]
@@ -140,12 +141,62 @@ proc raise_gate {inst} {
   lassign [$inst getLocation] gate_x gate_y
   lassign [$parent_driver getLocation] driver_x driver_y
   if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) > 60.0 * $dbu} {
-    incr ::far_gates
-    return 0
+    return [feed_gate $inst]
   }
   $clock_pin disconnect
   $clock_pin connect $parent
   lappend ::idle_nets $net
+  return 1
+}
+
+# Feed a far late clock gate from its tap by a buffer of its own
+# The tree builder clusters clock gates by place, so a gate far from its
+# column's others hangs at the end of a long leaf wire, up to 144 um and
+# 95 ps late on one top. Raising it would put that wire on the net above.
+# A BUFx12f beside the tap's driver, on the tap net, takes the wire instead,
+# two or three levels higher than the leaf, and the rounds that follow delay
+# the gate back to the target. A gate is fed once.
+proc feed_gate {inst} {
+  set block [ord::get_db_block]
+  if {[dict exists $::fed_gates [$inst getName]]} {
+    incr ::far_gates
+    return 0
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      incr ::far_gates
+      return 0
+    }
+    if {[$driver isDoNotTouch]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq [$clock_pin getNet]} {
+    incr ::far_gates
+    return 0
+  }
+  set name clock_feed_[dict size $::fed_gates]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  lassign [$driver getLocation] driver_x driver_y
+  $feed setLocation $driver_x $driver_y
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block ${name}_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  lappend ::idle_nets [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $feed_net
+  dict set ::fed_gates [$inst getName] $name
   return 1
 }
 
@@ -216,6 +267,7 @@ puts "Clock tree: [llength $branches] branches to balance"
 set ::delay_count 0
 set ::idle_nets {}
 set ::far_gates 0
+set ::fed_gates [dict create]
 set step $::env(TOP_BALANCE_STEP)
 for {set round 0} {$round < 8} {incr round} {
   set gaps {}
@@ -243,8 +295,8 @@ for {set round 0} {$round < 8} {incr round} {
       incr buffers $count
     }
   }
-  puts [format "Clock tree: balance round %d, %d branches delayed by %d buffers, %d clock gates raised, %d left where they are as too far from the level above" \
-    $round $delayed $buffers $raised $::far_gates]
+  puts [format "Clock tree: balance round %d, %d branches delayed by %d buffers, %d clock gates raised or fed, %d fed so far, %d late and far left as they are" \
+    $round $delayed $buffers $raised [dict size $::fed_gates] $::far_gates]
   set ::far_gates 0
   if {$delayed == 0 && $raised == 0} {
     break

@@ -412,7 +412,7 @@ def main():
     centre_x, middle = shape["centre"]
     entry_x, entry_y = shape["entry"]
     piece = (centre_x - entry_x + middle - entry_y) / count_for(centre_x - entry_x + middle - entry_y, step)
-    print(f"Chosen: {buffer_name} at most {step} um apart, minimum width, spacing {spacing_multiple}x the minimum on M4 to M7")
+    print(f"Chosen: {buffer_name} at most {step} um apart, minimum width, spacing {spacing_multiple}x the minimum on M6 and M7")
     print(f"A chain of the longest piece, {piece:.1f} um, on each layer:")
     for name, layer in layers.items():
         r, c = wire_rc(layer, 1, spacing_multiple * layer["spacing"], False)
