@@ -177,7 +177,9 @@ Open and not checked
   the wire rule sets it on M6 and M7 only, and the comment in
   ``clock_trunk.tcl`` that every tap is the same length of trunk from the
   centre is wrong by 11.3 um between the halves. The review-3 record makes
-  the same root input and output mix-up as the specification did.
+  the same root input and output mix-up as the specification did. The
+  script's line and the trunk comment were corrected later, with the top
+  clock tree change of commit 5b15807.
 - The 11.61 fF slice pin and the width test of trunk-1 are taken from its
   record. That slice view no longer exists, and only four lines of the width
   test were kept. M5, M7 and the 2x and 5x widths were not seen.

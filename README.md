@@ -45,8 +45,8 @@ its rows hold for both.
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
-| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps) | slice-11 | same slice | |
-| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps) | slice-11 | same slice | |
+| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); fixed slice RTL 236.9 / 189.5 / 165.0 ps | slice-11, release-3 | same slice | |
+| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); fixed slice RTL 43.7 / 36.2 / 32.5 ps | slice-11, release-3 | same slice | |
 | flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
 | flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
 | register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within +4.62 ps at SS, -3.70 ps at TT, -3.17 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-3 |
@@ -56,7 +56,7 @@ its rows hold for both.
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the signed-off RTL; on the fixed slice RTL, slice 26 and 18, cluster 26 and 18 (new draw, no layout) | mutants-4, signoff-9, mutants-7 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the signed-off RTL; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28 | mutants-4, signoff-9, mutants-7, mutants-8 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
@@ -154,9 +154,10 @@ unchanged).
 Open (runs/, signoff/pending):
 
 - Three slice RTL defects against the interface, each found by a probe of
-  the bench outside its listed runs, are fixed in the RTL but not yet in any
-  layout. The slice, both tops and every figure above are of the RTL before
-  the fixes, and release 1.0 needs a whole new build:
+  the bench outside its listed runs, are fixed in the RTL. Only the slice
+  has been rebuilt on them. Both tops and every figure above not marked as
+  the fixed RTL's are of the RTL before the fixes, and release 1.0 needs a
+  whole new build:
   - The retry record kept one epoch bit, so after two core resets a resend
     of a request answered RETRY before both was answered DONE where
     "Errors" requires ERROR, and the chain's own resend then got ERROR
@@ -176,14 +177,21 @@ Open (runs/, signoff/pending):
     The resend at the head now counts one resend fewer, and the listed
     groups run takes seed 5.
   The fixes add 121 flip-flops and about 630 cells to the slice in
-  synthesis (retry-epoch, which also timed the netlist of the record fix
-  with ideal clocks and no wires). The bench, coverage and mutants at both
-  levels passed in continuous integration's runs (mutants-7). No layout,
-  equivalence or gate-level run has been made on them.
-- The top's ECO stages carry assumptions of top-6's layout. release-2's
-  rebuilt top stopped at a bus net name in the hold stage (fixed), and then
-  at the clock balance stage, which expects the west node's clock gates on
-  the west tap's net (rehearsal-1, runs/top_route.rst).
+  synthesis (retry-epoch). The bench, coverage and mutants at both levels
+  passed in continuous integration's runs (mutants-7). The slice rebuilt on
+  them in release-3 passed a plain sign-off run in every check but the
+  record, whose cell area, power and cell count moved with the RTL
+  (signoff-10: setup +10.7 ps, hold +7.9 ps, 74,327 cells). No top has
+  been built on them past its clock tree.
+- The top's flow carried assumptions of top-6's layout. The clock balance
+  stage now walks whatever tree it is given and delays only early branches
+  (rehearsal-2 ran it and the later base stages on release-2's top). That
+  top also showed clock gates raised 130 um onto a tap net (344 ps of slew
+  at SS) and a long-wire repair that placed only the first repeater of each
+  wire, both fixed. On the fixed-RTL placement, the tree's branch means
+  now span 681.0 to 718.7 ps at the tree stage, against 683.2 to 786.1 ps
+  before far gates were fed from their taps (cts-feed-1). How the ECO
+  revision's stages fare on a rebuilt top is in runs/top_route.rst.
 - The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
 - The trunk's share of the flat clock: with the input transition that the
   constraints give `core_clk` (98.6 ps at SS), the trunk reaches the slice
@@ -198,8 +206,13 @@ Open (runs/, signoff/pending):
   tests in the congestion and workload runs (mutants-6); the test for 94
   catches it in two of its four passes, and the one for 96 depends on the
   slice's half placement, which the specification does not state. The RTL
-  fixes moved the draw (mutants-7): its new survivors, cluster 8 and 95 and
-  slice 28 and 91, have not been read yet. Cluster mutants 4, 9, 29 and 90
+  fixes moved the draw (mutants-7). Its new survivors cluster 8 and slice
+  28 are caught by directed tests in the errors and groups runs (mutants-8);
+  the test for 28 depends on the cycle in which this design decides a
+  resend, and one a cycle earlier or later would pass it with the defect.
+  Cluster 95 and slice 91, like cluster 90, only keep one write buffer
+  entry from draining, which no rule of the interface fixes (mutants-8,
+  reasoning and pin traces, not a proof). Cluster mutants 4, 9, 29 and 90
   change no reachable state or only what the documents leave free
   (mutants-5, reasoning).
 - The specification's hit pipeline tables, the retry rules and the trunk
@@ -248,9 +261,15 @@ record in a release run, so `make signoff` now runs the release bars only,
 RESUME=1` continues a build across commits that change only runs/ and
 README.md.
 
-Release 1.0 waits for a clock balance stage that judges the tree it is
-given, and a whole `make signoff` on a commit with the fixed slice RTL
-(under "Status").
+release-3 began `make signoff` on commit 0aa8781 with the fixed slice RTL
+and the clock balance stage made general. Its slice passed every stage and
+a plain sign-off run (signoff-10, above). Its top's clock tree left 27 clock
+gate branches late by up to 95 ps, because far gates could no longer be
+raised, and the build was stopped. release-4 began on commit 5b15807, which
+feeds such gates from their taps; at the time of this README it had not
+finished the slice. Release 1.0 waits for it: the slice, the base top, the
+ECO revision, `make signoff-record` with its record committed, and the
+release runs after `make signoff RESUME=1`.
 
 ## Documents
 

@@ -129,3 +129,9 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | retry-epoch | slice RTL | 0f9924d | retry records' valid bits in flops and the reservation fix: the core_resets run with two- and three-reset resends fails on the old RTL and passes on the new; slice +121 flip-flops, +634 cells in synthesis | | | | | | | | retry_epoch.rst |
 | mutants-7 | both levels | 0f9924d | continuous integration's function runs on the three slice fixes: bench, coverage and mutants pass at both levels, 26 of 30 and 18 of 20 caught at each; new survivors cluster 8 and 95, slice 28 and 91 | | | | | | | | mutants.rst |
 | flat-setup-1 | top | 9a13c41 | the swap stage's list written from the flow's own extraction of top-6's final hold route (release-1 showed the committed list does not fit a top built again): the same 14 cells and masters as the committed list, worst flat setup -6.7 ps | -6.7 (flat, func SS) | | | | | | | top_route.rst |
+| rehearsal-2 | top | 9a13c41 (flow 0aa8781) | the general clock balance stage and the later base stages by hand on release-2's top (4 routing threads): 11 groups delayed by 32 buffers, final hold, flat setup swap (58 cells) and top-final passed; latest sink 648.0 ps behind a 128 ps RVT repeater on a gate 130 um from its tap; ECO revision stages begun | | | | | | | | top_route.rst |
+| release-3 | both levels | 0f9924d (flow 0aa8781) | `make signoff` on a clean clone: every slice stage passed on the fixed slice RTL (clock 236.9 ps and 43.7 ps at SS); top clock tree left 27 gate branches late up to 786.1 ps (target 690.9 ps), stopped | | | | | | | | top_route.rst |
+| signoff-10 | slice | 0f9924d (flow 0aa8781) | plain whole sign-off run of release-3's slice: every check passes but record (cell area 12,081 um2, power 25.82 mW, 74,327 cells against the record) | +10.7 (SS) | | +7.9 (FF) | | pass | 74,327 synth | 12,081 | top_route.rst, signoff_10_excerpt.txt |
+| cts-feed-1 | top | 0f9924d (flow 5b15807) | release-3's top placement in a scratch build, tree completion with far late gates fed from their taps: 30 fed, branch means 681.0 to 718.7 ps, 1 early and 1 late; skew 86.3 / 72.9 / 68.8 ps at the tree stage | | | | | | | | top_route.rst |
+| mutants-8 | both levels | 0f9924d | directed tests for mutants-7's survivors cluster 8 (errors run) and slice 28 (groups run), both caught; cluster 95 and slice 91 change only drain order; function runs 27 of 30 and 18 of 20 at both levels | | | | | | | | mutants.rst |
+| release-4 | both levels | 0f9924d (flow 5b15807) | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
