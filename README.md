@@ -267,8 +267,10 @@ a plain sign-off run (signoff-10, above). Its top's clock tree left 27 clock
 gate branches late by up to 95 ps, because far gates could no longer be
 raised, and the build was stopped. release-4 began on commit 5b15807, which
 feeds such gates from their taps. Its slice passed every stage, with a final
-netlist, parasitics and DEF equal to release-3's apart from their dates;
-when this README was written its top had not passed the clock tree. Release
+netlist, parasitics and DEF equal to release-3's apart from their dates,
+its top's synthesis and placement were byte for byte release-3's, and its
+tree completion read the same branch means as cts-feed-1 (681.0 to 718.7
+ps). When this README was written the top was in its clock tree stage. Release
 1.0 waits for it: the base top, the ECO revision, `make signoff-record` with
 its record committed, and the release runs after `make signoff RESUME=1`.
 
