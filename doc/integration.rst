@@ -135,7 +135,7 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is
-synchronized in its own domain, takes effect at the fifth rising edge of its
+synchronized in its own domain, takes effect at the fourth rising edge of its
 clock after the pin falls and ends at the third after it rises. What each
 does alone is given in the interface specification, section "Resets".
 

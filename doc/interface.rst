@@ -87,7 +87,8 @@ After ``core_rst_n`` rises, the cluster returns the 8 credits of each port as
 8 single-cycle pulses on ``fab_reqP_credit``, the first of them at most 8
 cycles after the reset ends. From then on it returns one credit for each flit
 that leaves the buffer. The fabric may send a flit only while its counter is
-above 0, and decrements the counter for each flit sent.
+above 0, and decrements the counter for each flit sent. A credit pulse in
+cycle t allows a flit from cycle t + 1 on.
 
 A flit sent without a credit is dropped and sets the overflow bit of that port
 in the ``STATUS`` register. No response is given for it.
@@ -180,10 +181,11 @@ Operations
 
 Every operation reads the word at ``address``, returns its old value in a DONE
 flit and writes the new value. A 32-bit operation works on the 32-bit word at
-the address and returns the old value zero-extended to 64 bits. A 32-bit
-operation needs an address that is a multiple of 4, a 64-bit operation a
-multiple of 8. Signed comparisons treat the word as two's complement at its
-own size.
+the address and returns the old value zero-extended to 64 bits. Words are
+little-endian, so the 32-bit word at the lower address is bits 31:0 of the
+64-bit word that contains it. A 32-bit operation needs an address that is a
+multiple of 4, a 64-bit operation a multiple of 8. Signed comparisons treat
+the word as two's complement at its own size.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +246,7 @@ request that fails them is never answered RETRY.
   and must be resent after the GRANT. A resend whose record matches in every
   respect but the line address uses the record up, as a correct resend
   would, and so does a resend that fails one of the two checks above while
-  its record matches.
+  its record matches and its group has been granted.
 
 Address mapping
 ---------------
@@ -350,8 +352,8 @@ requests meet as follows:
      - They are performed in the order in which they were sent.
    * - Requests to one address from both ports
      - The order is free. A request can wait behind another port's flits in
-       its own request buffer. Two requests that reach the slice in one cycle
-       and are both accepted are performed port 0 first.
+       its own request buffer. Two requests that are valid at the request pins
+       in one cycle and are both accepted are performed port 0 first.
    * - A request answered RETRY and a later request to the same address
      - The later request can be performed first. The order of a resent request
        and any request that is not part of its chain is free.
@@ -440,7 +442,8 @@ line slot in bits 5:0. The neighbor returns each read once, with its
 identifier, in any order. A write-back gets no return. The neighbor must
 perform requests to one line in the order in which it takes them, so a read
 that follows a write-back of the same line returns the written data. The
-write-back's mask covers the 32-bit words that were marked dirty.
+write-back's mask covers the 32-bit words that were marked dirty. A victim
+with no dirty word is not written back.
 
 The epoch bit toggles at the end of every core reset, and the cluster drops a
 return whose epoch differs from the current one. When the neighbor sees
@@ -486,10 +489,11 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. You raise ``csr_req``
 with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and hold them until
-``csr_ack`` rises. You then lower ``csr_req``, and the cluster lowers
-``csr_ack``. You may start the next access once ``csr_ack`` is low. An access
-takes about 10 ``reg_clk`` cycles, because the request and the acknowledge
-each cross into the other clock domain.
+``csr_ack`` rises. You then lower ``csr_req``, and ``csr_ack`` falls at the
+first rising edge of ``reg_clk`` at which ``csr_req`` is low. You may start
+the next access once ``csr_ack`` is low. While ``core_clk`` runs at 800 MHz
+and ``core_rst_n`` is high, ``csr_ack`` rises at most 8 ``reg_clk`` cycles
+after ``csr_req``.
 
 Registers
 ~~~~~~~~~
@@ -513,7 +517,8 @@ Registers
      - ``STATUS``
      - read, write 1 to clear
      - Bit 0: a flit arrived on port 0 without a credit. Bit 1: the same on
-       port 1.
+       port 1. Bits 31:2 read as 0. A bit is set 2 ``core_clk`` cycles after
+       the flit.
    * - 0x0100 + 0x10 s
      - ``OPS``\ s
      - read, write
@@ -531,8 +536,11 @@ Registers
      - read, write
      - Groups granted by slice s
 
-The counters wrap at 2 to the power of 32. Other addresses read as 0 and
-ignore writes. Every register is cleared by a core reset.
+The counters wrap at 2 to the power of 32. A counter counts its event inside
+the slice, before any flit or line read of the event reaches the pins. OPS
+and RETRIES count a flit, and MISSES a line read, as the slice sends it into
+the spine, and GRANTS counts a group as the slice grants it. Other addresses
+read as 0 and ignore writes. Every register is cleared by a core reset.
 
 Latency and throughput
 ----------------------
@@ -548,12 +556,12 @@ Resets
 ------
 
 Each reset is synchronized in its own clock domain, so it takes effect at
-the fifth rising edge of its clock after the reset pin falls, and ends at the
+the fourth rising edge of its clock after the reset pin falls, and ends at the
 third rising edge after the pin rises. No port accepts a transfer while the
 logic behind it is in reset: in core reset the request credits and
 ``mem_rsp_ready`` are low and request flits are ignored, and in
 register-port reset ``csr_ack`` is low. Outputs reach these values at the
-fifth rising edge of their clock after the reset pin falls.
+fourth rising edge of their clock after the reset pin falls.
 
 .. list-table::
    :header-rows: 1
@@ -568,19 +576,20 @@ fifth rising edge of their clock after the reset pin falls.
        lines are lost without a write-back. The retry chains, the response
        credits and the registers are cleared, the epoch bit toggles, and the
        request credits are returned again after the reset. A register access
-       in progress when ``core_rst_n`` falls is either completed before the
-       reset takes effect, and then cleared with the register, or performed
-       after the reset. Either way ``csr_ack`` rises once for it, and read
-       data is the value before or after the reset. If ``csr_ack`` was
-       already high, it stays high until ``csr_req`` falls.
+       that is in progress at any time from the fall of ``core_rst_n`` to the
+       end of the reset is either completed before the reset takes effect,
+       and then cleared with the register, or performed after the reset.
+       Either way ``csr_ack`` rises once for it, and read data is the value
+       before or after the reset. If ``csr_ack`` was already high, it stays
+       high until ``csr_req`` falls.
    * - ``reg_rst_n``
      - 8 cycles of ``reg_clk``, with the clock running
      - ``csr_ack`` falls and the access in progress ends. A write whose
        ``csr_req`` was high at two rising edges of ``reg_clk`` before
        ``reg_rst_n`` fell takes effect. One that was high at fewer edges may
-       or may not take effect. A read's data is lost. Core traffic is not affected. The register port
-       accepts a new access once ``csr_ack`` has been low for one cycle after
-       the reset.
+       or may not take effect. A read's data is lost. Core traffic is not
+       affected. If ``core_clk`` runs throughout the reset, you may raise
+       ``csr_req`` in the first cycle after the reset ends.
 
 With both resets asserted together, each has its own effect. The fabric must
 clear its request credit counters while ``core_rst_n`` is low, and the L2
