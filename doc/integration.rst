@@ -81,8 +81,10 @@ ps in the base), within the 595 ps limit.
 ``reg_clk`` runs at 100 MHz, asynchronous to ``core_clk``, and can come from
 any source. Its domain holds only the four-phase handshake and its
 synchronizers, and in ``shift`` the test clock multiplexer clocks it from
-``core_clk``. No record gives the insertion delay of ``reg_clk``. Both
-clocks must run while their resets are asserted.
+``core_clk``. No record gives the insertion delay of ``reg_clk``. ``core_clk``
+must run while either reset is asserted, and ``reg_clk`` while ``reg_rst_n``
+is asserted. Either clock may stop at other times; a register access then
+completes once both run.
 
 Neighbor register latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -583,13 +583,13 @@ fourth rising edge of their clock after the reset pin falls.
        before or after the reset. If ``csr_ack`` was already high, it stays
        high until ``csr_req`` falls.
    * - ``reg_rst_n``
-     - 8 cycles of ``reg_clk``, with the clock running
+     - 8 cycles of ``reg_clk``, with ``reg_clk`` and ``core_clk`` running
      - ``csr_ack`` falls and the access in progress ends. A write whose
        ``csr_req`` was high at two rising edges of ``reg_clk`` before
        ``reg_rst_n`` fell takes effect. One that was high at fewer edges may
        or may not take effect. A read's data is lost. Core traffic is not
-       affected. If ``core_clk`` runs throughout the reset, you may raise
-       ``csr_req`` in the first cycle after the reset ends.
+       affected. You may raise ``csr_req`` in the first cycle after the
+       reset ends.
 
 With both resets asserted together, each has its own effect. The fabric must
 clear its request credit counters while ``core_rst_n`` is low, and the L2
