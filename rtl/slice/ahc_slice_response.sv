@@ -54,11 +54,13 @@ module ahc_slice_response (
       credit_q <= {rsp1_credit, rsp0_credit};
   end
 
-  // Choose a port that holds a flit and a credit
+  // Choose a port that holds a flit and a credit. A returned credit is spent
+  // from credit_q, a cycle before the counter adds it, so that the 4 credits
+  // cover the 4-cycle loop through the merge input.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       has_flit[p] = count[p] != 3'd0 || (in_valid && in_ports[p]);
-      can_send[p] = has_flit[p] && credits[p] != 3'd0;
+      can_send[p] = has_flit[p] && (credits[p] != 3'd0 || credit_q[p]);
     end
     send = |can_send;
     if (&can_send)
