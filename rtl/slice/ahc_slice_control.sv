@@ -805,12 +805,18 @@ module ahc_slice_control #(
   logic      writeback_macro;
   logic      writeback_wbuf;
   logic      s3_reads_wbuf;
+  logic      mreq_ready;
+
+  // Spend a returned write merge credit from mreq_credit_q, a cycle before
+  // the counter adds it, so that the 2 credits cover the 4-cycle loop
+  // through the column's node.
+  assign mreq_ready = mreq_credits != 2'd0 || mreq_credit_q;
 
   assign s3_reads_wbuf = s3_valid && s3_kind == KIND_DONE && s3_from_wbuf;
   assign writeback_half = miss_state == MISS_WRITE1;
   assign writeback_location = miss_location[writeback_half];
   assign writeback_turn = (miss_state == MISS_WRITE0 || miss_state == MISS_WRITE1) &&
-                          mreq_credits != 2'd0 && !macro_pending;
+                          mreq_ready && !macro_pending;
   assign writeback_macro = writeback_turn && !writeback_location[7] &&
                            !(issue_read_macro && b_location_now[6] == writeback_location[6]);
   assign writeback_wbuf = writeback_turn && writeback_location[7] && !s3_reads_wbuf;
@@ -988,7 +994,7 @@ module ahc_slice_control #(
     end else if (writeback_wbuf) begin
       mreq_load = 1'b1;
       mreq_load_last = writeback_half;
-    end else if (miss_state == MISS_READ && mreq_credits != 2'd0) begin
+    end else if (miss_state == MISS_READ && mreq_ready) begin
       mreq_load = 1'b1;
       mreq_load_write = 1'b0;
       mreq_load_last = 1'b1;
@@ -1405,7 +1411,7 @@ module ahc_slice_control #(
   logic mreq_spend;
 
   assign mreq_spend = writeback_macro || writeback_wbuf ||
-                      (miss_state == MISS_READ && mreq_credits != 2'd0 && !macro_pending);
+                      (miss_state == MISS_READ && mreq_ready && !macro_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
