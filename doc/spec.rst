@@ -96,6 +96,94 @@ from the L2 neighbor. Requests that find the queue full are answered RETRY
 and released later by a GRANT, as the interface document describes in
 "Retry and grant".
 
+Credit loops
+~~~~~~~~~~~~
+
+Each buffer between two units is flow controlled by credits, or by a count of
+free slots, and its loop must carry the rate of the unit that it feeds. These
+rates are one flit per cycle on each request port, one operation per cycle in
+each slice, including a slice whose responses all leave on one port, and one
+read request (one beat) every two cycles on the memory-side bus. A loop is
+counted from the cycle in which a credit is spent to the first cycle in which
+the returned credit can be spent again, and each register on the way adds
+one cycle. A loop of L cycles with C credits therefore carries C / L per
+cycle. A credit pulse that reaches a slice is captured in a register, and the
+slice spends it in the cycle in which that register holds it, a cycle before
+its counter adds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Credits
+     - Cycles
+     - Registers on the loop
+     - Needed
+     - Carried
+   * - fabric request buffer, per port
+     - 8
+     - 3 in the cluster
+     - input register, pending count, credit output register
+     - 1
+     - 8 / (3 + the fabric's cycles)
+   * - slice ingress, per slice, both ports
+     - 8
+     - 6
+     - steering register, ingress entry, lookup register, ``req_credit``,
+       steering credit register, credit counter
+     - 1
+     - 1.33
+   * - merge input, per slice and port
+     - 4
+     - 4
+     - slice response register, merge input entry, merge credit register,
+       slice credit register
+     - 1
+     - 1
+   * - response slots (``avail``), per slice and port
+     - 4
+     - 4
+     - pipeline register (E4), operand register (E5), response register
+       (E6), slot counter
+     - 1
+     - 1
+   * - ALU queue entries held by hits, per slice
+     - 8
+     - 4
+     - as for the response slots
+     - 1
+     - 2
+   * - write merge node, per slice
+     - 2
+     - 4
+     - slice request register, node entry, node credit register, slice
+       credit register
+     - 0.5
+     - 0.5
+   * - fabric response credits, per port
+     - the fabric's
+     - 3 in the cluster
+     - output register, credit input register, credit counter
+     - 1
+     - credits / (3 + the fabric's cycles)
+
+A flit at the request input pins in cycle t gives its credit pulse at the
+output pins in cycle t + 3 at the earliest. A fabric that sends in the cycle
+after a pulse closes that loop in 4 cycles, so the 8 credits leave 4 cycles
+for a slower fabric. The response credits follow the interface document's
+rule ("Response credits"), and a fabric that returns each credit in the cycle
+after its flit closes that loop in 4 cycles.
+
+The merge input, the response slots and the write merge node have no slack,
+so they carry exactly their rate. A flit leaves its merge input at the
+earliest in the cycle after it arrives, when the final merge takes the
+half's candidate. A register added on the response crossing, for which the
+hit latency keeps one cycle in reserve, therefore makes that loop 5 cycles
+long, and it then needs a fifth merge entry and credit for each slice and
+port. The credit of a write-back beat read from a macro is spent at the
+macro read, a cycle before the beat is loaded, so that beat's loop takes
+5 cycles.
+
 Top
 ---
 
