@@ -465,3 +465,144 @@ through and showed no fault.
        spacing on M5), and within 1 um of each pin the nearest other M5 shape
        lies 0.120 to 0.312 um away, beyond four times the minimum (0.096 um)
        as well. "Slice pins" states the layer and the free tracks.
+
+Review of the retry rule and credit changes
+-------------------------------------------
+
+Two reviews read the requirements, the interface specification and the
+design specification, the first after a new request of a group with a
+waiting chain was allowed to take a free entry, the second after the rules
+below and the credit loops had been changed. Both worked cases cycle by
+cycle through the documents. The first also used a cycle model of the stated
+rules that it did not keep, so its rates are estimates of that model, not
+runs of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A stream of requests to the oldest waiting group keeps adding records
+       while its entries are reserved. Each new record restarts the walk,
+       and rule 3 and the grant wait for the walk, so the group is not
+       granted while the stream lasts (about 0.5 operations per cycle in the
+       first review's model).
+     - serious
+     - The walk reads the records that the chain holds when it starts.
+       Records added later are released by the same grant without being
+       read.
+     - The retry model (``retry_grant``: members that join after the fill
+       step need none). Bench run for the burst of misses.
+   * - Before its first reservation, a chain that grows by more than one
+       record in 4 cycles (misses of one hot group) is never read to its
+       end, so no group is granted until the fabric has no tags left
+       (second review).
+     - serious
+     - As above: the walk is bounded by the chain length at its start.
+     - As above.
+   * - After a grant, its reserved entries stand idle until the first
+       resend is decided, a round trip through the spine and the fabric.
+       Every new request decided meanwhile is answered RETRY and starts
+       another chain, so a slice under load never recovers after a burst of
+       misses (0.4 to 0.55 operations per cycle in the first review's
+       model).
+     - serious
+     - A new request that hits and is performed at once takes no queue
+       entry and is never answered RETRY. A first fix lent reserved entries
+       to such hits instead, and a stream of hits then held the last entry
+       that the oldest group needed, so that group was never granted.
+     - ``test=groups`` (seed 5) found the starvation of the first fix. The
+       retry model with hits and misses. Bench run for the burst of misses.
+   * - A hit that holds no queue entry seemed not to protect its line from
+       eviction, since the documented victim rule named only queued
+       operations (second review).
+     - serious as read, none in the design
+     - The victim rule already excludes lines used in E5 and E6 and by a
+       drain, and a line stays in its fill until its queued operations
+       have issued. "Miss engine" now says so.
+     - ``test=random`` and ``test=workload`` compare every DONE with the
+       reference model.
+   * - A walk that needs a fill pair loses every pair that frees to queued
+       misses while a stream of misses lasts, so the oldest group and every
+       group behind it wait.
+     - moderate
+     - A walk that needs a fill pair takes the next one that frees, ahead of
+       queued misses.
+     - No directed run yet. The retry model leaves out fills and pairs.
+   * - A line of the chain that a new request of the group is already
+       filling is not waited for, so the grant goes out and its resends sit
+       in their entries for the fill.
+     - moderate
+     - Before the first reservation, the manager also waits for a fill that
+       the walk found in progress on a line of the chain.
+     - ``test=operations`` and ``test=groups`` check that the lines of a
+       granted chain were filled before its GRANT.
+   * - Two requests to one address from one port can be performed out of
+       order when the first is answered RETRY, against the first row of
+       "Where requests meet".
+     - moderate
+     - The row is limited to requests that are not answered RETRY, and a
+       requester that needs the order waits for the DONE.
+     - ``test=random``.
+   * - While a chain is read, the walk takes one lookup cycle in 4, so the
+       slice decides at most 3 new requests in 4 cycles, against one
+       operation per cycle (second review).
+     - moderate
+     - None. A walk follows only a queue that was full, and it lasts about
+       4 cycles per record. Deciding the fill and the lock at the RETRY
+       itself would remove it, at the cost of a second lookup port.
+     - Listed as open. Bench run for the burst of misses measures the rate
+       with walks included.
+   * - A resend that finds no entry waits at the ingress head and holds up
+       the hits behind it while the resends ahead of it wait for a fill of
+       a line that was not read before the grant (second review).
+     - moderate
+     - None. Only records added after the walk started can miss this way.
+     - Listed as open.
+   * - A grant to both ports was read as two flits in one cycle of the
+       slice's single response register (second review).
+     - minor
+     - None needed: each port has its own response queue in the slice, and
+       the grant slot needs a response slot on each port of the chain.
+     - ``test=groups``.
+   * - Rule 1 of the reservation order let a waiting resend take "a free
+       entry", against the text above it (second review).
+     - minor
+     - Rule 1 now says a free entry that is not reserved.
+     - Document change only.
+   * - The write merge loop's budget counted only read beats. A miss with a
+       dirty victim needs three beats on a 5-cycle loop for the macro beat
+       (second review).
+     - minor
+     - None. The memory-side bus, one beat per cycle for the cluster,
+       limits dirty misses first.
+     - Listed as open. ``test=misses``.
+   * - A group's locks could be released by the last resend of its earlier
+       grant after its next chain was walked (second review).
+     - minor
+     - None needed: the walk of a group starts only after every resend of
+       its earlier grant has arrived, and "Retry and grant" now says so.
+     - The retry model (release gate).
+   * - The ERROR row of "Where requests meet", the row on a line whose fill
+       is outstanding, "Normal operation" and "Retry and grant" still
+       assumed the earlier rule.
+     - minor
+     - All were brought up to the rule as it stands.
+     - Document change only.
+   * - The requirements answer a request RETRY "when the ALU queue is
+       full", and a hit that is performed at once is not answered RETRY
+       when it is full (second review).
+     - minor
+     - None. The specification reads the rule as applying to requests that
+       need a queue entry, and says so in "Retry-chain manager".
+     - Listed as open for the block owner.
+   * - The merge input of each slice and port carried 4 flits in 5 cycles
+       with its 4 credits (second review checked the mended loops).
+     - serious
+     - The slice spends a returned credit from its capture register, which
+       makes the loop 4 cycles long. The write merge credit is spent the
+       same way. The loops are tabulated in "Credit loops".
+     - Bench run for one port into one slice.

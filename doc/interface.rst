@@ -273,26 +273,31 @@ Retry and grant
 
 Each slice has an ALU queue of 8 entries. Every request that a slice accepts
 holds one entry until its response has been sent, including the time it waits
-for a line fill. The slice answers a new request (``retry`` = 0) with RETRY
-when either
-
-- its group has a waiting chain, that is, requests of the group were answered
-  RETRY and their group has not been granted yet, or
-- no queue entry is free that is not reserved, for a waiting group or for a
-  granted group that still expects resends.
+for a line fill, except a new request that is performed at once. Such a
+request hits a line that is in the buffer and is not being filled or
+evicted, and no queued miss waits for that line. The slice answers a new
+request (``retry`` = 0) with RETRY only when it needs an entry and no entry
+is free that is not reserved, for a waiting group or for a granted group
+that still expects resends. A new request that is performed at once is
+therefore never answered RETRY, and a new request of a group whose chain is
+waiting is accepted like any other.
 
 The RETRY flit carries the slice and the group. The slice keeps a record of
 each rejected request, found by port and tag, and links it into its group's
 chain. A request answered RETRY stays outstanding, and keeps its tag, until
 its resend after the GRANT has been answered or a core reset ends it.
 
-The oldest waiting group is released in three steps. First the slice reads
-its chain, fills every line of it that is not in the line buffer, and locks
-every line of the chain against eviction, as long as at most ``LINES`` - 16
+The oldest waiting group is released in three steps. First, once every
+resend of the group's earlier grant has arrived, the slice reads the records
+that the chain holds at that time, fills every line of them that is not in
+the line buffer, and locks each such line against eviction, as long as at most ``LINES`` - 16
 lines of the slice are locked at one time. Lines beyond that budget are
-neither filled in advance nor locked. Once no fill of a line of the group is
-outstanding, free queue entries are reserved for the group by the rules
-below. A reserved entry serves only that grant. Then the grant takes one
+neither filled in advance nor locked. While the walk waits for a fill
+request, queued misses start no fill. Once no fill is outstanding that the
+walk started, or that it found in progress on a line of the chain, free
+queue entries are reserved for the group by the rules below. A reserved
+entry serves only that grant. Requests that join the chain after the read
+has started are released by the same grant without being read. Then the grant takes one
 slot of the slice's pipeline, in the same stage in which requests are
 answered RETRY. That slot ends the waiting chain and puts one GRANT flit
 into the response stream of each port that has a request in the chain, all
@@ -315,26 +320,23 @@ finds neither waits at the head of the slice's ingress until an entry frees.
 Reservations are checked in every cycle, before the request at the ingress
 head is decided, in this order:
 
-1. a resend waiting at the ingress head takes a free entry,
+1. a resend waiting at the ingress head takes a free entry that is not
+   reserved,
 2. a free entry is reserved for a granted group that still expects more
    resends than it holds reserved entries, whether or not those resends have
    arrived yet,
-3. a free entry is reserved for the oldest waiting group, once its chain
-   has been read and no fill of its lines is outstanding, until it holds the
-   smaller of its chain length and 8. A younger waiting group gets no entry
-   before the oldest has been granted.
+3. a free entry is reserved for the oldest waiting group, once it is ready
+   as described above, until it holds the smaller of its chain length and 8.
+   A younger waiting group gets no entry before the oldest has been granted.
 
-At most one entry is reserved in each cycle, and rule 2 serves the
-lowest-numbered granted group first. Entries that free after that stay
-unreserved and serve new requests. A resend that gets ERROR takes no entry.
+At most one entry is reserved in each cycle, and rule 2 serves the lowest-numbered
+granted group first. Entries that free after that stay unreserved and serve
+new requests. A resend that gets ERROR takes no entry.
 If its record belongs to a granted chain that still expects resends (see
 "Errors"), it still counts as one of the grant's resends and gives up one of
 the grant's reserved entries, if the grant holds one. The slice's locks on
 the group's lines are released when the last resend of the grant has
 arrived.
-
-New requests to a group that has been granted but whose resends are still
-arriving are treated as if the group had no chain.
 
 Where requests meet
 -------------------
@@ -348,13 +350,17 @@ requests meet as follows:
 
    * - Case
      - Outcome
-   * - Two requests to one address from the same port
-     - They are performed in the order in which they were sent.
+   * - Two requests to one address from the same port, neither answered
+       RETRY
+     - They are performed in the order in which they were sent. If you need
+       this order for a request that may be answered RETRY, send the later
+       request after the earlier one's DONE.
    * - Requests to one address from both ports
      - The order is free. A request can wait behind another port's flits in
        its own request buffer. Two requests that are valid at the request pins
        in one cycle and are both accepted are performed port 0 first.
-   * - A request answered RETRY and a later request to the same address
+   * - A request answered RETRY and a later request to the same address,
+       from either port
      - The later request can be performed first. The order of a resent request
        and any request that is not part of its chain is free.
    * - Resent requests of one chain to one address on one port
@@ -362,15 +368,15 @@ requests meet as follows:
        two ports the order is free.
    * - A request to a line whose fill is outstanding
      - It waits in its queue entry and is performed after the fill, in order
-       with the other waiting requests to the line.
+       with the other waiting requests to the line. When no entry is free
+       for it, it is answered RETRY.
    * - A miss whose victim is dirty
      - The write-back of the victim is sent before the read of the new line.
    * - A request to a line that is being evicted
      - It waits until the last beat of the write-back has been sent, then
        misses and is performed on the line read again.
-   * - A request that fails an error check and whose group has a waiting
-       chain
-     - It is answered ERROR.
+   * - A request that fails an error check while no queue entry is free
+     - It is answered ERROR and takes no entry.
    * - A write to a counter register in the cycle of a counted event
      - The written value is kept and the event is not counted.
    * - Two GRANT flits of different groups of one slice on one port

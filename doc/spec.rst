@@ -92,8 +92,8 @@ value, so it does not wait for the ALU. The same-address loop (operand select,
 still close in one cycle.
 
 A request that misses waits in its queue entry while the slice reads the line
-from the L2 neighbor. Requests that find the queue full are answered RETRY
-and released later by a GRANT, as the interface document describes in
+from the L2 neighbor. Requests that must wait and find the queue full are
+answered RETRY and released later by a GRANT, as the interface document describes in
 "Retry and grant".
 
 Credit loops
@@ -147,12 +147,6 @@ its counter adds it.
        (E6), slot counter
      - 1
      - 1
-   * - ALU queue entries held by hits, per slice
-     - 8
-     - 4
-     - as for the response slots
-     - 1
-     - 2
    * - write merge node, per slice
      - 2
      - 4
@@ -183,6 +177,11 @@ long, and it then needs a fifth merge entry and credit for each slice and
 port. The credit of a write-back beat read from a macro is spent at the
 macro read, a cycle before the beat is loaded, so that beat's loop takes
 5 cycles.
+
+A hit that is performed at once holds no entry of the ALU queue (see
+"Retry-chain manager"), so the queue's 8 entries limit only requests that
+wait for a line and resends, and a stream of hits is limited by the
+response slots.
 
 Top
 ---
@@ -1200,7 +1199,12 @@ Miss engine
 
 A request whose line is not in the buffer takes a queue entry and waits. The
 miss engine chooses a victim round-robin among lines that are valid, not
-locked, not being filled and used by no queued operation. A dirty victim is
+locked, not being filled or evicted, and used by no operation in its
+operand or result stage (E5, E6) and by no write buffer drain. A line
+counts as being filled until every queued operation that waited for its
+fill has issued. A line
+that a hit used is therefore eligible from the cycle after its result
+write, when its dirty mask has landed. A dirty victim is
 written back in two beats, half 0 first, with a byte mask from its dirty
 words. The read of the new line is then requested with the identifier
 {epoch, slice, slot}.
@@ -1240,10 +1244,34 @@ Linking a record therefore takes one write, and the macro is written only at
 a RETRY. The macro keeps its contents through a core reset, so the valid
 bits of the 128 records are held in flops of the ingress, which the core
 reset clears. A bit is set a cycle after its record is written and cleared a
-cycle after a resend uses the record up. The walk before a grant starts at
-the newest record and follows the links, and when the chain grows during the
-walk, a further pass reads only the new records. Each group's generation bit
+cycle after a resend uses the record up. The walk before a grant reads the
+records that the chain holds when it starts, from the newest along the
+links. Records added later are released by the same grant without being
+read, so a chain that grows faster than the walk cannot hold the grant
+back. Each group's generation bit
 toggles at its grant slot, and a resend matches its record only while the
 record's generation is the granted one and the group still expects resends.
 This separates a resend of a granted chain from a member of a newer chain of
 the same group.
+
+A new request that hits and is performed at once takes no queue entry, so
+it is never answered RETRY, and chains form only from requests that must
+wait (misses, and requests to a line that is being filled or evicted or that
+a queued miss waits for) while the queue is full. Such a hit is bounded by
+the pipeline, the response slots and the write buffer, not by the queue.
+The requirement that a request is answered RETRY when the ALU queue is full
+is therefore read as applying to requests that need a queue entry. If hits held entries, the reserved entries of a chain of 8 would
+stand idle from the grant slot until the first resend is decided, a round
+trip through the spine and the fabric, and every new request decided
+meanwhile would start another chain.
+
+The walk reads, then looks up, one record in at least 4 cycles (read, data,
+lookup), and it takes the lookup register ahead of the ingress head, so
+while a chain is read the slice decides at most 3 new requests in 4 cycles.
+A chain of n records is ready about 4n cycles after its walk starts. Before
+the first reservation, the manager waits for the fills that the walk started
+and for those that it found in progress on a line of the chain. It does not wait
+for other fills of the group, because new requests of the group are
+accepted while its chain waits and a stream of their misses could otherwise
+hold the grant back without end. For the same reason a walk that needs a
+fill pair takes the next one that frees, ahead of queued misses.

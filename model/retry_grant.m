@@ -77,6 +77,8 @@ var
   age: array [0..GROUPS-1] of group_t;
   age_count: 0..GROUPS;
   queued: array [port_t] of array [tag_t] of boolean;
+  -- false for a new request that hit and was performed at once
+  holds: array [port_t] of array [tag_t] of boolean;
 
 -- Queue occupancy
 
@@ -86,7 +88,7 @@ begin
   n := 0;
   for p: port_t do
     for t: tag_t do
-      if queued[p][t] then n := n + 1; end;
+      if queued[p][t] & holds[p][t] then n := n + 1; end;
     end;
   end;
   return n;
@@ -277,6 +279,7 @@ begin
       undefine retry_record[p][t].chain;
       undefine retry_record[p][t].granted;
       queued[p][t] := false;
+      holds[p][t] := false;
     end;
     undefine stream[p];
     stream_count[p] := 0;
@@ -378,6 +381,9 @@ ruleset p: port_t do
 end;
 
 -- Slice answers a new request at the ingress head
+-- A hit that is performed at once takes no entry and is never answered
+-- RETRY; a miss needs an entry that is neither busy nor reserved.
+ruleset hit: boolean do
 rule "new request"
   ingress_count > 0 & !ingress[0].retry
 ==>
@@ -390,7 +396,7 @@ begin
   g := requester[p][t].group;
   pop_ingress();
 
-  if group[g].waiting | free_entries() = 0 then
+  if !hit & free_entries() = 0 then
     if retry_record[p][t].valid then
       error "RETRY for a tag that already has a record";
     end;
@@ -406,20 +412,23 @@ begin
     retry_record[p][t].chain := group[g].chain;
     retry_record[p][t].granted := false;
     group[g].length := group[g].length + 1;
-    group[g].filled := false;
     push_stream(p, RETRY, t, g, 0);
   else
-    if RESERVE_FOR_RESENDS then
-      for h: group_t do
-        assert group[h].reserved >= group[h].expected "new request took an entry that a resend needs";
+    if !hit then
+      if RESERVE_FOR_RESENDS then
+        for h: group_t do
+          assert group[h].reserved >= group[h].expected "new request took an entry that a resend needs";
+        end;
+      end;
+      if released() then
+        assert group[age[0]].reserved >= target(age[0]) "new request took an entry that the oldest group needs";
       end;
     end;
-    if released() then
-      assert group[age[0]].reserved >= target(age[0]) "new request took an entry that the oldest group needs";
-    end;
     queued[p][t] := true;
+    holds[p][t] := !hit;
   end;
   reserve();
+end;
 end;
 
 -- Slice takes a resend at the ingress head
@@ -455,6 +464,7 @@ begin
     group[g].reserved := group[g].reserved - 1;
   end;
   queued[p][t] := true;
+  holds[p][t] := true;
   retry_record[p][t].valid := false;
   undefine retry_record[p][t].group;
   undefine retry_record[p][t].generation;
@@ -471,6 +481,7 @@ ruleset p: port_t; t: tag_t do
   ==>
   begin
     queued[p][t] := false;
+    holds[p][t] := false;
     push_stream(p, DONE, t, 0, 0);
     reserve();
   end;

@@ -150,6 +150,7 @@ module ahc_slice #(
 
   // Issue and line control
   logic                  s3_valid;
+  logic                  s3_holds;
   logic [1:0]            s3_kind;
   logic [1:0]            s3_ports;
   logic [5:0]            s3_tag;
@@ -230,6 +231,7 @@ module ahc_slice #(
     .queue_read_index     (queue_read_index),
     .queue_read_data      (queue_read_data),
     .s3_valid             (s3_valid),
+    .s3_holds             (s3_holds),
     .s3_kind              (s3_kind),
     .s3_ports             (s3_ports),
     .s3_tag               (s3_tag),
@@ -328,6 +330,7 @@ module ahc_slice #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .s3_valid      (s3_valid),
+    .s3_holds      (s3_holds),
     .s3_kind       (s3_kind),
     .s3_ports      (s3_ports),
     .s3_tag        (s3_tag),

@@ -45,6 +45,7 @@ module ahc_slice_control #(
   input  logic [155:0]          queue_read_data,
 
   output logic                  s3_valid,
+  output logic                  s3_holds,
   output logic [1:0]            s3_kind,
   output logic [1:0]            s3_ports,
   output logic [5:0]            s3_tag,
@@ -171,6 +172,7 @@ module ahc_slice_control #(
   logic [1:0]       pair_got [2];
   logic [5:0]       pair_slot [2];
   logic [3:0]       pair_group [2];
+  logic [1:0]       pair_walk;
 
   logic [1:0]       miss_state;
   logic [34:0]      miss_old_tag;
@@ -206,6 +208,7 @@ module ahc_slice_control #(
   logic [4:0]       wait_count;
 
   logic [1:0]       walk_state;
+  logic             walk_miss_wait;
   logic [7:0]       walk_done;
   logic [7:0]       walk_left;
   logic [6:0]       walk_cursor;
@@ -464,6 +467,7 @@ module ahc_slice_control #(
   // Resources
 
   logic [3:0]            free_unreserved;
+  logic                  queue_miss_ok;
   logic                  allocate_any;
   logic [INDEX_BITS-1:0] allocate_entry;
   logic [1:0]            pair_free;
@@ -502,6 +506,7 @@ module ahc_slice_control #(
                      !(drain_done_q && drain_slot_q == 6'(l)));
     victim_ok = victim_valid_q && eligible[victim_q];
     miss_ok = victim_ok && |pair_free && miss_state == MISS_IDLE;
+    queue_miss_ok = miss_ok && !walk_miss_wait;
   end
 
   always_comb begin
@@ -578,15 +583,21 @@ module ahc_slice_control #(
     end
   end
 
+  // Wait only for the fills that the walk started. New requests of the group
+  // are accepted while its chain waits, and a stream of their misses could
+  // otherwise hold the grant back without end.
   always_comb begin
     group_filling = 1'b0;
     for (int p = 0; p < 2; p++) begin
-      if (pair_active[p] && !pair_landed[p] && pair_group[p] == oldest)
+      if (pair_active[p] && !pair_landed[p] && pair_walk[p] && pair_group[p] == oldest)
         group_filling = 1'b1;
     end
   end
 
-  assign walk_complete = walk_state == WALK_IDLE && walk_done == chain_length[oldest];
+  // The walk reads the records that the chain holds when it starts. Records
+  // added later are released by the same grant without a walk, so a chain
+  // that grows faster than the walk cannot hold the grant back.
+  assign walk_complete = walk_state == WALK_IDLE && walk_done != 8'd0;
   assign oldest_prepared = oldest_valid && expected[oldest] == 8'd0 && walk_complete &&
                            !group_filling;
 
@@ -622,6 +633,10 @@ module ahc_slice_control #(
   logic        allocate_lock;
   logic        walk_step;
   logic        walk_lock;
+  logic        walk_blocked;
+  logic        walk_fill_seen;
+  logic        head_immediate;
+  logic        issue_holds;
   logic        resend_accept;
   logic        resend_consume;
   logic        can_respond;
@@ -633,6 +648,11 @@ module ahc_slice_control #(
   assign miss_victim = victim_q;
   assign issue_payload = b_queue || b_relookup ? queue_payload : head_payload;
   assign can_respond = avail[issue_payload.port] != 3'd0;
+
+  // A new request that hits and is performed at once waits for nothing, so it
+  // takes no queue entry and is never answered RETRY
+  assign head_immediate = b_hit && !b_fill && !b_evict && !head_join;
+  assign issue_holds = !(b_head && !head_retry && head_immediate);
 
   always_comb begin
     pop = 1'b0;
@@ -655,6 +675,8 @@ module ahc_slice_control #(
     allocate_lock = 1'b0;
     walk_step = 1'b0;
     walk_lock = 1'b0;
+    walk_blocked = 1'b0;
+    walk_fill_seen = 1'b0;
     resend_accept = 1'b0;
     resend_consume = 1'b0;
 
@@ -687,7 +709,7 @@ module ahc_slice_control #(
         end
       end else if (b_hit) begin
         do_attach = 1'b1;
-      end else if (miss_ok) begin
+      end else if (queue_miss_ok) begin
         do_attach = 1'b1;
         do_allocate = 1'b1;
       end
@@ -698,12 +720,15 @@ module ahc_slice_control #(
       end else if (b_hit) begin
         walk_step = 1'b1;
         walk_lock = !b_lock && lock_room;
+        walk_fill_seen = b_fill;
       end else if (!lock_room) begin
         walk_step = 1'b1;
       end else if (miss_ok) begin
         walk_step = 1'b1;
         do_allocate = 1'b1;
         allocate_lock = 1'b1;
+      end else begin
+        walk_blocked = 1'b1;
       end
     end else if (b_head && !(head_retry && !head_checked)) begin
       if (head_bad || (head_retry && !head_resend_ok)) begin
@@ -715,8 +740,7 @@ module ahc_slice_control #(
           resend_consume = head_consume;
           take_reserved = head_consume && reserved[head_record_group] != 4'd0;
         end
-      end else if (!head_retry && (chain_length[head_group] != 8'd0 ||
-                                   free_unreserved <= {3'b0, reserve_now})) begin
+      end else if (!head_retry && !head_immediate && free_unreserved <= {3'b0, reserve_now}) begin
         if (can_respond) begin
           pop = 1'b1;
           issue_valid = 1'b1;
@@ -726,7 +750,7 @@ module ahc_slice_control #(
         end
       end else if (!head_retry || reserved[head_group] != 4'd0 || free_unreserved != 4'd0) begin
         // Perform, wait for the line, start its fill or queue behind older misses
-        if (b_hit && !b_fill && !b_evict && !head_join) begin
+        if (head_immediate) begin
           if (can_respond && (b_location_now[7] || allocate_any)) begin
             pop = 1'b1;
             accept = 1'b1;
@@ -740,7 +764,7 @@ module ahc_slice_control #(
           accept = 1'b1;
           do_enqueue = 1'b1;
           enqueue_allocated = 1'b1;
-        end else if (!b_hit && !head_join && !relookup_valid && miss_ok) begin
+        end else if (!b_hit && !head_join && !relookup_valid && queue_miss_ok) begin
           pop = 1'b1;
           accept = 1'b1;
           do_enqueue = 1'b1;
@@ -1026,6 +1050,7 @@ module ahc_slice_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_holds <= 1'b0;
       s3_kind <= KIND_DONE;
       s3_ports <= '0;
       s3_slot <= '0;
@@ -1037,6 +1062,7 @@ module ahc_slice_control #(
       s3_word <= '0;
     end else begin
       s3_valid <= issue_valid;
+      s3_holds <= issue_holds;
       s3_kind <= issue_kind;
       s3_ports <= issue_ports;
       s3_slot <= b_slot;
@@ -1380,6 +1406,7 @@ module ahc_slice_control #(
     if (!rst_n) begin
       pair_active <= '0;
       pair_landed <= '0;
+      pair_walk <= '0;
       for (int p = 0; p < 2; p++) begin
         pair_got[p] <= '0;
         pair_slot[p] <= '0;
@@ -1396,12 +1423,19 @@ module ahc_slice_control #(
       end
       if (fill_match)
         pair_got[fill_pair][fill_half] <= 1'b1;
+
+      // Wait also for a fill of a chain line that another request started
+      for (int p = 0; p < 2; p++) begin
+        if (walk_fill_seen && pair_active[p] && !pair_landed[p] && pair_slot[p] == b_slot)
+          pair_walk[p] <= 1'b1;
+      end
       if (do_allocate) begin
         pair_active[new_pair] <= 1'b1;
         pair_landed[new_pair] <= 1'b0;
         pair_got[new_pair] <= '0;
         pair_slot[new_pair] <= miss_victim;
         pair_group[new_pair] <= b_tag[9:6];
+        pair_walk[new_pair] <= allocate_lock;
       end
     end
   end
@@ -1474,7 +1508,7 @@ module ahc_slice_control #(
       avail[0] <= 3'd4;
       avail[1] <= 3'd4;
     end else begin
-      used <= used + {3'b0, accept} - {3'b0, sent_valid && sent_holds};
+      used <= used + {3'b0, accept && issue_holds} - {3'b0, sent_valid && sent_holds};
       reserved_total <= reserved_total + {3'b0, reserve_now} - {3'b0, take_reserved};
       for (int g = 0; g < GROUPS; g++) begin
         reserved[g] <= reserved[g] + {3'b0, reserve_now && reserve_group == 4'(g)} -
@@ -1548,10 +1582,10 @@ module ahc_slice_control #(
       relookup_armed_q <= 1'b0;
       relookup_index_q <= '0;
     end else if (relookup_leaves) begin
-      relookup_armed_q <= relookup_others_valid && miss_ok && !relookup_armed_q;
+      relookup_armed_q <= relookup_others_valid && queue_miss_ok && !relookup_armed_q;
       relookup_index_q <= relookup_others_pick;
     end else begin
-      relookup_armed_q <= relookup_valid && miss_ok && !relookup_armed_q;
+      relookup_armed_q <= relookup_valid && queue_miss_ok && !relookup_armed_q;
       relookup_index_q <= relookup_pick;
     end
   end
@@ -1563,7 +1597,16 @@ module ahc_slice_control #(
       relookup_tag_q <= queue_tag[relookup_pick];
   end
 
-  // Walk the oldest chain backwards from its tail, one pass per growth
+  // Give the walk the next fill pair. Queued misses would otherwise take every
+  // pair that frees while a stream of misses lasts, and the grant would wait.
+  always_ff @(posedge clk) begin
+    if (!rst_n || do_grant || walk_step)
+      walk_miss_wait <= 1'b0;
+    else if (walk_blocked)
+      walk_miss_wait <= 1'b1;
+  end
+
+  // Walk the oldest chain backwards from its tail, once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_state <= WALK_IDLE;
@@ -1577,9 +1620,9 @@ module ahc_slice_control #(
     end else begin
       case (walk_state)
         WALK_IDLE: begin
-          if (oldest_valid && expected[oldest] == 8'd0 && walk_done != chain_length[oldest]) begin
+          if (oldest_valid && expected[oldest] == 8'd0 && walk_done == 8'd0) begin
             walk_state <= WALK_READ;
-            walk_left <= chain_length[oldest] - walk_done;
+            walk_left <= chain_length[oldest];
             walk_cursor <= chain_tail[oldest];
           end
         end

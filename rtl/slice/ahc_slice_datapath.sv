@@ -8,6 +8,7 @@ module ahc_slice_datapath #(
   input  logic                  scan_en,
 
   input  logic                  s3_valid,
+  input  logic                  s3_holds,
   input  logic [1:0]            s3_kind,
   input  logic [1:0]            s3_ports,
   input  logic [5:0]            s3_tag,
@@ -54,6 +55,7 @@ module ahc_slice_datapath #(
   localparam logic [1:0] KIND_DONE = 2'd0;
 
   logic                  s4_valid;
+  logic                  s4_holds;
   logic [1:0]            s4_kind;
   logic [1:0]            s4_ports;
   logic [5:0]            s4_tag;
@@ -106,6 +108,7 @@ module ahc_slice_datapath #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
+      s4_holds <= 1'b0;
       s4_kind <= '0;
       s4_ports <= '0;
       s4_slot <= '0;
@@ -115,6 +118,7 @@ module ahc_slice_datapath #(
       s4_allocate <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
+      s4_holds <= s3_holds;
       s4_kind <= s3_kind;
       s4_ports <= s3_ports;
       s4_slot <= s3_slot;
@@ -181,7 +185,7 @@ module ahc_slice_datapath #(
   assign rsp_in_tag = s4_tag;
   assign rsp_in_source = s4_source;
   assign rsp_in_group = s4_group;
-  assign rsp_in_holds = s4_operation;
+  assign rsp_in_holds = s4_operation && s4_holds;
 
   always_comb begin
     if (!s4_operation)
