@@ -89,7 +89,8 @@ signoff:
 	  echo "== $$check $$(date -u +%FT%TZ)"; \
 	  if $(MAKE) --no-print-directory $$check SIGNOFF_RUN_FLAGS=--release \
 	    SCAN_SLICE_DB=build/slice/results/asap7/ahc_slice/base/6_final.odb \
-	    SCAN_TOP_DB=build/top/results/asap7/ahc_cluster/base/6_final.odb; then \
+	    SCAN_TOP_DB=build/top/results/asap7/ahc_cluster/base/6_final.odb \
+	    SCAN_ECO_DB=build/top_eco/results/asap7/ahc_cluster/base/6_final.odb SCAN_FINAL=1; then \
 	    echo "pass $$check" >> $(RELEASE_SUMMARY); \
 	  else \
 	    echo "FAIL $$check" >> $(RELEASE_SUMMARY); \

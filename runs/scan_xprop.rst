@@ -16,6 +16,13 @@ chain length earlier, inverted for an odd length. ``test_mode`` is held at 1
 and ``reg_clk`` at 0, so chain 71 shifts only through the test clock mux.
 At the top, every slice instance holds the slice netlist.
 
+``make signoff`` gives the shift the final databases of the slice, the base
+top and the ECO revision, with ``SCAN_FINAL=1``. The trace then also
+requires every connected signal net to be routed, some fill or decap cell
+to be placed, and a stitcher record to compare with. The ECO revision has
+no record of its own, since it starts from the base's final database and
+keeps its chains, so it is compared with the base's.
+
 ``make xprop`` simulates the RTL of the whole cluster in Icarus, with every
 register starting unknown, through four resets: power-on with both resets,
 the core reset alone in mid-traffic, the register-port reset alone, and both
@@ -44,6 +51,7 @@ scan-2  ``build/slice_old/placed.odb``              earlier ``build/top/placed.o
 scan-3  ``build/slice/placed.odb``                  ``build/top/placed.odb``                15,716 and 18,527            pass    99 and 632, 1 and 30
 scan-4  slice ``4_cts.odb`` with its clock tree     none                                    15,716                       pass    98, 0.6
 scan-5  ``build/slice/placed.odb``, rebuilt         ``build/top/placed.odb``                15,716 and 18,527            pass    123 and 700, under 1 and 35
+scan-7  ``build/slice/placed.odb``, fixed RTL       none                                    15,370                       pass    141, 1.3
 ======  ==========================================  ======================================  ===========================  ======  ===================
 
 In scan-3 both stitcher records matched the trace, and every scan flop of
@@ -116,8 +124,11 @@ Not checked
 -----------
 
 - Both simulations have no delays. Shift timing and hold are left to the
-  sign-off timing of the ``shift`` mode, and no routed database has been
-  shifted yet.
+  sign-off timing of the ``shift`` mode.
+- No final database has been shifted yet, of either level, and the ECO
+  revision has never been shifted. The last layouts that passed sign-off
+  (slice-11, top-6 and top-eco-rev-11) went through the clock tree, hold
+  repair, the ECO rounds and the SLVT swap after their last shift.
 - Verilator is two-state, so the scan run sees no unknown values. Capture
   with ``scan_en`` low is not simulated beyond 4 cycles in which every
   ``scan_out`` must stay 0.
@@ -149,3 +160,41 @@ the slice alone, since the top was not rebuilt):
   SCAN PASS: slice build/slice/placed.odb
 
 All eight chains pass, with 15,716 flops on them.
+
+scan-7: the fixed slice RTL, and the check for final databases
+---------------------------------------------------------------
+
+The shift ran on the placed slice of the fixed slice RTL (commit 0f9924d,
+built here with ``make slice-synth slice-floorplan slice-place``), with the
+trace that also counts routed nets and fill:
+
+::
+
+  Scan trace: 0 of 76289 connected signal nets routed, 0 fill and decap cells
+  Scan trace: 8 chains, 15370 scan flops, 15370 on chains, 0 block chains
+  Scan trace: 8 chains compared with build/slice/results/asap7/ahc_slice/base/scan_chains.txt
+  SCAN TRACE PASS: 8 chains
+  Scan shift: 8 chains, longest 1922 flops, 2178 shift cycles
+  SCAN PASS: slice build/slice/placed.odb
+
+``make scan-shift-selftest`` on the same database failed on the inverted,
+the cut and the unclocked chain alone, as before.
+
+The new paths were each run once on a bad input. The placed slice given as
+a final database, with its record left out (``SCAN_FINAL=1
+SCAN_SLICE_RECORD=``), fails the trace and the run:
+
+::
+
+  Scan trace problem: not a final database: 76289 of 76289 connected signal nets have no route
+  Scan trace problem: not a final database: no fill or decap cell
+  Scan trace problem: record: a final database is compared with the stitcher's record, and none was given
+  SCAN TRACE FAIL: 3 problems
+  SCAN FAIL: 1 problems
+
+An ECO revision given without a base top stops with the usage line, and a
+base top and an ECO revision that do not exist fail as two levels not
+checked (``scan shift: no database build/top_eco/no_such.odb``, ``SCAN
+FAIL: 4 problems``). No top was built here, so the trace and shift of a top
+and of the ECO revision, and any final database, were not run.
+

@@ -1,15 +1,19 @@
 # Scan shift and four-state reset targets
 
+# The placed databases serve while the layout is built. make signoff gives
+# the final databases of the slice and both revisions, with SCAN_FINAL=1.
 SCAN_SLICE_DB ?= build/slice/placed.odb
 SCAN_TOP_DB ?= build/top/placed.odb
+SCAN_ECO_DB ?=
+SCAN_FINAL ?= 0
 SCAN_WORK ?= build/scan
 XPROP_WORK ?= build/xprop
 
 .PHONY: scan-shift scan-shift-selftest xprop xprop-selftest
 
-# Shift every chain of both levels on the netlists of the databases
+# Shift every chain of each level on the netlists of the databases
 scan-shift:
-	tests/scan/scan_shift.sh $(SCAN_WORK)/shift $(SCAN_SLICE_DB) $(SCAN_TOP_DB)
+	SCAN_FINAL=$(SCAN_FINAL) tests/scan/scan_shift.sh $(SCAN_WORK)/shift $(SCAN_SLICE_DB) $(SCAN_TOP_DB) $(SCAN_ECO_DB)
 
 # Damage two slice chains and require the check to fail on exactly those
 scan-shift-selftest:

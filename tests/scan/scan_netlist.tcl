@@ -8,6 +8,32 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 puts "Scan trace: [$block getName] from $db_file"
 
+# Count routed nets and fill, to tell a final database from an earlier one
+set connected 0
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr connected
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set fill 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fill
+  }
+}
+set routed [$block designIsRouted 0]
+puts "Scan trace: [expr {$connected - $unrouted}] of $connected connected signal nets routed, $fill fill and decap cells"
+set final_required [expr {[info exists ::env(SCAN_FINAL)] && $::env(SCAN_FINAL) eq "1"}]
+
 # Follow a net back through buffers and inverters to its source
 proc trace_back {net} {
   set inversions 0
@@ -249,6 +275,16 @@ proc trace_chains {} {
 
 lassign [trace_chains] chains problems
 
+# Refuse an earlier stage where the final database is asked for
+if {$final_required} {
+  if {!$routed || $unrouted > 0} {
+    lappend problems "not a final database: $unrouted of $connected connected signal nets have no route"
+  }
+  if {$fill == 0} {
+    lappend problems "not a final database: no fill or decap cell"
+  }
+}
+
 # Compare with the stitcher's record
 if {[info exists ::env(SCAN_RECORD)] && $::env(SCAN_RECORD) ne ""} {
   set file [open $::env(SCAN_RECORD)]
@@ -272,6 +308,8 @@ if {[info exists ::env(SCAN_RECORD)] && $::env(SCAN_RECORD) ne ""} {
     lappend problems "record: $::env(SCAN_RECORD) holds no chain"
   }
   puts "Scan trace: $record_lines chains compared with $::env(SCAN_RECORD)"
+} elseif {$final_required} {
+  lappend problems "record: a final database is compared with the stitcher's record, and none was given"
 } else {
   puts "Scan trace: no stitcher record, the expected chains come from the netlist alone"
 }

@@ -3,13 +3,26 @@
 
 set -u
 cd "$(git rev-parse --show-toplevel)"
-work=${1:?usage: scan_shift.sh WORK SLICE_DB [TOP_DB]}
-slice_db=${2:?usage: scan_shift.sh WORK SLICE_DB [TOP_DB]}
+usage="usage: scan_shift.sh WORK SLICE_DB [TOP_DB [ECO_TOP_DB]]"
+work=${1:?$usage}
+slice_db=${2:?$usage}
 top_db=${3:-}
+eco_db=${4:-}
 threads=${SCAN_THREADS:-2}
 liberty=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 mkdir -p "$work"
 failures=0
+if [ -n "$eco_db" ] && [ -z "$top_db" ]; then
+  echo "scan shift: an ECO revision is checked only beside its base top"
+  echo "$usage"
+  exit 1
+fi
+
+# SCAN_FINAL=1 requires routed and filled databases with their stitcher
+# records, as the release build gives
+if [ "${SCAN_FINAL:-0}" = 1 ]; then
+  echo "scan shift: final databases required"
+fi
 
 fail() {
   echo "scan shift: $*"
@@ -121,20 +134,37 @@ if trace_level slice "$slice_db" "$slice_record" "" "${SCAN_DAMAGE:-}"; then
   simulate_level slice scan_slice_tb "$work/slice.v"
 fi
 
-# Check the cluster with the slice netlist in every slice instance
+# Check a top with the slice netlist in every slice instance
+check_top() {
+  local level=$1 db=$2 record=$3
+  if [ -s "$work/slice.table" ] && trace_level "$level" "$db" "$record" "$work/slice.table" ""; then
+    # Keep the slice as one module, so that its eight instances share code
+    printf '`verilator_config\nno_inline -module "ahc_slice"\n' > "$work/$level.vlt"
+    simulate_level "$level" scan_cluster_tb "$work/$level.vlt" "$work/$level.v" "$work/slice.v"
+  else
+    fail "$level level not checked"
+  fi
+}
+
 if [ -n "$top_db" ]; then
   top_record=${SCAN_TOP_RECORD-$(find_record "$top_db")}
-  if [ -s "$work/slice.table" ] && trace_level top "$top_db" "$top_record" "$work/slice.table" ""; then
-    # Keep the slice as one module, so that its eight instances share code
-    printf '`verilator_config\nno_inline -module "ahc_slice"\n' > "$work/top.vlt"
-    simulate_level top scan_cluster_tb "$work/top.vlt" "$work/top.v" "$work/slice.v"
-  else
-    fail "top level not checked"
+  check_top top "$top_db" "$top_record"
+fi
+
+# Check the ECO revision against the base's record
+# The revision starts from the base's final database and keeps its chains,
+# and its own folder holds no stitcher record.
+if [ -n "$eco_db" ]; then
+  eco_record=${SCAN_ECO_RECORD-$(find_record "$eco_db")}
+  if [ -z "$eco_record" ] && [ -n "$top_record" ]; then
+    echo "scan shift: the ECO revision is compared with the base's record"
+    eco_record=$top_record
   fi
+  check_top eco "$eco_db" "$eco_record"
 fi
 
 if [ "$failures" -eq 0 ]; then
-  echo "SCAN PASS: slice $slice_db${top_db:+, top $top_db}"
+  echo "SCAN PASS: slice $slice_db${top_db:+, top $top_db}${eco_db:+, ECO revision $eco_db}"
 else
   echo "SCAN FAIL: $failures problems"
   exit 1
