@@ -232,6 +232,16 @@ On the final database of slice-11 the standard cells fill 54.9% of the core
 less the macros, or 61.0% with the macros counted as sign-off counts them
 (run targets-6).
 
+The outline is sized at placement, but the clock tree, hold and slew repair
+and the sign-off ECO add cells after it. slice-7 grew from 51.6% placed to
+54.4% final on one outline (runs slice-7 and targets-2). The slice is
+therefore held to 53% within 3 points, from 50% to 56%, once placed and
+again on its final database, and a figure outside that band fails. Above
+56% the final slice has less room for routing and repair than the outline
+was sized for, and below 50% the outline, and with it the top, is larger
+than the logic needs. In either case the cell area or the outline must be
+derived again, within the 25,000 um2 allowed for the slice outline.
+
 Both ``fakeram7_64x256`` macros sit flush with the far corners, away from the
 pin edge, with their pin edges turned toward the centre of the slice. The
 ``fakeregfile_128x64`` stands on the east edge about 5 um above the east

@@ -18,7 +18,7 @@ default).
    * - ``target-utilization``
      - standard-cell area (taps in, fill and decap out) over the slice core
        less the macros, with signoff's ``utilisation_pct`` beside it
-     - 53%, reported, since no tolerance is given
+     - 53% within 3 points, 50% to 56%
    * - ``target-slvt``
      - SLVT share of the cells (taps, fill and decap out) in the slice, in the
        top's own logic and in the block (eight slices and the top)
@@ -703,3 +703,38 @@ wires. The largest change at SS has moved to a north FIFO register of
 column 2 (``u_north_fifo.g_entry[1].entry_q[101]``, +4.62 ps); at TT and FF
 it stays on column 3's ``out_beat`` registers. The base's sessions in the
 same run repeat flat-6 (593.0, 481.2 and 424.4 ps).
+
+targets-8: a band for the slice utilization
+-------------------------------------------
+
+Up to targets-6 the utilization script passed any figure between 0% and
+100%, so slice-11's 54.9% read PASS against 53% with no tolerance stated.
+The design specification ("Slice outline") now holds the final slice to
+53% within 3 points, from 50% to 56%, the band that the floorplan check
+already applied to the placed slice, and the script fails outside it. It
+judges the figure rounded to one decimal, as printed.
+
+On the placed slice of the fixed slice RTL (commit 0f9924d, no sign-off
+report beside it):
+
+::
+
+  Core 24970.8 um2, 3 macros 3393.1 um2, 77383 standard cells 11415.6 um2 (taps in, fill and decap out)
+  PASS utilization: 52.9% within 50% to 56% (53% +/- 3)
+
+``make targets-selftest`` now also adds unplaced ``BUFx24`` cells worth 8
+points of the free core to the slice (``scripts/targets/add_area.tcl``) and
+requires the script to fail. On the placed slice the first three cases
+passed, and the channel case stopped, since no top database exists here:
+
+::
+
+  Added 3947 BUFx24 (1726.4 um2) to 21577.7 um2 of free core in build/targets8/selftest/more_area.odb
+  SELFTEST PASS utilization_band: FAIL utilization: 60.9% outside 50% to 56% (53% +/- 3)
+
+The script has not run on a final slice of the fixed RTL. Sign-off's cell
+area of release-3's final slice (signoff-10, 12,081 um2) is 299 um2 above
+slice-11's (signoff-5, 11,782 um2), which adds about 1.4 points to
+slice-11's 54.9%. By that estimate the next final slice reads about 56.3%
+and fails the band.
+

@@ -133,6 +133,11 @@ targets-selftest:
 	$(call target_expect_fail,utilization,TARGET_ODB=$(TARGET_SLICE_ODB) \
 	  TARGET_SIGNOFF=tests/cases/targets/signoff_without_utilization \
 	  $(TARGETS_OPENROAD) scripts/targets/utilization.tcl,utilisation_pct 0 times)
+	@mkdir -p $(TARGETS_WORK)/selftest
+	env AREA_INPUT=$(TARGET_SLICE_ODB) AREA_POINTS=8 AREA_OUTPUT=$(TARGETS_WORK)/selftest/more_area.odb \
+	  $(TARGETS_OPENROAD) scripts/targets/add_area.tcl
+	$(call target_expect_fail,utilization_band,TARGET_ODB=$(TARGETS_WORK)/selftest/more_area.odb \
+	  $(TARGETS_OPENROAD) scripts/targets/utilization.tcl,outside 50% to 56%)
 	$(call target_expect_fail,slvt,TARGET_SLICE_ODB=$(TARGET_SLICE_ODB) TARGET_TOP_ODB=$(TARGET_SLICE_ODB) \
 	  $(TARGETS_OPENROAD) scripts/targets/slvt.tcl,the top holds 0 slices)
 	@mkdir -p $(TARGETS_WORK)/selftest

@@ -3,9 +3,11 @@
 source [file dirname [info script]]/common.tcl
 set target utilization
 
-# The specification sets 53% and gives no tolerance, so the figure is
-# reported against it, and only a failed or implausible measurement fails.
+# Target and band of the final slice
 set target_pct 53.0
+set band_pct 3.0
+set lowest_pct [expr {$target_pct - $band_pct}]
+set highest_pct [expr {$target_pct + $band_pct}]
 
 set block [load_database $target [input_file $target TARGET_ODB]]
 
@@ -36,7 +38,8 @@ if {$cells == 0 || $core_area <= $macro_area} {
 # Utilization over the core less the macros
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "Utilization over the core less the macros: %.1f%% (target %.0f%%, no tolerance set)" $utilization $target_pct]
+puts [format "Utilization over the core less the macros: %.1f%% (target %.0f%%, %.0f%% to %.0f%%)" \
+  $utilization $target_pct $lowest_pct $highest_pct]
 puts [format "Utilization with the macros counted: %.1f%%" $with_macros]
 
 # Read the signoff figure beside it
@@ -58,5 +61,8 @@ if {[info exists ::env(TARGET_SIGNOFF)] && $::env(TARGET_SIGNOFF) ne ""} {
   set beside [format ", signoff %.1f%%" $signoff_pct]
 }
 
-finish $target [expr {$utilization > 0.0 && $utilization < 100.0}] \
-  [format "%.1f%% against %.0f%%%s" $utilization $target_pct $beside]
+# Judge the figure as printed, to one decimal
+set shown [expr {round($utilization * 10.0) / 10.0}]
+set within [expr {$shown >= $lowest_pct && $shown <= $highest_pct}]
+finish $target $within [format "%.1f%% %s %.0f%% to %.0f%% (%.0f%% +/- %.0f)%s" $utilization \
+  [expr {$within ? "within" : "outside"}] $lowest_pct $highest_pct $target_pct $band_pct $beside]

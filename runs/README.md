@@ -136,3 +136,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | mutants-8 | both levels | 0f9924d | directed tests for mutants-7's survivors cluster 8 (errors run) and slice 28 (groups run), both caught; cluster 95 and slice 91 change only drain order; function runs 27 of 30 and 18 of 20 at both levels | | | | | | | | mutants.rst |
 | release-4 | both levels | 0f9924d (flow 5b15807) | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
 | scan-7 | slice | 0f9924d (flow of this row's commit) | placed slice of the fixed RTL: shift through all 8 chains (15,370 flops) passes; given as a final database without its record it fails on 76,289 unrouted nets, no fill and no record | | | | not routed | not routed | 77,383 placed | 11,416 | scan_xprop.rst |
+| targets-8 | slice | 0f9924d (flow of this row's commit) | utilization band of 50% to 56%: placed slice 52.9%, pass; the self-test's copy with 8 points of cells added fails at 60.9% | | | | | | 77,383 placed | 11,416 | targets.rst |
