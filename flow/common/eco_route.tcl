@@ -36,6 +36,15 @@ global_route -end_incremental
 puts "ECO route: $unrouted nets without wires"
 
 # Route
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 40 -verbose 1
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 40}]
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter $iterations -verbose 1
+
+# Stop on violations left, and keep that database apart from the output
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  set kept [file rootname $::env(ECO_ROUTE_OUTPUT)]_violations.odb
+  write_db $kept
+  error "eco_route.tcl: detailed route left $violations violations, see $::env(ECO_ROUTE_DRC) and $kept"
+}
 write_db $::env(ECO_ROUTE_OUTPUT)
 puts "ECO route: $::env(ECO_ROUTE_OUTPUT) written"

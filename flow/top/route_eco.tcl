@@ -12,8 +12,9 @@ while {[gets $report line] >= 0} {
   if {[string match "violation type:*" $line]} {
     incr violations
   } elseif {[regexp {srcs:(.*)} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni $nets} {
+    # Keep the names as written, with the database's escapes
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni $nets} {
         lappend nets $name
       }
     }
@@ -21,6 +22,9 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "Route repair: $violations violations on [llength $nets] nets: $nets"
+if {$violations > 0 && [llength $nets] == 0} {
+  error "route_eco.tcl: $violations violations in $::env(TOP_ROUTE_DRC) name no net to route again"
+}
 if {[llength $nets] == 0} {
   write_db $::env(TOP_ROUTE_ECO)
   puts "Route repair: nothing to repair, $::env(TOP_ROUTE_ECO) written unchanged"
@@ -54,6 +58,9 @@ foreach name $nets {
   if {$net eq "NULL"} {
     error "route_eco.tcl: the report names $name, which is not a net"
   }
+  if {[$net isSpecial]} {
+    continue
+  }
   if {[$net getNonDefaultRule] eq $trunk_rule} {
     $net setNonDefaultRule $repair_rule
   }
@@ -63,8 +70,15 @@ foreach name $nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(TOP_ROUTE_ECO_DRC) -droute_end_iter 64 -verbose 1
+set iterations [expr {[info exists ::env(TOP_ROUTE_ECO_ITERATIONS)] ? $::env(TOP_ROUTE_ECO_ITERATIONS) : 64}]
+detailed_route -output_drc $::env(TOP_ROUTE_ECO_DRC) -droute_end_iter $iterations -verbose 1
+
+# Stop on violations left after the repair
+set left [detailed_route_num_drvs]
+if {$left > 0} {
+  error "route_eco.tcl: detailed route left $left violations, see $::env(TOP_ROUTE_ECO_DRC)"
+}
 
 # Save the repaired database
 write_db $::env(TOP_ROUTE_ECO)
-puts "Route repair: $::env(TOP_ROUTE_ECO)"
+puts "Route repair: 0 violations left, $::env(TOP_ROUTE_ECO) written"
