@@ -344,9 +344,11 @@ through and showed no fault.
      - Partly. Clock nets route on M5 to M7, which keeps the trunk's
        horizontal runs on M6 but lets its vertical runs take M5. On top-6's
        extracted route the slice registers arrive at 528.3 to 592.2 ps at SS
-       (flat-3), and with the west column node delayed by the second ECO
-       round's balance stage the whole block meets 595 ps and 100 ps at SS,
-       TT and FF (593.1 ps and 93.3 ps at SS).
+       (flat-3). The balance stage of the top's sign-off ECO delays every top
+       branch that holds no slice and arrives more than 85 ps before the
+       latest sink, which on top-6 was the west column node, and with it the
+       whole block met 595 ps and 100 ps at SS, TT and FF (593.1 ps and
+       93.3 ps at SS). No top of the present RTL has been timed flat.
    * - Paths between the top and the slices are timed only through the slice's
        timing views. The slice's internal clock latency sits inside the views'
        check arcs, which take no OCV derate. The 5% that flat timing would add
@@ -447,8 +449,8 @@ through and showed no fault.
      - Partly. review-3 on slice-11's final database: 12,278 of the 15,252
        register and macro clock pins are six cells from the slice clock pin
        and 2,974 are seven, behind one pad, and "Slice clock tree" now gives
-       six cells plus the pads. The balance stage still allows eight rounds,
-       and the corner of its branch means is not stated.
+       six cells plus the pads. The slice's tree completion still allows eight
+       rounds, and the corner of its branch means is not stated.
    * - The trunk's rule asks for four times the minimum spacing on M4 to M7,
        which on M5 is 0.096 um between edges, or 0.120 um between the centres
        of two minimum-width wires. The slice's pin sites lie two tracks apart,

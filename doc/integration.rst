@@ -55,17 +55,25 @@ rules predicts 321.4 ps to the slice pins instead (trunk-1), and only an
 extracted trunk decides. top-6 balanced the top's registers, the port
 registers among them, to 694.6 ps at SS, with 61 branches more than 8 ps off.
 
+On the routed top, the clock balance stage of the sign-off ECO judges the
+tree as built. It walks the tree from ``core_clk`` through buffers and clock
+gates, takes each sink's arrival at SS, and adds the slice's own routed
+insertion range at each slice clock pin. A top branch that holds no slice
+and arrives more than 85 ps before the latest sink (the 100 ps skew limit
+less 15 ps of margin) gets up to four delay buffers at its entry, as high
+in the tree as it can be delayed without passing the latest sink. A tree
+with no early branch is left as it is. On top-6 the early branch was the
+west column node's clock gates.
+
 The flat insertion and skew were measured on the final base (flat-6, on
-signoff-9's parasitics); the register ranges below them come from flat-3,
-on the database of the clock balance stage of top-6's second ECO round. That stage delayed the west
-column node's clock gates by four buffers (+46.0 ps in the top's derated SS
-timing), which had been 479.7 to 490 ps at SS in flat-2, and both flat
-limits are now met at every corner, at SS with 1.9 ps of insertion and 6.7
-ps of skew to spare. The last ECO stage after flat-3 changed one
-register's clock (``u_memory_return.mem_rsp_ready``). The routed slice
-misses its own share (244.5 ps and 52.9 ps at SS), which stays open in
-``signoff/pending`` as ``slice_clock_tree``; the flat limits it serves are
-met.
+signoff-9's parasitics), and the register ranges below them come from
+flat-3, on the database of top-6's balance stage. Both flat limits were met
+at every corner, at SS with 2.0 ps of insertion and 6.7 ps of skew to
+spare. These figures are of the RTL before the slice fixes. No top of the
+present RTL has been routed, so none of its clock figures is measured yet.
+The routed slice of the present RTL (release-3) misses its own share, at
+236.9 ps and 43.7 ps at SS, which stays open in ``signoff/pending`` as
+``slice_clock_tree``.
 
 The ECO revision must keep every register's clock arrival within 5 ps of
 the base's. Its clock cells and clock wires are the base's, but its
@@ -294,21 +302,26 @@ one command.
 Sign-off status
 ---------------
 
+No layout of the present RTL is signed off. The slice RTL has changed since
+the layouts below, so the slice and both revisions of the top are to be
+laid out again and signed off by one ``make signoff`` run, which also
+shifts every scan chain on the three final databases. The last layouts, of
+the older RTL, passed the sign-off command, but no scan shift ran on any of
+their final databases:
+
 ==============  ======================================================================
-Level           Status on this commit
+Level           Last layout and its sign-off run (older RTL)
 ==============  ======================================================================
-slice           slice-11 signed off, SIGNOFF PASS in signoff-5: setup +10.2 ps and
-                hold +8.1 ps at the worst corners, 0 pins over the 320 ps transition
-                limit, IR drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and
-                LVS pass
+slice           slice-11, SIGNOFF PASS in signoff-5: setup +10.2 ps and hold +8.1 ps
+                at the worst corners, 0 pins over the 320 ps transition limit, IR
+                drop 0.569% on VDD and 0.620% on VSS against 1%, DRC and LVS pass
 base top        top-6 after its second ECO round and the swap stage: SIGNOFF PASS
                 (signoff-9), setup +24.3 ps, hold +7.8 ps; flat timing met in func
                 and shift at SS and FF (flat-5), flat clock met (flat-6)
-ECO revision    top-eco-rev-11 signed off, SIGNOFF PASS in signoff-eco-4: setup
-                +44.5 ps, hold +8.2 ps, clock slew 59.2 ps, 5.26% of the base's
-                cells added or moved; flat timing met, flat clock met (594.2 ps
-                at SS) and register arrivals within 4.62 ps of the base's
-                (eco-flat-3)
+ECO revision    top-eco-rev-11, SIGNOFF PASS in signoff-eco-4: setup +44.5 ps, hold
+                +8.2 ps, clock slew 59.2 ps, 5.26% of the base's cells added or
+                moved; flat timing met, flat clock met (594.2 ps at SS) and
+                register arrivals within 4.62 ps of the base's (eco-flat-3)
 ==============  ======================================================================
 
 The slice's clock share, which sign-off does not judge, stays open (see

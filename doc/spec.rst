@@ -554,9 +554,9 @@ spec-check-2), so the trunk itself
 spreads the slice clock pins by about 2 ps, and the rest of their spread
 comes from placement and routing.
 
-The slow view of the signed-off slice (slice-11) gives its clock pin
-2.57 fF. With it the script prints a load of 16.5 fF, 25.7 ps and 3.5 ps for
-the last stage, a slew of 21.3 ps at the slice clock pins and an arrival of
+The slow view of slice-11, the last slice to pass sign-off, gives its
+clock pin 2.57 fF. With it the script prints a load of 16.5 fF, 25.7 ps
+and 3.5 ps for the last stage, a slew of 21.3 ps at the slice clock pins and an arrival of
 309.9 ps, and with four times the minimum wire spacing every buffer from
 ``BUFx4`` to ``BUFx24`` then keeps the slews at or under 50 ps at some
 repeater step. It chooses the same buffer, step and wire rule (run
@@ -592,9 +592,9 @@ trunk's figures above are the sizing's estimates.
 
 The constraints drive ``core_clk`` from a ``BUFx4_ASAP7_75t_R`` with 10 fF
 on the port, where the sizing assumed about 5 ps of input transition and no
-port load. With sign-off's parasitics of the signed-off base this gives an
-input transition at SS of 98.6 ps rising and 75.8 ps falling at the pin,
-and 105.8 ps at the root buffer's input (run review-3). Timed from the pin
+port load. With sign-off's parasitics of the last base to pass sign-off
+this gives an input transition at SS of 98.6 ps rising and 75.8 ps
+falling at the pin, and 105.8 ps at the root buffer's input (run review-3). Timed from the pin
 on its own, without derates, the trunk reaches the slice clock pins at
 336.5 to 347.2 ps at SS on the rising edge, which clocks the registers, and
 355.3 to 367.4 ps on the falling edge, over the 330 ps share. The sizing's
@@ -610,7 +610,7 @@ pins the trunk takes 255.8 to 266.5 ps against the sizing's 226.4 ps, and
 At the tree stage of top-6 the flow's own estimate, which gives every clock
 wire M5's resistance and the platform's capacitance, put the slice clock
 pins at 485.3 to 491.6 ps at SS.
-Extracted and timed flat, the clock of the signed-off base reaches every
+Extracted and timed flat, the clock of that base reaches every
 register in at most 593.0, 481.2 and 424.4 ps, with 93.3, 85.8 and 84.8 ps
 of skew, at SS, TT and FF (run flat-6).
 

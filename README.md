@@ -21,16 +21,18 @@ database of the run named in each caption. The slice's own picture is
 ## Targets and measured results
 
 Every figure names the run that made it; the runs are listed in
-`runs/README.md` with their records. The slice figures come from slice-11
-and its whole sign-off run signoff-5 (slice RTL of commit cc7d401, flow of
-commit bc148b0). The base figures come from top-6 (top RTL of commit
-9a13c41) after its second ECO round and the swap stage (top-6-swap, flow of
-commit 2be8b40; the database was made before the slew session's fix of
-commit e1875d4, see runs/top_route.rst), signed off by signoff-9, with flat
-runs flat-4, flat-5 and flat-6 on its data. The ECO revision's figures come
-from top-eco-rev-11 (flow of commit 3e2ac3d), its sign-off run
-signoff-eco-4 and the flat runs eco-flat-3 on its data. The revisions share the slice, so
-its rows hold for both.
+`runs/README.md` with their records. Most figures are of the RTL before the
+slice fixes (see Status), whose layouts no longer exist. The slice figures
+come from slice-11 and its whole sign-off run signoff-5 (slice RTL of commit
+cc7d401, flow of commit bc148b0). The base figures come from top-6 (top RTL
+of commit 9a13c41) after its second ECO round and the swap stage
+(top-6-swap, flow of commit 2be8b40; the database was made before the slew
+session's fix of commit e1875d4, see runs/top_route.rst), passed by
+signoff-9, with flat runs flat-4, flat-5 and flat-6 on its data. The ECO
+revision's figures come from top-eco-rev-11 (flow of commit 3e2ac3d), its
+sign-off run signoff-eco-4 and the flat runs eco-flat-3 on its data. The
+revisions share the slice, so its rows hold for both. Figures of the fixed
+slice RTL are marked as such.
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
@@ -41,6 +43,7 @@ its rows hold for both.
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-9 | same RTL | |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 | same slice | |
 | slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
+| slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; not measured on the fixed slice RTL | targets-6 | same slice | |
 | top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-4 |
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
@@ -56,108 +59,48 @@ its rows hold for both.
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the signed-off RTL; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28 | mutants-4, signoff-9, mutants-7, mutants-8 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28 | mutants-4, signoff-9, mutants-7, mutants-8 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
+| scan shift through every chain | every chain of the final databases | not run on a final database; the placed slice of the fixed RTL shifts its 8 chains | scan-7 | not run | |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
 
 ## Status
 
-The figures come from the flow of commit 2be8b40 for the base (top-6 and
-its ECO rounds, then the swap stage) and bc148b0 for the slice (slice-11),
-and from the flow of commit 3e2ac3d for the ECO revision (top-eco-rev-11,
-rebuilt from the final hold stage of top-eco-rev-8). Every database was
-built in this working copy's build folder stage by stage. Both signed-off
-tops took their flat setup swaps from the committed lists
-(`flow/top/flat_setup_base.txt`, `flow/top_eco/flat_setup_eco.txt`); since
-commit 0fc471d the swap stages write their lists from the database being
-built, which on top-6 gives the same list (flat-setup-1). `make signoff`
-from a clean checkout has been run twice (release-1 and release-2, under
-"Release" below) and stopped both times in the top's ECO stages, which were
-written for top-6's layout. Release 1.0 has not been made. Three slice RTL
-defects were found since by directed simulations and are fixed in the
-RTL (below); no layout has the fixes yet.
+The present RTL has no signed-off layout. The slice RTL was fixed after the
+last layouts that passed sign-off (three defects, below), and more RTL
+changes are in progress, so the slice and both revisions of the top must be
+laid out again and signed off in one `make signoff` run. Of the fixed slice
+RTL only the slice has been built to its final database (release-3 and
+release-4); no top of it has been built past its clock tree. Release 1.0
+has not been made.
 
-The slice is signed off: slice-11 ends in SIGNOFF PASS in a whole run of
-`signoff run signoff/ahc_slice.toml` (signoff-5). Its clock tree share
-(244.5 ps and 52.9 ps at SS against 230 and 40) is open, while the flat
-limits that the share serves are met.
+The last layouts of the older RTL passed the sign-off command at every
+level: slice-11 in signoff-5, the base top-6 after its ECO rounds and swap
+stage in signoff-9 (flat-5 and flat-6 on its data), and the ECO revision
+top-eco-rev-11 in signoff-eco-4 (eco-flat-3). They were not signed off as
+the project defines it, because the scan shift ran on placed and clock-tree
+databases only (runs/scan_xprop.rst), never on a final database and never
+on the ECO revision. Those databases are gone. How they were built, and the
+runs that failed on the way, are recorded in runs/top_route.rst,
+runs/signoff.rst and runs/targets.rst.
 
-The base revision of the cluster is signed off. After top-6's second ECO
-round (signoff-8, SIGNOFF PASS), flat timing found setup in func at SS
-6.7 ps short on three paths from `u_memory_return.read_id[7]` to slice 0's
-clock-gate enable (flat-4), which the top's own timing with the slice's
-views reads met. The swap stage (`make top-eco-flat-setup`) moved the 14
-LVT and RVT top cells on the flat paths below +15 ps to SLVT on the routed
-database, without touching a wire. signoff-9, the whole run on the result
-(`signoff run signoff/ahc_cluster.toml -j 8 --record`, excerpt in
-runs/signoff_9_excerpt.txt), ends in SIGNOFF PASS with 29 checks passed:
-setup +24.3 ps at SS, hold +7.8 ps in shift and +9.3 ps in func at FF, no
-pin over the transition limit, clock slew 59.5 ps, drc (665 windows) and
-lvs clean. On its data the four flat timing sessions are met (flat-5: func
-setup +9.9 ps at SS, hold +8.1 ps at FF), and the flat clock is met at
-every corner (flat-6).
-
-The ECO revision is built by `make top-eco-rev` from the base's final
-database (runs/top_route.rst): the bus moves to the north edge (0 overflow,
-0 detailed-route violations), the base's east-bound output chains are
-taken apart and the repair runs on placement estimates, hold is repaired
-at FF, the flat setup swaps are applied, slew sessions and a north port stage
-bring every pin under 320 ps, and a final hold stage repeats the hold
-repair after them. The pin-order check passes (1,157 bus pins in the
-base's order), and the fabric budget check passes (625 ps in the ECO's
-constraints; the locked 475/500 ps entry binds in sign-off's `sdc` check,
-as `signoff/ahc_cluster_eco.toml` notes).
-
-The revision's first sign-off run (signoff-eco-1, on top-eco-rev-7) missed
-shift hold by 14.6 ps at FF and clock slew by 2.6 ps on one register, and
-its flat runs (eco-flat-1) found register clock arrivals moved by up to
-20.1 ps against the specification's 5 ps. No clock cell or clock wire had
-changed: the tap nets at the east end had lost the output chains that ran
-beside them (15.6 fF of coupling on one net), and other clock nets had
-gained new neighbours (eco-clock-1). The clock-neighbour stage
-(`make top-eco-rev-clock-neighbours`, `flow/top_eco/clock_neighbours.py`)
-moves the nets that the revision routed beside clock wires and puts
-grounded VSS shields on M4 and M6 where the base had neighbours that the
-revision removed. On top-eco-rev-9 (116 nets moved, 381 shields) the
-register arrivals stay within 4.68 ps of the base's at SS, 4.19 ps at TT
-and 3.64 ps at FF, and flat timing is met in func and shift at SS and FF
-(eco-flat-2). The flat clock insertion at SS was 595.0 ps, over the 595 ps
-limit by less than 0.01 ps: slice 6's clock pin was 2.9 ps later than in
-the base, 1.2 ps of it from two new north-bus nets four tracks from a trunk
-wire, beyond the two tracks that the stage judged.
-
-signoff-eco-2 (`signoff run signoff/ahc_cluster_eco.toml -j 14 --record`
-on top-eco-rev-9, excerpt in runs/signoff_eco_2_excerpt.txt) passed 29
-checks, among them slack (setup +44.5 ps at SS, hold +8.9 ps at FF),
-clocks (59.2 ps), frozen (5.26% of the base's cells added or moved), lvs,
-equiv and rtl, and failed drc on 576 M7.W.3 markers: the north pins were
-0.064 um wide, an even multiple of M7's minimum width. The pin-width stage
-(`make top-eco-rev-pin-width`) narrows them to 0.032 um on the routed
-database (top-eco-rev-10). signoff-eco-3, the whole run on that database
-(excerpt in runs/signoff_eco_3_excerpt.txt), ends in SIGNOFF PASS with 30
-checks passed, drc clean, and the same timing, clock and frozen figures.
-
-The clock-neighbour stage now judges and keeps out five tracks beside the
-trunk's own wires. The revision rebuilt with it from the final hold stage
-(top-eco-rev-11, 121 nets moved, 0 detailed-route violations) ends in
-SIGNOFF PASS in signoff-eco-4 (`signoff run signoff/ahc_cluster_eco.toml
--j 8 --record`, excerpt in runs/signoff_eco_4_excerpt.txt): 30 checks
-passed, setup +44.5 ps at SS, hold +8.2 ps at FF, clock slew 59.2 ps, drc
-clean. `make targets-eco` on its data passes every script (eco-flat-3):
-flat insertion 594.2 ps at SS with 93.5 ps of skew, flat timing met in func
-and shift at SS and FF, and register arrivals within 4.62 ps of the base's.
-The ECO revision is signed off, and its hand-off views were written again
-from it (`make handoff-eco pin-order-check`, handoff-3; the pin files are
-unchanged).
+`make signoff` now shifts every chain on the final databases of the slice,
+the base top and the ECO revision, and the shift refuses a database that is
+not routed and filled or that has no stitcher record to compare with. The
+utilization script holds the final slice to 53% within 3 points, and every
+project script that runs the detailed router stops when a violation is left
+(the ECO routes and the top's route repair). These checks were seen to fail
+on bad inputs (scan-7, targets-8, route-check-1), but none has run on a
+final database yet.
 
 Open (runs/, signoff/pending):
 
 - Three slice RTL defects against the interface, each found by a probe of
   the bench outside its listed runs, are fixed in the RTL. Only the slice
-  has been rebuilt on them. Both tops and every figure above not marked as
-  the fixed RTL's are of the RTL before the fixes, and release 1.0 needs a
-  whole new build:
+  has been rebuilt on them. Every figure above not marked as the fixed
+  RTL's is of the RTL before the fixes, and release 1.0 needs a whole new
+  build:
   - The retry record kept one epoch bit, so after two core resets a resend
     of a request answered RETRY before both was answered DONE where
     "Errors" requires ERROR, and the chain's own resend then got ERROR
@@ -192,13 +135,19 @@ Open (runs/, signoff/pending):
   now span 681.0 to 718.7 ps at the tree stage, against 683.2 to 786.1 ps
   before far gates were fed from their taps (cts-feed-1). How the ECO
   revision's stages fare on a rebuilt top is in runs/top_route.rst.
-- The slice's tree share (above), in signoff/pending as `slice_clock_tree`.
+- The slice's tree share, 236.9 ps and 43.7 ps at SS on release-3's slice
+  against 230 and 40, in signoff/pending as `slice_clock_tree`.
+- The slice utilization of the fixed RTL has not been measured by the
+  script. Sign-off's cell area of release-3's slice (12,081 um2 in
+  signoff-10, against 11,782 um2 in signoff-5 at 54.9%) puts it near 56.3%,
+  an estimate just above the 56% bound, so the next final slice may fail
+  `target-utilization`.
 - The trunk's share of the flat clock: with the input transition that the
   constraints give `core_clk` (98.6 ps at SS), the trunk reaches the slice
   clock pins at 336.5 to 347.2 ps against its 330 ps share, and 11 of its
-  15 repeater inputs see more than 50 ps (review-3). The flat limits are met
-  at both revisions (593.0 and 594.2 ps at SS), with 0.8 ps of margin left
-  in the ECO revision. The sizing behind the trunk's tables assumed an
+  15 repeater inputs see more than 50 ps (review-3). The flat limits were
+  met at both revisions of the older RTL (593.0 and 594.2 ps at SS), with
+  0.8 ps of margin left in the ECO revision. The sizing behind the trunk's tables assumed an
   earlier slice clock pin load (11.61 fF, against 2.57 fF in slice-11), and
   its M4 and M5 figure assumed a wider spacing than the flow's wire rule
   gives (spec-check-2).
@@ -224,7 +173,7 @@ Open (runs/, signoff/pending):
   has not been made (see "Release").
 - The design review's rows that remain open (doc/design_review.rst): the
   trunk's input transition (above), the slice root's north and south halves
-  (8.5 ps apart at SS) and the balance stage's pad rounds (review-3).
+  (8.5 ps apart at SS) and the slice tree's pad rounds (review-3).
 
 The pin and routing-layer target scripts now hold the specification's
 south-pin rule and the spine's M5 straps, and both pass on the base
@@ -314,7 +263,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs with the release bars (`--release`), the project's own checks and the hand-off, outside continuous integration; `make signoff RESUME=1` continues a build that stopped, on a checkout with no changes, on the same commit or one that changes only runs/ and README.md (a new runs/signoff.csv runs the sign-off runs again) |
 | `make signoff-record` | the three levels' sign-off runs without the release bars, writing their figures to runs/signoff.csv, which the release runs compare with |
 | `make targets` | the project's own checks of the targets that sign-off doesn't measure |
-| `make scan-shift xprop` | the scan shift simulation and the four-state reset simulation |
+| `make scan-shift xprop` | the scan shift simulation through every chain and the four-state reset simulation; the shift takes the placed slice and top unless `SCAN_SLICE_DB`, `SCAN_TOP_DB` and `SCAN_ECO_DB` name others, and `make signoff` gives it the three final databases with `SCAN_FINAL=1` |
 | `make pdn-stack pdn-stack-selftest` | the top grid's M5-M8 via stacks built over a small core and judged by the kit's KLayout deck; the self-test runs the old stack and must fail |
 
 `designs/*.json` are generated by `scripts/write_designs.py` from the source
