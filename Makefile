@@ -40,8 +40,10 @@ bench:
 # it skips the stages and checks that build/release/summary.txt lists as
 # passed. It refuses on a checkout with changes, and on a summary begun on
 # another commit unless the commits since then change only the records
-# (runs/ and README.md). A new runs/signoff.csv, which the sign-off runs
-# compare with, makes them run again.
+# (runs/ and README.md) or files that only the checks read (the bench, the
+# documents, the models and the project's own test scripts). A change of
+# those runs every check again, and a new runs/signoff.csv, which the
+# sign-off runs compare with, runs them again.
 #
 # The release runs compare their figures with runs/signoff.csv and cannot
 # write it. After a build whose figures moved, `make signoff-record` runs
@@ -53,6 +55,10 @@ SIGNOFF_STAGES = slice-synth slice-floorplan slice-place slice-check slice-cts s
 SIGNOFF_CHECKS = signoff-slice signoff-cluster signoff-cluster-eco targets targets-eco scan-shift xprop targets-selftest \
   scan-shift-selftest xprop-selftest handoff
 RESUME ?= 0
+# Files that only the checks read: a resumed build keeps its stages and runs
+# every check again when they change
+RESUME_CHECK_INPUTS = doc/|model/|tb/|tests/|designs/|scripts/write_designs\.py$$
+space := $(subst ,, )
 RELEASE_SUMMARY = build/release/summary.txt
 
 signoff:
@@ -65,14 +71,17 @@ signoff:
 	  if [ -z "$$previous" ]; then echo "make signoff: no summary to resume in $(RELEASE_SUMMARY)"; exit 1; fi; \
 	  if [ "$$previous" != "$$commit" ]; then \
 	    changed=$$(git diff --name-only "$$previous" "$$commit") || exit 1; \
-	    others=$$(echo "$$changed" | grep -v -E '^(runs/|README\.md$$)'); \
+	    others=$$(echo "$$changed" | grep -v -E '^(runs/|README\.md$$|$(RESUME_CHECK_INPUTS))'); \
 	    if [ -n "$$others" ]; then \
 	      echo "make signoff: $(RELEASE_SUMMARY) was last run on commit $$previous, and these files changed since:"; \
 	      echo "$$others"; echo "run without RESUME"; exit 1; fi; \
-	    echo "make signoff: resuming the build of commit $$previous on $$commit, which changes only records:"; \
+	    echo "make signoff: resuming the build of commit $$previous on $$commit, which changes no stage's input:"; \
 	    echo "$$changed"; \
 	    echo "resumed on $$commit" >> $(RELEASE_SUMMARY); \
 	    if echo "$$changed" | grep -qx runs/signoff.csv; then sed -i '/^pass signoff-/d' $(RELEASE_SUMMARY); fi; \
+	    if echo "$$changed" | grep -q -E '^($(RESUME_CHECK_INPUTS))'; then \
+	      echo "make signoff: checks' inputs changed, so every check runs again"; \
+	      sed -i -E '/^pass ($(subst $(space),|,$(SIGNOFF_CHECKS)))$$/d' $(RELEASE_SUMMARY); fi; \
 	  fi; \
 	  sed -i '/^FAIL /d' $(RELEASE_SUMMARY); \
 	else \
