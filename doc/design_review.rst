@@ -497,7 +497,7 @@ runs of the RTL.
        Records added later are released by the same grant without being
        read.
      - The retry model (``retry_grant``: members that join after the fill
-       step need none). Bench run for the burst of misses.
+       step need none). ``test=miss_burst``.
    * - Before its first reservation, a chain that grows by more than one
        record in 4 cycles (misses of one hot group) is never read to its
        end, so no group is granted until the fabric has no tags left
@@ -517,7 +517,7 @@ runs of the RTL.
        to such hits instead, and a stream of hits then held the last entry
        that the oldest group needed, so that group was never granted.
      - ``test=groups`` (seed 5) found the starvation of the first fix. The
-       retry model with hits and misses. Bench run for the burst of misses.
+       retry model with hits and misses. ``test=miss_burst``.
    * - A hit that holds no queue entry seemed not to protect its line from
        eviction, since the documented victim rule named only queued
        operations (second review).
@@ -556,7 +556,7 @@ runs of the RTL.
      - None. A walk follows only a queue that was full, and it lasts about
        4 cycles per record. Deciding the fill and the lock at the RETRY
        itself would remove it, at the cost of a second lookup port.
-     - Listed as open. Bench run for the burst of misses measures the rate
+     - Listed as open. ``test=miss_burst`` measures the rate
        with walks included.
    * - A resend that finds no entry waits at the ingress head and holds up
        the hits behind it while the resends ahead of it wait for a fill of
@@ -607,4 +607,5 @@ runs of the RTL.
      - The slice spends a returned credit from its capture register, which
        makes the loop 4 cycles long. The write merge credit is spent the
        same way. The loops are tabulated in "Credit loops".
-     - Bench run for one port into one slice.
+     - ``test=workload`` (port 0 alone into each slice, and 16 resends to
+       one line).

@@ -298,3 +298,34 @@ The routed tree of slice-11 (``make slice-clock-final``) reads insertion
 to 9 ps later and wider than slice-10's. The latest register is in the
 write buffer (``u_wbuf.g_entry[18].g_word[0].data_q[8]``), and the earliest
 in the control's queue tags.
+
+Slice RTL with the throughput mends (slice-dev-12)
+--------------------------------------------------
+
+A development build of commit 28d5457's slice RTL (credit loops spent from
+their capture registers, hits performed at once taking no queue entry, the
+walk reading its chain once) ran synthesis through global route in the
+working copy's build folder, at 8 threads. It was judged at global route,
+and the whole build continues in release-5.
+
+==================  ===============  ===============  ===============
+Figure              placement        clock tree       global route
+==================  ===============  ===============  ===============
+Setup WNS (SS)      -494.2 ps        -36.5 ps         +16.2 ps
+Hold WS             +6.6 ps          +14.3 ps         +10.0 ps
+Standard cells      76,815           78,880           81,239
+Cell area           11,360.9 um2     11,954.6 um2     12,144.1 um2
+Utilization         52.7%            55.4%            about 56.3%
+==================  ===============  ===============  ===============
+
+The placement figure is the report before timing repair. Its worst path
+runs from ``u_control.queue_read_index[1]`` through a chain of BUFx2 fanout
+buffers (fanout 16 to 24 each) into ``s3_operand[14]``, the queue payload's
+read multiplexer, and the repair at the clock tree stage takes it out. The
+clock tree stage's worst path starts at the slice input ``req0_valid``
+(input delay 500 ps) and ends at ``u_ingress.checked[7]``, logic that did
+not change. Global route reads 0 overflow on every layer (M2 at 64.2%, M4
+at 54.2%), with 72 setup and 7 hold buffers added. The standard-cell
+utilization at global route already exceeds the 56% bound that the final
+slice is held to, so `target-utilization` is expected to fail on the final
+slice.

@@ -68,12 +68,12 @@ slice RTL are marked as such.
 ## Status
 
 The present RTL has no signed-off layout. The slice RTL was fixed after the
-last layouts that passed sign-off (three defects, below), and more RTL
-changes are in progress, so the slice and both revisions of the top must be
-laid out again and signed off in one `make signoff` run. Of the fixed slice
-RTL only the slice has been built to its final database (release-3 and
-release-4); no top of it has been built past its clock tree. Release 1.0
-has not been made.
+last layouts that passed sign-off (three defects, and the throughput mends
+below), so the slice and both revisions of the top must be laid out again
+and signed off in one `make signoff` run. release-5 began that run on
+commit 67aaf27 (below, "Release"). A development build of the present slice
+RTL reached global route with setup met at +16.2 ps and no hold violation
+(slice-dev-12). Release 1.0 has not been made.
 
 The last layouts of the older RTL passed the sign-off command at every
 level: slice-11 in signoff-5, the base top-6 after its ECO rounds and swap
@@ -96,6 +96,25 @@ final database yet.
 
 Open (runs/, signoff/pending):
 
+- Slice throughput. One request port streaming into one slice ran at 4
+  operations in 5 cycles, because the merge input's 4 credits served a
+  5-cycle loop, and a slice under a 0.6 per cycle stream stayed near 0.3 per
+  cycle after a burst of misses, because every new request of a group with
+  a waiting chain joined the chain and the walk reads one record in 4
+  cycles. The slice now spends a returned merge or write merge credit from
+  its capture register ("Credit loops" in the specification), and a new
+  request that hits and is performed at once takes no queue entry and is
+  never answered RETRY, while the walk reads a chain once as it stands at
+  its start ("Retry-chain manager"). Two reviews of the changed rules are in
+  doc/design_review.rst, and the retry model passes on them (retry-4). On
+  the present RTL the bench measured 1,000 operations per 1,000 cycles from
+  port 0 alone into every slice and 611 per 1,000 cycles after a burst of
+  misses against 611 offered (slice-rate-2). Still open from the reviews: a
+  walk takes one lookup cycle in 4 while it reads a chain, a resend that
+  finds no entry holds up the hits behind it while it waits, the write
+  merge loop carries fewer dirty misses than clean ones, and the
+  specification reads the requirement that a request is answered RETRY when
+  the ALU queue is full as applying only to requests that need an entry.
 - Three slice RTL defects against the interface, each found by a probe of
   the bench outside its listed runs, are fixed in the RTL. Only the slice
   has been rebuilt on them. Every figure above not marked as the fixed
@@ -219,9 +238,17 @@ feeds such gates from their taps. Its slice passed every stage, with a final
 netlist, parasitics and DEF equal to release-3's apart from their dates,
 its top's synthesis and placement were byte for byte release-3's, and its
 tree completion read the same branch means as cts-feed-1 (681.0 to 718.7
-ps). When this README was written the top was in its clock tree stage. Release
-1.0 waits for it: the base top, the ECO revision, `make signoff-record` with
-its record committed, and the release runs after `make signoff RESUME=1`.
+ps). It was in its clock tree stage when its build folder was lost with the
+machine that held it.
+
+release-5 began `make signoff` on a clean clone of commit 67aaf27, which has
+the throughput mends, the scan shift on the final databases and the route
+stages that stop on violations. `make signoff RESUME=1` may continue it on
+a later commit that changes only records or files that only the checks read
+(the bench, the documents, the models and the project's own test scripts);
+every check then runs again. Release 1.0 waits for it: the slice, the base
+top, the ECO revision, `make signoff-record` with its record committed, and
+the release runs after `make signoff RESUME=1`.
 
 ## Documents
 

@@ -138,3 +138,6 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | scan-7 | slice | 0f9924d (flow of this row's commit) | placed slice of the fixed RTL: shift through all 8 chains (15,370 flops) passes; given as a final database without its record it fails on 76,289 unrouted nets, no fill and no record | | | | not routed | not routed | 77,383 placed | 11,416 | scan_xprop.rst |
 | targets-8 | slice | 0f9924d (flow of this row's commit) | utilization band of 50% to 56%: placed slice 52.9%, pass; the self-test's copy with 8 points of cells added fails at 60.9% | | | | | | 77,383 placed | 11,416 | targets.rst |
 | route-check-1 | none (the platform's gcd example) | | the route scripts' new checks on a scratch route: 0 violations pass; 9 left, 12 left after repair, a stopped router, a missing report and violations naming no net each fail | | | | | | | | top_route.rst |
+| slice-dev-12 | slice | 28d5457 | synthesis through global route, throughput mends | +16.2 global route, -36.5 tree | 0.0 global route | +10.0 global route | 0 | not routed | 81,239 | 12,144 | slice_route.rst |
+| retry-1 to retry-4 | cluster RTL | 96d2b8a to ee6ad03 | bench and retry model on four states of the retry rules | | | | | | | | retry_rules.rst |
+| release-5 | all levels | 67aaf27 | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
