@@ -555,7 +555,8 @@ A request that hits in the line buffer, with no other traffic, gives its
 response on the output pins 9 cycles after its flit is valid at the input
 pins. The cluster takes one flit per cycle on each request port, and each
 slice performs one operation per cycle, including back-to-back operations on
-one address and on different lines. Two operations per cycle across the
+one address and on different lines. While a slice reads a waiting chain before its
+grant, it decides at most 3 new requests in 4 cycles. Two operations per cycle across the
 cluster need the two ports' requests to spread over the slices.
 
 Resets
