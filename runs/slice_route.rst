@@ -329,3 +329,34 @@ at 54.2%), with 72 setup and 7 hold buffers added. The standard-cell
 utilization at global route already exceeds the 56% bound that the final
 slice is held to, so `target-utilization` is expected to fail on the final
 slice.
+
+The present slice RTL in release-5
+----------------------------------
+
+release-5 (`make signoff` on a clean clone of commit 67aaf27) built the
+slice through every stage at 8 threads, with the detailed route and the ECO
+route at 14. The detailed route ended with 0 violations, the ECO stage
+inserted 35 buffers in 24 nets and 40 hold buffers, and its route left no
+violation. The final report reads::
+
+   Startpoint: u_control.miss_state[1]$_SDFFE_PN0P_
+   Endpoint: u_datapath.old_q[21]$_DFFE_PP_
+                                     9.76   slack (MET)
+   hold violation count 0
+
+The routed tree (``make slice-clock-final``) reads::
+
+   slow: earliest u_datapath.s4_operand[13]$_DFFE_PP_/CLK 197.5 ps, latest u_wbuf.g_entry[12].g_word[3].data_q[36]$_DFF_P_/CLK 258.4 ps
+   CLOCK slow insertion 258.4 ps (limit 230) MISSED
+   CLOCK slow skew 60.9 ps (limit 40) MISSED
+
+against 236.9 ps and 43.7 ps on release-3's slice of the previous RTL. The
+latest sinks are write buffer flops, and why this placement gives them
+21.5 ps more than release-3's was not examined. The utilization script on
+the final database (targets-9) reads::
+
+   Core 24970.8 um2, 3 macros 3393.1 um2, 81314 standard cells 12150.9 um2 (taps in, fill and decap out)
+   FAIL utilization: 56.3% outside 50% to 56% (53% +/- 3)
+
+The picture is ``runs/pictures/slice_layout_release5.png``
+(``make slice-layout-view``).

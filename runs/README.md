@@ -141,3 +141,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | slice-dev-12 | slice | 28d5457 | synthesis through global route, throughput mends | +16.2 global route, -36.5 tree | 0.0 global route | +10.0 global route | 0 | not routed | 81,239 | 12,144 | slice_route.rst |
 | retry-1 to retry-4 | cluster RTL | 96d2b8a to ee6ad03 | bench and retry model on four states of the retry rules | | | | | | | | retry_rules.rst |
 | release-5 | all levels | 67aaf27 | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
+| release-5 slice | slice | 67aaf27 | every slice stage of `make signoff`: final setup +9.8 ps, hold met, 0 route violations; tree 258.4 ps and 60.9 ps at SS | +9.8 final | 0.0 | met | 0 | 0 | 81,314 | 12,151 | slice_route.rst |
+| targets-9 | slice | 67aaf27 | utilization script on release-5's final slice: 56.3%, fails the 50% to 56% band | | | | | | 81,314 | 12,151 | slice_route.rst |
