@@ -74,11 +74,11 @@
       "+test=misses",
       "+test=congestion",
       "+test=groups +seed=5",
-      "+test=registers",
+      "+test=register_resets",
       "+test=errors",
       "+test=core_resets",
-      "+test=register_resets",
       "+test=workload +seed=2",
+      "+test=miss_burst",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=4"

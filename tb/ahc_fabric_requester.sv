@@ -30,6 +30,7 @@ module ahc_fabric_requester
   int            next_tag;
   int            occupancy;
   int            credit_backlog;
+  int            credit_next;
   int            credits_held;
   int            drain_timer;
   bit            in_reset;
@@ -71,7 +72,7 @@ module ahc_fabric_requester
   function automatic int allocate_tag();
     for (int step = 0; step < 64; step++) begin
       int tag;
-      tag = (next_tag + step) % 64;
+      tag = lowest_tag[PORT] ? step : (next_tag + step) % 64;
       if (tag_owner[tag] == TAG_FREE) begin
         next_tag = (tag + 1) % 64;
         return tag;
@@ -121,6 +122,7 @@ module ahc_fabric_requester
     hold_count = 0;
     occupancy = 0;
     credit_backlog = 0;
+    credit_next = 0;
     credits_held = 0;
     drain_timer = 0;
     request_credits[PORT] = 0;
@@ -357,16 +359,24 @@ module ahc_fabric_requester
         end
 
         // Response buffer drain and credit return
+        if (delayed_credit[PORT]) begin
+          credit_backlog += credit_next;
+          credit_next = 0;
+        end
         if (drain_interval[PORT] == 0) begin
-          credit_backlog += occupancy;
+          credit_next += occupancy;
           occupancy = 0;
         end else begin
           drain_timer++;
           if (drain_timer >= drain_interval[PORT] && occupancy > 0) begin
             occupancy--;
-            credit_backlog++;
+            credit_next++;
             drain_timer = 0;
           end
+        end
+        if (!delayed_credit[PORT]) begin
+          credit_backlog += credit_next;
+          credit_next = 0;
         end
         rsp_credit = 0;
         if (credit_backlog > 0 && response_credits_started) begin

@@ -91,6 +91,8 @@ package ahc_reference_pkg;
   int          drain_interval[2] = '{0, 0};
   int          resend_delay[2] = '{1, 1};
   int          tag_limit[2] = '{64, 64};
+  bit          lowest_tag[2];
+  bit          delayed_credit[2];
   bit          requester_active[2];
   int          outstanding[2];
   int          request_credits[2];
@@ -783,22 +785,132 @@ package ahc_reference_pkg;
     end
   endfunction
 
+  // RETRY only with no unreserved queue entry free
+  //
+  // When a new request is decided, every queue entry in use or reserved
+  // belongs to another request of its slice that the fabric holds open. That
+  // request was accepted and not yet answered, or was granted and not yet
+  // resent, or belongs to the oldest waiting group, which reserves at most 8
+  // entries. A chain member whose GRANT provably left the slice after the
+  // decision holds no entry of its own. On the request's port that is a GRANT
+  // after its RETRY. On the other port it is a GRANT after the slice's first
+  // flit there for a request sent after the RETRY, because each port carries
+  // a slice's flits in order. Requests count as open anywhere from the
+  // request's send to its RETRY. When the open requests that do not provably
+  // wait, together with the largest chain up to 8, are fewer than
+  // QUEUE_ENTRIES, an unreserved entry was free and the request had to be
+  // accepted.
+  localparam int QUEUE_ENTRIES = 8;
+
+  function automatic void check_retry_rule();
+    int     by_slice[8][$];
+    int     record_of[int];
+    longint grant_of[];
+    longint first_flit[];
+    longint later_flit[2];
+    int     chain_members[16];
+    int     largest_chain;
+    int     index;
+    int     other;
+    int     port;
+    int     open;
+    int     waiting;
+    int     bound;
+    int     judged;
+    int     refused;
+
+    foreach (grant_records[position])
+      record_of[grant_records[position].chain] = position;
+    grant_of = new[operations.size()];
+    first_flit = new[operations.size()];
+    foreach (operations[position]) begin
+      grant_of[position] = NEVER;
+      if (operations[position].chain != 0 && record_of.exists(operations[position].chain))
+        grant_of[position] = grant_records[record_of[operations[position].chain]].cycle;
+      first_flit[position] = operations[position].retry_cycle < operations[position].response_cycle
+                             ? operations[position].retry_cycle : operations[position].response_cycle;
+      if (operations[position].sent_cycle != NEVER)
+        by_slice[slice_of(operations[position].flit.address)].push_back(position);
+    end
+
+    judged = 0;
+    refused = 0;
+    for (int s = 0; s < 8; s++) begin
+      foreach (by_slice[s][member]) begin
+        index = by_slice[s][member];
+        if (operations[index].retry_cycle == NEVER)
+          continue;
+        judged++;
+
+        // First flit of the slice on each port for a request sent after the RETRY
+        later_flit = '{NEVER, NEVER};
+        foreach (by_slice[s][neighbor]) begin
+          other = by_slice[s][neighbor];
+          if (operations[other].epoch == operations[index].epoch
+              && operations[other].sent_cycle > operations[index].retry_cycle
+              && first_flit[other] < later_flit[operations[other].port])
+            later_flit[operations[other].port] = first_flit[other];
+        end
+
+        // Open requests, members that provably wait, and the largest chain
+        open = 0;
+        waiting = 0;
+        chain_members = '{default: 0};
+        foreach (by_slice[s][neighbor]) begin
+          other = by_slice[s][neighbor];
+          if (other == index || operations[other].epoch != operations[index].epoch
+              || operations[other].sent_cycle > operations[index].retry_cycle)
+            continue;
+          if ((operations[other].state == STATE_DONE || operations[other].state == STATE_ERROR)
+              && operations[other].response_cycle < operations[index].sent_cycle)
+            continue;
+          open++;
+          if (operations[other].retry_cycle == NEVER)
+            continue;
+          chain_members[group_of(operations[other].flit.address)]++;
+          port = operations[other].port;
+          if (grant_of[other] > (port == operations[index].port ? operations[index].retry_cycle : later_flit[port]))
+            waiting++;
+        end
+        largest_chain = 0;
+        foreach (chain_members[group])
+          if (chain_members[group] > largest_chain)
+            largest_chain = chain_members[group];
+        bound = open - waiting + (largest_chain < QUEUE_ENTRIES ? largest_chain : QUEUE_ENTRIES);
+
+        if (bound < QUEUE_ENTRIES) begin
+          refused++;
+          if (refused <= 4)
+            fail($sformatf("slice %0d answered RETRY in cycle %0d with an unreserved queue entry free: %0d other requests open, %0d of them waiting for a later GRANT, largest chain %0d, %0d of its own group: %s",
+                           s, operations[index].retry_cycle, open, waiting, largest_chain,
+                           chain_members[group_of(operations[index].flit.address)], describe(index)));
+        end
+      end
+    end
+    if (refused > 4)
+      fail($sformatf("%0d RETRY answers in all with an unreserved queue entry free", refused));
+    $display("[%0d] %0d RETRY answers judged against the queue entries open", cycle, judged);
+  endfunction
+
   // Lines of a granted chain stay resident until its last resend
   //
   // Before a GRANT the slice fills and locks every line of the chain, and the
   // locks hold until the last resend of the grant has arrived, so no line of
-  // the chain is read from memory between the GRANT at the pins and the
-  // response of any resend that a later resend of the same port follows. The
-  // locks cover at most LINES - 16 lines at a time, so a chain is judged only
-  // when the lines of every request of its slice that was answered RETRY and
-  // still open meanwhile fit that budget. Chains with a resend that fails its
-  // record check are left out, since such a resend can end the grant early.
+  // the chain is read from memory between the GRANT at the pins and the send
+  // of the chain's last resend. A resend's response does not bound the locks,
+  // because on a port whose response credits come slowly it can reach the
+  // pins long after they were released. The locks cover at most LINES - 16
+  // lines at a time, so a chain is judged only when the lines of every request
+  // of its slice that was answered RETRY and still open meanwhile fit that
+  // budget. Chains with a resend that fails its record check are left out,
+  // since such a resend can end the grant early.
   localparam int LOCK_BUDGET = 40 - 16;
 
   function automatic void check_grant_prefetch();
     int     members[$];
     int     retried_by_slice[8][$];
     bit     open_lines[logic [37:0]];
+    bit     chain_lines[logic [37:0]];
     bit     skip;
     int     index;
     int     last;
@@ -840,18 +952,18 @@ package ahc_reference_pkg;
       foreach (members[member])
         if (operations[members[member]].perform_cycle > operations[last].perform_cycle)
           last = members[member];
+      chain_lines.delete();
       foreach (members[member]) begin
         index = members[member];
-        if (index == last)
-          continue;
         line = operations[index].flit.address[43:6];
-        if (!read_cycles.exists(line))
+        if (chain_lines.exists(line) || !read_cycles.exists(line))
           continue;
+        chain_lines[line] = 1;
         foreach (read_cycles[line][read])
-          if (read_cycles[line][read] > record.cycle && read_cycles[line][read] < operations[index].response_cycle)
-            fail($sformatf("port %0d: line %h of slice %0d group %0d read from memory in cycle %0d, after the GRANT in cycle %0d and before the resend that found it: %s",
+          if (read_cycles[line][read] > record.cycle && read_cycles[line][read] <= operations[last].perform_cycle)
+            fail($sformatf("port %0d: line %h of slice %0d group %0d read from memory in cycle %0d, after the GRANT in cycle %0d and before the chain's last resend in cycle %0d: %s",
                            record.port, {line, 6'b0}, record.slice, record.group, read_cycles[line][read],
-                           record.cycle, describe(index)));
+                           record.cycle, operations[last].perform_cycle, describe(index)));
       end
       judged++;
     end

@@ -420,6 +420,7 @@ module ahc_tb;
     memory_latency_max = 30;
     check_grant_orders();
     check_grant_prefetch();
+    check_retry_rule();
     if (!hung) begin
       hung = 1;
       read_back("final read-back");
@@ -450,6 +451,7 @@ module ahc_tb;
   localparam int TRAFFIC_ADDRESS  = 2;
   localparam int TRAFFIC_LINES    = 3;
   localparam int TRAFFIC_MIXED    = 4;
+  localparam int TRAFFIC_OFFERED  = 5;
 
   int           traffic_mode[2];
   int           traffic_excluded_slice = -1;
@@ -459,6 +461,9 @@ module ahc_tb;
   logic [43:0]  stream_lines[$];
   int           stream_position[2];
   int           cold_line_count[2];
+  int           offered_per_mille;
+  logic [43:0]  offered_lines[$];
+  int           offered_count;
 
   function automatic logic [43:0] random_warm_line(int stream);
     int slice;
@@ -481,6 +486,15 @@ module ahc_tb;
     logic [43:0] address;
     forever begin
       @(negedge core_clk);
+      // Draw once per cycle for the offered stream, whatever the port's backlog
+      if (traffic_mode[port] == TRAFFIC_OFFERED) begin
+        if (random_range(STREAM_TRAFFIC + port, 999) < offered_per_mille) begin
+          void'(submit_random(port, offered_lines[random_range(STREAM_TRAFFIC + port, offered_lines.size() - 1)],
+                              1, STREAM_TRAFFIC + port));
+          offered_count++;
+        end
+        continue;
+      end
       while (traffic_mode[port] != TRAFFIC_OFF && pending[port].size() < traffic_depth) begin
         case (traffic_mode[port])
           TRAFFIC_HITS: begin
@@ -2184,7 +2198,7 @@ module ahc_tb;
     u_registers.wait_ready();
     u_registers.expect_register(ADDRESS_SCRATCH, 32'h0, "SCRATCH after both resets");
     warm_up(8, 6);
-    required = '{"write kept across a register-port reset"};
+    required.push_back("write kept across a register-port reset");
   endtask
 
   // ------------------------------------------------------------------
@@ -2264,10 +2278,118 @@ module ahc_tb;
     end
   endtask
 
+  // One port into one slice. Port 0 sends ADD to one word of a line that one
+  // request made resident, in every cycle in which it holds a request credit,
+  // and port 1 sends nothing. Each response credit returns in the cycle after
+  // its flit.
+  task automatic port_stream(int s, output int rate);
+    logic [43:0] word;
+    longint      start;
+    int          empty_cycles;
+
+    word = make_address(13, s, 5, s, 8 * (s % 8));
+    void'(submit(0, OP_ADD, 1, word, 64'h0));
+    wait_quiet("one-port stream fill");
+    delayed_credit[0] = 1;
+    stream_lines.delete();
+    stream_lines.push_back(word);
+    traffic_mode[0] = TRAFFIC_ADDRESS;
+    wait_cycles(200);
+    start = cycle;
+    empty_cycles = 0;
+    repeat (1000) begin
+      @(negedge core_clk);
+      if (request_credits[0] == 0)
+        empty_cycles++;
+    end
+    wait_cycles(2);
+    rate = count_responses(start, start + 1000, s);
+    $display("[%0d] slice %0d: %0d per kcycle from port 0 alone, %0d cycles with no request credit",
+             cycle, s, rate, empty_cycles);
+    check_slice_rate(rate, $sformatf("slice %0d fed by port 0 alone", s));
+    traffic_off();
+    wait_quiet("one-port stream");
+    delayed_credit[0] = 0;
+  endtask
+
+  // Sixteen requests of port 0 to one line are answered RETRY while eight
+  // held misses of port 1 fill the queue. Resent back to back after their
+  // GRANT, they issue in consecutive cycles, so their 16 DONE flits must
+  // leave in 16 consecutive cycles (Retry and grant, Latency and throughput).
+  task automatic resent_chain(int s);
+    logic [43:0] line;
+    logic [43:0] address;
+    int          misses[$];
+    int          members[$];
+    longint      first_done;
+    longint      last_done;
+    longint      first_resend;
+    longint      last_resend;
+    string       label;
+
+    label = $sformatf("slice %0d: 16 resends to one line", s);
+    line = make_address(14, s, 10, s, 0);
+    void'(submit(0, OP_ADD, 1, line, 64'h0));
+    wait_quiet(label);
+
+    // Fill the queue with held misses
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(14, s, 9, 8 * s + m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(1, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+
+    // Form the chain, then return the fills
+    for (int k = 0; k < 16; k++)
+      members.push_back(submit(0, OP_ADD, 1, line + 44'(8 * (k % 8)), random_nonzero()));
+    wait_state(members[15], STATE_RETRIED, label);
+    foreach (members[k])
+      if (operations[members[k]].state != STATE_RETRIED)
+        fail($sformatf("%s: request to a full slice not answered RETRY: %s", label, describe(members[k])));
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    foreach (members[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(members[k], label, 3000);
+    end
+
+    first_done = NEVER;
+    last_done = 0;
+    first_resend = NEVER;
+    last_resend = 0;
+    foreach (members[k]) begin
+      if (operations[members[k]].chain != operations[members[0]].chain)
+        fail($sformatf("%s: resends released by two GRANTs: %s", label, describe(members[k])));
+      if (operations[members[k]].response_cycle < first_done)
+        first_done = operations[members[k]].response_cycle;
+      if (operations[members[k]].response_cycle > last_done)
+        last_done = operations[members[k]].response_cycle;
+      if (operations[members[k]].perform_cycle < first_resend)
+        first_resend = operations[members[k]].perform_cycle;
+      if (operations[members[k]].perform_cycle > last_resend)
+        last_resend = operations[members[k]].perform_cycle;
+    end
+    $display("[%0d] %s: resent over %0d cycles, DONE flits over %0d cycles", cycle, label,
+             last_resend - first_resend + 1, last_done - first_done + 1);
+    if (last_done - first_done + 1 > 16)
+      fail($sformatf("%s: 16 DONE flits over %0d cycles, expected 16 consecutive cycles",
+                     label, last_done - first_done + 1));
+    wait_quiet(label);
+  endtask
+
   task automatic test_workload();
     int     block_rate;
     int     address_rate;
     int     lines_rate;
+    int     port_rate;
+    int     stream_rate;
+    int     slice_rate;
     int     full_rate;
     int     latency;
     longint start;
@@ -2314,6 +2436,21 @@ module ahc_tb;
     traffic_off();
     wait_quiet("distinct-line workload");
 
+    $display("[%0d] each slice from port 0 alone, one address", cycle);
+    port_rate = 1000;
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      port_stream(s, stream_rate);
+      if (stream_rate < port_rate)
+        port_rate = stream_rate;
+    end
+
+    $display("[%0d] each slice: 16 resends to one line", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      resent_chain(s);
+    end
+
     // Hits over both halves of 40 resident lines, which move halves between both macros
     $display("[%0d] each slice from both ports, every half of 40 resident lines", cycle);
     warm_up(11, 40);
@@ -2341,11 +2478,193 @@ module ahc_tb;
     $display("[%0d] hit latency", cycle);
     measure_hit_latency(9, 0, latency);
 
-    $display("[%0d] block %0d, one address %0d, distinct lines %0d per kcycle", cycle,
-             block_rate, address_rate, lines_rate);
+    $display("[%0d] block %0d, one address %0d, distinct lines %0d, port 0 alone %0d per kcycle", cycle,
+             block_rate, address_rate, lines_rate, port_rate);
+    slice_rate = address_rate < lines_rate ? address_rate : lines_rate;
+    if (port_rate < slice_rate)
+      slice_rate = port_rate;
     $display("FIGURE block_atomics_per_kcycle %0d", block_rate);
-    $display("FIGURE slice_atomics_per_kcycle %0d", address_rate < lines_rate ? address_rate : lines_rate);
+    $display("FIGURE slice_atomics_per_kcycle %0d", slice_rate);
     $display("FIGURE hit_latency_cycles %0d", latency);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Burst of misses under an offered stream
+
+  localparam int OFFERED_PER_MILLE = 300;
+  localparam int BURST_AFTER       = 3000;
+  localparam int BURST_SETTLE      = 1000;
+  localparam int BURST_WINDOW      = 4000;
+  // The bound counts the requests actually drawn in the window, so their own
+  // spread (binomial, 41 of 2,400 or 1.7%) does not enter it. What remains is
+  // the change of the slice's backlog between the window's edges. Before the
+  // burst, the draws and the DONE flits of one 1,000-cycle period differed by
+  // at most 11 on seeds 1 to 6, and the margin of 2% (48) covers that 4 times.
+  localparam int BURST_MARGIN_PERCENT = 2;
+
+  // Report what slice s was offered and answered over one period
+  task automatic burst_progress(int s, longint from_cycle, int offered_before, int retries_before, int grants_before);
+    int waiting;
+    waiting = 0;
+    foreach (operations[index])
+      if (operations[index].state == STATE_RETRIED || operations[index].state == STATE_GRANTED)
+        waiting++;
+    $display("[%0d] slice %0d: %0d offered, %0d DONE, %0d RETRY and %0d GRANT in %0d cycles, %0d requests waiting for a GRANT, tags in use %0d and %0d, %0d and %0d requests not yet sent",
+             cycle, s, offered_count - offered_before, count_responses(from_cycle, cycle, s),
+             retry_count[s] - retries_before, grant_count[0][s] + grant_count[1][s] - grants_before,
+             cycle - from_cycle, waiting, outstanding[0], outstanding[1], pending[0].size(), pending[1].size());
+  endtask
+
+  // A new request to a group whose chain waits for a fill, while queue
+  // entries are free. No entry is reserved for the group before its fills
+  // have returned, so the request must be accepted (Retry and grant). The
+  // scoreboard's RETRY check judges it.
+  task automatic request_beside_waiting_chain(int s, logic [43:0] resident);
+    logic [43:0] address;
+    logic [43:0] cold;
+    int          misses[$];
+    int          member;
+    int          later;
+    string       label;
+
+    label = $sformatf("slice %0d: new request beside a chain that waits for a fill", s);
+    $display("[%0d] %s", cycle, label);
+
+    // Fill the queue with held misses, then start a chain on a cold line of the group
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(17, s, group_of(resident) ^ 4'h8, m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(1, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+    cold = make_address(17, s, group_of(resident), 8, 0);
+    memory_held_lines[cold[43:6]] = 1;
+    member = submit(0, OP_ADD, 1, cold, random_nonzero());
+    wait_state(member, STATE_RETRIED, label);
+
+    // Return the misses, so that the chain's walk requests the cold line
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_done(misses[m], label);
+    end
+    wait_for_read(cold, label);
+    wait_cycles(20);
+
+    later = submit(0, OP_ADD, 1, resident, random_nonzero());
+    wait_cycles(40);
+    if (operations[later].state == STATE_RETRIED)
+      $display("[%0d] %s: answered RETRY", cycle, label);
+    else
+      $display("[%0d] %s: accepted", cycle, label);
+    memory_held_lines.delete(cold[43:6]);
+    wait_quiet(label);
+  endtask
+
+  // Each port sends, with probability 0.3 in every cycle, a random operation
+  // to a random word of 24 resident lines of slice s, the fabric taking its
+  // lowest free tag and resending at once after each GRANT. After 3,000
+  // cycles both ports send 5 ADD requests back to back to lines of slice s
+  // that are not resident. Once the fills have returned, the slice must
+  // perform the offered rate again (Latency and throughput).
+  task automatic test_miss_burst();
+    int          s;
+    int          line;
+    int          index;
+    longint      start;
+    longint      burst;
+    longint      period;
+    int          retries_before;
+    int          grants_before;
+    int          offered_before;
+    int          period_offered;
+    int          performed;
+    int          offered;
+    int          bound;
+
+    s = random_range(STREAM_TEST, 7);
+    memory_latency_min = 2;
+    memory_latency_max = 6;
+    memory_ready_percent = 100;
+    lowest_tag = '{1, 1};
+    delayed_credit = '{1, 1};
+
+    $display("[%0d] 24 lines of slice %0d made resident, line k in group k mod 16", cycle, s);
+    offered_lines.delete();
+    for (line = 0; line < 24; line++) begin
+      /*verilator unroll_disable*/
+      offered_lines.push_back(make_address(15, s, line % 16, line / 16, 0));
+      void'(submit(line % 2, OP_ADD, 1, offered_lines[line], 64'h0));
+    end
+    wait_quiet("resident lines");
+
+    $display("[%0d] both ports offer 0.3 requests per cycle to slice %0d", cycle, s);
+    offered_per_mille = OFFERED_PER_MILLE;
+    traffic_mode[0] = TRAFFIC_OFFERED;
+    traffic_mode[1] = TRAFFIC_OFFERED;
+    start = cycle;
+    for (int k = 0; k < BURST_AFTER / 1000; k++) begin
+      /*verilator unroll_disable*/
+      period = cycle;
+      period_offered = offered_count;
+      retries_before = retry_count[s];
+      grants_before = grant_count[0][s] + grant_count[1][s];
+      wait_cycles(1000);
+      burst_progress(s, period, period_offered, retries_before, grants_before);
+    end
+    $display("[%0d] slice %0d: %0d per kcycle before the burst", cycle, s,
+             count_responses(start + 1000, cycle, s) * 1000 / int'(cycle - start - 1000));
+
+    // Ten misses, five from each port back to back, ahead of the stream
+    burst = cycle;
+    for (int port = 0; port < 2; port++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 5; k++) begin
+        /*verilator unroll_disable*/
+        index = submit(port, OP_ADD, 1, make_address(16, s, random_range(STREAM_TEST, 15), 5 * port + k, 0),
+                       random_nonzero());
+        void'(pending[port].pop_back());
+        pending[port].insert(k, index);
+      end
+    end
+    $display("[%0d] burst of 10 misses to slice %0d", cycle, s);
+
+    for (int k = 0; k < (BURST_SETTLE + BURST_WINDOW) / 1000; k++) begin
+      /*verilator unroll_disable*/
+      period = cycle;
+      period_offered = offered_count;
+      retries_before = retry_count[s];
+      grants_before = grant_count[0][s] + grant_count[1][s];
+      if (k == BURST_SETTLE / 1000)
+        offered_before = offered_count;
+      wait_cycles(1000);
+      burst_progress(s, period, period_offered, retries_before, grants_before);
+    end
+    offered = offered_count - offered_before;
+    traffic_off();
+    wait_cycles(2);
+
+    // Hold the slice to the requests drawn in the window, less the margin
+    performed = count_responses(burst + BURST_SETTLE, burst + BURST_SETTLE + BURST_WINDOW, s);
+    bound = offered - offered * BURST_MARGIN_PERCENT / 100;
+    $display("[%0d] slice %0d: %0d operations in %0d cycles from %0d cycles after the burst (%0d per kcycle), %0d offered, bound %0d",
+             cycle, s, performed, BURST_WINDOW, BURST_SETTLE, performed * 1000 / BURST_WINDOW, offered, bound);
+    if (performed < bound)
+      fail($sformatf("slice %0d performed %0d operations in the %0d cycles from %0d cycles after a burst of misses, %0d were offered, bound %0d",
+                     s, performed, BURST_WINDOW, BURST_SETTLE, offered, bound));
+
+    // Requests never sent are dropped, and the rest are answered
+    pending[0].delete();
+    pending[1].delete();
+    wait_quiet("after the burst");
+
+    request_beside_waiting_chain(s, offered_lines[3]);
   endtask
 
   // ------------------------------------------------------------------
@@ -2391,7 +2710,7 @@ module ahc_tb;
     case (test_name)
       "congestion": response_depth = '{4, 6};
       "errors":     response_depth = '{8, 8};
-      "workload":   watchdog_cycles = 30000;
+      "workload":   watchdog_cycles = 45000;
       default: ;
     endcase
     $display("[0] test %s, seed %0d, core clock %0.3f ns, register clock %0.3f ns",
@@ -2424,10 +2743,13 @@ module ahc_tb;
       "misses":          test_misses();
       "congestion":      test_congestion();
       "groups":          test_groups();
-      "registers":       test_registers();
+      "register_resets": begin
+        test_registers();
+        test_register_resets();
+      end
       "errors":          test_errors();
       "core_resets":     test_core_resets();
-      "register_resets": test_register_resets();
+      "miss_burst":      test_miss_burst();
       "workload":        test_workload();
       "random":          test_random();
       default:           fail($sformatf("unknown test %s", test_name));
