@@ -135,3 +135,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | cts-feed-1 | top | 0f9924d (flow 5b15807) | release-3's top placement in a scratch build, tree completion with far late gates fed from their taps: 30 fed, branch means 681.0 to 718.7 ps, 1 early and 1 late; skew 86.3 / 72.9 / 68.8 ps at the tree stage | | | | | | | | top_route.rst |
 | mutants-8 | both levels | 0f9924d | directed tests for mutants-7's survivors cluster 8 (errors run) and slice 28 (groups run), both caught; cluster 95 and slice 91 change only drain order; function runs 27 of 30 and 18 of 20 at both levels | | | | | | | | mutants.rst |
 | release-4 | both levels | 0f9924d (flow 5b15807) | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
+| slice-rate | both levels | 0c52eea | bench with the one-port stream, 16 resends to one line and miss_burst on the present RTL: 7 of 12 runs fail at both levels (800 per kcycle from port 0 alone, 16 DONE flits over 19 cycles, 300 per kcycle after a burst against 611 drawn, RETRY with a free entry in 6 runs); a trial copy with 7 response credits and the new RETRY condition passes all but miss_burst | | | | | | | | slice_rate.rst |
