@@ -138,3 +138,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | scan-7 | slice | 0f9924d (flow of this row's commit) | placed slice of the fixed RTL: shift through all 8 chains (15,370 flops) passes; given as a final database without its record it fails on 76,289 unrouted nets, no fill and no record | | | | not routed | not routed | 77,383 placed | 11,416 | scan_xprop.rst |
 | targets-8 | slice | 0f9924d (flow of this row's commit) | utilization band of 50% to 56%: placed slice 52.9%, pass; the self-test's copy with 8 points of cells added fails at 60.9% | | | | | | 77,383 placed | 11,416 | targets.rst |
 | route-check-1 | none (the platform's gcd example) | | the route scripts' new checks on a scratch route: 0 violations pass; 9 left, 12 left after repair, a stopped router, a missing report and violations naming no net each fail | | | | | | | | top_route.rst |
+| slice-rate | both levels | 0c52eea | bench with the one-port stream, 16 resends to one line and miss_burst on the present RTL: 7 of 12 runs fail at both levels (800 per kcycle from port 0 alone, 16 DONE flits over 19 cycles, 300 per kcycle after a burst against 611 drawn, RETRY with a free entry in 6 runs); a trial copy with 7 response credits and the new RETRY condition passes all but miss_burst | | | | | | | | slice_rate.rst |
