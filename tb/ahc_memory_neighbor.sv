@@ -26,6 +26,7 @@ module ahc_memory_neighbor
   longint       next_sequence;
   bit           presenting;
   bit           presenting_stale;
+  logic [37:0]  presenting_line;
   bit           in_reset;
   int           reset_cycles;
   bit           stale_pending;
@@ -146,6 +147,7 @@ module ahc_memory_neighbor
     presenting_stale = 0;
     mem_rsp_id = read_id[pick];
     mem_rsp_rdata = read_data[pick];
+    presenting_line = read_line[pick];
     read_id.delete(pick);
     read_line.delete(pick);
     read_data.delete(pick);
@@ -235,6 +237,8 @@ module ahc_memory_neighbor
         if (presenting && mem_rsp_ready) begin
           if (presenting_stale)
             cover_point("stale return taken");
+          else
+            fill_cycles[presenting_line].push_back(cycle);
           presenting = 0;
           presenting_stale = 0;
         end

@@ -117,6 +117,8 @@ package ahc_reference_pkg;
   longint      first_credit_cycle[2];
   int          reads_pending;
   longint      read_cycles[logic [37:0]][$];
+  longint      fill_cycles[logic [37:0]][$];
+  longint      epoch_begin[int];
 
   // GRANT flits as they arrived, with the first RETRY of the requests each released
   typedef struct {
@@ -892,37 +894,163 @@ package ahc_reference_pkg;
     $display("[%0d] %0d RETRY answers judged against the queue entries open", cycle, judged);
   endfunction
 
+  // No RETRY for a hit that is performed at once
+  //
+  // A new request to a line that is in the buffer, not being filled or
+  // evicted, and that no queued miss waits for takes no queue entry and is
+  // never answered RETRY. From the pins such a hit is certain when the line's
+  // last read before the send returned at least HIT_SETTLE cycles before it,
+  // no read of the line follows until the request's own DONE (so the line
+  // stayed resident throughout), and every other request to the line that
+  // was sent before the decision either had its response before this send or
+  // was sent after the fill and never refused.
+  localparam int HIT_SETTLE = 32;
+
+  function automatic void check_hit_retry();
+    int          by_line[logic [37:0]][$];
+    logic [37:0] line;
+    longint      begin_cycle;
+    longint      sent;
+    longint      last_read;
+    longint      last_fill;
+    int          reads_before;
+    int          fills_before;
+    longint      decided;
+    bit          certain;
+    int          judged;
+    int          refused;
+    int          position;
+    operation_t  request;
+
+    foreach (operations[position])
+      if (operations[position].sent_cycle != NEVER)
+        by_line[operations[position].flit.address[43:6]].push_back(position);
+
+    judged = 0;
+    refused = 0;
+    foreach (operations[index]) begin
+      request = operations[index];
+      if (request.sent_cycle == NEVER || request.expect_error || request.state != STATE_DONE)
+        continue;
+      line = request.flit.address[43:6];
+      sent = request.sent_cycle;
+      decided = request.retry_cycle != NEVER ? request.retry_cycle : request.response_cycle;
+      begin_cycle = epoch_begin.exists(request.epoch) ? epoch_begin[request.epoch] : 0;
+      if (!read_cycles.exists(line))
+        continue;
+
+      // Last read before the send, and none after it until the DONE
+      last_read = -1;
+      reads_before = 0;
+      certain = 1;
+      foreach (read_cycles[line][read]) begin
+        if (read_cycles[line][read] < begin_cycle)
+          continue;
+        if (read_cycles[line][read] < sent) begin
+          last_read = read_cycles[line][read];
+          reads_before++;
+        end else if (read_cycles[line][read] <= request.response_cycle) begin
+          certain = 0;
+        end
+      end
+      if (!certain || last_read < 0)
+        continue;
+
+      // Every read of the epoch returned well before the send
+      last_fill = -1;
+      fills_before = 0;
+      if (fill_cycles.exists(line))
+        foreach (fill_cycles[line][fill]) begin
+          if (fill_cycles[line][fill] < begin_cycle || fill_cycles[line][fill] >= sent)
+            continue;
+          if (fill_cycles[line][fill] + HIT_SETTLE > sent)
+            certain = 0;
+          fills_before++;
+          last_fill = fill_cycles[line][fill];
+        end
+      if (!certain || fills_before != reads_before || last_fill < last_read)
+        continue;
+
+      // Other requests to the line neither wait nor are being filled for
+      foreach (by_line[line][member]) begin
+        position = by_line[line][member];
+        if (position == index || operations[position].epoch != request.epoch
+            || operations[position].sent_cycle > decided)
+          continue;
+        if ((operations[position].state == STATE_DONE || operations[position].state == STATE_ERROR)
+            && operations[position].response_cycle < sent)
+          continue;
+        if (operations[position].retry_cycle == NEVER && operations[position].sent_cycle > last_fill + HIT_SETTLE)
+          continue;
+        certain = 0;
+        break;
+      end
+      if (!certain)
+        continue;
+
+      judged++;
+      if (request.retry_cycle == NEVER)
+        continue;
+      refused++;
+      if (refused <= 4)
+        fail($sformatf("slice %0d answered RETRY in cycle %0d to a hit on a resident line (filled in cycle %0d, no request to it waiting): %s",
+                       slice_of(request.flit.address), request.retry_cycle, last_fill, describe(index)));
+    end
+    if (refused > 4)
+      fail($sformatf("%0d RETRY answers in all to hits on resident lines", refused));
+    $display("[%0d] %0d new requests judged certain hits on resident lines, %0d of them answered RETRY",
+             cycle, judged, refused);
+    if (judged > 0)
+      cover_point("certain hit judged for RETRY");
+  endfunction
+
   // Lines of a granted chain stay resident until its last resend
   //
-  // Before a GRANT the slice fills and locks every line of the chain, and the
-  // locks hold until the last resend of the grant has arrived, so no line of
-  // the chain is read from memory between the GRANT at the pins and the send
-  // of the chain's last resend. A resend's response does not bound the locks,
-  // because on a port whose response credits come slowly it can reach the
-  // pins long after they were released. The locks cover at most LINES - 16
-  // lines at a time, so a chain is judged only when the lines of every request
-  // of its slice that was answered RETRY and still open meanwhile fit that
-  // budget. Chains with a resend that fails its record check are left out,
-  // since such a resend can end the grant early.
+  // Before a GRANT the walk fills and locks the lines of the records that the
+  // chain holds when the walk starts, and the locks hold until the last
+  // resend of the grant has arrived. Members that join later are released
+  // without being read, so only members whose records certainly exist at the
+  // start are judged. These are the chain's first member, when no request of
+  // the group on the other port can have been refused before it, and every
+  // member whose RETRY reached the pins before the send of the last resend on
+  // this port of the group's earlier GRANTs, since the walk starts only once
+  // those resends have arrived. No line of a judged member is read from
+  // memory between the GRANT at the pins and the send of the chain's last
+  // resend. A resend's response does not bound the locks, because on a port
+  // whose response credits come slowly it can reach the pins long after they
+  // were released. The locks cover at most LINES - 16 lines at a time, so a
+  // chain is judged only when the lines of every request of its slice that
+  // was answered RETRY and still open meanwhile fit that budget. Chains with
+  // a resend that fails its record check are left out, since such a resend
+  // can end the grant early.
   localparam int LOCK_BUDGET = 40 - 16;
 
   function automatic void check_grant_prefetch();
     int     members[$];
+    int     certain[$];
     int     retried_by_slice[8][$];
+    int     record_of[int];
     bit     open_lines[logic [37:0]];
     bit     chain_lines[logic [37:0]];
     bit     skip;
+    bit     first_certain;
     int     index;
+    int     first;
     int     last;
     int     judged;
+    int     judged_members;
+    longint earlier_resend;
     logic [37:0] line;
     grant_record_t record;
 
+    foreach (grant_records[position])
+      record_of[grant_records[position].chain] = position;
     foreach (operations[position])
       if (operations[position].retry_cycle != NEVER)
         retried_by_slice[slice_of(operations[position].flit.address)].push_back(position);
 
     judged = 0;
+    judged_members = 0;
     foreach (grant_records[position]) begin
       record = grant_records[position];
       members.delete();
@@ -948,13 +1076,46 @@ package ahc_reference_pkg;
       if (open_lines.size() > LOCK_BUDGET)
         continue;
 
+      // First member, unless the other port may hold an earlier one
+      first = members[0];
+      foreach (members[member])
+        if (operations[members[member]].retry_cycle < operations[first].retry_cycle)
+          first = members[member];
+      first_certain = 1;
+      earlier_resend = -1;
+      foreach (retried_by_slice[record.slice][member]) begin
+        index = retried_by_slice[record.slice][member];
+        if (operations[index].epoch != record.epoch
+            || group_of(operations[index].flit.address) != record.group)
+          continue;
+        if (operations[index].port != record.port) begin
+          if (operations[index].sent_cycle <= operations[first].retry_cycle
+              && !(operations[index].chain != 0
+                   && grant_records[record_of[operations[index].chain]].cycle < operations[first].sent_cycle))
+            first_certain = 0;
+        end else if (operations[index].chain != 0 && operations[index].chain != record.chain
+                     && grant_records[record_of[operations[index].chain]].cycle < record.cycle
+                     && operations[index].perform_cycle != NEVER
+                     && operations[index].perform_cycle > earlier_resend) begin
+          earlier_resend = operations[index].perform_cycle;
+        end
+      end
+
+      // Members whose records the walk certainly reads
+      certain.delete();
+      foreach (members[member])
+        if ((members[member] == first && first_certain) || operations[members[member]].retry_cycle < earlier_resend)
+          certain.push_back(members[member]);
+      if (certain.size() == 0)
+        continue;
+
       last = members[0];
       foreach (members[member])
         if (operations[members[member]].perform_cycle > operations[last].perform_cycle)
           last = members[member];
       chain_lines.delete();
-      foreach (members[member]) begin
-        index = members[member];
+      foreach (certain[member]) begin
+        index = certain[member];
         line = operations[index].flit.address[43:6];
         if (chain_lines.exists(line) || !read_cycles.exists(line))
           continue;
@@ -966,8 +1127,10 @@ package ahc_reference_pkg;
                            record.cycle, operations[last].perform_cycle, describe(index)));
       end
       judged++;
+      judged_members += certain.size();
     end
-    $display("[%0d] %0d chains judged for lines read after their GRANT", cycle, judged);
+    $display("[%0d] %0d chains judged for lines read after their GRANT, %0d members certainly read by the walk",
+             cycle, judged, judged_members);
     if (judged > 0)
       cover_point("chain lines resident after GRANT");
   endfunction

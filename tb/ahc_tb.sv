@@ -336,6 +336,7 @@ module ahc_tb;
     core_rst_n = 0;
     closing = epoch;
     epoch++;
+    epoch_begin[epoch] = cycle;
     $display("[%0d] core reset for %0d cycles", cycle, cycles);
     fork
       begin
@@ -421,6 +422,7 @@ module ahc_tb;
     check_grant_orders();
     check_grant_prefetch();
     check_retry_rule();
+    check_hit_retry();
     if (!hung) begin
       hung = 1;
       read_back("final read-back");
@@ -1220,16 +1222,23 @@ module ahc_tb;
       cover_point("group with more distinct lines than the line buffer");
   endtask
 
+  // A chain of 24 requests to the four lines of four queued misses of port 0,
+  // released while port 1 streams hits to another group's lines. The members
+  // wait for lines that queued misses wait for, so the full queue refuses
+  // them, and those lines are resident by the GRANT. Port 1 starts its stream
+  // as the GRANT reaches port 0, because a stream of hits to one macro may
+  // hold off the write-back, and with it the fill, that a miss needs.
   task automatic starvation(int s);
+    logic [43:0] address;
     int     members[$];
     longint grant;
     longint last;
+    longint start;
     int     misses[$];
 
     stream_lines.delete();
     for (int line = 0; line < 4; line++) begin
       /*verilator unroll_disable*/
-      void'(submit(0, OP_ADD, 1, make_address(4, s, 6, 70 + line, 0), 64'h0));
       stream_lines.push_back(make_address(4, s, 7, 70 + line, 8));
       void'(submit(1, OP_ADD, 1, stream_lines[line], 64'h0));
     end
@@ -1237,8 +1246,15 @@ module ahc_tb;
     memory_latency_min = 60;
     memory_latency_max = 100;
 
-    for (int k = 0; k < 8; k++)
-      misses.push_back(submit(0, OP_ADD, 1, make_address(4, s, 8, 80 + 8 * s + k, 0), random_nonzero()));
+    // Fill the queue with misses, four of them to the chain's lines, whose
+    // fills are held until the whole chain has been refused
+    for (int k = 0; k < 8; k++) begin
+      /*verilator unroll_disable*/
+      address = k < 4 ? make_address(4, s, 6, 70 + k, 56) : make_address(4, s, 8, 80 + 8 * s + k, 0);
+      if (k < 4)
+        memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(0, OP_ADD, 1, address, random_nonzero()));
+    end
     foreach (misses[k]) begin
       /*verilator unroll_disable*/
       wait_state(misses[k], STATE_SENT, "queue-filling misses");
@@ -1246,7 +1262,14 @@ module ahc_tb;
     wait_cycles(8);
     for (int k = 0; k < 24; k++)
       members.push_back(submit(0, OP_ADD, 1, make_address(4, s, 6, 70 + k % 4, 8 * (k / 4)), random_nonzero()));
-    wait_cycles(4);
+    wait_state(members[23], STATE_RETRIED, "large group beside another group's hits");
+    for (int k = 0; k < 4; k++)
+      memory_held_lines.delete(operations[misses[k]].flit.address[43:6]);
+
+    // Stream the other group's hits from the GRANT on
+    start = cycle;
+    while (operations[members[0]].chain == 0 && operations[members[0]].state != STATE_DONE && cycle - start < 4000)
+      wait_cycles(1);
     traffic_mode[1] = TRAFFIC_LINES;
     foreach (members[k]) begin
       /*verilator unroll_disable*/
@@ -1331,22 +1354,23 @@ module ahc_tb;
 
   // A last resend with no reserved entry, decided as a second entry frees
   //
-  // Group 1 of slice s gets a chain of 34 requests on port 0: 8 on two cold
-  // lines, then 25 on warm lines, then the last on a warm line. A request of
-  // group 2 is answered RETRY first, so the walk of group 1 starts only once
-  // the whole chain is in place. It begins at the newest record and locks 24
-  // warm lines, the whole lock budget of LINES - 16, so the cold lines are
-  // neither filled nor locked before the GRANT. Their 8 resends take the 8
-  // reserved entries and wait for fills that the neighbor holds. The next 25
-  // are resent with another line and answered ERROR, which takes no entry
-  // (Interface of the atomic home cluster, Errors). The last resend then
-  // waits at the ingress head with no entry reserved for its group and none
-  // free. The first cold line's fill returns, and its operations free
-  // entries in successive cycles while the decision stage is busy with them.
-  // With three of them, the second entry frees in the cycle in which this
-  // design decides the last resend. No entry may stay reserved once the
-  // grant expects no resend, so 8 new requests to the slice must then all be
-  // accepted (Retry and grant).
+  // Group 1 of slice s gets a chain of 34 misses on port 0: 8 on two lines,
+  // then one on each of 26 more lines, all of them lines that the slice does
+  // not hold, so that every member must wait and the full queue refuses it.
+  // A request of group 2 is answered RETRY first, so the walk of group 1
+  // starts only once the whole chain is in place. It begins at the newest
+  // record and fills and locks 24 lines, the whole lock budget of
+  // LINES - 16, so the first two lines are neither filled nor locked before
+  // the GRANT. Their 8 resends take the 8 reserved entries and wait for fills
+  // that the neighbor holds. The next 25 are resent with another line and
+  // answered ERROR, which takes no entry (Interface of the atomic home
+  // cluster, Errors). The last resend then waits at the ingress head with no
+  // entry reserved for its group and none free. The first line's fill
+  // returns, and its operations free entries in successive cycles while the
+  // decision stage is busy with them. With three of them, the second entry
+  // frees in the cycle in which this design decides the last resend. No
+  // entry may stay reserved once the grant expects no resend, so 8 new
+  // requests to the slice must then all be accepted (Retry and grant).
   task automatic last_resend_without_entry(int s, int region, int first_line_count);
     logic [43:0] cold[2];
     logic [43:0] address;
@@ -1362,11 +1386,6 @@ module ahc_tb;
     memory_latency_max = 8;
     cold[0] = make_address(region, s, 1, 0, 0);
     cold[1] = make_address(region, s, 1, 1, 0);
-
-    // Warm the lines of the chain's 26 newest members
-    for (int line = 8; line < 34; line++)
-      void'(submit(line % 2, OP_ADD, 1, make_address(region, s, 1, line, 0), 64'h0));
-    wait_quiet(label);
 
     // Fill the queue with held misses of group 3
     for (int m = 0; m < 8; m++) begin
@@ -2312,15 +2331,19 @@ module ahc_tb;
     delayed_credit[0] = 0;
   endtask
 
-  // Sixteen requests of port 0 to one line are answered RETRY while eight
-  // held misses of port 1 fill the queue. Resent back to back after their
-  // GRANT, they issue in consecutive cycles, so their 16 DONE flits must
-  // leave in 16 consecutive cycles (Retry and grant, Latency and throughput).
+  // Sixteen requests of port 0 to a line that is not resident are answered
+  // RETRY while eight held misses of port 1 fill the queue. A hit to a
+  // resident line meanwhile takes no entry and is performed at once. The walk
+  // fills the chain's line before the GRANT, and resent back to back the 16
+  // requests issue in consecutive cycles, so their 16 DONE flits must leave
+  // in 16 consecutive cycles (Retry and grant, Latency and throughput).
   task automatic resent_chain(int s);
+    logic [43:0] resident;
     logic [43:0] line;
     logic [43:0] address;
     int          misses[$];
     int          members[$];
+    int          hit;
     longint      first_done;
     longint      last_done;
     longint      first_resend;
@@ -2328,8 +2351,9 @@ module ahc_tb;
     string       label;
 
     label = $sformatf("slice %0d: 16 resends to one line", s);
-    line = make_address(14, s, 10, s, 0);
-    void'(submit(0, OP_ADD, 1, line, 64'h0));
+    resident = make_address(14, s, 10, s, 0);
+    line = make_address(14, s, 11, s, 0);
+    void'(submit(0, OP_ADD, 1, resident, 64'h0));
     wait_quiet(label);
 
     // Fill the queue with held misses
@@ -2344,6 +2368,14 @@ module ahc_tb;
       wait_state(misses[m], STATE_SENT, "queue-filling misses");
     end
     wait_cycles(20);
+
+    // Hit a resident line with every entry taken
+    hit = submit(0, OP_ADD, 1, resident + 44'(8 * (s % 8)), random_nonzero());
+    wait_cycles(40);
+    if (operations[hit].state != STATE_DONE)
+      fail($sformatf("%s: hit on a resident line with the queue full not performed at once: %s", label, describe(hit)));
+    else
+      cover_point("hit performed at once with the queue full");
 
     // Form the chain, then return the fills
     for (int k = 0; k < 16; k++)
@@ -2450,6 +2482,8 @@ module ahc_tb;
       /*verilator unroll_disable*/
       resent_chain(s);
     end
+    required.push_back("hit performed at once with the queue full");
+    required.push_back("certain hit judged for RETRY");
 
     // Hits over both halves of 40 resident lines, which move halves between both macros
     $display("[%0d] each slice from both ports, every half of 40 resident lines", cycle);
@@ -2515,10 +2549,10 @@ module ahc_tb;
              cycle - from_cycle, waiting, outstanding[0], outstanding[1], pending[0].size(), pending[1].size());
   endtask
 
-  // A new request to a group whose chain waits for a fill, while queue
-  // entries are free. No entry is reserved for the group before its fills
-  // have returned, so the request must be accepted (Retry and grant). The
-  // scoreboard's RETRY check judges it.
+  // A new request to a resident line of a group whose chain waits for a
+  // fill, while queue entries are free. A group with a waiting chain does not
+  // refuse its new requests, and a hit on a resident line is never answered
+  // RETRY (Retry and grant).
   task automatic request_beside_waiting_chain(int s, logic [43:0] resident);
     logic [43:0] address;
     logic [43:0] cold;
@@ -2559,8 +2593,8 @@ module ahc_tb;
 
     later = submit(0, OP_ADD, 1, resident, random_nonzero());
     wait_cycles(40);
-    if (operations[later].state == STATE_RETRIED)
-      $display("[%0d] %s: answered RETRY", cycle, label);
+    if (operations[later].retry_cycle != NEVER)
+      fail($sformatf("%s: hit on a resident line answered RETRY: %s", label, describe(later)));
     else
       $display("[%0d] %s: accepted", cycle, label);
     memory_held_lines.delete(cold[43:6]);
