@@ -1984,6 +1984,7 @@ module ahc_tb;
   endtask
 
   task automatic test_core_resets();
+    int          probe;
     logic [31:0] value;
     int          status;
     logic [31:0] read_data;
@@ -2123,7 +2124,14 @@ module ahc_tb;
     wait_state(stale[0], STATE_RETRIED, "request to a full slice");
     wait_state(stale[1], STATE_RETRIED, "request to a full slice");
     core_reset(CORE_RESET_CYCLES);
-    wait_cycles(20);
+    wait_full_credits();
+
+    // The reset came while the walk waited for a fill pair. No chain is left
+    // to walk, so a lone miss must get its fill at once.
+    memory_hold_returns = 0;
+    probe = submit(1, OP_ADD, 1, make_address(7, 0, 15, 0, 0), random_nonzero());
+    wait_done(probe, "miss after a core reset that ended a waiting walk", 400);
+    memory_hold_returns = 1;
     core_reset(CORE_RESET_CYCLES);
     wait_full_credits();
     stale_resend_after_resets(stale[0], 2, 8);
