@@ -336,6 +336,7 @@ module ahc_tb;
     core_rst_n = 0;
     closing = epoch;
     epoch++;
+    epoch_begin[epoch] = cycle;
     $display("[%0d] core reset for %0d cycles", cycle, cycles);
     fork
       begin
@@ -420,6 +421,8 @@ module ahc_tb;
     memory_latency_max = 30;
     check_grant_orders();
     check_grant_prefetch();
+    check_retry_rule();
+    check_hit_retry();
     if (!hung) begin
       hung = 1;
       read_back("final read-back");
@@ -450,6 +453,7 @@ module ahc_tb;
   localparam int TRAFFIC_ADDRESS  = 2;
   localparam int TRAFFIC_LINES    = 3;
   localparam int TRAFFIC_MIXED    = 4;
+  localparam int TRAFFIC_OFFERED  = 5;
 
   int           traffic_mode[2];
   int           traffic_excluded_slice = -1;
@@ -459,6 +463,9 @@ module ahc_tb;
   logic [43:0]  stream_lines[$];
   int           stream_position[2];
   int           cold_line_count[2];
+  int           offered_per_mille;
+  logic [43:0]  offered_lines[$];
+  int           offered_count;
 
   function automatic logic [43:0] random_warm_line(int stream);
     int slice;
@@ -481,6 +488,15 @@ module ahc_tb;
     logic [43:0] address;
     forever begin
       @(negedge core_clk);
+      // Draw once per cycle for the offered stream, whatever the port's backlog
+      if (traffic_mode[port] == TRAFFIC_OFFERED) begin
+        if (random_range(STREAM_TRAFFIC + port, 999) < offered_per_mille) begin
+          void'(submit_random(port, offered_lines[random_range(STREAM_TRAFFIC + port, offered_lines.size() - 1)],
+                              1, STREAM_TRAFFIC + port));
+          offered_count++;
+        end
+        continue;
+      end
       while (traffic_mode[port] != TRAFFIC_OFF && pending[port].size() < traffic_depth) begin
         case (traffic_mode[port])
           TRAFFIC_HITS: begin
@@ -1206,16 +1222,23 @@ module ahc_tb;
       cover_point("group with more distinct lines than the line buffer");
   endtask
 
+  // A chain of 24 requests to the four lines of four queued misses of port 0,
+  // released while port 1 streams hits to another group's lines. The members
+  // wait for lines that queued misses wait for, so the full queue refuses
+  // them, and those lines are resident by the GRANT. Port 1 starts its stream
+  // as the GRANT reaches port 0, because a stream of hits to one macro may
+  // hold off the write-back, and with it the fill, that a miss needs.
   task automatic starvation(int s);
+    logic [43:0] address;
     int     members[$];
     longint grant;
     longint last;
+    longint start;
     int     misses[$];
 
     stream_lines.delete();
     for (int line = 0; line < 4; line++) begin
       /*verilator unroll_disable*/
-      void'(submit(0, OP_ADD, 1, make_address(4, s, 6, 70 + line, 0), 64'h0));
       stream_lines.push_back(make_address(4, s, 7, 70 + line, 8));
       void'(submit(1, OP_ADD, 1, stream_lines[line], 64'h0));
     end
@@ -1223,8 +1246,15 @@ module ahc_tb;
     memory_latency_min = 60;
     memory_latency_max = 100;
 
-    for (int k = 0; k < 8; k++)
-      misses.push_back(submit(0, OP_ADD, 1, make_address(4, s, 8, 80 + 8 * s + k, 0), random_nonzero()));
+    // Fill the queue with misses, four of them to the chain's lines, whose
+    // fills are held until the whole chain has been refused
+    for (int k = 0; k < 8; k++) begin
+      /*verilator unroll_disable*/
+      address = k < 4 ? make_address(4, s, 6, 70 + k, 56) : make_address(4, s, 8, 80 + 8 * s + k, 0);
+      if (k < 4)
+        memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(0, OP_ADD, 1, address, random_nonzero()));
+    end
     foreach (misses[k]) begin
       /*verilator unroll_disable*/
       wait_state(misses[k], STATE_SENT, "queue-filling misses");
@@ -1232,7 +1262,14 @@ module ahc_tb;
     wait_cycles(8);
     for (int k = 0; k < 24; k++)
       members.push_back(submit(0, OP_ADD, 1, make_address(4, s, 6, 70 + k % 4, 8 * (k / 4)), random_nonzero()));
-    wait_cycles(4);
+    wait_state(members[23], STATE_RETRIED, "large group beside another group's hits");
+    for (int k = 0; k < 4; k++)
+      memory_held_lines.delete(operations[misses[k]].flit.address[43:6]);
+
+    // Stream the other group's hits from the GRANT on
+    start = cycle;
+    while (operations[members[0]].chain == 0 && operations[members[0]].state != STATE_DONE && cycle - start < 4000)
+      wait_cycles(1);
     traffic_mode[1] = TRAFFIC_LINES;
     foreach (members[k]) begin
       /*verilator unroll_disable*/
@@ -1317,22 +1354,23 @@ module ahc_tb;
 
   // A last resend with no reserved entry, decided as a second entry frees
   //
-  // Group 1 of slice s gets a chain of 34 requests on port 0: 8 on two cold
-  // lines, then 25 on warm lines, then the last on a warm line. A request of
-  // group 2 is answered RETRY first, so the walk of group 1 starts only once
-  // the whole chain is in place. It begins at the newest record and locks 24
-  // warm lines, the whole lock budget of LINES - 16, so the cold lines are
-  // neither filled nor locked before the GRANT. Their 8 resends take the 8
-  // reserved entries and wait for fills that the neighbor holds. The next 25
-  // are resent with another line and answered ERROR, which takes no entry
-  // (Interface of the atomic home cluster, Errors). The last resend then
-  // waits at the ingress head with no entry reserved for its group and none
-  // free. The first cold line's fill returns, and its operations free
-  // entries in successive cycles while the decision stage is busy with them.
-  // With three of them, the second entry frees in the cycle in which this
-  // design decides the last resend. No entry may stay reserved once the
-  // grant expects no resend, so 8 new requests to the slice must then all be
-  // accepted (Retry and grant).
+  // Group 1 of slice s gets a chain of 34 misses on port 0: 8 on two lines,
+  // then one on each of 26 more lines, all of them lines that the slice does
+  // not hold, so that every member must wait and the full queue refuses it.
+  // A request of group 2 is answered RETRY first, so the walk of group 1
+  // starts only once the whole chain is in place. It begins at the newest
+  // record and fills and locks 24 lines, the whole lock budget of
+  // LINES - 16, so the first two lines are neither filled nor locked before
+  // the GRANT. Their 8 resends take the 8 reserved entries and wait for fills
+  // that the neighbor holds. The next 25 are resent with another line and
+  // answered ERROR, which takes no entry (Interface of the atomic home
+  // cluster, Errors). The last resend then waits at the ingress head with no
+  // entry reserved for its group and none free. The first line's fill
+  // returns, and its operations free entries in successive cycles while the
+  // decision stage is busy with them. With three of them, the second entry
+  // frees in the cycle in which this design decides the last resend. No
+  // entry may stay reserved once the grant expects no resend, so 8 new
+  // requests to the slice must then all be accepted (Retry and grant).
   task automatic last_resend_without_entry(int s, int region, int first_line_count);
     logic [43:0] cold[2];
     logic [43:0] address;
@@ -1348,11 +1386,6 @@ module ahc_tb;
     memory_latency_max = 8;
     cold[0] = make_address(region, s, 1, 0, 0);
     cold[1] = make_address(region, s, 1, 1, 0);
-
-    // Warm the lines of the chain's 26 newest members
-    for (int line = 8; line < 34; line++)
-      void'(submit(line % 2, OP_ADD, 1, make_address(region, s, 1, line, 0), 64'h0));
-    wait_quiet(label);
 
     // Fill the queue with held misses of group 3
     for (int m = 0; m < 8; m++) begin
@@ -1951,6 +1984,7 @@ module ahc_tb;
   endtask
 
   task automatic test_core_resets();
+    int          probe;
     logic [31:0] value;
     int          status;
     logic [31:0] read_data;
@@ -2090,7 +2124,14 @@ module ahc_tb;
     wait_state(stale[0], STATE_RETRIED, "request to a full slice");
     wait_state(stale[1], STATE_RETRIED, "request to a full slice");
     core_reset(CORE_RESET_CYCLES);
-    wait_cycles(20);
+    wait_full_credits();
+
+    // The reset came while the walk waited for a fill pair. No chain is left
+    // to walk, so a lone miss must get its fill at once.
+    memory_hold_returns = 0;
+    probe = submit(1, OP_ADD, 1, make_address(7, 0, 15, 0, 0), random_nonzero());
+    wait_done(probe, "miss after a core reset that ended a waiting walk", 400);
+    memory_hold_returns = 1;
     core_reset(CORE_RESET_CYCLES);
     wait_full_credits();
     stale_resend_after_resets(stale[0], 2, 8);
@@ -2184,7 +2225,7 @@ module ahc_tb;
     u_registers.wait_ready();
     u_registers.expect_register(ADDRESS_SCRATCH, 32'h0, "SCRATCH after both resets");
     warm_up(8, 6);
-    required = '{"write kept across a register-port reset"};
+    required.push_back("write kept across a register-port reset");
   endtask
 
   // ------------------------------------------------------------------
@@ -2264,10 +2305,131 @@ module ahc_tb;
     end
   endtask
 
+  // One port into one slice. Port 0 sends ADD to one word of a line that one
+  // request made resident, in every cycle in which it holds a request credit,
+  // and port 1 sends nothing. Each response credit returns in the cycle after
+  // its flit.
+  task automatic port_stream(int s, output int rate);
+    logic [43:0] word;
+    longint      start;
+    int          empty_cycles;
+
+    word = make_address(13, s, 5, s, 8 * (s % 8));
+    void'(submit(0, OP_ADD, 1, word, 64'h0));
+    wait_quiet("one-port stream fill");
+    delayed_credit[0] = 1;
+    stream_lines.delete();
+    stream_lines.push_back(word);
+    traffic_mode[0] = TRAFFIC_ADDRESS;
+    wait_cycles(200);
+    start = cycle;
+    empty_cycles = 0;
+    repeat (1000) begin
+      @(negedge core_clk);
+      if (request_credits[0] == 0)
+        empty_cycles++;
+    end
+    wait_cycles(2);
+    rate = count_responses(start, start + 1000, s);
+    $display("[%0d] slice %0d: %0d per kcycle from port 0 alone, %0d cycles with no request credit",
+             cycle, s, rate, empty_cycles);
+    check_slice_rate(rate, $sformatf("slice %0d fed by port 0 alone", s));
+    traffic_off();
+    wait_quiet("one-port stream");
+    delayed_credit[0] = 0;
+  endtask
+
+  // Sixteen requests of port 0 to a line that is not resident are answered
+  // RETRY while eight held misses of port 1 fill the queue. A hit to a
+  // resident line meanwhile takes no entry and is performed at once. The walk
+  // fills the chain's line before the GRANT, and resent back to back the 16
+  // requests issue in consecutive cycles, so their 16 DONE flits must leave
+  // in 16 consecutive cycles (Retry and grant, Latency and throughput).
+  task automatic resent_chain(int s);
+    logic [43:0] resident;
+    logic [43:0] line;
+    logic [43:0] address;
+    int          misses[$];
+    int          members[$];
+    int          hit;
+    longint      first_done;
+    longint      last_done;
+    longint      first_resend;
+    longint      last_resend;
+    string       label;
+
+    label = $sformatf("slice %0d: 16 resends to one line", s);
+    resident = make_address(14, s, 10, s, 0);
+    line = make_address(14, s, 11, s, 0);
+    void'(submit(0, OP_ADD, 1, resident, 64'h0));
+    wait_quiet(label);
+
+    // Fill the queue with held misses
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(14, s, 9, 8 * s + m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(1, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+
+    // Hit a resident line with every entry taken
+    hit = submit(0, OP_ADD, 1, resident + 44'(8 * (s % 8)), random_nonzero());
+    wait_cycles(40);
+    if (operations[hit].state != STATE_DONE)
+      fail($sformatf("%s: hit on a resident line with the queue full not performed at once: %s", label, describe(hit)));
+    else
+      cover_point("hit performed at once with the queue full");
+
+    // Form the chain, then return the fills
+    for (int k = 0; k < 16; k++)
+      members.push_back(submit(0, OP_ADD, 1, line + 44'(8 * (k % 8)), random_nonzero()));
+    wait_state(members[15], STATE_RETRIED, label);
+    foreach (members[k])
+      if (operations[members[k]].state != STATE_RETRIED)
+        fail($sformatf("%s: request to a full slice not answered RETRY: %s", label, describe(members[k])));
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    foreach (members[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(members[k], label, 3000);
+    end
+
+    first_done = NEVER;
+    last_done = 0;
+    first_resend = NEVER;
+    last_resend = 0;
+    foreach (members[k]) begin
+      if (operations[members[k]].chain != operations[members[0]].chain)
+        fail($sformatf("%s: resends released by two GRANTs: %s", label, describe(members[k])));
+      if (operations[members[k]].response_cycle < first_done)
+        first_done = operations[members[k]].response_cycle;
+      if (operations[members[k]].response_cycle > last_done)
+        last_done = operations[members[k]].response_cycle;
+      if (operations[members[k]].perform_cycle < first_resend)
+        first_resend = operations[members[k]].perform_cycle;
+      if (operations[members[k]].perform_cycle > last_resend)
+        last_resend = operations[members[k]].perform_cycle;
+    end
+    $display("[%0d] %s: resent over %0d cycles, DONE flits over %0d cycles", cycle, label,
+             last_resend - first_resend + 1, last_done - first_done + 1);
+    if (last_done - first_done + 1 > 16)
+      fail($sformatf("%s: 16 DONE flits over %0d cycles, expected 16 consecutive cycles",
+                     label, last_done - first_done + 1));
+    wait_quiet(label);
+  endtask
+
   task automatic test_workload();
     int     block_rate;
     int     address_rate;
     int     lines_rate;
+    int     port_rate;
+    int     stream_rate;
+    int     slice_rate;
     int     full_rate;
     int     latency;
     longint start;
@@ -2314,6 +2476,23 @@ module ahc_tb;
     traffic_off();
     wait_quiet("distinct-line workload");
 
+    $display("[%0d] each slice from port 0 alone, one address", cycle);
+    port_rate = 1000;
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      port_stream(s, stream_rate);
+      if (stream_rate < port_rate)
+        port_rate = stream_rate;
+    end
+
+    $display("[%0d] each slice: 16 resends to one line", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      resent_chain(s);
+    end
+    required.push_back("hit performed at once with the queue full");
+    required.push_back("certain hit judged for RETRY");
+
     // Hits over both halves of 40 resident lines, which move halves between both macros
     $display("[%0d] each slice from both ports, every half of 40 resident lines", cycle);
     warm_up(11, 40);
@@ -2341,11 +2520,193 @@ module ahc_tb;
     $display("[%0d] hit latency", cycle);
     measure_hit_latency(9, 0, latency);
 
-    $display("[%0d] block %0d, one address %0d, distinct lines %0d per kcycle", cycle,
-             block_rate, address_rate, lines_rate);
+    $display("[%0d] block %0d, one address %0d, distinct lines %0d, port 0 alone %0d per kcycle", cycle,
+             block_rate, address_rate, lines_rate, port_rate);
+    slice_rate = address_rate < lines_rate ? address_rate : lines_rate;
+    if (port_rate < slice_rate)
+      slice_rate = port_rate;
     $display("FIGURE block_atomics_per_kcycle %0d", block_rate);
-    $display("FIGURE slice_atomics_per_kcycle %0d", address_rate < lines_rate ? address_rate : lines_rate);
+    $display("FIGURE slice_atomics_per_kcycle %0d", slice_rate);
     $display("FIGURE hit_latency_cycles %0d", latency);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Burst of misses under an offered stream
+
+  localparam int OFFERED_PER_MILLE = 300;
+  localparam int BURST_AFTER       = 3000;
+  localparam int BURST_SETTLE      = 1000;
+  localparam int BURST_WINDOW      = 4000;
+  // The bound counts the requests actually drawn in the window, so their own
+  // spread (binomial, 41 of 2,400 or 1.7%) does not enter it. What remains is
+  // the change of the slice's backlog between the window's edges. Before the
+  // burst, the draws and the DONE flits of one 1,000-cycle period differed by
+  // at most 11 on seeds 1 to 6, and the margin of 2% (48) covers that 4 times.
+  localparam int BURST_MARGIN_PERCENT = 2;
+
+  // Report what slice s was offered and answered over one period
+  task automatic burst_progress(int s, longint from_cycle, int offered_before, int retries_before, int grants_before);
+    int waiting;
+    waiting = 0;
+    foreach (operations[index])
+      if (operations[index].state == STATE_RETRIED || operations[index].state == STATE_GRANTED)
+        waiting++;
+    $display("[%0d] slice %0d: %0d offered, %0d DONE, %0d RETRY and %0d GRANT in %0d cycles, %0d requests waiting for a GRANT, tags in use %0d and %0d, %0d and %0d requests not yet sent",
+             cycle, s, offered_count - offered_before, count_responses(from_cycle, cycle, s),
+             retry_count[s] - retries_before, grant_count[0][s] + grant_count[1][s] - grants_before,
+             cycle - from_cycle, waiting, outstanding[0], outstanding[1], pending[0].size(), pending[1].size());
+  endtask
+
+  // A new request to a resident line of a group whose chain waits for a
+  // fill, while queue entries are free. A group with a waiting chain does not
+  // refuse its new requests, and a hit on a resident line is never answered
+  // RETRY (Retry and grant).
+  task automatic request_beside_waiting_chain(int s, logic [43:0] resident);
+    logic [43:0] address;
+    logic [43:0] cold;
+    int          misses[$];
+    int          member;
+    int          later;
+    string       label;
+
+    label = $sformatf("slice %0d: new request beside a chain that waits for a fill", s);
+    $display("[%0d] %s", cycle, label);
+
+    // Fill the queue with held misses, then start a chain on a cold line of the group
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(17, s, group_of(resident) ^ 4'h8, m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(1, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+    cold = make_address(17, s, group_of(resident), 8, 0);
+    memory_held_lines[cold[43:6]] = 1;
+    member = submit(0, OP_ADD, 1, cold, random_nonzero());
+    wait_state(member, STATE_RETRIED, label);
+
+    // Return the misses, so that the chain's walk requests the cold line
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_done(misses[m], label);
+    end
+    wait_for_read(cold, label);
+    wait_cycles(20);
+
+    later = submit(0, OP_ADD, 1, resident, random_nonzero());
+    wait_cycles(40);
+    if (operations[later].retry_cycle != NEVER)
+      fail($sformatf("%s: hit on a resident line answered RETRY: %s", label, describe(later)));
+    else
+      $display("[%0d] %s: accepted", cycle, label);
+    memory_held_lines.delete(cold[43:6]);
+    wait_quiet(label);
+  endtask
+
+  // Each port sends, with probability 0.3 in every cycle, a random operation
+  // to a random word of 24 resident lines of slice s, the fabric taking its
+  // lowest free tag and resending at once after each GRANT. After 3,000
+  // cycles both ports send 5 ADD requests back to back to lines of slice s
+  // that are not resident. Once the fills have returned, the slice must
+  // perform the offered rate again (Latency and throughput).
+  task automatic test_miss_burst();
+    int          s;
+    int          line;
+    int          index;
+    longint      start;
+    longint      burst;
+    longint      period;
+    int          retries_before;
+    int          grants_before;
+    int          offered_before;
+    int          period_offered;
+    int          performed;
+    int          offered;
+    int          bound;
+
+    s = random_range(STREAM_TEST, 7);
+    memory_latency_min = 2;
+    memory_latency_max = 6;
+    memory_ready_percent = 100;
+    lowest_tag = '{1, 1};
+    delayed_credit = '{1, 1};
+
+    $display("[%0d] 24 lines of slice %0d made resident, line k in group k mod 16", cycle, s);
+    offered_lines.delete();
+    for (line = 0; line < 24; line++) begin
+      /*verilator unroll_disable*/
+      offered_lines.push_back(make_address(15, s, line % 16, line / 16, 0));
+      void'(submit(line % 2, OP_ADD, 1, offered_lines[line], 64'h0));
+    end
+    wait_quiet("resident lines");
+
+    $display("[%0d] both ports offer 0.3 requests per cycle to slice %0d", cycle, s);
+    offered_per_mille = OFFERED_PER_MILLE;
+    traffic_mode[0] = TRAFFIC_OFFERED;
+    traffic_mode[1] = TRAFFIC_OFFERED;
+    start = cycle;
+    for (int k = 0; k < BURST_AFTER / 1000; k++) begin
+      /*verilator unroll_disable*/
+      period = cycle;
+      period_offered = offered_count;
+      retries_before = retry_count[s];
+      grants_before = grant_count[0][s] + grant_count[1][s];
+      wait_cycles(1000);
+      burst_progress(s, period, period_offered, retries_before, grants_before);
+    end
+    $display("[%0d] slice %0d: %0d per kcycle before the burst", cycle, s,
+             count_responses(start + 1000, cycle, s) * 1000 / int'(cycle - start - 1000));
+
+    // Ten misses, five from each port back to back, ahead of the stream
+    burst = cycle;
+    for (int port = 0; port < 2; port++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 5; k++) begin
+        /*verilator unroll_disable*/
+        index = submit(port, OP_ADD, 1, make_address(16, s, random_range(STREAM_TEST, 15), 5 * port + k, 0),
+                       random_nonzero());
+        void'(pending[port].pop_back());
+        pending[port].insert(k, index);
+      end
+    end
+    $display("[%0d] burst of 10 misses to slice %0d", cycle, s);
+
+    for (int k = 0; k < (BURST_SETTLE + BURST_WINDOW) / 1000; k++) begin
+      /*verilator unroll_disable*/
+      period = cycle;
+      period_offered = offered_count;
+      retries_before = retry_count[s];
+      grants_before = grant_count[0][s] + grant_count[1][s];
+      if (k == BURST_SETTLE / 1000)
+        offered_before = offered_count;
+      wait_cycles(1000);
+      burst_progress(s, period, period_offered, retries_before, grants_before);
+    end
+    offered = offered_count - offered_before;
+    traffic_off();
+    wait_cycles(2);
+
+    // Hold the slice to the requests drawn in the window, less the margin
+    performed = count_responses(burst + BURST_SETTLE, burst + BURST_SETTLE + BURST_WINDOW, s);
+    bound = offered - offered * BURST_MARGIN_PERCENT / 100;
+    $display("[%0d] slice %0d: %0d operations in %0d cycles from %0d cycles after the burst (%0d per kcycle), %0d offered, bound %0d",
+             cycle, s, performed, BURST_WINDOW, BURST_SETTLE, performed * 1000 / BURST_WINDOW, offered, bound);
+    if (performed < bound)
+      fail($sformatf("slice %0d performed %0d operations in the %0d cycles from %0d cycles after a burst of misses, %0d were offered, bound %0d",
+                     s, performed, BURST_WINDOW, BURST_SETTLE, offered, bound));
+
+    // Requests never sent are dropped, and the rest are answered
+    pending[0].delete();
+    pending[1].delete();
+    wait_quiet("after the burst");
+
+    request_beside_waiting_chain(s, offered_lines[3]);
   endtask
 
   // ------------------------------------------------------------------
@@ -2391,7 +2752,7 @@ module ahc_tb;
     case (test_name)
       "congestion": response_depth = '{4, 6};
       "errors":     response_depth = '{8, 8};
-      "workload":   watchdog_cycles = 30000;
+      "workload":   watchdog_cycles = 45000;
       default: ;
     endcase
     $display("[0] test %s, seed %0d, core clock %0.3f ns, register clock %0.3f ns",
@@ -2424,10 +2785,13 @@ module ahc_tb;
       "misses":          test_misses();
       "congestion":      test_congestion();
       "groups":          test_groups();
-      "registers":       test_registers();
+      "register_resets": begin
+        test_registers();
+        test_register_resets();
+      end
       "errors":          test_errors();
       "core_resets":     test_core_resets();
-      "register_resets": test_register_resets();
+      "miss_burst":      test_miss_burst();
       "workload":        test_workload();
       "random":          test_random();
       default:           fail($sformatf("unknown test %s", test_name));

@@ -143,3 +143,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | release-5 | all levels | 67aaf27 | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
 | release-5 slice | slice | 67aaf27 | every slice stage of `make signoff`: final setup +9.8 ps, hold met, 0 route violations; tree 258.4 ps and 60.9 ps at SS | +9.8 final | 0.0 | met | 0 | 0 | 81,314 | 12,151 | slice_route.rst |
 | targets-9 | slice | 67aaf27 | utilization script on release-5's final slice: 56.3%, fails the 50% to 56% band | | | | | | 81,314 | 12,151 | slice_route.rst |
+| slice-rate | both levels | 0c52eea | bench with the one-port stream, 16 resends to one line and miss_burst on the present RTL: 7 of 12 runs fail at both levels (800 per kcycle from port 0 alone, 16 DONE flits over 19 cycles, 300 per kcycle after a burst against 611 drawn, RETRY with a free entry in 6 runs); a trial copy with 7 response credits and the new RETRY condition passes all but miss_burst | | | | | | | | slice_rate.rst |
