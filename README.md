@@ -32,7 +32,9 @@ signoff-9, with flat runs flat-4, flat-5 and flat-6 on its data. The ECO
 revision's figures come from top-eco-rev-11 (flow of commit 3e2ac3d), its
 sign-off run signoff-eco-4 and the flat runs eco-flat-3 on its data. The
 revisions share the slice, so its rows hold for both. Figures of the fixed
-slice RTL are marked as such.
+slice RTL are marked as such, and figures of the present RTL come from
+release-5's slice (commit 67aaf27) and from the bench of commit cacb018
+(slice-rate-2).
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
@@ -40,16 +42,16 @@ slice RTL are marked as such.
 | flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.8 ps (shift, SS); hold +29.3 ps at SS, +8.1 ps at FF | eco-flat-3 |
 | fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-4, eco-flat-3 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
-| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 | signoff-9 | same RTL | |
-| atomics per slice | at least 980 per 1,000 cycles | 1,000 | signoff-5 | same slice | |
+| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 on the older RTL; present RTL 2,000 | signoff-9, slice-rate-2 | same RTL | |
+| atomics per slice | at least 980 per 1,000 cycles | 1,000 on the older RTL; present RTL 1,000, port 0 alone into each slice included, and 611 after a burst of misses against 611 offered | signoff-5, slice-rate-2 | same slice | |
 | slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
-| slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; not measured on the fixed slice RTL | targets-6 | same slice | |
+| slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; present RTL 56.3%, missed | targets-6, targets-9 | same slice | |
 | top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-4 |
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
-| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); fixed slice RTL 236.9 / 189.5 / 165.0 ps | slice-11, release-3 | same slice | |
-| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); fixed slice RTL 43.7 / 36.2 / 32.5 ps | slice-11, release-3 | same slice | |
+| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); present RTL 258.4 / 210.8 / 186.4 ps | slice-11, release-5 | same slice | |
+| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); present RTL 60.9 / 52.9 / 49.4 ps | slice-11, release-5 | same slice | |
 | flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
 | flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
 | register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within +4.62 ps at SS, -3.70 ps at TT, -3.17 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-3 |
@@ -71,9 +73,10 @@ The present RTL has no signed-off layout. The slice RTL was fixed after the
 last layouts that passed sign-off (three defects, and the throughput mends
 below), so the slice and both revisions of the top must be laid out again
 and signed off in one `make signoff` run. release-5 began that run on
-commit 67aaf27 (below, "Release"). A development build of the present slice
-RTL reached global route with setup met at +16.2 ps and no hold violation
-(slice-dev-12). Release 1.0 has not been made.
+commit 67aaf27 (below, "Release"). Its slice passed every stage, with setup
+met at +9.8 ps at SS, hold met and no route violation, and misses the
+slice's clock tree share and utilization (below). Release 1.0 has not been
+made.
 
 The last layouts of the older RTL passed the sign-off command at every
 level: slice-11 in signoff-5, the base top-6 after its ECO rounds and swap
@@ -154,13 +157,18 @@ Open (runs/, signoff/pending):
   now span 681.0 to 718.7 ps at the tree stage, against 683.2 to 786.1 ps
   before far gates were fed from their taps (cts-feed-1). How the ECO
   revision's stages fare on a rebuilt top is in runs/top_route.rst.
-- The slice's tree share, 236.9 ps and 43.7 ps at SS on release-3's slice
-  against 230 and 40, in signoff/pending as `slice_clock_tree`.
-- The slice utilization of the fixed RTL has not been measured by the
-  script. Sign-off's cell area of release-3's slice (12,081 um2 in
-  signoff-10, against 11,782 um2 in signoff-5 at 54.9%) puts it near 56.3%,
-  an estimate just above the 56% bound, so the next final slice may fail
-  `target-utilization`.
+- The slice's tree share: 258.4 ps and 60.9 ps at SS on release-5's slice
+  of the present RTL (236.9 ps and 43.7 ps on release-3's slice of the
+  previous RTL) against 230 and 40. The latest sinks are write buffer
+  flops, and the cause of the 21.5 ps rise was not examined. signoff/pending
+  still quotes release-3's figures as `slice_clock_tree`, because the
+  release build can resume only while no stage's inputs change. With a
+  slice 14 ps later than slice-11's, the flat insertion limit of 595 ps,
+  met with 2.0 ps to spare on top-6, is at risk.
+- The slice utilization: release-5's final slice reads 56.3% against 53%
+  within 3 points (targets-9), 52.7% after placement in slice-dev-12. The
+  slice outline, 24,971 um2 against the 25,000 um2 limit, cannot grow. Not
+  yet in signoff/pending, for the reason above.
 - The trunk's share of the flat clock: with the input transition that the
   constraints give `core_clk` (98.6 ps at SS), the trunk reaches the slice
   clock pins at 336.5 to 347.2 ps against its 330 ps share, and 11 of its
@@ -243,7 +251,9 @@ machine that held it.
 
 release-5 began `make signoff` on a clean clone of commit 67aaf27, which has
 the throughput mends, the scan shift on the final databases and the route
-stages that stop on violations. `make signoff RESUME=1` may continue it on
+stages that stop on violations. Its slice passed every stage
+(runs/slice_route.rst), and its top had passed synthesis, floorplan and
+placement and was in its clock tree stage when this README was written. `make signoff RESUME=1` may continue it on
 a later commit that changes only records or files that only the checks read
 (the bench, the documents, the models and the project's own test scripts);
 every check then runs again. Release 1.0 waits for it: the slice, the base
