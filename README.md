@@ -291,7 +291,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make slice-early-views` | the slice's LEF and Liberty from its clock-tree database, for a top that starts before the slice is routed |
 | `make slice-clock-levels`, `make slice-layout-view` | the slice's clock tree by level, and the layout picture above |
 | `make router-block-case router-block-selftest` | a small global route over a block abstract, which must leave M7 open over the block; the self-test uses the abstract as written and must fail |
-| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance`, `top-eco-final-hold` and `top-eco-flat-setup` (a flat timing session on the flow's own extraction lists the top cells on flat setup paths below 15 ps, which move to SLVT; `flow/top/flat_setup_base.txt` is the list that top-6 took) after its two timing sessions |
+| `make slice-eco`, `make top-eco` | sign-off ECOs on the routed databases; the top's runs `top-eco-route`, `top-eco-channels`, `top-eco-clock-split`, `top-eco-hold`, `top-eco-balance`, `top-eco-final-hold` and `top-eco-flat-setup` (a flat timing session on the flow's own extraction lists the top cells on flat setup paths below 15 ps, which move to SLVT; `flow/top/flat_setup_base.txt` is the list that top-6 took with the flow of commit 2be8b40, and `flow/top_eco/flat_setup_eco.txt` the one that top-eco-rev-5 to -11 took with the flow of commit 3e2ac3d; the build reads neither) after its two timing sessions |
 | `make top-layout-view` | the top's picture above, from its final database |
 | `make top-eco-rev` | the ECO revision from the base's final database, in `build/top_eco`: stages `top-eco-rev-pins`, `-pins-route`, `-extract`, `-repair`, `-hold`, `-route`, `-flat-setup`, `-electrical`, `-ports`, `-last-electrical`, `-final-hold`, `-clock-neighbours`, `-pin-width` and `-final` |
 | `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells on sign-off's data, written as a swap list |
