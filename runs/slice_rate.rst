@@ -171,3 +171,20 @@ Open
 - The RETRY check sees little while any chain is 8 or longer, so it cannot
   tell from the pins whether a slice in a long-lived RETRY state follows the
   new rule.
+
+slice-rate-2: the bench on the present RTL
+------------------------------------------
+
+Continuous integration's trial ci-2 ran the bench of commit cacb018 (the
+retry rules as they now stand, and the bench brought to them) at both
+levels, 16 of 16 items passed at the cluster and 15 of 15 at the slice. From
+the cluster's logs::
+
+   [8512] slice 4: 2447 operations in 4000 cycles from 1000 cycles after the burst (611 per kcycle), 2445 offered, bound 2397
+   [8909] slice 0: 1000 per kcycle from port 0 alone, 0 cycles with no request credit
+   [18134] slice 0: 16 resends to one line: resent over 16 cycles, DONE flits over 16 cycles
+   figures: bench_block_atomics_per_kcycle=2000 bench_slice_atomics_per_kcycle=1000 bench_hit_latency_cycles=9
+
+Every slice gave 1,000 per kcycle from port 0 alone and its 16 resends in 16
+cycles. Before the burst, slice 4 performed 606 per kcycle. Only seed 1 of
+``test=miss_burst`` is listed.

@@ -60,8 +60,8 @@ release-5's slice (commit 67aaf27) and from the bench of commit cacb018
 | channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
-| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89% | signoff-4, signoff-9 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28 | mutants-4, signoff-9, mutants-7, mutants-8 | same RTL | |
+| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; present RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09% | signoff-4, signoff-9, mutants-9 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; present RTL slice 27 and 17, cluster 27 and 18 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-9 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
 | scan shift through every chain | every chain of the final databases | not run on a final database; the placed slice of the fixed RTL shifts its 8 chains | scan-7 | not run | |

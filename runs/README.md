@@ -144,3 +144,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | release-5 slice | slice | 67aaf27 | every slice stage of `make signoff`: final setup +9.8 ps, hold met, 0 route violations; tree 258.4 ps and 60.9 ps at SS | +9.8 final | 0.0 | met | 0 | 0 | 81,314 | 12,151 | slice_route.rst |
 | targets-9 | slice | 67aaf27 | utilization script on release-5's final slice: 56.3%, fails the 50% to 56% band | | | | | | 81,314 | 12,151 | slice_route.rst |
 | slice-rate | both levels | 0c52eea | bench with the one-port stream, 16 resends to one line and miss_burst on the present RTL: 7 of 12 runs fail at both levels (800 per kcycle from port 0 alone, 16 DONE flits over 19 cycles, 300 per kcycle after a burst against 611 drawn, RETRY with a free entry in 6 runs); a trial copy with 7 response credits and the new RETRY condition passes all but miss_burst | | | | | | | | slice_rate.rst |
+| slice-rate-2 | both levels | cacb018 | bench on the present retry rules: 16 of 16 (cluster) and 15 of 15 (slice); 1,000 per kcycle from port 0 alone into every slice, 16 resends in 16 cycles, 611 per kcycle after a burst against 2,445 offered in 4,000 cycles | | | | | | | | slice_rate.rst |
+| mutants-9 | both levels | cacb018 | mutants and coverage in ci-2: cluster 27 of 30 and 18 of 20, slice 27 of 30 and 17 of 20; new slice survivors 92 (walk's fill-pair claim) and 104 | | | | | | | | mutants.rst |
