@@ -117,7 +117,10 @@ Open (runs/, signoff/pending):
   finds no entry holds up the hits behind it while it waits, the write
   merge loop carries fewer dirty misses than clean ones, and the
   specification reads the requirement that a request is answered RETRY when
-  the ALU queue is full as applying only to requests that need an entry.
+  the ALU queue is full as applying only to requests that need an entry. No
+  run yet starves a walk of fill pairs with a stream of queued misses, the
+  case for the walk's claim on the next pair, and mutant 92 of mutants-9,
+  which takes that claim away, survives.
 - Three slice RTL defects against the interface, each found by a probe of
   the bench outside its listed runs, are fixed in the RTL. Only the slice
   has been rebuilt on them. Every figure above not marked as the fixed
