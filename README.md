@@ -256,8 +256,8 @@ release-5 began `make signoff` on a clean clone of commit 67aaf27, which has
 the throughput mends, the scan shift on the final databases and the route
 stages that stop on violations. Its slice passed every stage
 (runs/slice_route.rst), and its top had passed synthesis, floorplan,
-placement, clock tree and global route and was in detailed route when this
-README was written. `make signoff RESUME=1` may continue it on a later
+placement, clock tree, global route, detailed route and the route repair,
+and was in its ECO stages (`top-eco`) when this README was written. `make signoff RESUME=1` may continue it on a later
 commit that changes only records or files that only the checks read
 (the bench, the documents, the models and the project's own test scripts);
 every check then runs again. Release 1.0 waits for it: the slice, the base
