@@ -1208,7 +1208,9 @@ Miss engine
 ~~~~~~~~~~~
 
 A request whose line is not in the buffer takes a queue entry and waits. The
-miss engine chooses a victim round-robin among lines that are valid, not
+miss engine takes a line that is not valid, the lowest-numbered one, while
+there is one, and needs no write-back for it. Otherwise it chooses a victim
+round-robin among lines that are valid, not
 locked, not being filled or evicted, and used by no operation in its
 operand or result stage (E5, E6) and by no write buffer drain. A line
 counts as being filled until every queued operation that waited for its
