@@ -198,3 +198,27 @@ checked (``scan shift: no database build/top_eco/no_such.odb``, ``SCAN
 FAIL: 4 problems``). No top was built here, so the trace and shift of a top
 and of the ECO revision, and any final database, were not run.
 
+
+scan-8: release-5's final slice
+-------------------------------
+
+The shift ran on release-5's final slice database (commit 67aaf27's stages,
+in the release build's folder), as ``make signoff`` gives it to the check,
+but for the slice alone and into a folder of its own:
+``SCAN_FINAL=1 tests/scan/scan_shift.sh build/scan_early/shift
+build/slice/results/asap7/ahc_slice/base/6_final.odb``, from a checkout of
+commit 8ba3cdc, whose scan scripts are those of 67aaf27. From its log:
+
+::
+
+  Scan trace: 80220 of 80220 connected signal nets routed, 94378 fill and decap cells
+  Scan trace: 8 chains, 15375 scan flops, 15375 on chains, 0 block chains
+  Scan trace: 8 chains compared with build/slice/results/asap7/ahc_slice/base/scan_chains.txt
+  SCAN TRACE PASS: 8 chains
+  Scan shift: 8 chains, longest 1922 flops, 2178 shift cycles
+  SCAN SHIFT PASS: 8 chains
+  SCAN PASS: slice build/slice/results/asap7/ahc_slice/base/6_final.odb
+
+This is the first shift through every chain of a final slice database,
+after the clock tree, hold repair, the ECO rounds and the Vt swap. The base
+top and the ECO revision were not built yet, so their shift was not run.

@@ -32,18 +32,18 @@ ahc_cluster_eco,setup_slack_ns,0.044467
 ahc_cluster_eco,synth_cells,54931
 ahc_cluster_eco,timed_endpoints,105378
 ahc_cluster_eco,wire_length_um,2.24362e+06
-ahc_slice,bench_block_atomics_per_kcycle,1999
+ahc_slice,bench_block_atomics_per_kcycle,2000
 ahc_slice,bench_hit_latency_cycles,9
 ahc_slice,bench_slice_atomics_per_kcycle,1000
-ahc_slice,cell_area_um2,11781.8
+ahc_slice,cell_area_um2,12082
 ahc_slice,core_area_um2,24970.8
 ahc_slice,die_area_um2,24970.8
 ahc_slice,excepted_endpoints,0
 ahc_slice,exceptions,4
-ahc_slice,hold_slack_ns,0.008142
+ahc_slice,hold_slack_ns,0.007935
 ahc_slice,period_ns,1.25
-ahc_slice,power_mw,24.844
-ahc_slice,setup_slack_ns,0.010212
-ahc_slice,synth_cells,71875
-ahc_slice,timed_endpoints,63922
-ahc_slice,wire_length_um,713530
+ahc_slice,power_mw,25.7088
+ahc_slice,setup_slack_ns,0.009756
+ahc_slice,synth_cells,74142
+ahc_slice,timed_endpoints,64518
+ahc_slice,wire_length_um,728790

@@ -507,3 +507,36 @@ DRC and LVS                 pass (0 violations beyond the stock classes)
 The log's verdict lines are in ``signoff_5_excerpt.txt``. The slice's clock
 tree share (230 ps and 40 ps at SS) is a project target that sign-off does
 not judge, and stays open (244.5 ps and 52.9 ps).
+
+signoff-11: release-5's slice
+-----------------------------
+
+``make signoff-slice SIGNOFF_RUN_FLAGS=--record`` (``signoff run
+signoff/ahc_slice.toml -j 4 --record``) ran on release-5's slice, in a
+second clean clone of commit 8ba3cdc that shares the release build's
+folder; commit 8ba3cdc changes no stage input of 67aaf27. It took 106
+minutes beside the top's ECO stages, passed every check and renewed the
+slice's rows of ``runs/signoff.csv`` for the present RTL:
+
+::
+
+   SIGNOFF PASS ahc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  =========================  =========================
+Figure                      slice-11, signoff-5        release-5, signoff-11
+==========================  =========================  =========================
+Setup, func SS / TT / FF    +10.2 / +207.9 / +281.2 ps +9.8 / +188.5 / +280.0 ps
+Hold, func SS / TT / FF     +30.3 / +15.7 / +8.1 ps    +29.9 / +16.5 / +7.9 ps
+Clock slew at TT            26.6 ps                    36.4 ps (limit 60)
+Port skew at SS             19.7 ps                    21.5 ps
+IR drop, worst rail         0.620%                     0.596%
+Power at TT                 24.84 mW                   25.71 mW
+Cell area                   11,782 um2                 12,082 um2
+Cells in synthesis          71,875                     74,142
+DRC and LVS                 pass                       pass
+==========================  =========================  =========================
+
+The verdict lines are in ``signoff_11_excerpt.txt``. The slice's clock tree
+share (230 ps and 40 ps at SS) and its utilization (53% within 3 points)
+are project targets that sign-off does not judge, and both are missed
+(258.4 ps and 60.9 ps; 56.3%, targets-9).

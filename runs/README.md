@@ -146,3 +146,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | slice-rate | both levels | 0c52eea | bench with the one-port stream, 16 resends to one line and miss_burst on the present RTL: 7 of 12 runs fail at both levels (800 per kcycle from port 0 alone, 16 DONE flits over 19 cycles, 300 per kcycle after a burst against 611 drawn, RETRY with a free entry in 6 runs); a trial copy with 7 response credits and the new RETRY condition passes all but miss_burst | | | | | | | | slice_rate.rst |
 | slice-rate-2 | both levels | cacb018 | bench on the present retry rules: 16 of 16 (cluster) and 15 of 15 (slice); 1,000 per kcycle from port 0 alone into every slice, 16 resends in 16 cycles, 611 per kcycle after a burst against 2,445 offered in 4,000 cycles | | | | | | | | slice_rate.rst |
 | mutants-9 | both levels | cacb018 | mutants and coverage in ci-2: cluster 27 of 30 and 18 of 20, slice 27 of 30 and 17 of 20; new slice survivors 92 (walk's fill-pair claim) and 104 | | | | | | | | mutants.rst |
+| signoff-11 | slice | 67aaf27 (stages), 8ba3cdc (checkout) | plain whole sign-off run of release-5's slice with `--record`: SIGNOFF PASS, 28 checks; slice rows of signoff.csv renewed | +9.8 (SS) | | +7.9 (FF) | | pass | 74,142 synth | 12,082 | signoff.rst, signoff_11_excerpt.txt |
+| scan-8 | slice | 67aaf27 (stages), 8ba3cdc (checkout) | shift through all 8 chains (15,375 flops) of release-5's final slice database, routed and filled, against its stitcher record: pass | | | | | | | | scan_xprop.rst |
