@@ -994,6 +994,11 @@ module ahc_tb;
       wait_quiet("lines read again after their write-back");
     end
 
+    for (int s = 0; s < 8; s += 5) begin
+      /*verilator unroll_disable*/
+      walk_beside_miss_stream(s);
+    end
+
     cover_point_if(writeback_count > 0, "dirty victim written back");
     cover_point_if(out_of_order_count > 0, "fill returned out of order");
     cover_point_if(ready_stall_count > 0, "memory request stalled by mem_req_ready");
@@ -1002,6 +1007,61 @@ module ahc_tb;
                  "CAS that swaps on a line that misses",
                  "two requests to one word wait for its fill behind an older miss",
                  "request to a filling line behind a waiting request to its word"};
+  endtask
+
+  // A chain waits for its walk's fill while port 1 streams misses to the
+  // slice, one every 6 cycles. The walk takes the next fill pair that frees,
+  // ahead of queued misses, and the queued misses start no fill while it
+  // waits (Retry-chain manager in the design specification), so the GRANT
+  // must not wait for the stream to end.
+  localparam int WALK_GRANT_BOUND = 200;
+
+  task automatic walk_beside_miss_stream(int s);
+    logic [43:0] address;
+    int          misses[$];
+    int          stream[$];
+    int          member;
+    longint      released;
+    longint      grant;
+    string       label;
+
+    label = $sformatf("slice %0d: walk beside a stream of misses", s);
+    $display("[%0d] %s", cycle, label);
+    memory_latency_min = 4;
+    memory_latency_max = 8;
+
+    // Fill the queue with held misses, then refuse a miss of group 2
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(18, s, 1, m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(1, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+    member = submit(0, OP_ADD, 1, make_address(18, s, 2, 0, 0), random_nonzero());
+    wait_state(member, STATE_RETRIED, label);
+    wait_cycles(20);
+
+    // Return the fills and stream misses to other groups for 384 cycles
+    released = cycle;
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    for (int k = 0; k < 64; k++) begin
+      /*verilator unroll_disable*/
+      stream.push_back(submit(1, OP_ADD, 1, make_address(18, s, 3 + k % 12, 1 + k / 12, 0), random_nonzero()));
+      wait_cycles(6);
+    end
+    wait_done(member, label);
+    grant = grant_cycle[0][s][2];
+    $display("[%0d] %s: GRANT %0d cycles after the fills returned", cycle, label, grant - released);
+    if (operations[member].chain == 0 || grant < released || grant - released > WALK_GRANT_BOUND)
+      fail($sformatf("%s: GRANT in cycle %0d, %0d cycles after the queue's fills returned, bound %0d: %s",
+                     label, grant, grant - released, WALK_GRANT_BOUND, describe(member)));
+    wait_quiet(label);
   endtask
 
   function automatic void cover_point_if(bit condition, string name);
@@ -2123,6 +2183,7 @@ module ahc_tb;
     stale[1] = submit(0, OP_ADD, 1, make_address(7, 0, 14, 0, 0), random_nonzero());
     wait_state(stale[0], STATE_RETRIED, "request to a full slice");
     wait_state(stale[1], STATE_RETRIED, "request to a full slice");
+    wait_cycles(20);
     core_reset(CORE_RESET_CYCLES);
     wait_full_credits();
 
@@ -2352,6 +2413,8 @@ module ahc_tb;
     int          misses[$];
     int          members[$];
     int          hit;
+    longint      released;
+    longint      walk_read;
     longint      first_done;
     longint      last_done;
     longint      first_resend;
@@ -2392,11 +2455,28 @@ module ahc_tb;
     foreach (members[k])
       if (operations[members[k]].state != STATE_RETRIED)
         fail($sformatf("%s: request to a full slice not answered RETRY: %s", label, describe(members[k])));
+    released = cycle;
     foreach (misses[m])
       memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
     foreach (members[k]) begin
       /*verilator unroll_disable*/
       wait_done(members[k], label, 3000);
+    end
+
+    // The walk waits for a fill pair, and takes the first that frees ahead of
+    // the queued misses (Retry-chain manager in the design specification)
+    walk_read = NEVER;
+    if (read_cycles.exists(line[43:6]))
+      foreach (read_cycles[line[43:6]][read])
+        if (read_cycles[line[43:6]][read] > released && read_cycles[line[43:6]][read] < walk_read)
+          walk_read = read_cycles[line[43:6]][read];
+    foreach (misses[m]) begin
+      address = operations[misses[m]].flit.address;
+      if (read_cycles.exists(address[43:6]))
+        foreach (read_cycles[address[43:6]][read])
+          if (read_cycles[address[43:6]][read] > released && read_cycles[address[43:6]][read] < walk_read)
+            fail($sformatf("%s: queued miss read in cycle %0d, ahead of the walk's fill in cycle %0d: %s",
+                           label, read_cycles[address[43:6]][read], walk_read, describe(misses[m])));
     end
 
     first_done = NEVER;
