@@ -318,7 +318,7 @@ module ahc_fabric_requester
         clear_state();
       end
       reset_cycles++;
-      // Outputs hold their reset values from the fifth rising edge after the pin fell
+      // Outputs hold their reset values from the fourth rising edge after the pin fell
       if (reset_cycles > RESET_EFFECT_EDGES && requester_active[PORT]) begin
         if (req_credit)
           fail($sformatf("port %0d: request credit while the core is in reset", PORT));

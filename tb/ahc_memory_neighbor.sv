@@ -195,7 +195,7 @@ module ahc_memory_neighbor
         touched_words.delete();
       end
       reset_cycles++;
-      // Outputs hold their reset values from the fifth rising edge after the pin fell
+      // Outputs hold their reset values from the fourth rising edge after the pin fell
       if (reset_cycles > RESET_EFFECT_EDGES && memory_active) begin
         if (mem_req_valid)
           fail("memory request while the core is in reset");

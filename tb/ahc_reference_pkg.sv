@@ -34,7 +34,7 @@ package ahc_reference_pkg;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // Reset timing in rising edges of the reset's own clock
-  localparam int RESET_EFFECT_EDGES  = 5;
+  localparam int RESET_EFFECT_EDGES  = 4;
   localparam int RESET_END_EDGES     = 3;
   localparam int FIRST_CREDIT_CYCLES = 8;
 

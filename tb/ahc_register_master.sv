@@ -156,7 +156,7 @@ module ahc_register_master
       cycles_since_reset = 0;
       if (verbose)
         $display("[%0.3f ns] register-port reset cycle %0d: csr_ack %0d csr_req %0d", $realtime, reset_cycles, csr_ack, csr_req);
-      // Low from the fifth rising edge after the pin fell
+      // Low from the fourth rising edge after the pin fell
       if (reset_cycles > RESET_EFFECT_EDGES && csr_ack && active)
         fail($sformatf("csr_ack high after rising edge %0d of a register-port reset, low from edge %0d",
                        reset_cycles - 1, RESET_EFFECT_EDGES));
