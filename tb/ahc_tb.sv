@@ -1109,6 +1109,13 @@ module ahc_tb;
         same_word_behind_stalled_port(s, pass);
       end
     end
+    for (int s = 0; s < 8; s += 5) begin
+      /*verilator unroll_disable*/
+      for (int pass = 0; pass < WALK_RESUME_PASSES; pass++) begin
+        /*verilator unroll_disable*/
+        walk_behind_stalled_port(s, pass);
+      end
+    end
     required = '{"RETRY on a congested response port", "GRANT on a congested response port",
                  "GRANT ahead of a younger waiting group",
                  "two requests to one word on a filled line wait for response credits"};
@@ -1188,6 +1195,98 @@ module ahc_tb;
         && operations[first].response_cycle > resume && read_cycles.exists(line[43:6])
         && read_cycles.exists(other[43:6]) && read_cycles[other[43:6]][$] < resume)
       cover_point("two requests to one word on a filled line wait for response credits");
+  endtask
+
+  // The walk of a chain waits for a fill pair while both pairs are held, one
+  // for a miss from each port, and six queued misses wait behind them. Port 0
+  // then gets no response credits, and the fills return, port 1's first, so
+  // that the operation of port 0's fill waits for a response slot while port
+  // 1's pair frees. The next fill pair that frees belongs to the walk, ahead
+  // of the queued misses (Retry-chain manager in the design specification,
+  // Retry and grant in the interface), so the chain's line must be the
+  // slice's first line read after the fills return. Port 0 resumes in four
+  // successive cycles, one in each pass, because the walk and a queued miss
+  // meet the freed pair at a different phase in each.
+  localparam int WALK_RESUME_PASSES = 4;
+
+  task automatic walk_behind_stalled_port(int s, int pass);
+    logic [43:0] held[2];
+    logic [43:0] line;
+    int          misses[$];
+    int          member;
+    int          ready_percent;
+    longint      returned;
+    longint      walk_read;
+    string       label;
+
+    label = $sformatf("slice %0d: walk behind a stalled response port, pass %0d", s, pass);
+    $display("[%0d] %s", cycle, label);
+    memory_latency_min = 8;
+    memory_latency_max = 8;
+    ready_percent = memory_ready_percent;
+    memory_ready_percent = 100;
+
+    // Take both fill pairs, one from each port, then fill the queue with misses
+    held[0] = make_address(19, s, 1, 8 * pass, 0);
+    held[1] = make_address(19, s, 1, 8 * pass + 1, 0);
+    memory_held_lines[held[0][43:6]] = 1;
+    memory_held_lines[held[1][43:6]] = 1;
+    misses.push_back(submit(1, OP_ADD, 1, held[0], random_nonzero()));
+    wait_for_read(held[0], label);
+    misses.push_back(submit(0, OP_ADD, 1, held[1], random_nonzero()));
+    wait_for_read(held[1], label);
+    for (int m = 2; m < 8; m++)
+      misses.push_back(submit(1, OP_ADD, 1, make_address(19, s, 1, 8 * pass + m, 0), random_nonzero()));
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, label);
+    end
+    wait_cycles(20);
+
+    // Refuse a request of group 2, whose walk then waits for a fill pair
+    line = make_address(19, s, 2, pass, 0);
+    member = submit(1, OP_ADD, 1, line, random_nonzero());
+    wait_state(member, STATE_RETRIED, label);
+    wait_cycles(20);
+
+    // Stop port 0's response credits and use up the cluster's buffering with
+    // requests that are answered ERROR and change no data
+    drain_interval[0] = 1000000;
+    for (int k = 0; k < response_depth[0] + 14; k++)
+      void'(submit(0, 10 + k % 6, 1, make_address(19, s, 15, pass, 8 * (k % 8)), 64'h0));
+    for (int wait_count = 0; wait_count < 2000 && pending[0].size() > 0; wait_count++) begin
+      /*verilator unroll_disable*/
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+
+    // Return port 1's fill, then port 0's, and resume port 0
+    returned = cycle;
+    memory_held_lines.delete(held[0][43:6]);
+    wait_cycles(2);
+    memory_held_lines.delete(held[1][43:6]);
+    wait_cycles(60 + pass);
+    drain_interval[0] = 0;
+    wait_done(member, label);
+    wait_quiet(label);
+    memory_ready_percent = ready_percent;
+
+    // Judge the order of the slice's reads after the return
+    walk_read = NEVER;
+    if (read_cycles.exists(line[43:6]))
+      foreach (read_cycles[line[43:6]][read])
+        if (read_cycles[line[43:6]][read] > returned && read_cycles[line[43:6]][read] < walk_read)
+          walk_read = read_cycles[line[43:6]][read];
+    if (walk_read == NEVER)
+      fail($sformatf("%s: the chain's line %h was not read after the fills returned in cycle %0d",
+                     label, line, returned));
+    foreach (read_cycles[other])
+      if (other != line[43:6] && slice_of({other, 6'b0}) == 3'(s))
+        foreach (read_cycles[other][read])
+          if (read_cycles[other][read] > returned && read_cycles[other][read] < walk_read)
+            fail($sformatf("%s: line %h read from memory in cycle %0d, ahead of the chain's line in cycle %0d",
+                           label, {other, 6'b0}, read_cycles[other][read], walk_read));
+    $display("[%0d] %s: chain's line read %0d cycles after the fills returned", cycle, label, walk_read - returned);
   endtask
 
   // ------------------------------------------------------------------
