@@ -188,3 +188,205 @@ the cluster's logs::
 Every slice gave 1,000 per kcycle from port 0 alone and its 16 resends in 16
 cycles. Before the burst, slice 4 performed 606 per kcycle. Only seed 1 of
 ``test=miss_burst`` is listed.
+
+slice-rate-3: the walk's claim on a fill pair, and resets from the fourth edge
+------------------------------------------------------------------------------
+
+The bench of slice-rate-2 gained three tests in ffcd864 and fb0b76e for
+slice mutant 92 of mutants-9. The mutant holds ``walk_miss_wait`` in reset,
+so the walk never claims the next fill pair, and a queued miss or a new miss
+at the ingress head may take a pair that frees while the walk waits. "Retry-chain manager" in the design
+specification gives the rule: a walk that needs a fill pair takes the next
+one that frees, ahead of queued misses. None of the three caught the
+mutant:
+
+- The first miss after a core reset that ended a waiting walk must be
+  answered within 400 cycles (core_resets). It was aimed at a lost reset,
+  and the mutant clears the flag rather than keeping it set.
+- In the 16 resends to one line (workload), no queued miss may be read from
+  memory before the chain's line once the held fills return.
+- A chain of one refused miss, whose walk waits while 8 held misses fill the
+  queue, must be granted within 200 cycles of the fills' return while port 1
+  sends a miss to the slice every 6 cycles (misses, slices 0 and 5). The
+  GRANT came 55 to 60 cycles after the return with and without the mutant.
+
+In both scenarios of fb0b76e, the walk's lookup reached the freed pair
+first without the claim.
+
+How mutant 92 was caught
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The original and the mutated RTL were simulated side by side in a private
+build outside the repository, with the mutation switched by a plusarg and
+probes on the walk's wait, ``walk_blocked``, ``pair_free`` and every fill
+pair allocation. A probe flagged each allocation by another miss while the
+original's flag would have been set:
+
+- The 12 runs of fb0b76e, with the mutant in all 8 slices as signoff
+  applies it, all passed, although seven such allocations occurred, on
+  slices 1, 3, 5 and 7.
+- 780 directed scenarios on slice 0 (about 275,000 cycles) varied the
+  queue's contents (6 queued misses behind the two held fills, or none with
+  6 operations on the filling lines), the gap between the two fill returns
+  (0 to 15 cycles), the memory latency (8 and 9 cycles) and the misses sent
+  after the return (none, one sent 0 to 39 cycles after it, or 16 every 6
+  cycles). None of them gave another miss a pair ahead of the walk, and the
+  chain's line was always the first read.
+
+The probes showed why. While the walk waits, it takes the lookup in every
+other cycle and its decision in the cycles between, so a pair that frees is
+met by the walk within one cycle. A queued miss's lookup is armed only in
+the cycle after a pair frees. A new miss at the head takes a pair only when
+no queued miss waits and it is decided in the very cycle in which the pair
+frees or the miss engine turns idle. Of the seven allocations in the runs,
+three were by queued misses (congestion and errors) and four by new misses
+(groups and misses). The one traced, in congestion on slice 3, came from a
+queued operation that held the decision stage while it waited for a
+response slot, so that the walk and a queued miss took turns at the lookup
+until the slot came.
+
+The congestion run now builds that case on slices 0 and 5
+(``walk_behind_stalled_port``). Both fill pairs are held, one for a miss from
+each port, and six queued misses wait behind them. A refused miss of group
+2 forms a chain whose walk waits for a pair. Port 0 then gets no response
+credits, the fills return 2 cycles apart with port 1's first, and port 0
+resumes 60 to 63 cycles later, one cycle later in each of the four passes.
+The chain's line must be the slice's first line read after the return
+("Retry-chain manager", and "Retry and grant" in the interface: while the
+walk waits for a fill request, queued misses start no fill).
+
+=================================  ==================================  ===================================
+Input                              Slice 0                             Slice 5
+=================================  ==================================  ===================================
+RTL (so_cluster, so_slice)         all 4 pass, chain's line read 82    all 4 pass, 81 to 84 cycles
+                                   to 85 cycles after the return
+mutant 92 in slice 0 alone,        passes 0, 1 and 3 fail              all 4 pass
+private build of 70c6e52
+mutant 92 of signoff's draw, in    passes 0, 1 and 3 fail              passes 1 and 3 fail
+all slices (so_fn_slice)
+=================================  ==================================  ===================================
+
+A sweep of the same case over 6 return gaps, 4 resume cycles and both
+return orders failed 13 of 48 scenarios with the mutant and none without
+it. With port 1's fill first, every other resume cycle failed. With port
+0's fill first, only one scenario failed. The first failure of the private
+build::
+
+   MISMATCH cycle 15791: slice 0: walk behind a stalled response port, pass 0: line 00026008480 read from memory in cycle 15660, ahead of the chain's line in cycle 15667
+
+Mutant 104
+~~~~~~~~~~
+
+Slice mutant 104 inverts the landing condition of a fill pair, but only
+where it sets ``entry_half`` of the two fill entries. Those entries are then
+set to their own half in every cycle in which no fill lands, instead of in
+the cycle in which one does, and they hold that value when one lands. The
+value read at a drain is the same from the second cycle after a reset on,
+and no fill can land earlier, so the mutant changes no output and no test
+can catch it. Signoff's check left it undecided rather than proving it.
+
+Reset checks from the fourth edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+"Resets" in the interface gives every output its reset value at the fourth
+rising edge of its clock after the reset pin falls. The bench judged the
+request credits, responses, ``mem_req_valid``, ``mem_rsp_ready`` and
+``csr_ack`` from the fifth edge, and now judges them from the fourth
+(562fd5e). Each was run on private copies of the RTL:
+
+=======================================================  ===============================================
+Bad input                                                Result with the bench of 70c6e52
+=======================================================  ===============================================
+one more stage in both reset paths, so that each         core_resets fails (15 mismatches), random seeds
+takes effect one edge late                               1, 2 and 4 fail (3 to 5), register_resets fails
+                                                         (3, all at the core reset that it applies)
+``csr_ack`` through one more register that no reset      register_resets fails (2 mismatches)
+clears
+=======================================================  ===============================================
+
+::
+
+   MISMATCH cycle 693: memory request while the core is in reset
+   MISMATCH cycle 693: port 1: response while the core is in reset
+   MISMATCH cycle 13732: csr_ack high after rising edge 4 of a register-port reset, low from edge 4
+
+A late register-port reset cannot be seen at ``csr_ack``. The register port
+lowers ``csr_ack`` one edge after ``csr_req`` falls, and ``csr_req`` must be
+low while ``reg_rst_n`` is low, so ``csr_ack`` is already low by the fourth
+edge unless an access completes in that very edge. None of the
+register-port resets of the run meets that edge. The bench before 562fd5e
+was not run on these copies.
+
+The 24-member group and the hit check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two choices of the bench of slice-rate-2 rest on what the documents leave
+open, and stand unchanged.
+
+The 24-member group of the groups run is formed from requests to the lines
+of 4 queued misses, whose fills are held until all 24 are refused, and port
+1 streams hits to 4 other lines from the GRANT on. When the stream started
+at the beginning of the case, before the chain's fills had returned, the
+three queued misses still without a fill got no memory read for about 3,800
+cycles on seeds 2, 3 and 5, as long as port 1 streamed, and the chain was
+never granted. "Line buffer and half placement" in the design specification
+lets a stream of hits to one macro hold off a write-back and the miss behind
+it. Whether that held the fills was not decided, because "Miss engine" does
+not say whether a line that is not valid is taken before a valid victim, and
+so whether these fills needed a write-back at all.
+
+The check that no certain hit is answered RETRY treats a line as resident
+once its last read returned at least 32 cycles before the request was sent
+(``HIT_SETTLE``). The documents give no figure for the path from a fill's
+return to a hit on the line, so the margin is the bench's choice, and hits
+closer to a fill are not judged.
+
+Results
+~~~~~~~
+
+The bench of 70c6e52 was run on the RTL of ee6ad03 with
+``signoff run ... --only lock,design,bench`` (folders so_cluster and
+so_slice) and with ``--only lock,design,bench,mutants,coverage`` (so_fn_cluster
+and so_fn_slice), each with ``-j 4`` beside other work. All 12 runs pass at
+both levels, 16 of 16 bench items at the cluster and 15 of 15 at the slice,
+with the figures of slice-rate-2: 2,000 operations per kcycle across the
+block, 1,000 per slice and a hit latency of 9 cycles. The walk cases add
+2,875 cycles to the congestion run, which now ends in cycle 24,444, and the
+12 runs simulate 188,576 cycles in all. ``rtl_simulation_s`` was 14.8 to
+19.4 s over the four folders.
+
+==================  ==================  ==================  =========================  =========================
+Level               Draw (30)           Control (20)        Lines                      Branches
+==================  ==================  ==================  =========================  =========================
+cluster, mutants-9  27                  18                  99.564 % (1,369/1,375)     99.088 % (543/548)
+cluster, 70c6e52    27                  18                  99.564 % (1,369/1,375)     99.088 % (543/548)
+slice, mutants-9    27                  17                  99.814 % (1,073/1,075)     99.286 % (417/420)
+slice, 70c6e52      27                  19                  99.814 % (1,073/1,075)     99.286 % (417/420)
+==================  ==================  ==================  =========================  =========================
+
+Slice mutant 92 is caught by the congestion run. Slice mutant 91 is caught
+too, by the hit check of random seed 2, as mutants-10 describes. The
+survivors are cluster 4, 9, 29, 90 and 95 and slice 8, 16, 27 and 104.
+coverage/uncovered.txt lists the same lines and branches as in
+slice-rate-2.
+
+Open
+~~~~
+
+- Slice mutant 104 survives and changes no output. The other survivors are
+  those of mutants-9.
+- The interface says that queued misses start no fill while the walk waits
+  for a fill request. It does not say whether a new miss at the ingress head
+  may take a pair that frees then. The RTL gives the pair to the walk. The
+  new check fails on any other line of the slice read first, which in its
+  case can only be a queued miss's.
+- The documents give no time within which the walk starts once its chain
+  exists. The walk cases return the fills at least 60 cycles after the
+  chain's RETRY reaches the pins, the misses case of fb0b76e 20 cycles
+  after, and the 16 resends once the last RETRY has arrived. Each takes the
+  walk to be waiting by then.
+- A register-port reset that takes effect one edge late is not seen at the
+  pins, as above. Only the ``csr_ack`` copy shows that the check works.
+- The four-state reset simulation (tests/xprop) still arms its checks from
+  the fifth edge. It was not changed or run.
+- Gate-level runs were not run.

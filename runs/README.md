@@ -146,3 +146,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | slice-rate | both levels | 0c52eea | bench with the one-port stream, 16 resends to one line and miss_burst on the present RTL: 7 of 12 runs fail at both levels (800 per kcycle from port 0 alone, 16 DONE flits over 19 cycles, 300 per kcycle after a burst against 611 drawn, RETRY with a free entry in 6 runs); a trial copy with 7 response credits and the new RETRY condition passes all but miss_burst | | | | | | | | slice_rate.rst |
 | slice-rate-2 | both levels | cacb018 | bench on the present retry rules: 16 of 16 (cluster) and 15 of 15 (slice); 1,000 per kcycle from port 0 alone into every slice, 16 resends in 16 cycles, 611 per kcycle after a burst against 2,445 offered in 4,000 cycles | | | | | | | | slice_rate.rst |
 | mutants-9 | both levels | cacb018 | mutants and coverage in ci-2: cluster 27 of 30 and 18 of 20, slice 27 of 30 and 17 of 20; new slice survivors 92 (walk's fill-pair claim) and 104 | | | | | | | | mutants.rst |
+| slice-rate-3 | both levels | ee6ad03 (bench 70c6e52) | walk behind a stalled response port (congestion run, slices 0 and 5) and reset checks from the fourth edge: 12 of 12 runs pass at both levels (188,576 cycles); private copies fail as they should (slice mutant 92 in slice 0, 3 of 4 passes; core reset one edge late, core_resets 15 mismatches; csr_ack one edge late, register_resets 2); 780 variants of the earlier walk cases showed no difference with mutant 92 | | | | | | | | slice_rate.rst |
+| mutants-10 | both levels | ee6ad03 (bench 70c6e52) | `--only lock,design,bench,mutants,coverage` (so_fn_cluster, so_fn_slice): cluster 27 of 30 and 18 of 20, slice 27 of 30 and 19 of 20; slice 92 caught by the congestion run, 91 by the hit check of random seed 2; survivors cluster 4, 9, 29, 90, 95, slice 8, 16, 27, 104; lines 99.564 / 99.814 %, branches 99.088 / 99.286 % | | | | | | | | mutants.rst |
