@@ -148,3 +148,5 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | mutants-9 | both levels | cacb018 | mutants and coverage in ci-2: cluster 27 of 30 and 18 of 20, slice 27 of 30 and 17 of 20; new slice survivors 92 (walk's fill-pair claim) and 104 | | | | | | | | mutants.rst |
 | signoff-11 | slice | 67aaf27 (stages), 8ba3cdc (checkout) | plain whole sign-off run of release-5's slice with `--record`: SIGNOFF PASS, 28 checks; slice rows of signoff.csv renewed | +9.8 (SS) | | +7.9 (FF) | | pass | 74,142 synth | 12,082 | signoff.rst, signoff_11_excerpt.txt |
 | scan-8 | slice | 67aaf27 (stages), 8ba3cdc (checkout) | shift through all 8 chains (15,375 flops) of release-5's final slice database, routed and filled, against its stitcher record: pass | | | | | | | | scan_xprop.rst |
+| slice-rate-3 | both levels | ee6ad03 (bench 70c6e52) | walk behind a stalled response port (congestion run, slices 0 and 5) and reset checks from the fourth edge: 12 of 12 runs pass at both levels (188,576 cycles); private copies fail as they should (slice mutant 92 in slice 0, 3 of 4 passes; core reset one edge late, core_resets 15 mismatches; csr_ack one edge late, register_resets 2); 780 variants of the earlier walk cases showed no difference with mutant 92 | | | | | | | | slice_rate.rst |
+| mutants-10 | both levels | ee6ad03 (bench 70c6e52) | `--only lock,design,bench,mutants,coverage` (so_fn_cluster, so_fn_slice): cluster 27 of 30 and 18 of 20, slice 27 of 30 and 19 of 20; slice 92 caught by the congestion run, 91 by the hit check of random seed 2; survivors cluster 4, 9, 29, 90, 95, slice 8, 16, 27, 104; lines 99.564 / 99.814 %, branches 99.088 / 99.286 % | | | | | | | | mutants.rst |
