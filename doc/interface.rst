@@ -293,7 +293,7 @@ that the chain holds at that time, fills every line of them that is not in
 the line buffer, and locks each such line against eviction, as long as at most ``LINES`` - 16
 lines of the slice are locked at one time. Lines beyond that budget are
 neither filled in advance nor locked. While the walk waits for a fill
-request, queued misses start no fill. Once no fill is outstanding that the
+request, neither queued misses nor new requests start a fill. Once no fill is outstanding that the
 walk started, or that it found in progress on a line of the chain, free
 queue entries are reserved for the group by the rules below. A reserved
 entry serves only that grant. Requests that join the chain after the read

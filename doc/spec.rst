@@ -1286,4 +1286,6 @@ and for those that it found in progress on a line of the chain. It does not wait
 for other fills of the group, because new requests of the group are
 accepted while its chain waits and a stream of their misses could otherwise
 hold the grant back without end. For the same reason a walk that needs a
-fill pair takes the next one that frees, ahead of queued misses.
+fill pair takes the next one that frees: from the cycle after its lookup
+finds that it cannot start its fill until the walk moves to its next record,
+no queued miss and no new miss at the ingress head starts a fill.
