@@ -29,7 +29,7 @@ the core reset alone in mid-traffic, the register-port reset alone, and both
 together. Each reset is held for its minimum length and followed by 40 idle
 cycles, register accesses to ``ID`` and ``SCRATCH``, and 16 requests over
 both ports, including RETRY, GRANT, resends, line fills and two ERROR
-responses. From the fifth clock edge of the first reset on, the credits,
+responses. From the fourth clock edge of the first reset on, the credits,
 valids, ``mem_rsp_ready``, ``csr_ack`` and ``scan_out`` must be known in
 every cycle, and the response header and memory request fields whenever
 their valid is high. The reset epoch flop is set at time zero, because it is
@@ -222,3 +222,24 @@ commit 8ba3cdc, whose scan scripts are those of 67aaf27. From its log:
 This is the first shift through every chain of a final slice database,
 after the clock tree, hold repair, the ECO rounds and the Vt swap. The base
 top and the ECO revision were not built yet, so their shift was not run.
+
+xprop-2: checks from the fourth edge
+------------------------------------
+
+The four-state run judged the outputs from the fifth clock edge after a
+reset pin fell, one edge later than the interface gives. It now judges them
+from the fourth (``RESET_EFFECT_EDGES`` in ``tests/xprop/xprop_tb.sv``). On
+the RTL of commit be9aa3e, ``make xprop`` passes (1,573 cycles, 64 requests
+answered, no unknown control or data sample, both epoch values, 29 s). A
+private copy of the RTL whose two-flop reset synchronizer had a third stage,
+so that every reset takes effect one edge late, fails from the fourth edge
+on both epoch values:
+
+::
+
+   X FINDING: fab_req0_credit is unknown at cycle 4 (4 cycles into phase power-on)
+   XPROP FAIL: a control output was unknown after reset (epoch 0)
+   XPROP FAIL: 2 of 2 runs
+
+The same copy passes the run that arms from the fifth edge, as the check
+stood before.

@@ -6,7 +6,9 @@ module xprop_tb;
 
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
-  localparam int RESET_EFFECT_EDGES = 5;
+  // The outputs hold their reset values from the fourth rising edge of their
+  // clock after the reset pin falls (interface, "Resets")
+  localparam int RESET_EFFECT_EDGES = 4;
   localparam int IDLE_CYCLES = 40;
   localparam int REQUESTS_PER_PORT = 8;
   localparam int RESPONSE_CREDITS = 16;
