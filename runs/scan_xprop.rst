@@ -229,7 +229,7 @@ xprop-2: checks from the fourth edge
 The four-state run judged the outputs from the fifth clock edge after a
 reset pin fell, one edge later than the interface gives. It now judges them
 from the fourth (``RESET_EFFECT_EDGES`` in ``tests/xprop/xprop_tb.sv``). On
-the RTL of commit be9aa3e, ``make xprop`` passes (1,573 cycles, 64 requests
+the RTL of commit 452af15, ``make xprop`` passes (1,573 cycles, 64 requests
 answered, no unknown control or data sample, both epoch values, 29 s). A
 private copy of the RTL whose two-flop reset synchronizer had a third stage,
 so that every reset takes effect one edge late, fails from the fourth edge
