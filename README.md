@@ -33,12 +33,13 @@ revision's figures come from top-eco-rev-11 (flow of commit 3e2ac3d), its
 sign-off run signoff-eco-4 and the flat runs eco-flat-3 on its data. The
 revisions share the slice, so its rows hold for both. Figures of the fixed
 slice RTL are marked as such, and figures of the present RTL come from
-release-5's slice (commit 67aaf27) and from the bench of commit cacb018
-(slice-rate-2).
+release-5's slice (commit 67aaf27) and its plain sign-off run signoff-11,
+and from the bench of commits cacb018 and 70c6e52 (slice-rate-2,
+mutants-10).
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps; cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.8 ps (shift, SS); hold +8.2 ps at FF in both modes | signoff-eco-4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps (present RTL: +9.8 ps, +7.9 ps, signoff-11); cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.8 ps (shift, SS); hold +8.2 ps at FF in both modes | signoff-eco-4 |
 | flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.8 ps (shift, SS); hold +29.3 ps at SS, +8.1 ps at FF | eco-flat-3 |
 | fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-4, eco-flat-3 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
@@ -47,7 +48,7 @@ release-5's slice (commit 67aaf27) and from the bench of commit cacb018
 | slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
 | slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; present RTL 56.3%, missed | targets-6, targets-9 | same slice | |
 | top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-4 |
-| cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check | signoff-5 | same slice | |
+| cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check; present RTL 74,142 | signoff-5, signoff-11 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
 | clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); present RTL 258.4 / 210.8 / 186.4 ps | slice-11, release-5 | same slice | |
@@ -55,16 +56,16 @@ release-5's slice (commit 67aaf27) and from the bench of commit cacb018
 | flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
 | flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
 | register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within +4.62 ps at SS, -3.70 ps at TT, -3.17 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-3 |
-| clock slew at TT | at most 60 ps | slice 26.6 ps; cluster 59.5 ps | signoff-5, signoff-9 | 59.2 ps | signoff-eco-4 |
+| clock slew at TT | at most 60 ps | slice 26.6 ps (present RTL 36.4 ps); cluster 59.5 ps | signoff-5, signoff-11, signoff-9 | 59.2 ps | signoff-eco-4 |
 | transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-4 |
 | channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
-| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; present RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09% | signoff-4, signoff-9, mutants-9 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; present RTL slice 27 and 17, cluster 27 and 18 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-9 | same RTL | |
-| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
+| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; present RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09% | signoff-4, signoff-9, mutants-10 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; present RTL slice 27 and 19, cluster 27 and 18 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10 | same RTL | |
+| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off; present RTL 0.596% worst rail, signoff-11); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, signoff-11, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
-| scan shift through every chain | every chain of the final databases | not run on a final database; the placed slice of the fixed RTL shifts its 8 chains | scan-7 | not run | |
+| scan shift through every chain | every chain of the final databases | release-5's final slice of the present RTL: all 8 chains (15,375 flops) shift, routed and filled, against the stitcher's record; no final top shifted yet | scan-8 | not run | |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
 
 ## Status
@@ -74,9 +75,11 @@ last layouts that passed sign-off (three defects, and the throughput mends
 below), so the slice and both revisions of the top must be laid out again
 and signed off in one `make signoff` run. release-5 began that run on
 commit 67aaf27 (below, "Release"). Its slice passed every stage, with setup
-met at +9.8 ps at SS, hold met and no route violation, and misses the
-slice's clock tree share and utilization (below). Release 1.0 has not been
-made.
+met at +9.8 ps at SS, hold met and no route violation, and a plain whole
+sign-off run of it ended in SIGNOFF PASS (signoff-11), whose figures are
+now the slice's rows of runs/signoff.csv. Every scan chain of its final
+database shifts (scan-8). It misses the slice's clock tree share and
+utilization (below). Release 1.0 has not been made.
 
 The last layouts of the older RTL passed the sign-off command at every
 level: slice-11 in signoff-5, the base top-6 after its ECO rounds and swap
@@ -94,8 +97,9 @@ not routed and filled or that has no stitcher record to compare with. The
 utilization script holds the final slice to 53% within 3 points, and every
 project script that runs the detailed router stops when a violation is left
 (the ECO routes and the top's route repair). These checks were seen to fail
-on bad inputs (scan-7, targets-8, route-check-1), but none has run on a
-final database yet.
+on bad inputs (scan-7, targets-8, route-check-1). On final databases, the
+shift has run on release-5's slice only (scan-8) and the utilization script
+on the same slice (targets-9).
 
 Open (runs/, signoff/pending):
 
@@ -117,10 +121,18 @@ Open (runs/, signoff/pending):
   finds no entry holds up the hits behind it while it waits, the write
   merge loop carries fewer dirty misses than clean ones, and the
   specification reads the requirement that a request is answered RETRY when
-  the ALU queue is full as applying only to requests that need an entry. No
-  run yet starves a walk of fill pairs with a stream of queued misses, the
-  case for the walk's claim on the next pair, and mutant 92 of mutants-9,
-  which takes that claim away, survives.
+  the ALU queue is full as applying only to requests that need an entry. The
+  walk's claim on the next fill pair is tested by a walk behind a stalled
+  response port in the congestion run, which catches mutant 92, the claim
+  taken away (slice-rate-3, mutants-10). A walk waiting for a pair beside a
+  plain stream of misses reaches the freed pair first with or without the
+  claim, so those two runs do not test it. Slice mutant 91, which mutants-8
+  found to change only the drain order, is now caught by the bench's hit
+  check in random seed 2, and how it leads to that RETRY was not analysed.
+  Mutant 104 changes no output (slice-rate-3, reasoning, not a proof). No
+  document gives a bound within which a walk starts once its chain exists,
+  nor how soon after a fill a hit to its line is performed at once, so the
+  bench's hit check allows 32 cycles there.
 - Three slice RTL defects against the interface, each found by a probe of
   the bench outside its listed runs, are fixed in the RTL. Only the slice
   has been rebuilt on them. Every figure above not marked as the fixed
@@ -163,7 +175,10 @@ Open (runs/, signoff/pending):
 - The slice's tree share: 258.4 ps and 60.9 ps at SS on release-5's slice
   of the present RTL (236.9 ps and 43.7 ps on release-3's slice of the
   previous RTL) against 230 and 40. The latest sinks are write buffer
-  flops, and the cause of the 21.5 ps rise was not examined. signoff/pending
+  flops. The slice flow is the same in both builds (only the ECO route's
+  stop on violations changed), and the cell area is too (12,081 and 12,082
+  um2), so the 21.5 ps rise comes with the placement of the changed RTL; its
+  cause within the tree was not examined. signoff/pending
   still quotes release-3's figures as `slice_clock_tree`, because the
   release build can resume only while no stage's inputs change. With a
   slice 14 ps later than slice-11's, the flat insertion limit of 595 ps,
@@ -208,6 +223,13 @@ Open (runs/, signoff/pending):
 The pin and routing-layer target scripts now hold the specification's
 south-pin rule and the spine's M5 straps, and both pass on the base
 (targets-7).
+
+Two swap lists stay in the tree as the records of the layouts that took
+them, outside the build and continuous integration: flow/top/flat_setup_base.txt,
+the top cells that top-6's flat setup stage moved to SLVT (flow of commit
+2be8b40), and flow/top_eco/flat_setup_eco.txt, those of the ECO revision's
+flat setup stage, which top-eco-rev-11 took at commit 3e2ac3d. Both stages
+now list their cells from the database being built.
 
 ## Release
 
