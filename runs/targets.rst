@@ -738,3 +738,38 @@ slice-11's (signoff-5, 11,782 um2), which adds about 1.4 points to
 slice-11's 54.9%. By that estimate the next final slice reads about 56.3%
 and fails the band.
 
+
+flat-7: release-5's base before sign-off
+----------------------------------------
+
+The flat clock script (``scripts/targets/flat_clock.tcl``, the script of
+``target-flat-clock``) ran on release-5's base top as its ``top-eco`` stage
+left it, one corner a session, ahead of the base's sign-off run: the top's
+netlist and parasitics that the flat setup stage writes
+(``build/top/reports/eco/flat_setup/flat_setup.v`` and ``flat_setup.spef``,
+the flow's extraction of the routed database before the SLVT swap of
+top cells), and signoff-11's final slice netlist and parasitics of each
+corner. The make target reads sign-off's netlist and parasitics of the top
+instead, so these figures stand until the base's own sign-off run.
+
+==========  ==========================  ===========  ======================
+Corner      Insertion (limit 595 ps)    Skew (100)   Verdict
+==========  ==========================  ===========  ======================
+SS          598.2 ps                    99.6 ps      FAIL (insertion)
+TT          487.4 ps                    93.2 ps      PASS
+FF          431.1 ps                    91.4 ps      PASS
+==========  ==========================  ===========  ======================
+
+::
+
+  Sinks on core_clk: 141339, clock gates left out: 0, sinks of another clock left out: 86
+    top     18315 sinks from 498.6 to 578.6 ps
+    slice  123024 sinks from 524.6 to 598.2 ps
+  Earliest 498.6 ps at u_steering.steer_valid[6]$_SDFF_PN0_/CLK
+  Latest   598.2 ps at g_slice[1].u_slice/u_wbuf.g_entry[12].g_word[3].data_q[36]$_DFF_P_/CLK
+  FAIL flat_clock slow: insertion 598.2 ps against 595, skew 99.6 ps against 100
+
+The latest sink is the slice's own latest (258.4 ps inside the slice, its
+tree share being 230 ps) in slice 1, so the flat insertion at SS misses by
+3.2 ps, and skew keeps 0.4 ps. top-6 with slice-11 (244.5 ps inside the
+slice) read 593.0 ps (flat-6).

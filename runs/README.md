@@ -151,3 +151,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | slice-rate-3 | both levels | ee6ad03 (bench 70c6e52) | walk behind a stalled response port (congestion run, slices 0 and 5) and reset checks from the fourth edge: 12 of 12 runs pass at both levels (188,576 cycles); private copies fail as they should (slice mutant 92 in slice 0, 3 of 4 passes; core reset one edge late, core_resets 15 mismatches; csr_ack one edge late, register_resets 2); 780 variants of the earlier walk cases showed no difference with mutant 92 | | | | | | | | slice_rate.rst |
 | mutants-10 | both levels | ee6ad03 (bench 70c6e52) | `--only lock,design,bench,mutants,coverage` (so_fn_cluster, so_fn_slice): cluster 27 of 30 and 18 of 20, slice 27 of 30 and 19 of 20; slice 92 caught by the congestion run, 91 by the hit check of random seed 2; survivors cluster 4, 9, 29, 90, 95, slice 8, 16, 27, 104; lines 99.564 / 99.814 %, branches 99.088 / 99.286 % | | | | | | | | mutants.rst |
 | xprop-2 | cluster RTL | 452af15 | four-state run judging the outputs from the fourth edge after a reset pin falls: pass on the RTL; a private copy whose resets take effect one edge late fails on both epochs (it passes the old fifth-edge check) | | | | | | | | scan_xprop.rst |
+| flat-7 | both levels | 67aaf27 (stages), 8ba3cdc (checkout) | flat clock on release-5's base after `top-eco` (flow extraction of the top, signoff-11's slice): insertion 598.2 / 487.4 / 431.1 ps and skew 99.6 / 93.2 / 91.4 ps at SS / TT / FF; SS insertion misses 595 by 3.2 ps | | | | | | | | targets.rst |
