@@ -243,3 +243,27 @@ on both epoch values:
 
 The same copy passes the run that arms from the fifth edge, as the check
 stood before.
+
+scan-9: release-5's final base top
+----------------------------------
+
+The same script ran on release-5's final slice and its final base top
+(``build/top/results/asap7/ahc_cluster/base/6_final.odb``, after
+``top-final``), into a folder of its own
+(``SCAN_FINAL=1 tests/scan/scan_shift.sh build/scan_early/shift_top``,
+checkout 8ba3cdc). From its log:
+
+::
+
+  Scan trace: ahc_cluster from build/top/results/asap7/ahc_cluster/base/6_final.odb
+  Scan trace: 80696 of 80696 connected signal nets routed, 399362 fill and decap cells
+  Scan trace: 72 chains, 18401 scan flops, 18401 on chains, 64 block chains
+  Scan trace: 8 chains compared with build/top/results/asap7/ahc_cluster/base/scan_chains.txt
+  SCAN TRACE PASS: 72 chains
+  Scan shift: 72 chains, longest 2618 flops, 2874 shift cycles
+  SCAN SHIFT PASS: 72 chains
+  SCAN PASS: slice build/slice/results/asap7/ahc_slice/base/6_final.odb, top build/top/results/asap7/ahc_cluster/base/6_final.odb
+
+The 72 chains are the top's 8 and the 64 that run through the eight slices
+(8 each), all shifted through the routed top after its ECO stages. The ECO
+revision was still being built, so its shift was not run.

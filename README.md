@@ -65,7 +65,7 @@ mutants-10).
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; present RTL slice 27 and 19, cluster 27 and 18 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off; present RTL 0.596% worst rail, signoff-11); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, signoff-11, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
-| scan shift through every chain | every chain of the final databases | release-5's final slice of the present RTL: all 8 chains (15,375 flops) shift, routed and filled, against the stitcher's record; no final top shifted yet | scan-8 | not run | |
+| scan shift through every chain | every chain of the final databases | release-5's final slice of the present RTL: all 8 chains (15,375 flops) shift, routed and filled, against the stitcher's record; its final base top: all 72 chains (18,401 top flops and the 64 slice chains) shift | scan-8, scan-9 | not run | |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
 
 ## Status
@@ -98,8 +98,8 @@ utilization script holds the final slice to 53% within 3 points, and every
 project script that runs the detailed router stops when a violation is left
 (the ECO routes and the top's route repair). These checks were seen to fail
 on bad inputs (scan-7, targets-8, route-check-1). On final databases, the
-shift has run on release-5's slice only (scan-8) and the utilization script
-on the same slice (targets-9).
+shift has run on release-5's slice and base top (scan-8, scan-9, both
+pass) and the utilization script on the same slice (targets-9).
 
 Open (runs/, signoff/pending):
 

@@ -152,3 +152,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | mutants-10 | both levels | ee6ad03 (bench 70c6e52) | `--only lock,design,bench,mutants,coverage` (so_fn_cluster, so_fn_slice): cluster 27 of 30 and 18 of 20, slice 27 of 30 and 19 of 20; slice 92 caught by the congestion run, 91 by the hit check of random seed 2; survivors cluster 4, 9, 29, 90, 95, slice 8, 16, 27, 104; lines 99.564 / 99.814 %, branches 99.088 / 99.286 % | | | | | | | | mutants.rst |
 | xprop-2 | cluster RTL | 452af15 | four-state run judging the outputs from the fourth edge after a reset pin falls: pass on the RTL; a private copy whose resets take effect one edge late fails on both epochs (it passes the old fifth-edge check) | | | | | | | | scan_xprop.rst |
 | flat-7 | both levels | 67aaf27 (stages), 8ba3cdc (checkout) | flat clock on release-5's base after `top-eco` (flow extraction of the top, signoff-11's slice): insertion 598.2 / 487.4 / 431.1 ps and skew 99.6 / 93.2 / 91.4 ps at SS / TT / FF; SS insertion misses 595 by 3.2 ps | | | | | | | | targets.rst |
+| scan-9 | both levels | 67aaf27 (stages), 8ba3cdc (checkout) | shift through all 72 chains of release-5's final base top (18,401 top flops, 64 chains through the slices), routed and filled, against the stitcher's record: pass | | | | | | | | scan_xprop.rst |
