@@ -53,8 +53,8 @@ mutants-10).
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
 | clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); present RTL 258.4 / 210.8 / 186.4 ps | slice-11, release-5 | same slice | |
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); present RTL 60.9 / 52.9 / 49.4 ps | slice-11, release-5 | same slice | |
-| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF | flat-6 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
-| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF | flat-6 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
+| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF; present RTL (release-5, before the base's sign-off run) 598.2 ps at SS, missed, 487.4 ps at TT, 431.1 ps at FF | flat-6, flat-7 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
+| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF; present RTL 99.6 ps at SS, 93.2 ps at TT, 91.4 ps at FF | flat-6, flat-7 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
 | register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within +4.62 ps at SS, -3.70 ps at TT, -3.17 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-3 |
 | clock slew at TT | at most 60 ps | slice 26.6 ps (present RTL 36.4 ps); cluster 59.5 ps | signoff-5, signoff-11, signoff-9 | 59.2 ps | signoff-eco-4 |
 | transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-4 |
