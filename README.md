@@ -79,7 +79,9 @@ met at +9.8 ps at SS, hold met and no route violation, and a plain whole
 sign-off run of it ended in SIGNOFF PASS (signoff-11), whose figures are
 now the slice's rows of runs/signoff.csv. Every scan chain of its final
 database shifts (scan-8). It misses the slice's clock tree share and
-utilization (below). Release 1.0 has not been made.
+utilization (below). Its base top passed every stage, and its flat clock
+misses the insertion limit at SS by 3.2 ps (flat-7), so release 1.0 needs
+another build. Release 1.0 has not been made.
 
 The last layouts of the older RTL passed the sign-off command at every
 level: slice-11 in signoff-5, the base top-6 after its ECO rounds and swap
@@ -182,7 +184,9 @@ Open (runs/, signoff/pending):
   still quotes release-3's figures as `slice_clock_tree`, because the
   release build can resume only while no stage's inputs change. With a
   slice 14 ps later than slice-11's, the flat insertion limit of 595 ps,
-  met with 2.0 ps to spare on top-6, is at risk.
+  met with 2.0 ps to spare on top-6, is missed by 3.2 ps at SS on
+  release-5's base (598.2 ps, skew 99.6 ps, flat-7), whose latest sink is
+  the slice's latest register in slice 1.
 - The slice utilization: release-5's final slice reads 56.3% against 53%
   within 3 points (targets-9), 52.7% after placement in slice-dev-12. The
   slice outline, 24,971 um2 against the 25,000 um2 limit, cannot grow. Not
@@ -277,14 +281,24 @@ machine that held it.
 release-5 began `make signoff` on a clean clone of commit 67aaf27, which has
 the throughput mends, the scan shift on the final databases and the route
 stages that stop on violations. Its slice passed every stage
-(runs/slice_route.rst), and its top had passed synthesis, floorplan,
-placement, clock tree, global route, detailed route and the route repair,
-and was in its ECO stages (`top-eco`) when this README was written. `make signoff RESUME=1` may continue it on a later
-commit that changes only records or files that only the checks read
-(the bench, the documents, the models and the project's own test scripts);
-every check then runs again. Release 1.0 waits for it: the slice, the base
-top, the ECO revision, `make signoff-record` with its record committed, and
-the release runs after `make signoff RESUME=1`.
+(runs/slice_route.rst) and a plain whole sign-off run (signoff-11, SIGNOFF
+PASS, whose figures are now the slice's rows of runs/signoff.csv), and
+every chain of its final database shifts (scan-8). Its base top passed
+synthesis, floorplan, placement, clock tree, global and detailed route, the
+route repair, the ECO stages (`top-eco`) and `top-final`, and every chain
+of its final database shifts (scan-9). The flat clock script, run ahead of
+the base's sign-off run on the flow's extraction, reads 598.2 ps of
+insertion at SS against 595 ps, and 99.6 ps of skew against 100 ps
+(flat-7), so this build cannot pass `make signoff`. The ECO revision
+(`top-eco-rev`) was being built, resumed on commit 8ba3cdc, when this
+README was written. `make signoff RESUME=1` may continue it on a later
+commit that changes only records or files that only the checks read (the
+bench, the documents, the models and the project's own test scripts);
+every check then runs again.
+
+Release 1.0 therefore needs another build, with the flat insertion met at
+SS: the trunk at its 330 ps share, the slice tree at its 230 ps share, or
+both.
 
 ## Documents
 
