@@ -180,17 +180,16 @@ Open (runs/, signoff/pending):
   flops. The slice flow is the same in both builds (only the ECO route's
   stop on violations changed), and the cell area is too (12,081 and 12,082
   um2), so the 21.5 ps rise comes with the placement of the changed RTL; its
-  cause within the tree was not examined. signoff/pending
-  still quotes release-3's figures as `slice_clock_tree`, because the
-  release build can resume only while no stage's inputs change. With a
+  cause within the tree was not examined (`slice_clock_tree` in
+  signoff/pending). With a
   slice 14 ps later than slice-11's, the flat insertion limit of 595 ps,
   met with 2.0 ps to spare on top-6, is missed by 3.2 ps at SS on
   release-5's base (598.2 ps, skew 99.6 ps, flat-7), whose latest sink is
   the slice's latest register in slice 1.
 - The slice utilization: release-5's final slice reads 56.3% against 53%
   within 3 points (targets-9), 52.7% after placement in slice-dev-12. The
-  slice outline, 24,971 um2 against the 25,000 um2 limit, cannot grow. Not
-  yet in signoff/pending, for the reason above.
+  slice outline, 24,971 um2 against the 25,000 um2 limit, cannot grow
+  (`slice_utilization` in signoff/pending).
 - The trunk's share of the flat clock: with the input transition that the
   constraints give `core_clk` (98.6 ps at SS), the trunk reaches the slice
   clock pins at 336.5 to 347.2 ps against its 330 ps share, and 11 of its
