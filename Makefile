@@ -41,7 +41,8 @@ bench:
 # passed. It refuses on a checkout with changes, and on a summary begun on
 # another commit unless the commits since then change only the records
 # (runs/ and README.md) or files that only the checks read (the bench, the
-# documents, the models and the project's own test scripts). A change of
+# documents, the models, the project's own test scripts and the sign-off
+# configuration). A change of
 # those runs every check again, and a new runs/signoff.csv, which the
 # sign-off runs compare with, runs them again.
 #
@@ -56,8 +57,9 @@ SIGNOFF_CHECKS = signoff-slice signoff-cluster signoff-cluster-eco targets targe
   scan-shift-selftest xprop-selftest handoff
 RESUME ?= 0
 # Files that only the checks read: a resumed build keeps its stages and runs
-# every check again when they change
-RESUME_CHECK_INPUTS = doc/|model/|tb/|tests/|designs/|scripts/write_designs\.py$$
+# every check again when they change. No stage reads signoff/, the sign-off
+# command's configuration and pending rows.
+RESUME_CHECK_INPUTS = doc/|model/|tb/|tests/|designs/|scripts/write_designs\.py$$|signoff/
 space := $(subst ,, )
 RELEASE_SUMMARY = build/release/summary.txt
 
