@@ -35,16 +35,17 @@ bench:
 # summary lists all misses.
 #
 # The whole build takes longer than one working session (about 2 h for the
-# slice, 3.5 h for the top, 2.5 h for the ECO revision and 3 h for the three
+# slice, 5 h for the base top, 2.5 h for the ECO revision and 3 h for the three
 # sign-off runs), so `make signoff RESUME=1` continues a build that stopped:
 # it skips the stages and checks that build/release/summary.txt lists as
 # passed. It refuses on a checkout with changes, and on a summary begun on
 # another commit unless the commits since then change only the records
 # (runs/ and README.md) or files that only the checks read (the bench, the
 # documents, the models, the project's own test scripts and the sign-off
-# configuration). A change of
-# those runs every check again, and a new runs/signoff.csv, which the
-# sign-off runs compare with, runs them again.
+# configuration) or the top's own inputs. A change of the checks' inputs
+# runs every check again, a new runs/signoff.csv, which the sign-off runs
+# compare with, runs them again, and a change of the top's inputs runs every
+# top stage again and keeps the slice's.
 #
 # The release runs compare their figures with runs/signoff.csv and cannot
 # write it. After a build whose figures moved, `make signoff-record` runs
@@ -60,6 +61,13 @@ RESUME ?= 0
 # every check again when they change. No stage reads signoff/, the sign-off
 # command's configuration and pending rows.
 RESUME_CHECK_INPUTS = doc/|model/|tb/|tests/|designs/|scripts/write_designs\.py$$|signoff/
+# Files that only the top's stages read (both revisions), apart from the
+# slice view script that slice-views runs: a resumed build runs every top
+# stage and every check again from an empty top folder when they change, and
+# keeps the slice's stages. This holds while the top's make files set no
+# slice variable, which the resume checks.
+RESUME_TOP_INPUTS = flow/top/|flow/top_eco/|constraints/ahc_cluster|rtl/top/
+RESUME_TOP_EXCEPT = flow/top/slice_lef\.tcl
 space := $(subst ,, )
 RELEASE_SUMMARY = build/release/summary.txt
 
@@ -74,12 +82,20 @@ signoff:
 	  if [ "$$previous" != "$$commit" ]; then \
 	    changed=$$(git diff --name-only "$$previous" "$$commit") || exit 1; \
 	    others=$$(echo "$$changed" | grep -v -E '^(runs/|README\.md$$|$(RESUME_CHECK_INPUTS))'); \
+	    top_only=$$(echo "$$others" | grep -E '^($(RESUME_TOP_INPUTS))' | grep -v -x -E '$(RESUME_TOP_EXCEPT)'); \
+	    others=$$(echo "$$others" | grep -v -x -F -f <(echo "$$top_only")); \
 	    if [ -n "$$others" ]; then \
 	      echo "make signoff: $(RELEASE_SUMMARY) was last run on commit $$previous, and these files changed since:"; \
 	      echo "$$others"; echo "run without RESUME"; exit 1; fi; \
-	    echo "make signoff: resuming the build of commit $$previous on $$commit, which changes no stage's input:"; \
+	    if [ -n "$$top_only" ] && grep -q -E '^\s*(override\s+)?SLICE_[A-Z0-9_]*\s*[:?+!]?=' flow/top/top.mk flow/top_eco/top_eco.mk; then \
+	      echo "make signoff: the top's make files set a slice variable, so a change of the top's files may change the slice; run without RESUME"; exit 1; fi; \
+	    echo "make signoff: resuming the build of commit $$previous on $$commit, which changes these files:"; \
 	    echo "$$changed"; \
 	    echo "resumed on $$commit" >> $(RELEASE_SUMMARY); \
+	    if [ -n "$$top_only" ]; then \
+	      echo "make signoff: the top's inputs changed, so every top stage and every check runs again from an empty top folder"; \
+	      sed -i -E '/^pass (top-[a-z-]*|$(subst $(space),|,$(SIGNOFF_CHECKS)))$$/d' $(RELEASE_SUMMARY); \
+	      rm -rf build/top build/top_eco; fi; \
 	    if echo "$$changed" | grep -qx runs/signoff.csv; then sed -i '/^pass signoff-/d' $(RELEASE_SUMMARY); fi; \
 	    if echo "$$changed" | grep -q -E '^($(RESUME_CHECK_INPUTS))'; then \
 	      echo "make signoff: checks' inputs changed, so every check runs again"; \
