@@ -540,3 +540,42 @@ The verdict lines are in ``signoff_11_excerpt.txt``. The slice's clock tree
 share (230 ps and 40 ps at SS) and its utilization (53% within 3 points)
 are project targets that sign-off does not judge, and both are missed
 (258.4 ps and 60.9 ps; 56.3%, targets-9).
+
+resume-1: resuming a release build on the top's changes
+-------------------------------------------------------
+
+``make signoff RESUME=1`` now keeps the slice's stages when the commits
+since the summary's last commit change only the top's own inputs
+(``flow/top/`` but the slice view script ``flow/top/slice_lef.tcl``,
+``flow/top_eco/``, ``constraints/ahc_cluster*`` and ``rtl/top/``), and then
+runs every top stage and every check again from an empty top folder. It
+counts ``signoff/`` among the files that only the checks read. The rule
+holds only while the top's make files set no slice variable, which the
+resume checks. ``make resume-selftest`` (``tests/resume/resume_selftest.sh``)
+commits ten changes in a scratch clone, one at a time, and runs the resume
+with make's recursive calls replaced by ``true``. On commit aff74be's
+Makefile (the self-test's own commit) every case passed:
+
+::
+
+   SELFTEST PASS records: ran again 'nothing'
+   SELFTEST PASS check_inputs: ran again 'signoff-slice targets handoff'
+   SELFTEST PASS pending: ran again 'signoff-slice targets handoff'
+   SELFTEST PASS top_flow: ran again 'top-synth top-route top-eco-rev signoff-slice targets handoff'
+   SELFTEST PASS top_rtl: ran again 'top-synth top-route top-eco-rev signoff-slice targets handoff'
+   SELFTEST PASS slice_flow: refused
+   SELFTEST PASS slice_rtl: refused
+   SELFTEST PASS slice_view_script: refused
+   SELFTEST PASS top_sets_slice_variable: refused
+   SELFTEST PASS makefile: refused
+   RESUME SELFTEST PASS: 10 cases
+
+A scratch copy of that Makefile with no exception for the slice view script
+and a top folder left in place failed three cases:
+
+::
+
+   SELFTEST FAIL top_flow: the top folder was not emptied (old)
+   SELFTEST FAIL top_rtl: the top folder was not emptied (old)
+   SELFTEST FAIL slice_view_script: not refused (exit 0), see .../slice_view_script.log
+   RESUME SELFTEST FAIL: 3 cases

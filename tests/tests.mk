@@ -26,3 +26,8 @@ xprop:
 # Leave one reset flop unknown and require the check to fail
 xprop-selftest:
 	tests/xprop/xprop.sh $(XPROP_WORK)/selftest selftest
+
+# The rules of make signoff RESUME=1 on committed changes in a scratch clone
+.PHONY: resume-selftest
+resume-selftest:
+	tests/resume/resume_selftest.sh build/resume_selftest

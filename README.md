@@ -336,7 +336,7 @@ ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 and, for
 | `make target-flat-setup-cells` | the flat setup paths' LVT and RVT top cells on sign-off's data, written as a swap list |
 | `make targets-eco` | the ECO's fabric budget check, flat clock, flat timing and register latency against the base |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and both revisions, and the pin-order files and check |
-| `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs with the release bars (`--release`), the project's own checks and the hand-off, outside continuous integration; `make signoff RESUME=1` continues a build that stopped, on a checkout with no changes, on the same commit or one that changes only runs/ and README.md (a new runs/signoff.csv runs the sign-off runs again) |
+| `make signoff` | both levels and the ECO revision from a clean checkout to GDS, then the three sign-off runs with the release bars (`--release`), the project's own checks and the hand-off, outside continuous integration; `make signoff RESUME=1` continues a build that stopped, on a checkout with no changes, on the same commit or on one that changes only the records, files that only the checks read (every check runs again) or the top's own inputs (every top stage and check runs again, the slice's stages are kept); `make resume-selftest` holds these rules on ten committed changes in a scratch clone |
 | `make signoff-record` | the three levels' sign-off runs without the release bars, writing their figures to runs/signoff.csv, which the release runs compare with |
 | `make targets` | the project's own checks of the targets that sign-off doesn't measure |
 | `make scan-shift xprop` | the scan shift simulation through every chain and the four-state reset simulation; the shift takes the placed slice and top unless `SCAN_SLICE_DB`, `SCAN_TOP_DB` and `SCAN_ECO_DB` name others, and `make signoff` gives it the three final databases with `SCAN_FINAL=1` |

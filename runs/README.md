@@ -153,3 +153,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | xprop-2 | cluster RTL | 452af15 | four-state run judging the outputs from the fourth edge after a reset pin falls: pass on the RTL; a private copy whose resets take effect one edge late fails on both epochs (it passes the old fifth-edge check) | | | | | | | | scan_xprop.rst |
 | flat-7 | both levels | 67aaf27 (stages), 8ba3cdc (checkout) | flat clock on release-5's base after `top-eco` (flow extraction of the top, signoff-11's slice): insertion 598.2 / 487.4 / 431.1 ps and skew 99.6 / 93.2 / 91.4 ps at SS / TT / FF; SS insertion misses 595 by 3.2 ps | | | | | | | | targets.rst |
 | scan-9 | both levels | 67aaf27 (stages), 8ba3cdc (checkout) | shift through all 72 chains of release-5's final base top (18,401 top flops, 64 chains through the slices), routed and filled, against the stitcher's record: pass | | | | | | | | scan_xprop.rst |
+| resume-1 | release build | aff74be | `make resume-selftest`: the resume rules on ten committed changes pass; a Makefile with no exception for the slice view script and the top folder kept fails three cases | | | | | | | | signoff.rst |
