@@ -289,15 +289,18 @@ of its final database shifts (scan-9). The flat clock script, run ahead of
 the base's sign-off run on the flow's extraction, reads 598.2 ps of
 insertion at SS against 595 ps, and 99.6 ps of skew against 100 ps
 (flat-7), so this build cannot pass `make signoff`. The ECO revision
-(`top-eco-rev`) was being built, resumed on commit 8ba3cdc, when this
-README was written. `make signoff RESUME=1` may continue it on a later
-commit that changes only records or files that only the checks read (the
-bench, the documents, the models and the project's own test scripts);
-every check then runs again.
+(`top-eco-rev`) was being built, resumed on its own commit 8ba3cdc, when
+this README was written. It continues there, on a commit whose stages it
+has, for the figures of the ECO revision and the sign-off runs; it cannot
+be release 1.0.
 
 Release 1.0 therefore needs another build, with the flat insertion met at
 SS: the trunk at its 330 ps share, the slice tree at its 230 ps share, or
-both.
+both. release-6 began `make signoff` on a clean clone of commit 224e773,
+whose slice inputs are release-5's, so that its slice stages run while the
+trunk is mended. `make signoff RESUME=1` keeps a build's slice stages when
+later commits change only the top's own inputs, and runs every top stage
+and check again (resume-1).
 
 ## Documents
 
