@@ -96,6 +96,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export TOP_TRUNK_STEP = 160
 export TOP_TRUNK_SPACING = 4
+# The trunk's share of the insertion delay at SS and the slew limit at its
+# repeaters' inputs, which flow/top/trunk_report.tcl judges
+export TOP_TRUNK_SHARE = 330
+export TOP_TRUNK_SLEW = 50
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TOP_CTS_ARGS = -apply_ndr none -balance_levels
 # After the tree, every gated branch and each tap's register tree is delayed

@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-eco-flat-setup top-eco-flat-setup-selftest top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
+  top-slice-views top-cts top-clock-report top-trunk-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-eco-flat-setup top-eco-flat-setup-selftest top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline and
 # without its M6 obstructions, which flow/top/keepouts.tcl replaces
@@ -76,6 +76,18 @@ top-clock-report:
 	set -o pipefail; for corner in slow typical fast; do \
 	  env $(TOP_REPORT_ENV) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/clock_report.tcl || exit 1; \
 	done 2>&1 | tee $(TOP_REPORTS)/clock.log
+
+# Trunk stages at SS on a routed database and its parasitics
+TOP_TRUNK_ODB ?= $(TOP_WORK)/repaired.odb
+TOP_TRUNK_SPEF ?= $(TOP_REPORTS)/eco/routed.spef
+TOP_TRUNK_REPORT ?= $(TOP_REPORTS)/trunk.log
+top-trunk-report:
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_SDC=constraints/ahc_cluster.sdc \
+	  TOP_SLICE_LIB=$(or $(TOP_SLICE_LIB),build/slice/ahc_slice_slow.lib) \
+	  TOP_TRUNK_SHARE=$(shell sed -n 's/^export TOP_TRUNK_SHARE = //p' flow/top/config.mk) \
+	  TOP_TRUNK_SLEW=$(shell sed -n 's/^export TOP_TRUNK_SLEW = //p' flow/top/config.mk) \
+	  TOP_TRUNK_ODB=$(TOP_TRUNK_ODB) TOP_TRUNK_SPEF=$(TOP_TRUNK_SPEF) TOP_TRUNK_TABLE=$(basename $(TOP_TRUNK_REPORT)).csv \
+	  $(TOP_OPENROAD) flow/top/trunk_report.tcl 2>&1 | tee $(TOP_TRUNK_REPORT)
 
 # Global route and repair, from the clock tree database
 top-grt:
