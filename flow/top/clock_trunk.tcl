@@ -64,7 +64,8 @@ foreach iterm [$clock_net getITerms] {
 
 # Drop buffers along a Manhattan path, every trunk_step and at its end
 # The path runs first in x, then in y. Returns the net that the last buffer
-# drives.
+# drives. Without the end buffer, the net runs on to the end point, where
+# each branch starts with a buffer of its own.
 proc add_buffer {name input x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -81,13 +82,14 @@ proc add_buffer {name input x y} {
   $inst setDoNotTouch 1
   return $output
 }
-proc run_trunk {name input from to} {
+proc run_trunk {name input from to {end_buffer 1}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
   set net $input
-  for {set index 1} {$index <= $count} {incr index} {
+  set last [expr {$end_buffer ? $count : $count - 1}]
+  for {set index 1} {$index <= $last} {incr index} {
     set along [expr {$length * $index / double($count)}]
     set run_x [expr {min($along, abs($x1 - $x0))}]
     set x [expr {$x0 + ($x1 >= $x0 ? $run_x : -$run_x)}]
@@ -99,23 +101,72 @@ proc run_trunk {name input from to} {
   return $net
 }
 
+# Find the middle of the gap between M8 straps nearest to a height
+# Under an M8 strap the grid's M5 to M8 via stacks leave M6 pads every
+# 5.4 um. A trunk run there climbed under each pad through M5 and M4 (98 and
+# 122 vias on the two half nets of release-5), and the strap above added
+# capacitance, so the horizontal runs keep to the wide gaps between straps.
+proc strap_gap {target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box xMin] <= $middle_x && [$box xMax] >= $middle_x} {
+          lappend straps [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  set best {}
+  set previous_top {}
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap bottom top
+    if {$previous_top ne "" && $bottom - $previous_top >= 3.0} {
+      set gap_middle [expr {($bottom + $previous_top) / 2.0}]
+      if {$best eq "" || abs($gap_middle - $target) < abs($best - $target)} {
+        set best $gap_middle
+      }
+    }
+    set previous_top $top
+  }
+  if {$best eq ""} {
+    error "clock_trunk.tcl: no gap of 3 um between M8 straps"
+  }
+  return $best
+}
+
 # Build the trunk from the pin to the taps
 # Each tap has a second buffer beside it that drives the column's two slice
 # clock pins directly, outside the tree builder. The slices' own trees then
 # bring their registers to about the latency of the top's registers, which
 # sit one tree below the tap, most of them behind a clock gate.
-set entry [list [expr {$core_left + 1.0}] [expr {$spine_bottom + 2.0}]]
+# Buffers are placed by their lower edge, so each row is half a cell below
+# the gap's middle.
+set half_row 0.135
+set entry_y [expr {[strap_gap [expr {$spine_bottom + 8.0}]] - $half_row}]
+set trunk_y [expr {[strap_gap $spine_middle] - $half_row}]
+puts [format "Clock trunk: runs at %.2f um and %.2f um, between M8 straps" $entry_y $trunk_y]
+# Each branch point has one buffer for each branch, so that no repeater
+# drives two runs. With one buffer driving both, the half nets of release-5
+# reached the tap and slice buffers with up to 74.4 ps of slew.
+set entry [list [expr {$core_left + 1.0}] $entry_y]
+set centre_point [list $centre_x $trunk_y]
 set root [add_buffer clock_trunk_root $clock_net {*}$entry]
-set centre [run_trunk clock_trunk_centre $root $entry [list $centre_x $spine_middle]]
+set centre [run_trunk clock_trunk_centre $root $entry $centre_point 0]
 set tap_nets {}
 set slice_nets {}
 foreach half {0 1} {
-  set half_point [list [lindex $half_x $half] $spine_middle]
-  set half_net [run_trunk clock_trunk_half$half $centre [list $centre_x $spine_middle] $half_point]
+  set half_point [list [lindex $half_x $half] $trunk_y]
+  set branch [add_buffer clock_trunk_half${half}_0 $centre {*}$centre_point]
+  set half_net [run_trunk clock_trunk_half$half $branch $centre_point $half_point 0]
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-    set tap_point [list [lindex $tap_x $column] $spine_middle]
-    lappend tap_nets [run_trunk clock_trunk_tap$column $half_net $half_point $tap_point]
-    lappend slice_nets [run_trunk clock_trunk_slices$column $half_net $half_point $tap_point]
+    set tap_point [list [lindex $tap_x $column] $trunk_y]
+    set column_net [add_buffer clock_trunk_column$column $half_net {*}$half_point]
+    lappend tap_nets [run_trunk clock_trunk_tap$column $column_net $half_point $tap_point]
+    lappend slice_nets [run_trunk clock_trunk_slices$column $column_net $half_point $tap_point]
   }
 }
 

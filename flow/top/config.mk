@@ -92,9 +92,13 @@ export PRE_CTS_TCL = flow/top/clock_trunk.tcl
 export POST_CTS_TCL = flow/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trunk's repeater, its greatest spacing in um and the spacing of its
-# wires in multiples of the minimum, from flow/top/trunk_sizing.py.
+# wires in multiples of the minimum. Buffer and spacing come from
+# flow/top/trunk_sizing.py. The step is shorter than the script's 160 um,
+# because the extracted trunk wire has about 0.094 fF/um against the
+# script's 0.080, and at 160 um the runs to the spine centre reached the
+# repeaters with 52.5 to 67.3 ps of slew (trunk-4 and trunk-5).
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
-export TOP_TRUNK_STEP = 160
+export TOP_TRUNK_STEP = 120
 export TOP_TRUNK_SPACING = 4
 # The trunk's share of the insertion delay at SS and the slew limit at its
 # repeaters' inputs, which flow/top/trunk_report.tcl judges
@@ -124,6 +128,9 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = flow/top/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/top/route_pre.tcl
+# The trunk's guides are written again on M6 and M7 after global routing,
+# because the clock layer range covers the whole block.
+export POST_GLOBAL_ROUTE_TCL = flow/top/trunk_guides.tcl
 
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the final report's

@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-report top-route-trial top-restart top-clean-place top-clean-floorplan \
-  top-slice-views top-cts top-clock-report top-trunk-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-eco-flat-setup top-eco-flat-setup-selftest top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
+  top-slice-views top-cts top-clock-report top-trunk-trial top-trunk-report top-grt top-route top-route-eco top-eco top-eco-route top-eco-channels top-eco-clock-split top-eco-hold top-eco-balance top-eco-final-hold top-eco-flat-setup top-eco-flat-setup-selftest top-final top-final-report top-connect top-gds top-layout-picture top-layout-view top-route-north
 
 # Copy the slice abstract with its obstructions clipped to the outline and
 # without its M6 obstructions, which flow/top/keepouts.tcl replaces
@@ -76,6 +76,24 @@ top-clock-report:
 	set -o pipefail; for corner in slow typical fast; do \
 	  env $(TOP_REPORT_ENV) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/clock_report.tcl || exit 1; \
 	done 2>&1 | tee $(TOP_REPORTS)/clock.log
+
+# Trunk alone on a placed database: built, routed and extracted
+# The trial routes only the trunk nets, so their wires see no signal
+# neighbours. TOP_TRIAL_INPUT defaults to the placed database.
+TOP_TRIAL_INPUT ?= $(TOP_WORK)/placed.odb
+TOP_TRIAL_BUILD ?= 1
+TOP_TRIAL = $(TOP_WORK)/trunk_trial
+top-trunk-trial:
+	mkdir -p $(TOP_TRIAL)
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) $(foreach name,TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_TRUNK_SPACING CTS_BUF_LIST TOP_CTS_ARGS,$(name)="$(shell sed -n 's/^export $(name) = //p' flow/top/config.mk)") \
+	  TOP_TRIAL_INPUT=$(TOP_TRIAL_INPUT) TOP_TRIAL_BUILD=$(TOP_TRIAL_BUILD) TOP_TRIAL_GUIDES=1 \
+	  TOP_TRIAL_OUTPUT=$(TOP_TRIAL)/trunk.odb TOP_TRIAL_DRC=$(TOP_TRIAL)/trunk_drc.rpt \
+	  $(TOP_OPENROAD) flow/top/trunk_trial.tcl 2>&1 | tee $(TOP_TRIAL)/trial.log
+	set -o pipefail; env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_INPUT=$(TOP_TRIAL)/trunk.odb \
+	  EXTRACT_OUTPUT=$(TOP_TRIAL)/trunk.spef $(TOP_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(TOP_TRIAL)/extract.log
+	$(MAKE) --no-print-directory top-trunk-report TOP_TRUNK_ODB=$(TOP_TRIAL)/trunk.odb TOP_TRUNK_SPEF=$(TOP_TRIAL)/trunk.spef \
+	  TOP_TRUNK_REPORT=$(TOP_TRIAL)/trunk.log
 
 # Trunk stages at SS on a routed database and its parasitics
 TOP_TRUNK_ODB ?= $(TOP_WORK)/repaired.odb
