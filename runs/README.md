@@ -151,3 +151,8 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | slice-rate-3 | both levels | ee6ad03 (bench 70c6e52) | walk behind a stalled response port (congestion run, slices 0 and 5) and reset checks from the fourth edge: 12 of 12 runs pass at both levels (188,576 cycles); private copies fail as they should (slice mutant 92 in slice 0, 3 of 4 passes; core reset one edge late, core_resets 15 mismatches; csr_ack one edge late, register_resets 2); 780 variants of the earlier walk cases showed no difference with mutant 92 | | | | | | | | slice_rate.rst |
 | mutants-10 | both levels | ee6ad03 (bench 70c6e52) | `--only lock,design,bench,mutants,coverage` (so_fn_cluster, so_fn_slice): cluster 27 of 30 and 18 of 20, slice 27 of 30 and 19 of 20; slice 92 caught by the congestion run, 91 by the hit check of random seed 2; survivors cluster 4, 9, 29, 90, 95, slice 8, 16, 27, 104; lines 99.564 / 99.814 %, branches 99.088 / 99.286 % | | | | | | | | mutants.rst |
 | xprop-2 | cluster RTL | 452af15 | four-state run judging the outputs from the fourth edge after a reset pin falls: pass on the RTL; a private copy whose resets take effect one edge late fails on both epochs (it passes the old fifth-edge check) | | | | | | | | scan_xprop.rst |
+| trunk-2 | top trunk | 8ba3cdc (report c36db89) | release-5's routed trunk timed alone at SS, rising, without derates: slice clock pins 327.6 to 339.9 ps against 330, 11 of 15 repeater inputs over 50 ps (up to 82.4); runs under M8 straps dip under the grid's via-stack pads (98 and 122 vias on the half nets), vertical runs on M5 | | | | | | | | trunk_2.rst |
+| trunk-3 | top trunk | 8ba3cdc (flow c36db89) | release-5's trunk buffers routed alone with guides on M6 and M7: 302.4 to 315.0 ps, 7 inputs over 50 ps (up to 72.0), half nets still under the pads | | | | | 0 | | | trunk_2.rst |
+| trunk-4 | top trunk | 8ba3cdc (flow c36db89 and changes) | trunk rebuilt on release-5's placed top with its runs between M8 straps, guides, 160 um step, routed alone: 305.0 to 309.7 ps, 9 inputs over 50 ps (up to 56.1) | | | | | 0 | | | trunk_2.rst |
+| trunk-5 | top trunk | 8ba3cdc (flow c36db89 and changes) | as trunk-4 with one buffer for each branch: 300.1 to 305.1 ps, 4 of 17 inputs over 50 ps (up to 67.3) | | | | | 0 | | | trunk_2.rst |
+| trunk-6 | top trunk | 8ba3cdc (flow 341c73f) | as trunk-5 with a 120 um step, routed alone (no signal neighbours): 306.3 to 311.3 ps, every input at or under 47.3 ps; not yet built by top-cts nor routed with the whole top | | | | | 0 | | | trunk_2.rst |
