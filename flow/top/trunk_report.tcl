@@ -210,6 +210,8 @@ proc rise {pin what} {
 set port_slew [get_property [get_ports core_clk] slew_max_rise]
 puts [format "Trunk: core_clk input transition %.1f ps rise" $port_slew]
 set over {}
+set low_nets {}
+set low_limit 5.0
 set slice_arrivals {}
 set rows {}
 foreach entry $stages {
@@ -242,6 +244,18 @@ foreach entry $stages {
     set reach [path_resistance [dict get $resistors $name] [$inst getName]:Y]
   }
   puts [format "Trunk net %s: %.1f um (%s), %d vias, R %.0f ohm, C %.2f fF" $name $total $layer_text $vias $resistance $capacitance]
+
+  # Hold the buffers' nets to M6 and M7 beyond their pin stacks
+  # The stacks from M1 to M6 take under 3 um of wire below M6 on each net.
+  set low 0.0
+  dict for {layer length} $lengths {
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] < 6} {
+      set low [expr {$low + $length}]
+    }
+  }
+  if {$inst ne "" && $low > $low_limit} {
+    lappend low_nets [format "%s %.1f um" $name $low]
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -291,7 +305,12 @@ puts "Trunk: [llength $over] repeater inputs over $slew_limit ps"
 foreach entry $over {
   puts "Trunk:   $entry"
 }
-if {$latest > $share || [llength $over]} {
-  error [format "trunk_report.tcl: the trunk misses its share (latest %.1f ps, %d slews over %s ps)" $latest [llength $over] $slew_limit]
+puts "Trunk: [llength $low_nets] buffer nets with more than $low_limit um below M6"
+foreach entry $low_nets {
+  puts "Trunk:   $entry"
+}
+if {$latest > $share || [llength $over] || [llength $low_nets]} {
+  error [format "trunk_report.tcl: the trunk misses its share (latest %.1f ps, %d slews over %s ps, %d nets below M6)" \
+    $latest [llength $over] $slew_limit [llength $low_nets]]
 }
 puts "Trunk: within its share"
