@@ -97,7 +97,7 @@ proc run_trunk {name input from to {end_buffer 1}} {
     set y [expr {$y0 + ($y1 >= $y0 ? $run_y : -$run_y)}]
     set net [add_buffer ${name}_$index $net $x $y]
   }
-  puts [format "Clock trunk: %s, %d buffers over %.1f um" $name $count $length]
+  puts [format "Clock trunk: %s, %d buffers over %.1f um in %d pieces" $name $last $length $count]
   return $net
 }
 
