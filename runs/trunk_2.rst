@@ -1,4 +1,4 @@
-trunk-2 to trunk-6: the routed trunk against its 330 ps share
+trunk-2 to trunk-7: the routed trunk against its 330 ps share
 =============================================================
 
 The trunk must bring ``core_clk`` to every slice clock pin in at most 330 ps
@@ -45,8 +45,23 @@ port driver    135.0  M7 132               1824   11.36  98.4     --     53.4   
 =============  =====  ===================  =====  =====  =======  =====  =====  =======  =====
 
 R is in ohm and C in fF (the SPEF's total, coupling included), times in
-ps. Against the sizing (trunk-1 and spec-check-2, 309.9 ps with slice-11's
-pin), the time is lost in four places:
+ps. The sizing script's stages (slower edge, 5 ps at the pin, slice-11's
+pin load) against the arrivals at each stage's latest load:
+
+==========================  ======  =========
+Arrival at                  Sizing  trunk-2
+==========================  ======  =========
+root input                  66.3    53.4
+``centre_1`` input          106.8   99.8
+``centre_2`` input          145.3   148.5
+``centre_3`` input          183.9   192.0
+first half buffer input     218.4   229.3
+second half buffer input    246.5   260.4
+tap and slice buffers       280.7   305.9
+slice clock pins            309.9   339.9
+==========================  ======  =========
+
+The time is lost in four places:
 
 - The horizontal runs lie under M8 straps. The run to the centre stands at
   y 133.1 um, under the VSS strap at 132.96 to 134.56 um, and the spine
@@ -129,13 +144,43 @@ writes each trunk net's guides again as a run on M6 along its driver's row,
 runs on M7 in each load's column, and a stack from the pin's layer to M7 at
 every pin. The port net keeps the global router's guides.
 
+trunk-7: the trunk of the flow's tree stage
+-------------------------------------------
+
+trunk-7 ran ``make top-cts`` (commit bb78234) in a build folder holding
+copies of release-5's placed top (``3_place.odb`` and its constraints), the
+slice views and the synthesis objects. The trunk script placed 19 buffers
+with its runs at 140.62 and 205.43 um, the tree builder built the trees
+below the taps in 34 s, and the stage took 8 min 47 s. The flow's clock
+report, on the estimate with M5's clock wire values, reads:
+
+=======  ===========================  ===========================  ========
+Corner   Slice clock pins, release-5  Slice clock pins, trunk-7    Skew
+=======  ===========================  ===========================  ========
+SS       484.7 to 490.3 ps            473.3 to 482.4 ps            79.3 ps
+=======  ===========================  ===========================  ========
+
+``make top-trunk-trial TOP_TRIAL_INPUT=build/top/cts.odb TOP_TRIAL_BUILD=0``
+then routed that database's trunk alone, as in trunk-6, with 0 violations:
+
+::
+
+   Trunk: slice clock pins at 303.7 to 310.3 ps rise at SS, share 330 ps
+   Trunk: 0 repeater inputs over 50 ps
+   Trunk: 0 buffer nets with more than 5.0 um below M6
+   Trunk: within its share
+
+The worst repeater input is again ``clock_trunk_half0_0/A`` at 47.3 ps, at
+the end of the corner net (50 um of M6 and 64 um of M7 into the two branch
+buffers at the centre).
+
 Not run or still open
 ---------------------
 
-- The trunk has not been built by ``make top-cts`` nor routed with the rest
-  of the top. trunk-6 has 18.7 ps of margin with no signal neighbours. On
-  release-5 the neighbours and the pads together raised the M6 wire from
-  the trials' 0.094 fF/um to 0.10 to 0.127 fF/um, so the slews of 44.6 and
+- The trunk has not been detail-routed with the rest of the top, nor
+  extracted there. trunk-7 has 19.7 ps of margin with no signal neighbours.
+  On release-5 the neighbours and the pads together raised the M6 wire from
+  the trials' 0.094 fF/um to 0.10 to 0.127 fF/um, so the slews of 42.9 and
   47.3 ps are the least sure figures. The whole top must be routed once to
   confirm both.
 - The sizing script still models 0.080 fF/um, one buffer at each branch
