@@ -1,4 +1,4 @@
-trunk-2 to trunk-7: the routed trunk against its 330 ps share
+trunk-2 to trunk-8: the routed trunk against its 330 ps share
 =============================================================
 
 The trunk must bring ``core_clk`` to every slice clock pin in at most 330 ps
@@ -174,11 +174,30 @@ The worst repeater input is again ``clock_trunk_half0_0/A`` at 47.3 ps, at
 the end of the corner net (50 um of M6 and 64 um of M7 into the two branch
 buffers at the centre).
 
+trunk-8: global route
+---------------------
+
+``make top-grt TOP_THREADS=3`` continued from trunk-7's database (18 min 18
+s). The hook wrote the trunk's guides after the repairs
+(``Trunk guides: 16 nets on M6 and M7``), and in ``5_1_grt.odb`` every
+guide of the 16 buffer nets longer than 2 um lies on M6 or M7. The port net
+kept the router's guides, 140 um on M7.
+
+=======================  ============  =========
+Global route             release-5     trunk-8
+=======================  ============  =========
+overflow                 0             0
+wirelength               2,327,256 um  2,325,275 um
+setup WNS (flow, SS)     +0.49 ps      +2.69 ps
+setup TNS                0             0
+hold WNS                 +7.69 ps      +10.03 ps
+=======================  ============  =========
+
 Not run or still open
 ---------------------
 
 - The trunk has not been detail-routed with the rest of the top, nor
-  extracted there. trunk-7 has 19.7 ps of margin with no signal neighbours.
+  extracted there: ``make top-route`` was not run on trunk-8. trunk-7 has 19.7 ps of margin with no signal neighbours.
   On release-5 the neighbours and the pads together raised the M6 wire from
   the trials' 0.094 fF/um to 0.10 to 0.127 fF/um, so the slews of 42.9 and
   47.3 ps are the least sure figures. The whole top must be routed once to
@@ -187,6 +206,11 @@ Not run or still open
   point and a 5 ps input transition, so it prints neither the step of 120 um
   nor trunk-6's arrivals. Its test case was not changed.
 - Why the detailed router left the port net on M5 under guides of this
-  script, and on M7 under the global router's, was not examined.
+  script, and on M7 under the global router's, was not examined. In the
+  trials the global router did not see the port net as a clock net, so
+  their port net on M5 does not show what the flow does.
+- The ECO stages route changed nets again with incremental global routes.
+  Whether those leave the trunk's guides and wires on M6 and M7 was not
+  checked.
 - The trunk report's own failure was seen on trunk-2, trunk-3, trunk-4 and
   trunk-5, and its pass on trunk-6.
