@@ -64,26 +64,23 @@ proc add_stack {net column row bottom} {
 }
 
 # Locate a pin: its cell and lowest routing level
-proc pin_place {box layers} {
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set level [tcl::mathfunc::min {*}[lmap layer $layers {$layer getRoutingLevel}]]
-  return [list [cell_index $::trunk_grid_x $x] [cell_index $::trunk_grid_y $y] $level]
-}
 proc iterm_place {iterm} {
-  set layers {}
+  set levels {}
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [$box getTechLayer]
       if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-        lappend layers $layer
+        lappend levels [$layer getRoutingLevel]
       }
     }
   }
-  if {![llength $layers]} {
+  if {![llength $levels]} {
     error "trunk_guides.tcl: no routing shape on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  return [pin_place [$iterm getBBox] $layers]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [list [cell_index $::trunk_grid_x $x] [cell_index $::trunk_grid_y $y] [tcl::mathfunc::min {*}$levels]]
 }
 
 # Collect the nets that the trunk's buffers drive
@@ -117,12 +114,15 @@ foreach net $trunk_nets {
   $net clearGuides
   lassign $driver driver_column driver_row driver_level
   add_stack $net $driver_column $driver_row $driver_level
+  set low $driver_column
+  set high $driver_column
   foreach load $loads {
     lassign $load column row level
     add_stack $net $column $row $level
-    add_guide $net $horizontal $vertical [expr {min($column, $driver_column)}] $driver_row \
-      [expr {max($column, $driver_column)}] $driver_row
     add_guide $net $vertical $vertical $column [expr {min($row, $driver_row)}] $column [expr {max($row, $driver_row)}]
+    set low [expr {min($low, $column)}]
+    set high [expr {max($high, $column)}]
   }
+  add_guide $net $horizontal $vertical $low $driver_row $high $driver_row
 }
 puts "Trunk guides: [llength $trunk_nets] nets on M6 and M7"
