@@ -1,9 +1,11 @@
 # Clock trunk repeater chain at SS
 
 # Read the settings
-# Defaults are the trunk's design: BUFx12f_ASAP7_75t_SL repeaters 156.6 um
-# apart on minimum-width M6 with four times the minimum spacing, whose
-# extracted wire is 11.88 ohm and 0.0804 fF per um.
+# Defaults are the trunk's design: BUFx12f_ASAP7_75t_SL repeaters 116.4 um
+# apart on minimum-width M6 with four times the minimum spacing. The trunk's
+# routed and extracted M6 nets carry 13.3 ohm per um with their pin stacks
+# and 0.094 fF per um (trunk-6), against 11.88 ohm and 0.0804 fF per um of
+# wire in the extraction rules.
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -11,9 +13,9 @@ proc setting {name default} {
   return $default
 }
 set buffer [setting TRUNK_BUFFER BUFx12f_ASAP7_75t_SL]
-set ohm_per_um [setting TRUNK_OHM_PER_UM 11.88]
-set ff_per_um [setting TRUNK_FF_PER_UM 0.0804]
-set piece [setting TRUNK_PIECE_UM 156.6]
+set ohm_per_um [setting TRUNK_OHM_PER_UM 13.3]
+set ff_per_um [setting TRUNK_FF_PER_UM 0.094]
+set piece [setting TRUNK_PIECE_UM 116.4]
 set target [setting TRUNK_TARGET_PS 33.0]
 set slew_limit [setting TRUNK_SLEW_PS 50.0]
 set out [setting TRUNK_OUT [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] trunk_chain]]
