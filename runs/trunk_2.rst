@@ -204,7 +204,10 @@ Not run or still open
   confirm both.
 - The sizing script still models 0.080 fF/um, one buffer at each branch
   point and a 5 ps input transition, so it prints neither the step of 120 um
-  nor trunk-6's arrivals. Its test case was not changed.
+  nor trunk-6's arrivals. The chain case (``tests/cases/trunk/trunk_chain.tcl``)
+  now defaults to the 116.4 um piece with trunk-6's extracted 13.3 ohm and
+  0.094 fF per um, and passes at 27.80 ps per 100 um with 36.1 ps of slew.
+  At the former 156.6 um piece the same wire fails with 55.2 ps.
 - Why the detailed router left the port net on M5 under guides of this
   script, and on M7 under the global router's, was not examined. In the
   trials the global router did not see the port net as a clock net, so
