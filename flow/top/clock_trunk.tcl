@@ -38,9 +38,9 @@ set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] [expr {(
 # capacitance. The rule also names M1 to M3 at their own width and spacing,
 # because the parasitics estimate after global routing crashes on a pin
 # segment of a net whose rule leaves out the pin's layer.
-# The sizing in flow/top/trunk_sizing.py assumes that the router keeps the
-# horizontal runs on M6 and the vertical runs on M7. On M4 and M5 the same
-# chain reaches the slice clock pins about 65 ps later, with 60 ps slews.
+# The horizontal runs must stay on M6 and the vertical runs on M7, which
+# flow/top/trunk_guides.tcl holds them to after global routing. On M4 and
+# M5 the same chain reaches the slice clock pins about 65 ps later.
 # M4 and M5 keep the minimum spacing, because the trunk meets the slice
 # clock pins there between used pin sites 0.096 um apart, and the global
 # router of top-early-1 dropped the wide rule on a net to those pins.
