@@ -197,11 +197,27 @@ Not run or still open
 ---------------------
 
 - The trunk has not been detail-routed with the rest of the top, nor
-  extracted there: ``make top-route`` was not run on trunk-8. trunk-7 has 19.7 ps of margin with no signal neighbours.
-  On release-5 the neighbours and the pads together raised the M6 wire from
-  the trials' 0.094 fF/um to 0.10 to 0.127 fF/um, so the slews of 42.9 and
-  47.3 ps are the least sure figures. The whole top must be routed once to
-  confirm both.
+  extracted there: ``make top-route`` was not run on trunk-8. With no
+  signal neighbours trunk-6 has 18.7 ps of margin, and that margin is not
+  safe. On release-5's buffers, the whole route gave the M6 nets 6 to 37%
+  more capacitance than the same trunk routed alone (trunk-2 against
+  trunk-3: 17.63 against 14.72 fF on ``root``, 20.13 against 14.72 fF on
+  ``centre_1``, 20.49 against 19.36 fF on ``centre_3``), from the crossing
+  and neighbouring signal wires. trunk-6's own parasitics with every
+  capacitance scaled, timed by the same report, give these estimates:
+
+  ================  ===============  ==========  =========
+  Capacitance       Slice pins (ps)  Worst slew  Inputs
+                                     (ps)        over 50
+  ================  ===============  ==========  =========
+  as extracted      306.3 to 311.3   47.3        0
+  x 1.20            329.3 to 335.1   52.6        2
+  x 1.37            348.3 to 354.8   57.1        10
+  ================  ===============  ==========  =========
+
+  At the mean increase of about 20% the trunk would miss its share by about
+  5 ps and the two branch buffers at the centre would see 52.6 ps. The
+  whole top must be routed once to settle it.
 - The sizing script still models 0.080 fF/um, one buffer at each branch
   point and a 5 ps input transition, so it prints neither the step of 120 um
   nor trunk-6's arrivals. The chain case (``tests/cases/trunk/trunk_chain.tcl``)
