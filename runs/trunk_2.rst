@@ -24,7 +24,8 @@ gave the same figures to 0.1 ps, and the balance stage's database
    Trunk: core_clk input transition 98.4 ps rise
    Trunk: slice clock pins at 327.6 to 339.9 ps rise at SS, share 330 ps
    Trunk: 11 repeater inputs over 50 ps
-   Error: trunk_report.tcl, 296 trunk_report.tcl: the trunk misses its share (latest 339.9 ps, 11 slews over 50 ps)
+   Trunk: 7 buffer nets with more than 5.0 um below M6
+   Error: trunk_report.tcl, 315 trunk_report.tcl: the trunk misses its share (latest 339.9 ps, 11 slews over 50 ps, 7 nets below M6)
 
 The balance stage's log reads the slice clock pins at 343.9 to 356.6 ps,
 because that session keeps the constraints' 5% late derate
@@ -63,14 +64,15 @@ slice clock pins            309.9   339.9
 
 The time is lost in four places:
 
-- The horizontal runs lie under M8 straps. The run to the centre stands at
-  y 133.1 um, under the VSS strap at 132.96 to 134.56 um, and the spine
-  run at 202.1 um under the VDD strap at 200.96 to 202.56 um. There the
-  grid's M5 to M8 via stacks leave M6 pads every 5.4 um, and the detailed
-  router took each half net under every pad through M5 and M4: 98 and 122
-  vias, 3,833 and 4,142 ohm against about 2,460 for the wire alone. Their
-  far loads (the tap and slice buffers of columns 1 and 2) see 64.6 to
-  74.4 ps.
+- The spine run lies under an M8 strap. Its buffers stand at y 202.0 um
+  and its wire at 202.32 um, under the VDD strap at 200.96 to 202.56 um,
+  where the grid's M5 to M8 via stacks leave M6 pads every 5.4 um. The
+  detailed router took each half net under every pad through M5 and M4: 98
+  and 122 vias, 3,833 and 4,142 ohm against about 2,460 for the wire
+  alone. Their far loads (the tap and slice buffers of columns 1 and 2) see
+  64.6 to 74.4 ps. The run to the centre has its buffers under the VSS
+  strap at 132.96 to 134.56 um and its wire 1 um below it, without such
+  dips.
 - The extracted trunk wire on M6 carries 0.095 to 0.10 fF/um to ground and
   up to 7 fF of coupling (``centre_1``), 0.10 to 0.127 fF/um in all,
   against the sizing's 0.080 at four times the minimum spacing. With it the
@@ -113,7 +115,7 @@ nets still dipped under the pads (100 and 114 vias). Moving the runs to the
 middle of the 6 um gaps (y 140.76 and 205.56 um, trunk-4) removed the dips
 (21 and 27 vias) and brought the slice pins within 4.7 ps of each other. In
 trunk-4 and trunk-5 the pieces of about 155 um to the centre still reached
-52.5 to 53.7 ps, and in trunk-5 the two branch buffers at the centre,
+52.5 to 56.1 ps, and in trunk-5 the two branch buffers at the centre,
 driven over a whole piece, 67.3 ps. With the 120 um step the run to the
 centre has four pieces of about 116 um, and trunk-6's stages are:
 
