@@ -654,8 +654,9 @@ On M4 and M5 at four times the minimum spacing the same trunk would take
 spacing on M4 and M5 (see below), where the same stage model gives about
 637 ps with trunk-1's slice pin load, and slews of about 137 ps (run
 spec-check-2). The horizontal runs must therefore stay on M6 and the
-vertical runs on M7. The flow does not hold the trunk to these layers yet,
-because this OpenROAD sets routing layer ranges for the whole block only.
+vertical runs on M7. This OpenROAD sets routing layer ranges for the whole
+block only, so the flow writes the trunk's guides again on those layers
+after global routing (below).
 Note also that the flow's estimates before extraction take the platform's
 clock wire values, about twice the extracted capacitance of the spaced
 trunk, so they read the trunk slower than sign-off does.
@@ -700,6 +701,46 @@ pins at 485.3 to 491.6 ps at SS.
 Extracted and timed flat, the clock of that base reaches every
 register in at most 593.0, 481.2 and 424.4 ps, with 93.3, 85.8 and 84.8 ps
 of skew, at SS, TT and FF (run flat-6).
+
+The trunk as the flow now builds it
+'''''''''''''''''''''''''''''''''''
+
+release-5's routed trunk, timed alone on its extracted parasitics at SS on
+the rising edge without derates, reached the slice clock pins at 327.6 to
+339.9 ps, with 11 of its 15 repeater inputs over 50 ps (run trunk-2). The
+clock balance stage's log of that build reads 343.9 to 356.6 ps, because it
+carries the constraints' 5% late derate. Three causes were found. The spine
+run lay under an M8 strap, where the grid's via stacks leave M6 pads every
+5.4 um, and the router took it down to M5 and M4 under each pad (98 and 122
+vias on the two half nets). The extracted M6 trunk wire has 0.10 to 0.127
+fF/um with its coupling, against the sizing's 0.080. The four vertical
+runs to the slice clock pins lay on M5.
+
+The flow therefore builds the trunk so:
+
+- the horizontal runs lie in the middle of the gap between M8 straps
+  nearest to the spine's middle and to the entry height, found from the
+  grid;
+- every branch point has one buffer for each branch, so that no repeater
+  drives two runs (19 buffers in all);
+- the repeaters of ``BUFx12f_ASAP7_75t_SL`` stand at most 120 um apart
+  (``TOP_TRUNK_STEP``), shorter than the sizing's 160 um because of the
+  wire's higher capacitance;
+- after global routing, ``flow/top/trunk_guides.tcl`` writes every trunk
+  buffer net's guides again as runs on M6 and M7. The port net keeps the
+  global router's guides.
+
+``make top-trunk-report`` times every trunk net on a routed database and
+its parasitics and fails on a slice clock pin over the 330 ps share, a
+repeater input over 50 ps, or a buffer net with more than 5 um of wire
+below M6. Routed alone, with no signal neighbours, the trunk that the flow
+builds reaches the slice clock pins at 303.7 to 310.3 ps with every
+repeater input at or under 47.3 ps (run trunk-7). With its extracted
+capacitance scaled up by 20%, as signal neighbours may add, it reads 329.3
+to 335.1 ps (run trunk-6), so the margin is only known once the top is
+routed. The sizing script still models the earlier trunk (0.080 fF/um, one
+buffer at each branch point, 5 ps at the pin) and does not give the 120 um
+step.
 
 Slice clock tree
 ~~~~~~~~~~~~~~~~
