@@ -190,15 +190,20 @@ Open (runs/, signoff/pending):
   within 3 points (targets-9), 52.7% after placement in slice-dev-12. The
   slice outline, 24,971 um2 against the 25,000 um2 limit, cannot grow
   (`slice_utilization` in signoff/pending).
-- The trunk's share of the flat clock: with the input transition that the
-  constraints give `core_clk` (98.6 ps at SS), the trunk reaches the slice
-  clock pins at 336.5 to 347.2 ps against its 330 ps share, and 11 of its
-  15 repeater inputs see more than 50 ps (review-3). The flat limits were
-  met at both revisions of the older RTL (593.0 and 594.2 ps at SS), with
-  0.8 ps of margin left in the ECO revision. The sizing behind the trunk's tables assumed an
-  earlier slice clock pin load (11.61 fF, against 2.57 fF in slice-11), and
-  its M4 and M5 figure assumed a wider spacing than the flow's wire rule
-  gives (spec-check-2).
+- The trunk's share of the flat clock. release-5's trunk reaches the slice
+  clock pins at 327.6 to 339.9 ps at SS against its 330 ps share, with 11
+  of its 15 repeater inputs over 50 ps (trunk-2): its spine run lay under an
+  M8 strap and dipped to M5 and M4 under the grid's via pads, its vertical
+  runs lay on M5, and its wire carries more capacitance than the sizing
+  assumed. The flow now puts the runs between M8 straps, holds them to M6
+  and M7 by guides, gives each branch its own buffer and steps the
+  repeaters at 120 um ("Clock trunk" in the specification). Routed alone,
+  that trunk reaches the slice pins at 303.7 to 310.3 ps with every
+  repeater input at or under 47.3 ps (trunk-7), and its global route puts
+  every run on M6 or M7 (trunk-8); with 20% more wire capacitance, as signal
+  neighbours may add, it reads up to 335.1 ps (trunk-6). It has not been
+  routed in a whole top yet. The sizing script still models the earlier
+  trunk.
 - Mutants: the cluster draw's mutants 94 and 96 are caught by directed
   tests in the congestion and workload runs (mutants-6); the test for 94
   catches it in two of its four passes, and the one for 96 depends on the
