@@ -301,11 +301,12 @@ be release 1.0.
 
 Release 1.0 therefore needs another build, with the flat insertion met at
 SS: the trunk at its 330 ps share, the slice tree at its 230 ps share, or
-both. release-6 began `make signoff` on a clean clone of commit 224e773,
-whose slice inputs are release-5's, so that its slice stages run while the
-trunk is mended. `make signoff RESUME=1` keeps a build's slice stages when
-later commits change only the top's own inputs, and runs every top stage
-and check again (resume-1).
+both. release-6 began `make signoff` on a clean clone of commit 3259c0b,
+which has the trunk as the flow now builds it and release-5's slice inputs,
+and was building its slice when this README was written. `make signoff
+RESUME=1` keeps a build's slice stages when later commits change only the
+top's own inputs, and runs every top stage and check again (resume-1), so a
+further mend of the top does not rebuild the slice.
 
 ## Documents
 
