@@ -737,8 +737,11 @@ below M6. Routed alone, with no signal neighbours, the trunk that the flow
 builds reaches the slice clock pins at 303.7 to 310.3 ps with every
 repeater input at or under 47.3 ps (run trunk-7). With its extracted
 capacitance scaled up by 20%, as signal neighbours may add, it reads 329.3
-to 335.1 ps (run trunk-6), so the margin is only known once the top is
-routed. The sizing script still models the earlier trunk (0.080 fF/um, one
+to 335.1 ps (run trunk-6). Routed in a whole top among the signal wires it
+reads 331.4 to 337.3 ps, with 4 repeater inputs over 50 ps (up to 57.5 ps
+on the runs to the spine centre), and misses its share (run trunk-9). The
+largest single stage is the unbuffered port net, 142.8 um from the pin to
+the root, which takes 55.9 ps behind the constraints' driver. The sizing script still models the earlier trunk (0.080 fF/um, one
 buffer at each branch point, 5 ps at the pin) and does not give the 120 um
 step.
 

@@ -235,3 +235,39 @@ Not run or still open
   checked.
 - The trunk report's own failure was seen on trunk-2, trunk-3, trunk-4 and
   trunk-5, and its pass on trunk-6.
+
+trunk-9: the new trunk in a whole routed top
+--------------------------------------------
+
+``make top-route`` (``TOP_ROUTE_THREADS=6``) ran from trunk-8's global
+route, in the same scratch build on release-5's placement, with the flow of
+commit 33970fd (the trunk as merged). The routed database was extracted by
+``flow/common/extract.tcl`` with ``EXTRACT_VIA_RESISTANCE=0``, as the top's
+ECO stage extracts, and ``make top-trunk-report`` timed the trunk on it with
+release-5's slow slice view. Every buffer net keeps its runs on M6 and M7
+(no net has more than 5 um below M6), and the four vertical runs to the
+slice pins lie on M7 (140.8 um each). From its log:
+
+::
+
+   Trunk stage core_clk                   -> clock_trunk_root/A             in    0.0 ps slew 101.5, gate   0.0, wire  55.9 (path R  1936 ohm), at   55.9 ps slew 110.1
+   Trunk stage clock_trunk_centre_1       -> clock_trunk_centre_2/A         in   96.0 ps slew  49.2, gate  22.1, wire  16.6 (path R  1544 ohm), at  134.7 ps slew  57.5
+   Trunk stage clock_trunk_centre_2       -> clock_trunk_centre_3/A         in  134.7 ps slew  57.5, gate  22.5, wire  16.0 (path R  1534 ohm), at  173.2 ps slew  55.7
+   Trunk: slice clock pins at 331.4 to 337.3 ps rise at SS, share 330 ps
+   Trunk: 4 repeater inputs over 50 ps
+   Trunk:   clock_trunk_centre_2/A 57.5 ps
+   Trunk:   clock_trunk_centre_3/A 55.7 ps
+   Trunk:   clock_trunk_half1_0/A 51.1 ps
+   Trunk:   clock_trunk_half0_0/A 51.2 ps
+   Error: trunk_report.tcl, 315 trunk_report.tcl: the trunk misses its share (latest 337.3 ps, 4 slews over 50 ps, 0 nets below M6)
+
+Routed among the signal wires, the trunk reads 331.4 to 337.3 ps against
+release-5's 327.6 to 339.9 ps (trunk-2): the layers are now right, but the
+signal neighbours add about the capacitance that trunk-6's scaled estimate
+gave, and the latest slice pin is only 2.6 ps earlier. With release-5's
+slice (258.4 ps inside at SS) the flat insertion would be about 595.7 ps
+against 595. The unbuffered port net is the largest single stage: 142.8 um
+on M7 from the pin to the root, driven by the constraints' ``BUFx4``
+through 101.5 ps of input transition, takes 55.9 ps. The three 116 um runs
+to the spine centre each take 14 to 17 ps of wire and leave 49 to 58 ps of
+slew. Neither was changed here.

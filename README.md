@@ -200,10 +200,11 @@ Open (runs/, signoff/pending):
   repeaters at 120 um ("Clock trunk" in the specification). Routed alone,
   that trunk reaches the slice pins at 303.7 to 310.3 ps with every
   repeater input at or under 47.3 ps (trunk-7), and its global route puts
-  every run on M6 or M7 (trunk-8); with 20% more wire capacitance, as signal
-  neighbours may add, it reads up to 335.1 ps (trunk-6). It has not been
-  routed in a whole top yet. The sizing script still models the earlier
-  trunk.
+  every run on M6 or M7 (trunk-8). Routed in a whole top it reads 331.4 to
+  337.3 ps, with 4 repeater inputs over 50 ps, and still misses its share
+  (trunk-9): with release-5's slice the flat insertion would be about 595.7
+  ps against 595. The unbuffered port net from the pin to the root takes
+  55.9 ps of it. The sizing script still models the earlier trunk.
 - Mutants: the cluster draw's mutants 94 and 96 are caught by directed
   tests in the congestion and workload runs (mutants-6); the test for 94
   catches it in two of its four passes, and the one for 96 depends on the
@@ -303,7 +304,9 @@ Release 1.0 therefore needs another build, with the flat insertion met at
 SS: the trunk at its 330 ps share, the slice tree at its 230 ps share, or
 both. release-6 began `make signoff` on a clean clone of commit 3259c0b,
 which has the trunk as the flow now builds it and release-5's slice inputs,
-and was building its slice when this README was written. `make signoff
+and was building its slice when this README was written. Its trunk misses
+the share in trunk-9, so its top is expected to miss the flat insertion
+again unless the top is mended further before the build reaches it. `make signoff
 RESUME=1` keeps a build's slice stages when later commits change only the
 top's own inputs, and runs every top stage and check again (resume-1), so a
 further mend of the top does not rebuild the slice.

@@ -161,3 +161,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | trunk-6 | top trunk | 8ba3cdc (flow 341c73f) | as trunk-5 with a 120 um step, routed alone (no signal neighbours): 306.3 to 311.3 ps, every input at or under 47.3 ps; with its capacitances scaled by 1.20 (estimate of the signal neighbours) 329.3 to 335.1 ps and 2 inputs at 52.6 ps | | | | | 0 | | | trunk_2.rst |
 | trunk-7 | top trunk | 8ba3cdc (flow bb78234) | `make top-cts` on release-5's placed top (8 min 47 s, 19 trunk buffers, flow estimate of the slice pins 473.3 to 482.4 ps at SS against release-5's 484.7 to 490.3, skew 79.3 ps), then its trunk routed alone: 303.7 to 310.3 ps, every input at or under 47.3 ps, no buffer net below M6 | | | | | 0 | | | trunk_2.rst |
 | trunk-8 | top | 8ba3cdc (flow bb78234) | `make top-grt` from trunk-7 (18 min 18 s): trunk guides rewritten by the hook, every run of the 16 buffer nets on M6 or M7, port net on M7; detailed route not run | +2.69 global route | 0.0 global route | +10.03 global route | 0 | not routed | | | trunk_2.rst |
+| trunk-9 | top | 8ba3cdc (flow 33970fd) | `make top-route` from trunk-8, extracted and timed by `make top-trunk-report`: slice clock pins 331.4 to 337.3 ps at SS against 330, 4 repeater inputs over 50 ps (up to 57.5), every buffer net on M6 and M7; the port net takes 55.9 ps; report FAIL | | | | | | | | trunk_2.rst |
