@@ -16,7 +16,10 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 
 The picture is drawn by `make top-layout-view` from the top's final
 database of the run named in each caption. The slice's own picture is
-`runs/pictures/slice_layout_slice10.png`.
+`runs/pictures/slice_layout_slice10.png`. release-5's final base top of the
+present RTL, with its old trunk along the spine's lower edge, is
+`runs/pictures/top_layout_release5.png`, and its slice
+`runs/pictures/slice_layout_release5.png`.
 
 ## Targets and measured results
 
