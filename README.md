@@ -297,11 +297,11 @@ route repair, the ECO stages (`top-eco`) and `top-final`, and every chain
 of its final database shifts (scan-9). The flat clock script, run ahead of
 the base's sign-off run on the flow's extraction, reads 598.2 ps of
 insertion at SS against 595 ps, and 99.6 ps of skew against 100 ps
-(flat-7), so this build cannot pass `make signoff`. The ECO revision
-(`top-eco-rev`) was being built, resumed on its own commit 8ba3cdc, when
-this README was written. It continues there, on a commit whose stages it
-has, for the figures of the ECO revision and the sign-off runs; it cannot
-be release 1.0.
+(flat-7), so this build cannot pass `make signoff`. Its ECO revision
+(`top-eco-rev`, resumed on commit 8ba3cdc) was stopped by hand in its route
+stage, to leave memory for a continuous integration trial. It can continue
+on that commit, whose stages it has, for the figures of the ECO revision
+and the sign-off runs; it cannot be release 1.0.
 
 Release 1.0 therefore needs another build, with the flat insertion met at
 SS: the trunk at its 330 ps share, the slice tree at its 230 ps share, or
