@@ -126,6 +126,7 @@ module ahc_slice_control #(
   localparam int GROUPS = 16;
   localparam int QUEUE = 8;
   localparam int LOCK_LIMIT = LINES - 16;
+  localparam int WBUF_WAIT = 8;
 
   typedef struct packed {
     logic        port;
@@ -479,8 +480,14 @@ module ahc_slice_control #(
   logic                  lock_room;
   logic [5:0]            free_row [2];
   logic [1:0]            free_row_any;
+  logic                  wbuf_claim;
+  logic                  operand_ok;
 
   assign free_unreserved = 4'(QUEUE) - used - reserved_total;
+
+  // An operand from the write buffer holds its read port, so the port is left
+  // to the drain or write-back for a cycle after they have waited too long
+  assign operand_ok = b_location_now[7] ? !wbuf_claim : allocate_any;
 
   always_comb begin
     allocate_any = 1'b0;
@@ -682,7 +689,7 @@ module ahc_slice_control #(
 
     if (b_queue) begin
       // Issue a queued operation whose line has arrived
-      if (can_respond && (b_location_now[7] || allocate_any)) begin
+      if (can_respond && operand_ok) begin
         issue_valid = 1'b1;
         issue_ports = issue_payload.port ? 2'b10 : 2'b01;
         issue_from_queue = 1'b1;
@@ -700,7 +707,7 @@ module ahc_slice_control #(
       if (!queue_waiting[b_index] || (b_hit && b_evict)) begin
         // The entry moved on, or its line is written back first
       end else if (b_hit && !b_fill) begin
-        if (can_respond && (b_location_now[7] || allocate_any)) begin
+        if (can_respond && operand_ok) begin
           issue_valid = 1'b1;
           issue_ports = issue_payload.port ? 2'b10 : 2'b01;
           issue_from_relookup = 1'b1;
@@ -751,7 +758,7 @@ module ahc_slice_control #(
       end else if (!head_retry || reserved[head_group] != 4'd0 || free_unreserved != 4'd0) begin
         // Perform, wait for the line, start its fill or queue behind older misses
         if (head_immediate) begin
-          if (can_respond && (b_location_now[7] || allocate_any)) begin
+          if (can_respond && operand_ok) begin
             pop = 1'b1;
             accept = 1'b1;
             issue_valid = 1'b1;
@@ -859,19 +866,27 @@ module ahc_slice_control #(
 
   // Choose the next entry to drain a cycle ahead, skipping the one being tried
   // now, those that the decision stage and the operand stage use, and those of
-  // the next victim, which the check below refuses
+  // the next victim, which the check below refuses. Fill entries go first,
+  // since the next fill waits for their pair.
+  logic [ENTRIES-1:0] drain_candidate;
+
   always_comb begin
-    drain_any = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      drain_candidate[e] = entry_state[e] == ENTRY_OWNED && entry_slot[e] != victim_q &&
+                           !(drain_valid_q && drain_entry == INDEX_BITS'(e)) &&
+                           !(drain_done_q && drain_entry_q == INDEX_BITS'(e)) &&
+                           !(b_valid && b_location_now[7] &&
+                             b_location_now[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
+                           !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e));
+    drain_any = |drain_candidate;
     drain_pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (entry_state[e] == ENTRY_OWNED && entry_slot[e] != victim_q &&
-          !(drain_valid_q && drain_entry == INDEX_BITS'(e)) &&
-          !(drain_done_q && drain_entry_q == INDEX_BITS'(e)) &&
-          !(b_valid && b_location_now[7] && b_location_now[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
-          !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e))) begin
-        drain_any = 1'b1;
+    for (int e = OP_ENTRIES - 1; e >= 0; e--) begin
+      if (drain_candidate[e])
         drain_pick = INDEX_BITS'(e);
-      end
+    end
+    for (int e = ENTRIES - 1; e >= OP_ENTRIES; e--) begin
+      if (drain_candidate[e])
+        drain_pick = INDEX_BITS'(e);
     end
   end
 
@@ -892,6 +907,28 @@ module ahc_slice_control #(
                          b_location_now[INDEX_BITS-1:0] == drain_entry) &&
                        !(s3_valid && s3_kind == KIND_DONE && s3_entry == drain_entry) &&
                        !(s4_operation && s4_entry == drain_entry);
+
+  // Claim the read port after WBUF_WAIT cycles in which operands kept a
+  // needed read from it: a write-back, the drain of a fill entry, or any drain
+  // while no operation entry is free. A stream of hits to halves in the write
+  // buffer would otherwise hold off every fill.
+  logic       wbuf_needed;
+  logic       wbuf_blocked;
+  logic [2:0] wbuf_wait_count;
+
+  assign wbuf_needed = (writeback_turn && writeback_location[7]) ||
+                       (drain_ready && (drain_entry >= INDEX_BITS'(OP_ENTRIES) || !allocate_any));
+  assign wbuf_blocked = s3_reads_wbuf && wbuf_needed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbuf_wait_count <= '0;
+      wbuf_claim <= 1'b0;
+    end else begin
+      wbuf_wait_count <= wbuf_blocked && !wbuf_claim ? wbuf_wait_count + 3'd1 : '0;
+      wbuf_claim <= wbuf_blocked && !wbuf_claim && wbuf_wait_count == 3'(WBUF_WAIT - 1);
+    end
+  end
 
   always_comb begin
     macro_read = '0;
