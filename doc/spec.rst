@@ -1195,19 +1195,39 @@ address at E4, and its data is used in the next cycle. A hit's response is
 valid at the slice's response pins 5 cycles after its flit is valid at the
 slice's request pins (run spec-check-2).
 
-The lookup register is loaded, in this order, for a queued operation whose
-line has landed (selected by its line slot, without a tag compare), a queued
-miss that is looked up again, a line of the chain that the retry-chain
-manager walks, or else the ingress head. While the head waits in the
+The lookup register is loaded for a line of the chain that the retry-chain
+manager walks, or else for the ingress head. While the head waits in the
 decision stage, the lookup works on the request behind it, so a stream of
 hits is decided one per cycle.
 
+Queued operations issue from a queue issue stage beside the decision stage.
+It holds the oldest queued operation of a landed fill whose port has a
+response slot, with its line slot and half location, and issues it in a
+cycle in which the decision stage cannot issue: its register is empty, it
+holds a walk lookup, it queues a new request, it waits for a resend check,
+or its request's port has no response slot. It goes ahead of the decision
+stage, which then waits, after ready operations were held off for 4 cycles,
+while at most one queue entry is free and not reserved, and for the next
+operation of the fill whose operation it issued last, so that the
+operations of one line issue back to back. The operations of one fill issue
+in the order in which they were queued. An operation whose port loses its
+last response slot is given back and offered again later, so a stalled
+response port holds up only the fills that its own operations wait on. A
+miss therefore costs the decision stage only the cycle in which it is
+queued, and the queue issue stage fills that cycle. The GRANT slot and the
+queue issue stage never share a cycle.
+
 Updates of half locations, dirty masks and locks land one cycle after their
-decision. The decision stage brings the half location in the lookup register
-up to date with the write buffer allocations and drains of the last two
-cycles. A line event (allocation, end of an eviction, fill, lock release)
-discards the lookup result of that cycle, and the request is looked up
-again.
+decision. The decision stage and the queue issue stage bring their half
+locations up to date with the write buffer allocations and drains of the
+last two cycles. An update decided in one cycle is seen by the lookup in
+the next. A change of line state (an allocation, the end of an eviction,
+the release of a fill pair, a lock release) discards the lookup result
+loaded in that cycle, or the one held, only when it concerns the looked-up
+line, by its slot or, for an allocation or the end of an eviction, by its
+tag. A lock release discards a walk's lookup. The request whose own miss
+allocates the line is not discarded, because it leaves the decision stage
+in that cycle. A discarded request is looked up again.
 
 The same-address loop runs from the operand register through the ALU and the
 forward multiplexer back into the operand register in one cycle. The response
@@ -1226,7 +1246,25 @@ entry. The half's location moves to that entry at once, and its row is freed.
 The operation's result half is written into the entry. An operation whose
 half is in the write buffer reads and writes that entry and reads no macro.
 A write buffer entry drains into a free row of a macro in any cycle in which
-that macro is not read, as long as no operation in flight uses the entry.
+that macro is not read, as long as no operation uses the entry from its
+decision (in the decision stage or the queue issue stage) to its result
+write.
+
+A fill writes its two halves into the two write buffer entries of its fill
+pair. The first operation on a half in a fill entry reads it, allocates an
+operation entry, and moves the half there, like an operation on a half in a
+macro, so a run of operations on one word never holds a fill entry. A half
+that no operation touches drains from its fill entry into a macro row.
+
+The write buffer has one read port. The operand of an operation in its
+operand stage takes it first, then the write-back of a victim half, then a
+drain. A stream of operations on halves in the write buffer would hold the
+port for as long as it lasts, so after 8 cycles in which operands kept a
+needed read from the port, the decision stage and the queue issue stage
+issue no operation from the write buffer for one cycle. A read is needed
+when it is a write-back, the drain of a fill entry, or any drain while no
+operation entry is free. The drain chooses fill entries first, since the
+next fill waits for their pair.
 
 The write buffer has ``2 * LINES - 64 + 1`` entries for operations and 4 more
 for fill data. With fewer entries a stream of hits to the halves of one macro
@@ -1235,12 +1273,12 @@ other macro holds at most ``2 * LINES - 64 - w`` halves when ``w`` halves are
 in the write buffer. With ``w`` at ``2 * LINES - 64`` that macro holds none
 and is not read, so an entry can always drain, and the one extra entry lets
 the next hit allocate in the cycle of that drain. Macro accesses are given in
-this order: the read of a hit, the read of a write-back, a drain. A steady
+this order: the read of an operation, the read of a write-back, a drain. A steady
 stream of hits to one macro can therefore hold off a write-back, and the miss
 behind it, for as long as the stream lasts.
 
-A fill writes its two halves into two write buffer entries that were reserved
-when the read was requested, so a fill never waits for a free macro row.
+The two entries of a fill pair are reserved when the read is requested,
+so a fill never waits for a free macro row.
 
 Forwarding matches on line and half and merges word by word. An operation
 in its word select (the cycle before E5) whose half the operation ahead of
@@ -1251,12 +1289,26 @@ read from its macro, if it read one.
 Miss engine
 ~~~~~~~~~~~
 
-A request whose line is not in the buffer takes a queue entry and waits. The
-miss engine takes a line that is not valid, the lowest-numbered one, while
+A request whose line is not in the buffer takes a queue entry and waits. A
+miss at the ingress head starts its fill in its decision cycle when the
+miss engine is idle, a fill pair and a victim are free and no older miss
+waits. Otherwise it waits in the queue, and the oldest waiting miss starts
+its fill beside the decision stage as soon as those are free, without
+another lookup. A walk that needs a fill pair goes first. When a line is
+allocated, or the eviction ahead of its fill ends, every waiting miss to
+that line is attached to its fill in the same cycle, so the line of a
+waiting miss is never resident. A request to a line that is being evicted
+waits as a waiting miss. It cannot start a fill before the eviction ends,
+because the miss engine is busy, and the evicted line is gone by then. A
+request to a line that is being filled joins that fill's operations in its
+decision cycle, and the fill's pair is not released in that cycle.
+
+The miss engine takes a line that is not valid, the lowest-numbered one, while
 there is one, and needs no write-back for it. Otherwise it chooses a victim
 round-robin among lines that are valid, not
-locked, not being filled or evicted, and used by no operation in its
-operand or result stage (E5, E6) and by no write buffer drain. A line
+locked, not being filled or evicted, not the line looked up in the decision
+stage (a request's or a walk's), and used by no operation in the cycles
+before E5 and E6 (its operand and ALU cycles) and by no write buffer drain. A line
 counts as being filled until every queued operation that waited for its
 fill has issued. A line
 that a hit used is therefore eligible from the cycle after its result
@@ -1332,4 +1384,8 @@ accepted while its chain waits and a stream of their misses could otherwise
 hold the grant back without end. For the same reason a walk that needs a
 fill pair takes the next one that frees: from the cycle after its lookup
 finds that it cannot start its fill until the walk moves to its next record,
-no queued miss and no new miss at the ingress head starts a fill.
+no queued miss and no new miss at the ingress head starts a fill. A walk
+looks its line up again, every other cycle, until it can decide: while the
+line is being evicted, and while it cannot start the fill. A line allocated
+behind an eviction shows its new tag from the end of the eviction, so such
+a lookup then finds the fill in progress and waits for it.

@@ -118,15 +118,14 @@ module ahc_slice_control #(
   localparam logic [1:0] WALK_DATA = 2'd2;
   localparam logic [1:0] WALK_LOOKUP = 2'd3;
 
-  localparam logic [1:0] SOURCE_HEAD = 2'd0;
-  localparam logic [1:0] SOURCE_QUEUE = 2'd1;
-  localparam logic [1:0] SOURCE_RELOOKUP = 2'd2;
-  localparam logic [1:0] SOURCE_WALK = 2'd3;
+  localparam logic SOURCE_HEAD = 1'b0;
+  localparam logic SOURCE_WALK = 1'b1;
 
   localparam int GROUPS = 16;
   localparam int QUEUE = 8;
   localparam int LOCK_LIMIT = LINES - 16;
   localparam int WBUF_WAIT = 8;
+  localparam int QUEUE_WAIT = 4;
 
   typedef struct packed {
     logic        port;
@@ -215,10 +214,18 @@ module ahc_slice_control #(
   logic [6:0]       walk_cursor;
   logic [34:0]      walk_tag;
 
-  logic             relookup_armed_q;
-  logic [2:0]       relookup_index_q;
-  logic [34:0]      relookup_tag_q;
   logic [QUEUE-1:0] queue_half;
+  logic [QUEUE-1:0] queue_port;
+
+  logic             q_valid;
+  logic [2:0]       q_index;
+  logic [5:0]       q_slot;
+  logic             q_half;
+  logic             q_port;
+  location_t        q_location;
+  logic [2:0]       q_wait_count;
+  logic             q_chain;
+  logic [INDEX_BITS-1:0] s3_read_entry;
 
   logic             drain_done_q;
   logic [INDEX_BITS-1:0] drain_entry_q;
@@ -277,10 +284,7 @@ module ahc_slice_control #(
   // ALU queue candidates
 
   logic             b_valid;
-  logic [1:0]       b_source;
-  logic [2:0]       b_index;
-  logic             b_queue;
-  logic             b_relookup;
+  logic             b_source;
   logic             b_walk;
   logic             b_head;
 
@@ -289,23 +293,26 @@ module ahc_slice_control #(
   logic             queue_any;
   logic [2:0]       queue_pick;
   logic [QUEUE-1:0] queue_waiting;
-  logic             relookup_valid;
-  logic [2:0]       relookup_pick;
-  logic [QUEUE-1:0] relookup_others;
-  logic             relookup_others_valid;
-  logic [2:0]       relookup_others_pick;
+  logic             waiting_any;
+  logic [2:0]       waiting_pick;
   logic [2:0]       queue_free_index;
 
-  assign b_queue = b_valid && b_source == SOURCE_QUEUE;
-  assign b_relookup = b_valid && b_source == SOURCE_RELOOKUP;
   assign b_walk = b_valid && b_source == SOURCE_WALK;
   assign b_head = b_valid && b_source == SOURCE_HEAD;
 
-  // Skip the operation that the decision stage holds
+  // Offer the oldest operation of each landed fill whose port has a
+  // response slot, so that a stalled port holds up only its own fill
   always_comb begin
     for (int i = 0; i < QUEUE; i++) begin
+      logic behind;
+      behind = 1'b0;
+      for (int j = 0; j < QUEUE; j++) begin
+        if (queue_older[i][j] && queue_valid[j] && queue_allocated[j] && queue_pair[j] == queue_pair[i])
+          behind = 1'b1;
+      end
       queue_ready[i] = queue_valid[i] && queue_allocated[i] && pair_landed[queue_pair[i]];
-      queue_candidates[i] = queue_ready[i] && !(b_queue && b_index == 3'(i));
+      queue_candidates[i] = queue_ready[i] && !behind && avail[queue_port[i]] != 3'd0 &&
+                            !(q_valid && q_index == 3'(i));
     end
     queue_any = |queue_candidates;
     queue_pick = '0;
@@ -314,20 +321,11 @@ module ahc_slice_control #(
         queue_pick = 3'(i);
     end
     queue_waiting = queue_valid & ~queue_allocated;
-    relookup_valid = |queue_waiting;
-    relookup_pick = '0;
+    waiting_any = |queue_waiting;
+    waiting_pick = '0;
     for (int i = QUEUE - 1; i >= 0; i--) begin
       if (queue_waiting[i] && (queue_waiting & queue_older[i]) == '0)
-        relookup_pick = 3'(i);
-    end
-    relookup_others = queue_waiting;
-    if (b_relookup)
-      relookup_others[b_index] = 1'b0;
-    relookup_others_valid = |relookup_others;
-    relookup_others_pick = '0;
-    for (int i = QUEUE - 1; i >= 0; i--) begin
-      if (relookup_others[i] && (relookup_others & queue_older[i]) == '0)
-        relookup_others_pick = 3'(i);
+        waiting_pick = 3'(i);
     end
     queue_free_index = '0;
     for (int i = QUEUE - 1; i >= 0; i--) begin
@@ -339,16 +337,13 @@ module ahc_slice_control #(
   // Lookup stage
 
   logic             a_valid;
-  logic [1:0]       a_source;
-  logic [2:0]       a_index;
+  logic             a_source;
   logic             a_ahead;
-  logic             a_relookup;
   logic             a_walk;
   logic [34:0]      lookup_tag;
   logic             lookup_half;
   logic [LINES-1:0] hit_vector;
   logic             hit;
-  logic [LINES-1:0] select_vector;
   location_t        select_location;
   logic             select_fill;
   logic             select_pair;
@@ -356,21 +351,13 @@ module ahc_slice_control #(
   logic             select_evict;
   logic [5:0]       select_slot;
 
-  // The compare input is chosen by flops only. A queued operation whose line has
-  // landed needs no compare and goes first.
-  assign a_relookup = relookup_armed_q && !b_relookup;
+  // The compare input is chosen by flops only
   assign a_walk = walk_state == WALK_LOOKUP && !b_walk;
 
   always_comb begin
     a_valid = 1'b1;
     a_ahead = 1'b0;
-    a_index = queue_pick;
-    if (queue_any) begin
-      a_source = SOURCE_QUEUE;
-    end else if (a_relookup) begin
-      a_source = SOURCE_RELOOKUP;
-      a_index = relookup_index_q;
-    end else if (a_walk) begin
+    if (a_walk) begin
       a_source = SOURCE_WALK;
     end else begin
       a_source = SOURCE_HEAD;
@@ -380,19 +367,13 @@ module ahc_slice_control #(
   end
 
   always_comb begin
-    if (a_relookup)
-      lookup_tag = relookup_tag_q;
-    else if (a_walk)
+    if (a_walk)
       lookup_tag = walk_tag;
     else if (b_head)
       lookup_tag = next_key[35:1];
     else
       lookup_tag = head_address[43:9];
-    if (queue_any)
-      lookup_half = queue_half[queue_pick];
-    else if (a_relookup)
-      lookup_half = queue_half[relookup_index_q];
-    else if (b_head)
+    if (b_head)
       lookup_half = next_key[0];
     else
       lookup_half = head_address[5];
@@ -404,10 +385,8 @@ module ahc_slice_control #(
     hit = |hit_vector;
   end
 
-  // Select the line of a queued operation by slot, else the lookup hit
+  // Read the state of the line hit
   always_comb begin
-    for (int l = 0; l < LINES; l++)
-      select_vector[l] = queue_any ? queue_slot[queue_pick] == 6'(l) : hit_vector[l];
     select_location = '0;
     select_fill = 1'b0;
     select_pair = 1'b0;
@@ -415,7 +394,7 @@ module ahc_slice_control #(
     select_evict = 1'b0;
     select_slot = '0;
     for (int l = 0; l < LINES; l++) begin
-      if (select_vector[l]) begin
+      if (hit_vector[l]) begin
         select_location = select_location | line_location[l][lookup_half];
         select_fill = select_fill | line_fill[l];
         select_pair = select_pair | line_pair[l];
@@ -455,15 +434,41 @@ module ahc_slice_control #(
   end
 
   always_comb begin
-    if (b_relookup)
-      b_tag = queue_tag[b_index];
-    else if (b_walk)
+    if (b_walk)
       b_tag = walk_tag;
     else
       b_tag = head_address[43:9];
   end
 
-  assign queue_read_index = b_index;
+  // Queue issue stage. It holds the oldest queued operation whose line has
+  // landed and issues it in a cycle that the decision stage leaves free, so
+  // a miss costs no decision cycle beyond its own.
+
+  location_t pick_location;
+  location_t q_location_now;
+
+  always_comb begin
+    pick_location = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (queue_slot[queue_pick] == 6'(l))
+        pick_location = line_location[l][queue_half[queue_pick]];
+    end
+  end
+
+  // Apply the same location moves as for the decision stage
+  always_comb begin
+    q_location_now = q_location;
+    if (s4_operation && s4_allocate && s4_slot == q_slot && s4_half == q_half)
+      q_location_now = {1'b1, 7'(s4_entry)};
+    if (drain_older_q && drain_older_slot_q == q_slot && drain_older_half_q == q_half)
+      q_location_now = {1'b0, drain_older_macro_q, drain_older_row_q};
+    if (s3_valid && s3_kind == KIND_DONE && s3_allocate && s3_slot == q_slot && s3_half == q_half)
+      q_location_now = {1'b1, 7'(s3_entry)};
+    if (drain_done_q && drain_slot_q == q_slot && drain_half_q == q_half)
+      q_location_now = {1'b0, drain_macro_q, drain_row_q};
+  end
+
+  assign queue_read_index = q_index;
 
   // Resources
 
@@ -482,12 +487,21 @@ module ahc_slice_control #(
   logic [1:0]            free_row_any;
   logic                  wbuf_claim;
   logic                  operand_ok;
+  logic                  attach_now;
+  logic [34:0]           attach_tag;
+  logic                  attach_pair;
+  logic [5:0]            attach_slot;
 
   assign free_unreserved = 4'(QUEUE) - used - reserved_total;
 
   // An operand from the write buffer holds its read port, so the port is left
-  // to the drain or write-back for a cycle after they have waited too long
-  assign operand_ok = b_location_now[7] ? !wbuf_claim : allocate_any;
+  // to the drain or write-back for a cycle after they have waited too long.
+  // A half in a fill entry moves to an operation entry, like a half read from
+  // a macro.
+  assign operand_ok = b_location_now[7] ?
+                      !wbuf_claim && (b_location_now[INDEX_BITS-1:0] < INDEX_BITS'(OP_ENTRIES) ||
+                                      allocate_any) :
+                      allocate_any;
 
   always_comb begin
     allocate_any = 1'b0;
@@ -508,6 +522,7 @@ module ahc_slice_control #(
     for (int l = 0; l < LINES; l++)
       eligible[l] = !line_valid[l] ||
                     (!line_lock[l] && !line_fill[l] && !line_evict[l] &&
+                     !(b_valid && b_hit && b_slot == 6'(l)) &&
                      !(s3_valid && s3_kind == KIND_DONE && s3_slot == 6'(l)) &&
                      !(s4_operation && s4_slot == 6'(l)) &&
                      !(drain_done_q && drain_slot_q == 6'(l)));
@@ -634,16 +649,26 @@ module ahc_slice_control #(
   logic        do_grant;
   logic        do_enqueue;
   logic        enqueue_allocated;
-  logic        do_attach;
-  logic        issue_from_relookup;
+  logic        decide_allocate;
+  logic        queue_allocate;
   logic        do_allocate;
+  logic [34:0] allocate_tag;
   logic        allocate_lock;
   logic        walk_step;
   logic        walk_lock;
   logic        walk_blocked;
   logic        walk_fill_seen;
   logic        head_immediate;
+  logic        head_holds;
   logic        issue_holds;
+  logic [5:0]  issue_slot;
+  location_t   issue_location;
+  logic        issue_fill_half;
+  logic        issue_allocates;
+  logic        q_ready;
+  logic        q_first;
+  logic        q_take;
+  logic        b_idle;
   logic        resend_accept;
   logic        resend_consume;
   logic        can_respond;
@@ -652,14 +677,39 @@ module ahc_slice_control #(
   payload_t    queue_payload;
 
   assign queue_payload = payload_t'(queue_read_data);
+  assign q_port = queue_payload.port;
   assign miss_victim = victim_q;
-  assign issue_payload = b_queue || b_relookup ? queue_payload : head_payload;
-  assign can_respond = avail[issue_payload.port] != 3'd0;
-
   // A new request that hits and is performed at once waits for nothing, so it
   // takes no queue entry and is never answered RETRY
   assign head_immediate = b_hit && !b_fill && !b_evict && !head_join;
-  assign issue_holds = !(b_head && !head_retry && head_immediate);
+  assign head_holds = !(b_head && !head_retry && head_immediate);
+
+  // The queue issue stage takes a cycle in which the decision stage will not
+  // issue. It goes first after QUEUE_WAIT cycles, while the queue is nearly
+  // full, and for the next operation of the fill that it issued last, so that
+  // the operations of one line issue back to back. Its flags come from flops,
+  // not from the decision.
+  assign b_idle = !grant_ready &&
+                  (!b_valid || b_walk || (b_head && head_retry && !head_checked) ||
+                   (b_head && avail[head_port] == 3'd0) ||
+                   (b_head && !head_bad && !head_retry && !head_immediate &&
+                    free_unreserved > 4'd1));
+  assign q_ready = q_valid && avail[q_port] != 3'd0 &&
+                   (q_location_now[7] ?
+                    !wbuf_claim && (q_location_now[INDEX_BITS-1:0] < INDEX_BITS'(OP_ENTRIES) ||
+                                    allocate_any) :
+                    allocate_any);
+  assign q_first = q_chain || q_wait_count == 3'(QUEUE_WAIT) || free_unreserved <= 4'd1;
+  assign q_take = q_ready && (q_first || b_idle);
+
+  assign issue_payload = q_take ? queue_payload : head_payload;
+  assign can_respond = avail[head_port] != 3'd0 && !q_take;
+  assign issue_holds = q_take || head_holds;
+  assign issue_slot = q_take ? q_slot : b_slot;
+  assign issue_location = q_take ? q_location_now : b_location_now;
+  assign issue_fill_half = issue_in_place &&
+                           issue_location[INDEX_BITS-1:0] >= INDEX_BITS'(OP_ENTRIES);
+  assign issue_allocates = issue_read_macro || issue_fill_half;
 
   always_comb begin
     pop = 1'b0;
@@ -676,9 +726,7 @@ module ahc_slice_control #(
     do_grant = 1'b0;
     do_enqueue = 1'b0;
     enqueue_allocated = 1'b0;
-    do_attach = 1'b0;
-    issue_from_relookup = 1'b0;
-    do_allocate = 1'b0;
+    decide_allocate = 1'b0;
     allocate_lock = 1'b0;
     walk_step = 1'b0;
     walk_lock = 1'b0;
@@ -687,38 +735,14 @@ module ahc_slice_control #(
     resend_accept = 1'b0;
     resend_consume = 1'b0;
 
-    if (b_queue) begin
-      // Issue a queued operation whose line has arrived
-      if (can_respond && operand_ok) begin
+    if (grant_ready) begin
+      // Hold the decision stage while the grant waits for the queue issue stage
+      if (!q_take) begin
         issue_valid = 1'b1;
-        issue_ports = issue_payload.port ? 2'b10 : 2'b01;
-        issue_from_queue = 1'b1;
-        issue_read_macro = !b_location_now[7];
-        issue_in_place = b_location_now[7];
-      end
-    end else if (grant_ready) begin
-      issue_valid = 1'b1;
-      issue_kind = KIND_GRANT;
-      issue_ports = chain_ports[oldest];
-      issue_group = oldest;
-      do_grant = 1'b1;
-    end else if (b_relookup) begin
-      // Perform a queued miss, wait for its line, or start its fill
-      if (!queue_waiting[b_index] || (b_hit && b_evict)) begin
-        // The entry moved on, or its line is written back first
-      end else if (b_hit && !b_fill) begin
-        if (can_respond && operand_ok) begin
-          issue_valid = 1'b1;
-          issue_ports = issue_payload.port ? 2'b10 : 2'b01;
-          issue_from_relookup = 1'b1;
-          issue_read_macro = !b_location_now[7];
-          issue_in_place = b_location_now[7];
-        end
-      end else if (b_hit) begin
-        do_attach = 1'b1;
-      end else if (queue_miss_ok) begin
-        do_attach = 1'b1;
-        do_allocate = 1'b1;
+        issue_kind = KIND_GRANT;
+        issue_ports = chain_ports[oldest];
+        issue_group = oldest;
+        do_grant = 1'b1;
       end
     end else if (b_walk) begin
       // Make a line of the oldest chain resident and lock it
@@ -732,7 +756,7 @@ module ahc_slice_control #(
         walk_step = 1'b1;
       end else if (miss_ok) begin
         walk_step = 1'b1;
-        do_allocate = 1'b1;
+        decide_allocate = 1'b1;
         allocate_lock = 1'b1;
       end else begin
         walk_blocked = 1'b1;
@@ -763,36 +787,54 @@ module ahc_slice_control #(
             accept = 1'b1;
             issue_valid = 1'b1;
             issue_ports = head_port ? 2'b10 : 2'b01;
-            issue_read_macro = !b_location_now[7];
-            issue_in_place = b_location_now[7];
+            issue_read_macro = !issue_location[7];
+            issue_in_place = issue_location[7];
           end
         end else if (b_hit && b_fill && !b_evict && !head_join) begin
           pop = 1'b1;
           accept = 1'b1;
           do_enqueue = 1'b1;
           enqueue_allocated = 1'b1;
-        end else if (!b_hit && !head_join && !relookup_valid && queue_miss_ok) begin
+        end else if (!b_hit && !head_join && !waiting_any && queue_miss_ok) begin
           pop = 1'b1;
           accept = 1'b1;
           do_enqueue = 1'b1;
           enqueue_allocated = 1'b1;
-          do_allocate = 1'b1;
+          decide_allocate = 1'b1;
         end else begin
           pop = 1'b1;
           accept = 1'b1;
           do_enqueue = 1'b1;
+          enqueue_allocated = attach_now && b_tag == attach_tag && !b_hit;
         end
         resend_accept = accept && head_retry;
         take_reserved = resend_accept && reserved[head_group] != 4'd0;
       end
     end
+
+    // Issue a queued operation whose line has landed
+    if (q_take) begin
+      issue_valid = 1'b1;
+      issue_ports = issue_payload.port ? 2'b10 : 2'b01;
+      issue_from_queue = 1'b1;
+      issue_read_macro = !issue_location[7];
+      issue_in_place = issue_location[7];
+    end
   end
 
+  // Start the fill of the oldest waiting miss beside the decision stage. A
+  // waiting miss's line is never resident, because the waiting misses of a
+  // line are attached to it when it is allocated or its eviction ends.
+  assign queue_allocate = queue_miss_ok && waiting_any && !b_walk;
+  assign do_allocate = decide_allocate || queue_allocate;
+  assign allocate_tag = queue_allocate ? queue_tag[waiting_pick] : b_tag;
+
   // Advance the decision stage
-  logic line_event;
+  logic load_stale;
+  logic held_stale;
   logic b_load;
 
-  assign b_done = b_queue ? issue_valid : (b_relookup || b_walk || pop);
+  assign b_done = b_walk || pop;
   assign b_load = !b_valid || b_done ||
                   (b_head && a_valid && a_source != SOURCE_HEAD);
 
@@ -800,22 +842,19 @@ module ahc_slice_control #(
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_source <= SOURCE_HEAD;
-      b_index <= '0;
     end else begin
-      if (line_event)
+      if (b_load)
+        b_valid <= a_valid && !(a_ahead && !pop) && !load_stale;
+      else if (held_stale)
         b_valid <= 1'b0;
-      else if (b_load)
-        b_valid <= a_valid && !(a_ahead && !pop);
-      if (b_load) begin
+      if (b_load)
         b_source <= a_source;
-        b_index <= a_index;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (b_load) begin
-      b_hit <= queue_any || hit;
+      b_hit <= hit;
       b_slot <= select_slot;
       b_half <= lookup_half;
       b_location <= select_location;
@@ -825,6 +864,42 @@ module ahc_slice_control #(
       b_evict <= select_evict;
     end else begin
       b_location <= b_location_now;
+    end
+  end
+
+  // Load the queue issue stage when it is empty or issues, or give its
+  // operation back while its port has no response slot
+  logic q_load;
+
+  assign q_load = !q_valid || q_take || avail[q_port] == 3'd0;
+
+  // Count the cycles in which a ready operation was held off, across the
+  // operations given back for want of a response slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_valid <= 1'b0;
+      q_chain <= 1'b0;
+      q_wait_count <= '0;
+    end else begin
+      if (q_load) begin
+        q_valid <= queue_any;
+        q_chain <= q_take && queue_pair[queue_pick] == queue_pair[q_index];
+      end
+      if (q_take)
+        q_wait_count <= '0;
+      else if (q_ready && q_wait_count != 3'(QUEUE_WAIT))
+        q_wait_count <= q_wait_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_load) begin
+      q_index <= queue_pick;
+      q_slot <= queue_slot[queue_pick];
+      q_half <= queue_half[queue_pick];
+      q_location <= pick_location;
+    end else begin
+      q_location <= q_location_now;
     end
   end
 
@@ -849,7 +924,7 @@ module ahc_slice_control #(
   assign writeback_turn = (miss_state == MISS_WRITE0 || miss_state == MISS_WRITE1) &&
                           mreq_ready && !macro_pending;
   assign writeback_macro = writeback_turn && !writeback_location[7] &&
-                           !(issue_read_macro && b_location_now[6] == writeback_location[6]);
+                           !(issue_read_macro && issue_location[6] == writeback_location[6]);
   assign writeback_wbuf = writeback_turn && writeback_location[7] && !s3_reads_wbuf;
 
   // Drain of write buffer entries into free macro rows
@@ -877,6 +952,8 @@ module ahc_slice_control #(
                            !(drain_done_q && drain_entry_q == INDEX_BITS'(e)) &&
                            !(b_valid && b_location_now[7] &&
                              b_location_now[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
+                           !(q_valid && q_location_now[7] &&
+                             q_location_now[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
                            !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e));
     drain_any = |drain_candidate;
     drain_pick = '0;
@@ -905,6 +982,8 @@ module ahc_slice_control #(
                        entry_slot[drain_entry] != victim_q &&
                        !(b_valid && b_location_now[7] &&
                          b_location_now[INDEX_BITS-1:0] == drain_entry) &&
+                       !(q_valid && q_location_now[7] &&
+                         q_location_now[INDEX_BITS-1:0] == drain_entry) &&
                        !(s3_valid && s3_kind == KIND_DONE && s3_entry == drain_entry) &&
                        !(s4_operation && s4_entry == drain_entry);
 
@@ -935,8 +1014,8 @@ module ahc_slice_control #(
     read_row[0] = '0;
     read_row[1] = '0;
     if (issue_read_macro) begin
-      macro_read[b_location_now[6]] = 1'b1;
-      read_row[b_location_now[6]] = b_location_now[5:0];
+      macro_read[issue_location[6]] = 1'b1;
+      read_row[issue_location[6]] = issue_location[5:0];
     end
     if (writeback_macro) begin
       macro_read[writeback_location[6]] = 1'b1;
@@ -983,7 +1062,7 @@ module ahc_slice_control #(
 
   always_comb begin
     if (s3_reads_wbuf)
-      wbuf_read_entry = s3_entry;
+      wbuf_read_entry = s3_read_entry;
     else if (writeback_wbuf)
       wbuf_read_entry = writeback_location[INDEX_BITS-1:0];
     else
@@ -1005,7 +1084,7 @@ module ahc_slice_control #(
     for (int p = 0; p < 2; p++) begin
       pair_release[p] = pair_active[p] && pair_landed[p] &&
                         (queue_valid & queue_allocated & (p == 1 ? queue_pair : ~queue_pair)) == '0 &&
-                        !((do_enqueue || do_attach) && b_pair == 1'(p) && b_hit);
+                        !(do_enqueue && b_pair == 1'(p) && b_hit);
     end
   end
 
@@ -1092,6 +1171,7 @@ module ahc_slice_control #(
       s3_ports <= '0;
       s3_slot <= '0;
       s3_entry <= '0;
+      s3_read_entry <= '0;
       s3_from_wbuf <= 1'b0;
       s3_macro <= 1'b0;
       s3_allocate <= 1'b0;
@@ -1102,11 +1182,12 @@ module ahc_slice_control #(
       s3_holds <= issue_holds;
       s3_kind <= issue_kind;
       s3_ports <= issue_ports;
-      s3_slot <= b_slot;
-      s3_entry <= issue_in_place ? b_location_now[INDEX_BITS-1:0] : allocate_entry;
+      s3_slot <= issue_slot;
+      s3_entry <= issue_allocates ? allocate_entry : issue_location[INDEX_BITS-1:0];
+      s3_read_entry <= issue_location[INDEX_BITS-1:0];
       s3_from_wbuf <= issue_in_place;
-      s3_macro <= b_location_now[6];
-      s3_allocate <= issue_read_macro;
+      s3_macro <= issue_location[6];
+      s3_allocate <= issue_allocates;
       s3_half <= issue_payload.low[3];
       s3_word <= issue_payload.low[2:1];
     end
@@ -1172,8 +1253,26 @@ module ahc_slice_control #(
     end
   end
 
-  // Drop lookup results that a change of line state makes stale
-  assign line_event = do_allocate || evict_done || (|pair_release) || release_locks_q;
+  // Attach the waiting misses of a line that becomes resident
+  assign attach_now = do_allocate || evict_done;
+  assign attach_tag = evict_done ? miss_new_line[37:3] : allocate_tag;
+  assign attach_pair = evict_done ? line_pair[miss_slot] : new_pair;
+  assign attach_slot = evict_done ? miss_slot : miss_victim;
+
+  // Drop a lookup result that a change of its own line's state makes stale.
+  // Changes to other lines leave it valid.
+  assign load_stale = (attach_now && lookup_tag == attach_tag) ||
+                      (hit &&
+                       ((attach_now && select_slot == attach_slot) ||
+                        (pair_release[0] && select_slot == pair_slot[0]) ||
+                        (pair_release[1] && select_slot == pair_slot[1]))) ||
+                      (release_locks_q && a_source == SOURCE_WALK);
+  assign held_stale = (attach_now && b_tag == attach_tag) ||
+                      (b_hit &&
+                       ((attach_now && b_slot == attach_slot) ||
+                        (pair_release[0] && b_slot == pair_slot[0]) ||
+                        (pair_release[1] && b_slot == pair_slot[1]))) ||
+                      (release_locks_q && b_walk);
 
   always_comb begin
     issue_dirty = '0;
@@ -1249,7 +1348,7 @@ module ahc_slice_control #(
     );
 
     always_ff @(posedge tag_clk) begin
-      tag_q <= miss_state == MISS_WRITE1 ? miss_new_line[37:3] : b_tag;
+      tag_q <= miss_state == MISS_WRITE1 ? miss_new_line[37:3] : allocate_tag;
     end
 
     assign line_tag[l] = tag_q;
@@ -1283,11 +1382,13 @@ module ahc_slice_control #(
         end
       end
       if (issue_operation) begin
-        if (issue_read_macro) begin
+        if (issue_allocates) begin
           entry_state[allocate_entry] <= ENTRY_OWNED;
-          entry_slot[allocate_entry] <= b_slot;
+          entry_slot[allocate_entry] <= issue_slot;
           entry_half[allocate_entry] <= issue_payload.low[3];
         end
+        if (issue_fill_half)
+          entry_state[issue_location[INDEX_BITS-1:0]] <= ENTRY_FREE;
       end
 
       // Point a drained half at its macro row
@@ -1409,19 +1510,19 @@ module ahc_slice_control #(
       end
     end else begin
       if (issue_from_queue)
-        queue_valid[b_index] <= 1'b0;
-      if (issue_from_relookup)
-        queue_valid[b_index] <= 1'b0;
-      if (do_attach) begin
-        queue_allocated[b_index] <= 1'b1;
-        queue_pair[b_index] <= do_allocate ? new_pair : b_pair;
-        queue_slot[b_index] <= do_allocate ? miss_victim : b_slot;
+        queue_valid[q_index] <= 1'b0;
+      for (int i = 0; i < QUEUE; i++) begin
+        if (attach_now && queue_waiting[i] && queue_tag[i] == attach_tag) begin
+          queue_allocated[i] <= 1'b1;
+          queue_pair[i] <= attach_pair;
+          queue_slot[i] <= attach_slot;
+        end
       end
       if (do_enqueue) begin
         queue_valid[queue_free_index] <= 1'b1;
         queue_allocated[queue_free_index] <= enqueue_allocated;
-        queue_pair[queue_free_index] <= do_allocate ? new_pair : b_pair;
-        queue_slot[queue_free_index] <= do_allocate ? miss_victim : b_slot;
+        queue_pair[queue_free_index] <= b_hit ? b_pair : attach_pair;
+        queue_slot[queue_free_index] <= b_hit ? b_slot : attach_slot;
         for (int i = 0; i < QUEUE; i++) begin
           queue_older[queue_free_index][i] <= queue_valid[i];
           queue_older[i][queue_free_index] <= 1'b0;
@@ -1434,6 +1535,7 @@ module ahc_slice_control #(
     if (do_enqueue) begin
       queue_tag[queue_free_index] <= head_address[43:9];
       queue_half[queue_free_index] <= head_address[5];
+      queue_port[queue_free_index] <= head_port;
     end
   end
 
@@ -1471,7 +1573,7 @@ module ahc_slice_control #(
         pair_landed[new_pair] <= 1'b0;
         pair_got[new_pair] <= '0;
         pair_slot[new_pair] <= miss_victim;
-        pair_group[new_pair] <= b_tag[9:6];
+        pair_group[new_pair] <= allocate_tag[9:6];
         pair_walk[new_pair] <= allocate_lock;
       end
     end
@@ -1527,7 +1629,7 @@ module ahc_slice_control #(
   always_ff @(posedge clk) begin
     if (do_allocate) begin
       miss_old_tag <= line_tag[miss_victim];
-      miss_new_line <= {b_tag, b_tag[2:0] ^ b_tag[5:3] ^ slice_id};
+      miss_new_line <= {allocate_tag, allocate_tag[2:0] ^ allocate_tag[5:3] ^ slice_id};
       miss_dirty <= line_dirty[miss_victim];
       miss_location[0] <= line_location[miss_victim][0];
       miss_location[1] <= line_location[miss_victim][1];
@@ -1545,7 +1647,7 @@ module ahc_slice_control #(
       avail[0] <= 3'd4;
       avail[1] <= 3'd4;
     end else begin
-      used <= used + {3'b0, accept && issue_holds} - {3'b0, sent_valid && sent_holds};
+      used <= used + {3'b0, accept && head_holds} - {3'b0, sent_valid && sent_holds};
       reserved_total <= reserved_total + {3'b0, reserve_now} - {3'b0, take_reserved};
       for (int g = 0; g < GROUPS; g++) begin
         reserved[g] <= reserved[g] + {3'b0, reserve_now && reserve_group == 4'(g)} -
@@ -1604,34 +1706,6 @@ module ahc_slice_control #(
           expected[g] <= expected[g] - 8'd1;
       end
     end
-  end
-
-  // Offer the oldest queued miss to the lookup every other cycle. A relookup
-  // that the decision stage performs or attaches leaves the waiting entries only
-  // at the clock edge, and its entry may take a younger miss in the next cycle,
-  // so the offer passes to the oldest of the others.
-  logic relookup_leaves;
-
-  assign relookup_leaves = issue_from_relookup || do_attach;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      relookup_armed_q <= 1'b0;
-      relookup_index_q <= '0;
-    end else if (relookup_leaves) begin
-      relookup_armed_q <= relookup_others_valid && queue_miss_ok && !relookup_armed_q;
-      relookup_index_q <= relookup_others_pick;
-    end else begin
-      relookup_armed_q <= relookup_valid && queue_miss_ok && !relookup_armed_q;
-      relookup_index_q <= relookup_pick;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (relookup_leaves)
-      relookup_tag_q <= queue_tag[relookup_others_pick];
-    else
-      relookup_tag_q <= queue_tag[relookup_pick];
   end
 
   // Give the walk the next fill pair. Queued misses would otherwise take every

@@ -143,7 +143,8 @@ module ahc_slice_datapath #(
     end
   end
 
-  // Keep the half read from a macro for its new write buffer entry
+  // Keep the half read from a macro or a fill entry for its new write buffer
+  // entry
   assign half_enable = s3_operation && s3_allocate;
 
   ahc_clock_gate u_half_gate (
@@ -154,7 +155,7 @@ module ahc_slice_datapath #(
   );
 
   always_ff @(posedge half_clk) begin
-    half_q <= macro_half;
+    half_q <= s3_from_wbuf ? wbuf_data : macro_half;
   end
 
   ahc_slice_alu u_alu (
