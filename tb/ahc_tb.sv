@@ -454,6 +454,8 @@ module ahc_tb;
   localparam int TRAFFIC_LINES    = 3;
   localparam int TRAFFIC_MIXED    = 4;
   localparam int TRAFFIC_OFFERED  = 5;
+  localparam int TRAFFIC_FULL     = 6;
+  localparam int TRAFFIC_WORDS    = 7;
 
   int           traffic_mode[2];
   int           traffic_excluded_slice = -1;
@@ -466,6 +468,8 @@ module ahc_tb;
   int           offered_per_mille;
   logic [43:0]  offered_lines[$];
   int           offered_count;
+  int           offered_miss_slice = -1;
+  int           offered_miss_count[2];
 
   function automatic logic [43:0] random_warm_line(int stream);
     int slice;
@@ -484,17 +488,32 @@ module ahc_tb;
     return make_address(40 + stream, slice, random_range(stream, 15), cold_line_count[stream - STREAM_TRAFFIC], 0);
   endfunction
 
+  // Draw one request of the offered stream. While offered_miss_slice names a
+  // slice, one request in 128 is an ADD to a line of that slice never used
+  // before, in a random group.
+  function automatic void offered_request(int port);
+    int          stream;
+    logic [43:0] address;
+    stream = STREAM_TRAFFIC + port;
+    if (offered_miss_slice >= 0 && random_range(stream, 127) == 0) begin
+      offered_miss_count[port]++;
+      address = make_address(23 + port, offered_miss_slice, random_range(stream, 15), offered_miss_count[port],
+                             8 * random_range(stream, 7));
+      void'(submit(port, OP_ADD, 1, address, random_nonzero(stream), 0, 0, 1));
+    end else begin
+      void'(submit_random(port, offered_lines[random_range(stream, offered_lines.size() - 1)], 1, stream));
+    end
+    offered_count++;
+  endfunction
+
   task automatic traffic_generator(int port);
     logic [43:0] address;
     forever begin
       @(negedge core_clk);
       // Draw once per cycle for the offered stream, whatever the port's backlog
       if (traffic_mode[port] == TRAFFIC_OFFERED) begin
-        if (random_range(STREAM_TRAFFIC + port, 999) < offered_per_mille) begin
-          void'(submit_random(port, offered_lines[random_range(STREAM_TRAFFIC + port, offered_lines.size() - 1)],
-                              1, STREAM_TRAFFIC + port));
-          offered_count++;
-        end
+        if (random_range(STREAM_TRAFFIC + port, 999) < offered_per_mille)
+          offered_request(port);
         continue;
       end
       while (traffic_mode[port] != TRAFFIC_OFF && pending[port].size() < traffic_depth) begin
@@ -516,6 +535,14 @@ module ahc_tb;
             stream_position[port] += 1;
             void'(submit(port, (random_range(STREAM_TRAFFIC + port, 1) == 0) ? OP_ADD : OP_XOR, 1, address,
                          random_nonzero(STREAM_TRAFFIC + port), 0, 0, 1));
+          end
+          TRAFFIC_FULL: begin
+            offered_request(port);
+          end
+          TRAFFIC_WORDS: begin
+            address = stream_lines[random_range(STREAM_TRAFFIC + port, stream_lines.size() - 1)]
+                      + 44'(8 * random_range(STREAM_TRAFFIC + port, 7));
+            void'(submit(port, OP_ADD, 1, address, random_nonzero(STREAM_TRAFFIC + port), 0, 0, 1));
           end
           default: ;
         endcase
@@ -2602,6 +2629,130 @@ module ahc_tb;
     wait_quiet(label);
   endtask
 
+  // Both ports stream into one slice s. One request in 128 is an ADD to a
+  // line of slice s never used before, and the rest are any operation on a
+  // word of 24 resident lines. The fills and write-backs that the misses
+  // bring must not take the slice below one operation per cycle (Latency and
+  // throughput), since the hit rate may follow the misses but the rate may
+  // not.
+  localparam int MISS_STREAM_SETTLE = 1000;
+  localparam int MISS_STREAM_WINDOW = 4000;
+  // Held to the sign-off goal of the slice figure, 980 per kcycle, rather
+  // than SLICE_RATE_BOUND, because each miss takes decision slots for its
+  // fill and its second issue beside the 127 hits around it
+  localparam int MISS_STREAM_RATE_BOUND = 980;
+  // Below full rate the bound counts the requests drawn in the window, as the
+  // burst of misses does, so the spread of the draws (binomial, about 57 of
+  // 3,600 at 0.9 per cycle) does not enter it. A slice that keeps up ends the
+  // window with about the backlog it began with: some 8 requests in the
+  // 9-cycle hit pipeline at 0.9 per cycle, a few in the request buffers, and
+  // the odd miss that waits for its fill. The margin of 2% (72 of 3,600)
+  // covers several times that, and equals the 20 per kcycle that the full
+  // rate bound allows below one per cycle.
+  localparam int MISS_STREAM_MARGIN_PERCENT = 2;
+
+  // Run the stream at per_mille requests per port and cycle, or in every
+  // cycle with a request credit at 1000. share is the slice's DONE flits in
+  // the window per 1,000 cycles at full rate, else per 1,000 requests drawn.
+  task automatic miss_stream(int per_mille, output int share);
+    int     s;
+    int     saved_latency_min;
+    int     saved_latency_max;
+    int     saved_ready_percent;
+    longint start;
+    longint period;
+    int     period_offered;
+    int     retries_before;
+    int     grants_before;
+    int     offered_before;
+    int     misses_before;
+    int     offered;
+    int     performed;
+    int     bound;
+    int     backlog;
+    string  label;
+
+    s = random_range(STREAM_TEST, 7);
+    if (per_mille >= 1000)
+      label = $sformatf("slice %0d, both ports at full rate with one miss in 128", s);
+    else
+      label = $sformatf("slice %0d, %0d.%03d requests per cycle offered with one miss in 128",
+                        s, 2 * per_mille / 1000, 2 * per_mille % 1000);
+
+    // Start from a core reset with 24 resident lines, line k in group k mod 16
+    $display("[%0d] %s: core reset, then 24 lines made resident", cycle, label);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(12);
+    wait_full_credits();
+    saved_latency_min = memory_latency_min;
+    saved_latency_max = memory_latency_max;
+    saved_ready_percent = memory_ready_percent;
+    memory_latency_min = 2;
+    memory_latency_max = 6;
+    memory_ready_percent = 100;
+    delayed_credit = '{1, 1};
+    offered_lines.delete();
+    for (int line = 0; line < 24; line++) begin
+      /*verilator unroll_disable*/
+      offered_lines.push_back(make_address(22, s, line % 16, line / 16, 0));
+      void'(submit(line % 2, OP_ADD, 1, offered_lines[line], 64'h0));
+    end
+    wait_quiet("resident lines for the stream with misses");
+
+    // Stream, reporting each 1,000 cycles
+    offered_miss_slice = s;
+    offered_per_mille = per_mille;
+    offered_before = offered_count;
+    misses_before = offered_miss_count[0] + offered_miss_count[1];
+    traffic_mode[0] = per_mille >= 1000 ? TRAFFIC_FULL : TRAFFIC_OFFERED;
+    traffic_mode[1] = traffic_mode[0];
+    start = cycle;
+    for (int k = 0; k < (MISS_STREAM_SETTLE + MISS_STREAM_WINDOW) / 1000; k++) begin
+      /*verilator unroll_disable*/
+      period = cycle;
+      period_offered = offered_count;
+      retries_before = retry_count[s];
+      grants_before = grant_count[0][s] + grant_count[1][s];
+      if (k == MISS_STREAM_SETTLE / 1000)
+        offered_before = offered_count;
+      wait_cycles(1000);
+      burst_progress(s, period, period_offered, retries_before, grants_before);
+    end
+    offered = offered_count - offered_before;
+    backlog = pending[0].size() + pending[1].size() + outstanding[0] + outstanding[1];
+    traffic_off();
+    wait_cycles(2);
+
+    // Judge the window
+    performed = count_responses(start + MISS_STREAM_SETTLE, start + MISS_STREAM_SETTLE + MISS_STREAM_WINDOW, s);
+    if (per_mille >= 1000) begin
+      share = performed * 1000 / MISS_STREAM_WINDOW;
+      $display("[%0d] %s: %0d operations in %0d cycles from %0d cycles after the start (%0d per kcycle), %0d misses drawn in all, bound %0d per kcycle",
+               cycle, label, performed, MISS_STREAM_WINDOW, MISS_STREAM_SETTLE, share,
+               offered_miss_count[0] + offered_miss_count[1] - misses_before, MISS_STREAM_RATE_BOUND);
+      if (share < MISS_STREAM_RATE_BOUND)
+        fail($sformatf("%s: %0d operations per kcycle, bound %0d", label, share, MISS_STREAM_RATE_BOUND));
+    end else begin
+      bound = offered - offered * MISS_STREAM_MARGIN_PERCENT / 100;
+      share = performed >= offered ? 1000 : performed * 1000 / offered;
+      $display("[%0d] %s: %0d operations in %0d cycles from %0d cycles after the start, %0d drawn (%0d per 1,000 drawn), bound %0d, %0d requests open or unsent at the end",
+               cycle, label, performed, MISS_STREAM_WINDOW, MISS_STREAM_SETTLE, offered, share, bound, backlog);
+      if (performed < bound)
+        fail($sformatf("%s: %0d operations in the %0d cycles from %0d cycles after the start, %0d were drawn, bound %0d",
+                       label, performed, MISS_STREAM_WINDOW, MISS_STREAM_SETTLE, offered, bound));
+    end
+
+    // Requests never sent are dropped, and the rest are answered
+    pending[0].delete();
+    pending[1].delete();
+    wait_quiet(label);
+    offered_miss_slice = -1;
+    delayed_credit = '{0, 0};
+    memory_latency_min = saved_latency_min;
+    memory_latency_max = saved_latency_max;
+    memory_ready_percent = saved_ready_percent;
+  endtask
+
   task automatic test_workload();
     int     block_rate;
     int     address_rate;
@@ -2611,6 +2762,8 @@ module ahc_tb;
     int     slice_rate;
     int     full_rate;
     int     latency;
+    int     saturated_share;
+    int     offered_share;
     longint start;
 
     warm_up(9, 16);
@@ -2699,11 +2852,21 @@ module ahc_tb;
     $display("[%0d] hit latency", cycle);
     measure_hit_latency(9, 0, latency);
 
+    // One slice from both ports with a miss in 128 requests, at full rate and at 0.9 per cycle
+    miss_stream(1000, saturated_share);
+    miss_stream(450, offered_share);
+
     $display("[%0d] block %0d, one address %0d, distinct lines %0d, port 0 alone %0d per kcycle", cycle,
              block_rate, address_rate, lines_rate, port_rate);
+    $display("[%0d] with misses: %0d per kcycle at full rate, %0d per 1,000 drawn at 0.9 per cycle", cycle,
+             saturated_share, offered_share);
     slice_rate = address_rate < lines_rate ? address_rate : lines_rate;
     if (port_rate < slice_rate)
       slice_rate = port_rate;
+    if (saturated_share < slice_rate)
+      slice_rate = saturated_share;
+    if (offered_share < slice_rate)
+      slice_rate = offered_share;
     $display("FIGURE block_atomics_per_kcycle %0d", block_rate);
     $display("FIGURE slice_atomics_per_kcycle %0d", slice_rate);
     $display("FIGURE hit_latency_cycles %0d", latency);
@@ -2785,6 +2948,182 @@ module ahc_tb;
     else
       $display("[%0d] %s: accepted", cycle, label);
     memory_held_lines.delete(cold[43:6]);
+    wait_quiet(label);
+  endtask
+
+  // The interface gives no time for a fill or a grant beside a stream of
+  // hits. A miss into a free line slot needs one read of 2 to 6 cycles here,
+  // and a chain of 8 a walk of about 32 cycles and four fill pairs, so these
+  // bounds leave a wide margin and still fail a fill or a GRANT that waits
+  // for the stream to end.
+  localparam int FILL_BESIDE_HITS_BOUND  = 300;
+  localparam int GRANT_BESIDE_HITS_BOUND = 1000;
+  localparam int HIT_STREAM_LEAD         = 300;
+
+  // Port 1 sends ADD to a random word of the 4 lines in stream_lines in every
+  // cycle in which it holds a request credit. After HIT_STREAM_LEAD cycles
+  // port 0 sends 4 ADD, one per cycle, to lines never used, which take free
+  // line slots. A stream of hits may hold off a write-back ("Line buffer and
+  // half placement" in the design specification), but these misses need
+  // none, and a fill never waits for a free macro row, so each must be
+  // answered within FILL_BESIDE_HITS_BOUND while the stream goes on (Latency
+  // and throughput).
+  task automatic fills_beside_hit_stream(int s, int round);
+    int          misses[$];
+    longint      last_sent;
+    int          answered;
+    int          waited;
+    string       note;
+    string       label;
+
+    label = $sformatf("slice %0d, round %0d: 4 fills beside a stream of hits", s, round);
+    $display("[%0d] %s: port 1 streams ADD to 4 resident lines", cycle, label);
+    traffic_mode[1] = TRAFFIC_WORDS;
+    wait_cycles(HIT_STREAM_LEAD);
+
+    // Send the misses one per cycle
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      misses.push_back(submit(0, OP_ADD, 1, make_address(20, s, random_range(STREAM_TEST, 11), 4 + 4 * round + k, 8 * k),
+                              random_nonzero()));
+      wait_cycles(1);
+    end
+    while (operations[misses[3]].state == STATE_QUEUED)
+      wait_cycles(1);
+    last_sent = operations[misses[3]].sent_cycle;
+
+    // Wait for the answers with the stream still on
+    answered = 0;
+    while (answered < 4 && cycle - last_sent <= FILL_BESIDE_HITS_BOUND) begin
+      wait_cycles(1);
+      answered = 0;
+      foreach (misses[k])
+        if (operations[misses[k]].state == STATE_DONE)
+          answered++;
+    end
+    $display("[%0d] %s: %0d of 4 answered, port 1 had %0d DONE flits in the %0d cycles since the first miss",
+             cycle, label, answered, count_responses(operations[misses[0]].sent_cycle, cycle, s, 1),
+             cycle - operations[misses[0]].sent_cycle);
+    foreach (misses[k]) begin
+      if (operations[misses[k]].state != STATE_DONE)
+        fail($sformatf("%s: miss to a free line slot not answered within %0d cycles while port 1 streams hits: %s",
+                       label, FILL_BESIDE_HITS_BOUND, describe(misses[k])));
+      else if (operations[misses[k]].response_cycle - operations[misses[k]].sent_cycle > FILL_BESIDE_HITS_BOUND)
+        fail($sformatf("%s: miss to a free line slot answered %0d cycles after it was sent, bound %0d: %s",
+                       label, operations[misses[k]].response_cycle - operations[misses[k]].sent_cycle,
+                       FILL_BESIDE_HITS_BOUND, describe(misses[k])));
+    end
+
+    // Stop the stream and report when each miss was answered
+    traffic_off();
+    foreach (misses[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(misses[k], label);
+      waited = int'(operations[misses[k]].response_cycle - operations[misses[k]].sent_cycle);
+      note = "";
+      if (operations[misses[k]].response_cycle > last_sent + FILL_BESIDE_HITS_BOUND)
+        note = ", after the stream stopped";
+      $display("[%0d] %s: miss %0d answered %0d cycles after it was sent%s", cycle, label, k, waited, note);
+    end
+    wait_quiet(label);
+  endtask
+
+  // Eight held misses of port 0 fill the queue, and 8 requests of port 0 to
+  // lines of another group that are not resident are answered RETRY. Port 1
+  // then streams hits to the 4 lines in stream_lines, of a third group, and
+  // the misses' fills are returned. Within GRANT_BESIDE_HITS_BOUND of the
+  // return, while the stream goes on, the GRANT must arrive and every line of
+  // the chain be read from memory, by the walk or by the resends that miss
+  // (Retry and grant, Latency and throughput).
+  task automatic chain_beside_hit_stream(int s);
+    logic [43:0] address;
+    int          misses[$];
+    int          members[$];
+    int          granted;
+    int          unread;
+    longint      released;
+    longint      grant;
+    longint      last_read;
+    longint      last_done;
+    logic [37:0] line;
+    string       note;
+    string       label;
+
+    label = $sformatf("slice %0d: chain of 8 beside a stream of hits", s);
+    $display("[%0d] %s: 8 held misses, then 8 requests answered RETRY", cycle, label);
+
+    // Fill the queue with held misses, then form the chain
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(21, s, 13, m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(0, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+    for (int k = 0; k < 8; k++)
+      members.push_back(submit(0, OP_ADD, 1, make_address(21, s, 14, 8 + k, 8 * k), random_nonzero()));
+    wait_state(members[7], STATE_RETRIED, label);
+    foreach (members[k])
+      if (operations[members[k]].state != STATE_RETRIED)
+        fail($sformatf("%s: request to a full slice not answered RETRY: %s", label, describe(members[k])));
+
+    // Start the stream, then return the fills
+    traffic_mode[1] = TRAFFIC_WORDS;
+    wait_cycles(100);
+    released = cycle;
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    $display("[%0d] %s: fills returned while port 1 streams hits", cycle, label);
+
+    // Wait for the GRANT and the chain's line reads with the stream still on
+    granted = 0;
+    unread = 8;
+    while ((granted < 8 || unread > 0) && cycle - released <= GRANT_BESIDE_HITS_BOUND) begin
+      wait_cycles(1);
+      granted = 0;
+      unread = 0;
+      foreach (members[k]) begin
+        line = operations[members[k]].flit.address[43:6];
+        if (operations[members[k]].chain != 0)
+          granted++;
+        if (!read_cycles.exists(line))
+          unread++;
+      end
+    end
+    $display("[%0d] %s: %0d of 8 granted and %0d of 8 lines read %0d cycles after the return, port 1 had %0d DONE flits meanwhile",
+             cycle, label, granted, 8 - unread, cycle - released, count_responses(released, cycle, s, 1));
+    if (granted < 8)
+      fail($sformatf("%s: %0d of 8 requests granted within %0d cycles of the fills' return while port 1 streams hits",
+                     label, granted, GRANT_BESIDE_HITS_BOUND));
+    if (unread > 0)
+      fail($sformatf("%s: %0d of the chain's 8 lines read from memory within %0d cycles of the fills' return while port 1 streams hits",
+                     label, 8 - unread, GRANT_BESIDE_HITS_BOUND));
+
+    // Stop the stream and report when the chain was granted
+    traffic_off();
+    foreach (members[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(members[k], label);
+    end
+    grant = grant_cycle[0][s][14];
+    last_read = 0;
+    last_done = 0;
+    foreach (members[k]) begin
+      line = operations[members[k]].flit.address[43:6];
+      if (read_cycles.exists(line) && read_cycles[line][0] > last_read)
+        last_read = read_cycles[line][0];
+      if (operations[members[k]].response_cycle > last_done)
+        last_done = operations[members[k]].response_cycle;
+    end
+    note = "";
+    if (last_read > released + GRANT_BESIDE_HITS_BOUND || grant > released + GRANT_BESIDE_HITS_BOUND)
+      note = ", after the stream stopped";
+    $display("[%0d] %s: GRANT, last line read and last DONE %0d, %0d and %0d cycles after the fills' return%s",
+             cycle, label, grant - released, last_read - released, last_done - released, note);
     wait_quiet(label);
   endtask
 
@@ -2886,6 +3225,25 @@ module ahc_tb;
     wait_quiet("after the burst");
 
     request_beside_waiting_chain(s, offered_lines[3]);
+
+    // Fills and a chain beside a stream of hits to 4 lines of group 12, each
+    // round from a core reset
+    for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
+      $display("[%0d] core reset, then 4 lines of slice %0d made resident for a stream of hits", cycle, s);
+      core_reset(CORE_RESET_CYCLES);
+      wait_cycles(12);
+      wait_full_credits();
+      stream_lines.delete();
+      for (line = 0; line < 4; line++) begin
+        /*verilator unroll_disable*/
+        stream_lines.push_back(make_address(20, s, 12, line, 0));
+        void'(submit(1, OP_ADD, 1, stream_lines[line], 64'h0));
+      end
+      wait_quiet("lines for the stream of hits");
+      fills_beside_hit_stream(s, round);
+    end
+    chain_beside_hit_stream(s);
   endtask
 
   // ------------------------------------------------------------------
@@ -2931,7 +3289,7 @@ module ahc_tb;
     case (test_name)
       "congestion": response_depth = '{4, 6};
       "errors":     response_depth = '{8, 8};
-      "workload":   watchdog_cycles = 45000;
+      "workload":   watchdog_cycles = 60000;
       default: ;
     endcase
     $display("[0] test %s, seed %0d, core clock %0.3f ns, register clock %0.3f ns",
