@@ -2642,7 +2642,7 @@ module ahc_tb;
   // fill and its second issue beside the 127 hits around it
   localparam int MISS_STREAM_RATE_BOUND = 980;
   // Below full rate the bound counts the requests drawn in the window, as the
-  // burst of misses does, so the spread of the draws (binomial, about 57 of
+  // burst of misses does, so the spread of the draws (binomial, about 44 of
   // 3,600 at 0.9 per cycle) does not enter it. A slice that keeps up ends the
   // window with about the backlog it began with: some 8 requests in the
   // 9-cycle hit pipeline at 0.9 per cycle, a few in the request buffers, and
