@@ -136,7 +136,8 @@ Second review of the architecture
      - serious
      - Free entries are reserved one at a time for the oldest waiting group,
        ahead of new requests.
-     - The retry model, ``test=groups`` (starvation case).
+     - The retry model, ``test=groups`` (starvation case), ``test=miss_burst``
+       (a chain of 8 released while another group's hits stream).
    * - A fill needs one free row in each macro in the same cycle, and can wait
        forever when one macro is full.
      - serious
@@ -240,7 +241,9 @@ after the changes above.
      - minor
      - None beyond the stated priority (hit read, write-back read, drain),
        since the throughput target is for hits.
-     - ``test=workload``.
+     - ``test=workload`` (one miss in 128 requests at full rate and at 0.9
+       per cycle), ``test=miss_burst`` (fills into free line slots beside a
+       stream of hits).
    * - A drain could take an entry that the operation in its lookup cycle
        was about to use.
      - minor

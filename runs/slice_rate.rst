@@ -390,3 +390,221 @@ Open
 - The four-state reset simulation (tests/xprop) still arms its checks from
   the fifth edge. It was not changed or run.
 - Gate-level runs were not run.
+
+slice-rate-4: fills and a chain beside a stream of hits, and misses in a full stream
+------------------------------------------------------------------------------------
+
+Two faults of the present slice RTL were outside every listed run. A stream
+of hits to a few lines holds off the line fills behind it, even those into
+a free line slot, and a miss in a stream costs the slice several decision
+cycles, so a slice with one miss in 128 requests falls below one operation
+per cycle. The bench of c5b0c92 tests both, in the miss_burst and workload
+runs, and fails on the present RTL. The RTL is not changed here.
+
+What the runs do
+~~~~~~~~~~~~~~~~
+
+In every new case each port holds 64 response credits and returns each one
+in the cycle after its flit, and the L2 neighbor takes every request at once
+and returns each read 2 to 6 cycles later. The stream of hits is ADD on a
+64-bit word, chosen at random among the 8 words of 4 resident lines of group
+12, sent by port 1 in every cycle in which it holds a request credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Input
+     - Required
+   * - ``test=miss_burst``, fills beside a stream of hits, two rounds, each
+       from a core reset
+     - The stream runs for 300 cycles, then port 0 sends 4 ADD, one per
+       cycle, to lines never used, which take free line slots.
+     - Each of the 4 is answered within 300 cycles of its send while the
+       stream goes on.
+   * - ``test=miss_burst``, a chain beside a stream of hits
+     - 8 misses of port 0 fill the queue with their fills held, and 8
+       requests of port 0 to 8 lines of group 14 that are not resident are
+       answered RETRY. The stream starts, and 100 cycles later the fills are
+       returned.
+     - Within 1,000 cycles of the return, while the stream goes on, the
+       GRANT arrives and every line of the chain is read from memory, by the
+       walk or by a resend that misses.
+   * - ``test=workload``, misses at full rate
+     - After a core reset, 24 lines of slice s are made resident (line k in
+       group k mod 16). Both ports then send in every cycle in which they
+       hold a request credit. Each request is, with probability 1/128, an
+       ADD to a random word of a line of slice s never used before, in a
+       random group, and otherwise any of the 10 opcodes, at either size, on
+       a random aligned word of the 24 lines.
+     - At least 980 DONE flits per 1,000 cycles over the 4,000 cycles from
+       1,000 cycles after the stream starts.
+   * - ``test=workload``, misses at 0.9 per cycle
+     - As above, but each port sends with probability 0.45 in every cycle.
+     - Over the same window, the requests drawn in it less 2%.
+
+The cases hold "Latency and throughput" in the interface specification: a
+slice performs one operation per cycle, on one address and on different
+lines, and its hit rate may follow the line buffer's size, but its rate may
+not. "Line buffer and half placement" in the design specification lets a
+stream of hits to one macro hold off a write-back and the miss behind it.
+The fills here go to free line slots and need no write-back, and a fill
+never waits for a free macro row. The chain case also holds "Retry and
+grant". The walk reads only the records that the chain holds when it
+starts, so members that join later may be read by their resends after the
+GRANT, and the case requires every line to be read within the bound rather
+than before the GRANT.
+
+The documents give no time for a fill or a grant beside a stream of hits,
+so 300 and 1,000 cycles are the bench's choice. Without the stream, a
+private copy of the bench answered every fill within 62 cycles and gave the
+GRANT after 119 to 125 cycles and the chain's last DONE after 226 to 240
+cycles on the present RTL (seeds 1, 3 and 6).
+
+The full-rate stream is held to 980 per kcycle, the sign-off goal of
+``slice_atomics_per_kcycle``, and not to the 990 that the bench's other
+streams must give, because each miss takes decision slots for its fill and
+its second issue. The 0.9 case counts the requests actually drawn in the
+window, as the burst of misses does, so the spread of the draws does not
+enter the bound. A slice that keeps up ends the window with about the
+backlog that it began with. The same private copy ran the case on the
+present RTL at 0.6 and 0.8 requests per cycle, seeds 1 to 4, and passed
+every time, with 3 to 34 requests open or unsent at the window's end
+against a margin of 47 to 64.
+
+``slice_atomics_per_kcycle`` is now the least of five figures: the
+one-address, distinct-line and one-port streams, the full-rate stream with
+misses, and the 0.9 stream as DONE flits per 1,000 requests drawn, at most
+1,000. The workload run's watchdog rose from 45,000 to 60,000 cycles, since
+the run now ends near cycle 49,000.
+
+Results
+~~~~~~~
+
+A private build of the bench (the sign-off bench stage's Verilator options,
+``-O1``) ran the workload run at seeds 1 to 7 and miss_burst at seeds 1 to 6
+on the present RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Full rate (slice, per kcycle)
+     - 0.9 per cycle (slice, DONE of drawn, bound)
+     - ``slice_atomics_per_kcycle``
+   * - 1
+     - 0, 892
+     - 3, 3,546 of 3,546, 3,476
+     - 892
+   * - 2
+     - 2, 879
+     - 3, 3,468 of 3,614, 3,542
+     - 879
+   * - 3
+     - 1, 883
+     - 3, 3,602 of 3,631, 3,559
+     - 883
+   * - 4
+     - 3, 912
+     - 2, 3,449 of 3,601, 3,529
+     - 912
+   * - 5
+     - 2, 883
+     - 2, 3,617 of 3,690, 3,617
+     - 883
+   * - 6
+     - 0, 853
+     - 2, 3,535 of 3,550, 3,479
+     - 853
+   * - 7
+     - 4, 878
+     - 0, 3,664 of 3,708, 3,634
+     - 878
+
+The full-rate check fails at every seed, and the 0.9 check at seeds 2 and 4.
+In the failing windows the slice answers RETRY to 61 requests in one
+1,000-cycle period at full rate (seed 2) and leaves 158 and 163 requests
+open or unsent at the end of the 0.9 window. The run's other streams gave
+1,999 or 2,000 operations per kcycle across the block and 1,000 per slice at
+every seed, and the hit latency was 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss_burst seed
+     - Slice
+     - Fills answered within 300 cycles, rounds 0 and 1
+     - Chain: GRANT, last line read, after the return
+   * - 1
+     - 4
+     - 2 of 4, 4 of 4
+     - 1,115, 1,210 cycles
+   * - 2
+     - 6
+     - 4 of 4, 4 of 4
+     - 1,109, 1,200 cycles
+   * - 3
+     - 1
+     - 2 of 4, 2 of 4
+     - 143, 1,065 cycles (4 of 8 lines read within 1,000)
+   * - 4
+     - 3
+     - 2 of 4, 2 of 4
+     - 1,104, 1,184 cycles
+   * - 5
+     - 6
+     - 4 of 4, 2 of 4
+     - 1,105, 1,196 cycles
+   * - 6
+     - 4
+     - 2 of 4, 2 of 4
+     - 1,115, 1,216 cycles
+
+Wherever a round fails, 2 of the 4 fills are answered 27 to 32 cycles after
+their send and the other 2 only after port 1 stops, while port 1 gets 294
+DONE flits in the 304 cycles after the first miss. In the chain case no
+further line is read and, but at seed 3, no GRANT is given until the stream
+stops, while port 1 gets 979 to 981 DONE flits in the 1,000 cycles after the
+return. From miss_burst at seed 1, the listed run:
+
+::
+
+   [9528] slice 4, round 0: 4 fills beside a stream of hits: 2 of 4 answered, port 1 had 294 DONE flits in the 304 cycles since the first miss
+   [9582] slice 4, round 0: 4 fills beside a stream of hits: miss 2 answered 355 cycles after it was sent, after the stream stopped
+   [11227] slice 4: chain of 8 beside a stream of hits: 0 of 8 granted and 1 of 8 lines read 1001 cycles after the return, port 1 had 979 DONE flits meanwhile
+   [11455] slice 4: chain of 8 beside a stream of hits: GRANT, last line read and last DONE 1115, 1210 and 1228 cycles after the fills' return, after the stream stopped
+
+``signoff run signoff/ahc_slice.toml --only lock,design,bench`` on c5b0c92
+(folder so_bench, ``-j 4``) failed the two runs on these checks alone, and
+passed the other ten:
+
+::
+
+   FAIL  bench        13 of 15 items passed, 874 s
+           fail run/test=workload,seed=2: BENCH FAIL: 2 mismatches, the first in cycle 42623, after: MISMATCH cycle 42623: slice 2, both ports at full rate with one miss in 128: 879 operations per kcycle, bound 980
+           fail run/test=miss_burst: BENCH FAIL: 4 mismatches, the first in cycle 9528, after: MISMATCH cycle 9528: slice 4, round 0: 4 fills beside a stream of hits: miss to a free line slot not answered within 300 cycles while port 1 streams hits
+
+Every mismatch in the two logs comes from the new checks: 2 in the workload
+run (full rate and 0.9 per cycle) and 4 in miss_burst (2 fills of round 0,
+the GRANT and the line reads of the chain). ``rtl_simulation_s`` was 34.5 s
+against 33.5 s for the bench before (so_bench_base, same options). The
+workload run took 7.5 s of processor time and ends in cycle 49,190, against
+its watchdog of 60,000, and miss_burst took 1.8 s against 1.1 s before. With the two runs
+failing, sign-off records no throughput figure.
+
+Open
+~~~~
+
+- The RTL is unchanged, so the workload and miss_burst runs fail at both
+  levels until the slice's fills and misses are mended, and both stand in
+  signoff/pending. The cluster's bench, mutants, coverage and the gate-level
+  runs were not run. With two runs failing, the mutant check cannot be
+  judged.
+- The fills fail in round 0 at seeds 1, 3, 4 and 6 and in round 1 at seeds
+  3 to 6, so whether a round stalls depends on the run's state before it.
+  At seed 2 only the chain case fails.
+- The 0.9 check fails on the present RTL at 2 of 7 seeds. At seed 5 it
+  performed exactly its bound.
+- The bounds of 300 and 1,000 cycles, the 980 per kcycle of the full-rate
+  stream and the 2% margin are the bench's choice, as above.
