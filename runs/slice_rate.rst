@@ -591,7 +591,10 @@ the GRANT and the line reads of the chain). ``rtl_simulation_s`` was 34.5 s
 against 33.5 s for the bench before (so_bench_base, same options). The
 workload run took 7.5 s of processor time and ends in cycle 49,190, against
 its watchdog of 60,000, and miss_burst took 1.8 s against 1.1 s before. With the two runs
-failing, sign-off records no throughput figure.
+failing, sign-off records no throughput figure. The same run on 0c02e7a,
+with the two pending rows, gave the same two failures and an OPEN bench
+check (folder so_bench_final, 852 s, ``rtl_simulation_s`` 25.6 s on a less
+loaded machine).
 
 Open
 ~~~~
