@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed three times by readers who had no part in it
+The architecture was reviewed, at each change, by readers who had no part in it
 and got only the requirements and the architecture of the time. They worked
 concrete cases through it and reported the faults that they could show. Each
 row gives the failing case, its severity, the fix or the reason for none, and
@@ -612,3 +612,109 @@ runs of the RTL.
        same way. The loops are tabulated in "Credit loops".
      - ``test=workload`` (port 0 alone into each slice, and 16 resends to
        one line).
+
+Review of the decision and queue stages
+---------------------------------------
+
+This review read the requirements, the interface specification and the
+design specification after the slice's write buffer port rule, the queue
+issue stage, the start of waiting misses beside the decision stage and the
+narrower discard of lookups had been written into "Pipeline", "Line buffer
+and half placement" and "Miss engine". It worked cases by hand from the
+documents and ran nothing. Where the RTL already did what the fix asks, the
+fix is to the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A drain can take a write buffer entry in the cycle in which an
+       operation on that entry is decided, so the operation writes its
+       result into a freed entry and the update is lost. The queue issue
+       stage holds such operations for several cycles.
+     - serious as read
+     - None in the RTL, whose drain skips the entries of the operations in
+       the decision stage and the queue issue stage. "Line buffer and half
+       placement" now says that an entry is in use from the decision to the
+       result write.
+     - Every run compares each DONE and the final read-back with the
+       reference model. No directed run.
+   * - A run of operations on one word whose half sits in a fill entry
+       keeps that entry in use in every cycle, and a one-cycle pause of the
+       write buffer port cannot free it. Two such runs hold both fill pairs,
+       and a walk that waits for a pair, and its group's GRANT, wait for as
+       long as the runs last.
+     - moderate
+     - The first operation on a half in a fill entry moves it to an
+       operation entry, as an operation on a macro half does, so a fill
+       entry is read at most once and an untouched half drains.
+     - ``test=miss_burst`` (misses beside a stream of hits). No directed
+       run of two runs on fresh fills with a walk waiting.
+   * - While a stream reads the write buffer in every cycle, each fill's
+       untouched half and each write buffer half of a dirty victim wait for
+       the port's pause, which costs the stream a cycle each.
+     - moderate
+     - Partly: a run on one word no longer holds a fill entry. The pauses
+       for an untouched fill half and for the victim's halves stay, at most
+       3 cycles per miss. A second read port, or a path from the fill
+       entries to the macros, would remove them at the cost of another
+       256-bit read path, which the slice's utilization, already above its
+       target, cannot take.
+     - Listed as open. ``test=workload`` measures the rate with one miss in
+       128 requests.
+   * - A line that a walk has just locked could be chosen as a victim before
+       its lock lands.
+     - moderate as read
+     - None in the RTL. The victim excludes the line looked up in the
+       decision stage, a walk's included, and the lock is seen from the next
+       cycle. "Miss engine" now says so.
+     - ``test=groups`` and ``test=operations`` check the lines of a granted
+       chain.
+   * - Queued operations of one line issue 5 cycles apart while the decision
+       stage issues hits, although the requirements ask that retried
+       operations to one line issue back to back.
+     - minor
+     - The queue issue stage goes first for the next operation of the fill
+       that it issued last.
+     - ``test=workload`` (16 resends to one line). No directed run of
+       resends to a line that the walk did not fill.
+   * - The text did not say how a request joins a fill that has landed, nor
+       that the release of a fill pair discards a lookup of its line. Under
+       one reading the request is never issued and the queue fills for good.
+     - serious as read
+     - None in the RTL. "Miss engine" now says that such a request joins the
+       fill's operations in its decision cycle and holds the pair, and
+       "Pipeline" lists the release among the discards.
+     - ``test=random`` and ``test=misses``.
+   * - The text did not say what a walk does with a line being evicted, or
+       with a line allocated behind an eviction. Under one reading the line
+       is filled into two slots.
+     - serious as read
+     - None in the RTL. The walk looks its line up again until it can
+       decide. "Retry-chain manager" now says so.
+     - ``test=groups`` and ``test=random``.
+   * - A decision stage that waits for a response slot did not count as
+       idle, so with one response port stalled the queued operations of the
+       other port issued one in 5 cycles.
+     - moderate
+     - The queue issue stage also takes a cycle in which the head's port
+       has no response slot.
+     - ``test=congestion``. No run measures the rate in this case.
+   * - Whether the oldest operation that cannot respond is held or skipped,
+       and whether the wait count restarts when the held operation changes,
+       was open. Restarting it could hold both operations off for as long as
+       a stream of hits lasts.
+     - moderate
+     - Such operations are skipped, and the count restarts only when the
+       stage issues.
+     - ``test=congestion``.
+   * - Whether an allocation discards its own request's lookup, what E5 and
+       E6 mean in the victim rule, and when a request that waits for an
+       eviction becomes a waiting miss, were open.
+     - minor
+     - The text now states each.
+     - Document change only.

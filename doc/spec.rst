@@ -1256,15 +1256,23 @@ operation entry, and moves the half there, like an operation on a half in a
 macro, so a run of operations on one word never holds a fill entry. A half
 that no operation touches drains from its fill entry into a macro row.
 
-The write buffer has one read port. The operand of an operation in its
-operand stage takes it first, then the write-back of a victim half, then a
-drain. A stream of operations on halves in the write buffer would hold the
-port for as long as it lasts, so after 8 cycles in which operands kept a
-needed read from the port, the decision stage and the queue issue stage
+The write buffer is read in two banks, even entries and odd entries, with
+one read port each. The operand of an operation in its operand stage takes
+its bank's port first, and a write-back of a victim half or else a drain
+takes a port that the operand leaves free. In a stream over many lines
+most operations read a macro and allocate an entry, so the drains need
+nearly every cycle that the operands leave free. With one port the buffer
+fills and the decision stage waits for a free entry (run slice-rate-5). The
+drain chooses its entry a
+cycle ahead, from the bank that the next operand does not read, and fill
+entries first, since the next fill waits for their pair.
+
+A stream of operations on halves in one bank could still hold that bank's
+port for as long as it lasts. After 8 cycles in which operands kept a
+needed read from its bank, the decision stage and the queue issue stage
 issue no operation from the write buffer for one cycle. A read is needed
 when it is a write-back, the drain of a fill entry, or any drain while no
-operation entry is free. The drain chooses fill entries first, since the
-next fill waits for their pair.
+operation entry is free.
 
 The write buffer has ``2 * LINES - 64 + 1`` entries for operations and 4 more
 for fill data. With fewer entries a stream of hits to the halves of one macro
@@ -1305,14 +1313,20 @@ decision cycle, and the fill's pair is not released in that cycle.
 
 The miss engine takes a line that is not valid, the lowest-numbered one, while
 there is one, and needs no write-back for it. Otherwise it chooses a victim
-round-robin among lines that are valid, not
-locked, not being filled or evicted, not the line looked up in the decision
-stage (a request's or a walk's), and used by no operation in the cycles
-before E5 and E6 (its operand and ALU cycles) and by no write buffer drain. A line
+among the eligible lines: lines that are valid, not locked, not being
+filled or evicted, not the line looked up in the decision stage (a
+request's or a walk's), and used by no operation in the cycles before E5
+and E6 (its operand and ALU cycles) and by no write buffer drain. A line
 counts as being filled until every queued operation that waited for its
-fill has issued. A line
-that a hit used is therefore eligible from the cycle after its result
-write, when its dirty mask has landed. A dirty victim is
+fill has issued. A line that a hit used is therefore eligible from the
+cycle after its result write, when its dirty mask has landed.
+
+The choice is round-robin from the line after the last victim, and it
+passes over a line that an operation has used since the pointer last passed
+it (a second chance). Each allocation clears the use marks of the lines
+that the pointer passed, and of every line when all eligible lines were
+marked. A few hot lines therefore stay resident while lines that were used
+once, such as the line of a single miss, are evicted first. A dirty victim is
 written back in two beats, half 0 first, with a byte mask from its dirty
 words. The read of the new line is then requested with the identifier
 {epoch, slice, slot}.

@@ -176,7 +176,9 @@ module ahc_slice #(
   logic [1:0]            macro_enable;
   logic [1:0]            macro_write;
   logic [5:0]            macro_address [2];
-  logic [INDEX_BITS-1:0] wbuf_read_entry;
+  logic [INDEX_BITS-1:0] wbuf_read_entry [2];
+  logic                  wbuf_operand_bank;
+  logic                  wbuf_half_bank;
   logic                  fill_valid_q;
   logic                  fill_half_q;
   logic [5:0]            fill_slot_q;
@@ -261,6 +263,8 @@ module ahc_slice #(
     .macro_write          (macro_write),
     .macro_address        (macro_address),
     .wbuf_read_entry      (wbuf_read_entry),
+    .wbuf_operand_bank    (wbuf_operand_bank),
+    .wbuf_half_bank       (wbuf_half_bank),
     .fill_valid           (fill_valid_q),
     .fill_half            (fill_half_q),
     .fill_slot            (fill_slot_q),
@@ -280,7 +284,9 @@ module ahc_slice #(
 
   // Line-half macros and write buffer
   logic [255:0] macro_data [2];
+  logic [255:0] wbuf_bank_data [2];
   logic [255:0] wbuf_data;
+  logic [255:0] wbuf_half_data;
   logic         wbuf_write_valid;
   logic [INDEX_BITS-1:0] wbuf_write_entry;
   logic [3:0]   wbuf_write_words;
@@ -292,7 +298,7 @@ module ahc_slice #(
       .chip_enable  (macro_enable[m]),
       .write_enable (macro_write[m]),
       .address      (macro_address[m]),
-      .write_data   (wbuf_data),
+      .write_data   (wbuf_half_data),
       .read_data    (macro_data[m])
     );
   end
@@ -310,8 +316,12 @@ module ahc_slice #(
     .fill_entry  (fill_entry),
     .fill_data   (fill_data_q),
     .read_entry  (wbuf_read_entry),
-    .read_data   (wbuf_data)
+    .read_data   (wbuf_bank_data)
   );
+
+  // Split the banks between the operand and the drain or write-back
+  assign wbuf_data = wbuf_bank_data[wbuf_operand_bank];
+  assign wbuf_half_data = wbuf_bank_data[wbuf_half_bank];
 
   // Operand stage and ALU
   logic         rsp_in_valid;
@@ -459,7 +469,7 @@ module ahc_slice #(
     case (mreq_data_select)
       2'd1:    mreq_wdata <= macro_data[0];
       2'd2:    mreq_wdata <= macro_data[1];
-      default: mreq_wdata <= wbuf_data;
+      default: mreq_wdata <= wbuf_half_data;
     endcase
   end
 

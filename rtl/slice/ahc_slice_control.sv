@@ -77,7 +77,9 @@ module ahc_slice_control #(
   output logic [1:0]            macro_enable,
   output logic [1:0]            macro_write,
   output logic [5:0]            macro_address [2],
-  output logic [INDEX_BITS-1:0] wbuf_read_entry,
+  output logic [INDEX_BITS-1:0] wbuf_read_entry [2],
+  output logic                  wbuf_operand_bank,
+  output logic                  wbuf_half_bank,
 
   input  logic                  fill_valid,
   input  logic                  fill_half,
@@ -925,7 +927,8 @@ module ahc_slice_control #(
                           mreq_ready && !macro_pending;
   assign writeback_macro = writeback_turn && !writeback_location[7] &&
                            !(issue_read_macro && issue_location[6] == writeback_location[6]);
-  assign writeback_wbuf = writeback_turn && writeback_location[7] && !s3_reads_wbuf;
+  assign writeback_wbuf = writeback_turn && writeback_location[7] &&
+                          !(s3_reads_wbuf && s3_read_entry[0] == writeback_location[0]);
 
   // Drain of write buffer entries into free macro rows
 
@@ -941,9 +944,12 @@ module ahc_slice_control #(
 
   // Choose the next entry to drain a cycle ahead, skipping the one being tried
   // now, those that the decision stage and the operand stage use, and those of
-  // the next victim, which the check below refuses. Fill entries go first,
+  // the next victim, which the check below refuses. Entries outside the bank
+  // that the next operand reads go first, and fill entries first among them,
   // since the next fill waits for their pair.
   logic [ENTRIES-1:0] drain_candidate;
+  logic [ENTRIES-1:0] drain_preferred;
+  logic [ENTRIES-1:0] drain_choice;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
@@ -955,14 +961,19 @@ module ahc_slice_control #(
                            !(q_valid && q_location_now[7] &&
                              q_location_now[INDEX_BITS-1:0] == INDEX_BITS'(e)) &&
                            !(s3_valid && s3_kind == KIND_DONE && s3_entry == INDEX_BITS'(e));
+    for (int e = 0; e < ENTRIES; e++)
+      drain_preferred[e] = drain_candidate[e] &&
+                           !(issue_valid && issue_kind == KIND_DONE && issue_in_place &&
+                             issue_location[0] == 1'(e % 2));
+    drain_choice = |drain_preferred ? drain_preferred : drain_candidate;
     drain_any = |drain_candidate;
     drain_pick = '0;
     for (int e = OP_ENTRIES - 1; e >= 0; e--) begin
-      if (drain_candidate[e])
+      if (drain_choice[e])
         drain_pick = INDEX_BITS'(e);
     end
     for (int e = ENTRIES - 1; e >= OP_ENTRIES; e--) begin
-      if (drain_candidate[e])
+      if (drain_choice[e])
         drain_pick = INDEX_BITS'(e);
     end
   end
@@ -987,16 +998,18 @@ module ahc_slice_control #(
                        !(s3_valid && s3_kind == KIND_DONE && s3_entry == drain_entry) &&
                        !(s4_operation && s4_entry == drain_entry);
 
-  // Claim the read port after WBUF_WAIT cycles in which operands kept a
-  // needed read from it: a write-back, the drain of a fill entry, or any drain
-  // while no operation entry is free. A stream of hits to halves in the write
-  // buffer would otherwise hold off every fill.
+  // Claim the read ports after WBUF_WAIT cycles in which operands kept a
+  // needed read from its bank: a write-back, the drain of a fill entry, or
+  // any drain while no operation entry is free. A stream of hits to halves in
+  // one bank would otherwise hold off every fill.
   logic       wbuf_needed;
   logic       wbuf_blocked;
   logic [2:0] wbuf_wait_count;
 
-  assign wbuf_needed = (writeback_turn && writeback_location[7]) ||
-                       (drain_ready && (drain_entry >= INDEX_BITS'(OP_ENTRIES) || !allocate_any));
+  assign wbuf_needed = (writeback_turn && writeback_location[7] &&
+                        writeback_location[0] == s3_read_entry[0]) ||
+                       (drain_ready && drain_entry[0] == s3_read_entry[0] &&
+                        (drain_entry >= INDEX_BITS'(OP_ENTRIES) || !allocate_any));
   assign wbuf_blocked = s3_reads_wbuf && wbuf_needed;
 
   always_ff @(posedge clk) begin
@@ -1022,7 +1035,7 @@ module ahc_slice_control #(
       read_row[writeback_location[6]] = writeback_location[5:0];
     end
     drain_macro = macro_read[0] || !free_row_any[0];
-    drain_go = drain_ready && !s3_reads_wbuf && !writeback_wbuf &&
+    drain_go = drain_ready && !(s3_reads_wbuf && s3_read_entry[0] == drain_entry[0]) && !writeback_wbuf &&
                !(macro_read[drain_macro] || !free_row_any[drain_macro]);
     for (int m = 0; m < 2; m++) begin
       macro_write[m] = drain_go && drain_macro == 1'(m);
@@ -1060,13 +1073,20 @@ module ahc_slice_control #(
     end
   end
 
+  // Give each bank's port to the operand first, then the write-back, then the
+  // drain. The drain and the write-back share the half output.
+  assign wbuf_operand_bank = s3_read_entry[0];
+  assign wbuf_half_bank = writeback_wbuf ? writeback_location[0] : drain_entry[0];
+
   always_comb begin
-    if (s3_reads_wbuf)
-      wbuf_read_entry = s3_read_entry;
-    else if (writeback_wbuf)
-      wbuf_read_entry = writeback_location[INDEX_BITS-1:0];
-    else
-      wbuf_read_entry = drain_entry;
+    for (int b = 0; b < 2; b++) begin
+      if (s3_reads_wbuf && s3_read_entry[0] == 1'(b))
+        wbuf_read_entry[b] = s3_read_entry;
+      else if (writeback_wbuf)
+        wbuf_read_entry[b] = writeback_location[INDEX_BITS-1:0];
+      else
+        wbuf_read_entry[b] = drain_entry;
+    end
   end
 
   // Fill returns
@@ -1456,11 +1476,38 @@ module ahc_slice_control #(
   end
 
   // Pick the next victim, an empty line first, else round robin from the line
-  // after the last victim
+  // after the last victim, passing over lines used since the pointer last
+  // passed them
   logic [LINES-1:0] victim_above;
   logic [LINES-1:0] victim_wrapped;
+  logic [LINES-1:0] victim_unused;
+  logic [LINES-1:0] line_used;
+  logic [LINES-1:0] victim_passed;
 
   assign victim_wrapped = eligible & victim_above;
+  assign victim_unused = eligible & ~line_used;
+
+  // Clear the marks of the lines that the pointer passes, or of every line
+  // when all were marked
+  always_comb begin
+    for (int l = 0; l < LINES; l++)
+      victim_passed[l] = line_used[miss_victim] || 6'(l) == miss_victim ||
+                         (victim_above[miss_victim] ? victim_above[l] && 6'(l) < miss_victim :
+                                                      victim_above[l] || 6'(l) < miss_victim);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_used <= '0;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        if (s3_valid && s3_kind == KIND_DONE && s3_slot == 6'(l))
+          line_used[l] <= 1'b1;
+        else if (do_allocate && victim_passed[l])
+          line_used[l] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1478,6 +1525,14 @@ module ahc_slice_control #(
       end
       for (int l = LINES - 1; l >= 0; l--) begin
         if (victim_wrapped[l])
+          pick = 6'(l);
+      end
+      for (int l = LINES - 1; l >= 0; l--) begin
+        if (victim_unused[l])
+          pick = 6'(l);
+      end
+      for (int l = LINES - 1; l >= 0; l--) begin
+        if (victim_unused[l] && victim_above[l])
           pick = 6'(l);
       end
       for (int l = LINES - 1; l >= 0; l--) begin

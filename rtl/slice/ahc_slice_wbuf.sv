@@ -17,8 +17,8 @@ module ahc_slice_wbuf #(
   input  logic [1:0]            fill_entry,
   input  logic [255:0]          fill_data,
 
-  input  logic [INDEX_BITS-1:0] read_entry,
-  output logic [255:0]          read_data
+  input  logic [INDEX_BITS-1:0] read_entry [2],
+  output logic [255:0]          read_data [2]
 );
 
   logic [63:0] word_q [ENTRIES][4];
@@ -56,12 +56,14 @@ module ahc_slice_wbuf #(
     end
   end
 
-  // Read one entry
+  // Read one entry of each bank, even entries from bank 0 and odd from bank 1
   always_comb begin
-    read_data = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (read_entry == INDEX_BITS'(e))
-        read_data = {word_q[e][3], word_q[e][2], word_q[e][1], word_q[e][0]};
+    for (int b = 0; b < 2; b++) begin
+      read_data[b] = '0;
+      for (int e = b; e < ENTRIES; e += 2) begin
+        if (read_entry[b] == INDEX_BITS'(e))
+          read_data[b] = {word_q[e][3], word_q[e][2], word_q[e][1], word_q[e][0]};
+      end
     end
   end
 
