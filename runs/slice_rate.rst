@@ -398,8 +398,9 @@ Two faults of the present slice RTL were outside every listed run. A stream
 of hits to a few lines holds off the line fills behind it, even those into
 a free line slot, and a miss in a stream costs the slice several decision
 cycles, so a slice with one miss in 128 requests falls below one operation
-per cycle. The bench of c5b0c92 tests both, in the miss_burst and workload
-runs, and fails on the present RTL. The RTL is not changed here.
+per cycle. The bench of 8c32b92 tests both, in the miss_burst and workload
+runs, and fails on the RTL of c724714. The RTL is not changed here, and
+slice-rate-5 records its mends.
 
 What the runs do
 ~~~~~~~~~~~~~~~~
@@ -460,7 +461,7 @@ The documents give no time for a fill or a grant beside a stream of hits,
 so 300 and 1,000 cycles are the bench's choice. Without the stream, a
 private copy of the bench answered every fill within 62 cycles and gave the
 GRANT after 119 to 125 cycles and the chain's last DONE after 226 to 240
-cycles on the present RTL (seeds 1, 3 and 6).
+cycles on the RTL of c724714 (seeds 1, 3 and 6).
 
 The full-rate stream is held to 980 per kcycle, the sign-off goal of
 ``slice_atomics_per_kcycle``, and not to the 990 that the bench's other
@@ -469,7 +470,7 @@ its second issue. The 0.9 case counts the requests actually drawn in the
 window, as the burst of misses does, so the spread of the draws does not
 enter the bound. A slice that keeps up ends the window with about the
 backlog that it began with. The same private copy ran the case on the
-present RTL at 0.6 and 0.8 requests per cycle, seeds 1 to 4, and passed
+RTL of c724714 at 0.6 and 0.8 requests per cycle, seeds 1 to 4, and passed
 every time, with 3 to 34 requests open or unsent at the window's end
 against a margin of 47 to 64.
 
@@ -484,7 +485,7 @@ Results
 
 A private build of the bench (the sign-off bench stage's Verilator options,
 ``-O1``) ran the workload run at seeds 1 to 7 and miss_burst at seeds 1 to 6
-on the present RTL:
+on the RTL of c724714:
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +576,8 @@ return. From miss_burst at seed 1, the listed run:
    [11227] slice 4: chain of 8 beside a stream of hits: 0 of 8 granted and 1 of 8 lines read 1001 cycles after the return, port 1 had 979 DONE flits meanwhile
    [11455] slice 4: chain of 8 beside a stream of hits: GRANT, last line read and last DONE 1115, 1210 and 1228 cycles after the fills' return, after the stream stopped
 
-``signoff run signoff/ahc_slice.toml --only lock,design,bench`` on c5b0c92
+``signoff run signoff/ahc_slice.toml --only lock,design,bench`` on the bench
+of 8c32b92 and the RTL of c724714
 (folder so_bench, ``-j 4``) failed the two runs on these checks alone, and
 passed the other ten:
 
@@ -591,23 +593,159 @@ the GRANT and the line reads of the chain). ``rtl_simulation_s`` was 34.5 s
 against 33.5 s for the bench before (so_bench_base, same options). The
 workload run took 7.5 s of processor time and ends in cycle 49,190, against
 its watchdog of 60,000, and miss_burst took 1.8 s against 1.1 s before. With the two runs
-failing, sign-off records no throughput figure. The same run on 0c02e7a,
-with the two pending rows, gave the same two failures and an OPEN bench
-check (folder so_bench_final, 852 s, ``rtl_simulation_s`` 25.6 s on a less
-loaded machine).
+failing, sign-off records no throughput figure.
 
 Open
 ~~~~
 
-- The RTL is unchanged, so the workload and miss_burst runs fail at both
-  levels until the slice's fills and misses are mended, and both stand in
-  signoff/pending. The cluster's bench, mutants, coverage and the gate-level
-  runs were not run. With two runs failing, the mutant check cannot be
-  judged.
+- The RTL was unchanged in this run, so the workload and miss_burst runs
+  failed. The cluster's bench, mutants, coverage and the gate-level runs
+  were not run on it.
 - The fills fail in round 0 at seeds 1, 3, 4 and 6 and in round 1 at seeds
   3 to 6, so whether a round stalls depends on the run's state before it.
   At seed 2 only the chain case fails.
-- The 0.9 check fails on the present RTL at 2 of 7 seeds. At seed 5 it
+- The 0.9 check fails on the RTL of c724714 at 2 of 7 seeds. At seed 5 it
   performed exactly its bound.
 - The bounds of 300 and 1,000 cycles, the 980 per kcycle of the full-rate
   stream and the 2% margin are the bench's choice, as above.
+
+slice-rate-5: fills beside a stream of hits, and the cost of a miss
+-------------------------------------------------------------------
+
+The slice RTL of commits 76447c9, f34d172 and e66210a mends the two faults
+that slice-rate-4 measured. The rules are in the design specification
+("Pipeline", "Line buffer and half placement", "Miss engine"), and their
+review is the last table of the design review.
+
+- The write buffer is read in two banks, even and odd entries, with a port
+  each. An operand takes its bank's port, and a write-back or a drain takes
+  the other. After 8 cycles in which operands kept a write-back, the drain
+  of a fill entry, or a drain while no operation entry was free, from its
+  bank, no operation issues from the write buffer for a cycle.
+- A queue issue stage issues queued operations in cycles in which the
+  decision stage cannot issue, and goes first after 4 cycles, while the
+  queue is nearly full, and for the next operation of the same fill.
+- Waiting misses are not looked up again. The oldest starts its fill beside
+  the decision stage, and the waiting misses of a line are attached to its
+  fill when it is allocated or its eviction ends.
+- A change of line state discards a lookup only when it concerns the
+  looked-up line.
+- The first operation on a half in a fill entry moves it to an operation
+  entry, so a run on one word holds no fill pair.
+- The victim passes over lines used since the round-robin pointer last
+  passed them.
+
+Where the cycles went
+~~~~~~~~~~~~~~~~~~~~~
+
+A private copy of the control RTL counted, for slice 2 over the 4,000-cycle
+window of the full-rate stream with one miss in 128 (workload run, seed 2),
+why no operation issued in a cycle. The copy adds counters only, and each
+build's figure equals the unmodified bench's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - DONE in 4,000 cycles
+     - Queued a request
+     - Waited for a free entry
+     - Empty or walk
+     - Misses
+   * - f34d172 (one read port)
+     - 3,723 (930 per kcycle)
+     - 104
+     - 159
+     - 10
+     - 76
+   * - two banks, round-robin victim
+     - 3,865 (966)
+     - 94
+     - 0
+     - 27
+     - 77
+   * - e66210a (two banks, second chance)
+     - 3,958 (989)
+     - 39
+     - 0
+     - 3
+     - 40
+
+With one port the drains won 2,652 of 4,000 cycles and the buffer held 1.8
+free operation entries on average. With two banks the drains won 3,604 and
+it held 12.3. What remains is about one cycle per miss, the cycle in which
+the miss is queued, when no landed operation is ready to fill it.
+
+Results
+~~~~~~~
+
+``signoff run --only lock,design,bench,mutants,coverage`` on e66210a, at
+both levels (folders so_fn_ahc_slice and so_fn_ahc_cluster):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - Mutants, all and control
+     - ``slice_atomics_per_kcycle``
+   * - slice
+     - 15 of 15, 1,017 s
+     - 99.91%, 99.55%
+     - 26 of 30, 14 of 20
+     - 989
+   * - cluster
+     - 16 of 16, 986 s
+     - 99.64%, 99.30%
+     - 26 of 30, 17 of 20
+     - 989
+
+The runs took 45 s (slice) and 42 s (cluster) of the 40 s that sign-off
+notes as its budget for mutants and gate runs. The slice's control mutants
+meet the bar exactly. Its control survivors are 91 (the walk's claim on the
+next fill pair not cleared by a core reset), 96 (an operation's write into
+the first fill entry), 103 (the tag test of a held lookup), 105 (a reset
+value of a fill entry's half bit), 106 (the write buffer claim never made)
+and 108 (a miss at the head queued as waiting instead of starting its
+fill), and 7, 15, 25 and 28 among all mutants. The cluster's are 96 (a write-back's bank test), 98 (the queue issue
+stage's operand test), 101 (the queue issue stage's view of the move made
+by the operation just ahead), and 1, 5, 9 and 29 among all mutants.
+
+The same private build ran more seeds. The workload run gave 989, 989, 988
+and 992 operations per kcycle at full rate with misses (seeds 1, 2, 3 and
+5), and 999 to 1,000 DONE flits per 1,000 requests drawn at 0.9 per cycle.
+In miss_burst at seed 1, the 4 fills beside the stream were answered 31 to
+58 cycles after their send in round 0 and 35 to 64 in round 1, and the
+chain of 8 had its GRANT 104 cycles after the fills' return and its last
+line read after 196 cycles, while port 1 kept streaming. miss_burst at
+seeds 2 and 3, random at seeds 3 and 5, groups at seed 1, congestion and
+operations at seed 2 passed.
+
+Synthesis of e66210a gives 77,349 cells and 13,753.5 um2 with the macros,
+against 74,145 cells and 13,361.6 um2 for the RTL of c724714 in the same
+count. The slice flow through placement on e66210a (``make slice-synth
+slice-floorplan slice-place slice-check``, run slice-dev-13) ends with
+79,131 cells, a worst setup slack of -3.9 ps and a total of -29.3 ps at SS
+after the placement repair, and the floorplan check reads:
+
+::
+
+   PASS utilization: 55.1% of the core less macros (target 53% +/- 3), 61.2% with macros as signoff counts
+   25 passed, 0 failed
+
+release-5's slice read 52.7% at the same point (slice-dev-12) and 56.3% as
+a final database, against 53% within 3 points, so the final slice of this
+RTL is expected to miss the utilization target by more.
+
+Open
+~~~~
+
+- The misses run at seed 2, not a listed seed, reads two lines twice in
+  one pass, which its check forbids (MISSES_SEED2).
+- The queue cycle of each miss remains, so the rate still falls with the
+  miss rate, by about one operation per miss. A stream that reads the write
+  buffer in every cycle also loses a cycle for each untouched fill half and
+  each write buffer half of a dirty victim that must wait for the port.
+- No layout of this RTL exists. Its timing, clock tree and utilization
+  after the clock tree are not known.

@@ -496,8 +496,9 @@ module ahc_slice_control #(
 
   assign free_unreserved = 4'(QUEUE) - used - reserved_total;
 
-  // An operand from the write buffer holds its read port, so the port is left
-  // to the drain or write-back for a cycle after they have waited too long.
+  // An operand from the write buffer holds its bank's read port, so the ports
+  // are left to the drain or write-back for a cycle after they have waited too
+  // long.
   // A half in a fill entry moves to an operation entry, like a half read from
   // a macro.
   assign operand_ok = b_location_now[7] ?

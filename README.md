@@ -17,7 +17,7 @@ the slice `ahc_slice`, hardened once and placed eight times, and the top
 The picture is drawn by `make top-layout-view` from the top's final
 database of the run named in each caption. The slice's own picture is
 `runs/pictures/slice_layout_slice10.png`. release-5's final base top of the
-present RTL, with its old trunk along the spine's lower edge, is
+release-5's RTL, with its old trunk along the spine's lower edge, is
 `runs/pictures/top_layout_release5.png`, and its slice
 `runs/pictures/slice_layout_release5.png`.
 
@@ -35,49 +35,55 @@ signoff-9, with flat runs flat-4, flat-5 and flat-6 on its data. The ECO
 revision's figures come from top-eco-rev-11 (flow of commit 3e2ac3d), its
 sign-off run signoff-eco-4 and the flat runs eco-flat-3 on its data. The
 revisions share the slice, so its rows hold for both. Figures of the fixed
-slice RTL are marked as such, and figures of the present RTL come from
+slice RTL are marked as such, and figures of release-5's RTL come from
 release-5's slice (commit 67aaf27) and its plain sign-off run signoff-11,
 and from the bench of commits cacb018 and 70c6e52 (slice-rate-2,
-mutants-10).
+mutants-10). Figures of the present RTL (slice RTL of commit e66210a) come
+from sign-off's function checks at both levels and a placement of the slice
+(slice-rate-5). It has no layout yet.
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps (present RTL: +9.8 ps, +7.9 ps, signoff-11); cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.8 ps (shift, SS); hold +8.2 ps at FF in both modes | signoff-eco-4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps (release-5's RTL: +9.8 ps, +7.9 ps, signoff-11); cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.8 ps (shift, SS); hold +8.2 ps at FF in both modes | signoff-eco-4 |
 | flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.8 ps (shift, SS); hold +29.3 ps at SS, +8.1 ps at FF | eco-flat-3 |
 | fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-4, eco-flat-3 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
-| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 on the older RTL; present RTL 2,000 | signoff-9, slice-rate-2 | same RTL | |
-| atomics per slice | at least 980 per 1,000 cycles | 1,000 on the older RTL; present RTL 1,000, port 0 alone into each slice included, and 611 after a burst of misses against 611 offered | signoff-5, slice-rate-2 | same slice | |
+| atomics across the block | at least 1,950 per 1,000 cycles | 1,999 on the older RTL; release-5's RTL 2,000; present RTL 2,000 | signoff-9, slice-rate-2, slice-rate-5 | same RTL | |
+| atomics per slice | at least 980 per 1,000 cycles | 1,000 on the older RTL; release-5's RTL 1,000, port 0 alone into each slice included, and 611 after a burst of misses against 611 offered ; present RTL 989 with one miss in 128 requests at full rate (worst of the workload run's streams), 999 of 1,000 requests drawn at 0.9 per cycle, and every fill and chain beside a stream of hits served within its bound | signoff-5, slice-rate-2, slice-rate-5 | same slice | |
 | slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
-| slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; present RTL 56.3%, missed | targets-6, targets-9 | same slice | |
+| slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; release-5's RTL 56.3%, missed; present RTL 55.1% after placement, not built further | targets-6, targets-9, slice-dev-13 | same slice | |
 | top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-4 |
-| cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check; present RTL 74,142 | signoff-5, signoff-11 | same slice | |
+| cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check; release-5's RTL 74,142; present RTL 77,349 in Yosys's count (74,145 for release-5's RTL in the same count) | signoff-5, signoff-11, slice-rate-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
-| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); present RTL 258.4 / 210.8 / 186.4 ps | slice-11, release-5 | same slice | |
-| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); present RTL 60.9 / 52.9 / 49.4 ps | slice-11, release-5 | same slice | |
-| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF; present RTL (release-5, before the base's sign-off run) 598.2 ps at SS, missed, 487.4 ps at TT, 431.1 ps at FF | flat-6, flat-7 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
-| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF; present RTL 99.6 ps at SS, 93.2 ps at TT, 91.4 ps at FF | flat-6, flat-7 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
+| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); release-5's RTL 258.4 / 210.8 / 186.4 ps | slice-11, release-5 | same slice | |
+| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); release-5's RTL 60.9 / 52.9 / 49.4 ps | slice-11, release-5 | same slice | |
+| flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF; release-5's RTL (release-5, before the base's sign-off run) 598.2 ps at SS, missed, 487.4 ps at TT, 431.1 ps at FF | flat-6, flat-7 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
+| flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF; release-5's RTL 99.6 ps at SS, 93.2 ps at TT, 91.4 ps at FF | flat-6, flat-7 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
 | register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within +4.62 ps at SS, -3.70 ps at TT, -3.17 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-3 |
-| clock slew at TT | at most 60 ps | slice 26.6 ps (present RTL 36.4 ps); cluster 59.5 ps | signoff-5, signoff-11, signoff-9 | 59.2 ps | signoff-eco-4 |
+| clock slew at TT | at most 60 ps | slice 26.6 ps (release-5's RTL 36.4 ps); cluster 59.5 ps | signoff-5, signoff-11, signoff-9 | 59.2 ps | signoff-eco-4 |
 | transition at SS | at most 320 ps | slice 0 pins over; cluster 0 pins over | signoff-5, signoff-9 | 0 pins over | signoff-eco-4 |
 | channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
-| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; present RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09% | signoff-4, signoff-9, mutants-10 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; present RTL slice 27 and 19, cluster 27 and 18 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10 | same RTL | |
-| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off; present RTL 0.596% worst rail, signoff-11); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, signoff-11, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
+| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; release-5's RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09%; present RTL slice 99.91% and 99.55%, cluster 99.64% and 99.30% | signoff-4, signoff-9, mutants-10, slice-rate-5 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; release-5's RTL slice 27 and 19, cluster 27 and 18; present RTL slice 26 and 14, cluster 26 and 17 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10, slice-rate-5 | same RTL | |
+| static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off; release-5's RTL 0.596% worst rail, signoff-11); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, signoff-11, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
-| scan shift through every chain | every chain of the final databases | release-5's final slice of the present RTL: all 8 chains (15,375 flops) shift, routed and filled, against the stitcher's record; its final base top: all 72 chains (18,401 top flops and the 64 slice chains) shift | scan-8, scan-9 | not run | |
+| scan shift through every chain | every chain of the final databases | release-5's final slice: all 8 chains (15,375 flops) shift, routed and filled, against the stitcher's record; its final base top: all 72 chains (18,401 top flops and the 64 slice chains) shift | scan-8, scan-9 | not run | |
 | DRC and LVS | stock block's classes only | pass at both levels (cluster: 665 of 3,321 windows drawn by sign-off) | signoff-5, signoff-9 | pass (0 markers; 576 M7.W.3 markers in signoff-eco-2, before the pin-width stage) | signoff-eco-4 |
 
 ## Status
 
-The present RTL has no signed-off layout. The slice RTL was fixed after the
-last layouts that passed sign-off (three defects, and the throughput mends
-below), so the slice and both revisions of the top must be laid out again
-and signed off in one `make signoff` run. release-5 began that run on
-commit 67aaf27 (below, "Release"). Its slice passed every stage, with setup
+The present RTL has no layout. Its slice differs from release-5's in how
+a miss is handled and in the write buffer ("Slice throughput" below), so
+the slice and both revisions of the top must be laid out again and signed
+off in one `make signoff` run. Sign-off's function checks pass on it at
+both levels (slice-rate-5).
+
+release-5's RTL had already been fixed after the last layouts that passed
+sign-off (three defects, and the earlier throughput mends below).
+release-5 began `make signoff` on it, on commit 67aaf27 (below, "Release"). Its slice passed every stage, with setup
 met at +9.8 ps at SS, hold met and no route violation, and a plain whole
 sign-off run of it ended in SIGNOFF PASS (signoff-11), whose figures are
 now the slice's rows of runs/signoff.csv. Every scan chain of its final
@@ -108,36 +114,36 @@ pass) and the utilization script on the same slice (targets-9).
 
 Open (runs/, signoff/pending):
 
-- Slice throughput. One request port streaming into one slice ran at 4
-  operations in 5 cycles, because the merge input's 4 credits served a
-  5-cycle loop, and a slice under a 0.6 per cycle stream stayed near 0.3 per
-  cycle after a burst of misses, because every new request of a group with
-  a waiting chain joined the chain and the walk reads one record in 4
-  cycles. The slice now spends a returned merge or write merge credit from
-  its capture register ("Credit loops" in the specification), and a new
-  request that hits and is performed at once takes no queue entry and is
-  never answered RETRY, while the walk reads a chain once as it stands at
-  its start ("Retry-chain manager"). Two reviews of the changed rules are in
-  doc/design_review.rst, and the retry model passes on them (retry-4). On
-  the present RTL the bench measured 1,000 operations per 1,000 cycles from
-  port 0 alone into every slice and 611 per 1,000 cycles after a burst of
-  misses against 611 offered (slice-rate-2). Still open from the reviews: a
-  walk takes one lookup cycle in 4 while it reads a chain, a resend that
-  finds no entry holds up the hits behind it while it waits, the write
-  merge loop carries fewer dirty misses than clean ones, and the
-  specification reads the requirement that a request is answered RETRY when
-  the ALU queue is full as applying only to requests that need an entry. The
-  walk's claim on the next fill pair is tested by a walk behind a stalled
-  response port in the congestion run, which catches mutant 92, the claim
-  taken away (slice-rate-3, mutants-10). A walk waiting for a pair beside a
-  plain stream of misses reaches the freed pair first with or without the
-  claim, so those two runs do not test it. Slice mutant 91, which mutants-8
-  found to change only the drain order, is now caught by the bench's hit
-  check in random seed 2, and how it leads to that RETRY was not analysed.
-  Mutant 104 changes no output (slice-rate-3, reasoning, not a proof). No
-  document gives a bound within which a walk starts once its chain exists,
-  nor how soon after a fill a hit to its line is performed at once, so the
-  bench's hit check allows 32 cycles there.
+- Slice throughput. The slice is held to one operation per cycle in five
+  workloads that earlier RTL failed: one request port into one slice, a
+  burst of misses under a 0.6 per cycle stream, 4 fills and a chain of 8
+  beside another port's stream of hits, and a stream with one miss in 128
+  requests at full rate and at 0.9 per cycle (slice-rate, slice-rate-4).
+  The slice spends a returned merge credit from its capture register
+  ("Credit loops" in the specification), a new request that hits and is
+  performed at once takes no queue entry and is never answered RETRY, and
+  the walk reads a chain once as it stands at its start ("Retry-chain
+  manager"). The present RTL adds a queue issue stage beside the decision
+  stage, starts waiting misses without a new lookup, discards a lookup only
+  when its own line changes, reads the write buffer in two banks, and gives
+  used lines a second chance at eviction ("Pipeline", "Line buffer and half
+  placement", "Miss engine"). On it the bench measured 989 operations per
+  1,000 cycles at full rate with misses (988 to 992 over four seeds), fills
+  beside a stream of hits answered within 64 cycles and the chain's GRANT
+  104 cycles after its fills returned (slice-rate-5). Each review of these
+  rules is in doc/design_review.rst. Still open: each miss costs the slice
+  the cycle in which it is queued, so the rate falls by about one operation
+  per miss; a stream that reads the write buffer in every cycle loses a
+  cycle for each untouched fill half and each buffered half of a dirty
+  victim; a walk takes one lookup cycle in 2 while it waits for a fill and
+  one in 4 while it reads a chain; the write merge loop carries fewer dirty
+  misses than clean ones; and the specification reads the requirement that
+  a request is answered RETRY when the ALU queue is full as applying only
+  to requests that need an entry. No document gives a bound within which a
+  walk starts once its chain exists, nor how soon a fill beside a stream of
+  hits is served, so the bench's bounds (32, 300 and 1,000 cycles) are its
+  own choice. The misses run at seed 2, not a listed seed, reads two lines
+  twice in one pass (slice-rate-5).
 - Three slice RTL defects against the interface, each found by a probe of
   the bench outside its listed runs, are fixed in the RTL. Only the slice
   has been rebuilt on them. Every figure above not marked as the fixed
@@ -178,7 +184,7 @@ Open (runs/, signoff/pending):
   before far gates were fed from their taps (cts-feed-1). How the ECO
   revision's stages fare on a rebuilt top is in runs/top_route.rst.
 - The slice's tree share: 258.4 ps and 60.9 ps at SS on release-5's slice
-  of the present RTL (236.9 ps and 43.7 ps on release-3's slice of the
+  of release-5's RTL (236.9 ps and 43.7 ps on release-3's slice of the
   previous RTL) against 230 and 40. The latest sinks are write buffer
   flops. The slice flow is the same in both builds (only the ECO route's
   stop on violations changed), and the cell area is too (12,081 and 12,082
@@ -307,12 +313,14 @@ Release 1.0 therefore needs another build, with the flat insertion met at
 SS: the trunk at its 330 ps share, the slice tree at its 230 ps share, or
 both. release-6 began `make signoff` on a clean clone of commit 3259c0b,
 which has the trunk as the flow now builds it and release-5's slice inputs,
-and was building its slice when this README was written. Its trunk misses
-the share in trunk-9, so its top is expected to miss the flat insertion
-again unless the top is mended further before the build reaches it. `make signoff
-RESUME=1` keeps a build's slice stages when later commits change only the
-top's own inputs, and runs every top stage and check again (resume-1), so a
-further mend of the top does not rebuild the slice.
+and was building its slice when its build folder was lost with the machine
+that held it. Its trunk misses the share in trunk-9, so a top built with it
+is expected to miss the flat insertion again unless the top is mended
+further. The slice RTL has changed since (slice-rate-5), so the next build
+starts from the present commit. `make signoff RESUME=1` keeps a build's
+slice stages when later commits change only the top's own inputs, and runs
+every top stage and check again (resume-1), so a further mend of the top
+does not rebuild the slice.
 
 ## Documents
 
