@@ -72,6 +72,7 @@ module ahc_memory_neighbor
       end
       l2_lines[line] = data;
       last_write_cycle[line] = cycle;
+      writeback_cycles[line].push_back(cycle);
       writeback_count++;
       if (verbose)
         $display("[%0d] memory write-back %h mask %h", cycle, mem_req_addr, mem_req_wmask);

@@ -885,6 +885,75 @@ module ahc_tb;
   // ------------------------------------------------------------------
   // Misses with dirty victims and out-of-order returns
 
+  // Every request of a miss pass to one line is performed on one fill of it,
+  // except a resend. A request answered RETRY keeps no line resident until
+  // its group's walk locks it, so its line can be written back and read again
+  // for it. A later read is accepted when it follows a write-back of the line,
+  // every request to the line last sent after that write-back is a resend of
+  // a request answered RETRY, at least one is, and every other request of the
+  // pass to the line had its response before the later read.
+  function automatic void check_miss_pass_reads(logic [43:0] line, int pass, longint pass_start, int pass_first);
+    logic [37:0] key;
+    longint      reads[$];
+    longint      writeback;
+    int          resends;
+    bit          other_request;
+    key = line[43:6];
+
+    // Collect the reads of this pass
+    if (read_cycles.exists(key))
+      foreach (read_cycles[key][read]) begin
+        /*verilator unroll_disable*/
+        if (read_cycles[key][read] >= pass_start)
+          reads.push_back(read_cycles[key][read]);
+      end
+
+    for (int later = 1; later < reads.size(); later++) begin
+      /*verilator unroll_disable*/
+      // Find the write-back that ended the earlier fill
+      writeback = NEVER;
+      if (writeback_cycles.exists(key))
+        foreach (writeback_cycles[key][write]) begin
+          /*verilator unroll_disable*/
+          if (writeback_cycles[key][write] > reads[later - 1] && writeback_cycles[key][write] < reads[later])
+            writeback = writeback_cycles[key][write];
+        end
+      if (writeback == NEVER) begin
+        fail($sformatf("line %h read from memory %0d times in miss pass %0d: read in cycle %0d with no write-back since the read in cycle %0d",
+                       {key, 6'b0}, reads.size(), pass, reads[later], reads[later - 1]));
+        return;
+      end
+
+      // Check which requests the later fill served
+      resends = 0;
+      other_request = 0;
+      for (int index = pass_first; index < operations.size(); index++) begin
+        /*verilator unroll_disable*/
+        if (operations[index].flit.address[43:6] != key)
+          continue;
+        if (operations[index].perform_cycle > writeback) begin
+          if (operations[index].retry_cycle == NEVER) begin
+            other_request = 1;
+            fail($sformatf("line %h read from memory %0d times in miss pass %0d: read in cycle %0d after its write-back in cycle %0d for a request never answered RETRY: %s",
+                           {key, 6'b0}, reads.size(), pass, reads[later], writeback, describe(index)));
+          end else begin
+            resends++;
+          end
+        end else if (operations[index].response_cycle > reads[later]) begin
+          other_request = 1;
+          fail($sformatf("line %h read from memory %0d times in miss pass %0d: read in cycle %0d after its write-back in cycle %0d for a request last sent before the write-back: %s",
+                         {key, 6'b0}, reads.size(), pass, reads[later], writeback, describe(index)));
+        end
+      end
+      if (resends == 0 && !other_request)
+        fail($sformatf("line %h read from memory %0d times in miss pass %0d: read in cycle %0d after its write-back in cycle %0d, and no request was resent after the write-back",
+                       {key, 6'b0}, reads.size(), pass, reads[later], writeback));
+      else if (!other_request)
+        $display("[%0d] line %h read again in cycle %0d for %0d resends after its write-back in cycle %0d",
+                 cycle, {key, 6'b0}, reads[later], resends, writeback);
+    end
+  endfunction
+
   task automatic test_misses();
     logic [43:0] lines[$];
     logic [43:0] address;
@@ -893,7 +962,7 @@ module ahc_tb;
     logic [63:0] word;
     int          cas[$];
     longint      pass_start;
-    int          reads;
+    int          pass_first;
     logic [43:0] first_lines[$];
     int          port;
     int          first;
@@ -912,6 +981,7 @@ module ahc_tb;
       /*verilator unroll_disable*/
       $display("[%0d] miss pass %0d over %0d lines", cycle, pass, lines.size());
       pass_start = cycle;
+      pass_first = operations.size();
       for (int i = lines.size() - 1; i > 0; i--) begin
         /*verilator unroll_disable*/
         pick = random_range(STREAM_TEST, i);
@@ -931,16 +1001,9 @@ module ahc_tb;
       end
       wait_quiet("misses");
 
-      // Every request of a pass to one line is performed on one fill of it
       foreach (lines[i]) begin
         /*verilator unroll_disable*/
-        reads = 0;
-        if (read_cycles.exists(lines[i][43:6]))
-          foreach (read_cycles[lines[i][43:6]][read])
-            if (read_cycles[lines[i][43:6]][read] >= pass_start)
-              reads++;
-        if (reads > 1)
-          fail($sformatf("line %h read from memory %0d times in miss pass %0d", {lines[i][43:6], 6'b0}, reads, pass));
+        check_miss_pass_reads(lines[i], pass, pass_start, pass_first);
       end
     end
 
