@@ -741,8 +741,19 @@ RTL is expected to miss the utilization target by more.
 Open
 ~~~~
 
-- The misses run at seed 2, not a listed seed, reads two lines twice in
-  one pass, which its check forbids (MISSES_SEED2).
+- The misses run at seed 2, not a listed seed, read two lines twice in
+  one pass, which its check forbade. Traced at the pins and in a private
+  copy of the bench, each time one request to the line was answered RETRY,
+  the line that the other request filled was evicted and written back
+  before the chain's walk reached that record (once by the walk's own fill
+  of an earlier record, once by a queued miss a cycle after the walk
+  started), and the walk read it again for the resend. The interface's
+  "Retry and grant" locks a chain's lines only from its walk, so the second
+  read is allowed, and the check of 9d3ca23 now accepts exactly that case.
+  The misses run then passes at seeds 1 to 8, and the check fails on an RTL
+  copy that attaches no waiting miss to a fill in progress. The walk's
+  eviction of a line that a later record of its own chain needs costs a
+  write-back and a read, and is left as it is.
 - The queue cycle of each miss remains, so the rate still falls with the
   miss rate, by about one operation per miss. A stream that reads the write
   buffer in every cycle also loses a cycle for each untouched fill half and

@@ -142,8 +142,8 @@ Open (runs/, signoff/pending):
   to requests that need an entry. No document gives a bound within which a
   walk starts once its chain exists, nor how soon a fill beside a stream of
   hits is served, so the bench's bounds (32, 300 and 1,000 cycles) are its
-  own choice. The misses run at seed 2, not a listed seed, reads two lines
-  twice in one pass (slice-rate-5).
+  own choice. A walk can evict a line that a later record of its own chain
+  needs, which costs a write-back and a read (slice-rate-5).
 - Three slice RTL defects against the interface, each found by a probe of
   the bench outside its listed runs, are fixed in the RTL. Only the slice
   has been rebuilt on them. Every figure above not marked as the fixed

@@ -150,7 +150,7 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | scan-8 | slice | 67aaf27 (stages), 8ba3cdc (checkout) | shift through all 8 chains (15,375 flops) of release-5's final slice database, routed and filled, against its stitcher record: pass | | | | | | | | scan_xprop.rst |
 | slice-rate-3 | both levels | ee6ad03 (bench 70c6e52) | walk behind a stalled response port (congestion run, slices 0 and 5) and reset checks from the fourth edge: 12 of 12 runs pass at both levels (188,576 cycles); private copies fail as they should (slice mutant 92 in slice 0, 3 of 4 passes; core reset one edge late, core_resets 15 mismatches; csr_ack one edge late, register_resets 2); 780 variants of the earlier walk cases showed no difference with mutant 92 | | | | | | | | slice_rate.rst |
 | slice-rate-4 | slice RTL | c724714 (bench 8c32b92) | fills and a chain beside a stream of hits (miss_burst) and one miss in 128 requests at full rate and at 0.9 per cycle (workload), on the RTL of c724714: 10 of 12 runs pass, workload seed 2 fails at 879 per kcycle against 980 and 3,468 of 3,614 drawn against 3,542, miss_burst seed 1 answers 2 of 4 fills only after the stream stops and grants the chain 1,115 cycles after the return; full rate 853 to 912 per kcycle at seeds 1 to 7 | | | | | | | | slice_rate.rst |
-| slice-rate-5 | both levels | e66210a | queue issue stage, misses started beside the decision stage, two write buffer banks, second-chance victim: function checks pass at both levels (bench 15 of 15 and 16 of 16, lines 99.91% and 99.64%, mutants 26 and 14 of 30 and 20 at the slice, 26 and 17 at the cluster); 989 per kcycle at full rate with one miss in 128 (988 to 992 over seeds 1, 2, 3, 5), fills beside a stream of hits answered in 30 to 64 cycles, chain GRANT 104 cycles after its fills returned; misses seed 2 reads two lines twice | | | | | | | | slice_rate.rst |
+| slice-rate-5 | both levels | e66210a | queue issue stage, misses started beside the decision stage, two write buffer banks, second-chance victim: function checks pass at both levels (bench 15 of 15 and 16 of 16, lines 99.91% and 99.64%, mutants 26 and 14 of 30 and 20 at the slice, 26 and 17 at the cluster); 989 per kcycle at full rate with one miss in 128 (988 to 992 over seeds 1, 2, 3, 5), fills beside a stream of hits answered in 30 to 64 cycles, chain GRANT 104 cycles after its fills returned; misses seed 2 read two lines twice, allowed by "Retry and grant", and the check of 9d3ca23 accepts that case | | | | | | | | slice_rate.rst |
 | slice-dev-13 | slice | e66210a | synthesis through placement and repair, floorplan check | -3.9 | -0.03 | | not routed | not routed | 79,131 | about 11,980 | slice_rate.rst |
 | mutants-10 | both levels | ee6ad03 (bench 70c6e52) | `--only lock,design,bench,mutants,coverage` (so_fn_cluster, so_fn_slice): cluster 27 of 30 and 18 of 20, slice 27 of 30 and 19 of 20; slice 92 caught by the congestion run, 91 by the hit check of random seed 2; survivors cluster 4, 9, 29, 90, 95, slice 8, 16, 27, 104; lines 99.564 / 99.814 %, branches 99.088 / 99.286 % | | | | | | | | mutants.rst |
 | xprop-2 | cluster RTL | 452af15 | four-state run judging the outputs from the fourth edge after a reset pin falls: pass on the RTL; a private copy whose resets take effect one edge late fails on both epochs (it passes the old fifth-edge check) | | | | | | | | scan_xprop.rst |
