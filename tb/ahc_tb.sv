@@ -1206,6 +1206,7 @@ module ahc_tb;
         walk_behind_stalled_port(s, pass);
       end
     end
+    held_request_beside_allocation(3, 7);
     required = '{"RETRY on a congested response port", "GRANT on a congested response port",
                  "GRANT ahead of a younger waiting group",
                  "two requests to one word on a filled line wait for response credits"};
@@ -1287,6 +1288,107 @@ module ahc_tb;
       cover_point("two requests to one word on a filled line wait for response credits");
   endtask
 
+  // A request B of port 0 to line X waits in the decision stage, to be
+  // answered RETRY, for a response slot while X is allocated for the misses
+  // that wait for it. Both fill
+  // pairs are held, one for a miss and one for the walk of a chain, and 7
+  // misses of port 1 to X fill the queue. Port 0 gets no response credits,
+  // its responses from slice s2 fill the cluster's shared buffering, and 8
+  // more answered ERROR fill the 4 merge entries and the 4 response slots of
+  // slice s for port 0, so that B can be neither answered nor queued. The
+  // walk's line then returns, so that its pair frees and X's fill starts,
+  // and then the queued requests to X free their entries. B must then join
+  // X, which is resident, and never start a second fill of it ("Pipeline"
+  // and "Miss engine" in the design specification).
+  task automatic held_request_beside_allocation(int s, int s2);
+    logic [43:0] held[2];
+    logic [43:0] walk_line;
+    logic [43:0] line;
+    int          misses[$];
+    int          member;
+    int          late;
+    int          ready_percent;
+    int          reads;
+    longint      start;
+    string       label;
+
+    label = $sformatf("slice %0d: request held beside the allocation of its line", s);
+    $display("[%0d] %s", cycle, label);
+    memory_latency_min = 8;
+    memory_latency_max = 8;
+    ready_percent = memory_ready_percent;
+    memory_ready_percent = 100;
+    start = cycle;
+    held[0] = make_address(26, s, 1, 0, 0);
+    held[1] = make_address(26, s, 1, 1, 0);
+    walk_line = make_address(26, s, 2, 2, 0);
+    line = make_address(26, s, 3, 3, 0);
+    memory_held_lines[held[0][43:6]] = 1;
+    memory_held_lines[held[1][43:6]] = 1;
+    memory_held_lines[walk_line[43:6]] = 1;
+
+    // Take both fill pairs, then queue 6 misses to X
+    misses.push_back(submit(1, OP_ADD, 1, held[0], random_nonzero()));
+    wait_for_read(held[0], label);
+    misses.push_back(submit(1, OP_ADD, 1, held[1], random_nonzero()));
+    wait_for_read(held[1], label);
+    for (int k = 0; k < 6; k++)
+      misses.push_back(submit(1, OP_ADD, 1, line + 44'(8 * k), random_nonzero()));
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, label);
+    end
+    wait_cycles(20);
+
+    // Refuse a request of group 2, whose walk takes the first pair that frees
+    member = submit(1, OP_ADD, 1, walk_line, random_nonzero());
+    wait_state(member, STATE_RETRIED, label);
+    memory_held_lines.delete(held[0][43:6]);
+    wait_for_read(walk_line, label);
+    wait_done(misses[0], label);
+
+    // Queue a seventh request to X in the entry that freed
+    misses.push_back(submit(1, OP_ADD, 1, line + 44'(48), random_nonzero()));
+    wait_state(misses[$], STATE_SENT, label);
+    wait_cycles(20);
+
+    // Stop port 0's responses, then send B
+    drain_interval[0] = 1000000;
+    for (int k = 0; k < response_depth[0] + 14; k++)
+      void'(submit(0, 10 + k % 6, 1, make_address(26, s2, 15, 0, 8 * (k % 8)), 64'h0));
+    for (int k = 0; k < 8; k++)
+      void'(submit(0, 10 + k % 6, 1, make_address(26, s, 15, 0, 8 * (k % 8)), 64'h0));
+    for (int wait_count = 0; wait_count < 2000 && pending[0].size() > 0; wait_count++) begin
+      /*verilator unroll_disable*/
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    late = submit(0, OP_ADD, 1, line + 44'(56), random_nonzero());
+    wait_state(late, STATE_SENT, label);
+    wait_cycles(20);
+
+    // Return the walk's line, so that X's fill starts, then the other fill
+    memory_held_lines.delete(walk_line[43:6]);
+    wait_for_read(line, label);
+    wait_cycles(60);
+    memory_held_lines.delete(held[1][43:6]);
+    wait_cycles(40);
+    drain_interval[0] = 0;
+    wait_quiet(label);
+    memory_ready_percent = ready_percent;
+
+    reads = 0;
+    foreach (read_cycles[line[43:6]][read])
+      if (read_cycles[line[43:6]][read] >= start)
+        reads++;
+    if (reads != 1)
+      fail($sformatf("%s: line %h read from memory %0d times for 8 requests that waited for it: %s",
+                     label, line, reads, describe(late)));
+    else
+      $display("[%0d] %s: line read once, request answered %0d cycles after it was sent", cycle, label,
+               operations[late].response_cycle - operations[late].sent_cycle);
+  endtask
+
   // The walk of a chain waits for a fill pair while both pairs are held, one
   // for a miss from each port, and six queued misses wait behind them. Port 0
   // then gets no response credits, and the fills return, port 1's first, so
@@ -1294,9 +1396,10 @@ module ahc_tb;
   // 1's pair frees. The next fill pair that frees belongs to the walk, ahead
   // of the queued misses (Retry-chain manager in the design specification,
   // Retry and grant in the interface), so the chain's line must be the
-  // slice's first line read after the fills return. Port 0 resumes in four
-  // successive cycles, one in each pass, because the walk and a queued miss
-  // meet the freed pair at a different phase in each.
+  // slice's first line read after the fills return. The walk looks its line
+  // up in every other cycle, so the refused request is sent, and port 0
+  // resumes, a cycle later in each of the four passes, and the walk and a
+  // queued miss meet the freed pair at a different phase in each.
   localparam int WALK_RESUME_PASSES = 4;
 
   task automatic walk_behind_stalled_port(int s, int pass);
@@ -1334,6 +1437,7 @@ module ahc_tb;
     wait_cycles(20);
 
     // Refuse a request of group 2, whose walk then waits for a fill pair
+    wait_cycles(pass);
     line = make_address(19, s, 2, pass, 0);
     member = submit(1, OP_ADD, 1, line, random_nonzero());
     wait_state(member, STATE_RETRIED, label);
@@ -3190,6 +3294,75 @@ module ahc_tb;
     wait_quiet(label);
   endtask
 
+  // After a core reset port 1 streams ADD to word 2 of a line of slice s,
+  // which keeps the bank of that word's write buffer entry read in every
+  // cycle that nothing else takes. Port 0 fills the other 39 line slots with
+  // misses, each an ADD to half 0 and one to half 1 of a new line, then sends
+  // 40 misses to half 1 of other lines, one in 8 cycles, each of which
+  // evicts a dirty line. Some of them find the queue full and are answered
+  // RETRY, and the walk of their chain fills lines that no operation reads,
+  // so both halves of such a fill drain from their fill entries, one of them
+  // in the stream's bank. That drain is a needed read, which the stream
+  // gives way to after 8 cycles ("Line buffer and half placement" in the
+  // design specification), so every miss is answered while the stream goes
+  // on. A read of the first 4 lines then checks their write-backs.
+  task automatic misses_beside_word_stream(int s);
+    int          filled[$];
+    int          misses[$];
+    int          reads[$];
+    logic [43:0] address;
+    logic [63:0] expected;
+    string       label;
+
+    label = $sformatf("slice %0d: misses beside a stream to one word", s);
+    $display("[%0d] core reset, then %s", cycle, label);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(12);
+    wait_full_credits();
+    memory_latency_min = 2;
+    memory_latency_max = 6;
+    stream_lines.delete();
+    stream_lines.push_back(make_address(28, s, 0, 0, 16));
+    void'(submit(1, OP_ADD, 1, stream_lines[0], 64'h0));
+    wait_quiet(label);
+    traffic_mode[1] = TRAFFIC_ADDRESS;
+    wait_cycles(30);
+
+    // Fill the other line slots, both halves of each line updated
+    for (int k = 0; k < 39; k++) begin
+      /*verilator unroll_disable*/
+      address = make_address(28, s, 1 + k % 15, 1 + k / 15, 8);
+      filled.push_back(submit(0, OP_ADD, 1, address, random_nonzero()));
+      filled.push_back(submit(0, OP_ADD, 1, address + 44'h20, random_nonzero()));
+      wait_cycles(8);
+    end
+
+    // Evict them with misses to half 1
+    for (int k = 0; k < 40; k++) begin
+      /*verilator unroll_disable*/
+      misses.push_back(submit(0, OP_ADD, 1, make_address(28, s, 1 + k % 15, 4 + k / 15, 40), random_nonzero()));
+      wait_cycles(8);
+    end
+    foreach (misses[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(misses[k], label);
+    end
+    $display("[%0d] %s: %0d RETRY from slice %0d since the reset, all answered", cycle, label, retry_count[s], s);
+    traffic_off();
+    wait_quiet(label);
+
+    // Read the first lines back from memory
+    for (int k = 0; k < 8; k++)
+      reads.push_back(submit(k % 2, OP_ADD, 1, operations[filled[k]].flit.address, 64'h0));
+    wait_quiet(label);
+    foreach (reads[k]) begin
+      expected = start_word(operations[filled[k]].flit.address) + operations[filled[k]].flit.operand;
+      if (operations[reads[k]].old != expected)
+        fail($sformatf("%s: word %h reads %h after one ADD, expected %h: %s", label,
+                       operations[reads[k]].flit.address, operations[reads[k]].old, expected, describe(filled[k])));
+    end
+  endtask
+
   // Each port sends, with probability 0.3 in every cycle, a random operation
   // to a random word of 24 resident lines of slice s, the fabric taking its
   // lowest free tag and resending at once after each GRANT. After 3,000
@@ -3307,6 +3480,7 @@ module ahc_tb;
       fills_beside_hit_stream(s, round);
     end
     chain_beside_hit_stream(s);
+    misses_beside_word_stream(1);
   endtask
 
   // ------------------------------------------------------------------
