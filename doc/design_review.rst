@@ -536,7 +536,10 @@ runs of the RTL.
      - moderate
      - A walk that needs a fill pair takes the next one that frees, ahead of
        queued misses.
-     - No directed run yet. The retry model leaves out fills and pairs.
+     - ``test=congestion`` (walk behind a stalled response port, with the
+       refused request a cycle later in each of four passes): the chain's
+       line must be the slice's first line read. The retry model leaves out
+       fills and pairs.
    * - A line of the chain that a new request of the group is already
        filling is not waited for, so the grant goes out and its resends sit
        in their entries for the fill.
@@ -665,7 +668,8 @@ fix is to the text.
        256-bit read path, which the slice's utilization, already above its
        target, cannot take.
      - Listed as open. ``test=workload`` measures the rate with one miss in
-       128 requests.
+       128 requests. ``test=miss_burst`` (misses beside a stream to one word)
+       needs the pause for a walk fill's half in the stream's bank.
    * - A line that a walk has just locked could be chosen as a victim before
        its lock lands.
      - moderate as read
@@ -689,7 +693,9 @@ fix is to the text.
      - None in the RTL. "Miss engine" now says that such a request joins the
        fill's operations in its decision cycle and holds the pair, and
        "Pipeline" lists the release among the discards.
-     - ``test=random`` and ``test=misses``.
+     - ``test=random`` and ``test=misses``. ``test=congestion`` (a request
+       held in the decision stage while its line is allocated) reads the
+       line once.
    * - The text did not say what a walk does with a line being evicted, or
        with a line allocated behind an eviction. Under one reading the line
        is filled into two slots.
