@@ -682,10 +682,13 @@ fix is to the text.
        stage issues hits, although the requirements ask that retried
        operations to one line issue back to back.
      - minor
-     - The queue issue stage goes first for the next operation of the fill
-       that it issued last.
-     - ``test=workload`` (16 resends to one line). No directed run of
-       resends to a line that the walk did not fill.
+     - Partly: the queue issue stage goes first for the next operation of
+       the fill that it issued last. It still issues them one in two cycles,
+       because the next is offered only after the one ahead has left the
+       queue, so queued resends to one line are not back to back. Open.
+     - ``test=workload`` (16 resends to one line, which hit). A private
+       case with six queued ADD on one line issued them every other cycle
+       (mutants-11).
    * - The text did not say how a request joins a fill that has landed, nor
        that the release of a fill pair discards a lookup of its line. Under
        one reading the request is never issued and the queue fills for good.

@@ -1208,9 +1208,10 @@ holds a walk lookup, it queues a new request, it waits for a resend check,
 or its request's port has no response slot. It goes ahead of the decision
 stage, which then waits, after ready operations were held off for 4 cycles,
 while at most one queue entry is free and not reserved, and for the next
-operation of the fill whose operation it issued last, so that the
-operations of one line issue back to back. The operations of one fill issue
-in the order in which they were queued. An operation whose port loses its
+operation of the fill whose operation it issued last. The operations of one
+fill issue in the order in which they were queued, and at most one in two
+cycles, because an operation is offered only once the operation ahead of
+it in the same fill has left the queue, a cycle after that one issues. An operation whose port loses its
 last response slot is given back and offered again later, so a stalled
 response port holds up only the fills that its own operations wait on. A
 miss therefore costs the decision stage only the cycle in which it is

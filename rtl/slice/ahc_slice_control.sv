@@ -689,9 +689,9 @@ module ahc_slice_control #(
 
   // The queue issue stage takes a cycle in which the decision stage will not
   // issue. It goes first after QUEUE_WAIT cycles, while the queue is nearly
-  // full, and for the next operation of the fill that it issued last, so that
-  // the operations of one line issue back to back. Its flags come from flops,
-  // not from the decision.
+  // full, and for the next operation of the fill that it issued last, which
+  // is offered a cycle after the one ahead has left the queue. Its flags come
+  // from flops, not from the decision.
   assign b_idle = !grant_ready &&
                   (!b_valid || b_walk || (b_head && head_retry && !head_checked) ||
                    (b_head && avail[head_port] == 3'd0) ||

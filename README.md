@@ -135,7 +135,10 @@ Open (runs/, signoff/pending):
   the cycle in which it is queued, so the rate falls by about one operation
   per miss; a stream that reads the write buffer in every cycle loses a
   cycle for each untouched fill half and each buffered half of a dirty
-  victim; a walk takes one lookup cycle in 2 while it waits for a fill and
+  victim; queued operations of one fill issue one in two cycles, so
+  resends that miss (to a line that the walk did not fill) do not issue back
+  to back as the requirements ask, while resends that hit do; a walk takes
+  one lookup cycle in 2 while it waits for a fill and
   one in 4 while it reads a chain; the write merge loop carries fewer dirty
   misses than clean ones; and the specification reads the requirement that
   a request is answered RETRY when the ALU queue is full as applying only
@@ -321,6 +324,13 @@ starts from the present commit. `make signoff RESUME=1` keeps a build's
 slice stages when later commits change only the top's own inputs, and runs
 every top stage and check again (resume-1), so a further mend of the top
 does not rebuild the slice.
+
+release-7 began `make signoff` on a clean clone of commit 5bf28bf, which has
+the present RTL and the trunk of trunk-9, and was in its slice stages when
+this README was written. The commits after 5bf28bf change the bench, the
+documents, the records and one comment of the slice RTL, so `make signoff
+RESUME=1` continues it on its own commit, and a build on a later commit
+builds the slice again.
 
 ## Documents
 
