@@ -67,7 +67,7 @@ from sign-off's function checks at both levels and a placement of the slice
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
 | line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; release-5's RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09%; present RTL slice 99.91% and 99.55%, cluster 99.64% and 99.30% | signoff-4, signoff-9, mutants-10, slice-rate-5 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; release-5's RTL slice 27 and 19, cluster 27 and 18; present RTL slice 26 and 14, cluster 26 and 17 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10, slice-rate-5 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; release-5's RTL slice 27 and 19, cluster 27 and 18; present RTL slice 27 and 16, cluster 26 and 17 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10, mutants-11 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off; release-5's RTL 0.596% worst rail, signoff-11); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, signoff-11, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
 | scan shift through every chain | every chain of the final databases | release-5's final slice: all 8 chains (15,375 flops) shift, routed and filled, against the stitcher's record; its final base top: all 72 chains (18,401 top flops and the 64 slice chains) shift | scan-8, scan-9 | not run | |
@@ -326,8 +326,9 @@ every top stage and check again (resume-1), so a further mend of the top
 does not rebuild the slice.
 
 release-7 began `make signoff` on a clean clone of commit 5bf28bf, which has
-the present RTL and the trunk of trunk-9, and was in its slice stages when
-this README was written. The commits after 5bf28bf change the bench, the
+the present RTL and the trunk of trunk-9. Its slice had passed synthesis,
+floorplan, placement, the floorplan check and the clock tree, and was in
+global route, when this README was written. The commits after 5bf28bf change the bench, the
 documents, the records and one comment of the slice RTL, so `make signoff
 RESUME=1` continues it on its own commit, and a build on a later commit
 builds the slice again.

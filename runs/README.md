@@ -165,4 +165,6 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | trunk-7 | top trunk | 8ba3cdc (flow bb78234) | `make top-cts` on release-5's placed top (8 min 47 s, 19 trunk buffers, flow estimate of the slice pins 473.3 to 482.4 ps at SS against release-5's 484.7 to 490.3, skew 79.3 ps), then its trunk routed alone: 303.7 to 310.3 ps, every input at or under 47.3 ps, no buffer net below M6 | | | | | 0 | | | trunk_2.rst |
 | trunk-8 | top | 8ba3cdc (flow bb78234) | `make top-grt` from trunk-7 (18 min 18 s): trunk guides rewritten by the hook, every run of the 16 buffer nets on M6 or M7, port net on M7; detailed route not run | +2.69 global route | 0.0 global route | +10.03 global route | 0 | not routed | | | trunk_2.rst |
 | trunk-9 | top | 8ba3cdc (flow 33970fd) | `make top-route` from trunk-8, extracted and timed by `make top-trunk-report`: slice clock pins 331.4 to 337.3 ps at SS against 330, 4 repeater inputs over 50 ps (up to 57.5), every buffer net on M6 and M7; the port net takes 55.9 ps; report FAIL | | | | | | | | trunk_2.rst |
-| mutants-11 | both levels | e66210a (bench df79acc) | survivors of the function checks on the new slice RTL (cluster 26 of 30 and 17 of 20, slice 26 of 30 and 14 of 20): directed cases for slice 91 (congestion, walk behind a stalled response port a cycle later in each pass), 103 (congestion, request held beside the allocation of its line) and 106 (miss_burst, misses beside a stream to one word), each failing on a private copy with its mutant and passing without it; slice 96, 105, 108 and cluster 101 judged to change no checkable output, cluster 1, 96 and 98 left without a case; slice function checks on df79acc: bench 12 of 12 runs pass (251 us simulated against 248 us), coverage passes, mutants not finished; cluster not run again | | | | | | | | mutants.rst |
+| mutants-11 | both levels | e66210a (bench df79acc) | survivors of the function checks on the new slice RTL (cluster 26 of 30 and 17 of 20, slice 26 of 30 and 14 of 20): directed cases for slice 91 (congestion, walk behind a stalled response port a cycle later in each pass), 103 (congestion, request held beside the allocation of its line) and 106 (miss_burst, misses beside a stream to one word), each failing on a private copy with its mutant and passing without it; slice 96, 105, 108 and cluster 101 judged to change no checkable output, cluster 1, 96 and 98 left without a case; slice function checks on df79acc: bench 12 of 12 runs pass (251 us simulated against 248 us), coverage passes; in ci-8 on 4779ea6 the slice reaches 27 of 30 and 16 of 20 (91 and 103 caught, 106 still survives), the cluster 26 of 30 and 17 of 20 | | | | | | | | mutants.rst |
+| ci-7 | both | e66210a | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 26 and 27 min, slice placement check 55.1%) | | | | | | | | runs/README.md |
+| ci-8 | both | 4779ea6 | .ci/run on a clean clone with an empty HOME, with the new bench cases: 17 of 17 steps pass; mutants slice 27 of 30 and 16 of 20, cluster 26 of 30 and 17 of 20; slice placement check 55.1% | | | | | | | | runs/README.md |
