@@ -327,8 +327,10 @@ does not rebuild the slice.
 
 release-7 began `make signoff` on a clean clone of commit 5bf28bf, which has
 the present RTL and the trunk of trunk-9. Its slice had passed synthesis,
-floorplan, placement, the floorplan check and the clock tree, and was in
-global route, when this README was written. The commits after 5bf28bf change the bench, the
+floorplan, placement (-3.9 ps at SS after repair, as slice-dev-13), the
+floorplan check and the clock tree (setup +0.05 ps at SS, hold +9.9 ps), and
+its global route had left no overflow (M2 at 66.2%) and was in its timing
+repair, when this README was written. The commits after 5bf28bf change the bench, the
 documents, the records and one comment of the slice RTL, so `make signoff
 RESUME=1` continues it on its own commit, and a build on a later commit
 builds the slice again.

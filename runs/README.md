@@ -168,3 +168,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | mutants-11 | both levels | e66210a (bench df79acc) | survivors of the function checks on the new slice RTL (cluster 26 of 30 and 17 of 20, slice 26 of 30 and 14 of 20): directed cases for slice 91 (congestion, walk behind a stalled response port a cycle later in each pass), 103 (congestion, request held beside the allocation of its line) and 106 (miss_burst, misses beside a stream to one word), each failing on a private copy with its mutant and passing without it; slice 96, 105, 108 and cluster 101 judged to change no checkable output, cluster 1, 96 and 98 left without a case; slice function checks on df79acc: bench 12 of 12 runs pass (251 us simulated against 248 us), coverage passes; in ci-8 on 4779ea6 the slice reaches 27 of 30 and 16 of 20 (91 and 103 caught, 106 still survives), the cluster 26 of 30 and 17 of 20 | | | | | | | | mutants.rst |
 | ci-7 | both | e66210a | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 26 and 27 min, slice placement check 55.1%) | | | | | | | | runs/README.md |
 | ci-8 | both | 4779ea6 | .ci/run on a clean clone with an empty HOME, with the new bench cases: 17 of 17 steps pass; mutants slice 27 of 30 and 16 of 20, cluster 26 of 30 and 17 of 20; slice placement check 55.1% | | | | | | | | runs/README.md |
+| release-7 | slice | 5bf28bf | make signoff on a clean clone: synthesis, floorplan, placement (-3.9 ps, -0.03 ns, as slice-dev-13), floorplan check and clock tree pass (setup +0.05 ps, hold +9.9 ps at SS); global route 0 overflow, M2 66.2%, in its timing repair at the time of this row | +0.05 tree | | +9.9 tree | 0 | not routed | | | runs/README.md |
