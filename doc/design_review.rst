@@ -682,13 +682,15 @@ fix is to the text.
        stage issues hits, although the requirements ask that retried
        operations to one line issue back to back.
      - minor
-     - Partly: the queue issue stage goes first for the next operation of
-       the fill that it issued last. It still issues them one in two cycles,
-       because the next is offered only after the one ahead has left the
-       queue, so queued resends to one line are not back to back. Open.
-     - ``test=workload`` (16 resends to one line, which hit). A private
-       case with six queued ADD on one line issued them every other cycle
-       (mutants-11).
+     - The queue issue stage goes first for the next operation of the fill
+       that it issued last, and the operation in that stage no longer holds
+       back the ones behind it while its port has a response slot, so the
+       next is loaded in the cycle in which the one ahead issues. Queued
+       operations of one fill issue in consecutive cycles.
+     - ``test=workload``: 16 resends to one line, which hit, and 7 requests
+       to a line that join a chain after its read has started, resent back
+       to back and queued on one fill after the GRANT, whose 7 DONE flits
+       must leave in 7 consecutive cycles, from one port and from both.
    * - The text did not say how a request joins a fill that has landed, nor
        that the release of a fill pair discards a lookup of its line. Under
        one reading the request is never issued and the queue fills for good.

@@ -1209,11 +1209,12 @@ or its request's port has no response slot. It goes ahead of the decision
 stage, which then waits, after ready operations were held off for 4 cycles,
 while at most one queue entry is free and not reserved, and for the next
 operation of the fill whose operation it issued last. The operations of one
-fill issue in the order in which they were queued, and at most one in two
-cycles, because an operation is offered only once the operation ahead of
-it in the same fill has left the queue, a cycle after that one issues. An operation whose port loses its
-last response slot is given back and offered again later, so a stalled
-response port holds up only the fills that its own operations wait on. A
+fill issue in the order in which they were queued, one per cycle while
+their ports have response slots: while the operation in the queue issue
+stage has a response slot, it no longer holds back the operations behind
+it, so the next operation of its fill is loaded in the cycle in which it
+issues. An operation whose port loses its last response slot is given back
+and offered again later, so a stalled response port holds up only the fills that its own operations wait on. A
 miss therefore costs the decision stage only the cycle in which it is
 queued, and the queue issue stage fills that cycle. The GRANT slot and the
 queue issue stage never share a cycle.

@@ -303,13 +303,22 @@ module ahc_slice_control #(
   assign b_head = b_valid && b_source == SOURCE_HEAD;
 
   // Offer the oldest operation of each landed fill whose port has a
-  // response slot, so that a stalled port holds up only its own fill
+  // response slot, so that a stalled port holds up only its own fill. The
+  // operation in the queue issue stage counts as gone while its port has a
+  // slot: the stage then either issues it, and the next operation of its
+  // fill is loaded in the same cycle, or keeps it and loads nothing. Only an
+  // operation given back for want of a slot still holds the ones behind it.
+  logic q_leaving;
+
+  assign q_leaving = q_valid && avail[q_port] != 3'd0;
+
   always_comb begin
     for (int i = 0; i < QUEUE; i++) begin
       logic behind;
       behind = 1'b0;
       for (int j = 0; j < QUEUE; j++) begin
-        if (queue_older[i][j] && queue_valid[j] && queue_allocated[j] && queue_pair[j] == queue_pair[i])
+        if (queue_older[i][j] && queue_valid[j] && queue_allocated[j] && queue_pair[j] == queue_pair[i] &&
+            !(q_leaving && q_index == 3'(j)))
           behind = 1'b1;
       end
       queue_ready[i] = queue_valid[i] && queue_allocated[i] && pair_landed[queue_pair[i]];
@@ -680,7 +689,6 @@ module ahc_slice_control #(
   payload_t    queue_payload;
 
   assign queue_payload = payload_t'(queue_read_data);
-  assign q_port = queue_payload.port;
   assign miss_victim = victim_q;
   // A new request that hits and is performed at once waits for nothing, so it
   // takes no queue entry and is never answered RETRY
@@ -690,8 +698,8 @@ module ahc_slice_control #(
   // The queue issue stage takes a cycle in which the decision stage will not
   // issue. It goes first after QUEUE_WAIT cycles, while the queue is nearly
   // full, and for the next operation of the fill that it issued last, which
-  // is offered a cycle after the one ahead has left the queue. Its flags come
-  // from flops, not from the decision.
+  // it loads in the cycle in which the one ahead issues. Its flags come from
+  // flops, not from the decision.
   assign b_idle = !grant_ready &&
                   (!b_valid || b_walk || (b_head && head_retry && !head_checked) ||
                    (b_head && avail[head_port] == 3'd0) ||
@@ -900,6 +908,7 @@ module ahc_slice_control #(
       q_index <= queue_pick;
       q_slot <= queue_slot[queue_pick];
       q_half <= queue_half[queue_pick];
+      q_port <= queue_port[queue_pick];
       q_location <= pick_location;
     end else begin
       q_location <= q_location_now;
