@@ -2796,6 +2796,106 @@ module ahc_tb;
     wait_quiet(label);
   endtask
 
+  // A chain whose read has started takes later requests to another line of
+  // its group, which the same GRANT releases without a read of their own
+  // (Retry and grant). Eight held misses fill the queue, one ADD to line A
+  // of group 3 is answered RETRY and its chain's read waits for a fill pair,
+  // and 40 cycles later 7 ADD to 7 words of line B of the group follow, back
+  // to back from port 0 when alternate is 0, else alternating between the
+  // ports. Once the held reads return, the fabric resends the 8 back to back
+  // in RETRY order. B is read after the GRANT, and its 7 operations are
+  // queued on one fill: issued in consecutive cycles, as the requirements ask
+  // of retried operations to one line, their 7 DONE flits leave in 7
+  // consecutive cycles.
+  task automatic late_chain_members(int s, bit alternate);
+    logic [43:0] line_a;
+    logic [43:0] line_b;
+    logic [43:0] address;
+    int          misses[$];
+    int          members[$];
+    int          first;
+    longint      first_done;
+    longint      last_done;
+    int          grants[2];
+    int          member_grant;
+    string       label;
+
+    label = $sformatf("slice %0d: 7 late members of a chain to one line, %0s", s,
+                      alternate ? "alternating ports" : "port 0");
+    line_a = make_address(24, s, 3, 8 + 2 * alternate, 0);
+    line_b = make_address(24, s, 3, 9 + 2 * alternate, 0);
+
+    // Fill the queue with held misses of another group
+    for (int m = 0; m < 8; m++) begin
+      /*verilator unroll_disable*/
+      address = make_address(24, s, 9, 8 * alternate + m, 0);
+      memory_held_lines[address[43:6]] = 1;
+      misses.push_back(submit(m % 2, OP_ADD, 1, address, random_nonzero()));
+    end
+    foreach (misses[m]) begin
+      /*verilator unroll_disable*/
+      wait_state(misses[m], STATE_SENT, "queue-filling misses");
+    end
+    wait_cycles(20);
+
+    // Line A starts the chain and its read, which waits for a fill pair
+    first = submit(0, OP_ADD, 1, line_a, random_nonzero());
+    wait_state(first, STATE_RETRIED, label);
+    wait_cycles(40);
+    if (!read_cycles.exists(line_a[43:6]) && operations[first].state == STATE_RETRIED)
+      cover_point("chain read waiting for a fill pair");
+
+    // Line B joins the chain after its read has started
+    for (int k = 0; k < 7; k++)
+      members.push_back(submit(alternate ? k % 2 : 0, OP_ADD, 1, line_b + 44'(8 * k), random_nonzero()));
+    foreach (members[k]) begin
+      /*verilator unroll_disable*/
+      wait_state(members[k], STATE_RETRIED, label);
+    end
+    foreach (misses[m])
+      memory_held_lines.delete(operations[misses[m]].flit.address[43:6]);
+    wait_done(first, label, 3000);
+    foreach (members[k]) begin
+      /*verilator unroll_disable*/
+      wait_done(members[k], label, 3000);
+    end
+
+    // One release of the group: each port that holds members gets one GRANT
+    // flit of it, the two possibly a cycle or so apart on their own response
+    // paths, and every member belongs to its port's
+    grants = '{0, 0};
+    foreach (grant_records[g])
+      if (grant_records[g].slice == s && grant_records[g].group == 3 &&
+          grant_records[g].cycle > operations[first].retry_cycle)
+        grants[grant_records[g].port]++;
+    if (grants[0] != 1 || grants[1] != int'(alternate))
+      fail($sformatf("%s: %0d and %0d GRANT flits of the group on ports 0 and 1, expected %0d and %0d",
+                     label, grants[0], grants[1], 1, int'(alternate)));
+    first_done = NEVER;
+    last_done = 0;
+    foreach (members[k]) begin
+      member_grant = 0;
+      foreach (grant_records[g])
+        if (grant_records[g].chain == operations[members[k]].chain && grant_records[g].slice == s &&
+            grant_records[g].group == 3 && grant_records[g].cycle > operations[first].retry_cycle)
+          member_grant = 1;
+      if (member_grant == 0)
+        fail($sformatf("%s: not released by the group's GRANT: %s", label, describe(members[k])));
+      if (operations[members[k]].response_cycle < first_done)
+        first_done = operations[members[k]].response_cycle;
+      if (operations[members[k]].response_cycle > last_done)
+        last_done = operations[members[k]].response_cycle;
+    end
+    $display("[%0d] %s: DONE flits over %0d cycles", cycle, label, last_done - first_done + 1);
+    if (last_done - first_done + 1 > 7)
+      fail($sformatf("%s: 7 DONE flits over %0d cycles, expected 7 consecutive cycles",
+                     label, last_done - first_done + 1));
+    else
+      cover_point(alternate ? "late chain members from both ports consecutive"
+                            : "late chain members from one port consecutive");
+    wait_quiet(label);
+  endtask
+
   // Both ports stream into one slice s. One request in 128 is an ADD to a
   // line of slice s never used before, and the rest are any operation on a
   // word of 24 resident lines. The fills and write-backs that the misses
@@ -2989,6 +3089,13 @@ module ahc_tb;
       /*verilator unroll_disable*/
       resent_chain(s);
     end
+    $display("[%0d] each slice: 7 late members of a chain to one line, resent back to back", cycle);
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      late_chain_members(s, 1'(s % 2));
+    end
+    required.push_back("late chain members from one port consecutive");
+    required.push_back("late chain members from both ports consecutive");
     required.push_back("hit performed at once with the queue full");
     required.push_back("certain hit judged for RETRY");
 
