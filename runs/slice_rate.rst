@@ -760,3 +760,66 @@ Open
   each write buffer half of a dirty victim that must wait for the port.
 - No layout of this RTL exists. Its timing, clock tree and utilization
   after the clock tree are not known.
+
+slice-rate-6: queued operations of one fill in consecutive cycles
+-----------------------------------------------------------------
+
+Queued operations of one fill issued one in two cycles on the RTL of
+e66210a, because an operation was offered to the queue issue stage only
+once the operation ahead of it in the same fill had left the queue, a cycle
+after that one issued. Requests that join a chain after its read has
+started are released by the same GRANT without being read ("Retry and
+grant" in the interface specification), so their resends miss and queue on
+one fill, and they did not issue back to back as the requirements ask of
+retried operations to one line.
+
+The RTL of d5730b9 lets the operation in the queue issue stage stop
+holding back the operations behind it while its port has a response slot:
+the stage then either issues it, and loads the next operation of its fill
+in the same cycle, or keeps it and loads nothing. Only an operation given
+back for want of a response slot still holds the ones behind it. The
+stage's port bit is now a register loaded with the pick, instead of a bit
+of the queue's read data ("Pipeline" in the design specification).
+
+The bench of 6b87902 adds a case to the workload run. In each slice s,
+eight held misses of both ports fill the queue, one ADD to line A of group
+3 is answered RETRY and its chain's read waits for a fill pair, and 40
+cycles later 7 ADD to 7 words of line B of group 3 follow, back to back
+from port 0 in even slices and alternating between the ports in odd ones.
+Once the held reads return, the fabric resends the 8 back to back in RETRY
+order. The case requires one GRANT flit of the group on each port that
+holds members, every member released by it, and B's 7 DONE flits in 7
+consecutive cycles.
+
+Runs, with the private Verilator build of the bench (``--binary``, the
+slice's and cluster's files of designs/ahc_slice.json and
+designs/ahc_cluster.json, the kit's cell models as the bench lists them):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Result
+   * - e66210a's control (before d5730b9), bench of 6b87902
+     - ``test=workload`` fails at seeds 1 and 2: in all 8 slices B's 7
+       DONE flits leave over 13 cycles.
+   * - d5730b9
+     - B's 7 DONE flits leave in 7 consecutive cycles in all 8 slices, at
+       seeds 1, 2, 3 and 5. The 12 listed runs pass, and so do
+       ``test=workload`` at seeds 1, 3 and 5, ``test=misses`` at seed 2,
+       ``test=random`` at seed 3, ``test=groups`` at seed 1 and
+       ``test=miss_burst`` at seed 2. The workload run's
+       ``slice_atomics_per_kcycle`` is 989 at seeds 1, 2 and 3 and 992 at
+       seed 5, as on e66210a (slice-rate-5).
+   * - d5730b9 without the queue issue stage's location update from the
+       operation issued one cycle before (cluster mutant 101 of the sign-off
+       draw, written by hand)
+     - 10 of the 12 listed runs fail (``test=errors`` and
+       ``test=miss_burst`` pass), and ``test=workload`` at seed 1 fails
+       too. The update was never used while queued operations of one fill
+       issued two cycles apart (mutants-11); it is now.
+
+The change lengthens the logic in front of the queue issue stage's pick by
+the compare with the stage's own entry. Its timing is known only from the
+layout of release-8.

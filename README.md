@@ -130,14 +130,17 @@ Open (runs/, signoff/pending):
   placement", "Miss engine"). On it the bench measured 989 operations per
   1,000 cycles at full rate with misses (988 to 992 over four seeds), fills
   beside a stream of hits answered within 64 cycles and the chain's GRANT
-  104 cycles after its fills returned (slice-rate-5). Each review of these
+  104 cycles after its fills returned (slice-rate-5). The operation in the
+  queue issue stage no longer holds back the next of its fill, so queued
+  operations of one fill issue in consecutive cycles: 7 requests to a line
+  that join a chain after its read has started, resent back to back, give
+  their 7 DONE flits in 7 consecutive cycles in every slice, from one port
+  and from both, against 13 cycles on the RTL before (slice-rate-6). Each review of these
   rules is in doc/design_review.rst. Still open: each miss costs the slice
   the cycle in which it is queued, so the rate falls by about one operation
   per miss; a stream that reads the write buffer in every cycle loses a
   cycle for each untouched fill half and each buffered half of a dirty
-  victim; queued operations of one fill issue one in two cycles, so
-  resends that miss (to a line that the walk did not fill) do not issue back
-  to back as the requirements ask, while resends that hit do; a walk takes
+  victim; a walk takes
   one lookup cycle in 2 while it waits for a fill and
   one in 4 while it reads a chain; the write merge loop carries fewer dirty
   misses than clean ones; and the specification reads the requirement that

@@ -169,3 +169,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | ci-7 | both | e66210a | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 26 and 27 min, slice placement check 55.1%) | | | | | | | | runs/README.md |
 | ci-8 | both | 4779ea6 | .ci/run on a clean clone with an empty HOME, with the new bench cases: 17 of 17 steps pass; mutants slice 27 of 30 and 16 of 20, cluster 26 of 30 and 17 of 20; slice placement check 55.1% | | | | | | | | runs/README.md |
 | release-7 | slice | 5bf28bf | make signoff on a clean clone: synthesis, floorplan, placement (-3.9 ps, -0.03 ns, as slice-dev-13), floorplan check and clock tree pass (setup +0.05 ps, hold +9.9 ps at SS); global route 0 overflow, M2 66.2%, in its timing repair at the time of this row | +0.05 tree | | +9.9 tree | 0 | not routed | | | runs/README.md |
+| slice-rate-6 | slice RTL | d5730b9 (bench 6b87902) | queued operations of one fill in consecutive cycles: 7 late members of a chain, resent back to back, give 7 DONE flits in 7 cycles in all 8 slices at seeds 1, 2, 3, 5 (13 cycles on e66210a's control); listed runs and seven extra seeds pass; slice_atomics_per_kcycle 989 (seeds 1 to 3), 992 (seed 5); a hand copy of cluster mutant 101 now fails 10 of the 12 listed runs | | | | | | | | slice_rate.rst |
