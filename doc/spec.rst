@@ -440,8 +440,10 @@ Core clock
 
 ``core_clk`` enters at the south-west corner. The top builds its own trunk,
 which runs north to the west end of the spine and along the spine's middle
-to its centre at (404.11, 202.10) um. There it branches east and west to the
-half-spine centres, and each half feeds the taps of its two columns. A tap
+to its branch point midway between the taps of the two middle columns,
+5.6 um west of the spine's centre at (404.11, 202.10) um. There it branches
+east and west to the half-spine centres, and each half feeds the taps of its
+two columns. A tap
 stands in the spine under its column's two slice clock pins, so both slice
 clock pins of a column are the same length of trunk from the pin, and the
 columns of one half are too. A second buffer beside each tap drives the two
@@ -505,13 +507,15 @@ Clock trunk
 
 The trunk must bring ``core_clk`` from the pin to every slice clock pin in at
 most 330 ps at SS. The trunk runs 135 um north from the pin to the root
-buffer at the west end of the spine, 470 um on to the spine centre, 198 um
-east or 209 um west to a half-spine centre, 102 um to a tap and 71 um to the
-slice clock pin, 976 um in all to the east slices and 987 um to the west
-ones. The halves differ because the slice clock pin sits 91.1 um from the
-slice's west end, 5.6 um west of its middle. Over the longer path the trunk
-must average 33.4 ps per 100 um, the port's driver and the unbuffered run to
-the root included. The sizing script
+buffer at the west end of the spine, 464 um on to the branch point, 203.5 um
+east or west to a half-spine centre, 102 um to a tap and 71 um to the slice
+clock pin, 976 um in all to every slice. The branch point stands midway
+between the middle columns' taps rather than at the spine's centre, because
+the slice clock pin sits 91.1 um from the slice's west end, 5.6 um west of
+its middle: at the spine's centre the west slices were 987 um of trunk from
+the pin and the east ones 976 um (release-5's trunk and trunk-9). Over that
+path the trunk must average 33.8 ps per 100 um, the port's driver and the
+unbuffered run to the root included. The sizing script
 (``flow/top/trunk_sizing.py``) derives the trunk from the kit's data and the
 slice's slow timing view, and prints every figure below for the slice view
 that it reads. You run it from the repository root with ``python3``.

@@ -9,24 +9,27 @@ set db [ord::get_db]
 set_wire_rc -clock -layer M5
 
 # Trunk settings
-# The trunk runs from the pin at the south-west corner to the spine's
-# centre, branches east and west to the half-spine centres, and from each of
-# those to the taps of two columns. Every tap stands under its column's
-# slice clock pins. The two taps of a half are the same length of trunk from
-# the centre, but the halves' runs differ: 209.1 um to the west half-spine
-# centre and 197.8 um to the east one.
+# The trunk runs from the pin at the south-west corner to the branch point
+# midway between the middle columns' taps, branches east and west to the
+# half-spine centres, and from each of those to the taps of two columns.
+# Every tap stands under its column's slice clock pins, and every tap is the
+# same length of trunk from the branch point.
 # The flow sources this file inside a procedure, so the settings that the
 # procedures below share are global.
 set ::trunk_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]
 set ::trunk_step $::env(TOP_TRUNK_STEP)
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
-set centre_x [expr {($core_left + $core_right) / 2.0}]
 set slice_clock [[$spine_slice findMTerm core_clk] getBBox]
 set clock_offset [expr {([$slice_clock xMin] + [$slice_clock xMax]) / 2.0 / $dbu}]
 set tap_x {}
 for {set column 0} {$column < 4} {incr column} {
   lappend tap_x [expr {$core_left + $column * $column_pitch + $clock_offset}]
 }
+# The branch point stands midway between the middle columns' taps, not at
+# the core's centre: the slice clock pin sits west of the slice's middle, so
+# at the core's centre the west half ran 11.3 um longer than the east half,
+# and the trunk comes from the west, so every path also gains the 5.6 um.
+set centre_x [expr {([lindex $tap_x 1] + [lindex $tap_x 2]) / 2.0}]
 set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]]
 
 # Keep the trunk on minimum-width wires with wide spacing
