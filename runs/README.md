@@ -168,5 +168,7 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | mutants-11 | both levels | e66210a (bench df79acc) | survivors of the function checks on the new slice RTL (cluster 26 of 30 and 17 of 20, slice 26 of 30 and 14 of 20): directed cases for slice 91 (congestion, walk behind a stalled response port a cycle later in each pass), 103 (congestion, request held beside the allocation of its line) and 106 (miss_burst, misses beside a stream to one word), each failing on a private copy with its mutant and passing without it; slice 96, 105, 108 and cluster 101 judged to change no checkable output, cluster 1, 96 and 98 left without a case; slice function checks on df79acc: bench 12 of 12 runs pass (251 us simulated against 248 us), coverage passes; in ci-8 on 4779ea6 the slice reaches 27 of 30 and 16 of 20 (91 and 103 caught, 106 still survives), the cluster 26 of 30 and 17 of 20 | | | | | | | | mutants.rst |
 | ci-7 | both | e66210a | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 26 and 27 min, slice placement check 55.1%) | | | | | | | | runs/README.md |
 | ci-8 | both | 4779ea6 | .ci/run on a clean clone with an empty HOME, with the new bench cases: 17 of 17 steps pass; mutants slice 27 of 30 and 16 of 20, cluster 26 of 30 and 17 of 20; slice placement check 55.1% | | | | | | | | runs/README.md |
-| release-7 | slice | 5bf28bf | make signoff on a clean clone: synthesis, floorplan, placement (-3.9 ps, -0.03 ns, as slice-dev-13), floorplan check and clock tree pass (setup +0.05 ps, hold +9.9 ps at SS); global route 0 overflow, M2 66.2%, in its timing repair at the time of this row | +0.05 tree | | +9.9 tree | 0 | not routed | | | runs/README.md |
+| release-7 | slice | 5bf28bf | make signoff on a clean clone: synthesis, floorplan, placement (-3.9 ps, -0.03 ns, as slice-dev-13), floorplan check and clock tree pass (setup +0.05 ps, hold +9.9 ps at SS; slice tree 246.5 ps insertion and 35.2 ps skew at SS on placement parasitics); global route 0 overflow, M2 66.2%; stopped in a later session in its global route's timing repair, because the slice RTL changed (d5730b9) | +0.05 tree | | +9.9 tree | 0 | not routed | | | runs/README.md |
 | slice-rate-6 | slice RTL | d5730b9 (bench 6b87902) | queued operations of one fill in consecutive cycles: 7 late members of a chain, resent back to back, give 7 DONE flits in 7 cycles in all 8 slices at seeds 1, 2, 3, 5 (13 cycles on e66210a's control); listed runs and seven extra seeds pass; slice_atomics_per_kcycle 989 (seeds 1 to 3), 992 (seed 5); a hand copy of cluster mutant 101 now fails 10 of the 12 listed runs | | | | | | | | slice_rate.rst |
+| ci-9 | both | 6b87902 | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 1,376 s and 1,422 s); bench slice 15 of 15 and cluster 16 of 16 items, lines 99.91% and 99.65%, branches 99.55% and 99.30%, slice_atomics_per_kcycle 989; mutants slice 26 of 30 and 16 of 20, cluster 26 of 30 and 18 of 20 (mutants-12); slice placement check 54.9%, worst setup slack -4.35 ps after the placement repair | | | | | | | | runs/README.md |
+| mutants-12 | both levels | d5730b9 (bench 6b87902) | the draws of ci-9: cluster 101 is now caught (its term is used since queued operations of one fill issue in consecutive cycles); survivors slice 7, 15, 25, 28 (all) and 96, 105, 106, 108 (control), cluster 1, 5, 9, 29 (all) and 96, 98 (control); slice 15 (victim_wrapped bit 26 stuck at 1) survived on e66210a (slice-rate-5), was caught by the congestion run in ci-8 (4779ea6) and survives again: no case checks the victim order, and the congestion run reached it only through the timing of its misses | | | | | | | | mutants.rst |
