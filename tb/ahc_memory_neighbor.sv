@@ -103,6 +103,7 @@ module ahc_memory_neighbor
       next_sequence++;
       read_count[slice]++;
       read_cycles[line].push_back(cycle);
+      read_ids[line].push_back(mem_req_id);
       if (last_write_cycle.exists(line) && cycle - last_write_cycle[line] < 64)
         cover_point("read of a line shortly after its write-back");
       if (verbose)

@@ -117,6 +117,7 @@ package ahc_reference_pkg;
   longint      first_credit_cycle[2];
   int          reads_pending;
   longint      read_cycles[logic [37:0]][$];
+  logic [9:0]  read_ids[logic [37:0]][$];
   longint      writeback_cycles[logic [37:0]][$];
   longint      fill_cycles[logic [37:0]][$];
   longint      epoch_begin[int];

@@ -954,6 +954,231 @@ module ahc_tb;
     end
   endfunction
 
+  // ------------------------------------------------------------------
+  // Victim order once every resident line has been used
+
+  localparam int VICTIM_LAST   = 27;
+  localparam int VICTIM_REGION = 30;
+  localparam int VICTIM_BURST  = 6;
+
+  function automatic logic [43:0] victim_line(int s, int index);
+    return make_address(VICTIM_REGION, s, index % 16, index, 0);
+  endfunction
+
+  // Order a slice's lines by their first read since a cycle, with the slot
+  // from each read's identifier, or -1 for a line that was not read
+  function automatic void read_order(logic [43:0] lines[$], longint since,
+                                     output logic [43:0] ordered[$], output int slots[$]);
+    longint      first[$];
+    logic [37:0] key;
+    longint      swap_cycle;
+    logic [43:0] swap_line;
+    int          swap_slot;
+    ordered.delete();
+    slots.delete();
+    foreach (lines[i]) begin
+      key = lines[i][43:6];
+      ordered.push_back(lines[i]);
+      slots.push_back(-1);
+      first.push_back(NEVER);
+      if (read_cycles.exists(key))
+        foreach (read_cycles[key][read])
+          if (read_cycles[key][read] >= since && first[i] == NEVER) begin
+            first[i] = read_cycles[key][read];
+            slots[i] = int'(read_ids[key][read][5:0]);
+          end
+    end
+    for (int i = 1; i < ordered.size(); i++)
+      for (int j = i; j > 0 && first[j] < first[j - 1]; j--) begin
+        swap_cycle = first[j];
+        first[j] = first[j - 1];
+        first[j - 1] = swap_cycle;
+        swap_line = ordered[j];
+        ordered[j] = ordered[j - 1];
+        ordered[j - 1] = swap_line;
+        swap_slot = slots[j];
+        slots[j] = slots[j - 1];
+        slots[j - 1] = swap_slot;
+      end
+  endfunction
+
+  function automatic bit written_back(logic [43:0] address, longint since);
+    logic [37:0] key;
+    key = address[43:6];
+    return writeback_cycles.exists(key) && writeback_cycles[key][$] >= since;
+  endfunction
+
+  // Slices 0 and 5 fill their 40 line slots, then miss to new lines until
+  // the last victim is slot 27, then use each resident line once. With every
+  // line marked, the next miss must evict slot 28, the line after the last
+  // victim. The first victim after the slots are full is taken as seen,
+  // because the pointer's place after reset is not specified.
+  task automatic victim_order();
+    int          slices[2] = '{0, 5};
+    logic [43:0] resident[2][40];
+    logic [43:0] sent[2][$];
+    logic [43:0] ordered[$];
+    int          slots[$];
+    int          last_victim[2];
+    int          next_line[2];
+    int          count[2];
+    int          reads_before[2];
+    int          s;
+    int          slot;
+    int          open;
+    int          expected;
+    string       verb;
+    longint      start;
+    longint      case_start;
+
+    $display("[%0d] victim order: filling the 40 line slots of slices %0d and %0d", cycle, slices[0], slices[1]);
+    case_start = cycle;
+    memory_latency_min = 4;
+    memory_latency_max = 12;
+    for (int n = 0; n < 2; n++) begin
+      last_victim[n] = -1;
+      next_line[n] = 0;
+      for (int k = 0; k < 40; k++)
+        resident[n][k] = '0;
+    end
+
+    // Fill the empty slots in bursts, each taking the lowest empty slot
+    for (int filled = 0; filled < 40; filled += VICTIM_BURST) begin
+      /*verilator unroll_disable*/
+      start = cycle;
+      for (int n = 0; n < 2; n++) begin
+        /*verilator unroll_disable*/
+        sent[n].delete();
+        for (int k = 0; k < VICTIM_BURST && filled + k < 40; k++) begin
+          /*verilator unroll_disable*/
+          sent[n].push_back(victim_line(slices[n], next_line[n]));
+          next_line[n]++;
+          void'(submit((n + k) % 2, OP_ADD, 1, sent[n][k], random_nonzero()));
+        end
+      end
+      wait_quiet("victim order fill");
+      for (int n = 0; n < 2; n++) begin
+        /*verilator unroll_disable*/
+        s = slices[n];
+        read_order(sent[n], start, ordered, slots);
+        foreach (slots[k]) begin
+          /*verilator unroll_disable*/
+          expected = filled + k;
+          if (slots[k] != expected)
+            fail($sformatf("slice %0d: read %0d of a burst with slots %0d to 39 empty, of line %h, took slot %0d, expected %0d",
+                           s, k, filled, ordered[k], slots[k], expected));
+          if (slots[k] >= 0 && slots[k] < 40)
+            resident[n][slots[k]] = ordered[k];
+        end
+      end
+    end
+
+    // Advance the victim pointer to slot 27, one miss before the first
+    // victim is known and bursts after it
+    for (int round = 0; round < 41; round++) begin
+      /*verilator unroll_disable*/
+      start = cycle;
+      open = 0;
+      for (int n = 0; n < 2; n++) begin
+        /*verilator unroll_disable*/
+        sent[n].delete();
+        if (last_victim[n] < 0)
+          count[n] = 1;
+        else
+          count[n] = (VICTIM_LAST - last_victim[n] + 40) % 40;
+        if (count[n] > VICTIM_BURST)
+          count[n] = VICTIM_BURST;
+        for (int k = 0; k < count[n]; k++) begin
+          /*verilator unroll_disable*/
+          sent[n].push_back(victim_line(slices[n], next_line[n]));
+          next_line[n]++;
+          void'(submit((n + round + k) % 2, OP_ADD, 1, sent[n][k], random_nonzero()));
+          open++;
+        end
+      end
+      if (open == 0)
+        break;
+      wait_quiet("victim order round robin");
+      // Let the write buffer drain first, because a line under a drain is not
+      // eligible and the next miss would pass it over
+      wait_cycles(8);
+      for (int n = 0; n < 2; n++) begin
+        /*verilator unroll_disable*/
+        s = slices[n];
+        read_order(sent[n], start, ordered, slots);
+        foreach (slots[k]) begin
+          /*verilator unroll_disable*/
+          slot = slots[k];
+          if (slot < 0 || slot >= 40) begin
+            fail($sformatf("slice %0d: miss to %h read with slot %0d", s, ordered[k], slot));
+            last_victim[n] = VICTIM_LAST;
+            break;
+          end
+          if (last_victim[n] < 0)
+            $display("[%0d] victim order: slice %0d evicts slot %0d first", cycle, s, slot);
+          else if (slot != (last_victim[n] + 1) % 40)
+            fail($sformatf("slice %0d: with no line used since its fill, the miss to %h took slot %0d after victim %0d, expected %0d",
+                           s, ordered[k], slot, last_victim[n], (last_victim[n] + 1) % 40));
+          if (!written_back(resident[n][slot], start))
+            fail($sformatf("slice %0d: dirty line %h of victim slot %0d not written back", s, resident[n][slot], slot));
+          resident[n][slot] = ordered[k];
+          last_victim[n] = slot;
+        end
+      end
+    end
+
+    // Use every resident line once
+    $display("[%0d] victim order: one hit to each resident line", cycle);
+    for (int n = 0; n < 2; n++)
+      reads_before[n] = read_count[slices[n]];
+    for (int batch = 0; batch < 5; batch++) begin
+      /*verilator unroll_disable*/
+      for (int k = 8 * batch; k < 8 * batch + 8; k++) begin
+        /*verilator unroll_disable*/
+        for (int n = 0; n < 2; n++) begin
+          /*verilator unroll_disable*/
+          void'(submit((n + k) % 2, OP_ADD, 1, resident[n][k], random_nonzero()));
+        end
+      end
+      wait_quiet("victim order hits");
+    end
+    wait_cycles(16);
+    for (int n = 0; n < 2; n++)
+      if (read_count[slices[n]] != reads_before[n])
+        fail($sformatf("slice %0d: %0d reads while every request went to a resident line",
+                       slices[n], read_count[slices[n]] - reads_before[n]));
+
+    // Miss once more, every line marked
+    expected = (VICTIM_LAST + 1) % 40;
+    start = cycle;
+    for (int n = 0; n < 2; n++) begin
+      /*verilator unroll_disable*/
+      sent[n].delete();
+      sent[n].push_back(victim_line(slices[n], next_line[n]));
+      void'(submit(n, OP_ADD, 1, sent[n][0], random_nonzero()));
+    end
+    wait_quiet("victim order last miss");
+    for (int n = 0; n < 2; n++) begin
+      /*verilator unroll_disable*/
+      s = slices[n];
+      read_order(sent[n], start, ordered, slots);
+      if (slots[0] != expected)
+        fail($sformatf("slice %0d: with every line used and the last victim in slot %0d, the miss to %h took slot %0d, expected %0d",
+                       s, VICTIM_LAST, sent[n][0], slots[0], expected));
+      else if (last_victim[n] == VICTIM_LAST)
+        cover_point("victim after the last one with every line used");
+      for (int k = 0; k < 40; k++) begin
+        /*verilator unroll_disable*/
+        if (written_back(resident[n][k], start) != (k == expected)) begin
+          verb = k == expected ? "was not" : "was";
+          fail($sformatf("slice %0d: line %h in slot %0d %s written back by the miss to %h, whose victim is slot %0d",
+                         s, resident[n][k], k, verb, sent[n][0], expected));
+        end
+      end
+    end
+    $display("[%0d] victim order: %0d cycles", cycle, cycle - case_start);
+  endtask
+
   task automatic test_misses();
     logic [43:0] lines[$];
     logic [43:0] address;
@@ -968,6 +1193,7 @@ module ahc_tb;
     int          first;
     int          second;
 
+    victim_order();
     waiting_request_behind_fill();
 
     memory_latency_min = 8;
@@ -1092,7 +1318,8 @@ module ahc_tb;
     cover_point_if(writeback_count > 0, "dirty victim written back");
     cover_point_if(out_of_order_count > 0, "fill returned out of order");
     cover_point_if(ready_stall_count > 0, "memory request stalled by mem_req_ready");
-    required = '{"dirty victim written back", "fill returned out of order",
+    required = '{"victim after the last one with every line used",
+                 "dirty victim written back", "fill returned out of order",
                  "memory request stalled by mem_req_ready", "read of a line shortly after its write-back",
                  "CAS that swaps on a line that misses",
                  "two requests to one word wait for its fill behind an older miss",
