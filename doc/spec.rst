@@ -1327,9 +1327,9 @@ counts as being filled until every queued operation that waited for its
 fill has issued. A line that a hit used is therefore eligible from the
 cycle after its result write, when its dirty mask has landed.
 
-The choice is round-robin from the line after the last victim, and it
-passes over a line that an operation has used since the pointer last passed
-it (a second chance). Each allocation clears the use marks of the lines
+The choice is round-robin from the line after the last victim, starting
+at line 0 after a reset, and it passes over a line that an operation has
+used since the pointer last passed it (a second chance). Each allocation clears the use marks of the lines
 that the pointer passed, and of every line when all eligible lines were
 marked. A few hot lines therefore stay resident while lines that were used
 once, such as the line of a single miss, are evicted first. A dirty victim is
