@@ -38,25 +38,27 @@ revisions share the slice, so its rows hold for both. Figures of the fixed
 slice RTL are marked as such, and figures of release-5's RTL come from
 release-5's slice (commit 67aaf27) and its plain sign-off run signoff-11,
 and from the bench of commits cacb018 and 70c6e52 (slice-rate-2,
-mutants-10). Figures of the present RTL (slice RTL of commit e66210a) come
+mutants-10). Figures of the present RTL (slice RTL of commit d5730b9) come
 from sign-off's function checks at both levels and a placement of the slice
-(slice-rate-5). It has no layout yet.
+in continuous integration's run ci-9, from the bench runs slice-rate-5 (on
+e66210a, whose rates d5730b9 keeps) and slice-rate-6, and from release-8's
+stages so far. It has no finished layout yet.
 
 | Target | Specification | Base | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps (release-5's RTL: +9.8 ps, +7.9 ps, signoff-11); cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9 | setup +44.5 ps (func, SS), +83.8 ps (shift, SS); hold +8.2 ps at FF in both modes | signoff-eco-4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | slice setup +10.2 ps, hold +8.1 ps (release-5's RTL: +9.8 ps, +7.9 ps, signoff-11; present RTL -55.0 ps, missed, and +6.85 ps in the flow's final report of release-8, sign-off not run); cluster setup +24.3 ps (func, SS), hold +7.8 ps (shift, FF) and +9.3 ps (func, FF) | signoff-5, signoff-9, release-8 | setup +44.5 ps (func, SS), +83.8 ps (shift, SS); hold +8.2 ps at FF in both modes | signoff-eco-4 |
 | flat timing, both levels, func and shift | no negative slack at SS and FF | setup +9.9 ps (func, SS), +133.1 ps (shift, SS); hold +30.3 ps at SS, +8.1 ps at FF | flat-5 | setup +9.9 ps (func, SS), +83.8 ps (shift, SS); hold +29.3 ps at SS, +8.1 ps at FF | eco-flat-3 |
 | fabric port budgets in func | 475 ps in, 500 ps out (base); 625 ps both (ECO) | met within the setup above | signoff-9 | 625 ps set on all 388 inputs and 196 outputs, met within the setup above | signoff-eco-4, eco-flat-3 |
 | hit latency, pin to pin | at most 10 cycles | 9 cycles | signoff-5 | same RTL | |
 | atomics across the block | at least 1,950 per 1,000 cycles | 1,999 on the older RTL; release-5's RTL 2,000; present RTL 2,000 | signoff-9, slice-rate-2, slice-rate-5 | same RTL | |
 | atomics per slice | at least 980 per 1,000 cycles | 1,000 on the older RTL; release-5's RTL 1,000, port 0 alone into each slice included, and 611 after a burst of misses against 611 offered ; present RTL 989 with one miss in 128 requests at full rate (worst of the workload run's streams), 999 of 1,000 requests drawn at 0.9 per cycle, and every fill and chain beside a stream of hits served within its bound | signoff-5, slice-rate-2, slice-rate-5 | same slice | |
 | slice outline | at most 25,000 um2 | 193.48 x 129.06 um = 24,971 um2 | signoff-5 | same slice | |
-| slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; release-5's RTL 56.3%, missed; present RTL 55.1% after placement, not built further | targets-6, targets-9, slice-dev-13 | same slice | |
+| slice utilization, standard cells over the core less the macros | 53%, the final slice within 3 points (50% to 56%) | 54.9% on slice-11; release-5's RTL 56.3%, missed; present RTL 54.9% after placement and about 59.1% on release-8's final slice by the flow's cell report (the project's utilization script not yet run on it), missed | targets-6, targets-9, ci-10, release-8 | same slice | |
 | top outline | at most 327,000 um2, 2:1 | 808.22 x 404.19 um = 326,674 um2 | signoff-9 | same outline (frozen) | signoff-eco-4 |
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check; release-5's RTL 74,142; present RTL 77,349 in Yosys's count (74,145 for release-5's RTL in the same count) | signoff-5, signoff-11, slice-rate-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
-| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); release-5's RTL 258.4 / 210.8 / 186.4 ps | slice-11, release-5 | same slice | |
+| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); release-5's RTL 258.4 / 210.8 / 186.4 ps; present RTL 246.1 ps at SS with placement parasitics after the tree, skew 39.5 ps | slice-11, release-5, release-8 | same slice | |
 | clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); release-5's RTL 60.9 / 52.9 / 49.4 ps | slice-11, release-5 | same slice | |
 | flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF; release-5's RTL (release-5, before the base's sign-off run) 598.2 ps at SS, missed, 487.4 ps at TT, 431.1 ps at FF | flat-6, flat-7 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
 | flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF; release-5's RTL 99.6 ps at SS, 93.2 ps at TT, 91.4 ps at FF | flat-6, flat-7 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
@@ -66,8 +68,8 @@ from sign-off's function checks at both levels and a placement of the slice
 | channels between slices | at most 12 um | 9.99 um | targets-6 | same placement (frozen) | |
 | detailed route | no violation | slice 0 violations (30.2 min); top 0 after every stage | slice-11, top-6, top-6-eco2 | 0 violations after every stage | top-eco-rev-2 to -11 |
 | moved memory bus, global route | no overflow | | | 0 overflow (M7 at 3.95%) | top-eco-rev-2 |
-| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; release-5's RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09%; present RTL slice 99.91% and 99.55%, cluster 99.64% and 99.30% | signoff-4, signoff-9, mutants-10, slice-rate-5 | same RTL | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; release-5's RTL slice 27 and 19, cluster 27 and 18; present RTL slice 27 and 16, cluster 26 and 17 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10, mutants-11 | same RTL | |
+| line and branch coverage | at least 90% | slice 99.72% and 99.03%, cluster 99.48% and 98.89%; release-5's RTL slice 99.81% and 99.29%, cluster 99.56% and 99.09%; present RTL slice 99.91% and 99.55%, cluster 99.65% and 99.30% | signoff-4, signoff-9, mutants-10, ci-10 | same RTL | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 19, cluster 27 and 17 on the RTL before the fixes; on the fixed slice RTL, 26 and 18 at both levels, then 27 and 18 at both with the tests for cluster 8 and slice 28; release-5's RTL slice 27 and 19, cluster 27 and 18; present RTL slice 27 and 16, cluster 26 and 18 | mutants-4, signoff-9, mutants-7, mutants-8, mutants-10, mutants-12, ci-10 | same RTL | |
 | static IR drop | 1% in a slice, 2% in the top, 3% in all | slice VDD 0.569%, VSS 0.620% (sign-off; release-5's RTL 0.596% worst rail, signoff-11); top VDD 0.433%, VSS 0.415% (own script) | signoff-5, signoff-11, targets-6 | 0.495% worst rail in sign-off's ir check | signoff-eco-4 |
 | equivalence and RTL check | pass | pass at both levels | signoff-5, signoff-9 | pass | signoff-eco-4 |
 | scan shift through every chain | every chain of the final databases | release-5's final slice: all 8 chains (15,375 flops) shift, routed and filled, against the stitcher's record; its final base top: all 72 chains (18,401 top flops and the 64 slice chains) shift | scan-8, scan-9 | not run | |
@@ -75,11 +77,13 @@ from sign-off's function checks at both levels and a placement of the slice
 
 ## Status
 
-The present RTL has no layout. Its slice differs from release-5's in how
-a miss is handled and in the write buffer ("Slice throughput" below), so
+The present RTL (slice RTL of commit d5730b9) has no finished layout. Its
+slice differs from release-5's in how a miss is handled, in the write
+buffer and in how queued operations issue ("Slice throughput" below), so
 the slice and both revisions of the top must be laid out again and signed
-off in one `make signoff` run. Sign-off's function checks pass on it at
-both levels (slice-rate-5).
+off in one `make signoff` run, release-8 (below, "Release"). Sign-off's
+function checks pass on it at both levels in continuous integration's run
+on a clean clone (ci-9).
 
 release-5's RTL had already been fixed after the last layouts that passed
 sign-off (three defects, and the earlier throughput mends below).
@@ -201,10 +205,19 @@ Open (runs/, signoff/pending):
   met with 2.0 ps to spare on top-6, is missed by 3.2 ps at SS on
   release-5's base (598.2 ps, skew 99.6 ps, flat-7), whose latest sink is
   the slice's latest register in slice 1.
+- The slice's setup on the present RTL: release-8's final slice reads
+  -55.0 ps at SS (above, "Release"). Detailed routing cost about 27 ps
+  against the global route, and the ECO stage made it worse, because its
+  timing repair splits loads with buffers whose wires its session cannot
+  estimate. The same paths (the miss engine's state into the operand select
+  of ``old_q``) were the slice's worst on release-5, with 31 ps of clock
+  skew against them on release-8. Not yet mended: the ECO's repair, and the
+  path itself.
 - The slice utilization: release-5's final slice reads 56.3% against 53%
-  within 3 points (targets-9), 52.7% after placement in slice-dev-12. The
-  slice outline, 24,971 um2 against the 25,000 um2 limit, cannot grow
-  (`slice_utilization` in signoff/pending).
+  within 3 points (targets-9), 52.7% after placement in slice-dev-12, and
+  release-8's slice of the present RTL about 59.1% by the flow's cell
+  report. The slice outline, 24,971 um2 against the 25,000 um2 limit,
+  cannot grow (`slice_utilization` in signoff/pending).
 - The trunk's share of the flat clock. release-5's trunk reaches the slice
   clock pins at 327.6 to 339.9 ps at SS against its 330 ps share, with 11
   of its 15 repeater inputs over 50 ps (trunk-2): its spine run lay under an
@@ -219,7 +232,10 @@ Open (runs/, signoff/pending):
   337.3 ps, with 4 repeater inputs over 50 ps, and still misses its share
   (trunk-9): with release-5's slice the flat insertion would be about 595.7
   ps against 595. The unbuffered port net from the pin to the root takes
-  55.9 ps of it. The sizing script still models the earlier trunk.
+  55.9 ps of it. The sizing script still models the earlier trunk. The
+  branch point now stands midway between the middle columns' taps, so the
+  west slices are 976 um of trunk from the pin like the east ones, not 987
+  um (commit 9a6e426); no top has been routed with it yet.
 - Mutants: the cluster draw's mutants 94 and 96 are caught by directed
   tests in the congestion and workload runs (mutants-6); the test for 94
   catches it in two of its four passes, and the one for 96 depends on the
@@ -328,15 +344,30 @@ slice stages when later commits change only the top's own inputs, and runs
 every top stage and check again (resume-1), so a further mend of the top
 does not rebuild the slice.
 
-release-7 began `make signoff` on a clean clone of commit 5bf28bf, which has
-the present RTL and the trunk of trunk-9. Its slice had passed synthesis,
-floorplan, placement (-3.9 ps at SS after repair, as slice-dev-13), the
-floorplan check and the clock tree (setup +0.05 ps at SS, hold +9.9 ps), and
-its global route had left no overflow (M2 at 66.2%) and was in its timing
-repair, when this README was written. The commits after 5bf28bf change the bench, the
-documents, the records and one comment of the slice RTL, so `make signoff
-RESUME=1` continues it on its own commit, and a build on a later commit
-builds the slice again.
+release-7 began `make signoff` on a clean clone of commit 5bf28bf. Its
+slice passed synthesis, floorplan, placement, the floorplan check and the
+clock tree, and it was stopped in its global route's timing repair once the
+slice RTL changed again (d5730b9).
+
+release-8 began `make signoff` at 8 threads on a clean clone of commit
+d5730b9, the present RTL. Its slice passed every stage as a build
+(runs/release8_slice_excerpt.txt, `runs/pictures/slice_layout_release8.png`):
+the clock tree (246.1 ps insertion and 39.5 ps skew at SS on placement
+parasitics), a global route with no overflow (46.4% of the routing
+resources, M2 at 65.6%) and -1.7 ps after its repair, and a detailed route
+with no violation in 61.6 minutes. With extracted parasitics the routed
+slice read -28.9 ps at SS, the ECO stage estimated -15.6 ps after its
+repair, and the final report reads -55.0 ps (111 endpoints, TNS -1.69 ns)
+with hold at +6.85 ps. The worst path runs from the miss engine's state
+through the write buffer's operand select into ``old_q``, as on release-5,
+and now passes through two LVT load-split buffers that the ECO's
+``repair_timing`` inserted; the ECO session gives new wires no parasitics
+(EST-0027), so its estimate did not see them. The routed slice's standard
+cells cover about 59.1% of the core less the macros by the flow's cell
+report, against 53% within 3 points. This slice therefore cannot pass
+sign-off, and release-8 cannot be release 1.0. Its top stages continue on
+the same slice views, on a commit that adds only the top's trunk change,
+the bench and the records, for the top's timing and the flat clock.
 
 ## Documents
 
