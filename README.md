@@ -58,8 +58,8 @@ stages so far. It has no finished layout yet.
 | cells per slice (synthesis) | 68,000 | 71,875 in sign-off's count, within the size check; release-5's RTL 74,142; present RTL 77,349 in Yosys's count (74,145 for release-5's RTL in the same count) | signoff-5, signoff-11, slice-rate-5 | same slice | |
 | cells of the top's own (synthesis) | 52,000 | 54,931 in sign-off's count, within the size check | signoff-9 | same synthesis | |
 | cells added or moved by the ECO | at most 12% of the base top's cells | | | 5.26% (747 added and 3,405 moved; 1,179 removed and 1,130 resized besides) | signoff-eco-4 |
-| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); release-5's RTL 258.4 / 210.8 / 186.4 ps; present RTL 246.1 ps at SS with placement parasitics after the tree, skew 39.5 ps | slice-11, release-5, release-8 | same slice | |
-| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); release-5's RTL 60.9 / 52.9 / 49.4 ps | slice-11, release-5 | same slice | |
+| clock insertion, slice share | 230 ps at SS | 244.5 / 198.1 / 173.8 ps at SS / TT / FF, routed (best slice-10, 236.3 ps); release-5's RTL 258.4 / 210.8 / 186.4 ps; present RTL 252.7 / 205.6 / 182.1 ps routed (246.1 ps at SS with placement parasitics after the tree) | slice-11, release-5, release-8 | same slice | |
+| clock skew, slice share | 40 ps | 52.9 / 45.1 / 40.8 ps at SS / TT / FF (best slice-10, 44.2 ps); release-5's RTL 60.9 / 52.9 / 49.4 ps; present RTL 48.3 / 42.8 / 42.4 ps routed | slice-11, release-5, release-8 | same slice | |
 | flat clock insertion from core_clk | 595 ps | 593.0 ps at SS, 481.2 ps at TT, 424.4 ps at FF; release-5's RTL (release-5, before the base's sign-off run) 598.2 ps at SS, missed, 487.4 ps at TT, 431.1 ps at FF | flat-6, flat-7 | 594.2 ps at SS, 482.7 ps at TT, 425.4 ps at FF | eco-flat-3 |
 | flat clock skew | 100 ps | 93.3 ps at SS, 85.8 ps at TT, 84.8 ps at FF; release-5's RTL 99.6 ps at SS, 93.2 ps at TT, 91.4 ps at FF | flat-6, flat-7 | 93.5 ps at SS, 86.4 ps at TT, 85.0 ps at FF | eco-flat-3 |
 | register clock arrival, ECO against base | within the specification's tolerance (5 ps) | | | within +4.62 ps at SS, -3.70 ps at TT, -3.17 ps at FF; 0 of 140,417 registers beyond 5 ps | eco-flat-3 |
@@ -358,7 +358,10 @@ resources, M2 at 65.6%) and -1.7 ps after its repair, and a detailed route
 with no violation in 61.6 minutes. With extracted parasitics the routed
 slice read -28.9 ps at SS, the ECO stage estimated -15.6 ps after its
 repair, and the final report reads -55.0 ps (111 endpoints, TNS -1.69 ns)
-with hold at +6.85 ps. The worst path runs from the miss engine's state
+with hold at +6.85 ps. Its routed clock tree reads 252.7 / 205.6 / 182.1 ps
+of insertion and 48.3 / 42.8 / 42.4 ps of skew at SS / TT / FF
+(`make slice-clock-final`), against release-5's 258.4 ps and 60.9 ps at SS.
+The worst path runs from the miss engine's state
 through the write buffer's operand select into ``old_q``, as on release-5,
 and now passes through two LVT load-split buffers that the ECO's
 ``repair_timing`` inserted; the ECO session gives new wires no parasitics

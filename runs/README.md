@@ -173,4 +173,4 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | ci-9 | both | 6b87902 | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 1,376 s and 1,422 s); bench slice 15 of 15 and cluster 16 of 16 items, lines 99.91% and 99.65%, branches 99.55% and 99.30%, slice_atomics_per_kcycle 989; mutants slice 26 of 30 and 16 of 20, cluster 26 of 30 and 18 of 20 (mutants-12); slice placement check 54.9%, worst setup slack -4.35 ps after the placement repair | | | | | | | | runs/README.md |
 | mutants-12 | both levels | d5730b9 (bench 6b87902) | the draws of ci-9: cluster 101 is now caught (its term is used since queued operations of one fill issue in consecutive cycles); survivors slice 7, 15, 25, 28 (all) and 96, 105, 106, 108 (control), cluster 1, 5, 9, 29 (all) and 96, 98 (control); slice 15 (victim_wrapped bit 26 stuck at 1) survived on e66210a (slice-rate-5), was caught by the congestion run in ci-8 (4779ea6) and survives again: no case checked the victim order, and the congestion run reached it only through the timing of its misses; the bench of 18dcfb2 adds a victim order case to the misses run that fails on a hand copy of it at seeds 1, 2, 3 and 7 and passes on d5730b9 | | | | | | | | mutants.rst |
 | ci-10 | both | 18dcfb2 | .ci/run on a clean clone with an empty HOME, with the victim order case: 17 of 17 steps pass (function lanes 2,137 s and 2,190 s); bench slice 15 of 15 and cluster 16 of 16 items, lines 99.91% and 99.65%; mutants slice 27 of 30 (15 now caught) and 16 of 20, cluster 26 of 30 and 18 of 20; slice placement check 54.9%, worst setup slack -4.35 ps after the placement repair | | | | | | | | runs/README.md |
-| release-8 | slice | d5730b9 | make signoff on a clean clone at 8 threads: synthesis to final pass as stages; clock tree on placement parasitics 246.1 ps insertion and 39.5 ps skew at SS; global route 0 overflow (M2 65.6%, 46.4% in all), -1.7 ps after its repair with a 40 ps margin; detailed route 0 violations in 61.6 min; routed -28.9 ps at SS with extracted parasitics; the ECO stage estimated -15.6 ps after repair (63 buffers by repair_design, 12 load-split buffers and 246 resizes by repair_timing), and the final report reads -55.0 ps (TNS -1.69 ns, 111 endpoints), hold +6.85 ps, the worst path through two LVT load-split buffers of the ECO; standard cells 12,754.7 um2 by the flow's cell report, about 59.1% of the core less the macros | -55.0 | -1.69 | +6.85 | 0 | 0 | 82,770 at grt | 12,755 | release8_slice_excerpt.txt |
+| release-8 | slice | d5730b9 | make signoff on a clean clone at 8 threads: synthesis to final pass as stages; clock tree on placement parasitics 246.1 ps insertion and 39.5 ps skew at SS; global route 0 overflow (M2 65.6%, 46.4% in all), -1.7 ps after its repair with a 40 ps margin; detailed route 0 violations in 61.6 min; routed -28.9 ps at SS with extracted parasitics; the ECO stage estimated -15.6 ps after repair (63 buffers by repair_design, 12 load-split buffers and 246 resizes by repair_timing), and the final report reads -55.0 ps (TNS -1.69 ns, 111 endpoints), hold +6.85 ps, the worst path through two LVT load-split buffers of the ECO; routed clock tree 252.7 / 205.6 / 182.1 ps insertion and 48.3 / 42.8 / 42.4 ps skew at SS / TT / FF; standard cells 12,754.7 um2 by the flow's cell report, about 59.1% of the core less the macros | -55.0 | -1.69 | +6.85 | 0 | 0 | 82,770 at grt | 12,755 | release8_slice_excerpt.txt |
