@@ -369,8 +369,11 @@ and now passes through two LVT load-split buffers that the ECO's
 cells cover about 59.1% of the core less the macros by the flow's cell
 report, against 53% within 3 points. This slice therefore cannot pass
 sign-off, and release-8 cannot be release 1.0. Its top stages continue on
-the same slice views, on a commit that adds only the top's trunk change,
-the bench and the records, for the top's timing and the flat clock.
+the same slice views with `make signoff RESUME=1` on commit cc2ebd4, which
+adds to d5730b9 only the trunk's branch point, the bench, the records and
+the documents, for the top's timing and the flat clock: its top synthesis
+and floorplan had passed and its placement was running when this README
+was written.
 
 ## Documents
 
