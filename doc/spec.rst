@@ -1265,7 +1265,12 @@ that no operation touches drains from its fill entry into a macro row.
 The write buffer is read in two banks, even entries and odd entries, with
 one read port each. The operand of an operation in its operand stage takes
 its bank's port first, and a write-back of a victim half or else a drain
-takes a port that the operand leaves free. In a stream over many lines
+takes a port that the operand leaves free. A write-back of a half in the
+write buffer holds its bank's port from the first cycle of its state, also
+in cycles in which it waits for a write merge credit, so that each port's
+entry is chosen from registers alone and the operand read behind it does
+not wait for the credit check; a drain from that bank waits meanwhile. In a
+stream over many lines
 most operations read a macro and allocate an entry, so the drains need
 nearly every cycle that the operands leave free. With one port the buffer
 fills and the decision stage waits for a free entry (run slice-rate-5). The

@@ -219,7 +219,11 @@ foreach net_name $slow_nets {
   puts "ECO: net $net_name split into $groups groups of [llength $loads] loads"
 }
 puts "ECO: $split_buffers buffers split the loads of [llength $slow_nets] nets with slow edges"
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Setup is repaired by sizing alone. This session has extracted parasitics
+# only for the routed nets, so a buffer that splits a net's loads is timed
+# without its new wires: in release-8 two such buffers on the worst path
+# took the slice from -15.6 ps at this step to -55.0 ps in the final report.
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 eco_report repaired
 

@@ -922,6 +922,7 @@ module ahc_slice_control #(
   logic      writeback_turn;
   logic      writeback_macro;
   logic      writeback_wbuf;
+  logic      writeback_holds_wbuf;
   logic      s3_reads_wbuf;
   logic      mreq_ready;
 
@@ -939,6 +940,8 @@ module ahc_slice_control #(
                            !(issue_read_macro && issue_location[6] == writeback_location[6]);
   assign writeback_wbuf = writeback_turn && writeback_location[7] &&
                           !(s3_reads_wbuf && s3_read_entry[0] == writeback_location[0]);
+  assign writeback_holds_wbuf = (miss_state == MISS_WRITE0 || miss_state == MISS_WRITE1) &&
+                                writeback_location[7];
 
   // Drain of write buffer entries into free macro rows
 
@@ -1046,6 +1049,7 @@ module ahc_slice_control #(
     end
     drain_macro = macro_read[0] || !free_row_any[0];
     drain_go = drain_ready && !(s3_reads_wbuf && s3_read_entry[0] == drain_entry[0]) && !writeback_wbuf &&
+               !(writeback_holds_wbuf && writeback_location[0] == drain_entry[0]) &&
                !(macro_read[drain_macro] || !free_row_any[drain_macro]);
     for (int m = 0; m < 2; m++) begin
       macro_write[m] = drain_go && drain_macro == 1'(m);
@@ -1084,7 +1088,11 @@ module ahc_slice_control #(
   end
 
   // Give each bank's port to the operand first, then the write-back, then the
-  // drain. The drain and the write-back share the half output.
+  // drain. The drain and the write-back share the half output. A bank's
+  // entry is chosen from registers only: the write-back of a write buffer
+  // half holds its bank's port from the first cycle of its state, whether or
+  // not it can send in that cycle, so that the port's entry, and the operand
+  // read behind it, wait for no credit or conflict check.
   assign wbuf_operand_bank = s3_read_entry[0];
   assign wbuf_half_bank = writeback_wbuf ? writeback_location[0] : drain_entry[0];
 
@@ -1092,7 +1100,7 @@ module ahc_slice_control #(
     for (int b = 0; b < 2; b++) begin
       if (s3_reads_wbuf && s3_read_entry[0] == 1'(b))
         wbuf_read_entry[b] = s3_read_entry;
-      else if (writeback_wbuf)
+      else if (writeback_holds_wbuf && writeback_location[0] == 1'(b))
         wbuf_read_entry[b] = writeback_location[INDEX_BITS-1:0];
       else
         wbuf_read_entry[b] = drain_entry;
