@@ -57,13 +57,15 @@ module ahc_slice_wbuf #(
   end
 
   // Read one entry of each bank, even entries from bank 0 and odd from bank 1
+  // Each entry is masked by its own select and the bank ORs them, so that
+  // synthesis builds a tree. An if chain over the entries became a priority
+  // chain ten gates deep on the operand's path (release-9's placement).
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_data[b] = '0;
-      for (int e = b; e < ENTRIES; e += 2) begin
-        if (read_entry[b] == INDEX_BITS'(e))
-          read_data[b] = {word_q[e][3], word_q[e][2], word_q[e][1], word_q[e][0]};
-      end
+      for (int e = b; e < ENTRIES; e += 2)
+        read_data[b] |= {256{read_entry[b] == INDEX_BITS'(e)}} &
+                        {word_q[e][3], word_q[e][2], word_q[e][1], word_q[e][0]};
     end
   end
 
