@@ -352,11 +352,105 @@ The routed tree (``make slice-clock-final``) reads::
 
 against 236.9 ps and 43.7 ps on release-3's slice of the previous RTL. The
 latest sinks are write buffer flops, and why this placement gives them
-21.5 ps more than release-3's was not examined. The utilization script on
-the final database (targets-9) reads::
+21.5 ps more than release-3's was not examined. The slice flow of the two
+builds differs only in the ECO route's stop on violations, and their cell
+areas are 12,081 and 12,082 um2 (signoff-10, signoff-11), so the rise comes
+with the placement of the changed RTL. The utilization script on the final
+database (targets-9) reads::
 
    Core 24970.8 um2, 3 macros 3393.1 um2, 81314 standard cells 12150.9 um2 (taps in, fill and decap out)
    FAIL utilization: 56.3% outside 50% to 56% (53% +/- 3)
 
 The picture is ``runs/pictures/slice_layout_release5.png``
 (``make slice-layout-view``).
+
+release-7 and release-8: the slice after the rate mends
+-------------------------------------------------------
+
+release-7 ran ``make signoff`` on a clean clone of commit 5bf28bf. Its
+slice passed synthesis, floorplan, placement (-3.9 ps and -0.03 ns, as
+slice-dev-13), the floorplan check and the clock tree (setup +0.05 ps and
+hold +9.9 ps at SS, and 246.5 ps of insertion and 35.2 ps of skew at SS on
+placement parasitics). Its global route had no overflow, with M2 at 66.2%.
+It was stopped in a later session in its global route's timing repair,
+because the slice RTL had changed again (d5730b9, slice-rate-6).
+
+release-8 ran ``make signoff`` at 8 threads on a clean clone of commit
+d5730b9. Every slice stage passed as a build. The clock tree read 246.1 ps
+of insertion and 39.5 ps of skew at SS on placement parasitics. The global
+route had no overflow (46.4% of the routing resources, M2 at 65.6%) and
+read -1.7 ps after its repair with a 40 ps margin, and the detailed route
+ended with no violation in 61.6 minutes. With extracted parasitics the
+routed slice read -28.9 ps at SS, so detailed routing cost about 27 ps
+against the global route. The ECO stage's log (excerpts in
+``release8_slice_excerpt.txt``) reads::
+
+   ECO before: setup, hold and total negative setup slack over every corner
+   worst slack max -28.9
+   [INFO RSZ-0038] Inserted 63 buffers in 40 nets.
+   [INFO RSZ-0045] Inserted 12 buffers, 12 to split loads.
+   [INFO RSZ-0051] Resized 246 instances: 66 up, 0 up match, 0 down, 180 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   worst slack max -15.6
+
+and the final report::
+
+   tns max -1685.79
+   worst slack max -54.99
+   setup violation count 111
+   hold violation count 0
+
+with hold at +6.85 ps. The worst path runs from the miss engine's state
+(``u_control.miss_state[1]``) through the write buffer's operand select
+into ``u_datapath.old_q[42]``, as on release-5, with 31 ps of clock skew
+against it. It now passes through two LVT load-split buffers that the ECO's
+``repair_timing`` inserted::
+
+     6   12.67   62.65   49.73  835.40 v split25127/Y (BUFx2_ASAP7_75t_L)
+    12   20.81   72.15   55.93  891.60 v split25126/Y (BUFx3_ASAP7_75t_L)
+
+The ECO session gives new wires no parasitics (EST-0027), so its estimate
+of -15.6 ps did not see them.
+
+The routed tree (``make slice-clock-final``) has its latest sinks in the
+write buffer (``u_wbuf.g_entry[3]``). The routed slice's standard cells
+cover 12,754.7 um2 by the flow's cell report (taps in, fill and decap out),
+about 59.1% of the core less the macros. The project's utilization script
+was not run on it.
+
+==========================  ==========================  ==========================
+Figure                      release-5 (67aaf27)         release-8 (d5730b9)
+==========================  ==========================  ==========================
+final setup at SS           +9.76 ps                    -54.99 ps (111 endpoints)
+final hold                  0 violations                +6.85 ps, 0 violations
+detailed route              0 violations                0 violations (61.6 min)
+clock insertion SS/TT/FF    258.4 / 210.8 / 186.4 ps    252.7 / 205.6 / 182.1 ps
+clock skew SS/TT/FF         60.9 / 52.9 / 49.4 ps       48.3 / 42.8 / 42.4 ps
+standard-cell area          12,150.9 um2                12,754.7 um2
+utilization                 56.3% (targets-9)           about 59.1% (cell report)
+==========================  ==========================  ==========================
+
+The picture is ``runs/pictures/slice_layout_release8.png``
+(``make slice-layout-view``).
+
+This slice could not pass sign-off, so release-8 could not be release 1.0.
+Its top stages were resumed on the same slice views with ``make signoff
+RESUME=1`` on commit cc2ebd4, which adds to d5730b9 only the trunk's branch
+point (9a6e426), the bench, the records and the documents, for the top's
+timing and the flat clock. The top's synthesis and floorplan passed, and
+its placement was running at the last record of the build. The build
+folders were lost when the machine was replaced, so release-8's top stages
+never finished. Sign-off and the utilization script did not run on
+release-8's slice.
+
+Two slice commits followed. In commit 00b106b a write-back of a write
+buffer half holds its bank's port from the first cycle of its state, so the
+port's entry comes from registers only, and a drain from that bank waits
+while the write-back waits for a credit. The slice ECO's ``repair_timing
+-setup`` no longer inserts buffers. release-9's placement of 00b106b still
+read -24.28 ps at SS with ideal clocks on the same path into ``old_q``
+(``release9_place_excerpt.txt``), because each bank's read, an if chain
+over its entries, had been mapped as a chain of about ten AND-OR gates. In
+commit 9aa197a each entry is masked by its select and the bank ORs them,
+which gives the same function and lets synthesis build a tree. Neither
+commit has been routed.

@@ -119,7 +119,7 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | signoff-eco-4 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | whole sign-off run of top-eco-rev-11 (-j 8, beside other work): SIGNOFF PASS, 30 checks, drc clean | +44.5 (SS) | | +8.2 (FF) | | 0 | | | top_route.rst, signoff_eco_4_excerpt.txt |
 | eco-flat-3 | cluster ECO revision | 9a13c41 (flow 3e2ac3d) | make targets-eco on signoff-eco-4's data: every script passes; flat clock 594.2 / 482.7 / 425.4 ps at SS / TT / FF, skew 93.5 ps at SS; flat timing setup +9.9 ps (func SS), hold +8.1 ps (FF); latency within +4.62 / -3.70 / -3.17 ps | +9.9 (func, SS) | | +8.1 (FF) | | | | | targets.rst |
 | handoff-3 | ECO | 9a13c41 (flow 3e2ac3d) | `make handoff-eco pin-order-check` on top-eco-rev-11: views written again, 1,157 bus pins in the same order, the committed pin files unchanged | | | | | | | | doc/integration.rst |
-| release-1 | both levels | 9a13c41 (flow 3e2ac3d) | `make signoff` on a clean clone: every slice stage and the top through detailed route passed; slice netlist, LEF and Liberty byte-identical to slice-11's; top placed differently from top-6, the committed swap list did not fit, stopped at top-eco | | | | | | | | top_route.rst (flat-setup-1), README |
+| release-1 | both levels | 9a13c41 (flow 3e2ac3d) | `make signoff` on a clean clone: every slice stage and the top through detailed route passed; slice netlist, LEF and Liberty byte-identical to slice-11's; top placed differently from top-6, the committed swap list did not fit, stopped at top-eco | | | | | | | | top_route.rst (flat-setup-1) |
 | release-2 | both levels | 9a13c41 (flow 0fc471d) | `make signoff` on a clean clone in two sessions: every slice stage passed (netlist, LEF and Liberty byte-identical to slice-11's), the top through route repair passed, stopped at top-eco on a bus net name (`slice_reg_rdata[73]`); the rebuilt slice's plain sign-off run passed (27 checks, record unchanged) | | | | | | | | top_route.rst |
 | rehearsal-1 | top | 9a13c41 (flow 3256528) | `make top-eco top-final` by hand on release-2's top with the name lookup fixed: hold stage passed, clock balance stage stopped (the west node's clock gates are not on the west tap's net in the rebuilt tree) | | | | | | | | top_route.rst |
 | mutants-6 | cluster | 9a13c41 | bench with directed tests for mutants 94 and 96, `--only lock,design,bench,mutants,coverage` (so_final, so_slice): cluster 27 of 30 and 19 of 20, slice unchanged | | | | | | | | mutants.rst |
@@ -134,13 +134,13 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | signoff-10 | slice | 0f9924d (flow 0aa8781) | plain whole sign-off run of release-3's slice: every check passes but record (cell area 12,081 um2, power 25.82 mW, 74,327 cells against the record) | +10.7 (SS) | | +7.9 (FF) | | pass | 74,327 synth | 12,081 | top_route.rst, signoff_10_excerpt.txt |
 | cts-feed-1 | top | 0f9924d (flow 5b15807) | release-3's top placement in a scratch build, tree completion with far late gates fed from their taps: 30 fed, branch means 681.0 to 718.7 ps, 1 early and 1 late; skew 86.3 / 72.9 / 68.8 ps at the tree stage | | | | | | | | top_route.rst |
 | mutants-8 | both levels | 0f9924d | directed tests for mutants-7's survivors cluster 8 (errors run) and slice 28 (groups run), both caught; cluster 95 and slice 91 change only drain order; function runs 27 of 30 and 18 of 20 at both levels | | | | | | | | mutants.rst |
-| release-4 | both levels | 0f9924d (flow 5b15807) | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
+| release-4 | both levels | 0f9924d (flow 5b15807) | `make signoff` on a clean clone: every slice stage passed again (final netlist, parasitics and DEF equal to release-3's apart from their dates), top netlist and placement byte for byte release-3's, tree completion as cts-feed-1; build folder lost with the machine in the clock tree stage | | | | | | | | top_route.rst |
 | scan-7 | slice | 0f9924d (flow of this row's commit) | placed slice of the fixed RTL: shift through all 8 chains (15,370 flops) passes; given as a final database without its record it fails on 76,289 unrouted nets, no fill and no record | | | | not routed | not routed | 77,383 placed | 11,416 | scan_xprop.rst |
 | targets-8 | slice | 0f9924d (flow of this row's commit) | utilization band of 50% to 56%: placed slice 52.9%, pass; the self-test's copy with 8 points of cells added fails at 60.9% | | | | | | 77,383 placed | 11,416 | targets.rst |
 | route-check-1 | none (the platform's gcd example) | | the route scripts' new checks on a scratch route: 0 violations pass; 9 left, 12 left after repair, a stopped router, a missing report and violations naming no net each fail | | | | | | | | top_route.rst |
 | slice-dev-12 | slice | 28d5457 | synthesis through global route, throughput mends | +16.2 global route, -36.5 tree | 0.0 global route | +10.0 global route | 0 | not routed | 81,239 | 12,144 | slice_route.rst |
 | retry-1 to retry-4 | cluster RTL | 96d2b8a to ee6ad03 | bench and retry model on four states of the retry rules | | | | | | | | retry_rules.rst |
-| release-5 | all levels | 67aaf27 | `make signoff` on a clean clone, begun; state in README "Release" | | | | | | | | top_route.rst |
+| release-5 | all levels | 67aaf27 | `make signoff` on a clean clone: slice and base top through their final stages (signoff-11, scan-8, scan-9), flat insertion 598.2 ps at SS against 595 (flat-7), ECO revision (resumed on 8ba3cdc) stopped by hand in its route stage to free memory | | | | | | | | top_route.rst, slice_route.rst |
 | release-5 slice | slice | 67aaf27 | every slice stage of `make signoff`: final setup +9.8 ps, hold met, 0 route violations; tree 258.4 ps and 60.9 ps at SS | +9.8 final | 0.0 | met | 0 | 0 | 81,314 | 12,151 | slice_route.rst |
 | targets-9 | slice | 67aaf27 | utilization script on release-5's final slice: 56.3%, fails the 50% to 56% band | | | | | | 81,314 | 12,151 | slice_route.rst |
 | slice-rate | both levels | 0c52eea | bench with the one-port stream, 16 resends to one line and miss_burst on the present RTL: 7 of 12 runs fail at both levels (800 per kcycle from port 0 alone, 16 DONE flits over 19 cycles, 300 per kcycle after a burst against 611 drawn, RETRY with a free entry in 6 runs); a trial copy with 7 response credits and the new RETRY condition passes all but miss_burst | | | | | | | | slice_rate.rst |
@@ -165,12 +165,13 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | trunk-7 | top trunk | 8ba3cdc (flow bb78234) | `make top-cts` on release-5's placed top (8 min 47 s, 19 trunk buffers, flow estimate of the slice pins 473.3 to 482.4 ps at SS against release-5's 484.7 to 490.3, skew 79.3 ps), then its trunk routed alone: 303.7 to 310.3 ps, every input at or under 47.3 ps, no buffer net below M6 | | | | | 0 | | | trunk_2.rst |
 | trunk-8 | top | 8ba3cdc (flow bb78234) | `make top-grt` from trunk-7 (18 min 18 s): trunk guides rewritten by the hook, every run of the 16 buffer nets on M6 or M7, port net on M7; detailed route not run | +2.69 global route | 0.0 global route | +10.03 global route | 0 | not routed | | | trunk_2.rst |
 | trunk-9 | top | 8ba3cdc (flow 33970fd) | `make top-route` from trunk-8, extracted and timed by `make top-trunk-report`: slice clock pins 331.4 to 337.3 ps at SS against 330, 4 repeater inputs over 50 ps (up to 57.5), every buffer net on M6 and M7; the port net takes 55.9 ps; report FAIL | | | | | | | | trunk_2.rst |
+| release-6 | slice | 3259c0b | `make signoff` on a clean clone with the trunk of trunk-7 and trunk-8 and release-5's slice inputs: building its slice when its build folder was lost with the machine | | | | | | | | top_route.rst |
 | mutants-11 | both levels | e66210a (bench df79acc) | survivors of the function checks on the new slice RTL (cluster 26 of 30 and 17 of 20, slice 26 of 30 and 14 of 20): directed cases for slice 91 (congestion, walk behind a stalled response port a cycle later in each pass), 103 (congestion, request held beside the allocation of its line) and 106 (miss_burst, misses beside a stream to one word), each failing on a private copy with its mutant and passing without it; slice 96, 105, 108 and cluster 101 judged to change no checkable output, cluster 1, 96 and 98 left without a case; slice function checks on df79acc: bench 12 of 12 runs pass (251 us simulated against 248 us), coverage passes; in ci-8 on 4779ea6 the slice reaches 27 of 30 and 16 of 20 (91 and 103 caught, 106 still survives), the cluster 26 of 30 and 17 of 20 | | | | | | | | mutants.rst |
 | ci-7 | both | e66210a | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 26 and 27 min, slice placement check 55.1%) | | | | | | | | runs/README.md |
 | ci-8 | both | 4779ea6 | .ci/run on a clean clone with an empty HOME, with the new bench cases: 17 of 17 steps pass; mutants slice 27 of 30 and 16 of 20, cluster 26 of 30 and 17 of 20; slice placement check 55.1% | | | | | | | | runs/README.md |
-| release-7 | slice | 5bf28bf | make signoff on a clean clone: synthesis, floorplan, placement (-3.9 ps, -0.03 ns, as slice-dev-13), floorplan check and clock tree pass (setup +0.05 ps, hold +9.9 ps at SS; slice tree 246.5 ps insertion and 35.2 ps skew at SS on placement parasitics); global route 0 overflow, M2 66.2%; stopped in a later session in its global route's timing repair, because the slice RTL changed (d5730b9) | +0.05 tree | | +9.9 tree | 0 | not routed | | | runs/README.md |
+| release-7 | slice | 5bf28bf | make signoff on a clean clone: synthesis, floorplan, placement (-3.9 ps, -0.03 ns, as slice-dev-13), floorplan check and clock tree pass (setup +0.05 ps, hold +9.9 ps at SS; slice tree 246.5 ps insertion and 35.2 ps skew at SS on placement parasitics); global route 0 overflow, M2 66.2%; stopped in a later session in its global route's timing repair, because the slice RTL changed (d5730b9) | +0.05 tree | | +9.9 tree | 0 | not routed | | | slice_route.rst |
 | slice-rate-6 | slice RTL | d5730b9 (bench 6b87902) | queued operations of one fill in consecutive cycles: 7 late members of a chain, resent back to back, give 7 DONE flits in 7 cycles in all 8 slices at seeds 1, 2, 3, 5 (13 cycles on e66210a's control); listed runs and seven extra seeds pass; slice_atomics_per_kcycle 989 (seeds 1 to 3), 992 (seed 5); a hand copy of cluster mutant 101 now fails 10 of the 12 listed runs | | | | | | | | slice_rate.rst |
 | ci-9 | both | 6b87902 | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 1,376 s and 1,422 s); bench slice 15 of 15 and cluster 16 of 16 items, lines 99.91% and 99.65%, branches 99.55% and 99.30%, slice_atomics_per_kcycle 989; mutants slice 26 of 30 and 16 of 20, cluster 26 of 30 and 18 of 20 (mutants-12); slice placement check 54.9%, worst setup slack -4.35 ps after the placement repair | | | | | | | | runs/README.md |
 | mutants-12 | both levels | d5730b9 (bench 6b87902) | the draws of ci-9: cluster 101 is now caught (its term is used since queued operations of one fill issue in consecutive cycles); survivors slice 7, 15, 25, 28 (all) and 96, 105, 106, 108 (control), cluster 1, 5, 9, 29 (all) and 96, 98 (control); slice 15 (victim_wrapped bit 26 stuck at 1) survived on e66210a (slice-rate-5), was caught by the congestion run in ci-8 (4779ea6) and survives again: no case checked the victim order, and the congestion run reached it only through the timing of its misses; the bench of 18dcfb2 adds a victim order case to the misses run that fails on a hand copy of it at seeds 1, 2, 3 and 7 and passes on d5730b9 | | | | | | | | mutants.rst |
 | ci-10 | both | 18dcfb2 | .ci/run on a clean clone with an empty HOME, with the victim order case: 17 of 17 steps pass (function lanes 2,137 s and 2,190 s); bench slice 15 of 15 and cluster 16 of 16 items, lines 99.91% and 99.65%; mutants slice 27 of 30 (15 now caught) and 16 of 20, cluster 26 of 30 and 18 of 20; slice placement check 54.9%, worst setup slack -4.35 ps after the placement repair | | | | | | | | runs/README.md |
-| release-8 | slice | d5730b9 | make signoff on a clean clone at 8 threads: synthesis to final pass as stages; clock tree on placement parasitics 246.1 ps insertion and 39.5 ps skew at SS; global route 0 overflow (M2 65.6%, 46.4% in all), -1.7 ps after its repair with a 40 ps margin; detailed route 0 violations in 61.6 min; routed -28.9 ps at SS with extracted parasitics; the ECO stage estimated -15.6 ps after repair (63 buffers by repair_design, 12 load-split buffers and 246 resizes by repair_timing), and the final report reads -55.0 ps (TNS -1.69 ns, 111 endpoints), hold +6.85 ps, the worst path through two LVT load-split buffers of the ECO; routed clock tree 252.7 / 205.6 / 182.1 ps insertion and 48.3 / 42.8 / 42.4 ps skew at SS / TT / FF; standard cells 12,754.7 um2 by the flow's cell report, about 59.1% of the core less the macros | -55.0 | -1.69 | +6.85 | 0 | 0 | 82,770 at grt | 12,755 | release8_slice_excerpt.txt |
+| release-8 | slice | d5730b9 | make signoff on a clean clone at 8 threads: synthesis to final pass as stages; clock tree on placement parasitics 246.1 ps insertion and 39.5 ps skew at SS; global route 0 overflow (M2 65.6%, 46.4% in all), -1.7 ps after its repair with a 40 ps margin; detailed route 0 violations in 61.6 min; routed -28.9 ps at SS with extracted parasitics; the ECO stage estimated -15.6 ps after repair (63 buffers by repair_design, 12 load-split buffers and 246 resizes by repair_timing), and the final report reads -55.0 ps (TNS -1.69 ns, 111 endpoints), hold +6.85 ps, the worst path through two LVT load-split buffers of the ECO; routed clock tree 252.7 / 205.6 / 182.1 ps insertion and 48.3 / 42.8 / 42.4 ps skew at SS / TT / FF; standard cells 12,754.7 um2 by the flow's cell report, about 59.1% of the core less the macros; top stages resumed on cc2ebd4 (synthesis and floorplan passed), never finished: build folders lost when the machine was replaced | -55.0 | -1.69 | +6.85 | 0 | 0 | 82,770 at grt | 12,755 | slice_route.rst, release8_slice_excerpt.txt |
