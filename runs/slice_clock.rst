@@ -210,3 +210,29 @@ pins.
 slice-11, with the top row removed, gave 235.4 / 186.5 / 160.7 ps of
 insertion and 39.5 / 29.6 / 24.8 ps of skew at SS / TT / FF at the tree
 stage, within 1.3 ps of slice-10's.
+
+leaf-6: smaller leaf buffers on release-10's placement
+------------------------------------------------------
+
+release-10's tree (commit 9aa197a) has 1,879 BUFx12f leaf buffers, 128
+stand-ins, 418 gate clones and 253 balance buffers, and its clock cells
+take 595 um2 of the slice's standard-cell area (``runs/tools/area_by_kind.tcl``), against 11,732 um2 for the
+placed slice (54.4% of the core less the macros, ``make slice-check``). A
+leaf drives at most 16 registers within 16 um, so a smaller leaf was tried
+to win back area for the utilization target. leaf-6 ran ``make slice-cts``
+(4 threads) on a copy of release-10's placed database with BUFx6f leaves
+and nothing else changed (``reports/clock.log``, placement parasitics):
+
+=========  ==========================  ==========================
+Corner     release-10 (BUFx12f)        leaf-6 (BUFx6f)
+=========  ==========================  ==========================
+SS         249.1 / 45.4 ps             250.9 / 50.4 ps
+TT         200.5 / 38.5 ps             199.5 / 39.4 ps
+FF         175.2 / 35.4 ps             173.8 / 36.0 ps
+=========  ==========================  ==========================
+
+The design area before the tree's repair fell from 15,834 to 15,614 um2
+(about 1 point of utilization), the hold repair took 1,588 buffers against
+1,632, and setup after the repair read -0.07 ps against +0.18 ps. The skew
+at SS rose by 5 ps against a share that is already missed, so the flow
+keeps BUFx12f leaves. The trial's database was not routed.
