@@ -670,6 +670,9 @@ fix is to the text.
      - Listed as open. ``test=workload`` measures the rate with one miss in
        128 requests. ``test=miss_burst`` (misses beside a stream to one word)
        needs the pause for a walk fill's half in the stream's bank.
+       ``test=misses`` (a write-back of write buffer halves that waits for a
+       write merge credit beside a stream of hits) reads back every half that
+       drained meanwhile.
    * - A line that a walk has just locked could be chosen as a victim before
        its lock lands.
      - moderate as read

@@ -1179,6 +1179,152 @@ module ahc_tb;
     $display("[%0d] victim order: %0d cycles", cycle, cycle - case_start);
   endtask
 
+  // A dirty victim whose halves sit in the write buffer is written back while
+  // the memory side takes no request. Each slice of WRITEBACK_SLICES, still
+  // empty after the initial reset, fills 39 of its 40 line slots, and every
+  // line is marked as used, so the next victim is slot 0 (Miss engine in the
+  // design specification), found from the read identifiers. The neighbor
+  // then holds mem_req_ready low, and misses of the other slices fill the
+  // write merge chain, so the slice's 2 write merge credits do not come
+  // back. A miss into the free slot spends one on its read. Port 0 updates
+  // both halves of the last 7 lines, whose halves then wait to drain, and
+  // then both halves of slot 0's line, so that those are still in the write
+  // buffer when the next miss takes the line. The write-back spends the last
+  // credit and waits for another with a half in the write buffer, and holds
+  // its bank's read port meanwhile, while port 1 streams hits whose halves
+  // must drain ("Line buffer and half placement"). A drain of that bank that
+  // went ahead would read the write-back's half into its own macro row,
+  // which the stream and the final read-back would see.
+  localparam logic [7:0] WRITEBACK_SLICES = 8'b0100_0100;
+  localparam int         WRITEBACK_REGION = 27;
+  localparam int         WRITEBACK_STALL  = 64;
+
+  task automatic writeback_behind_stalled_memory(int s, logic [43:0] lines[$], logic [43:0] slot_line[40]);
+    logic [43:0] victim;
+    logic [43:0] refill;
+    int          evict;
+    int          updates[2];
+    longint      start;
+    longint      resumed;
+    string       label;
+
+    label = $sformatf("slice %0d: write-back of write buffer halves behind a stalled memory side", s);
+    victim = slot_line[0];
+    $display("[%0d] %s: slot 0 holds line %h", cycle, label, victim);
+    start = cycle;
+
+    // Stall the memory side and fill the write merge chain with other slices' misses
+    memory_ready_percent = 0;
+    for (int other = 0; other < 8; other++) begin
+      /*verilator unroll_disable*/
+      if (WRITEBACK_SLICES[other])
+        continue;
+      for (int k = 0; k < 2; k++)
+        void'(submit((other + k) % 2, OP_ADD, 1, make_address(WRITEBACK_REGION, other, 15, 8 + 2 * s + k, 0),
+                     random_nonzero()));
+    end
+    wait_cycles(60);
+
+    // Miss into the free slot
+    void'(submit(0, OP_ADD, 1, make_address(WRITEBACK_REGION, s, 14, 40, 0), random_nonzero()));
+    wait_cycles(20);
+
+    // Update both halves of the last 7 lines, then of slot 0's line
+    for (int k = 32; k < 39; k++) begin
+      /*verilator unroll_disable*/
+      void'(submit(0, OP_ADD, 1, slot_line[k] + 44'(8 * (k % 4)), random_nonzero()));
+      void'(submit(0, OP_ADD, 1, slot_line[k] + 44'(32 + 8 * (k % 4)), random_nonzero()));
+    end
+    updates[0] = submit(0, OP_ADD, 1, victim + 44'h8, random_nonzero());
+    updates[1] = submit(0, OP_XOR, 1, victim + 44'h28, random_nonzero());
+    wait_done(updates[0], label);
+    wait_done(updates[1], label);
+    wait_cycles(10);
+
+    // Miss, so that slot 0's line is evicted
+    refill = make_address(WRITEBACK_REGION, s, 14, 41, 0);
+    evict = submit(0, OP_ADD, 1, refill, random_nonzero());
+    wait_cycles(10);
+
+    // Stream hits to the other lines while the write-back waits
+    $display("[%0d] %s: port 1 streams hits for %0d cycles", cycle, label, WRITEBACK_STALL);
+    stream_lines.delete();
+    for (int half = 0; half < 2; half++)
+      foreach (lines[k])
+        if (lines[k] != victim)
+          stream_lines.push_back(lines[k] + 44'(32 * half + 8 * ((k + half) % 4)));
+    stream_position[1] = 0;
+    traffic_mode[1] = TRAFFIC_LINES;
+    wait_cycles(WRITEBACK_STALL);
+
+    // Resume the memory side
+    memory_ready_percent = 100;
+    resumed = cycle;
+    wait_done(evict, label);
+    traffic_off();
+    wait_quiet(label);
+
+    // Check the write-back ahead of the new line's read
+    if (!written_back(victim, resumed))
+      fail($sformatf("%s: line %h of slot 0, every line marked, not written back for the miss to %h",
+                     label, victim, refill));
+    else if (read_cycles.exists(refill[43:6]) && read_cycles[refill[43:6]][$] > writeback_cycles[victim[43:6]][$])
+      cover_point("write-back of a victim updated just before its miss, behind a stalled memory side");
+    $display("[%0d] %s: %0d cycles", cycle, label, cycle - start);
+  endtask
+
+  task automatic writebacks_behind_stalled_memory();
+    logic [43:0] lines[8][$];
+    logic [43:0] slot_line[8][40];
+    logic [37:0] key;
+    int          saved_ready;
+    longint      start;
+
+    $display("[%0d] write-backs behind a stalled memory side: filling 39 line slots of slices %b", cycle,
+             WRITEBACK_SLICES);
+    start = cycle;
+    saved_ready = memory_ready_percent;
+    memory_latency_min = 4;
+    memory_latency_max = 12;
+    memory_ready_percent = 100;
+
+    // Fill 39 of the 40 line slots, both halves of each line updated
+    for (int k = 0; k < 39; k++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++) begin
+        /*verilator unroll_disable*/
+        if (!WRITEBACK_SLICES[s])
+          continue;
+        lines[s].push_back(make_address(WRITEBACK_REGION, s, k % 16, k / 16, 0));
+        void'(submit((s + k) % 2, OP_ADD, 1, lines[s][k] + 44'(8 * (k % 4)), random_nonzero()));
+        void'(submit((s + k) % 2, OP_XOR, 1, lines[s][k] + 44'(32 + 8 * (k % 4)), random_nonzero()));
+      end
+      if (k % 6 == 5)
+        wait_quiet("write-backs behind a stalled memory side");
+    end
+    wait_quiet("write-backs behind a stalled memory side");
+
+    // Map the slots from the read identifiers
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      foreach (slot_line[s][k])
+        slot_line[s][k] = '0;
+      foreach (lines[s][k]) begin
+        key = lines[s][k][43:6];
+        if (read_ids.exists(key) && read_cycles[key][$] >= start)
+          slot_line[s][read_ids[key][$][5:0]] = lines[s][k];
+      end
+    end
+    wait_cycles(20);
+
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      if (WRITEBACK_SLICES[s])
+        writeback_behind_stalled_memory(s, lines[s], slot_line[s]);
+    end
+    memory_ready_percent = saved_ready;
+  endtask
+
   task automatic test_misses();
     logic [43:0] lines[$];
     logic [43:0] address;
@@ -1194,6 +1340,7 @@ module ahc_tb;
     int          second;
 
     victim_order();
+    writebacks_behind_stalled_memory();
     waiting_request_behind_fill();
 
     memory_latency_min = 8;
@@ -1323,7 +1470,8 @@ module ahc_tb;
                  "memory request stalled by mem_req_ready", "read of a line shortly after its write-back",
                  "CAS that swaps on a line that misses",
                  "two requests to one word wait for its fill behind an older miss",
-                 "request to a filling line behind a waiting request to its word"};
+                 "request to a filling line behind a waiting request to its word",
+                 "write-back of a victim updated just before its miss, behind a stalled memory side"};
   endtask
 
   // A chain waits for its walk's fill while port 1 streams misses to the
