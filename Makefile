@@ -68,6 +68,12 @@ RESUME_CHECK_INPUTS = doc/|model/|tb/|tests/|designs/|scripts/write_designs\.py$
 # slice variable, which the resume checks.
 RESUME_TOP_INPUTS = flow/top/|flow/top_eco/|constraints/ahc_cluster|rtl/top/
 RESUME_TOP_EXCEPT = flow/top/slice_lef\.tcl
+# Files that only the slice's ECO and later stages read, apart from the top's
+# own use of the common ECO scripts: a resumed build keeps the slice's stages
+# up to its detailed route, and runs the slice's ECO and later stages, every
+# top stage and every check again.
+RESUME_SLICE_ECO_INPUTS = flow/slice/eco\.tcl|flow/common/(eco|eco_route|extract)\.(tcl|sh)
+RESUME_SLICE_ECO_STAGES = slice-eco slice-final slice-clock-final slice-views
 space := $(subst ,, )
 RELEASE_SUMMARY = build/release/summary.txt
 
@@ -84,6 +90,8 @@ signoff:
 	    others=$$(echo "$$changed" | grep -v -E '^(runs/|README\.md$$|$(RESUME_CHECK_INPUTS))'); \
 	    top_only=$$(echo "$$others" | grep -E '^($(RESUME_TOP_INPUTS))' | grep -v -x -E '$(RESUME_TOP_EXCEPT)'); \
 	    others=$$(echo "$$others" | grep -v -x -F -f <(echo "$$top_only")); \
+    slice_eco=$$(echo "$$others" | grep -x -E '$(RESUME_SLICE_ECO_INPUTS)'); \
+    others=$$(echo "$$others" | grep -v -x -F -f <(echo "$$slice_eco")); \
 	    if [ -n "$$others" ]; then \
 	      echo "make signoff: $(RELEASE_SUMMARY) was last run on commit $$previous, and these files changed since:"; \
 	      echo "$$others"; echo "run without RESUME"; exit 1; fi; \
@@ -92,6 +100,10 @@ signoff:
 	    echo "make signoff: resuming the build of commit $$previous on $$commit, which changes these files:"; \
 	    echo "$$changed"; \
 	    echo "resumed on $$commit" >> $(RELEASE_SUMMARY); \
+    if [ -n "$$slice_eco" ]; then \
+      echo "make signoff: the slice's ECO inputs changed, so the slice's ECO and later stages, every top stage and every check run again"; \
+      sed -i -E '/^pass ($(subst $(space),|,$(RESUME_SLICE_ECO_STAGES))|top-[a-z-]*|$(subst $(space),|,$(SIGNOFF_CHECKS)))$$/d' $(RELEASE_SUMMARY); \
+      rm -rf build/top build/top_eco; fi; \
 	    if [ -n "$$top_only" ]; then \
 	      echo "make signoff: the top's inputs changed, so every top stage and every check runs again from an empty top folder"; \
 	      sed -i -E '/^pass (top-[a-z-]*|$(subst $(space),|,$(SIGNOFF_CHECKS)))$$/d' $(RELEASE_SUMMARY); \

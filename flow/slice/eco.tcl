@@ -128,7 +128,9 @@ for {set round 1} {$round <= 3} {incr round} {
       error "eco.tcl: no pin $pin_name"
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      # Look the cell up by object, since the timer escapes the brackets
+      # of a gate clone's name and findInst then returns NULL
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {$inst ni $drivers} {
         lappend drivers $inst
       }

@@ -62,7 +62,9 @@ run_case check_inputs 0 "$checks" 'echo "// x" >> tb/ahc_tb.sv'
 run_case pending 0 "$checks" 'echo "selftest_row  reason" >> signoff/pending'
 run_case top_flow 0 "top-synth top-route top-eco-rev $checks" 'echo "# x" >> flow/top/clock_trunk.tcl'
 run_case top_rtl 0 "top-synth top-route top-eco-rev $checks" 'echo "// x" >> rtl/top/ahc_steering.sv; echo "# x" >> constraints/ahc_cluster.sdc'
+run_case slice_eco 0 "slice-views top-synth top-route top-eco-rev $checks" 'echo "# x" >> flow/slice/eco.tcl'
 run_case slice_flow refuse "" 'echo "# x" >> flow/slice/config.mk'
+run_case slice_eco_and_flow refuse "" 'echo "# x" >> flow/slice/eco.tcl; echo "# x" >> flow/slice/config.mk'
 run_case slice_rtl refuse "" 'echo "// x" >> rtl/slice/ahc_slice.sv'
 run_case slice_view_script refuse "" 'echo "# x" >> flow/top/slice_lef.tcl'
 run_case top_sets_slice_variable refuse "" 'echo "# x" >> flow/top/clock_trunk.tcl; echo "SLICE_SELFTEST = 1" >> flow/top/top.mk'
@@ -72,4 +74,4 @@ if [ "$failures" -ne 0 ]; then
   echo "RESUME SELFTEST FAIL: $failures cases"
   exit 1
 fi
-echo "RESUME SELFTEST PASS: 10 cases"
+echo "RESUME SELFTEST PASS: 12 cases"
