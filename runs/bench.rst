@@ -136,3 +136,35 @@ cluster configuration still lists the slices' ``mreq_addr[5:0]`` as a static
 crossing into the FIFOs, which no longer exists, and the structure check
 will find ``mem_req_addr[5:0]`` constant, which is not yet listed as
 allowed. Neither check has been run against these.
+
+wbuf-port-1: a write-back that holds its write buffer bank
+----------------------------------------------------------
+
+Since commit 00b106b a write-back of a victim half that lies in the write
+buffer holds its bank's read port from the first cycle of its state, and a
+drain from that bank waits meanwhile ("Line buffer and half placement" in
+the specification). No listed run reached a write-back that waits for a
+write merge credit beside a drain of the same bank: a copy of the RTL
+without the drain's wait, written by hand, passed the whole slice bench.
+
+The misses run now holds such a case in slices 2 and 6, driven from the
+ports. It fills 39 of the 40 line slots with both halves of each line
+updated, finds the next victim by the slot field of the read identifiers,
+holds ``mem_req_ready`` low while misses of the other six slices fill the
+write merge chain, spends one of the slice's two merge credits on a read,
+updates the last seven lines and the victim's halves, and misses once more,
+so that the victim's write-back waits with its halves in the write buffer.
+For 64 cycles port 1 then streams hits to the other lines, whose halves
+want to drain. Once memory resumes, the reference model checks every word,
+and the case checks that the victim was written back. A cover point marks
+the write-back after the memory side resumed and before the new line's
+read.
+
+The RTL passes the misses run at seeds 1 to 7, and the whole slice bench
+(15 of 15 items). The hand copy fails the misses run at seeds 1 to 7 with
+78 to 108 mismatches, the first at the bench's seed in cycle 28,806 on a
+word of the case's lines, and passes the other 11 runs. The misses run
+grows from 26,626 to 28,840 cycles. The case relies on drain timing that
+the ports do not show to keep the victim's halves in the write buffer until
+its miss; if the drain order changes, the case may stop reaching the
+situation and still pass.

@@ -75,8 +75,10 @@ keeps. No figure is of the present RTL (see Status).
 ## Status
 
 The present RTL is the slice RTL of commit 9aa197a with the top RTL of
-commit 9a13c41, which has not changed since the layouts above. It has no
-layout yet, and its function figures are not measured yet. The last
+commit 9a13c41, which has not changed since the layouts above. Its function
+checks pass at both levels in continuous integration's run ci-11 (commit
+8328055, 17 of 17 steps, mutants-13), and its only layouts are release-10's
+slice and release-11's, which miss setup (Open). The last
 function figures (ci-10, commit 18dcfb2) and the last slice layout
 (release-8) are of the RTL of commit d5730b9. After release-8 the slice RTL
 was changed in two commits. Commit 00b106b chooses each write buffer bank's
@@ -125,13 +127,16 @@ tree.
 - Sign-off of the present RTL. No `make signoff` has run on it, so the
   slice, both revisions of the top and the flat checks are not built or
   judged, and release 1.0 has not been made (see Release).
-- Slice setup. release-8's final slice read -55.0 ps at SS on the path from
-  the miss engine's state through the write buffer's operand select into
-  `old_q`, because two ECO buffers had no parasitics in the ECO session
-  and turned its estimate of -15.6 ps into that figure. release-9's
-  placement of 00b106b still read -24.28 ps at the slow corner with ideal
-  clocks on the `old_q` path (`runs/release9_place_excerpt.txt`), and
-  9aa197a, made for that path, has not been placed.
+- Slice setup. On the slice RTL of 9aa197a, release-10's routed slice
+  reads -25.35 ps at SS with extracted parasitics (TNS -1.59 ns), against
+  +28.75 ps at global route with a 40 ps repair margin
+  (`runs/release10_routed_excerpt.txt`). The slice ECO's repair by sizing
+  estimates +10.1 ps, but its slow-edge stage splits nets with buffers whose
+  wires it does not estimate, and the final report reads -67.61 ps
+  (slice-eco-3, release-11). With that stage kept off nets under 50 ps of
+  slack the final report reads -34.92 ps (slice-eco-4, not committed). The
+  worst paths run from the miss engine's state through the write buffer's
+  bank read into `old_q`, and from the core reset input.
 - Slice clock tree share. release-8's routed slice reads 252.7 ps of
   insertion and 48.3 ps of skew at SS against 230 ps and 40 ps, with its
   latest sinks in the write buffer, and the cause within the tree has not
@@ -198,7 +203,20 @@ a slice variable. The release runs compare their figures with
 `runs/signoff.csv` and cannot write it, so after a build whose figures
 moved you run `make signoff-record`, commit the file and resume.
 
-<!-- release state -->
+release-11 is the present build: `make signoff` on a clean clone of commit
+8328055 at 8 threads. Its slice passed every stage as a build, and its top
+passed synthesis, floorplan, placement, clock tree, global and detailed
+route and the route repair, and was in `top-eco` when this README was
+written. Its slice cannot pass sign-off: the final report reads -67.61 ps
+of setup at SS, through a load-split buffer that the slice ECO's slow-edge
+stage added without estimating its wires (the same figure as slice-eco-3
+on release-10's routed slice, `runs/release10_eco3_excerpt.txt`). A guard
+that leaves nets with under 50 ps of setup slack to repair_design gave
+-34.92 ps (slice-eco-4, not committed), so the slice ECO still needs a
+mend. Because a change to the slice's ECO script keeps the slice's stages
+up to its detailed route, `make signoff RESUME=1` on a commit that mends it
+reruns the slice's ECO and later stages, the top and the checks. release
+1.0 has not been made.
 
 ## Documents
 

@@ -175,3 +175,11 @@ with ``-allow_congestion`` and 5 or 10 iterations, outside the flow.
 | mutants-12 | both levels | d5730b9 (bench 6b87902) | the draws of ci-9: cluster 101 is now caught (its term is used since queued operations of one fill issue in consecutive cycles); survivors slice 7, 15, 25, 28 (all) and 96, 105, 106, 108 (control), cluster 1, 5, 9, 29 (all) and 96, 98 (control); slice 15 (victim_wrapped bit 26 stuck at 1) survived on e66210a (slice-rate-5), was caught by the congestion run in ci-8 (4779ea6) and survives again: no case checked the victim order, and the congestion run reached it only through the timing of its misses; the bench of 18dcfb2 adds a victim order case to the misses run that fails on a hand copy of it at seeds 1, 2, 3 and 7 and passes on d5730b9 | | | | | | | | mutants.rst |
 | ci-10 | both | 18dcfb2 | .ci/run on a clean clone with an empty HOME, with the victim order case: 17 of 17 steps pass (function lanes 2,137 s and 2,190 s); bench slice 15 of 15 and cluster 16 of 16 items, lines 99.91% and 99.65%; mutants slice 27 of 30 (15 now caught) and 16 of 20, cluster 26 of 30 and 18 of 20; slice placement check 54.9%, worst setup slack -4.35 ps after the placement repair | | | | | | | | runs/README.md |
 | release-8 | slice | d5730b9 | make signoff on a clean clone at 8 threads: synthesis to final pass as stages; clock tree on placement parasitics 246.1 ps insertion and 39.5 ps skew at SS; global route 0 overflow (M2 65.6%, 46.4% in all), -1.7 ps after its repair with a 40 ps margin; detailed route 0 violations in 61.6 min; routed -28.9 ps at SS with extracted parasitics; the ECO stage estimated -15.6 ps after repair (63 buffers by repair_design, 12 load-split buffers and 246 resizes by repair_timing), and the final report reads -55.0 ps (TNS -1.69 ns, 111 endpoints), hold +6.85 ps, the worst path through two LVT load-split buffers of the ECO; routed clock tree 252.7 / 205.6 / 182.1 ps insertion and 48.3 / 42.8 / 42.4 ps skew at SS / TT / FF; standard cells 12,754.7 um2 by the flow's cell report, about 59.1% of the core less the macros; top stages resumed on cc2ebd4 (synthesis and floorplan passed), never finished: build folders lost when the machine was replaced | -55.0 | -1.69 | +6.85 | 0 | 0 | 82,770 at grt | 12,755 | slice_route.rst, release8_slice_excerpt.txt |
+| release-9 | slice | 00b106b | make signoff on a clean clone at 8 threads, stopped by hand in slice-cts once its placement was read: after the placement repair, -24.28 ps (TNS -0.06 ns) with ideal clocks, worst endpoint old_q through the write buffer bank read, which synthesis had mapped as a chain of about ten AND-OR gates (mended in 9aa197a) | -24.28 | -0.06 | | not routed | not routed | | | release9_place_excerpt.txt |
+| release-10 | slice | 9aa197a | make signoff on a clean clone at 8 threads: synthesis 75,681 cells (Yosys); placement 54.4% (make slice-check), -20.35 ps with ideal clocks (worst q_location, old_q +6.78 ps); clock tree 249.1 / 45.4 ps insertion and skew at SS on placement parasitics, 1,632 hold buffers, +0.18 ps; global route 0 overflow (48.37%, M2 66.1%), +28.75 ps after its repair with a 40 ps margin; detailed route 0 violations in 65.3 min; routed -25.35 ps at SS (TNS -1.59 ns) with extracted parasitics, hold -3.1 ps; stopped in slice-eco, whose clock slew round looked a gate clone up by its escaped name (mended in 8328055) | -25.35 routed | -1.59 | -3.1 routed | 0 | 0 | | | release10_routed_excerpt.txt, slice_route.rst |
+| leaf-6 | slice | 9aa197a | make slice-cts on a copy of release-10's placement with BUFx6f leaf buffers: 250.9 / 50.4 ps at SS against 249.1 / 45.4, about 220 um2 less before repair; not adopted | -0.07 tree | | +9.7 tree | not routed | not routed | | | slice_clock.rst |
+| slice-eco-3 | slice | 9aa197a (slice ECO script of 8328055) | make slice-eco slice-final at 6 threads on a copy of release-10's routed slice: estimate +10.1 ps setup and +8.0 ps hold after its repair by sizing (986 cells changed, one net split into 4 groups for slow edges); ECO route 0 violations; final report -67.61 ps (TNS -0.96 ns) through a BUFx8 load-split buffer of the slow-edge stage (110 ps), whose wires the ECO session does not estimate | -67.61 | -0.96 | | 0 | 0 | | | release10_eco3_excerpt.txt, slice_route.rst, pictures/slice_layout_eco3.png |
+| wbuf-port-1 | slice RTL | 9aa197a (bench 78ab60b) | a misses run case in slices 2 and 6: a dirty victim's write-back of write buffer halves waits for a write merge credit behind a stalled memory side while a stream of hits to other lines wants drains from the same bank; a hand copy of the RTL without the drain's hold on that bank fails the misses run at seeds 1 to 7 (78 to 108 mismatches) and passes the other 11 runs; the RTL passes at seeds 1 to 7 | | | | | | | | bench.rst |
+| mutants-13 | both levels | 9aa197a (bench 78ab60b) | the draws of ci-11: slice 27 of 30 and 16 of 20, survivors 7, 25, 28 (all) and 96, 105, 106, 108 (control); cluster 26 of 30 and 18 of 20, survivors 1, 4, 9, 29 (all) and 96, 98 (control); cluster 96 now falls on the write-back's check of the operand's bank, and survives the wbuf-port-1 case | | | | | | | | mutants.rst |
+| ci-11 | both | 8328055 | .ci/run on a clean clone with an empty HOME: 17 of 17 steps pass (function lanes 1,467 s and 1,512 s); bench slice 15 of 15 and cluster 16 of 16 items; mutants as mutants-13; slice placement check 54.4%, worst setup slack -20.35 ps after the placement repair; resume self-test 12 cases | | | | | | | | runs/README.md |
+| release-11 | slice | 8328055 | make signoff begun on a clean clone at 8 threads; running at the end of the session (see README, Release) | | | | | | | | runs/README.md |
